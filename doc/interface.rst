@@ -40,8 +40,9 @@ scan_out       out    8      Chain outputs, low in the RTL and driven by the
 
 The two store ports have the same form, with prefix ``core_lead_`` or
 ``core_chk_``. A store is accepted on a rising edge of ``clk`` with valid and
-ready both high. Ready is a registered output, so a port that has just
-filled can accept on the edge after ready falls only if it had room for it.
+ready both high. Ready is driven from a register. A store offered on an edge
+with ready high is always accepted, so ready falls before the port runs out
+of room.
 
 =========  =====  =====  ============================================
 Suffix     Dir    Width  Function
@@ -83,7 +84,8 @@ edge 7 or earlier.
 1.4 Status outputs
 ------------------
 
-Each status output is a one-cycle pulse.
+Each status output is a one-cycle pulse. The timing of ``core_cut`` against
+the checker's stores is given in Pipewort-RLB specification, section 2.4.
 
 =============  =====  ====================================================
 Port           Dir    Function
@@ -146,7 +148,7 @@ apb_pslverr    out    1      High for an address that is not in the map
 ===========
 
 Every register is 32 bits wide. Reads of unused bits return zero. Every
-access except a read of ``ID`` is carried to the ``clk`` side by a
+register access except a read of ``ID`` is carried to the ``clk`` side by a
 request and acknowledge handshake and completes when that side answers, so
 ``apb_pready`` stays low while ``rst_n`` is asserted and during the index
 clear that follows it. Configuration is held on the ``clk`` side, so reads
@@ -182,11 +184,23 @@ Addr  Name          Access  Reset         Fields
 ====  ============  ======  ============  ==================================================
 
 Counts saturate at 0xFFFF. RC means that a write of any value clears the
-count. Every count and status field is cleared by ``rst_n``.
+count. Every count and status field is cleared by ``rst_n``. ``INTERVAL``,
+``WATCHDOG`` and ``INJECT`` are held on the ``clk`` side, so ``rst_n`` returns
+them to their reset values and ``presetn`` leaves them. A new ``INTERVAL``
+value takes effect at the next interval that opens.
+
+A write to ``CTRL`` with both bits set is a BIST request. A BIST request
+sets ``FLUSH_BUSY`` and ``BIST_BUSY``, and ``FLUSH_BUSY`` falls when its flush
+part completes. ``FLUSH_ROLLED_BACK`` is cleared when the next flush or BIST
+request is taken. ``BIST_DONE``, ``BIST_PASS`` and ``BIST_FAIL`` are cleared
+when a BIST request is taken. ``READY`` is 1 when the store and lookup ports
+are not held by an index clear, an index sweep or BIST. ``FATAL`` keeps the
+cause of the first stop until ``rst_n``.
 
 BIST_FAIL bit ``2b + m`` is log bank ``b`` macro ``m`` (``m`` 0 holds entry
 bits 63:0, 1 holds bits 127:64), and bit ``8 + w`` is index way ``w``.
 INJECT bit numbers count over the 111-bit code word (entry bits 110:0).
+Numbers 111 to 127 flip padding bits, which the decoder ignores.
 
 3 Log entry
 ===========
@@ -221,6 +235,8 @@ Lookup on the edge after a store to its doubleword     The lookup sees the store
 Lookup accepted before a store to its doubleword       The lookup does not see the store
 Two stores to one doubleword, any spacing              Bytes merge in acceptance order, the later store wins
                                                        each byte that both strobe
+Store with a zero strobe                               Placed, counted and folded like any store. An entry
+                                                       that it allocates drains with ``m_axi_wstrb`` zero
 Lookup against a merge in flight                       The lookup returns the merged bytes of every store
                                                        accepted on or before its own edge
 Lookup against an allocation in flight                 As above, the store is found in staging until its log
@@ -230,6 +246,9 @@ Lookup against the drain of its doubleword             The bytes are returned un
 Probe meeting an index write on one set                The probe sees the written word
 Flush or BIST request with stores pending              Every accepted store is placed, compared and drained
                                                        before the request completes
+Flush or BIST request with the open interval empty     Nothing is ended. The flush, or the flush part of BIST,
+                                                       completes when the log is empty and every write
+                                                       response has returned
 Mismatch during a flush or BIST request                The request ends with FLUSH_ROLLED_BACK, BIST does not
                                                        start, the lead port is released after the sweep
 Rollback with lookups in flight                        Lookups accepted before ``core_rollback`` still

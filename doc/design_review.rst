@@ -1,0 +1,149 @@
+.. ======================================================================
+.. design_review.rst   Failing cases found in the plan and their fixes
+.. ======================================================================
+
+==========================
+Pipewort-RLB design review
+==========================
+
+1 Review of the plan
+====================
+
+The architecture plan was reviewed against the requirements before any
+design work. Concrete cases were worked through it step by step: area and
+track counts against the floorplan, timing and power budgets, and the
+design's own hazards. Every fault below was shown with its failing case,
+and the plan was fixed. Section numbers in the Fix column refer to
+Pipewort-RLB specification.
+
+Severity is high where wrong data reaches memory, a store is lost or the
+block hangs, and medium where a rate or a budget is missed or the fault
+needs a hardware error first. The faults of the review are listed below.
+
+=====  ============================================  ========  ========================================  ==============================
+Id     Failing case                                  Severity  Fix                                       Covered by
+=====  ============================================  ========  ========================================  ==============================
+DR-1   Two hit stores to one doubleword two cycles   high      Merge buffer of the last four written or  pipeline model, +test=directed
+       apart. The second reads the entry before the            merged entries, taken in place of the     (back-to-back byte stores into
+       first writes it back and writes back without            bank at the merge step (specification,    one doubleword at the rated
+       the first store's byte. The signatures                  section 4.3, rule 5).                     rate)
+       agree, so memory gets wrong data.
+
+DR-2   Interval length 8 ending in a merge still in  high      A half drains only when matched and       interval model, pipeline
+       flight when the checker, two cycles behind,             sealed, and sealed means that every       model, +test=directed (short
+       reaches the end. The drain reads the slot               placed store's log and index writes have  interval ending in a merge at
+       before the write-back, which then lands in a            taken effect (section 2.5).               a short slip)
+       slot that is never drained.
+
+DR-3   An early end left unplaced stores in          high      No tail. The lead signature takes a       interval model, +test=directed
+       staging. A younger store to the same                    store when it is placed, the store that   (early end by a full set, then
+       doubleword was logged in the other half, and            cannot be placed opens the next           a store and a lookup to an
+       lookups, which rank staging first, returned             interval, and the checker's store n       address of the ended interval)
+       the older byte.                                         waits for the lead's store n to be
+                                                               placed (sections 2.2 and 2.3).
+
+DR-4   A miss's index write was latched while its    high      The index write is latched on the edge    pipeline model, +test=directed
+       log write waited behind merges and a lookup             on which the bank grants the log write    (miss queued behind merges and
+       on its bank. A lookup found the new index               (section 4.2).                            lookups on one bank)
+       entry and read the slot's old contents.
+
+DR-5   Stores alternating between two doublewords    medium    The merge buffer also removes the read    +test=workload (includes the
+       in one bank, with lookups to one of them.               of a recently merged entry.               pattern, store_cycles_x100 at
+       Every merge needs a read and a write, so the                                                      most 200)
+       bank is asked for three cycles in two and
+       stores fall to one in four cycles.
+
+DR-6   Software requests BIST and stops storing to   high      A flush or BIST request ends the open     +test=bist (BIST requested
+       poll. The open interval never reaches its               interval at its last placed store and     with an interval open and
+       length, is never compared, and BIST never               then waits for comparison, drain and      stores pending)
+       starts.                                                 every write response (section 5).
+
+DR-7   rst_n falls after an AW handshake and before  high      rst_n is also the reset of the fabric's   +test=reset_clk (rst_n in mid-
+       its W. The fabric, not reset, pairs the next            AXI port. Stores not yet drained are      traffic with the AXI model
+       W with the old address, and old responses               lost on rst_n, and software flushes       reset alongside, and an AXI
+       invalidate new index entries.                           before a planned reset (section 9.1).     write in the first cycle after
+                                                                                                         reset)
+
+DR-8   A merge into an entry with a double-bit       medium    A merge into an uncorrectable entry       +test=ecc (double-bit error
+       error re-encoded it with fresh check bits,              writes it back poisoned. An AXI error     injected before a merge, AXI
+       so the corrupt bytes drained as good. An AXI            response stops the drain with a fatal     error response)
+       error response invalidated the index entry,             status and leaves the index word valid
+       so lookups missed a store that memory does              (section 7).
+       not hold.
+
+DR-9   With the log columns in the keep-out band     high      Keep-out 640 um by 812 um (same area),    placement and global-route
+       and 90 um corridors, a horizontal cut                   corridors of 185 um (1542 tracks for      congestion report of the
+       through the band left 829 Metal2 and Metal4             about 670 nets, 43%), bank channels of    floorplan run in runs/
+       tracks for about 664 nets, 80% full before              110 um (section 12).
+       power, clock and scan.
+
+DR-10  Filling one half while draining the other     high      Port B of each way is addressed and       +test=workload (one half
+       needs 0.5 new index words and 1.0                       arbitrated on its own, new entries start  filled at the rated rate while
+       invalidations a cycle. On one port B stream             from way (n mod 4), and invalidations     the other drains,
+       the backlog reaches 512 entries or the drain            wait in a queue per way, about 0.375      drain_cycles_x100 at most 100)
+       falls to one entry in two cycles.                       writes a cycle per way (section 3.2).
+
+DR-11  A virus power of 130 mW was below the         medium    The estimate is 160 mW, the straps are    virus IR report at 1.25 times
+       Liberty energies, which give about 118 mW               sized for it, and the Metal5 strap        the power from the
+       for the macros, named registers and long                tracks over the macros are reserved in    +test=workload activity, and
+       buses alone. A grid sized for 130 mW would              the first floorplan (section 13).         the sign-off IR check
+       drop about 2.4% at 1.25 times a 160 mW
+       virus.
+=====  ============================================  ========  ========================================  ==============================
+
+2 Second reading of the plan
+============================
+
+A second reading worked the plan's flush, BIST, rollback and merge paths
+cycle by cycle against the pipeline tables. The six faults that it found
+are listed below. Their fixes are rules of the design and stand in the
+specification.
+
+=====  ============================================  ========  ========================================  ==============================
+Id     Failing case                                  Severity  Fix                                       Covered by
+=====  ============================================  ========  ========================================  ==============================
+SR-1   A hit found its slot in the merge buffer at   high      At the compare step the entry is copied   pipeline model,
+       the compare step and skipped the bank read.             into the store's own pipeline registers.  +test=random +seed=1,
+       Four newer writes pushed the slot out before            A newer copy or a write-back in flight    +test=random +seed=2
+       its merge step, so the merge used register              still wins at the merge step (section
+       contents that it had never read.                        4.3, rule 5).
+
+SR-2   A flush or BIST request ended the interval    high      The lead port stops, every accepted       interval model, +test=directed
+       at the last placed store while stores                   store is placed, and only then does the   (flush with stores pending),
+       already accepted sat in the input register              interval end. The request completes when  +test=bist
+       and staging. They were never placed and were            staging and both halves are empty and
+       lost.                                                   every response has returned (section
+                                                               5.1).
+
+SR-3   core_cut marked an interval end without a     high      core_cut pulses once per interval, in     interval model, +test=directed
+       fixed relation to the checker's stores, so a            the cycle after the checker's last store  (cut timing), +test=rollback
+       core could not tell which store boundary to             of the interval, with the checker port    (restart after rollback)
+       restart from.                                           not ready in that cycle. Both cores
+                                                               restart from the state at the previous
+                                                               cut (section 2.4).
+
+SR-4   A mismatch found while a flush was waiting    high      The request ends with FLUSH_ROLLED_BACK   interval model, +test=rollback
+       for its interval discarded that interval,               set, BIST does not start, and the lead    (mismatch during a flush and a
+       and the flush never saw it complete. The                port is released after the sweep and any  BIST request)
+       lead port stayed stopped for good.                      older drain (section 5.1).
+
+SR-5   A BIST request stopped both store ports at    high      Only the lead port stops during the       interval model, +test=bist
+       once. The checker could not send the rest of            flush part. The checker port keeps
+       the interval that the request's own flush               accepting until the last interval has
+       waited for, so the request never completed.             been compared (section 5.2).
+
+SR-6   A core that stopped storing left the other    high      A divergence watchdog rolls back the      interval model (deadlock),
+       waiting. No interval was compared, no                   checker's current interval when the       +test=rollback (watchdog
+       rollback came, and both cores hung.                     checker is owed a store or is refused     expiry)
+                                                               for longer than WATCHDOG cycles (section
+                                                               6.2).
+=====  ============================================  ========  ========================================  ==============================
+
+3 Coverage
+==========
+
+A run named by its plusargs is a run of the self-checking testbench. The
+interval model and the pipeline model are the two Murphi models run by
+``make model``. The congestion report and the IR report come from the flow
+runs recorded in runs/. None of these runs has been made yet, so every row
+is covered by a run that is still to pass.

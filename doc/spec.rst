@@ -1,0 +1,901 @@
+.. ======================================================================
+.. spec.rst   Pipewort-RLB specification
+.. ======================================================================
+
+==========================
+Pipewort-RLB specification
+==========================
+
+1 Design
+========
+
+Pipewort-RLB is the redo-log store buffer of a dual-redundant
+flight-control processor. Two RV32IMFD cores run the same code, and the
+checker core runs a fixed number of cycles (the slip) behind the lead core.
+The block holds the lead core's cacheable stores until the checker core has
+confirmed them, answers the lead core's loads from the held stores, and
+writes every confirmed interval to memory over a 64-bit AXI4 write port.
+Only the lead core's stores are kept. The checker's stores are folded into a
+signature and then dropped.
+
+The log follows the redo-log scheme of A Lightweight Hardware Architecture
+for Intermittent Computing, sections 3.1 and 3.4. Stores go to a log instead
+of memory, and the log is copied back to memory at a checkpoint. Here a
+checkpoint is the end of an interval whose signatures agree. The log is
+double-buffered in two halves, so one interval is copied back while the next
+one fills.
+
+The block is one flat level, ``rlb``, in IHP SG13G2. Its store, log and
+AXI logic runs on ``clk`` at 120 MHz (8.333 ns), the clock of the memory
+fabric, so the drain needs no clock crossing. The APB registers run on
+``pclk`` at 40 MHz, asynchronous to ``clk``. The block holds about 31,000
+standard cells (estimate) and 12 SRAM macros. Its ports, registers, log entry
+format and ordering rules are given in Pipewort-RLB ports and registers,
+which this document calls the interface specification.
+
+The units of the RTL are listed below with their places in the floorplan.
+Every unit is one module in one file.
+
+=================  ==========================================================  ==================
+Unit               Function                                                    Place
+=================  ==========================================================  ==================
+rlb_store_port     Input register and CRC-32 fold for one core (two            North-west
+                   instances)
+rlb_staging        STAGING_DEPTH-entry FIFO with an address search for         North-west
+                   lookups
+rlb_interval       Store counts, interval ends, seal, checker gating,          North-west
+                   comparison, commit, rollback, flush and watchdog
+rlb_index          Set hash, probes, tag compare, way allocation,              Index channel
+                   invalidation queues, clear and sweep
+rlb_log            Bank arbitration, SEC-DED encode, merge read-modify-write   Bank channels
+                   and merge buffer
+rlb_ecc_enc        SEC-DED encoder over 103 bits                               With each user
+rlb_ecc_dec        SEC-DED decoder over 103 bits                               With each user
+rlb_lookup         Lookup pipeline and youngest-byte merge                     North-west
+rlb_drain          Read-ahead buffer, decode, AXI4 write master and            Bank channels and
+                   outstanding FIFO                                            north-east
+rlb_apb            APB slave on pclk and the pclk half of the handshake        North strip
+rlb_regs           Registers and counts on the clk side                        North strip
+rlb_bist           March C- over the twelve macros through their BIST ports    North strip
+rlb_sram_1p512x64  Wrapper of one log macro                                    Log columns
+rlb_sram_2p512x32  Wrapper of one index macro                                  Index rows
+rlb_clock_gate     Wrapper of the kit's clock gate cell                        With its registers
+rlb_sync           Two-flop synchronizer                                       With its receiver
+rlb_reset_sync     Reset synchronizer with the test bypass                     North strip
+=================  ==========================================================  ==================
+
+The staging depth is set by the parameter ``STAGING_DEPTH``. It is 16 as
+planned and is set after trial synthesis, within 8 to 32, to bring the cell
+count nearest 31,000. RTL freeze has not yet been declared. The outline is
+set again from the measured cell area at RTL freeze.
+
+2 Operation
+===========
+
+2.1 Stores
+----------
+
+Each core offers stores on its own valid and ready port. A store accepted
+on the lead port enters the port's input register and then the staging
+buffer, which it leaves in order. A store is placed when it is written into
+the open half of the log, either as a new entry (a miss) or merged into the
+entry that already holds its doubleword in that half (a hit). Stores can
+arrive at one a cycle in bursts up to the staging depth. The sustained rate
+is one store and one lookup every two cycles.
+
+The staging buffer only holds stores younger than every logged store. A
+store that cannot be placed waits at the head of the staging buffer, and the
+lead port stalls once the buffer is full.
+
+The checker port accepts its store n only after the lead's store n has been
+placed. A checker store is folded into the checker signature when it is
+accepted and is not kept.
+
+A store with a zero strobe is accepted, counted, folded and placed like any
+other. When it allocates an entry, that entry drains as a write with
+``m_axi_wstrb`` zero.
+
+2.2 Intervals
+-------------
+
+An interval is a run of lead stores in placement order. It opens with its
+first placed store, and both signatures are preset at that point. An
+interval ends at the first of these events:
+
+* ``INTERVAL`` lead stores have been placed. A merge counts as a store. The
+  value is taken when the interval opens, and 0 acts as 1.
+* A store cannot be placed because the open half is full (1024 entries) or
+  because all four ways of its index set are taken. The interval ends early
+  at the store placed before it, the store that could not be placed opens
+  the next interval, and ``EARLY_ENDS`` counts.
+* A flush or BIST request ends the interval at its last placed store
+  (section 5).
+
+An empty interval is never ended. A store that opens an interval and still
+finds every way of its set taken waits in the staging buffer until the drain
+frees a way of that set.
+
+The checker's interval ends after the same number of checker stores as the
+lead's interval holds, whichever event ended the lead's.
+
+The log holds at most two intervals, one in each half. While both halves
+are taken, the next interval's stores wait unplaced in the staging buffer.
+A half becomes free when every entry of its drained interval has had its
+write response, or when its interval is discarded.
+
+2.3 Signatures
+--------------
+
+Both signatures are CRC-32 with the IEEE 802.3 polynomial in reflected form
+(0xEDB88320). Each is preset to all ones at the start of every interval and
+is never inverted at the end. One store folds 104 bits into it, least
+significant bit first, in this order:
+
+* address bits 31:0 with bits 2:0 forced to zero,
+* data bits 63:0 with every byte whose strobe bit is low taken as zero,
+* strobe bits 7:0.
+
+The fold is the same as the standard byte-wise CRC-32 over the 13 bytes
+(address, data and strobe, each least significant byte first) without the
+final inversion. For example, the single store with address 0x8000_1234,
+data 0x0123_4567_89AB_CDEF and strobe 0x0F gives the signature 0x1954_EDF9.
+A second store with address 0x8000_1238, data 0xFFFF_FFFF_FFFF_FFFF and
+strobe 0xFF then gives 0x0E98_1DE7.
+
+The lead signature takes a store when the store is placed, using the
+store's own address, data and strobe. A merge folds the store, not the
+merged entry. The checker signature takes a store when it is accepted.
+
+2.4 Interval ends at the checker
+--------------------------------
+
+``core_cut`` pulses exactly once per interval. It is high in the cycle after
+the edge that accepts the checker's last store of the interval, and the
+checker port is not ready in that cycle, so the checker's next store cannot
+be accepted before the pulse. With the accepting edge as edge 0,
+``core_cut`` is high and ``core_chk_ready`` is low when sampled at edge 1,
+and the checker's next store is accepted at edge 2 at the earliest.
+
+An early end or a flush can be decided only after the checker's last store
+of the interval has been accepted, when the checker has caught up with the
+lead's placed stores. ``core_cut`` then pulses in the cycle after the end is
+decided. It still comes before the checker's next store, because that store
+waits for the lead's next store to be placed.
+
+Both cores take their restart point at the ``core_cut`` pulse, that is at
+the boundary between the checker's last store of the interval and its next
+store. After a rollback of interval k, both cores restart from the state
+saved at the ``core_cut`` of interval k-1, or from reset when interval k is
+the first since reset.
+
+2.5 Seal and comparison
+-----------------------
+
+A half is sealed once the log and index writes of every store placed in it
+have taken effect. Merges still in flight keep a half from being sealed.
+When the checker has sent the last store of the interval and the half is
+sealed, the two signatures are compared once.
+
+On a match ``core_commit`` pulses, ``COMMITS`` counts and the half drains.
+On a mismatch the interval is rolled back (section 6).
+
+2.6 Drain
+---------
+
+A matched half drains in slot order, one single-beat AXI4 write for each
+entry. The write address is the entry's doubleword address shifted left by
+three, the data is the entry's corrected data and the byte strobe is the
+entry's strobe. At most 8 writes are outstanding. Address and data of one
+write may be sent in either order. The drain reads entries ahead into a
+four-entry buffer, using bank cycles that lookups leave free, and decodes
+them on the way out.
+
+The index entry of a drained slot is invalidated only after the write's
+response has returned with OKAY or EXOKAY. Until then a lookup still finds
+the entry. The set and way of every outstanding write wait in the drain's
+outstanding FIFO and then in a short queue per way. A half is free for reuse
+only when all its entries have had their responses.
+
+The drain runs at one entry a cycle when the fabric accepts one write a
+cycle and returns each response within 8 cycles of its write. A longer
+response time lowers the rate to 8 writes per response time.
+
+2.7 Lookups
+-----------
+
+A lookup carries a doubleword address. It searches the store input register
+and the staging buffer (newest entry first), then the open half, then the
+closed half while its entries are still in the index. For every byte the
+youngest value found is returned, and the mask marks the bytes found. The
+response is valid at most 7 cycles after the accepting edge. The error flag
+is set when an uncorrectable entry was met, and data and mask then carry no
+meaning. Lookups are answered in order and are accepted at most once every
+two cycles, so a lookup never waits for a log bank.
+
+The outcome of a lookup that meets a store, a merge, an allocation or a
+drain of its own doubleword is given in the interface specification,
+section 4.
+
+3 Memories
+==========
+
+3.1 Log
+-------
+
+The log is eight single-port 512x64 macros
+(``RM_IHPSG13_1P_512x64_c2_bm_bist``), paired into four banks with a
+128-bit entry each. Macro 0 of a bank holds entry bits 63:0 and macro 1
+holds bits 127:64. The entry format is given in the interface specification,
+section 3. It holds the data, the doubleword address, the union of the
+merged strobes, the index way that maps the entry and 8 SEC-DED check bits
+over those 103 bits.
+
+Banks 0 and 1 form half 0, and banks 2 and 3 form half 1. Slot n of a half
+(0 to 1023) is row n/2 of the half's bank n mod 2, so consecutive slots
+alternate banks and the drain reads both banks in turn. A half holds 1024
+entries.
+
+3.2 Index
+---------
+
+The index is four two-port 512x32 macros
+(``RM_IHPSG13_2P_512x32_c2_bm_bist``), one for each way. An index word
+holds a valid bit (bit 31), a 20-bit tag (bits 30:11) and an 11-bit slot
+(bits 10:0, half, bank and row). The tag is the upper 20 bits of the
+doubleword address (byte address bits 31:12). The set is the lower 9 bits
+of the doubleword address folded with the tag::
+
+    set = dw[8:0] ^ dw[17:9] ^ dw[26:18] ^ {7'b0, dw[28:27]}
+
+Here ``dw`` is the doubleword address (byte address bits 31:3). Set and tag
+give back the whole address. Two addresses fall on one set when their
+folds are equal, which lets a test fill a set on purpose.
+
+Port A of every way serves reads, lookup probes first and store probes in
+the remaining cycles. Port B of each way is addressed and arbitrated on its
+own and serves writes, new entries first and invalidations in the remaining
+cycles. A new entry takes the first free way counted upward from way
+(n mod 4), where n is its slot within the half. This spreads the writes over
+the four macros. At the rated rates each way's port B carries about 0.375
+writes a cycle (0.5 new entries and 1.0 invalidations a cycle over four
+ways).
+
+After reset and after BIST the index is cleared. The clear takes 512 cycles
+and writes all four ways of one set in each cycle.
+
+3.3 Macro wrappers
+------------------
+
+Every macro sits behind a wrapper module. ``A_DLY`` and ``B_DLY`` are tied
+to 1. The BIST clock pins take ``clk``. The BIST ports of the macros are
+used only by the BIST unit, and the wrappers select them with the macro's
+BIST enable pin.
+
+4 Pipelines
+===========
+
+4.1 Lookup pipeline
+-------------------
+
+The lookup pipeline takes seven edges, numbered from the accepting edge as
+edge 0, as below.
+
+====  ================================================================================
+Edge  Lookup step
+====  ================================================================================
+0     Request registered at the west edge. Set hash formed and probe address sent to
+      index port A. Staging and input register searched.
+1     Index macros latch the probe. Staging search result registered.
+2     Index words captured beside the macros, tags compared, hit slots sent to the log
+      banks.
+3     Log macros latch the reads (at most one entry from each half).
+4     Log data captured in the bank channels.
+5     SEC-DED decode and address check registered at the merge.
+6     Youngest byte of each lane selected and the response registered at the output.
+====  ================================================================================
+
+The response is registered at edge 6, so the core samples it at edge 7,
+which is the bound that the interface specification gives. A lookup reads at
+most one entry from each half, because a doubleword has at most one entry
+in each half.
+
+4.2 Store path
+--------------
+
+A store leaves the staging buffer by an index probe. Its steps are given
+below, with p the edge that registers the probe.
+
+=======  =====  ============================================================================
+Step     Edge   Store path
+=======  =====  ============================================================================
+Probe    p      The oldest staging entry is hashed and its set sent to index port A, in a
+                cycle that no lookup probe takes.
+Latch    p+1    Index macros latch the probe.
+Compare  p+2    Index words are captured and the tags compared. A miss is given a way and
+                the next slot of the open half. A hit in the open half is looked up in the
+                merge buffer, and when its slot is there the entry is copied into the
+                store's own pipeline registers.
+Write    grant  For a miss, the log write and the index write are latched on the edge on
+                which the bank grants the log write.
+Read     grant  For a hit whose slot was not in the merge buffer, the entry is read from its
+                bank and captured on the next edge.
+Merge    after  The entry is decoded, the store's strobed bytes are laid over it, its strobe
+                is joined with the store's, and the result is encoded and written back at
+                the bank's next write grant. The written entry enters the merge buffer.
+=======  =====  ============================================================================
+
+A hit in the closed half is not merged. It is placed as a miss in the open
+half, and lookups then find the two entries and take each byte from the
+younger one. The merge buffer holds the last four entries of the open half
+that were written or merged, decoded, with their slots.
+
+4.3 Stall and bypass rules
+--------------------------
+
+The pipelines have exactly these stalls and bypasses.
+
+1. A staging entry stays valid and searchable until its log write (for a
+   merge, its write-back) and its index write have taken effect.
+2. A store probe waits while an older store to the same index set is
+   between its probe and its index write.
+3. When a probe and an index write meet on one set in the same cycle, the
+   content of the written way is taken from the write data, because the
+   macro's read of a word being written is undefined.
+4. Log banks serve lookup reads first, then drain reads, then store writes
+   and merge reads.
+5. At the compare step, when the hit slot is found in the merge buffer, its
+   entry is copied into the store's own pipeline registers and is treated
+   as the word read, and the bank is not read. At the merge step a newer
+   copy of the slot in the merge buffer, or a write-back to the slot still
+   in flight, takes precedence over the word read. A merge therefore never
+   uses stale or unrelated register contents.
+
+The ordering outcomes that follow from these rules are listed in the
+interface specification, section 4.
+
+4.4 Models
+----------
+
+Two Murphi models check these rules and the interval protocol before the
+RTL of ``rlb_interval``, ``rlb_staging``, ``rlb_index`` and ``rlb_lookup``
+is written. They are run by ``make model`` and are not part of CI. The
+interval model covers stores, interval ends, checker gating, comparison,
+drain, discard, rollback, flush and the watchdog, with the signatures
+reduced to a match or a mismatch. The pipeline model follows the store and
+lookup pipelines cycle by cycle, with the tables above and only the stalls
+and bypasses of section 4.3. Both run at the smallest size at which requests
+collide: two addresses on one set, two ways, two slots per half, a staging
+depth of two and a merge buffer of one. They check data, order and
+deadlock. They leave out CRC, ECC, AXI and APB timing and BIST. The models
+have not yet been run.
+
+5 Flush and BIST requests
+=========================
+
+5.1 Flush
+---------
+
+Writing 1 to ``CTRL`` bit 0 requests a flush and sets ``FLUSH_BUSY``. The
+lead store port then stops accepting (ready low). Every store already
+accepted, in the input register and in the staging buffer, is placed. The
+open interval then ends at its last placed store, if it holds at least one
+store. If the open interval is empty, nothing is ended. The checker port and
+the lookup port keep working, so the checker can send the rest of the
+interval.
+
+The request completes, and ``FLUSH_BUSY`` falls, only when the staging
+buffer and both halves are empty and every AXI write response has returned.
+The lead port is then released.
+
+When a comparison during the flush finds a mismatch, the request ends with
+``FLUSH_ROLLED_BACK`` set. The lead port is released once the index sweep
+and any older drain have finished, and ``FLUSH_BUSY`` falls at the same
+time. Software repeats the request.
+
+5.2 BIST
+--------
+
+Writing 1 to ``CTRL`` bit 1 requests BIST and sets ``BIST_BUSY`` and
+``FLUSH_BUSY``. The request first acts as a flush, during which only the
+lead port stops. The checker port keeps accepting until the last interval
+has been compared, and lookups are answered until the flush part completes. Both store ports and the
+lookup port are then held not ready through BIST and the index clear that
+follows it. A mismatch during the flush part ends the request as in
+section 5.1, and BIST does not start.
+
+BIST runs March C- at 120 MHz on all twelve macros through their BIST
+ports:
+
+* any(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), any(r0).
+
+It runs once with an all-zero background and once with an all-one
+background. The two-port index macros are written through their port B
+BIST pins and read through their port A BIST pins. The twelve macros are
+marched together, so a macro sees 10,240 operations and the march takes
+about 10,240 cycles.
+
+At the end ``BIST_DONE`` is set, ``BIST_PASS`` is set when no macro failed,
+and ``BIST_FAIL`` has one bit for each failing macro. The index is then
+cleared again, both halves are empty, and ``BIST_BUSY`` falls after the
+clear. The log's contents after BIST are undefined and unreachable, since
+no index entry maps them.
+
+5.3 Request rules
+-----------------
+
+How ``CTRL`` writes are taken while a request is busy, and when the status
+fields of a request are cleared, is given in the interface specification,
+section 2. After a fatal drain stop (section 7.4) the halves never empty,
+so a flush or BIST request stays busy until ``rst_n``.
+
+6 Rollback and watchdog
+=======================
+
+6.1 Rollback
+------------
+
+When the signatures of an interval differ, the interval and every younger
+store are discarded. These are the other half if it is open, the staging
+buffer and the input registers. ``core_rollback`` pulses and ``ROLLBACKS``
+counts. The store and lookup ports are not ready until the index sweep
+ends. The sweep reads and rewrites one set a cycle, 512 cycles in all, and
+invalidates every entry whose slot is in a discarded half. An interval that
+matched earlier and is draining keeps draining.
+
+Lookups accepted before ``core_rollback`` still respond. Bytes of
+discarded stores may or may not appear in their responses. Both signatures
+are preset, and the cores restart as section 2.4 gives.
+
+6.2 Divergence watchdog
+-----------------------
+
+A core that stops storing would otherwise hold both cores for good. The
+watchdog counter runs in either of these conditions:
+
+* the checker is owed a store, which means the lead has placed stores that
+  the checker has not sent, and no checker store is accepted,
+* ``core_chk_valid`` is high and the store is refused because the lead's
+  matching store has not been placed.
+
+The counter restarts on every accepted checker store. It is cleared by a
+rollback and is held while the store ports are held not ready by an index
+clear, an index sweep or BIST. When it reaches ``WATCHDOG`` (in ``clk``
+cycles, 0 turns the watchdog off) the checker's current interval is
+treated as mismatched. That interval and every younger store are discarded,
+``core_rollback`` pulses, and ``ROLLBACKS`` and ``TIMEOUTS`` count.
+
+``WATCHDOG`` must be set longer than the cores' slip plus the time the
+fabric takes to accept the 1024 writes of one half, because the checker is
+refused while the lead's next store waits for a free half or for the end of
+a flush. The reset value of 4096 cycles covers a slip of 1000 cycles with a
+fabric that accepts a write every three cycles.
+
+7 Errors
+========
+
+7.1 SEC-DED
+-----------
+
+Every log entry carries 8 check bits over its 103 data, address, strobe and
+way bits, and every log read is decoded. A single-bit error is corrected on
+the way out and ``CORRECTED`` counts. The entry in the macro is not
+rewritten. An uncorrectable entry is never returned as good data and never
+written to memory, and ``UNCORRECT`` counts. The counts count reads, so an
+entry read twice counts twice. A read that the merge buffer serves is not a
+log read.
+
+A lookup that meets an uncorrectable entry returns with its error flag set.
+A merge into an uncorrectable entry lays the store's bytes over it and
+writes it back poisoned, with check bits 0 and 1 inverted relative to the
+correct code, so every later read decodes it as uncorrectable. The merge
+buffer keeps the poison with the entry. The drain stops on an uncorrectable
+entry (section 7.4).
+
+7.2 Error injection
+-------------------
+
+``INJECT`` flips one or two chosen bits of the next log write, an
+allocation or a write-back, and is then cleared. An entry written with an
+injected error does not enter the merge buffer, so a later merge into it
+reads the bank and meets the error.
+
+7.3 Index errors
+----------------
+
+Every log read checks the entry's decoded address against the address that
+the index gave. A mismatch counts ``INDEX_ERR``. A lookup treats the entry
+as a miss in that half. A store treats it as a miss, is placed in the next
+slot of the open half, and its index write replaces the word that pointed
+at the wrong entry. No injection reaches this path, because ``INJECT`` acts
+on log writes only and a flipped address bit is corrected or found
+uncorrectable first.
+
+7.4 AXI errors and fatal stop
+-----------------------------
+
+An SLVERR or DECERR response counts ``AXI_ERR`` and stops the drain with
+``FATAL`` = 2. An uncorrectable entry read by the drain stops it with
+``FATAL`` = 1 and is not written. ``FATAL`` keeps the cause of the first
+stop. After a stop no further write is issued until ``rst_n``.
+``m_axi_bready`` stays high, and the responses of writes already issued are
+taken as usual. The index word of the failing entry stays valid, so
+lookups still find it.
+
+After a fatal stop the block must be reset with ``rst_n``. Until then the
+halves do not free, the lead port stalls once both are taken, and the
+watchdog, if on, rolls back the stalled interval each time it expires.
+
+8 Registers and counts
+======================
+
+The register map is given in the interface specification, section 2. Every
+register access except a read of ``ID`` is carried to the ``clk`` side by a
+four-phase level handshake with held address and data, and completes when
+that side answers. A read of ``ID`` and an access to an address outside the
+map are answered by the ``pclk`` side alone. Configuration (``INTERVAL``,
+``WATCHDOG``, ``INJECT``) is held on the ``clk`` side, so a read returns the
+value in force.
+
+Every count is 16 bits, saturates at 0xFFFF and is cleared by a write of
+any value. They count these events:
+
+* ``CORRECTED``, a log read that corrected a single-bit error,
+* ``UNCORRECT``, a log read that met an uncorrectable or poisoned entry,
+* ``INDEX_ERR``, a log read whose address did not match the index,
+* ``ROLLBACKS``, a rollback, timeouts included,
+* ``EARLY_ENDS``, an interval ended by a full half or a full set,
+* ``AXI_ERR``, an SLVERR or DECERR write response,
+* ``TIMEOUTS``, a rollback caused by the watchdog,
+* ``COMMITS``, an interval whose signatures matched.
+
+9 Resets
+========
+
+9.1 Reset of the clk domain
+---------------------------
+
+``rst_n`` is asserted asynchronously and released through a two-stage
+synchronizer on ``clk``. It is also the reset of the memory fabric's AXI
+port, so an outstanding write is dropped on both sides together.
+
+``rst_n`` alone clears the log state, the staging buffer, the counts, the
+interval state, the signatures and the AXI port state, and returns
+``INTERVAL``, ``WATCHDOG`` and ``INJECT`` to their reset values. Every store
+not yet drained is lost, so software flushes before a planned reset. After
+the release the index clear runs for 512 cycles, with all four ways written
+at once, and the store and lookup ports stay not ready until it ends. No
+write is issued on AXI before a store has been placed, compared and
+committed.
+
+The APB side keeps running. An access that needs the ``clk`` side waits
+with ``apb_pready`` low while ``rst_n`` is asserted and through the index
+clear. A request still high when the ``clk`` side leaves reset is served
+then, even if that side had served it before the reset. Serving a write
+twice is harmless, because it leaves the same value and the reset has
+already cleared the counts and any request that the first write started.
+
+9.2 Reset of the pclk domain
+----------------------------
+
+``presetn`` is asserted asynchronously and released through a two-stage
+synchronizer on ``pclk``. ``presetn`` alone resets only the APB side. The
+``clk`` side keeps its configuration and its traffic, and stores, lookups,
+comparisons and the drain go on.
+
+An access in flight is abandoned safely. After its reset the ``pclk`` side
+raises no new request until it sees the acknowledge low, so a stale
+acknowledge never completes a new access. A write abandoned this way may or
+may not have taken effect. The first access after ``presetn`` ends is served
+normally. It can wait a few cycles for the acknowledge of an abandoned
+access to fall.
+
+9.3 Ports during reset
+----------------------
+
+No port accepts a transfer while the logic behind it is in reset or
+initializing. The conditions in which each port accepts nothing are given
+below.
+
+============  ==============================================================================
+Port          Accepts nothing while
+============  ==============================================================================
+core_lead_*   rst_n is asserted, the index clear or an index sweep runs, a flush or BIST
+              request holds it, BIST runs
+core_chk_*    rst_n is asserted, the index clear or an index sweep runs, BIST runs after the
+              last compare of its flush part
+core_lkup_*   rst_n is asserted, the index clear or an index sweep runs, BIST runs after its
+              flush part
+m_axi_*       rst_n is asserted (no AW or W is valid and m_axi_bready is low)
+apb_*         presetn is asserted (apb_pready is low). An access that needs the clk side
+              also waits while rst_n is asserted and through the index clear that follows it
+============  ==============================================================================
+
+In the test modes ``test_mode`` bypasses both reset synchronizers, so the
+resets are driven straight from their ports.
+
+10 Clocks and test
+==================
+
+10.1 Clocks
+-----------
+
+``clk`` enters at the middle of the north edge and is rooted north of the
+die center. The registers are in the northern half (north-west and
+north-east regions, north strip, index channel) and in the bank channels,
+which the tree reaches through the corridors. Clock pins of the macros are
+clocked about 150 ps ahead of the capture registers in the channel that
+their pins face (section 11).
+
+``pclk`` enters beside ``clk`` and drives the APB side in the north strip
+only. The two clocks are asynchronous. The only signals between them are
+the request and acknowledge of the handshake, which pass through two-flop
+synchronizers, and the held address and data, which are stable for at
+least two cycles of the receiving clock before they are sampled.
+
+Clock gates are ``sg13g2_slgcp_1`` behind ``rlb_clock_gate``, one for each
+staging entry and for each pipeline register group. ``scan_en`` holds every
+gate open in shift.
+
+The modes are listed below with their clocks:
+
+* ``func``, ``clk`` at 8.333 ns and ``pclk`` at 25 ns,
+* ``shift``, both clocks at 50 ns (20 MHz),
+* ``mbist``, as ``func`` with the BIST driving the macros.
+
+10.2 Scan
+---------
+
+Full scan uses 8 chains. Chains 0 to 6 are on ``clk`` and chain 7 is on
+``pclk``. Scan inputs and outputs are on the north edge. The chains are
+stitched by location after the first global placement, and their order is
+handed over as the scan-chain description. The macros are not in the
+chains and are tested by BIST.
+
+11 Timing
+=========
+
+11.1 Port budgets
+-----------------
+
+The port budgets are the specification's. They count from the mean clock
+arrival at the port registers. Every input and output is registered at the
+block's edge, so the time left inside is one register's clock-to-output or
+setup and the wire between the register and its pin. The time left is the
+period less the budget and the 250 ps setup uncertainty, before OCV, in ns.
+
+==========  =====  ======  =====  ======  ======================
+Ports       Clock  Period  Input  Output  Left inside (in, out)
+==========  =====  ======  =====  ======  ======================
+core_*      clk    8.333   3.3    3.7     4.78, 4.38
+m_axi_*     clk    8.333   4.2    4.2     3.88, 3.88
+apb_*       pclk   25.0    10.0   10.0    14.75, 14.75
+all, shift  both   50.0    10.0   10.0    39.75, 39.75
+==========  =====  ======  =====  ======  ======================
+
+Setup is judged at the slow corner (1.08 V, 125 C) with 5% OCV and 250 ps
+uncertainty. Hold is judged at the slow and fast corners with 50 ps.
+
+11.2 Macro paths
+----------------
+
+The binding paths are the macro reads. The clock-to-output times at the
+slow corner are from the Liberty at a moderate load and are estimates. The
+time left is 8.333 ns less 250 ps uncertainty, plus the 150 ps by which the
+macro clock leads, less the derated clock-to-output, in ns.
+
+================  ===============  ==============  =======================
+Macro             Clock to output  With 5% derate  Left for wire and setup
+================  ===============  ==============  =======================
+Log, 1P 512x64    6.48             6.80            1.43
+Index, 2P 512x32  6.62             6.95            1.28
+================  ===============  ==============  =======================
+
+The capture registers therefore sit in the channel that the macro's pins
+face. The 150 ps advance is taken from the paths into the macros, whose
+setup times at the slow corner are negative, and it eases their hold
+requirement, which the Liberty sets at up to 0.85 ns on the address pins.
+
+Every other stage (tag compare to log address, decode with the wire from
+the east column to the north-west merge, the CRC fold over 104 bits, the
+16-entry staging search) is estimated to need under 4.5 ns.
+
+12 Floorplan
+============
+
+12.1 Outline
+------------
+
+The outline is 2600 um by 2000 um (1.3:1, wide east-west), and the core
+lies 10 um inside the die edge on every side. The areas to place are listed
+below. The macro areas are from the macros' LEF sizes.
+
+===================================  ======  ================  ==========
+Item                                 Count   Size (um)         Area (mm2)
+===================================  ======  ================  ==========
+RM_IHPSG13_1P_512x64_c2_bm_bist      8       784.48 x 191.34   1.2008
+RM_IHPSG13_2P_512x32_c2_bm_bist      4       685.49 x 219.77   0.6026
+Standard cells with scan (estimate)  31,000                    0.63
+Total to place                                                 2.433
+===================================  ======  ================  ==========
+
+At 53% utilization over the core less the keep-out, 2.433 mm2 needs
+4.591 mm2. With the keep-out a tenth of the die and a core 20 um smaller
+than the die in each direction, an outline of width 1.3 H gives
+(1.3 H - 20)(H - 20) - 0.13 H\ :sup:`2` = 4.591 mm2, so H = 2000 um and
+the width is 2600 um. The chosen outline gives a core of 2580 um by 1980 um
+(5.108 mm2), less the keep-out of 0.520 mm2, which leaves 4.589 mm2 and a
+utilization of 53.0%. The cell area rests on an estimate, so the outline is
+set again from the measured cells at RTL freeze.
+
+12.2 Keep-out
+-------------
+
+The chip's process monitor sits near the die center for wafer
+characterization. It takes a keep-out of 640 um by 812 um (0.520 mm2, a
+tenth of the die) at x 980 to 1620 and y 188 to 1000. The keep-out is
+centered east-west, and its north edge is on the die's center line, so the
+monitor sits just south of center. It holds no cells and blocks Metal1 to
+Metal5. Its width was chosen so that the corridors beside it carry the
+log's traffic (section 12.4).
+
+12.3 Macro placement
+--------------------
+
+The macros are placed from the data flow. Every bank is a pair of macros
+whose pin edges face a channel that holds the bank's capture and write
+registers and its decoders. The placements are listed below. Coordinates
+are lower left corners and extents in um. Halos are 10 um.
+
+==================  ======================  ===================================  ========================================
+Macros              Lower left (um)         Extent (um)                          Orientation
+==================  ======================  ===================================  ========================================
+Bank 0 (half 0)     x 10, y 10 and 311      x 10 to 794.48, y 10 to 502.34       Lower MX (pins up), upper R0 (pins down)
+Bank 1 (half 0)     x 10, y 542 and 843     x 10 to 794.48, y 542 to 1034.34     Lower MX, upper R0
+Bank 2 (half 1)     x 1805, y 10 and 311    x 1805 to 2589.48, y 10 to 502.34    Lower MX, upper R0
+Bank 3 (half 1)     x 1805, y 542 and 843   x 1805 to 2589.48, y 542 to 1034.34  Lower MX, upper R0
+Index ways 0 and 1  y 1090, x 580 and 1335  y 1090 to 1309.77                    MX (pins up)
+Index ways 2 and 3  y 1410, x 580 and 1335  y 1410 to 1629.77                    R0 (pins down)
+==================  ======================  ===================================  ========================================
+
+The index ways 0 and 2 span x 580 to 1265.49, and ways 1 and 3 span x 1335
+to 2020.49. Ways 0 and 1 face ways 2 and 3 across the index channel, which
+holds the tag compare. The macros block Metal1 to Metal4, and only Metal5
+crosses a macro.
+
+12.4 Channels and corridors
+---------------------------
+
+The routing channels and their track counts are listed below. Metal2 and
+Metal4 run north-south at a 0.48 um pitch, and Metal3 and Metal5 run
+east-west at 0.42 um. The net counts are estimates from the buses, and the
+track counts are before power straps.
+
+===========================  ==========  ==============  ======  ===============  ====
+Channel                      Width (um)  Layers          Tracks  Nets (estimate)  Use
+===========================  ==========  ==============  ======  ===============  ====
+Bank channel (each of four)  109.66      Metal3, Metal5  522     350              67%
+West corridor                185.52      Metal2, Metal4  772
+East corridor                185.00      Metal2, Metal4  770
+Both corridors (cut)         370.52      Metal2, Metal4  1542    670              43%
+Index channel                100.23      Metal3, Metal5  476
+Strip south of the keep-out  178         Metal3, Metal5  846
+===========================  ==========  ==============  ======  ===============  ====
+
+A horizontal cut through the keep-out band crosses about 670 signal nets
+(lookup and drain read data, store write data and row addresses of both
+halves). They use the two corridors between the log columns and the
+keep-out, which fill to 43%. Each bank channel's mouth fills to about 67%.
+The strip south of the keep-out joins the two columns. These widths are the
+fix of DR-9 in Pipewort-RLB design review.
+
+12.5 Regions and pins
+---------------------
+
+The west ports, staging buffer, store ports, interval unit and lookup merge
+fill the north-west region, x 10 to 580 above the west column. The drain
+and AXI master fill the north-east region, x 2020 to 2590 above the east
+column. APB, BIST, the clock entry and the scan ports sit in the strip north
+of the index, y 1630 to 1990. Core ports are on the west edge beside the
+north-west region, AXI ports on the east edge beside the north-east region,
+and APB, clocks, resets and test ports on the north edge, with the clocks
+near its middle. Signals use Metal1 to Metal5.
+
+13 Power grid and IR drop
+=========================
+
+The grid is Metal1 rails, Metal5 straps and TopMetal1 straps. The Metal5
+straps also cross the macros' Metal4 supply pins. TopMetal2 is left to the
+chip. Each net enters at five TopMetal1 pin shapes under the chip's
+TopMetal2 straps, at the positions below.
+
+====  ==================  ==================
+Net   North edge (x, um)  South edge (x, um)
+====  ==================  ==================
+VDD   433, 1300, 2167     867, 1733
+VSS   867, 1733           433, 1300, 2167
+====  ==================  ==================
+
+The specification's limit is 2% of the supply per rail at 1.25 times the
+virus power. Static drop is linear in current, so this is 1.6% at the
+virus power, 19 mV at 1.2 V. The virus power is estimated at 160 mW at the
+typical corner from the Liberty energies, split as below.
+
+==================================================  ====================
+Part                                                Power (mW, estimate)
+==================================================  ====================
+Macros, every bank busy                             90
+Named registers (staging, pipeline, merge buffer)   13
+Long buses                                          17
+Clock tree and other logic                          40
+Total virus power, typical corner                   160
+==================================================  ====================
+
+At 160 mW each rail carries about 133 mA, which is about 27 mA a tap when
+the taps share it evenly (estimate). The budget is split along the current
+path as below, and the straps are sized for it.
+
+====================================  ==========
+Part of the path                      Share (mV)
+====================================  ==========
+TopMetal1 straps from the taps        6
+Metal5 straps                         5
+Vias and Metal1 rails                 6
+Into the macros' Metal4 supply pins   2
+Total, 1.6% of 1.2 V                  19
+====================================  ==========
+
+The Metal5 strap tracks over the macros are reserved in the first
+floorplan, because the buses need the rest of Metal5. The virus is the
+``+test=workload`` run of under 50,000 cycles, which stores at the highest
+accepted rate with every data bit toggling, keeps every bank busy, sends
+lookups in the free cycles and streams the drain. The IR report gives the
+drop map at 1.25 times the virus power with the hot spots before and after
+each fix. Hot spots are cleared with added straps and vias and by spreading
+clock buffers, with no timing given back.
+
+14 Verification
+===============
+
+The self-checking testbench is written from this specification and the
+interface specification and checks the block against a SystemVerilog
+reference model. Its runs are selected by plusargs, as listed below.
+
+====================  ======================================================================
+Run                   What it exercises
+====================  ======================================================================
++test=directed        Hand-written cases, among them the failing cases of the design review
++test=random +seed=1  Random stores and lookups on a small address set, checked against the
+                      reference model
++test=random +seed=2  As above with a second seed
++test=rollback        Mismatches, rollbacks with lookups in flight, mismatches during a
+                      flush, the watchdog
++test=reset_clk       rst_n alone in mid-traffic, and an access on every port in the first
+                      cycle after it
++test=reset_apb       presetn alone in mid-traffic, and an APB access in the first cycle
+                      after it
++test=bist            BIST requests with an interval open and stores pending, and the BIST
+                      result fields
++test=ecc             Injected single-bit and double-bit errors, poison, and AXI error
+                      responses
++test=workload        Sustained traffic at the rated rates, which prints the figures and is
+                      the power virus
+====================  ======================================================================
+
+The workload run prints four figures, which the specification's limits
+hold as below.
+
+==================  =====  ============================================================
+Figure              Limit  Meaning
+==================  =====  ============================================================
+store_cycles_x100   200    Cycles per placed store, times 100, over the sustained part
+                           of the run
+lookup_cycles_x100  200    Cycles per answered lookup, times 100, over the same part
+drain_cycles_x100   100    Cycles per drained entry, times 100, while a half drains
+lookup_latency_max  7      Largest number of cycles from the accepting edge to the edge
+                           that samples the response
+==================  =====  ============================================================
+
+The failing cases of the design review and the run that covers each are
+kept in Pipewort-RLB design review. The testbench, the models and the flow
+have not yet been run, so the sizes in sections 12 and 13 are derived, not
+measured.
