@@ -12,6 +12,9 @@
     "rtl/rlb_apb.sv",
     "rtl/rlb_regs.sv",
     "rtl/rlb_bist.sv",
+    "rtl/rlb_hash.sv",
+    "rtl/rlb_event_count.sv",
+    "rtl/rlb_merge_buffer.sv",
     "rtl/rlb_staging.sv",
     "rtl/rlb_interval.sv",
     "rtl/rlb_index.sv",
@@ -22,14 +25,35 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.333, "target_ns": 8.333},
-    {"port": "pclk", "period_ns": 25.0, "target_ns": 25.0}
+    {
+      "port": "clk",
+      "period_ns": 8.333,
+      "target_ns": 8.333
+    },
+    {
+      "port": "pclk",
+      "period_ns": 25.0,
+      "target_ns": 25.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "rlb_tb",
-    "files": ["tb/rlb_ref.sv", "tb/rlb_tb.sv"],
+    "files": [
+      "tb/rlb_ref.sv",
+      "tb/rlb_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -47,9 +71,25 @@
   },
   "spec": "doc/spec.rst",
   "model": "tb/rlb_ref.sv",
-  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "Makefile", "sdc": ["constraints/rlb_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": ["A Lightweight Hardware Architecture for Intermittent Computing"]}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/rlb_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "A Lightweight Hardware Architecture for Intermittent Computing"
+    ]
+  }
 }

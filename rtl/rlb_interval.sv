@@ -1,0 +1,561 @@
+// ----------------------------------------------------------------------
+// rlb_interval.sv   Intervals, comparison, rollback, flush and watchdog
+// ----------------------------------------------------------------------
+
+module rlb_interval (
+  input  logic          clk,
+  input  logic          rst_n,
+
+  // Configuration and requests
+  input  logic [15:0]   interval_length,
+  input  logic [15:0]   watchdog_limit,
+  input  logic          flush_request,
+  input  logic          bist_request,
+
+  // Placement and write-back
+  input  logic          place,
+  input  logic          place_new,
+  input  logic          early_end,
+  input  logic          write_done,
+  input  logic          write_half,
+  input  logic          fold_valid,
+  input  logic          fold_half,
+  input  logic [31:0]   lead_signature,
+  input  logic          staging_empty,
+  input  logic          staging_room,
+  input  logic          lead_out_valid,
+  input  logic          log_busy,
+  input  logic          lookup_busy,
+
+  // Checker port
+  input  logic          core_chk_valid,
+  input  logic          chk_out_valid,
+  input  logic          chk_port_ready,
+  input  logic [31:0]   chk_signature,
+  output logic          chk_accept_enable,
+  output logic          chk_fold,
+  output logic          chk_restart,
+
+  // Open interval
+  output logic          open_valid,
+  output logic          open_half,
+  output logic [10:0]   alloc_count,
+  output logic          first_store,
+  output logic          young_half,
+  output logic          store_enable,
+  output logic          lead_accept_enable,
+  output logic          lookup_enable,
+
+  // Drain
+  output logic          drain_start,
+  output logic          drain_half,
+  output logic [10:0]   drain_count,
+  input  logic          drain_active,
+  input  logic          drain_done,
+  input  logic          drain_idle,
+
+  // Index clear and sweep, test
+  output logic          discard,
+  output logic          sweep_start,
+  output logic [1:0]    sweep_discard,
+  input  logic          sweep_busy,
+  output logic          clear_start,
+  input  logic          clear_busy,
+  output logic          flush_merge,
+  output logic          bist_start,
+  input  logic          bist_busy,
+
+  // Status
+  output logic          core_cut,
+  output logic          core_commit,
+  output logic          core_rollback,
+  output logic          ready,
+  output logic          flush_busy,
+  output logic          flush_rolled_back,
+  output logic          bist_active,
+  output logic          count_rollback,
+  output logic          count_early_end,
+  output logic          count_timeout,
+  output logic          count_commit
+);
+
+  // ----------------------------------------------------------------------
+  // States
+  // ----------------------------------------------------------------------
+
+  typedef enum logic [2:0] {
+    HALF_FREE    = 3'd0,
+    HALF_OPEN    = 3'd1,
+    HALF_CLOSED  = 3'd2,
+    HALF_MATCHED = 3'd3,
+    HALF_DRAIN   = 3'd4
+  } half_state_t;
+
+  typedef enum logic [2:0] {
+    MODE_CLEAR    = 3'd0,
+    MODE_NORMAL   = 3'd1,
+    MODE_ROLLBACK = 3'd2,
+    MODE_SWEEP    = 3'd3,
+    MODE_BIST     = 3'd4
+  } mode_t;
+
+  typedef enum logic [2:0] {
+    FLUSH_IDLE    = 3'd0,
+    FLUSH_SETTLE  = 3'd1,
+    FLUSH_PLACE   = 3'd2,
+    FLUSH_WAIT    = 3'd3,
+    FLUSH_RELEASE = 3'd4
+  } flush_t;
+
+  half_state_t state [2];
+  logic [15:0] count [2];
+  logic [10:0] alloc [2];
+  logic [3:0]  inflight [2];
+  mode_t       mode;
+  flush_t      flush_state;
+  logic        flush_is_bist;
+  logic [1:0]  settle;
+  logic        next_half;
+  logic        normal;
+  logic [15:0] length;
+
+  assign normal = mode == MODE_NORMAL;
+  assign length = interval_length == 16'd0 ? 16'd1 : interval_length;
+
+  assign open_valid  = state[open_half] == HALF_OPEN;
+  assign alloc_count = alloc[open_half];
+  assign first_store = count[open_half] == 16'd0;
+  assign young_half  = open_half;
+
+  // ----------------------------------------------------------------------
+  // Interval ends
+  // ----------------------------------------------------------------------
+
+  logic last_store;
+  logic end_by_count;
+  logic end_early;
+  logic end_flush;
+  logic open_now;
+  logic all_empty;
+
+  assign last_store   = {1'b0, count[open_half]} + 17'd1 >= {1'b0, length};
+  assign end_by_count = place & last_store;
+  assign end_early    = early_end & ~place & count[open_half] != 16'd0;
+  assign end_flush    = flush_state == FLUSH_PLACE && staging_empty && !lead_out_valid && !log_busy
+                        && open_valid && count[open_half] != 16'd0 && !place;
+  assign open_now     = normal && state[0] != HALF_OPEN && state[1] != HALF_OPEN
+                        && state[next_half] == HALF_FREE;
+
+  // Both halves empty, apart from an open interval without stores
+  always_comb begin
+    all_empty = staging_empty & ~lead_out_valid & ~log_busy & ~drain_active & drain_idle;
+    for (int h = 0; h < 2; h++) begin
+      all_empty = all_empty & (state[h] == HALF_FREE || (state[h] == HALF_OPEN && count[h] == 16'd0));
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Checker progress and cut
+  // ----------------------------------------------------------------------
+
+  logic        chk_half;
+  logic [15:0] chk_count;
+  logic        compare_pending;
+  logic        compare_half;
+  logic        cut_snapshot;
+  logic        chk_first;
+  logic        hold_chk;
+  logic        chk_live;
+  logic        chk_ended;
+  logic [15:0] chk_length;
+  logic [16:0] accepted;
+  logic [16:0] reachable;
+  logic        cut_now;
+  logic [31:0] chk_saved;
+  logic        rollback_now;
+
+  // The checker's view of its interval is registered: it lags the lead by a
+  // cycle, which only delays an acceptance or a cut.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chk_live   <= 1'b0;
+      chk_ended  <= 1'b0;
+      chk_length <= '0;
+    end else begin
+      chk_live   <= (state[chk_half] == HALF_OPEN || state[chk_half] == HALF_CLOSED) && !cut_now && !rollback_now;
+      chk_ended  <= state[chk_half] == HALF_CLOSED && !cut_now && !rollback_now;
+      chk_length <= count[chk_half];
+    end
+  end
+
+  assign chk_fold   = chk_out_valid;
+  assign chk_restart = chk_first & chk_out_valid;
+
+  // The store port's ready is registered, so the enable looks one store
+  // ahead of every store that may still be accepted.
+  assign accepted  = {1'b0, chk_count} + 17'(chk_out_valid);
+  assign reachable = accepted + 17'(chk_port_ready);
+
+  assign chk_accept_enable = normal && !hold_chk && chk_live && !compare_pending && !cut_snapshot
+                             && reachable < {1'b0, chk_length};
+
+  assign cut_now = normal && !rollback_now && chk_live && chk_ended && !compare_pending
+                   && chk_length != 16'd0 && accepted == {1'b0, chk_length};
+
+  // ----------------------------------------------------------------------
+  // Lead signature of each half
+  // ----------------------------------------------------------------------
+
+  logic [31:0] lead_saved [2];
+  logic        copy_valid;
+  logic        copy_half;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      copy_valid <= 1'b0;
+      copy_half  <= 1'b0;
+    end else begin
+      copy_valid <= fold_valid;
+      copy_half  <= fold_half;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (copy_valid) begin
+      lead_saved[copy_half] <= lead_signature;
+    end
+    if (cut_snapshot) begin
+      chk_saved <= chk_signature;
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Comparison and watchdog
+  // ----------------------------------------------------------------------
+
+  logic        compare_go;
+  logic        compare_equal;
+  logic        mismatch;
+  logic [15:0] watch_count;
+  logic        watch_run;
+  logic        watch_fire;
+  logic        chk_valid_seen;
+  logic        owed;
+  logic        lead_idle;
+
+  assign compare_go    = normal && compare_pending && !cut_snapshot && !copy_valid
+                         && state[compare_half] == HALF_CLOSED && inflight[compare_half] == 4'd0;
+  assign compare_equal = lead_saved[compare_half] == chk_saved;
+  assign mismatch      = compare_go & ~compare_equal;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chk_valid_seen <= 1'b0;
+    end else begin
+      chk_valid_seen <= core_chk_valid;
+    end
+  end
+
+  // The checker is owed a store, or offers one that the lead has not made
+  assign owed      = chk_live && chk_count < chk_length;
+  assign lead_idle = staging_empty & ~lead_out_valid;
+  assign watch_run = normal && !hold_chk && !compare_pending && !chk_out_valid
+                     && (owed || (chk_valid_seen && lead_idle));
+  assign watch_fire = watch_run && watchdog_limit != 16'd0 && watch_count + 16'd1 >= watchdog_limit;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      watch_count <= '0;
+    end else if (!watch_run || watch_fire) begin
+      watch_count <= '0;
+    end else begin
+      watch_count <= watch_count + 1'b1;
+    end
+  end
+
+  assign rollback_now = mismatch | watch_fire;
+
+  // ----------------------------------------------------------------------
+  // Drain start
+  // ----------------------------------------------------------------------
+
+  assign drain_half  = state[1] == HALF_MATCHED;
+  assign drain_start = !drain_active && (state[0] == HALF_MATCHED || state[1] == HALF_MATCHED);
+  assign drain_count = alloc[drain_half];
+
+  // ----------------------------------------------------------------------
+  // Interval state
+  // ----------------------------------------------------------------------
+
+  logic [1:0] discarded;
+  logic       drain_owner;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int h = 0; h < 2; h++) begin
+        state[h]    <= HALF_FREE;
+        count[h]    <= '0;
+        alloc[h]    <= '0;
+        inflight[h] <= '0;
+      end
+      open_half       <= 1'b0;
+      next_half       <= 1'b0;
+      chk_half        <= 1'b0;
+      chk_count       <= '0;
+      compare_pending <= 1'b0;
+      compare_half    <= 1'b0;
+      cut_snapshot    <= 1'b0;
+      chk_first       <= 1'b1;
+      drain_owner     <= 1'b0;
+      discarded       <= '0;
+    end else begin
+      cut_snapshot <= cut_now;
+
+      // Placement
+      if (place) begin
+        count[open_half] <= count[open_half] + 1'b1;
+        if (place_new) begin
+          alloc[open_half] <= alloc[open_half] + 1'b1;
+        end
+      end
+      for (int h = 0; h < 2; h++) begin
+        if (normal) begin
+          inflight[h] <= inflight[h] + 4'(place && open_half == h[0]) - 4'(write_done && write_half == h[0]);
+        end
+      end
+      if (end_by_count || end_early || end_flush) begin
+        state[open_half] <= HALF_CLOSED;
+      end
+
+      // Eager opening of the next half
+      if (open_now) begin
+        state[next_half] <= HALF_OPEN;
+        count[next_half] <= '0;
+        alloc[next_half] <= '0;
+        open_half        <= next_half;
+        next_half        <= ~next_half;
+      end
+
+      // Checker
+      if (cut_now) begin
+        chk_half        <= ~chk_half;
+        chk_count       <= '0;
+        compare_pending <= 1'b1;
+        compare_half    <= chk_half;
+        chk_first       <= 1'b1;
+      end else if (chk_out_valid && normal) begin
+        chk_count <= chk_count + 1'b1;
+        chk_first <= 1'b0;
+      end
+
+      // Comparison
+      if (compare_go && compare_equal) begin
+        state[compare_half] <= HALF_MATCHED;
+        compare_pending     <= 1'b0;
+      end
+
+      // Drain
+      if (drain_start) begin
+        state[drain_half] <= HALF_DRAIN;
+        drain_owner       <= drain_half;
+      end
+      if (drain_done) begin
+        state[drain_owner] <= HALF_FREE;
+      end
+
+      // Rollback discards every interval that is not committed
+      if (rollback_now) begin
+        for (int h = 0; h < 2; h++) begin
+          if (state[h] == HALF_OPEN || state[h] == HALF_CLOSED) begin
+            state[h]     <= HALF_FREE;
+            discarded[h] <= 1'b1;
+          end
+          if (state[h] != HALF_MATCHED && state[h] != HALF_DRAIN) begin
+            count[h]    <= '0;
+            alloc[h]    <= '0;
+            inflight[h] <= '0;
+          end
+        end
+        chk_half        <= compare_pending ? compare_half : chk_half;
+        next_half       <= compare_pending ? compare_half : chk_half;
+        chk_count       <= '0;
+        compare_pending <= 1'b0;
+        chk_first       <= 1'b1;
+      end
+      if (mode == MODE_SWEEP && !sweep_busy && !sweep_start) begin
+        discarded <= '0;
+      end
+      if (mode == MODE_BIST) begin
+        for (int h = 0; h < 2; h++) begin
+          state[h] <= HALF_FREE;
+          count[h] <= '0;
+          alloc[h] <= '0;
+        end
+      end
+    end
+  end
+
+  assign sweep_discard = discarded;
+
+  // ----------------------------------------------------------------------
+  // Modes: clear, rollback and sweep, test
+  // ----------------------------------------------------------------------
+
+  logic       clear_seen;
+  logic       bist_seen;
+  logic [3:0] rollback_wait;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mode          <= MODE_CLEAR;
+      clear_seen    <= 1'b1;
+      bist_seen     <= 1'b0;
+      ready         <= 1'b0;
+      rollback_wait <= '0;
+      discard       <= 1'b0;
+      sweep_start   <= 1'b0;
+      clear_start   <= 1'b0;
+      flush_merge   <= 1'b0;
+      bist_start    <= 1'b0;
+    end else begin
+      discard     <= rollback_now;
+      sweep_start <= 1'b0;
+      clear_start <= 1'b0;
+      flush_merge <= 1'b0;
+      bist_start  <= 1'b0;
+      case (mode)
+        MODE_CLEAR: begin
+          if (clear_busy) begin
+            clear_seen <= 1'b1;
+          end else if (clear_seen && !clear_start) begin
+            mode  <= MODE_NORMAL;
+            ready <= 1'b1;
+          end
+        end
+        MODE_NORMAL: begin
+          if (rollback_now) begin
+            mode          <= MODE_ROLLBACK;
+            rollback_wait <= '0;
+          end else if (flush_state == FLUSH_WAIT && flush_is_bist && all_empty) begin
+            mode       <= MODE_BIST;
+            bist_start <= 1'b1;
+            bist_seen  <= 1'b0;
+          end
+        end
+        // Lookups already accepted finish before the sweep reads the index
+        MODE_ROLLBACK: begin
+          rollback_wait <= rollback_wait + 1'b1;
+          if (rollback_wait[3] && !lookup_busy && !log_busy) begin
+            mode        <= MODE_SWEEP;
+            sweep_start <= 1'b1;
+          end
+        end
+        MODE_SWEEP: begin
+          if (!sweep_busy && !sweep_start) begin
+            mode        <= MODE_NORMAL;
+            flush_merge <= 1'b1;
+          end
+        end
+        default: begin
+          if (bist_busy) begin
+            bist_seen <= 1'b1;
+          end else if (bist_seen) begin
+            mode        <= MODE_CLEAR;
+            clear_start <= 1'b1;
+            clear_seen  <= 1'b0;
+            flush_merge <= 1'b1;
+          end
+        end
+      endcase
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Flush and test requests
+  // ----------------------------------------------------------------------
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flush_state       <= FLUSH_IDLE;
+      flush_is_bist     <= 1'b0;
+      flush_rolled_back <= 1'b0;
+      settle            <= '0;
+      bist_active       <= 1'b0;
+    end else begin
+      case (flush_state)
+        FLUSH_IDLE: begin
+          if ((flush_request || bist_request) && normal && !bist_active) begin
+            flush_state       <= FLUSH_SETTLE;
+            flush_is_bist     <= bist_request;
+            bist_active       <= bist_request;
+            flush_rolled_back <= 1'b0;
+            settle            <= '0;
+          end
+          if (bist_active && mode == MODE_NORMAL && !flush_is_bist) begin
+            bist_active <= 1'b0;
+          end
+        end
+        // Stores accepted before the port closed reach the staging buffer
+        FLUSH_SETTLE: begin
+          settle <= settle + 1'b1;
+          if (settle == 2'd3) begin
+            flush_state <= FLUSH_PLACE;
+          end
+        end
+        FLUSH_PLACE: begin
+          if (staging_empty && !lead_out_valid && !log_busy) begin
+            flush_state <= FLUSH_WAIT;
+          end
+        end
+        FLUSH_WAIT: begin
+          if (all_empty) begin
+            flush_state   <= FLUSH_IDLE;
+            flush_is_bist <= 1'b0;
+          end
+        end
+        default: begin
+          if (normal && !drain_active) begin
+            flush_state   <= FLUSH_IDLE;
+            flush_is_bist <= 1'b0;
+            bist_active   <= 1'b0;
+          end
+        end
+      endcase
+      if (rollback_now && flush_state != FLUSH_IDLE) begin
+        flush_state       <= FLUSH_RELEASE;
+        flush_rolled_back <= 1'b1;
+      end
+    end
+  end
+
+  // The checker keeps going in a test request until the last interval has
+  // been compared, then both ports wait for the test and the clear.
+  assign hold_chk = flush_is_bist && flush_state == FLUSH_WAIT && !chk_live && !compare_pending;
+
+  assign flush_busy         = flush_state != FLUSH_IDLE;
+  assign store_enable       = normal & open_valid;
+  assign lead_accept_enable = normal && flush_state == FLUSH_IDLE && !bist_active && staging_room;
+  assign lookup_enable      = normal;
+
+  // ----------------------------------------------------------------------
+  // Status pulses
+  // ----------------------------------------------------------------------
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_cut      <= 1'b0;
+      core_commit   <= 1'b0;
+      core_rollback <= 1'b0;
+    end else begin
+      core_cut      <= cut_now;
+      core_commit   <= compare_go & compare_equal;
+      core_rollback <= rollback_now;
+    end
+  end
+
+  assign count_rollback  = rollback_now;
+  assign count_timeout   = watch_fire;
+  assign count_early_end = end_early;
+  assign count_commit    = compare_go & compare_equal;
+
+endmodule
