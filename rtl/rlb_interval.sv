@@ -168,8 +168,10 @@ module rlb_interval (
   logic        chk_live;
   logic        chk_ended;
   logic [15:0] chk_length;
-  logic [16:0] accepted;
-  logic [16:0] reachable;
+  logic [16:0] count_plus_one;
+  logic [16:0] count_plus_two;
+  logic        at_end;
+  logic        room;
   logic        cut_now;
   logic [31:0] chk_saved;
   logic        rollback_now;
@@ -192,15 +194,28 @@ module rlb_interval (
   assign chk_restart = chk_first & chk_out_valid;
 
   // The store port's ready is registered, so the enable looks one store
-  // ahead of every store that may still be accepted.
-  assign accepted  = {1'b0, chk_count} + 17'(chk_out_valid);
-  assign reachable = accepted + 17'(chk_port_ready);
+  // ahead of every store that may still be accepted. The sums are formed
+  // from the count alone and the port's valid and ready only select one.
+  assign count_plus_one = {1'b0, chk_count} + 17'd1;
+  assign count_plus_two = {1'b0, chk_count} + 17'd2;
 
-  assign chk_accept_enable = normal && !hold_chk && chk_live && !compare_pending && !cut_snapshot
-                             && reachable < {1'b0, chk_length};
+  always_comb begin
+    case ({chk_out_valid, chk_port_ready})
+      2'b00:   room = {1'b0, chk_count} < {1'b0, chk_length};
+      2'b11:   room = count_plus_two < {1'b0, chk_length};
+      default: room = count_plus_one < {1'b0, chk_length};
+    endcase
+    if (chk_out_valid) begin
+      at_end = count_plus_one == {1'b0, chk_length};
+    end else begin
+      at_end = chk_count == chk_length;
+    end
+  end
+
+  assign chk_accept_enable = normal && !hold_chk && chk_live && !compare_pending && !cut_snapshot && room;
 
   assign cut_now = normal && !rollback_now && chk_live && chk_ended && !compare_pending
-                   && chk_length != 16'd0 && accepted == {1'b0, chk_length};
+                   && chk_length != 16'd0 && at_end;
 
   // ----------------------------------------------------------------------
   // Lead signature of each half
@@ -237,8 +252,15 @@ module rlb_interval (
   logic        compare_equal;
   logic        mismatch;
   logic [15:0] watch_count;
+  logic        watch_cause;
+  logic        watch_cause_q;
   logic        watch_run;
+  logic        watch_restart;
+  logic        watch_due;
   logic        watch_fire;
+  logic        watch_on;
+  logic        watch_short;
+  logic [15:0] watch_threshold;
   logic        chk_valid_seen;
   logic        owed;
   logic        lead_idle;
@@ -257,19 +279,37 @@ module rlb_interval (
   end
 
   // The checker is owed a store, or offers one that the lead has not made
-  assign owed      = chk_live && chk_count < chk_length;
-  assign lead_idle = staging_empty & ~lead_out_valid;
-  assign watch_run = normal && !hold_chk && !compare_pending && !chk_out_valid
-                     && (owed || (chk_valid_seen && lead_idle));
-  assign watch_fire = watch_run && watchdog_limit != 16'd0 && watch_count + 16'd1 >= watchdog_limit;
+  assign owed        = chk_live && chk_count < chk_length;
+  assign lead_idle   = staging_empty & ~lead_out_valid;
+  assign watch_cause = owed || (chk_valid_seen && lead_idle);
+
+  // The cause is registered, so the count runs a cycle behind it, while the
+  // flags that stop it act at once. The limit check is made a cycle ahead
+  // against the limit less two, so the fire is an AND of flops.
+  assign watch_run     = watch_cause_q && normal && !hold_chk && !compare_pending && !chk_out_valid;
+  assign watch_fire    = watch_run && watch_due && watch_on;
+  assign watch_restart = !watch_run || watch_fire;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      watch_count <= '0;
-    end else if (!watch_run || watch_fire) begin
-      watch_count <= '0;
+      watch_cause_q   <= 1'b0;
+      watch_count     <= '0;
+      watch_due       <= 1'b0;
+      watch_on        <= 1'b0;
+      watch_short     <= 1'b0;
+      watch_threshold <= '0;
     end else begin
-      watch_count <= watch_count + 1'b1;
+      watch_cause_q   <= watch_cause;
+      watch_on        <= watchdog_limit != 16'd0;
+      watch_short     <= watchdog_limit <= 16'd1;
+      watch_threshold <= watchdog_limit <= 16'd1 ? 16'd0 : watchdog_limit - 16'd2;
+      if (watch_restart) begin
+        watch_count <= '0;
+        watch_due   <= watch_short;
+      end else begin
+        watch_count <= watch_count + 1'b1;
+        watch_due   <= watch_short || watch_count >= watch_threshold;
+      end
     end
   end
 

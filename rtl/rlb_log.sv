@@ -480,66 +480,72 @@ module rlb_log #(
 
   localparam int QUEUE = 6;
 
-  write_t     queue [QUEUE];
+  write_t           queue [QUEUE];
   logic [QUEUE-1:0] queue_valid;
-  logic [3:0] queue_count;
-  logic [2:0] queue_head;
-  logic [2:0] queue_tail;
-  write_t     queue_front;
-  logic       write_valid;
-  logic       write_half_q;
-  logic       write_new_q;
-  logic [8:0] write_set_q;
+  logic [3:0]       queue_count;
+  write_t           queue_in;
+  logic [QUEUE-1:0] valid_above;
+  logic [QUEUE-1:0] valid_below;
+  logic [QUEUE-1:0] queue_fill;
+  logic [QUEUE-1:0] queue_load;
+  logic             write_valid;
+  logic             write_half_q;
+  logic             write_new_q;
+  logic [8:0]       write_set_q;
 
-  assign queue_front = queue[queue_head];
-  assign queue_bank  = queue_front.slot[10:9];
-  assign queue_issue = queue_count != 4'd0 && !block_next && !discard;
+  // The queue shifts towards entry 0, so the next write always comes from
+  // the same flops and needs no read multiplexer. Valid is a thermometer.
+  assign queue_bank  = queue[0].slot[10:9];
+  assign queue_issue = queue_valid[0] & ~block_next & ~discard;
+
+  assign queue_in = '{entry: {m_store.way, merged_strb, m_addr, merged_data},
+                      poison: old_poison, is_new: m_store.is_new,
+                      slot: m_store.slot, set: m_store.set};
+
+  // A merged entry joins behind the last valid one, which moves down a
+  // place in a cycle that issues
+  assign valid_above = {1'b0, queue_valid[QUEUE-1:1]};
+  assign valid_below = {queue_valid[QUEUE-2:0], 1'b1};
+  assign queue_fill  = queue_issue ? {QUEUE{merge_step}} & queue_valid & ~valid_above
+                                   : {QUEUE{merge_step}} & ~queue_valid & valid_below;
+  assign queue_load  = queue_fill | ({QUEUE{queue_issue}} & valid_above);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_count <= '0;
-      queue_head  <= '0;
-      queue_tail  <= '0;
       queue_valid <= '0;
     end else if (discard) begin
       queue_count <= '0;
-      queue_head  <= '0;
-      queue_tail  <= '0;
       queue_valid <= '0;
     end else begin
       queue_count <= queue_count + 4'(merge_step) - 4'(queue_issue);
-      if (merge_step) begin
-        queue_tail <= queue_tail == 3'(QUEUE - 1) ? 3'd0 : queue_tail + 1'b1;
-      end
-      if (queue_issue) begin
-        queue_head <= queue_head == 3'(QUEUE - 1) ? 3'd0 : queue_head + 1'b1;
-      end
-      for (int k = 0; k < QUEUE; k++) begin
-        if (merge_step && queue_tail == 3'(k)) begin
-          queue_valid[k] <= 1'b1;
-        end else if (queue_issue && queue_head == 3'(k)) begin
-          queue_valid[k] <= 1'b0;
-        end
+      if (merge_step && !queue_issue) begin
+        queue_valid <= {queue_valid[QUEUE-2:0], 1'b1};
+      end else if (queue_issue && !merge_step) begin
+        queue_valid <= {1'b0, queue_valid[QUEUE-1:1]};
       end
     end
   end
 
   for (genvar k = 0; k < QUEUE; k++) begin : g_queue
-    logic queue_clk;
+    logic   queue_clk;
+    write_t queue_q;
 
     rlb_clock_gate u_gate (
       .clk         (clk),
-      .enable      (merge_step && queue_tail == 3'(k)),
+      .enable      (queue_load[k]),
       .test_enable (scan_en),
       .gated_clk   (queue_clk)
     );
 
-    write_t queue_q;
-
-    always_ff @(posedge queue_clk) begin
-      queue_q <= '{entry: {m_store.way, merged_strb, m_addr, merged_data},
-                   poison: old_poison, is_new: m_store.is_new,
-                   slot: m_store.slot, set: m_store.set};
+    if (k == QUEUE - 1) begin : g_last
+      always_ff @(posedge queue_clk) begin
+        queue_q <= queue_in;
+      end
+    end else begin : g_inner
+      always_ff @(posedge queue_clk) begin
+        queue_q <= queue_fill[k] ? queue_in : queue[k+1];
+      end
     end
 
     assign queue[k] = queue_q;
@@ -566,7 +572,7 @@ module rlb_log #(
   logic         write_clk;
 
   rlb_ecc_enc u_encode (
-    .data  (queue_front.entry),
+    .data  (queue[0].entry),
     .check (check)
   );
 
@@ -581,7 +587,7 @@ module rlb_log #(
       end
     end
     // A poisoned entry gets check bits 0 and 1 inverted
-    code_word = {check ^ {6'b0, {2{queue_front.poison}}}, queue_front.entry} ^ flip;
+    code_word = {check ^ {6'b0, {2{queue[0].poison}}}, queue[0].entry} ^ flip;
   end
 
   assign inject_consumed = queue_issue & inject_armed;
@@ -614,19 +620,19 @@ module rlb_log #(
         request_we[b] <= queue_issue && queue_bank == 2'(b);
       end
       write_valid  <= queue_issue;
-      write_half_q <= queue_front.slot[10];
-      write_new_q  <= queue_issue & queue_front.is_new;
+      write_half_q <= queue[0].slot[10];
+      write_new_q  <= queue_issue & queue[0].is_new;
     end
   end
 
   always_ff @(posedge clk) begin
-    write_set_q <= queue_front.set;
+    write_set_q <= queue[0].set;
   end
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 4; b++) begin
       if (queue_issue && queue_bank == 2'(b)) begin
-        request_row[b] <= queue_front.slot[8:0];
+        request_row[b] <= queue[0].slot[8:0];
       end else if (advance && need_read && head_bank == 2'(b)) begin
         request_row[b] <= head.slot[8:0];
       end else if (drain_issue && drain_half == b[1] && drain_banks[b[0]]) begin
@@ -636,13 +642,10 @@ module rlb_log #(
   end
 
   // New index entry, written on the edge of its log write
-  logic [8:0] front_set;
-
-  assign front_set = queue_front.set;
-  assign new_valid = queue_issue & queue_front.is_new;
-  assign new_way   = queue_front.entry[102:101];
-  assign new_set   = front_set;
-  assign new_word  = {1'b1, queue_front.entry[92:73], queue_front.slot};
+  assign new_valid = queue_issue & queue[0].is_new;
+  assign new_way   = queue[0].entry[102:101];
+  assign new_set   = queue[0].set;
+  assign new_word  = {1'b1, queue[0].entry[92:73], queue[0].slot};
 
   assign release_head = write_valid;
   assign write_done   = write_valid;

@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------
-// rlb_store_port.sv   Store input skid buffer and CRC-32 signature
+// rlb_store_port.sv   Store input register and CRC-32 signature
 // ----------------------------------------------------------------------
 
 module rlb_store_port (
@@ -14,7 +14,6 @@ module rlb_store_port (
   input  logic        accept_enable,
 
   output logic        out_valid,
-  input  logic        out_ready,
   output logic [31:0] out_addr,
   output logic [63:0] out_data,
   output logic [7:0]  out_strb,
@@ -29,66 +28,43 @@ module rlb_store_port (
 );
 
   // ----------------------------------------------------------------------
-  // Skid buffer
+  // Input register
   // ----------------------------------------------------------------------
 
-  logic [28:0] entry_addr [2];
-  logic [63:0] entry_data [2];
-  logic [7:0]  entry_strb [2];
-  logic        write_pointer;
-  logic        read_pointer;
-  logic [1:0]  count;
-  logic        push;
-  logic        pop;
-  logic [1:0]  count_next;
+  // The port is sampled on every edge and the acceptance is worked out one
+  // stage later from the ready shown with it. Valid then drives one flop
+  // instead of the enables of the whole register.
+  logic        offered;
+  logic        ready_before;
+  logic [28:0] input_addr;
+  logic [63:0] input_data;
+  logic [7:0]  input_strb;
 
-  assign push = core_valid & core_ready & ~flush_pipe;
-  assign pop  = out_valid & out_ready & ~flush_pipe;
-
-  always_comb begin
-    if (flush_pipe) begin
-      count_next = 2'd0;
-    end else begin
-      count_next = count + 2'(push) - 2'(pop);
-    end
-  end
-
-  // Store data, captured at the edge
   always_ff @(posedge clk) begin
-    if (push) begin
-      entry_addr[write_pointer] <= core_addr[31:3];
-      entry_data[write_pointer] <= core_data;
-      entry_strb[write_pointer] <= core_strb;
-    end
+    input_addr <= core_addr[31:3];
+    input_data <= core_data;
+    input_strb <= core_strb;
   end
 
-  // Pointers and ready
-  // Ready is only raised while a store on the next edge is sure to find room,
-  // so a ready that was high is honoured even when out_ready is low.
+  // A store taken on an edge always finds room downstream, so ready only
+  // follows the enable, which looks ahead of the stores still to come.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_pointer <= 1'b0;
-      read_pointer  <= 1'b0;
-      count         <= 2'd0;
-      core_ready    <= 1'b0;
+      offered      <= 1'b0;
+      ready_before <= 1'b0;
+      core_ready   <= 1'b0;
     end else begin
-      if (flush_pipe) begin
-        write_pointer <= 1'b0;
-        read_pointer  <= 1'b0;
-      end else begin
-        write_pointer <= write_pointer ^ push;
-        read_pointer  <= read_pointer ^ pop;
-      end
-      count      <= count_next;
-      core_ready <= accept_enable & ~count_next[1];
+      offered      <= core_valid;
+      ready_before <= core_ready & ~flush_pipe;
+      core_ready   <= accept_enable;
     end
   end
 
   // Downstream stream
-  assign out_valid = count != 2'd0;
-  assign out_addr  = {entry_addr[read_pointer], 3'b000};
-  assign out_data  = entry_data[read_pointer];
-  assign out_strb  = entry_strb[read_pointer];
+  assign out_valid = offered & ready_before;
+  assign out_addr  = {input_addr, 3'b000};
+  assign out_data  = input_data;
+  assign out_strb  = input_strb;
 
   // ----------------------------------------------------------------------
   // Signature
