@@ -52,6 +52,9 @@
     "top": "rlb_tb",
     "files": [
       "tb/rlb_ref.sv",
+      "tb/rlb_cores.sv",
+      "tb/rlb_axi_mem.sv",
+      "tb/rlb_apb_driver.sv",
       "tb/rlb_tb.sv"
     ],
     "inc": [],
@@ -61,6 +64,7 @@
       "+test=directed",
       "+test=random +seed=1",
       "+test=random +seed=2",
+      "+test=random +seed=3",
       "+test=rollback",
       "+test=reset_clk",
       "+test=reset_apb",

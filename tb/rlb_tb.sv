@@ -1,0 +1,1445 @@
+// ----------------------------------------------------------------------
+// rlb_tb.sv   Top-level self-checking testbench
+// ----------------------------------------------------------------------
+
+module rlb_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // ----------------------------------------------------------------------
+  // Register map
+  // ----------------------------------------------------------------------
+
+  localparam logic [11:0] ADDR_ID         = 12'h000;
+  localparam logic [11:0] ADDR_CTRL       = 12'h004;
+  localparam logic [11:0] ADDR_STATUS     = 12'h008;
+  localparam logic [11:0] ADDR_INTERVAL   = 12'h00C;
+  localparam logic [11:0] ADDR_WATCHDOG   = 12'h010;
+  localparam logic [11:0] ADDR_INJECT     = 12'h014;
+  localparam logic [11:0] ADDR_CORRECTED  = 12'h020;
+  localparam logic [11:0] ADDR_UNCORRECT  = 12'h024;
+  localparam logic [11:0] ADDR_INDEX_ERR  = 12'h028;
+  localparam logic [11:0] ADDR_ROLLBACKS  = 12'h02C;
+  localparam logic [11:0] ADDR_EARLY_ENDS = 12'h030;
+  localparam logic [11:0] ADDR_AXI_ERR    = 12'h034;
+  localparam logic [11:0] ADDR_TIMEOUTS   = 12'h038;
+  localparam logic [11:0] ADDR_COMMITS    = 12'h03C;
+
+  localparam int STATUS_READY       = 0;
+  localparam int STATUS_FLUSH_BUSY  = 1;
+  localparam int STATUS_ROLLED_BACK = 2;
+  localparam int STATUS_BIST_BUSY   = 3;
+  localparam int STATUS_BIST_DONE   = 4;
+  localparam int STATUS_BIST_PASS   = 5;
+
+  localparam real PCLK_PERIOD_NS = 25.0;
+
+  // ----------------------------------------------------------------------
+  // Clocks and resets
+  // ----------------------------------------------------------------------
+
+  real  period_ns;
+  logic clk;
+  logic pclk;
+  logic rst_n;
+  logic presetn;
+
+  initial begin
+    period_ns = 8.333;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk = 1'b0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // pclk starts off phase, it is asynchronous to clk
+  initial begin
+    pclk = 1'b0;
+    #3.7;
+    forever #(PCLK_PERIOD_NS / 2.0) pclk = ~pclk;
+  end
+
+  // ----------------------------------------------------------------------
+  // Block ports
+  // ----------------------------------------------------------------------
+
+  logic [7:0]  scan_out;
+
+  logic        core_lead_valid;
+  logic        core_lead_ready;
+  logic [31:0] core_lead_addr;
+  logic [63:0] core_lead_data;
+  logic [7:0]  core_lead_strb;
+  logic        core_chk_valid;
+  logic        core_chk_ready;
+  logic [31:0] core_chk_addr;
+  logic [63:0] core_chk_data;
+  logic [7:0]  core_chk_strb;
+  logic        core_lkup_valid;
+  logic        core_lkup_ready;
+  logic [28:0] core_lkup_addr;
+  logic        core_lkup_rsp_valid;
+  logic [63:0] core_lkup_rsp_data;
+  logic [7:0]  core_lkup_rsp_mask;
+  logic        core_lkup_rsp_err;
+  logic        core_cut;
+  logic        core_commit;
+  logic        core_rollback;
+
+  logic        m_axi_awvalid;
+  logic        m_axi_awready;
+  logic [31:0] m_axi_awaddr;
+  logic [7:0]  m_axi_awlen;
+  logic [2:0]  m_axi_awsize;
+  logic [1:0]  m_axi_awburst;
+  logic        m_axi_wvalid;
+  logic        m_axi_wready;
+  logic [63:0] m_axi_wdata;
+  logic [7:0]  m_axi_wstrb;
+  logic        m_axi_wlast;
+  logic        m_axi_bvalid;
+  logic        m_axi_bready;
+  logic [1:0]  m_axi_bresp;
+
+  logic        apb_psel;
+  logic        apb_penable;
+  logic        apb_pwrite;
+  logic [11:0] apb_paddr;
+  logic [31:0] apb_pwdata;
+  logic [31:0] apb_prdata;
+  logic        apb_pready;
+  logic        apb_pslverr;
+
+  rlb dut (
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .pclk                (pclk),
+    .presetn             (presetn),
+    .test_mode           (1'b0),
+    .scan_en             (1'b0),
+    .scan_in             (8'h00),
+    .scan_out            (scan_out),
+    .core_lead_valid     (core_lead_valid),
+    .core_lead_ready     (core_lead_ready),
+    .core_lead_addr      (core_lead_addr),
+    .core_lead_data      (core_lead_data),
+    .core_lead_strb      (core_lead_strb),
+    .core_chk_valid      (core_chk_valid),
+    .core_chk_ready      (core_chk_ready),
+    .core_chk_addr       (core_chk_addr),
+    .core_chk_data       (core_chk_data),
+    .core_chk_strb       (core_chk_strb),
+    .core_lkup_valid     (core_lkup_valid),
+    .core_lkup_ready     (core_lkup_ready),
+    .core_lkup_addr      (core_lkup_addr),
+    .core_lkup_rsp_valid (core_lkup_rsp_valid),
+    .core_lkup_rsp_data  (core_lkup_rsp_data),
+    .core_lkup_rsp_mask  (core_lkup_rsp_mask),
+    .core_lkup_rsp_err   (core_lkup_rsp_err),
+    .core_cut            (core_cut),
+    .core_commit         (core_commit),
+    .core_rollback       (core_rollback),
+    .m_axi_awvalid       (m_axi_awvalid),
+    .m_axi_awready       (m_axi_awready),
+    .m_axi_awaddr        (m_axi_awaddr),
+    .m_axi_awlen         (m_axi_awlen),
+    .m_axi_awsize        (m_axi_awsize),
+    .m_axi_awburst       (m_axi_awburst),
+    .m_axi_wvalid        (m_axi_wvalid),
+    .m_axi_wready        (m_axi_wready),
+    .m_axi_wdata         (m_axi_wdata),
+    .m_axi_wstrb         (m_axi_wstrb),
+    .m_axi_wlast         (m_axi_wlast),
+    .m_axi_bvalid        (m_axi_bvalid),
+    .m_axi_bready        (m_axi_bready),
+    .m_axi_bresp         (m_axi_bresp),
+    .apb_psel            (apb_psel),
+    .apb_penable         (apb_penable),
+    .apb_pwrite          (apb_pwrite),
+    .apb_paddr           (apb_paddr),
+    .apb_pwdata          (apb_pwdata),
+    .apb_prdata          (apb_prdata),
+    .apb_pready          (apb_pready),
+    .apb_pslverr         (apb_pslverr)
+  );
+
+  // ----------------------------------------------------------------------
+  // Bench models
+  // ----------------------------------------------------------------------
+
+  rlb_cores u_cores (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .core_lead_valid (core_lead_valid),
+    .core_lead_ready (core_lead_ready),
+    .core_lead_addr  (core_lead_addr),
+    .core_lead_data  (core_lead_data),
+    .core_lead_strb  (core_lead_strb),
+    .core_chk_valid  (core_chk_valid),
+    .core_chk_ready  (core_chk_ready),
+    .core_chk_addr   (core_chk_addr),
+    .core_chk_data   (core_chk_data),
+    .core_chk_strb   (core_chk_strb),
+    .core_lkup_valid (core_lkup_valid),
+    .core_lkup_ready (core_lkup_ready),
+    .core_lkup_addr  (core_lkup_addr),
+    .core_cut        (core_cut),
+    .core_commit     (core_commit),
+    .core_rollback   (core_rollback)
+  );
+
+  rlb_axi_mem u_axi (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .m_axi_awvalid (m_axi_awvalid),
+    .m_axi_awready (m_axi_awready),
+    .m_axi_awaddr  (m_axi_awaddr),
+    .m_axi_wvalid  (m_axi_wvalid),
+    .m_axi_wready  (m_axi_wready),
+    .m_axi_wdata   (m_axi_wdata),
+    .m_axi_wstrb   (m_axi_wstrb),
+    .m_axi_bvalid  (m_axi_bvalid),
+    .m_axi_bready  (m_axi_bready),
+    .m_axi_bresp   (m_axi_bresp)
+  );
+
+  rlb_apb_driver u_apb (
+    .pclk        (pclk),
+    .presetn     (presetn),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr)
+  );
+
+  rlb_ref u_ref (
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .pclk                (pclk),
+    .presetn             (presetn),
+    .core_lead_valid     (core_lead_valid),
+    .core_lead_ready     (core_lead_ready),
+    .core_lead_addr      (core_lead_addr),
+    .core_lead_data      (core_lead_data),
+    .core_lead_strb      (core_lead_strb),
+    .core_chk_valid      (core_chk_valid),
+    .core_chk_ready      (core_chk_ready),
+    .core_chk_addr       (core_chk_addr),
+    .core_chk_data       (core_chk_data),
+    .core_chk_strb       (core_chk_strb),
+    .core_lkup_valid     (core_lkup_valid),
+    .core_lkup_ready     (core_lkup_ready),
+    .core_lkup_addr      (core_lkup_addr),
+    .core_lkup_rsp_valid (core_lkup_rsp_valid),
+    .core_lkup_rsp_data  (core_lkup_rsp_data),
+    .core_lkup_rsp_mask  (core_lkup_rsp_mask),
+    .core_lkup_rsp_err   (core_lkup_rsp_err),
+    .core_cut            (core_cut),
+    .core_commit         (core_commit),
+    .core_rollback       (core_rollback),
+    .m_axi_awvalid       (m_axi_awvalid),
+    .m_axi_awready       (m_axi_awready),
+    .m_axi_awaddr        (m_axi_awaddr),
+    .m_axi_awlen         (m_axi_awlen),
+    .m_axi_awsize        (m_axi_awsize),
+    .m_axi_awburst       (m_axi_awburst),
+    .m_axi_wvalid        (m_axi_wvalid),
+    .m_axi_wready        (m_axi_wready),
+    .m_axi_wdata         (m_axi_wdata),
+    .m_axi_wstrb         (m_axi_wstrb),
+    .m_axi_wlast         (m_axi_wlast),
+    .m_axi_bvalid        (m_axi_bvalid),
+    .m_axi_bready        (m_axi_bready),
+    .m_axi_bresp         (m_axi_bresp),
+    .apb_psel            (apb_psel),
+    .apb_penable         (apb_penable),
+    .apb_pwrite          (apb_pwrite),
+    .apb_paddr           (apb_paddr),
+    .apb_pwdata          (apb_pwdata),
+    .apb_prdata          (apb_prdata),
+    .apb_pready          (apb_pready),
+    .apb_pslverr         (apb_pslverr)
+  );
+
+  // ----------------------------------------------------------------------
+  // Run state
+  // ----------------------------------------------------------------------
+
+  string  test_name;
+  int     seed;
+  int     errors;
+  longint cycle;
+  longint cycle_limit;
+  string  case_name;
+  int     case_errors;
+  int     cases_run;
+  int     cases_failed;
+
+  function automatic int total_errors();
+    return errors + u_ref.errors + u_apb.errors;
+  endfunction
+
+  function automatic void fail(string text);
+    errors++;
+    $display("CHECK FAIL  cycle %0d  %s", cycle, text);
+  endfunction
+
+  always @(posedge clk) begin
+    cycle++;
+    if (cycle > cycle_limit) begin
+      $display("CHECK FAIL  run watchdog: %0d clk cycles without finishing (case %s)", cycle_limit, case_name);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  // Outputs that steer the cores and the fabric must be known once reset has acted.
+  always @(posedge clk)
+    if (rst_n && cycle > 4
+        && $isunknown({core_lead_ready, core_chk_ready, core_lkup_ready, core_lkup_rsp_valid, core_cut,
+                       core_commit, core_rollback, m_axi_awvalid, m_axi_wvalid, m_axi_bready}))
+      fail("a control output of the block is unknown");
+
+  task automatic case_begin(string name);
+    case_name   = name;
+    case_errors = total_errors();
+    $display("CASE %s  start at cycle %0d", name, cycle);
+  endtask
+
+  task automatic case_end(bit reached);
+    if (!reached)
+      fail($sformatf("case %s did not reach the condition it exists for", case_name));
+    cases_run++;
+    if (total_errors() != case_errors)
+      cases_failed++;
+    $display("CASE %s  %s", case_name, total_errors() == case_errors ? "PASS" : "FAIL");
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Common steps
+  // ----------------------------------------------------------------------
+
+  task automatic cycles(int n);
+    repeat (n) @(posedge clk);
+  endtask
+
+  task automatic apb_write(logic [11:0] addr, logic [31:0] data);
+    u_apb.write(addr, data);
+  endtask
+
+  task automatic apb_read(logic [11:0] addr, output logic [31:0] data);
+    u_apb.read(addr, data);
+  endtask
+
+  task automatic configure(int interval, int watchdog);
+    apb_write(ADDR_INTERVAL, interval);
+    apb_write(ADDR_WATCHDOG, watchdog);
+  endtask
+
+  function automatic logic [63:0] random_data();
+    return {$urandom, $urandom};
+  endfunction
+
+  function automatic void store(logic [28:0] dword, logic [63:0] data, logic [7:0] strb);
+    u_cores.push({dword, 3'b000}, data, strb);
+  endfunction
+
+  task automatic wait_sent(int limit);
+    int waited;
+    waited = 0;
+    while (!u_cores.all_sent() && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!u_cores.all_sent())
+      fail($sformatf("stores not all sent after %0d cycles (lead %0d of %0d, checker %0d)", limit,
+                     u_cores.lead_index(), u_cores.program_size(), u_cores.chk_index()));
+  endtask
+
+  task automatic wait_lookups(int limit);
+    int waited;
+    waited = 0;
+    while (u_cores.lookups_waiting() != 0 && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    cycles(10);
+  endtask
+
+  // Flush and wait for FLUSH_BUSY to fall. Returns the STATUS word.
+  task automatic flush(int limit, output logic [31:0] status);
+    int waited;
+    int position;
+    longint start;
+
+    start = cycle;
+    apb_write(ADDR_CTRL, 32'h1);
+    position = u_ref.flush_position;
+    do begin
+      cycles(20);
+      apb_read(ADDR_STATUS, status);
+    end while (status[STATUS_FLUSH_BUSY] && cycle - start < limit);
+    if (status[STATUS_FLUSH_BUSY])
+      fail($sformatf("flush still busy after %0d cycles", limit));
+    if (status[STATUS_ROLLED_BACK] != u_ref.flush_rolled_back && !u_ref.flush_rb_maybe)
+      fail($sformatf("STATUS.FLUSH_ROLLED_BACK is %0b, expected %0b", status[STATUS_ROLLED_BACK],
+                     u_ref.flush_rolled_back));
+    if (!status[STATUS_ROLLED_BACK] && u_ref.undrained_below(position) != 0)
+      fail($sformatf("flush complete with %0d accepted stores not in memory", u_ref.undrained_below(position)));
+  endtask
+
+  // Flush until a request completes without a rollback.
+  task automatic flush_clean(int limit);
+    logic [31:0] status;
+    int attempts;
+    attempts = 0;
+    do begin
+      wait_sent(limit);
+      flush(limit, status);
+      attempts++;
+    end while (status[STATUS_ROLLED_BACK] && attempts < 4);
+    wait_sent(limit);
+    if (!u_cores.all_sent() || u_ref.unresolved() != 0 || u_ref.drain_left() != 0) begin
+      flush(limit, status);
+      if (status[STATUS_ROLLED_BACK])
+        fail("flush rolled back with no corrupted store left");
+    end
+  endtask
+
+  // Memory against the reference image, both ways.
+  task automatic check_memory();
+    int          mismatches;
+    logic [31:0] addr;
+    logic [7:0]  want;
+    logic [7:0]  got;
+    bit          present_ref;
+    bit          present_mem;
+
+    mismatches = 0;
+    foreach (u_ref.image[a]) begin
+      want = u_ref.image_byte(a, present_ref);
+      got  = u_axi.peek(a, present_mem);
+      if (!present_mem || got != want) begin
+        mismatches++;
+        if (mismatches <= 8)
+          fail($sformatf("memory byte %h is %h (written %0b), expected %h", a, got, present_mem, want));
+      end
+    end
+    foreach (u_axi.memory[a]) begin
+      addr = a;
+      if (!u_ref.image.exists(addr)) begin
+        mismatches++;
+        if (mismatches <= 8)
+          fail($sformatf("memory byte %h written, no committed store holds it", addr));
+      end
+    end
+    $display("INFO  memory image %0d bytes, %0d mismatches", u_ref.image.size(), mismatches);
+  endtask
+
+  task automatic read_counts();
+    logic [31:0] value;
+    apb_read(ADDR_CORRECTED, value);
+    apb_read(ADDR_UNCORRECT, value);
+    apb_read(ADDR_INDEX_ERR, value);
+    apb_read(ADDR_ROLLBACKS, value);
+    apb_read(ADDR_EARLY_ENDS, value);
+    apb_read(ADDR_AXI_ERR, value);
+    apb_read(ADDR_TIMEOUTS, value);
+    apb_read(ADDR_COMMITS, value);
+    apb_read(ADDR_STATUS, value);
+  endtask
+
+  task automatic read_count(logic [11:0] addr, output logic [31:0] value);
+    apb_read(addr, value);
+  endtask
+
+  task automatic quiet_axi();
+    u_axi.aw_stall_pct = 0;
+    u_axi.w_stall_pct  = 0;
+    u_axi.b_delay_max  = 0;
+    u_axi.hold_off     = 0;
+  endtask
+
+  task automatic quiet_cores();
+    u_cores.slip         = 4;
+    u_cores.lead_gap_pct = 0;
+    u_cores.chk_gap_pct  = 0;
+    u_cores.lookup_mode  = 0;
+    u_cores.lookup_pct   = 0;
+  endtask
+
+  task automatic wait_ready(int limit);
+    int waited;
+    waited = 0;
+    while (!core_lead_ready && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!core_lead_ready)
+      fail($sformatf("lead port not ready %0d cycles after reset", limit));
+  endtask
+
+  // Both resets from time zero, released on their own clocks.
+  task automatic power_on();
+    rst_n   = 1'b0;
+    presetn = 1'b0;
+    cycles(20);
+    #1.3 rst_n = 1'b1;
+    @(posedge pclk);
+    #2.1 presetn = 1'b1;
+    wait_ready(2000);
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Directed cases
+  // ----------------------------------------------------------------------
+
+  task automatic case_registers();
+    logic [31:0] value;
+    case_begin("registers after reset");
+    apb_read(ADDR_ID, value);
+    apb_read(ADDR_INTERVAL, value);
+    if (value != 256)
+      fail($sformatf("INTERVAL resets to %0d", value));
+    apb_read(ADDR_WATCHDOG, value);
+    if (value != 4096)
+      fail($sformatf("WATCHDOG resets to %0d", value));
+    apb_read(ADDR_INJECT, value);
+    if (value != 0)
+      fail($sformatf("INJECT resets to %h", value));
+    read_counts();
+    apb_read(ADDR_STATUS, value);
+    if (value != 32'h1)
+      fail($sformatf("STATUS after reset is %h, expected READY alone", value));
+    apb_read(12'h018, value);
+    apb_read(12'h040, value);
+    apb_write(12'hFFC, 32'hFFFF_FFFF);
+    apb_read(12'h01C, value);
+    apb_write(ADDR_INTERVAL, 32'h0);
+    apb_read(ADDR_INTERVAL, value);
+    if (value != 1)
+      fail($sformatf("INTERVAL written 0 reads %0d", value));
+    apb_write(ADDR_INTERVAL, 32'hABCD_0123);
+    apb_read(ADDR_INTERVAL, value);
+    if (value != 32'h0123)
+      fail($sformatf("INTERVAL written ABCD0123 reads %h", value));
+    case_end(1);
+  endtask
+
+  task automatic case_merges();
+    logic [28:0] region;
+    case_begin("merges and youngest bytes");
+    configure(16, 4096);
+    u_cores.slip        = 3;
+    u_cores.lookup_mode = 1;
+    u_cores.lookup_pct  = 50;
+    u_cores.lookup_span = 4;
+    region = 29'h0100_0000;
+    u_cores.lookup_region = region;
+    for (int n = 0; n < 120; n++)
+      store(region + 29'($urandom_range(3, 0)), random_data(), 8'($urandom_range(255, 1)));
+    wait_sent(4000);
+    flush_clean(8000);
+    check_memory();
+    quiet_cores();
+    case_end(u_cores.commits_seen >= 7);
+  endtask
+
+  task automatic case_dr1();
+    logic [28:0] x;
+    case_begin("DR-1 back-to-back byte stores");
+    configure(64, 4096);
+    x = 29'h0200_0010;
+    for (int round = 0; round < 3; round++) begin
+      for (int b = 0; b < 8; b++) begin
+        store(x, random_data(), 8'(1 << b));
+        u_cores.lookup(x);
+      end
+      for (int b = 7; b >= 0; b--)
+        store(x + 29'(round), random_data(), 8'(1 << b) | 8'(1 << ((b + 3) % 8)));
+    end
+    wait_sent(2000);
+    wait_lookups(200);
+    flush_clean(4000);
+    check_memory();
+    case_end(1);
+  endtask
+
+  task automatic case_merge_buffer();
+    logic [28:0] base;
+    case_begin("5.1 merge buffer X,A,B,C then P to Y, S to X");
+    configure(64, 4096);
+    base = 29'h0300_0000;
+    store(base + 0, random_data(), 8'hFF);
+    for (int n = 1; n <= 5; n++)
+      store(base + 29'(16 * n), random_data(), 8'hFF);
+    store(base + 1, random_data(), 8'h0F);
+    store(base + 2, random_data(), 8'hFF);
+    store(base + 3, random_data(), 8'hFF);
+    store(base + 4, random_data(), 8'hFF);
+    store(base + 0, random_data(), 8'h01);
+    store(base + 1, random_data(), 8'hF0);
+    u_cores.lookup(base + 1);
+    u_cores.lookup(base + 0);
+    u_cores.lookup(base + 1);
+    wait_sent(2000);
+    wait_lookups(200);
+    flush_clean(4000);
+    check_memory();
+    case_end(1);
+  endtask
+
+  task automatic case_dr2();
+    logic [28:0] base;
+    case_begin("DR-2 interval of 8 ending in a merge, slip 2");
+    configure(8, 4096);
+    u_cores.slip = 2;
+    base = 29'h0400_0000;
+    for (int iv = 0; iv < 4; iv++) begin
+      for (int n = 0; n < 7; n++)
+        store(base + 29'(8 * iv + n), random_data(), 8'($urandom_range(255, 1)));
+      store(base + 29'(8 * iv), random_data(), 8'hFF);
+    end
+    wait_sent(2000);
+    flush_clean(4000);
+    check_memory();
+    quiet_cores();
+    case_end(u_cores.commits_seen >= 4);
+  endtask
+
+  task automatic case_dr4();
+    logic [28:0] base;
+    case_begin("DR-4 miss behind merges and lookups on one bank");
+    configure(64, 4096);
+    base = 29'h0500_0000;
+    for (int n = 0; n < 4; n++)
+      store(base + 29'(n), random_data(), 8'hFF);
+    for (int n = 0; n < 12; n++) begin
+      store(base + 29'(2 * (n % 2)), random_data(), 8'(1 << (n % 8)));
+      u_cores.lookup(base + 29'(2 * (n % 2)));
+    end
+    store(base + 4, random_data(), 8'hFF);
+    u_cores.lookup(base + 4);
+    store(base + 0, random_data(), 8'h80);
+    store(base + 4, random_data(), 8'h01);
+    u_cores.lookup(base + 4);
+    u_cores.lookup(base + 0);
+    store(base + 5, random_data(), 8'hFF);
+    u_cores.lookup(base + 5);
+    wait_sent(2000);
+    wait_lookups(200);
+    flush_clean(4000);
+    check_memory();
+    case_end(1);
+  endtask
+
+  task automatic case_zero_strobe();
+    logic [28:0] base;
+    logic [31:0] value;
+    case_begin("zero strobes and INTERVAL 0");
+    configure(16, 4096);
+    base = 29'h0600_0000;
+    store(base, random_data(), 8'hFF);
+    store(base, random_data(), 8'h00);
+    u_cores.lookup(base);
+    store(base + 1, random_data(), 8'h00);
+    u_cores.lookup(base + 1);
+    store(base + 2, random_data(), 8'h3C);
+    wait_sent(1000);
+    wait_lookups(100);
+    flush_clean(4000);
+    apb_write(ADDR_INTERVAL, 0);
+    apb_read(ADDR_INTERVAL, value);
+    for (int n = 0; n < 6; n++)
+      store(base + 29'(8 + n), random_data(), 8'hFF);
+    wait_sent(2000);
+    flush_clean(4000);
+    check_memory();
+    case_end(u_cores.commits_seen >= 9);
+  endtask
+
+  task automatic case_full_half();
+    logic [28:0] base;
+    logic [31:0] value;
+    int          found;
+    case_begin("early end by a full half");
+    configure(1100, 8192);
+    u_cores.slip        = 8;
+    u_cores.lookup_mode = 1;
+    u_cores.lookup_pct  = 20;
+    base = 29'h0800_0000;
+    for (int n = 0; n < 1030; n++)
+      store(base + 29'(n), random_data(), 8'hFF);
+    wait_sent(8000);
+    flush_clean(8000);
+    check_memory();
+    found = 0;
+    foreach (u_ref.ended_iv[i])
+      if (u_ref.ended_iv[i].early && u_ref.ended_iv[i].last - u_ref.ended_iv[i].first == 1024)
+        found++;
+    apb_read(ADDR_EARLY_ENDS, value);
+    quiet_cores();
+    case_end(found == 1 && value >= 1);
+  endtask
+
+  task automatic case_full_set();
+    logic [28:0] base;
+    logic [28:0] recent[$];
+    logic [28:0] dword;
+    int          early;
+    int          followups;
+    case_begin("DR-3 early end by a full set, then older dwords");
+    configure(2000, 8192);
+    u_cores.slip        = 6;
+    u_cores.lookup_mode = 1;
+    u_cores.lookup_pct  = 50;
+    u_cores.lookup_span = 8;
+    base = 29'h1000_0000;
+    for (int n = 0; n < 1000; n++) begin
+      if (n % 4 == 3 && recent.size() > 8)
+        dword = recent[$urandom_range(recent.size() - 1, recent.size() - 8)];
+      else begin
+        dword = base + 29'($urandom_range(29'h00F_FFFF, 0));
+        recent.push_back(dword);
+      end
+      store(dword, random_data(), 8'($urandom_range(255, 1)));
+    end
+    wait_sent(10000);
+    flush_clean(10000);
+    check_memory();
+    early     = 0;
+    followups = 0;
+    foreach (u_ref.ended_iv[i])
+      if (u_ref.ended_iv[i].early && u_ref.ended_iv[i].last - u_ref.ended_iv[i].first < 1024) begin
+        early++;
+        followups += u_ref.refers_back(u_ref.ended_iv[i].first, u_ref.ended_iv[i].last, 16);
+      end
+    $display("INFO  full-set early ends %0d, stores to an ended interval's dwords within 16 after %0d",
+             early, followups);
+    quiet_cores();
+    case_end(early >= 1 && followups >= 1);
+  endtask
+
+  task automatic case_staging_flush();
+    longint start;
+    int     accepted;
+    longint commits;
+    case_begin("5.2 flush with ten accepted stores in staging");
+    configure(8, 4096);
+    u_cores.slip = 2;
+    commits = u_cores.commits_seen;
+    u_axi.hold_off = 1;
+    start = u_cores.lead_accepts;
+    for (int n = 0; n < 28; n++)
+      store(29'h0700_0000 + 29'(n), random_data(), 8'hFF);
+    cycles(300);
+    accepted = int'(u_cores.lead_accepts - start);
+    $display("INFO  lead stores accepted with the drain held: %0d, commits %0d", accepted,
+             u_cores.commits_seen - commits);
+    fork
+      begin
+        logic [31:0] status;
+        flush(8000, status);
+      end
+      begin
+        cycles(200);
+        u_axi.hold_off = 0;
+      end
+    join
+    flush_clean(8000);
+    check_memory();
+    quiet_cores();
+    case_end(accepted >= 26 && u_cores.commits_seen - commits >= 2);
+  endtask
+
+  task automatic case_restart();
+    longint base;
+    longint rollbacks;
+    int     expect_restart;
+    bit     restarted;
+    case_begin("5.3 rollback restarts from the previous core_cut");
+    configure(8, 4096);
+    u_cores.slip = 3;
+    rollbacks = u_cores.rollbacks_seen;
+    base = u_cores.program_size();
+    expect_restart = u_ref.lead_position() + 16;
+    for (int n = 0; n < 40; n++)
+      store(29'h0900_0000 + 29'(n % 13), random_data(), 8'($urandom_range(255, 1)));
+    u_cores.corrupt_index = base + 20;
+    restarted = 0;
+    for (int waited = 0; waited < 4000 && !restarted; waited++) begin
+      @(posedge clk);
+      if (u_cores.rollbacks_seen != rollbacks) begin
+        restarted = 1;
+        @(posedge clk);
+        if (u_cores.restart_point != expect_restart || u_ref.cut_point != expect_restart)
+          fail($sformatf("restart at %0d (cores) and %0d (model), expected %0d", u_cores.restart_point,
+                         u_ref.cut_point, expect_restart));
+      end
+    end
+    wait_sent(4000);
+    flush_clean(4000);
+    check_memory();
+    quiet_cores();
+    case_end(restarted);
+  endtask
+
+  task automatic case_flush_mismatch(string name, int aw_stall);
+    longint      base;
+    logic [31:0] status;
+    bit          rolled;
+    case_begin(name);
+    configure(64, 4096);
+    u_cores.slip       = 60;
+    u_axi.aw_stall_pct = aw_stall;
+    u_axi.w_stall_pct  = aw_stall;
+    base = u_cores.program_size();
+    for (int n = 0; n < 24; n++)
+      store(29'h0A00_0000 + 29'(n % 9), random_data(), 8'($urandom_range(255, 1)));
+    u_cores.corrupt_index = base + 20;
+    while (!u_cores.lead_done())
+      @(posedge clk);
+    flush(8000, status);
+    rolled = status[STATUS_ROLLED_BACK];
+    if (!rolled)
+      fail("flush with a mismatch in its interval did not end with FLUSH_ROLLED_BACK");
+    flush_clean(8000);
+    check_memory();
+    quiet_cores();
+    quiet_axi();
+    case_end(rolled);
+  endtask
+
+  task automatic case_watchdog_checker();
+    longint rollbacks;
+    longint base;
+    case_begin("5.6 checker stops, the watchdog rolls back");
+    configure(32, 300);
+    u_cores.slip = 5;
+    rollbacks = u_cores.rollbacks_seen;
+    base = u_cores.program_size();
+    for (int n = 0; n < 40; n++)
+      store(29'h0B00_0000 + 29'(n), random_data(), 8'hFF);
+    u_cores.chk_halt = base + 10;
+    u_ref.expect_watchdog(1);
+    for (int waited = 0; waited < 3000 && u_cores.rollbacks_seen == rollbacks; waited++)
+      @(posedge clk);
+    u_ref.expect_watchdog(0);
+    wait_sent(4000);
+    flush_clean(4000);
+    check_memory();
+    quiet_cores();
+    case_end(u_cores.rollbacks_seen == rollbacks + 1);
+  endtask
+
+  task automatic case_watchdog_lead();
+    longint rollbacks;
+    longint base;
+    case_begin("lead stops, the watchdog rolls back");
+    configure(32, 300);
+    u_cores.slip = 5;
+    rollbacks = u_cores.rollbacks_seen;
+    base = u_cores.program_size();
+    for (int n = 0; n < 40; n++)
+      store(29'h0C00_0000 + 29'(n), random_data(), 8'hFF);
+    u_cores.lead_halt = base + 12;
+    while (u_cores.chk_index() < base + 12)
+      @(posedge clk);
+    u_cores.chk_run_ahead = 1;
+    u_ref.expect_watchdog(1);
+    for (int waited = 0; waited < 3000 && u_cores.rollbacks_seen == rollbacks; waited++)
+      @(posedge clk);
+    u_ref.expect_watchdog(0);
+    wait_sent(4000);
+    flush_clean(4000);
+    check_memory();
+    quiet_cores();
+    case_end(u_cores.rollbacks_seen == rollbacks + 1);
+  endtask
+
+  task automatic case_watchdog_off();
+    longint rollbacks;
+    longint base;
+    case_begin("watchdog off, checker stalled");
+    configure(32, 0);
+    rollbacks = u_cores.rollbacks_seen;
+    base = u_cores.program_size();
+    for (int n = 0; n < 20; n++)
+      store(29'h0D00_0000 + 29'(n), random_data(), 8'hFF);
+    u_cores.chk_halt = base + 5;
+    cycles(1200);
+    u_cores.chk_halt = -1;
+    wait_sent(2000);
+    configure(32, 4096);
+    flush_clean(4000);
+    check_memory();
+    case_end(u_cores.rollbacks_seen == rollbacks);
+  endtask
+
+  task automatic case_rollback_draining();
+    longint base;
+    longint rollbacks;
+    case_begin("rollback with an older interval draining");
+    configure(16, 4096);
+    u_cores.slip        = 6;
+    u_cores.lookup_mode = 1;
+    u_cores.lookup_pct  = 40;
+    u_cores.lookup_span = 16;
+    u_axi.aw_stall_pct  = 85;
+    u_axi.w_stall_pct   = 85;
+    u_axi.b_delay_max   = 12;
+    rollbacks = u_cores.rollbacks_seen;
+    base = u_cores.program_size();
+    for (int n = 0; n < 96; n++)
+      store(29'h0E00_0000 + 29'($urandom_range(40, 0)), random_data(), 8'($urandom_range(255, 1)));
+    u_cores.corrupt_index = base + 40;
+    wait_sent(20000);
+    flush_clean(20000);
+    check_memory();
+    quiet_cores();
+    quiet_axi();
+    case_end(u_cores.rollbacks_seen == rollbacks + 1);
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Random traffic
+  // ----------------------------------------------------------------------
+
+  task automatic random_segment(int number);
+    int          count;
+    int          pool;
+    logic [28:0] region;
+    longint      base;
+    int          intervals[6] = '{4, 8, 16, 33, 100, 256};
+
+    configure(intervals[$urandom_range(5, 0)], 4096);
+    u_cores.slip          = $urandom_range(60, 2);
+    u_cores.lead_gap_pct  = $urandom_range(3, 0) == 0 ? 0 : $urandom_range(60, 0);
+    u_cores.chk_gap_pct   = $urandom_range(30, 0);
+    u_cores.lookup_mode   = 1;
+    u_cores.lookup_pct    = $urandom_range(90, 10);
+    pool = $urandom_range(1, 0) ? $urandom_range(12, 2) : $urandom_range(600, 16);
+    u_cores.lookup_span   = pool < 64 ? pool : 64;
+    region = 29'($urandom) & 29'h1FFF_F000;
+    u_cores.lookup_region = region;
+    u_axi.aw_stall_pct = $urandom_range(2, 0) == 0 ? 0 : $urandom_range(60, 0);
+    u_axi.w_stall_pct  = $urandom_range(2, 0) == 0 ? 0 : $urandom_range(60, 0);
+    u_axi.b_delay_max  = $urandom_range(20, 0);
+    count = $urandom_range(400, 60);
+    base = u_cores.program_size();
+    for (int n = 0; n < count; n++) begin
+      logic [7:0] strb;
+      case ($urandom_range(3, 0))
+        0:       strb = 8'hFF;
+        1:       strb = 8'(1 << $urandom_range(7, 0));
+        default: strb = 8'($urandom_range(255, 1));
+      endcase
+      store(region + 29'($urandom_range(pool - 1, 0)), random_data(), strb);
+    end
+    if ($urandom_range(3, 0) == 0)
+      u_cores.corrupt_index = base + $urandom_range(count - 1, 0);
+    $display("INFO  segment %0d: %0d stores over %0d dwords, slip %0d", number, count, pool, u_cores.slip);
+    if ($urandom_range(1, 0)) begin
+      wait_sent(40000);
+      flush_clean(40000);
+    end else begin
+      cycles($urandom_range(3 * count, count));
+      flush_clean(40000);
+    end
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Runs
+  // ----------------------------------------------------------------------
+
+  task automatic run_directed();
+    case_registers();
+    case_merges();
+    case_dr1();
+    case_merge_buffer();
+    case_dr2();
+    case_dr4();
+    case_zero_strobe();
+    case_staging_flush();
+    case_restart();
+    case_flush_mismatch("5.4 mismatch during a flush", 0);
+    case_full_half();
+    case_full_set();
+  endtask
+
+  task automatic run_random();
+    case_begin($sformatf("random traffic, seed %0d", seed));
+    for (int n = 0; n < 12; n++)
+      random_segment(n);
+    check_memory();
+    read_counts();
+    case_end(u_cores.commits_seen > 20);
+  endtask
+
+  task automatic run_rollback();
+    case_rollback_draining();
+    case_flush_mismatch("mismatch during a flush, older drain slow", 70);
+    case_watchdog_checker();
+    case_watchdog_lead();
+    case_watchdog_off();
+    read_counts();
+  endtask
+
+  task automatic run_reset_clk();
+    logic [31:0] value;
+    longint      commits;
+    longint      accepted;
+    longint      released;
+    longint      first_store;
+    case_begin("rst_n alone in mid-traffic, access right after");
+    configure(16, 4096);
+    u_cores.slip        = 5;
+    u_cores.lookup_mode = 1;
+    u_cores.lookup_pct  = 50;
+    u_cores.lookup_span = 16;
+    u_axi.aw_stall_pct  = 30;
+    u_axi.w_stall_pct   = 30;
+    u_axi.b_delay_max   = 6;
+    for (int n = 0; n < 600; n++)
+      store(29'h1100_0000 + 29'($urandom_range(50, 0)), random_data(), 8'($urandom_range(255, 1)));
+    cycles(700);
+    commits = u_cores.commits_seen;
+    #2.9 rst_n = 1'b0;
+    fork
+      begin
+        apb_read(ADDR_ID, value);
+        if (u_apb.last_wait > 3)
+          fail($sformatf("ID read during rst_n waited %0d pclk cycles", u_apb.last_wait));
+        apb_read(ADDR_STATUS, value);
+      end
+      begin
+        cycles(12);
+        #1.7 rst_n = 1'b1;
+        released = cycle;
+      end
+    join
+    if ((cycle - released) < 512)
+      fail($sformatf("STATUS read completed %0d cycles after rst_n release, before the index clear ended",
+                     cycle - released));
+    accepted = u_cores.lead_accepts;
+    while (u_cores.lead_accepts == accepted)
+      @(posedge clk);
+    first_store = cycle;
+    $display("INFO  first store %0d cycles after rst_n release", first_store - released);
+    read_counts();
+    apb_read(ADDR_INTERVAL, value);
+    configure(16, 4096);
+    cycles(2000);
+    quiet_axi();
+    flush_clean(20000);
+    check_memory();
+    quiet_cores();
+    case_end(commits > 0 && u_axi.writes > 0);
+  endtask
+
+  task automatic run_reset_apb();
+    logic [31:0] value;
+    longint      commits;
+    int          low_pready;
+    case_begin("presetn alone in mid-traffic, access right after");
+    configure(24, 4096);
+    u_cores.slip        = 5;
+    u_cores.lookup_mode = 1;
+    u_cores.lookup_pct  = 40;
+    u_cores.lookup_span = 16;
+    u_axi.aw_stall_pct  = 20;
+    for (int n = 0; n < 900; n++)
+      store(29'h1200_0000 + 29'($urandom_range(80, 0)), random_data(), 8'($urandom_range(255, 1)));
+    cycles(300);
+    u_apb.start_read(ADDR_COMMITS);
+    @(posedge pclk);
+    #1.1 presetn = 1'b0;
+    u_apb.abandon();
+    commits = u_cores.commits_seen;
+    low_pready = 0;
+    u_apb.start_read(ADDR_STATUS);
+    repeat (30) begin
+      @(posedge pclk);
+      if (apb_pready)
+        fail("apb_pready high while presetn is asserted");
+      low_pready++;
+    end
+    u_apb.abandon();
+    @(posedge pclk);
+    #1.9 presetn = 1'b1;
+    apb_read(ADDR_INTERVAL, value);
+    if (value != 24)
+      fail($sformatf("INTERVAL after presetn reads %0d, expected 24", value));
+    apb_read(ADDR_ID, value);
+    if (u_cores.commits_seen == commits)
+      fail("no interval committed while presetn was asserted");
+    read_counts();
+    wait_sent(20000);
+    quiet_axi();
+    flush_clean(20000);
+    check_memory();
+    read_counts();
+    quiet_cores();
+    case_end(low_pready == 30);
+  endtask
+
+  task automatic run_bist();
+    logic [31:0] status;
+    longint      chk_before;
+    longint      start;
+    int          position;
+    logic [28:0] region;
+    bit          done;
+    case_begin("5.5 BIST with an open interval and the checker owing");
+    configure(256, 8192);
+    u_cores.slip        = 80;
+    u_cores.lookup_mode = 1;
+    u_cores.lookup_pct  = 30;
+    u_cores.lookup_span = 32;
+    u_axi.aw_stall_pct  = 40;
+    region = 29'h1300_0000;
+    for (int n = 0; n < 120; n++)
+      store(region + 29'($urandom_range(60, 0)), random_data(), 8'($urandom_range(255, 1)));
+    while (!u_cores.lead_done())
+      @(posedge clk);
+    u_cores.lookup_mode = 0;
+    for (int n = 0; n < 40; n++)
+      store(region + 29'(100 + n), random_data(), 8'hFF);
+    cycles(10);
+    chk_before = u_cores.chk_accepts;
+    start = cycle;
+    apb_write(ADDR_CTRL, 32'h2);
+    position = u_ref.flush_position;
+    done = 0;
+    while (!done && cycle - start < 60000) begin
+      cycles(50);
+      apb_read(ADDR_STATUS, status);
+      done = status[STATUS_BIST_DONE] && !status[STATUS_BIST_BUSY];
+    end
+    $display("INFO  BIST finished after %0d cycles, STATUS %h, checker stores after the request %0d",
+             cycle - start, status, u_cores.chk_accepts - chk_before);
+    if (!done)
+      fail("BIST did not finish");
+    if (!status[STATUS_BIST_PASS] || status[27:16] != 0)
+      fail($sformatf("BIST result STATUS %h, expected pass with no failing macro", status));
+    if (status[STATUS_ROLLED_BACK])
+      fail("BIST request rolled back with equal streams");
+    if (u_ref.undrained_below(position) != 0)
+      fail($sformatf("%0d accepted stores not in memory after the BIST flush", u_ref.undrained_below(position)));
+    check_memory();
+    case_end(done && u_cores.chk_accepts > chk_before);
+
+    case_begin("after BIST the block is empty and serves again");
+    wait_ready(4000);
+    for (int n = 0; n < 60; n++)
+      u_cores.lookup(region + 29'($urandom_range(60, 0)));
+    wait_lookups(2000);
+    for (int n = 0; n < 80; n++)
+      store(region + 29'($urandom_range(60, 0)), random_data(), 8'($urandom_range(255, 1)));
+    wait_sent(8000);
+    flush_clean(8000);
+    check_memory();
+    quiet_cores();
+    quiet_axi();
+    case_end(1);
+  endtask
+
+  task automatic run_ecc();
+    logic [31:0] value;
+    logic [31:0] status;
+    logic [28:0] x;
+    logic [28:0] region;
+    longint      writes;
+
+    case_begin("single-bit errors corrected");
+    configure(64, 4096);
+    region = 29'h1400_0000;
+    for (int k = 0; k < 2; k++) begin
+      x = region + 29'(16 * k);
+      apb_write(ADDR_INJECT, 32'h0001_0080 | (k == 0 ? 32'd5 : 32'd106));
+      store(x, random_data(), 8'hFF);
+      wait_sent(500);
+      cycles(80);
+      apb_read(ADDR_INJECT, value);
+      if (value[16])
+        fail($sformatf("INJECT is %h, ARM still set after the log write it corrupts", value));
+      for (int n = 0; n < 3; n++)
+        u_cores.lookup(x);
+      wait_lookups(200);
+      for (int n = 1; n <= 5; n++)
+        store(x + 29'(n), random_data(), 8'hFF);
+      wait_sent(500);
+      flush_clean(4000);
+    end
+    apb_read(ADDR_CORRECTED, value);
+    if (value < 2)
+      fail($sformatf("CORRECTED is %0d after two single-bit errors were read", value));
+    apb_read(ADDR_UNCORRECT, value);
+    if (value != 0)
+      fail($sformatf("UNCORRECT is %0d with single-bit errors only", value));
+    check_memory();
+    case_end(1);
+
+    case_begin("DR-8 double error before a merge poisons the entry");
+    configure(12, 4096);
+    writes = u_axi.writes;
+    region = 29'h1500_0000;
+    x = region + 29'd2;
+    store(region + 0, random_data(), 8'hFF);
+    store(region + 1, random_data(), 8'hFF);
+    wait_sent(500);
+    cycles(40);
+    apb_write(ADDR_INJECT, 32'h0001_0000 | 32'h80 | 32'd3 | (32'h80 | 32'd40) << 8);
+    store(x, random_data(), 8'h0F);
+    for (int n = 3; n <= 6; n++)
+      store(region + 29'(n), random_data(), 8'hFF);
+    wait_sent(500);
+    cycles(80);
+    u_cores.lookup(x);
+    wait_lookups(100);
+    store(x, random_data(), 8'hF0);
+    for (int n = 7; n <= 11; n++)
+      store(region + 29'(n), random_data(), 8'hFF);
+    wait_sent(1000);
+    cycles(400);
+    for (int n = 0; n <= 11; n++)
+      u_cores.lookup(region + 29'(n));
+    wait_lookups(200);
+    apb_read(ADDR_STATUS, status);
+    if (status[9:8] != 2'd1)
+      fail($sformatf("STATUS.FATAL is %0d after the drain met the poisoned entry", status[9:8]));
+    apb_read(ADDR_UNCORRECT, value);
+    if (value < 3)
+      fail($sformatf("UNCORRECT is %0d, at least two lookups and the drain met the entry", value));
+    read_counts();
+    check_memory();
+    case_end(u_axi.writes - writes == 2);
+
+    case_begin("AXI error response stops the drain");
+    #1.1 rst_n = 1'b0;
+    cycles(8);
+    #1.3 rst_n = 1'b1;
+    wait_ready(2000);
+    apb_read(ADDR_STATUS, status);
+    if (status[9:8] != 0)
+      fail($sformatf("STATUS.FATAL is %0d after rst_n", status[9:8]));
+    configure(8, 4096);
+    u_axi.error_write = 3;
+    region = 29'h1600_0000;
+    for (int n = 0; n < 16; n++)
+      store(region + 29'(n), random_data(), 8'hFF);
+    wait_sent(1000);
+    cycles(300);
+    for (int n = 0; n < 16; n++)
+      u_cores.lookup(region + 29'(n));
+    wait_lookups(200);
+    apb_read(ADDR_STATUS, status);
+    if (status[9:8] != 2'd2)
+      fail($sformatf("STATUS.FATAL is %0d after an SLVERR response", status[9:8]));
+    apb_read(ADDR_AXI_ERR, value);
+    if (value != 1)
+      fail($sformatf("AXI_ERR is %0d after one error response", value));
+    read_counts();
+    check_memory();
+    case_end(u_axi.errors_sent == 1);
+
+    case_begin("clean traffic after rst_n");
+    u_axi.error_write = -1;
+    #1.1 rst_n = 1'b0;
+    cycles(8);
+    #1.3 rst_n = 1'b1;
+    wait_ready(2000);
+    configure(32, 4096);
+    u_cores.lookup_mode = 1;
+    u_cores.lookup_pct  = 40;
+    for (int n = 0; n < 100; n++)
+      store(29'h1700_0000 + 29'($urandom_range(30, 0)), random_data(), 8'($urandom_range(255, 1)));
+    wait_sent(4000);
+    flush_clean(4000);
+    check_memory();
+    read_counts();
+    quiet_cores();
+    case_end(1);
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Workload and power virus
+  // ----------------------------------------------------------------------
+
+  bit     measuring;
+  longint window_first_store;
+  longint window_last_store;
+  longint window_stores;
+  longint window_first_lookup;
+  longint window_last_lookup;
+  longint window_lookups;
+
+  always @(posedge clk)
+    if (measuring && rst_n) begin
+      if (core_lead_valid && core_lead_ready) begin
+        if (window_stores == 0)
+          window_first_store = cycle;
+        window_last_store = cycle;
+        window_stores++;
+      end
+      if (core_lkup_valid && core_lkup_ready) begin
+        if (window_lookups == 0)
+          window_first_lookup = cycle;
+        window_last_lookup = cycle;
+        window_lookups++;
+      end
+    end
+
+  task automatic open_window();
+    window_stores  = 0;
+    window_lookups = 0;
+    measuring      = 1;
+  endtask
+
+  // Figures per window: cycles between the first and last acceptance over
+  // the acceptances after the first, times 100, rounded to the nearest.
+  task automatic close_window(string name, output longint store_x100, output longint lookup_x100);
+    longint store_span;
+    longint lookup_span;
+    measuring   = 0;
+    store_span  = window_last_store - window_first_store;
+    lookup_span = window_last_lookup - window_first_lookup;
+    store_x100  = window_stores > 1 ? (200 * store_span + window_stores - 1) / (2 * (window_stores - 1)) : 99999;
+    lookup_x100 = window_lookups > 1 ? (200 * lookup_span + window_lookups - 1) / (2 * (window_lookups - 1)) : 99999;
+    $display("INFO  window %s: %0d stores over %0d cycles, %0d lookups over %0d cycles", name,
+             window_stores, store_span, window_lookups, lookup_span);
+  endtask
+
+  task automatic run_workload();
+    logic [63:0] data;
+    logic [28:0] region;
+    logic [28:0] a_dword;
+    logic [28:0] c_dword;
+    longint      store_virus;
+    longint      lookup_virus;
+    longint      store_dr5;
+    longint      lookup_dr5;
+    longint      drain_cycles;
+    longint      drain_entries;
+    int          drain_intervals;
+    longint      start;
+
+    case_begin("workload: fill one half while the other drains");
+    configure(1024, 4096);
+    quiet_axi();
+    u_cores.slip        = 16;
+    u_cores.lookup_mode = 1;
+    u_cores.lookup_pct  = 100;
+    u_cores.lookup_span = 1500;
+    region = 29'h0040_0000;
+    u_cores.lookup_region = region;
+    data = 64'h5A5A_C3C3_0F0F_9696;
+    for (int n = 0; n < 8 * 1024; n++) begin
+      data = ~data;
+      data[7:0] = n[0] ? ~8'(n >> 1) : 8'(n >> 1);
+      store(region + 29'(n), data, 8'hFF);
+    end
+    start = cycle;
+    open_window();
+    while (!u_cores.lead_done())
+      @(posedge clk);
+    close_window("fill and drain", store_virus, lookup_virus);
+    wait_sent(4000);
+    case_end(1);
+
+    case_begin("workload: DR-5 two doublewords in one bank");
+    flush_clean(8000);
+    region  = 29'h0060_0000;
+    a_dword = region;
+    c_dword = region + 2;
+    store(region + 0, data, 8'hFF);
+    store(region + 1, ~data, 8'hFF);
+    store(region + 2, data, 8'hFF);
+    u_cores.lookup_mode   = 2;
+    u_cores.lookup_region = a_dword;
+    for (int n = 0; n < 3000; n++) begin
+      data = ~data;
+      data[15:8] = 8'(n);
+      store(n[0] ? c_dword : a_dword, data, 8'hFF);
+    end
+    cycles(4);
+    open_window();
+    while (!u_cores.lead_done())
+      @(posedge clk);
+    close_window("DR-5", store_dr5, lookup_dr5);
+    wait_sent(4000);
+    u_cores.lookup_mode = 0;
+    flush_clean(8000);
+    check_memory();
+    drain_intervals = u_ref.drain_figure(drain_cycles, drain_entries);
+    case_end(drain_intervals >= 4);
+
+    $display("INFO  workload took %0d clk cycles", cycle - start);
+    $display("INFO  drain: %0d entries in %0d cycles over %0d intervals with AXI ready", drain_entries,
+             drain_cycles, drain_intervals);
+    $display("INFO  lookups checked %0d, largest latency %0d", u_ref.lookups_checked, u_ref.lookup_latency_max);
+    $display("FIGURE store_cycles_x100 %0d", store_virus > store_dr5 ? store_virus : store_dr5);
+    $display("FIGURE lookup_cycles_x100 %0d", lookup_virus > lookup_dr5 ? lookup_virus : lookup_dr5);
+    $display("FIGURE drain_cycles_x100 %0d",
+             drain_entries > 0 ? (200 * drain_cycles + drain_entries) / (2 * drain_entries) : 99999);
+    $display("FIGURE lookup_latency_max %0d", u_ref.lookup_latency_max);
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Main
+  // ----------------------------------------------------------------------
+
+  initial begin
+    errors       = 0;
+    cycle        = 0;
+    cases_run    = 0;
+    cases_failed = 0;
+    measuring    = 0;
+    window_stores  = 0;
+    window_lookups = 0;
+    window_first_store  = 0;
+    window_last_store   = 0;
+    window_first_lookup = 0;
+    window_last_lookup  = 0;
+    case_errors  = 0;
+    case_name    = "power on";
+    rst_n        = 1'b0;
+    presetn      = 1'b0;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "directed";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($urandom(seed));
+    cycle_limit = 400000;
+    $display("INFO  test %s seed %0d clk period %0.3f ns", test_name, seed, period_ns);
+
+    power_on();
+
+    case (test_name)
+      "directed":  run_directed();
+      "random":    run_random();
+      "rollback":  run_rollback();
+      "reset_clk": run_reset_clk();
+      "reset_apb": run_reset_apb();
+      "bist":      run_bist();
+      "ecc":       run_ecc();
+      "workload":  run_workload();
+      default:     fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    cycles(20);
+    u_ref.summary();
+    $display("INFO  %0d cases, %0d failed, %0d clk cycles, %0d checks failed", cases_run, cases_failed,
+             cycle, total_errors());
+    if (total_errors() == 0 && cases_run > 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
