@@ -408,11 +408,11 @@ ports:
 
 * any(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), any(r0).
 
-It runs once with an all-zero background and once with an all-one
-background. The two-port index macros are written through their port B
-BIST pins and read through their port A BIST pins. The twelve macros are
-marched together, so a macro sees 10,240 operations and the march takes
-about 10,240 cycles.
+The march writes solid words, so the all-zero and the all-one background
+are both applied within one pass. The two-port index macros are written
+through their port B BIST pins and read through their port A BIST pins.
+The twelve macros are marched together, so a macro sees 5,120 operations
+(2,560 writes and 2,560 reads) and the march takes about 5,120 cycles.
 
 At the end ``BIST_DONE`` is set, ``BIST_PASS`` is set when no macro failed,
 and ``BIST_FAIL`` has one bit for each failing macro. The index is then
