@@ -1,0 +1,151 @@
+# ----------------------------------------------------------------------
+# Makefile   Build of rlb from RTL through placement
+# ----------------------------------------------------------------------
+
+include tools/tools.mk
+
+DESIGN      := rlb
+BUILD       := build/$(DESIGN)
+RTL_FILES   ?= $(sort $(wildcard rtl/*.sv))
+SDC_FUNC    := constraints/rlb_func.sdc
+SDC_FILES   := $(sort $(wildcard constraints/*.sdc))
+MODES       := func shift mbist
+
+.DELETE_ON_ERROR:
+.PHONY: FORCE synth floorplan scan_swap macros pins grid global_place \
+        scan_stitch detail_place place picture ci-flow equivalence \
+        check-floorplan check-floorplan-cases clean-flow
+
+# ----------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------
+# Each stage's inputs.md5 holds the sums of its files, of its command
+# line and of its sections of flow/settings.tcl. It is rewritten only when
+# these change, so a stage is redone when the content of its inputs
+# changes, whatever their dates. A stage's stamp includes the stamp of
+# the stage before, which carries a change down the flow.
+settings_section = awk -v titles='^($(1))$$' \
+  '/^\# -+$$/ { rule = !rule; next } rule && /^\# / { title = substr($$0, 3); next } title ~ titles' \
+  flow/settings.tcl
+
+define stamp
+	@mkdir -p $(@D)
+	@{ md5sum $(1); echo '$(2)' | md5sum; $(call settings_section,$(3)) | md5sum; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "inputs changed: $@"; fi
+endef
+
+# ----------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------
+SYNTH_DIR := $(BUILD)/1_synth
+
+$(SYNTH_DIR)/inputs.md5: FORCE
+	$(call stamp,$(RTL_FILES) tools/synth.tcl $(SDC_FILES) $(SLOW_LIB_FILES),$(SYNTH_CMD) $(RTL_FILES),Design)
+
+$(SYNTH_DIR)/$(DESIGN).v: $(SYNTH_DIR)/inputs.md5
+	@rm -rf $(SYNTH_DIR)/stages
+	DESIGN_NAME=$(DESIGN) SYNTH_DIR=$(SYNTH_DIR) RTL_FILES="$(RTL_FILES)" SYNTH_SDC=$(SDC_FUNC) \
+	  $(PIN) $(SYNTH_CMD) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
+
+synth: $(SYNTH_DIR)/$(DESIGN).v
+
+# ----------------------------------------------------------------------
+# Layout stages
+# ----------------------------------------------------------------------
+# Each stage reads the database of the stage before and writes its own.
+# Arguments: folder, previous folder, script, settings sections.
+define layout_stage
+$(BUILD)/$(1)/inputs.md5: $(BUILD)/$(2)/inputs.md5 FORCE
+	$$(call stamp,$(BUILD)/$(2)/inputs.md5 flow/$(3).tcl flow/open.tcl,$$(LAYOUT_CMD),$(4))
+
+$(BUILD)/$(1)/$(DESIGN).odb: $(BUILD)/$(1)/inputs.md5 | $(BUILD)/$(2)/$(5)
+	STAGE_IN=$(BUILD)/$(2)/$(5) STAGE_DIR=$(BUILD)/$(1) NETLIST=$(SYNTH_DIR)/$(DESIGN).v SDC_FILE=$(SDC_FUNC) \
+	  $$(PIN) $$(LAYOUT_CMD) flow/$(3).tcl > $(BUILD)/$(1)/$(3).log 2>&1 || { tail -40 $(BUILD)/$(1)/$(3).log; exit 1; }
+
+$(3): $(BUILD)/$(1)/$(DESIGN).odb
+endef
+
+$(eval $(call layout_stage,2_floorplan,1_synth,floorplan,Design|Floorplan,$(DESIGN).v))
+$(eval $(call layout_stage,3_scan_swap,2_floorplan,scan_swap,Scan,$(DESIGN).odb))
+$(eval $(call layout_stage,4_macros,3_scan_swap,macros,Macro placement,$(DESIGN).odb))
+$(eval $(call layout_stage,5_pins,4_macros,pins,Pins,$(DESIGN).odb))
+$(eval $(call layout_stage,6_grid,5_pins,grid,Power grid,$(DESIGN).odb))
+$(eval $(call layout_stage,7_global_place,6_grid,global_place,Placement,$(DESIGN).odb))
+$(eval $(call layout_stage,8_scan_stitch,7_global_place,scan_stitch,Scan,$(DESIGN).odb))
+$(eval $(call layout_stage,9_detail_place,8_scan_stitch,detail_place,Placement,$(DESIGN).odb))
+
+PLACED := $(BUILD)/9_detail_place
+
+# ----------------------------------------------------------------------
+# Placement and its picture
+# ----------------------------------------------------------------------
+$(PLACED)/$(DESIGN).png: $(PLACED)/$(DESIGN).odb flow/picture.tcl
+	DEF_FILE=$(PLACED)/$(DESIGN).def IMAGE_FILE=$@ \
+	  $(PIN) $(VIEWER_CMD) flow/picture.tcl > $(PLACED)/picture.log 2>&1 || { tail -20 $(PLACED)/picture.log; exit 1; }
+
+picture: $(PLACED)/$(DESIGN).png
+
+place: detail_place picture
+	@grep -h -A1 -E "^(worst slack|tns)" $(PLACED)/detail_place.log || true
+
+# ----------------------------------------------------------------------
+# Flow checks of CI
+# ----------------------------------------------------------------------
+# Through global placement and scan stitching, then in every mode: the
+# constraints read without a warning, every endpoint constrained, the
+# macros legal and both supplies connected.
+CI_DIR := $(BUILD)/ci_flow
+
+ci-flow: scan_stitch
+	@mkdir -p $(CI_DIR)
+	@for mode in $(MODES); do \
+	  STAGE_IN=$(BUILD)/8_scan_stitch/$(DESIGN).odb STAGE_DIR=$(CI_DIR) SDC_FILE=constraints/rlb_$$mode.sdc \
+	    $(PIN) $(LAYOUT_CMD) flow/ci_checks.tcl > $(CI_DIR)/$$mode.log 2>&1 \
+	    || { tail -30 $(CI_DIR)/$$mode.log; echo "ci-flow: $$mode FAILED"; exit 1; }; \
+	  grep "^check" $(CI_DIR)/$$mode.log; \
+	done
+	@echo "ci-flow: PASS"
+
+# ----------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------
+# The stitched netlist of the CI flow against the RTL
+equivalence: ci-flow
+	DESIGN_NAME=$(DESIGN) RTL_FILES="$(RTL_FILES)" SYNTH_DIR=$(SYNTH_DIR) \
+	  NETLIST=$(BUILD)/8_scan_stitch/$(DESIGN).v EQUIV_DIR=$(BUILD)/equivalence $(PIN) $(EQUIV_CMD)
+
+# ----------------------------------------------------------------------
+# Floorplan check
+# ----------------------------------------------------------------------
+# The placed design against the floorplan and scan targets, then each
+# damaged copy in tests/cases, on which the check must fail.
+FLOORPLAN_CASES := $(sort $(wildcard tests/cases/check_floorplan_*.tcl))
+
+check-floorplan: detail_place
+	STAGE_IN=$(PLACED)/$(DESIGN).odb STAGE_DIR=$(PLACED) SDC_FILE=$(SDC_FUNC) \
+	  SCAN_CHAINS=$(BUILD)/8_scan_stitch/$(DESIGN)_scan_chains.txt \
+	  $(PIN) $(LAYOUT_CMD) scripts/check_floorplan.tcl > $(PLACED)/check_floorplan.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL)" $(PLACED)/check_floorplan.log; exit $$status
+
+check-floorplan-cases: detail_place
+	@for case in $(FLOORPLAN_CASES); do \
+	  log=$(PLACED)/$$(basename $$case .tcl).log; \
+	  if STAGE_IN=$(PLACED)/$(DESIGN).odb STAGE_DIR=$(PLACED) SDC_FILE=$(SDC_FUNC) CASE=$$case \
+	       SCAN_CHAINS=$(BUILD)/8_scan_stitch/$(DESIGN)_scan_chains.txt \
+	       $(PIN) $(LAYOUT_CMD) scripts/check_floorplan.tcl > $$log 2>&1; then \
+	    echo "$$case: the check passed a damaged design"; exit 1; \
+	  fi; \
+	  grep -q '^FAIL' $$log || { echo "$$case: the check did not run"; tail -3 $$log; exit 1; }; \
+	  echo "$$case: fails as it must: $$(grep -m1 '^FAIL' $$log)"; \
+	done
+
+# ----------------------------------------------------------------------
+# Reference model
+# ----------------------------------------------------------------------
+-include model/model.mk
+
+# ----------------------------------------------------------------------
+# Housekeeping
+# ----------------------------------------------------------------------
+clean-flow:
+	rm -rf $(BUILD)

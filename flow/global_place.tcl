@@ -1,0 +1,16 @@
+# ----------------------------------------------------------------------
+# global_place.tcl   First global placement, timing driven
+# ----------------------------------------------------------------------
+
+source flow/open.tcl
+
+# Routability driven, so that cells swell where the global routes crowd,
+# mostly in the corridors beside the keep-out
+set routability [expr {$place_routability ? "-routability_driven" : ""}]
+global_placement -timing_driven {*}$routability -density $place_density -random_seed $place_seed
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_tns -digits 3
+
+write_db $stage_dir/$design_name.odb

@@ -1,0 +1,123 @@
+# ----------------------------------------------------------------------
+# grid.tcl   Power grid, macro grids and supply taps
+# ----------------------------------------------------------------------
+
+source flow/open.tcl
+
+set tech [ord::get_db_tech]
+set dbu  [$tech getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------
+# Supply connections
+# ----------------------------------------------------------------------
+add_global_connection -net VDD -pin_pattern {^VDD$}       -power
+add_global_connection -net VSS -pin_pattern {^VSS$}       -ground
+add_global_connection -net VDD -pin_pattern {^VDD!$}      -power
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$} -power
+add_global_connection -net VSS -pin_pattern {^VSS!$}      -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------
+# Core grids
+# ----------------------------------------------------------------------
+# The TopMetal1 straps start so that the power strap nearest each tap
+# lies a quarter pitch west of it and the ground strap a quarter pitch
+# east, which puts a strap of the right net under every tap.
+set core_x1    [lindex $core_area 0]
+set first_tap  [lindex $supply_taps 2 0]
+set top_offset [expr {0.005 * round(fmod($first_tap - $top_pitch / 4.0 - $core_x1, $top_pitch) / 0.005)}]
+
+define_pdn_grid -name rail_grid -voltage_domains CORE -starts_with POWER
+add_pdn_stripe  -grid rail_grid -layer Metal1    -width $rail_width -followpins
+add_pdn_stripe  -grid rail_grid -layer TopMetal1 -width $top_width -pitch $top_pitch -offset $top_offset -extend_to_boundary
+add_pdn_connect -grid rail_grid -layers {Metal1 TopMetal1} -max_columns $rail_via_columns
+
+# Metal5 runs along the rails, so the grid builder would take every row
+# for a channel without straps across it. The Metal5 straps therefore
+# form a grid of their own, each on top of a rail of its net, so that
+# the stacks from the other net's rails up to TopMetal1 pass beside it.
+define_pdn_grid -name spread_grid -voltage_domains CORE -starts_with POWER
+add_pdn_stripe  -grid spread_grid -layer Metal5 -width $metal5_width -pitch $metal5_pitch -offset $metal5_offset
+add_pdn_connect -grid spread_grid -layers {Metal5 TopMetal1}
+
+# ----------------------------------------------------------------------
+# Macro grids
+# ----------------------------------------------------------------------
+# Metal5 straps cross the macros' Metal4 supply pins. Their tracks are
+# the only ones taken over the macros, which leaves the rest of Metal5
+# to the buses.
+define_pdn_grid -name macro_grid -macro -cells "$log_master $index_master" -halo $macro_halo -grid_over_boundary
+add_pdn_stripe  -grid macro_grid -layer Metal5 -width $metal5_width -pitch $metal5_pitch -offset $metal5_offset
+add_pdn_connect -grid macro_grid -layers {Metal4 Metal5}
+add_pdn_connect -grid macro_grid -layers {Metal5 TopMetal1}
+
+# ----------------------------------------------------------------------
+# Build
+# ----------------------------------------------------------------------
+# A TopMetal1 obstruction is held over the keep-out only while the grid
+# is built, so that no strap crosses it and the chip keeps the layer.
+lassign $keepout_area keepout_x1 keepout_y1 keepout_x2 keepout_y2
+set keepout_top [odb::dbObstruction_create $block [$tech findLayer TopMetal1] \
+  [expr {round($keepout_x1 * $dbu)}] [expr {round($keepout_y1 * $dbu)}] \
+  [expr {round($keepout_x2 * $dbu)}] [expr {round($keepout_y2 * $dbu)}]]
+pdngen -dont_add_pins
+odb::dbObstruction_destroy $keepout_top
+
+# ----------------------------------------------------------------------
+# Supply taps
+# ----------------------------------------------------------------------
+# One TopMetal1 pin at each tap, on the end of the strap of its net
+# nearest the tap's position.
+set top_layer [$tech findLayer TopMetal1]
+set die_y2    [expr {round([lindex $die_area 3] * $dbu)}]
+set pin_depth [expr {round($tap_pin_height * $dbu)}]
+
+foreach {net_name edge positions} $supply_taps {
+  set net   [$block findNet $net_name]
+  set bterm [$block findBTerm $net_name]
+  if {$bterm eq "NULL"} {
+    set bterm [odb::dbBTerm_create $net $net_name]
+  }
+  $bterm setSigType [$net getSigType]
+  $bterm setIoType INOUT
+
+  foreach position $positions {
+    set target [expr {round($position * $dbu)}]
+    set best   {}
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box getTechLayer] ne $top_layer || [$box isVia]} {
+          continue
+        }
+        set reaches [expr {$edge eq "top" ? [$box yMax] == $die_y2 : [$box yMin] == 0}]
+        set centre  [expr {([$box xMin] + [$box xMax]) / 2}]
+        if {$reaches && ($best eq {} || abs($centre - $target) < abs([lindex $best 0] - $target))} {
+          set best [list $centre [$box xMin] [$box xMax]]
+        }
+      }
+    }
+    if {$best eq {} || abs([lindex $best 0] - $target) > $top_pitch * $dbu / 2} {
+      error "no $net_name strap reaches the $edge edge at $position"
+    }
+
+    lassign $best centre x1 x2
+    set bpin [odb::dbBPin_create $bterm]
+    if {$edge eq "top"} {
+      odb::dbBox_create $bpin $top_layer $x1 [expr {$die_y2 - $pin_depth}] $x2 $die_y2
+    } else {
+      odb::dbBox_create $bpin $top_layer $x1 0 $x2 $pin_depth
+    }
+    $bpin setPlacementStatus FIRM
+    puts [format "%-4s %-7s tap %8.2f  pin %8.2f" $net_name $edge $position [expr {double($centre) / $dbu}]]
+  }
+}
+
+# ----------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $stage_dir/$design_name.odb

@@ -1,0 +1,12 @@
+# ----------------------------------------------------------------------
+# check_floorplan_macro_turned.tcl   A log macro turned with its pins down
+# ----------------------------------------------------------------------
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $log_master && [$inst getOrient] eq "MX"} {
+    $inst setPlacementStatus PLACED
+    $inst setOrient R0
+    $inst setPlacementStatus FIRM
+    break
+  }
+}
