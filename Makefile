@@ -3,6 +3,8 @@
 # ----------------------------------------------------------------------
 
 include tools/tools.mk
+include tools/sim.mk
+include tools/gate_sim.mk
 
 DESIGN      := rlb
 BUILD       := build/$(DESIGN)
@@ -138,6 +140,86 @@ check-floorplan-cases: detail_place
 	  grep -q '^FAIL' $$log || { echo "$$case: the check did not run"; tail -3 $$log; exit 1; }; \
 	  echo "$$case: fails as it must: $$(grep -m1 '^FAIL' $$log)"; \
 	done
+
+# ----------------------------------------------------------------------
+# Testbench in the simulator
+# ----------------------------------------------------------------------
+# The runs of design.json, with the clock period that sign-off appends
+BENCH_DIR   := build/bench
+BENCH_RUNS  := directed random:seed=1 random:seed=2 random:seed=3 rollback \
+               reset_clk reset_apb bist ecc workload
+BENCH_FILES := $(RTL_FILES) $(SIM_MACROS) -f tb/rlb_tb.f
+
+bench:
+	@mkdir -p $(BENCH_DIR)
+	@status=0; for run in $(BENCH_RUNS); do \
+	  test=$${run%%:*}; extra=$$(echo $$run | sed -n 's/^[^:]*:/+/p'); \
+	  log=$(BENCH_DIR)/$$(echo $$run | tr ':=' '__').log; \
+	  $(SIM_CMD) $(BENCH_FILES) --top rlb_tb +test=$$test $$extra +period_ns=8.333 > $$log 2>&1; rc=$$?; \
+	  last=$$(tail -1 $$log); \
+	  if [ $$rc -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then echo "pass  $$run"; \
+	  else echo "FAIL  $$run ($$last)"; status=1; fi; \
+	done; exit $$status
+
+# ----------------------------------------------------------------------
+# Unit testbenches
+# ----------------------------------------------------------------------
+UNIT_DIR := build/unit
+unit_files_tb_sync_cells := tb/sg13g2_cells.sv rtl/rlb_sync.sv rtl/rlb_reset_sync.sv rtl/rlb_clock_gate.sv
+unit_files_tb_ecc        := rtl/rlb_ecc_enc.sv rtl/rlb_ecc_dec.sv
+unit_files_tb_store_port := rtl/rlb_store_port.sv
+unit_files_tb_apb_regs   := rtl/rlb_sync.sv rtl/rlb_reset_sync.sv rtl/rlb_apb.sv rtl/rlb_regs.sv
+unit_files_tb_bist       := $(SIM_MACROS) rtl/rlb_sram_1p512x64.sv rtl/rlb_sram_2p512x32.sv rtl/rlb_bist.sv
+UNIT_BENCHES := tb_sync_cells tb_ecc tb_store_port tb_apb_regs tb_bist
+
+unit:
+	@mkdir -p $(UNIT_DIR)
+	@status=0; for unit in $(UNIT_BENCHES); do \
+	  log=$(UNIT_DIR)/$$unit.log; \
+	  case $$unit in \
+	    tb_sync_cells) files="$(unit_files_tb_sync_cells)";; \
+	    tb_ecc)        files="$(unit_files_tb_ecc)";; \
+	    tb_store_port) files="$(unit_files_tb_store_port)";; \
+	    tb_apb_regs)   files="$(unit_files_tb_apb_regs)";; \
+	    tb_bist)       files="$(unit_files_tb_bist)";; \
+	  esac; \
+	  $(SIM_CMD) $$files tests/unit/$$unit.sv --top $$unit > $$log 2>&1; rc=$$?; \
+	  result=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $$log | tail -1); \
+	  if [ $$rc -eq 0 ] && echo "$$result" | grep -q ' 0 failed'; then echo "pass  $$unit: $$result"; \
+	  else echo "FAIL  $$unit: $${result:-no result line}"; status=1; fi; \
+	done; exit $$status
+
+# ----------------------------------------------------------------------
+# Gate-level checks
+# ----------------------------------------------------------------------
+# Scan shift through every chain, no unknown control output after reset,
+# and memory BIST, on the latest stage's netlist. Each bad case in
+# tests/cases must make its check fail.
+GATE_DIR      := build/gate
+GATE_CHECKS   := scan_shift reset_state memory_bist
+latest_stage   = $(shell ls -d $(addprefix $(BUILD)/[0-9]*_*/,$(1)) 2>/dev/null | sort -t/ -k3 -n | tail -1)
+GATE_STAGE    := $(patsubst %/,%,$(dir $(call latest_stage,$(DESIGN).odb $(DESIGN).v)))
+GATE_NETLIST  ?= $(or $(wildcard $(GATE_STAGE)/$(DESIGN).v),$(GATE_DIR)/$(notdir $(GATE_STAGE))/$(DESIGN).v)
+GATE_CHAINS   ?= $(call latest_stage,$(DESIGN)_scan_chains.txt)
+GATE_RUN       = GATE_NETLIST=$(GATE_NETLIST) GATE_CHAINS=$(GATE_CHAINS) GATE_DIR=$(GATE_DIR) $(PIN) scripts/gate_check.sh
+
+.PHONY: bench unit gate-checks gate-cases ci $(addprefix gate-,$(GATE_CHECKS))
+
+$(GATE_DIR)/%/$(DESIGN).v: $(BUILD)/%/$(DESIGN).odb scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	STAGE_IN=$< NETLIST_OUT=$@ $(PIN) $(LAYOUT_CMD) scripts/write_netlist.tcl > $(@D)/write_netlist.log 2>&1 || { tail -20 $(@D)/write_netlist.log; exit 1; }
+
+$(addprefix gate-,$(GATE_CHECKS)): gate-%: $(GATE_NETLIST)
+	$(GATE_RUN) $*
+
+gate-checks: $(GATE_NETLIST)
+	@status=0; for check in $(GATE_CHECKS); do $(GATE_RUN) $$check || status=1; done; exit $$status
+
+gate-cases: $(GATE_NETLIST)
+	@for check in $(GATE_CHECKS); do cases=$$(ls tests/cases/$${check}_* 2>/dev/null); \
+	  test -n "$$cases" || { echo "FAIL $$check has no bad case"; exit 1; }; \
+	  for case in $$cases; do out=$(GATE_DIR)/$$(basename $$case).out; \
+	    $(GATE_RUN) $$check $$case > $$out 2>&1; status=$$?; tail -1 $$out; test $$status -eq 0 || exit 1; done; done
 
 # ----------------------------------------------------------------------
 # Reference model

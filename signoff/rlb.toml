@@ -9,9 +9,9 @@ patience = 3
 # Built files
 # ----------------------------------------------------------------------
 [files]
-synth = "build/rlb/synth/rlb.v"
-def   = "build/rlb/final/rlb.def"
-gds   = "build/rlb/final/rlb.gds"
+synth = "build/rlb/1_synth/rlb.v"
+def   = "build/rlb/13_finish/rlb.def"
+gds   = "build/rlb/13_finish/rlb.gds"
 
 # ----------------------------------------------------------------------
 # Macros
@@ -43,3 +43,22 @@ sdc  = ["constraints/rlb_mbist.sdc"]
 [power]
 workload = "test=workload"
 mode     = "func"
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+# The scan ports stand in the RTL with scan_out tied low, and the chains
+# are stitched after global placement.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func", "mbist"]
+input_ns  = [0.0, 3.3]
+output_ns = [0.0, 3.7]
+driver    = "sg13g2_buf_2"
+load_ff   = 20
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched by location after global placement"
