@@ -172,6 +172,11 @@ module rlb_interval (
   logic [16:0] count_plus_two;
   logic        at_end;
   logic        room;
+  logic        last_ahead;
+  logic        cut_ahead;
+  logic        cut_accept;
+  logic        chk_closed;
+  logic [15:0] chk_total;
   logic        cut_now;
   logic [31:0] chk_saved;
   logic        rollback_now;
@@ -206,16 +211,30 @@ module rlb_interval (
       default: room = count_plus_one < {1'b0, chk_length};
     endcase
     if (chk_out_valid) begin
-      at_end = count_plus_one == {1'b0, chk_length};
+      last_ahead = count_plus_two == {1'b0, chk_length};
+      at_end     = count_plus_one == {1'b0, chk_total};
     end else begin
-      at_end = chk_count == chk_length;
+      last_ahead = count_plus_one == {1'b0, chk_length};
+      at_end     = chk_count == chk_total;
     end
   end
 
   assign chk_accept_enable = normal && !hold_chk && chk_live && !compare_pending && !cut_snapshot && room;
 
-  assign cut_now = normal && !rollback_now && chk_live && chk_ended && !compare_pending
-                   && chk_length != 16'd0 && at_end;
+  // The cut is known a store ahead, so core_cut is registered on the edge
+  // that accepts the checker's last store. Only the port's valid and ready
+  // come in late, through one gate.
+  assign cut_ahead  = normal && !rollback_now && chk_live && chk_ended && !compare_pending
+                      && chk_length != 16'd0 && last_ahead;
+  assign cut_accept = cut_ahead & core_chk_valid & chk_port_ready;
+
+  // The checker's own bookkeeping moves on a cycle later, when the last
+  // store is folded. An end decided after the checker caught up is taken
+  // from the half's state at once.
+  assign chk_closed = state[chk_half] == HALF_CLOSED;
+  assign chk_total  = count[chk_half];
+  assign cut_now    = normal && !rollback_now && !compare_pending && chk_closed
+                      && chk_total != 16'd0 && at_end;
 
   // ----------------------------------------------------------------------
   // Lead signature of each half
@@ -425,12 +444,20 @@ module rlb_interval (
       if (mode == MODE_SWEEP && !sweep_busy && !sweep_start) begin
         discarded <= '0;
       end
+      // Both sides restart from half 0 as after reset. The eager opening
+      // may have left the lead's next half one ahead of the checker's.
       if (mode == MODE_BIST) begin
         for (int h = 0; h < 2; h++) begin
           state[h] <= HALF_FREE;
           count[h] <= '0;
           alloc[h] <= '0;
         end
+        open_half       <= 1'b0;
+        next_half       <= 1'b0;
+        chk_half        <= 1'b0;
+        chk_count       <= '0;
+        compare_pending <= 1'b0;
+        chk_first       <= 1'b1;
       end
     end
   end
@@ -587,11 +614,24 @@ module rlb_interval (
       core_commit   <= 1'b0;
       core_rollback <= 1'b0;
     end else begin
-      core_cut      <= cut_now;
+      core_cut      <= cut_accept | (cut_now & ~core_cut);
       core_commit   <= compare_go & compare_equal;
       core_rollback <= rollback_now;
     end
   end
+
+  // ----------------------------------------------------------------------
+  // Assertions
+  // ----------------------------------------------------------------------
+
+  // A cut pulse keeps the checker's next store out, and a cut taken at the
+  // accepting edge is followed by the checker's own end of interval.
+  assert property (@(posedge clk) disable iff (!rst_n) !core_cut || !chk_port_ready);
+  assert property (@(posedge clk) disable iff (!rst_n) !$past(cut_accept) || cut_now);
+
+  // The checker waits on the half that the lead opens next
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   !normal || state[chk_half] != HALF_FREE || next_half == chk_half);
 
   assign count_rollback  = rollback_now;
   assign count_timeout   = watch_fire;

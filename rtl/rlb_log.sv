@@ -455,6 +455,18 @@ module rlb_log #(
     merged_strb = old_strb | m_strb;
   end
 
+  // A younger hit on the slot being merged reaches its own merge step with
+  // the slot still in the merge buffer, since its read or copy is older.
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   !m_valid || buffer_hit
+                   || !$past(merge_step && d_valid && !d_store.is_new && d_store.slot == m_store.slot, 1));
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   !m_valid || buffer_hit
+                   || !$past(merge_step && b_valid && !b_store.is_new && b_store.slot == m_store.slot, 2));
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   !m_valid || buffer_hit
+                   || !$past(merge_step && a_valid && !a_store.is_new && a_store.slot == m_store.slot, 3));
+
   assign store_corrected     = merge_step & ~m_store.is_new & ~buffer_hit & m_read & bank_single;
   assign store_uncorrectable = merge_step & ~m_store.is_new & ~buffer_hit & m_read & bank_double;
   assign store_index_error   = merge_step & ~m_store.is_new & ~buffer_hit & m_read & ~bank_double & ~address_match;
@@ -549,6 +561,14 @@ module rlb_log #(
     end
 
     assign queue[k] = queue_q;
+  end
+
+  // A hit that misses the merge buffer must not have an older write-back
+  // of its slot still queued, because its read or copy would then be stale.
+  for (genvar k = 0; k < QUEUE; k++) begin : g_stale_check
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     !merge_step || m_store.is_new || buffer_hit
+                     || !(queue_valid[k] && queue[k].slot == m_store.slot));
   end
 
   // A store that reads its bank waits until at most four stores are between

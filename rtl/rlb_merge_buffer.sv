@@ -32,7 +32,8 @@ module rlb_merge_buffer (
   logic [63:0] entry_data   [4];
   logic [7:0]  entry_strb   [4];
   logic        entry_poison [4];
-  logic [1:0]  oldest;
+  logic [1:0]  age          [4];
+  logic [1:0]  hit_age;
   logic [3:0]  match;
   logic [3:0]  early_match;
   logic [3:0]  write;
@@ -61,23 +62,46 @@ module rlb_merge_buffer (
       early_strb   = early_strb | ({8{early_match[k]}} & entry_strb[k]);
       early_poison = early_poison | (early_match[k] & entry_poison[k]);
     end
+    hit_age = '0;
     for (int k = 0; k < 4; k++) begin
-      write[k] = update & (hit ? match[k] : oldest == 2'(k));
+      hit_age = hit_age | ({2{match[k]}} & age[k]);
+    end
+    for (int k = 0; k < 4; k++) begin
+      write[k] = update & (hit ? match[k] : age[k] == 2'd3);
     end
   end
 
+  // Replacement by age of the last write. A merge makes its entry the
+  // youngest again, because a store still ahead of it in the pipeline may
+  // carry an older copy of that entry and must find the newer one here.
+  // The ages stay a permutation, and empty entries are always the oldest.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      valid  <= '0;
-      oldest <= '0;
+      valid <= '0;
+      for (int k = 0; k < 4; k++) begin
+        age[k] <= 2'(k);
+      end
     end else if (flush) begin
-      valid  <= '0;
-      oldest <= '0;
+      valid <= '0;
+      for (int k = 0; k < 4; k++) begin
+        age[k] <= 2'(k);
+      end
     end else if (update) begin
       valid <= valid | write;
-      if (!hit) begin
-        oldest <= oldest + 1'b1;
+      for (int k = 0; k < 4; k++) begin
+        if (write[k]) begin
+          age[k] <= 2'd0;
+        end else if (!hit || age[k] < hit_age) begin
+          age[k] <= age[k] + 1'b1;
+        end
       end
+    end
+  end
+
+  // Every age is held by exactly one entry
+  for (genvar k = 1; k < 4; k++) begin : g_age_check
+    for (genvar j = 0; j < k; j++) begin : g_pair
+      assert property (@(posedge clk) disable iff (!rst_n) age[k] != age[j]);
     end
   end
 
