@@ -352,6 +352,7 @@ module rlb #(
   ) u_index (
     .clk           (clk),
     .rst_n         (reset_n),
+    .scan_en       (scan_en),
     .bist_en       (bist_en),
     .bist_rd_ce    (bist_idx_rd_ce),
     .bist_rd_addr  (bist_idx_rd_addr),

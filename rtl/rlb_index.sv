@@ -7,6 +7,7 @@ module rlb_index #(
 ) (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,
 
   // Macro test
   input  logic          bist_en,
@@ -221,7 +222,7 @@ module rlb_index #(
   rlb_clock_gate u_capture_gate (
     .clk         (clk),
     .enable      (read_latched),
-    .test_enable (1'b0),
+    .test_enable (scan_en),
     .gated_clk   (capture_clk)
   );
 

@@ -227,7 +227,14 @@ module rlb_lookup (
   always_ff @(posedge response_clk) begin
     core_lkup_rsp_data <= merged_data;
     core_lkup_rsp_mask <= merged_mask;
-    core_lkup_rsp_err  <= |broken;
+  end
+
+  always_ff @(posedge response_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_lkup_rsp_err <= 1'b0;
+    end else begin
+      core_lkup_rsp_err <= |broken;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
