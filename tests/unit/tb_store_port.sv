@@ -13,7 +13,6 @@ module tb_store_port;
   logic [7:0]  core_strb;
   logic        accept_enable;
   logic        out_valid;
-  logic        out_ready;
   logic [31:0] out_addr;
   logic [63:0] out_data;
   logic [7:0]  out_strb;
@@ -81,37 +80,35 @@ module tb_store_port;
   endtask
 
   // ----------------------------------------------------------------------
-  // Skid buffer scoreboard
+  // Stream scoreboard
   // ----------------------------------------------------------------------
+  // A store taken on an edge leaves on the stream in the next cycle,
+  // unless flush_pipe was high on that edge.
 
-  logic [103:0] expected [$];
+  logic [103:0] expected;
+  logic         expected_valid;
   logic         enable_seen;
   int           accepted;
   int           delivered;
 
   always @(posedge clk) begin
     if (rst_n) begin
-      if (flush_pipe) begin
-        expected.delete();
+      if (out_valid) begin
+        check(expected_valid && expected == {out_strb, out_data, out_addr}, "stream order and data");
+        delivered++;
       end else begin
-        if (out_valid && out_ready) begin
-          check(expected.size() != 0 && expected[0] == {out_strb, out_data, out_addr},
-                "skid buffer order and data");
-          if (expected.size() != 0) begin
-            void'(expected.pop_front());
-          end
-          delivered++;
-        end
-        if (core_valid && core_ready) begin
-          expected.push_back({core_strb, core_data, core_addr[31:3], 3'b000});
-          accepted++;
-        end
+        check(!expected_valid, "accepted store reaches the stream");
       end
-      if (!enable_seen) begin
-        check(!core_ready, "ready low after accept_enable low");
+      expected_valid <= core_valid && core_ready && !flush_pipe;
+      expected       <= {core_strb, core_data, core_addr[31:3], 3'b000};
+      if (core_valid && core_ready) begin
+        accepted++;
       end
-      check(expected.size() <= 2, "at most two stores held");
+      check(core_ready == enable_seen, "ready follows accept_enable one edge later");
       enable_seen <= accept_enable;
+    end else begin
+      expected_valid <= 1'b0;
+      enable_seen    <= 1'b0;
     end
   end
 
@@ -131,7 +128,6 @@ module tb_store_port;
     core_data     = '0;
     core_strb     = '0;
     accept_enable = 1'b1;
-    out_ready     = 1'b0;
     flush_pipe    = 1'b0;
     fold_valid    = 1'b0;
     fold_addr     = '0;
@@ -139,6 +135,7 @@ module tb_store_port;
     fold_strb     = '0;
     sig_restart   = 1'b0;
     enable_seen   = 1'b1;
+    expected_valid = 1'b0;
     accepted      = 0;
     delivered     = 0;
     repeat (3) @(negedge clk);
@@ -180,8 +177,7 @@ module tb_store_port;
     sig_restart = 1'b0;
     fold_valid  = 1'b0;
 
-    // Full rate with the stream always ready
-    out_ready = 1'b1;
+    // Full rate
     streak    = 0;
     for (int cycle = 0; cycle < 50; cycle++) begin
       core_valid = 1'b1;
@@ -198,13 +194,12 @@ module tb_store_port;
     core_valid = 1'b0;
     repeat (3) @(negedge clk);
 
-    // Random valid, stream ready and accept enable
+    // Random valid, accept enable and flush
     for (int cycle = 0; cycle < 3000; cycle++) begin
       core_valid    = 1'($urandom_range(0, 1));
       core_addr     = $urandom;
       core_data     = {$urandom, $urandom};
       core_strb     = 8'($urandom);
-      out_ready     = ($urandom_range(0, 2) != 0);
       accept_enable = ($urandom_range(0, 7) != 0);
       flush_pipe    = ($urandom_range(0, 99) == 0);
       @(negedge clk);
@@ -212,20 +207,20 @@ module tb_store_port;
     core_valid    = 1'b0;
     flush_pipe    = 1'b0;
     accept_enable = 1'b1;
-    out_ready     = 1'b1;
     repeat (4) @(negedge clk);
-    check(!out_valid && expected.size() == 0, "buffer empties");
+    check(!out_valid && core_ready, "stream empties and ready returns");
 
-    // Flush drops held stores
-    out_ready  = 1'b0;
+    // Flush drops the store taken on its edge
     core_valid = 1'b1;
-    repeat (2) @(negedge clk);
-    core_valid = 1'b0;
-    check(out_valid, "stores held while stream stalls");
     flush_pipe = 1'b1;
     @(negedge clk);
+    core_valid = 1'b0;
     flush_pipe = 1'b0;
-    check(!out_valid && core_ready, "flush empties and ready returns");
+    check(!out_valid, "flush drops the store taken with it");
+    core_valid = 1'b1;
+    @(negedge clk);
+    core_valid = 1'b0;
+    check(out_valid, "store without flush leaves on the stream");
 
     check(accepted > 1000 && delivered > 1000, "enough traffic");
     $display("%0d passed, %0d failed", passed, failed);
