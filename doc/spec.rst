@@ -495,9 +495,12 @@ entry (section 7.4).
 -------------------
 
 ``INJECT`` flips one or two chosen bits of the next log write, an
-allocation or a write-back, and is then cleared. An entry written with an
-injected error does not enter the merge buffer, so a later merge into it
-reads the bank and meets the error.
+allocation or a write-back, and its ARM bit is then cleared. The flips are
+applied to the word sent to the macro only. The merge buffer keeps the
+entry as merged, so a merge into the slot while it is still among the
+last four entries written uses that clean copy and writes back good check
+bits. A merge that comes after four other writes have pushed the slot out
+of the merge buffer reads the bank and meets the error.
 
 7.3 Index errors
 ----------------
