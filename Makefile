@@ -222,6 +222,25 @@ gate-cases: $(GATE_NETLIST)
 	    $(GATE_RUN) $$check $$case > $$out 2>&1; status=$$?; tail -1 $$out; test $$status -eq 0 || exit 1; done; done
 
 # ----------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------
+# Sign-off's function checks on the RTL, the unit testbenches, the flow
+# through global placement with its checks, equivalence of its netlist
+# with the RTL, sign-off's early checks on the stitched layout, and the
+# floorplan check with its bad cases.
+SIGNOFF       := signoff
+SIGNOFF_CI    := build/signoff/ci
+CI_FUNCTION   ?= lock,design,bench,mutants
+
+ci:
+	$(SIGNOFF) run signoff/rlb.toml --only $(CI_FUNCTION) --out $(SIGNOFF_CI)-function -j $(THREADS)
+	$(MAKE) unit
+	$(MAKE) ci-flow
+	$(MAKE) equivalence
+	$(SIGNOFF) run signoff/rlb.toml --early $(BUILD)/8_scan_stitch/$(DESIGN).def --out $(SIGNOFF_CI)-early -j $(THREADS)
+	$(MAKE) check-floorplan check-floorplan-cases
+
+# ----------------------------------------------------------------------
 # Reference model
 # ----------------------------------------------------------------------
 -include model/model.mk
@@ -231,3 +250,24 @@ gate-cases: $(GATE_NETLIST)
 # ----------------------------------------------------------------------
 clean-flow:
 	rm -rf $(BUILD)
+
+# ----------------------------------------------------------------------
+# Fast corner views
+# ----------------------------------------------------------------------
+# Stages from the clock tree on time both corners
+FAST_LIB_CELLS  := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+FAST_LIB_MACROS := $(foreach macro,$(MACRO_NAMES),$(call platform_view,lib,$(macro)_fast_1p32V_m55C.lib))
+FAST_LIB_FILES  := $(FAST_LIB_CELLS) $(FAST_LIB_MACROS)
+export FAST_LIB_FILES
+
+# ----------------------------------------------------------------------
+# Clock tree and routing
+# ----------------------------------------------------------------------
+.PHONY: cts global_route detail_route finish gds route signoff
+
+$(eval $(call layout_stage,10_cts,9_detail_place,cts,Placement|Clock tree,$(DESIGN).odb))
+$(eval $(call layout_stage,11_global_route,10_cts,global_route,Clock tree|Global routing,$(DESIGN).odb))
+$(eval $(call layout_stage,12_detail_route,11_global_route,detail_route,Clock tree|Detailed routing,$(DESIGN).odb))
+$(eval $(call layout_stage,13_finish,12_detail_route,finish,Finish,$(DESIGN).odb))
+
+FINISHED := $(BUILD)/13_finish

@@ -62,3 +62,71 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched by location after global placement"
+
+# ----------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_reset_sync.stage1", "u_reset_sync.stage2"]
+modes  = ["func", "mbist"]
+reason = "clk-domain reset, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["presetn"]
+to     = ["u_apb.u_reset_sync.stage1", "u_apb.u_reset_sync.stage2"]
+modes  = ["func", "mbist"]
+reason = "pclk-domain reset, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.req", "u_regs.ack"]
+reason = "request and acknowledge levels of the four-phase register handshake"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.req_write", "u_apb.req_index", "u_apb.req_wdata"]
+reason = "held while the request is high and captured under the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.read_held"]
+reason = "held while the acknowledge is high and captured under the synchronized acknowledge"
+
+# ----------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["m_axi_awlen", "m_axi_awsize", "m_axi_awburst", "m_axi_wlast"]
+reason = "every write is a single incrementing beat of eight bytes"
+
+[[allow]]
+what   = "constant_output"
+names  = ["apb_prdata[29]", "apb_prdata[31]"]
+reason = "bits that read zero in every register, ID included"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are word aligned"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]",
+          "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]",
+          "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no writable register field lies above bit 16"
+
+[[allow]]
+what   = "unread_input"
+names  = ["core_lead_addr[0]", "core_lead_addr[1]", "core_lead_addr[2]",
+          "core_chk_addr[0]", "core_chk_addr[1]", "core_chk_addr[2]"]
+reason = "stores address doublewords and the strobe carries the byte lanes"
+
+[[allow]]
+what   = "unread_input"
+names  = ["m_axi_bresp[0]"]
+reason = "OKAY and EXOKAY both pass, so only bit 1 tells an error"
