@@ -146,7 +146,7 @@ check-floorplan-cases: detail_place
 # ----------------------------------------------------------------------
 # The runs of design.json, with the clock period that sign-off appends
 BENCH_DIR   := build/bench
-BENCH_RUNS  := directed random:seed=1 random:seed=2 random:seed=3 rollback \
+BENCH_RUNS  := directed random:seed=1 random:seed=2 random:seed=3 rollback rollback_race \
                reset_clk reset_apb bist ecc workload
 BENCH_FILES := $(RTL_FILES) $(SIM_MACROS) -f tb/rlb_tb.f
 
@@ -169,7 +169,7 @@ unit_files_tb_sync_cells := tb/sg13g2_cells.sv rtl/rlb_sync.sv rtl/rlb_reset_syn
 unit_files_tb_ecc        := rtl/rlb_ecc_enc.sv rtl/rlb_ecc_dec.sv
 unit_files_tb_store_port := rtl/rlb_store_port.sv
 unit_files_tb_apb_regs   := rtl/rlb_sync.sv rtl/rlb_reset_sync.sv rtl/rlb_apb.sv rtl/rlb_regs.sv
-unit_files_tb_bist       := $(SIM_MACROS) rtl/rlb_sram_1p512x64.sv rtl/rlb_sram_2p512x32.sv rtl/rlb_bist.sv
+unit_files_tb_bist       := $(SIM_MACROS) rtl/rlb_sram_1p512x64.sv rtl/rlb_sram_2p512x32.sv rtl/rlb_bist_compare.sv rtl/rlb_bist.sv
 UNIT_BENCHES := tb_sync_cells tb_ecc tb_store_port tb_apb_regs tb_bist
 
 unit:
@@ -258,12 +258,13 @@ clean-flow:
 FAST_LIB_CELLS  := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 FAST_LIB_MACROS := $(foreach macro,$(MACRO_NAMES),$(call platform_view,lib,$(macro)_fast_1p32V_m55C.lib))
 FAST_LIB_FILES  := $(FAST_LIB_CELLS) $(FAST_LIB_MACROS)
-export FAST_LIB_FILES
+RCX_RULES       := $(PLATFORM_DIR)/IHP_rcx_patterns.rules
+export FAST_LIB_FILES RCX_RULES
 
 # ----------------------------------------------------------------------
 # Clock tree and routing
 # ----------------------------------------------------------------------
-.PHONY: cts global_route detail_route finish gds route signoff
+.PHONY: cts global_route detail_route finish gds route signoff congestion-map
 
 $(eval $(call layout_stage,10_cts,9_detail_place,cts,Placement|Clock tree,$(DESIGN).odb))
 $(eval $(call layout_stage,11_global_route,10_cts,global_route,Clock tree|Global routing,$(DESIGN).odb))
@@ -271,3 +272,50 @@ $(eval $(call layout_stage,12_detail_route,11_global_route,detail_route,Clock tr
 $(eval $(call layout_stage,13_finish,12_detail_route,finish,Finish,$(DESIGN).odb))
 
 FINISHED := $(BUILD)/13_finish
+
+# ----------------------------------------------------------------------
+# Congestion map
+# ----------------------------------------------------------------------
+# Drawn from the global-route stage's DEF and congestion report, which it
+# leaves also when it stops on overflow
+GROUTED     := $(BUILD)/11_global_route
+STREAM_TECH := $(PLATFORM_DIR)/sg13g2.lyt
+STREAM_MAP  := $(PLATFORM_DIR)/sg13g2.map
+
+congestion-map:
+	QT_QPA_PLATFORM=offscreen $(PIN) $(PYTHON_EXE) scripts/congestion_map.py --def $(GROUTED)/$(DESIGN).def \
+	  --report $(GROUTED)/congestion.rpt --image $(GROUTED)/congestion.png --tech $(STREAM_TECH) \
+	  --map $(STREAM_MAP) --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) \
+	  > $(GROUTED)/congestion_map.log 2>&1 || { tail -20 $(GROUTED)/congestion_map.log; exit 1; }
+
+# ----------------------------------------------------------------------
+# Stream out and picture
+# ----------------------------------------------------------------------
+# The final DEF merged with the layouts of the cells and macros
+CELL_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
+            $(foreach macro,$(MACRO_NAMES),$(call platform_view,gds,$(macro).gds))
+
+$(FINISHED)/$(DESIGN).gds: $(FINISHED)/$(DESIGN).odb scripts/gds_merge.py
+	$(PIN) $(PYTHON_EXE) scripts/gds_merge.py --def $(FINISHED)/$(DESIGN).def --gds $@ --top $(DESIGN) \
+	  --tech $(STREAM_TECH) --map $(STREAM_MAP) --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) --cells $(CELL_GDS) \
+	  > $(FINISHED)/gds_merge.log 2>&1 || { tail -20 $(FINISHED)/gds_merge.log; exit 1; }
+
+$(FINISHED)/$(DESIGN).png: $(FINISHED)/$(DESIGN).odb flow/picture.tcl
+	DEF_FILE=$(FINISHED)/$(DESIGN).def IMAGE_FILE=$@ \
+	  $(PIN) $(VIEWER_CMD) flow/picture.tcl > $(FINISHED)/picture.log 2>&1 || { tail -20 $(FINISHED)/picture.log; exit 1; }
+
+gds: $(FINISHED)/$(DESIGN).gds
+
+route: finish gds $(FINISHED)/$(DESIGN).png congestion-map
+	@cat $(FINISHED)/timing_summary.rpt
+
+# ----------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------
+# Every stage from a clean build folder, then the whole sign-off and the
+# project's own checks. Sign-off takes a long time.
+signoff:
+	$(MAKE) clean-flow
+	$(MAKE) route
+	status=0; signoff run signoff/$(DESIGN).toml || status=1; \
+	  $(MAKE) gate-checks gate-cases check-floorplan || status=1; exit $$status

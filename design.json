@@ -11,6 +11,7 @@
     "rtl/rlb_store_port.sv",
     "rtl/rlb_apb.sv",
     "rtl/rlb_regs.sv",
+    "rtl/rlb_bist_compare.sv",
     "rtl/rlb_bist.sv",
     "rtl/rlb_hash.sv",
     "rtl/rlb_event_count.sv",
@@ -66,6 +67,7 @@
       "+test=random +seed=2",
       "+test=random +seed=3",
       "+test=rollback",
+      "+test=rollback_race",
       "+test=reset_clk",
       "+test=reset_apb",
       "+test=bist",

@@ -870,8 +870,10 @@ Run                   What it exercises
 +test=random +seed=1  Random stores and lookups on a small address set, checked against the
                       reference model
 +test=random +seed=2  As above with a second seed
++test=random +seed=3  As above with a third seed
 +test=rollback        Mismatches, rollbacks with lookups in flight, mismatches during a
-                      flush, the watchdog
+                      flush, the watchdog, an early end by a full half after a rollback
++test=rollback_race   Mismatches found in the cycle after the drain frees the other half
 +test=reset_clk       rst_n alone in mid-traffic, and an access on every port in the first
                       cycle after it
 +test=reset_apb       presetn alone in mid-traffic, and an APB access in the first cycle

@@ -35,6 +35,11 @@ module rlb_tb;
 
   localparam real PCLK_PERIOD_NS = 25.0;
 
+  localparam int BIST_CYCLES  = 5120;
+  localparam int CLEAR_CYCLES = 512;
+  localparam int BIST_SLACK   = 64;
+  localparam int HALF_ENTRIES = 1024;
+
   // ----------------------------------------------------------------------
   // Clocks and resets
   // ----------------------------------------------------------------------
@@ -303,6 +308,66 @@ module rlb_tb;
         && $isunknown({core_lead_ready, core_chk_ready, core_lkup_ready, core_lkup_rsp_valid, core_cut,
                        core_commit, core_rollback, m_axi_awvalid, m_axi_wvalid, m_axi_bready}))
       fail("a control output of the block is unknown");
+
+  // ----------------------------------------------------------------------
+  // Port observations for directed checks
+  // ----------------------------------------------------------------------
+
+  // Lookup responses paired with their addresses, in lookup order
+  logic [28:0] lookup_sent[$];
+  logic [28:0] response_addr[$];
+  logic        response_err[$];
+
+  always @(posedge clk)
+    if (!rst_n) begin
+      lookup_sent.delete();
+    end else begin
+      if (core_lkup_rsp_valid && lookup_sent.size() != 0) begin
+        response_addr.push_back(lookup_sent.pop_front());
+        response_err.push_back(core_lkup_rsp_err);
+      end
+      if (core_lkup_valid && core_lkup_ready)
+        lookup_sent.push_back(core_lkup_addr);
+    end
+
+  function automatic void responses_clear();
+    response_addr.delete();
+    response_err.delete();
+  endfunction
+
+  function automatic int responses_for(logic [28:0] dword, bit err);
+    int found;
+    found = 0;
+    foreach (response_addr[i])
+      if (response_addr[i] == dword && response_err[i] == err)
+        found++;
+    return found;
+  endfunction
+
+  // Longest run of cycles in which every core port is held not ready
+  longint ports_held_run;
+  longint ports_held_max;
+
+  always @(posedge clk)
+    if (!rst_n || core_lead_ready || core_chk_ready || core_lkup_ready) begin
+      ports_held_run = 0;
+    end else begin
+      ports_held_run++;
+      if (ports_held_run > ports_held_max)
+        ports_held_max = ports_held_run;
+    end
+
+  // Lead stores accepted shortly before each rollback pulse
+  longint last_lead_accept;
+  int     rollbacks_after_store;
+
+  always @(posedge clk)
+    if (rst_n) begin
+      if (core_rollback && cycle - last_lead_accept <= 8)
+        rollbacks_after_store++;
+      if (core_lead_valid && core_lead_ready)
+        last_lead_accept = cycle;
+    end
 
   task automatic case_begin(string name);
     case_name   = name;
@@ -668,6 +733,7 @@ module rlb_tb;
     int          found;
     case_begin("early end by a full half");
     configure(1100, 8192);
+    apb_write(ADDR_EARLY_ENDS, 0);
     u_cores.slip        = 8;
     u_cores.lookup_mode = 1;
     u_cores.lookup_pct  = 20;
@@ -682,8 +748,10 @@ module rlb_tb;
       if (u_ref.ended_iv[i].early && u_ref.ended_iv[i].last - u_ref.ended_iv[i].first == 1024)
         found++;
     apb_read(ADDR_EARLY_ENDS, value);
+    if (value != 1)
+      fail($sformatf("EARLY_ENDS is %0d after one full half", value));
     quiet_cores();
-    case_end(found == 1 && value >= 1);
+    case_end(found == 1 && value == 1);
   endtask
 
   task automatic case_full_set();
@@ -880,6 +948,104 @@ module rlb_tb;
     case_end(u_cores.rollbacks_seen == rollbacks);
   endtask
 
+  // Mismatches at several slips, each in a different interval. With lead
+  // gaps of 60% the other half has drained before each comparison, so the
+  // rollback lands while the next interval's stores are being placed. With
+  // gaps of 40% the lead often waits for a half, and the comparison can
+  // meet the cycle in which the drained half is freed.
+  task automatic case_rollback_placing(string name, int gap, int mismatches);
+    logic [31:0] value;
+    longint      base;
+    longint      rollbacks;
+    int          landed;
+    int          rounds;
+    case_begin(name);
+    configure(32, 4096);
+    quiet_axi();
+    quiet_cores();
+    u_cores.lead_gap_pct = gap;
+    rollbacks = u_cores.rollbacks_seen;
+    landed = rollbacks_after_store;
+    base = u_cores.program_size();
+    for (int n = 0; n < 32 * (2 * mismatches + 4); n++)
+      store(29'h0F00_0000 + 29'(n), random_data(), 8'hFF);
+    apb_write(ADDR_ROLLBACKS, 0);
+    apb_write(ADDR_TIMEOUTS, 0);
+    rounds = 0;
+    for (int r = 0; r < mismatches; r++) begin
+      u_cores.slip = 2 + r % 8;
+      u_cores.corrupt_index = base + 32 * (2 * r + 1) + 31 - r % 4;
+      for (int waited = 0; waited < 4000 && u_cores.rollbacks_seen == rollbacks + rounds; waited++)
+        @(posedge clk);
+      if (u_cores.rollbacks_seen == rollbacks + rounds) begin
+        fail($sformatf("no rollback within 4000 cycles of mismatch %0d", r));
+        break;
+      end
+      rounds++;
+    end
+    $display("INFO  %0d mismatches, %0d rollbacks, %0d of them within 8 cycles of a lead store", rounds,
+             u_cores.rollbacks_seen - rollbacks, rollbacks_after_store - landed);
+    wait_sent(20000);
+    flush_clean(20000);
+    check_memory();
+    apb_read(ADDR_ROLLBACKS, value);
+    if (value != mismatches)
+      fail($sformatf("ROLLBACKS is %0d after %0d mismatches", value, mismatches));
+    apb_read(ADDR_TIMEOUTS, value);
+    if (value != 0)
+      fail($sformatf("TIMEOUTS is %0d with the checker never stalled", value));
+    quiet_cores();
+    case_end(rounds == mismatches && u_cores.rollbacks_seen == rollbacks + mismatches
+             && rollbacks_after_store - landed >= mismatches / 2);
+  endtask
+
+  // The slot count of a discarded half starts again, so the replayed
+  // interval fills the half with exactly 1024 entries before its early end.
+  task automatic case_full_half_rollback();
+    longint      base;
+    longint      rollbacks;
+    int          ended_before;
+    int          full;
+    int          other;
+    logic [31:0] value;
+    case_begin("early end by a full half after a rollback");
+    configure(1100, 8192);
+    quiet_axi();
+    quiet_cores();
+    u_cores.slip = 8;
+    apb_write(ADDR_EARLY_ENDS, 0);
+    rollbacks = u_cores.rollbacks_seen;
+    ended_before = u_ref.ended_iv.size();
+    base = u_cores.program_size();
+    for (int n = 0; n < 1100; n++)
+      store(29'h1800_0000 + 29'(n), random_data(), 8'hFF);
+    u_cores.corrupt_index = base + 1000;
+    for (int waited = 0; waited < 8000 && u_cores.rollbacks_seen == rollbacks; waited++)
+      @(posedge clk);
+    wait_sent(20000);
+    flush_clean(20000);
+    check_memory();
+    full  = 0;
+    other = 0;
+    for (int i = ended_before; i < u_ref.ended_iv.size(); i++)
+      if (u_ref.ended_iv[i].early) begin
+        if (u_ref.ended_iv[i].last - u_ref.ended_iv[i].first == HALF_ENTRIES)
+          full++;
+        else
+          other++;
+      end
+    if (other != 0)
+      fail($sformatf("%0d intervals of distinct dwords ended early short of %0d entries", other, HALF_ENTRIES));
+    if (full != 2)
+      fail($sformatf("%0d early ends at %0d entries, expected one before and one after the rollback", full,
+                     HALF_ENTRIES));
+    apb_read(ADDR_EARLY_ENDS, value);
+    if (value != 2)
+      fail($sformatf("EARLY_ENDS is %0d, expected 2", value));
+    quiet_cores();
+    case_end(u_cores.rollbacks_seen == rollbacks + 1 && full == 2);
+  endtask
+
   task automatic case_rollback_draining();
     longint base;
     longint rollbacks;
@@ -986,6 +1152,16 @@ module rlb_tb;
     case_watchdog_checker();
     case_watchdog_lead();
     case_watchdog_off();
+    case_rollback_placing("rollbacks while the next interval is being placed", 60, 16);
+    case_full_half_rollback();
+    read_counts();
+  endtask
+
+  // Left out of the sign-off runs while it fails. A mismatch in the cycle
+  // that frees the other half leaves that half open, and the checker then
+  // follows the compared half, so the replayed interval is rolled back again.
+  task automatic run_rollback_race();
+    case_rollback_placing("mismatches while the lead waits for a half", 40, 32);
     read_counts();
   endtask
 
@@ -1112,6 +1288,7 @@ module rlb_tb;
     cycles(10);
     chk_before = u_cores.chk_accepts;
     start = cycle;
+    ports_held_max = 0;
     apb_write(ADDR_CTRL, 32'h2);
     position = u_ref.flush_position;
     done = 0;
@@ -1128,6 +1305,16 @@ module rlb_tb;
       fail($sformatf("BIST result STATUS %h, expected pass with no failing macro", status));
     if (status[STATUS_ROLLED_BACK])
       fail("BIST request rolled back with equal streams");
+
+    // The march makes 5,120 operations at one a cycle, and the index clear
+    // behind it takes 512 cycles, so the ports cannot reopen any sooner.
+    $display("INFO  every core port held not ready for %0d cycles", ports_held_max);
+    if (ports_held_max < BIST_CYCLES + CLEAR_CYCLES)
+      fail($sformatf("core ports held for %0d cycles by BIST and the clear, the march and clear take %0d",
+                     ports_held_max, BIST_CYCLES + CLEAR_CYCLES));
+    if (ports_held_max > BIST_CYCLES + CLEAR_CYCLES + BIST_SLACK)
+      fail($sformatf("core ports held for %0d cycles by BIST and the clear, expected about %0d",
+                     ports_held_max, BIST_CYCLES + CLEAR_CYCLES));
     if (u_ref.undrained_below(position) != 0)
       fail($sformatf("%0d accepted stores not in memory after the BIST flush", u_ref.undrained_below(position)));
     check_memory();
@@ -1155,6 +1342,7 @@ module rlb_tb;
     logic [28:0] region;
     longint      writes;
 
+    // Each single-bit error is read four times: three lookups and the drain
     case_begin("single-bit errors corrected");
     configure(64, 4096);
     region = 29'h1400_0000;
@@ -1176,16 +1364,21 @@ module rlb_tb;
       flush_clean(4000);
     end
     apb_read(ADDR_CORRECTED, value);
-    if (value < 2)
-      fail($sformatf("CORRECTED is %0d after two single-bit errors were read", value));
+    if (value != 8)
+      fail($sformatf("CORRECTED is %0d, two single-bit errors were each read by three lookups and the drain",
+                     value));
     apb_read(ADDR_UNCORRECT, value);
     if (value != 0)
       fail($sformatf("UNCORRECT is %0d with single-bit errors only", value));
     check_memory();
     case_end(1);
 
+    // The damaged slot leaves the merge buffer after four other writes, so
+    // the merging store reads the bank and meets the double error.
     case_begin("DR-8 double error before a merge poisons the entry");
     configure(12, 4096);
+    apb_write(ADDR_CORRECTED, 0);
+    apb_write(ADDR_UNCORRECT, 0);
     writes = u_axi.writes;
     region = 29'h1500_0000;
     x = region + 29'd2;
@@ -1199,25 +1392,50 @@ module rlb_tb;
       store(region + 29'(n), random_data(), 8'hFF);
     wait_sent(500);
     cycles(80);
+    apb_read(ADDR_INJECT, value);
+    if (value[16])
+      fail($sformatf("INJECT is %h, ARM still set after the log write it corrupts", value));
+
+    // lookup before the merge
+    responses_clear();
     u_cores.lookup(x);
     wait_lookups(100);
+    if (responses_for(x, 1) != 1)
+      fail("lookup of the double-error entry before the merge returned without rsp_err");
+    apb_read(ADDR_UNCORRECT, value);
+    if (value != 1)
+      fail($sformatf("UNCORRECT is %0d after one lookup of the double-error entry, expected 1", value));
+
+    // merge into the damaged entry, then the drain stops on it
     store(x, random_data(), 8'hF0);
     for (int n = 7; n <= 11; n++)
       store(region + 29'(n), random_data(), 8'hFF);
     wait_sent(1000);
     cycles(400);
+    responses_clear();
     for (int n = 0; n <= 11; n++)
       u_cores.lookup(region + 29'(n));
     wait_lookups(200);
+    if (responses_for(x, 1) != 1 || responses_for(x, 0) != 0)
+      fail("lookup of the poisoned entry after the merge returned without rsp_err");
+    for (int n = 0; n <= 11; n++)
+      if (n != 2 && responses_for(region + 29'(n), 1) != 0)
+        fail($sformatf("lookup of clean dword %h returned rsp_err", region + 29'(n)));
     apb_read(ADDR_STATUS, status);
     if (status[9:8] != 2'd1)
       fail($sformatf("STATUS.FATAL is %0d after the drain met the poisoned entry", status[9:8]));
     apb_read(ADDR_UNCORRECT, value);
-    if (value < 3)
-      fail($sformatf("UNCORRECT is %0d, at least two lookups and the drain met the entry", value));
+    if (value != 4)
+      fail($sformatf("UNCORRECT is %0d, expected 4: two lookups, the merge's read and the drain's read", value));
+    apb_read(ADDR_CORRECTED, value);
+    if (value != 0)
+      fail($sformatf("CORRECTED is %0d after a double-bit error only", value));
+    if (u_axi.writes - writes != 2)
+      fail($sformatf("%0d writes before the drain stopped, expected the 2 entries ahead of the poisoned one",
+                     u_axi.writes - writes));
     read_counts();
     check_memory();
-    case_end(u_axi.writes - writes == 2);
+    case_end(u_axi.writes - writes == 2 && status[9:8] == 2'd1);
 
     case_begin("AXI error response stops the drain");
     #1.1 rst_n = 1'b0;
@@ -1405,6 +1623,10 @@ module rlb_tb;
     window_last_store   = 0;
     window_first_lookup = 0;
     window_last_lookup  = 0;
+    ports_held_run = 0;
+    ports_held_max = 0;
+    last_lead_accept = -100;
+    rollbacks_after_store = 0;
     case_errors  = 0;
     case_name    = "power on";
     rst_n        = 1'b0;
@@ -1420,15 +1642,16 @@ module rlb_tb;
     power_on();
 
     case (test_name)
-      "directed":  run_directed();
-      "random":    run_random();
-      "rollback":  run_rollback();
-      "reset_clk": run_reset_clk();
-      "reset_apb": run_reset_apb();
-      "bist":      run_bist();
-      "ecc":       run_ecc();
-      "workload":  run_workload();
-      default:     fail($sformatf("unknown test %s", test_name));
+      "directed":      run_directed();
+      "random":        run_random();
+      "rollback":      run_rollback();
+      "rollback_race": run_rollback_race();
+      "reset_clk":     run_reset_clk();
+      "reset_apb":     run_reset_apb();
+      "bist":          run_bist();
+      "ecc":           run_ecc();
+      "workload":      run_workload();
+      default:         fail($sformatf("unknown test %s", test_name));
     endcase
 
     cycles(20);
