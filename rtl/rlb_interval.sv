@@ -386,8 +386,10 @@ module rlb_interval (
         state[open_half] <= HALF_CLOSED;
       end
 
-      // Eager opening of the next half
-      if (open_now) begin
+      // Eager opening of the next half. A rollback in the same cycle picks
+      // the half that reopens after the sweep, so a half just freed by the
+      // drain must not open here.
+      if (open_now && !rollback_now) begin
         state[next_half] <= HALF_OPEN;
         count[next_half] <= '0;
         alloc[next_half] <= '0;
