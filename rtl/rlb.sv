@@ -235,13 +235,16 @@ module rlb #(
   logic          bist_log_we;
   logic [8:0]    bist_log_addr;
   logic [63:0]   bist_log_wdata;
-  logic [511:0]  bist_log_rdata;
   logic          bist_idx_rd_ce;
   logic [8:0]    bist_idx_rd_addr;
   logic          bist_idx_wr_ce;
   logic [8:0]    bist_idx_wr_addr;
   logic [31:0]   bist_idx_wr_data;
-  logic [127:0]  bist_idx_rd_data;
+  logic          bist_capture;
+  logic          bist_compare;
+  logic          bist_expected;
+  logic [7:0]    bist_log_mismatch;
+  logic [3:0]    bist_idx_mismatch;
 
   // Counts
   logic          count_rollback;
@@ -359,7 +362,10 @@ module rlb #(
     .bist_wr_ce    (bist_idx_wr_ce),
     .bist_wr_addr  (bist_idx_wr_addr),
     .bist_wr_data  (bist_idx_wr_data),
-    .bist_rd_data  (bist_idx_rd_data),
+    .bist_capture  (bist_capture),
+    .bist_compare  (bist_compare),
+    .bist_expected (bist_expected),
+    .bist_mismatch (bist_idx_mismatch),
     .clear_start   (clear_start),
     .clear_busy    (clear_busy),
     .sweep_start   (sweep_start),
@@ -417,7 +423,10 @@ module rlb #(
     .bist_we             (bist_log_we),
     .bist_addr           (bist_log_addr),
     .bist_wdata          (bist_log_wdata),
-    .bist_rdata          (bist_log_rdata),
+    .bist_capture        (bist_capture),
+    .bist_compare        (bist_compare),
+    .bist_expected       (bist_expected),
+    .bist_mismatch       (bist_log_mismatch),
     .lookup_claim        (lookup_claim),
     .lookup_row          (lookup_row),
     .block_next          (block_next),
@@ -706,25 +715,28 @@ module rlb #(
   // ----------------------------------------------------------------------
 
   rlb_bist u_bist (
-    .clk         (clk),
-    .rst_n       (reset_n),
-    .start       (bist_start),
-    .busy        (bist_busy),
-    .done        (bist_done),
-    .pass        (bist_pass),
-    .fail        (bist_fail),
-    .bist_en     (bist_en),
-    .log_ce      (bist_log_ce),
-    .log_we      (bist_log_we),
-    .log_addr    (bist_log_addr),
-    .log_wdata   (bist_log_wdata),
-    .log_rdata   (bist_log_rdata),
-    .idx_rd_ce   (bist_idx_rd_ce),
-    .idx_rd_addr (bist_idx_rd_addr),
-    .idx_wr_ce   (bist_idx_wr_ce),
-    .idx_wr_addr (bist_idx_wr_addr),
-    .idx_wr_data (bist_idx_wr_data),
-    .idx_rd_data (bist_idx_rd_data)
+    .clk          (clk),
+    .rst_n        (reset_n),
+    .start        (bist_start),
+    .busy         (bist_busy),
+    .done         (bist_done),
+    .pass         (bist_pass),
+    .fail         (bist_fail),
+    .bist_en      (bist_en),
+    .log_ce       (bist_log_ce),
+    .log_we       (bist_log_we),
+    .log_addr     (bist_log_addr),
+    .log_wdata    (bist_log_wdata),
+    .idx_rd_ce    (bist_idx_rd_ce),
+    .idx_rd_addr  (bist_idx_rd_addr),
+    .idx_wr_ce    (bist_idx_wr_ce),
+    .idx_wr_addr  (bist_idx_wr_addr),
+    .idx_wr_data  (bist_idx_wr_data),
+    .capture      (bist_capture),
+    .compare      (bist_compare),
+    .expected     (bist_expected),
+    .log_mismatch (bist_log_mismatch),
+    .idx_mismatch (bist_idx_mismatch)
   );
 
 endmodule

@@ -16,14 +16,19 @@ module rlb_bist (
   output logic           log_we,
   output logic [8:0]     log_addr,
   output logic [63:0]    log_wdata,
-  input  logic [511:0]   log_rdata,
 
   output logic           idx_rd_ce,
   output logic [8:0]     idx_rd_addr,
   output logic           idx_wr_ce,
   output logic [8:0]     idx_wr_addr,
   output logic [31:0]    idx_wr_data,
-  input  logic [127:0]   idx_rd_data
+
+  // Read checks beside the macros
+  output logic           capture,
+  output logic           compare,
+  output logic           expected,
+  input  logic [7:0]     log_mismatch,
+  input  logic [3:0]     idx_mismatch
 );
 
   // March elements
@@ -55,9 +60,7 @@ module rlb_bist (
   logic         expect_issue;
   logic         check_capture;
   logic         expect_capture;
-  logic [511:0] log_captured;
-  logic [127:0] idx_captured;
-  logic [11:0]  mismatch;
+  logic         check_result;
 
   // ----------------------------------------------------------------------
   // Sequence
@@ -128,37 +131,28 @@ module rlb_bist (
   // Compare pipeline
   // ----------------------------------------------------------------------
 
-  // Read data leaves the macros late in the cycle after the read edge, so it
-  // is captured in a register first and compared one cycle later.
+  // Read data leaves the macros late in the cycle after the read edge. It
+  // is captured beside the macros, compared there a cycle later, and only
+  // the registered mismatch of each macro comes back here.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       check_issue    <= 1'b0;
       expect_issue   <= 1'b0;
       check_capture  <= 1'b0;
       expect_capture <= 1'b0;
+      check_result   <= 1'b0;
     end else begin
       check_issue    <= read_op;
       expect_issue   <= op_value;
       check_capture  <= check_issue;
       expect_capture <= expect_issue;
+      check_result   <= check_capture;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (check_issue) begin
-      log_captured <= log_rdata;
-      idx_captured <= idx_rd_data;
-    end
-  end
-
-  always_comb begin
-    for (int macro = 0; macro < 8; macro++) begin
-      mismatch[macro] = |(log_captured[64*macro +: 64] ^ {64{expect_capture}});
-    end
-    for (int way = 0; way < 4; way++) begin
-      mismatch[8 + way] = |(idx_captured[32*way +: 32] ^ {32{expect_capture}});
-    end
-  end
+  assign capture  = check_issue;
+  assign compare  = check_capture;
+  assign expected = expect_capture;
 
   // ----------------------------------------------------------------------
   // Result
@@ -176,10 +170,8 @@ module rlb_bist (
       pass    <= 1'b0;
       fail    <= '0;
     end else if (busy) begin
-      if (check_capture) begin
-        fail <= fail | mismatch;
-      end
-      if (!read_op && !write_op && !check_issue && !check_capture) begin
+      fail <= fail | {idx_mismatch, log_mismatch};
+      if (!read_op && !write_op && !check_issue && !check_capture && !check_result) begin
         busy    <= 1'b0;
         done    <= 1'b1;
         pass    <= fail == 12'd0;

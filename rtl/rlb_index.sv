@@ -16,7 +16,10 @@ module rlb_index #(
   input  logic          bist_wr_ce,
   input  logic [8:0]    bist_wr_addr,
   input  logic [31:0]   bist_wr_data,
-  output logic [127:0]  bist_rd_data,
+  input  logic          bist_capture,
+  input  logic          bist_compare,
+  input  logic          bist_expected,
+  output logic [3:0]    bist_mismatch,
 
   // Clear and sweep
   input  logic          clear_start,
@@ -98,8 +101,6 @@ module rlb_index #(
       .bist_wr_addr (bist_wr_addr),
       .bist_wr_data (bist_wr_data)
     );
-
-    assign bist_rd_data[32*w +: 32] = read_data[w];
   end
 
   // ----------------------------------------------------------------------
@@ -221,7 +222,7 @@ module rlb_index #(
 
   rlb_clock_gate u_capture_gate (
     .clk         (clk),
-    .enable      (read_latched),
+    .enable      (read_latched | bist_capture),
     .test_enable (scan_en),
     .gated_clk   (capture_clk)
   );
@@ -230,6 +231,20 @@ module rlb_index #(
     for (int w = 0; w < 4; w++) begin
       captured[w] <= read_data[w];
     end
+  end
+
+  // BIST read check
+  for (genvar w = 0; w < 4; w++) begin : g_check
+    rlb_bist_compare #(
+      .WIDTH (32)
+    ) u_compare (
+      .clk      (clk),
+      .rst_n    (rst_n),
+      .compare  (bist_compare),
+      .expected (bist_expected),
+      .data     (captured[w]),
+      .mismatch (bist_mismatch[w])
+    );
   end
 
   logic [31:0] word [4];

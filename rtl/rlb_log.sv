@@ -15,7 +15,10 @@ module rlb_log #(
   input  logic          bist_we,
   input  logic [8:0]    bist_addr,
   input  logic [63:0]   bist_wdata,
-  output logic [511:0]  bist_rdata,
+  input  logic          bist_capture,
+  input  logic          bist_compare,
+  input  logic          bist_expected,
+  output logic [7:0]    bist_mismatch,
 
   // Lookup reads, decided in the lookup's compare cycle
   input  logic [3:0]    lookup_claim,
@@ -112,6 +115,7 @@ module rlb_log #(
 
   for (genvar b = 0; b < 4; b++) begin : g_bank
     logic capture_clk;
+    logic high_clk;
     logic decode_clk;
     logic [102:0] corrected;
     logic         single_error;
@@ -145,13 +149,10 @@ module rlb_log #(
       .bist_wdata (bist_wdata)
     );
 
-    assign bist_rdata[128*b +: 64]      = rdata[2*b];
-    assign bist_rdata[128*b + 64 +: 64] = rdata[2*b+1];
-
     // Capture beside the macro pins
     rlb_clock_gate u_capture_gate (
       .clk         (clk),
-      .enable      (read_latched[b]),
+      .enable      (read_latched[b] | bist_capture),
       .test_enable (scan_en),
       .gated_clk   (capture_clk)
     );
@@ -163,6 +164,43 @@ module rlb_log #(
     end
 
     assign captured[b] = captured_q;
+
+    // Bits 127:111 are zero in function and matter only to BIST
+    rlb_clock_gate u_high_gate (
+      .clk         (clk),
+      .enable      (bist_capture),
+      .test_enable (scan_en),
+      .gated_clk   (high_clk)
+    );
+
+    logic [16:0] captured_high_q;
+
+    always_ff @(posedge high_clk) begin
+      captured_high_q <= rdata[2*b+1][63:47];
+    end
+
+    // BIST read check
+    rlb_bist_compare #(
+      .WIDTH (64)
+    ) u_low_compare (
+      .clk      (clk),
+      .rst_n    (rst_n),
+      .compare  (bist_compare),
+      .expected (bist_expected),
+      .data     (captured_q[63:0]),
+      .mismatch (bist_mismatch[2*b])
+    );
+
+    rlb_bist_compare #(
+      .WIDTH (64)
+    ) u_high_compare (
+      .clk      (clk),
+      .rst_n    (rst_n),
+      .compare  (bist_compare),
+      .expected (bist_expected),
+      .data     ({captured_high_q, captured_q[110:64]}),
+      .mismatch (bist_mismatch[2*b+1])
+    );
 
     rlb_ecc_dec u_decode (
       .data         (captured[b][102:0]),

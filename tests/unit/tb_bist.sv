@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------
-// tb_bist.sv   Unit bench of the BIST with the macro wrappers
+// tb_bist.sv   Unit bench of the BIST with macros and compares
 // ----------------------------------------------------------------------
 
 module tb_bist;
@@ -23,6 +23,11 @@ module tb_bist;
   logic [8:0]   idx_wr_addr;
   logic [31:0]  idx_wr_data;
   logic [127:0] idx_rd_data;
+  logic         capture;
+  logic         compare;
+  logic         expected;
+  logic [7:0]   log_mismatch;
+  logic [3:0]   idx_mismatch;
 
   logic         func_ce;
   logic         func_we;
@@ -52,6 +57,26 @@ module tb_bist;
       .bist_addr  (log_addr),
       .bist_wdata (log_wdata)
     );
+
+    // Capture and compare as beside the bank
+    logic [63:0] captured;
+
+    always_ff @(posedge clk) begin
+      if (capture) begin
+        captured <= log_rdata[64*macro +: 64];
+      end
+    end
+
+    rlb_bist_compare #(
+      .WIDTH (64)
+    ) u_compare (
+      .clk      (clk),
+      .rst_n    (rst_n),
+      .compare  (compare),
+      .expected (expected),
+      .data     (captured),
+      .mismatch (log_mismatch[macro])
+    );
   end
 
   for (genvar way = 0; way < 4; way++) begin : gen_idx
@@ -69,6 +94,25 @@ module tb_bist;
       .bist_wr_ce   (idx_wr_ce),
       .bist_wr_addr (idx_wr_addr),
       .bist_wr_data (idx_wr_data)
+    );
+
+    logic [31:0] captured;
+
+    always_ff @(posedge clk) begin
+      if (capture) begin
+        captured <= idx_rd_data[32*way +: 32];
+      end
+    end
+
+    rlb_bist_compare #(
+      .WIDTH (32)
+    ) u_compare (
+      .clk      (clk),
+      .rst_n    (rst_n),
+      .compare  (compare),
+      .expected (expected),
+      .data     (captured),
+      .mismatch (idx_mismatch[way])
     );
   end
 
@@ -96,6 +140,7 @@ module tb_bist;
   logic fault_log2_low;
   logic fault_way2_low;
   logic fault_way0_high;
+  logic fault_way3_last;
 
   always @(negedge clk) begin
     if (fault_log5_high) begin
@@ -110,6 +155,46 @@ module tb_bist;
     if (fault_way0_high) begin
       gen_idx[0].u_idx.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[77][0] = 1'b1;
     end
+    // Only the final read of the march sees this one
+    if (fault_way3_last && dut.element == 3'd5) begin
+      gen_idx[3].u_idx.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[511][9] = 1'b1;
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Strobes
+  // ----------------------------------------------------------------------
+
+  // Every BIST read is captured on the edge after the macro read and
+  // compared on the edge after that, and a mismatch stands only in the
+  // cycle after a compare.
+  int   reads;
+  int   captures;
+  int   compares;
+  int   strobe_errors;
+  logic read_pending;
+  logic capture_pending;
+  logic compare_pending;
+
+  always @(posedge clk) begin
+    if (idx_rd_ce) begin
+      reads++;
+    end
+    if (capture) begin
+      captures++;
+    end
+    if (compare) begin
+      compares++;
+    end
+    if (rst_n && (capture !== read_pending || compare !== capture_pending)) begin
+      strobe_errors++;
+    end
+    if (rst_n && !compare_pending && (log_mismatch !== 8'd0 || idx_mismatch !== 4'd0)) begin
+      strobe_errors++;
+    end
+    read_pending    <= idx_rd_ce;
+    capture_pending <= capture;
+    compare_pending <= compare;
   end
 
   // ----------------------------------------------------------------------
@@ -128,7 +213,10 @@ module tb_bist;
     start = 1'b1;
     @(negedge clk);
     start = 1'b0;
-    cycles = 3;
+    cycles   = 3;
+    reads    = 0;
+    captures = 0;
+    compares = 0;
     while (!done && cycles < 20000) begin
       @(negedge clk);
       cycles++;
@@ -136,6 +224,9 @@ module tb_bist;
     check(done && !busy && !bist_en, {name, ": done"});
     check(cycles >= 5120 && cycles < 5130, $sformatf("%s: %0d cycles", name, cycles));
     check(fail == expected_fail, $sformatf("%s: fail %h, expected %h", name, fail, expected_fail));
+    check(reads == 2560 && captures == 2560 && compares == 2560,
+          $sformatf("%s: %0d reads, %0d captures, %0d compares", name, reads, captures, compares));
+    check(strobe_errors == 0, $sformatf("%s: %0d strobe errors", name, strobe_errors));
     check(pass == (expected_fail == 12'd0), {name, ": pass"});
     repeat (5) @(negedge clk);
     check(done && pass == (expected_fail == 12'd0), {name, ": result held"});
@@ -144,6 +235,7 @@ module tb_bist;
   initial begin
     passed          = 0;
     failed          = 0;
+    strobe_errors   = 0;
     rst_n           = 1'b0;
     start           = 1'b0;
     func_ce         = 1'b0;
@@ -154,6 +246,7 @@ module tb_bist;
     fault_log2_low  = 1'b0;
     fault_way2_low  = 1'b0;
     fault_way0_high = 1'b0;
+    fault_way3_last = 1'b0;
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
     @(negedge clk);
@@ -174,6 +267,10 @@ module tb_bist;
     run_bist(12'h104, "log macro 2 and index way 0");
     fault_log2_low  = 1'b0;
     fault_way0_high = 1'b0;
+
+    fault_way3_last = 1'b1;
+    run_bist(12'h800, "index way 3 on the last read");
+    fault_way3_last = 1'b0;
 
     run_bist(12'h000, "good macros again");
 
