@@ -49,6 +49,12 @@ export PLATFORM_RC SIGNOFF_SDC_DIR THREADS SDC_ALLOWED_MESSAGES
 SYNTH_CMD        = $(SYNTH) tools/synth.tcl
 LAYOUT_CMD       = $(LAYOUT) -no_splash -threads $(THREADS) -exit
 
+# The layout tool's own options of clock_tree_synthesis, as Tcl words with
+# %s for the skew bound of the settings: without a bound its tree spends
+# skew on timing, and latencies set on clock pins are built as skew.
+CTS_TOOL_OPTIONS = -max_skew %s -latency_as_skew
+export CTS_TOOL_OPTIONS
+
 # Pictures come from the open viewer, which the layout tool lacks
 VIEWER_CMD       = env QT_QPA_PLATFORM=offscreen $(VIEWER) -no_splash -threads $(THREADS) -exit
 
