@@ -172,3 +172,38 @@ set place_routability  1
 set place_seed         1
 set max_fanout         8
 set setup_margin       0.05
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+# The macros' clock pins lead the flops that capture their read data by
+# macro_clock_lead, taken from the read path's margin. Hold is repaired
+# with hold_margin at both corners, as the macros' hold needs it.
+set clock_root_cell    sg13g2_buf_16
+set clock_root_place   {1300 1045}
+set clock_leaf_fanout  8
+set clock_max_skew     0.10
+set macro_clock_lead   0.15
+set hold_margin        0.10
+
+# ----------------------------------------------------------------------
+# Global routing
+# ----------------------------------------------------------------------
+# Detailed routing starts only from global routes without overflow and
+# with setup within route_least_slack after repair.
+set antenna_cell       sg13g2_antennanp
+set antenna_margin     30
+set route_overflow     0
+set route_least_slack  -0.2
+
+# ----------------------------------------------------------------------
+# Detailed routing
+# ----------------------------------------------------------------------
+# Rounds of antenna repair and rerouting after the first route
+set route_rounds       3
+
+# ----------------------------------------------------------------------
+# Finish
+# ----------------------------------------------------------------------
+# Fillers only: decap cells break rule M1.b beside the rails
+set filler_cells       {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -1,0 +1,71 @@
+# ----------------------------------------------------------------------
+# detail_route.tcl   Detailed routes, antenna rounds and DRC count
+# ----------------------------------------------------------------------
+
+source flow/open.tcl
+
+foreach lib $::env(FAST_LIB_FILES) {
+  read_liberty $lib
+}
+define_scene slow -liberty $::env(SLOW_LIB_FILES)
+define_scene fast -liberty $::env(FAST_LIB_FILES)
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------
+# Detailed routes
+# ----------------------------------------------------------------------
+detailed_route -output_drc $stage_dir/route_drc.rpt -verbose 1
+
+# ----------------------------------------------------------------------
+# Antenna rounds
+# ----------------------------------------------------------------------
+for {set round 1} {$round <= $route_rounds} {incr round} {
+  set antenna_count [check_antennas -report_file $stage_dir/antenna_$round.rpt]
+  puts "antenna round $round: $antenna_count violations"
+  if {$antenna_count == 0} {
+    break
+  }
+  repair_antennas $antenna_cell -ratio_margin $antenna_margin
+  detailed_route -output_drc $stage_dir/route_drc.rpt -verbose 1
+}
+set antenna_count [check_antennas -report_file $stage_dir/antenna.rpt]
+puts "antenna violations: $antenna_count"
+
+# ----------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------
+drt::check_drc -output_file $stage_dir/drc.rpt
+set drc_count 0
+set report [open $stage_dir/drc.rpt]
+while {[gets $report line] >= 0} {
+  if {[string match "violation type:*" $line]} {
+    incr drc_count
+  }
+}
+close $report
+puts "router DRC violations: $drc_count"
+check_placement -verbose
+
+# Saved ahead of extraction, which drops the router's patches
+write_db  $stage_dir/$design_name.odb
+write_def $stage_dir/$design_name.def
+
+# ----------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $stage_dir/$design_name.spef
+read_spef  $stage_dir/$design_name.spef
+report_design_area
+foreach scene {slow fast} {
+  report_checks -path_delay max -scenes $scene -group_path_count 1 -format end -digits 3 > $stage_dir/setup_$scene.rpt
+  report_checks -path_delay min -scenes $scene -group_path_count 1 -format end -digits 3 > $stage_dir/hold_$scene.rpt
+}
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/electrical.rpt

@@ -1,0 +1,113 @@
+# ----------------------------------------------------------------------
+# global_route.tcl   Global routes, antenna and timing repair
+# ----------------------------------------------------------------------
+
+source flow/open.tcl
+
+foreach lib $::env(FAST_LIB_FILES) {
+  read_liberty $lib
+}
+define_scene slow -liberty $::env(SLOW_LIB_FILES)
+define_scene fast -liberty $::env(FAST_LIB_FILES)
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+set_max_fanout $max_fanout [current_design]
+
+# ----------------------------------------------------------------------
+# Global routes
+# ----------------------------------------------------------------------
+# The layer adjustments are those of the floorplan, which placement used
+# too. Congestion is allowed here so that the reports below get written,
+# and the stage fails at its end on overflow or late setup.
+set congestion_file $stage_dir/congestion.rpt
+global_route -allow_congestion -verbose -congestion_report_file $congestion_file
+
+estimate_parasitics -global_routing
+puts "after global routing:"
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
+
+# ----------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------
+# Diodes go in ahead of timing repair, so that hold is repaired on the
+# routes as they stay.
+global_route -start_incremental
+repair_antennas $antenna_cell -ratio_margin $antenna_margin
+detailed_placement
+global_route -end_incremental
+
+# ----------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+set antenna_count [check_antennas -report_file $stage_dir/antenna.rpt]
+puts "antenna violations: $antenna_count"
+
+# ----------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------
+estimate_parasitics -global_routing
+report_design_area
+foreach scene {slow fast} {
+  report_checks -path_delay max -scenes $scene -group_path_count 1 -format end -digits 3 > $stage_dir/setup_$scene.rpt
+  report_checks -path_delay min -scenes $scene -group_path_count 1 -format end -digits 3 > $stage_dir/hold_$scene.rpt
+}
+with_output_to_variable setup_slack { report_worst_slack -max -digits 3 }
+puts $setup_slack
+report_tns -digits 3
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/electrical.rpt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $stage_dir/setup_paths.rpt
+report_checks -path_delay min -group_path_count 5 -digits 3 > $stage_dir/hold_paths.rpt
+
+# Overflow by 100 um square, in tracks, from the congestion report
+set overflow_total 0
+set overflow_map [dict create]
+if {[file exists $congestion_file]} {
+  set report [open $congestion_file]
+  while {[gets $report line] >= 0} {
+    regexp {congestion:(\d+)} $line -> overflow
+    if {[regexp {bbox = \(([\d.]+), ([\d.]+)\)} $line -> x y]} {
+      dict incr overflow_map "[expr {int($x / 100)}] [expr {int($y / 100)}]" $overflow
+      incr overflow_total $overflow
+    }
+  }
+  close $report
+}
+set map_file [open $stage_dir/congestion_map.txt w]
+puts $map_file "overflow in tracks by 100 um square, north at the top, x from 0 to 2600 um"
+for {set row 19} {$row >= 0} {incr row -1} {
+  set line [format "%5d " [expr {$row * 100}]]
+  for {set column 0} {$column < 26} {incr column} {
+    set overflow [expr {[dict exists $overflow_map "$column $row"] ? [dict get $overflow_map "$column $row"] : 0}]
+    append line [format "%5d" $overflow]
+  }
+  puts $map_file $line
+}
+close $map_file
+puts "global route overflow: $overflow_total tracks"
+
+write_db     $stage_dir/$design_name.odb
+write_def    $stage_dir/$design_name.def
+write_guides $stage_dir/$design_name.guide
+
+# ----------------------------------------------------------------------
+# Judgement
+# ----------------------------------------------------------------------
+regexp {worst slack max (-?[0-9.]+)} $setup_slack -> worst_slack
+if {$overflow_total > $route_overflow} {
+  error "global routes overflow by $overflow_total tracks; see $stage_dir/congestion_map.txt"
+}
+if {$worst_slack < $route_least_slack} {
+  error "setup misses by $worst_slack ns after repair at global routing"
+}
