@@ -139,7 +139,43 @@ SR-6   A core that stopped storing left the other    high      A divergence watc
                                                                6.2).
 =====  ============================================  ========  ========================================  ==============================
 
-3 Coverage
+3 Review of the floorplan revision
+==================================
+
+The first layout runs showed that the planned floorplan cannot be routed.
+With the index row at y 1090, every bus leaving the corridors beside the
+keep-out must run along a strip under 100 um tall to one of three ways
+north, and the global router overflowed by about 31,000 tracks. Two
+changes followed: the BIST compares read data beside each macro, so 12
+mismatch bits replace 640 read-data nets, and the index row is raised
+(section 12 of the specification). The revision was reviewed in the same
+way as the plan, from the requirements, the plan and the revision alone.
+The faults that the review showed are listed below.
+
+=====  ============================================  ========  ========================================  ==============================
+Id     Failing case                                  Severity  Fix or reason for none                    Covered by
+=====  ============================================  ========  ========================================  ==============================
+FR-1   The router still overflowed with the index    high      The overflow left by the raised row is    global-route congestion map of
+       row raised by 250 um (about 3,000 tracks),              located on the congestion map and         the layout runs from R8 on in
+       and the revision did not say where.                     cleared before detailed routing.          runs/
+
+FR-2   About 1,300 nets cross the line y 986 in the  high      Open. The cut is routed as it stands.     congestion report across y 986
+       two corridors, 76% to 84% of their Metal2               The planned fix is to share one write     in runs/, and the detailed
+       and Metal4 tracks, against the 42% the plan             bus and one read bus per log column       route's violation count
+       assumed. Raising the index row changes                  instead of one per bank, and to widen
+       nothing below y 1034.                                   the corridors when the outline is set
+                                                               again at RTL freeze.
+
+FR-3   Removing the BIST capture should take 512     medium    Open. The nets that cross the line are    net count across y 986 before
+       nets off the cut at y 986, yet the router               to be listed by driving unit, so that     and after the change, in runs/
+       still counted about 1,300 after the change.             the count can be explained.
+
+FR-4   A mismatch compare placed on the macro data   low       None needed. The compare reads the        setup paths of the mbist mode
+       outputs before any register would leave                 capture registers of the bank channel     at the slow corner
+       about 0.2 ns of slack.                                  one cycle after the read.
+=====  ============================================  ========  ========================================  ==============================
+
+4 Coverage
 ==========
 
 A run named by its plusargs is a run of the self-checking testbench. The

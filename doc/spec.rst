@@ -166,7 +166,11 @@ Both cores take their restart point at the ``core_cut`` pulse, that is at
 the boundary between the checker's last store of the interval and its next
 store. After a rollback of interval k, both cores restart from the state
 saved at the ``core_cut`` of interval k-1, or from reset when interval k is
-the first since reset.
+the first since reset. The cut of interval k has already been given when
+its comparison fails, so the cores keep every restart point until the
+interval after it commits, and a rollback restarts from the oldest point
+kept. An interval with no store is never ended, and a store that finds no
+free way in an empty interval waits for the drain to free one.
 
 2.5 Seal and comparison
 -----------------------
@@ -350,6 +354,17 @@ The pipelines have exactly these stalls and bypasses.
    in flight, takes precedence over the word read. A merge therefore never
    uses stale or unrelated register contents.
 
+A sixth rule was found by the pipeline model (section 4.4).
+
+6. A new interval is opened only after the previous one is sealed.
+   Otherwise the last store of the closing interval can still be merging
+   in staging while a younger store to the same doubleword is already
+   written in the other half, and a lookup, which ranks staging first,
+   would return the older byte.
+
+A lookup also records, with its probe, which half is the younger, since
+the older half can be freed and opened again before the log read.
+
 The ordering outcomes that follow from these rules are listed in the
 interface specification, section 4.
 
@@ -366,8 +381,10 @@ lookup pipelines cycle by cycle, with the tables above and only the stalls
 and bypasses of section 4.3. Both run at the smallest size at which requests
 collide: two addresses on one set, two ways, two slots per half, a staging
 depth of two and a merge buffer of one. They check data, order and
-deadlock. They leave out CRC, ECC, AXI and APB timing and BIST. The models
-have not yet been run.
+deadlock. They leave out CRC, ECC, AXI and APB timing and BIST. Their
+contents, results and the cases cut from them are given in Pipewort-RLB
+protocol models. Each counterexample that they found is a case of the
+testbench.
 
 5 Flush and BIST requests
 =========================
@@ -459,7 +476,14 @@ watchdog counter runs in either of these conditions:
 
 The counter restarts on every accepted checker store. It is cleared by a
 rollback and is held while the store ports are held not ready by an index
-clear, an index sweep or BIST. When it reaches ``WATCHDOG`` (in ``clk``
+clear, an index sweep or BIST. A refused checker store does not run it
+while the lead port is stopped by a flush, a BIST request or a sweep, but a
+store owed to the checker still does, so a diverged checker cannot stall a
+flush. An expiry is acted on only once every older interval has been
+compared, because the cores would otherwise restart inside an interval
+that later commits. While an expiry waits, the checker port is not ready
+and a flush or BIST request does not complete. A rollback cancels a waiting
+expiry. When it reaches ``WATCHDOG`` (in ``clk``
 cycles, 0 turns the watchdog off) the checker's current interval is
 treated as mismatched. That interval and every younger store are discarded,
 ``core_rollback`` pulses, and ``ROLLBACKS`` and ``TIMEOUTS`` count.
