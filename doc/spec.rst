@@ -490,8 +490,7 @@ treated as mismatched. That interval and every younger store are discarded,
 
 ``WATCHDOG`` must be set longer than the cores' slip plus the time the
 fabric takes to accept the 1024 writes of one half, because the checker is
-refused while the lead's next store waits for a free half or for the end of
-a flush. The reset value of 4096 cycles covers a slip of 1000 cycles with a
+refused while the lead's next store waits for a free half. The reset value of 4096 cycles covers a slip of 1000 cycles with a
 fabric that accepts a write every three cycles.
 
 7 Errors

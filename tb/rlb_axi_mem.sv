@@ -27,6 +27,7 @@ module rlb_axi_mem (
   int          aw_stall_pct;
   int          w_stall_pct;
   int          b_delay_max;
+  int          b_delay_fixed;
   bit          hold_off;
   longint      error_write;
   logic [1:0]  error_resp;
@@ -36,6 +37,7 @@ module rlb_axi_mem (
   // ----------------------------------------------------------------------
 
   logic [7:0]  memory [logic [31:0]];
+  int          write_count [logic [28:0]];
   logic [31:0] aw_q[$];
   logic [63:0] wd_q[$];
   logic [7:0]  ws_q[$];
@@ -53,6 +55,7 @@ module rlb_axi_mem (
     aw_stall_pct = 0;
     w_stall_pct  = 0;
     b_delay_max  = 0;
+    b_delay_fixed = 0;
     hold_off     = 0;
     error_write  = -1;
     error_resp   = 2'd2;
@@ -69,6 +72,10 @@ module rlb_axi_mem (
   function automatic logic [7:0] peek(logic [31:0] addr, output bit present);
     present = memory.exists(addr);
     return present ? memory[addr] : 8'h00;
+  endfunction
+
+  function automatic int writes_to(logic [28:0] dword);
+    return write_count.exists(dword) ? write_count[dword] : 0;
   endfunction
 
   function automatic int outstanding();
@@ -111,7 +118,10 @@ module rlb_axi_mem (
         b_addr_q.push_back(aw_q.pop_front());
         b_data_q.push_back(wd_q.pop_front());
         b_strb_q.push_back(ws_q.pop_front());
-        b_due_q.push_back(now + (b_delay_max > 0 ? $urandom_range(b_delay_max, 0) : 0));
+        if (b_delay_fixed > 0)
+          b_due_q.push_back(now + b_delay_fixed);
+        else
+          b_due_q.push_back(now + (b_delay_max > 0 ? $urandom_range(b_delay_max, 0) : 0));
         b_resp_q.push_back(writes == error_write ? error_resp : 2'd0);
         writes++;
       end
@@ -128,6 +138,7 @@ module rlb_axi_mem (
         resp = b_resp_q.pop_front();
         void'(b_due_q.pop_front());
         if (resp < 2) begin
+          write_count[addr[31:3]] = writes_to(addr[31:3]) + 1;
           for (int b = 0; b < 8; b++)
             if (strb[b])
               memory[{addr[31:3], 3'(b)}] = data[8*b +: 8];

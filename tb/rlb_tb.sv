@@ -369,6 +369,97 @@ module rlb_tb;
         last_lead_accept = cycle;
     end
 
+  // Port log for the protocol cases, on its own edge count
+  longint      port_edge;
+  longint      lead_edges[$];
+  longint      lkup_edge_q[$];
+  logic [28:0] lkup_addr_q[$];
+  longint      rsp_edge[$];
+  logic [28:0] rsp_addr[$];
+  logic [63:0] rsp_data[$];
+  logic [7:0]  rsp_mask[$];
+  logic        rsp_err[$];
+  bit          after_rollback;
+  bit          lead_replayed;
+  bit          chk_replayed;
+  logic [31:0] lead_replay_addr;
+  logic [63:0] lead_replay_data;
+  logic [31:0] chk_replay_addr;
+  logic [63:0] chk_replay_data;
+  longint      refused_run;
+  longint      refused_open_max;
+  longint      refused_held;
+  longint      rollback_cycle;
+  bit          lookup_ready_before;
+
+  // A refused checker offer whose lead store has not been accepted yet,
+  // split by whether the lookup port is open (flush part) or held (BIST,
+  // sweep, clear). The open port may drop ready on alternate cycles.
+  always @(posedge clk)
+    if (rst_n) begin
+      port_edge++;
+      if (core_lead_valid && core_lead_ready)
+        lead_edges.push_back(port_edge);
+      if (core_lkup_rsp_valid && lkup_edge_q.size() != 0) begin
+        rsp_edge.push_back(lkup_edge_q.pop_front());
+        rsp_addr.push_back(lkup_addr_q.pop_front());
+        rsp_data.push_back(core_lkup_rsp_data);
+        rsp_mask.push_back(core_lkup_rsp_mask);
+        rsp_err.push_back(core_lkup_rsp_err);
+      end
+      if (core_lkup_valid && core_lkup_ready) begin
+        lkup_edge_q.push_back(port_edge);
+        lkup_addr_q.push_back(core_lkup_addr);
+      end
+      if (after_rollback && !core_rollback) begin
+        if (!lead_replayed && core_lead_valid && core_lead_ready) begin
+          lead_replayed    = 1;
+          lead_replay_addr = core_lead_addr;
+          lead_replay_data = core_lead_data;
+        end
+        if (!chk_replayed && core_chk_valid && core_chk_ready) begin
+          chk_replayed    = 1;
+          chk_replay_addr = core_chk_addr;
+          chk_replay_data = core_chk_data;
+        end
+      end
+      if (core_rollback) begin
+        rollback_cycle = cycle;
+        after_rollback = 1;
+        lead_replayed  = 0;
+        chk_replayed   = 0;
+      end
+      if (core_chk_valid && !core_chk_ready && u_cores.chk_pos >= u_cores.lead_pos) begin
+        if (core_lkup_ready || lookup_ready_before) begin
+          refused_run++;
+          if (refused_run > refused_open_max)
+            refused_open_max = refused_run;
+        end else
+          refused_held++;
+      end else
+        refused_run = 0;
+      lookup_ready_before = core_lkup_ready;
+    end else begin
+      lkup_edge_q.delete();
+      lkup_addr_q.delete();
+    end
+
+  function automatic void port_log_clear();
+    lead_edges.delete();
+    rsp_edge.delete();
+    rsp_addr.delete();
+    rsp_data.delete();
+    rsp_mask.delete();
+    rsp_err.delete();
+    after_rollback   = 0;
+    lead_replayed    = 0;
+    chk_replayed     = 0;
+    refused_run      = 0;
+    refused_open_max = 0;
+    refused_held     = 0;
+    rollback_cycle   = -1;
+  endfunction
+
   task automatic case_begin(string name);
     case_name   = name;
     case_errors = total_errors();
@@ -526,6 +617,7 @@ module rlb_tb;
     u_axi.aw_stall_pct = 0;
     u_axi.w_stall_pct  = 0;
     u_axi.b_delay_max  = 0;
+    u_axi.b_delay_fixed = 0;
     u_axi.hold_off     = 0;
   endtask
 
@@ -1072,6 +1164,369 @@ module rlb_tb;
   endtask
 
   // ----------------------------------------------------------------------
+  // Protocol model cases
+  // ----------------------------------------------------------------------
+
+  task automatic wait_lead_accepts(longint count, int limit);
+    for (int waited = 0; waited < limit && u_cores.lead_accepts < count; waited++)
+      @(posedge clk);
+    if (u_cores.lead_accepts < count)
+      fail($sformatf("lead store %0d not accepted within %0d cycles", count, limit));
+  endtask
+
+  task automatic wait_rollback(longint seen, int limit);
+    for (int waited = 0; waited < limit && u_cores.rollbacks_seen == seen; waited++)
+      @(posedge clk);
+  endtask
+
+  task automatic clear_counts();
+    apb_write(ADDR_ROLLBACKS, 0);
+    apb_write(ADDR_TIMEOUTS, 0);
+    apb_write(ADDR_COMMITS, 0);
+    apb_write(ADDR_INDEX_ERR, 0);
+  endtask
+
+  task automatic expect_count(logic [11:0] addr, string name, int want);
+    logic [31:0] value;
+    apb_read(addr, value);
+    if (value != want)
+      fail($sformatf("%s is %0d, expected %0d", name, value, want));
+  endtask
+
+  task automatic expect_written_once(logic [28:0] dword);
+    if (u_axi.writes_to(dword) != 1)
+      fail($sformatf("dword %h written to memory %0d times, expected once", dword, u_axi.writes_to(dword)));
+  endtask
+
+  task automatic expect_memory_byte(logic [28:0] dword, int lane, logic [7:0] want);
+    bit         present;
+    logic [7:0] got;
+    got = u_axi.peek({dword, 3'(lane)}, present);
+    if (!present || got != want)
+      fail($sformatf("memory byte %0d of dword %h is %h (written %0b), expected %h", lane, dword, got, present,
+                     want));
+  endtask
+
+  // Five byte-0 stores to one dword with INTERVAL 4, so the fourth closes
+  // the interval and the fifth opens the next. The gap is counted in edges
+  // from the fourth store's acceptance, 1 being back to back.
+  task automatic case_merge_next_interval(int gap, int slip);
+    logic [28:0] x;
+    longint      accepts;
+    longint      fifth;
+    int          checked;
+    case_begin($sformatf("6.1 merge while the next interval starts, gap %0d, slip %0d", gap, slip));
+    configure(4, 4096);
+    u_cores.slip = slip;
+    x = 29'h0190_0000 + 29'(16 * gap + slip);
+    port_log_clear();
+    accepts = u_cores.lead_accepts;
+    for (int n = 0; n < 3; n++) begin
+      store(x, 64'(8'h11 * (n + 1)), 8'h01);
+      wait_lead_accepts(accepts + n + 1, 200);
+      cycles(3);
+    end
+    store(x, 64'h44, 8'h01);
+    if (gap > 1) begin
+      wait_lead_accepts(accepts + 4, 200);
+      if (gap > 2)
+        cycles(gap - 2);
+    end
+    u_cores.lookup_region = x;
+    u_cores.lookup_mode   = 2;
+    store(x, 64'h55, 8'h01);
+    wait_lead_accepts(accepts + 5, 200);
+    cycles(40);
+    u_cores.lookup_mode = 0;
+    wait_lookups(100);
+    fifth = lead_edges[lead_edges.size() - 1];
+    $display("INFO  fourth and fifth stores accepted %0d edges apart",
+             fifth - lead_edges[lead_edges.size() - 2]);
+    checked = 0;
+    foreach (rsp_edge[i])
+      if (rsp_edge[i] >= fifth) begin
+        checked++;
+        if (rsp_err[i] || !rsp_mask[i][0] || rsp_data[i][7:0] != 8'h55)
+          fail($sformatf("lookup accepted %0d edges after the fifth store returned byte 0 = %h, mask %b, err %0b",
+                         rsp_edge[i] - fifth, rsp_data[i][7:0], rsp_mask[i], rsp_err[i]));
+      end
+    if (checked < 15)
+      fail($sformatf("only %0d lookups accepted from the fifth store on", checked));
+    flush_clean(4000);
+    expect_memory_byte(x, 0, 8'h55);
+    check_memory();
+    quiet_cores();
+    case_end(checked >= 15);
+  endtask
+
+  // X byte 1 then byte 0, then four other dwords at the full rate, so X
+  // has left the merge buffer before the second store's merge step. With
+  // merges the four others were logged beforehand and merge again. Only
+  // three others share X's set, because a fifth tag would end the interval.
+  task automatic case_merge_lost(bit merges, bit same_set);
+    logic [28:0] x;
+    logic [28:0] other[4];
+    int          found;
+    string kind;
+    string where;
+    kind  = merges ? "merge" : "allocate";
+    where = same_set ? ", same set" : "";
+    case_begin($sformatf("6.2 merge buffer entry lost, others %s%s", kind, where));
+    configure(64, 4096);
+    u_cores.slip = 4;
+    x = 29'h01A0_0000 + 29'(64 * {merges, same_set});
+    for (int n = 0; n < 4; n++)
+      other[n] = same_set && n < 3 ? x ^ (29'(n + 1) | 29'(n + 1) << 9) : x + 29'(16 * (n + 1));
+    if (merges) begin
+      foreach (other[n])
+        store(other[n], random_data(), 8'hFF);
+      wait_sent(500);
+      cycles(40);
+    end
+    port_log_clear();
+    store(x, 64'hA100, 8'h02);
+    store(x, 64'hB0, 8'h01);
+    foreach (other[n])
+      store(other[n], random_data(), merges ? 8'($urandom_range(255, 1)) : 8'hFF);
+    while (!u_cores.lead_done())
+      @(posedge clk);
+    u_cores.lookup(x);
+    wait_lookups(100);
+    found = 0;
+    foreach (rsp_addr[i])
+      if (rsp_addr[i] == x) begin
+        found++;
+        if (rsp_err[i] || rsp_mask[i] != 8'h03 || rsp_data[i][15:0] != 16'hA1B0)
+          fail($sformatf("lookup of X returned data %h, mask %h, err %0b, expected bytes A1 B0 with mask 03",
+                         rsp_data[i], rsp_mask[i], rsp_err[i]));
+      end
+    if (found != 1)
+      fail($sformatf("%0d responses for the lookup of X", found));
+    flush_clean(4000);
+    expect_memory_byte(x, 0, 8'hB0);
+    expect_memory_byte(x, 1, 8'hA1);
+    check_memory();
+    quiet_cores();
+    case_end(found == 1);
+  endtask
+
+  // Responses held 200 cycles, so each half stays taken long after its
+  // writes and the next interval waits for it.
+  task automatic case_free_after_b();
+    logic [28:0] region;
+    case_begin("6.6 FREE_AFTER_B, every write response held 200 cycles");
+    configure(2, 4096);
+    clear_counts();
+    u_axi.b_delay_fixed = 200;
+    u_cores.slip        = 3;
+    u_cores.lookup_mode = 1;
+    u_cores.lookup_pct  = 50;
+    u_cores.lookup_span = 6;
+    region = 29'h01B0_0000;
+    u_cores.lookup_region = region;
+    for (int n = 0; n < 40; n++)
+      store(region + 29'($urandom_range(5, 0)), random_data(), 8'($urandom_range(255, 1)));
+    wait_sent(20000);
+    u_cores.lookup_mode = 0;
+    flush_clean(20000);
+    expect_count(ADDR_INDEX_ERR, "INDEX_ERR", 0);
+    check_memory();
+    quiet_cores();
+    quiet_axi();
+    case_end(u_cores.commits_seen >= 10);
+  endtask
+
+  // A mismatch in the second interval after a clean start.
+  task automatic case_latest_cut();
+    longint base;
+    longint rollbacks;
+    case_begin("6.5 rollback to the latest cut");
+    configure(8, 4096);
+    u_cores.slip = 3;
+    port_log_clear();
+    rollbacks = u_cores.rollbacks_seen;
+    base = u_cores.program_size();
+    for (int n = 0; n < 32; n++)
+      store(29'h01C0_0000 + 29'(n), random_data(), 8'hFF);
+    u_cores.corrupt_index = base + 8 + 5;
+    wait_rollback(rollbacks, 4000);
+    wait_sent(4000);
+    if (!lead_replayed || lead_replay_addr != u_cores.prog_addr[base + 8]
+        || lead_replay_data != u_cores.prog_data[base + 8])
+      fail($sformatf("lead store after core_rollback is %h %h, expected the interval's first %h %h",
+                     lead_replay_addr, lead_replay_data, u_cores.prog_addr[base + 8], u_cores.prog_data[base + 8]));
+    if (!chk_replayed || chk_replay_addr != u_cores.prog_addr[base + 8]
+        || chk_replay_data != u_cores.prog_data[base + 8])
+      fail($sformatf("checker store after core_rollback is %h %h, expected the interval's first %h %h",
+                     chk_replay_addr, chk_replay_data, u_cores.prog_addr[base + 8], u_cores.prog_data[base + 8]));
+    flush_clean(4000);
+    for (int n = 0; n < 32; n++)
+      expect_written_once(29'h01C0_0000 + 29'(n));
+    check_memory();
+    quiet_cores();
+    case_end(u_cores.rollbacks_seen == rollbacks + 1);
+  endtask
+
+  // INTERVAL 2 and the lead halted after two stores, while the checker
+  // offers its third store as soon as it may.
+  task automatic case_watchdog_order(int watchdog);
+    longint base;
+    longint rollbacks;
+    longint commits;
+    longint commits_at_rollback;
+    case_begin($sformatf("6.4 watchdog before an older comparison, WATCHDOG %0d", watchdog));
+    configure(2, watchdog);
+    clear_counts();
+    u_cores.slip = 1;
+    rollbacks = u_cores.rollbacks_seen;
+    commits   = u_cores.commits_seen;
+    base = u_cores.program_size();
+    for (int n = 0; n < 6; n++)
+      store(29'h01D0_0000 + 29'(8 * watchdog + n), random_data(), 8'hFF);
+    port_log_clear();
+    u_cores.lead_halt     = base + 2;
+    u_cores.chk_run_ahead = 1;
+    u_ref.expect_watchdog(1);
+    wait_rollback(rollbacks, 3000);
+    commits_at_rollback = u_cores.commits_seen;
+    u_ref.expect_watchdog(0);
+    $display("INFO  core_rollback at cycle %0d after %0d commits", rollback_cycle, commits_at_rollback - commits);
+    apb_write(ADDR_WATCHDOG, 4096);
+    if (u_cores.rollbacks_seen != rollbacks + 1)
+      fail("no core_rollback with the lead halted and the checker offering ahead");
+    if (commits_at_rollback != commits + 1)
+      fail($sformatf("%0d commits before core_rollback, expected the two-store interval alone",
+                     commits_at_rollback - commits));
+    wait_sent(4000);
+    flush_clean(4000);
+    for (int n = 0; n < 6; n++)
+      expect_written_once(29'h01D0_0000 + 29'(8 * watchdog + n));
+    expect_count(ADDR_ROLLBACKS, "ROLLBACKS", 1);
+    expect_count(ADDR_TIMEOUTS, "TIMEOUTS", 1);
+    expect_count(ADDR_COMMITS, "COMMITS", 3);
+    check_memory();
+    quiet_cores();
+    case_end(u_cores.rollbacks_seen == rollbacks + 1 && commits_at_rollback == commits + 1);
+  endtask
+
+  // The checker offers its restart store from the rollback on, so it is
+  // refused through the whole sweep.
+  task automatic case_watchdog_sweep();
+    longint base;
+    longint rollbacks;
+    longint accepts;
+    case_begin("6.3 mismatch with the checker offering through the sweep, WATCHDOG 16");
+    configure(8, 16);
+    clear_counts();
+    u_cores.slip = 3;
+    port_log_clear();
+    rollbacks = u_cores.rollbacks_seen;
+    base = u_cores.program_size();
+    for (int n = 0; n < 24; n++)
+      store(29'h01E0_0000 + 29'(n), random_data(), 8'hFF);
+    u_cores.corrupt_index = base + 12;
+    wait_rollback(rollbacks, 4000);
+    @(posedge clk);
+    u_cores.chk_run_ahead = 1;
+    accepts = u_cores.lead_accepts;
+    wait_lead_accepts(accepts + 1, 2000);
+    u_cores.chk_run_ahead = 0;
+    $display("INFO  checker refused %0d cycles with the ports held, longest refusal with them open %0d",
+             refused_held, refused_open_max);
+    if (refused_held < 500)
+      fail($sformatf("checker offered through %0d cycles of the sweep, expected about 512", refused_held));
+    wait_sent(4000);
+    configure(8, 4096);
+    flush_clean(4000);
+    expect_count(ADDR_ROLLBACKS, "ROLLBACKS", 1);
+    expect_count(ADDR_TIMEOUTS, "TIMEOUTS", 0);
+    check_memory();
+    quiet_cores();
+    case_end(u_cores.rollbacks_seen == rollbacks + 1 && refused_held >= 500);
+  endtask
+
+  // BIST with an interval open and WATCHDOG 16. The checker offers ahead of
+  // the lead from the moment BIST holds the ports, or (early set) from the
+  // request on, through the flush part as well.
+  task automatic case_watchdog_bist(bit early);
+    logic [31:0] status;
+    logic [28:0] region;
+    longint      base;
+    longint      start;
+    longint      rollbacks;
+    bit          done;
+    string when;
+    when = early ? " from the request on" : "";
+    case_begin($sformatf("6.3 checker offering during BIST%s, WATCHDOG 16", when));
+    configure(256, 16);
+    clear_counts();
+    quiet_axi();
+    u_cores.slip = 4;
+    port_log_clear();
+    rollbacks = u_cores.rollbacks_seen;
+    region = 29'h01F0_0000 + 29'(256 * early);
+    base = u_cores.program_size();
+    for (int n = 0; n < 30; n++)
+      store(region + 29'(n % 20), random_data(), 8'($urandom_range(255, 1)));
+    u_cores.lead_halt = base + 20;
+    while (u_cores.lead_index() < base + 20)
+      @(posedge clk);
+    cycles(30);
+    if (early)
+      u_axi.b_delay_fixed = 100;
+    start = cycle;
+    apb_write(ADDR_CTRL, 32'h2);
+
+    // the request is taken, so the result of the earlier BIST is gone
+    apb_read(ADDR_STATUS, status);
+    if ((status[STATUS_BIST_BUSY] || status[STATUS_FLUSH_BUSY]) && (status[STATUS_BIST_DONE] || status[STATUS_BIST_PASS]))
+      fail($sformatf("STATUS %h, BIST_DONE or BIST_PASS of the earlier BIST still set after the request was taken",
+                     status));
+    if (early)
+      u_cores.chk_run_ahead = 1;
+    while (ports_held_run < 16 && cycle - start < 4000)
+      @(posedge clk);
+    u_cores.chk_run_ahead = 1;
+
+    // release the lead as soon as the ports open again
+    while (!core_lead_ready && cycle - start < 20000)
+      @(posedge clk);
+    u_cores.lead_halt = -1;
+    wait_lead_accepts(u_cores.lead_accepts + 1, 200);
+    u_cores.chk_run_ahead = 0;
+    apb_read(ADDR_STATUS, status);
+    done = !status[STATUS_BIST_BUSY] && !status[STATUS_FLUSH_BUSY];
+    $display("INFO  request at cycle %0d, STATUS %h, core_rollback at cycle %0d", start, status, rollback_cycle);
+    $display("INFO  checker refused %0d cycles with the ports held, longest refusal with them open %0d",
+             refused_held, refused_open_max);
+
+    // A refused checker store does not run the watchdog while the lead
+    // port is stopped by the request, so no timeout may come however long
+    // the checker is refused.
+    if (u_cores.rollbacks_seen != rollbacks)
+      fail($sformatf("core_rollback at cycle %0d, the checker was refused %0d cycles with the lead port stopped",
+                     rollback_cycle, refused_open_max));
+    if (!done || !status[STATUS_BIST_DONE] || !status[STATUS_BIST_PASS] || status[STATUS_ROLLED_BACK])
+      fail($sformatf("STATUS %h, expected BIST_DONE and BIST_PASS", status));
+    if (refused_held < BIST_CYCLES)
+      fail($sformatf("checker offered through %0d held cycles, BIST alone takes %0d", refused_held,
+                     BIST_CYCLES));
+    if (early && refused_open_max < 16 + 2)
+      fail($sformatf("checker refused only %0d cycles in the flush part, the case needs more than WATCHDOG",
+                     refused_open_max));
+    expect_count(ADDR_ROLLBACKS, "ROLLBACKS", 0);
+    expect_count(ADDR_TIMEOUTS, "TIMEOUTS", 0);
+    wait_ready(2000);
+    configure(256, 4096);
+    wait_sent(4000);
+    flush_clean(8000);
+    check_memory();
+    quiet_cores();
+    quiet_axi();
+    case_end(done && (early ? refused_open_max >= 16 - 2 : refused_held >= BIST_CYCLES));
+  endtask
+
+  // ----------------------------------------------------------------------
   // Random traffic
   // ----------------------------------------------------------------------
 
@@ -1122,6 +1577,9 @@ module rlb_tb;
   // Runs
   // ----------------------------------------------------------------------
 
+  int merge_gaps[8]  = '{1, 1, 1, 2, 3, 4, 2, 6};
+  int merge_slips[8] = '{2, 6, 12, 2, 2, 4, 12, 6};
+
   task automatic run_directed();
     case_registers();
     case_merges();
@@ -1135,6 +1593,11 @@ module rlb_tb;
     case_flush_mismatch("5.4 mismatch during a flush", 0);
     case_full_half();
     case_full_set();
+    foreach (merge_gaps[g])
+      case_merge_next_interval(merge_gaps[g], merge_slips[g]);
+    for (int variant = 0; variant < 4; variant++)
+      case_merge_lost(variant[1], variant[0]);
+    case_free_after_b();
   endtask
 
   task automatic run_random();
@@ -1146,6 +1609,8 @@ module rlb_tb;
     case_end(u_cores.commits_seen > 20);
   endtask
 
+  int watchdog_values[3] = '{2, 3, 4};
+
   task automatic run_rollback();
     case_rollback_draining();
     case_flush_mismatch("mismatch during a flush, older drain slow", 70);
@@ -1154,6 +1619,10 @@ module rlb_tb;
     case_watchdog_off();
     case_rollback_placing("rollbacks while the next interval is being placed", 60, 16);
     case_full_half_rollback();
+    case_latest_cut();
+    case_watchdog_sweep();
+    foreach (watchdog_values[w])
+      case_watchdog_order(watchdog_values[w]);
     read_counts();
   endtask
 
@@ -1333,6 +1802,15 @@ module rlb_tb;
     quiet_cores();
     quiet_axi();
     case_end(1);
+
+    case_watchdog_bist(0);
+  endtask
+
+  // Not listed while it fails: a BIST request that ends rolled back keeps
+  // the BIST_DONE and BIST_PASS of the BIST before it.
+  task automatic run_watchdog_hold();
+    case_watchdog_bist(0);
+    case_watchdog_bist(1);
   endtask
 
   task automatic run_ecc();
@@ -1625,6 +2103,8 @@ module rlb_tb;
     window_last_lookup  = 0;
     ports_held_run = 0;
     ports_held_max = 0;
+    port_edge      = 0;
+    port_log_clear();
     last_lead_accept = -100;
     rollbacks_after_store = 0;
     case_errors  = 0;
@@ -1649,6 +2129,7 @@ module rlb_tb;
       "reset_clk":     run_reset_clk();
       "reset_apb":     run_reset_apb();
       "bist":          run_bist();
+      "watchdog_hold": run_watchdog_hold();
       "ecc":           run_ecc();
       "workload":      run_workload();
       default:         fail($sformatf("unknown test %s", test_name));
