@@ -147,7 +147,7 @@ check-floorplan-cases: detail_place
 # The runs of design.json, with the clock period that sign-off appends
 BENCH_DIR   := build/bench
 BENCH_RUNS  := directed random:seed=1 random:seed=2 random:seed=3 rollback rollback_race \
-               reset_clk reset_apb bist ecc workload
+               reset_clk reset_apb bist watchdog_hold ecc workload
 BENCH_FILES := $(RTL_FILES) $(SIM_MACROS) -f tb/rlb_tb.f
 
 bench:
@@ -239,6 +239,115 @@ ci:
 	$(MAKE) equivalence
 	$(SIGNOFF) run signoff/rlb.toml --early $(BUILD)/8_scan_stitch/$(DESIGN).def --out $(SIGNOFF_CI)-early -j $(THREADS)
 	$(MAKE) check-floorplan check-floorplan-cases
+
+# ----------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------
+# Views for the chip owner and the virus IR report, read from the
+# finished stage. The stage folders are only read here, never made, so
+# the views are built once the layout is finished. HANDOFF_STAGE may
+# name another folder that holds rlb.odb, rlb.v and rlb.gds.
+include tools/power_sim.mk
+
+.PHONY: ir-report ir-report-cases handoff
+
+HANDOFF_DIR    := $(BUILD)/handoff
+HANDOFF_WORK   := build/handoff
+HANDOFF_STAGE  ?= $(FINISHED)
+TYP_LIB_FILES  := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                  $(foreach macro,$(MACRO_NAMES),$(call platform_view,lib,$(macro)_typ_1p20V_25C.lib))
+export TYP_LIB_FILES
+
+# Virus activity: the workload run of the testbench on the netlist. The
+# bench's own clock gate model gives way to the kit's cell.
+VIRUS_DIR      := $(HANDOFF_WORK)/virus
+VIRUS_VCD      := $(VIRUS_DIR)/$(DESIGN).vcd
+VIRUS_TB_FILES := $(filter-out tb/sg13g2_cells.sv,$(shell cat tb/rlb_tb.f))
+VIRUS_ARGS     := +test=workload +period_ns=8.333
+VIRUS_SCOPE    := rlb_tb/dut
+
+# The dump is redone when the netlist, the bench or the simulator's
+# command changes, whatever their dates
+$(VIRUS_DIR)/inputs.md5: FORCE
+	@mkdir -p $(@D)
+	@{ md5sum $(HANDOFF_STAGE)/$(DESIGN).v $(VIRUS_TB_FILES) tools/power_sim.mk; \
+	   echo '$(call power_sim_run,files.f,rlb_tb,$(VIRUS_ARGS),$(notdir $(VIRUS_VCD)))' | md5sum; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "inputs changed: $@"; fi
+
+$(VIRUS_VCD): $(VIRUS_DIR)/inputs.md5
+	@rm -f $@
+	@realpath $(VIRUS_TB_FILES) $(HANDOFF_STAGE)/$(DESIGN).v $(CELL_MODELS) $(MACRO_MODELS) > $(@D)/files.f
+	cd $(@D) && $(PIN) $(call power_sim_run,files.f,rlb_tb,$(VIRUS_ARGS),$(notdir $@)) > sim.log 2>&1; \
+	  status=$$?; tail -3 sim.log; \
+	  if [ $$status -ne 0 ] || [ "$$(tail -1 sim.log)" != "BENCH PASS" ]; then \
+	    echo "FAIL virus run, see $(@D)/sim.log"; rm -f $(notdir $@); exit 1; fi
+
+# The report, then a picture of each rail's map
+IR_DIR   := $(HANDOFF_DIR)/ir
+IR_CASES := $(sort $(wildcard tests/cases/ir_report_*.tcl))
+IR_RUN    = STAGE_IN=$(HANDOFF_STAGE)/$(DESIGN).odb ACTIVITY=$(VIRUS_VCD) ACTIVITY_SCOPE=$(VIRUS_SCOPE) \
+            SDC_FILE=$(SDC_FUNC) LIMITS_FILE=signoff/$(DESIGN).limits.toml \
+            $(PIN) $(LAYOUT_CMD) scripts/ir_report.tcl
+
+ir-report: $(VIRUS_VCD)
+	@rm -rf $(IR_DIR)
+	@mkdir -p $(IR_DIR)
+	@IR_DIR=$(IR_DIR) $(IR_RUN) > $(IR_DIR)/ir_report.log 2>&1; status=$$?; \
+	  for rail in VDD VSS; do \
+	    $(PYTHON_EXE) scripts/ir_map.py --map $(IR_DIR)/map_$$rail.csv --image $(IR_DIR)/ir_$$rail.png || status=1; \
+	  done; \
+	  grep -E "^(PASS|FAIL)" $(IR_DIR)/ir_report.log || { echo "FAIL ir: no verdict, see $(IR_DIR)/ir_report.log"; status=1; }; \
+	  exit $$status
+
+# Each damaged input must make the report fail with the FAIL line that
+# its "# expect:" line names
+ir-report-cases: $(VIRUS_VCD)
+	@test -n "$(IR_CASES)" || { echo "FAIL ir-report-cases: no case in tests/cases"; exit 1; }
+	@for case in $(IR_CASES); do \
+	  dir=$(HANDOFF_WORK)/cases/$$(basename $$case .tcl); rm -rf $$dir; mkdir -p $$dir; \
+	  expect=$$(sed -n 's/^# expect: //p' $$case); \
+	  test -n "$$expect" || { echo "FAIL $$case has no '# expect:' line"; exit 1; }; \
+	  if IR_DIR=$$dir CASE=$$case $(IR_RUN) > $$dir/ir_report.log 2>&1; then \
+	    echo "FAIL $$case: the report passed a damaged input"; exit 1; fi; \
+	  match=$$(grep '^FAIL' $$dir/ir_report.log | grep -m1 -E -- "$$expect") \
+	    || { echo "FAIL $$case: no FAIL line matches '$$expect', see $$dir/ir_report.log"; exit 1; }; \
+	  echo "$$case: fails as it must: $$match"; \
+	done
+
+# Views: abstract, pin order and parasitics in one session, a timing
+# model at each corner in a session of its own, the copies, and the IR
+# report. The read-back of every view runs even if the report fails.
+HANDOFF_CHAINS  = $(call latest_stage,$(DESIGN)_scan_chains.txt)
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_RUN     = STAGE_IN=$(HANDOFF_STAGE)/$(DESIGN).odb HANDOFF_DIR=$(HANDOFF_DIR) $(PIN) $(LAYOUT_CMD)
+
+handoff:
+	@for file in $(HANDOFF_STAGE)/$(DESIGN).odb $(HANDOFF_STAGE)/$(DESIGN).v $(HANDOFF_STAGE)/$(DESIGN).gds \
+	             $(HANDOFF_CHAINS); do \
+	  test -s $$file || { echo "FAIL handoff: no $$file"; exit 1; }; done
+	@rm -rf $(HANDOFF_DIR)/lib $(HANDOFF_DIR)/spef $(HANDOFF_DIR)/constraints
+	@mkdir -p $(HANDOFF_DIR)/constraints $(HANDOFF_DIR)/spef $(HANDOFF_DIR)/lib
+	$(HANDOFF_RUN) scripts/handoff_views.tcl > $(HANDOFF_DIR)/views.log 2>&1 \
+	  || { tail -20 $(HANDOFF_DIR)/views.log; exit 1; }
+	@for corner in $(HANDOFF_CORNERS); do \
+	  case $$corner in \
+	    slow) libs="$(SLOW_LIB_FILES)";; \
+	    typ)  libs="$(TYP_LIB_FILES)";; \
+	    fast) libs="$(FAST_LIB_FILES)";; \
+	  esac; \
+	  echo "timing model $$corner"; \
+	  CORNER=$$corner CORNER_LIB_FILES="$$libs" $(HANDOFF_RUN) scripts/handoff_timing.tcl \
+	    > $(HANDOFF_DIR)/timing_$$corner.log 2>&1 || { tail -20 $(HANDOFF_DIR)/timing_$$corner.log; exit 1; }; \
+	done
+	cp $(HANDOFF_STAGE)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN).v
+	cp $(HANDOFF_STAGE)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).gds
+	cp $(SDC_FILES) $(HANDOFF_DIR)/constraints/
+	cp $(HANDOFF_CHAINS) $(HANDOFF_DIR)/$(DESIGN)_scan_chains.txt
+	@$(MAKE) --no-print-directory ir-report; status=$$?; \
+	  CORNERS="$(HANDOFF_CORNERS)" $(HANDOFF_RUN) scripts/handoff_check.tcl > $(HANDOFF_DIR)/check.log 2>&1 || status=1; \
+	  grep -E "^(PASS|FAIL)" $(HANDOFF_DIR)/check.log || { echo "FAIL handoff: the read-back did not run"; status=1; }; \
+	  cmp -s $(HANDOFF_STAGE)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).gds || { echo "FAIL handoff: GDS copy"; status=1; }; \
+	  exit $$status
 
 # ----------------------------------------------------------------------
 # Reference model

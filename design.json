@@ -71,6 +71,7 @@
       "+test=reset_clk",
       "+test=reset_apb",
       "+test=bist",
+      "+test=watchdog_hold",
       "+test=ecc",
       "+test=workload"
     ]

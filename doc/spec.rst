@@ -903,6 +903,7 @@ Run                   What it exercises
                       after it
 +test=bist            BIST requests with an interval open and stores pending, and the BIST
                       result fields
++test=watchdog_hold   A checker that runs ahead of the halted lead during a BIST request
 +test=ecc             Injected single-bit and double-bit errors, poison, and AXI error
                       responses
 +test=workload        Sustained traffic at the rated rates, which prints the figures and is

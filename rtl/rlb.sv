@@ -226,6 +226,7 @@ module rlb #(
   logic          flush_busy;
   logic          flush_rolled_back;
   logic          bist_active;
+  logic          bist_report;
   logic          bist_busy;
   logic          bist_done;
   logic          bist_pass;
@@ -574,6 +575,7 @@ module rlb #(
     .flush_busy         (flush_busy),
     .flush_rolled_back  (flush_rolled_back),
     .bist_active        (bist_active),
+    .bist_report        (bist_report),
     .count_rollback     (count_rollback),
     .count_early_end    (count_early_end),
     .count_timeout      (count_timeout),
@@ -696,10 +698,10 @@ module rlb #(
     .flush_busy          (flush_busy),
     .flush_rolled_back   (flush_rolled_back),
     .bist_busy           (bist_active),
-    .bist_done           (bist_done),
-    .bist_pass           (bist_pass),
+    .bist_done           (bist_done & bist_report),
+    .bist_pass           (bist_pass & bist_report),
     .fatal               (fatal),
-    .bist_fail           (bist_fail),
+    .bist_fail           (bist_fail & {12{bist_report}}),
     .count_corrected     (count_corrected),
     .count_uncorrectable (count_uncorrectable),
     .count_index_error   (count_index_error),

@@ -73,6 +73,7 @@ module rlb_interval (
   output logic          flush_busy,
   output logic          flush_rolled_back,
   output logic          bist_active,
+  output logic          bist_report,
   output logic          count_rollback,
   output logic          count_early_end,
   output logic          count_timeout,
@@ -271,11 +272,13 @@ module rlb_interval (
   logic        compare_equal;
   logic        mismatch;
   logic [15:0] watch_count;
-  logic        watch_cause;
-  logic        watch_cause_q;
+  logic        watch_owed_q;
+  logic        watch_refused_q;
   logic        watch_run;
   logic        watch_restart;
   logic        watch_due;
+  logic        watch_expiry;
+  logic        watch_waiting;
   logic        watch_fire;
   logic        watch_on;
   logic        watch_short;
@@ -283,6 +286,7 @@ module rlb_interval (
   logic        chk_valid_seen;
   logic        owed;
   logic        lead_idle;
+  logic        lead_open;
 
   assign compare_go    = normal && compare_pending && !cut_snapshot && !copy_valid
                          && state[compare_half] == HALF_CLOSED && inflight[compare_half] == 4'd0;
@@ -298,27 +302,42 @@ module rlb_interval (
   end
 
   // The checker is owed a store, or offers one that the lead has not made
-  assign owed        = chk_live && chk_count < chk_length;
-  assign lead_idle   = staging_empty & ~lead_out_valid;
-  assign watch_cause = owed || (chk_valid_seen && lead_idle);
+  assign owed      = chk_live && chk_count < chk_length;
+  assign lead_idle = staging_empty & ~lead_out_valid;
+  assign lead_open = flush_state == FLUSH_IDLE && !bist_active;
 
-  // The cause is registered, so the count runs a cycle behind it, while the
-  // flags that stop it act at once. The limit check is made a cycle ahead
-  // against the limit less two, so the fire is an AND of flops.
-  assign watch_run     = watch_cause_q && normal && !hold_chk && !compare_pending && !chk_out_valid;
-  assign watch_fire    = watch_run && watch_due && watch_on;
+  // The causes are registered, so the count runs a cycle behind them, while
+  // the flags that stop it act at once. A refused store counts only while
+  // the lead port is open, but an owed store counts through a flush. The
+  // limit check is made a cycle ahead against the limit less two.
+  assign watch_run     = (watch_owed_q || (watch_refused_q && lead_open)) && normal && !hold_chk && !chk_out_valid;
+  assign watch_expiry  = watch_run && watch_due && watch_on;
   assign watch_restart = !watch_run || watch_fire;
+
+  // An expiry waits while an older interval is still to be compared, so the
+  // cores never restart inside an interval that then commits. The checker
+  // port is closed and the halves are not empty while a comparison is
+  // pending, so the waiting expiry also holds off the checker and a flush.
+  assign watch_fire = (watch_expiry || watch_waiting) && !compare_pending;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      watch_cause_q   <= 1'b0;
+      watch_owed_q    <= 1'b0;
+      watch_refused_q <= 1'b0;
+      watch_waiting   <= 1'b0;
       watch_count     <= '0;
       watch_due       <= 1'b0;
       watch_on        <= 1'b0;
       watch_short     <= 1'b0;
       watch_threshold <= '0;
     end else begin
-      watch_cause_q   <= watch_cause;
+      watch_owed_q    <= owed;
+      watch_refused_q <= chk_valid_seen && lead_idle;
+      if (rollback_now) begin
+        watch_waiting <= 1'b0;
+      end else if (watch_expiry) begin
+        watch_waiting <= 1'b1;
+      end
       watch_on        <= watchdog_limit != 16'd0;
       watch_short     <= watchdog_limit <= 16'd1;
       watch_threshold <= watchdog_limit <= 16'd1 ? 16'd0 : watchdog_limit - 16'd2;
@@ -550,7 +569,13 @@ module rlb_interval (
       flush_rolled_back <= 1'b0;
       settle            <= '0;
       bist_active       <= 1'b0;
+      bist_report       <= 1'b0;
     end else begin
+      // The BIST result is shown from the march of the request last taken
+      // on, so a request that rolls back leaves it cleared.
+      if (bist_start) begin
+        bist_report <= 1'b1;
+      end
       case (flush_state)
         FLUSH_IDLE: begin
           if ((flush_request || bist_request) && normal && !bist_active) begin
@@ -559,6 +584,9 @@ module rlb_interval (
             bist_active       <= bist_request;
             flush_rolled_back <= 1'b0;
             settle            <= '0;
+          end
+          if (bist_request && normal && !bist_active) begin
+            bist_report <= 1'b0;
           end
           if (bist_active && mode == MODE_NORMAL && !flush_is_bist) begin
             bist_active <= 1'b0;

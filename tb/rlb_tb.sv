@@ -1806,8 +1806,7 @@ module rlb_tb;
     case_watchdog_bist(0);
   endtask
 
-  // Not listed while it fails: a BIST request that ends rolled back keeps
-  // the BIST_DONE and BIST_PASS of the BIST before it.
+  // The checker runs ahead of the halted lead from the request on
   task automatic run_watchdog_hold();
     case_watchdog_bist(0);
     case_watchdog_bist(1);
