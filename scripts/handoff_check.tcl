@@ -1,0 +1,238 @@
+# ----------------------------------------------------------------------
+# handoff_check.tcl   Hand-off views read back against the database
+# ----------------------------------------------------------------------
+# Prints a PASS or FAIL line for each view and ends with exit 1 if any
+# fails or cannot be read.
+
+set handoff_dir $::env(HANDOFF_DIR)
+set design_name rlb
+set corners     $::env(CORNERS)
+set failed      0
+
+proc verdict {view problems {figure ""}} {
+  if {[llength $problems]} {
+    puts "FAIL $view: [lindex $problems 0][expr {[llength $problems] > 1 ? " and [expr {[llength $problems] - 1}] more" : ""}]"
+    set ::failed 1
+  } else {
+    puts "PASS $view $figure"
+  }
+}
+
+proc read_text {path} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  return $text
+}
+
+foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(MACRO_LEFS)] {
+  read_lef $lef
+}
+read_db $::env(STAGE_IN)
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set dbu   [$tech getDbUnitsPerMicron]
+set die   [$block getDieArea]
+
+# Pin shapes of the database, by pin name
+array set block_shapes {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend block_shapes([$bterm getName]) \
+        [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+set shape_count 0
+foreach name [array names block_shapes] {
+  incr shape_count [llength $block_shapes($name)]
+}
+
+# ----------------------------------------------------------------------
+# Abstract
+# ----------------------------------------------------------------------
+# Read back as a library of its own: outline, every pin shape of the
+# database, both supplies on TopMetal1 and nothing on TopMetal2
+set problems {}
+set status [catch {
+  read_lef $handoff_dir/$design_name.lef
+  set master [[ord::get_db] findMaster $design_name]
+  if {$master eq "NULL"} {
+    error "no macro $design_name"
+  }
+  if {[$master getType] ne "BLOCK"} {
+    lappend problems "class [$master getType], not BLOCK"
+  }
+  if {[$master getWidth] != [$die dx] || [$master getHeight] != [$die dy]} {
+    lappend problems "size [$master getWidth] x [$master getHeight] against the outline"
+  }
+  array set abstract_shapes {}
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend abstract_shapes([$mterm getName]) \
+          [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  foreach name [array names block_shapes] {
+    if {![info exists abstract_shapes($name)]} {
+      lappend problems "no pin $name"
+    } elseif {[lsort $abstract_shapes($name)] ne [lsort $block_shapes($name)]} {
+      lappend problems "pin $name differs from the database"
+    }
+  }
+  if {[array size abstract_shapes] != [array size block_shapes]} {
+    lappend problems "[array size abstract_shapes] pins against [array size block_shapes]"
+  }
+  foreach {rail use} {VDD POWER VSS GROUND} {
+    set mterm [$master findMTerm $rail]
+    if {$mterm eq "NULL" || [$mterm getSigType] ne $use} {
+      lappend problems "$rail is not a $use pin"
+      continue
+    }
+    set layers [lsort -unique [lmap shape $abstract_shapes($rail) {lindex $shape 0}]]
+    if {$layers ne "TopMetal1"} {
+      lappend problems "$rail on $layers"
+    }
+  }
+  foreach box [$master getObstructions] {
+    if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "TopMetal2"} {
+      lappend problems "an obstruction on TopMetal2"
+      break
+    }
+  }
+} message]
+if {$status} {
+  lappend problems "could not be read: $message"
+}
+verdict "abstract $design_name.lef" $problems \
+  "([array size block_shapes] pins, VDD and VSS on TopMetal1, TopMetal2 free)"
+
+# ----------------------------------------------------------------------
+# Timing models
+# ----------------------------------------------------------------------
+# Each read by the timer, with one port for each signal pin, the supply
+# of its own corner and delays that differ from the other corners'
+set signal_pins 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} {
+    incr signal_pins
+  }
+}
+set voltages {slow 1.08 typ 1.2 fast 1.32}
+set bodies {}
+foreach corner $corners {
+  set problems {}
+  set model $handoff_dir/lib/${design_name}_$corner.lib
+  set status [catch {
+    read_liberty $model
+    set ports [get_lib_pins -quiet ${design_name}_$corner/$design_name/*]
+    set bit_ports 0
+    foreach port $ports {
+      if {![$port is_bus]} {
+        incr bit_ports
+      } else {
+        incr bit_ports [llength [get_lib_pins -quiet ${design_name}_$corner/$design_name/[get_name $port]\[*\]]]
+      }
+    }
+    set text [read_text $model]
+    regexp {nom_voltage\s*:\s*([0-9.]+)} $text match voltage
+    if {abs($voltage - [dict get $voltages $corner]) > 1e-6} {
+      lappend problems "nominal supply $voltage V"
+    }
+    set body [string range $text [string first "library (" $text] end]
+    regsub {library \(\S+\)} $body {} body
+    if {$body in $bodies} {
+      lappend problems "the same delays as another corner"
+    }
+    lappend bodies $body
+  } message]
+  if {$status} {
+    lappend problems "could not be read: $message"
+  } elseif {$bit_ports != $signal_pins} {
+    lappend problems "$bit_ports port bits against $signal_pins signal pins"
+  }
+  verdict "timing model ${design_name}_$corner.lib" $problems "($bit_ports port bits)"
+}
+
+# ----------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------
+# Every driver with a load must have parasitics. A driver whose net has
+# no load (read ports of the index macros left open) has no metal.
+foreach corner $corners {
+  set problems {}
+  set spef $handoff_dir/spef/${design_name}_$corner.spef
+  set idle 0
+  set status [catch {
+    read_spef $spef
+    with_output_to_variable text {
+      report_parasitic_annotation -report_unannotated
+    }
+    if {![regexp {Found ([0-9]+) unannotated drivers} $text match missing]
+        || ![regexp {Found ([0-9]+) partially unannotated drivers} $text match partly]} {
+      error "no count of annotated drivers"
+    }
+    if {$partly > 0} {
+      lappend problems "$partly drivers with parasitics in part"
+    }
+    foreach {match name} [regexp -all -line -inline {^\s+(\S+)$} $text] {
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        set pin [get_ports -quiet $name]
+      }
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net ne "" && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
+        lappend problems "no parasitics on $name"
+      } else {
+        incr idle
+      }
+    }
+  } message]
+  if {$status} {
+    lappend problems "could not be read: $message"
+  }
+  verdict "parasitics ${design_name}_$corner.spef" $problems "($idle drivers without a load and so without metal)"
+}
+
+# ----------------------------------------------------------------------
+# Pin order, netlist, constraints and scan chains
+# ----------------------------------------------------------------------
+set problems {}
+set rows [regexp -all -line {^  (west|north|east|south)\s} [read_text $handoff_dir/${design_name}_pin_order.txt]]
+if {$rows != $shape_count} {
+  lappend problems "$rows rows against $shape_count pin shapes"
+}
+verdict "pin order" $problems "($rows rows)"
+
+set problems {}
+if {![regexp -line "^module $design_name\\s*\\(" [read_text $handoff_dir/$design_name.v]]} {
+  lappend problems "no module $design_name"
+}
+verdict "netlist $design_name.v" $problems
+
+set problems {}
+foreach sdc [glob constraints/*.sdc] {
+  set copy $handoff_dir/constraints/[file tail $sdc]
+  if {![file exists $copy] || [read_text $copy] ne [read_text $sdc]} {
+    lappend problems "$copy is not a copy of $sdc"
+  }
+}
+verdict "constraints" $problems
+
+set problems {}
+set chains [read_text $handoff_dir/${design_name}_scan_chains.txt]
+if {[string length $chains] == 0} {
+  lappend problems "empty"
+}
+verdict "scan chains" $problems
+
+set problems {}
+if {![regexp -line {^(PASS|FAIL) ir} [read_text $handoff_dir/ir/ir_report.txt]]} {
+  lappend problems "no verdict in the IR report"
+}
+verdict "IR report" $problems
+
+exit $failed
