@@ -55,10 +55,11 @@ synth: $(SYNTH_DIR)/$(DESIGN).v
 # Layout stages
 # ----------------------------------------------------------------------
 # Each stage reads the database of the stage before and writes its own.
-# Arguments: folder, previous folder, script, settings sections.
+# Arguments: folder, previous folder, script, settings sections, the
+# previous stage's product and further files that the stage reads.
 define layout_stage
 $(BUILD)/$(1)/inputs.md5: $(BUILD)/$(2)/inputs.md5 FORCE
-	$$(call stamp,$(BUILD)/$(2)/inputs.md5 flow/$(3).tcl flow/open.tcl,$$(LAYOUT_CMD),$(4))
+	$$(call stamp,$(BUILD)/$(2)/inputs.md5 flow/$(3).tcl flow/open.tcl $(6),$$(LAYOUT_CMD),$(4))
 
 $(BUILD)/$(1)/$(DESIGN).odb: $(BUILD)/$(1)/inputs.md5 | $(BUILD)/$(2)/$(5)
 	STAGE_IN=$(BUILD)/$(2)/$(5) STAGE_DIR=$(BUILD)/$(1) NETLIST=$(SYNTH_DIR)/$(DESIGN).v SDC_FILE=$(SDC_FUNC) \
@@ -373,11 +374,16 @@ export FAST_LIB_FILES RCX_RULES
 # ----------------------------------------------------------------------
 # Clock tree and routing
 # ----------------------------------------------------------------------
+# Sign-off's slow-corner SPEF of the last layout, for the timing ECO of
+# the detailed route (make route ECO_SPEF=FILE), or empty
+ECO_SPEF ?=
+export ECO_SPEF
+
 .PHONY: cts global_route detail_route finish gds route signoff congestion-map
 
 $(eval $(call layout_stage,10_cts,9_detail_place,cts,Placement|Clock tree,$(DESIGN).odb))
 $(eval $(call layout_stage,11_global_route,10_cts,global_route,Clock tree|Global routing,$(DESIGN).odb))
-$(eval $(call layout_stage,12_detail_route,11_global_route,detail_route,Clock tree|Detailed routing,$(DESIGN).odb))
+$(eval $(call layout_stage,12_detail_route,11_global_route,detail_route,Clock tree|Detailed routing,$(DESIGN).odb,$(ECO_SPEF)))
 $(eval $(call layout_stage,13_finish,12_detail_route,finish,Finish,$(DESIGN).odb))
 
 FINISHED := $(BUILD)/13_finish

@@ -49,18 +49,7 @@ puts "clock root [$root getName] at [lmap value [$root getLocation] {expr {$valu
 # face. The negative latency below is built into the tree as skew, so that
 # the macro is clocked ahead of those flops and its read path gains the
 # lead.
-set macro_clock_pins {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set pin_name [[$iterm getMTerm] getName]
-    if {[string match *CLK $pin_name] && [$iterm getNet] ne "NULL"} {
-      lappend macro_clock_pins [$inst getName]/$pin_name
-    }
-  }
-}
+set macro_clock_pins [macro_clock_pins]
 puts "macro clock pins: [llength $macro_clock_pins]"
 set_clock_latency [expr {-$macro_clock_lead}] [get_pins $macro_clock_pins]
 
@@ -88,8 +77,10 @@ report_worst_slack -min -digits 3
 # ----------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------
+add_macro_hold_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+unset_clock_uncertainty -hold [get_pins $macro_clock_pins]
 
 detailed_placement
 check_placement -verbose

@@ -7,9 +7,11 @@ source flow/open.tcl
 # ----------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------
-# The ports under case analysis (scan_en, test_mode) are buffered too, so
+# Every signal port gets a buffer of its own beside the pin. The ports
+# under case analysis (scan_en, test_mode) are buffered by repair too, so
 # that scan_en gets its buffer tree.
 set_max_fanout $max_fanout [current_design]
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design -case_ports
 

@@ -4,6 +4,11 @@
 
 source flow/open.tcl
 
+# Density caps over the corridor tops
+foreach area $corridor_tops {
+  create_blockage -region $area -max_density $corridor_density
+}
+
 # Routability driven, so that cells swell where the global routes crowd,
 # mostly in the corridors beside the keep-out
 set routability [expr {$place_routability ? "-routability_driven" : ""}]

@@ -43,9 +43,14 @@ global_route -end_incremental
 # ----------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------
+# Setup, hold, then setup again, so that the last setup repair sees the
+# hold cells and sizes around them where they fall on late paths
+add_macro_hold_margin
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $setup_margin
+unset_clock_uncertainty -hold [get_pins [macro_clock_pins]]
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

@@ -66,6 +66,64 @@ pdngen -dont_add_pins
 odb::dbObstruction_destroy $keepout_top
 
 # ----------------------------------------------------------------------
+# TopVia1 on common crossings
+# ----------------------------------------------------------------------
+# Each Metal5 strap lies on a rail of its net, so at a TopMetal1 crossing
+# of that net the rail's stack and the strap's array both place TopVia1.
+# The two arrays are centred alike but differ in column count, which puts
+# their cuts half a pitch (0.42 um) apart, edge to edge, and merges them.
+# The stack's TopVia1 is removed there: its Via4 lands on the strap, whose
+# own array joins it to TopMetal1.
+set top_cut_layer [$tech findLayer TopVia1]
+set bucket        [expr {50 * $dbu}]
+foreach net_name {VDD VSS} {
+  set arrays [dict create]
+  set stacks {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] || [$box getBlockVia] eq "NULL"} {
+        continue
+      }
+      set params [[$box getBlockVia] getViaParams]
+      if {[$params getCutLayer] ne $top_cut_layer} {
+        continue
+      }
+      set column [expr {[$box xMin] / $bucket}]
+      set row    [expr {[$box yMin] / $bucket}]
+      if {[$params getNumCutRows] == 1} {
+        lappend stacks [list $column $row $box]
+      } else {
+        dict lappend arrays "$column $row" [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+
+  set removed 0
+  foreach entry $stacks {
+    lassign $entry column row box
+    set on_array 0
+    foreach near_column [list [expr {$column - 1}] $column [expr {$column + 1}]] {
+      foreach near_row [list [expr {$row - 1}] $row [expr {$row + 1}]] {
+        if {![dict exists $arrays "$near_column $near_row"]} {
+          continue
+        }
+        foreach rect [dict get $arrays "$near_column $near_row"] {
+          lassign $rect x1 y1 x2 y2
+          if {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1} {
+            set on_array 1
+          }
+        }
+      }
+    }
+    if {$on_array} {
+      odb::dbSBox_destroy $box
+      incr removed
+    }
+  }
+  puts "$net_name: $removed stack TopVia1 removed under Metal5 arrays"
+}
+
+# ----------------------------------------------------------------------
 # Supply taps
 # ----------------------------------------------------------------------
 # One TopMetal1 pin at each tap, on the end of the strap of its net

@@ -34,10 +34,13 @@ set utilization_range  {0.48 0.63}
 set keepout_area       {980 188 1620 1000}
 set keepout_layers     {Metal1 Metal2 Metal3 Metal4 Metal5}
 
-# Signals use Metal1 to Metal5. Global routing keeps most of Metal1 for
-# the rails and pins, and some room on Metal2 and Metal3 for pin access.
-set signal_layers      Metal1-Metal5
-set layer_adjustments  {Metal1 0.80 Metal2 0.25 Metal3 0.25 Metal4 0.15 Metal5 0.15}
+# Signals are routed on Metal2 to Metal5, and Metal1 is left to the rails
+# and the cells' pins. Room is kept where pins are reached: on Metal2, over
+# the cells' Metal1 pins and at the macros' Metal2 pins, and a little on
+# Metal3. Metal4 and Metal5 hold no signal pins, and the supply shapes on
+# them are blockages already, so global routing gets all their tracks.
+set signal_layers      Metal2-Metal5
+set layer_adjustments  {Metal2 0.25 Metal3 0.10 Metal4 0 Metal5 0}
 
 # ----------------------------------------------------------------------
 # Macro placement
@@ -51,10 +54,14 @@ set log_places {
   {1805 10   MX}  {1805 311  R0}
   {1805 542  MX}  {1805 843  R0}
 }
-# Index: ways 0 and 1 face ways 2 and 3 across a 100 um channel
+# Index: ways 0 and 1 face ways 2 and 3 across a 100 um channel. The row
+# stands 250 um higher than first planned, which leaves a strip of about
+# 300 um over the log columns and 340 um over the keep-out for the main
+# logic and the nets that join the log to the north. Lower rows overflow
+# there.
 set index_places {
-  {580  1090 MX}  {1335 1090 MX}
-  {580  1410 R0}  {1335 1410 R0}
+  {580  1340 MX}  {1335 1340 MX}
+  {580  1660 R0}  {1335 1660 R0}
 }
 set macro_halo         10
 
@@ -152,12 +159,15 @@ set pclk_chain         7
 # ----------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------
-# Plain flops, latches, clock gates and fill stay out of every repair
+# Plain flops, latches, clock gates and fill stay out of every repair.
+# The latch patterns leave the delay cells (sg13g2_dlygate4sd*) to hold
+# repair, which otherwise builds each delay from chains of small buffers.
 set dont_use_cells {
   sg13g2_dfrbp_*
   sg13g2_dfrbpq_*
   sg13g2_sdfbbp_1
-  sg13g2_dl*
+  sg13g2_dlh*
+  sg13g2_dll*
   sg13g2_lgcp_1
   sg13g2_slgcp_1
   sg13g2_sighold
@@ -168,6 +178,12 @@ set dont_use_cells {
   sg13g2_fill_*
 }
 set place_density      0.60
+
+# The tops of the corridors beside the keep-out carry every net between
+# the log columns and the north. Their own cells are held to a quarter of
+# the area, so that the queue and copy logic goes to the strip above.
+set corridor_tops      {{805 700 980 1045} {1620 700 1795 1045}}
+set corridor_density   25
 set place_routability  1
 set place_seed         1
 set max_fanout         8
@@ -177,23 +193,35 @@ set setup_margin       0.05
 # Clock tree
 # ----------------------------------------------------------------------
 # The macros' clock pins lead the flops that capture their read data by
-# macro_clock_lead, taken from the read path's margin. Hold is repaired
-# with hold_margin at both corners, as the macros' hold needs it.
+# macro_clock_lead, taken from the read path's margin. Hold is repaired at
+# both corners with macro_hold_margin at the macros' inputs, whose hold
+# needs it, and with hold_margin at the flops.
+#
+# The root of clk stands on the die's axis below the clk pin, in the
+# middle of the strip between the keep-out and the index row (y 1000 to
+# 1330). Half the clock sinks lie north of y 1250, and the farthest, in
+# the lower banks' channels and at the north edge, are 900 and 800 um
+# away from it.
 set clock_root_cell    sg13g2_buf_16
-set clock_root_place   {1300 1045}
+set clock_root_place   {1300 1165}
 set clock_leaf_fanout  8
 set clock_max_skew     0.10
 set macro_clock_lead   0.15
-set hold_margin        0.10
+set hold_margin        0.03
+set macro_hold_margin  0.10
 
 # ----------------------------------------------------------------------
 # Global routing
 # ----------------------------------------------------------------------
-# Detailed routing starts only from global routes without overflow and
-# with setup within route_least_slack after repair.
+# Detailed routing starts only from global routes that overflow by at
+# most route_overflow tracks and meet setup within route_least_slack after
+# repair. The overflow allowed is room kept for pin access on Metal2 and
+# Metal3 and taken by wires, in the 10 um between the die edge and the
+# log columns, where no pin lies, and at the mouths of the channels of
+# banks 1 and 3. The router has cleared it there in under a minute.
 set antenna_cell       sg13g2_antennanp
 set antenna_margin     30
-set route_overflow     0
+set route_overflow     200
 set route_least_slack  -0.2
 
 # ----------------------------------------------------------------------
@@ -207,3 +235,6 @@ set route_rounds       3
 # ----------------------------------------------------------------------
 # Fillers only: decap cells break rule M1.b beside the rails
 set filler_cells       {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Pictures of the placed and routed design, in pixels across
+set picture_width      800

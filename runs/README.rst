@@ -26,7 +26,9 @@ that decided something has a record of its own in this folder.
 The figures of each run are listed below. Slack is that of ``func`` at the
 slow corner for setup and the worse of both corners for hold, from the
 flow's own analysis. Overflow is the global router's, in tracks. Area is
-that of all cells and macros.
+that of all cells and macros. From R8 on the index row stands 250 um
+higher, and from R11 on the runs take the RTL that holds the watchdog on
+refused stores. The area of R13 is that at global routing.
 
 ===  =========================  ===============  ======  =======  =======  =========  ======  ================
 Run  What                       Stage reached    WNS ns  TNS ns   Hold ns  Overflow   DRC     Area um2
@@ -50,6 +52,24 @@ R6   Flow, root held            11_global_route  -0.140  -0.209   -0.109   28,86
 R7   Flow as it stands, RTL of  10_cts           +0.710  0        +0.100   n/a        n/a     2,661,555 (52%)
      31,096 cells
 R7   Flow as it stands          11_global_route  -0.860  -38.569  -0.016   31,981     n/a     2,699,539 (53%)
+R8   Index row raised 250 um,   11_global_route  -1.141  -136.5   +0.099   5,075      n/a     2,705,273 (52%)
+     supply vias mended
+R9   Probe: corridor caps,      global route     -1.842   n/a     n/a      1,000 to   n/a     n/a
+     routing layers and room                     to                        24,957
+                                                 +0.645
+R9   Flow: hold margins split,  11_global_route  +0.006   n/a     +0.074   1,105      n/a     2,674,629 (52%)
+     setup, hold, setup
+R10  Flow: routing room,        11_global_route  +0.438   0       -0.076   991        n/a     2,706,579 (53%)
+     corridor cap, delay cells
+R10  Flow, routed over the      12_detail_route  +0.475   0       +0.006   991        0       2,706,579 (53%)
+     overflow gate
+R11  Flow on the next RTL       13_finish        +0.538   0       +0.022   359        0       2,659,633 (52%)
+R12  Root at (1300, 1165), ECO  13_finish        +0.010   0       +0.074   97         0       2,662,166 (52%)
+     on own extraction
+R13  Port buffers at placement  13_finish        +0.169   0       +0.076   94         0       2,661,214 (52%)
+R14  ECO on sign-off's          13_finish        +0.686   0       +0.074   94         0       2,664,465 (52%)
+     parasitics
+R15  Slew and load in the ECO   13_finish        +0.666   0       +0.074   94         0       2,664,650 (52%)
 ===  =========================  ===============  ======  =======  =======  =========  ======  ================
 
 2 Records
@@ -69,4 +89,9 @@ Record                          Subject
                                 vias on TopVia1
 ``r06_clock_root.rst``          Clock root held north of the die centre, and the
                                 order of repair at global route
+``r07_raised_row.rst``          Raised index row, supply vias and routing room
+                                (R8 to R10)
+``r08_hold.rst``                Causes of the hold cells and their fixes
+``r09_root_and_eco.rst``        Clock root, port buffers, the timing ECO and
+                                sign-off's checks (R11 to R15)
 ==============================  ==================================================
