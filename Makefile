@@ -231,7 +231,7 @@ gate-cases: $(GATE_NETLIST)
 # floorplan check with its bad cases.
 SIGNOFF       := signoff
 SIGNOFF_CI    := build/signoff/ci
-CI_FUNCTION   ?= lock,design,bench,mutants
+CI_FUNCTION   ?= lock,design,bench,coverage,mutants
 
 ci:
 	$(SIGNOFF) run signoff/rlb.toml --only $(CI_FUNCTION) --out $(SIGNOFF_CI)-function -j $(THREADS)
@@ -429,8 +429,15 @@ route: finish gds $(FINISHED)/$(DESIGN).png congestion-map
 # ----------------------------------------------------------------------
 # Every stage from a clean build folder, then the whole sign-off and the
 # project's own checks. Sign-off takes a long time.
+# The layout is routed twice: the second detailed route ends with the
+# timing ECO on sign-off's own slow-corner parasitics of the first.
+ECO_PARASITICS := $(BUILD)/eco_parasitics
+
 signoff:
 	$(MAKE) clean-flow
 	$(MAKE) route
-	status=0; signoff run signoff/$(DESIGN).toml || status=1; \
-	  $(MAKE) gate-checks gate-cases check-floorplan || status=1; exit $$status
+	$(SIGNOFF) run signoff/$(DESIGN).toml --only parasitics --out $(ECO_PARASITICS)
+	$(MAKE) route ECO_SPEF=$(ECO_PARASITICS)/parasitics/slow_1p08V_125C.spef
+	status=0; $(SIGNOFF) run signoff/$(DESIGN).toml || status=1; \
+	  $(MAKE) gate-checks gate-cases check-floorplan check-floorplan-cases || status=1; \
+	  $(MAKE) ir-report ir-report-cases handoff || status=1; exit $$status

@@ -64,10 +64,20 @@ rlb_sync           Two-flop synchronizer                                       W
 rlb_reset_sync     Reset synchronizer with the test bypass                     North strip
 =================  ==========================================================  ==================
 
-The staging depth is set by the parameter ``STAGING_DEPTH``. It is 16 as
-planned and is set after trial synthesis, within 8 to 32, to bring the cell
-count nearest 31,000. RTL freeze has not yet been declared. The outline is
-set again from the measured cell area at RTL freeze.
+The staging depth is set by the parameter ``STAGING_DEPTH``. Its pointers
+wrap at a power of two, so the depth can be 8, 16 or 32 within the allowed
+range of 8 to 32. The first synthesis at the planned depth of 16 gave
+31,624 cells without buffers. At freeze, synthesis without timing
+constraints gives 27,830 cells at a depth of 8 and 37,269 at 32, and the
+flow's synthesis gives 31,177 at 16 (29,666 without buffers), so the depth
+stays 16. The RTL is frozen from commit b80a90d on, and a later change of it
+needs a reason from a report, a review or a failing test. At freeze the
+scan-inserted netlist holds 745,312 um2 of standard cells in 31,165
+instances beside 1,803,420 um2 of macros. At 53% utilization of the core
+less the keep-out, with the keep-out a tenth of the die and the outline
+at 1.3:1, this gives a die of 2657 um by 2044 um (5.43 mm2) and a keep-out
+of 0.543 mm2. The layout runs so far use the first outline of 2600 um by
+2000 um, at which the same netlist fills 55.4%.
 
 2 Operation
 ===========
