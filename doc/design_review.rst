@@ -181,5 +181,7 @@ FR-4   A mismatch compare placed on the macro data   low       None needed. The 
 A run named by its plusargs is a run of the self-checking testbench. The
 interval model and the pipeline model are the two Murphi models run by
 ``make model``. The congestion report and the IR report come from the flow
-runs recorded in runs/. None of these runs has been made yet, so every row
-is covered by a run that is still to pass.
+runs recorded in runs/. At commit b80a90d every listed testbench run
+passes on the RTL, both models pass (Pipewort-RLB protocol models), and
+the virus IR report passes on both rails. The congestion rows rest on the
+layout runs R1 to R15. FR-2 and FR-3 stay open.

@@ -789,14 +789,23 @@ Bank 0 (half 0)     x 10, y 10 and 311      x 10 to 794.48, y 10 to 502.34      
 Bank 1 (half 0)     x 10, y 542 and 843     x 10 to 794.48, y 542 to 1034.34     Lower MX, upper R0
 Bank 2 (half 1)     x 1805, y 10 and 311    x 1805 to 2589.48, y 10 to 502.34    Lower MX, upper R0
 Bank 3 (half 1)     x 1805, y 542 and 843   x 1805 to 2589.48, y 542 to 1034.34  Lower MX, upper R0
-Index ways 0 and 1  y 1090, x 580 and 1335  y 1090 to 1309.77                    MX (pins up)
-Index ways 2 and 3  y 1410, x 580 and 1335  y 1410 to 1629.77                    R0 (pins down)
+Index ways 0 and 1  y 1340, x 580 and 1335  y 1340 to 1559.77                    MX (pins up)
+Index ways 2 and 3  y 1660, x 580 and 1335  y 1660 to 1879.77                    R0 (pins down)
 ==================  ======================  ===================================  ========================================
 
 The index ways 0 and 2 span x 580 to 1265.49, and ways 1 and 3 span x 1335
 to 2020.49. Ways 0 and 1 face ways 2 and 3 across the index channel, which
 holds the tag compare. The macros block Metal1 to Metal4, and only Metal5
 crosses a macro.
+
+The index row stands 250 um above the plan's first placement (y 1090 and
+1410). There the row sat right above the mouths of both corridors, and
+everything that left a corridor had to run along a strip under 100 um tall
+to one of three ways north, so the global router overflowed by about
+31,000 tracks. Raised by 250 um, the row leaves a strip of 306 um above the
+log columns and the keep-out that holds the main logic, and the overflow
+falls to under 100 tracks (layout runs R7 and R8 in runs/). Pipewort-RLB
+design review, section 3, gives the review of this revision.
 
 12.4 Channels and corridors
 ---------------------------
@@ -819,19 +828,23 @@ Strip south of the keep-out  178         Metal3, Metal5  846
 
 A horizontal cut through the keep-out band crosses about 670 signal nets
 (lookup and drain read data, store write data and row addresses of both
-halves). They use the two corridors between the log columns and the
-keep-out, which fill to 43%. Each bank channel's mouth fills to about 67%.
+halves), by the plan's estimate. They use the two corridors between the
+log columns and the keep-out, which fill to 43%. The global router counts
+about 1,100 to 1,300 nets across that cut in the layout, 70% to 84% of the
+corridors' tracks (finding FR-2 of the review), and the layout routes with
+the corridor tops held to a cell density of 25%. Each bank channel's mouth fills to about 67%.
 The strip south of the keep-out joins the two columns. These widths are the
 fix of DR-9 in Pipewort-RLB design review.
 
 12.5 Regions and pins
 ---------------------
 
-The west ports, staging buffer, store ports, interval unit and lookup merge
-fill the north-west region, x 10 to 580 above the west column. The drain
-and AXI master fill the north-east region, x 2020 to 2590 above the east
-column. APB, BIST, the clock entry and the scan ports sit in the strip north
-of the index, y 1630 to 1990. Core ports are on the west edge beside the
+The store ports, staging buffer, interval unit, lookup merge, drain and
+AXI master fill the strip between the log columns and the index row,
+y 1045 to 1330, and the regions west and east of the index row. APB, BIST,
+the clock entry and the scan ports sit in the strip north of the index,
+y 1880 to 1990. The clock root is held at (1300, 1165), in the middle of
+the logic strip below the clock pin. Core ports are on the west edge beside the
 north-west region, AXI ports on the east edge beside the north-east region,
 and APB, clocks, resets and test ports on the north edge, with the clocks
 near its middle. Signals use Metal1 to Metal5.
