@@ -70,7 +70,15 @@ R13  Port buffers at placement  13_finish        +0.169   0       +0.076   94   
 R14  ECO on sign-off's          13_finish        +0.686   0       +0.074   94         0       2,664,465 (52%)
      parasitics
 R15  Slew and load in the ECO   13_finish        +0.666   0       +0.074   94         0       2,664,650 (52%)
+S1   make signoff at b12e931,   sign-off         +0.091   0       +0.073   94         34      2,664,726 (52%)
+     whole sign-off: FAIL
+S2   Lone fillers removed at    sign-off         +0.091   0       +0.073   94         0       2,664,726 (52%)
+     93471f1, whole: PASS
 ===  =========================  ===============  ======  =======  =======  =========  ======  ================
+
+S1 and S2 give sign-off's own figures (slow and fast corners, its
+extraction) rather than the flow's, and their DRC column is the kit's
+deck, not the router's check.
 
 2 Records
 =========
@@ -94,4 +102,5 @@ Record                          Subject
 ``r08_hold.rst``                Causes of the hold cells and their fixes
 ``r09_root_and_eco.rst``        Clock root, port buffers, the timing ECO and
                                 sign-off's checks (R11 to R15)
+``r10_signoff.rst``             Whole sign-off runs of the frozen RTL (S1, S2)
 ==============================  ==================================================
