@@ -161,7 +161,7 @@ var
   youngest    : array [addr_t] of array [byte_t] of 0..2;
 
 -- ----------------------------------------------------------------------
--- Helpers
+-- Functions
 -- ----------------------------------------------------------------------
 
 procedure clear_store(var e: store_t);

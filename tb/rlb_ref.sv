@@ -249,7 +249,7 @@ module rlb_ref (
   endfunction
 
   // ----------------------------------------------------------------------
-  // Helpers
+  // Functions
   // ----------------------------------------------------------------------
 
   function automatic logic [63:0] strobe_mask(logic [7:0] strb);

@@ -66,8 +66,8 @@ and the run that made it.
 | Modes func, shift, mbist | all timed | 60 of 60 slack items | S2 |
 | Static IR per rail at 1.25 x virus power | 2% | VDD 0.54%, VSS 1.10% | `make ir-report` on S2's layout |
 | Static IR at the workload's power | 1.6% | 0.57% (6.8 mV) | S2 ir |
-| Store throughput, cycles x 100 | <= 200 | 200 | S2 bench, workload run |
-| Lookup throughput, cycles x 100 | <= 200 | 200 | S2 bench |
+| Store throughput, cycles x 100 | <= 200 | 200 (8,192 stores in 16,401 cycles, 200.2 before the bench rounds it; 200.4 in the DR-5 window) | S2 bench, workload run |
+| Lookup throughput, cycles x 100 | <= 200 | 200 (8,201 lookups in 16,400 cycles) | S2 bench |
 | Drain, cycles x 100 per entry | <= 100 | 100 | S2 bench |
 | Lookup latency, cycles | <= 7 | 7 | S2 bench |
 | Standard cells | about 31,000 (62,000 at most) | 31,165 synthesized | S2 size |
