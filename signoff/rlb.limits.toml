@@ -95,3 +95,15 @@ max    = 100
 [[goal]]
 figure = "bench_lookup_latency_max"
 max    = 7
+
+# ------------------------------------------------------------------
+# Outline at RTL freeze
+# ------------------------------------------------------------------
+# Cells and macros of the scan-inserted netlist at freeze (745,312 and
+# 1,803,420 um2) fill 53% of the core less the keep-out in a die of
+# 2657 x 2044 um (1.3:1, 5.43 mm2, keep-out a tenth of it). The band is
+# about 53% +- 0.3 points of utilization.
+[[goal]]
+figure = "die_area_um2"
+min    = 5400000
+max    = 5460000
