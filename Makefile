@@ -124,22 +124,26 @@ equivalence: ci-flow
 # damaged copy in tests/cases, on which the check must fail.
 FLOORPLAN_CASES := $(sort $(wildcard tests/cases/check_floorplan_*.tcl))
 
+CHECK_FLOORPLAN = STAGE_IN=$(PLACED)/$(DESIGN).odb STAGE_DIR=$(PLACED) SDC_FILE=$(SDC_FUNC) \
+  FLOORPLAN_DB=$(BUILD)/3_scan_swap/$(DESIGN).odb SCAN_CHAINS=$(BUILD)/8_scan_stitch/$(DESIGN)_scan_chains.txt \
+  $(PIN) $(LAYOUT_CMD) scripts/check_floorplan.tcl
+
 check-floorplan: detail_place
-	STAGE_IN=$(PLACED)/$(DESIGN).odb STAGE_DIR=$(PLACED) SDC_FILE=$(SDC_FUNC) \
-	  SCAN_CHAINS=$(BUILD)/8_scan_stitch/$(DESIGN)_scan_chains.txt \
-	  $(PIN) $(LAYOUT_CMD) scripts/check_floorplan.tcl > $(PLACED)/check_floorplan.log 2>&1; \
+	$(CHECK_FLOORPLAN) > $(PLACED)/check_floorplan.log 2>&1; \
 	  status=$$?; grep -E "^(PASS|FAIL)" $(PLACED)/check_floorplan.log; exit $$status
 
+# Each case must fail with the FAIL line that its "# expect:" line names
 check-floorplan-cases: detail_place
 	@for case in $(FLOORPLAN_CASES); do \
 	  log=$(PLACED)/$$(basename $$case .tcl).log; \
-	  if STAGE_IN=$(PLACED)/$(DESIGN).odb STAGE_DIR=$(PLACED) SDC_FILE=$(SDC_FUNC) CASE=$$case \
-	       SCAN_CHAINS=$(BUILD)/8_scan_stitch/$(DESIGN)_scan_chains.txt \
-	       $(PIN) $(LAYOUT_CMD) scripts/check_floorplan.tcl > $$log 2>&1; then \
+	  expect=$$(sed -n 's/^# expect: //p' $$case); \
+	  test -n "$$expect" || { echo "$$case has no '# expect:' line"; exit 1; }; \
+	  if CASE=$$case $(CHECK_FLOORPLAN) > $$log 2>&1; then \
 	    echo "$$case: the check passed a damaged design"; exit 1; \
 	  fi; \
-	  grep -q '^FAIL' $$log || { echo "$$case: the check did not run"; tail -3 $$log; exit 1; }; \
-	  echo "$$case: fails as it must: $$(grep -m1 '^FAIL' $$log)"; \
+	  match=$$(grep '^FAIL' $$log | grep -m1 -E -- "$$expect") \
+	    || { echo "$$case: no FAIL line matches '$$expect'"; tail -3 $$log; exit 1; }; \
+	  echo "$$case: fails as it must: $$match"; \
 	done
 
 # ----------------------------------------------------------------------

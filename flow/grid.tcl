@@ -26,7 +26,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # lies a quarter pitch west of it and the ground strap a quarter pitch
 # east, which puts a strap of the right net under every tap.
 set core_x1    [lindex $core_area 0]
-set first_tap  [lindex $supply_taps 2 0]
+set first_tap  [lindex $supply_taps 0 1]
 set top_offset [expr {0.005 * round(fmod($first_tap - $top_pitch / 4.0 - $core_x1, $top_pitch) / 0.005)}]
 
 define_pdn_grid -name rail_grid -voltage_domains CORE -starts_with POWER
@@ -126,13 +126,13 @@ foreach net_name {VDD VSS} {
 # ----------------------------------------------------------------------
 # Supply taps
 # ----------------------------------------------------------------------
-# One TopMetal1 pin at each tap, on the end of the strap of its net
-# nearest the tap's position.
-set top_layer [$tech findLayer TopMetal1]
-set die_y2    [expr {round([lindex $die_area 3] * $dbu)}]
-set pin_depth [expr {round($tap_pin_height * $dbu)}]
+# One TopMetal1 pin at each tap, a piece of the strap of its net nearest
+# the tap's place, as tall as the chip's TopMetal2 strap above it.
+set top_layer  [$tech findLayer TopMetal1]
+set pin_height [expr {round($tap_pin_height * $dbu)}]
 
-foreach {net_name edge positions} $supply_taps {
+foreach tap $supply_taps {
+  lassign $tap net_name position centre_y
   set net   [$block findNet $net_name]
   set bterm [$block findBTerm $net_name]
   if {$bterm eq "NULL"} {
@@ -141,35 +141,30 @@ foreach {net_name edge positions} $supply_taps {
   $bterm setSigType [$net getSigType]
   $bterm setIoType INOUT
 
-  foreach position $positions {
-    set target [expr {round($position * $dbu)}]
-    set best   {}
-    foreach swire [$net getSWires] {
-      foreach box [$swire getWires] {
-        if {[$box getTechLayer] ne $top_layer || [$box isVia]} {
-          continue
-        }
-        set reaches [expr {$edge eq "top" ? [$box yMax] == $die_y2 : [$box yMin] == 0}]
-        set centre  [expr {([$box xMin] + [$box xMax]) / 2}]
-        if {$reaches && ($best eq {} || abs($centre - $target) < abs([lindex $best 0] - $target))} {
-          set best [list $centre [$box xMin] [$box xMax]]
-        }
+  set target [expr {round($position * $dbu)}]
+  set y1     [expr {round($centre_y * $dbu) - $pin_height / 2}]
+  set y2     [expr {$y1 + $pin_height}]
+  set best   {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box getTechLayer] ne $top_layer || [$box isVia] || [$box yMin] > $y1 || [$box yMax] < $y2} {
+        continue
+      }
+      set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+      if {$best eq {} || abs($centre - $target) < abs([lindex $best 0] - $target)} {
+        set best [list $centre [$box xMin] [$box xMax]]
       }
     }
-    if {$best eq {} || abs([lindex $best 0] - $target) > $top_pitch * $dbu / 2} {
-      error "no $net_name strap reaches the $edge edge at $position"
-    }
-
-    lassign $best centre x1 x2
-    set bpin [odb::dbBPin_create $bterm]
-    if {$edge eq "top"} {
-      odb::dbBox_create $bpin $top_layer $x1 [expr {$die_y2 - $pin_depth}] $x2 $die_y2
-    } else {
-      odb::dbBox_create $bpin $top_layer $x1 0 $x2 $pin_depth
-    }
-    $bpin setPlacementStatus FIRM
-    puts [format "%-4s %-7s tap %8.2f  pin %8.2f" $net_name $edge $position [expr {double($centre) / $dbu}]]
   }
+  if {$best eq {} || abs([lindex $best 0] - $target) > $top_pitch * $dbu / 2} {
+    error "no $net_name strap under the tap at $position $centre_y"
+  }
+
+  lassign $best centre x1 x2
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin $top_layer $x1 $y1 $x2 $y2
+  $bpin setPlacementStatus FIRM
+  puts [format "%-4s tap %8.2f %8.2f  pin %8.2f" $net_name $position $centre_y [expr {double($centre) / $dbu}]]
 }
 
 # ----------------------------------------------------------------------

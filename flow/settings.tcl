@@ -16,22 +16,47 @@ set scan_enable_port   scan_en
 # ----------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------
-# The core is inset by 20 sites and 2 rows, so that its corner lies on
-# the cells' own grid and the tracks below line up with it.
-set die_area           {0 0 2600 2000}
-set core_area          {9.6 7.56 2590.08 1992.06}
+# Every place below follows from the die size and the macros' own LEF
+# sizes, so another outline is one edit of die_width and die_height.
+# The die is 1.3:1 and sized for 53% of the core less the keep-out with
+# the scan-inserted netlist at RTL freeze. Its height is a whole number of
+# rows, and its width a multiple of 2.4 um, which lies on the site width
+# and makes a 120th of it, the TopMetal1 pitch, a multiple of the
+# manufacturing grid.
+set die_width          2659.2
+set die_height         2044.98
+set die_area           [list 0 0 $die_width $die_height]
 set site_name          CoreSite
+set site_width         0.48
+set row_height         3.78
 set track_layers       {Metal1 Metal2 Metal3 Metal4 Metal5}
 set track_pitch_x      0.48
 set track_pitch_y      0.42
 
-# Cells and macros over the core less the keep-out: 53% at the first
-# floorplan, and up to 10 points more once scan, buffers and repairs
-# are placed
-set utilization_range  {0.48 0.63}
+# The core is inset by 20 sites and 2 rows, so that its corner lies on
+# the cells' own grid and the tracks below line up with it.
+set core_area [list [expr {20 * $site_width}] [expr {2 * $row_height}] \
+  [expr {$die_width - 20 * $site_width}] [expr {$die_height - 2 * $row_height}]]
 
-# Process monitor keep-out, south of the die centre
-set keepout_area       {980 188 1620 1000}
+# Cells and macros over the core less the keep-out: 53% at the floorplan
+# with the scan flops swapped in, and up to 10 points more once buffers,
+# the clock tree and repairs are placed
+set floorplan_utilization {0.525 0.535}
+set utilization_range  {0.48 0.63}
+set aspect_range       {1.25 1.35}
+
+# Process monitor keep-out: a tenth of the die, centered east-west, with
+# its north edge on the die's center line. It leaves a strip of
+# keepout_south_strip um to the south edge, which only about 30 nets and
+# the supply cross, so the rest of its area goes to height and the
+# corridors beside it are as wide as the area allows.
+set keepout_share      0.10
+set keepout_south_strip 100.0
+set keepout_height     [expr {$die_height / 2.0 - $keepout_south_strip}]
+set keepout_width      [expr {0.01 * round(100.0 * $keepout_share * $die_width * $die_height / $keepout_height)}]
+set keepout_area [list \
+  [expr {0.005 * round(($die_width - $keepout_width) / 2.0 / 0.005)}] $keepout_south_strip \
+  [expr {0.005 * round(($die_width + $keepout_width) / 2.0 / 0.005)}] [expr {$die_height / 2.0}]]
 set keepout_layers     {Metal1 Metal2 Metal3 Metal4 Metal5}
 
 # Signals are routed on Metal2 to Metal5, and Metal1 is left to the rails
@@ -46,23 +71,49 @@ set layer_adjustments  {Metal2 0.25 Metal3 0.10 Metal4 0 Metal5 0}
 # Macro placement
 # ----------------------------------------------------------------------
 # Lower left corners, in the name order of the instances of each master.
-# Log: the two macros of bank 0, then those of bank 1, and so on; each
-# bank's two macros face each other across its 110 um channel.
-set log_places {
-  {10   10   MX}  {10   311  R0}
-  {10   542  MX}  {10   843  R0}
-  {1805 10   MX}  {1805 311  R0}
-  {1805 542  MX}  {1805 843  R0}
+# Log: a column of two banks on each side, 10 um in from the die edge.
+# Each bank's two macros face each other across its 110 um channel, and
+# the banks stand 40 um apart. The lower macro of each pair is MX.
+set log_size           {784.48 191.34}
+set index_size         {685.49 219.77}
+set die_inset          10
+set bank_channel       110
+set bank_gap           40
+
+lassign $log_size log_width log_height
+set log_rows {}
+set y $die_inset
+foreach gap [list $bank_channel $bank_gap $bank_channel 0] {
+  lappend log_rows [expr {round($y)}]
+  set y [expr {$y + $log_height + $gap}]
 }
-# Index: ways 0 and 1 face ways 2 and 3 across a 100 um channel. The row
-# stands 250 um higher than first planned, which leaves a strip of about
-# 300 um over the log columns and 340 um over the keep-out for the main
-# logic and the nets that join the log to the north. Lower rows overflow
-# there.
-set index_places {
-  {580  1340 MX}  {1335 1340 MX}
-  {580  1660 R0}  {1335 1660 R0}
+set log_columns [list $die_inset [expr {int($die_width - $die_inset - $log_width)}]]
+set log_places {}
+foreach x $log_columns {
+  foreach y $log_rows orientation {MX R0 MX R0} {
+    lappend log_places [list $x $y $orientation]
+  }
 }
+set log_top [expr {[lindex $log_rows end] + $log_height}]
+
+# Index: ways 0 and 1 (MX, pins up) face ways 2 and 3 (R0) across a
+# 100 um channel, the pair of columns centered on the die with 70 um
+# between them. The row stands index_north_strip um below the north
+# edge, which leaves the strip between the keep-out and the index row
+# for the main logic and the nets that join the log to the north. Lower
+# rows overflow there.
+set index_channel      100
+set index_gap          70
+set index_north_strip  120
+
+lassign $index_size index_width index_height
+set index_upper [expr {round($die_height - $index_north_strip - $index_height)}]
+set index_lower [expr {round($index_upper - $index_channel - $index_height)}]
+set index_west  [expr {round($die_width / 2.0 - $index_gap / 2.0 - $index_width)}]
+set index_east  [expr {round($die_width / 2.0 + $index_gap / 2.0)}]
+set index_places [list \
+  [list $index_west $index_lower MX] [list $index_east $index_lower MX] \
+  [list $index_west $index_upper R0] [list $index_east $index_upper R0]]
 set macro_halo         10
 
 # ----------------------------------------------------------------------
@@ -71,33 +122,37 @@ set macro_halo         10
 # Each group runs along its edge from the first coordinate to the
 # second, in the order of the port tables, buses from bit 0 up. The west
 # and east pins stay north of the macro columns; clocks and resets sit
-# in the middle of the north edge.
+# in the middle of the north edge, APB to the west of them and test to
+# the east.
 set pin_layer_hor      Metal3
 set pin_layer_ver      Metal2
-set pin_groups {
-  left   1990 1050 {
+set side_pins_from     [expr {$die_height - 10}]
+set side_pins_to       [expr {round($log_top + 16)}]
+set die_middle         [expr {$die_width / 2.0}]
+set pin_groups [list \
+  left   $side_pins_from $side_pins_to {
     core_lead_valid core_lead_ready core_lead_addr core_lead_data core_lead_strb
     core_chk_valid core_chk_ready core_chk_addr core_chk_data core_chk_strb
     core_lkup_valid core_lkup_ready core_lkup_addr core_lkup_rsp_valid
     core_lkup_rsp_data core_lkup_rsp_mask core_lkup_rsp_err
     core_commit core_rollback core_cut
-  }
-  right  1990 1050 {
+  } \
+  right  $side_pins_from $side_pins_to {
     m_axi_awvalid m_axi_awready m_axi_awaddr m_axi_awlen m_axi_awsize m_axi_awburst
     m_axi_wvalid m_axi_wready m_axi_wdata m_axi_wstrb m_axi_wlast
     m_axi_bvalid m_axi_bready m_axi_bresp
-  }
-  top    700  1260 {
+  } \
+  top    [expr {round($die_middle - 600)}] [expr {round($die_middle - 40)}] {
     apb_psel apb_penable apb_pwrite apb_paddr apb_pwdata apb_prdata
     apb_pready apb_pslverr
-  }
-  top    1276 1324 {
+  } \
+  top    [expr {round($die_middle - 24)}] [expr {round($die_middle + 24)}] {
     clk rst_n pclk presetn
-  }
-  top    1340 1700 {
+  } \
+  top    [expr {round($die_middle + 40)}] [expr {round($die_middle + 400)}] {
     test_mode scan_en scan_in scan_out
-  }
-}
+  } \
+]
 
 # ----------------------------------------------------------------------
 # Power grid
@@ -106,24 +161,25 @@ set pin_groups {
 # split as 6 mV in TopMetal1, 5 mV in Metal5, 6 mV in vias and rails and
 # 2 mV into the macros.
 #
-# Each net enters at five taps, so a tap feeds about 867 um x 1000 um
+# Each net enters at five taps, so a tap feeds about 890 um x 1020 um
 # with 27 mA. TopMetal1 (0.021 ohm/sq) runs north-south, 7 um wide every
-# 21.665 um for each net: 0.065 ohm/sq along the straps, at 65% density
-# (70% allowed). The pitch is a twentieth of the 433.3 um between taps,
-# so each tap lands on a strap. Metal5 (0.103 ohm/sq) runs east-west,
-# 3 um wide every 22.68 um (six rows) for each net, on top of a rail of
-# its net: 0.78 ohm/sq across, 0.58 with the Metal1 rails. Drawn evenly along the straps the current drops
-# 27 mA x 0.065 x (1000/867) / 2 = 1.0 mV, and its spreading from the
+# top_pitch for each net: 0.066 ohm/sq along the straps, at 63% density
+# (70% allowed). The pitch is a tenth of the twelfth of the die width
+# between tap places, so each tap lands on a strap. Metal5 (0.103
+# ohm/sq) runs east-west, 3 um wide every 22.68 um (six rows) for each
+# net, on top of a rail of its net: 0.78 ohm/sq across, 0.58 with the
+# Metal1 rails. Drawn evenly along the straps the current drops
+# 27 mA x 0.066 x (1020/890) / 2 = 1.0 mV, and its spreading from the
 # 7 um tap over 1000 um in this sheet adds
-# 27 mA x sqrt(0.58 x 0.065) / pi x ln(1000/7) = 8.3 mV, which is 9.3 mV
+# 27 mA x sqrt(0.58 x 0.066) / pi x ln(1000/7) = 8.4 mV, which is 9.4 mV
 # for the two layers against 11 mV. The die corners, farthest from the
 # taps, are the worst.
 #
 # Metal1 rails (0.44 um, 0.31 ohm/um) carry 0.15 uA/um at 70 mW of cell
-# power over 2.9 mm2; fed every 21.665 um they drop under 0.01 mV. Each
+# power over 3 mm2; fed every top_pitch they drop under 0.01 mV. Each
 # stack from a rail up to TopMetal1 is two cuts wide (10 ohm a level) and
 # carries about 3 uA. A stack as wide as the strap would take every
-# Metal2 to Metal4 track under TopMetal1, 65% of the vertical tracks, and
+# Metal2 to Metal4 track under TopMetal1, 63% of the vertical tracks, and
 # the corridors beside the keep-out need them.
 # A macro takes 6.3 mA through Via4 arrays at some 400 crossings of the
 # Metal5 straps with its Metal4 pins for each net, well under 2 mV.
@@ -132,17 +188,37 @@ set metal5_width       3.0
 set metal5_pitch       22.68
 set metal5_offset      3.78
 set top_width          7.0
-set top_pitch          21.665
+set top_pitch          [expr {$die_width / 120.0}]
 set rail_via_columns   2
 
-# Supply taps on TopMetal1, on the north and south edges
-set supply_taps {
-  VDD top    {433.3 1300 2166.7}
-  VDD bottom {866.7 1733.3}
-  VSS top    {866.7 1733.3}
-  VSS bottom {433.3 1300 2166.7}
+# Supply taps on TopMetal1. The chip's TopMetal2 grid runs east-west
+# over the block, VDD and VSS straps of chip_strap_width alternating,
+# chip_strap_pitch from one VDD strap to the next. The block is placed
+# with the centre of a VSS strap chip_vss_offset above its south edge,
+# which puts the first VSS and VDD straps over the south tap band and the
+# last two under the north edge. Along x the taps stand at the odd
+# twelfths of the die width on the north band, six of them, and at the
+# sixths on the south band, four of them, each clear of the keep-out.
+# Each net has three taps on the north band and two on the south.
+set chip_strap_width   10.0
+set chip_strap_pitch   50.0
+set chip_vss_offset    20.0
+set tap_pin_height     $chip_strap_width
+
+set vss_south  $chip_vss_offset
+set vdd_south  [expr {$chip_vss_offset + $chip_strap_pitch / 2.0}]
+set north_room [expr {$die_height - $chip_strap_width}]
+set vss_north  [expr {$vss_south + $chip_strap_pitch * floor(($north_room - $vss_south) / $chip_strap_pitch)}]
+set vdd_north  [expr {$vdd_south + $chip_strap_pitch * floor(($north_room - $vdd_south) / $chip_strap_pitch)}]
+set supply_taps {}
+foreach twelfth {1 3 5 7 9 11} net {VDD VSS VDD VSS VDD VSS} {
+  set y [expr {$net eq "VDD" ? $vdd_north : $vss_north}]
+  lappend supply_taps [list $net [expr {0.005 * round($die_width * $twelfth / 12.0 / 0.005)}] $y]
 }
-set tap_pin_height     6.0
+foreach sixth {1 2 4 5} net {VSS VDD VSS VDD} {
+  set y [expr {$net eq "VDD" ? $vdd_south : $vss_south}]
+  lappend supply_taps [list $net [expr {0.005 * round($die_width * $sixth / 6.0 / 0.005)}] $y]
+}
 
 # ----------------------------------------------------------------------
 # Scan
@@ -182,7 +258,12 @@ set place_density      0.60
 # The tops of the corridors beside the keep-out carry every net between
 # the log columns and the north. Their own cells are held to a quarter of
 # the area, so that the queue and copy logic goes to the strip above.
-set corridor_tops      {{805 700 980 1045} {1620 700 1795 1045}}
+lassign $keepout_area keepout_x1 keepout_y1 keepout_x2 keepout_y2
+set corridor_bottom    [expr {$keepout_y2 - 300}]
+set corridor_top       [expr {$log_top + $macro_halo}]
+set corridor_tops [list \
+  [list [expr {$die_inset + $log_width + $macro_halo}] $corridor_bottom $keepout_x1 $corridor_top] \
+  [list $keepout_x2 $corridor_bottom [expr {[lindex $log_columns 1] - $macro_halo}] $corridor_top]]
 set corridor_density   25
 set place_routability  1
 set place_seed         1
@@ -198,12 +279,11 @@ set setup_margin       0.05
 # needs it, and with hold_margin at the flops.
 #
 # The root of clk stands on the die's axis below the clk pin, in the
-# middle of the strip between the keep-out and the index row (y 1000 to
-# 1330). Half the clock sinks lie north of y 1250, and the farthest, in
-# the lower banks' channels and at the north edge, are 900 and 800 um
-# away from it.
+# middle of the strip between the keep-out and the index row. Half the
+# clock sinks lie north of it, and the farthest, in the lower banks'
+# channels and at the north edge, are about 900 and 800 um away.
 set clock_root_cell    sg13g2_buf_16
-set clock_root_place   {1300 1165}
+set clock_root_place   [list [expr {$die_width / 2.0}] [expr {round(($keepout_y2 + $index_lower) / 2.0)}]]
 set clock_leaf_fanout  8
 set clock_max_skew     0.10
 set macro_clock_lead   0.15
@@ -215,13 +295,10 @@ set macro_hold_margin  0.10
 # ----------------------------------------------------------------------
 # Detailed routing starts only from global routes that overflow by at
 # most route_overflow tracks and meet setup within route_least_slack after
-# repair. The overflow allowed is room kept for pin access on Metal2 and
-# Metal3 and taken by wires, in the 10 um between the die edge and the
-# log columns, where no pin lies, and at the mouths of the channels of
-# banks 1 and 3. The router has cleared it there in under a minute.
+# repair.
 set antenna_cell       sg13g2_antennanp
 set antenna_margin     30
-set route_overflow     200
+set route_overflow     0
 set route_least_slack  -0.2
 
 # ----------------------------------------------------------------------

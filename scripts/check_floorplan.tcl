@@ -2,8 +2,10 @@
 # check_floorplan.tcl   Placed design against the floorplan and scan plan
 # ----------------------------------------------------------------------
 # Prints a PASS or FAIL line for each target and ends with an error if
-# any fails. CASE names a script that damages the design or the settings
-# first, for the cases in tests/cases.
+# any fails. FLOORPLAN_DB names the database after the scan swap, whose
+# cells give the utilization at the floorplan. CASE names a script that
+# damages the design, that database or the settings first, for the cases
+# in tests/cases.
 
 source flow/settings.tcl
 
@@ -15,6 +17,10 @@ read_db $::env(STAGE_IN)
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
 set dbu   [$tech getDbUnitsPerMicron]
+
+set floorplan_db [odb::dbDatabase_create]
+odb::read_db $floorplan_db $::env(FLOORPLAN_DB)
+set floorplan_block [[$floorplan_db getChip] getBlock]
 
 if {[info exists ::env(CASE)] && $::env(CASE) ne ""} {
   puts "damaged by $::env(CASE)"
@@ -44,22 +50,66 @@ lassign [lmap value $keepout_area {dbu $value}] keepout_x1 keepout_y1 keepout_x2
 lassign [lmap value $die_area {dbu $value}] die_x1 die_y1 die_x2 die_y2
 
 # ----------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------
+# Aspect ratio of the die, keep-out share of it and its place, and the
+# utilization of the core less the keep-out with the scan-swapped netlist
+proc areas {block} {
+  set cells  0.0
+  set macros 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area   [expr {double([$master getWidth]) * [$master getHeight] / $::dbu / $::dbu}]
+    if {[$master isBlock]} {
+      set macros [expr {$macros + $area}]
+    } elseif {[$master getType] eq "CORE"} {
+      set cells [expr {$cells + $area}]
+    }
+  }
+  list $cells $macros
+}
+
+set failures {}
+set die [$block getDieArea]
+set die_size [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]
+set aspect [expr {double([$die dx]) / [$die dy]}]
+lassign $aspect_range low high
+if {$aspect < $low || $aspect > $high} {
+  lappend failures [format "aspect ratio %.3f outside %.2f to %.2f" $aspect $low $high]
+}
+
+set keepout_size [expr {double($keepout_x2 - $keepout_x1) * ($keepout_y2 - $keepout_y1) / $dbu / $dbu}]
+set share [expr {$keepout_size / $die_size}]
+if {abs($share - $keepout_share) > 0.005} {
+  lappend failures [format "keep-out %.2f%% of the die, not %.1f%% +- 0.5%%" [expr {100 * $share}] [expr {100 * $keepout_share}]]
+}
+if {abs(($keepout_x1 + $keepout_x2) - ([$die xMin] + [$die xMax])) > 2 * $dbu} {
+  lappend failures "keep-out not centered east-west"
+}
+if {abs(2 * $keepout_y2 - ([$die yMin] + [$die yMax])) > 2 * $dbu} {
+  lappend failures "keep-out north edge off the die's center line"
+}
+
+lassign [areas $floorplan_block] cell_area macro_area
+set core [$floorplan_block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+set utilization [expr {($cell_area + $macro_area) / ($core_area - $keepout_size)}]
+lassign $floorplan_utilization low high
+if {$utilization < $low || $utilization > $high} {
+  lappend failures [format "utilization at the floorplan %.2f%% outside %.1f%% to %.1f%%" \
+    [expr {100 * $utilization}] [expr {100 * $low}] [expr {100 * $high}]]
+}
+report outline $failures [format "(%.2f x %.2f um, %.3f:1, keep-out %.2f%%, %.2f%% with cells %.0f um2 and macros %.0f um2)" \
+  [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}] $aspect [expr {100 * $share}] \
+  [expr {100 * $utilization}] $cell_area $macro_area]
+
+# ----------------------------------------------------------------------
 # Utilization
 # ----------------------------------------------------------------------
-set cell_area  0.0
-set macro_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area   [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-  } elseif {[$master getType] eq "CORE"} {
-    set cell_area [expr {$cell_area + $area}]
-  }
-}
+# Of the placed design, with buffers, the clock tree and repairs
+lassign [areas $block] cell_area macro_area
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
-set keepout_size [expr {double($keepout_x2 - $keepout_x1) * ($keepout_y2 - $keepout_y1) / $dbu / $dbu}]
 set utilization [expr {($cell_area + $macro_area) / ($core_area - $keepout_size)}]
 lassign $utilization_range low high
 set failures {}
@@ -185,30 +235,26 @@ foreach bterm [$block getBTerms] {
 }
 
 # Supply taps on TopMetal1 within a quarter strap pitch of their places,
-# with 0.2 um for the strap pitch rounded to the manufacturing grid
-foreach {net_name edge positions} $supply_taps {
+# as tall as the chip's strap and centred on it
+foreach tap $supply_taps {
+  lassign $tap net_name position centre_y
   set bterm [$block findBTerm $net_name]
-  set places {}
+  set found 0
   if {$bterm ne "NULL"} {
     foreach pin [$bterm getBPins] {
       foreach box [$pin getBoxes] {
-        set on_edge [expr {$edge eq "top" ? [$box yMax] == $die_y2 : [$box yMin] == $die_y1}]
-        if {$on_edge && [[$box getTechLayer] getName] eq "TopMetal1"} {
-          lappend places [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set centre_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set middle_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        set height   [expr {([$box yMax] - [$box yMin]) / double($dbu)}]
+        if {[[$box getTechLayer] getName] eq "TopMetal1" && abs($centre_x - $position) <= $top_pitch / 4.0 + 0.01
+            && abs($middle_y - $centre_y) < 0.01 && abs($height - $tap_pin_height) < 0.01} {
+          set found 1
         }
       }
     }
   }
-  foreach position $positions {
-    set found 0
-    foreach place $places {
-      if {abs($place - $position) <= $top_pitch / 4.0 + 0.2} {
-        set found 1
-      }
-    }
-    if {!$found} {
-      lappend failures "no $net_name tap on the $edge edge at $position"
-    }
+  if {!$found} {
+    lappend failures "no $net_name tap at $position $centre_y"
   }
 }
 report pins $failures

@@ -1,6 +1,7 @@
 # ----------------------------------------------------------------------
 # check_floorplan_macro_turned.tcl   A log macro turned with its pins down
 # ----------------------------------------------------------------------
+# expect: ^FAIL macros
 
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $log_master && [$inst getOrient] eq "MX"} {
