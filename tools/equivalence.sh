@@ -23,12 +23,12 @@ mkdir -p "$work/in"
 awk 'NF == 2 && $2 ~ /\.s?v$/' "$SYNTH_DIR/inputs.md5" | md5sum -c --quiet \
   || { echo "equivalence: the RTL changed since synthesis"; exit 1; }
 
-# Reference from the RTL
+# Reference from the RTL, read with the array names of synthesis
 macro_libs=""
 for lib in $SLOW_LIB_MACROS; do
   macro_libs="$macro_libs --lib $lib"
 done
-gatesyn ref --top "$DESIGN_NAME" --lib "$SLOW_LIB_CELLS" $macro_libs \
+gatesyn ref --top "$DESIGN_NAME" --lib "$SLOW_LIB_CELLS" $macro_libs --names slang \
   --remove-port scan_out --findings "$work/in/findings.txt" \
   -o "$work/in/ref.v" $RTL_FILES > "$work/ref.log" 2>&1
 

@@ -41,15 +41,22 @@ set_thread_count $::env(THREADS)
 # Registers
 # ----------------------------------------------------------------------
 # Registers keep their names, polarity and number, so that the sign-off
-# structure check and the equivalence check can pair them.
+# structure check and the equivalence check can pair them. State codes stay
+# as written by default. set_state_encoding is left out, because even its
+# keep setting drops the enable cells settled on the text (347 more cells).
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
+set_retiming -off
+set_register_copies -off
 
 # ----------------------------------------------------------------------
 # Design and constraints
 # ----------------------------------------------------------------------
-read_rtl -top $top {*}$rtl_files
+# Bits of unpacked arrays take the names that Yosys with slang gives them
+# (m[31] over a whole array, m[3][7] in a memory), because the sign-off rtl
+# check pairs registers by those names.
+read_rtl -arrays bits -top $top {*}$rtl_files
 read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $sdc_file
 
 # Clock gates stay, also those whose enable is constant
