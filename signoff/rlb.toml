@@ -132,14 +132,9 @@ names  = ["m_axi_bresp[0]"]
 reason = "OKAY and EXOKAY both pass, so only bit 1 tells an error"
 
 # ----------------------------------------------------------------------
-# Registers that synthesis recodes
+# Registers
 # ----------------------------------------------------------------------
-# Synthesis recodes counters and state registers of these units and
-# renames the bits of unpacked register arrays, so the register-by-register
-# comparison with the RTL cannot pair them. The equivalence checker proves
-# the synthesized netlist equal to the RTL with registers free (make
-# equivalence), and the equiv check proves the final netlist equal to the
-# synthesized one.
-[[retimed]]
-registers = ["u_log.*", "u_index.*", "u_interval.*", "u_drain.*", "u_regs.*", "u_staging.*", "u_lookup.*"]
-reason    = "synthesis recodes these units' counters and state registers; proved equal to the RTL with registers free"
+# Nothing is retimed or recoded. Synthesis keeps every register with its
+# state code and names the bits of unpacked arrays as the rtl check reads
+# them, so all 8,096 registers pair by name and no [[retimed]] entry is
+# needed.
