@@ -124,8 +124,10 @@ response and the comparison outcome of the oldest sealed closed interval
 entry, and the lookup port accepts at most once in two edges.
 
 A store probes index port A in order, behind any older store that has not
-passed its compare step or whose index write is pending (stall 2). The
-probe is latched on the next edge and compared on the edge after. A miss
+passed its compare step. The probe is latched on the next edge and
+compared on the edge after, against the index as written up to that edge
+(bypass 3). A store with an older allocation whose writes are not granted
+by then probes again (stall 2). A miss
 allocates the first free way counted from way (slot mod 2) and the next
 slot of the open half, forms the entry, loads it into the merge buffer and
 waits for its bank. Its log write and index write are latched on the edge
@@ -218,8 +220,13 @@ time includes the liveness pass.
 Model        States     Rules fired  Run time  State size
 ===========  =========  ===========  ========  ==========
 interval     4,332,486  19,525,592   136 s     190 bits
-pipeline       883,790   3,851,250    50 s     355 bits
+pipeline       864,928   3,807,674   221 s     355 bits
 ===========  =========  ===========  ========  ==========
+
+The pipeline row is from the model with the compare taking the index
+writes up to its own edge. It was built with ``rumur --threads 1`` and run
+on one core shared with another job, so its run time is not comparable
+with the interval row.
 
 Every property was seen to fail on a broken variant. ``make
 model-variants`` sets one switch constant to false in a copy of the model

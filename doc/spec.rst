@@ -93,6 +93,18 @@ entry that already holds its doubleword in that half (a hit). Stores can
 arrive at one a cycle in bursts up to the staging depth. The sustained rate
 is one store and one lookup every two cycles.
 
+Lookups take index port A in every other cycle and store probes take the
+cycles between them, so at the rated lookup rate a store is placed every
+two cycles, and a store that has to probe again loses four cycles. The
+index write of an allocation takes effect no earlier than eight cycles
+after its compare step at that rate (seven without lookups), so by stall 2
+of section 4.3 a store to the same index set among the next three stores
+probes again. Stores that alternate between two or three doublewords
+therefore lose four cycles at the start of every interval, where each of
+them is allocated again in the new half. An interval end costs no cycle
+when the next half is free, because that half opens on the cycle after the
+end, before the next store's compare step.
+
 The staging buffer only holds stores younger than every logged store. A
 store that cannot be placed waits at the head of the staging buffer, and the
 lead port stalls once the buffer is full.
@@ -350,11 +362,16 @@ The pipelines have exactly these stalls and bypasses.
 
 1. A staging entry stays valid and searchable until its log write (for a
    merge, its write-back) and its index write have taken effect.
-2. A store probe waits while an older store to the same index set is
-   between its probe and its index write.
+2. A store probes again when an older store to the same index set has an
+   index write that takes effect after the store's compare step.
 3. When a probe and an index write meet on one set in the same cycle, the
    content of the written way is taken from the write data, because the
-   macro's read of a word being written is undefined.
+   macro's read of a word being written is undefined. A store also takes
+   the index writes that take effect on the two edges after its probe is
+   latched, so its compare step sees the index as it stands at the end of
+   that step. A lookup takes only the write on the edge that latches its
+   probe, so an entry invalidated after a write response is still found by
+   a lookup accepted on the response edge.
 4. Log banks serve lookup reads first, then drain reads, then store writes
    and merge reads.
 5. At the compare step, when the hit slot is found in the merge buffer, its

@@ -315,6 +315,7 @@ var
   found      : boolean;
   start_way  : way_t;
   probe_ok   : boolean;
+  waits      : boolean;
   a          : addr_t;
   rolled     : boolean;
   opening    : boolean;
@@ -415,14 +416,11 @@ begin
       switch e.stage
 
       case S_QUEUED:
-        -- stall 2, in order, and behind any older index write
+        -- in order
         probe_ok := true;
         for j: entry_id do
           if j < i & old[j].valid then
             if old[j].stage = S_QUEUED | old[j].stage = S_PROBE0 | old[j].stage = S_PROBE1 then
-              probe_ok := false;
-            endif;
-            if old[j].stage = S_ALLOC then
               probe_ok := false;
             endif;
           endif;
@@ -440,23 +438,33 @@ begin
         -- port A serves lookup probes first
         if !exists l: 0..1 do old_lookup[l].valid & old_lookup[l].stage = 0 end then
           staging[i].stage := S_PROBE1;
-          -- stall 3, the word written on this edge is read
-          staging[i].hit := false;
-          for ww: way_t do
-            staging[i].free[ww] := !index[ww].valid;
-            if index[ww].valid then
-              if index[ww].addr = e.addr & halves[index[ww].half].phase = H_OPEN then
-                staging[i].hit := true;
-                staging[i].hit_half := index[ww].half;
-                staging[i].hit_slot := index[ww].slot;
-              endif;
-            endif;
-          end;
         endif;
 
       case S_PROBE1:
+        -- stall 2, an older allocation whose writes are not granted on
+        -- this edge sends the store back to probe again
+        waits := false;
+        for j: entry_id do
+          if j < i & old[j].valid & old[j].stage = S_ALLOC & staging[j].valid then
+            waits := true;
+          endif;
+        end;
+        -- stall 3, every index write up to this edge is seen
+        e.hit := false;
+        for ww: way_t do
+          e.free[ww] := !index[ww].valid;
+          if index[ww].valid then
+            if index[ww].addr = e.addr & halves[index[ww].half].phase = H_OPEN then
+              e.hit := true;
+              e.hit_half := index[ww].half;
+              e.hit_slot := index[ww].slot;
+            endif;
+          endif;
+        end;
         -- compare step: place the store or end the interval early
-        if e.hit & has_open() & e.hit_half = open_half() & occupied(i, S_READ) then
+        if waits then
+          staging[i].stage := S_QUEUED;
+        elsif e.hit & has_open() & e.hit_half = open_half() & occupied(i, S_READ) then
           -- the read stage is held by an older merge, compare again
         elsif e.hit & has_open() & e.hit_half = open_half() then
           h := e.hit_half;

@@ -81,6 +81,9 @@ module rlb_index #(
   logic        read_ce;
   logic [8:0]  read_set;
   logic [31:0] read_data [4];
+  logic        write_ce_d   [4];
+  logic [8:0]  write_set_d  [4];
+  logic [31:0] write_word_d [4];
   logic        write_ce_q   [4];
   logic [8:0]  write_set_q  [4];
   logic [31:0] write_word_q [4];
@@ -170,6 +173,8 @@ module rlb_index #(
   logic [31:0] history_word [4];
   logic        bypass_q     [4];
   logic [31:0] bypass_word_q[4];
+  logic        late_q       [4];
+  logic        next_q       [4];
   logic [31:0] captured     [4];
   logic        capture_clk;
 
@@ -212,11 +217,15 @@ module rlb_index #(
   end
 
   // A read of a word written on the same edge is undefined, so the
-  // written word replaces it.
+  // written word replaces it. A store compare also takes the writes of the
+  // two edges after its read, so it probes again only for an index write
+  // that lands after the compare.
   always_ff @(posedge clk) begin
     for (int w = 0; w < 4; w++) begin
       bypass_q[w]      <= history_ce[w] && history_set[w] == read_set_q;
       bypass_word_q[w] <= history_word[w];
+      late_q[w]        <= write_ce_q[w] && write_set_q[w] == read_set_q;
+      next_q[w]        <= write_ce_d[w] && write_set_d[w] == read_set_q;
     end
   end
 
@@ -247,12 +256,16 @@ module rlb_index #(
     );
   end
 
-  logic [31:0] word [4];
+  logic [31:0] read_word [4];
+  logic [31:0] word      [4];
 
+  // Lookups keep the word of their read edge, so an entry drained at the
+  // response edge is still found by a lookup accepted on that edge.
   always_comb begin
     for (int w = 0; w < 4; w++) begin
-      word[w]                 = bypass_q[w] ? bypass_word_q[w] : captured[w];
-      probe_words[32*w +: 32] = word[w];
+      read_word[w]            = bypass_q[w] ? bypass_word_q[w] : captured[w];
+      word[w]                 = next_q[w] ? write_word_q[w] : late_q[w] ? history_word[w] : read_word[w];
+      probe_words[32*w +: 32] = read_word[w];
     end
   end
 
@@ -271,7 +284,6 @@ module rlb_index #(
   logic [1:0]  free_way;
   logic        set_full;
   logic        half_full;
-  logic        written_since;
   logic        hazard;
   logic        allowed;
 
@@ -318,16 +330,9 @@ module rlb_index #(
   assign set_full  = ~|free;
   assign half_full = alloc_count[10];
 
-  // An older store to this set whose index write had not taken effect at
-  // the read makes the read stale, so the store probes again.
-  always_comb begin
-    written_since = 1'b0;
-    for (int w = 0; w < 4; w++) begin
-      written_since = written_since | (history_ce[w] && history_set[w] == compare_set);
-    end
-  end
-
-  assign hazard  = pending_new | written_since;
+  // An older store to this set whose index write has not been issued by
+  // the compare makes the word stale, so the store probes again.
+  assign hazard  = pending_new;
   assign allowed = compare_valid & open_valid & ~hazard & place_room & ~discard;
 
   assign place        = allowed & (hit | (~set_full & ~half_full));
@@ -451,6 +456,26 @@ module rlb_index #(
     end
   end
 
+  // Next write of each way, which the compare bypass also reads
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      write_ce_d[w] = clearing | sweep_write[w] | (new_valid && new_way == 2'(w)) | queue_pop[w];
+      if (clearing) begin
+        write_set_d[w]  = clear_count[8:0];
+        write_word_d[w] = '0;
+      end else if (sweep_write[w]) begin
+        write_set_d[w]  = compare_set;
+        write_word_d[w] = '0;
+      end else if (new_valid && new_way == 2'(w)) begin
+        write_set_d[w]  = new_set;
+        write_word_d[w] = new_word;
+      end else begin
+        write_set_d[w]  = queue_set[w][queue_head[w]];
+        write_word_d[w] = '0;
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int w = 0; w < 4; w++) begin
@@ -459,7 +484,7 @@ module rlb_index #(
       inval_issued <= '0;
     end else begin
       for (int w = 0; w < 4; w++) begin
-        write_ce_q[w] <= clearing | sweep_write[w] | (new_valid && new_way == 2'(w)) | queue_pop[w];
+        write_ce_q[w] <= write_ce_d[w];
       end
       inval_issued <= queue_pop;
     end
@@ -467,19 +492,8 @@ module rlb_index #(
 
   always_ff @(posedge clk) begin
     for (int w = 0; w < 4; w++) begin
-      if (clearing) begin
-        write_set_q[w]  <= clear_count[8:0];
-        write_word_q[w] <= '0;
-      end else if (sweep_write[w]) begin
-        write_set_q[w]  <= compare_set;
-        write_word_q[w] <= '0;
-      end else if (new_valid && new_way == 2'(w)) begin
-        write_set_q[w]  <= new_set;
-        write_word_q[w] <= new_word;
-      end else begin
-        write_set_q[w]  <= queue_set[w][queue_head[w]];
-        write_word_q[w] <= '0;
-      end
+      write_set_q[w]  <= write_set_d[w];
+      write_word_q[w] <= write_word_d[w];
     end
   end
 

@@ -540,8 +540,6 @@ module rlb_log #(
   logic [QUEUE-1:0] queue_load;
   logic             write_valid;
   logic             write_half_q;
-  logic             write_new_q;
-  logic [8:0]       write_set_q;
 
   // The queue shifts towards entry 0, so the next write always comes from
   // the same flops and needs no read multiplexer. Valid is a thermometer.
@@ -669,7 +667,6 @@ module rlb_log #(
       end
       write_valid  <= 1'b0;
       write_half_q <= 1'b0;
-      write_new_q  <= 1'b0;
     end else begin
       for (int b = 0; b < 4; b++) begin
         request_ce[b] <= (queue_issue && queue_bank == 2'(b))
@@ -679,12 +676,7 @@ module rlb_log #(
       end
       write_valid  <= queue_issue;
       write_half_q <= queue[0].slot[10];
-      write_new_q  <= queue_issue & queue[0].is_new;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    write_set_q <= queue[0].set;
   end
 
   always_ff @(posedge clk) begin
@@ -722,7 +714,6 @@ module rlb_log #(
     pending_new = pending_new | (b_valid && b_store.is_new && b_store.set == compare_set);
     pending_new = pending_new | (d_valid && d_store.is_new && d_store.set == compare_set);
     pending_new = pending_new | (m_valid && m_store.is_new && m_store.set == compare_set);
-    pending_new = pending_new | (write_new_q && write_set_q == compare_set);
     for (int k = 0; k < QUEUE; k++) begin
       pending_new = pending_new | (queue_valid[k] && queue[k].is_new && queue[k].set == compare_set);
     end
