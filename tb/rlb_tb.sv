@@ -1091,8 +1091,9 @@ module rlb_tb;
              && rollbacks_after_store - landed >= mismatches / 2);
   endtask
 
-  // The slot count of a discarded half starts again, so the replayed
-  // interval fills the half with exactly 1024 entries before its early end.
+  // The slot count starts again when a discarded half is opened, so the
+  // replayed interval fills the half with exactly 1024 entries before its
+  // early end.
   task automatic case_full_half_rollback();
     longint      base;
     longint      rollbacks;
@@ -1966,6 +1967,7 @@ module rlb_tb;
   // ----------------------------------------------------------------------
 
   bit     measuring;
+  string  window_name;
   longint window_first_store;
   longint window_last_store;
   longint window_stores;
@@ -1989,23 +1991,25 @@ module rlb_tb;
       end
     end
 
-  task automatic open_window();
+  task automatic open_window(string name);
+    window_name    = name;
     window_stores  = 0;
     window_lookups = 0;
     measuring      = 1;
   endtask
 
   // Figures per window: cycles between the first and last acceptance over
-  // the acceptances after the first, times 100, rounded to the nearest.
-  task automatic close_window(string name, output longint store_x100, output longint lookup_x100);
+  // the acceptances after the first, times 100. They are held against a
+  // ceiling, so they are rounded up.
+  task automatic close_window(output longint store_x100, output longint lookup_x100);
     longint store_span;
     longint lookup_span;
     measuring   = 0;
     store_span  = window_last_store - window_first_store;
     lookup_span = window_last_lookup - window_first_lookup;
-    store_x100  = window_stores > 1 ? (200 * store_span + window_stores - 1) / (2 * (window_stores - 1)) : 99999;
-    lookup_x100 = window_lookups > 1 ? (200 * lookup_span + window_lookups - 1) / (2 * (window_lookups - 1)) : 99999;
-    $display("INFO  window %s: %0d stores over %0d cycles, %0d lookups over %0d cycles", name,
+    store_x100  = window_stores > 1 ? (100 * store_span + window_stores - 2) / (window_stores - 1) : 99999;
+    lookup_x100 = window_lookups > 1 ? (100 * lookup_span + window_lookups - 2) / (window_lookups - 1) : 99999;
+    $display("INFO  window %s: %0d stores over %0d cycles, %0d lookups over %0d cycles", window_name,
              window_stores, store_span, window_lookups, lookup_span);
   endtask
 
@@ -2039,10 +2043,10 @@ module rlb_tb;
       store(region + 29'(n), data, 8'hFF);
     end
     start = cycle;
-    open_window();
+    open_window("fill and drain");
     while (!u_cores.lead_done())
       @(posedge clk);
-    close_window("fill and drain", store_virus, lookup_virus);
+    close_window(store_virus, lookup_virus);
     wait_sent(4000);
     case_end(1);
 
@@ -2062,10 +2066,10 @@ module rlb_tb;
       store(n[0] ? c_dword : a_dword, data, 8'hFF);
     end
     cycles(4);
-    open_window();
+    open_window("DR-5");
     while (!u_cores.lead_done())
       @(posedge clk);
-    close_window("DR-5", store_dr5, lookup_dr5);
+    close_window(store_dr5, lookup_dr5);
     wait_sent(4000);
     u_cores.lookup_mode = 0;
     flush_clean(8000);
@@ -2080,7 +2084,7 @@ module rlb_tb;
     $display("FIGURE store_cycles_x100 %0d", store_virus > store_dr5 ? store_virus : store_dr5);
     $display("FIGURE lookup_cycles_x100 %0d", lookup_virus > lookup_dr5 ? lookup_virus : lookup_dr5);
     $display("FIGURE drain_cycles_x100 %0d",
-             drain_entries > 0 ? (200 * drain_cycles + drain_entries) / (2 * drain_entries) : 99999);
+             drain_entries > 0 ? (100 * drain_cycles + drain_entries - 1) / drain_entries : 99999);
     $display("FIGURE lookup_latency_max %0d", u_ref.lookup_latency_max);
   endtask
 
