@@ -68,7 +68,7 @@ $(BUILD)/$(1)/$(DESIGN).odb: $(BUILD)/$(1)/inputs.md5 | $(BUILD)/$(2)/$(5)
 $(3): $(BUILD)/$(1)/$(DESIGN).odb
 endef
 
-$(eval $(call layout_stage,2_floorplan,1_synth,floorplan,Design|Floorplan,$(DESIGN).v))
+$(eval $(call layout_stage,2_floorplan,1_synth,floorplan,Design|Floorplan|Macro placement,$(DESIGN).v))
 $(eval $(call layout_stage,3_scan_swap,2_floorplan,scan_swap,Scan,$(DESIGN).odb))
 $(eval $(call layout_stage,4_macros,3_scan_swap,macros,Macro placement,$(DESIGN).odb))
 $(eval $(call layout_stage,5_pins,4_macros,pins,Pins,$(DESIGN).odb))
@@ -124,23 +124,31 @@ equivalence: ci-flow
 # damaged copy in tests/cases, on which the check must fail.
 FLOORPLAN_CASES := $(sort $(wildcard tests/cases/check_floorplan_*.tcl))
 
-CHECK_FLOORPLAN = STAGE_IN=$(PLACED)/$(DESIGN).odb STAGE_DIR=$(PLACED) SDC_FILE=$(SDC_FUNC) \
-  FLOORPLAN_DB=$(BUILD)/3_scan_swap/$(DESIGN).odb SCAN_CHAINS=$(BUILD)/8_scan_stitch/$(DESIGN)_scan_chains.txt \
+# The outline on the database after the scan swap, the rest on the
+# placed design
+check_floorplan = STAGE_IN=$(BUILD)/$(if $(filter outline,$(1)),3_scan_swap,9_detail_place)/$(DESIGN).odb \
+  STAGE_DIR=$(PLACED) SDC_FILE=$(SDC_FUNC) CHECK_PART=$(1) \
+  SCAN_CHAINS=$(BUILD)/8_scan_stitch/$(DESIGN)_scan_chains.txt \
   $(PIN) $(LAYOUT_CMD) scripts/check_floorplan.tcl
 
 check-floorplan: detail_place
-	$(CHECK_FLOORPLAN) > $(PLACED)/check_floorplan.log 2>&1; \
-	  status=$$?; grep -E "^(PASS|FAIL)" $(PLACED)/check_floorplan.log; exit $$status
+	@status=0; for part in outline placed; do \
+	  log=$(PLACED)/check_floorplan_$$part.log; \
+	  if [ $$part = outline ]; then $(call check_floorplan,outline) > $$log 2>&1 || status=1; \
+	  else $(call check_floorplan,placed) > $$log 2>&1 || status=1; fi; \
+	  grep -E "^(PASS|FAIL)" $$log || { echo "FAIL check_floorplan $$part did not run, see $$log"; status=1; }; \
+	done; exit $$status
 
 # Each case must fail with the FAIL line that its "# expect:" line names
 check-floorplan-cases: detail_place
 	@for case in $(FLOORPLAN_CASES); do \
 	  log=$(PLACED)/$$(basename $$case .tcl).log; \
+	  part=$$(sed -n 's/^# part: //p' $$case); \
 	  expect=$$(sed -n 's/^# expect: //p' $$case); \
-	  test -n "$$expect" || { echo "$$case has no '# expect:' line"; exit 1; }; \
-	  if CASE=$$case $(CHECK_FLOORPLAN) > $$log 2>&1; then \
-	    echo "$$case: the check passed a damaged design"; exit 1; \
-	  fi; \
+	  test -n "$$expect" -a -n "$$part" || { echo "$$case has no '# part:' or '# expect:' line"; exit 1; }; \
+	  if [ $$part = outline ]; then CASE=$$case $(call check_floorplan,outline) > $$log 2>&1; \
+	  else CASE=$$case $(call check_floorplan,placed) > $$log 2>&1; fi \
+	    && { echo "$$case: the check passed a damaged design"; exit 1; }; \
 	  match=$$(grep '^FAIL' $$log | grep -m1 -E -- "$$expect") \
 	    || { echo "$$case: no FAIL line matches '$$expect'"; tail -3 $$log; exit 1; }; \
 	  echo "$$case: fails as it must: $$match"; \
@@ -149,11 +157,13 @@ check-floorplan-cases: detail_place
 # ----------------------------------------------------------------------
 # Testbench in the simulator
 # ----------------------------------------------------------------------
-# The runs of design.json, with the clock period that sign-off appends
+# The runs of design.json, with the clock period that sign-off appends.
+# The lost-cycle count reads names inside the block, so it is bound here
+# on the RTL only and is kept out of design.json and tb/rlb_tb.f.
 BENCH_DIR   := build/bench
 BENCH_RUNS  := directed random:seed=1 random:seed=2 random:seed=3 rollback rollback_race \
                reset_clk reset_apb bist watchdog_hold ecc workload
-BENCH_FILES := $(RTL_FILES) $(SIM_MACROS) -f tb/rlb_tb.f
+BENCH_FILES := $(RTL_FILES) $(SIM_MACROS) -f tb/rlb_tb.f tb/rlb_lost_cycles.sv
 
 bench:
 	@mkdir -p $(BENCH_DIR)

@@ -70,6 +70,30 @@ foreach row [$block getRows] {
 }
 
 # ----------------------------------------------------------------------
+# Edge strips
+# ----------------------------------------------------------------------
+# The strips between the die edge and the log macros are too narrow for a
+# route of their own, yet global routing counts their tracks and takes
+# them for nets between the banks' channels. They are closed on every
+# signal layer beside each macro, so that those nets take the corridors.
+# The channels' own ends stay open.
+foreach place $log_places {
+  lassign $place x y
+  if {$x < $die_width / 2.0} {
+    set x1 0
+    set x2 $x
+  } else {
+    set x1 [expr {$x + $log_width}]
+    set x2 $die_width
+  }
+  foreach layer_name [lrange $track_layers 1 end] {
+    odb::dbObstruction_create $block [$tech findLayer $layer_name] \
+      [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y] \
+      [ord::microns_to_dbu $x2] [ord::microns_to_dbu [expr {$y + $log_height}]]
+  }
+}
+
+# ----------------------------------------------------------------------
 # Save
 # ----------------------------------------------------------------------
 report_design_area

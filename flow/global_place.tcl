@@ -8,6 +8,9 @@ source flow/open.tcl
 foreach area $corridor_tops {
   create_blockage -region $area -max_density $corridor_density
 }
+foreach area $channel_mouths {
+  create_blockage -region $area -max_density $channel_mouth_density
+}
 
 # Routability driven, so that cells swell where the global routes crowd,
 # mostly in the corridors beside the keep-out

@@ -18,11 +18,13 @@ set_max_fanout $max_fanout [current_design]
 # ----------------------------------------------------------------------
 # Global routes
 # ----------------------------------------------------------------------
-# The layer adjustments are those of the floorplan, which placement used
-# too. Congestion is allowed here so that the reports below get written,
-# and the stage fails at its end on overflow or late setup.
+# Congestion is allowed here so that the reports below get written, and
+# the stage fails at its end on overflow or late setup.
+foreach {layer_name adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer_name $adjustment
+}
 set congestion_file $stage_dir/congestion.rpt
-global_route -allow_congestion -verbose -congestion_report_file $congestion_file
+global_route -allow_congestion -verbose -congestion_iterations $route_iterations -congestion_report_file $congestion_file
 
 estimate_parasitics -global_routing
 puts "after global routing:"
@@ -50,9 +52,24 @@ global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 repair_timing -setup -setup_margin $setup_margin
-unset_clock_uncertainty -hold [get_pins [macro_clock_pins]]
 detailed_placement
 global_route -end_incremental
+
+# Legalising and rerouting can stretch a net that the repair had sized
+# for a shorter one, so late ends left after it get further rounds.
+for {set round 1} {$round <= $repair_rounds} {incr round} {
+  estimate_parasitics -global_routing
+  if {[sta::worst_slack -max] >= 0} {
+    break
+  }
+  puts "setup repair round $round after rerouting"
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $setup_margin
+  detailed_placement
+  global_route -end_incremental
+}
+unset_clock_uncertainty -hold [get_pins [macro_clock_pins]]
+
 check_placement -verbose
 set antenna_count [check_antennas -report_file $stage_dir/antenna.rpt]
 puts "antenna violations: $antenna_count"
@@ -90,10 +107,10 @@ if {[file exists $congestion_file]} {
   close $report
 }
 set map_file [open $stage_dir/congestion_map.txt w]
-puts $map_file "overflow in tracks by 100 um square, north at the top, x from 0 to 2600 um"
-for {set row 19} {$row >= 0} {incr row -1} {
+puts $map_file "overflow in tracks by 100 um square, north at the top, x from 0 to $die_width um"
+for {set row [expr {int($die_height / 100)}]} {$row >= 0} {incr row -1} {
   set line [format "%5d " [expr {$row * 100}]]
-  for {set column 0} {$column < 26} {incr column} {
+  for {set column 0} {$column <= int($die_width / 100)} {incr column} {
     set overflow [expr {[dict exists $overflow_map "$column $row"] ? [dict get $overflow_map "$column $row"] : 0}]
     append line [format "%5d" $overflow]
   }

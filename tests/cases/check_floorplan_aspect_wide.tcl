@@ -1,7 +1,8 @@
 # ----------------------------------------------------------------------
 # check_floorplan_aspect_wide.tcl   Die widened to 1.4:1
 # ----------------------------------------------------------------------
-# expect: ^FAIL outline.*aspect ratio 1\.40
+# expect: ^FAIL outline.*1\.400:1
+# part: outline
 
 set die [$block getDieArea]
 $block setDieArea [odb::new_Rect [$die xMin] [$die yMin] \

@@ -2,6 +2,7 @@
 # check_floorplan_pin_on_east.tcl   A core port moved to the east edge
 # ----------------------------------------------------------------------
 # expect: ^FAIL pins
+# part: placed
 
 set pin [lindex [[$block findBTerm core_lead_valid] getBPins] 0]
 set box [lindex [$pin getBoxes] 0]
