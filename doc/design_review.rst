@@ -159,29 +159,75 @@ FR-1   The router still overflowed with the index    high      The overflow left
        row raised by 250 um (about 3,000 tracks),              located on the congestion map and         the layout runs from R8 on in
        and the revision did not say where.                     cleared before detailed routing.          runs/
 
-FR-2   About 1,300 nets cross the line y 986 in the  high      Open. The cut is routed as it stands.     congestion report across y 986
-       two corridors, 76% to 84% of their Metal2               The planned fix is to share one write     in runs/, and the detailed
-       and Metal4 tracks, against the 42% the plan             bus and one read bus per log column       route's violation count
-       assumed. Raising the index row changes                  instead of one per bank, and to widen
-       nothing below y 1034.                                   the corridors when the outline is set
-                                                               again at RTL freeze.
+FR-2   About 1,300 nets cross the line y 986 in the  high      The outline at RTL freeze keeps the       corridor track count and
+       two corridors, 76% to 84% of their Metal2               keep-out at a tenth of the die but makes  global-route overflow of run
+       and Metal4 tracks, against the 42% the plan             it taller and narrower, so each corridor  R18 (runs/, Layout at the
+       assumed. Raising the index row changes                  is 237.6 um wide instead of 185.5 um.     frozen outline, section 3),
+       nothing below y 1034.                                   Metal4 use at the line fell from 74-76%   and the detailed route's
+                                                               to 63-65%. The shared read bus per log    violation count
+                                                               column was not made: the drain reads
+                                                               both banks of a half in one cycle, so it
+                                                               would halve the drain rate. Global
+                                                               routing still leaves 1 to 3 gcell edges
+                                                               a track over (open, signoff/pending).
 
-FR-3   Removing the BIST capture should take 512     medium    Open. The nets that cross the line are    net count across y 986 before
-       nets off the cut at y 986, yet the router               to be listed by driving unit, so that     and after the change, in runs/
-       still counted about 1,300 after the change.             the count can be explained.
+FR-3   Removing the BIST capture should take 512     medium    Explained. The 1,300 counted every net    net count across the line by
+       nets off the cut at y 986, yet the router               with pins on both sides of the strip.     driving unit, S2 and R18
+       still counted about 1,300 after the change.             The routes across the line number 894     (runs/, Layout at the frozen
+                                                               in S2 and 937 in R18, four fifths of      outline, section 3)
+                                                               them the banks' read registers and the
+                                                               write bus of each column.
 
 FR-4   A mismatch compare placed on the macro data   low       None needed. The compare reads the        setup paths of the mbist mode
        outputs before any register would leave                 capture registers of the bank channel     at the slow corner
        about 0.2 ns of slack.                                  one cycle after the read.
 =====  ============================================  ========  ========================================  ==============================
 
-4 Coverage
+4 Review at RTL freeze
+=====================
+
+The sign-off run at the old outline and the figures of its bench were
+reviewed once more before the outline was set. The findings are listed
+below.
+
+=====  ============================================  ========  ========================================  ==============================
+Id     Failing case                                  Severity  Fix or reason for none                    Covered by
+=====  ============================================  ========  ========================================  ==============================
+RF-1   Seven units were listed as recoded by         medium    Synthesis names the bits of unpacked      sign-off's rtl check on the
+       synthesis, so the register-by-register                  arrays as the RTL reader does. Every one  whole sign-off (runs/, sign-off
+       comparison skipped them. Nothing was                    of the 8,094 registers pairs by name,     records), with no register
+       recoded: only the names of array bits                   and no unit is listed.                    listed as retimed
+       differed.
+
+RF-2   The store figure read 200 only because the    high      Index writes landing on the two edges     +test=workload (store and
+       bench rounded 200.2 to the nearest. A drain             after a store's probe are forwarded into  lookup figures rounded up, lost
+       invalidation landing between a store's                  its compare, so the store is not probed   cycles by cause printed)
+       index read and its compare sent the store               again. Figures against a ceiling are
+       back to probe again (36 cycles lost in the              rounded up. The one inherent loss is
+       fill window).                                           specified (section 2.1).
+
+RF-3   A mutant that keeps the slot count of a       low       None needed. The count is read only for   proof in this row; mutant run
+       half through a rollback survives every run.             the open half and at the drain's start.   of the whole sign-off
+                                                               A rollback frees every open or closed
+                                                               half, and a free half becomes open only
+                                                               on an edge that writes its count to 0,
+                                                               so every read of the count is the same
+                                                               and no output can differ.
+
+RF-4   A mutant that drops the waiting, request and  low       None needed. The log's busy flag is read  proof in this row; mutant run
+       write terms of the log's busy flag survives             only by the interval unit, which also     of the whole sign-off
+       every run.                                              needs an empty staging buffer there, or
+                                                               waits 8 cycles after a rollback's
+                                                               discard. While any dropped term is 1 a
+                                                               staging entry is still held, so the
+                                                               dropped terms are 0 at every read.
+=====  ============================================  ========  ========================================  ==============================
+
+5 Coverage
 ==========
 
 A run named by its plusargs is a run of the self-checking testbench. The
 interval model and the pipeline model are the two Murphi models run by
 ``make model``. The congestion report and the IR report come from the flow
-runs recorded in runs/. At commit b80a90d every listed testbench run
-passes on the RTL, both models pass (Pipewort-RLB protocol models), and
-the virus IR report passes on both rails. The congestion rows rest on the
-layout runs R1 to R15. FR-2 and FR-3 stay open.
+runs recorded in runs/. The congestion rows rest on the layout runs R1 to
+R18.

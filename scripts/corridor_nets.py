@@ -109,18 +109,21 @@ def build_graph(nets, masters, ports, directions):
     return driver_of, inputs_of
 
 
-def unit_of(inst, masters):
+def unit_of(inst, masters, levels=1):
     name = inst.replace("\\", "")
     if masters.get(inst, "").startswith("RM_"):
         return "macro " + re.sub(r"\d+", "*", name.rsplit(".", 1)[0])
     parts = name.split(".")
-    return parts[0] if len(parts) > 1 else None
+    if len(parts) < 2:
+        return None
+    unit = ".".join(parts[:levels])
+    return re.sub(r"\[\d+\]", "", unit).split("$")[0]
 
 
 # Repair buffers and synthesis's gates carry no unit in their names, so
 # the unit is taken from the named registers and ports in the cone
 # behind them, up to a few levels back.
-def source_unit(net, graph, masters, depth=8):
+def source_unit(net, graph, masters, levels=1, depth=8):
     driver_of, inputs_of = graph
     units = Counter()
     front = [net]
@@ -134,7 +137,7 @@ def source_unit(net, graph, masters, depth=8):
             if inst == "PIN":
                 units["port " + re.sub(r"\[\d+\]$", "", pin)] += 1
                 continue
-            unit = unit_of(inst, masters)
+            unit = unit_of(inst, masters, levels)
             if unit:
                 units[unit] += 1
                 continue
@@ -157,6 +160,7 @@ def main():
                         metavar=("NAME", "X1", "X2"))
     parser.add_argument("--pitch", nargs=2, action="append", default=[], metavar=("LAYER", "UM"))
     parser.add_argument("--top", type=int, default=25)
+    parser.add_argument("--levels", type=int, default=1, help="name levels of the driving unit")
     args = parser.parse_args()
 
     directions = lef_directions(args.lef)
@@ -178,7 +182,7 @@ def main():
         found = crossings(text, cut, corridors)
         if not found:
             continue
-        driver = source_unit(net, graph, masters)
+        driver = source_unit(net, graph, masters, args.levels)
         for name in sorted({name for name, _, _ in found}):
             units_by_corridor[name][driver] += 1
             net_count[name] += 1
