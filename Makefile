@@ -329,40 +329,140 @@ ir-report-cases: $(VIRUS_VCD)
 	  echo "$$case: fails as it must: $$match"; \
 	done
 
-# Views: abstract, pin order and parasitics in one session, a timing
-# model at each corner in a session of its own, the copies, and the IR
-# report. The read-back of every view runs even if the report fails.
-HANDOFF_CHAINS  = $(call latest_stage,$(DESIGN)_scan_chains.txt)
-HANDOFF_CORNERS := slow typ fast
-HANDOFF_RUN     = STAGE_IN=$(HANDOFF_STAGE)/$(DESIGN).odb HANDOFF_DIR=$(HANDOFF_DIR) $(PIN) $(LAYOUT_CMD)
+# Sign-off's parasitics of the finished layout, which sign-off reads from
+# its own configuration, so HANDOFF_STAGE must hold that same layout.
+# They are extracted again whenever the finished DEF changes.
+HANDOFF_CHAINS     = $(call latest_stage,$(DESIGN)_scan_chains.txt)
+HANDOFF_CORNERS   := slow fast
+HANDOFF_PARASITICS := build/so_parasitics
+HANDOFF_RUN        = STAGE_IN=$(HANDOFF_STAGE)/$(DESIGN).odb HANDOFF_DIR=$(HANDOFF_DIR) $(PIN) $(LAYOUT_CMD)
+MODEL_SDC_DIR     := $(HANDOFF_WORK)/model_sdc
+corner_spef        = $(HANDOFF_PARASITICS)/parasitics/$(if $(filter slow,$(1)),slow_1p08V_125C,fast_1p32V_m40C).spef
+corner_libs        = $(if $(filter slow,$(1)),$(SLOW_LIB_FILES),$(FAST_LIB_FILES))
+export MODEL_SDC_DIR
 
-handoff:
+.PHONY: handoff-views handoff-update abstract-placement abstract-placement-cases liberty-check liberty-check-cases
+
+# Views: abstract, pin order and scan chains in one session, a timing
+# model at each corner in a session of its own, and the copies
+handoff-views:
 	@for file in $(HANDOFF_STAGE)/$(DESIGN).odb $(HANDOFF_STAGE)/$(DESIGN).v $(HANDOFF_STAGE)/$(DESIGN).gds \
-	             $(HANDOFF_CHAINS); do \
+	             $(HANDOFF_STAGE)/$(DESIGN).def $(HANDOFF_CHAINS); do \
 	  test -s $$file || { echo "FAIL handoff: no $$file"; exit 1; }; done
-	@rm -rf $(HANDOFF_DIR)/lib $(HANDOFF_DIR)/spef $(HANDOFF_DIR)/constraints
-	@mkdir -p $(HANDOFF_DIR)/constraints $(HANDOFF_DIR)/spef $(HANDOFF_DIR)/lib
-	$(HANDOFF_RUN) scripts/handoff_views.tcl > $(HANDOFF_DIR)/views.log 2>&1 \
+	@cmp -s $(HANDOFF_STAGE)/$(DESIGN).def $(FINISHED)/$(DESIGN).def \
+	  || { echo "FAIL handoff: sign-off's parasitics come from $(FINISHED), not $(HANDOFF_STAGE)"; exit 1; }
+	@md5sum $(FINISHED)/$(DESIGN).def > $(HANDOFF_PARASITICS).md5.new
+	@if ! cmp -s $(HANDOFF_PARASITICS).md5.new $(HANDOFF_PARASITICS).md5 || [ ! -s $(call corner_spef,slow) ]; then \
+	  echo "sign-off's parasitics"; rm -f $(HANDOFF_PARASITICS).md5; \
+	  $(PIN) $(SIGNOFF) run signoff/$(DESIGN).toml --only parasitics --out $(HANDOFF_PARASITICS) -j $(THREADS) \
+	    > $(HANDOFF_PARASITICS).log 2>&1 || { tail -20 $(HANDOFF_PARASITICS).log; exit 1; }; fi
+	@mv -f $(HANDOFF_PARASITICS).md5.new $(HANDOFF_PARASITICS).md5
+	@rm -rf $(HANDOFF_DIR)/lib $(HANDOFF_DIR)/spef $(HANDOFF_DIR)/constraints $(HANDOFF_DIR)/timing_*.log $(MODEL_SDC_DIR)
+	@mkdir -p $(HANDOFF_DIR)/constraints $(HANDOFF_DIR)/spef $(HANDOFF_DIR)/lib $(MODEL_SDC_DIR)
+	SCAN_CHAINS=$(HANDOFF_CHAINS) $(HANDOFF_RUN) scripts/handoff_views.tcl > $(HANDOFF_DIR)/views.log 2>&1 \
 	  || { tail -20 $(HANDOFF_DIR)/views.log; exit 1; }
 	@for corner in $(HANDOFF_CORNERS); do \
 	  case $$corner in \
-	    slow) libs="$(SLOW_LIB_FILES)";; \
-	    typ)  libs="$(TYP_LIB_FILES)";; \
-	    fast) libs="$(FAST_LIB_FILES)";; \
+	    slow) libs="$(call corner_libs,slow)"; spef=$(call corner_spef,slow);; \
+	    fast) libs="$(call corner_libs,fast)"; spef=$(call corner_spef,fast);; \
 	  esac; \
 	  echo "timing model $$corner"; \
-	  CORNER=$$corner CORNER_LIB_FILES="$$libs" $(HANDOFF_RUN) scripts/handoff_timing.tcl \
-	    > $(HANDOFF_DIR)/timing_$$corner.log 2>&1 || { tail -20 $(HANDOFF_DIR)/timing_$$corner.log; exit 1; }; \
+	  CORNER=$$corner CORNER_LIB_FILES="$$libs" CORNER_SPEF=$$spef MODEL_FILE=$(HANDOFF_DIR)/lib/$(DESIGN)_$$corner.lib \
+	    $(HANDOFF_RUN) scripts/handoff_timing.tcl > $(HANDOFF_DIR)/timing_$$corner.log 2>&1 \
+	    || { tail -20 $(HANDOFF_DIR)/timing_$$corner.log; exit 1; }; \
+	  cp $$spef $(HANDOFF_DIR)/spef/$(DESIGN)_$$corner.spef; \
 	done
 	cp $(HANDOFF_STAGE)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN).v
 	cp $(HANDOFF_STAGE)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).gds
 	cp $(SDC_FILES) $(HANDOFF_DIR)/constraints/
-	cp $(HANDOFF_CHAINS) $(HANDOFF_DIR)/$(DESIGN)_scan_chains.txt
-	@$(MAKE) --no-print-directory ir-report; status=$$?; \
+
+# The views, the IR report, the read-back of every view and the checks
+# of the abstract and the timing models. Each part runs even if one
+# before it fails.
+handoff: handoff-views
+	@status=0; $(MAKE) --no-print-directory ir-report || status=1; \
 	  CORNERS="$(HANDOFF_CORNERS)" $(HANDOFF_RUN) scripts/handoff_check.tcl > $(HANDOFF_DIR)/check.log 2>&1 || status=1; \
 	  grep -E "^(PASS|FAIL)" $(HANDOFF_DIR)/check.log || { echo "FAIL handoff: the read-back did not run"; status=1; }; \
 	  cmp -s $(HANDOFF_STAGE)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).gds || { echo "FAIL handoff: GDS copy"; status=1; }; \
+	  for check in abstract-placement abstract-placement-cases liberty-check liberty-check-cases; do \
+	    $(MAKE) --no-print-directory $$check || status=1; done; \
 	  exit $$status
+
+# Small views committed under handoff/, which sign-off compares with the
+# built ones ([[rebuilt]] in signoff/rlb.toml)
+HANDOFF_VIEWS := $(DESIGN).lef lib/$(DESIGN)_slow.lib lib/$(DESIGN)_fast.lib $(DESIGN)_scan_chains.txt \
+                 $(DESIGN)_pin_order.txt
+
+handoff-update:
+	@for view in $(HANDOFF_VIEWS); do \
+	  test -s $(HANDOFF_DIR)/$$view || { echo "FAIL handoff-update: no $(HANDOFF_DIR)/$$view"; exit 1; }; done
+	cp $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS)) handoff/
+
+# ----------------------------------------------------------------------
+# Abstract under the chip's grid
+# ----------------------------------------------------------------------
+# The abstract placed under the chip's TopMetal2 straps at every allowed
+# offset, then each damaged copy in tests/cases, on which it must fail.
+# The grid comes from the settings, the taps from the abstract.
+CHIP_GRID           = $(shell echo 'source flow/settings.tcl; puts "--strap-width $$chip_strap_width \
+                        --strap-pitch $$chip_strap_pitch --vss-offset $$chip_vss_offset"' | tclsh)
+PLACEMENT_CASES    := $(sort $(wildcard tests/cases/abstract_placement_*.awk))
+ABSTRACT_PLACEMENT  = $(PYTHON_EXE) scripts/abstract_placement.py --tech-lef $(TECH_LEF) $(CHIP_GRID)
+
+abstract-placement:
+	@$(ABSTRACT_PLACEMENT) --lef $(HANDOFF_DIR)/$(DESIGN).lef
+
+abstract-placement-cases:
+	@test -n "$(PLACEMENT_CASES)" || { echo "FAIL abstract-placement-cases: no case in tests/cases"; exit 1; }
+	@mkdir -p $(HANDOFF_WORK)/cases
+	@for case in $(PLACEMENT_CASES); do \
+	  copy=$(HANDOFF_WORK)/cases/$$(basename $$case .awk).lef; log=$${copy%.lef}.log; \
+	  expect=$$(sed -n 's/^# expect: //p' $$case); \
+	  test -n "$$expect" || { echo "FAIL $$case has no '# expect:' line"; exit 1; }; \
+	  awk -f $$case $(HANDOFF_DIR)/$(DESIGN).lef > $$copy || exit 1; \
+	  cmp -s $$copy $(HANDOFF_DIR)/$(DESIGN).lef && { echo "FAIL $$case changed nothing"; exit 1; }; \
+	  if $(ABSTRACT_PLACEMENT) --lef $$copy > $$log 2>&1; then \
+	    echo "FAIL $$case: the check passed a damaged abstract"; exit 1; fi; \
+	  match=$$(grep '^FAIL' $$log | grep -m1 -E -- "$$expect") \
+	    || { echo "FAIL $$case: no FAIL line matches '$$expect', see $$log"; exit 1; }; \
+	  echo "$$case: fails as it must: $$match"; \
+	done
+
+# ----------------------------------------------------------------------
+# Timing models against the block
+# ----------------------------------------------------------------------
+# Each corner's port timing of the routed block with sign-off's
+# parasitics and the models' own SDC, against that corner's model. The
+# cases damage the slow model.
+LIBERTY_DIR   := $(HANDOFF_WORK)/liberty
+LIBERTY_CASES := $(sort $(wildcard tests/cases/liberty_check_*.awk))
+LIBERTY_CHECK  = $(PYTHON_EXE) scripts/liberty_check.py
+
+$(LIBERTY_DIR)/ports_%.txt: $(HANDOFF_DIR)/lib/$(DESIGN)_%.lib scripts/liberty_ports.tcl
+	@mkdir -p $(@D)
+	FIGURES_FILE=$@ CORNER_LIB_FILES="$(call corner_libs,$*)" CORNER_SPEF=$(call corner_spef,$*) \
+	  STAGE_IN=$(HANDOFF_STAGE)/$(DESIGN).odb $(PIN) $(LAYOUT_CMD) scripts/liberty_ports.tcl > $(@D)/ports_$*.log 2>&1 \
+	  || { tail -20 $(@D)/ports_$*.log; exit 1; }
+
+liberty-check: $(foreach corner,$(HANDOFF_CORNERS),$(LIBERTY_DIR)/ports_$(corner).txt)
+	@status=0; for corner in $(HANDOFF_CORNERS); do \
+	  $(LIBERTY_CHECK) --model $(HANDOFF_DIR)/lib/$(DESIGN)_$$corner.lib --figures $(LIBERTY_DIR)/ports_$$corner.txt \
+	    --corner $$corner || status=1; done; exit $$status
+
+liberty-check-cases: $(LIBERTY_DIR)/ports_slow.txt
+	@test -n "$(LIBERTY_CASES)" || { echo "FAIL liberty-check-cases: no case in tests/cases"; exit 1; }
+	@for case in $(LIBERTY_CASES); do \
+	  copy=$(LIBERTY_DIR)/$$(basename $$case .awk).lib; log=$${copy%.lib}.log; \
+	  expect=$$(sed -n 's/^# expect: //p' $$case); \
+	  test -n "$$expect" || { echo "FAIL $$case has no '# expect:' line"; exit 1; }; \
+	  awk -f $$case $(HANDOFF_DIR)/lib/$(DESIGN)_slow.lib > $$copy || exit 1; \
+	  cmp -s $$copy $(HANDOFF_DIR)/lib/$(DESIGN)_slow.lib && { echo "FAIL $$case changed nothing"; exit 1; }; \
+	  if $(LIBERTY_CHECK) --model $$copy --figures $(LIBERTY_DIR)/ports_slow.txt --corner slow > $$log 2>&1; then \
+	    echo "FAIL $$case: the check passed a damaged model"; exit 1; fi; \
+	  match=$$(grep '^FAIL' $$log | grep -m1 -E -- "$$expect") \
+	    || { echo "FAIL $$case: no FAIL line matches '$$expect', see $$log"; exit 1; }; \
+	  echo "$$case: fails as it must: $$match"; \
+	done
 
 # ----------------------------------------------------------------------
 # Reference model
@@ -444,7 +544,9 @@ route: finish gds $(FINISHED)/$(DESIGN).png congestion-map
 # Every stage from a clean build folder, then the whole sign-off and the
 # project's own checks. Sign-off takes a long time.
 # The layout is routed twice: the second detailed route ends with the
-# timing ECO on sign-off's own slow-corner parasitics of the first.
+# timing ECO on sign-off's own slow-corner parasitics of the first. The
+# hand-off views are built ahead of the whole sign-off, which compares
+# the committed ones with them.
 ECO_PARASITICS := $(BUILD)/eco_parasitics
 
 signoff:
@@ -452,6 +554,7 @@ signoff:
 	$(MAKE) route
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only parasitics --out $(ECO_PARASITICS)
 	$(MAKE) route ECO_SPEF=$(ECO_PARASITICS)/parasitics/slow_1p08V_125C.spef
-	status=0; $(SIGNOFF) run signoff/$(DESIGN).toml || status=1; \
+	status=0; $(MAKE) handoff-views || status=1; \
+	  $(SIGNOFF) run signoff/$(DESIGN).toml || status=1; \
 	  $(MAKE) gate-checks gate-cases check-floorplan check-floorplan-cases || status=1; \
 	  $(MAKE) ir-report ir-report-cases handoff || status=1; exit $$status

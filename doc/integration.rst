@@ -9,22 +9,46 @@ Pipewort-RLB integration notes
 1 Block
 =======
 
-``rlb`` is a flat hard block of 2600 um by 2000 um in IHP SG13G2. It holds
-the redo-log store buffer described in Pipewort-RLB specification, with 12
-SRAM macros and about 31,000 standard cells (estimate). Its signals use
-Metal1 to Metal5 and its supply grid ends in TopMetal1. TopMetal2 is free
-over the whole block and belongs to the chip. The ports and registers are
-given in Pipewort-RLB ports and registers.
+``rlb`` is a flat hard block of 2664 um by 2044.98 um in IHP SG13G2. It
+holds the redo-log store buffer described in Pipewort-RLB specification,
+with 12 SRAM macros and about 31,000 standard cells. Its signals use Metal2
+to Metal5, and its supply grid is Metal1 rails with Metal5 and TopMetal1
+straps. TopMetal2 is free over the whole block and belongs to the chip. The
+ports and registers are given in Pipewort-RLB ports and registers.
 
-The block is not yet signed off, and RTL freeze has not yet been declared.
-The outline is set again from the measured cell area at RTL freeze, so the
-sizes in these notes can still change until then.
+The outline follows from the cell area at RTL freeze. Every place inside
+it (macros, keep-out, supply taps) follows from the die size. Figures that
+depend on the routed layout come from the first layout at this outline,
+built at commit a466c14 and not yet signed off. They are replaced by those
+of the signed-off layout, and a figure that this layout cannot give yet is
+marked *open*.
 
-2 Placing the abstract
+2 Outline and keep-out
 ======================
 
-The abstract is placed as drawn (R0). Its pins are grouped by edge as
-below, so the west edge faces the cores, the east edge faces the memory
+The outline and the areas inside it are listed below, in block
+coordinates with the origin at the lower left corner.
+
+=====================  ==========================================  ==========================
+Item                   Extent (um)                                 Layers
+=====================  ==========================================  ==========================
+Outline                x 0 to 2664, y 0 to 2044.98
+Core                   x 9.6 to 2654.4, y 7.56 to 2037.42
+Keep-out               x 1036.8 to 1627.2, y 100.8 to 1022.49      Metal1 to TopMetal1 free
+=====================  ==========================================  ==========================
+
+The keep-out holds the chip's process monitor. It is a tenth of the die,
+centered east-west, with its north edge on the die's center line and a
+strip of 100.8 um between it and the south edge. The block places no cell
+there and draws no metal on Metal1 to TopMetal1 there, and the abstract has
+no obstruction inside it. The block surrounds the keep-out on every side,
+so the monitor's wiring leaves it upward through TopMetal2.
+
+3 Pins
+======
+
+The abstract is placed as drawn (R0). Its signal pins are grouped by edge
+as below, so the west edge faces the cores, the east edge faces the memory
 fabric and the north edge faces the chip's control and test logic.
 
 ======  ======================================================================  ====
@@ -38,78 +62,201 @@ North   apb_* (81), clk, rst_n, pclk, presetn near the middle (4), test_mode,   
 South   None, supply taps only                                                  0
 ======  ======================================================================  ====
 
-Exact pin positions and layers are in the LEF and in the pin order file.
-The block's core lies 10 um inside its outline.
+Signal pins are on Metal3 along the west and east edges and on Metal2
+along the north edge. Exact positions are in the LEF and in the pin order
+file.
 
-3 Power taps
-============
+4 Supply taps
+=============
 
-VDD and VSS each enter at five TopMetal1 pin shapes, at the positions
-below, as x in block coordinates.
+4.1 Taps
+--------
 
-====  ==================  ==================
-Net   North edge (x, um)  South edge (x, um)
-====  ==================  ==================
-VDD   433, 1300, 2167     867, 1733
-VSS   867, 1733           433, 1300, 2167
-====  ==================  ==================
+VDD and VSS each enter at five TopMetal1 pins, three along the north edge
+and two along the south edge. The tap places are at the odd twelfths of
+the die width on the north band and at the sixths on the south band. Each
+pin is the piece of the block's own TopMetal1 strap of its net nearest the
+place, 7 um wide and 10 um tall, as tall as the chip's strap above it. The
+pins are listed below, from the abstract of the layout built at a466c14.
 
-The taps are joined from the chip's TopMetal2 grid with TopVia2. A
-TopMetal2 strap of one net is joined only to the pin shapes of that net, so
-the block is placed with each of its two tap bands under a VDD strap and a
-VSS strap of the chip's grid, and the grid itself is not changed. No other
-supply connection is needed.
+====  =====  ============  ==================  ============
+Net   Edge   Place x (um)  Pin x (um)          Pin y (um)
+====  =====  ============  ==================  ============
+VDD   North  222           212.95 to 219.95    1990 to 2000
+VSS   North  666           668.05 to 675.05    2015 to 2025
+VDD   North  1110          1100.95 to 1107.95  1990 to 2000
+VSS   North  1554          1556.05 to 1563.05  2015 to 2025
+VDD   North  1998          1988.95 to 1995.95  1990 to 2000
+VSS   North  2442          2444.05 to 2451.05  2015 to 2025
+VSS   South  444           446.05 to 453.05    15 to 25
+VDD   South  888           878.95 to 885.95    40 to 50
+VSS   South  1776          1778.05 to 1785.05  15 to 25
+VDD   South  2220          2210.95 to 2217.95  40 to 50
+====  =====  ============  ==================  ============
 
-4 Keep-out for the process monitor
-==================================
+The block needs no other supply connection.
 
-The chip's process monitor sits in a keep-out of 640 um by 812 um at
-x 980 to 1620 and y 188 to 1000 in block coordinates. Its north edge lies
-on the block's center line, so the monitor sits just south of the block's
-center, which is near the die center when the block is. The block places
-no cells there and routes nothing on Metal1 to Metal5 there, and the LEF
-shows no obstruction on those layers inside it. The block surrounds the
-keep-out on every side, so the monitor's wiring leaves it upward to
-TopMetal2.
+4.2 Chip grid that the taps assume
+----------------------------------
 
-5 Clocks, resets and test
+The taps are placed for the chip TopMetal2 grid below. It runs east-west
+over the whole block, and the taps are joined to it by TopVia2.
+
+=======================  =====================================================
+Item                     Value
+=======================  =====================================================
+Direction                East-west
+Strap width              10 um
+Pitch                    50 um from one VDD strap to the next
+Order of nets            VSS and VDD alternating, each VDD strap 25 um north of
+                         a VSS strap
+Offset                   A VSS strap centre 20 um above the block's south edge
+=======================  =====================================================
+
+With the block placed this way, the first VSS and VDD straps (centres at
+y 20 and 45) lie over the south taps, and the straps at y 1995 (VDD) and
+2020 (VSS) lie over the north taps. Each tap lies wholly under a strap of
+its own net, and the nearest strap of the other net is 15 um away. The
+kit's TopVia2 is 0.9 um square with 1.06 um spacing and needs 0.5 um of
+enclosure in TopMetal1 and TopMetal2, so every tap has room for an array of
+3 by 5 cuts.
+
+4.3 Placement step
+------------------
+
+The block is placed in orientation R0 with its south edge 20 um below the
+centre of a VSS strap of the chip's grid. It may therefore move north or
+south by any multiple of 50 um. Along x the straps are uniform, so any x on
+the 0.005 um manufacturing grid serves. The chip's grid is not changed to
+fit the block.
+
+``make handoff`` checks this on the abstract itself. It reads the taps from
+the LEF and the TopVia2 rules from the kit's technology LEF, places the
+abstract under the grid above at six x positions across the width and four
+consecutive strap pitches, and fails unless every tap lies under a strap of
+its own net with room for a TopVia2 and clear of every strap of the other
+net.
+
+5 IR drop budget
+================
+
+The specification's limit for the block is 2% of the supply per rail at
+1.25 times the virus power, which is 1.6% (19.2 mV at 1.2 V) at the virus
+power. It is measured from the taps, with every tap held at the supply, so
+it adds to the chip's own drop from the pads to the taps. The block's
+figures under the virus are given below, from the virus IR report of the
+layout built at a466c14.
+
+====================================  ==================  ==================
+Figure                                VDD                 VSS
+====================================  ==================  ==================
+Virus power, typical corner           62.7 mW             62.7 mW
+Rail current                          52.3 mA             52.3 mA
+Mean current at each of 5 taps        10.5 mA             10.5 mA
+Current at each tap                   *open*              *open*
+Worst drop at 1x                      4.25 mV (0.354%)    4.79 mV (0.399%)
+Worst drop at 1.25x                   5.31 mV (0.442%)    5.98 mV (0.498%)
+====================================  ==================  ==================
+
+The chip's budget at the taps must leave the block its measured drop. The
+taps share the rail current unevenly, and the report does not yet give the
+current of each tap, so the mean stands until it does.
+
+6 Clocks, resets and test
 =========================
 
-The clock, reset and test ports are listed below.
+6.1 Clocks
+----------
 
-=========  ================================================================================
-Port       Function
-=========  ================================================================================
-clk        120 MHz (8.333 ns), the memory fabric's clock. The AXI port runs on it with no
-           crossing
-pclk       40 MHz (25 ns), asynchronous to clk, for the APB port
-rst_n      Active low, asserted asynchronously and released inside the block. Must also
-           reset the fabric's AXI port
-presetn    Active low, asserted asynchronously and released inside the block, independent
-           of rst_n
-test_mode  High in both test modes, bypasses the reset synchronizers
-scan_en    High in shift, holds every clock gate open
-=========  ================================================================================
+The clock ports are listed below.
 
-``rst_n`` and the reset of the fabric's AXI port must be asserted
-together, so that a write in flight is dropped on both sides. Every store
-not yet drained is lost on ``rst_n``, so software requests a flush and waits
-for ``FLUSH_BUSY`` to fall before a planned reset. ``presetn`` alone leaves
-the store traffic running. After ``rst_n`` the store and lookup ports stay
-not ready for 512 cycles or more while the index is cleared.
+=====  ============================  ==============================================
+Port   Frequency                     Root
+=====  ============================  ==============================================
+clk    120 MHz (8.333 ns)            sg13g2_buf_16 at x 1332, y 1202, on the die's
+                                     axis between the keep-out and the index row
+pclk   40 MHz (25 ns), asynchronous  The pclk pin, whose tree drives the APB side
+       to clk                        in the north strip
+=====  ============================  ==============================================
 
-In shift both clocks run at 20 MHz. The block has 8 scan chains. Chains 0
-to 6 are clocked by ``clk`` and chain 7 by ``pclk``, and the scan-chain
-description gives each chain's order. The macros are tested by the block's
-own BIST, which software starts over APB.
+The AXI port runs on ``clk`` with no crossing. Both clocks run at 20 MHz
+in shift. The insertion delay from each clock port to its registers, as
+the Liberty views of the layout built at a466c14 give it at a sharp clock
+edge, is listed below. The chip's clock tree allows for it.
 
-6 Port timing
+=====  ======================  ======================
+Port   Slow corner (ns)        Fast corner (ns)
+=====  ======================  ======================
+clk    2.92 to 3.48            1.25 to 1.52
+pclk   0.34 to 0.36            0.16 to 0.17
+=====  ======================  ======================
+
+6.2 Resets
+----------
+
+Both resets are active low, asserted asynchronously and released through a
+two-stage synchronizer on their own clock. Each is listed below with what
+it resets alone.
+
+=========  =====  ===================================================================
+Port       Clock  Resets alone
+=========  =====  ===================================================================
+rst_n      clk    The log state, the staging buffer, the counts, the interval state,
+                  the signatures, the AXI port state, and ``INTERVAL``, ``WATCHDOG``
+                  and ``INJECT``. Every store not yet drained is lost
+presetn    pclk   The APB side only. The clk side keeps its configuration and traffic
+=========  =====  ===================================================================
+
+``rst_n`` and the reset of the fabric's AXI port must be asserted together,
+so that a write in flight is dropped on both sides. Software requests a
+flush and waits for ``FLUSH_BUSY`` to fall before a planned ``rst_n``.
+After ``rst_n`` the store and lookup ports stay not ready for 512 cycles or
+more while the index is cleared. In the test modes ``test_mode`` bypasses
+both synchronizers, so the resets act straight from their ports.
+
+6.3 Scan
+--------
+
+Full scan uses 8 chains, stitched by location. Shift runs with
+``test_mode`` and ``scan_en`` high and both clocks at 20 MHz. Every flop
+shifts on the rising edge of its chain's clock, and no chain inverts. The
+chains are listed below, from the scan-chain description of the layout
+built at a466c14, which gives each chain's order as traced in the finished
+netlist (8,094 flops in all).
+
+============  =====  ===========  ============  ======
+Chain         Clock  Scan in      Scan out      Length
+============  =====  ===========  ============  ======
+0 and 3       clk    scan_in[n]   scan_out[n]   1147
+1, 2, 4 to 6  clk    scan_in[n]   scan_out[n]   1148
+7             pclk   scan_in[7]   scan_out[7]   60
+============  =====  ===========  ============  ======
+
+The macros are not in the chains. They are tested by the block's own
+memory BIST.
+
+6.4 Memory BIST
+---------------
+
+BIST is started from APB by writing 1 to ``CTRL`` bit 1 (``BIST_START``).
+The request first acts as a flush, so every accepted store is placed,
+compared and drained, and then runs March C- on all twelve macros at
+120 MHz. The store and lookup ports are held not ready meanwhile.
+``STATUS`` gives the result: ``BIST_BUSY`` (bit 3) falls when BIST and the
+index clear after it end, ``BIST_DONE`` (bit 4) is set, ``BIST_PASS``
+(bit 5) is set when no macro failed, and ``BIST_FAIL`` (bits 27:16) has one
+bit for each failing macro. A mismatch during the flush part ends the
+request with ``FLUSH_ROLLED_BACK`` and BIST does not start.
+
+7 Port timing
 =============
+
+7.1 Budgets
+-----------
 
 Every block input and output is registered at the block's edge. The time
 that the chip's logic and wires may take outside the block is given below,
-counted from the block's mean clock arrival at its port registers. The
-block's clock insertion delay is in its Liberty view.
+counted from the block's mean clock arrival at its port registers.
 
 ==============  =============  ========================
 Ports           Clock          Chip side may take (ns)
@@ -126,7 +273,40 @@ write a cycle and returns each response within 8 cycles of its write,
 because at most 8 writes are outstanding. Responses return in order on one
 ID.
 
-7 Software settings
+7.2 Timing views
+----------------
+
+The Liberty views hold the functional mode at the slow corner (1.08 V,
+125 C) and the fast corner (1.32 V, -40 C), each written in a session of
+its own from the routed block with the sign-off parasitics of that corner
+and without the SDC's driving cells. Their setup and hold arcs already
+include the block's 5% OCV derates. Their clock-to-output arcs do not, so
+the chip's timer must apply its own 5% cell derate to the block's
+instance as to any cell.
+
+``make handoff`` compares every port's setup, hold and clock-to-output of
+each view with a timing run of the routed block at the same corner, with
+the same SDC and parasitics, and fails beyond 2%. On the layout built at
+a466c14, 2,012 of the 2,014 figures agree within 0.35% at the slow corner
+and 0.68% at the fast one. The two that fail are the reset setups. The
+block bounds ``rst_n`` and ``presetn`` by one ``clk`` period from the port
+to the clear pins, without clock latency, while the views' setup arcs for
+them count the clock insertion delay and are therefore too lenient by
+about that delay. The chip must time the resets to the block's pins with
+its own bound, not with these arcs. The block's figure (the path from the
+port to the clear pins with their recovery time) and the view's arc are
+listed below, in ns.
+
+=======  ======  ===================  ==================
+Port     Corner  Block's figure       Setup arc of view
+=======  ======  ===================  ==================
+rst_n    slow    0.389                -2.555
+rst_n    fast    0.152                -1.128
+presetn  slow    0.364                0.038
+presetn  fast    0.144                -0.006
+=======  ======  ===================  ==================
+
+8 Software settings
 ===================
 
 ``WATCHDOG`` must be set longer than the cores' slip plus the time that
@@ -134,35 +314,26 @@ the fabric takes to accept 1024 writes. A nonzero ``FATAL`` field in
 ``STATUS`` stops the drain until ``rst_n``, and the block must then be
 reset.
 
-8 Hand-off views
+9 Hand-off views
 ================
 
-``make handoff`` builds the views below from the last routed database.
+``make handoff`` builds the views below from the finished layout, and
+checks them. The LEF, the two Liberty views, the scan-chain description and
+the pin order file are also committed under ``handoff/``.
 
 ===============  ================================================================================
 View             Content
 ===============  ================================================================================
 GDS              Layout merged with the cells and macros
-LEF              Abstract with the outline, pins, supply taps and obstructions
-Liberty          Timing views of the block at the slow and fast corners
+LEF              Outline, signal pins, the ten TopMetal1 tap pins, obstructions on Metal1 to
+                 Metal5 over the block less the keep-out, TopMetal1 obstructed over the block's
+                 straps, TopMetal2 free
+Liberty          Timing views of the functional mode at the slow and fast corners
 Netlist          Routed Verilog netlist with the macros as instances
-SPEF             Extracted parasitics of the routed block
+SPEF             Sign-off's extracted parasitics at the slow (maximum RC) and fast (minimum RC)
+                 corners
 SDC              Constraints for the func, shift and mbist modes
-Scan chains      The 8 chains with their clocks, scan_in and scan_out bits and register order
-Pin order        Every pin by edge in order along that edge
-Virus IR report  Drop map of both rails at 1.25 times the virus power, with the hot spots before
-                 and after each fix
+Scan chains      Each chain's clock, scan_in and scan_out ports, length and flop order
+Pin order        Every pin by edge in order along that edge, supply taps included
+Virus IR report  Drop map of both rails at 1.25 times the virus power, with the hot spots
 ===============  ================================================================================
-
-9 IR drop budget
-================
-
-The specification's limit for the block is 2% of the supply per rail at
-1.25 times the virus power, which is 1.6% (19 mV at 1.2 V) at the virus
-power. It is measured from the taps, with the taps held at the supply. The
-block's drop adds to the chip's drop from the pads to the taps, so the
-chip's own budget at the taps must leave room for it. The virus power is
-estimated at 160 mW at the typical corner, which is about 133 mA a rail,
-or about 27 mA a tap when the five taps share it evenly (estimate). The
-virus IR report gives the block's measured figures once the block is
-routed.

@@ -97,10 +97,33 @@ set status [catch {
       lappend problems "$rail on $layers"
     }
   }
+  # Obstructions: none on TopMetal2 or in the keep-out, and every layer
+  # from Metal1 to TopMetal1 obstructed
+  set keepout {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] eq "Metal1"} {
+      set keepout [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  if {$keepout eq {}} {
+    lappend problems "no keep-out in the database"
+  }
+  lassign $keepout keep_x1 keep_y1 keep_x2 keep_y2
+  set obstructed {}
   foreach box [$master getObstructions] {
-    if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "TopMetal2"} {
-      lappend problems "an obstruction on TopMetal2"
-      break
+    set layer_name [expr {[$box getTechLayer] eq "NULL" ? "" : [[$box getTechLayer] getName]}]
+    lappend obstructed $layer_name
+    if {$layer_name ni {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}} {
+      lappend problems "an obstruction on '$layer_name'"
+    } elseif {$keepout ne {} && [$box xMax] > $keep_x1 && [$box xMin] < $keep_x2
+              && [$box yMax] > $keep_y1 && [$box yMin] < $keep_y2} {
+      lappend problems "a $layer_name obstruction in the keep-out"
+    }
+  }
+  foreach layer_name {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
+    if {$layer_name ni $obstructed} {
+      lappend problems "no obstruction on $layer_name"
     }
   }
 } message]
@@ -108,7 +131,7 @@ if {$status} {
   lappend problems "could not be read: $message"
 }
 verdict "abstract $design_name.lef" $problems \
-  "([array size block_shapes] pins, VDD and VSS on TopMetal1, TopMetal2 free)"
+  "([array size block_shapes] pins, VDD and VSS on TopMetal1, TopMetal2 free, keep-out open)"
 
 # ----------------------------------------------------------------------
 # Timing models
@@ -121,7 +144,7 @@ foreach bterm [$block getBTerms] {
     incr signal_pins
   }
 }
-set voltages {slow 1.08 typ 1.2 fast 1.32}
+set voltages {slow 1.08 fast 1.32}
 set bodies {}
 foreach corner $corners {
   set problems {}
@@ -222,15 +245,55 @@ foreach sdc [glob constraints/*.sdc] {
 }
 verdict "constraints" $problems
 
+# Every scan flop of the netlist in exactly one chain, each chain as
+# long as its rows
 set problems {}
-set chains [read_text $handoff_dir/${design_name}_scan_chains.txt]
-if {[string length $chains] == 0} {
-  lappend problems "empty"
+set lengths [dict create]
+set rows    [dict create]
+set listed  [dict create]
+foreach line [split [read_text $handoff_dir/${design_name}_scan_chains.txt] "\n"] {
+  if {[regexp {^chain (\d+)  clock (\S+)\s+scan_in (\S+)\s+scan_out (\S+)\s+length\s+(\d+)\s+inverted (yes|no)$} \
+        $line match chain clock scan_in scan_out length inverted]} {
+    dict set lengths $chain $length
+    if {$scan_in ne "scan_in\[$chain\]" || $scan_out ne "scan_out\[$chain\]"} {
+      lappend problems "chain $chain runs from $scan_in to $scan_out"
+    }
+  } elseif {[regexp {^(\d+) (\d+) (\S+)$} $line match chain position name]} {
+    dict incr rows $chain
+    if {[dict exists $listed $name]} {
+      lappend problems "$name is listed twice"
+    }
+    dict set listed $name $chain
+  } elseif {$line ne "" && ![string match "#*" $line]} {
+    lappend problems "unparsed line '$line'"
+  }
 }
-verdict "scan chains" $problems
+if {[dict size $lengths] != 8} {
+  lappend problems "[dict size $lengths] chains, not 8"
+}
+dict for {chain length} $lengths {
+  if {![dict exists $rows $chain] || [dict get $rows $chain] != $length} {
+    lappend problems "chain $chain has [expr {[dict exists $rows $chain] ? [dict get $rows $chain] : 0}] rows for length $length"
+  }
+}
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    incr scan_flops
+    if {![dict exists $listed [$inst getName]]} {
+      lappend problems "[$inst getName] is in no chain"
+    }
+  }
+}
+if {[dict size $listed] != $scan_flops} {
+  lappend problems "[dict size $listed] flops listed against $scan_flops scan flops"
+}
+verdict "scan chains" $problems "([dict size $lengths] chains, $scan_flops flops)"
 
 set problems {}
-if {![regexp -line {^(PASS|FAIL) ir} [read_text $handoff_dir/ir/ir_report.txt]]} {
+if {[catch {read_text $handoff_dir/ir/ir_report.txt} report]} {
+  lappend problems "could not be read: $report"
+} elseif {![regexp -line {^(PASS|FAIL) ir} $report]} {
   lappend problems "no verdict in the IR report"
 }
 verdict "IR report" $problems

@@ -14,6 +14,27 @@ def   = "build/rlb/13_finish/rlb.def"
 gds   = "build/rlb/13_finish/rlb.gds"
 
 # ----------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------
+# The views committed under handoff/ equal those that make handoff builds
+# from the finished layout.
+[[rebuilt]]
+committed = "handoff/rlb.lef"
+built     = "build/rlb/handoff/rlb.lef"
+
+[[rebuilt]]
+committed = "handoff/rlb_*.lib"
+built     = "build/rlb/handoff/lib/rlb_*.lib"
+
+[[rebuilt]]
+committed = "handoff/rlb_scan_chains.txt"
+built     = "build/rlb/handoff/rlb_scan_chains.txt"
+
+[[rebuilt]]
+committed = "handoff/rlb_pin_order.txt"
+built     = "build/rlb/handoff/rlb_pin_order.txt"
+
+# ----------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------
 [[macro]]
