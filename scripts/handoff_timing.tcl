@@ -37,11 +37,33 @@ proc write_text {path text} {
 # without set_driving_cell, and the parent's own drivers time the ports.
 # The port check reads the same copies.
 file mkdir $model_sdc
+#
+# The block bounds its resets from time zero of no clock, which the model
+# writer cannot express: it writes their arcs against the clock with the
+# tree's insertion delay. The copies therefore time each reset as an
+# input of the clock that its synchronizer runs on, arriving at the
+# clock's edge at the port, so that the model's recovery arcs and the
+# port check agree.
 set kept {}
+set resets 0
 foreach line [split [read_text constraints/rlb_common.sdc] "\n"] {
-  if {![regexp {^\s*set_driving_cell} $line]} {
-    lappend kept $line
+  if {[regexp {^\s*set_driving_cell} $line]} {
+    continue
   }
+  if {[regexp {^set_input_delay 0\.0 \$reset_ports$} $line]} {
+    lappend kept "set_input_delay 0.0 -clock clk \[get_ports rst_n\]"
+    lappend kept "set_input_delay 0.0 -clock pclk \[get_ports presetn\]"
+    incr resets
+    continue
+  }
+  if {[regexp {^set_max_delay .* -from \$reset_ports$} $line]} {
+    incr resets
+    continue
+  }
+  lappend kept $line
+}
+if {$resets != 2} {
+  error "rlb_common.sdc does not hold the two reset lines that the models replace"
 }
 write_text $model_sdc/rlb_common.sdc [join $kept "\n"]
 
