@@ -59,7 +59,7 @@ synth: $(SYNTH_DIR)/$(DESIGN).v
 # previous stage's product and further files that the stage reads.
 define layout_stage
 $(BUILD)/$(1)/inputs.md5: $(BUILD)/$(2)/inputs.md5 FORCE
-	$$(call stamp,$(BUILD)/$(2)/inputs.md5 flow/$(3).tcl flow/open.tcl $(6),$$(LAYOUT_CMD),$(4))
+	$$(call stamp,$(BUILD)/$(2)/inputs.md5 flow/$(3).tcl flow/open.tcl flow/parasitics.tcl $(6),$$(LAYOUT_CMD),$(4))
 
 $(BUILD)/$(1)/$(DESIGN).odb: $(BUILD)/$(1)/inputs.md5 | $(BUILD)/$(2)/$(5)
 	STAGE_IN=$(BUILD)/$(2)/$(5) STAGE_DIR=$(BUILD)/$(1) NETLIST=$(SYNTH_DIR)/$(DESIGN).v SDC_FILE=$(SDC_FUNC) \
@@ -488,19 +488,36 @@ export FAST_LIB_FILES RCX_RULES
 # ----------------------------------------------------------------------
 # Clock tree and routing
 # ----------------------------------------------------------------------
-# Sign-off's slow-corner SPEF of the last layout, for the timing ECO of
-# the detailed route (make route ECO_SPEF=FILE), or empty
-ECO_SPEF ?=
-export ECO_SPEF
-
-.PHONY: cts global_route detail_route finish gds route signoff congestion-map
+.PHONY: cts global_route detail_route eco finish gds route signoff congestion-map
 
 $(eval $(call layout_stage,10_cts,9_detail_place,cts,Placement|Clock tree,$(DESIGN).odb))
 $(eval $(call layout_stage,11_global_route,10_cts,global_route,Clock tree|Global routing,$(DESIGN).odb))
-$(eval $(call layout_stage,12_detail_route,11_global_route,detail_route,Clock tree|Detailed routing,$(DESIGN).odb,$(ECO_SPEF)))
-$(eval $(call layout_stage,13_finish,12_detail_route,finish,Finish,$(DESIGN).odb))
+$(eval $(call layout_stage,12_detail_route,11_global_route,detail_route,Clock tree|Detailed routing,$(DESIGN).odb))
 
-FINISHED := $(BUILD)/13_finish
+# ----------------------------------------------------------------------
+# Timing ECO
+# ----------------------------------------------------------------------
+# Sign-off's parasitics of the routed stage at the slow and fast corners,
+# then the ECO on them. The ECO's stamp takes the sum of the SPEFs without
+# their date lines, so it is redone only when their content changes.
+ROUTED         := $(BUILD)/12_detail_route
+ECO_PARASITICS := $(BUILD)/eco_parasitics
+ECO_SPEF_SLOW  := $(ECO_PARASITICS)/parasitics/slow_1p08V_125C.spef
+ECO_SPEF_FAST  := $(ECO_PARASITICS)/parasitics/fast_1p32V_m40C.spef
+ECO_SPEF_SUM   := $(ECO_PARASITICS)/spef.md5
+export ECO_SPEF_SLOW ECO_SPEF_FAST
+
+$(ECO_SPEF_SUM): $(ROUTED)/$(DESIGN).odb
+	$(PIN) $(SIGNOFF) run signoff/$(DESIGN).toml --only parasitics -D layout=$(notdir $(ROUTED)) \
+	  --out $(ECO_PARASITICS) -j $(THREADS)
+	grep -hv '^\*DATE' $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST) | md5sum > $@
+
+$(BUILD)/13_eco/inputs.md5: $(ECO_SPEF_SUM)
+
+$(eval $(call layout_stage,13_eco,12_detail_route,eco,Placement|Clock tree|Global routing|Detailed routing,$(DESIGN).odb,$(ECO_SPEF_SUM)))
+$(eval $(call layout_stage,14_finish,13_eco,finish,Finish,$(DESIGN).odb))
+
+FINISHED := $(BUILD)/14_finish
 
 # ----------------------------------------------------------------------
 # Congestion map
@@ -542,18 +559,13 @@ route: finish gds $(FINISHED)/$(DESIGN).png congestion-map
 # Sign-off
 # ----------------------------------------------------------------------
 # Every stage from a clean build folder, then the whole sign-off and the
-# project's own checks. Sign-off takes a long time.
-# The layout is routed twice: the second detailed route ends with the
-# timing ECO on sign-off's own slow-corner parasitics of the first. The
+# project's own checks. Sign-off takes a long time. The route stage runs
+# the timing ECO on sign-off's parasitics of the routes on its way. The
 # hand-off views are built ahead of the whole sign-off, which compares
 # the committed ones with them.
-ECO_PARASITICS := $(BUILD)/eco_parasitics
-
 signoff:
 	$(MAKE) clean-flow
 	$(MAKE) route
-	$(SIGNOFF) run signoff/$(DESIGN).toml --only parasitics --out $(ECO_PARASITICS)
-	$(MAKE) route ECO_SPEF=$(ECO_PARASITICS)/parasitics/slow_1p08V_125C.spef
 	status=0; $(MAKE) handoff-views || status=1; \
 	  $(SIGNOFF) run signoff/$(DESIGN).toml || status=1; \
 	  $(MAKE) gate-checks gate-cases check-floorplan check-floorplan-cases || status=1; \

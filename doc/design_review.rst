@@ -161,7 +161,7 @@ FR-1   The router still overflowed with the index    high      The overflow left
 
 FR-2   About 1,300 nets cross the line y 986 in the  high      The outline at RTL freeze keeps the       corridor track count and
        two corridors, 76% to 84% of their Metal2               keep-out at a tenth of the die but makes  global-route overflow of run
-       and Metal4 tracks, against the 42% the plan             it taller and narrower, so each corridor  R18 (runs/, Layout at the
+       and Metal4 tracks, against the 42% the plan             it taller and narrower, so each corridor  R22 (runs/, Layout at the
        assumed. Raising the index row changes                  is 237.6 um wide instead of 185.5 um.     frozen outline, section 3),
        nothing below y 1034.                                   Metal4 use at the line fell from 74-76%   and the detailed route's
                                                                to 63-65%. The shared read bus per log    violation count
@@ -172,9 +172,9 @@ FR-2   About 1,300 nets cross the line y 986 in the  high      The outline at RT
                                                                a track over (open, signoff/pending).
 
 FR-3   Removing the BIST capture should take 512     medium    Explained. The 1,300 counted every net    net count across the line by
-       nets off the cut at y 986, yet the router               with pins on both sides of the strip.     driving unit, S2 and R18
+       nets off the cut at y 986, yet the router               with pins on both sides of the strip.     driving unit, S2 and R22
        still counted about 1,300 after the change.             The routes across the line number 894     (runs/, Layout at the frozen
-                                                               in S2 and 937 in R18, four fifths of      outline, section 3)
+                                                               in S2 and 937 in R22, four fifths of      outline, section 3)
                                                                them the banks' read registers and the
                                                                write bus of each column.
 
@@ -230,4 +230,4 @@ A run named by its plusargs is a run of the self-checking testbench. The
 interval model and the pipeline model are the two Murphi models run by
 ``make model``. The congestion report and the IR report come from the flow
 runs recorded in runs/. The congestion rows rest on the layout runs R1 to
-R18.
+R22.

@@ -32,43 +32,6 @@ for {set round 1} {$round <= $route_rounds} {incr round} {
   detailed_route -output_drc $stage_dir/route_drc.rpt -verbose 1
 }
 
-# ----------------------------------------------------------------------
-# Timing ECO
-# ----------------------------------------------------------------------
-# The ends that still miss on the extracted wires are repaired, and the
-# router then mends the nets that the repair touched. Sign-off's
-# extraction reads long nets up to a tenth heavier than the flow's. Where
-# ECO_SPEF names sign-off's slow-corner parasitics of the same routes,
-# the slow corner is repaired on those.
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $stage_dir/${design_name}_eco.spef
-read_spef  $stage_dir/${design_name}_eco.spef
-if {$::env(ECO_SPEF) ne ""} {
-  read_spef -corner slow $::env(ECO_SPEF)
-}
-puts "before the timing ECO:"
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-
-# Slew and load are repaired on the same wires. The macros' read-data
-# nets are left out: their Liberty limit of load is written in the wrong
-# unit, so that no load meets it.
-set read_nets {}
-foreach pin_name [macro_clock_pins] {
-  lappend read_nets {*}[get_nets -of_objects [get_pins [file dirname $pin_name]/*_DOUT*]]
-}
-
-global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin -skip_placing_again
-set_dont_touch $read_nets
-repair_design
-unset_dont_touch $read_nets
-repair_timing -hold -hold_margin 0 -skip_cell_moves
-detailed_placement
-global_route -end_incremental
-detailed_route -output_drc $stage_dir/route_drc.rpt -verbose 1
-file delete $stage_dir/${design_name}_eco.spef
-
 set antenna_count [check_antennas -report_file $stage_dir/antenna.rpt]
 puts "antenna violations: $antenna_count"
 
@@ -96,7 +59,7 @@ write_def $stage_dir/$design_name.def
 # ----------------------------------------------------------------------
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $stage_dir/$design_name.spef
-read_spef  $stage_dir/$design_name.spef
+read_corner_parasitics $stage_dir/$design_name.spef {slow fast}
 report_design_area
 foreach scene {slow fast} {
   report_checks -path_delay max -scenes $scene -group_path_count 1 -format end -digits 3 > $stage_dir/setup_$scene.rpt

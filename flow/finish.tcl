@@ -62,7 +62,11 @@ foreach mode $modes {
 
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $stage_dir/$design_name.spef
-read_spef  $stage_dir/$design_name.spef
+set scenes {}
+foreach mode $modes {
+  lappend scenes ${mode}_slow ${mode}_fast
+}
+read_corner_parasitics $stage_dir/$design_name.spef $scenes
 set ::clock_tree_built 1
 foreach mode $modes {
   read_sdc -mode $mode constraints/rlb_$mode.sdc

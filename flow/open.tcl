@@ -14,7 +14,7 @@ foreach lib $::env(SLOW_LIB_FILES) {
 
 read_db $::env(STAGE_IN)
 read_sdc $::env(SDC_FILE)
-source $::env(PLATFORM_RC)
+source flow/parasitics.tcl
 
 set block [ord::get_db_block]
 set stage_dir $::env(STAGE_DIR)

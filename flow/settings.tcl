@@ -316,7 +316,7 @@ set clock_root_cell    sg13g2_buf_16
 set clock_root_place   [list [expr {$die_width / 2.0}] [expr {round(($keepout_y2 + $index_lower) / 2.0)}]]
 set clock_leaf_fanout  8
 set clock_max_skew     0.10
-set macro_clock_lead   0.15
+set macro_clock_lead   0.25
 set hold_margin        0.03
 set macro_hold_margin  0.10
 

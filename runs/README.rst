@@ -74,11 +74,22 @@ S1   make signoff at b12e931,   sign-off         +0.091   0       +0.073   94   
      whole sign-off: FAIL
 S2   Lone fillers removed at    sign-off         +0.091   0       +0.073   94         0       2,664,726 (52%)
      93471f1, whole: PASS
+R16  S2 on the flow's new       13_finish (S2)   +0.013   0       +0.069   n/a        n/a     2,664,726 (52%)
+     extraction corners
+R17  ECO stage on S2's routes   14_finish        +0.013   0       +0.069   n/a        0       2,664,944 (52%)
+R18  Flow with the new wire     14_finish        +0.581   0       +0.085   462        0       2,678,714 (52%)
+     RC, overflow passed by
+     hand
+R19  Probe: R18 with the        14_finish        +0.062   0       +0.084   106        0       2,674,335 (52%)
+     platform's placement RC
 ===  =========================  ===============  ======  =======  =======  =========  ======  ================
 
 S1 and S2 give sign-off's own figures (slow and fast corners, its
 extraction) rather than the flow's, and their DRC column is the kit's
-deck, not the router's check.
+deck, not the router's check. R16 and R17 start from S2's databases and
+R18 and R19 from S2's synthesized netlist, at 2 threads, and their
+figures come from the flow's extraction with sign-off's via resistances
+and corner scaling, which the earlier runs lacked.
 
 2 Records
 =========
@@ -103,4 +114,6 @@ Record                          Subject
 ``r09_root_and_eco.rst``        Clock root, port buffers, the timing ECO and
                                 sign-off's checks (R11 to R15)
 ``r10_signoff.rst``             Whole sign-off runs of the frozen RTL (S1, S2)
+``r11_parasitics.rst``          Parasitic correlation with sign-off and the
+                                timing ECO stage (R16 to R19)
 ==============================  ==================================================

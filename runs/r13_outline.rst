@@ -3,7 +3,7 @@
 .. ======================================================================
 
 ===================================
-R16 to R18: the frozen outline
+R20 to R22: the frozen outline
 ===================================
 
 1 Outline
@@ -29,7 +29,7 @@ The floorplan check gave, on the database after the scan swap:
 2 Global route overflow
 =======================
 
-The first route at the new outline (R16) overflowed by 253 tracks, and
+The first route at the new outline (R20) overflowed by 253 tracks, and
 the flow's repair left one late end at -1.191 ns. The congestion report
 put the overflow in three places:
 
@@ -55,7 +55,7 @@ below.
 ======================================================  ================  ===========
 Change, each on the one above unless marked probe       Overflow, tracks  WNS ns
 ======================================================  ================  ===========
-R16 first route at 2659.2 um                            253               -1.191
+R20 first route at 2659.2 um                            253               -1.191
 Edge strips closed, setup repair after rerouting        417               +0.647
 Probe: bank channels 130 um, not kept                   460               +0.220
 Probe: corridor cap over the whole corridor             3,412             -0.345
@@ -69,7 +69,7 @@ Probe: seeds 2 and 3                                    37 and 8          +0.130
 Probe: no route adjustment at all                       1,735             +0.038
 Probe: rip-up of the nets at the hot edges, cell        1 to 1,735        no gain
 spreading, region reserves
-R18 die 2664 um, edges on the gcell grid                3                 +0.206
+R22 die 2664 um, edges on the gcell grid                3                 +0.206
 ======================================================  ================  ===========
 
 The last tracks sit on one to three gcell edges, a track over each, in
@@ -84,11 +84,11 @@ tracks, and the target of no overflow stays open (signoff/pending).
 
 The routed nets that cross a line 14 um below the keep-out's north edge
 in the corridors were counted by ``scripts/corridor_nets.py`` on the
-finished DEF of S2 (y 986) and of R18 (y 1008.49). The table gives the
+finished DEF of S2 (y 986) and of R22 (y 1008.49). The table gives the
 wires on the vertical layers against the tracks of the corridor.
 
 ========  =======  =================  =================
-Corridor  Layer    S2 (185.5 um)      R18 (237.6 um)
+Corridor  Layer    S2 (185.5 um)      R22 (237.6 um)
 ========  =======  =================  =================
 West      Metal2   201 of 386, 52%    151 of 495, 31%
 West      Metal4   295 of 386, 76%    321 of 495, 65%
@@ -103,7 +103,7 @@ column make up four fifths. A net that repair has split crosses once for
 each of its pieces, so the write bus of 72 bits appears as 111 and 116.
 
 ==========================  ======  ======  ======  ======
-Driving unit                S2 W    S2 E    R18 W   R18 E
+Driving unit                S2 W    S2 E    R22 W   R22 E
 ==========================  ======  ======  ======  ======
 Banks' read registers       215     220     245     273
 Write data bus              95      94      116     111
@@ -119,7 +119,7 @@ Unresolved                  43      18      32      26
 
 The 1,300 nets that review finding FR-3 quoted counted every net with pins
 on both sides of the strip, wherever it was routed. The routes across
-the line number 894 (S2) and 937 (R18). Removing the BIST capture took
+the line number 894 (S2) and 937 (R22). Removing the BIST capture took
 the read data of the BIST off the line, and the merge buffer and lookup
 registers that the placer had put in the corridors in S2 now sit north
 of them.
@@ -133,7 +133,7 @@ one a cycle.
 4 Routed result
 ===============
 
-R18 was routed, the sign-off parasitics of it taken, and the detailed
+R22 was routed, the sign-off parasitics of it taken, and the detailed
 route run again with the timing ECO on them. The second pass read
 +0.057 ns of setup on sign-off's parasitics before the ECO.
 
@@ -146,6 +146,6 @@ Router DRC                  0            0
 Area, cells and macros      2,702,299 um2
 ==========================  ===========  ===========
 
-The congestion maps of S2 and R18 are ``r13_congestion_s2.png`` and
-``r13_congestion_r18.png``, drawn by ``scripts/congestion_map.py`` from
+The congestion maps of S2 and R22 are ``r13_congestion_s2.png`` and
+``r13_congestion_r22.png``, drawn by ``scripts/congestion_map.py`` from
 the global route stage's DEF and report.

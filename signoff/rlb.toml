@@ -8,10 +8,15 @@ patience = 3
 # ----------------------------------------------------------------------
 # Built files
 # ----------------------------------------------------------------------
+# The layout is the finished one. The timing ECO takes sign-off's
+# parasitics of the routed stage, with -D layout=12_detail_route.
+[vars]
+layout = "14_finish"
+
 [files]
 synth = "build/rlb/1_synth/rlb.v"
-def   = "build/rlb/13_finish/rlb.def"
-gds   = "build/rlb/13_finish/rlb.gds"
+def   = "build/rlb/$layout/rlb.def"
+gds   = "build/rlb/14_finish/rlb.gds"
 
 # ----------------------------------------------------------------------
 # Hand-off views

@@ -86,9 +86,9 @@ minutes on 15 cores.
 | Target | What it does |
 |---|---|
 | `make ci` | Sign-off's lock, design, bench, coverage and mutant checks on the RTL, the unit testbenches, the flow through global placement with its checks, equivalence of that netlist with the RTL, sign-off's early checks on the stitched layout, and the floorplan check with its bad cases |
-| `make signoff` | Every stage from a clean build to GDS, routed twice (the second time with the timing ECO on sign-off's parasitics), the whole sign-off, the gate-level checks, the floorplan check, the virus IR report and the hand-off views |
+| `make signoff` | Every stage from a clean build to GDS, with the timing ECO on sign-off's parasitics of the routes, the whole sign-off, the gate-level checks, the floorplan check, the virus IR report and the hand-off views |
 | `make bench`, `make unit` | The testbench runs and the unit testbenches in the simulator |
-| `make place`, `make route` | Synthesis through detailed placement, or through GDS |
+| `make place`, `make route` | Synthesis through detailed placement, or through GDS (sign-off's parasitics of the routes and the timing ECO included) |
 | `make gate-checks`, `make gate-cases` | Scan shift through every chain, no unknown control output after reset, and memory BIST, on the latest netlist, and their bad cases |
 | `make ir-report`, `make handoff` | The virus IR report, and the hand-off views in `build/rlb/handoff` |
 | `make model` | The two protocol models (outside CI) |
