@@ -206,16 +206,16 @@ RF-2   The store figure read 200 only because the    high      Index writes land
        back to probe again (36 cycles lost in the              rounded up. The one inherent loss is
        fill window).                                           specified (section 2.1).
 
-RF-3   A mutant that keeps the slot count of a       low       None needed. The count is read only for   proof in this row; mutant run
-       half through a rollback survives every run.             the open half and at the drain's start.   of the whole sign-off
+RF-3   A mutant that keeps the slot count of a       low       None needed. The count is read only for   proof in this row, survivor 0
+       half through a rollback survives every run.             the open half and at the drain's start.   of the mutant check (section 5)
                                                                A rollback frees every open or closed
                                                                half, and a free half becomes open only
                                                                on an edge that writes its count to 0,
                                                                so every read of the count is the same
                                                                and no output can differ.
 
-RF-4   A mutant that drops the waiting, request and  low       None needed. The log's busy flag is read  proof in this row; mutant run
-       write terms of the log's busy flag survives             only by the interval unit, which also     of the whole sign-off
+RF-4   A mutant that drops the waiting, request and  low       None needed. The log's busy flag is read  proof in this row, survivor 94
+       write terms of the log's busy flag survives             only by the interval unit, which also     of the mutant check (section 5)
        every run.                                              needs an empty staging buffer there, or
                                                                waits 8 cycles after a rollback's
                                                                discard. While any dropped term is 1 a
@@ -223,7 +223,105 @@ RF-4   A mutant that drops the waiting, request and  low       None needed. The 
                                                                dropped terms are 0 at every read.
 =====  ============================================  ========  ========================================  ==============================
 
-5 Coverage
+5 Surviving mutants
+===================
+
+5.1 Survivors
+-------------
+
+The mutant check of the sign-off command draws 30 mutants over all modules
+and 20 more in control logic, and a mutant survives when every testbench run
+still passes. On the current RTL the testbench catches 26 of 30 (86.7%,
+against 85%) and 19 of 20 in control logic (95%, against 70%), after one
+mutant of each draw was proved equivalent and replaced. The survivors are
+listed below with what each changes.
+
+======  =======  ===============================================  ==================================================
+Mutant  Draw     Change                                           Effect
+======  =======  ===============================================  ==================================================
+0       all      ``rollback_now`` stuck at 0 where a rollback     The count of a discarded half is cleared again
+                 clears the allocation count of a discarded half  when the half reopens, before a store uses it
+7       all      ``drain_issue && drain_half == b[1]`` stuck at   Log banks are enabled for a read in cycles with
+                 1 in the log bank enables                        no drain read of that bank
+17      all      BIST compare of bank 2, macro 0, never reports   Shows only with a faulty macro, which the unit
+                 a mismatch                                       and gate-level BIST checks use
+29      all      Bit 1 of the rollback wait's next count          None at any output (section 5.2)
+                 inverted
+94      control  The log's busy flag leaves out the waiting       The rollback wait and the flush can go on while
+                 stores and three pipeline stages                 a store is in those stages
+======  =======  ===============================================  ==================================================
+
+5.2 Rollback wait, bit 1 of the count
+-------------------------------------
+
+The rollback wait holds the index sweep back after a mismatch or a
+watchdog expiry. Its count, ``rollback_wait`` in ``rlb_interval``, has four
+bits. It is loaded with 0 on the edge that enters the rollback mode, which
+is also the edge that registers ``core_rollback``, and it counts up once a
+cycle in that mode. It is read in one place only. The sweep starts after a
+cycle in the rollback mode in which bit 3 is set and neither the lookup
+pipeline nor the log is busy. No other logic and no output reads the
+count, and in every other mode it is held and not read.
+
+Mutant 29 inverts bit 1 of the count's next value in every cycle outside
+reset. The count then enters the rollback mode at 2 instead of 0 and steps
+from n to (n + 1) XOR 2. Both sequences are given below, with cycle 0 the
+first cycle in the rollback mode.
+
+=========  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==
+Cycle      0   1   2   3   4   5   6   7   8   9   10  11  12  13  14  15  16
+Original   0   1   2   3   4   5   6   7   8   9   10  11  12  13  14  15  0
+Mutant     2   1   0   3   6   5   4   7   10  9   8   11  14  13  12  15  2
+Bit 3      0   0   0   0   0   0   0   0   1   1   1   1   1   1   1   1   0
+=========  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==
+
+The mutant's count is a fixed recoding of the original count. Bits 3, 2 and
+0 are equal, and the mutant's bit 1 is the original bit 1 XOR NOT bit 0.
+The low two bits are 11 in both counts in the same cycles, so the carry
+into bit 2 is the same and the recoding holds in every cycle of the mode,
+also after the count wraps while busy lookups or a busy log hold the sweep
+back. Bit 3 is therefore equal in every cycle in which it is read, and the
+mode register takes the same transitions. By induction from reset, every
+other register and every output keep the same values in every cycle.
+Outside the rollback mode the mutant's bit 1 toggles each cycle, which
+nothing reads.
+
+No testbench run can fail on this mutant. The sign-off command replaces a
+mutant only when its own proof ends within about a minute, which it does
+not for this one, so mutant 29 stays a survivor and counts against the
+85% bar. Note that inverting bit 1 on the increment alone, with the count
+entering at 0, is a different fault. That count runs 0, 3, 6, 5, 4, 7, 10,
+and the sweep can start two cycles early.
+
+The proof was checked on copies of the RTL kept outside the repository.
+The checks and their results are listed below.
+
+===================  ==============================================  ===========================================
+Check                Set-up                                          Result
+===================  ==============================================  ===========================================
+Induction            ``rlb_interval`` with the mutant's count kept   Proved by k-induction at depth 4. A cover
+                     beside the original one, every input free,      reaches the end of the wait 12 cycles after
+                     from reset. Asserted in the rollback mode: the  reset
+                     recoding, and bit 3 equal
+Induction, control   As above with bit 1 inverted on the increment   Fails after 10 cycles, as it must
+                     alone
+Lockstep             Original and mutant block side by side under    0 differences in 458,090 comparisons
+                     the 12 runs, every output compared at both      (Verilator) and in 472,574 (the simulator)
+                     edges of both clocks
+Lockstep, control    As above with the control fault                 The six runs with rollbacks fail. The first
+                                                                     difference is core_lead_ready and
+                                                                     core_lkup_ready high early
+Mutant alone         The 12 runs on the mutant                       All pass, in Verilator and in the simulator
+===================  ==============================================  ===========================================
+
+The 12 runs hold 67 rollbacks, and every rollback wait ends at its
+shortest, after 9 cycles in the mode. No run holds a wait longer with busy
+lookups or a busy log, so those two terms and the count's wrap are covered
+by the proof alone. The control fault passes every run in the simulator,
+because the specification asks only that the store and lookup ports stay
+not ready until the sweep ends and gives the wait no length.
+
+6 Coverage
 ==========
 
 A run named by its plusargs is a run of the self-checking testbench. The
