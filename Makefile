@@ -264,7 +264,7 @@ ci:
 # name another folder that holds rlb.odb, rlb.v and rlb.gds.
 include tools/power_sim.mk
 
-.PHONY: ir-report ir-report-cases handoff
+.PHONY: ir-report ir-report-cases ir-regrid handoff
 
 HANDOFF_DIR    := $(BUILD)/handoff
 HANDOFF_WORK   := build/handoff
@@ -297,37 +297,86 @@ $(VIRUS_VCD): $(VIRUS_DIR)/inputs.md5
 	  if [ $$status -ne 0 ] || [ "$$(tail -1 sim.log)" != "BENCH PASS" ]; then \
 	    echo "FAIL virus run, see $(@D)/sim.log"; rm -f $(notdir $@); exit 1; fi
 
+# Traffic figures of the virus, read from the ports and macro pins in
+# its dump
+VIRUS_TABLE    := $(VIRUS_DIR)/virus.txt
+
+$(VIRUS_TABLE): $(VIRUS_VCD) scripts/ir_virus.py
+	$(PIN) $(PYTHON_EXE) scripts/ir_virus.py --vcd $(VIRUS_VCD) --scope $(VIRUS_SCOPE) --table $@ \
+	  > $(@D)/virus.log 2>&1 || { tail -5 $(@D)/virus.log; rm -f $@; exit 1; }
+
+# Virus power of every instance at each signed-off corner. It is redone
+# when the layout, the dump or the script changes, whatever their dates.
+IR_CORNERS     := slow typ fast
+POWER_DIR      := $(HANDOFF_WORK)/power
+LIB_FILES_slow  = $(SLOW_LIB_FILES)
+LIB_FILES_typ   = $(TYP_LIB_FILES)
+LIB_FILES_fast  = $(FAST_LIB_FILES)
+export LIB_FILES_slow LIB_FILES_typ LIB_FILES_fast
+
+$(POWER_DIR)/inputs.md5: $(VIRUS_DIR)/inputs.md5 FORCE
+	@mkdir -p $(@D)
+	@{ md5sum $(HANDOFF_STAGE)/$(DESIGN).def $(VIRUS_DIR)/inputs.md5 scripts/ir_power.tcl tools/power_sim.mk; \
+	   echo '$(IR_CORNERS) $(POWER_CMD)' | md5sum; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "inputs changed: $@"; fi
+
+$(POWER_DIR)/power_summary.tcl: $(POWER_DIR)/inputs.md5 $(VIRUS_VCD)
+	@rm -f $(@D)/power_*.tcl
+	IR_DIR=$(@D) IR_CORNERS="$(IR_CORNERS)" DEF_FILE=$(HANDOFF_STAGE)/$(DESIGN).def ACTIVITY=$(VIRUS_VCD) \
+	  ACTIVITY_SCOPE=$(VIRUS_SCOPE) SDC_FILES="$(SDC_FUNC) constraints/rlb_common.sdc" $(PIN) $(POWER_CMD) scripts/ir_power.tcl \
+	  > $(@D)/power.log 2>&1 || { tail -20 $(@D)/power.log; rm -f $@; exit 1; }
+
 # The report, then a picture of each rail's map
 IR_DIR   := $(HANDOFF_DIR)/ir
 IR_CASES := $(sort $(wildcard tests/cases/ir_report_*.tcl))
-IR_RUN    = STAGE_IN=$(HANDOFF_STAGE)/$(DESIGN).odb ACTIVITY=$(VIRUS_VCD) ACTIVITY_SCOPE=$(VIRUS_SCOPE) \
-            SDC_FILE=$(SDC_FUNC) LIMITS_FILE=signoff/$(DESIGN).limits.toml \
-            $(PIN) $(LAYOUT_CMD) scripts/ir_report.tcl
+IR_INPUTS = $(POWER_DIR)/power_summary.tcl $(VIRUS_TABLE)
+IR_RUN    = POWER_DIR=$(POWER_DIR) IR_CORNERS="$(IR_CORNERS)" VIRUS_TABLE=$(VIRUS_TABLE) \
+            LIMITS_FILE=signoff/$(DESIGN).limits.toml $(PIN) $(LAYOUT_CMD) scripts/ir_report.tcl
+ir_pictures = for rail in VDD VSS; do \
+	    $(PYTHON_EXE) scripts/ir_map.py --map $(1)/map_$$rail.csv --image $(1)/ir_$$rail.png || status=1; \
+	  done
 
-ir-report: $(VIRUS_VCD)
+ir-report: $(IR_INPUTS)
 	@rm -rf $(IR_DIR)
 	@mkdir -p $(IR_DIR)
-	@IR_DIR=$(IR_DIR) $(IR_RUN) > $(IR_DIR)/ir_report.log 2>&1; status=$$?; \
-	  for rail in VDD VSS; do \
-	    $(PYTHON_EXE) scripts/ir_map.py --map $(IR_DIR)/map_$$rail.csv --image $(IR_DIR)/ir_$$rail.png || status=1; \
-	  done; \
-	  grep -E "^(PASS|FAIL)" $(IR_DIR)/ir_report.log || { echo "FAIL ir: no verdict, see $(IR_DIR)/ir_report.log"; status=1; }; \
+	@STAGE_IN=$(HANDOFF_STAGE)/$(DESIGN).odb IR_DIR=$(IR_DIR) $(IR_RUN) > $(IR_DIR)/ir_report.log 2>&1; status=$$?; \
+	  $(call ir_pictures,$(IR_DIR)); \
+	  grep -E "^(PASS|FAIL|WARN)" $(IR_DIR)/ir_report.log || { echo "FAIL ir: no verdict, see $(IR_DIR)/ir_report.log"; status=1; }; \
 	  exit $$status
 
 # Each damaged input must make the report fail with the FAIL line that
 # its "# expect:" line names
-ir-report-cases: $(VIRUS_VCD)
+ir-report-cases: $(IR_INPUTS)
 	@test -n "$(IR_CASES)" || { echo "FAIL ir-report-cases: no case in tests/cases"; exit 1; }
 	@for case in $(IR_CASES); do \
 	  dir=$(HANDOFF_WORK)/cases/$$(basename $$case .tcl); rm -rf $$dir; mkdir -p $$dir; \
 	  expect=$$(sed -n 's/^# expect: //p' $$case); \
 	  test -n "$$expect" || { echo "FAIL $$case has no '# expect:' line"; exit 1; }; \
-	  if IR_DIR=$$dir CASE=$$case $(IR_RUN) > $$dir/ir_report.log 2>&1; then \
+	  if STAGE_IN=$(HANDOFF_STAGE)/$(DESIGN).odb IR_DIR=$$dir CASE=$$case $(IR_RUN) > $$dir/ir_report.log 2>&1; then \
 	    echo "FAIL $$case: the report passed a damaged input"; exit 1; fi; \
 	  match=$$(grep '^FAIL' $$dir/ir_report.log | grep -m1 -E -- "$$expect") \
 	    || { echo "FAIL $$case: no FAIL line matches '$$expect', see $$dir/ir_report.log"; exit 1; }; \
 	  echo "$$case: fails as it must: $$match"; \
 	done
+
+# A quick look at a change of flow/grid.tcl: the supply wiring of a copy
+# of the finished database is built again, and the report runs on it with
+# the instance powers of the finished layout. The signal routes are left
+# as they were, so the copy is never routed on.
+REGRID_DIR := $(HANDOFF_WORK)/regrid
+
+ir-regrid: $(IR_INPUTS)
+	@rm -rf $(REGRID_DIR)
+	@mkdir -p $(REGRID_DIR)/ir
+	STAGE_IN=$(HANDOFF_STAGE)/$(DESIGN).odb STAGE_OUT=$(REGRID_DIR)/stripped.odb $(PIN) $(LAYOUT_CMD) \
+	  scripts/ir_strip_grid.tcl > $(REGRID_DIR)/strip.log 2>&1 || { tail -20 $(REGRID_DIR)/strip.log; exit 1; }
+	STAGE_IN=$(REGRID_DIR)/stripped.odb STAGE_DIR=$(REGRID_DIR) SDC_FILE=$(SDC_FUNC) $(PIN) $(LAYOUT_CMD) \
+	  flow/grid.tcl > $(REGRID_DIR)/grid.log 2>&1 || { tail -20 $(REGRID_DIR)/grid.log; exit 1; }
+	@rm -f $(REGRID_DIR)/stripped.odb
+	@STAGE_IN=$(REGRID_DIR)/$(DESIGN).odb IR_DIR=$(REGRID_DIR)/ir $(IR_RUN) > $(REGRID_DIR)/ir/ir_report.log 2>&1; status=$$?; \
+	  $(call ir_pictures,$(REGRID_DIR)/ir); \
+	  grep -E "^(PASS|FAIL|WARN)" $(REGRID_DIR)/ir/ir_report.log || { echo "FAIL ir: no verdict"; status=1; }; \
+	  exit $$status
 
 # Sign-off's parasitics of the finished layout, which sign-off reads from
 # its own configuration, so HANDOFF_STAGE must hold that same layout.

@@ -47,8 +47,11 @@ add_pdn_connect -grid spread_grid -layers {Metal5 TopMetal1}
 # ----------------------------------------------------------------------
 # Metal5 straps cross the macros' Metal4 supply pins. Their tracks are
 # the only ones taken over the macros, which leaves the rest of Metal5
-# to the buses.
-define_pdn_grid -name macro_grid -macro -cells "$log_master $index_master" -halo $macro_halo -grid_over_boundary
+# to the buses. North and south of a macro the grid ends 2 um inside the
+# placement halo. With the halo's full width, the via stacks of the first
+# rail beside a macro reached into the grid's region and were left out,
+# and the rail was fed from its far end only.
+define_pdn_grid -name macro_grid -macro -cells "$log_master $index_master" -halo $macro_grid_halo -grid_over_boundary
 add_pdn_stripe  -grid macro_grid -layer Metal5 -width $metal5_width -pitch $metal5_pitch -offset $metal5_offset
 add_pdn_connect -grid macro_grid -layers {Metal4 Metal5}
 add_pdn_connect -grid macro_grid -layers {Metal5 TopMetal1}

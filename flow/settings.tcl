@@ -230,6 +230,9 @@ foreach sixth {1 2 4 5} net {VSS VDD VSS VDD} {
   lappend supply_taps [list $net [expr {0.005 * round($die_width * $sixth / 6.0 / 0.005)}] $y]
 }
 
+# Halo of the macro grid: left, bottom, right and top
+set macro_grid_halo    [list $macro_halo [expr {$macro_halo - 2.0}] $macro_halo [expr {$macro_halo - 2.0}]]
+
 # ----------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------

@@ -82,6 +82,20 @@ R18  Flow with the new wire     14_finish        +0.581   0       +0.085   462  
      hand
 R19  Probe: R18 with the        14_finish        +0.062   0       +0.084   106        0       2,674,335 (52%)
      platform's placement RC
+R20  First route at the frozen  11_global_route  -1.191  -1.191   n/a      253        n/a     n/a
+     outline, 2659.2 um
+R21  Probes: edge strips,       global route     -1.693   n/a     n/a      1 to       n/a     n/a
+     channel and corner caps,                    to                        17,498
+     route adjustments, seeds                    +0.647
+R22  2664 um, edges on the      13_finish        +0.165  0        +0.063   3          0       2,702,299 (50%)
+     gcell grid, ECO
+R23  Grid fix for the virus     13_finish        +0.168  0        +0.053   3          0       2,690,469 (50%)
+     IR on R22's flow, ECO
+R24  Probe: R23 with index and  13_finish        -0.188  -0.188   +0.079   27         0       2,662,738 (50%)
+     west straps, ECO
+R25  Probe: grid variants and   13_finish        +0.286  0        +0.046   34 to      0 to 1  2,661,230 to
+     spread clock buffers at                     to               to       253                2,676,966 (50%)
+     2659.2 um, one route                        +0.652           +0.099
 ===  =========================  ===============  ======  =======  =======  =========  ======  ================
 
 S1 and S2 give sign-off's own figures (slow and fast corners, its
@@ -89,7 +103,10 @@ extraction) rather than the flow's, and their DRC column is the kit's
 deck, not the router's check. R16 and R17 start from S2's databases and
 R18 and R19 from S2's synthesized netlist, at 2 threads, and their
 figures come from the flow's extraction with sign-off's via resistances
-and corner scaling, which the earlier runs lacked.
+and corner scaling, which the earlier runs lacked. R23 and R24 take the flow of R22 at the
+frozen outline of 2664 um and are routed twice with the timing ECO, as
+``make signoff`` does. R25 was made at 2659.2 um from the synthesized
+netlist, routed once with the global route's gates lifted.
 
 2 Records
 =========
@@ -116,4 +133,8 @@ Record                          Subject
 ``r10_signoff.rst``             Whole sign-off runs of the frozen RTL (S1, S2)
 ``r11_parasitics.rst``          Parasitic correlation with sign-off and the
                                 timing ECO stage (R16 to R19)
+``r12_virus_ir.rst``            Virus power, virus traffic and the IR hot spots
+                                at the frozen outline (R23 to R25)
+``r13_outline.rst``            The outline at RTL freeze, its global routes and the
+                                corridors (R20 to R22)
 ==============================  ==================================================
