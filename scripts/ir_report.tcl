@@ -390,6 +390,69 @@ set status [catch {
   }
   note ""
 
+  # ----------------------------------------------------------------------
+  # Current at each tap
+  # ----------------------------------------------------------------------
+  # The solver's wire currents at the worst corner, summed over the pieces
+  # that leave each source square, give the current that each tap feeds.
+  # Their sum comes to the rail's current, or the summing is wrong and the
+  # report stops.
+  source [file join $power_dir power_$worst_corner.tcl]
+  set_pdnsim_net_voltage -net VDD -voltage $supply($worst_corner)
+  set_pdnsim_net_voltage -net VSS -voltage 0.0
+  note "Current at each tap at the $worst_corner corner, in mA:"
+  note ""
+  note [format "  %-4s %9s %9s %9s %9s" rail x y "1x" "${load_scale}x"]
+  foreach rail $rails {
+    set volts [expr {$rail eq "VDD" ? $supply($worst_corner) : 0.0}]
+    set current_file $report_dir/currents_$rail.csv
+    file delete -force $current_file
+    captured {
+      analyze_power_grid -net $rail -vsrc [write_sources $rail $volts] -enable_em -em_outfile $current_file
+    }
+    if {![file exists $current_file]} {
+      error "no wire currents from analyze_power_grid on $rail"
+    }
+    set taps {}
+    foreach box $::source_boxes($rail) {
+      lassign $box x y size
+      lappend taps [list $x $y [expr {$size / 2.0}] 0.0]
+    }
+    set pieces [open $current_file]
+    gets $pieces header
+    if {![string match "Node0 Layer,*Current" $header]} {
+      error "unexpected header in $current_file: $header"
+    }
+    while {[gets $pieces line] >= 0} {
+      lassign [split $line ,] layer0 x0 y0 layer1 x1 y1 current
+      set index 0
+      foreach tap $taps {
+        lassign $tap x y half sum
+        set inside0 [expr {abs($x0 - $x) <= $half && abs($y0 - $y) <= $half && $layer0 eq "TopMetal1"}]
+        set inside1 [expr {abs($x1 - $x) <= $half && abs($y1 - $y) <= $half && $layer1 eq "TopMetal1"}]
+        if {$inside0 != $inside1} {
+          lset taps $index 3 [expr {$sum + abs($current)}]
+        }
+        incr index
+      }
+    }
+    close $pieces
+    set total 0.0
+    foreach tap $taps {
+      lassign $tap x y half sum
+      set total [expr {$total + $sum}]
+      note [format "  %-4s %9.1f %9.1f %9.2f %9.2f" $rail $x $y [expr {$sum * 1000}] [expr {$sum * 1000 * $load_scale}]]
+    }
+    set rail_current [expr {$corner_power($worst_corner) / $supply($worst_corner)}]
+    note [format "  %-4s %19s %9.2f %9.2f   rail current %.2f mA" $rail total [expr {$total * 1000}] \
+            [expr {$total * 1000 * $load_scale}] [expr {$rail_current * 1000}]]
+    if {abs($total - $rail_current) > 0.05 * $rail_current} {
+      error [format "tap currents of %s add up to %.2f mA, not the rail's %.2f mA" $rail \
+               [expr {$total * 1000}] [expr {$rail_current * 1000}]]
+    }
+  }
+  note ""
+
   set supply_volts $supply($worst_corner)
   set limit_volts  [expr {$limit_pct / 100.0 * $supply_volts}]
   set scaled_limit [expr {$limit_volts * $load_scale}]
