@@ -612,10 +612,15 @@ route: finish gds $(FINISHED)/$(DESIGN).png congestion-map
 # the timing ECO on sign-off's parasitics of the routes on its way. The
 # hand-off views are built ahead of the whole sign-off, which compares
 # the committed ones with them.
+# The layout tool's results depend on its thread count, so the signed-off
+# layout and the committed views are built at SIGNOFF_THREADS, whatever
+# THREADS says. The whole run records its figures in runs/signoff.csv.
+SIGNOFF_THREADS := 8
+
 signoff:
 	$(MAKE) clean-flow
-	$(MAKE) route
-	status=0; $(MAKE) handoff-views || status=1; \
-	  $(SIGNOFF) run signoff/$(DESIGN).toml || status=1; \
-	  $(MAKE) gate-checks gate-cases check-floorplan check-floorplan-cases || status=1; \
-	  $(MAKE) ir-report ir-report-cases handoff || status=1; exit $$status
+	$(MAKE) route THREADS=$(SIGNOFF_THREADS)
+	status=0; $(MAKE) handoff-views THREADS=$(SIGNOFF_THREADS) || status=1; \
+	  $(SIGNOFF) run signoff/$(DESIGN).toml --record -j $(SIGNOFF_THREADS) || status=1; \
+	  $(MAKE) gate-checks gate-cases check-floorplan check-floorplan-cases THREADS=$(SIGNOFF_THREADS) || status=1; \
+	  $(MAKE) ir-report ir-report-cases handoff THREADS=$(SIGNOFF_THREADS) || status=1; exit $$status
