@@ -284,27 +284,18 @@ include the block's 5% OCV derates. Their clock-to-output arcs do not, so
 the chip's timer must apply its own 5% cell derate to the block's
 instance as to any cell.
 
+The block bounds ``rst_n`` and ``presetn`` from time zero of no clock to
+its clear pins, which a timing view cannot express. The views' constraints
+therefore time each reset as an input of the clock that its synchronizer
+runs on (``clk`` for ``rst_n``, ``pclk`` for ``presetn``), arriving at that
+clock's edge at the port, and the views give them recovery arcs against
+that clock. The chip must deliver the release of each reset within the
+arc, relative to the clock at the block's pin.
+
 ``make handoff`` compares every port's setup, hold and clock-to-output of
 each view with a timing run of the routed block at the same corner, with
-the same SDC and parasitics, and fails beyond 2%. On the layout built at
-a466c14, 2,012 of the 2,014 figures agree within 0.35% at the slow corner
-and 0.68% at the fast one. The two that fail are the reset setups. The
-block bounds ``rst_n`` and ``presetn`` by one ``clk`` period from the port
-to the clear pins, without clock latency, while the views' setup arcs for
-them count the clock insertion delay and are therefore too lenient by
-about that delay. The chip must time the resets to the block's pins with
-its own bound, not with these arcs. The block's figure (the path from the
-port to the clear pins with their recovery time) and the view's arc are
-listed below, in ns.
-
-=======  ======  ===================  ==================
-Port     Corner  Block's figure       Setup arc of view
-=======  ======  ===================  ==================
-rst_n    slow    0.389                -2.555
-rst_n    fast    0.152                -1.128
-presetn  slow    0.364                0.038
-presetn  fast    0.144                -0.006
-=======  ======  ===================  ==================
+the same constraints and parasitics, and fails beyond 2%. The figures of
+the signed-off layout are given in section 9.
 
 8 Software settings
 ===================

@@ -73,11 +73,8 @@ flow's synthesis gives 31,177 at 16 (29,666 without buffers), so the depth
 stays 16. The RTL is frozen from commit b80a90d on, and a later change of it
 needs a reason from a report, a review or a failing test. At freeze the
 scan-inserted netlist holds 745,312 um2 of standard cells in 31,165
-instances beside 1,803,420 um2 of macros. At 53% utilization of the core
-less the keep-out, with the keep-out a tenth of the die and the outline
-at 1.3:1, this gives a die of 2657 um by 2044 um (5.43 mm2) and a keep-out
-of 0.543 mm2. The layout runs so far use the first outline of 2600 um by
-2000 um, at which the same netlist fills 55.4%.
+instances beside 1,803,420 um2 of macros. The outline is set from these
+figures in section 12.1.
 
 2 Operation
 ===========
@@ -758,38 +755,44 @@ the east column to the north-west merge, the CRC fold over 104 bits, the
 12.1 Outline
 ------------
 
-The outline is 2600 um by 2000 um (1.3:1, wide east-west), and the core
-lies 10 um inside the die edge on every side. The areas to place are listed
-below. The macro areas are from the macros' LEF sizes.
+The outline is 2664 um by 2044.98 um (5.448 mm2, 1.303:1, wide east-west),
+set at RTL freeze from the measured cells. The core lies 9.6 um inside the
+east and west edges and 7.56 um inside the north and south edges, on the
+cells' own grid. The areas to place are listed below. The macro areas are
+from the macros' LEF sizes, and the cell area is that of the netlist after
+the scan flops are swapped in, before any buffer.
 
 ===================================  ======  ================  ==========
 Item                                 Count   Size (um)         Area (mm2)
 ===================================  ======  ================  ==========
 RM_IHPSG13_1P_512x64_c2_bm_bist      8       784.48 x 191.34   1.2008
 RM_IHPSG13_2P_512x32_c2_bm_bist      4       685.49 x 219.77   0.6026
-Standard cells with scan (estimate)  31,000                    0.63
-Total to place                                                 2.433
+Standard cells with scan             31,423                    0.7476
+Total to place                                                 2.5510
 ===================================  ======  ================  ==========
 
-At 53% utilization over the core less the keep-out, 2.433 mm2 needs
-4.591 mm2. With the keep-out a tenth of the die and a core 20 um smaller
-than the die in each direction, an outline of width 1.3 H gives
-(1.3 H - 20)(H - 20) - 0.13 H\ :sup:`2` = 4.591 mm2, so H = 2000 um and
-the width is 2600 um. The chosen outline gives a core of 2580 um by 1980 um
-(5.108 mm2), less the keep-out of 0.520 mm2, which leaves 4.589 mm2 and a
-utilization of 53.0%. The cell area rests on an estimate, so the outline is
-set again from the measured cells at RTL freeze.
+The core of 2644.8 um by 2029.86 um (5.369 mm2), less the keep-out of
+0.544 mm2, leaves 4.824 mm2, which the cells and macros fill to 52.88%
+against the target of 53%. The die's height is a whole number of rows
+(541 of 3.78 um). Its width is a multiple of 14.4 um, so that it lies on
+the site width, a 120th of it (the TopMetal1 pitch of 22.2 um) lies on the
+manufacturing grid, and its centre lies on the global router's gcell grid
+of 7.2 um. Every place below follows from the die size and the macros'
+sizes in the flow's settings.
 
 12.2 Keep-out
 -------------
 
 The chip's process monitor sits near the die center for wafer
-characterization. It takes a keep-out of 640 um by 812 um (0.520 mm2, a
-tenth of the die) at x 980 to 1620 and y 188 to 1000. The keep-out is
-centered east-west, and its north edge is on the die's center line, so the
-monitor sits just south of center. It holds no cells and blocks Metal1 to
-Metal5. Its width was chosen so that the corridors beside it carry the
-log's traffic (section 12.4).
+characterization. It takes a keep-out of 590.4 um by 921.69 um (0.544 mm2,
+9.99% of the die) at x 1036.8 to 1627.2 and y 100.8 to 1022.49. The
+keep-out is centered east-west, and its north edge is on the die's center
+line, so the monitor sits just south of center. It holds no cells and
+blocks Metal1 to Metal5. It is taller and narrower than the plan's 640 um
+by 812 um, which leaves a strip of 100.8 um to the south edge, which only
+about 30 nets and the supply cross, and makes each corridor beside it
+237.6 um wide instead of 185.5 um (finding FR-2 of the review). Its east,
+west and south edges lie on the gcell grid.
 
 12.3 Macro placement
 --------------------
@@ -799,87 +802,85 @@ whose pin edges face a channel that holds the bank's capture and write
 registers and its decoders. The placements are listed below. Coordinates
 are lower left corners and extents in um. Halos are 10 um.
 
-==================  ======================  ===================================  ========================================
-Macros              Lower left (um)         Extent (um)                          Orientation
-==================  ======================  ===================================  ========================================
-Bank 0 (half 0)     x 10, y 10 and 311      x 10 to 794.48, y 10 to 502.34       Lower MX (pins up), upper R0 (pins down)
-Bank 1 (half 0)     x 10, y 542 and 843     x 10 to 794.48, y 542 to 1034.34     Lower MX, upper R0
-Bank 2 (half 1)     x 1805, y 10 and 311    x 1805 to 2589.48, y 10 to 502.34    Lower MX, upper R0
-Bank 3 (half 1)     x 1805, y 542 and 843   x 1805 to 2589.48, y 542 to 1034.34  Lower MX, upper R0
-Index ways 0 and 1  y 1340, x 580 and 1335  y 1340 to 1559.77                    MX (pins up)
-Index ways 2 and 3  y 1660, x 580 and 1335  y 1660 to 1879.77                    R0 (pins down)
-==================  ======================  ===================================  ========================================
+==================  ========================  =====================================  ========================================
+Macros              Lower left (um)           Extent (um)                            Orientation
+==================  ========================  =====================================  ========================================
+Bank 0 (half 0)     x 14.72, y 10 and 331     x 14.72 to 799.2, y 10 to 522.34       Lower MX (pins up), upper R0 (pins down)
+Bank 1 (half 0)     x 14.72, y 563 and 884    x 14.72 to 799.2, y 563 to 1075.34     Lower MX, upper R0
+Bank 2 (half 1)     x 1864.8, y 10 and 331    x 1864.8 to 2649.28, y 10 to 522.34    Lower MX, upper R0
+Bank 3 (half 1)     x 1864.8, y 563 and 884   x 1864.8 to 2649.28, y 563 to 1075.34  Lower MX, upper R0
+Index ways 0 and 1  y 1385, x 610.51 and 1368 y 1385 to 1604.77                      MX (pins up)
+Index ways 2 and 3  y 1705, x 610.51 and 1368 y 1705 to 1924.77                      R0 (pins down)
+==================  ========================  =====================================  ========================================
 
-The index ways 0 and 2 span x 580 to 1265.49, and ways 1 and 3 span x 1335
-to 2020.49. Ways 0 and 1 face ways 2 and 3 across the index channel, which
-holds the tag compare. The macros block Metal1 to Metal4, and only Metal5
-crosses a macro.
-
-The index row stands 250 um above the plan's first placement (y 1090 and
-1410). There the row sat right above the mouths of both corridors, and
-everything that left a corridor had to run along a strip under 100 um tall
-to one of three ways north, so the global router overflowed by about
-31,000 tracks. Raised by 250 um, the row leaves a strip of 306 um above the
-log columns and the keep-out that holds the main logic, and the overflow
-falls to under 100 tracks (layout runs R7 and R8 in runs/). Pipewort-RLB
-design review, section 3, gives the review of this revision.
+The log columns' edges on the corridors lie on the gcell grid, so that no
+gcell beside them is cut by a macro. The strips between the die edge and
+the log macros are closed to routing on Metal2 to Metal5. The index ways 0
+and 2 span x 610.51 to 1296, and ways 1 and 3 span x 1368 to 2053.49, with
+72 um between them. Ways 0 and 1 face ways 2 and 3 across the index
+channel, which holds the tag compare. The index row stands 120 um below the
+north edge, which leaves a strip of 310 um between the log columns and the
+index row for the main logic. The macros block Metal1 to Metal4, and only
+Metal5 crosses a macro. Section 3 of Pipewort-RLB design review gives the
+review of the raised index row.
 
 12.4 Channels and corridors
 ---------------------------
 
 The routing channels and their track counts are listed below. Metal2 and
 Metal4 run north-south at a 0.48 um pitch, and Metal3 and Metal5 run
-east-west at 0.42 um. The net counts are estimates from the buses, and the
-track counts are before power straps.
+east-west at 0.42 um. The track counts are before power straps.
 
-===========================  ==========  ==============  ======  ===============  ====
-Channel                      Width (um)  Layers          Tracks  Nets (estimate)  Use
-===========================  ==========  ==============  ======  ===============  ====
-Bank channel (each of four)  109.66      Metal3, Metal5  522     350              67%
-West corridor                185.52      Metal2, Metal4  772
-East corridor                185.00      Metal2, Metal4  770
-Both corridors (cut)         370.52      Metal2, Metal4  1542    670              43%
+===========================  ==========  ==============  ======
+Channel                      Width (um)  Layers          Tracks
+===========================  ==========  ==============  ======
+Bank channel (each of four)  129.66      Metal3, Metal5  616
+West corridor                237.6       Metal2, Metal4  990
+East corridor                237.6       Metal2, Metal4  990
 Index channel                100.23      Metal3, Metal5  476
-Strip south of the keep-out  178         Metal3, Metal5  846
-===========================  ==========  ==============  ======  ===============  ====
+Strip south of the keep-out  100.8       Metal3, Metal5  480
+===========================  ==========  ==============  ======
 
-A horizontal cut through the keep-out band crosses about 670 signal nets
-(lookup and drain read data, store write data and row addresses of both
-halves), by the plan's estimate. They use the two corridors between the
-log columns and the keep-out, which fill to 43%. The global router counts
-about 1,100 to 1,300 nets across that cut in the layout, 70% to 84% of the
-corridors' tracks (finding FR-2 of the review), and the layout routes with
-the corridor tops held to a cell density of 25%. Each bank channel's mouth fills to about 67%.
-The strip south of the keep-out joins the two columns. These widths are the
-fix of DR-9 in Pipewort-RLB design review.
+In the routed layout at RTL freeze, 937 nets cross a line 14 um below the
+keep-out's north edge in the two corridors, four fifths of them the banks'
+read registers and the write bus of each column. They take 63% to 65% of
+the Metal4 tracks and 31% of the Metal2 tracks there (Pipewort-RLB layout
+runs, run R22). Placement holds the corridor tops, the ends of the bank
+channels on the corridors (300 um) and the keep-out's north corners to a
+cell density of 25%, so that logic of other units that reads the banks
+stays north of the log columns.
 
 12.5 Regions and pins
 ---------------------
 
 The store ports, staging buffer, interval unit, lookup merge, drain and
 AXI master fill the strip between the log columns and the index row,
-y 1045 to 1330, and the regions west and east of the index row. APB, BIST,
+y 1085 to 1375, and the regions west and east of the index row. APB, BIST,
 the clock entry and the scan ports sit in the strip north of the index,
-y 1880 to 1990. The clock root is held at (1300, 1165), in the middle of
-the logic strip below the clock pin. Core ports are on the west edge beside the
-north-west region, AXI ports on the east edge beside the north-east region,
-and APB, clocks, resets and test ports on the north edge, with the clocks
-near its middle. Signals use Metal1 to Metal5.
+y 1935 to 2037. The clock root is held at (1332, 1204), in the middle of
+the logic strip below the clock pin. Core ports are on the west edge beside
+the north-west region, AXI ports on the east edge beside the north-east
+region, and APB, clocks, resets and test ports on the north edge, with the
+clocks near its middle. Signals use Metal1 to Metal5.
 
 13 Power grid and IR drop
 =========================
 
 The grid is Metal1 rails, Metal5 straps and TopMetal1 straps. The Metal5
 straps also cross the macros' Metal4 supply pins. TopMetal2 is left to the
-chip. Each net enters at five TopMetal1 pin shapes under the chip's
-TopMetal2 straps, at the positions below.
+chip, whose straps run east-west over the block, VDD and VSS of 10 um
+alternating, 50 um from one VDD strap to the next. Each net enters at five
+TopMetal1 pin shapes, each a piece of a TopMetal1 strap of its net as tall
+as the chip's strap above it, at the places below (centres in um). The
+north taps stand at the odd twelfths of the die width and the south taps at
+its sixths, clear of the keep-out.
 
-====  ==================  ==================
-Net   North edge (x, um)  South edge (x, um)
-====  ==================  ==================
-VDD   433, 1300, 2167     867, 1733
-VSS   867, 1733           433, 1300, 2167
-====  ==================  ==================
+====  ==================================  ========================
+Net   North band                          South band
+====  ==================================  ========================
+VDD   x 222, 1110, 1998 at y 1995         x 888, 2220 at y 45
+VSS   x 666, 1554, 2442 at y 2020         x 444, 1776 at y 20
+====  ==================================  ========================
 
 The specification's limit is 2% of the supply per rail at 1.25 times the
 virus power. Static drop is linear in current, so this is 1.6% at the
@@ -913,11 +914,15 @@ Total, 1.6% of 1.2 V                  19
 The Metal5 strap tracks over the macros are reserved in the first
 floorplan, because the buses need the rest of Metal5. The virus is the
 ``+test=workload`` run of under 50,000 cycles, which stores at the highest
-accepted rate with every data bit toggling, keeps every bank busy, sends
-lookups in the free cycles and streams the drain. The IR report gives the
-drop map at 1.25 times the virus power with the hot spots before and after
-each fix. Hot spots are cleared with added straps and vias and by spreading
-clock buffers, with no timing given back.
+accepted rate with every data bit toggling, sends lookups in the free
+cycles and streams the drain. The IR report takes each instance's power at
+the slow, typical and fast corners, judges the corner whose drop is the
+largest share of its supply, gives the drop map at 1.25 times the virus
+power with its hot spots and the current of each tap, and prints the virus
+run's traffic against the requirement. Hot spots are cleared with added
+straps and vias and by spreading clock buffers, with no timing given back.
+The measured figures and the fix are recorded in Pipewort-RLB layout runs
+(virus power, virus traffic and IR hot spots).
 
 14 Verification
 ===============

@@ -57,7 +57,7 @@ Change, each on the one above unless marked probe       Overflow, tracks  WNS ns
 ======================================================  ================  ===========
 R20 first route at 2659.2 um                            253               -1.191
 Edge strips closed, setup repair after rerouting        417               +0.647
-Probe: bank channels 130 um, not kept                   460               +0.220
+Bank channels 130 um instead of 110 um                  460               +0.220
 Probe: corridor cap over the whole corridor             3,412             -0.345
 Probe: no corridor cap                                  2,494             -1.693
 Channel ends capped over 150 um                         105               +0.163
