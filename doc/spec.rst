@@ -912,10 +912,7 @@ Total, 1.6% of 1.2 V                  19
 ====================================  ==========
 
 The Metal5 strap tracks over the macros are reserved in the first
-floorplan, because the buses need the rest of Metal5. The virus is the
-``+test=workload`` run of under 50,000 cycles, which stores at the highest
-accepted rate with every data bit toggling, sends lookups in the free
-cycles and streams the drain. The IR report takes each instance's power at
+floorplan, because the buses need the rest of Metal5. The IR report takes each instance's power at
 the slow, typical and fast corners, judges the corner whose drop is the
 largest share of its supply, gives the drop map at 1.25 times the virus
 power with its hot spots and the current of each tap, and prints the virus
@@ -923,6 +920,39 @@ run's traffic against the requirement. Hot spots are cleared with added
 straps and vias and by spreading clock buffers, with no timing given back.
 The measured figures and the fix are recorded in Pipewort-RLB layout runs
 (virus power, virus traffic and IR hot spots).
+
+The virus is the ``+test=workload`` run of under 50,000 cycles, which
+stores at the highest accepted rate with every data bit toggling, keeps
+every bank busy, sends lookups in the free cycles and streams the drain.
+It first fills one half with 1024 doublewords and pauses, and then stores
+the same doublewords again in eight intervals of 1024 stores, one store
+and one lookup every two cycles. The two doublewords of each index set
+are eight stores apart, so every interval spreads its new entries evenly
+over the four ways. The checker trails the lead by 1000 cycles. Each half
+is therefore compared about halfway through the next interval, drains at
+one entry a cycle in the rest of it and is free about 20 cycles before it
+opens again. Every lookup asks for the doubleword stored 32 stores
+earlier, which both halves hold until the drain passes it, so it reads
+one bank of each half.
+
+A new entry takes one bank cycle to be written and one to be drained, a
+merge takes at most one to read and one to write back, and a lookup reads
+at most one bank of each half. At the rated rates this is at most four
+bank cycles in every two cycles, spread over four banks, so over a long
+run no bank can be busy in more than half of the cycles. In the same way,
+one new index word and one invalidation every two cycles, spread over
+four ways, keep each index port B busy in at most a quarter of the
+cycles. In the virus's sustained window on the RTL no log bank is idle
+for more than 59 cycles. The bounds and the virus's busy shares over that
+window are listed below.
+
+=========================  =====  ==============
+Macro port                 Bound  Virus
+=========================  =====  ==============
+Log bank, busy share       0.50   0.490 to 0.491
+Index port A, busy share   1.00   1.000
+Index port B, busy share   0.25   0.249 to 0.251
+=========================  =====  ==============
 
 14 Verification
 ===============

@@ -53,6 +53,7 @@ module rlb_cores (
   int          lookup_pct;
   logic [28:0] lookup_region;
   int          lookup_span;
+  int          lookup_back;
 
   // ----------------------------------------------------------------------
   // State
@@ -87,6 +88,7 @@ module rlb_cores (
     lookup_pct    = 0;
     lookup_region = '0;
     lookup_span   = 64;
+    lookup_back   = 32;
     base          = 0;
     lead_pos      = 0;
     chk_pos       = 0;
@@ -155,6 +157,15 @@ module rlb_cores (
     longint index;
     if (lookup_mode == 2)
       return lookup_region;
+
+    // A repeating program holds this doubleword in both halves, so the
+    // lookup reads a bank of each. At the rated rates consecutive lookups
+    // alternate banks.
+    if (lookup_mode == 3) begin
+      index = base + lead_pos - lookup_back;
+      return prog_addr[index < 0 ? 0 : index][31:3];
+    end
+
     choice = $urandom_range(99, 0);
     if (choice < 30 && core_lead_valid)
       return core_lead_addr[31:3];
@@ -281,7 +292,7 @@ module rlb_cores (
     end else if (lookup_q.size() != 0) begin
       core_lkup_valid <= 1'b1;
       core_lkup_addr  <= lookup_q.pop_front();
-    end else if (lookup_mode == 2 || lookup_mode == 1 && $urandom_range(99, 0) < lookup_pct) begin
+    end else if (lookup_mode >= 2 || lookup_mode == 1 && $urandom_range(99, 0) < lookup_pct) begin
       core_lkup_valid <= 1'b1;
       core_lkup_addr  <= lookup_pick();
     end else begin

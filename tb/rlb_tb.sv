@@ -1966,6 +1966,16 @@ module rlb_tb;
   // Workload and power virus
   // ----------------------------------------------------------------------
 
+  // The checker trails the lead by most of a half's fill, so each half is
+  // read by lookups until its comparison, drains while the other half
+  // fills, and is free again just before the next interval needs it.
+  // A longer slip stalls the lead at the interval end, a shorter one
+  // leaves the drained half idle.
+  localparam int VIRUS_SLIP      = 1000;
+  localparam int VIRUS_INTERVALS = 8;
+  localparam int VIRUS_PAUSE     = 24;
+  localparam int VIRUS_IDLE_MAX  = 128;
+
   bit     measuring;
   string  window_name;
   longint window_first_store;
@@ -1974,12 +1984,20 @@ module rlb_tb;
   longint window_first_lookup;
   longint window_last_lookup;
   longint window_lookups;
+  longint window_responses;
+  longint window_found;
+  longint window_beat;
+  longint window_train_end[$];
+  longint window_train_beats[$];
+  longint window_opens[$];
 
   always @(posedge clk)
     if (measuring && rst_n) begin
       if (core_lead_valid && core_lead_ready) begin
         if (window_stores == 0)
           window_first_store = cycle;
+        if (window_stores % HALF_ENTRIES == 0)
+          window_opens.push_back(cycle);
         window_last_store = cycle;
         window_stores++;
       end
@@ -1989,13 +2007,33 @@ module rlb_tb;
         window_last_lookup = cycle;
         window_lookups++;
       end
+      if (core_lkup_rsp_valid) begin
+        window_responses++;
+        if (core_lkup_rsp_mask == 8'hFF && !core_lkup_rsp_err)
+          window_found++;
+      end
+      if (m_axi_wvalid && m_axi_wready) begin
+        if (window_train_end.size() == 0 || window_beat != cycle - 1) begin
+          window_train_end.push_back(cycle);
+          window_train_beats.push_back(0);
+        end
+        window_train_end[$] = cycle;
+        window_train_beats[$]++;
+        window_beat = cycle;
+      end
     end
 
   task automatic open_window(string name);
-    window_name    = name;
-    window_stores  = 0;
-    window_lookups = 0;
-    measuring      = 1;
+    window_name      = name;
+    window_stores    = 0;
+    window_lookups   = 0;
+    window_responses = 0;
+    window_found     = 0;
+    window_beat      = -1;
+    window_train_end.delete();
+    window_train_beats.delete();
+    window_opens.delete();
+    measuring        = 1;
   endtask
 
   // Figures per window: cycles between the first and last acceptance over
@@ -2013,6 +2051,40 @@ module rlb_tb;
              window_stores, store_span, window_lookups, lookup_span);
   endtask
 
+  // Cycles from the end of each whole drain in the window to the opening
+  // of the interval that takes the drained half again, the first opening
+  // after the drain starts. Returns the number of drains counted.
+  function automatic int drain_waits(output longint longest);
+    int counted;
+    int next;
+    counted = 0;
+    longest = 0;
+    foreach (window_train_end[t])
+      if (window_train_beats[t] == HALF_ENTRIES) begin
+        next = 0;
+        while (next < window_opens.size()
+               && window_opens[next] <= window_train_end[t] - HALF_ENTRIES)
+          next++;
+        if (next < window_opens.size()) begin
+          counted++;
+          if (window_opens[next] - window_train_end[t] > longest)
+            longest = window_opens[next] - window_train_end[t];
+        end
+      end
+    return counted;
+  endfunction
+
+  // Doubleword of store k of a virus interval. Adding 0x4_0200 steps both
+  // dw[17:9] and dw[26:18] from an even value, and the two steps cancel in
+  // the set fold, so every set holds two doublewords eight stores apart.
+  // That is past the reprobe distance, and each interval then takes all
+  // four ways evenly around the other half's pair.
+  function automatic logic [28:0] virus_dword(logic [28:0] region, int k);
+    logic [28:0] offset;
+    offset = 29'(8 * (k / 16) + k % 8);
+    return region + offset + (k % 16 >= 8 ? 29'h0004_0200 : 29'h0);
+  endfunction
+
   task automatic run_workload();
     logic [63:0] data;
     logic [28:0] region;
@@ -2025,32 +2097,55 @@ module rlb_tb;
     longint      drain_cycles;
     longint      drain_entries;
     int          drain_intervals;
+    int          drains;
+    longint      wait_longest;
     longint      start;
 
-    case_begin("workload: fill one half while the other drains");
-    configure(1024, 4096);
+    // Power virus
+    case_begin("workload: power virus, every bank busy");
+    configure(HALF_ENTRIES, 4096);
     quiet_axi();
-    u_cores.slip        = 16;
-    u_cores.lookup_mode = 1;
-    u_cores.lookup_pct  = 100;
-    u_cores.lookup_span = 1500;
+    u_cores.slip        = VIRUS_SLIP;
+    u_cores.lookup_mode = 3;
+    u_cores.lookup_back = 32;
     region = 29'h0040_0000;
-    u_cores.lookup_region = region;
     data = 64'h5A5A_C3C3_0F0F_9696;
-    for (int n = 0; n < 8 * 1024; n++) begin
+    // Every interval stores the same doublewords, each byte above byte 0
+    // marked with the interval so that a stale byte is seen
+    for (int n = 0; n < (VIRUS_INTERVALS + 1) * HALF_ENTRIES; n++) begin
       data = ~data;
       data[7:0] = n[0] ? ~8'(n >> 1) : 8'(n >> 1);
-      store(region + 29'(n), data, 8'hFF);
+      store(virus_dword(region, n % HALF_ENTRIES), data ^ {{7{8'(n / HALF_ENTRIES)}}, 8'h00}, 8'hFF);
     end
     start = cycle;
-    open_window("fill and drain");
+
+    // The first interval only loads a half for the lookups. The pause
+    // keeps it out of the sustained window that the traffic count finds.
+    u_cores.lead_halt = u_cores.lead_index() + HALF_ENTRIES;
+    while (u_cores.lead_index() < u_cores.lead_halt)
+      @(posedge clk);
+    cycles(VIRUS_PAUSE);
+    u_cores.lead_halt = -1;
+
+    open_window("virus");
     while (!u_cores.lead_done())
       @(posedge clk);
     close_window(store_virus, lookup_virus);
     wait_sent(4000);
-    case_end(1);
+    drains = drain_waits(wait_longest);
+    $display("INFO  virus: %0d of %0d lookup responses found every byte, %0d whole drains", window_found,
+             window_responses, drains);
+    $display("INFO  virus: longest wait of a drained half for its next interval %0d cycles", wait_longest);
+    if (window_found != window_responses)
+      fail($sformatf("virus: %0d lookup responses missed a byte of a stored doubleword",
+                     window_responses - window_found));
+    if (wait_longest > VIRUS_IDLE_MAX)
+      fail($sformatf("virus: a drained half waited %0d cycles for its next interval, more than %0d",
+                     wait_longest, VIRUS_IDLE_MAX));
+    case_end(drains >= VIRUS_INTERVALS - 1);
 
     case_begin("workload: DR-5 two doublewords in one bank");
+    u_cores.slip = 16;
     flush_clean(8000);
     region  = 29'h0060_0000;
     a_dword = region;
@@ -2100,6 +2195,9 @@ module rlb_tb;
     measuring    = 0;
     window_stores  = 0;
     window_lookups = 0;
+    window_responses = 0;
+    window_found   = 0;
+    window_beat    = -1;
     window_first_store  = 0;
     window_last_store   = 0;
     window_first_lookup = 0;
