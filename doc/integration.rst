@@ -18,10 +18,8 @@ ports and registers are given in Pipewort-RLB ports and registers.
 
 The outline follows from the cell area at RTL freeze. Every place inside
 it (macros, keep-out, supply taps) follows from the die size. Figures that
-depend on the routed layout come from the first layout at this outline,
-built at commit a466c14 and not yet signed off. They are replaced by those
-of the signed-off layout, and a figure that this layout cannot give yet is
-marked *open*.
+depend on the routed layout are those of the released layout, which
+``make signoff`` rebuilds.
 
 2 Outline and keep-out
 ======================
@@ -77,7 +75,7 @@ and two along the south edge. The tap places are at the odd twelfths of
 the die width on the north band and at the sixths on the south band. Each
 pin is the piece of the block's own TopMetal1 strap of its net nearest the
 place, 7 um wide and 10 um tall, as tall as the chip's strap above it. The
-pins are listed below, from the abstract of the layout built at a466c14.
+pins are listed below, from the abstract of the released layout.
 
 ====  =====  ============  ==================  ============
 Net   Edge   Place x (um)  Pin x (um)          Pin y (um)
@@ -141,26 +139,46 @@ net.
 ================
 
 The specification's limit for the block is 2% of the supply per rail at
-1.25 times the virus power, which is 1.6% (19.2 mV at 1.2 V) at the virus
-power. It is measured from the taps, with every tap held at the supply, so
-it adds to the chip's own drop from the pads to the taps. The block's
-figures under the virus are given below, from the virus IR report of the
-layout built at a466c14.
+1.25 times the virus power, which is 1.6% at the virus power. It is
+measured from the taps, with every tap held at the supply, so it adds to
+the chip's own drop from the pads to the taps. The virus IR report takes
+each instance's power at the slow, typical and fast corners and judges the
+fast corner (1.32 V), whose drop is the largest share of its supply. The
+block's figures under the virus are given below, from the report on the
+released layout (Pipewort-RLB layout runs, run R26 of the virus IR
+record, which the release rebuilds).
 
 ====================================  ==================  ==================
 Figure                                VDD                 VSS
 ====================================  ==================  ==================
-Virus power, typical corner           62.7 mW             62.7 mW
-Rail current                          52.3 mA             52.3 mA
-Mean current at each of 5 taps        10.5 mA             10.5 mA
-Current at each tap                   *open*              *open*
-Worst drop at 1x                      4.25 mV (0.354%)    4.79 mV (0.399%)
-Worst drop at 1.25x                   5.31 mV (0.442%)    5.98 mV (0.498%)
+Virus power, typical corner           89.99 mW            89.99 mW
+Virus power, fast corner              113.83 mW           113.83 mW
+Rail current, fast corner             86.23 mA            86.23 mA
+Worst drop at 1x, fast corner         5.84 mV (0.442%)    7.47 mV (0.566%)
+Worst drop at 1.25x, fast corner      7.30 mV (0.553%)    9.33 mV (0.707%)
 ====================================  ==================  ==================
 
-The chip's budget at the taps must leave the block its measured drop. The
-taps share the rail current unevenly, and the report does not yet give the
-current of each tap, so the mean stands until it does.
+The taps share the rail current as below, at the fast corner. The places
+are the centres of the tap pins in block coordinates.
+
+====  ================  ==========  ============
+Net   Tap (x, y um)     1x (mA)     1.25x (mA)
+====  ================  ==========  ============
+VDD   216.4, 1995       19.47       24.34
+VDD   1104.5, 1995      19.48       24.34
+VDD   1992.5, 1995      17.65       22.07
+VDD   882.5, 45         14.02       17.53
+VDD   2214.4, 45        15.60       19.51
+VSS   671.5, 2020       19.73       24.67
+VSS   1559.5, 2020      18.24       22.80
+VSS   2447.6, 2020      14.34       17.92
+VSS   449.6, 20         21.13       26.41
+VSS   1781.5, 20        12.79       15.99
+====  ================  ==========  ============
+
+The chip's budget at the taps must leave the block its measured drop, and
+each tap's TopVia2 array and the chip's strap above it must carry the
+tap's current at 1.25 times.
 
 6 Clocks, resets and test
 =========================
@@ -181,14 +199,14 @@ pclk   40 MHz (25 ns), asynchronous  The pclk pin, whose tree drives the APB sid
 
 The AXI port runs on ``clk`` with no crossing. Both clocks run at 20 MHz
 in shift. The insertion delay from each clock port to its registers, as
-the Liberty views of the layout built at a466c14 give it at a sharp clock
+the Liberty views of the released layout give it at a sharp clock
 edge, is listed below. The chip's clock tree allows for it.
 
 =====  ======================  ======================
 Port   Slow corner (ns)        Fast corner (ns)
 =====  ======================  ======================
-clk    2.92 to 3.48            1.25 to 1.52
-pclk   0.34 to 0.36            0.16 to 0.17
+clk    1.78 to 2.25            0.76 to 1.02
+pclk   0.40 to 0.41            0.18 to 0.18
 =====  ======================  ======================
 
 6.2 Resets
@@ -220,8 +238,8 @@ both synchronizers, so the resets act straight from their ports.
 Full scan uses 8 chains, stitched by location. Shift runs with
 ``test_mode`` and ``scan_en`` high and both clocks at 20 MHz. Every flop
 shifts on the rising edge of its chain's clock, and no chain inverts. The
-chains are listed below, from the scan-chain description of the layout
-built at a466c14, which gives each chain's order as traced in the finished
+chains are listed below, from the scan-chain description of the released
+layout, which gives each chain's order as traced in the finished
 netlist (8,094 flops in all).
 
 ============  =====  ===========  ============  ======
@@ -294,8 +312,9 @@ arc, relative to the clock at the block's pin.
 
 ``make handoff`` compares every port's setup, hold and clock-to-output of
 each view with a timing run of the routed block at the same corner, with
-the same constraints and parasitics, and fails beyond 2%. The figures of
-the signed-off layout are given in section 9.
+the same constraints and parasitics, and fails beyond 2%. On the released
+layout all 2,014 figures of its 549 ports agree within 0.35% at the slow
+corner and 0.68% at the fast corner.
 
 8 Software settings
 ===================
