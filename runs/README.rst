@@ -96,6 +96,13 @@ R24  Probe: R23 with index and  13_finish        -0.188  -0.188   +0.079   27   
 R25  Probe: grid variants and   13_finish        +0.286  0        +0.046   34 to      0 to 1  2,661,230 to
      spread clock buffers at                     to               to       253                2,676,966 (50%)
      2659.2 um, one route                        +0.652           +0.099
+R26  Grid fix, fitted wire RC,  14_finish        +0.239  0        +0.079   1          0       2,682,382 (50%)
+     clock lead 0.25 ns, ECO
+     stage, 8 threads
+S3   Whole sign-off of R22      sign-off         +0.056  0        +0.062   3          0       2,702,300 (50%)
+S4   Whole sign-off of R26      sign-off         +0.301  0        +0.074   1          0       2,682,380 (50%)
+S5   make signoff at 74bd219,   sign-off         S5      S5       S5       S5         S5      S5
+     clean checkout, release
 ===  =========================  ===============  ======  =======  =======  =========  ======  ================
 
 S1 and S2 give sign-off's own figures (slow and fast corners, its
@@ -106,7 +113,9 @@ figures come from the flow's extraction with sign-off's via resistances
 and corner scaling, which the earlier runs lacked. R23 and R24 take the flow of R22 at the
 frozen outline of 2664 um and are routed twice with the timing ECO, as
 ``make signoff`` does. R25 was made at 2659.2 um from the synthesized
-netlist, routed once with the global route's gates lifted.
+netlist, routed once with the global route's gates lifted. S3 to S5 give
+sign-off's own figures, as S1 and S2 do, and their area column is the
+cells' area that sign-off reads plus the macros'.
 
 2 Records
 =========
@@ -135,6 +144,9 @@ Record                          Subject
                                 timing ECO stage (R16 to R19)
 ``r12_virus_ir.rst``            Virus power, virus traffic and the IR hot spots
                                 at the frozen outline (R23 to R25)
-``r13_outline.rst``            The outline at RTL freeze, its global routes and the
+``r13_outline.rst``             The outline at RTL freeze, its global routes and the
                                 corridors (R20 to R22)
+``r14_signoff.rst``             Whole sign-off runs at the frozen outline, timing in
+                                every mode and the worst paths (S3 to S5)
+``r15_release.rst``             Release 1.0 (S5)
 ==============================  ==================================================
