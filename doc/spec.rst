@@ -802,16 +802,16 @@ whose pin edges face a channel that holds the bank's capture and write
 registers and its decoders. The placements are listed below. Coordinates
 are lower left corners and extents in um. Halos are 10 um.
 
-==================  ========================  =====================================  ========================================
-Macros              Lower left (um)           Extent (um)                            Orientation
-==================  ========================  =====================================  ========================================
-Bank 0 (half 0)     x 14.72, y 10 and 331     x 14.72 to 799.2, y 10 to 522.34       Lower MX (pins up), upper R0 (pins down)
-Bank 1 (half 0)     x 14.72, y 563 and 884    x 14.72 to 799.2, y 563 to 1075.34     Lower MX, upper R0
-Bank 2 (half 1)     x 1864.8, y 10 and 331    x 1864.8 to 2649.28, y 10 to 522.34    Lower MX, upper R0
-Bank 3 (half 1)     x 1864.8, y 563 and 884   x 1864.8 to 2649.28, y 563 to 1075.34  Lower MX, upper R0
-Index ways 0 and 1  y 1385, x 610.51 and 1368 y 1385 to 1604.77                      MX (pins up)
-Index ways 2 and 3  y 1705, x 610.51 and 1368 y 1705 to 1924.77                      R0 (pins down)
-==================  ========================  =====================================  ========================================
+==================  ==========================  =====================================  ========================================
+Macros              Lower left (um)             Extent (um)                            Orientation
+==================  ==========================  =====================================  ========================================
+Bank 0 (half 0)     x 14.72, y 10 and 331       x 14.72 to 799.2, y 10 to 522.34       Lower MX (pins up), upper R0 (pins down)
+Bank 1 (half 0)     x 14.72, y 563 and 884      x 14.72 to 799.2, y 563 to 1075.34     Lower MX, upper R0
+Bank 2 (half 1)     x 1864.8, y 10 and 331      x 1864.8 to 2649.28, y 10 to 522.34    Lower MX, upper R0
+Bank 3 (half 1)     x 1864.8, y 563 and 884     x 1864.8 to 2649.28, y 563 to 1075.34  Lower MX, upper R0
+Index ways 0 and 1  y 1385, x 610.51 and 1368   y 1385 to 1604.77                      MX (pins up)
+Index ways 2 and 3  y 1705, x 610.51 and 1368   y 1705 to 1924.77                      R0 (pins down)
+==================  ==========================  =====================================  ========================================
 
 The log columns' edges on the corridors lie on the gcell grid, so that no
 gcell beside them is cut by a macro. The strips between the die edge and

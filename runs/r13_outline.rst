@@ -114,7 +114,7 @@ Lookup results              15      0       0       0
 BIST index addresses        8       13      9       15
 Other named registers       25      15      28      19
 Unresolved                  43      18      32      26
-**Total**                   **496** **398** **473** **464**
+Total                       496     398     473     464
 ==========================  ======  ======  ======  ======
 
 The 1,300 nets that review finding FR-3 quoted counted every net with pins
@@ -143,7 +143,7 @@ Figure                      First route  ECO route
 Setup, func slow (flow)     +0.179 ns    +0.165 ns
 Hold, worst corner (flow)   +0.020 ns    +0.063 ns
 Router DRC                  0            0
-Area, cells and macros      2,702,299 um2
+Area, cells and macros um2  n/a          2,702,299
 ==========================  ===========  ===========
 
 The congestion maps of S2 and R22 are ``r13_congestion_s2.png`` and
