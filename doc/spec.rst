@@ -71,7 +71,10 @@ range of 8 to 32. The first synthesis at the planned depth of 16 gave
 constraints gives 27,830 cells at a depth of 8 and 37,269 at 32, and the
 flow's synthesis gives 31,177 at 16 (29,666 without buffers), so the depth
 stays 16. The RTL is frozen from commit b80a90d on, and a later change of it
-needs a reason from a report, a review or a failing test. At freeze the
+needs a reason from a report, a review or a failing test. One change was
+made since, at commit 2b2d190, for the failing store figure. It forwards
+the index writes that land after a store's probe into its compare
+(section 2.1, and finding RF-2 of Pipewort-RLB design review). At freeze the
 scan-inserted netlist holds 745,312 um2 of standard cells in 31,165
 instances beside 1,803,420 um2 of macros. The outline is set from these
 figures in section 12.1.
