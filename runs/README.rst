@@ -101,8 +101,8 @@ R26  Grid fix, fitted wire RC,  14_finish        +0.239  0        +0.079   1    
      stage, 8 threads
 S3   Whole sign-off of R22      sign-off         +0.056  0        +0.062   3          0       2,702,300 (50%)
 S4   Whole sign-off of R26      sign-off         +0.301  0        +0.074   1          0       2,682,380 (50%)
-S5   make signoff at 74bd219,   sign-off         S5      S5       S5       S5         S5      S5
-     clean checkout, release
+S5   make signoff at 74bd219,   sign-off         +0.301  0        +0.074   1          0       2,682,382 (50%)
+     clean checkout: PASS
 ===  =========================  ===============  ======  =======  =======  =========  ======  ================
 
 S1 and S2 give sign-off's own figures (slow and fast corners, its

@@ -24,7 +24,7 @@ Run  Layout                  Commit   Verdict
 ===  ======================  =======  =========================================
 S3   R22                     a466c14  29 passed, record failed (not recorded)
 S4   R26                     20e6d63  30 passed, record failed (not recorded)
-S5   R26, clean checkout     74bd219  see section 4
+S5   R26, clean checkout     74bd219  SIGNOFF PASS, 30 passed, record written
 ===  ======================  =======  =========================================
 
 The record check of S4 listed the figures that moved from S2, which are
@@ -91,4 +91,14 @@ clock lead). None of these paths is within 0.3 ns of the limit.
 4 Release run
 =============
 
-S5 is filled in from the release run.
+S5 rebuilt R26 from a clean checkout, with the timing of every mode equal
+to S4's to the picosecond, and took the busy virus of the testbench, which
+raised sign-off's power figure from 81.1 mW (S4) to 90.1 mW. Its record
+is ``r15_release.rst``.
+
+.. code-block:: text
+
+   PASS  rebuilt      5 of 5 items passed, 1 s
+   PASS  drc          3 of 3 items passed, 2334 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS rlb: 30 passed; not applicable: frozen, levels, faults, record
