@@ -61,7 +61,8 @@ Also to note:
   of the rollback wait's count (proved by induction, section 5), an extra
   drain read, and a BIST compare bit that shows only with a faulty macro
   (which the unit and gate-level BIST checks use). The score of all
-  mutants, 86.7%, is one survivor above its bar of 85%.
+  mutants is 86.7% against its bar of 85%, so one more survivor would
+  fail it.
 - The store and lookup figures are exactly at their limit of 200 (one
   every two cycles), rounded up. Four cycles at each interval start are
   inherent and are given in the specification (section 2.1).
