@@ -537,7 +537,7 @@ export FAST_LIB_FILES RCX_RULES
 # ----------------------------------------------------------------------
 # Clock tree and routing
 # ----------------------------------------------------------------------
-.PHONY: cts global_route detail_route eco finish gds route signoff congestion-map
+.PHONY: cts global_route detail_route eco finish gds route signoff congestion-map route-gate-cases density-map
 
 $(eval $(call layout_stage,10_cts,9_detail_place,cts,Placement|Clock tree,$(DESIGN).odb))
 $(eval $(call layout_stage,11_global_route,10_cts,global_route,Clock tree|Global routing,$(DESIGN).odb))
@@ -569,17 +569,55 @@ $(eval $(call layout_stage,14_finish,13_eco,finish,Finish,$(DESIGN).odb))
 FINISHED := $(BUILD)/14_finish
 
 # ----------------------------------------------------------------------
+# Cell density of a stage
+# ----------------------------------------------------------------------
+# make density-map STAGE=9_detail_place DENSITY_BOX="x1 y1 x2 y2" DENSITY_BIN=18
+STAGE       ?= 9_detail_place
+DENSITY_BIN ?= 18
+
+density-map:
+	@test -n "$(DENSITY_BOX)" || { echo "FAIL density-map: give DENSITY_BOX=\"x1 y1 x2 y2\" in um"; exit 1; }
+	@STAGE_IN=$(BUILD)/$(STAGE)/$(DESIGN).odb DENSITY_BOX="$(DENSITY_BOX)" DENSITY_BIN=$(DENSITY_BIN) \
+	  $(PIN) $(LAYOUT_CMD) scripts/density_map.tcl > $(BUILD)/$(STAGE)/density_map.log 2>&1 \
+	  || { tail -5 $(BUILD)/$(STAGE)/density_map.log; exit 1; }
+	@grep -E '^( *[0-9.]+ |cell density|cells counted)' $(BUILD)/$(STAGE)/density_map.log
+
+# ----------------------------------------------------------------------
+# Global-route gate on bad cases
+# ----------------------------------------------------------------------
+# Each case damages the routing resources ahead of the first route, and
+# the global-route stage, run on the clock tree's database in a folder
+# of its own, must stop on overflow.
+ROUTE_CASES := $(sort $(wildcard tests/cases/route_gate_*.tcl))
+
+route-gate-cases: $(BUILD)/10_cts/$(DESIGN).odb
+	@test -n "$(ROUTE_CASES)" || { echo "FAIL route-gate-cases: no case in tests/cases"; exit 1; }
+	@for case in $(ROUTE_CASES); do \
+	  dir=$(BUILD)/route_cases/$$(basename $$case .tcl); rm -rf $$dir; mkdir -p $$dir; \
+	  expect=$$(sed -n 's/^# expect: //p' $$case); \
+	  test -n "$$expect" || { echo "FAIL $$case has no '# expect:' line"; exit 1; }; \
+	  ROUTE_CASE=$$case STAGE_IN=$(BUILD)/10_cts/$(DESIGN).odb STAGE_DIR=$$dir NETLIST=$(SYNTH_DIR)/$(DESIGN).v \
+	    SDC_FILE=$(SDC_FUNC) $(PIN) $(LAYOUT_CMD) flow/global_route.tcl > $$dir/global_route.log 2>&1 \
+	    && { echo "FAIL $$case: the stage passed a damaged route"; exit 1; }; \
+	  match=$$(grep -m1 -E -- "$$expect" $$dir/global_route.log) \
+	    || { echo "FAIL $$case: no line matches '$$expect'"; tail -3 $$dir/global_route.log; exit 1; }; \
+	  echo "$$case: fails as it must: $$match"; \
+	done
+
+# ----------------------------------------------------------------------
 # Congestion map
 # ----------------------------------------------------------------------
-# Drawn from the global-route stage's DEF and congestion report, which it
-# leaves also when it stops on overflow
+# Drawn from the global-route stage's DEF, guides and congestion report,
+# which it leaves also when it stops on overflow. The router writes the
+# report only for a route with overflow.
 GROUTED     := $(BUILD)/11_global_route
 STREAM_TECH := $(PLATFORM_DIR)/sg13g2.lyt
 STREAM_MAP  := $(PLATFORM_DIR)/sg13g2.map
 
 congestion-map:
+	report=$(GROUTED)/congestion.rpt; test -f $$report || report=; \
 	QT_QPA_PLATFORM=offscreen $(PIN) $(PYTHON_EXE) scripts/congestion_map.py --def $(GROUTED)/$(DESIGN).def \
-	  --report $(GROUTED)/congestion.rpt --image $(GROUTED)/congestion.png --tech $(STREAM_TECH) \
+	  --guides $(GROUTED)/$(DESIGN).guide $${report:+--report $$report} --image $(GROUTED)/congestion.png --tech $(STREAM_TECH) \
 	  --map $(STREAM_MAP) --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) \
 	  > $(GROUTED)/congestion_map.log 2>&1 || { tail -20 $(GROUTED)/congestion_map.log; exit 1; }
 
@@ -622,5 +660,5 @@ signoff:
 	$(MAKE) route THREADS=$(SIGNOFF_THREADS)
 	status=0; $(MAKE) handoff-views THREADS=$(SIGNOFF_THREADS) || status=1; \
 	  $(SIGNOFF) run signoff/$(DESIGN).toml --record -j $(SIGNOFF_THREADS) || status=1; \
-	  $(MAKE) gate-checks gate-cases check-floorplan check-floorplan-cases THREADS=$(SIGNOFF_THREADS) || status=1; \
+	  $(MAKE) gate-checks gate-cases check-floorplan check-floorplan-cases route-gate-cases THREADS=$(SIGNOFF_THREADS) || status=1; \
 	  $(MAKE) ir-report ir-report-cases handoff THREADS=$(SIGNOFF_THREADS) || status=1; exit $$status

@@ -23,7 +23,21 @@ set_max_fanout $max_fanout [current_design]
 foreach {layer_name adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer_name $adjustment
 }
+# The router writes its congestion report only for a route that ends
+# with overflow, and keeps the file name for the incremental routes
+# below. The report is removed before each route, so that the one read
+# at the end is that of the last route, and a route without overflow
+# leaves none.
 set congestion_file $stage_dir/congestion.rpt
+proc clear_congestion_report {} {
+  file delete -force $::congestion_file
+}
+# A case of tests/cases may damage the routing resources here, to show
+# that the gate at the end of the stage fails.
+if {[info exists ::env(ROUTE_CASE)]} {
+  source $::env(ROUTE_CASE)
+}
+clear_congestion_report
 global_route -allow_congestion -verbose -congestion_iterations $route_iterations -congestion_report_file $congestion_file
 
 estimate_parasitics -global_routing
@@ -40,6 +54,7 @@ report_worst_slack -min -digits 3
 global_route -start_incremental
 repair_antennas $antenna_cell -ratio_margin $antenna_margin
 detailed_placement
+clear_congestion_report
 global_route -end_incremental
 
 # ----------------------------------------------------------------------
@@ -53,6 +68,7 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
+clear_congestion_report
 global_route -end_incremental
 
 # Legalising and rerouting can stretch a net that the repair had sized
@@ -66,7 +82,8 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
   global_route -start_incremental
   repair_timing -setup -setup_margin $setup_margin
   detailed_placement
-  global_route -end_incremental
+  clear_congestion_report
+global_route -end_incremental
 }
 unset_clock_uncertainty -hold [get_pins [macro_clock_pins]]
 
@@ -92,8 +109,11 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_di
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $stage_dir/setup_paths.rpt
 report_checks -path_delay min -group_path_count 5 -digits 3 > $stage_dir/hold_paths.rpt
 
-# Overflow by 100 um square, in tracks, from the congestion report
+# Overflow by 100 um square, in tracks, from the congestion report of
+# the last route. A report without one overflowing gcell edge in it is
+# unreadable and stops the stage.
 set overflow_total 0
+set overflow_edges 0
 set overflow_map [dict create]
 if {[file exists $congestion_file]} {
   set report [open $congestion_file]
@@ -102,9 +122,13 @@ if {[file exists $congestion_file]} {
     if {[regexp {bbox = \(([\d.]+), ([\d.]+)\)} $line -> x y]} {
       dict incr overflow_map "[expr {int($x / 100)}] [expr {int($y / 100)}]" $overflow
       incr overflow_total $overflow
+      incr overflow_edges
     }
   }
   close $report
+  if {$overflow_edges == 0} {
+    error "no overflowing gcell edge read from $congestion_file"
+  }
 }
 set map_file [open $stage_dir/congestion_map.txt w]
 puts $map_file "overflow in tracks by 100 um square, north at the top, x from 0 to $die_width um"

@@ -298,6 +298,12 @@ foreach {lower upper} [list [lindex $log_rows 0] [lindex $log_rows 1] [lindex $l
   lappend channel_mouths [list [expr {$west_end - $channel_mouth}] $y1 $west_end $y2]
   lappend channel_mouths [list $east_end $y1 [expr {$east_end + $channel_mouth}] $y2]
 }
+# The gap between the index columns carries every net between the index
+# channel and the logic south of the row, and its own cells crowded
+# Metal2 there. They are held to index_gap_density.
+set index_gap_density  40
+set index_gap_area [list [expr {$index_west + $index_width + $macro_halo}] $index_lower \
+  [expr {$index_east - $macro_halo}] [expr {$index_upper + $index_height}]]
 set place_routability  1
 set place_seed         1
 set max_fanout         8
@@ -326,20 +332,15 @@ set macro_hold_margin  0.10
 # ----------------------------------------------------------------------
 # Global routing
 # ----------------------------------------------------------------------
-# Detailed routing starts only from global routes that overflow by at
-# most route_overflow tracks and meet setup within route_least_slack after
-# repair. The target is no overflow at all. The router leaves one to a few
-# gcell edges a track over, beside the log columns and the keep-out at
-# the foot of the corridor caps or between the index ways, and which
-# edges they are changes with the placement seed, so the gate allows a
-# few tracks until that is cured.
+# Detailed routing starts only from global routes without overflow that
+# meet setup within route_least_slack after repair.
 # Global routing itself keeps less room on Metal2 and Metal3 than the
 # placer assumed, so that placement spreads cells for the larger margin
 # and the routes get the tracks that pin access leaves over.
 set route_adjustments  {Metal2 0.15 Metal3 0 Metal4 0 Metal5 0}
 set antenna_cell       sg13g2_antennanp
 set antenna_margin     30
-set route_overflow     40
+set route_overflow     0
 set route_least_slack  -0.2
 set repair_rounds      2
 set route_iterations   200
