@@ -269,8 +269,9 @@ set dont_use_cells {
 set place_density      0.60
 
 # The tops of the corridors beside the keep-out carry every net between
-# the log columns and the north. Their own cells are held to a quarter of
-# the area, so that the queue and copy logic goes to the strip above. The
+# the log columns and the north. Their own cells are held to a tenth of
+# the area, so that the queue and copy logic goes to the strip above and
+# the corridors keep tracks for later straps and changes. The
 # caps reach corridor_corner um over the keep-out's north corners, where
 # those nets turn toward the die's middle.
 lassign $keepout_area keepout_x1 keepout_y1 keepout_x2 keepout_y2
@@ -282,7 +283,7 @@ set corridor_tops [list \
     [expr {$keepout_x1 + $corridor_corner}] $corridor_top] \
   [list [expr {$keepout_x2 - $corridor_corner}] $corridor_bottom \
     [expr {[lindex $log_columns 1] - $macro_halo}] $corridor_top]]
-set corridor_density   25
+set corridor_density   10
 
 # The ends of the bank channels that open on the corridors carry every
 # net out of the channel. Their cells are held to channel_mouth_density,

@@ -86,6 +86,9 @@ with open(arguments.guides) as guides:
 if boxes == 0:
     raise SystemExit(f"congestion_map: no guide box read from {arguments.guides}")
 
+# Overflow is drawn above use, on layers of higher numbers
+levels = [(1, "1 to 4 tracks", 0xffd000), (5, "5 to 14 tracks", 0xff7000), (15, "15 or more", 0xff0000)]
+level_layers = [layout.layer(1200 + index, 0) for index in range(len(levels))]
 use_levels = [(0.5, "50 to 70%", 0xc8e6ff), (0.7, "70 to 85%", 0x4a90e2), (0.85, "85% or more", 0x1f3a93)]
 use_layers = [layout.layer(1100 + index, 0) for index in range(len(use_levels))]
 shares = {}
@@ -108,9 +111,7 @@ for (least, name, _), count in zip(use_levels, counted):
 # Overflow
 # ----------------------------------------------------------------------
 # Each gcell edge of the report is drawn on one of three layers by its
-# overflow in tracks.
-levels = [(1, "1 to 4 tracks", 0xffd000), (5, "5 to 14 tracks", 0xff7000), (15, "15 or more", 0xff0000)]
-level_layers = [layout.layer(1000 + index, 0) for index in range(len(levels))]
+# overflow in tracks, five gcells across, so that a single edge shows.
 overflow = 0
 edges = 0
 if arguments.report:
@@ -121,7 +122,7 @@ if arguments.report:
                 overflow = int(match.group(1))
             match = re.search(r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", line)
             if match:
-                box = db.DBox(*[float(value) for value in match.groups()])
+                box = db.DBox(*[float(value) for value in match.groups()]).enlarged(2 * gcell, 2 * gcell)
                 level = max(index for index, (least, _, _) in enumerate(levels) if overflow >= least)
                 top.shapes(level_layers[level]).insert(box)
                 edges += 1
@@ -147,8 +148,8 @@ layer = view.begin_layers()
 while not layer.at_end():
     properties = layer.current().dup()
     source = properties.source_layer, properties.source_datatype
-    if 1000 <= source[0] < 1000 + len(levels):
-        properties.fill_color = levels[source[0] - 1000][2]
+    if 1200 <= source[0] < 1200 + len(levels):
+        properties.fill_color = levels[source[0] - 1200][2]
         properties.frame_color = properties.fill_color
         properties.dither_pattern = 0
     elif 1100 <= source[0] < 1100 + len(use_levels):
