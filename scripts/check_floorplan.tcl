@@ -321,7 +321,8 @@ if {$part eq "placed"} {
   # ----------------------------------------------------------------------
   # Every scan flop in exactly one chain, each chain wired from scan_in to
   # scan_out in the order of the chain file, on the clock that it names.
-  # Repairs may have put buffers or inverter pairs between two links.
+  # Repairs may have put buffers, hold delay cells or inverter pairs
+  # between two links.
   proc source_net {net} {
     set inversions 0
     while {$net ne "NULL"} {
@@ -332,7 +333,7 @@ if {$part eq "placed"} {
       set master [[[$driver getInst] getMaster] getName]
       if {[string match sg13g2_inv_* $master]} {
         incr inversions
-      } elseif {![string match sg13g2_buf_* $master]} {
+      } elseif {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate4sd* $master]} {
         break
       }
       set net [[[$driver getInst] findITerm A] getNet]
