@@ -160,23 +160,24 @@ FR-1   The router still overflowed with the index    high      The overflow left
        and the revision did not say where.                     cleared before detailed routing.          runs/
 
 FR-2   About 1,300 nets cross the line y 986 in the  high      The outline at RTL freeze keeps the       corridor track count and
-       two corridors, 76% to 84% of their Metal2               keep-out at a tenth of the die but makes  global-route overflow of run
-       and Metal4 tracks, against the 42% the plan             it taller and narrower, so each corridor  R22 (runs/, Layout at the
-       assumed. Raising the index row changes                  is 237.6 um wide instead of 185.5 um.     frozen outline, section 3),
-       nothing below y 1034.                                   Metal4 use at the line fell from 74-76%   and the detailed route's
-                                                               to 63-65%. The shared read bus per log    violation count
-                                                               column was not made: the drain reads
-                                                               both banks of a half in one cycle, so it
-                                                               would halve the drain rate. Global
-                                                               routing still leaves 1 to 3 gcell edges
-                                                               a track over (open, signoff/pending).
+       two corridors, 76% to 84% of their Metal2               keep-out at a tenth of the die but makes  global-route overflow of runs
+       and Metal4 tracks, against the 42% the plan             it taller and narrower, so each corridor  R22 and S7 (runs/, Layout at
+       assumed. Raising the index row changes                  is 237.6 um wide instead of 185.5 um.     the frozen outline, section 3,
+       nothing below y 1034.                                   The shared read bus per log column was    and Global routes without
+                                                               not made: the drain reads both banks of   overflow, section 4), the
+                                                               a half in one cycle, so it would halve    global-route stage's gate of
+                                                               the drain rate. The corridor tops are     no overflow with its bad case,
+                                                               held to 10% of cells in global placement  and the detailed route's
+                                                               only, which leaves no overflow. Use at    violation count
+                                                               the line is 61% to 65% of Metal4 and 20%
+                                                               to 26% of Metal2 (S7).
 
 FR-3   Removing the BIST capture should take 512     medium    Explained. The 1,300 counted every net    net count across the line by
-       nets off the cut at y 986, yet the router               with pins on both sides of the strip.     driving unit, S2 and R22
-       still counted about 1,300 after the change.             The routes across the line number 894     (runs/, Layout at the frozen
-                                                               in S2 and 937 in R22, four fifths of      outline, section 3)
-                                                               them the banks' read registers and the
-                                                               write bus of each column.
+       nets off the cut at y 986, yet the router               with pins on both sides of the strip.     driving unit, S2, R22, S5 to
+       still counted about 1,300 after the change.             The routes across the line number 894     S7 (runs/, Layout at the frozen
+                                                               in S2, 937 in R22 and 840 in S7, most of  outline, section 3, and Global
+                                                               them the banks' read registers and the    routes without overflow,
+                                                               write bus of each column.                 section 4)
 
 FR-4   A mismatch compare placed on the macro data   low       None needed. The compare reads the        setup paths of the mbist mode
        outputs before any register would leave                 capture registers of the bank channel     at the slow corner
@@ -328,7 +329,7 @@ A run named by its plusargs is a run of the self-checking testbench. The
 interval model and the pipeline model are the two Murphi models run by
 ``make model``. The congestion report and the IR report come from the flow
 runs recorded in runs/. The congestion rows rest on the layout runs R1 to
-R26. At commit 2b2d190 both models pass (4,332,486 states of the interval
+R27 and the sign-off runs S1 to S7. At commit 2b2d190 both models pass (4,332,486 states of the interval
 model, 864,928 of the pipeline model), and at commit b217596 every listed
-testbench run passes on the RTL. The whole sign-off of the release (run S5
+testbench run passes on the RTL. The whole sign-off of the release (run S7
 in runs/) runs the testbench, coverage and the mutant check again.

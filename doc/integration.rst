@@ -145,17 +145,16 @@ the chip's own drop from the pads to the taps. The virus IR report takes
 each instance's power at the slow, typical and fast corners and judges the
 fast corner (1.32 V), whose drop is the largest share of its supply. The
 block's figures under the virus are given below, from the report on the
-released layout (Pipewort-RLB layout runs, run R26 of the virus IR
-record, which the release rebuilds).
+released layout (Pipewort-RLB layout runs, run S7).
 
 ====================================  ==================  ==================
 Figure                                VDD                 VSS
 ====================================  ==================  ==================
-Virus power, typical corner           89.99 mW            89.99 mW
-Virus power, fast corner              113.83 mW           113.83 mW
-Rail current, fast corner             86.23 mA            86.23 mA
-Worst drop at 1x, fast corner         5.84 mV (0.442%)    7.47 mV (0.566%)
-Worst drop at 1.25x, fast corner      7.30 mV (0.553%)    9.33 mV (0.707%)
+Virus power, typical corner           89.15 mW            89.15 mW
+Virus power, fast corner              112.72 mW           112.72 mW
+Rail current, fast corner             85.39 mA            85.39 mA
+Worst drop at 1x, fast corner         5.82 mV (0.441%)    7.43 mV (0.563%)
+Worst drop at 1.25x, fast corner      7.27 mV (0.551%)    9.28 mV (0.703%)
 ====================================  ==================  ==================
 
 The taps share the rail current as below, at the fast corner. The places
@@ -164,16 +163,16 @@ are the centres of the tap pins in block coordinates.
 ====  ================  ==========  ============
 Net   Tap (x, y um)     1x (mA)     1.25x (mA)
 ====  ================  ==========  ============
-VDD   216.4, 1995       19.47       24.34
-VDD   1104.5, 1995      19.48       24.34
-VDD   1992.5, 1995      17.65       22.07
-VDD   882.5, 45         14.02       17.53
-VDD   2214.4, 45        15.60       19.51
-VSS   671.5, 2020       19.73       24.67
-VSS   1559.5, 2020      18.24       22.80
-VSS   2447.6, 2020      14.34       17.92
-VSS   449.6, 20         21.13       26.41
-VSS   1781.5, 20        12.79       15.99
+VDD   216.4, 1995       19.21       24.01
+VDD   1104.5, 1995      19.16       23.95
+VDD   1992.5, 1995      17.60       22.00
+VDD   882.5, 45         13.77       17.21
+VDD   2214.4, 45        15.67       19.58
+VSS   671.5, 2020       19.46       24.32
+VSS   1559.5, 2020      17.93       22.41
+VSS   2447.6, 2020      14.53       18.16
+VSS   449.6, 20         20.83       26.04
+VSS   1781.5, 20        12.63       15.79
 ====  ================  ==========  ============
 
 The chip's budget at the taps must leave the block its measured drop, and
@@ -199,14 +198,14 @@ pclk   40 MHz (25 ns), asynchronous  The pclk pin, whose tree drives the APB sid
 
 The AXI port runs on ``clk`` with no crossing. Both clocks run at 20 MHz
 in shift. The insertion delay from each clock port to its registers, as
-the Liberty views of the released layout give it at a sharp clock
+the Liberty views of the released layout give it at a sharp rising clock
 edge, is listed below. The chip's clock tree allows for it.
 
 =====  ======================  ======================
 Port   Slow corner (ns)        Fast corner (ns)
 =====  ======================  ======================
-clk    1.78 to 2.25            0.76 to 1.02
-pclk   0.40 to 0.41            0.18 to 0.18
+clk    1.91 to 2.29            0.85 to 1.03
+pclk   0.43 to 0.43            0.18 to 0.19
 =====  ======================  ======================
 
 6.2 Resets

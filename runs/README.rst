@@ -103,6 +103,14 @@ S3   Whole sign-off of R22      sign-off         +0.056  0        +0.062   3    
 S4   Whole sign-off of R26      sign-off         +0.301  0        +0.074   1          0       2,682,380 (50%)
 S5   make signoff at 74bd219,   sign-off         +0.301  0        +0.074   1          0       2,682,382 (50%)
      clean checkout: PASS
+R27  Probes: caps lifted        global route     -1.415  n/a      n/a      0 to 92    n/a     n/a
+     before legalization,                        to
+     index gap and corridor                      +0.792
+     caps, seeds
+S6   make signoff at 055be4c,   sign-off         +0.795  0        +0.079   0          0       2,676,825 (50%)
+     corridor caps 25%: PASS
+S7   make signoff at e36383a,   sign-off         +0.552  0        +0.072   0          0       2,672,810 (50%)
+     corridor caps 10%: PASS
 ===  =========================  ===============  ======  =======  =======  =========  ======  ================
 
 S1 and S2 give sign-off's own figures (slow and fast corners, its
@@ -115,7 +123,9 @@ frozen outline of 2664 um and are routed twice with the timing ECO, as
 ``make signoff`` does. R25 was made at 2659.2 um from the synthesized
 netlist, routed once with the global route's gates lifted. S3 to S5 give
 sign-off's own figures, as S1 and S2 do, and their area column is the
-cells' area that sign-off reads plus the macros'.
+cells' area that sign-off reads plus the macros'. R27's probes run from
+global placement to the end of the global route stage, at seeds 1 to 5.
+S6 and S7 give sign-off's figures as S3 to S5 do.
 
 2 Records
 =========
@@ -149,4 +159,6 @@ Record                          Subject
 ``r14_signoff.rst``             Whole sign-off runs at the frozen outline, timing in
                                 every mode and the worst paths (S3 to S5)
 ``r15_release.rst``             Release 1.0 (S5)
+``r16_no_overflow.rst``         Global routes without overflow, and release 1.1
+                                (R27, S6, S7)
 ==============================  ==================================================

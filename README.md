@@ -24,35 +24,31 @@ strip between them.
 
 ## Status
 
-Version 1.0. The sign-off command gives **SIGNOFF PASS** (30 checks
+Version 1.1. The sign-off command gives **SIGNOFF PASS** (30 checks
 passed; frozen, levels and faults not applicable; record written) on the
-layout that `make signoff` built in a clean checkout of commit 74bd219
-(run S5, `runs/r15_release.rst`). Every project check of that run passed:
-scan shift, reset state and memory BIST on the final netlist, the
-floorplan check, the virus IR report, the read-back of the hand-off views,
-the abstract placement check and the timing model check, each with its bad
-cases. Every figure below comes from S5 unless the table says otherwise.
-One target that the command does not measure is still open, so the run
-was not made with `--release`.
+layout that `make signoff` built in a clean checkout of commit e36383a
+(run S7, `runs/r16_no_overflow.rst`). Global routing ends with no
+overflow. Of the project's own checks in that run, the floorplan check
+failed one item: its trace of scan chain 2 stopped at a hold delay cell
+that the detailed-placement stage had put into a scan link. That was a
+fault of the check, fixed in commit 6b70f58, and the fixed check, its
+bad cases and the global-route gate's bad case passed on the same
+layout. Every other own check passed with its bad cases: scan shift,
+reset state and memory BIST on the final netlist, the virus IR report,
+the read-back of the hand-off views, the abstract placement check and the
+timing model check. Every figure below comes from S7 unless the table
+says otherwise.
 
 Closed: the full-size RTL with its testbench, reference model and protocol
 models; the three modes' constraints; the outline at RTL freeze (53% at the
 floorplan); the flow from synthesis to GDS with its wire RC fitted to
-sign-off's extraction and the timing ECO on sign-off's parasitics as a
-stage of its own; every check of the sign-off command; the gate-level scan
-shift, reset-state and memory BIST checks; the floorplan check; the virus
-IR report with its hot spots before and after the grid fix; the hand-off
-views with the check of the timing models against the block and the check
-of the abstract under the chip's grid.
-
-Open, each row in `signoff/pending`:
-
-- Global routing leaves one to a few gcell edges a track over (1 track in
-  the released layout, from 253 at the first route at this outline), in
-  the corridors at the foot of their density caps or between the index
-  ways. The flow's gate lets 40 tracks through, and the router clears them
-  with no violation. The target is none. The causes and the changes tried
-  are in `runs/r13_outline.rst`.
+sign-off's extraction, the timing ECO on sign-off's parasitics as a stage
+of its own and a global-route gate of no overflow; every check of the
+sign-off command; the gate-level scan shift, reset-state and memory BIST
+checks; the floorplan check; the virus IR report with its hot spots before
+and after the grid fix; the hand-off views with the check of the timing
+models against the block and the check of the abstract under the chip's
+grid. `signoff/pending` is empty and has been removed.
 
 Also to note:
 
@@ -68,39 +64,43 @@ Also to note:
   inherent and are given in the specification (section 2.1).
 - The shared read bus per log column of review finding FR-2 was not made,
   since the drain reads both banks of a half in one cycle. The corridors
-  were widened instead.
+  were widened, and their tops are held to a tenth of their area in cells.
+- The flow's placement seed is 1. At seeds 4 and 5 one gcell edge at the
+  mouth of the index gap is a track over, which the gate would stop
+  (`runs/r16_no_overflow.rst`, section 3).
+- The whole sign-off was not run with `--release`.
 
 ## Targets and results
 
 Each target of the specification is listed below with its measured figure
-and the run that made it. S5 is the release run of `make signoff` in a
-clean checkout at commit 74bd219 (`runs/r15_release.rst`).
+and the run that made it. S7 is the release run of `make signoff` in a
+clean checkout at commit e36383a (`runs/r16_no_overflow.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clk setup, slow corner, 5% OCV, 250 ps | >= 0 ns | +0.301 ns (func, mbist) | S5 slack |
-| Hold, slow and fast, 50 ps | >= 0 ns | +0.074 ns (fast, every mode) | S5 slack |
-| pclk 40 MHz, scan shift 20 MHz | >= 0 ns | shift setup +2.211 ns | S5 slack |
-| Port budgets (core 3.3/3.7 ns, AXI 4.2 ns, APB 10 ns) | as specified | met, port skew 0.091 ns | S5 sdc, slack, clocks |
-| Modes func, shift, mbist | all timed | 60 of 60 slack items | S5 |
-| Static IR per rail at 1.25 x virus power | 2% | VDD 0.553%, VSS 0.707% (fast corner, 113.8 mW) | `make ir-report` in S5 |
-| Static IR at the workload's power | 1.6% | VDD 0.35%, VSS 0.45% (90.1 mW) | S5 ir |
+| clk setup, slow corner, 5% OCV, 250 ps | >= 0 ns | +0.552 ns (func, mbist) | S7 slack |
+| Hold, slow and fast, 50 ps | >= 0 ns | +0.072 ns (fast, every mode) | S7 slack |
+| pclk 40 MHz, scan shift 20 MHz | >= 0 ns | shift setup +2.888 ns | S7 slack |
+| Port budgets (core 3.3/3.7 ns, AXI 4.2 ns, APB 10 ns) | as specified | met, port skew 0.093 ns | S7 sdc, slack, clocks |
+| Modes func, shift, mbist | all timed | 60 of 60 slack items | S7 |
+| Static IR per rail at 1.25 x virus power | 2% | VDD 0.551%, VSS 0.703% (fast corner, 112.7 mW) | `make ir-report` in S7 |
+| Static IR at the workload's power | 1.6% | VDD 0.35%, VSS 0.45% (89.3 mW) | S7 ir |
 | Virus hot spots recorded before and after | before and after | R22 0.774% with a starved VSS rail, R26 0.707% with none | `runs/r12_virus_ir.rst` |
-| Store throughput, cycles x 100, rounded up | <= 200 | 200 (8,192 stores in 16,366 cycles) | S5 bench, workload run |
-| Lookup throughput, cycles x 100, rounded up | <= 200 | 200 | S5 bench |
-| Drain, cycles x 100 per entry | <= 100 | 100 | S5 bench |
-| Lookup latency, cycles | <= 7 | 7 | S5 bench |
-| Standard cells | about 31,000 (62,000 at most) | 31,423 synthesized | S5 size |
-| Outline at 53% starting utilization, about 1.3:1 | die 5.40 to 5.46 mm2 | 2664 x 2044.98 um, 5.448 mm2, 1.303:1, 52.88% at the floorplan | S5 goals, floorplan check |
-| Keep-out, a tenth of the die, south of center | 10% | 9.99%, north edge on the center line | floorplan check in S5 |
-| Memory BIST and scan shift on the final netlist | pass | pass (8 chains, 12 macros in 5,136 cycles) | `make gate-checks` in S5 |
-| DRC, LVS, antennas, routing | clean | pass, pass, pass, pass | S5 |
-| Global route overflow | none | 1 track (open) | S5 flow, `runs/r13_outline.rst` |
-| Coverage, lines and branches | 90% | 99.3%, 98.1% | S5 coverage |
-| Mutants, all and control | 85%, 70% | 86.7%, 95% | S5 mutants |
-| Timing models against the block | within 2% | 0.31% (slow), 0.65% (fast) | `make handoff` in S5 |
-| Abstract under the chip's grid | every tap on its net | 10 taps at 24 placements | `make handoff` in S5 |
-| Virus power | 160 mW (estimate) | 90.1 mW (sign-off), 89.99 mW typical and 113.83 mW fast (IR report) | S5 power, `make ir-report` |
+| Store throughput, cycles x 100, rounded up | <= 200 | 200 (8,192 stores in 16,366 cycles) | S7 bench, workload run |
+| Lookup throughput, cycles x 100, rounded up | <= 200 | 200 | S7 bench |
+| Drain, cycles x 100 per entry | <= 100 | 100 | S7 bench |
+| Lookup latency, cycles | <= 7 | 7 | S7 bench |
+| Standard cells | about 31,000 (62,000 at most) | 31,423 synthesized | S7 size |
+| Outline at 53% starting utilization, about 1.3:1 | die 5.40 to 5.46 mm2 | 2664 x 2044.98 um, 5.448 mm2, 1.303:1, 52.88% at the floorplan | S7 goals, floorplan check |
+| Keep-out, a tenth of the die, south of center | 10% | 9.99%, north edge on the center line | floorplan check in S7 |
+| Memory BIST and scan shift on the final netlist | pass | pass (8 chains, 12 macros in 5,136 cycles) | `make gate-checks` in S7 |
+| DRC, LVS, antennas, routing | clean | pass, pass, pass, pass | S7 |
+| Global route overflow | none | 0 | S7 flow, `runs/r16_no_overflow.rst` |
+| Coverage, lines and branches | 90% | 99.3%, 98.1% | S7 coverage |
+| Mutants, all and control | 85%, 70% | 86.7%, 95% | S7 mutants |
+| Timing models against the block | within 2% | 0.31% (slow), 0.63% (fast) | `make handoff` in S7 |
+| Abstract under the chip's grid | every tap on its net | 10 taps at 24 placements | `make handoff` in S7 |
+| Virus power | 160 mW (estimate) | 89.3 mW (sign-off), 89.15 mW typical and 112.72 mW fast (IR report) | S7 power, `make ir-report` |
 
 ## Building and testing
 
@@ -110,12 +110,14 @@ six and a half minutes on 15 cores.
 | Target | What it does |
 |---|---|
 | `make ci` | Sign-off's lock, design, bench, coverage and mutant checks on the RTL, the unit testbenches, the flow through global placement with its checks, equivalence of that netlist with the RTL, sign-off's early checks on the stitched layout, and the floorplan check with its bad cases |
-| `make signoff` | Every stage from a clean build to GDS at 8 threads, with the timing ECO stage on sign-off's parasitics of the routes, the hand-off views, the whole sign-off with `--record`, the gate-level checks, the floorplan check, the virus IR report and the hand-off checks |
+| `make signoff` | Every stage from a clean build to GDS at 8 threads, with the timing ECO stage on sign-off's parasitics of the routes, the hand-off views, the whole sign-off with `--record`, the gate-level checks, the floorplan check, the global-route gate's bad case, the virus IR report and the hand-off checks |
 | `make bench`, `make unit` | The testbench runs and the unit testbenches in the simulator |
 | `make place`, `make route` | Synthesis through detailed placement, or through GDS (the ECO stage included) |
 | `make gate-checks`, `make gate-cases` | Scan shift through every chain, no unknown control output after reset, and memory BIST, on the latest netlist, and their bad cases |
 | `make ir-report`, `make ir-report-cases` | The virus IR report at three corners with its traffic table, maps, hot spots and tap currents, and its bad cases |
 | `make handoff`, `make handoff-update` | The hand-off views in `build/rlb/handoff` with the IR report, the read-back of every view, the abstract placement check and the timing model check with their bad cases; the update copies the small views into `handoff/` |
+| `make route-gate-cases` | The global-route stage on a bad case with most corridor tracks taken away, which must stop on overflow |
+| `make congestion-map`, `make density-map` | The global routes' track use with any overflow, drawn over the floorplan, and a stage's cell density in a box (`DENSITY_BOX`) |
 | `make model` | The two protocol models (outside CI) |
 
 The project needs the installed `signoff` command, which is its sign-off,
