@@ -170,7 +170,7 @@ FR-2   About 1,300 nets cross the line y 986 in the  high      The outline at RT
                                                                held to 10% of cells in global placement  and the detailed route's
                                                                only, which leaves no overflow. Use at    violation count
                                                                the line is 61% to 65% of Metal4 and 20%
-                                                               to 26% of Metal2 (S7).
+                                                               to 26% of Metal2 (S8).
 
 FR-3   Removing the BIST capture should take 512     medium    Explained. The 1,300 counted every net    net count across the line by
        nets off the cut at y 986, yet the router               with pins on both sides of the strip.     driving unit, S2, R22, S5 to
@@ -329,7 +329,7 @@ A run named by its plusargs is a run of the self-checking testbench. The
 interval model and the pipeline model are the two Murphi models run by
 ``make model``. The congestion report and the IR report come from the flow
 runs recorded in runs/. The congestion rows rest on the layout runs R1 to
-R27 and the sign-off runs S1 to S7. At commit 2b2d190 both models pass (4,332,486 states of the interval
+R27 and the sign-off runs S1 to S8. At commit 2b2d190 both models pass (4,332,486 states of the interval
 model, 864,928 of the pipeline model), and at commit b217596 every listed
-testbench run passes on the RTL. The whole sign-off of the release (run S7
+testbench run passes on the RTL. The whole sign-off of the release (run S8
 in runs/) runs the testbench, coverage and the mutant check again.

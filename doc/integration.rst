@@ -145,7 +145,7 @@ the chip's own drop from the pads to the taps. The virus IR report takes
 each instance's power at the slow, typical and fast corners and judges the
 fast corner (1.32 V), whose drop is the largest share of its supply. The
 block's figures under the virus are given below, from the report on the
-released layout (Pipewort-RLB layout runs, run S7).
+released layout (Pipewort-RLB layout runs, run S8).
 
 ====================================  ==================  ==================
 Figure                                VDD                 VSS

@@ -111,6 +111,8 @@ S6   make signoff at 055be4c,   sign-off         +0.795  0        +0.079   0    
      corridor caps 25%: PASS
 S7   make signoff at e36383a,   sign-off         +0.552  0        +0.072   0          0       2,672,810 (50%)
      corridor caps 10%: PASS
+S8   make signoff at 8f004ce,   sign-off         +0.552  0        +0.072   0          0       2,672,810 (50%)
+     rebuilt S7: PASS, release
 ===  =========================  ===============  ======  =======  =======  =========  ======  ================
 
 S1 and S2 give sign-off's own figures (slow and fast corners, its
@@ -125,7 +127,7 @@ netlist, routed once with the global route's gates lifted. S3 to S5 give
 sign-off's own figures, as S1 and S2 do, and their area column is the
 cells' area that sign-off reads plus the macros'. R27's probes run from
 global placement to the end of the global route stage, at seeds 1 to 5.
-S6 and S7 give sign-off's figures as S3 to S5 do.
+S6 to S8 give sign-off's figures as S3 to S5 do.
 
 2 Records
 =========
@@ -160,5 +162,5 @@ Record                          Subject
                                 every mode and the worst paths (S3 to S5)
 ``r15_release.rst``             Release 1.0 (S5)
 ``r16_no_overflow.rst``         Global routes without overflow, and release 1.1
-                                (R27, S6, S7)
+                                (R27, S6 to S8)
 ==============================  ==================================================

@@ -3,7 +3,7 @@
 .. ======================================================================
 
 ==============================================
-R27, S6 and S7: global routes without overflow
+R27 and S6 to S8: routes without overflow
 ==============================================
 
 1 Cause
@@ -157,10 +157,13 @@ Overflowing gcell edges                1         0
 5 Sign-off
 ==========
 
-``make signoff`` was run in clean checkouts of both layouts, one after
-the other, with empty build folders and the fixed 8 threads. S6 took
-commit 055be4c (corridor caps of a quarter) and S7 commit e36383a (a
-tenth), which is the release. Both whole sign-off runs gave SIGNOFF PASS.
+``make signoff`` was run in clean checkouts, one after the other, with
+empty build folders and the fixed 8 threads. S6 took commit 055be4c
+(corridor caps of a quarter) and S7 commit e36383a (a tenth). S8 took
+commit 8f004ce, which holds the flow of S7 with the floorplan check's fix
+below, and is the release run. It rebuilt the layout of S7 exactly (the
+same finished DEF and the same recorded figures) and ended with exit
+status 0. All three whole sign-off runs gave SIGNOFF PASS.
 
 ===  =======  ==========================================================
 Run  Commit   Verdict
@@ -168,10 +171,14 @@ Run  Commit   Verdict
 S6   055be4c  SIGNOFF PASS, 30 passed; frozen, levels, faults N/A;
               record written in that checkout, not committed
 S7   e36383a  SIGNOFF PASS, 30 passed; frozen, levels, faults N/A;
-              record written and committed (``runs/signoff.csv``)
+              record written, one own check failed (below)
+S8   8f004ce  SIGNOFF PASS, 30 passed; frozen, levels, faults N/A;
+              record written and committed (``runs/signoff.csv``), every
+              own check passed
 ===  =======  ==========================================================
 
-The main figures are given below, from sign-off's report.
+The main figures are given below, from sign-off's report. Those of S8
+equal those of S7.
 
 ============================================  ===============  ===============  ===============
 Figure                                        S5               S6               S7
@@ -216,7 +223,9 @@ the fixed check and passed:
    tests/cases/route_gate_corridor_reserved.tcl: fails as it must: Error:
      global_route.tcl, 156 global routes overflow by 8788 tracks; ...
 
-The other own checks of S7:
+S8 ran every own check of ``make signoff`` on the same layout, with the
+fixed check, and all passed with their bad cases. The other own checks of
+S7 gave the same lines as those of S8:
 
 .. code-block:: text
 
@@ -229,7 +238,7 @@ The other own checks of S7:
    PASS liberty slow: 2014 figures of 549 ports within 2% (largest 0.31%, ...)
    PASS liberty fast: 2014 figures of 549 ports within 2% (largest 0.63%, ...)
 
-The virus IR report of S7 at the fast corner (112.72 mW) gave a worst
+The virus IR report of S7 and S8 at the fast corner (112.72 mW) gave a worst
 drop of 0.551% on VDD and 0.703% on VSS at 1.25 times the virus power,
 against 2%. The VSS figure is 0.004 points below that of S5 (0.707%).
 

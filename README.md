@@ -26,18 +26,14 @@ strip between them.
 
 Version 1.1. The sign-off command gives **SIGNOFF PASS** (30 checks
 passed; frozen, levels and faults not applicable; record written) on the
-layout that `make signoff` built in a clean checkout of commit e36383a
-(run S7, `runs/r16_no_overflow.rst`). Global routing ends with no
-overflow. Of the project's own checks in that run, the floorplan check
-failed one item: its trace of scan chain 2 stopped at a hold delay cell
-that the detailed-placement stage had put into a scan link. That was a
-fault of the check, fixed in commit 6b70f58, and the fixed check, its
-bad cases and the global-route gate's bad case passed on the same
-layout. Every other own check passed with its bad cases: scan shift,
-reset state and memory BIST on the final netlist, the virus IR report,
-the read-back of the hand-off views, the abstract placement check and the
-timing model check. Every figure below comes from S7 unless the table
-says otherwise.
+layout that `make signoff` built in a clean checkout of commit 8f004ce
+(run S8, `runs/r16_no_overflow.rst`). Global routing ends with no
+overflow. Every project check of that run passed: scan shift, reset state
+and memory BIST on the final netlist, the floorplan check, the
+global-route gate's bad case, the virus IR report, the read-back of the
+hand-off views, the abstract placement check and the timing model check,
+each with its bad cases. S8 rebuilt the layout of S7 (commit e36383a)
+exactly, and every figure below comes from S8.
 
 Closed: the full-size RTL with its testbench, reference model and protocol
 models; the three modes' constraints; the outline at RTL freeze (53% at the
@@ -73,34 +69,34 @@ Also to note:
 ## Targets and results
 
 Each target of the specification is listed below with its measured figure
-and the run that made it. S7 is the release run of `make signoff` in a
-clean checkout at commit e36383a (`runs/r16_no_overflow.rst`).
+and the run that made it. S8 is the release run of `make signoff` in a
+clean checkout at commit 8f004ce (`runs/r16_no_overflow.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clk setup, slow corner, 5% OCV, 250 ps | >= 0 ns | +0.552 ns (func, mbist) | S7 slack |
-| Hold, slow and fast, 50 ps | >= 0 ns | +0.072 ns (fast, every mode) | S7 slack |
-| pclk 40 MHz, scan shift 20 MHz | >= 0 ns | shift setup +2.888 ns | S7 slack |
-| Port budgets (core 3.3/3.7 ns, AXI 4.2 ns, APB 10 ns) | as specified | met, port skew 0.093 ns | S7 sdc, slack, clocks |
-| Modes func, shift, mbist | all timed | 60 of 60 slack items | S7 |
-| Static IR per rail at 1.25 x virus power | 2% | VDD 0.551%, VSS 0.703% (fast corner, 112.7 mW) | `make ir-report` in S7 |
-| Static IR at the workload's power | 1.6% | VDD 0.35%, VSS 0.45% (89.3 mW) | S7 ir |
+| clk setup, slow corner, 5% OCV, 250 ps | >= 0 ns | +0.552 ns (func, mbist) | S8 slack |
+| Hold, slow and fast, 50 ps | >= 0 ns | +0.072 ns (fast, every mode) | S8 slack |
+| pclk 40 MHz, scan shift 20 MHz | >= 0 ns | shift setup +2.888 ns | S8 slack |
+| Port budgets (core 3.3/3.7 ns, AXI 4.2 ns, APB 10 ns) | as specified | met, port skew 0.093 ns | S8 sdc, slack, clocks |
+| Modes func, shift, mbist | all timed | 60 of 60 slack items | S8 |
+| Static IR per rail at 1.25 x virus power | 2% | VDD 0.551%, VSS 0.703% (fast corner, 112.7 mW) | `make ir-report` in S8 |
+| Static IR at the workload's power | 1.6% | VDD 0.35%, VSS 0.45% (89.3 mW) | S8 ir |
 | Virus hot spots recorded before and after | before and after | R22 0.774% with a starved VSS rail, R26 0.707% with none | `runs/r12_virus_ir.rst` |
-| Store throughput, cycles x 100, rounded up | <= 200 | 200 (8,192 stores in 16,366 cycles) | S7 bench, workload run |
-| Lookup throughput, cycles x 100, rounded up | <= 200 | 200 | S7 bench |
-| Drain, cycles x 100 per entry | <= 100 | 100 | S7 bench |
-| Lookup latency, cycles | <= 7 | 7 | S7 bench |
-| Standard cells | about 31,000 (62,000 at most) | 31,423 synthesized | S7 size |
-| Outline at 53% starting utilization, about 1.3:1 | die 5.40 to 5.46 mm2 | 2664 x 2044.98 um, 5.448 mm2, 1.303:1, 52.88% at the floorplan | S7 goals, floorplan check |
-| Keep-out, a tenth of the die, south of center | 10% | 9.99%, north edge on the center line | floorplan check in S7 |
-| Memory BIST and scan shift on the final netlist | pass | pass (8 chains, 12 macros in 5,136 cycles) | `make gate-checks` in S7 |
-| DRC, LVS, antennas, routing | clean | pass, pass, pass, pass | S7 |
-| Global route overflow | none | 0 | S7 flow, `runs/r16_no_overflow.rst` |
-| Coverage, lines and branches | 90% | 99.3%, 98.1% | S7 coverage |
-| Mutants, all and control | 85%, 70% | 86.7%, 95% | S7 mutants |
-| Timing models against the block | within 2% | 0.31% (slow), 0.63% (fast) | `make handoff` in S7 |
-| Abstract under the chip's grid | every tap on its net | 10 taps at 24 placements | `make handoff` in S7 |
-| Virus power | 160 mW (estimate) | 89.3 mW (sign-off), 89.15 mW typical and 112.72 mW fast (IR report) | S7 power, `make ir-report` |
+| Store throughput, cycles x 100, rounded up | <= 200 | 200 (8,192 stores in 16,366 cycles) | S8 bench, workload run |
+| Lookup throughput, cycles x 100, rounded up | <= 200 | 200 | S8 bench |
+| Drain, cycles x 100 per entry | <= 100 | 100 | S8 bench |
+| Lookup latency, cycles | <= 7 | 7 | S8 bench |
+| Standard cells | about 31,000 (62,000 at most) | 31,423 synthesized | S8 size |
+| Outline at 53% starting utilization, about 1.3:1 | die 5.40 to 5.46 mm2 | 2664 x 2044.98 um, 5.448 mm2, 1.303:1, 52.88% at the floorplan | S8 goals, floorplan check |
+| Keep-out, a tenth of the die, south of center | 10% | 9.99%, north edge on the center line | floorplan check in S8 |
+| Memory BIST and scan shift on the final netlist | pass | pass (8 chains, 12 macros in 5,136 cycles) | `make gate-checks` in S8 |
+| DRC, LVS, antennas, routing | clean | pass, pass, pass, pass | S8 |
+| Global route overflow | none | 0 | S8 flow, `runs/r16_no_overflow.rst` |
+| Coverage, lines and branches | 90% | 99.3%, 98.1% | S8 coverage |
+| Mutants, all and control | 85%, 70% | 86.7%, 95% | S8 mutants |
+| Timing models against the block | within 2% | 0.31% (slow), 0.63% (fast) | `make handoff` in S8 |
+| Abstract under the chip's grid | every tap on its net | 10 taps at 24 placements | `make handoff` in S8 |
+| Virus power | 160 mW (estimate) | 89.3 mW (sign-off), 89.15 mW typical and 112.72 mW fast (IR report) | S8 power, `make ir-report` |
 
 ## Building and testing
 
