@@ -42,12 +42,14 @@ fill), and so did its last overflowing edge:
 
 The gap of 72 um between the index columns carries every net between the
 index channel and the logic south of the row, and its own index logic
-stood there at 50% to 100%. Its overflowing edges moved with the seed.
+stood there at 10% to 139% of each 18 um bin in S5. Its overflowing
+edges moved with the seed.
 
-A second fault hid the result of some routes. The router writes its
+A second fault showed once the overflow was gone. The router writes its
 congestion report only for a route that ends with overflow, and the flow
-read the report left in the stage folder by an earlier run. A rerun
-without overflow therefore still reported the earlier run's figure.
+read the report left in the stage folder by an earlier run, so a rerun
+without overflow still reported the earlier run's figure. The recorded
+runs up to S5 all ended with overflow and read their own report.
 
 2 Fix
 =====
@@ -65,12 +67,13 @@ without overflow therefore still reported the earlier run's figure.
   route stage is no overflow at all. A bad case
   (``tests/cases/route_gate_corridor_reserved.tcl``, run by ``make
   route-gate-cases`` and ``make signoff``) takes nine tenths of Metal2 and
-  Metal4 over 200 um of the east corridor and must stop the stage:
+  Metal4 over 200 um of the east corridor and must stop the stage. In
+  S8 it did:
 
   .. code-block:: text
 
      tests/cases/route_gate_corridor_reserved.tcl: fails as it must: Error:
-       global_route.tcl, 156 global routes overflow by 8935 tracks; see
+       global_route.tcl, 156 global routes overflow by 8788 tracks; see
        build/rlb/route_cases/route_gate_corridor_reserved/congestion_map.txt
 
 After the fix the same part of the east corridor reads, after stage 9:
@@ -88,8 +91,9 @@ After the fix the same part of the east corridor reads, after stage 9:
 Each probe below is one run of the flow from global placement to the end
 of the global route stage, in a scratch copy of the flow, at the seed
 given. Overflow is that after the stage's repairs and incremental routes,
-in tracks, and the slack is setup at the slow corner after repair. The
-same settings gave the same figures at 4 and at 8 threads.
+in tracks, and the slack is setup at the slow corner after repair. Where
+a setting was run at both 4 and 8 threads (seed 1), the figures were the
+same.
 
 =====================================================  =============  ==============  ====================
 Change, each on the one above unless marked probe      Seeds          Overflow        WNS ns
@@ -107,9 +111,8 @@ Corridor tops capped at 10% (S7)                       1 to 5         0, 0, 0, 1
                                                                                       +0.263
 =====================================================  =============  ==============  ====================
 
-The placer's own routability target swelled cells against routes that
-placement still lacked (the clock tree and repairs), and made the
-overflow worse. The flow keeps seed 1. At one seed in five a single
+The placer's own routability target made the overflow worse and was not
+pursued. The flow keeps seed 1. At one seed in five a single
 gcell edge is still a track over, in both cases the same one, where the
 index gap opens into the index channel (1360.8, 1699.2 um). The gate then
 stops the flow.
