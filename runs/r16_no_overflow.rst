@@ -248,7 +248,15 @@ against 2%. The VSS figure is 0.004 points below that of S5 (0.707%).
 6 Not run or not checked
 ========================
 
-- The whole sign-off was not run with ``--release``.
+- After S8, ``signoff run signoff/rlb.toml --release`` was run once on the
+  build folder of S8, in that checkout moved to commit 4ac0023, whose
+  files differ from 8f004ce only in documents. It ended with exit status
+  0 after 15 minutes:
+
+  .. code-block:: text
+
+     PASS  record       19 of 19 items passed, 0 s
+     SIGNOFF PASS rlb: 31 passed; not applicable: frozen, levels, faults
 - The stricter antenna deck of the closing notes (the kit's
   ``antenna.drc`` changed at run time so that a diode joined only by a
   higher metal gives no credit, run by KLayout on one core for 17

@@ -64,7 +64,10 @@ Also to note:
 - The flow's placement seed is 1. At seeds 4 and 5 one gcell edge at the
   mouth of the index gap is a track over, which the gate would stop
   (`runs/r16_no_overflow.rst`, section 3).
-- The whole sign-off was not run with `--release`.
+- The whole sign-off was also run with `--release` on the build of S8,
+  at commit 4ac0023, whose files differ from 8f004ce only in documents.
+  It gave SIGNOFF PASS (31 passed, the record check comparing 19 of 19
+  figures with `runs/signoff.csv`).
 
 ## Targets and results
 
