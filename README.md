@@ -61,9 +61,9 @@ Also to note:
 - The shared read bus per log column of review finding FR-2 was not made,
   since the drain reads both banks of a half in one cycle. The corridors
   were widened, and their tops are held to a tenth of their area in cells.
-- The flow's placement seed is 1. At seeds 4 and 5 one gcell edge at the
-  mouth of the index gap is a track over, which the gate would stop
-  (`runs/r16_no_overflow.rst`, section 3).
+- The flow's placement seed is 1. Of seeds 1 to 5, seed 4 leaves one
+  gcell edge a track over at the mouth of the index gap, which the gate
+  would stop (`runs/r16_no_overflow.rst`, section 3).
 - The whole sign-off was also run with `--release` on the build of S8,
   at commit 4ac0023, whose files differ from 8f004ce only in documents.
   It gave SIGNOFF PASS (31 passed, the record check comparing 19 of 19
