@@ -158,7 +158,8 @@ table completes at once with ``apb_pslverr`` high and changes nothing.
 ====  ============  ======  ============  ==================================================
 Addr  Name          Access  Reset         Fields
 ====  ============  ======  ============  ==================================================
-000   ID            R       0x524C_4201   Block identifier
+000   ID            R       0x524C_4201   Block identifier: 31:8 block code 0x524C42, 7:0
+                                          revision 0x01 (specification, section 15.5)
 004   CTRL          W       0             0 FLUSH, 1 BIST_START. Writing 1 requests the
                                           action, ignored while a flush or BIST is busy
 008   STATUS        R       see fields    0 READY (initialized), 1 FLUSH_BUSY,
