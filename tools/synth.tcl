@@ -64,6 +64,12 @@ set clock_gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 set_dont_touch $clock_gates
 puts "Clock gates kept: [llength $clock_gates]"
 
+# Both tie cells of each revision bit stay, the unused one too, and the
+# bit's constant is not folded into the read logic
+set revision_cells [get_cells -hierarchical -filter "ref_name =~ sg13g2_tie*" *u_revision*]
+set_dont_touch $revision_cells
+puts "Revision cells kept: [llength $revision_cells]"
+
 # ----------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------
