@@ -183,7 +183,7 @@ UNIT_DIR := build/unit
 unit_files_tb_sync_cells := tb/sg13g2_cells.sv rtl/rlb_sync.sv rtl/rlb_reset_sync.sv rtl/rlb_clock_gate.sv
 unit_files_tb_ecc        := rtl/rlb_ecc_enc.sv rtl/rlb_ecc_dec.sv
 unit_files_tb_store_port := rtl/rlb_store_port.sv
-unit_files_tb_apb_regs   := rtl/rlb_sync.sv rtl/rlb_reset_sync.sv rtl/rlb_apb.sv rtl/rlb_regs.sv
+unit_files_tb_apb_regs   := tb/sg13g2_cells.sv rtl/rlb_sync.sv rtl/rlb_reset_sync.sv rtl/rlb_revision.sv rtl/rlb_apb.sv rtl/rlb_regs.sv
 unit_files_tb_bist       := $(SIM_MACROS) rtl/rlb_sram_1p512x64.sv rtl/rlb_sram_2p512x32.sv rtl/rlb_bist_compare.sv rtl/rlb_bist.sv
 UNIT_BENCHES := tb_sync_cells tb_ecc tb_store_port tb_apb_regs tb_bist
 

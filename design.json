@@ -9,6 +9,7 @@
     "rtl/rlb_ecc_enc.sv",
     "rtl/rlb_ecc_dec.sv",
     "rtl/rlb_store_port.sv",
+    "rtl/rlb_revision.sv",
     "rtl/rlb_apb.sv",
     "rtl/rlb_regs.sv",
     "rtl/rlb_bist_compare.sv",

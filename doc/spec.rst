@@ -75,7 +75,9 @@ stays 16. The RTL is frozen from commit b80a90d on, and a later change of it
 needs a reason from a report, a review or a failing test. One change was
 made since, at commit 2b2d190, for the failing store figure. It forwards
 the index writes that land after a store's probe into its compare
-(section 2.1, and finding RF-2 of Pipewort-RLB design review). At freeze the
+(section 2.1, and finding RF-2 of Pipewort-RLB design review). A second
+change, with the reason "metal-only change provision", takes the revision
+bits of ``ID`` from tie cells (section 15.5). At freeze the
 scan-inserted netlist holds 745,312 um2 of standard cells in 31,165
 instances beside 1,803,420 um2 of macros. The outline is set from these
 figures in section 12.1.

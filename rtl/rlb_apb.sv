@@ -24,7 +24,7 @@ module rlb_apb (
   input  logic [31:0] ack_rdata
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h524C_4201;
+  localparam logic [23:0] ID_CODE = 24'h524C42;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -40,6 +40,7 @@ module rlb_apb (
   logic        id_read;
   logic        id_high;
   logic [27:0] read_low;
+  logic [7:0]  revision;
 
   // ----------------------------------------------------------------------
   // Reset and acknowledge synchronizers
@@ -60,6 +61,16 @@ module rlb_apb (
     .rst_n (presetn_sync),
     .d     (ack),
     .q     (ack_sync)
+  );
+
+  // ----------------------------------------------------------------------
+  // Revision of ID
+  // ----------------------------------------------------------------------
+
+  rlb_revision #(
+    .VALUE (8'h01)
+  ) u_revision (
+    .revision (revision)
   );
 
   // ----------------------------------------------------------------------
@@ -115,7 +126,7 @@ module rlb_apb (
             end else if (id_read) begin
               apb_pready <= 1'b1;
               id_high    <= 1'b1;
-              read_low   <= ID_VALUE[27:0];
+              read_low   <= {ID_CODE[19:0], revision};
             end else begin
               state <= WAIT_ACK_LOW;
             end

@@ -659,6 +659,8 @@ module rlb_tb;
     logic [31:0] value;
     case_begin("registers after reset");
     apb_read(ADDR_ID, value);
+    if (value != 32'h524C_4201)
+      fail($sformatf("ID reads %h", value));
     apb_read(ADDR_INTERVAL, value);
     if (value != 256)
       fail($sformatf("INTERVAL resets to %0d", value));
@@ -1660,6 +1662,8 @@ module rlb_tb;
         apb_read(ADDR_ID, value);
         if (u_apb.last_wait > 3)
           fail($sformatf("ID read during rst_n waited %0d pclk cycles", u_apb.last_wait));
+        if (value != 32'h524C_4201)
+          fail($sformatf("ID read during rst_n reads %h", value));
         apb_read(ADDR_STATUS, value);
       end
       begin

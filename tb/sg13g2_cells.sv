@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------
-// sg13g2_cells.sv   Behavioural clock-gate cell for simulation
+// sg13g2_cells.sv   Behavioural kit cells for simulation
 // ----------------------------------------------------------------------
 
 module sg13g2_slgcp_1 (
@@ -17,5 +17,21 @@ module sg13g2_slgcp_1 (
       enable = GATE | SCE;
 
   assign GCLK = CLK & enable;
+
+endmodule
+
+module sg13g2_tiehi (
+  output logic L_HI
+);
+
+  assign L_HI = 1'b1;
+
+endmodule
+
+module sg13g2_tielo (
+  output logic L_LO
+);
+
+  assign L_LO = 1'b0;
 
 endmodule
