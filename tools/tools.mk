@@ -23,10 +23,14 @@ SIGNOFF_SDC_DIR := /opt/signoff
 # ----------------------------------------------------------------------
 # Threads
 # ----------------------------------------------------------------------
-# Every run takes THREADS threads, pinned to CPUS.
+# Every run takes THREADS threads, pinned to as many CPUs at the top of
+# the machine. A layout is repeatable at its thread count, whichever CPUs
+# run it.
 THREADS         ?= 4
-CPUS            ?= 8-11
-PIN             := taskset -c $(CPUS)
+cpus_for         = $(shell n=$$(nproc); t=$(1); echo $$(( n > t ? n - t : 0 ))-$$(( n - 1 )))
+CPUS            ?= $(call cpus_for,$(THREADS))
+PIN              = taskset -c $(CPUS)
+pin_for          = taskset -c $(call cpus_for,$(1))
 
 # ----------------------------------------------------------------------
 # Tools
