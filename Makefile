@@ -15,7 +15,7 @@ MODES       := func shift mbist
 
 .DELETE_ON_ERROR:
 .PHONY: FORCE synth floorplan scan_swap macros pins grid global_place \
-        scan_stitch detail_place place picture ci-flow equivalence \
+        scan_stitch spares detail_place place picture ci-flow equivalence \
         check-floorplan check-floorplan-cases clean-flow
 
 # ----------------------------------------------------------------------
@@ -75,9 +75,10 @@ $(eval $(call layout_stage,5_pins,4_macros,pins,Pins,$(DESIGN).odb))
 $(eval $(call layout_stage,6_grid,5_pins,grid,Power grid,$(DESIGN).odb))
 $(eval $(call layout_stage,7_global_place,6_grid,global_place,Placement,$(DESIGN).odb))
 $(eval $(call layout_stage,8_scan_stitch,7_global_place,scan_stitch,Scan,$(DESIGN).odb))
-$(eval $(call layout_stage,9_detail_place,8_scan_stitch,detail_place,Placement,$(DESIGN).odb))
+$(eval $(call layout_stage,9_spares,8_scan_stitch,spares,Floorplan|Macro placement|Spares,$(DESIGN).odb))
+$(eval $(call layout_stage,10_detail_place,9_spares,detail_place,Placement,$(DESIGN).odb))
 
-PLACED := $(BUILD)/9_detail_place
+PLACED := $(BUILD)/10_detail_place
 
 # ----------------------------------------------------------------------
 # Placement and its picture
@@ -126,7 +127,7 @@ FLOORPLAN_CASES := $(sort $(wildcard tests/cases/check_floorplan_*.tcl))
 
 # The outline on the database after the scan swap, the rest on the
 # placed design
-check_floorplan = STAGE_IN=$(BUILD)/$(if $(filter outline,$(1)),3_scan_swap,9_detail_place)/$(DESIGN).odb \
+check_floorplan = STAGE_IN=$(BUILD)/$(if $(filter outline,$(1)),3_scan_swap,10_detail_place)/$(DESIGN).odb \
   STAGE_DIR=$(PLACED) SDC_FILE=$(SDC_FUNC) CHECK_PART=$(1) \
   SCAN_CHAINS=$(BUILD)/8_scan_stitch/$(DESIGN)_scan_chains.txt \
   $(PIN) $(LAYOUT_CMD) scripts/check_floorplan.tcl
@@ -248,11 +249,11 @@ SIGNOFF_CI    := build/signoff/ci
 CI_FUNCTION   ?= lock,design,bench,coverage,mutants
 
 ci:
-	$(SIGNOFF) run signoff/rlb.toml --only $(CI_FUNCTION) --out $(SIGNOFF_CI)-function -j $(THREADS)
+	$(PIN) $(SIGNOFF) run signoff/rlb.toml --only $(CI_FUNCTION) --out $(SIGNOFF_CI)-function -j $(THREADS)
 	$(MAKE) unit
 	$(MAKE) ci-flow
 	$(MAKE) equivalence
-	$(SIGNOFF) run signoff/rlb.toml --early $(BUILD)/8_scan_stitch/$(DESIGN).def --out $(SIGNOFF_CI)-early -j $(THREADS)
+	$(PIN) $(SIGNOFF) run signoff/rlb.toml --early $(BUILD)/8_scan_stitch/$(DESIGN).def --out $(SIGNOFF_CI)-early -j $(THREADS)
 	$(MAKE) check-floorplan check-floorplan-cases
 
 # ----------------------------------------------------------------------
@@ -392,8 +393,9 @@ export MODEL_SDC_DIR
 
 .PHONY: handoff-views handoff-update abstract-placement abstract-placement-cases liberty-check liberty-check-cases
 
-# Views: abstract, pin order and scan chains in one session, a timing
-# model at each corner in a session of its own, and the copies
+# Views: abstract, pin order and scan chains in one session, the spare
+# list in another, a timing model at each corner in a session of its
+# own, and the copies
 handoff-views:
 	@for file in $(HANDOFF_STAGE)/$(DESIGN).odb $(HANDOFF_STAGE)/$(DESIGN).v $(HANDOFF_STAGE)/$(DESIGN).gds \
 	             $(HANDOFF_STAGE)/$(DESIGN).def $(HANDOFF_CHAINS); do \
@@ -410,6 +412,8 @@ handoff-views:
 	@mkdir -p $(HANDOFF_DIR)/constraints $(HANDOFF_DIR)/spef $(HANDOFF_DIR)/lib $(MODEL_SDC_DIR)
 	SCAN_CHAINS=$(HANDOFF_CHAINS) $(HANDOFF_RUN) scripts/handoff_views.tcl > $(HANDOFF_DIR)/views.log 2>&1 \
 	  || { tail -20 $(HANDOFF_DIR)/views.log; exit 1; }
+	$(HANDOFF_RUN) scripts/handoff_spares.tcl > $(HANDOFF_DIR)/spares.log 2>&1 \
+	  || { tail -20 $(HANDOFF_DIR)/spares.log; exit 1; }
 	@for corner in $(HANDOFF_CORNERS); do \
 	  case $$corner in \
 	    slow) libs="$(call corner_libs,slow)"; spef=$(call corner_spef,slow);; \
@@ -440,7 +444,7 @@ handoff: handoff-views
 # Small views committed under handoff/, which sign-off compares with the
 # built ones ([[rebuilt]] in signoff/rlb.toml)
 HANDOFF_VIEWS := $(DESIGN).lef lib/$(DESIGN)_slow.lib lib/$(DESIGN)_fast.lib $(DESIGN)_scan_chains.txt \
-                 $(DESIGN)_pin_order.txt
+                 $(DESIGN)_pin_order.txt $(DESIGN)_spares.txt
 
 handoff-update:
 	@for view in $(HANDOFF_VIEWS); do \
@@ -539,9 +543,9 @@ export FAST_LIB_FILES RCX_RULES
 # ----------------------------------------------------------------------
 .PHONY: cts global_route detail_route eco finish gds route signoff congestion-map route-gate-cases density-map
 
-$(eval $(call layout_stage,10_cts,9_detail_place,cts,Placement|Clock tree,$(DESIGN).odb))
-$(eval $(call layout_stage,11_global_route,10_cts,global_route,Clock tree|Global routing,$(DESIGN).odb))
-$(eval $(call layout_stage,12_detail_route,11_global_route,detail_route,Clock tree|Detailed routing,$(DESIGN).odb))
+$(eval $(call layout_stage,11_cts,10_detail_place,cts,Placement|Clock tree,$(DESIGN).odb))
+$(eval $(call layout_stage,12_global_route,11_cts,global_route,Clock tree|Global routing,$(DESIGN).odb))
+$(eval $(call layout_stage,13_detail_route,12_global_route,detail_route,Clock tree|Detailed routing,$(DESIGN).odb))
 
 # ----------------------------------------------------------------------
 # Timing ECO
@@ -549,7 +553,7 @@ $(eval $(call layout_stage,12_detail_route,11_global_route,detail_route,Clock tr
 # Sign-off's parasitics of the routed stage at the slow and fast corners,
 # then the ECO on them. The ECO's stamp takes the sum of the SPEFs without
 # their date lines, so it is redone only when their content changes.
-ROUTED         := $(BUILD)/12_detail_route
+ROUTED         := $(BUILD)/13_detail_route
 ECO_PARASITICS := $(BUILD)/eco_parasitics
 ECO_SPEF_SLOW  := $(ECO_PARASITICS)/parasitics/slow_1p08V_125C.spef
 ECO_SPEF_FAST  := $(ECO_PARASITICS)/parasitics/fast_1p32V_m40C.spef
@@ -561,18 +565,18 @@ $(ECO_SPEF_SUM): $(ROUTED)/$(DESIGN).odb
 	  --out $(ECO_PARASITICS) -j $(THREADS)
 	grep -hv '^\*DATE' $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST) | md5sum > $@
 
-$(BUILD)/13_eco/inputs.md5: $(ECO_SPEF_SUM)
+$(BUILD)/14_eco/inputs.md5: $(ECO_SPEF_SUM)
 
-$(eval $(call layout_stage,13_eco,12_detail_route,eco,Placement|Clock tree|Global routing|Detailed routing,$(DESIGN).odb,$(ECO_SPEF_SUM)))
-$(eval $(call layout_stage,14_finish,13_eco,finish,Finish,$(DESIGN).odb))
+$(eval $(call layout_stage,14_eco,13_detail_route,eco,Placement|Clock tree|Global routing|Detailed routing,$(DESIGN).odb,$(ECO_SPEF_SUM)))
+$(eval $(call layout_stage,15_finish,14_eco,finish,Finish,$(DESIGN).odb))
 
-FINISHED := $(BUILD)/14_finish
+FINISHED := $(BUILD)/15_finish
 
 # ----------------------------------------------------------------------
 # Cell density of a stage
 # ----------------------------------------------------------------------
-# make density-map STAGE=9_detail_place DENSITY_BOX="x1 y1 x2 y2" DENSITY_BIN=18
-STAGE       ?= 9_detail_place
+# make density-map STAGE=10_detail_place DENSITY_BOX="x1 y1 x2 y2" DENSITY_BIN=18
+STAGE       ?= 10_detail_place
 DENSITY_BIN ?= 18
 
 density-map:
@@ -590,13 +594,13 @@ density-map:
 # of its own, must stop on overflow.
 ROUTE_CASES := $(sort $(wildcard tests/cases/route_gate_*.tcl))
 
-route-gate-cases: $(BUILD)/10_cts/$(DESIGN).odb
+route-gate-cases: $(BUILD)/11_cts/$(DESIGN).odb
 	@test -n "$(ROUTE_CASES)" || { echo "FAIL route-gate-cases: no case in tests/cases"; exit 1; }
 	@for case in $(ROUTE_CASES); do \
 	  dir=$(BUILD)/route_cases/$$(basename $$case .tcl); rm -rf $$dir; mkdir -p $$dir; \
 	  expect=$$(sed -n 's/^# expect: //p' $$case); \
 	  test -n "$$expect" || { echo "FAIL $$case has no '# expect:' line"; exit 1; }; \
-	  ROUTE_CASE=$$case STAGE_IN=$(BUILD)/10_cts/$(DESIGN).odb STAGE_DIR=$$dir NETLIST=$(SYNTH_DIR)/$(DESIGN).v \
+	  ROUTE_CASE=$$case STAGE_IN=$(BUILD)/11_cts/$(DESIGN).odb STAGE_DIR=$$dir NETLIST=$(SYNTH_DIR)/$(DESIGN).v \
 	    SDC_FILE=$(SDC_FUNC) $(PIN) $(LAYOUT_CMD) flow/global_route.tcl > $$dir/global_route.log 2>&1 \
 	    && { echo "FAIL $$case: the stage passed a damaged route"; exit 1; }; \
 	  match=$$(grep -m1 -E -- "$$expect" $$dir/global_route.log) \
@@ -610,7 +614,7 @@ route-gate-cases: $(BUILD)/10_cts/$(DESIGN).odb
 # Drawn from the global-route stage's DEF, guides and congestion report,
 # which it leaves also when it stops on overflow. The router writes the
 # report only for a route with overflow.
-GROUTED     := $(BUILD)/11_global_route
+GROUTED     := $(BUILD)/12_global_route
 STREAM_TECH := $(PLATFORM_DIR)/sg13g2.lyt
 STREAM_MAP  := $(PLATFORM_DIR)/sg13g2.map
 
@@ -652,13 +656,14 @@ route: finish gds $(FINISHED)/$(DESIGN).png congestion-map
 # the committed ones with them.
 # The layout tool's results depend on its thread count, so the signed-off
 # layout and the committed views are built at SIGNOFF_THREADS, whatever
-# THREADS says. The whole run records its figures in runs/signoff.csv.
+# THREADS says, each run pinned to as many CPUs. The whole run records its
+# figures in runs/signoff.csv.
 SIGNOFF_THREADS := 8
 
 signoff:
 	$(MAKE) clean-flow
 	$(MAKE) route THREADS=$(SIGNOFF_THREADS)
 	status=0; $(MAKE) handoff-views THREADS=$(SIGNOFF_THREADS) || status=1; \
-	  $(SIGNOFF) run signoff/$(DESIGN).toml --record -j $(SIGNOFF_THREADS) || status=1; \
+	  $(call pin_for,$(SIGNOFF_THREADS)) $(SIGNOFF) run signoff/$(DESIGN).toml --record -j $(SIGNOFF_THREADS) || status=1; \
 	  $(MAKE) gate-checks gate-cases check-floorplan check-floorplan-cases route-gate-cases THREADS=$(SIGNOFF_THREADS) || status=1; \
 	  $(MAKE) ir-report ir-report-cases handoff THREADS=$(SIGNOFF_THREADS) || status=1; exit $$status

@@ -311,6 +311,35 @@ set max_fanout         8
 set setup_margin       0.05
 
 # ----------------------------------------------------------------------
+# Spares
+# ----------------------------------------------------------------------
+# One spare group in each cell of a lattice of spare_columns by spare_rows
+# over the die, at the free place nearest the lattice cell's centre, on
+# a spare_step of sites. Each group has two abutting rows, listed from
+# west to east as kind, cell and count. Every input but the flop's clock
+# is held by a tie-low cell of its group, at most spare_tie_fanout inputs
+# each. The flop's clock joins spare_clock, so the tree reaches it.
+set spare_prefix       spare_
+set spare_columns      9
+set spare_rows         6
+set spare_step         10
+set spare_group_rows {
+  {dff sg13g2_sdfrbp_1 1  mux sg13g2_mux2_2 1  xor sg13g2_xor2_1 1  dly sg13g2_dlygate4sd3_1 1
+   ant sg13g2_antennanp 1  lo sg13g2_tielo 1}
+  {buf sg13g2_buf_8 1  aoi sg13g2_a22oi_1 2  nand sg13g2_nand2_2 2  nor sg13g2_nor2_2 2
+   inv sg13g2_inv_2 2  lo sg13g2_tielo 3  hi sg13g2_tiehi 1}
+}
+set spare_tie_fanout   8
+set spare_clock        clk
+set spare_distance     340
+
+# Revision cells of ID, a pair for each bit, placed side by side beside
+# the register that captures the bit
+set revision_pattern   *u_revision.bit_*
+set revision_bits      8
+set revision_value     0x01
+
+# ----------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------
 # The macros' clock pins lead the flops that capture their read data by

@@ -9,14 +9,14 @@ patience = 3
 # Built files
 # ----------------------------------------------------------------------
 # The layout is the finished one. The timing ECO takes sign-off's
-# parasitics of the routed stage, with -D layout=12_detail_route.
+# parasitics of the routed stage, with -D layout=13_detail_route.
 [vars]
-layout = "14_finish"
+layout = "15_finish"
 
 [files]
 synth = "build/rlb/1_synth/rlb.v"
 def   = "build/rlb/$layout/rlb.def"
-gds   = "build/rlb/14_finish/rlb.gds"
+gds   = "build/rlb/15_finish/rlb.gds"
 
 # ----------------------------------------------------------------------
 # Hand-off views
@@ -38,6 +38,10 @@ built     = "build/rlb/handoff/rlb_scan_chains.txt"
 [[rebuilt]]
 committed = "handoff/rlb_pin_order.txt"
 built     = "build/rlb/handoff/rlb_pin_order.txt"
+
+[[rebuilt]]
+committed = "handoff/rlb_spares.txt"
+built     = "build/rlb/handoff/rlb_spares.txt"
 
 # ----------------------------------------------------------------------
 # Macros
