@@ -317,12 +317,261 @@ if {$part eq "placed"} {
   report macros $failures
 
   # ----------------------------------------------------------------------
+  # Spare groups
+  # ----------------------------------------------------------------------
+  # Every group complete, with each spare input held by a tie-low cell of
+  # its own group, the flop's clock on the clock tree of spare_clock and
+  # every spare output open, fixed and kept from repair
+
+  # The port behind a clock pin's net, through the tree's buffers and
+  # inverters
+  proc clock_source {net} {
+    for {set level 0} {$level < 64 && $net ne "NULL"} {incr level} {
+      foreach bterm [$net getBTerms] {
+        return [$bterm getName]
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        return ""
+      }
+      set master [[[$driver getInst] getMaster] getName]
+      if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} {
+        return ""
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return ""
+  }
+
+  set failures {}
+  set planned [dict create]
+  set planned_counts [dict create]
+  foreach row_cells $spare_group_rows {
+    foreach {kind cell count} $row_cells {
+      for {set n 0} {$n < $count} {incr n} {
+        dict incr planned_counts $kind
+        dict set planned [format "%s%d" $kind [expr {[dict get $planned_counts $kind] - 1}]] $cell
+      }
+    }
+  }
+  set members [dict create]
+  foreach inst [$block getInsts] {
+    if {[regexp "^${spare_prefix}(g\[0-9\]+)_(\[a-z\]+\[0-9\]+)\$" [$inst getName] -> group member]} {
+      dict set members $group $member $inst
+    }
+  }
+  set complete {}
+  dict for {group cells} $members {
+    set problems {}
+    dict for {member cell} $planned {
+      if {![dict exists $cells $member]} {
+        lappend problems "no $member"
+      } elseif {[[[dict get $cells $member] getMaster] getName] ne $cell} {
+        lappend problems "$member is [[[dict get $cells $member] getMaster] getName], not $cell"
+      }
+    }
+    dict for {member inst} $cells {
+      if {![dict exists $planned $member]} {
+        lappend problems "$member not in the plan"
+        continue
+      }
+      if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+        lappend problems "$member is not fixed"
+      }
+      if {![$inst isDoNotTouch]} {
+        lappend problems "$member is not kept from repair"
+      }
+      foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
+          continue
+        }
+        set net [$iterm getNet]
+        if {[$mterm getIoType] eq "OUTPUT"} {
+          if {[string match lo* $member]} {
+            set loads [expr {$net eq "NULL" ? 0 : [llength [$net getITerms]] - 1}]
+            if {$loads > $spare_tie_fanout} {
+              lappend problems "$member holds $loads inputs"
+            }
+          } elseif {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
+            lappend problems "$member/[$mterm getName] is connected"
+          }
+          continue
+        }
+        if {[$mterm getName] eq "CLK"} {
+          if {[clock_source $net] ne $spare_clock} {
+            lappend problems "$member/CLK is not on $spare_clock"
+          }
+          continue
+        }
+        set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+        if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne "sg13g2_tielo"
+            || ![string match "${spare_prefix}${group}_lo*" [[$driver getInst] getName]]} {
+          lappend problems "$member/[$mterm getName] is not held low by its group"
+        }
+      }
+    }
+    if {[llength $problems]} {
+      lappend failures "$group: [join [lrange $problems 0 3] {, }]"
+    } else {
+      lappend complete $group
+    }
+  }
+  if {![dict size $members]} {
+    lappend failures "no spare group"
+  }
+  report spare_groups $failures [format "(%d complete of %d, %d cells)" [llength $complete] [dict size $members] \
+    [expr {[llength $complete] * [dict size $planned]}]]
+
+  # Inside the core, clear of the keep-out and of every macro halo, and
+  # within the density caps of the corridor tops
+  set failures {}
+  set halos {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend halos [list [$inst getName] [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+  }
+  set cap_areas [lmap area $corridor_tops {lmap value $area {dbu $value}}]
+  set cap_used  [lrepeat [llength $cap_areas] 0.0]
+  set centres [dict create]
+  dict for {group cells} $members {
+    set x1 {}
+    dict for {member inst} $cells {
+      set box [$inst getBBox]
+      if {$x1 eq {}} {
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+      }
+      set x1 [expr {min($x1, [$box xMin])}]
+      set y1 [expr {min($y1, [$box yMin])}]
+      set x2 [expr {max($x2, [$box xMax])}]
+      set y2 [expr {max($y2, [$box yMax])}]
+      set index 0
+      foreach area $cap_areas {
+        if {[overlaps $box {*}$area]} {
+          lset cap_used $index [expr {[lindex $cap_used $index] + double([$box dx]) * [$box dy]}]
+        }
+        incr index
+      }
+    }
+    if {$x1 < [$core xMin] || $y1 < [$core yMin] || $x2 > [$core xMax] || $y2 > [$core yMax]} {
+      lappend failures "$group leaves the core"
+    }
+    if {$x1 < $keepout_x2 && $x2 > $keepout_x1 && $y1 < $keepout_y2 && $y2 > $keepout_y1} {
+      lappend failures "$group lies in the keep-out"
+    }
+    foreach entry $halos {
+      lassign $entry macro hx1 hy1 hx2 hy2
+      if {$x1 < $hx2 && $x2 > $hx1 && $y1 < $hy2 && $y2 > $hy1} {
+        lappend failures "$group lies in the halo of $macro"
+      }
+    }
+    dict set centres $group [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]]
+  }
+  foreach area $cap_areas used $cap_used {
+    lassign $area x1 y1 x2 y2
+    set share [expr {100.0 * $used / (double($x2 - $x1) * ($y2 - $y1))}]
+    if {$share > $corridor_density} {
+      lappend failures [format "spares take %.1f%% of the corridor top at %.0f %.0f, over its cap of %d%%" \
+        $share [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}] $corridor_density]
+    }
+  }
+  report spare_places $failures
+
+  # No logic cell farther from the centre of a complete group than the
+  # distance of the plan, along x plus along y
+  set failures {}
+  set worst 0.0
+  set worst_cell {}
+  set targets [lmap group $complete {dict get $centres $group}]
+  if {![llength $targets]} {
+    lappend failures "no complete group"
+  } else {
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$master getType] ne "CORE" || [string match ${spare_prefix}* [$inst getName]]} {
+        continue
+      }
+      set box [$inst getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+      set nearest {}
+      foreach target $targets {
+        set distance [expr {abs($x - [lindex $target 0]) + abs($y - [lindex $target 1])}]
+        if {$nearest eq {} || $distance < $nearest} {
+          set nearest $distance
+        }
+      }
+      if {$nearest > $worst} {
+        set worst $nearest
+        set worst_cell [$inst getName]
+      }
+      if {$nearest > $spare_distance * $dbu} {
+        lappend failures [format "%s %.1f um from a complete group" [$inst getName] [expr {$nearest / $dbu}]]
+      }
+    }
+  }
+  report spare_distance $failures [format "(largest %.1f um, at %s, limit %d um)" [expr {$worst / $dbu}] $worst_cell $spare_distance]
+
+  # ----------------------------------------------------------------------
+  # Revision cells
+  # ----------------------------------------------------------------------
+  # A tie-high and a tie-low cell for each bit, abutting in one row,
+  # fixed and kept, with the bit's net on exactly one of them
+  set failures {}
+  set value 0
+  for {set bit 0} {$bit < $revision_bits} {incr bit} {
+    set pair [dict create]
+    foreach inst [$block getInsts] {
+      if {[string match $revision_pattern [$inst getName]] && [regexp {bit_\\?\[([0-9]+)\\?\]} [$inst getName] -> index]
+          && $index == $bit} {
+        dict set pair [[$inst getMaster] getName] $inst
+      }
+    }
+    if {![dict exists $pair sg13g2_tiehi] || ![dict exists $pair sg13g2_tielo] || [dict size $pair] != 2} {
+      lappend failures "bit $bit has cells [dict keys $pair]"
+      continue
+    }
+    set high [dict get $pair sg13g2_tiehi]
+    set low  [dict get $pair sg13g2_tielo]
+    set high_box [$high getBBox]
+    set low_box  [$low getBBox]
+    if {[$high_box yMin] != [$low_box yMin] || [$high_box xMax] != [$low_box xMin]} {
+      lappend failures "bit $bit: [$high getName] and [$low getName] do not abut in one row"
+    }
+    foreach inst [list $high $low] {
+      if {[$inst getPlacementStatus] ni {FIRM LOCKED} || ![$inst isDoNotTouch]} {
+        lappend failures "bit $bit: [$inst getName] is not fixed and kept"
+      }
+    }
+    set driving {}
+    foreach inst [list $high $low] level {1 0} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
+          lappend driving $level
+        }
+      }
+    }
+    if {[llength $driving] != 1} {
+      lappend failures "bit $bit is driven by [llength $driving] tie cells"
+    } else {
+      set value [expr {$value | ([lindex $driving 0] << $bit)}]
+    }
+  }
+  if {$value != $revision_value} {
+    lappend failures [format "revision 0x%02X, not 0x%02X" $value $revision_value]
+  }
+  report revision_cells $failures [format "(revision 0x%02X)" $value]
+
+  # ----------------------------------------------------------------------
   # Scan chains
   # ----------------------------------------------------------------------
-  # Every scan flop in exactly one chain, each chain wired from scan_in to
-  # scan_out in the order of the chain file, on the clock that it names.
-  # Repairs may have put buffers, hold delay cells or inverter pairs
-  # between two links.
+  # Every scan flop but the spares in exactly one chain, each chain wired
+  # from scan_in to scan_out in the order of the chain file, on the clock
+  # that it names. Repairs may have put buffers, hold delay cells or
+  # inverter pairs between two links.
   proc source_net {net} {
     set inversions 0
     while {$net ne "NULL"} {
@@ -359,7 +608,7 @@ if {$part eq "placed"} {
   close $chain_file
 
   foreach inst [$block getInsts] {
-    if {[string match $scan_flop_pattern [[$inst getMaster] getName]]} {
+    if {[string match $scan_flop_pattern [[$inst getMaster] getName]] && ![string match ${spare_prefix}* [$inst getName]]} {
       set name [$inst getName]
       if {![dict exists $listed $name]} {
         lappend failures "$name is in no chain"
