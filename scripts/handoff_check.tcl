@@ -34,6 +34,8 @@ set tech  [ord::get_db_tech]
 set dbu   [$tech getDbUnitsPerMicron]
 set die   [$block getDieArea]
 
+source flow/settings.tcl
+
 # Pin shapes of the database, by pin name
 array set block_shapes {}
 foreach bterm [$block getBTerms] {
@@ -278,7 +280,7 @@ dict for {chain length} $lengths {
 }
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && ![string match ${spare_prefix}* [$inst getName]]} {
     incr scan_flops
     if {![dict exists $listed [$inst getName]]} {
       lappend problems "[$inst getName] is in no chain"
@@ -289,6 +291,64 @@ if {[dict size $listed] != $scan_flops} {
   lappend problems "[dict size $listed] flops listed against $scan_flops scan flops"
 }
 verdict "scan chains" $problems "([dict size $lengths] chains, $scan_flops flops)"
+
+# ----------------------------------------------------------------------
+# Spare list
+# ----------------------------------------------------------------------
+# Every spare cell once, with its cell, place and orientation, and every
+# revision bit with the cell that drives its net
+set problems {}
+set spare_count 0
+if {[catch {read_text $handoff_dir/${design_name}_spares.txt} text]} {
+  lappend problems "could not be read: $text"
+} else {
+  set listed_spares [dict create]
+  set revision_rows 0
+  foreach line [split $text "\n"] {
+    if {[regexp {^spare (\S+) +(\S+) +(\S+) +(\S+) +(\S+) +(\S+)$} $line -> name cell group x y orientation]} {
+      if {[dict exists $listed_spares $name]} {
+        lappend problems "$name is listed twice"
+      }
+      dict set listed_spares $name [list $cell $x $y $orientation]
+    } elseif {[regexp {^revision (\d+) (\S+) (\S+) (\S+) ([01]) (\S+)$} $line -> bit high low net_name value layers]} {
+      incr revision_rows
+      set driver [expr {$value ? $high : $low}]
+      set inst [$block findInst $driver]
+      set net  [$block findNet $net_name]
+      if {$inst eq "NULL" || $net eq "NULL"} {
+        lappend problems "revision bit $bit names $driver or $net_name, which does not exist"
+      } elseif {[[$net getFirstOutput] getInst] ne $inst} {
+        lappend problems "revision bit $bit: $net_name is not driven by $driver"
+      }
+    } elseif {$line ne "" && ![string match "#*" $line]} {
+      lappend problems "unparsed line '$line'"
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {![string match ${spare_prefix}* [$inst getName]]} {
+      continue
+    }
+    incr spare_count
+    set name [$inst getName]
+    if {![dict exists $listed_spares $name]} {
+      lappend problems "$name is not listed"
+      continue
+    }
+    lassign [dict get $listed_spares $name] cell x y orientation
+    lassign [$inst getLocation] inst_x inst_y
+    if {$cell ne [[$inst getMaster] getName] || abs($x * $dbu - $inst_x) > 1 || abs($y * $dbu - $inst_y) > 1
+        || $orientation ne [$inst getOrient]} {
+      lappend problems "$name is listed as $cell at $x $y $orientation"
+    }
+  }
+  if {[dict size $listed_spares] != $spare_count} {
+    lappend problems "[dict size $listed_spares] spares listed against $spare_count in the layout"
+  }
+  if {$revision_rows != $revision_bits} {
+    lappend problems "$revision_rows revision bits listed, not $revision_bits"
+  }
+}
+verdict "spare list" $problems "($spare_count cells)"
 
 set problems {}
 if {[catch {read_text $handoff_dir/ir/ir_report.txt} report]} {
