@@ -185,7 +185,7 @@ FR-4   A mismatch compare placed on the macro data   low       None needed. The 
 =====  ============================================  ========  ========================================  ==============================
 
 4 Review at RTL freeze
-=====================
+======================
 
 The sign-off run at the old outline and the figures of its bench were
 reviewed once more before the outline was set. The findings are listed
@@ -333,3 +333,89 @@ R27 and the sign-off runs S1 to S8. At commit 2b2d190 both models pass (4,332,48
 model, 864,928 of the pipeline model), and at commit b217596 every listed
 testbench run passes on the RTL. The whole sign-off of the release (run S8
 in runs/) runs the testbench, coverage and the mutant check again.
+
+7 Review of the metal-only change provision
+===========================================
+
+Section 15 of the specification, written before any flow change, was
+reviewed from the specification alone. The review worked three metal-only
+fixes: a new flop that delays an enable in the north-west logic strip
+(case 1), a gate in front of a west port's input register (case 2) and
+one more term of the tag compare beside the index row (case 3). On the
+section's own rules the lattice gives 52 groups, and no point of the free
+area lies farther than 323 um from one. Case 2 works, with a group within
+304 um of every place of the west port band and room in the port's input
+budget for a gate and 600 um of new wire. Case 3 works on distance (at
+most 263 um in the index channel) and layers. Case 1 failed on the flop's
+hook-up. The findings, and what was done with each, are listed below.
+
+=====  ============================================  ========  ========================================  ==============================
+Id     Failing case                                  Severity  Fix or reason for none                    Covered by
+=====  ============================================  ========  ========================================  ==============================
+FM-1   Case 1: a new flop in the north-west strip    high      The spare flop's CLK joins the clk        floorplan check
+       has no defined clock. The nearest leaf is               port's net before the clock tree is       (spare_groups), clocks and
+       most often behind a clock gate or on pclk,              built, so every spare flop is a balanced  slack of R28
+       and the new sink loads a leaf driver sized              sink of the free-running tree (section
+       without it.                                             15.4).
+
+FM-2   Case 1: the scan hook-up is left to the fix.  medium    Not made. The spare flops stay off the    floorplan check (scan_chains),
+       Joining a chain changes its order and its               chains, so the chains and their           gate-level scan shift in R28
+       hand-off description, and a flop held in                description are those of the block
+       reset cannot shift.                                     without spares. A fix's flop is not
+                                                               observed by the scan test, which section
+                                                               15.4 states.
+
+FM-3   Case 1: a new short path can miss hold at     medium    A delay cell (dlygate4sd3_1) and an       floorplan check
+       the fast corner, and a long new net ends on             antenna diode (antennanp) were added to   (spare_groups), hand-off spare
+       a small gate input, but a group had no delay            every group, held like the other inputs.  list
+       cell and no diode.                                      A group has 19 cells, 35.04 um wide.
+
+FM-4   The section kept "the fill" as it is while    medium    Section 15.1 now keeps the filler cells,  DRC of R28, integration notes
+       Metal1 to Metal5 change, and left the supply            the Metal1 rails and the supply via       section 10
+       via stacks off the list of fixed shapes.                stacks, and states that the layout has
+                                                               no metal fill.
+
+FM-5   The spares raise the placed area, yet the     medium    Section 15.1 keeps the function, ports,   floorplan check (outline,
+       section called every earlier figure                     registers, outline and timing targets     utilization) and size of R28
+       unchanged, and its share of cell area did               only. The outline is checked before the
+       not follow from section 12.1.                           spares (52.99%), and the placed figures
+                                                               with the spares come from the release
+                                                               run.
+
+FM-6   The revision pairs had no stage, so           medium    The spare stage places the pairs after    floorplan check
+       legalization, a tie-cell repair or a spare              the groups, clear of them, and fixes      (revision_cells) with two bad
+       group could split or cover them.                        them and keeps them from repair. The      cases
+                                                               flow has no tie-cell repair. A Metal2
+                                                               blockage over each pair was not made, as
+                                                               it would take the pins' access.
+
+FM-7   No list gave the spares' places, and nothing  medium    The hand-off spare list gives every       rebuilt check of R28,
+       said which checks a metal change must pass              spare cell and each revision bit's net    +test=directed
+       or read ID in a run.                                    and layers. The integration notes list
+                                                               the checks of a change, and the directed
+                                                               run checks the value of ID.
+
+FM-8   Case 3: the groups of the bank and index      low       Not changed. The capture paths meet       slack of R28
+       channels stand 10 to 13 um from the macros'             timing with the groups in place (setup
+       pin edges, where the capture registers                  +0.685 ns at the slow corner in R28).
+       belong.
+
+FM-9   The section put two groups in each corridor   low       Section 15.3 lists the groups by region.  floorplan check (spare_places)
+       top, where the lattice puts one, and named              Each corridor top holds one group, whose
+       few of the regions.                                     cells take 0.2% of its area.
+
+FM-10  A complete group, a logic cell, the distance  low       Section 15.3 defines them, with the       floorplan check
+       and the tie-break of the nearest place were             distance along x plus y between centres   (spare_distance) with its bad
+       not defined, so a checker could not decide              and across macros, and the step counted   case
+       them.                                                   from the core's west edge.
+
+FM-11  The upper row has 19 inputs but two tie-low   low       Section 15.4 gives the assignment, in     floorplan check (spare_groups)
+       cells of 8, so the assignment had to cross              row order, 8, 8, 8 and 6 inputs on the
+       rows and was not given.                                 four tie-low cells.
+
+FM-12  Case 3: one more compared bit per way takes   low       The section now says the kinds are        hand-off spare list
+       every XOR of the index channel's groups, and            chosen from the mix. No second XOR or
+       the kinds did not follow the netlist's mix              flop was added, since the group would
+       as claimed.                                             need a fifth tie-low cell. The nearest
+                                                               groups stand about 300 um apart.
+=====  ============================================  ========  ========================================  ==============================

@@ -327,8 +327,9 @@ reset.
 ================
 
 ``make handoff`` builds the views below from the finished layout, and
-checks them. The LEF, the two Liberty views, the scan-chain description and
-the pin order file are also committed under ``handoff/``.
+checks them. The LEF, the two Liberty views, the scan-chain description,
+the pin order file and the spare list are also committed under
+``handoff/``.
 
 ===============  ================================================================================
 View             Content
@@ -344,5 +345,69 @@ SPEF             Sign-off's extracted parasitics at the slow (maximum RC) and fa
 SDC              Constraints for the func, shift and mbist modes
 Scan chains      Each chain's clock, scan_in and scan_out ports, length and flop order
 Pin order        Every pin by edge in order along that edge, supply taps included
+Spare list       Every spare cell with its group, place and orientation, and each revision bit's
+                 tie cells, net, value and the layers that land on its pin
 Virus IR report  Drop map of both rails at 1.25 times the virus power, with the hot spots
 ===============  ================================================================================
+
+10 Changes after tape-out
+=========================
+
+10.1 Spares
+-----------
+
+The block carries 52 groups of spare cells on a lattice over its
+standard-cell area, so that a logic fix can be made on metal alone
+(specification, section 15). Every logic cell lies within 340 um, along x
+plus along y, of a complete group. The spares of the block are listed
+below.
+
+================  =============  =====  =================================================
+Kind              Cell           Count  Pins held
+================  =============  =====  =================================================
+Scan flop, reset  sdfrbp_1       52     ``CLK`` on the ``clk`` tree, ``RESET_B``, ``D``,
+                                        ``SCD`` and ``SCE`` low
+AND-OR-invert     a22oi_1        104    Inputs low
+NAND2             nand2_2        104    Inputs low
+NOR2              nor2_2         104    Inputs low
+Inverter          inv_2          104    Input low
+2:1 mux           mux2_2         52     Inputs low
+XOR               xor2_1         52     Inputs low
+Strong buffer     buf_8          52     Input low
+Delay             dlygate4sd3_1  52     Input low
+Antenna diode     antennanp      52     Pin on the tie-low net
+Tie-low           tielo          208    Hold the inputs of their group, eight at most
+Tie-high          tiehi          52     Output open, a constant 1 for a fix
+================  =============  =====  =================================================
+
+Outputs of the spares are unconnected, and the spare flops are held in
+reset and are on no scan chain, so the spares take no part in the
+function, in the scan test or in the timing. Their clock pins add to the
+clock power (0.84 mW in the sign-off power of the layout that made these
+views). The spare list in ``handoff/`` gives each cell's place.
+
+10.2 Revision bits
+------------------
+
+``ID`` bits 7:0 give the revision, 0x01 in this release. Each bit's net
+is joined to one cell of a tie-high and tie-low pair that abuts in one
+row near the APB registers, and the other cell's output is open. A bit is
+set by moving the end of its net from one cell's output pin to the
+other's, 1.92 um away, on Metal1 or Metal2. The spare list gives each
+bit's pair, its net, its value and the layers of the wire that lands on
+the pin. The RTL's ``VALUE`` of ``rlb_revision`` is set to match, so that
+the RTL and the changed layout stay equal.
+
+10.3 Metal-only changes
+-----------------------
+
+A metal-only change may touch the signal wiring on Metal1 to Metal5 and
+the vias Via1 to Via4. It keeps every cell and filler in its place, the
+Metal1 rails and their via stacks, the Metal5 supply straps, TopVia1, the
+TopMetal1 straps and the ten taps, so the LEF, the tap places and the
+chip's grid stay valid. A changed block passes again the equivalence and
+RTL checks against the changed RTL, the testbench on the netlist, timing
+in every mode at both corners, DRC, LVS and antenna checks, and the
+gate-level scan shift, reset-state and memory BIST checks, and its
+timing views and spare list are written again.
+

@@ -1022,99 +1022,146 @@ A fault found after tape-out is mended by changing metal masks alone, with
 the base layers (wells, diffusion, poly, contacts) as they are. The block
 therefore carries spare cells in groups over the whole standard-cell area,
 and the revision field of ``ID`` comes from cells whose outputs are chosen
-by metal. The function, the ports, the registers and every figure of the
-preceding sections are unchanged by the provision.
+by metal. The function, the ports, the registers, the outline and the
+timing targets of the preceding sections are unchanged by the provision.
+The spares add cells to the placed area, and the figures of the released
+layout give their share.
 
 A metal-only change may touch the signal wiring on Metal1 to Metal5 and
-the vias Via1 to Via4 between them. It leaves the cells, the fill, the
-Metal1 rails, the Metal5 supply straps, TopVia1, the TopMetal1 straps and
-the supply taps as they are, so that the grid of section 13 and the taps
-of the integration notes stay valid.
+the vias Via1 to Via4 between them. It leaves every cell in its place,
+the filler cells included, and keeps the Metal1 rails, the supply via
+stacks, the Metal5 supply straps, TopVia1, the TopMetal1 straps and the
+supply taps as they are, so that the grid of section 13 and the taps of
+the integration notes stay valid. The layout has no metal fill.
 
 15.2 Spare groups
 -----------------
 
-The kinds of a group follow the cells that synthesis uses in this
-netlist: 26% of its cells are flops, 17% AND-OR-invert gates
+The kinds of a group are chosen from the cells that synthesis uses in
+this netlist, where 26% of the cells are flops, 17% AND-OR-invert gates
 (``sg13g2_a22oi``), 14% XOR and XNOR gates, 12% inverters, 6% NAND2 and
 3% NOR2 gates. A logic fix most often needs a state bit, a gate or two
-and an inversion, and a long new net needs a strong driver. Each group
-holds the cells below.
+and an inversion, a long new net needs a strong driver and a diode, and a
+new short path may need a delay for hold. Each group holds the cells
+below.
 
-=================  =====  ===========  ===============================================
-Kind               Count  Cell         Use in a fix
-=================  =====  ===========  ===============================================
-Scan flop, reset   1      sdfrbp_1     A state bit, of the same cell as every other
-                                       flop, so that it can join a scan chain
-AND-OR-invert      2      a22oi_1      The most used gate; an AOI21 or a NAND2 with
-                                       inputs tied
-NAND2              2      nand2_2      Gating and decode terms
-NOR2               2      nor2_2       Gating and decode terms
-Inverter           2      inv_2        Polarity and XNOR with the XOR
-2:1 mux            1      mux2_2       A select or a hold path of a register
-XOR                1      xor2_1       Parity, compare and count terms
-Strong buffer      1      buf_8        A new net across a region, or a new fanout
-Tie-low            4      tielo        Hold the inputs of the group (section 15.4)
-Tie-high           1      tiehi        A spare constant 1 for a fix
-=================  =====  ===========  ===============================================
+=================  =====  ================  ==========================================
+Kind               Count  Cell              Use in a fix
+=================  =====  ================  ==========================================
+Scan flop, reset   1      sdfrbp_1          A state bit, of the cell of every other
+                                            flop
+AND-OR-invert      2      a22oi_1           The most used gate, or an AOI21 or a NAND2
+                                            with inputs tied
+NAND2              2      nand2_2           Gating and decode terms
+NOR2               2      nor2_2            Gating and decode terms
+Inverter           2      inv_2             Polarity, and XNOR with the XOR
+2:1 mux            1      mux2_2            A select or a hold path of a register
+XOR                1      xor2_1            Parity, compare and count terms
+Strong buffer      1      buf_8             A new net across a region, or a new fanout
+Delay              1      dlygate4sd3_1     Hold repair of a new short path
+Antenna diode      1      antennanp         A diode for a long new net
+Tie-low            4      tielo             Hold the inputs of the group (section 15.4)
+Tie-high           1      tiehi             A spare constant 1 for a fix
+=================  =====  ================  ==========================================
 
-All cells are the kit's ``sg13g2_`` cells. A group has 17 cells in two
-abutting rows, 33.12 um wide and 7.56 um tall, with an area of
-243.13 um2. The lower row holds the flop, the mux, the XOR and two
-tie-low cells, the upper row the buffer, the gates, the inverters, two
-tie-low cells and the tie-high cell. The block holds 52 groups, 884
-cells and 12,643 um2, which is 2.0% of the about 44,800 placed cells of
-the block with the spares and 1.5% of its cell area.
+All cells are the kit's ``sg13g2_`` cells. A group has 19 cells in two
+abutting rows, each 35.04 um wide, so its footprint is 35.04 um by
+7.56 um and its cell area 264.90 um2. The lower row holds, from west to
+east, the flop, the mux, the XOR, the delay, the diode and one tie-low
+cell, the upper row the buffer, the AND-OR-invert, NAND2, NOR2 and
+inverter pairs, three tie-low cells and the tie-high cell. The block
+holds 52 groups, 988 cells and 13,775 um2 of cell area.
 
-Spare cells are named ``spare_g<NN>_<kind><n>`` (group ``NN`` from 00,
-``kind`` one of ``dff``, ``aoi``, ``nand``, ``nor``, ``inv``, ``mux``,
-``xor``, ``buf``, ``lo``, ``hi``), and the nets that hold their inputs
-``spare_g<NN>_lo<n>``. A query for ``spare_*`` finds all of them.
+Spare cells are named ``spare_g<NN>_<kind><n>``, with the group ``NN``
+counted from 00 over the lattice from south to north and in each lattice
+row from west to east, ``kind`` one of ``dff``, ``aoi``, ``nand``,
+``nor``, ``inv``, ``mux``, ``xor``, ``buf``, ``dly``, ``ant``, ``lo`` and
+``hi``, and ``n`` counted from 0 within the group. The nets that hold
+their inputs are ``spare_g<NN>_tie<n>``, named apart from the cells as a
+netlist needs. A query for ``spare_*`` finds all of them, and the
+hand-off spare list gives each cell's place.
 
 15.3 Grid
 ---------
 
 The groups stand on a lattice of 9 columns by 6 rows over the die, each
 lattice cell a ninth of the die's width (296 um) by a sixth of its height
-(340.83 um). In each lattice cell, the group takes the free place nearest
-the lattice cell's centre. A place is free if the group's footprint lies
-inside the core and inside the lattice cell, on the rows and on a
-10-site step, and overlaps neither the keep-out nor any macro with its
-10 um halo. A lattice cell with no free place gets no group: the two
-lattice cells over the keep-out's middle have none, so 52 of the 54 get
-a group. The places follow from the die size, the core, the keep-out and
-the macro places in the flow's settings alone.
+(340.83 um). A place is free if the group's footprint lies inside the
+core and inside the lattice cell, stands on the rows with its west edge
+a whole multiple of 10 sites from the core's west edge, and overlaps
+neither the keep-out nor any macro with its 10 um halo. In each lattice
+cell the group takes the free place whose centre lies nearest the
+lattice cell's centre in a straight line, the first found from the south
+and then from the west on a tie. A lattice cell with no free place gets
+no group. The two lattice cells over the middle of the keep-out have
+none, so 52 of the 54 get a group. The places follow from the die size,
+the core, the keep-out and the macro places in the flow's settings
+alone. The groups fall in the regions below.
 
-The groups so fall in the logic strips, the bank channels, the 20 um
-strips between the banks of a column, the corridors and the strip south
-of the keep-out. Two groups stand in each corridor top under its density
-cap of 10% (section 12.4): their cells take 0.4% of the cap's area.
+=========================================  ======
+Region                                     Groups
+=========================================  ======
+Bank channels, three in each of four       12
+Strips between the banks of a column       6
+Corridors below their tops                 4
+Corridor tops                              2
+Strip south of the keep-out                1
+Logic strip                                9
+Beside the index row, west and east        8
+Index channel                              4
+Gap between the index columns              2
+North strip                                4
+=========================================  ======
 
-No logic cell's centre lies farther than 340 um, measured along x plus
-along y, from the centre of a complete group. The lattice gives at most
-323 um over the free area, sampled every 6 um, just south of index
-way 0.
+Each corridor top holds one group under its density cap of 10%
+(section 12.4), whose cells take 0.2% of the cap's area. In the bank and
+index channels the nearest free place lies at the halo of the macros
+whose pins face the lattice cell's centre, 10 um from their pin edge.
 
-The groups are placed after global placement, before the cells are
+A group is complete while it holds all 19 cells of its kind and place,
+each input held as section 15.4 gives and each output open. Every
+standard cell of the block other than a spare or a filler is a logic
+cell. No logic cell's centre lies farther than 340 um from the centre of
+a complete group, measured along x plus along y and across any macro.
+The lattice gives at most 323 um over the free area, sampled every 6 um,
+just south of index way 0. A group whose cells a fix takes no longer
+counts, so the distance holds for the released layout only.
+
+The groups are placed after global placement, before the other cells are
 legalized, and are fixed there, so that legalization and every later
-repair leave them in their places and no repair resizes or removes them.
+repair leave them in their places. Every spare cell and net is kept from
+repair, so no repair resizes, buffers or removes them.
 
 15.4 Held pins
 --------------
 
-Every input of a spare cell is held low by a tie-low cell of its own
-group, at most eight inputs a tie-low cell (the kit's fanout limit).
-Outputs are left unconnected. So every gate output stands still, nothing
-in a group switches, and no spare input floats.
+Every input of a spare cell but the flop's clock is held low by a
+tie-low cell of its own group. The inputs are taken in the order of the
+rows, eight to a tie-low cell (the kit's fanout limit of the tie cells),
+as listed below. Outputs are left unconnected. So every gate output
+stands still, nothing in a group switches, and no spare input floats.
 
-The spare flop's ``CLK``, ``D``, ``SCD`` and ``SCE`` are held low and its
-``RESET_B`` is held low too, so that the flop is in reset with ``Q`` at 0
-from power-up, and is neither a clock tree sink nor on a scan chain. The
-clock is held rather than joined to a clock net, so that the tree, its
-skew and the clock power are those of the block without spares. A fix
-that uses the flop reconnects ``CLK`` to a leaf net of the clock tree
-nearby, ``RESET_B`` to the reset of its domain or to the group's tie-high
-cell, and its ``SCD`` and ``SCE`` into a scan chain or leaves them low.
+==========  ==========================================================  ======
+Tie-low     Inputs held                                                 Inputs
+==========  ==========================================================  ======
+lo0         Flop ``D``, ``SCD``, ``SCE`` and ``RESET_B``, mux ``A0``,   8
+            ``A1`` and ``S``, XOR ``A``
+lo1         XOR ``B``, delay, diode, buffer, first AND-OR-invert        8
+lo2         Second AND-OR-invert, both NAND2                            8
+lo3         Both NOR2, both inverters                                   6
+==========  ==========================================================  ======
+
+The spare flop's ``CLK`` is joined to the ``clk`` port's net before the
+clock tree is built, so that each spare flop is a sink of the
+free-running ``clk`` tree, balanced with the others. Its ``RESET_B`` is
+held low, so the flop stays in reset with ``Q`` at 0 and nothing behind
+its clock pin switches. Its ``D``, ``SCD`` and ``SCE`` are held low, and
+it is on no scan chain, so the chains and their hand-off description are
+those of the block without spares. A fix that uses the flop joins
+``RESET_B`` to the reset of the ``clk`` domain or to the group's
+tie-high cell and ``D`` to its data. Its capture is then not observed by
+the scan test. A fix in the ``pclk`` domain moves ``CLK`` to a ``pclk``
+leaf net.
 
 15.5 Revision cells
 -------------------
@@ -1122,15 +1169,19 @@ cell, and its ``SCD`` and ``SCE`` into a scan chain or leaves them low.
 ``ID`` reads 0x524C_4201: bits 31:8 are the block code 0x524C42 and bits
 7:0 the revision, 0x01. Each revision bit comes from its own pair of a
 tie-high and a tie-low cell, instantiated in the RTL by the wrapper
-``rlb_revision`` inside ``rlb_apb`` (instance ``u_apb.u_revision``), and
-kept by synthesis and by the flow. The bit's net is joined to the
-tie-high cell for a 1 and to the tie-low cell for a 0, and the other
-cell's output is unconnected. The pairs are named ``rev_hi`` and
-``rev_lo`` inside the wrapper's block ``bit_<k>`` for bit ``k``, and a
-query for ``*u_revision*`` finds all sixteen.
+``rlb_revision`` inside ``rlb_apb`` (instance ``u_apb.u_revision``,
+parameter ``VALUE``), and kept by synthesis and by the flow. The bit's
+net is joined to the tie-high cell for a 1 and to the tie-low cell for a
+0, and the other cell's output is unconnected. The pairs are named
+``rev_hi`` and ``rev_lo`` inside the wrapper's block ``bit_[k]`` for bit
+``k``, and a query for ``*u_revision*`` finds all sixteen.
 
-Each pair is placed side by side in one row, the tie-high cell to the
-west, beside the register that captures its bit for the read, and fixed
-there. The two output pins then lie 1.92 um apart on Metal1, so a bit is
-changed by moving the end of its net from one pin to the other on Metal1
-or Metal2 alone.
+The spare stage places each pair after the groups, side by side in one
+row with the tie-high cell to the west, at the free place nearest the
+register that the bit reaches first, and fixes it there. The flow has no
+tie-cell repair, so the pairs stay as placed. The two output pins then
+lie 1.92 um apart on Metal1, and a bit is changed by moving the end of
+its net from one pin to the other on Metal1 or Metal2. A route that
+passes over the unused pin on Metal2 is moved with it. A change of the
+revision also sets ``VALUE`` in the RTL, so that the RTL and the changed
+layout stay equal.

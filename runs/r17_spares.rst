@@ -1,0 +1,162 @@
+.. ======================================================================
+.. r17_spares.rst   Spare groups and revision cells, release 1.2
+.. ======================================================================
+
+==================================================
+R28 and S9: spare groups and revision cells
+==================================================
+
+1 Change
+========
+
+Release 1.2 adds the metal-only change provision of section 15 of the
+specification. The revision bits of ``ID`` come from eight tie-high and
+tie-low pairs in ``rlb_revision``, which synthesis keeps, and the stage
+``9_spares`` (``flow/spares.tcl``) places 52 spare groups of 19 cells on
+the 9 by 6 lattice and the eight revision pairs, after scan stitching and
+before the legal placement. The later stages are renumbered 10 to 15. The
+spare flops' clock pins join ``clk`` ahead of the clock tree, so the tree
+reaches them. Every spare cell and net is fixed and kept from repair.
+
+R28 is the first layout of the flow with the provision, at 8 threads,
+built stage by stage in the working copy. It was judged with sign-off's
+logic, timing and layout groups (``--only logic,timing,layout``), the
+gate-level checks, the floorplan check and ``make handoff``. DRC, LVS and
+the function group were left to S9.
+
+2 Spares in the layout
+======================
+
+The spare stage and the floorplan check of R28 report the following.
+
+.. code-block:: text
+
+   spare group footprint: 35.04 x 7.56 um
+   lattice cell 4,1: no free place
+   lattice cell 4,2: no free place
+   spare groups: 52, cells 988, area 13774.92 um2
+   PASS spare_groups (52 complete of 52, 988 cells)
+   PASS spare_places
+   PASS spare_distance (largest 318.4 um, at u_drain.buffer\[112\]$_DFF_P_, limit 340 um)
+   PASS revision_cells (revision 0x01)
+   PASS scan_chains (8094 flops)
+
+The block holds 45,871 placed cells besides the fillers (S8: 43,912), so
+the 988 spare cells are 2.2% of them. Their 13,775 um2 are 1.6% of the
+cell area of 886,764 um2 (S8: 869,390 um2). The placed utilization is
+54.7% at the legal placement and 50.1% in sign-off's reading of the
+routed layout (S8: 49.8%). The outline check, which reads the design
+before the spares, gives 52.99%.
+
+The seven bad cases of the new items fail as they must:
+
+.. code-block:: text
+
+   check_floorplan_revision_flipped.tcl: FAIL revision_cells: 1 found (revision 0x03)
+   check_floorplan_revision_split.tcl: FAIL revision_cells: 1 found (revision 0x01)
+   check_floorplan_spare_cell_removed.tcl: FAIL spare_groups: 1 found (51 complete of 52, 969 cells)
+   check_floorplan_spare_groups_missing.tcl: FAIL spare_distance: 1960 found (largest 824.4 um, ...)
+   check_floorplan_spare_in_halo.tcl: FAIL spare_places: 1 found
+   check_floorplan_spare_in_keepout.tcl: FAIL spare_places: 1 found
+   check_floorplan_spare_input_open.tcl: FAIL spare_groups: 1 found (51 complete of 52, 969 cells)
+
+The hand-off read-back of the spare list was run once by hand on a copy
+with one coordinate changed and one revision row removed, and failed as
+it must (``FAIL spare list: spare_g07_nor1 is listed as sg13g2_nor2_2 at
+9.6 215.46 MX and 1 more``).
+
+The first try named each tie-low net as its cell (``spare_g00_lo0``).
+Sign-off's extraction then found no parasitics on all 208 such nets, and
+a netlist with a net and a cell of one name does not compile. The nets
+are now ``spare_g<NN>_tie<n>``.
+
+3 Timing against S8
+===================
+
+Global routing of R28 ends with no overflow at the flow's seed. The worst
+slack of each mode and corner in sign-off's analysis is listed below
+against S8 (ns).
+
+=====  ======  ===========  ===========  ======  ==========  ==========  ======
+Mode   Corner  Setup S8     Setup R28    Change  Hold S8     Hold R28    Change
+=====  ======  ===========  ===========  ======  ==========  ==========  ======
+func   slow    +0.552       +0.685       +0.133  +0.269      +0.175      -0.094
+func   typ     +1.951       +2.149       +0.198  +0.151      +0.100      -0.051
+func   fast    +2.618       +2.779       +0.161  +0.072      +0.048      -0.024
+shift  slow    +2.888       +2.167       -0.721  +0.269      +0.175      -0.094
+shift  typ     +4.999       +4.517       -0.482  +0.151      +0.100      -0.051
+shift  fast    +6.219       +5.895       -0.323  +0.072      +0.048      -0.024
+mbist  slow    +0.552       +0.685       +0.133  +0.269      +0.175      -0.094
+mbist  typ     +1.951       +2.149       +0.198  +0.151      +0.100      -0.051
+mbist  fast    +2.618       +2.779       +0.161  +0.072      +0.048      -0.024
+=====  ======  ===========  ===========  ======  ==========  ==========  ======
+
+Two losses exceed 50 ps. The worst shift-mode path is the recovery check
+of the asynchronous reset, from ``rst_n`` through the test-mode reset
+mux and the reset net's buffer tree, which repair builds from buffers of
+fanout 8. With the spare groups in place the tree was built anew, and its
+farthest branch now reaches a read register of a bank channel
+(``u_log.read_latched[3]``) through 22 buffers, arriving at 5.92 ns
+against a bound of 8.33 ns less 0.25 ns of recovery time. S8's worst
+branch reached ``u_chk_port.signature[10]`` through 17 buffers at
+5.15 ns. The loss is that of the reset tree's depth, and 2.17 ns
+remain.
+
+.. code-block:: text
+
+   Startpoint: rst_n (input port)
+   Endpoint: u_log.read_latched[3]$_DFF_PP0_
+        5   42.4669    0.1477    0.2622    5.9155 ^ rebuffer10003/X (sg13g2_buf_2)
+                       0.1479    0.0045    5.9200 ^ u_log.read_latched[3]$_DFF_PP0_/RESET_B (sg13g2_sdfrbpq_1)
+                                 8.3330    8.3330   max_delay
+                                -0.2462    8.0868   library recovery time
+                                           2.1668   slack (MET)
+
+At the slow and typical corners the worst hold path is now a west input
+port into the lead port's registers (``core_lead_data[35]`` into
+``u_lead_port.out_data[35]``, +0.175 ns at the slow corner), where S8's
+was a path between two queue registers of the log (+0.269 ns). The port's
+budget is taken from the clock arrival at a reference register, and the
+tree built with the 52 spare flops as further sinks moved that arrival
+against the port registers' (clock skew 0.196 ns against 0.178, port
+skew 0.066 ns against 0.093). The fast corner, where hold binds, lost
+24 ps. Setup in func and mbist gained 133 ps at the slow corner.
+
+The spare flops' clock pins add 0.84 mW of clock power (12.86 mW against
+12.02), and sign-off's power of the layout is 90.40 mW (S8: 89.31). The
+virus IR report gives 0.443% on VDD and 0.554% on VSS at the fast corner
+and 114.03 mW, 0.692% at 1.25 times that power (S8: 0.551% on VDD and
+0.703% on VSS at 1.25 times 112.72 mW).
+
+4 Hand-off views
+================
+
+The views of R28 were compared with those of release 1.1.
+
+- ``rlb.lef``: with the ``ANTENNA`` lines left out the two files are
+  equal, so the outline, every pin shape, the ten taps and the
+  obstructions are those of 1.1. The pins' antenna figures follow the
+  routes at the pins and differ (542 partial metal areas against 541).
+- ``rlb_pin_order.txt``: equal.
+- ``rlb_slow.lib``, ``rlb_fast.lib``: the same 549 pins, buses, 1,012
+  arcs and their timing types in the same order. The figures come from the
+  new layout, and the timing model check finds them within 0.28% (slow)
+  and 0.54% (fast) of the block.
+- ``rlb_scan_chains.txt``: the chains hold the same 8,094 flops in 8
+  chains, in an order that follows the new placement.
+- ``rlb_spares.txt``: new.
+
+5 Release run S9
+================
+
+To be filled in from ``make signoff`` in a clean checkout.
+
+6 Not run
+=========
+
+- The stricter antenna deck of the closing notes was not run on the GDS
+  of R28 or S9.
+- No metal-only change was made on the layout. The three cases of the
+  review were worked on paper from the specification (design review,
+  section 7).
+- The seeds 2 to 5 were not run with the spares.
