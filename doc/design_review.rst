@@ -329,9 +329,9 @@ A run named by its plusargs is a run of the self-checking testbench. The
 interval model and the pipeline model are the two Murphi models run by
 ``make model``. The congestion report and the IR report come from the flow
 runs recorded in runs/. The congestion rows rest on the layout runs R1 to
-R27 and the sign-off runs S1 to S8. At commit 2b2d190 both models pass (4,332,486 states of the interval
+R28 and the sign-off runs S1 to S9. At commit 2b2d190 both models pass (4,332,486 states of the interval
 model, 864,928 of the pipeline model), and at commit b217596 every listed
-testbench run passes on the RTL. The whole sign-off of the release (run S8
+testbench run passes on the RTL. The whole sign-off of the release (run S9
 in runs/) runs the testbench, coverage and the mutant check again.
 
 7 Review of the metal-only change provision
@@ -354,12 +354,12 @@ Id     Failing case                                  Severity  Fix or reason for
 =====  ============================================  ========  ========================================  ==============================
 FM-1   Case 1: a new flop in the north-west strip    high      The spare flop's CLK joins the clk        floorplan check
        has no defined clock. The nearest leaf is               port's net before the clock tree is       (spare_groups), clocks and
-       most often behind a clock gate or on pclk,              built, so every spare flop is a balanced  slack of R28
+       most often behind a clock gate or on pclk,              built, so every spare flop is a balanced  slack of S9
        and the new sink loads a leaf driver sized              sink of the free-running tree (section
        without it.                                             15.4).
 
 FM-2   Case 1: the scan hook-up is left to the fix.  medium    Not made. The spare flops stay off the    floorplan check (scan_chains),
-       Joining a chain changes its order and its               chains, so the chains and their           gate-level scan shift in R28
+       Joining a chain changes its order and its               chains, so the chains and their           gate-level scan shift in S9
        hand-off description, and a flop held in                description are those of the block
        reset cannot shift.                                     without spares. A fix's flop is not
                                                                observed by the scan test, which section
@@ -370,13 +370,13 @@ FM-3   Case 1: a new short path can miss hold at     medium    A delay cell (dly
        a small gate input, but a group had no delay            every group, held like the other inputs.  list
        cell and no diode.                                      A group has 19 cells, 35.04 um wide.
 
-FM-4   The section kept "the fill" as it is while    medium    Section 15.1 now keeps the filler cells,  DRC of R28, integration notes
+FM-4   The section kept "the fill" as it is while    medium    Section 15.1 now keeps the filler cells,  DRC of S9, integration notes
        Metal1 to Metal5 change, and left the supply            the Metal1 rails and the supply via       section 10
        via stacks off the list of fixed shapes.                stacks, and states that the layout has
                                                                no metal fill.
 
 FM-5   The spares raise the placed area, yet the     medium    Section 15.1 keeps the function, ports,   floorplan check (outline,
-       section called every earlier figure                     registers, outline and timing targets     utilization) and size of R28
+       section called every earlier figure                     registers, outline and timing targets     utilization) and size of S9
        unchanged, and its share of cell area did               only. The outline is checked before the
        not follow from section 12.1.                           spares (52.99%), and the placed figures
                                                                with the spares come from the release
@@ -389,15 +389,15 @@ FM-6   The revision pairs had no stage, so           medium    The spare stage p
                                                                blockage over each pair was not made, as
                                                                it would take the pins' access.
 
-FM-7   No list gave the spares' places, and nothing  medium    The hand-off spare list gives every       rebuilt check of R28,
+FM-7   No list gave the spares' places, and nothing  medium    The hand-off spare list gives every       rebuilt check of S9,
        said which checks a metal change must pass              spare cell and each revision bit's net    +test=directed
        or read ID in a run.                                    and layers. The integration notes list
                                                                the checks of a change, and the directed
                                                                run checks the value of ID.
 
-FM-8   Case 3: the groups of the bank and index      low       Not changed. The capture paths meet       slack of R28
+FM-8   Case 3: the groups of the bank and index      low       Not changed. The capture paths meet       slack of S9
        channels stand 10 to 13 um from the macros'             timing with the groups in place (setup
-       pin edges, where the capture registers                  +0.685 ns at the slow corner in R28).
+       pin edges, where the capture registers                  +0.685 ns at the slow corner in S9).
        belong.
 
 FM-9   The section put two groups in each corridor   low       Section 15.3 lists the groups by region.  floorplan check (spare_places)

@@ -145,16 +145,16 @@ the chip's own drop from the pads to the taps. The virus IR report takes
 each instance's power at the slow, typical and fast corners and judges the
 fast corner (1.32 V), whose drop is the largest share of its supply. The
 block's figures under the virus are given below, from the report on the
-released layout (Pipewort-RLB layout runs, run S8).
+released layout (Pipewort-RLB layout runs, run S9).
 
 ====================================  ==================  ==================
 Figure                                VDD                 VSS
 ====================================  ==================  ==================
-Virus power, typical corner           89.15 mW            89.15 mW
-Virus power, fast corner              112.72 mW           112.72 mW
-Rail current, fast corner             85.39 mA            85.39 mA
-Worst drop at 1x, fast corner         5.82 mV (0.441%)    7.43 mV (0.563%)
-Worst drop at 1.25x, fast corner      7.27 mV (0.551%)    9.28 mV (0.703%)
+Virus power, typical corner           90.26 mW            90.26 mW
+Virus power, fast corner              114.03 mW           114.03 mW
+Rail current, fast corner             86.38 mA            86.38 mA
+Worst drop at 1x, fast corner         5.85 mV (0.443%)    7.31 mV (0.554%)
+Worst drop at 1.25x, fast corner      7.31 mV (0.554%)    9.14 mV (0.693%)
 ====================================  ==================  ==================
 
 The taps share the rail current as below, at the fast corner. The places
@@ -163,16 +163,16 @@ are the centres of the tap pins in block coordinates.
 ====  ================  ==========  ============
 Net   Tap (x, y um)     1x (mA)     1.25x (mA)
 ====  ================  ==========  ============
-VDD   216.4, 1995       19.21       24.01
-VDD   1104.5, 1995      19.16       23.95
-VDD   1992.5, 1995      17.60       22.00
-VDD   882.5, 45         13.77       17.21
-VDD   2214.4, 45        15.67       19.58
-VSS   671.5, 2020       19.46       24.32
-VSS   1559.5, 2020      17.93       22.41
-VSS   2447.6, 2020      14.53       18.16
-VSS   449.6, 20         20.83       26.04
-VSS   1781.5, 20        12.63       15.79
+VDD   216.4, 1995       19.43       24.28
+VDD   1104.5, 1995      19.44       24.31
+VDD   1992.5, 1995      17.82       22.27
+VDD   882.5, 45         13.91       17.38
+VDD   2214.4, 45        15.79       19.73
+VSS   671.5, 2020       19.68       24.60
+VSS   1559.5, 2020      18.20       22.75
+VSS   2447.6, 2020      14.55       18.19
+VSS   449.6, 20         21.06       26.32
+VSS   1781.5, 20        12.90       16.12
 ====  ================  ==========  ============
 
 The chip's budget at the taps must leave the block its measured drop, and
@@ -204,8 +204,8 @@ edge, is listed below. The chip's clock tree allows for it.
 =====  ======================  ======================
 Port   Slow corner (ns)        Fast corner (ns)
 =====  ======================  ======================
-clk    1.91 to 2.29            0.85 to 1.03
-pclk   0.43 to 0.43            0.18 to 0.19
+clk    1.84 to 2.20            0.81 to 0.99
+pclk   0.43 to 0.43            0.19 to 0.19
 =====  ======================  ======================
 
 6.2 Resets
@@ -383,8 +383,8 @@ Tie-high          tiehi          52     Output open, a constant 1 for a fix
 Outputs of the spares are unconnected, and the spare flops are held in
 reset and are on no scan chain, so the spares take no part in the
 function, in the scan test or in the timing. Their clock pins add to the
-clock power (0.84 mW in the sign-off power of the layout that made these
-views). The spare list in ``handoff/`` gives each cell's place.
+clock power (0.84 mW in sign-off's power of run S9, 12.86 mW against
+12.02 mW without spares). The spare list in ``handoff/`` gives each cell's place.
 
 10.2 Revision bits
 ------------------

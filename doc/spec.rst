@@ -847,11 +847,11 @@ Index channel                100.23      Metal3, Metal5  476
 Strip south of the keep-out  100.8       Metal3, Metal5  480
 ===========================  ==========  ==============  ======
 
-In the released layout, 840 nets cross a line 14 um below the keep-out's
+In the released layout, 926 nets cross a line 14 um below the keep-out's
 north edge in the two corridors, nearly all of them the banks' read
-registers and the write bus of each column. They take 61% to 65% of the
-Metal4 tracks and 20% to 26% of the Metal2 tracks there (Pipewort-RLB
-layout runs, run S8). Global placement holds the corridor tops and the
+registers and the write bus of each column. They take 70% to 71% of the
+Metal4 tracks and 23% to 24% of the Metal2 tracks there (Pipewort-RLB
+layout runs, run S9). Global placement holds the corridor tops and the
 keep-out's north corners to a cell density of 10%, the ends of the bank
 channels on the corridors (300 um) to 25% and the gap between the index
 columns to 40%, so that logic of other units that reads the banks stays

@@ -10,7 +10,8 @@ Pipewort-RLB layout runs
 ======
 
 Every run starts from the placed database of the flow
-(``build/rlb/9_detail_place``) at 8 threads. Runs marked *probe* were made
+(``build/rlb/9_detail_place``, ``build/rlb/10_detail_place`` from R28 on,
+where the spare stage came in) at 8 threads. Runs marked *probe* were made
 in a scratch copy of the flow to test one idea at global route, and are
 no results of the flow. The RTL changed between R1 and R6 (8,624 and
 8,065 clock sinks), so R6 compares its two roots on one netlist. R7 is
@@ -113,6 +114,11 @@ S7   make signoff at e36383a,   sign-off         +0.552  0        +0.072   0    
      corridor caps 10%: PASS
 S8   make signoff at 8f004ce,   sign-off         +0.552  0        +0.072   0          0       2,672,810 (50%)
      rebuilt S7: PASS, release
+R28  Spare groups and revision  15_finish        +0.685  0        +0.048   0          n/a     2,690,184 (50%)
+     cells, sign-off's logic,
+     timing and layout groups
+S9   make signoff at 67cdad1,   sign-off         +0.685  0        +0.048   0          0       2,690,184 (50%)
+     spares: PASS, release 1.2
 ===  =========================  ===============  ======  =======  =======  =========  ======  ================
 
 S1 and S2 give sign-off's own figures (slow and fast corners, its
@@ -127,7 +133,8 @@ netlist, routed once with the global route's gates lifted. S3 to S5 give
 sign-off's own figures, as S1 and S2 do, and their area column is the
 cells' area that sign-off reads plus the macros'. R27's probes run from
 global placement to the end of the global route stage, at seeds 1 to 5.
-S6 to S8 give sign-off's figures as S3 to S5 do.
+S6 to S8 give sign-off's figures as S3 to S5 do, and so do R28, from a
+run of sign-off's logic, timing and layout groups without DRC, and S9.
 
 2 Records
 =========
@@ -163,4 +170,6 @@ Record                          Subject
 ``r15_release.rst``             Release 1.0 (S5)
 ``r16_no_overflow.rst``         Global routes without overflow, and release 1.1
                                 (R27, S6 to S8)
+``r17_spares.rst``              Spare groups and revision cells, and release 1.2
+                                (R28, S9)
 ==============================  ==================================================

@@ -124,9 +124,13 @@ skew 0.066 ns against 0.093). The fast corner, where hold binds, lost
 
 The spare flops' clock pins add 0.84 mW of clock power (12.86 mW against
 12.02), and sign-off's power of the layout is 90.40 mW (S8: 89.31). The
-virus IR report gives 0.443% on VDD and 0.554% on VSS at the fast corner
-and 114.03 mW, 0.692% at 1.25 times that power (S8: 0.551% on VDD and
-0.703% on VSS at 1.25 times 112.72 mW).
+virus IR report gives 0.554% on VDD and 0.693% on VSS at the fast corner
+and 1.25 times its 114.03 mW (S8: 0.551% and 0.703% at 1.25 times
+112.72 mW). The routed nets that cross the corridors 14 um below the
+keep-out's north edge number 926 (S8: 840), 767 of them the log's, and
+take 70% and 71% of Metal4 and 24% and 23% of Metal2 in the west and
+east corridors (S8: 61% and 65%, 26% and 20%), as counted by
+``scripts/corridor_nets.py`` on the finished DEF.
 
 4 Hand-off views
 ================
@@ -149,7 +153,54 @@ The views of R28 were compared with those of release 1.1.
 5 Release run S9
 ================
 
-To be filled in from ``make signoff`` in a clean checkout.
+``make signoff`` ran in a clean checkout of commit 67cdad1, with every
+layout stage at 8 threads on 8 CPUs, and gave SIGNOFF PASS with every
+own check passing (exit 0):
+
+.. code-block:: text
+
+   PASS  slack        60 of 60 items passed, 296 s
+   PASS  rebuilt      6 of 6 items passed, 2 s
+   PASS  lvs          11 of 11 items passed, 954 s
+   PASS  drc          3 of 3 items passed, 2465 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS rlb: 30 passed; not applicable: frozen, levels, faults, record
+   PASS spare_groups (52 complete of 52, 988 cells)
+   PASS spare_distance (largest 318.4 um, at u_drain.buffer\[112\]$_DFF_P_, limit 340 um)
+   PASS revision_cells (revision 0x01)
+   PASS spare list (988 cells)
+   PASS ir: both rails within 1.60 % at 1x and 2.00 % at 1.25x, fast corner
+
+Its finished DEF, its hand-off views and every figure of sign-off's
+report equal those of R28, so R28's figures above are S9's. The 24 bad
+cases of the project's checks failed as they must, the seven new ones
+among them. The whole sign-off took about 42 minutes, DRC most of it, and the
+whole ``make signoff`` 56 minutes.
+
+The main figures of S9 are these.
+
+==============================  ====================  ====================
+Figure                          S8 (release 1.1)      S9 (release 1.2)
+==============================  ====================  ====================
+Setup, slow corner              +0.552 ns             +0.685 ns
+Hold, fast corner               +0.072 ns             +0.048 ns
+Shift setup, slow corner        +2.888 ns             +2.167 ns
+Clock skew, port skew           0.178, 0.093 ns       0.196, 0.066 ns
+Placed cells (no fillers)       43,912                45,871
+Cell area                       869,390 um2           886,764 um2
+Spare cells, area               none                  988, 13,775 um2
+Sign-off power                  89.31 mW              90.40 mW
+Sign-off IR, VDD and VSS        0.35%, 0.45%          0.34%, 0.46%
+Virus IR at 1.25x, VDD and VSS  0.551%, 0.703%        0.554%, 0.693%
+Timing models against block     0.31%, 0.63%          0.28%, 0.54%
+Global-route overflow           0                     0
+==============================  ====================  ====================
+
+With the spares the flow's placement seeds 1 to 5 end global routing
+with 0, 1, 0, 0 and 0 tracks over. Seed 2's one edge lies at the west
+side of the gap between the index columns (1296 to 1303.2, 1713.6 to
+1720.8 um), where seed 4 of release 1.1 also left one. Seeds 2 to 5 were
+run in a scratch copy of the flow to the end of global routing only.
 
 6 Not run
 =========
@@ -159,4 +210,4 @@ To be filled in from ``make signoff`` in a clean checkout.
 - No metal-only change was made on the layout. The three cases of the
   review were worked on paper from the specification (design review,
   section 7).
-- The seeds 2 to 5 were not run with the spares.
+- ``signoff run --release`` was not run on S9's build.

@@ -9,8 +9,11 @@ memory over a 64-bit AXI4 write port. A mismatch discards the interval and
 signals rollback. It is one flat block, `rlb`, in IHP SG13G2 at 120 MHz,
 with about 31,000 standard cells, four two-port 512x32 index macros and
 eight single-port 512x64 log macros, on a die of 2664 um by 2044.98 um.
-The specification is `doc/spec.rst`, the ports and registers are in
-`doc/interface.rst`, the reviews of the plan and the design are in
+For a fix after tape-out on metal masks alone, it carries 52 groups of
+spare cells over its standard-cell area and takes the revision bits of
+`ID` from tie cells whose outputs are chosen by metal. The specification
+is `doc/spec.rst`, the ports and registers are in `doc/interface.rst`,
+the reviews of the plan and the design are in
 `doc/design_review.rst` and the chip owner's notes are in
 `doc/integration.rst`.
 
@@ -20,34 +23,49 @@ The picture is the released layout, drawn by `flow/picture.tcl` (`make
 route`) and copied here. The log banks fill the west and east columns, the
 process monitor's keep-out stands south of the die center between the two
 corridors, the index row sits high in the north, and the logic fills the
-strip between them.
+strip between them. The spare groups are not marked in it; their places
+are listed in `handoff/rlb_spares.txt`.
 
 ## Status
 
-Version 1.1. The sign-off command gives **SIGNOFF PASS** (30 checks
+Version 1.2. The sign-off command gives **SIGNOFF PASS** (30 checks
 passed; frozen, levels and faults not applicable; record written) on the
-layout that `make signoff` built in a clean checkout of commit 8f004ce
-(run S8, `runs/r16_no_overflow.rst`). Global routing ends with no
-overflow. Every project check of that run passed: scan shift, reset state
-and memory BIST on the final netlist, the floorplan check, the
-global-route gate's bad case, the virus IR report, the read-back of the
-hand-off views, the abstract placement check and the timing model check,
-each with its bad cases. S8 rebuilt the layout of S7 (commit e36383a)
-exactly, and every figure below comes from S8.
+layout that `make signoff` built in a clean checkout of commit 67cdad1
+(run S9, `runs/r17_spares.rst`). Every project check of that run passed:
+scan shift, reset state and memory BIST on the final netlist with the
+spares in it, the floorplan check with its new spare and revision items,
+the global-route gate's bad case, the virus IR report, the read-back of
+the hand-off views with the spare list, the abstract placement check and
+the timing model check, each with its bad cases. Every figure below
+comes from S9.
 
 Closed: the full-size RTL with its testbench, reference model and protocol
-models; the three modes' constraints; the outline at RTL freeze (53% at the
-floorplan); the flow from synthesis to GDS with its wire RC fitted to
-sign-off's extraction, the timing ECO on sign-off's parasitics as a stage
-of its own and a global-route gate of no overflow; every check of the
-sign-off command; the gate-level scan shift, reset-state and memory BIST
-checks; the floorplan check; the virus IR report with its hot spots before
-and after the grid fix; the hand-off views with the check of the timing
-models against the block and the check of the abstract under the chip's
-grid. `signoff/pending` is empty and has been removed.
+models; the three modes' constraints; the outline at RTL freeze; the flow
+from synthesis to GDS with its wire RC fitted to sign-off's extraction,
+the timing ECO on sign-off's parasitics as a stage of its own and a
+global-route gate of no overflow; the metal-only change provision of
+specification section 15 (52 spare groups of 19 cells placed by their own
+stage, eight revision pairs of `ID` behind the wrapper `rlb_revision`, the
+spare list under `handoff/`, the review of the section in design review
+section 7); every check of the sign-off command; the gate-level scan
+shift, reset-state and memory BIST checks; the floorplan check; the virus
+IR report; the hand-off views with the check of the timing models
+against the block and the check of the abstract under the chip's grid.
+Nothing is pending for sign-off.
 
 Also to note:
 
+- The spares cost the shift mode 0.72 ns of setup slack at the slow
+  corner, on the recovery path of the asynchronous reset, whose buffer
+  tree repair built anew (2.17 ns remain), and 94 ps of hold slack at the
+  slow corner on the west input ports (the fast corner, which binds, lost
+  24 ps). Setup in func and mbist gained 133 ps (`runs/r17_spares.rst`,
+  section 3).
+- The spare flops are held in reset and are on no scan chain, so a fix
+  that uses one is not observed by the scan test. Three other findings of
+  the review were not acted on or only in part: no Metal2 blockage over
+  the revision pairs, channel groups left at the macros' pin edges, and
+  no second XOR in a group (design review, section 7).
 - Five mutants survive: the slot count on rollback and a busy term of the
   log (each proved to change no output, design review section 4), bit 1
   of the rollback wait's count (proved by induction, section 5), an extra
@@ -61,57 +79,59 @@ Also to note:
 - The shared read bus per log column of review finding FR-2 was not made,
   since the drain reads both banks of a half in one cycle. The corridors
   were widened, and their tops are held to a tenth of their area in cells.
-- The flow's placement seed is 1. Of seeds 1 to 5, seed 4 leaves one
-  gcell edge a track over at the mouth of the index gap, which the gate
-  would stop (`runs/r16_no_overflow.rst`, section 3).
-- The whole sign-off was also run with `--release` on the build of S8,
-  at commit 4ac0023, whose files differ from 8f004ce only in documents.
-  It gave SIGNOFF PASS (31 passed, the record check comparing 19 of 19
-  figures with `runs/signoff.csv`).
+- The flow's placement seed is 1. With the spares, seeds 1 to 5 end
+  global routing with 0, 1, 0, 0 and 0 tracks over. Seed 2's one edge
+  lies beside the gap between the index columns, and the gate would stop
+  it (`runs/r17_spares.rst`, section 5).
+- The stricter antenna deck of the closing notes was run on the GDS of
+  release 1.1 only, not on that of S9.
 
 ## Targets and results
 
 Each target of the specification is listed below with its measured figure
-and the run that made it. S8 is the release run of `make signoff` in a
-clean checkout at commit 8f004ce (`runs/r16_no_overflow.rst`).
+and the run that made it. S9 is the release run of `make signoff` in a
+clean checkout at commit 67cdad1 (`runs/r17_spares.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clk setup, slow corner, 5% OCV, 250 ps | >= 0 ns | +0.552 ns (func, mbist) | S8 slack |
-| Hold, slow and fast, 50 ps | >= 0 ns | +0.072 ns (fast, every mode) | S8 slack |
-| pclk 40 MHz, scan shift 20 MHz | >= 0 ns | shift setup +2.888 ns | S8 slack |
-| Port budgets (core 3.3/3.7 ns, AXI 4.2 ns, APB 10 ns) | as specified | met, port skew 0.093 ns | S8 sdc, slack, clocks |
-| Modes func, shift, mbist | all timed | 60 of 60 slack items | S8 |
-| Static IR per rail at 1.25 x virus power | 2% | VDD 0.551%, VSS 0.703% (fast corner, 112.7 mW) | `make ir-report` in S8 |
-| Static IR at the workload's power | 1.6% | VDD 0.35%, VSS 0.45% (89.3 mW) | S8 ir |
+| clk setup, slow corner, 5% OCV, 250 ps | >= 0 ns | +0.685 ns (func, mbist) | S9 slack |
+| Hold, slow and fast, 50 ps | >= 0 ns | +0.048 ns (fast, every mode) | S9 slack |
+| pclk 40 MHz, scan shift 20 MHz | >= 0 ns | shift setup +2.167 ns | S9 slack |
+| Port budgets (core 3.3/3.7 ns, AXI 4.2 ns, APB 10 ns) | as specified | met, port skew 0.066 ns | S9 sdc, slack, clocks |
+| Modes func, shift, mbist | all timed | 60 of 60 slack items | S9 |
+| Static IR per rail at 1.25 x virus power | 2% | VDD 0.554%, VSS 0.693% (fast corner, 114.0 mW) | `make ir-report` in S9 |
+| Static IR at the workload's power | 1.6% | VDD 0.34%, VSS 0.46% (90.4 mW) | S9 ir |
 | Virus hot spots recorded before and after | before and after | R22 0.774% with a starved VSS rail, R26 0.707% with none | `runs/r12_virus_ir.rst` |
-| Store throughput, cycles x 100, rounded up | <= 200 | 200 (8,192 stores in 16,366 cycles) | S8 bench, workload run |
-| Lookup throughput, cycles x 100, rounded up | <= 200 | 200 | S8 bench |
-| Drain, cycles x 100 per entry | <= 100 | 100 | S8 bench |
-| Lookup latency, cycles | <= 7 | 7 | S8 bench |
-| Standard cells | about 31,000 (62,000 at most) | 31,423 synthesized | S8 size |
-| Outline at 53% starting utilization, about 1.3:1 | die 5.40 to 5.46 mm2 | 2664 x 2044.98 um, 5.448 mm2, 1.303:1, 52.88% at the floorplan | S8 goals, floorplan check |
-| Keep-out, a tenth of the die, south of center | 10% | 9.99%, north edge on the center line | floorplan check in S8 |
-| Memory BIST and scan shift on the final netlist | pass | pass (8 chains, 12 macros in 5,136 cycles) | `make gate-checks` in S8 |
-| DRC, LVS, antennas, routing | clean | pass, pass, pass, pass | S8 |
-| Global route overflow | none | 0 | S8 flow, `runs/r16_no_overflow.rst` |
-| Coverage, lines and branches | 90% | 99.3%, 98.1% | S8 coverage |
-| Mutants, all and control | 85%, 70% | 86.7%, 95% | S8 mutants |
-| Timing models against the block | within 2% | 0.31% (slow), 0.63% (fast) | `make handoff` in S8 |
-| Abstract under the chip's grid | every tap on its net | 10 taps at 24 placements | `make handoff` in S8 |
-| Virus power | 160 mW (estimate) | 89.3 mW (sign-off), 89.15 mW typical and 112.72 mW fast (IR report) | S8 power, `make ir-report` |
+| Store throughput, cycles x 100, rounded up | <= 200 | 200 | S9 bench, workload run |
+| Lookup throughput, cycles x 100, rounded up | <= 200 | 200 | S9 bench |
+| Drain, cycles x 100 per entry | <= 100 | 100 | S9 bench |
+| Lookup latency, cycles | <= 7 | 7 | S9 bench |
+| Standard cells | about 31,000 (62,000 at most) | 32,199 synthesized, 30,553 logic cells | S9 size |
+| Outline at 53% starting utilization, about 1.3:1 | die 5.40 to 5.46 mm2 | 2664 x 2044.98 um, 5.448 mm2, 1.303:1, 52.99% at the floorplan | S9 goals, floorplan check |
+| Keep-out, a tenth of the die, south of center | 10% | 9.99%, north edge on the center line | floorplan check in S9 |
+| Spare groups, about 2% of the cells | 52 groups of 19 cells | 52 complete, 988 cells (2.2% of 45,871), 13,775 um2 | floorplan check in S9 |
+| Distance from a logic cell to a complete group | 340 um | 318.4 um at most | floorplan check in S9 |
+| Revision of `ID` from tie cell pairs | 0x01, 8 pairs | 0x01, 8 abutting pairs | floorplan check in S9, bench |
+| Memory BIST and scan shift on the final netlist | pass | pass (8 chains, 12 macros in 5,136 cycles) | `make gate-checks` in S9 |
+| DRC, LVS, antennas, routing | clean | pass, pass, pass, pass | S9 |
+| Global route overflow | none | 0 | S9 flow |
+| Coverage, lines and branches | 90% | 99.3%, 98.2% | S9 coverage |
+| Mutants, all and control | 85%, 70% | 86.7%, 95% | S9 mutants |
+| Timing models against the block | within 2% | 0.28% (slow), 0.54% (fast) | `make handoff` in S9 |
+| Abstract under the chip's grid | every tap on its net | 10 taps at 24 placements | `make handoff` in S9 |
+| Virus power | 160 mW (estimate) | 90.4 mW (sign-off), 90.26 mW typical and 114.03 mW fast (IR report) | S9 power, `make ir-report` |
 
 ## Building and testing
 
-The test command, which `.ci/run` calls, is `make ci`. It takes about
-six and a half minutes on 15 cores.
+The test command, which `.ci/run` calls, is `make ci`. It took seven
+minutes on 15 cores in a fresh clone of commit 67cdad1.
 
 | Target | What it does |
 |---|---|
 | `make ci` | Sign-off's lock, design, bench, coverage and mutant checks on the RTL, the unit testbenches, the flow through global placement with its checks, equivalence of that netlist with the RTL, sign-off's early checks on the stitched layout, and the floorplan check with its bad cases |
-| `make signoff` | Every stage from a clean build to GDS at 8 threads, with the timing ECO stage on sign-off's parasitics of the routes, the hand-off views, the whole sign-off with `--record`, the gate-level checks, the floorplan check, the global-route gate's bad case, the virus IR report and the hand-off checks |
+| `make signoff` | Every stage from a clean build to GDS at 8 threads on 8 CPUs, with the timing ECO stage on sign-off's parasitics of the routes, the hand-off views, the whole sign-off with `--record`, the gate-level checks, the floorplan check, the global-route gate's bad case, the virus IR report and the hand-off checks |
 | `make bench`, `make unit` | The testbench runs and the unit testbenches in the simulator |
-| `make place`, `make route` | Synthesis through detailed placement, or through GDS (the ECO stage included) |
+| `make place`, `make route` | Synthesis through detailed placement (the spare stage included), or through GDS (the ECO stage included) |
 | `make gate-checks`, `make gate-cases` | Scan shift through every chain, no unknown control output after reset, and memory BIST, on the latest netlist, and their bad cases |
 | `make ir-report`, `make ir-report-cases` | The virus IR report at three corners with its traffic table, maps, hot spots and tap currents, and its bad cases |
 | `make handoff`, `make handoff-update` | The hand-off views in `build/rlb/handoff` with the IR report, the read-back of every view, the abstract placement check and the timing model check with their bad cases; the update copies the small views into `handoff/` |
