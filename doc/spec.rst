@@ -1145,8 +1145,8 @@ stands still, nothing in a group switches, and no spare input floats.
 Tie-low     Inputs held                                                 Inputs
 ==========  ==========================================================  ======
 lo0         Flop ``D``, ``SCD``, ``SCE`` and ``RESET_B``, mux ``A0``,   8
-            ``A1`` and ``S``, XOR ``A``
-lo1         XOR ``B``, delay, diode, buffer, first AND-OR-invert        8
+            ``A1`` and ``S``, XOR ``B``
+lo1         XOR ``A``, delay, diode, buffer, first AND-OR-invert        8
 lo2         Second AND-OR-invert, both NAND2                            8
 lo3         Both NOR2, both inverters                                   6
 ==========  ==========================================================  ======

@@ -91,7 +91,7 @@ mbist  typ     +1.951       +2.149       +0.198  +0.151      +0.100      -0.051
 mbist  fast    +2.618       +2.779       +0.161  +0.072      +0.048      -0.024
 =====  ======  ===========  ===========  ======  ==========  ==========  ======
 
-Two losses exceed 50 ps. The worst shift-mode path is the recovery check
+The losses over 50 ps have two causes. The worst shift-mode path is the recovery check
 of the asynchronous reset, from ``rst_n`` through the test-mode reset
 mux and the reset net's buffer tree, which repair builds from buffers of
 fanout 8. With the spare groups in place the tree was built anew, and its
@@ -100,7 +100,8 @@ farthest branch now reaches a read register of a bank channel
 against a bound of 8.33 ns less 0.25 ns of recovery time. S8's worst
 branch reached ``u_chk_port.signature[10]`` through 17 buffers at
 5.15 ns. The loss is that of the reset tree's depth, and 2.17 ns
-remain.
+remain. The same path is the worst in shift at the typical and fast
+corners (482 and 323 ps lost).
 
 .. code-block:: text
 
@@ -114,7 +115,8 @@ remain.
 
 At the slow and typical corners the worst hold path is now a west input
 port into the lead port's registers (``core_lead_data[35]`` into
-``u_lead_port.out_data[35]``, +0.175 ns at the slow corner), where S8's
+``u_lead_port.out_data[35]``, +0.175 ns at the slow corner and +0.100 ns
+at the typical one), where S8's
 was a path between two queue registers of the log (+0.269 ns). The port's
 budget is taken from the clock arrival at a reference register, and the
 tree built with the 52 spare flops as further sinks moved that arrival
