@@ -350,6 +350,12 @@ Spare list       Every spare cell with its group, place and orientation, and eac
 Virus IR report  Drop map of both rails at 1.25 times the virus power, with the hot spots
 ===============  ================================================================================
 
+Release 1.2 keeps the abstract of release 1.1. With the pins' antenna
+figures left out, its LEF equals that of 1.1, so the outline, every pin
+shape, the ten taps and the obstructions are unchanged. The pin order is
+unchanged, and the timing views have the same pins and arcs, with the
+figures of the new layout (Pipewort-RLB layout runs, run S9).
+
 10 Changes after tape-out
 =========================
 
