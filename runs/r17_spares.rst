@@ -204,12 +204,22 @@ side of the gap between the index columns (1296 to 1303.2, 1713.6 to
 1720.8 um), where seed 4 of release 1.1 also left one. Seeds 2 to 5 were
 run in a scratch copy of the flow to the end of global routing only.
 
-6 Not run
+6 After S9
+==========
+
+``signoff run --release`` on S9's build, at commit bc7fb18 (whose files
+differ from 67cdad1 only in documents), gave SIGNOFF PASS (31 passed,
+the record check comparing 19 of 19 figures with ``runs/signoff.csv``).
+
+The stricter antenna deck of the closing notes, which also counts a
+driver that only a higher metal joins, was made from the kit's
+``antenna.drc`` at run time and run by hand on S9's GDS. It ran for 17
+minutes and reported no item in any of its categories.
+
+7 Not run
 =========
 
-- The stricter antenna deck of the closing notes was not run on the GDS
-  of R28 or S9.
 - No metal-only change was made on the layout. The three cases of the
   review were worked on paper from the specification (design review,
   section 7).
-- ``signoff run --release`` was not run on S9's build.
+- Seeds 2 to 5 were run to the end of global routing only.
