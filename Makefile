@@ -541,7 +541,8 @@ export FAST_LIB_FILES RCX_RULES
 # ----------------------------------------------------------------------
 # Clock tree and routing
 # ----------------------------------------------------------------------
-.PHONY: cts global_route detail_route eco finish gds route signoff congestion-map route-gate-cases density-map
+.PHONY: cts global_route detail_route eco finish gds route signoff congestion-map route-gate-cases density-map \
+        spare-map
 
 $(eval $(call layout_stage,11_cts,10_detail_place,cts,Placement|Clock tree,$(DESIGN).odb))
 $(eval $(call layout_stage,12_global_route,11_cts,global_route,Clock tree|Global routing,$(DESIGN).odb))
@@ -624,6 +625,20 @@ congestion-map:
 	  --guides $(GROUTED)/$(DESIGN).guide $${report:+--report $$report} --image $(GROUTED)/congestion.png --tech $(STREAM_TECH) \
 	  --map $(STREAM_MAP) --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) \
 	  > $(GROUTED)/congestion_map.log 2>&1 || { tail -20 $(GROUTED)/congestion_map.log; exit 1; }
+
+# ----------------------------------------------------------------------
+# Spare map
+# ----------------------------------------------------------------------
+# The spare groups and revision cells of the finished layout, drawn over
+# the floorplan and the lattice of the settings
+SPARE_GRID = $(shell echo 'source flow/settings.tcl; puts "--keepout $$keepout_area \
+               --lattice $$spare_columns $$spare_rows --spare-prefix $$spare_prefix"' | tclsh)
+
+spare-map:
+	QT_QPA_PLATFORM=offscreen $(PIN) $(PYTHON_EXE) scripts/spare_map.py --def $(FINISHED)/$(DESIGN).def $(SPARE_GRID) \
+	  --image $(FINISHED)/spares.png --tech $(STREAM_TECH) --map $(STREAM_MAP) --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) \
+	  > $(FINISHED)/spare_map.log 2>&1 || { tail -20 $(FINISHED)/spare_map.log; exit 1; }
+	@grep '^spare_map' $(FINISHED)/spare_map.log
 
 # ----------------------------------------------------------------------
 # Stream out and picture

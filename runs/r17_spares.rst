@@ -48,6 +48,10 @@ cell area of 886,764 um2 (S8: 869,390 um2). The placed utilization is
 routed layout (S8: 49.8%). The outline check, which reads the design
 before the spares, gives 52.99%.
 
+The groups of S9 (red) and the revision pairs (blue) are drawn over the
+macros, the keep-out and the lattice in ``r17_spares_s9.png`` by ``make
+spare-map``.
+
 The seven bad cases of the new items fail as they must:
 
 .. code-block:: text

@@ -23,8 +23,9 @@ The picture is the released layout, drawn by `flow/picture.tcl` (`make
 route`) and copied here. The log banks fill the west and east columns, the
 process monitor's keep-out stands south of the die center between the two
 corridors, the index row sits high in the north, and the logic fills the
-strip between them. The spare groups are not marked in it; their places
-are listed in `handoff/rlb_spares.txt`.
+strip between them. The spare groups are too small to show in it; their
+places are listed in `handoff/rlb_spares.txt` and drawn in
+`runs/r17_spares_s9.png` (`make spare-map`).
 
 ## Status
 
@@ -140,6 +141,7 @@ minutes on 15 cores in a fresh clone of commit 67cdad1.
 | `make handoff`, `make handoff-update` | The hand-off views in `build/rlb/handoff` with the IR report, the read-back of every view, the abstract placement check and the timing model check with their bad cases; the update copies the small views into `handoff/` |
 | `make route-gate-cases` | The global-route stage on a bad case with most corridor tracks taken away, which must stop on overflow |
 | `make congestion-map`, `make density-map` | The global routes' track use with any overflow, drawn over the floorplan, and a stage's cell density in a box (`DENSITY_BOX`) |
+| `make spare-map` | The spare groups and revision cells of the finished layout, drawn over the floorplan and the spare lattice |
 | `make model` | The two protocol models (outside CI) |
 
 The project needs the installed `signoff` command, which is its sign-off,
