@@ -178,7 +178,10 @@ own check passing (exit 0):
    PASS ir: both rails within 1.60 % at 1x and 2.00 % at 1.25x, fast corner
 
 Its finished DEF, its hand-off views and every figure of sign-off's
-report equal those of R28, so R28's figures above are S9's. The 24 bad
+report equal those of R28, so R28's figures above are S9's. R28's stages
+up to the legal placement ran at 8 threads on 7 CPUs and the later ones
+on 8, while S9 ran every stage on 8 CPUs, so the layout follows the
+thread count alone. The 24 bad
 cases of the project's checks failed as they must, the seven new ones
 among them. The whole sign-off took about 42 minutes, DRC most of it, and the
 whole ``make signoff`` 56 minutes.
