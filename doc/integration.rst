@@ -346,7 +346,8 @@ SDC              Constraints for the func, shift and mbist modes
 Scan chains      Each chain's clock, scan_in and scan_out ports, length and flop order
 Pin order        Every pin by edge in order along that edge, supply taps included
 Spare list       Every spare cell with its group, place and orientation, and each revision bit's
-                 tie cells, net, value and the layers that land on its pin
+                 tie cells, net, value, the layer on which it is set and the layers that land
+                 on its pin
 Virus IR report  Drop map of both rails at 1.25 times the virus power, with the hot spots
 ===============  ================================================================================
 
@@ -400,8 +401,9 @@ is joined to one cell of a tie-high and tie-low pair that abuts in one
 row near the APB registers, and the other cell's output is open. A bit is
 set by moving the end of its net from one cell's output pin to the
 other's, 1.92 um away, on Metal1 or Metal2. The spare list gives each
-bit's pair, its net, its value and the layers of the wire that lands on
-the pin. The RTL's ``VALUE`` of ``rlb_revision`` is set to match, so that
+bit's pair, its net, its value, the layer on which it is set (Metal2 for
+every bit of this release, where a Via1 lands on the pin) and the layers
+of the wire that lands on the pin. The RTL's ``VALUE`` of ``rlb_revision`` is set to match, so that
 the RTL and the changed layout stay equal.
 
 10.3 Metal-only changes

@@ -52,7 +52,7 @@ The groups of S9 (red) and the revision pairs (blue) are drawn over the
 macros, the keep-out and the lattice in ``r17_spares_s9.png`` by ``make
 spare-map``.
 
-The seven bad cases of the new items fail as they must:
+The eight bad cases of the new items fail as they must:
 
 .. code-block:: text
 
@@ -62,6 +62,7 @@ The seven bad cases of the new items fail as they must:
    check_floorplan_spare_groups_missing.tcl: FAIL spare_distance: 1960 found (largest 824.4 um, ...)
    check_floorplan_spare_in_halo.tcl: FAIL spare_places: 1 found
    check_floorplan_spare_in_keepout.tcl: FAIL spare_places: 1 found
+   check_floorplan_spare_off_core.tcl: FAIL spare_places: 1 found (g51 leaves the core)
    check_floorplan_spare_input_open.tcl: FAIL spare_groups: 1 found (51 complete of 52, 969 cells)
 
 The hand-off read-back of the spare list was run once by hand on a copy

@@ -310,7 +310,7 @@ if {[catch {read_text $handoff_dir/${design_name}_spares.txt} text]} {
         lappend problems "$name is listed twice"
       }
       dict set listed_spares $name [list $cell $x $y $orientation]
-    } elseif {[regexp {^revision (\d+) (\S+) (\S+) (\S+) ([01]) (\S+)$} $line -> bit high low net_name value layers]} {
+    } elseif {[regexp {^revision (\d+) (\S+) (\S+) (\S+) ([01]) (Metal[12]) (\S+)$} $line -> bit high low net_name value set_on layers]} {
       incr revision_rows
       set driver [expr {$value ? $high : $low}]
       set inst [$block findInst $driver]

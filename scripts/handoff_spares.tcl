@@ -92,10 +92,12 @@ if {![llength $spares]} {
 # ----------------------------------------------------------------------
 # Revision cells
 # ----------------------------------------------------------------------
-# The bit's net, the value it gives, and the layers that land on the
-# driving pin, on which the bit is moved to the other cell
+# The bit's net, the value it gives, the layer on which the bit is set
+# and the layers that land on the driving pin. A bit is set on Metal1
+# where a Metal1 wire joins the pin, and otherwise on Metal2, by moving
+# the Via1 and its Metal2 end to the other cell's pin.
 puts $out "#"
-puts $out "# revision BIT TIE_HIGH TIE_LOW NET VALUE LAYERS_AT_PIN"
+puts $out "# revision BIT TIE_HIGH TIE_LOW NET VALUE SET_ON LAYERS_AT_PIN"
 set value 0
 for {set bit 0} {$bit < $revision_bits} {incr bit} {
   set high {}
@@ -127,9 +129,16 @@ for {set bit 0} {$bit < $revision_bits} {incr bit} {
   if {![llength $layers]} {
     error "revision bit $bit: no routed wire lands on [[$iterm getInst] getName]"
   }
+  if {"Metal1" in $layers} {
+    set set_on Metal1
+  } elseif {[lsearch -glob $layers via:Via1*] >= 0} {
+    set set_on Metal2
+  } else {
+    error "revision bit $bit: neither Metal1 nor Via1 lands on [[$iterm getInst] getName]"
+  }
   set value [expr {$value | ($level << $bit)}]
-  puts $out [format "revision %d %s %s %s %d %s" $bit [$high getName] [$low getName] [[$iterm getNet] getName] \
-    $level [join $layers ,]]
+  puts $out [format "revision %d %s %s %s %d %s %s" $bit [$high getName] [$low getName] [[$iterm getNet] getName] \
+    $level $set_on [join $layers ,]]
 }
 close $out
 
