@@ -329,9 +329,9 @@ A run named by its plusargs is a run of the self-checking testbench. The
 interval model and the pipeline model are the two Murphi models run by
 ``make model``. The congestion report and the IR report come from the flow
 runs recorded in runs/. The congestion rows rest on the layout runs R1 to
-R28 and the sign-off runs S1 to S9. At commit 2b2d190 both models pass (4,332,486 states of the interval
+R28 and the sign-off runs S1 to S10. At commit 2b2d190 both models pass (4,332,486 states of the interval
 model, 864,928 of the pipeline model), and at commit b217596 every listed
-testbench run passes on the RTL. The whole sign-off of the release (run S9
+testbench run passes on the RTL. The whole sign-off of the release (run S10
 in runs/) runs the testbench, coverage and the mutant check again.
 
 7 Review of the metal-only change provision

@@ -118,7 +118,10 @@ R28  Spare groups and revision  15_finish        +0.685  0        +0.048   0    
      cells, sign-off's logic,
      timing and layout groups
 S9   make signoff at 67cdad1,   sign-off         +0.685  0        +0.048   0          0       2,690,184 (50%)
-     spares: PASS, release 1.2
+     spares: PASS
+S10  make signoff at a3a5fe4,   sign-off         +0.685  0        +0.048   0          0       2,690,184 (50%)
+     rebuilt S9: PASS, release
+     1.2
 ===  =========================  ===============  ======  =======  =======  =========  ======  ================
 
 S1 and S2 give sign-off's own figures (slow and fast corners, its
@@ -134,7 +137,8 @@ sign-off's own figures, as S1 and S2 do, and their area column is the
 cells' area that sign-off reads plus the macros'. R27's probes run from
 global placement to the end of the global route stage, at seeds 1 to 5.
 S6 to S8 give sign-off's figures as S3 to S5 do, and so do R28, from a
-run of sign-off's logic, timing and layout groups without DRC, and S9.
+run of sign-off's logic, timing and layout groups without DRC, and S9
+and S10.
 
 2 Records
 =========
@@ -171,5 +175,5 @@ Record                          Subject
 ``r16_no_overflow.rst``         Global routes without overflow, and release 1.1
                                 (R27, S6 to S8)
 ``r17_spares.rst``              Spare groups and revision cells, and release 1.2
-                                (R28, S9)
+                                (R28, S9, S10)
 ==============================  ==================================================

@@ -3,7 +3,7 @@
 .. ======================================================================
 
 ==================================================
-R28 and S9: spare groups and revision cells
+R28 to S10: spare groups and revision cells
 ==================================================
 
 1 Change
@@ -224,7 +224,31 @@ driver that only a higher metal joins, was made from the kit's
 ``antenna.drc`` at run time and run by hand on S9's GDS. It ran for 17
 minutes and reported no item in any of its categories.
 
-7 Not run
+7 Release run S10
+=================
+
+After S9 the spare list gained the layer on which each revision bit is
+set (Metal2 for all eight), and the floorplan check a bad case of a group
+shifted over the core's edge. ``make signoff`` in a clean checkout of
+commit a3a5fe4, which holds both, gave SIGNOFF PASS with every own check
+passing (exit 0):
+
+.. code-block:: text
+
+   PASS  rebuilt      6 of 6 items passed, 2 s
+   PASS  drc          3 of 3 items passed, 2516 s
+   SIGNOFF PASS rlb: 30 passed; not applicable: frozen, levels, faults, record
+   tests/cases/check_floorplan_spare_off_core.tcl: fails as it must: FAIL spare_places: 1 found
+   PASS spare list (988 cells)
+
+Its DEF, its GDS (compared shape by shape, the headers' dates aside), its
+hand-off views and every figure of sign-off's report but the testbench's
+run time equal those of S9, and its recorded figures leave
+``runs/signoff.csv`` unchanged. The 25 bad cases of the project's checks
+failed as they must. S10 is the release run of version 1.2, and the
+figures of S9 above are its figures.
+
+8 Not run
 =========
 
 - No metal-only change was made on the layout. The three cases of the

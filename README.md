@@ -31,14 +31,14 @@ places are listed in `handoff/rlb_spares.txt` and drawn in
 
 Version 1.2. The sign-off command gives **SIGNOFF PASS** (30 checks
 passed; frozen, levels and faults not applicable; record written) on the
-layout that `make signoff` built in a clean checkout of commit 67cdad1
-(run S9, `runs/r17_spares.rst`). Every project check of that run passed:
+layout that `make signoff` built in a clean checkout of commit a3a5fe4
+(run S10, `runs/r17_spares.rst`). Every project check of that run passed:
 scan shift, reset state and memory BIST on the final netlist with the
 spares in it, the floorplan check with its new spare and revision items,
 the global-route gate's bad case, the virus IR report, the read-back of
 the hand-off views with the spare list, the abstract placement check and
-the timing model check, each with its bad cases. Every figure below
-comes from S9.
+the timing model check, each with its bad cases. S10 rebuilt the layout
+of S9 (commit 67cdad1) exactly, and every figure below comes from S10.
 
 Closed: the full-size RTL with its testbench, reference model and protocol
 models; the three modes' constraints; the outline at RTL freeze; the flow
@@ -93,37 +93,37 @@ Also to note:
 ## Targets and results
 
 Each target of the specification is listed below with its measured figure
-and the run that made it. S9 is the release run of `make signoff` in a
-clean checkout at commit 67cdad1 (`runs/r17_spares.rst`).
+and the run that made it. S10 is the release run of `make signoff` in a
+clean checkout at commit a3a5fe4 (`runs/r17_spares.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clk setup, slow corner, 5% OCV, 250 ps | >= 0 ns | +0.685 ns (func, mbist) | S9 slack |
-| Hold, slow and fast, 50 ps | >= 0 ns | +0.048 ns (fast, every mode) | S9 slack |
-| pclk 40 MHz, scan shift 20 MHz | >= 0 ns | shift setup +2.167 ns | S9 slack |
-| Port budgets (core 3.3/3.7 ns, AXI 4.2 ns, APB 10 ns) | as specified | met, port skew 0.066 ns | S9 sdc, slack, clocks |
-| Modes func, shift, mbist | all timed | 60 of 60 slack items | S9 |
-| Static IR per rail at 1.25 x virus power | 2% | VDD 0.554%, VSS 0.693% (fast corner, 114.0 mW) | `make ir-report` in S9 |
-| Static IR at the workload's power | 1.6% | VDD 0.34%, VSS 0.46% (90.4 mW) | S9 ir |
+| clk setup, slow corner, 5% OCV, 250 ps | >= 0 ns | +0.685 ns (func, mbist) | S10 slack |
+| Hold, slow and fast, 50 ps | >= 0 ns | +0.048 ns (fast, every mode) | S10 slack |
+| pclk 40 MHz, scan shift 20 MHz | >= 0 ns | shift setup +2.167 ns | S10 slack |
+| Port budgets (core 3.3/3.7 ns, AXI 4.2 ns, APB 10 ns) | as specified | met, port skew 0.066 ns | S10 sdc, slack, clocks |
+| Modes func, shift, mbist | all timed | 60 of 60 slack items | S10 |
+| Static IR per rail at 1.25 x virus power | 2% | VDD 0.554%, VSS 0.693% (fast corner, 114.0 mW) | `make ir-report` in S10 |
+| Static IR at the workload's power | 1.6% | VDD 0.34%, VSS 0.46% (90.4 mW) | S10 ir |
 | Virus hot spots recorded before and after | before and after | R22 0.774% with a starved VSS rail, R26 0.707% with none | `runs/r12_virus_ir.rst` |
-| Store throughput, cycles x 100, rounded up | <= 200 | 200 | S9 bench, workload run |
-| Lookup throughput, cycles x 100, rounded up | <= 200 | 200 | S9 bench |
-| Drain, cycles x 100 per entry | <= 100 | 100 | S9 bench |
-| Lookup latency, cycles | <= 7 | 7 | S9 bench |
-| Standard cells | about 31,000 (62,000 at most) | 32,199 synthesized, 30,553 logic cells | S9 size |
-| Outline at 53% starting utilization, about 1.3:1 | die 5.40 to 5.46 mm2 | 2664 x 2044.98 um, 5.448 mm2, 1.303:1, 52.99% at the floorplan | S9 goals, floorplan check |
-| Keep-out, a tenth of the die, south of center | 10% | 9.99%, north edge on the center line | floorplan check in S9 |
-| Spare groups, about 2% of the cells | 52 groups of 19 cells | 52 complete, 988 cells (2.2% of 45,871), 13,775 um2 | floorplan check in S9 |
-| Distance from a logic cell to a complete group | 340 um | 318.4 um at most | floorplan check in S9 |
-| Revision of `ID` from tie cell pairs | 0x01, 8 pairs | 0x01, 8 abutting pairs | floorplan check in S9, bench |
-| Memory BIST and scan shift on the final netlist | pass | pass (8 chains, 12 macros in 5,136 cycles) | `make gate-checks` in S9 |
-| DRC, LVS, antennas, routing | clean | pass, pass, pass, pass | S9 |
-| Global route overflow | none | 0 | S9 flow |
-| Coverage, lines and branches | 90% | 99.3%, 98.2% | S9 coverage |
-| Mutants, all and control | 85%, 70% | 86.7%, 95% | S9 mutants |
-| Timing models against the block | within 2% | 0.28% (slow), 0.54% (fast) | `make handoff` in S9 |
-| Abstract under the chip's grid | every tap on its net | 10 taps at 24 placements | `make handoff` in S9 |
-| Virus power | 160 mW (estimate) | 90.4 mW (sign-off), 90.26 mW typical and 114.03 mW fast (IR report) | S9 power, `make ir-report` |
+| Store throughput, cycles x 100, rounded up | <= 200 | 200 | S10 bench, workload run |
+| Lookup throughput, cycles x 100, rounded up | <= 200 | 200 | S10 bench |
+| Drain, cycles x 100 per entry | <= 100 | 100 | S10 bench |
+| Lookup latency, cycles | <= 7 | 7 | S10 bench |
+| Standard cells | about 31,000 (62,000 at most) | 32,199 synthesized, 30,553 logic cells | S10 size |
+| Outline at 53% starting utilization, about 1.3:1 | die 5.40 to 5.46 mm2 | 2664 x 2044.98 um, 5.448 mm2, 1.303:1, 52.99% at the floorplan | S10 goals, floorplan check |
+| Keep-out, a tenth of the die, south of center | 10% | 9.99%, north edge on the center line | floorplan check in S10 |
+| Spare groups, about 2% of the cells | 52 groups of 19 cells | 52 complete, 988 cells (2.2% of 45,871), 13,775 um2 | floorplan check in S10 |
+| Distance from a logic cell to a complete group | 340 um | 318.4 um at most | floorplan check in S10 |
+| Revision of `ID` from tie cell pairs | 0x01, 8 pairs | 0x01, 8 abutting pairs | floorplan check in S10, bench |
+| Memory BIST and scan shift on the final netlist | pass | pass (8 chains, 12 macros in 5,136 cycles) | `make gate-checks` in S10 |
+| DRC, LVS, antennas, routing | clean | pass, pass, pass, pass | S10 |
+| Global route overflow | none | 0 | S10 flow |
+| Coverage, lines and branches | 90% | 99.3%, 98.2% | S10 coverage |
+| Mutants, all and control | 85%, 70% | 86.7%, 95% | S10 mutants |
+| Timing models against the block | within 2% | 0.28% (slow), 0.54% (fast) | `make handoff` in S10 |
+| Abstract under the chip's grid | every tap on its net | 10 taps at 24 placements | `make handoff` in S10 |
+| Virus power | 160 mW (estimate) | 90.4 mW (sign-off), 90.26 mW typical and 114.03 mW fast (IR report) | S10 power, `make ir-report` |
 
 ## Building and testing
 
@@ -138,7 +138,7 @@ minutes on 15 cores in a fresh clone of commit 67cdad1.
 | `make place`, `make route` | Synthesis through detailed placement (the spare stage included), or through GDS (the ECO stage included) |
 | `make gate-checks`, `make gate-cases` | Scan shift through every chain, no unknown control output after reset, and memory BIST, on the latest netlist, and their bad cases |
 | `make ir-report`, `make ir-report-cases` | The virus IR report at three corners with its traffic table, maps, hot spots and tap currents, and its bad cases |
-| `make handoff`, `make handoff-update` | The hand-off views in `build/rlb/handoff` with the IR report, the read-back of every view, the abstract placement check and the timing model check with their bad cases; the update copies the small views into `handoff/` |
+| `make handoff`, `make handoff-update` | The hand-off views in `build/rlb/handoff`, the spare list among them, with the IR report, the read-back of every view, the abstract placement check and the timing model check with their bad cases; the update copies the small views into `handoff/` |
 | `make route-gate-cases` | The global-route stage on a bad case with most corridor tracks taken away, which must stop on overflow |
 | `make congestion-map`, `make density-map` | The global routes' track use with any overflow, drawn over the floorplan, and a stage's cell density in a box (`DENSITY_BOX`) |
 | `make spare-map` | The spare groups and revision cells of the finished layout, drawn over the floorplan and the spare lattice |
