@@ -246,7 +246,9 @@ hand-off views and every figure of sign-off's report but the testbench's
 run time equal those of S9, and its recorded figures leave
 ``runs/signoff.csv`` unchanged. The 25 bad cases of the project's checks
 failed as they must. S10 is the release run of version 1.2, and the
-figures of S9 above are its figures.
+figures of S9 above are its figures. ``signoff run --release`` on S10's
+build, at commit 9302f0a (whose files differ from a3a5fe4 only in
+documents), gave SIGNOFF PASS (31 passed, record 19 of 19).
 
 8 Not run
 =========

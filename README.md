@@ -84,11 +84,12 @@ Also to note:
   global routing with 0, 1, 0, 0 and 0 tracks over. Seed 2's one edge
   lies beside the gap between the index columns, and the gate would stop
   it (`runs/r17_spares.rst`, section 5).
-- The whole sign-off was also run with `--release` on the build of S9,
-  at commit bc7fb18, whose files differ from 67cdad1 only in documents.
-  It gave SIGNOFF PASS (31 passed, the record check comparing 19 of 19
-  figures with `runs/signoff.csv`). The stricter antenna deck of the
-  closing notes, run by hand on S9's GDS, reported no item.
+- The whole sign-off was also run with `--release` on the build of S10,
+  at commit 9302f0a, whose files differ from a3a5fe4 only in documents,
+  and before on the build of S9 at bc7fb18. Both gave SIGNOFF PASS (31
+  passed, the record check comparing 19 of 19 figures with
+  `runs/signoff.csv`). The stricter antenna deck of the closing notes,
+  run by hand on S9's GDS, which equals S10's, reported no item.
 
 ## Targets and results
 
