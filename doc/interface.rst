@@ -158,10 +158,11 @@ table completes at once with ``apb_pslverr`` high and changes nothing.
 ====  ============  ======  ============  ==================================================
 Addr  Name          Access  Reset         Fields
 ====  ============  ======  ============  ==================================================
-000   ID            R       0x524C_4201   Block identifier: 31:8 block code 0x524C42, 7:0
-                                          revision 0x01 (specification, section 15.5)
+000   ID            R       0x524C_4202   Block identifier: 31:8 block code 0x524C42, 7:0
+                                          revision 0x02 (specification, section 15.5)
 004   CTRL          W       0             0 FLUSH, 1 BIST_START. Writing 1 requests the
                                           action, ignored while a flush or BIST is busy
+                                          or while ``FATAL`` is not 0
 008   STATUS        R       see fields    0 READY (initialized), 1 FLUSH_BUSY,
                                           2 FLUSH_ROLLED_BACK, 3 BIST_BUSY, 4 BIST_DONE,
                                           5 BIST_PASS, 9:8 FATAL (0 none, 1 uncorrectable
@@ -194,7 +195,9 @@ A write to ``CTRL`` with both bits set is a BIST request. A BIST request
 sets ``FLUSH_BUSY`` and ``BIST_BUSY``, and ``FLUSH_BUSY`` falls when its flush
 part completes. ``FLUSH_ROLLED_BACK`` is cleared when the next flush or BIST
 request is taken. ``BIST_DONE``, ``BIST_PASS`` and ``BIST_FAIL`` are cleared
-when a BIST request is taken. ``READY`` is 1 when the store and lookup ports
+when a BIST request is taken. A ``CTRL`` write while ``FATAL`` is not 0
+takes neither request and changes no status field; a request taken before
+the stop stays busy until ``rst_n`` (specification, section 5.3). ``READY`` is 1 when the store and lookup ports
 are not held by an index clear, an index sweep or BIST. ``FATAL`` keeps the
 cause of the first stop until ``rst_n``.
 
@@ -252,6 +255,14 @@ Flush or BIST request with the open interval empty     Nothing is ended. The flu
                                                        response has returned
 Mismatch during a flush or BIST request                The request ends with FLUSH_ROLLED_BACK, BIST does not
                                                        start, the lead port is released after the sweep
+``CTRL`` write performed in the cycle at whose end     The request is taken, as before the stop. It stays
+``FATAL`` is set                                       busy until ``rst_n``
+``CTRL`` write performed once ``FATAL`` is not 0       Neither request is taken. ``FLUSH_BUSY``, ``BIST_BUSY``
+                                                       and every other status field stay as they are
+Request already busy when ``FATAL`` is set             Stays busy until ``rst_n``. A ``CTRL`` write meanwhile
+                                                       takes no request
+First ``CTRL`` write after ``rst_n`` ends following a  Taken as usual once ``READY`` is 1: ``rst_n`` clears
+fatal stop                                             ``FATAL``
 Rollback with lookups in flight                        Lookups accepted before ``core_rollback`` still
                                                        respond. Bytes of discarded stores may or may not
                                                        appear (order free)

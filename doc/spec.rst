@@ -77,7 +77,12 @@ made since, at commit 2b2d190, for the failing store figure. It forwards
 the index writes that land after a store's probe into its compare
 (section 2.1, and finding RF-2 of Pipewort-RLB design review). A second
 change, with the reason "metal-only change provision", takes the revision
-bits of ``ID`` from tie cells (section 15.5). At freeze the
+bits of ``ID`` from tie cells (section 15.5). A third change, for release
+1.3 and made on metal alone (section 15.6), has the reason that a fault
+handler which writes ``CTRL`` after a fatal drain stop, to save the log,
+and then waits for ``FLUSH_BUSY`` to fall, waits until a reset: a
+``CTRL`` write while ``FATAL`` is not 0 now takes neither request
+(section 5.3). At freeze the
 scan-inserted netlist holds 745,312 um2 of standard cells in 31,165
 instances beside 1,803,420 um2 of macros. The outline is set from these
 figures in section 12.1.
@@ -473,7 +478,16 @@ no index entry maps them.
 How ``CTRL`` writes are taken while a request is busy, and when the status
 fields of a request are cleared, is given in the interface specification,
 section 2. After a fatal drain stop (section 7.4) the halves never empty,
-so a flush or BIST request stays busy until ``rst_n``.
+so a flush or BIST request could not complete before ``rst_n``. A write to
+``CTRL`` while ``FATAL`` is not 0 therefore takes neither request:
+``FLUSH_BUSY``, ``BIST_BUSY`` and every other status field stay as they
+are, and software reads ``FATAL`` to learn why. A request taken before the
+stop stays busy until ``rst_n``, as in release 1.2. The ``clk`` side decides
+on a write in the cycle in which it performs it, from ``FATAL`` as it
+stands in that cycle: a write performed in the cycle at whose end the stop
+sets ``FATAL`` is taken, and one performed in any later cycle is not. The
+interface specification, section 4, lists both cases. Before release 1.3,
+such a write was taken and stayed busy until ``rst_n``.
 
 6 Rollback and watchdog
 =======================
@@ -579,7 +593,9 @@ lookups still find it.
 
 After a fatal stop the block must be reset with ``rst_n``. Until then the
 halves do not free, the lead port stalls once both are taken, and the
-watchdog, if on, rolls back the stalled interval each time it expires.
+watchdog, if on, rolls back the stalled interval each time it expires. A
+``CTRL`` write after the stop takes no request (section 5.3), so a flush
+or BIST request is neither started nor left busy by it.
 
 8 Registers and counts
 ======================
@@ -1166,8 +1182,9 @@ leaf net.
 15.5 Revision cells
 -------------------
 
-``ID`` reads 0x524C_4201: bits 31:8 are the block code 0x524C42 and bits
-7:0 the revision, 0x01. Each revision bit comes from its own pair of a
+``ID`` reads 0x524C_4202: bits 31:8 are the block code 0x524C42 and bits
+7:0 the revision, 0x02 since release 1.3 (0x01 in release 1.2, section
+15.6). Each revision bit comes from its own pair of a
 tie-high and a tie-low cell, instantiated in the RTL by the wrapper
 ``rlb_revision`` inside ``rlb_apb`` (instance ``u_apb.u_revision``,
 parameter ``VALUE``), and kept by synthesis and by the flow. The bit's
@@ -1185,3 +1202,32 @@ its net from one pin to the other on Metal1 or Metal2. A route that
 passes over the unused pin on Metal2 is moved with it. A change of the
 revision also sets ``VALUE`` in the RTL, so that the RTL and the changed
 layout stay equal.
+
+15.6 Changes after tape-out
+---------------------------
+
+Each change after tape-out is made on the base layers of the release
+before it, with the spare cells and the revision cells of this section,
+and raises the revision of ``ID`` by one.
+
+=======  ========  ======================================================  ==========
+Release  Revision  Change                                                  Base
+=======  ========  ======================================================  ==========
+1.2      0x01      None: the release taped out with the provision          (own)
+1.3      0x02      A ``CTRL`` write while ``FATAL`` is not 0 takes          1.2
+                   neither request (section 5.3)
+=======  ========  ======================================================  ==========
+
+The change of release 1.3 gates the two request registers of the
+``clk`` side (the flush and the BIST request, which a ``CTRL`` write sets
+for one cycle) with ``FATAL`` equal to 0. In the RTL this is one more term
+in the condition of each register. In the layout it takes five cells of
+the complete spare group nearest the two registers: a NOR2 of the two
+``FATAL`` bits, and for each register a NAND2 of its former data input
+and that NOR2, and an inverter whose output becomes the register's data
+input. The revision cells of bits 0 and 1 change places on Metal1 and
+Metal2, from 0x01 to 0x02. No cell is added, removed, moved or resized,
+and only the signal wiring on Metal1 to Metal5 and the vias Via1 to Via4
+change (section 15.1). The integration notes give the cells used, their
+places and the masks to remake.
+
