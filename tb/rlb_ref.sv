@@ -69,7 +69,9 @@ module rlb_ref (
   localparam int          SWEEP_CYCLES   = 500;
   localparam int          LOOKUP_LATENCY = 7;
   localparam int          MAX_OUTSTANDING = 8;
-  localparam logic [31:0] ID_VALUE       = 32'h524C_4201;
+  localparam int          FATAL_LATENCY  = 16;
+  localparam logic [31:0] ID_VALUE       = 32'h524C_4202;
+  localparam logic [27:0] STOP_FIXED     = 28'hFFF_033A;
 
   localparam int REG_CORRECTED  = 0;
   localparam int REG_UNCORRECT  = 1;
@@ -202,6 +204,13 @@ module rlb_ref (
   bit          double_injected;
   bit          bist_epoch_done;
 
+  // requests against a fatal stop
+  bit          request_possible;
+  bit          request_maybe;
+  bit          stop_seen;
+  logic [27:0] stop_status;
+  longint      stop_status_time;
+
   // counts, low and high bounds with their history
   longint      count_lo [COUNTS];
   longint      count_hi [COUNTS];
@@ -311,6 +320,33 @@ module rlb_ref (
 
   function automatic int interval_limit();
     return interval_cfg == 0 ? 1 : interval_cfg;
+  endfunction
+
+  // Earliest cycle in which FATAL may be set, -1 before any cause
+  function automatic longint fatal_possible();
+    longint first;
+    first = fatal1_possible;
+    if (fatal2_time >= 0 && (first < 0 || fatal2_time < first))
+      first = fatal2_time;
+    return first;
+  endfunction
+
+  // Cycle from which FATAL is surely set, -1 before any cause
+  function automatic longint fatal_definite();
+    longint first;
+    first = fatal1_definite;
+    if (fatal2_time >= 0 && (first < 0 || fatal2_time + FATAL_LATENCY < first))
+      first = fatal2_time + FATAL_LATENCY;
+    return first;
+  endfunction
+
+  // A CTRL write that the clk side performs within [from, to] meets FATAL
+  function automatic bit refused_surely(longint from);
+    return fatal_definite() >= 0 && fatal_definite() <= from;
+  endfunction
+
+  function automatic bit refused_maybe(longint to);
+    return fatal_possible() >= 0 && fatal_possible() <= to;
   endfunction
 
   function automatic bit is_mapped(logic [11:0] addr);
@@ -473,6 +509,9 @@ module rlb_ref (
     fatal1_definite = -1;
     fatal2_time     = -1;
     double_injected = 0;
+    request_possible = 0;
+    request_maybe    = 0;
+    stop_seen        = 0;
     drain_window_entries = 0;
     config_uncertain     = 1;
     epoch++;
@@ -513,6 +552,11 @@ module rlb_ref (
     inject_open     = 0;
     double_injected = 0;
     fatal2_time     = -1;
+    request_possible = 0;
+    request_maybe    = 0;
+    stop_seen        = 0;
+    stop_status      = 0;
+    stop_status_time = 0;
     aw_count        = 0;
     w_count         = 0;
     b_count         = 0;
@@ -612,7 +656,7 @@ module rlb_ref (
     if (changed_end) begin
       iv.flush_end = 0;
     end else if (length < limit) begin
-      if ((flush_active || bist_active || flush_requested) && iv.last == lead_q.size()) begin
+      if ((flush_active || bist_active || flush_requested || request_maybe) && iv.last == lead_q.size()) begin
         iv.flush_end = 1;
       end else begin
         iv.early = 1;
@@ -627,7 +671,8 @@ module rlb_ref (
         count_add(REG_EARLY_ENDS, 1, 1);
       end
     end else if (chk_q[iv.last - 1].accepted != cyc - 1
-                 && !((flush_active || bist_active || flush_requested) && iv.last == lead_q.size())) begin
+                 && !((flush_active || bist_active || flush_requested || request_maybe)
+                      && iv.last == lead_q.size())) begin
       late_cuts++;
       if (late_cuts <= 3)
         fail($sformatf("core_cut of interval %0d at cycle %0d, checker's last store accepted at %0d",
@@ -1209,10 +1254,13 @@ module rlb_ref (
     if (presetn) begin
       if (apb_psel && !apb_penable) begin
         apb_start = cyc;
-        if (apb_pwrite && apb_paddr[11:2] == 10'h001 && apb_pwdata[1:0] != 0 && !flush_active && !bist_active) begin
-          flush_requested   = 1;
-          flush_rolled_back = 0;
-          flush_rb_maybe    = 0;
+        if (apb_pwrite && apb_paddr[11:2] == 10'h001 && apb_pwdata[1:0] != 0 && !refused_surely(cyc)) begin
+          request_possible = 1;
+          if (!flush_active && !bist_active) begin
+            flush_requested   = 1;
+            flush_rolled_back = 0;
+            flush_rb_maybe    = 0;
+          end
         end
 
         // the clk side may take a new INTERVAL before the access completes
@@ -1251,15 +1299,22 @@ module rlb_ref (
 
     if (apb_pwrite) begin
       case (addr)
+        // The clk side performs the write between apb_start and now, and the
+        // stop is known only between its possible and definite cycles. A
+        // write that overlaps that window is accepted as taken or refused,
+        // and the next STATUS read tells the model which.
         12'h004: begin
           flush_requested = 0;
-          if (apb_pwdata[0] && !flush_active && !bist_active) begin
-            flush_active      = 1;
-            flush_position    = lead_q.size();
-          end
-          if (apb_pwdata[1] && !flush_active && !bist_active) begin
-            bist_active       = 1;
-            flush_position    = lead_q.size();
+          if (apb_pwdata[1:0] != 0 && !flush_active && !bist_active && !refused_surely(apb_start)) begin
+            flush_position = lead_q.size();
+            if (refused_maybe(cyc)) begin
+              request_maybe  = 1;
+              flush_rb_maybe = 1;
+            end else begin
+              flush_active    = !apb_pwdata[1];
+              bist_active     = apb_pwdata[1];
+              bist_epoch_done = bist_epoch_done && !apb_pwdata[1];
+            end
           end
         end
         12'h00C: ;
@@ -1281,7 +1336,7 @@ module rlb_ref (
     case (addr)
       12'h000:
         if (value != ID_VALUE)
-          fail($sformatf("ID reads %h", value));
+          fail($sformatf("ID reads %h, expected %h", value, ID_VALUE));
       12'h008: begin
         if (!value[0])
           fail("STATUS.READY low on a completed access");
@@ -1290,7 +1345,7 @@ module rlb_ref (
         case (value[9:8])
           2'd0:
             if (fatal1_definite >= 0 && apb_start > fatal1_definite
-                || fatal2_time >= 0 && apb_start > fatal2_time + 16)
+                || fatal2_time >= 0 && apb_start > fatal2_time + FATAL_LATENCY)
               fail("STATUS.FATAL is 0 after the drain stopped");
           2'd1:
             if (fatal1_possible < 0 || fatal2_time >= 0 && fatal2_time < fatal1_possible)
@@ -1305,6 +1360,31 @@ module rlb_ref (
           bist_active = 0;
         if (flush_active && !value[1] && pending_iv.size() == 0 && drain_q.size() == 0)
           flush_active = 0;
+
+        // busy bits rise only with a request taken
+        if ((value[1] || value[3]) && !request_possible)
+          fail($sformatf("STATUS %h: FLUSH_BUSY or BIST_BUSY set with no request taken", value));
+        if (!value[1] && !value[3])
+          request_possible = 0;
+        if (request_maybe) begin
+          request_maybe = 0;
+          bist_active   = value[3];
+          flush_active  = value[1] && !value[3];
+        end
+
+        // Once the stop is sure, only a rollback of a busy flush may change
+        // STATUS, by setting FLUSH_ROLLED_BACK
+        if (refused_surely(apb_start)) begin
+          if (stop_seen && ((value[27:0] ^ stop_status) & STOP_FIXED) != 0)
+            fail($sformatf("STATUS %h after the fatal stop, %h at the stop", value, {4'd0, stop_status}));
+          if (stop_seen && value[2] != stop_status[2]
+              && !(value[2] && stop_status[1] && rollback_time >= stop_status_time))
+            fail($sformatf("STATUS.FLUSH_ROLLED_BACK is %0b after the fatal stop with no rollback of a flush",
+                           value[2]));
+          stop_seen        = 1;
+          stop_status      = value[27:0];
+          stop_status_time = apb_start;
+        end
       end
       12'h00C:
         if (config_uncertain && (value == 32'd256 || value == 32'(interval_limit())))
