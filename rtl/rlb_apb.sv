@@ -68,7 +68,7 @@ module rlb_apb (
   // ----------------------------------------------------------------------
 
   rlb_revision #(
-    .VALUE (8'h01)
+    .VALUE (8'h02)
   ) u_revision (
     .revision (revision)
   );

@@ -154,14 +154,18 @@ module rlb_regs (
   // ----------------------------------------------------------------------
   // Commands
   // ----------------------------------------------------------------------
+  // A request is refused while FATAL is set, since a stopped drain never
+  // empties and the request would stay busy until rst_n
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       flush_request <= 1'b0;
       bist_request  <= 1'b0;
     end else begin
-      flush_request <= write_access & (access_index == WORD_CTRL) & access_wdata[0] & ~flush_busy & ~bist_busy;
-      bist_request  <= write_access & (access_index == WORD_CTRL) & access_wdata[1] & ~flush_busy & ~bist_busy;
+      flush_request <= write_access & (access_index == WORD_CTRL) & access_wdata[0] & ~flush_busy & ~bist_busy
+                       & (fatal == 2'd0);
+      bist_request  <= write_access & (access_index == WORD_CTRL) & access_wdata[1] & ~flush_busy & ~bist_busy
+                       & (fatal == 2'd0);
     end
   end
 
