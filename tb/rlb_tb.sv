@@ -33,6 +33,8 @@ module rlb_tb;
   localparam int STATUS_BIST_DONE   = 4;
   localparam int STATUS_BIST_PASS   = 5;
 
+  localparam logic [31:0] ID_VALUE = 32'h524C_4202;
+
   localparam real PCLK_PERIOD_NS = 25.0;
 
   localparam int BIST_CYCLES  = 5120;
@@ -659,8 +661,8 @@ module rlb_tb;
     logic [31:0] value;
     case_begin("registers after reset");
     apb_read(ADDR_ID, value);
-    if (value != 32'h524C_4201)
-      fail($sformatf("ID reads %h", value));
+    if (value != ID_VALUE)
+      fail($sformatf("ID reads %h, expected %h", value, ID_VALUE));
     apb_read(ADDR_INTERVAL, value);
     if (value != 256)
       fail($sformatf("INTERVAL resets to %0d", value));
@@ -1629,9 +1631,8 @@ module rlb_tb;
     read_counts();
   endtask
 
-  // Left out of the sign-off runs while it fails. A mismatch in the cycle
-  // that frees the other half leaves that half open, and the checker then
-  // follows the compared half, so the replayed interval is rolled back again.
+  // A mismatch in the cycle that frees the other half must roll back only
+  // the compared interval, not the replayed one as well
   task automatic run_rollback_race();
     case_rollback_placing("mismatches while the lead waits for a half", 40, 32);
     read_counts();
@@ -1662,8 +1663,8 @@ module rlb_tb;
         apb_read(ADDR_ID, value);
         if (u_apb.last_wait > 3)
           fail($sformatf("ID read during rst_n waited %0d pclk cycles", u_apb.last_wait));
-        if (value != 32'h524C_4201)
-          fail($sformatf("ID read during rst_n reads %h", value));
+        if (value != ID_VALUE)
+          fail($sformatf("ID read during rst_n reads %h, expected %h", value, ID_VALUE));
         apb_read(ADDR_STATUS, value);
       end
       begin
@@ -1817,6 +1818,369 @@ module rlb_tb;
     case_watchdog_bist(1);
   endtask
 
+  // ----------------------------------------------------------------------
+  // Fatal stop cases
+  // ----------------------------------------------------------------------
+
+  task automatic pulse_rst_n();
+    #1.1 rst_n = 1'b0;
+    cycles(8);
+    #1.3 rst_n = 1'b1;
+    wait_ready(2000);
+  endtask
+
+  task automatic wait_quiet(int limit);
+    for (int waited = 0; waited < limit && !(u_cores.all_sent() && u_ref.quiet()); waited++)
+      @(posedge clk);
+    if (!(u_cores.all_sent() && u_ref.quiet()))
+      fail($sformatf("block not quiet after %0d cycles", limit));
+  endtask
+
+  task automatic wait_fatal(int limit, output logic [31:0] status);
+    longint start;
+    start = cycle;
+    do begin
+      cycles(20);
+      apb_read(ADDR_STATUS, status);
+    end while (status[9:8] == 0 && cycle - start < limit);
+  endtask
+
+  task automatic wait_bist(int limit, output logic [31:0] status);
+    longint start;
+    start = cycle;
+    do begin
+      cycles(200);
+      apb_read(ADDR_STATUS, status);
+    end while (!(status[STATUS_BIST_DONE] && !status[STATUS_BIST_BUSY]) && cycle - start < limit);
+  endtask
+
+  // STATUS with BIST_DONE and BIST_PASS from a clean BIST, then
+  // FLUSH_ROLLED_BACK from a flush whose last interval mismatches. The
+  // replayed interval drains without a request, so both stay set.
+  task automatic status_history(logic [28:0] region, output logic [31:0] status);
+    logic [31:0] value;
+    longint      base;
+    apb_write(ADDR_CTRL, 32'h2);
+    wait_bist(20000, value);
+    if (!value[STATUS_BIST_DONE] || !value[STATUS_BIST_PASS])
+      fail($sformatf("STATUS %h after BIST, expected BIST_DONE and BIST_PASS", value));
+    wait_ready(2000);
+    u_cores.slip = 60;
+    base = u_cores.program_size();
+    for (int n = 0; n < 24; n++)
+      store(region + 29'(n % 9), random_data(), 8'($urandom_range(255, 1)));
+    u_cores.corrupt_index = base + 20;
+    while (!u_cores.lead_done())
+      @(posedge clk);
+    flush(8000, value);
+    if (!value[STATUS_ROLLED_BACK])
+      fail("flush with a mismatch in its interval did not end with FLUSH_ROLLED_BACK");
+    wait_quiet(8000);
+    u_cores.slip = 4;
+    apb_read(ADDR_STATUS, status);
+  endtask
+
+  // Eight stores make one interval at INTERVAL 8. Its third write gets
+  // the error response, or its first entry carries a double-bit error.
+  task automatic fatal_stop(bit uncorrectable, logic [1:0] response, logic [28:0] region,
+                            output logic [31:0] status);
+    if (uncorrectable)
+      apb_write(ADDR_INJECT, 32'h0001_0000 | 32'h80 | 32'd3 | (32'h80 | 32'd40) << 8);
+    else begin
+      u_axi.error_resp  = response;
+      u_axi.error_write = u_axi.writes + 2;
+    end
+    for (int n = 0; n < 8; n++)
+      store(region + 29'(n), random_data(), 8'hFF);
+    wait_sent(2000);
+    wait_fatal(4000, status);
+    u_axi.error_write = -1;
+    u_axi.error_resp  = 2'd2;
+    if (status[9:8] != (uncorrectable ? 2'd1 : 2'd2))
+      fail($sformatf("STATUS.FATAL is %0d after %s", status[9:8],
+                     uncorrectable ? "the drain met a double-bit error" : "an AXI error response"));
+  endtask
+
+  // A CTRL write after the stop takes no request. STATUS reads as before
+  // it, and the lead port stays open for the stores that fit the open half.
+  task automatic case_fatal_refusal(bit uncorrectable, logic [1:0] request, logic [1:0] response);
+    logic [31:0] prior;
+    logic [31:0] later;
+    logic [31:0] history;
+    logic [28:0] region;
+    longint      accepts;
+    string cause;
+    cause = uncorrectable ? "an uncorrectable entry" : (response == 2'd3 ? "DECERR" : "SLVERR");
+    case_begin($sformatf("CTRL %0d after a fatal stop by %s takes no request", request, cause));
+    pulse_rst_n();
+    configure(8, 4096);
+    quiet_axi();
+    quiet_cores();
+    region = 29'h1A00_0000 + 29'(64 * (4 * uncorrectable + request));
+    status_history(region, history);
+    fatal_stop(uncorrectable, response, region + 29'd16, prior);
+
+    // past the model's uncertainty about the cycle of the stop
+    cycles(100);
+    apb_read(ADDR_STATUS, prior);
+    if ((prior & 32'h0FFF_FCFF) != (history & 32'h0FFF_FCFF))
+      fail($sformatf("STATUS %h after the stop, %h before it", prior, history));
+    apb_write(ADDR_CTRL, {30'd0, request});
+    cycles(40);
+    apb_read(ADDR_STATUS, later);
+    if (later != prior)
+      fail($sformatf("STATUS %h after CTRL %0d with FATAL %0d, %h before the write", later, request,
+                     prior[9:8], prior));
+
+    accepts = u_cores.lead_accepts;
+    for (int n = 0; n < 4; n++)
+      store(region + 29'(32 + n), random_data(), 8'hFF);
+    wait_lead_accepts(accepts + 4, 400);
+    apb_read(ADDR_STATUS, later);
+    if (later != prior)
+      fail($sformatf("STATUS %h with stores after the refused CTRL %0d, %h before the write", later, request,
+                     prior));
+    case_end(prior[9:8] != 0 && prior[STATUS_ROLLED_BACK] && prior[STATUS_BIST_DONE]
+             && prior[STATUS_BIST_PASS]);
+  endtask
+
+  // The error response is released a set number of clk cycles before or
+  // after the setup phase of a CTRL write. An early stop refuses the write
+  // and a late one lets it be taken. STATUS must show one outcome or the
+  // other, never a part of each.
+  task automatic case_fatal_sweep();
+    logic [31:0] status;
+    logic [31:0] later;
+    logic [31:0] taken_status;
+    int          request;
+    int          taken;
+    int          refused;
+    case_begin("CTRL writes swept across an AXI error stop");
+    taken   = 0;
+    refused = 0;
+    for (int offset = -30; offset <= 12; offset += 3) begin
+      pulse_rst_n();
+      configure(8, 4096);
+      quiet_axi();
+      quiet_cores();
+      u_axi.hold_off    = 1;
+      u_axi.error_write = 0;
+      for (int n = 0; n < 8; n++)
+        store(29'h1D00_0000 + 29'(16 * (offset + 30) + n), random_data(), 8'hFF);
+      wait_sent(2000);
+      cycles(30);
+      request = 1 + (offset + 30) / 3 % 3;
+      taken_status = request == 1 ? 32'h203 : 32'h20B;
+      fork
+        begin
+          if (offset < 0)
+            cycles(-offset);
+          apb_write(ADDR_CTRL, request);
+        end
+        begin
+          if (offset > 0) begin
+            @(posedge apb_psel);
+            cycles(offset);
+          end
+          u_axi.hold_off = 0;
+        end
+      join
+      cycles(40);
+      apb_read(ADDR_STATUS, status);
+      if (status == 32'h201)
+        refused++;
+      else if (status == taken_status)
+        taken++;
+      else
+        fail($sformatf("STATUS %h after CTRL %0d met the stop %0d cycles from its setup, expected %h or %h",
+                       status, request, offset, 32'h201, taken_status));
+      cycles(300);
+      apb_read(ADDR_STATUS, later);
+      if (later != status)
+        fail($sformatf("STATUS %h 300 cycles after CTRL %0d met the stop, %h before", later, request, status));
+    end
+    u_axi.error_write = -1;
+    $display("INFO  CTRL writes across the stop: %0d taken, %0d refused", taken, refused);
+    pulse_rst_n();
+    check_memory();
+    case_end(taken > 0 && refused > 0);
+  endtask
+
+  // A flush taken while the fabric holds off stays busy across the stop
+  task automatic case_fatal_busy_flush();
+    logic [31:0] history;
+    logic [31:0] requested;
+    logic [31:0] prior;
+    logic [31:0] later;
+    logic [28:0] region;
+    bit          busy;
+    case_begin("flush taken before an AXI error stop stays busy until rst_n");
+    pulse_rst_n();
+    configure(8, 4096);
+    quiet_axi();
+    quiet_cores();
+    region = 29'h1B00_0000;
+    status_history(region, history);
+    u_axi.hold_off    = 1;
+    u_axi.error_write = u_axi.writes + 1;
+    for (int n = 0; n < 8; n++)
+      store(region + 29'(16 + n), random_data(), 8'hFF);
+    wait_sent(2000);
+    cycles(40);
+    apb_write(ADDR_CTRL, 32'h1);
+    apb_read(ADDR_STATUS, requested);
+    // the request clears FLUSH_ROLLED_BACK and keeps the BIST result
+    if (requested != (history & ~32'h4 | 32'h2))
+      fail($sformatf("STATUS %h after a flush request with the fabric held, %h before it, expected %h", requested,
+                     history, history & ~32'h4 | 32'h2));
+    u_axi.hold_off = 0;
+    wait_fatal(4000, prior);
+    u_axi.error_write = -1;
+    if (prior[9:8] != 2'd2)
+      fail($sformatf("STATUS.FATAL is %0d after an SLVERR response", prior[9:8]));
+
+    // busy through a long wait, and a CTRL write of each kind changes nothing
+    busy = prior[STATUS_FLUSH_BUSY];
+    for (int n = 0; n < 4; n++) begin
+      cycles(500);
+      apb_read(ADDR_STATUS, later);
+      busy &= later[STATUS_FLUSH_BUSY];
+      if (later != prior)
+        fail($sformatf("STATUS %h %0d cycles after the stop, %h at it", later, 500 * (n + 1), prior));
+    end
+    for (int request = 1; request <= 3; request++) begin
+      apb_write(ADDR_CTRL, 32'(request));
+      cycles(40);
+      apb_read(ADDR_STATUS, later);
+      if (later != prior)
+        fail($sformatf("STATUS %h after CTRL %0d with a flush busy and FATAL 2, %h before the write", later,
+                       request, prior));
+    end
+    if (!busy)
+      fail("flush taken before the stop no longer busy before rst_n");
+
+    pulse_rst_n();
+    apb_read(ADDR_STATUS, later);
+    if (later != 32'h1)
+      fail($sformatf("STATUS %h after rst_n, expected READY alone", later));
+    check_memory();
+    case_end(history[STATUS_ROLLED_BACK] && history[STATUS_BIST_DONE] && requested[STATUS_FLUSH_BUSY]
+             && prior[9:8] == 2'd2);
+  endtask
+
+  // rst_n while stores and lookups flow into the open half after a stop.
+  // Both are offered on the first cycle after the release, as is a STATUS
+  // read, and the ports stay shut through the index clear.
+  task automatic case_fatal_reset();
+    logic [31:0] value;
+    logic [28:0] region;
+    longint      accepts;
+    longint      lookups;
+    longint      released;
+    longint      read_done;
+    longint      first_store;
+    longint      first_lookup;
+    longint      after_stop;
+    int          position;
+    bit          offered;
+    bit          taken;
+    bit          done;
+    case_begin("rst_n in mid-traffic after a fatal stop, accesses on the first cycle after it");
+    pulse_rst_n();
+    configure(8, 4096);
+    quiet_axi();
+    quiet_cores();
+    region = 29'h1C00_0000;
+    u_axi.error_write = 1;
+    for (int n = 0; n < 8; n++)
+      store(region + 29'(n), random_data(), 8'hFF);
+    wait_sent(2000);
+
+    // the next interval opens with 512, so the open half keeps taking stores
+    apb_write(ADDR_INTERVAL, 512);
+    wait_fatal(4000, value);
+    u_axi.error_write = -1;
+    if (value[9:8] != 2'd2)
+      fail($sformatf("STATUS.FATAL is %0d after an SLVERR response", value[9:8]));
+    u_cores.slip          = 8;
+    u_cores.lookup_mode   = 1;
+    u_cores.lookup_pct    = 100;
+    u_cores.lookup_span   = 32;
+    u_cores.lookup_region = region;
+    accepts = u_cores.lead_accepts;
+    for (int n = 0; n < 600; n++)
+      store(region + 29'(16 + n % 300), random_data(), 8'($urandom_range(255, 1)));
+    cycles(300);
+    after_stop = u_cores.lead_accepts - accepts;
+
+    #2.9 rst_n = 1'b0;
+    cycles(12);
+    #1.7 rst_n = 1'b1;
+    released = cycle;
+    accepts  = u_cores.lead_accepts;
+    lookups  = u_cores.lookup_accepts;
+    first_store  = -1;
+    first_lookup = -1;
+    fork
+      begin
+        apb_read(ADDR_STATUS, value);
+        read_done = cycle;
+      end
+      begin
+        @(posedge clk);
+        offered = core_lead_valid && core_lkup_valid;
+        while ((first_store < 0 || first_lookup < 0) && cycle - released < 4000) begin
+          if (first_store < 0 && u_cores.lead_accepts != accepts)
+            first_store = cycle;
+          if (first_lookup < 0 && u_cores.lookup_accepts != lookups)
+            first_lookup = cycle;
+          @(posedge clk);
+        end
+      end
+    join
+    $display("INFO  %0d stores after the stop, STATUS read %0d cycles, first store %0d, first lookup %0d after rst_n",
+             after_stop, read_done - released, first_store - released, first_lookup - released);
+    if (!offered)
+      fail("no store or no lookup offered on the first cycle after rst_n");
+    if (read_done - released < CLEAR_CYCLES)
+      fail($sformatf("STATUS read completed %0d cycles after rst_n release, before the index clear ended",
+                     read_done - released));
+    if (first_store < 0 || first_lookup < 0)
+      fail("no store or no lookup accepted within 4000 cycles of rst_n release");
+    else if (first_store - released < CLEAR_CYCLES || first_lookup - released < CLEAR_CYCLES)
+      fail($sformatf("store accepted %0d and lookup %0d cycles after rst_n release, within the index clear",
+                     first_store - released, first_lookup - released));
+    if (value != 32'h1)
+      fail($sformatf("STATUS %h after rst_n following a fatal stop, expected READY alone", value));
+
+    // a flush after the clear is taken while the fabric holds off, then completes
+    configure(16, 4096);
+    u_cores.lookup_pct = 30;
+    wait_lead_accepts(accepts + 20, 2000);
+    u_axi.hold_off = 1;
+    apb_write(ADDR_CTRL, 32'h1);
+    position = u_ref.flush_position;
+    apb_read(ADDR_STATUS, value);
+    taken = value[STATUS_FLUSH_BUSY];
+    if (!taken)
+      fail($sformatf("STATUS %h, the first flush request after rst_n was not taken", value));
+    u_axi.hold_off = 0;
+    for (int waited = 0; waited < 8000 && value[STATUS_FLUSH_BUSY]; waited += 20) begin
+      cycles(20);
+      apb_read(ADDR_STATUS, value);
+    end
+    done = !value[STATUS_FLUSH_BUSY];
+    if (!done || value[STATUS_ROLLED_BACK] || value[9:8] != 0)
+      fail($sformatf("STATUS %h, the flush after rst_n did not complete cleanly", value));
+    if (u_ref.undrained_below(position) != 0)
+      fail($sformatf("flush complete with %0d accepted stores not in memory", u_ref.undrained_below(position)));
+    u_cores.lookup_mode = 0;
+    flush_clean(20000);
+    check_memory();
+    quiet_cores();
+    case_end(offered && after_stop > 0 && taken && done);
+  endtask
+
   task automatic run_ecc();
     logic [31:0] value;
     logic [31:0] status;
@@ -1947,8 +2311,16 @@ module rlb_tb;
     check_memory();
     case_end(u_axi.errors_sent == 1);
 
-    case_begin("clean traffic after rst_n");
     u_axi.error_write = -1;
+    for (int request = 1; request <= 3; request++)
+      case_fatal_refusal(0, 2'(request), request == 2 ? 2'd3 : 2'd2);
+    for (int request = 1; request <= 3; request++)
+      case_fatal_refusal(1, 2'(request), 2'd2);
+    case_fatal_sweep();
+    case_fatal_busy_flush();
+    case_fatal_reset();
+
+    case_begin("clean traffic after rst_n");
     #1.1 rst_n = 1'b0;
     cycles(8);
     #1.3 rst_n = 1'b1;

@@ -44,6 +44,8 @@ module tb_apb_regs;
   logic [11:0] bist_fail;
   logic [7:0]  increment;
 
+  localparam logic [31:0] ID_VALUE = 32'h524C_4202;
+
   int passed;
   int failed;
 
@@ -211,6 +213,25 @@ module tb_apb_regs;
     end
   end
 
+  // A CTRL write with FATAL rising at the edge that ends the cycle in
+  // which the write is performed (late), or at the edge that starts it
+  task automatic ctrl_write_at_stop(input logic [31:0] wdata, input logic [1:0] cause, input bit late);
+    fatal = 2'd0;
+    fork
+      write_ok(12'h004, wdata);
+      begin
+        do
+          @(posedge clk);
+        while (!(u_regs.capture && req_write && req_index == 4'd1));
+        if (late)
+          @(posedge clk);
+        #0.5;
+        fatal = cause;
+      end
+    join
+    repeat (4) @(posedge clk);
+  endtask
+
   task automatic pulse(input int counter, input int times);
     for (int step = 0; step < times; step++) begin
       @(negedge clk);
@@ -229,6 +250,8 @@ module tb_apb_regs;
   logic [15:0] model_watchdog;
   logic [16:0] model_inject;
   int          start_requests;
+  int          start_flush;
+  int          start_bist;
 
   initial begin
     passed            = 0;
@@ -263,8 +286,8 @@ module tb_apb_regs;
 
     // ID is served while the clk side is in reset, the first access just
     // after presetn with a wait for the reset synchronizer
-    read_expect(12'h000, 32'h524C_4201);
-    read_expect(12'h000, 32'h524C_4201);
+    read_expect(12'h000, ID_VALUE);
+    read_expect(12'h000, ID_VALUE);
     check(wait_cycles == 0, "ID read without wait");
 
     // Accesses wait while the clk side is in reset and clearing
@@ -358,7 +381,7 @@ module tb_apb_regs;
     // Read-only registers
     write_ok(12'h008, 32'hFFFF_FFFF);
     write_ok(12'h000, 32'hFFFF_FFFF);
-    read_expect(12'h000, 32'h524C_4201);
+    read_expect(12'h000, ID_VALUE);
     check(flush_pulses == 0 && bist_pulses == 0, "no command from read-only writes");
 
     // Status fields
@@ -393,6 +416,40 @@ module tb_apb_regs;
     write_ok(12'h004, 32'h2);
     repeat (4) @(posedge clk);
     check(flush_pulses == 1 && bist_pulses == 1, "one BIST pulse");
+
+    // Commands refused while FATAL is set
+    for (int cause = 1; cause <= 2; cause++) begin
+      fatal = 2'(cause);
+      for (int request = 1; request <= 3; request++) begin
+        start_flush = flush_pulses;
+        start_bist  = bist_pulses;
+        write_ok(12'h004, 32'(request));
+        repeat (4) @(posedge clk);
+        check(flush_pulses == start_flush && bist_pulses == start_bist,
+              $sformatf("CTRL %0d refused with FATAL %0d", request, cause));
+      end
+    end
+
+    // FATAL set at the end of the write's cycle, then one cycle earlier
+    for (int request = 1; request <= 3; request++) begin
+      start_flush = flush_pulses;
+      start_bist  = bist_pulses;
+      ctrl_write_at_stop(32'(request), 2'(request == 2 ? 1 : 2), 1'b1);
+      check(flush_pulses == start_flush + request % 2 && bist_pulses == start_bist + request / 2,
+            $sformatf("CTRL %0d taken with FATAL set at the end of its cycle", request));
+      start_flush = flush_pulses;
+      start_bist  = bist_pulses;
+      ctrl_write_at_stop(32'(request), 2'(request == 2 ? 2 : 1), 1'b0);
+      check(flush_pulses == start_flush && bist_pulses == start_bist,
+            $sformatf("CTRL %0d refused with FATAL set at the start of its cycle", request));
+    end
+
+    // FATAL cleared as by rst_n, the next write is taken
+    fatal = 2'd0;
+    start_flush = flush_pulses;
+    write_ok(12'h004, 32'h1);
+    repeat (4) @(posedge clk);
+    check(flush_pulses == start_flush + 1, "CTRL 1 taken once FATAL is 0");
 
     // Counts, clear and saturation
     for (int counter = 0; counter < 8; counter++) begin
