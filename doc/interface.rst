@@ -230,6 +230,9 @@ the correct code, which decodes as an uncorrectable error.
 
 The outcomes below hold where two requests meet on one doubleword or one
 resource. Where the order is free, the testbench accepts either outcome.
+A ``CTRL`` write meets ``FATAL`` in the ``clk`` cycle in which the ``clk``
+side performs it, which the ports do not show. At the ports, a write
+whose APB access overlaps the stop may be taken or refused.
 
 =====================================================  ==========================================================
 Case                                                   Outcome
@@ -257,8 +260,8 @@ Mismatch during a flush or BIST request                The request ends with FLU
                                                        start, the lead port is released after the sweep
 ``CTRL`` write performed in the cycle at whose end     The request is taken, as before the stop. It stays
 ``FATAL`` is set                                       busy until ``rst_n``
-``CTRL`` write performed once ``FATAL`` is not 0       Neither request is taken. ``FLUSH_BUSY``, ``BIST_BUSY``
-                                                       and every other status field stay as they are
+``CTRL`` write performed once ``FATAL`` is not 0       Neither request is taken, and the write changes no
+                                                       status field
 Request already busy when ``FATAL`` is set             Stays busy until ``rst_n``. A ``CTRL`` write meanwhile
                                                        takes no request
 First ``CTRL`` write after ``rst_n`` ends following a  Taken as usual once ``READY`` is 1: ``rst_n`` clears

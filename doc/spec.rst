@@ -489,6 +489,15 @@ sets ``FATAL`` is taken, and one performed in any later cycle is not. The
 interface specification, section 4, lists both cases. Before release 1.3,
 such a write was taken and stayed busy until ``rst_n``.
 
+The cycle in which the ``clk`` side performs a write is not seen at the
+ports, since the access crosses to ``clk`` through a two-stage
+synchronizer. At the ports, a ``CTRL`` write whose APB access overlaps
+the stop may therefore be taken or refused, and the exact rule is checked
+at the request registers. Software that waits for a request reads
+``FATAL`` with each ``STATUS`` poll and stops waiting once it is not 0.
+After a stop only ``rst_n`` ends the busy state of a request taken before
+it, and every store not yet drained is then lost (section 9.1).
+
 6 Rollback and watchdog
 =======================
 
@@ -586,13 +595,14 @@ uncorrectable first.
 An SLVERR or DECERR response counts ``AXI_ERR`` and stops the drain with
 ``FATAL`` = 2. An uncorrectable entry read by the drain stops it with
 ``FATAL`` = 1 and is not written. ``FATAL`` keeps the cause of the first
-stop. After a stop no further write is issued until ``rst_n``.
+stop. Where both causes meet on one edge, the uncorrectable entry wins and
+``FATAL`` = 1, so ``FATAL`` never reads 3. After a stop no further write is issued until ``rst_n``.
 ``m_axi_bready`` stays high, and the responses of writes already issued are
 taken as usual. The index word of the failing entry stays valid, so
 lookups still find it.
 
 After a fatal stop the block must be reset with ``rst_n``. Until then the
-halves do not free, the lead port stalls once both are taken, and the
+halves do not free, even once every write issued has had its response, the lead port stalls once both are taken, and the
 watchdog, if on, rolls back the stalled interval each time it expires. A
 ``CTRL`` write after the stop takes no request (section 5.3), so a flush
 or BIST request is neither started nor left busy by it.
@@ -645,6 +655,9 @@ clear. A request still high when the ``clk`` side leaves reset is served
 then, even if that side had served it before the reset. Serving a write
 twice is harmless, because it leaves the same value and the reset has
 already cleared the counts and any request that the first write started.
+A ``CTRL`` write refused after a fatal stop and still pending when
+``rst_n`` is asserted is served again after the index clear, with
+``FATAL`` cleared, and so takes its request then.
 
 9.2 Reset of the pclk domain
 ----------------------------
@@ -1003,8 +1016,11 @@ Run                   What it exercises
 +test=bist            BIST requests with an interval open and stores pending, and the BIST
                       result fields
 +test=watchdog_hold   A checker that runs ahead of the halted lead during a BIST request
-+test=ecc             Injected single-bit and double-bit errors, poison, and AXI error
-                      responses
++test=ecc             Injected single-bit and double-bit errors, poison, AXI error
+                      responses, and CTRL writes after a fatal stop: refused after
+                      SLVERR, DECERR and an uncorrectable entry for each request kind,
+                      swept across the stop, with a flush busy at the stop, and rst_n
+                      after the stop with an access on the first cycle after it
 +test=workload        Sustained traffic at the rated rates, which prints the figures and is
                       the power virus
 ====================  ======================================================================
@@ -1024,9 +1040,11 @@ lookup_latency_max  7      Largest number of cycles from the accepting edge to t
 ==================  =====  ============================================================
 
 The failing cases of the design review and the run that covers each are
-kept in Pipewort-RLB design review. The testbench, the models and the flow
-have not yet been run, so the sizes in sections 12 and 13 are derived, not
-measured.
+kept in Pipewort-RLB design review. The register unit bench checks the
+cycle at which a ``CTRL`` write meets ``FATAL`` at the request registers,
+which the testbench sees only through the synchronizer. The sign-off runs
+of each release, their figures and what was not run are kept in the run
+records of the repository.
 
 15 Metal-only change provision
 ==============================
@@ -1140,8 +1158,12 @@ standard cell of the block other than a spare or a filler is a logic
 cell. No logic cell's centre lies farther than 340 um from the centre of
 a complete group, measured along x plus along y and across any macro.
 The lattice gives at most 323 um over the free area, sampled every 6 um,
-just south of index way 0. A group whose cells a fix takes no longer
-counts, so the distance holds for the released layout only.
+just south of index way 0. A group whose cells a fix takes is no longer
+complete. After a change the limit is therefore held against the groups
+as placed, and the largest distance to a complete group is given as a
+figure of the changed layout (424.4 um after the change of release 1.3).
+A taken cell's inputs must all be driven, and the group's other cells
+stay as this section and section 15.4 give.
 
 The groups are placed after global placement, before the other cells are
 legalized, and are fixed there, so that legalization and every later
@@ -1221,13 +1243,16 @@ Release  Revision  Change                                                  Base
 The change of release 1.3 gates the two request registers of the
 ``clk`` side (the flush and the BIST request, which a ``CTRL`` write sets
 for one cycle) with ``FATAL`` equal to 0. In the RTL this is one more term
-in the condition of each register. In the layout it takes five cells of
-the complete spare group nearest the two registers: a NOR2 of the two
-``FATAL`` bits, and for each register a NAND2 of its former data input
-and that NOR2, and an inverter whose output becomes the register's data
-input. The revision cells of bits 0 and 1 change places on Metal1 and
-Metal2, from 0x01 to 0x02. No cell is added, removed, moved or resized,
-and only the signal wiring on Metal1 to Metal5 and the vias Via1 to Via4
-change (section 15.1). The integration notes give the cells used, their
-places and the masks to remake.
+in the condition of each register. In the layout it takes six spare
+cells. A NOR2 of the two ``FATAL`` bits and the strong buffer that drives
+its output to the north strip come from the complete group nearest the
+``FATAL`` registers, so that those registers keep short loads. For each
+request register, a NAND2 of its former data input and the buffered NOR2,
+and an inverter whose output becomes the register's data input, come from
+the complete group nearest the request registers. The nets of revision
+bits 0 and 1 move from one pin of their pair to the other, from 0x01 to
+0x02. No cell is added, removed, moved or resized, and only the signal
+wiring on Metal1 to Metal5 and the vias Via1 to Via4 change (section
+15.1). The integration notes give the cells used, their places and the
+masks to remake.
 
