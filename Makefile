@@ -13,6 +13,11 @@ SDC_FUNC    := constraints/rlb_func.sdc
 SDC_FILES   := $(sort $(wildcard constraints/*.sdc))
 MODES       := func shift mbist
 
+# The released layout is a metal change of the base, which is built in a
+# folder of its own
+BASE_DIR    := build/base
+RELEASED    := $(BUILD)/16_eco_metal
+
 .DELETE_ON_ERROR:
 .PHONY: FORCE synth floorplan scan_swap macros pins grid global_place \
         scan_stitch spares detail_place place picture ci-flow equivalence \
@@ -126,24 +131,35 @@ equivalence: ci-flow
 FLOORPLAN_CASES := $(sort $(wildcard tests/cases/check_floorplan_*.tcl))
 
 # The outline on the database after the scan swap, the rest on the
-# placed design
-check_floorplan = STAGE_IN=$(BUILD)/$(if $(filter outline,$(1)),3_scan_swap,10_detail_place)/$(DESIGN).odb \
-  STAGE_DIR=$(PLACED) SDC_FILE=$(SDC_FUNC) CHECK_PART=$(1) \
-  SCAN_CHAINS=$(BUILD)/8_scan_stitch/$(DESIGN)_scan_chains.txt \
+# placed design. FLOORPLAN=release checks the released layout instead,
+# with the base's outline.
+FLOORPLAN ?= placed
+ifeq ($(FLOORPLAN),release)
+FLOORPLAN_OUTLINE := $(BASE_DIR)/src/$(BUILD)/3_scan_swap
+FLOORPLAN_STAGE   := $(RELEASED)
+FLOORPLAN_CHAINS  := $(RELEASED)/$(DESIGN)_scan_chains.txt
+else
+FLOORPLAN_OUTLINE := $(BUILD)/3_scan_swap
+FLOORPLAN_STAGE   := $(PLACED)
+FLOORPLAN_CHAINS  := $(BUILD)/8_scan_stitch/$(DESIGN)_scan_chains.txt
+endif
+check_floorplan = STAGE_IN=$(if $(filter outline,$(1)),$(FLOORPLAN_OUTLINE),$(FLOORPLAN_STAGE))/$(DESIGN).odb \
+  STAGE_DIR=$(FLOORPLAN_STAGE) SDC_FILE=$(SDC_FUNC) CHECK_PART=$(1) \
+  SCAN_CHAINS=$(FLOORPLAN_CHAINS) \
   $(PIN) $(LAYOUT_CMD) scripts/check_floorplan.tcl
 
-check-floorplan: detail_place
+check-floorplan: $(FLOORPLAN_STAGE)/$(DESIGN).odb
 	@status=0; for part in outline placed; do \
-	  log=$(PLACED)/check_floorplan_$$part.log; \
+	  log=$(FLOORPLAN_STAGE)/check_floorplan_$$part.log; \
 	  if [ $$part = outline ]; then $(call check_floorplan,outline) > $$log 2>&1 || status=1; \
 	  else $(call check_floorplan,placed) > $$log 2>&1 || status=1; fi; \
 	  grep -E "^(PASS|FAIL)" $$log || { echo "FAIL check_floorplan $$part did not run, see $$log"; status=1; }; \
 	done; exit $$status
 
 # Each case must fail with the FAIL line that its "# expect:" line names
-check-floorplan-cases: detail_place
+check-floorplan-cases: $(FLOORPLAN_STAGE)/$(DESIGN).odb
 	@for case in $(FLOORPLAN_CASES); do \
-	  log=$(PLACED)/$$(basename $$case .tcl).log; \
+	  log=$(FLOORPLAN_STAGE)/$$(basename $$case .tcl).log; \
 	  part=$$(sed -n 's/^# part: //p' $$case); \
 	  expect=$$(sed -n 's/^# expect: //p' $$case); \
 	  test -n "$$expect" -a -n "$$part" || { echo "$$case has no '# part:' or '# expect:' line"; exit 1; }; \
@@ -175,6 +191,30 @@ bench:
 	  last=$$(tail -1 $$log); \
 	  if [ $$rc -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then echo "pass  $$run"; \
 	  else echo "FAIL  $$run ($$last)"; status=1; fi; \
+	done; exit $$status
+
+# Mutants of the change of release 1.3, each a sed script on rlb_regs.sv
+# in tests/cases. Every run of the testbench runs on each mutant, and at
+# least one must fail.
+CHANGE_MUTANTS := $(sort $(wildcard tests/cases/change_mutant_*.sed))
+MUTANT_DIR     := build/change_mutants
+
+.PHONY: change-mutants
+
+change-mutants:
+	@test -n "$(CHANGE_MUTANTS)" || { echo "FAIL change-mutants: no mutant in tests/cases"; exit 1; }
+	@status=0; for mutant in $(CHANGE_MUTANTS); do \
+	  name=$$(basename $$mutant .sed); dir=$(MUTANT_DIR)/$$name; rm -rf $$dir; mkdir -p $$dir/rtl; \
+	  cp $(RTL_FILES) $$dir/rtl/; sed -f $$mutant rtl/rlb_regs.sv > $$dir/rtl/rlb_regs.sv; \
+	  cmp -s rtl/rlb_regs.sv $$dir/rtl/rlb_regs.sv && { echo "FAIL $$mutant changes nothing"; status=1; continue; }; \
+	  failed=; for run in $(BENCH_RUNS); do \
+	    test=$${run%%:*}; extra=$$(echo $$run | sed -n 's/^[^:]*:/+/p'); \
+	    log=$$dir/$$(echo $$run | tr ':=' '__').log; \
+	    $(SIM_CMD) $(addprefix $$dir/,$(RTL_FILES)) $(SIM_MACROS) -f tb/rlb_tb.f tb/rlb_lost_cycles.sv --top rlb_tb \
+	      +test=$$test $$extra +period_ns=8.333 > $$log 2>&1; rc=$$?; \
+	    if [ $$rc -ne 0 ] || [ "$$(tail -1 $$log)" != "BENCH PASS" ]; then failed="$$failed $$run"; fi; \
+	  done; \
+	  if [ -n "$$failed" ]; then echo "killed   $$name by$$failed"; else echo "FAIL     $$name survives every run"; status=1; fi; \
 	done; exit $$status
 
 # ----------------------------------------------------------------------
@@ -269,7 +309,7 @@ include tools/power_sim.mk
 
 HANDOFF_DIR    := $(BUILD)/handoff
 HANDOFF_WORK   := build/handoff
-HANDOFF_STAGE  ?= $(FINISHED)
+HANDOFF_STAGE  ?= $(RELEASED)
 TYP_LIB_FILES  := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                   $(foreach macro,$(MACRO_NAMES),$(call platform_view,lib,$(macro)_typ_1p20V_25C.lib))
 export TYP_LIB_FILES
@@ -400,9 +440,9 @@ handoff-views:
 	@for file in $(HANDOFF_STAGE)/$(DESIGN).odb $(HANDOFF_STAGE)/$(DESIGN).v $(HANDOFF_STAGE)/$(DESIGN).gds \
 	             $(HANDOFF_STAGE)/$(DESIGN).def $(HANDOFF_CHAINS); do \
 	  test -s $$file || { echo "FAIL handoff: no $$file"; exit 1; }; done
-	@cmp -s $(HANDOFF_STAGE)/$(DESIGN).def $(FINISHED)/$(DESIGN).def \
-	  || { echo "FAIL handoff: sign-off's parasitics come from $(FINISHED), not $(HANDOFF_STAGE)"; exit 1; }
-	@md5sum $(FINISHED)/$(DESIGN).def > $(HANDOFF_PARASITICS).md5.new
+	@cmp -s $(HANDOFF_STAGE)/$(DESIGN).def $(RELEASED)/$(DESIGN).def \
+	  || { echo "FAIL handoff: sign-off's parasitics come from $(RELEASED), not $(HANDOFF_STAGE)"; exit 1; }
+	@md5sum $(RELEASED)/$(DESIGN).def > $(HANDOFF_PARASITICS).md5.new
 	@if ! cmp -s $(HANDOFF_PARASITICS).md5.new $(HANDOFF_PARASITICS).md5 || [ ! -s $(call corner_spef,slow) ]; then \
 	  echo "sign-off's parasitics"; rm -f $(HANDOFF_PARASITICS).md5; \
 	  $(PIN) $(SIGNOFF) run signoff/$(DESIGN).toml --only parasitics --out $(HANDOFF_PARASITICS) -j $(THREADS) \
@@ -428,6 +468,35 @@ handoff-views:
 	cp $(HANDOFF_STAGE)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN).v
 	cp $(HANDOFF_STAGE)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).gds
 	cp $(SDC_FILES) $(HANDOFF_DIR)/constraints/
+	$(PIN) $(MASK_DIFF) --base $(BASE_STAGE)/$(DESIGN).gds --new $(HANDOFF_STAGE)/$(DESIGN).gds \
+	  --out $(HANDOFF_DIR)/$(DESIGN)_mask_changes.txt > $(HANDOFF_DIR)/mask_diff.log 2>&1 \
+	  || { tail -5 $(HANDOFF_DIR)/mask_diff.log; exit 1; }
+	@tail -1 $(HANDOFF_DIR)/mask_diff.log
+
+# Masks that differ between the base's GDS and the released one, from a
+# comparison of every layer. Each case damages a copy of the released GDS
+# and must make the comparison fail.
+CHANGE_LAYERS    = $(shell echo 'source flow/settings.tcl; puts [join $$change_layers ,]' | tclsh)
+MASK_DIFF        = $(PYTHON_EXE) scripts/mask_diff.py --top $(DESIGN) --map $(STREAM_MAP) --allow $(CHANGE_LAYERS) \
+                   --threads $(THREADS)
+MASK_CASES      := $(sort $(wildcard tests/cases/mask_diff_*.py))
+
+.PHONY: mask-diff-cases
+
+mask-diff-cases: $(RELEASED)/$(DESIGN).gds
+	@test -n "$(MASK_CASES)" || { echo "FAIL mask-diff-cases: no case in tests/cases"; exit 1; }
+	@mkdir -p $(HANDOFF_WORK)/cases
+	@for case in $(MASK_CASES); do \
+	  copy=$(HANDOFF_WORK)/cases/$$(basename $$case .py).gds; log=$${copy%.gds}.log; \
+	  expect=$$(sed -n 's/^# expect: //p' $$case); \
+	  test -n "$$expect" || { echo "FAIL $$case has no '# expect:' line"; exit 1; }; \
+	  $(PYTHON_EXE) $$case --in $(RELEASED)/$(DESIGN).gds --out $$copy || exit 1; \
+	  if $(PIN) $(MASK_DIFF) --base $(BASE_STAGE)/$(DESIGN).gds --new $$copy --out $${copy%.gds}.txt > $$log 2>&1; then \
+	    echo "FAIL $$case: the comparison passed a damaged layout"; exit 1; fi; \
+	  match=$$(grep '^FAIL' $$log | grep -m1 -E -- "$$expect") \
+	    || { echo "FAIL $$case: no FAIL line matches '$$expect', see $$log"; exit 1; }; \
+	  echo "$$case: fails as it must: $$match"; \
+	done
 
 # The views, the IR report, the read-back of every view and the checks
 # of the abstract and the timing models. Each part runs even if one
@@ -444,7 +513,7 @@ handoff: handoff-views
 # Small views committed under handoff/, which sign-off compares with the
 # built ones ([[rebuilt]] in signoff/rlb.toml)
 HANDOFF_VIEWS := $(DESIGN).lef lib/$(DESIGN)_slow.lib lib/$(DESIGN)_fast.lib $(DESIGN)_scan_chains.txt \
-                 $(DESIGN)_pin_order.txt $(DESIGN)_spares.txt
+                 $(DESIGN)_pin_order.txt $(DESIGN)_spares.txt $(DESIGN)_mask_changes.txt
 
 handoff-update:
 	@for view in $(HANDOFF_VIEWS); do \
@@ -523,6 +592,55 @@ liberty-check-cases: $(LIBERTY_DIR)/ports_slow.txt
 -include model/model.mk
 
 # ----------------------------------------------------------------------
+# Base layers of a metal-only release
+# ----------------------------------------------------------------------
+# The finished layout of the release named in flow/base_layers.txt, built
+# from its commit's files alone in a folder of its own, at its thread
+# count, and checked against the digests written there. A change on the
+# lower metals starts from its database.
+BASE_FILE     := flow/base_layers.txt
+base_field     = $(shell sed -n 's/^$(1)  *//p' $(BASE_FILE))
+BASE_COMMIT   := $(call base_field,commit)
+BASE_THREADS  := $(call base_field,threads)
+BASE_STAGE    := $(BASE_DIR)/src/$(BUILD)/$(call base_field,stage)
+LAYOUT_DIGEST := $(PYTHON_EXE) scripts/layout_digest.py
+DIGEST_CASES  := $(sort $(wildcard tests/cases/layout_digest_*.sh))
+
+.PHONY: base base-cases
+
+$(BASE_DIR)/inputs.md5: FORCE
+	@mkdir -p $(@D)
+	@md5sum $(BASE_FILE) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "inputs changed: $@"; fi
+
+$(BASE_DIR)/base.ok: $(BASE_DIR)/inputs.md5
+	@rm -rf $(BASE_DIR)/src $@
+	@mkdir -p $(BASE_DIR)/src
+	git archive $(BASE_COMMIT) | tar -x -C $(BASE_DIR)/src
+	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make -C $(BASE_DIR)/src gds THREADS=$(BASE_THREADS) > $(BASE_DIR)/build.log 2>&1 \
+	  || { tail -20 $(BASE_DIR)/build.log; exit 1; }
+	$(LAYOUT_DIGEST) --def $(BASE_STAGE)/$(DESIGN).def --gds $(BASE_STAGE)/$(DESIGN).gds --expect $(BASE_FILE)
+	@touch $@
+
+base: $(BASE_DIR)/base.ok
+
+# Each case damages a copy of the base and must make the digest fail
+base-cases: $(BASE_DIR)/base.ok
+	@test -n "$(DIGEST_CASES)" || { echo "FAIL base-cases: no case in tests/cases"; exit 1; }
+	@for case in $(DIGEST_CASES); do \
+	  dir=$(BASE_DIR)/cases/$$(basename $$case .sh); rm -rf $$dir; mkdir -p $$dir; \
+	  expect=$$(sed -n 's/^# expect: //p' $$case); \
+	  test -n "$$expect" || { echo "FAIL $$case has no '# expect:' line"; exit 1; }; \
+	  cp $(BASE_STAGE)/$(DESIGN).def $(BASE_STAGE)/$(DESIGN).gds $$dir/; \
+	  sh $$case $$dir/$(DESIGN).def $$dir/$(DESIGN).gds || exit 1; \
+	  if $(LAYOUT_DIGEST) --def $$dir/$(DESIGN).def --gds $$dir/$(DESIGN).gds --expect $(BASE_FILE) > $$dir/digest.log 2>&1; then \
+	    echo "FAIL $$case: the digest passed a damaged base"; exit 1; fi; \
+	  match=$$(grep '^FAIL' $$dir/digest.log | grep -m1 -E -- "$$expect") \
+	    || { echo "FAIL $$case: no FAIL line matches '$$expect'"; exit 1; }; \
+	  echo "$$case: fails as it must: $$match"; \
+	done
+
+# ----------------------------------------------------------------------
 # Housekeeping
 # ----------------------------------------------------------------------
 clean-flow:
@@ -569,7 +687,7 @@ $(ECO_SPEF_SUM): $(ROUTED)/$(DESIGN).odb
 $(BUILD)/14_eco/inputs.md5: $(ECO_SPEF_SUM)
 
 $(eval $(call layout_stage,14_eco,13_detail_route,eco,Placement|Clock tree|Global routing|Detailed routing,$(DESIGN).odb,$(ECO_SPEF_SUM)))
-$(eval $(call layout_stage,15_finish,14_eco,finish,Finish,$(DESIGN).odb))
+$(eval $(call layout_stage,15_finish,14_eco,finish,Finish,$(DESIGN).odb,flow/mode_timing.tcl))
 
 FINISHED := $(BUILD)/15_finish
 
@@ -595,13 +713,16 @@ density-map:
 # of its own, must stop on overflow.
 ROUTE_CASES := $(sort $(wildcard tests/cases/route_gate_*.tcl))
 
-route-gate-cases: $(BUILD)/11_cts/$(DESIGN).odb
+# ROUTE_CASE_STAGE may name another clock-tree stage, such as the base's
+ROUTE_CASE_STAGE ?= $(BUILD)/11_cts
+
+route-gate-cases: $(ROUTE_CASE_STAGE)/$(DESIGN).odb
 	@test -n "$(ROUTE_CASES)" || { echo "FAIL route-gate-cases: no case in tests/cases"; exit 1; }
 	@for case in $(ROUTE_CASES); do \
 	  dir=$(BUILD)/route_cases/$$(basename $$case .tcl); rm -rf $$dir; mkdir -p $$dir; \
 	  expect=$$(sed -n 's/^# expect: //p' $$case); \
 	  test -n "$$expect" || { echo "FAIL $$case has no '# expect:' line"; exit 1; }; \
-	  ROUTE_CASE=$$case STAGE_IN=$(BUILD)/11_cts/$(DESIGN).odb STAGE_DIR=$$dir NETLIST=$(SYNTH_DIR)/$(DESIGN).v \
+	  ROUTE_CASE=$$case STAGE_IN=$(ROUTE_CASE_STAGE)/$(DESIGN).odb STAGE_DIR=$$dir NETLIST=$(SYNTH_DIR)/$(DESIGN).v \
 	    SDC_FILE=$(SDC_FUNC) $(PIN) $(LAYOUT_CMD) flow/global_route.tcl > $$dir/global_route.log 2>&1 \
 	    && { echo "FAIL $$case: the stage passed a damaged route"; exit 1; }; \
 	  match=$$(grep -m1 -E -- "$$expect" $$dir/global_route.log) \
@@ -635,10 +756,10 @@ SPARE_GRID = $(shell echo 'source flow/settings.tcl; puts "--keepout $$keepout_a
                --lattice $$spare_columns $$spare_rows --spare-prefix $$spare_prefix"' | tclsh)
 
 spare-map:
-	QT_QPA_PLATFORM=offscreen $(PIN) $(PYTHON_EXE) scripts/spare_map.py --def $(FINISHED)/$(DESIGN).def $(SPARE_GRID) \
-	  --image $(FINISHED)/spares.png --tech $(STREAM_TECH) --map $(STREAM_MAP) --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) \
-	  > $(FINISHED)/spare_map.log 2>&1 || { tail -20 $(FINISHED)/spare_map.log; exit 1; }
-	@grep '^spare_map' $(FINISHED)/spare_map.log
+	QT_QPA_PLATFORM=offscreen $(PIN) $(PYTHON_EXE) scripts/spare_map.py --def $(RELEASED)/$(DESIGN).def $(SPARE_GRID) \
+	  --image $(RELEASED)/spares.png --tech $(STREAM_TECH) --map $(STREAM_MAP) --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) \
+	  > $(RELEASED)/spare_map.log 2>&1 || { tail -20 $(RELEASED)/spare_map.log; exit 1; }
+	@grep '^spare_map' $(RELEASED)/spare_map.log
 
 # ----------------------------------------------------------------------
 # Stream out and picture
@@ -647,14 +768,14 @@ spare-map:
 CELL_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
             $(foreach macro,$(MACRO_NAMES),$(call platform_view,gds,$(macro).gds))
 
-$(FINISHED)/$(DESIGN).gds: $(FINISHED)/$(DESIGN).odb scripts/gds_merge.py
-	$(PIN) $(PYTHON_EXE) scripts/gds_merge.py --def $(FINISHED)/$(DESIGN).def --gds $@ --top $(DESIGN) \
+$(BUILD)/%/$(DESIGN).gds: $(BUILD)/%/$(DESIGN).odb scripts/gds_merge.py
+	$(PIN) $(PYTHON_EXE) scripts/gds_merge.py --def $(@D)/$(DESIGN).def --gds $@ --top $(DESIGN) \
 	  --tech $(STREAM_TECH) --map $(STREAM_MAP) --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) --cells $(CELL_GDS) \
-	  > $(FINISHED)/gds_merge.log 2>&1 || { tail -20 $(FINISHED)/gds_merge.log; exit 1; }
+	  > $(@D)/gds_merge.log 2>&1 || { tail -20 $(@D)/gds_merge.log; exit 1; }
 
-$(FINISHED)/$(DESIGN).png: $(FINISHED)/$(DESIGN).odb flow/picture.tcl
-	DEF_FILE=$(FINISHED)/$(DESIGN).def IMAGE_FILE=$@ \
-	  $(PIN) $(VIEWER_CMD) flow/picture.tcl > $(FINISHED)/picture.log 2>&1 || { tail -20 $(FINISHED)/picture.log; exit 1; }
+$(BUILD)/%/$(DESIGN).png: $(BUILD)/%/$(DESIGN).odb flow/picture.tcl
+	DEF_FILE=$(@D)/$(DESIGN).def IMAGE_FILE=$@ \
+	  $(PIN) $(VIEWER_CMD) flow/picture.tcl > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; exit 1; }
 
 gds: $(FINISHED)/$(DESIGN).gds
 
@@ -662,13 +783,35 @@ route: finish gds $(FINISHED)/$(DESIGN).png congestion-map
 	@cat $(FINISHED)/timing_summary.rpt
 
 # ----------------------------------------------------------------------
+# Metal change
+# ----------------------------------------------------------------------
+# The change on the lower metals of the base's finished database, which
+# is the released layout. The scan chains are the base's.
+METAL_DIR := $(RELEASED)
+
+$(METAL_DIR)/inputs.md5: $(BASE_DIR)/base.ok FORCE
+	$(call stamp,$(BASE_FILE) flow/eco_metal.tcl flow/mode_timing.tcl flow/open.tcl flow/parasitics.tcl doc/spec.rst,$(LAYOUT_CMD),Design|Spares|Metal change|Global routing|Detailed routing)
+
+$(METAL_DIR)/$(DESIGN).odb: $(METAL_DIR)/inputs.md5
+	STAGE_IN=$(BASE_STAGE)/$(DESIGN).odb STAGE_DIR=$(METAL_DIR) SDC_FILE=$(SDC_FUNC) \
+	  $(PIN) $(LAYOUT_CMD) flow/eco_metal.tcl > $(METAL_DIR)/eco_metal.log 2>&1 || { tail -40 $(METAL_DIR)/eco_metal.log; exit 1; }
+	cp $(BASE_DIR)/src/$(BUILD)/8_scan_stitch/$(DESIGN)_scan_chains.txt $(METAL_DIR)/
+
+.PHONY: eco-metal release-layout
+
+eco-metal: $(METAL_DIR)/$(DESIGN).odb
+
+release-layout: $(METAL_DIR)/$(DESIGN).gds $(METAL_DIR)/$(DESIGN).png
+	@cat $(METAL_DIR)/timing_summary.rpt
+
+# ----------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------
-# Every stage from a clean build folder, then the whole sign-off and the
-# project's own checks. Sign-off takes a long time. The route stage runs
-# the timing ECO on sign-off's parasitics of the routes on its way. The
-# hand-off views are built ahead of the whole sign-off, which compares
-# the committed ones with them.
+# The base built again from its commit and checked, the current RTL
+# synthesised, the metal change on the base, then the whole sign-off and
+# the project's own checks on the released layout. Sign-off takes a long
+# time. The hand-off views are built ahead of the whole sign-off, which
+# compares the committed ones with them.
 # The layout tool's results depend on its thread count, so the signed-off
 # layout and the committed views are built at SIGNOFF_THREADS, whatever
 # THREADS says, each run pinned to as many CPUs. The whole run records its
@@ -677,8 +820,11 @@ SIGNOFF_THREADS := 8
 
 signoff:
 	$(MAKE) clean-flow
-	$(MAKE) route THREADS=$(SIGNOFF_THREADS)
+	rm -rf $(BASE_DIR)
+	$(MAKE) base base-cases synth release-layout THREADS=$(SIGNOFF_THREADS)
 	status=0; $(MAKE) handoff-views THREADS=$(SIGNOFF_THREADS) || status=1; \
 	  $(call pin_for,$(SIGNOFF_THREADS)) $(SIGNOFF) run signoff/$(DESIGN).toml --record -j $(SIGNOFF_THREADS) || status=1; \
-	  $(MAKE) gate-checks gate-cases check-floorplan check-floorplan-cases route-gate-cases THREADS=$(SIGNOFF_THREADS) || status=1; \
-	  $(MAKE) ir-report ir-report-cases handoff THREADS=$(SIGNOFF_THREADS) || status=1; exit $$status
+	  $(MAKE) bench unit change-mutants gate-checks gate-cases THREADS=$(SIGNOFF_THREADS) || status=1; \
+	  $(MAKE) check-floorplan check-floorplan-cases FLOORPLAN=release THREADS=$(SIGNOFF_THREADS) || status=1; \
+	  $(MAKE) route-gate-cases ROUTE_CASE_STAGE=$(BASE_DIR)/src/$(BUILD)/11_cts THREADS=$(SIGNOFF_THREADS) || status=1; \
+	  $(MAKE) mask-diff-cases ir-report ir-report-cases handoff THREADS=$(SIGNOFF_THREADS) || status=1; exit $$status
