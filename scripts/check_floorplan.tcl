@@ -360,9 +360,24 @@ if {$part eq "placed"} {
       dict set members $group $member $inst
     }
   }
+  # A cell that drives a load has been taken by a metal change. Its inputs
+  # must then be driven, and the rest of its group stays as planned.
+  proc drives_load {inst} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
+        return 1
+      }
+    }
+    return 0
+  }
+
   set complete {}
+  set in_use {}
+  set taken {}
   dict for {group cells} $members {
     set problems {}
+    set group_taken {}
     dict for {member cell} $planned {
       if {![dict exists $cells $member]} {
         lappend problems "no $member"
@@ -380,6 +395,16 @@ if {$part eq "placed"} {
       }
       if {![$inst isDoNotTouch]} {
         lappend problems "$member is not kept from repair"
+      }
+      if {![string match lo* $member] && [drives_load $inst]} {
+        lappend group_taken $member
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {[$iterm isInputSignal] && ($net eq "NULL" || ([$net getFirstOutput] eq "NULL" && ![llength [$net getBTerms]]))} {
+            lappend problems "$member is taken with [[$iterm getMTerm] getName] open"
+          }
+        }
+        continue
       }
       foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]
@@ -413,6 +438,9 @@ if {$part eq "placed"} {
     }
     if {[llength $problems]} {
       lappend failures "$group: [join [lrange $problems 0 3] {, }]"
+    } elseif {[llength $group_taken]} {
+      lappend in_use $group
+      lappend taken {*}[lmap member $group_taken {string cat ${spare_prefix}${group}_ $member}]
     } else {
       lappend complete $group
     }
@@ -420,8 +448,9 @@ if {$part eq "placed"} {
   if {![dict size $members]} {
     lappend failures "no spare group"
   }
-  report spare_groups $failures [format "(%d complete of %d, %d cells)" [llength $complete] [dict size $members] \
-    [expr {[llength $complete] * [dict size $planned]}]]
+  set taken_text [expr {[llength $taken] ? "; taken by a change: [join $taken { }]" : ""}]
+  report spare_groups $failures [format "(%d complete of %d, %d cells%s)" [llength $complete] [dict size $members] \
+    [expr {[llength $complete] * [dict size $planned]}] $taken_text]
 
   # Inside the core, clear of the keep-out and of every macro halo, and
   # within the density caps of the corridor tops
@@ -480,12 +509,15 @@ if {$part eq "placed"} {
   }
   report spare_places $failures
 
-  # No logic cell farther from the centre of a complete group than the
-  # distance of the plan, along x plus along y
+  # No logic cell farther from the centre of a group than the distance of
+  # the plan, along x plus along y. The groups that a change has taken
+  # count as placed, and the distance to a complete group is given too.
   set failures {}
   set worst 0.0
   set worst_cell {}
-  set targets [lmap group $complete {dict get $centres $group}]
+  set targets [lmap group [concat $complete $in_use] {dict get $centres $group}]
+  set complete_targets [lmap group $complete {dict get $centres $group}]
+  set worst_complete 0.0
   if {![llength $targets]} {
     lappend failures "no complete group"
   } else {
@@ -509,11 +541,23 @@ if {$part eq "placed"} {
         set worst_cell [$inst getName]
       }
       if {$nearest > $spare_distance * $dbu} {
-        lappend failures [format "%s %.1f um from a complete group" [$inst getName] [expr {$nearest / $dbu}]]
+        lappend failures [format "%s %.1f um from a group" [$inst getName] [expr {$nearest / $dbu}]]
+      }
+      if {[llength $in_use]} {
+        set nearest {}
+        foreach target $complete_targets {
+          set distance [expr {abs($x - [lindex $target 0]) + abs($y - [lindex $target 1])}]
+          if {$nearest eq {} || $distance < $nearest} {
+            set nearest $distance
+          }
+        }
+        set worst_complete [expr {max($worst_complete, $nearest)}]
       }
     }
   }
-  report spare_distance $failures [format "(largest %.1f um, at %s, limit %d um)" [expr {$worst / $dbu}] $worst_cell $spare_distance]
+  set complete_text [expr {[llength $in_use] ? [format "; %.1f um to a complete group" [expr {$worst_complete / $dbu}]] : ""}]
+  report spare_distance $failures [format "(largest %.1f um, at %s, limit %d um%s)" [expr {$worst / $dbu}] $worst_cell \
+    $spare_distance $complete_text]
 
   # ----------------------------------------------------------------------
   # Revision cells
@@ -561,7 +605,7 @@ if {$part eq "placed"} {
     }
   }
   if {$value != $revision_value} {
-    lappend failures [format "revision 0x%02X, not 0x%02X" $value $revision_value]
+    lappend failures [format "revision 0x%02X, not the specification's 0x%02X" $value $revision_value]
   }
   report revision_cells $failures [format "(revision 0x%02X)" $value]
 
