@@ -305,11 +305,17 @@ if {[catch {read_text $handoff_dir/${design_name}_spares.txt} text]} {
   set listed_spares [dict create]
   set revision_rows 0
   foreach line [split $text "\n"] {
-    if {[regexp {^spare (\S+) +(\S+) +(\S+) +(\S+) +(\S+) +(\S+)$} $line -> name cell group x y orientation]} {
+    if {[regexp {^spare (\S+) +(\S+) +(\S+) +(\S+) +(\S+) +(\S+) +(open|taken)$} $line -> name cell group x y orientation use]} {
       if {[dict exists $listed_spares $name]} {
         lappend problems "$name is listed twice"
       }
-      dict set listed_spares $name [list $cell $x $y $orientation]
+      dict set listed_spares $name [list $cell $x $y $orientation $use]
+    } elseif {[regexp {^taken (\S+) +(\S+) +(\S+)$} $line -> name pin_name net_name]} {
+      set inst [$block findInst $name]
+      set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $pin_name]}]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne $net_name} {
+        lappend problems "$name/$pin_name is not on $net_name"
+      }
     } elseif {[regexp {^revision (\d+) (\S+) (\S+) (\S+) ([01]) (Metal[12]) (\S+)$} $line -> bit high low net_name value set_on layers]} {
       incr revision_rows
       set driver [expr {$value ? $high : $low}]
@@ -334,11 +340,21 @@ if {[catch {read_text $handoff_dir/${design_name}_spares.txt} text]} {
       lappend problems "$name is not listed"
       continue
     }
-    lassign [dict get $listed_spares $name] cell x y orientation
+    lassign [dict get $listed_spares $name] cell x y orientation use
     lassign [$inst getLocation] inst_x inst_y
     if {$cell ne [[$inst getMaster] getName] || abs($x * $dbu - $inst_x) > 1 || abs($y * $dbu - $inst_y) > 1
         || $orientation ne [$inst getOrient]} {
       lappend problems "$name is listed as $cell at $x $y $orientation"
+    }
+    set loaded 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
+        set loaded 1
+      }
+    }
+    if {![string match ${spare_prefix}*_lo* $name] && $loaded != ($use eq "taken")} {
+      lappend problems "$name is listed as $use"
     }
   }
   if {[dict size $listed_spares] != $spare_count} {

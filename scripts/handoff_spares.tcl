@@ -64,7 +64,8 @@ set out [open $handoff_dir/${design_name}_spares.txt w]
 puts $out "# Spare cells and revision cells of $design_name, written by scripts/handoff_spares.tcl"
 puts $out "# from the finished layout; coordinates are lower left corners in um."
 puts $out "#"
-puts $out "# spare INSTANCE CELL GROUP X Y ORIENTATION"
+puts $out "# spare INSTANCE CELL GROUP X Y ORIENTATION USE"
+puts $out "# USE is open for a spare held as placed, taken for one that a change drives a load with"
 
 # ----------------------------------------------------------------------
 # Spares
@@ -75,18 +76,46 @@ foreach inst [$block getInsts] {
     lappend spares $inst
   }
 }
+proc drives_load {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set groups [dict create]
 set kinds  [dict create]
+set taken  {}
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $spares] {
   regexp "^${spare_prefix}(g\[0-9\]+)_" [$inst getName] -> group
   lassign [$inst getLocation] x y
   set cell [[$inst getMaster] getName]
-  puts $out [format "spare %-18s %-16s %s %9s %9s %s" [$inst getName] $cell $group [microns $x] [microns $y] [$inst getOrient]]
+  set use open
+  if {![string match "${spare_prefix}${group}_lo*" [$inst getName]] && [drives_load $inst]} {
+    set use taken
+    lappend taken $inst
+  }
+  puts $out [format "spare %-18s %-16s %s %9s %9s %-2s %s" [$inst getName] $cell $group [microns $x] [microns $y] \
+    [$inst getOrient] $use]
   dict incr groups $group
   dict incr kinds $cell
 }
 if {![llength $spares]} {
   error "no spare cell in the layout"
+}
+
+# Connections of the taken cells
+puts $out "#"
+puts $out "# taken INSTANCE PIN NET"
+foreach inst $taken {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {SIGNAL CLOCK} && [$iterm getNet] ne "NULL"} {
+      puts $out [format "taken %-18s %-4s %s" [$inst getName] [[$iterm getMTerm] getName] [[$iterm getNet] getName]]
+    }
+  }
 }
 
 # ----------------------------------------------------------------------
@@ -142,7 +171,8 @@ for {set bit 0} {$bit < $revision_bits} {incr bit} {
 }
 close $out
 
-puts [format "spares: %d cells in %d groups, revision 0x%02X" [llength $spares] [dict size $groups] $value]
+puts [format "spares: %d cells in %d groups, %d taken, revision 0x%02X" [llength $spares] [dict size $groups] \
+  [llength $taken] $value]
 dict for {cell count} $kinds {
   puts [format "  %-16s %d" $cell $count]
 }
