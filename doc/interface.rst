@@ -151,7 +151,8 @@ Every register is 32 bits wide. Reads of unused bits return zero. Every
 register access except a read of ``ID`` is carried to the ``clk`` side by a
 request and acknowledge handshake and completes when that side answers, so
 ``apb_pready`` stays low while ``rst_n`` is asserted and during the index
-clear that follows it. Configuration is held on the ``clk`` side, so reads
+clear that follows it, unless the answer had reached the ``pclk`` side
+before ``rst_n`` was asserted (specification, section 9.1). Configuration is held on the ``clk`` side, so reads
 always return the values in force. An access to an address not in the
 table completes at once with ``apb_pslverr`` high and changes nothing.
 
@@ -197,8 +198,9 @@ part completes. ``FLUSH_ROLLED_BACK`` is cleared when the next flush or BIST
 request is taken. ``BIST_DONE``, ``BIST_PASS`` and ``BIST_FAIL`` are cleared
 when a BIST request is taken. A ``CTRL`` write while ``FATAL`` is not 0
 takes neither request and changes no status field; a request taken before
-the stop stays busy until ``rst_n`` (specification, section 5.3). ``READY`` is 1 when the store and lookup ports
-are not held by an index clear, an index sweep or BIST. ``FATAL`` keeps the
+the stop stays busy until ``rst_n`` (specification, section 5.3). ``READY`` is 1 once the index clear that follows ``rst_n`` has ended, and
+stays 1 through index sweeps and BIST, whose hold on the ports the
+ready outputs show. ``FATAL`` keeps the
 cause of the first stop until ``rst_n``.
 
 BIST_FAIL bit ``2b + m`` is log bank ``b`` macro ``m`` (``m`` 0 holds entry

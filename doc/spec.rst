@@ -649,15 +649,18 @@ at once, and the store and lookup ports stay not ready until it ends. No
 write is issued on AXI before a store has been placed, compared and
 committed.
 
-The APB side keeps running. An access that needs the ``clk`` side waits
-with ``apb_pready`` low while ``rst_n`` is asserted and through the index
-clear. A request still high when the ``clk`` side leaves reset is served
-then, even if that side had served it before the reset. Serving a write
-twice is harmless, because it leaves the same value and the reset has
-already cleared the counts and any request that the first write started.
-A ``CTRL`` write refused after a fatal stop and still pending when
-``rst_n`` is asserted is served again after the index clear, with
-``FATAL`` cleared, and so takes its request then.
+The APB side keeps running. An access that needs the ``clk`` side and has
+not been answered waits with ``apb_pready`` low while ``rst_n`` is
+asserted and through the index clear. An access whose answer the ``pclk``
+side has already taken through its synchronizer when ``rst_n`` is
+asserted completes as usual, during ``rst_n``, and is not served again.
+A request still high when the ``clk`` side leaves reset is served then,
+even if that side had served it before the reset cut off its answer.
+Serving a write twice leaves the same value, and the reset has already
+cleared the counts and any request that the first write started, with
+one exception. A ``CTRL`` write refused after a fatal stop and served
+again after the clear meets ``FATAL`` cleared, so it takes its request
+then, and a BIST request holds the ports through BIST.
 
 9.2 Reset of the pclk domain
 ----------------------------
@@ -692,7 +695,8 @@ core_lkup_*   rst_n is asserted, the index clear or an index sweep runs, BIST ru
               flush part
 m_axi_*       rst_n is asserted (no AW or W is valid and m_axi_bready is low)
 apb_*         presetn is asserted (apb_pready is low). An access that needs the clk side
-              also waits while rst_n is asserted and through the index clear that follows it
+              and has not been answered also waits while rst_n is asserted and through
+              the index clear that follows it (section 9.1)
 ============  ==============================================================================
 
 In the test modes ``test_mode`` bypasses both reset synchronizers, so the
