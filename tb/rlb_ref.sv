@@ -243,6 +243,10 @@ module rlb_ref (
 
   // APB observation
   longint      apb_start;
+  int          answer_clk_edges;
+  int          answer_pclk_edges;
+  bit          answered_before_reset;
+  bit          bist_possible;
 
   // ----------------------------------------------------------------------
   // Reporting
@@ -511,6 +515,7 @@ module rlb_ref (
     double_injected = 0;
     request_possible = 0;
     request_maybe    = 0;
+    bist_possible    = 0;
     stop_seen        = 0;
     drain_window_entries = 0;
     config_uncertain     = 1;
@@ -574,6 +579,10 @@ module rlb_ref (
     drain_window_interval  = 0;
     drain_window_ready     = 0;
     apb_start       = 0;
+    answer_clk_edges  = 0;
+    answer_pclk_edges = 0;
+    answered_before_reset = 0;
+    bist_possible   = 0;
     epoch_time      = 0;
     epoch           = 0;
     in_reset        = 1;
@@ -897,6 +906,8 @@ module rlb_ref (
     bit        lookup_fire;
 
     cyc++;
+    if (answer_clk_edges < 4)
+      answer_clk_edges++;
 
     // reset and index clear
     if (!rst_n) begin
@@ -1250,12 +1261,22 @@ module rlb_ref (
   // APB observation and register predictions
   // ----------------------------------------------------------------------
 
+  // Earliest answer after the setup edge: 2 clk request sync, 2 clk capture and answer, 2 pclk ack sync
+  always @(negedge rst_n)
+    answered_before_reset = answer_pclk_edges == 2;
+
   always @(posedge pclk) begin : apb_monitor
+    if (answer_clk_edges == 4 && answer_pclk_edges < 2)
+      answer_pclk_edges++;
     if (presetn) begin
       if (apb_psel && !apb_penable) begin
-        apb_start = cyc;
+        apb_start             = cyc;
+        answer_clk_edges      = 0;
+        answer_pclk_edges     = 0;
+        answered_before_reset = 0;
         if (apb_pwrite && apb_paddr[11:2] == 10'h001 && apb_pwdata[1:0] != 0 && !refused_surely(cyc)) begin
           request_possible = 1;
+          bist_possible    = bist_possible || apb_pwdata[1];
           if (!flush_active && !bist_active) begin
             flush_requested   = 1;
             flush_rolled_back = 0;
@@ -1285,10 +1306,12 @@ module rlb_ref (
 
     addr = {apb_paddr[11:2], 2'b00};
 
-    // only a read of ID is served while the clk side resets or clears
+    // While the clk side resets or clears, only a read of ID or an access
+    // answered before rst_n may complete
     if ((in_reset || release_time < 0 || cyc - release_time < CLEAR_CYCLES) && !(addr == 12'h000 && !apb_pwrite)
-        && is_mapped(addr))
-      fail($sformatf("APB access to %h completed during rst_n or the index clear", addr));
+        && is_mapped(addr) && !answered_before_reset)
+      fail($sformatf("APB access to %h completed during rst_n or the index clear, not answered before rst_n",
+                     addr));
 
     if (apb_pslverr != !is_mapped(addr)) begin
       fail($sformatf("APB access to %h has pslverr %0b", addr, apb_pslverr));
@@ -1302,18 +1325,25 @@ module rlb_ref (
         // The clk side performs the write between apb_start and now, and the
         // stop is known only between its possible and definite cycles. A
         // write that overlaps that window is accepted as taken or refused,
-        // and the next STATUS read tells the model which.
+        // and the next STATUS read tells the model which. A write that
+        // rst_n met in flight and that completes after the clear was served
+        // again then, with FATAL 0. One that completes sooner was answered
+        // before the reset, which cleared whatever it started, so no
+        // request may follow it.
         12'h004: begin
           flush_requested = 0;
-          if (apb_pwdata[1:0] != 0 && !flush_active && !bist_active && !refused_surely(apb_start)) begin
+          if (apb_pwdata[1:0] != 0 && !flush_active && !bist_active && !refused_surely(apb_start)
+              && !in_reset && cyc - release_time >= CLEAR_CYCLES) begin
             flush_position = lead_q.size();
+            bist_possible = bist_possible || apb_pwdata[1];
             if (refused_maybe(cyc)) begin
               request_maybe  = 1;
               flush_rb_maybe = 1;
             end else begin
-              flush_active    = !apb_pwdata[1];
-              bist_active     = apb_pwdata[1];
-              bist_epoch_done = bist_epoch_done && !apb_pwdata[1];
+              request_possible = 1;
+              flush_active     = !apb_pwdata[1];
+              bist_active      = apb_pwdata[1];
+              bist_epoch_done  = bist_epoch_done && !apb_pwdata[1];
             end
           end
         end
@@ -1364,6 +1394,8 @@ module rlb_ref (
         // busy bits rise only with a request taken
         if ((value[1] || value[3]) && !request_possible)
           fail($sformatf("STATUS %h: FLUSH_BUSY or BIST_BUSY set with no request taken", value));
+        if (value[4] && !bist_possible)
+          fail($sformatf("STATUS %h: BIST_DONE set with no BIST request taken since rst_n", value));
         if (!value[1] && !value[3])
           request_possible = 0;
         if (request_maybe) begin

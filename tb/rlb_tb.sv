@@ -2181,6 +2181,338 @@ module rlb_tb;
     case_end(offered && after_stop > 0 && taken && done);
   endtask
 
+  // AXI writes presented more than two edges after the first error
+  // response since rst_n, a write already waiting for its ready aside
+  longint error_cycle;
+  int     late_writes;
+  bit     aw_waiting;
+  bit     w_waiting;
+
+  always @(posedge clk)
+    if (!rst_n) begin
+      error_cycle = -1;
+      aw_waiting  = 0;
+      w_waiting   = 0;
+    end else begin
+      if (error_cycle >= 0 && cycle > error_cycle + 2
+          && (m_axi_awvalid && !aw_waiting || m_axi_wvalid && !w_waiting))
+        late_writes++;
+      if (error_cycle < 0 && m_axi_bvalid && m_axi_bready && m_axi_bresp[1])
+        error_cycle = cycle;
+      aw_waiting = m_axi_awvalid && !m_axi_awready;
+      w_waiting  = m_axi_wvalid && !m_axi_wready;
+    end
+
+  task automatic lookup_one(logic [28:0] dword, output logic [63:0] data, output logic [7:0] mask,
+                            output logic err);
+    int known;
+    known = rsp_addr.size();
+    u_cores.lookup(dword);
+    for (int waited = 0; waited < 200 && rsp_addr.size() == known; waited++)
+      @(posedge clk);
+    if (rsp_addr.size() == known || rsp_addr[known] != dword) begin
+      fail($sformatf("lookup of dword %h not answered", dword));
+      data = '0;
+      mask = '0;
+      err  = 1'b1;
+    end else begin
+      data = rsp_data[known];
+      mask = rsp_mask[known];
+      err  = rsp_err[known];
+    end
+  endtask
+
+  task automatic wait_responses(int limit);
+    for (int waited = 0; waited < limit && (u_axi.outstanding() != 0 || m_axi_awvalid || m_axi_wvalid);
+         waited++)
+      @(posedge clk);
+    if (u_axi.outstanding() != 0 || m_axi_awvalid || m_axi_wvalid)
+      fail($sformatf("%0d writes still outstanding %0d cycles after the stop", u_axi.outstanding(), limit));
+  endtask
+
+  // A full half drains into a held fabric while a flush waits for it, the
+  // other half open and empty. The error answers the write from_end places
+  // before the end of the half. With responses held back, eight writes are
+  // in flight when it returns, so entries can be left unsent.
+  task automatic case_fatal_half_end(int from_end, int response_delay);
+    logic [63:0] data [HALF_ENTRIES];
+    logic [31:0] requested;
+    logic [31:0] stopped;
+    logic [31:0] later;
+    logic [63:0] found_data;
+    logic [7:0]  found_mask;
+    logic        found_err;
+    logic [28:0] region;
+    logic [28:0] failing;
+    longint      commits;
+    longint      issued;
+    longint      drained;
+    bit          busy;
+    case_begin($sformatf("flush busy over a full half, SLVERR on its write %0d from the end", from_end));
+    pulse_rst_n();
+    configure(HALF_ENTRIES, 4096);
+    quiet_axi();
+    quiet_cores();
+    region  = 29'h1E00_0000 + 29'(from_end << 12);
+    failing = region + 29'(HALF_ENTRIES - from_end);
+    u_axi.hold_off = 1;
+    commits = u_cores.commits_seen;
+    for (int n = 0; n < HALF_ENTRIES; n++) begin
+      data[n] = random_data();
+      store(region + 29'(n), data[n], 8'hFF);
+    end
+    wait_sent(6000);
+    for (int waited = 0; waited < 2000 && u_cores.commits_seen == commits; waited++)
+      @(posedge clk);
+    cycles(40);
+    apb_write(ADDR_CTRL, 32'h1);
+    apb_read(ADDR_STATUS, requested);
+    if (requested != 32'h3)
+      fail($sformatf("STATUS %h after a flush request over a held drain, expected %h", requested, 32'h3));
+
+    // the stop
+    late_writes = 0;
+    u_axi.b_delay_fixed = response_delay;
+    u_axi.error_write   = HALF_ENTRIES - from_end;
+    u_axi.hold_off      = 0;
+    wait_fatal(8000, stopped);
+    u_axi.error_write = -1;
+    if (stopped != 32'h203)
+      fail($sformatf("STATUS %h after an SLVERR response with a flush busy, expected %h", stopped, 32'h203));
+    wait_responses(2000);
+    drained = cycle;
+    issued  = u_axi.writes;
+    $display("INFO  error response at cycle %0d, %0d of %0d writes issued, all answered by cycle %0d",
+             error_cycle, issued, HALF_ENTRIES, drained);
+
+    // still busy long after the last response, with nothing more on AXI
+    busy = 1;
+    for (int n = 1; n <= 8; n++) begin
+      cycles(500);
+      apb_read(ADDR_STATUS, later);
+      busy &= later[STATUS_FLUSH_BUSY];
+      if (later != 32'h203)
+        fail($sformatf("STATUS %h %0d cycles after the last write response, expected %h", later,
+                       cycle - drained, 32'h203));
+    end
+    if (!busy)
+      fail("flush taken before the stop not busy until rst_n");
+    if (late_writes != 0 || u_axi.writes != issued)
+      fail($sformatf("%0d AXI writes presented after the error response, %0d accepted after the last response",
+                     late_writes, u_axi.writes - issued));
+
+    // the failing entry is still in the index
+    lookup_one(failing, found_data, found_mask, found_err);
+    if (found_err || found_mask != 8'hFF || found_data != data[HALF_ENTRIES - from_end])
+      fail($sformatf("lookup of the failing entry %h returns data %h mask %h err %0b, expected data %h",
+                     failing, found_data, found_mask, found_err, data[HALF_ENTRIES - from_end]));
+    for (int n = issued; n < HALF_ENTRIES; n++)
+      u_cores.lookup(region + 29'(n));
+    wait_lookups(4 * HALF_ENTRIES);
+
+    pulse_rst_n();
+    apb_read(ADDR_STATUS, later);
+    if (later != 32'h1)
+      fail($sformatf("STATUS %h after rst_n, expected READY alone", later));
+    quiet_axi();
+    check_memory();
+    case_end(requested[STATUS_FLUSH_BUSY] && stopped[9:8] == 2'd2
+             && issued > HALF_ENTRIES - from_end);
+  endtask
+
+  // Interval A drains into a held fabric. Interval B is placed with the
+  // checker halted at its first store and a flush is taken. The error
+  // answers A's fourth write, then the checker sends B with one store
+  // changed. The stopped drain of A never finishes, so the request stays
+  // busy and the lead port stays shut until rst_n.
+  task automatic case_fatal_flush_rollback();
+    logic [31:0] requested;
+    logic [31:0] stopped;
+    logic [31:0] later;
+    logic [28:0] region;
+    longint      commits;
+    longint      rollbacks;
+    longint      base;
+    longint      rolled;
+    longint      lead_open;
+    longint      first_open;
+    longint      reads [$];
+    logic [31:0] values [$];
+    bit          watching;
+    case_begin("flush busy at an AXI error stop, then a mismatch of its interval");
+    pulse_rst_n();
+
+    // The checker is halted on purpose, so the watchdog is off
+    configure(16, 0);
+    quiet_axi();
+    quiet_cores();
+    region = 29'h1F00_0000;
+    u_axi.hold_off = 1;
+    commits = u_cores.commits_seen;
+    for (int n = 0; n < 16; n++)
+      store(region + 29'(n), random_data(), 8'hFF);
+    wait_sent(2000);
+    for (int waited = 0; waited < 2000 && u_cores.commits_seen == commits; waited++)
+      @(posedge clk);
+    base = u_cores.program_size();
+    u_cores.chk_halt      = base;
+    u_cores.corrupt_index = base + 6;
+    for (int n = 0; n < 10; n++)
+      store(region + 29'(32 + n), random_data(), 8'hFF);
+    while (!u_cores.lead_done())
+      @(posedge clk);
+    cycles(20);
+    apb_write(ADDR_CTRL, 32'h1);
+    apb_read(ADDR_STATUS, requested);
+    if (requested != 32'h3)
+      fail($sformatf("STATUS %h after a flush request over a held drain, expected %h", requested, 32'h3));
+
+    u_axi.error_write = 3;
+    u_axi.hold_off    = 0;
+    wait_fatal(4000, stopped);
+    u_axi.error_write = -1;
+    if (stopped != 32'h203)
+      fail($sformatf("STATUS %h after an SLVERR response with a flush busy, expected %h", stopped, 32'h203));
+
+    // the mismatch
+    rollbacks = u_cores.rollbacks_seen;
+    u_cores.chk_halt = -1;
+    wait_rollback(rollbacks, 4000);
+    rolled = cycle;
+    if (u_cores.rollbacks_seen == rollbacks)
+      fail("no rollback after the checker sent the changed store");
+
+    lead_open  = 0;
+    first_open = -1;
+    watching   = 1;
+    fork
+      while (watching) begin
+        @(posedge clk);
+        if (core_lead_ready) begin
+          lead_open++;
+          if (first_open < 0)
+            first_open = cycle - rolled;
+        end
+      end
+      begin
+        apb_read(ADDR_STATUS, later);
+        reads.push_back(cycle - rolled);
+        values.push_back(later);
+        for (int n = 1; n <= 8; n++) begin
+          cycles(500);
+          apb_read(ADDR_STATUS, later);
+          reads.push_back(cycle - rolled);
+          values.push_back(later);
+        end
+        watching = 0;
+      end
+    join
+    foreach (values[i]) begin
+      $display("INFO  STATUS %h %0d cycles after core_rollback", values[i], reads[i]);
+      if (values[i] != 32'h207)
+        fail($sformatf("STATUS %h %0d cycles after a mismatch during a flush that was busy at the stop, expected %h",
+                       values[i], reads[i], 32'h207));
+    end
+    $display("INFO  error response at cycle %0d, core_rollback at %0d, lead port ready in %0d cycles from %0d on",
+             error_cycle, rolled, lead_open, first_open);
+    if (lead_open != 0)
+      fail($sformatf("lead port released %0d cycles after core_rollback with the drain stopped", first_open));
+    expect_count(ADDR_ROLLBACKS, "ROLLBACKS", 1);
+
+    pulse_rst_n();
+    apb_read(ADDR_STATUS, later);
+    if (later != 32'h1)
+      fail($sformatf("STATUS %h after rst_n, expected READY alone", later));
+    flush_clean(8000);
+    check_memory();
+    case_end(requested[STATUS_FLUSH_BUSY] && stopped[9:8] == 2'd2 && u_cores.rollbacks_seen == rollbacks + 1);
+  endtask
+
+  // Completing edge of the last APB transfer
+  realtime apb_done_time;
+  longint  apb_done_cycle;
+
+  always @(posedge pclk)
+    if (apb_psel && apb_penable && apb_pready) begin
+      apb_done_time  = $realtime;
+      apb_done_cycle = cycle;
+    end
+
+  // CTRL 2 after an AXI error stop, with rst_n asserted a set time after
+  // the setup phase of the write and held 40 cycles. An access that
+  // completes after the index clear was served again then, with FATAL 0,
+  // so BIST must run and pass. One that completes during rst_n or the
+  // clear was answered before rst_n, which the model checks, and takes
+  // nothing. The delays stay 2 ns or more off the pclk edges, so that rst_n
+  // never falls on the edge that takes the answer.
+  task automatic case_fatal_bist_reset();
+    logic [31:0] stopped;
+    logic [31:0] first;
+    logic [31:0] later;
+    realtime     asserted;
+    realtime     completed_time;
+    longint      released;
+    longint      completed;
+    string       outcome;
+    int          served;
+    int          answered;
+    case_begin("CTRL 2 refused after a stop, rst_n while the access is in flight");
+    served   = 0;
+    answered = 0;
+    for (int delay = 32; delay <= 172; delay += 5) begin
+      pulse_rst_n();
+      configure(8, 4096);
+      quiet_axi();
+      quiet_cores();
+      fatal_stop(0, 2'd2, 29'h1C80_0000 + 29'(16 * delay), stopped);
+      cycles(100);
+      fork
+        apb_write(ADDR_CTRL, 32'h2);
+        begin
+          @(posedge apb_psel);
+          #(delay * 1ns) rst_n = 1'b0;
+          asserted = $realtime;
+          cycles(40);
+          #1.3 rst_n = 1'b1;
+          released = cycle;
+          ports_held_max = 0;
+        end
+      join
+      completed      = apb_done_cycle;
+      completed_time = apb_done_time;
+      apb_read(ADDR_STATUS, first);
+
+      if (completed - released >= CLEAR_CYCLES) begin
+        served++;
+        outcome = "served again after the clear";
+        wait_bist(8000, later);
+        if (!(first[STATUS_BIST_BUSY] || first[STATUS_BIST_DONE]) || later != 32'h31
+            || ports_held_max < BIST_CYCLES + CLEAR_CYCLES)
+          fail($sformatf("CTRL 2 served after the clear: STATUS %h, then %h, ports held %0d cycles, %s", first,
+                         later, ports_held_max, "expected BIST to run and pass"));
+      end else begin
+        if (completed_time > asserted) begin
+          answered++;
+          outcome = "completed during rst_n or the clear";
+        end else
+          outcome = "completed before rst_n";
+        cycles(2000);
+        apb_read(ADDR_STATUS, later);
+        if (first != 32'h1 || later != 32'h1 || ports_held_max > CLEAR_CYCLES + BIST_SLACK)
+          fail($sformatf("CTRL 2 %s: STATUS %h, then %h, ports held %0d cycles, %s", outcome, first, later,
+                         ports_held_max, "expected READY alone and no BIST"));
+      end
+      $display("INFO  rst_n %0d ns after the setup of CTRL 2: %s, %0.1f ns after rst_n, %s", delay, outcome,
+               completed_time - asserted, $sformatf("STATUS %h then %h, ports held %0d cycles", first, later,
+                                                    ports_held_max));
+      if (first[9:8] != 0 || later[9:8] != 0)
+        fail($sformatf("STATUS.FATAL is %0d, then %0d after rst_n", first[9:8], later[9:8]));
+    end
+    $display("INFO  CTRL 2 across rst_n: %0d served again after the clear, %0d completed during rst_n", served,
+             answered);
+    case_end(served > 0 && answered > 0);
+  endtask
+
   task automatic run_ecc();
     logic [31:0] value;
     logic [31:0] status;
@@ -2319,6 +2651,10 @@ module rlb_tb;
     case_fatal_sweep();
     case_fatal_busy_flush();
     case_fatal_reset();
+    case_fatal_half_end(1, 0);
+    case_fatal_half_end(12, 16);
+    case_fatal_flush_rollback();
+    case_fatal_bist_reset();
 
     case_begin("clean traffic after rst_n");
     #1.1 rst_n = 1'b0;
