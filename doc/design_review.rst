@@ -419,3 +419,114 @@ FM-12  Case 3: one more compared bit per way takes   low       The section now s
        as claimed.                                             need a fifth tie-low cell. The nearest
                                                                groups stand about 300 um apart.
 =====  ============================================  ========  ========================================  ==============================
+
+8 Review of the change of release 1.3
+=====================================
+
+The change of release 1.3 and its patch plan were reviewed from the
+specification, the interface specification and the plan alone (integration
+notes, section 11, as first written on the one-group patch of run R29).
+The review worked the write on the stop's edge, a write after it, a
+request already busy, a reset after the stop, the spare cells and their
+distances, and hold on the new paths. It found the patch's logic equal to
+the rule, the groups and their places as section 15.3 gives them, the
+revision change right and every slack of the plan positive. A first
+review, started with the same brief, ended without a report and is not
+used. The findings, and what was done with each, are listed below.
+
+=====  ============================================  ========  ========================================  ==============================
+Id     Failing case                                  Severity  Fix or reason for none                    Covered by
+=====  ============================================  ========  ========================================  ==============================
+FC-1   ``FATAL`` = 2 with ``FLUSH_ROLLED_BACK``,     high      None needed. The status fields are        +test=ecc (six refusal cases
+       ``BIST_DONE`` and ``BIST_PASS`` set, then a             cleared only by the two request           compare STATUS with those
+       ``CTRL`` write: the fields could still be               registers, which the patch gates, and     fields set), equiv, rtl and
+       cleared if their clears come from the write             the patched netlist equals the new RTL.   gatesim of the release run
+       decode and not from the gated registers.
+
+FC-2   The plan's slacks came from a development     high      The release record gives every mode and   slack, electrical and clocks
+       run, and nothing on the existing paths                  corner of the released layout against     of the release run,
+       through the touched nets or in the shift and            release 1.2, and the new paths from the   ``runs/r18_metal_change.rst``
+       mbist modes.                                            metal stage's report.
+
+FC-3   Nothing checked that 1.3 is a metal-only      high      The base's digests cover its whole DEF    make base, frozen, the mask
+       change of the taped-out 1.2.                            and GDS. Sign-off's frozen check keeps    list with its bad case, drc,
+                                                               the base layers, pins, pin order and      lvs and antenna of the
+                                                               outline, and every wire and via from      release run
+                                                               Metal1 to TopMetal1 but those of the 18
+                                                               touched nets. A per-layer comparison of
+                                                               the two GDS files lists the masks.
+
+FC-4   Each ``FATAL`` net gained about 1.4 mm on a   medium    Confirmed: ``FATAL`` bit 0's register     electrical of the release run
+       ``_1`` flop, so slew and load could break               drove 0.33 pF against a limit of 0.30.
+       their limits.                                           The NOR2 and a buf_8 now come from g41,
+                                                               160 um from the registers, and the
+                                                               buffer drives the 1.6 mm net north.
+
+FC-5   The long new nets end on gate inputs with no  medium    The long net is driven by the buf_8.      antenna of the release run
+       diode.                                                  The flow's and sign-off's antenna checks
+                                                               find nothing.
+
+FC-6   The cycle in which the ``clk`` side performs  medium    Section 5.3 and the ordering table say    tb_apb_regs (exact cycle),
+       a write is not seen at the ports, so a                  that a write whose access overlaps the    +test=ecc sweep (either
+       testbench can't place a write on the stop's             stop may go either way at the ports. The  outcome, both must appear)
+       edge.                                                   exact rule is checked at the registers.
+
+FC-7   The stage could read a next-state net of      medium    The stage stops unless each named net     metal stage log, equiv
+       ``FATAL`` and move the boundary a cycle.                comes from a register's Q.
+
+FC-8   An error response on one of a half's last     medium    Section 7.4 now says the halves do not    +test=ecc (error on the last
+       writes, the other half empty: the half could            free after a stop even once every         write and on the 12th from
+       free and a flush taken before the stop end.             response has returned. The drain never    the end)
+                                                               completes while ``FATAL`` is set.
+
+FC-9   A mismatch while a flush is busy after a      medium    The ordering table gains the row: the     +test=ecc (STATUS 0x207 from
+       stop: two rows of the ordering table                    flush gains ``FLUSH_ROLLED_BACK`` and     27 to 4,227 cycles after the
+       applied.                                                stays busy, and the lead port stays       rollback)
+                                                               held, until ``rst_n``.
+
+FC-10  A handler that writes ``CTRL`` after a stop   medium    Section 5.3 gives the software rule       Documents only
+       and polls ``FLUSH_BUSY`` leaves at once with            (read ``FATAL`` with each poll), and the
+       nothing saved.                                          integration notes say the log is lost.
+
+FC-11  No run named the new rule, and section 14     medium    Section 14 lists the new checks of        +test=ecc, tb_apb_regs,
+       still said nothing had been run.                        +test=ecc and the unit bench (the bench   change-mutants. Not done:
+                                                               has its twelve runs). Two sed mutants of  timed gate-level simulation,
+                                                               the new term must each fail a run.        a 1.2-to-1.3 netlist compare
+
+FC-12  Scan patterns of 1.2 no longer fit 1.3.       medium    The block hands off no patterns. The      Not done
+                                                               integration notes say they must be
+                                                               made on the 1.3 netlist.
+
+FC-13  Without g46 a logic cell lies about 420 um    low       Section 15.3 holds the limit against the  floorplan check
+       from a complete group.                                  groups as placed and gives the distance   (spare_distance)
+                                                               to a complete group as a figure.
+
+FC-14  "Stay as they are" reads as "STATUS does      low       The row now says the write changes no     +test=ecc
+       not change", which a sweep can break.                   status field.
+
+FC-15  A refused ``CTRL`` write pending over         low       Section 9.1 now says when it is served    +test=ecc (``rst_n`` swept
+       ``rst_n`` is served again after the clear.              again and that it then takes its          across the access)
+                                                               request.
+
+FC-16  The plan counted nets loosely, fixed the      low       The integration notes name the 18 nets,   frozen (except list)
+       group though the stage takes it by distance,            say that places are lower-left corners
+       and section 15.6 said the cells change                  and that the nets move between the pins.
+       places.
+
+FC-17  The write data paths start on ``pclk``.       low       They start at the ``clk`` registers that  slack of the release run
+                                                               capture the held data under the
+                                                               synchronized request.
+
+FC-18  ``FATAL`` = 3, or two causes on one edge,     low       Section 7.4 says the uncorrectable entry  Not tested: no case forces
+       were not defined.                                       wins, as the RTL has it.                  both on one edge
+=====  ============================================  ========  ========================================  ==============================
+
+The testbench cases written for these findings found two more differences
+between the documents and the RTL, both older than release 1.3. An APB
+access whose acknowledge the ``pclk`` side had already taken completed
+during ``rst_n``, where the specification said every access waits, and
+``READY`` stays 1 through sweeps and BIST, where the interface's prose
+said it falls. Both documents now describe the RTL. A third is open: a
+``CTRL`` flush written during an index sweep is not taken, although the
+specification allows a write to be ignored only while a request is busy
+or ``FATAL`` is set.

@@ -396,13 +396,14 @@ clock power (0.84 mW in sign-off's power of run S9, 12.86 mW against
 10.2 Revision bits
 ------------------
 
-``ID`` bits 7:0 give the revision, 0x01 in this release. Each bit's net
+``ID`` bits 7:0 give the revision, 0x01 in release 1.2 and 0x02 in
+release 1.3 (section 11). Each bit's net
 is joined to one cell of a tie-high and tie-low pair that abuts in one
 row near the APB registers, and the other cell's output is open. A bit is
 set by moving the end of its net from one cell's output pin to the
 other's, 1.92 um away, on Metal1 or Metal2. The spare list gives each
 bit's pair, its net, its value, the layer on which it is set (Metal2 for
-every bit of this release, where a Via1 lands on the pin) and the layers
+every bit of release 1.2, where a Via1 lands on the pin) and the layers
 of the wire that lands on the pin. The RTL's ``VALUE`` of ``rlb_revision`` is set to match, so that
 the RTL and the changed layout stay equal.
 
@@ -419,3 +420,113 @@ in every mode at both corners, DRC, LVS and antenna checks, and the
 gate-level scan shift, reset-state and memory BIST checks, and its
 timing views and spare list are written again.
 
+
+11 Release 1.3
+==============
+
+11.1 Change
+-----------
+
+Release 1.3 changes one rule of the registers. A ``CTRL`` write while
+``FATAL`` is not 0 takes neither request and changes no status field
+(specification, section 5.3). A fault handler that writes ``CTRL`` after
+a fatal stop and polls ``FLUSH_BUSY`` therefore sees it low at once, where
+release 1.2 left it high until a reset. The log is not saved by such a
+write: after a stop only ``rst_n`` ends the stop, and stores not yet
+drained are lost. A request taken before the stop stays busy until
+``rst_n``, as in release 1.2. ``ID`` reads 0x524C_4202, so software can
+tell the releases apart by bits 7:0.
+
+The change is made on the metal layers of release 1.2, whose base layers
+are kept. The chip owner keeps the 1.2 masks of the base layers, and the
+block's LEF, pin order, supply taps, scan chains and place in the chip.
+
+11.2 Patch
+----------
+
+Each of the two request registers of the ``clk`` side takes its data
+input through a NAND2 and an inverter, gated by a NOR2 of the two
+``FATAL`` bits. The NOR2 and a strong buffer come from spare group g41,
+the complete group nearest the ``FATAL`` registers in the drain's region,
+and the buffer drives the gate's output about 1.6 mm north. The NAND2
+and inverter pairs come from group g46, the complete group nearest the
+request registers, in the north strip beside the APB registers. The
+cells taken are listed below, with the lower-left corners of their
+places.
+
+================  =============  ==================  =================================================
+Cell              Kind           Place (um)          Connection
+================  =============  ==================  =================================================
+spare_g41_nor0    nor2_2         2220.96, 1534.68    ``A``, ``B`` from ``FATAL`` bits 0 and 1
+spare_g41_buf0    buf_8          2203.20, 1534.68    ``A`` from the NOR2, ``X`` to both NAND2 gates
+spare_g46_nand0   nand2_2        1029.60, 1939.14    ``A`` from the former data of the flush request
+spare_g46_inv0    inv_2          1041.12, 1939.14    ``Y`` to the flush request register's ``D``
+spare_g46_nand1   nand2_2        1032.48, 1939.14    ``A`` from the former data of the BIST request
+spare_g46_inv1    inv_2          1043.04, 1939.14    ``Y`` to the BIST request register's ``D``
+================  =============  ==================  =================================================
+
+The ``FATAL`` registers stand about 160 um from g41, and each ``FATAL``
+net gains about 105 um of wire. The request registers stand 1.2 to 21 um
+from g46. The nets of revision bits 0 and 1 move from the tie-high to
+the tie-low cell and from the tie-low to the tie-high cell of their
+pairs. The other cells of g41 and g46 stay held and open, and the 50
+other groups stay complete. Every logic cell still lies within 340 um of
+a group as placed, and within 424.4 um of a complete one.
+
+The stage ``flow/eco_metal.tcl`` makes the change on the finished
+database of release 1.2, which ``make base`` builds again from its commit
+and checks against the digests of its DEF and GDS in
+``flow/base_layers.txt``. It finds the registers by their output nets,
+each of which must come from a register's ``Q``, and the revision cells
+by their instance names, takes the groups by distance, rewires the cells
+and routes only the 18 nets that it touched. No cell is added, removed,
+moved or resized, fillers included.
+
+11.3 Timing
+-----------
+
+The new paths run from the ``clk`` registers that hold the captured write
+access, and from the two ``FATAL`` registers, through the patch into the
+request registers. Their worst slacks in the function mode, from the
+metal stage's own extraction, are given below.
+
+================================  ===========  ===========
+Path                              Slow (ns)    Fast (ns)
+================================  ===========  ===========
+Setup, from ``access``            3.368        6.317
+Setup, from ``FATAL``             5.346        7.012
+Hold, from the held write data    over 1.099   0.391
+Hold, from ``FATAL``              1.099        0.468
+================================  ===========  ===========
+
+The shortest new path, from the held write data through a NAND2 and an
+inverter beside the register, keeps 0.39 ns of hold at the fast corner,
+since the former logic of the data input stays in front of the patch.
+Sign-off's worst slacks of the released layout in every mode and corner
+are within 5 ps of release 1.2's (run record ``r18_metal_change.rst``).
+
+11.4 Masks
+----------
+
+Only the masks below differ from release 1.2, as the per-layer comparison
+of the two GDS files in ``handoff/rlb_mask_changes.txt`` gives. Every
+other mask of release 1.2 is used as it is, Metal1 included.
+
+=====================  ==========================================
+Masks to remake        Layers
+=====================  ==========================================
+Metal                  Metal2, Metal3, Metal4, Metal5
+Via                    Via1, Via2, Via3, Via4
+=====================  ==========================================
+
+11.5 Views
+----------
+
+The LEF, the pin order and the scan chains of release 1.3 equal those of
+release 1.2, byte for byte, so the block's place, its supply taps, the
+chip's routing to its pins and the chain description stay valid. The GDS,
+the netlist, the SPEF files, the timing models and the spare list are
+those of the patched layout. The spare list marks the six taken cells
+and gives their connections. The block hands off no scan patterns, and
+patterns made on the 1.2 netlist no longer fit the ``CTRL`` capture paths
+and bits 1:0 of ``ID``, so they must be made again on the 1.3 netlist.

@@ -266,6 +266,9 @@ Mismatch during a flush or BIST request                The request ends with FLU
                                                        status field
 Request already busy when ``FATAL`` is set             Stays busy until ``rst_n``. A ``CTRL`` write meanwhile
                                                        takes no request
+Mismatch while a flush is busy after a fatal stop      ``FLUSH_ROLLED_BACK`` is set after the sweep, and
+                                                       ``FLUSH_BUSY`` and the lead port's hold stay until
+                                                       ``rst_n``, since the stopped drain never finishes
 First ``CTRL`` write after ``rst_n`` ends following a  Taken as usual once ``READY`` is 1: ``rst_n`` clears
 fatal stop                                             ``FATAL``
 Rollback with lookups in flight                        Lookups accepted before ``core_rollback`` still
