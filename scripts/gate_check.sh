@@ -93,10 +93,14 @@ esac
   done
 } > "$run_dir/files.f"
 
+# The value of ID that the specification gives
+id=$(sed -n 's/.*``ID`` reads 0x\([0-9A-F]\{4\}\)_\([0-9A-F]\{4\}\).*/\1\2/p' doc/spec.rst | head -1)
+[[ -n $id ]] || fail "doc/spec.rst gives no value of ID"
+
 log=$run_dir/sim.log
 start=$(date +%s)
 (cd "$run_dir" && timeout "${GATE_TIMEOUT:-900}" $GATE_SIM_CMD -f files.f --top "${check}_tb" \
-  +chains="$chains" +seed="${GATE_SEED:-1}") > "$log" 2>&1
+  +chains="$chains" +seed="${GATE_SEED:-1}" +id="$id") > "$log" 2>&1
 status=$?
 seconds=$(( $(date +%s) - start ))
 

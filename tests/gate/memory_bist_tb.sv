@@ -249,6 +249,7 @@ module memory_bist_tb;
   // ----------------------------------------------------------------------
   initial begin
     logic [31:0] id;
+    logic [31:0] expected_id;
     logic [31:0] status;
     int          request_cycle;
     int          done_cycle;
@@ -272,10 +273,15 @@ module memory_bist_tb;
     #7;
     presetn = 1'b1;
 
+    // ID as the specification gives it
+    if (!$value$plusargs("id=%h", expected_id)) begin
+      $display("FAIL no +id= value to check ID against");
+      failures++;
+    end
     apb_read(ADDR_ID, id);
     $display("ID %h", id);
-    if (id !== 32'h524C_4201) begin
-      $display("FAIL ID reads %h", id);
+    if (id !== expected_id) begin
+      $display("FAIL ID reads %h, not %h", id, expected_id);
       failures++;
     end
 
