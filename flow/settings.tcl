@@ -301,8 +301,10 @@ foreach {lower upper} [list [lindex $log_rows 0] [lindex $log_rows 1] [lindex $l
 }
 # The gap between the index columns carries every net between the index
 # channel and the logic south of the row, and its own cells crowded
-# Metal2 there. They are held to index_gap_density.
-set index_gap_density  40
+# Metal2 there. They are held to index_gap_density. At 40% the RTL of
+# release 1.3 left one track over at the gap's east edge, beside the
+# upper row's corner, where one seed of release 1.2 had left one too.
+set index_gap_density  35
 set index_gap_area [list [expr {$index_west + $index_width + $macro_halo}] $index_lower \
   [expr {$index_east - $macro_halo}] [expr {$index_upper + $index_height}]]
 set place_routability  1
