@@ -249,10 +249,11 @@ unit:
 # Gate-level checks
 # ----------------------------------------------------------------------
 # Scan shift through every chain, no unknown control output after reset,
-# and memory BIST, on the latest stage's netlist. Each bad case in
+# memory BIST, and CTRL requests refused after a fatal drain stop, on the
+# latest stage's netlist. Each bad case in
 # tests/cases must make its check fail.
 GATE_DIR      := build/gate
-GATE_CHECKS   := scan_shift reset_state memory_bist
+GATE_CHECKS   := scan_shift reset_state memory_bist fatal_refusal
 latest_stage   = $(shell ls -d $(addprefix $(BUILD)/[0-9]*_*/,$(1)) 2>/dev/null | sort -t/ -k3 -n | tail -1)
 GATE_STAGE    := $(patsubst %/,%,$(dir $(call latest_stage,$(DESIGN).odb $(DESIGN).v)))
 GATE_NETLIST  ?= $(or $(wildcard $(GATE_STAGE)/$(DESIGN).v),$(GATE_DIR)/$(notdir $(GATE_STAGE))/$(DESIGN).v)
