@@ -489,9 +489,11 @@ FC-10  A handler that writes ``CTRL`` after a stop   medium    Section 5.3 gives
        nothing saved.                                          integration notes say the log is lost.
 
 FC-11  No run named the new rule, and section 14     medium    Section 14 lists the new checks of        +test=ecc, tb_apb_regs,
-       still said nothing had been run.                        +test=ecc and the unit bench (the bench   change-mutants. Not done:
-                                                               has its twelve runs). Two sed mutants of  timed gate-level simulation,
-                                                               the new term must each fail a run.        a 1.2-to-1.3 netlist compare
+       still said nothing had been run.                        +test=ecc and the unit bench (the bench   change-mutants, the gate-level
+                                                               has its twelve runs). Two sed mutants of  fatal refusal check with its
+                                                               the new term must each fail a run. The    bad case. Not done: timed
+                                                               final netlist runs the refusal after an   gate-level simulation, a
+                                                               AXI error stop at gate level.             1.2-to-1.3 netlist compare
 
 FC-12  Scan patterns of 1.2 no longer fit 1.3.       medium    The block hands off no patterns. The      Not done
                                                                integration notes say they must be

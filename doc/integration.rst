@@ -417,7 +417,8 @@ TopMetal1 straps and the ten taps, so the LEF, the tap places and the
 chip's grid stay valid. A changed block passes again the equivalence and
 RTL checks against the changed RTL, the testbench on the netlist, timing
 in every mode at both corners, DRC, LVS and antenna checks, and the
-gate-level scan shift, reset-state and memory BIST checks, and its
+gate-level scan shift, reset-state and memory BIST checks and a
+gate-level check of the changed rule, and its
 timing views and spare list are written again.
 
 

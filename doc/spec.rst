@@ -1046,7 +1046,11 @@ lookup_latency_max  7      Largest number of cycles from the accepting edge to t
 The failing cases of the design review and the run that covers each are
 kept in Pipewort-RLB design review. The register unit bench checks the
 cycle at which a ``CTRL`` write meets ``FATAL`` at the request registers,
-which the testbench sees only through the synchronizer. The sign-off runs
+which the testbench sees only through the synchronizer. The final netlist
+runs four gate-level checks: scan shift through every chain, the control
+outputs after reset, memory BIST with the revision of section 15.5, and
+``CTRL`` writes of each request kind after a fatal stop by an AXI error
+response, which must leave ``STATUS`` as it was. The sign-off runs
 of each release, their figures and what was not run are kept in the run
 records of the repository.
 
