@@ -130,6 +130,8 @@ R31  Full flow of the 1.3 RTL,  15_finish        +0.786  0        +0.091   0    
      gap cap 35%
 S11  make signoff at a07178f,   sign-off         +0.685  0        +0.048   n/a        0       2,690,184 (50%)
      metal change: PASS
+S13  make signoff at 27dec4e,   sign-off         +0.685  0        +0.048   n/a        0       2,690,184 (50%)
+     PASS, release 1.3
 ===  =========================  ===============  ======  =======  =======  =========  ======  ================
 
 S1 and S2 give sign-off's own figures (slow and fast corners, its
@@ -146,11 +148,11 @@ cells' area that sign-off reads plus the macros'. R27's probes run from
 global placement to the end of the global route stage, at seeds 1 to 5.
 S6 to S8 give sign-off's figures as S3 to S5 do, and so do R28, from a
 run of sign-off's logic, timing and layout groups without DRC, and S9
-and S10. R29 to S11 start from the finished database of release 1.2,
+and S10. R29 to S13 start from the finished database of release 1.2,
 built again from its commit, and route only the nets of the change, so
 their overflow is not judged. R29 gives the flow's figures and R30
 those of sign-off's timing groups, both with the router's check in the
-DRC column, and S11 those of the whole sign-off. R31 is the flow from the RTL of release 1.3, whose
+DRC column, and S11 and S13 those of the whole sign-off. R31 is the flow from the RTL of release 1.3, whose
 figures are the flow's own, and is not a release.
 
 2 Records
@@ -191,5 +193,5 @@ Record                          Subject
                                 (R28, S9, S10)
 ``r18_metal_change.rst``        The metal change of release 1.3 on the base of
                                 release 1.2, and the current RTL's full flow
-                                (R29 to R31, S11)
+                                (R29 to R31, S11, S13)
 ==============================  ==================================================

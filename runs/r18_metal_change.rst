@@ -3,7 +3,7 @@
 .. ======================================================================
 
 ==================================================
-R29 to S11: the metal change of release 1.3
+R29 to S13: the metal change of release 1.3
 ==================================================
 
 1 Change
@@ -192,3 +192,112 @@ The machine that ran S11 was shut down while the project's own checks
 that follow sign-off were running. The floorplan check of the released
 layout had passed by then, and the end of the run and the exit status
 were not seen, so S11 is not a release run.
+
+7 Gate-level check of the change
+================================
+
+Until S11 the change was checked at gate level only through ``ID``. The
+check ``fatal_refusal`` (``tests/gate/fatal_refusal_tb.sv``) runs on the
+released netlist. It stores one interval of 16 entries on both core
+ports, answers the first of the eight AXI writes with SLVERR and the
+rest with OKAY, and then checks ``FATAL`` = 2, ``STATUS`` = 0x0000_0201
+and that no further write is issued. ``CTRL`` writes of 1, 2 and 3 must
+each leave ``STATUS`` as it was over eight polls, keep the lead port
+ready and leave every BIST pin of the twelve macros still. ``ID`` is read
+before and after the stop, and after ``rst_n`` a flush request must be
+taken and complete. The three runs on the netlists below took about 3 s
+each.
+
+=========================================  ============================================
+Netlist                                    Result
+=========================================  ============================================
+Release 1.3 (``16_eco_metal``)             PASS
+Release 1.2 (``15_finish`` of the base)    Fails with 13 faults, among them ID read as
+                                           524c4201 and FLUSH_BUSY read as 1 at the
+                                           first poll after CTRL 1
+1.3 with the flush request's ``FATAL``     Fails: FLUSH_BUSY reads 1 at the first poll
+gate tied open (bad case)                  after CTRL 1
+=========================================  ============================================
+
+The check sees no cycle at which a write meets the stop, since its
+writes come hundreds of cycles after it. The register unit bench checks
+that cycle on the RTL. The check waits until every write is outstanding
+before it answers, so a write issued on the edge of the error response
+is not exercised, and section 7.4 does not say whether such a write
+counts as one after the stop. A time-out in the memory BIST bench prints
+no line that begins with FAIL, so a bad case of that check which ended in
+a time-out would stop ``make gate-cases`` as a check that did not reach
+its verdict rather than as a match.
+
+8 Release run S13
+=================
+
+Run S12, the same at commit 8d058ad, was stopped during its hand-off
+views to take in the gate-level refusal check. ``make signoff`` then ran
+in a clean checkout of commit 27dec4e, which holds
+the gate-level refusal check, with every layout stage at 8 threads
+pinned to 8 CPUs. It rebuilt the base of release 1.2, whose digests
+equalled those of ``flow/base_layers.txt`` (section 2), applied the
+metal change and gave SIGNOFF PASS with every own check passing (exit
+0):
+
+.. code-block:: text
+
+   PASS layout_digest: DEF and GDS equal those of flow/base_layers.txt
+   PASS mask_diff: 8 layers differ, all within the allowed masks
+   PASS  frozen       16 of 16 items passed, 561 s
+   PASS  slack        60 of 60 items passed, 432 s
+   PASS  lvs          11 of 11 items passed, 1639 s
+   PASS  drc          3 of 3 items passed, 4458 s
+   SIGNOFF PASS rlb: 31 passed; not applicable: levels, faults, record
+   PASS fatal refusal: CTRL 1, 2 and 3 refused with FATAL 2, flush taken after rst_n
+   PASS memory BIST: 12 macros passed in 5136 clk cycles
+   PASS revision_cells (revision 0x02)
+   PASS ir: both rails within 1.60 % at 1x and 2.00 % at 1.25x, fast corner
+
+The frozen figures are 0 cells added, removed, moved or resized and 18
+nets rerouted. Its recorded figures equal those of S11, so
+``runs/signoff.csv`` is unchanged. The 32 bad cases of the project's checks
+failed as they must, the gate-level refusal check's among them. DRC took
+4,458 s here against 1,806 s in S11, on a machine with 15 CPUs where S11's
+had 8, while the project's CI run shared it for its first ten minutes.
+
+The worst slack of each mode and corner is given below against release
+1.2. The figures of S10 come from sign-off's slack group run again at
+commit a3a5fe4 on the base that S13 rebuilt, whose files equal S10's.
+S13's slack group alone gives the same figures as its whole run.
+
+=====  ======  ==============================  ==============================
+Mode   Corner  Setup, S10 / S13 (ns)           Hold, S10 / S13 (ns)
+=====  ======  ==============================  ==============================
+func   slow    +0.6850 / +0.6850               +0.1751 / +0.1758
+func   typ     +2.1490 / +2.1496               +0.1003 / +0.1007
+func   fast    +2.7786 / +2.7789               +0.0481 / +0.0483
+shift  slow    +7.1417 / +7.1460               +0.1751 / +0.1758
+shift  typ     +7.6103 / +7.6126               +0.1003 / +0.1007
+shift  fast    +7.8728 / +7.8728               +0.0481 / +0.0483
+mbist  slow    +0.6850 / +0.6850               +0.1751 / +0.1758
+mbist  typ     +2.1490 / +2.1496               +0.1003 / +0.1007
+mbist  fast    +2.7786 / +2.7789               +0.0481 / +0.0483
+=====  ======  ==============================  ==============================
+
+Of the 60 slack items (recovery, removal, output and pulse width among
+them) none lost more than 1.1 ps (output setup at the typical corner) and
+the largest gain is 4.3 ps (shift setup at the slow corner, through
+``u_regs.access_wdata``). No loss comes near the 20 ps that asks for a
+cause. The whole ``make signoff`` took 113 minutes and 8.5 GB at most.
+
+9 Not run
+=========
+
+- Timed gate-level simulation of the patched netlist. The gate-level
+  checks run with zero delay, and timing rests on sign-off's slack.
+- A comparison of the 1.2 and 1.3 netlists beyond sign-off's frozen,
+  equivalence and RTL checks.
+- A case that forces both causes of a fatal stop on one edge, at RTL or
+  at gate level.
+- Scan patterns for 1.3. The block hands off none, and those made on the
+  1.2 netlist no longer fit it.
+- Seeds other than 1 of the current RTL's full flow (R31).
+- The stricter antenna deck of section 6 of the release 1.2 record was
+  not run on the 1.3 GDS.

@@ -35,14 +35,13 @@ Version 1.3. It is a metal-only change of release 1.2: a `CTRL` write
 while `FATAL` is not 0 takes neither request, and `ID` reads 0x524C_4202
 (specification, sections 5.3 and 15.6). The sign-off command gives
 **SIGNOFF PASS** on the layout that `make signoff` built in a clean
-checkout of commit a07178f (run S11,
-`runs/r18_metal_change.rst`), with `frozen` among the passed checks. That
-run rebuilt release 1.2 from commit a3a5fe4, checked its DEF and GDS
-against the digests in `flow/base_layers.txt`, rewired six spare cells
-and two revision bits on the base's finished database and routed only the
-18 nets that it touched. The machine that ran S11 was shut down while
-the project's own checks after sign-off were running, so their end was
-not seen.
+checkout of commit 27dec4e (run S13, `runs/r18_metal_change.rst`), with
+`frozen` among the passed checks, and every project check of that run
+passed. The run rebuilt release 1.2 from commit a3a5fe4, checked its DEF
+and GDS against the digests in `flow/base_layers.txt`, rewired six spare
+cells and two revision bits on the base's finished database and routed
+only the 18 nets that it touched. The figures below come from S13 unless
+their row names another run.
 
 How to rebuild each release:
 
@@ -61,7 +60,8 @@ the metal-only change provision of specification section 15; the change
 of release 1.3 in the specification, the interface, the reference model,
 the RTL and the testbench, reviewed with its patch plan (design review
 section 8); the base rebuild with its digests; the metal change stage and
-sign-off's frozen check against the base; the floorplan check of the
+sign-off's frozen check against the base; the gate-level check of the
+changed rule; the floorplan check of the
 patched layout; the hand-off views with the mask list; every check of the
 sign-off command; the gate-level scan shift, reset-state and memory BIST
 checks; the virus IR report; the hand-off checks. Nothing is pending for
@@ -73,7 +73,7 @@ Also to note:
   registers and two NAND2 and inverter pairs from group g46 beside the
   request registers. A first patch on g46 alone loaded `FATAL` bit 0's
   register with 0.33 pF against its limit of 0.30 pF (run R29, review
-  finding FC-4). Every slack of S11 is within 5 ps of S10's.
+  finding FC-4). No slack of S13 is more than 1.1 ps worse than S10's.
 - Only Metal2 to Metal5 and Via1 to Via4 differ from release 1.2
   (`handoff/rlb_mask_changes.txt`); Metal1 is unchanged. The LEF, pin
   order and scan chains equal 1.2's.
@@ -89,6 +89,10 @@ Also to note:
   `CTRL` flush written during an index sweep is not taken, and the
   specification allows a write to be ignored only while a request is busy
   or `FATAL` is set.
+- The gate-level refusal check answers its AXI writes only once all are
+  outstanding, so a write issued on the edge of the error response is
+  not exercised, and the specification does not say whether one counts
+  as issued after the stop.
 - Not done for 1.3: timed gate-level simulation, a comparison of the 1.2
   and 1.3 netlists beyond sign-off's frozen and equivalence checks, a case
   that forces both causes of a fatal stop on one edge, and scan patterns
@@ -107,40 +111,42 @@ Also to note:
 ## Targets and results
 
 Each target of the specification is listed below with its measured figure
-and the run that made it. S11 is the release run of `make signoff` in a
-clean checkout at commit a07178f (`runs/r18_metal_change.rst`); S10 is
-that of release 1.2, whose layout S11 rebuilt as its base.
+and the run that made it. S13 is the release run of `make signoff` in a
+clean checkout at commit 27dec4e (`runs/r18_metal_change.rst`); S10 is
+that of release 1.2, whose layout S13 rebuilt as its base.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clk setup, slow corner, 5% OCV, 250 ps | >= 0 ns | +0.685 ns (func, mbist) | S11 slack |
-| Hold, slow and fast, 50 ps | >= 0 ns | +0.048 ns (fast, every mode) | S11 slack |
-| pclk 40 MHz, scan shift 20 MHz | >= 0 ns | shift recovery +2.167 ns, setup +7.146 ns | S11 slack |
-| Every slack against release 1.2 | loss over 20 ps explained | none lost over 5 ps | S11 against S10 |
-| Port budgets (core 3.3/3.7 ns, AXI 4.2 ns, APB 10 ns) | as specified | met | S11 sdc, slack, clocks |
-| Modes func, shift, mbist | all timed | 60 of 60 slack items | S11 |
-| Metal-only change on the base of 1.2 | base layers, pins, pin order, outline kept | frozen: 16 of 16 items, 18 nets rewired, 0 cells added, moved or resized | S11 frozen |
-| Masks that differ from 1.2 | Metal1 to Metal5, Via1 to Via4 only | Metal2 to Metal5, Via1 to Via4 | S11 mask list |
-| Static IR per rail at 1.25 x virus power | 2% | VDD 0.554%, VSS 0.692% (fast corner, 114.0 mW) | `make ir-report` in S11 |
-| Store throughput, cycles x 100, rounded up | <= 200 | 200 | S11 bench, workload run |
-| Lookup throughput, cycles x 100, rounded up | <= 200 | 200 | S11 bench |
-| Drain, cycles x 100 per entry | <= 100 | 100 | S11 bench |
-| Lookup latency, cycles | <= 7 | 7 | S11 bench |
-| Outline at 53% starting utilization, about 1.3:1 | die 5.40 to 5.46 mm2 | 2664 x 2044.98 um, 5.448 mm2, 1.303:1, 52.99% at the floorplan | S11 goals, floorplan check |
-| Spare groups, about 2% of the cells | 52 groups of 19 cells | 50 complete, 6 cells of g41 and g46 taken | floorplan check in S11 |
-| Distance from a logic cell to a group as placed | 340 um | 318.4 um at most | floorplan check in S11 |
-| Revision of `ID` from tie cell pairs | the specification's 0x02 | 0x02 | floorplan check and memory BIST check in S11, bench |
-| Memory BIST and scan shift on the final netlist | pass | pass (8 chains, 12 macros in 5,136 cycles) | `make gate-checks` in S11 |
-| DRC, LVS, antennas, routing | clean | pass, pass, pass, pass | S11 |
-| Coverage, lines and branches | 90% | 99.3%, 98.2% | S11 coverage |
-| Mutants, all and control | 85%, 70% | 86.7%, 95% | S11 mutants |
-| Timing models against the block | within 2% | 0.27% (slow), 0.52% (fast) | `make handoff` in S11 |
-| Abstract under the chip's grid | every tap on its net | 10 taps at 24 placements | `make handoff` in S11 |
+| clk setup, slow corner, 5% OCV, 250 ps | >= 0 ns | +0.685 ns (func, mbist) | S13 slack |
+| Hold, slow and fast, 50 ps | >= 0 ns | +0.048 ns (fast, every mode) | S13 slack |
+| pclk 40 MHz, scan shift 20 MHz | >= 0 ns | shift recovery +2.167 ns, setup +7.146 ns | S13 slack |
+| Every slack against release 1.2 | loss over 20 ps explained | none lost over 1.1 ps | S13 against S10's layout rebuilt |
+| Port budgets (core 3.3/3.7 ns, AXI 4.2 ns, APB 10 ns) | as specified | met | S13 sdc, slack, clocks |
+| Modes func, shift, mbist | all timed | 60 of 60 slack items | S13 |
+| Metal-only change on the base of 1.2 | base layers, pins, pin order, outline kept | frozen: 16 of 16 items, 18 nets rewired, 0 cells added, moved or resized | S13 frozen |
+| Masks that differ from 1.2 | Metal1 to Metal5, Via1 to Via4 only | Metal2 to Metal5, Via1 to Via4 | S13 mask list |
+| Static IR per rail at 1.25 x virus power | 2% | VDD 0.554%, VSS 0.693% (fast corner, 114.0 mW) | `make ir-report` in S13 |
+| Store throughput, cycles x 100, rounded up | <= 200 | 200 | S13 bench, workload run |
+| Lookup throughput, cycles x 100, rounded up | <= 200 | 200 | S13 bench |
+| Drain, cycles x 100 per entry | <= 100 | 100 | S13 bench |
+| Lookup latency, cycles | <= 7 | 7 | S13 bench |
+| Outline at 53% starting utilization, about 1.3:1 | die 5.40 to 5.46 mm2 | 2664 x 2044.98 um, 5.448 mm2, 1.303:1, 52.99% at the floorplan | S13 goals, floorplan check |
+| Spare groups, about 2% of the cells | 52 groups of 19 cells | 50 complete, 6 cells of g41 and g46 taken | floorplan check in S13 |
+| Distance from a logic cell to a group as placed | 340 um | 318.4 um at most | floorplan check in S13 |
+| Revision of `ID` from tie cell pairs | the specification's 0x02 | 0x02 | floorplan check and memory BIST check in S13, bench |
+| Memory BIST and scan shift on the final netlist | pass | pass (8 chains, 12 macros in 5,136 cycles) | `make gate-checks` in S13 |
+| `CTRL` refused after a fatal stop, on the final netlist | `STATUS` unchanged | unchanged for `CTRL` 1, 2 and 3 after an AXI error stop | `make gate-checks` in S13 |
+| DRC, LVS, antennas, routing | clean | pass, pass, pass, pass | S13 |
+| Coverage, lines and branches | 90% | 99.3%, 98.2% | S13 coverage |
+| Mutants, all and control | 85%, 70% | 86.7%, 95% | S13 mutants |
+| Timing models against the block | within 2% | 0.27% (slow), 0.52% (fast) | `make handoff` in S13 |
+| Abstract under the chip's grid | every tap on its net | 10 taps at 24 placements | `make handoff` in S13 |
 
 ## Building and testing
 
-The test command, which `.ci/run` calls, is `make ci`. It took seven
-minutes on 15 cores in a fresh clone of commit 67cdad1.
+The test command, which `.ci/run` calls, is `make ci`. It took ten
+minutes on 7 of 15 CPUs, with an empty HOME, in a fresh clone of commit
+27dec4e.
 
 | Target | What it does |
 |---|---|
@@ -152,7 +158,7 @@ minutes on 15 cores in a fresh clone of commit 67cdad1.
 | `make mask-diff-cases` | The mask list on a copy of the released GDS with one cell moved, which must list a base layer |
 | `make bench`, `make unit` | The testbench runs and the unit testbenches in the simulator |
 | `make place`, `make route` | Synthesis through detailed placement (the spare stage included), or through GDS (the ECO stage included) |
-| `make gate-checks`, `make gate-cases` | Scan shift through every chain, no unknown control output after reset, and memory BIST with the specification's `ID`, on the latest netlist, and their bad cases |
+| `make gate-checks`, `make gate-cases` | Scan shift through every chain, no unknown control output after reset, memory BIST with the specification's `ID`, and `CTRL` requests refused after a fatal stop, on the latest netlist, and their bad cases |
 | `make check-floorplan`, `make check-floorplan-cases` | The floorplan check of the placed design with its bad cases; with `FLOORPLAN=release`, of the released layout with the base's outline |
 | `make ir-report`, `make ir-report-cases` | The virus IR report at three corners with its traffic table, maps, hot spots and tap currents, and its bad cases |
 | `make handoff`, `make handoff-update` | The hand-off views of the released layout in `build/rlb/handoff`, the spare list and the mask list among them, with the IR report, the read-back of every view, the abstract placement check and the timing model check with their bad cases; the update copies the small views into `handoff/` |
