@@ -287,8 +287,28 @@ the largest gain is 4.3 ps (shift setup at the slow corner, through
 ``u_regs.access_wdata``). No loss comes near the 20 ps that asks for a
 cause. The whole ``make signoff`` took 113 minutes and 8.5 GB at most.
 
-9 Not run
-=========
+9 After S13
+===========
+
+``signoff run --release`` on S13's build, at commit 8002364 (whose files
+differ from 27dec4e only in documents), gave SIGNOFF PASS:
+
+.. code-block:: text
+
+   PASS  frozen       16 of 16 items passed, 608 s
+   PASS  drc          3 of 3 items passed, 1715 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS rlb: 32 passed; not applicable: levels, faults
+
+Its DRC leaves out the kit's extra rules, as sign-off does for a release
+of over 10,000 cells, which S13's own run included.
+
+The stricter antenna deck of the closing notes, made from the kit's
+``antenna.drc`` at run time, ran on S13's GDS for about 28 minutes and
+reported no item in any of its 31 categories.
+
+10 Not run
+==========
 
 - Timed gate-level simulation of the patched netlist. The gate-level
   checks run with zero delay, and timing rests on sign-off's slack.
@@ -299,5 +319,3 @@ cause. The whole ``make signoff`` took 113 minutes and 8.5 GB at most.
 - Scan patterns for 1.3. The block hands off none, and those made on the
   1.2 netlist no longer fit it.
 - Seeds other than 1 of the current RTL's full flow (R31).
-- The stricter antenna deck of section 6 of the release 1.2 record was
-  not run on the 1.3 GDS.

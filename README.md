@@ -40,8 +40,10 @@ checkout of commit 27dec4e (run S13, `runs/r18_metal_change.rst`), with
 passed. The run rebuilt release 1.2 from commit a3a5fe4, checked its DEF
 and GDS against the digests in `flow/base_layers.txt`, rewired six spare
 cells and two revision bits on the base's finished database and routed
-only the 18 nets that it touched. The figures below come from S13 unless
-their row names another run.
+only the 18 nets that it touched. `signoff run --release` on S13's build
+at commit 8002364, whose files differ only in documents, also gave
+SIGNOFF PASS, with its record check comparing 19 of 19 figures. The
+figures below come from S13 unless their row names another run.
 
 How to rebuild each release:
 
@@ -60,12 +62,11 @@ the metal-only change provision of specification section 15; the change
 of release 1.3 in the specification, the interface, the reference model,
 the RTL and the testbench, reviewed with its patch plan (design review
 section 8); the base rebuild with its digests; the metal change stage and
-sign-off's frozen check against the base; the gate-level check of the
-changed rule; the floorplan check of the
+sign-off's frozen check against the base; the floorplan check of the
 patched layout; the hand-off views with the mask list; every check of the
-sign-off command; the gate-level scan shift, reset-state and memory BIST
-checks; the virus IR report; the hand-off checks. Nothing is pending for
-sign-off.
+sign-off command; the gate-level scan shift, reset-state, memory BIST and
+refusal checks; the virus IR report; the hand-off checks. Nothing is
+pending for sign-off.
 
 Also to note:
 
