@@ -146,8 +146,8 @@ that of release 1.2, whose layout S13 rebuilt as its base.
 ## Building and testing
 
 The test command, which `.ci/run` calls, is `make ci`. It took ten
-minutes on 7 of 15 CPUs, with an empty HOME, in a fresh clone of commit
-27dec4e.
+minutes on 15 CPUs, with an empty HOME, in a fresh clone of commit
+970dde7.
 
 | Target | What it does |
 |---|---|
