@@ -431,7 +431,7 @@ request already busy, a reset after the stop, the spare cells and their
 distances, and hold on the new paths. It found the patch's logic equal to
 the rule, the groups and their places as section 15.3 gives them, the
 revision change right and every slack of the plan positive. A first
-review, started with the same brief, ended without a report and is not
+review, started from the same documents, ended without a report and is not
 used. The findings, and what was done with each, are listed below.
 
 =====  ============================================  ========  ========================================  ==============================
