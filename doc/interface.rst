@@ -159,8 +159,8 @@ table completes at once with ``apb_pslverr`` high and changes nothing.
 ====  ============  ======  ============  ==================================================
 Addr  Name          Access  Reset         Fields
 ====  ============  ======  ============  ==================================================
-000   ID            R       0x524C_4202   Block identifier: 31:8 block code 0x524C42, 7:0
-                                          revision 0x02 (specification, section 15.5)
+000   ID            R       0x524C_4210   Block identifier: 31:8 block code 0x524C42, 7:0
+                                          revision 0x10 (specification, section 15.5)
 004   CTRL          W       0             0 FLUSH, 1 BIST_START. Writing 1 requests the
                                           action, ignored while a flush or BIST is busy
                                           or while ``FATAL`` is not 0
@@ -198,7 +198,10 @@ part completes. ``FLUSH_ROLLED_BACK`` is cleared when the next flush or BIST
 request is taken. ``BIST_DONE``, ``BIST_PASS`` and ``BIST_FAIL`` are cleared
 when a BIST request is taken. A ``CTRL`` write while ``FATAL`` is not 0
 takes neither request and changes no status field; a request taken before
-the stop stays busy until ``rst_n`` (specification, section 5.3). ``READY`` is 1 once the index clear that follows ``rst_n`` has ended, and
+the stop stays busy until ``rst_n`` (specification, section 5.3). A
+request written while the store ports are held for a rollback and its
+index sweep is taken at once and starts when the sweep ends
+(specification, section 5.3). ``READY`` is 1 once the index clear that follows ``rst_n`` has ended, and
 stays 1 through index sweeps and BIST, whose hold on the ports the
 ready outputs show. ``FATAL`` keeps the
 cause of the first stop until ``rst_n``.
@@ -260,6 +263,13 @@ Flush or BIST request with the open interval empty     Nothing is ended. The flu
                                                        response has returned
 Mismatch during a flush or BIST request                The request ends with FLUSH_ROLLED_BACK, BIST does not
                                                        start, the lead port is released after the sweep
+Flush or BIST request whose request register pulses    Taken at once: FLUSH_BUSY (and BIST_BUSY) rise and its
+in the cycle in which a mismatch or a watchdog         fields are cleared. It starts in the first cycle after
+expiry is acted on, or during that rollback's wait     the sweep ends. The rollback comes first and does not
+and index sweep                                        set FLUSH_ROLLED_BACK
+``CTRL`` write performed in the cycle ending on the    Performed before the stop, so the request is taken. It
+edge that takes an AXI error response, or in the       stays busy until ``rst_n``
+next cycle
 ``CTRL`` write performed in the cycle at whose end     The request is taken, as before the stop. It stays
 ``FATAL`` is set                                       busy until ``rst_n``
 ``CTRL`` write performed once ``FATAL`` is not 0       Neither request is taken, and the write changes no

@@ -82,7 +82,12 @@ bits of ``ID`` from tie cells (section 15.5). A third change, for release
 handler which writes ``CTRL`` after a fatal drain stop, to save the log,
 and then waits for ``FLUSH_BUSY`` to fall, waits until a reset: a
 ``CTRL`` write while ``FATAL`` is not 0 now takes neither request
-(section 5.3). At freeze the
+(section 5.3). Release 2.0 changes the RTL on every layer for three
+reasons. A ``CTRL`` write during an index sweep was lost, where section
+5.3 lets a write be ignored only while a request is busy or ``FATAL`` is
+set (Pipewort-RLB design review, section 8). The cycle of a ``CTRL``
+write on the edge of an AXI error response was not defined (section 7.4).
+``ID`` gives the revision of 2.0 (section 15.5). At freeze the
 scan-inserted netlist holds 745,312 um2 of standard cells in 31,165
 instances beside 1,803,420 um2 of macros. The outline is set from these
 figures in section 12.1.
@@ -477,7 +482,24 @@ no index entry maps them.
 
 How ``CTRL`` writes are taken while a request is busy, and when the status
 fields of a request are cleared, is given in the interface specification,
-section 2. After a fatal drain stop (section 7.4) the halves never empty,
+section 2. A write that finds no request busy and ``FATAL`` at 0 is always
+taken, also while the store ports are held for a rollback.
+
+The request registers of the ``clk`` side (``u_regs.flush_request`` and
+``u_regs.bist_request``) pulse in the cycle after the ``clk`` side performs
+the write. A pulse that comes in the cycle in which a mismatch or a
+watchdog expiry is acted on (the cycle before ``core_rollback`` pulses),
+or later while the rollback waits for lookups in flight and its index
+sweep runs, is held. The request is then taken as usual: ``FLUSH_BUSY``,
+and ``BIST_BUSY`` for a BIST request, rise at once and the fields that a
+taken request clears are cleared at once. It starts in the first cycle in
+which the ports are no longer held for the sweep, as if it were written
+then. The rollback is therefore ordered ahead of the request, and its
+discard does not end the request with ``FLUSH_ROLLED_BACK``. A mismatch or
+a watchdog expiry after the request has started ends it as in section
+5.1. The index clear after ``rst_n`` holds no request, because the access
+waits at the APB side until the clear ends (section 9.1). Before release
+2.0, a pulse that met a rollback or its sweep was lost. After a fatal drain stop (section 7.4) the halves never empty,
 so a flush or BIST request could not complete before ``rst_n``. A write to
 ``CTRL`` while ``FATAL`` is not 0 therefore takes neither request:
 ``FLUSH_BUSY``, ``BIST_BUSY`` and every other status field stay as they
@@ -597,6 +619,16 @@ An SLVERR or DECERR response counts ``AXI_ERR`` and stops the drain with
 ``FATAL`` = 1 and is not written. ``FATAL`` keeps the cause of the first
 stop. Where both causes meet on one edge, the uncorrectable entry wins and
 ``FATAL`` = 1, so ``FATAL`` never reads 3. After a stop no further write is issued until ``rst_n``.
+
+The drain registers each write response on the edge that takes it
+(``m_axi_bvalid`` and ``m_axi_bready`` high), and an error response sets
+``FATAL`` on the next edge. An uncorrectable entry sets it on the edge
+that ends the cycle in which the drain reads it at the head of its
+buffer. The stop is the edge that sets ``FATAL``. A ``CTRL`` write that
+the ``clk`` side performs in the cycle ending on the edge that takes an
+error response, or in the cycle after it, is performed before the stop
+and takes its request (section 5.3). A write performed in any later cycle
+is performed after the stop and takes none.
 ``m_axi_bready`` stays high, and the responses of writes already issued are
 taken as usual. The index word of the failing entry stays valid, so
 lookups still find it.
@@ -1212,9 +1244,13 @@ leaf net.
 15.5 Revision cells
 -------------------
 
-``ID`` reads 0x524C_4202: bits 31:8 are the block code 0x524C42 and bits
-7:0 the revision, 0x02 since release 1.3 (0x01 in release 1.2, section
-15.6). Each revision bit comes from its own pair of a
+``ID`` reads 0x524C_4210: bits 31:8 are the block code 0x524C42 and bits
+7:0 the revision. Bits 7:4 count full-layer revisions and bits 3:0 the
+metal-only changes made on the current full-layer revision. A metal-only
+change raises bits 3:0 by one. A full-layer revision raises bits 7:4 by
+one and sets bits 3:0 to 0. Release 1.2 read 0x01 and release 1.3 0x02
+(section 15.6). Release 2.0, the first full-layer revision after them,
+reads 0x10. Each revision bit comes from its own pair of a
 tie-high and a tie-low cell, instantiated in the RTL by the wrapper
 ``rlb_revision`` inside ``rlb_apb`` (instance ``u_apb.u_revision``,
 parameter ``VALUE``), and kept by synthesis and by the flow. The bit's
@@ -1236,9 +1272,12 @@ layout stay equal.
 15.6 Changes after tape-out
 ---------------------------
 
-Each change after tape-out is made on the base layers of the release
-before it, with the spare cells and the revision cells of this section,
-and raises the revision of ``ID`` by one.
+Each metal-only change after tape-out is made on the base layers of the
+release before it, with the spare cells and the revision cells of this
+section, and raises bits 3:0 of the revision by one. A full-layer
+revision is built from its RTL through the whole flow and keeps the
+abstract of the release before it (pins, pin order, outline and supply
+taps), so that the chip's floorplan and grid stay as they are.
 
 =======  ========  ======================================================  ==========
 Release  Revision  Change                                                  Base
@@ -1246,6 +1285,10 @@ Release  Revision  Change                                                  Base
 1.2      0x01      None: the release taped out with the provision          (own)
 1.3      0x02      A ``CTRL`` write while ``FATAL`` is not 0 takes          1.2
                    neither request (section 5.3)
+2.0      0x10      Full-layer revision: a ``CTRL`` write during an index    Abstract
+                   sweep is taken (section 5.3), the edge of an AXI error   of 1.3
+                   response is defined (section 7.4), the designed reset
+                   trees (section 9.4)
 =======  ========  ======================================================  ==========
 
 The change of release 1.3 gates the two request registers of the
