@@ -625,6 +625,36 @@ $(BASE_DIR)/base.ok: $(BASE_DIR)/inputs.md5
 
 base: $(BASE_DIR)/base.ok
 
+# Release 1.3 the same way, from its commit's own make release-layout,
+# which builds its base from the repository's history
+PREVIOUS_FILE    := flow/release_1_3.txt
+PREVIOUS_DIR     := build/release_1_3
+previous_field    = $(shell sed -n 's/^$(1)  *//p' $(PREVIOUS_FILE))
+PREVIOUS_COMMIT  := $(call previous_field,commit)
+PREVIOUS_THREADS := $(call previous_field,threads)
+PREVIOUS_STAGE   := $(PREVIOUS_DIR)/src/$(BUILD)/$(call previous_field,stage)
+
+.PHONY: release-1.2 release-1.3
+
+$(PREVIOUS_DIR)/inputs.md5: FORCE
+	@mkdir -p $(@D)
+	@md5sum $(PREVIOUS_FILE) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "inputs changed: $@"; fi
+
+$(PREVIOUS_DIR)/release.ok: $(PREVIOUS_DIR)/inputs.md5
+	@rm -rf $(PREVIOUS_DIR)/src $@
+	@mkdir -p $(PREVIOUS_DIR)/src
+	git archive $(PREVIOUS_COMMIT) | tar -x -C $(PREVIOUS_DIR)/src
+	GIT_DIR=$$(git rev-parse --absolute-git-dir) env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL \
+	  make -C $(PREVIOUS_DIR)/src release-layout THREADS=$(PREVIOUS_THREADS) > $(PREVIOUS_DIR)/build.log 2>&1 \
+	  || { tail -20 $(PREVIOUS_DIR)/build.log; exit 1; }
+	$(LAYOUT_DIGEST) --def $(PREVIOUS_STAGE)/$(DESIGN).def --gds $(PREVIOUS_STAGE)/$(DESIGN).gds --expect $(PREVIOUS_FILE)
+	@touch $@
+
+release-1.2: base
+
+release-1.3: $(PREVIOUS_DIR)/release.ok
+
 # Each case damages a copy of the base and must make the digest fail
 base-cases: $(BASE_DIR)/base.ok
 	@test -n "$(DIGEST_CASES)" || { echo "FAIL base-cases: no case in tests/cases"; exit 1; }
