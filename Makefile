@@ -13,10 +13,10 @@ SDC_FUNC    := constraints/rlb_func.sdc
 SDC_FILES   := $(sort $(wildcard constraints/*.sdc))
 MODES       := func shift mbist
 
-# The released layout is a metal change of the base, which is built in a
-# folder of its own
+# The released layout is the finished stage of the full flow. The
+# earlier releases are built in folders of their own.
 BASE_DIR    := build/base
-RELEASED    := $(BUILD)/16_eco_metal
+RELEASED    := $(BUILD)/15_finish
 
 .DELETE_ON_ERROR:
 .PHONY: FORCE synth floorplan scan_swap macros pins grid global_place \
@@ -131,13 +131,12 @@ equivalence: ci-flow
 FLOORPLAN_CASES := $(sort $(wildcard tests/cases/check_floorplan_*.tcl))
 
 # The outline on the database after the scan swap, the rest on the
-# placed design. FLOORPLAN=release checks the released layout instead,
-# with the base's outline.
+# placed design. FLOORPLAN=release checks the released layout instead.
 FLOORPLAN ?= placed
 ifeq ($(FLOORPLAN),release)
-FLOORPLAN_OUTLINE := $(BASE_DIR)/src/$(BUILD)/3_scan_swap
+FLOORPLAN_OUTLINE := $(BUILD)/3_scan_swap
 FLOORPLAN_STAGE   := $(RELEASED)
-FLOORPLAN_CHAINS  := $(RELEASED)/$(DESIGN)_scan_chains.txt
+FLOORPLAN_CHAINS  := $(BUILD)/8_scan_stitch/$(DESIGN)_scan_chains.txt
 else
 FLOORPLAN_OUTLINE := $(BUILD)/3_scan_swap
 FLOORPLAN_STAGE   := $(PLACED)
@@ -469,35 +468,6 @@ handoff-views:
 	cp $(HANDOFF_STAGE)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN).v
 	cp $(HANDOFF_STAGE)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).gds
 	cp $(SDC_FILES) $(HANDOFF_DIR)/constraints/
-	$(PIN) $(MASK_DIFF) --base $(BASE_STAGE)/$(DESIGN).gds --new $(HANDOFF_STAGE)/$(DESIGN).gds \
-	  --out $(HANDOFF_DIR)/$(DESIGN)_mask_changes.txt > $(HANDOFF_DIR)/mask_diff.log 2>&1 \
-	  || { tail -5 $(HANDOFF_DIR)/mask_diff.log; exit 1; }
-	@tail -1 $(HANDOFF_DIR)/mask_diff.log
-
-# Masks that differ between the base's GDS and the released one, from a
-# comparison of every layer. Each case damages a copy of the released GDS
-# and must make the comparison fail.
-CHANGE_LAYERS    = $(shell echo 'source flow/settings.tcl; puts [join $$change_layers ,]' | tclsh)
-MASK_DIFF        = $(PYTHON_EXE) scripts/mask_diff.py --top $(DESIGN) --map $(STREAM_MAP) --allow $(CHANGE_LAYERS) \
-                   --threads $(THREADS)
-MASK_CASES      := $(sort $(wildcard tests/cases/mask_diff_*.py))
-
-.PHONY: mask-diff-cases
-
-mask-diff-cases: $(RELEASED)/$(DESIGN).gds
-	@test -n "$(MASK_CASES)" || { echo "FAIL mask-diff-cases: no case in tests/cases"; exit 1; }
-	@mkdir -p $(HANDOFF_WORK)/cases
-	@for case in $(MASK_CASES); do \
-	  copy=$(HANDOFF_WORK)/cases/$$(basename $$case .py).gds; log=$${copy%.gds}.log; \
-	  expect=$$(sed -n 's/^# expect: //p' $$case); \
-	  test -n "$$expect" || { echo "FAIL $$case has no '# expect:' line"; exit 1; }; \
-	  $(PYTHON_EXE) $$case --in $(RELEASED)/$(DESIGN).gds --out $$copy || exit 1; \
-	  if $(PIN) $(MASK_DIFF) --base $(BASE_STAGE)/$(DESIGN).gds --new $$copy --out $${copy%.gds}.txt > $$log 2>&1; then \
-	    echo "FAIL $$case: the comparison passed a damaged layout"; exit 1; fi; \
-	  match=$$(grep '^FAIL' $$log | grep -m1 -E -- "$$expect") \
-	    || { echo "FAIL $$case: no FAIL line matches '$$expect', see $$log"; exit 1; }; \
-	  echo "$$case: fails as it must: $$match"; \
-	done
 
 # The views, the IR report, the read-back of every view and the checks
 # of the abstract and the timing models. Each part runs even if one
@@ -514,7 +484,7 @@ handoff: handoff-views
 # Small views committed under handoff/, which sign-off compares with the
 # built ones ([[rebuilt]] in signoff/rlb.toml)
 HANDOFF_VIEWS := $(DESIGN).lef lib/$(DESIGN)_slow.lib lib/$(DESIGN)_fast.lib $(DESIGN)_scan_chains.txt \
-                 $(DESIGN)_pin_order.txt $(DESIGN)_spares.txt $(DESIGN)_mask_changes.txt
+                 $(DESIGN)_pin_order.txt $(DESIGN)_spares.txt
 
 handoff-update:
 	@for view in $(HANDOFF_VIEWS); do \
@@ -814,35 +784,54 @@ route: finish gds $(FINISHED)/$(DESIGN).png congestion-map
 	@cat $(FINISHED)/timing_summary.rpt
 
 # ----------------------------------------------------------------------
-# Metal change
+# Released layout and its abstract against release 1.3
 # ----------------------------------------------------------------------
-# The change on the lower metals of the base's finished database, which
-# is the released layout. The scan chains are the base's.
-METAL_DIR := $(RELEASED)
+.PHONY: release-layout handoff-compare handoff-compare-cases
 
-$(METAL_DIR)/inputs.md5: $(BASE_DIR)/base.ok FORCE
-	$(call stamp,$(BASE_FILE) flow/eco_metal.tcl flow/mode_timing.tcl flow/open.tcl flow/parasitics.tcl doc/spec.rst,$(LAYOUT_CMD),Design|Spares|Metal change|Global routing|Detailed routing)
+release-layout: $(RELEASED)/$(DESIGN).gds $(RELEASED)/$(DESIGN).png
+	@cat $(RELEASED)/timing_summary.rpt
 
-$(METAL_DIR)/$(DESIGN).odb: $(METAL_DIR)/inputs.md5
-	STAGE_IN=$(BASE_STAGE)/$(DESIGN).odb STAGE_DIR=$(METAL_DIR) SDC_FILE=$(SDC_FUNC) \
-	  $(PIN) $(LAYOUT_CMD) flow/eco_metal.tcl > $(METAL_DIR)/eco_metal.log 2>&1 || { tail -40 $(METAL_DIR)/eco_metal.log; exit 1; }
-	cp $(BASE_DIR)/src/$(BUILD)/8_scan_stitch/$(DESIGN)_scan_chains.txt $(METAL_DIR)/
+# Each built view against the one that release 1.3 committed. The
+# abstract, but for its pins' antenna figures, and the pin order must
+# equal those of 1.3, so that the chip takes the block in without a
+# change of its floorplan or grid. The other views are listed as equal or
+# changed.
+COMPARE_CASES  := $(sort $(wildcard tests/cases/handoff_compare_*.awk))
+HANDOFF_COMPARE = $(PYTHON_EXE) scripts/handoff_compare.py --release 1.3 --released $(PREVIOUS_DIR)/src/handoff \
+                  --abstract $(DESIGN).lef --kept $(DESIGN)_pin_order.txt \
+                  --listed lib/$(DESIGN)_slow.lib lib/$(DESIGN)_fast.lib $(DESIGN)_scan_chains.txt $(DESIGN)_spares.txt
 
-.PHONY: eco-metal release-layout
+handoff-compare: $(PREVIOUS_DIR)/release.ok
+	@$(HANDOFF_COMPARE) --built $(HANDOFF_DIR) > $(HANDOFF_DIR)/compare_1_3.txt; status=$$?; \
+	  cat $(HANDOFF_DIR)/compare_1_3.txt; exit $$status
 
-eco-metal: $(METAL_DIR)/$(DESIGN).odb
-
-release-layout: $(METAL_DIR)/$(DESIGN).gds $(METAL_DIR)/$(DESIGN).png
-	@cat $(METAL_DIR)/timing_summary.rpt
+# Each case damages a copy of the built abstract, and the comparison
+# must fail with the FAIL line that its "# expect:" line names
+handoff-compare-cases: $(PREVIOUS_DIR)/release.ok
+	@test -n "$(COMPARE_CASES)" || { echo "FAIL handoff-compare-cases: no case in tests/cases"; exit 1; }
+	@for case in $(COMPARE_CASES); do \
+	  dir=$(HANDOFF_WORK)/cases/$$(basename $$case .awk); rm -rf $$dir; mkdir -p $$dir; \
+	  expect=$$(sed -n 's/^# expect: //p' $$case); \
+	  test -n "$$expect" || { echo "FAIL $$case has no '# expect:' line"; exit 1; }; \
+	  cp -r $(HANDOFF_DIR)/lib $(HANDOFF_DIR)/$(DESIGN)_*.txt $$dir/ || exit 1; \
+	  awk -f $$case $(HANDOFF_DIR)/$(DESIGN).lef > $$dir/$(DESIGN).lef || exit 1; \
+	  cmp -s $$dir/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).lef && { echo "FAIL $$case changed nothing"; exit 1; }; \
+	  if $(HANDOFF_COMPARE) --built $$dir > $$dir/compare.log 2>&1; then \
+	    echo "FAIL $$case: the comparison passed a damaged abstract"; exit 1; fi; \
+	  match=$$(grep '^FAIL' $$dir/compare.log | grep -m1 -E -- "$$expect") \
+	    || { echo "FAIL $$case: no FAIL line matches '$$expect', see $$dir/compare.log"; exit 1; }; \
+	  echo "$$case: fails as it must: $$match"; \
+	done
 
 # ----------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------
-# The base built again from its commit and checked, the current RTL
-# synthesised, the metal change on the base, then the whole sign-off and
-# the project's own checks on the released layout. Sign-off takes a long
+# Releases 1.2 and 1.3 built again from their commits and checked, the
+# current RTL through the whole flow, then the whole sign-off and the
+# project's own checks on the released layout. Sign-off takes a long
 # time. The hand-off views are built ahead of the whole sign-off, which
-# compares the committed ones with them.
+# compares the committed ones with them, and its frozen check compares
+# the layout with release 1.3's.
 # The layout tool's results depend on its thread count, so the signed-off
 # layout and the committed views are built at SIGNOFF_THREADS, whatever
 # THREADS says, each run pinned to as many CPUs. The whole run records its
@@ -851,11 +840,13 @@ SIGNOFF_THREADS := 8
 
 signoff:
 	$(MAKE) clean-flow
-	rm -rf $(BASE_DIR)
-	$(MAKE) base base-cases synth release-layout THREADS=$(SIGNOFF_THREADS)
+	rm -rf $(BASE_DIR) $(PREVIOUS_DIR)
+	$(MAKE) base base-cases release-1.3 THREADS=$(SIGNOFF_THREADS)
+	$(MAKE) synth release-layout THREADS=$(SIGNOFF_THREADS)
 	status=0; $(MAKE) handoff-views THREADS=$(SIGNOFF_THREADS) || status=1; \
 	  $(call pin_for,$(SIGNOFF_THREADS)) $(SIGNOFF) run signoff/$(DESIGN).toml --record -j $(SIGNOFF_THREADS) || status=1; \
 	  $(MAKE) bench unit change-mutants gate-checks gate-cases THREADS=$(SIGNOFF_THREADS) || status=1; \
 	  $(MAKE) check-floorplan check-floorplan-cases FLOORPLAN=release THREADS=$(SIGNOFF_THREADS) || status=1; \
-	  $(MAKE) route-gate-cases ROUTE_CASE_STAGE=$(BASE_DIR)/src/$(BUILD)/11_cts THREADS=$(SIGNOFF_THREADS) || status=1; \
-	  $(MAKE) mask-diff-cases ir-report ir-report-cases handoff THREADS=$(SIGNOFF_THREADS) || status=1; exit $$status
+	  $(MAKE) route-gate-cases THREADS=$(SIGNOFF_THREADS) || status=1; \
+	  $(MAKE) ir-report ir-report-cases handoff handoff-compare handoff-compare-cases THREADS=$(SIGNOFF_THREADS) || status=1; \
+	  exit $$status

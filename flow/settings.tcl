@@ -348,19 +348,6 @@ close $spec_file
 set revision_value     [expr {"0x$revision_text"}]
 
 # ----------------------------------------------------------------------
-# Metal change
-# ----------------------------------------------------------------------
-# The change of release 1.3 on the base layers of release 1.2. The data
-# input of each request register, found by its output net, is gated with
-# FATAL equal to 0 by a NOR2, a NAND2 and an inverter of the complete
-# spare group nearest the registers. The revision cells are set to
-# revision_value. A change may alter only the masks of change_layers.
-set change_layers      {Metal1 Metal2 Metal3 Metal4 Metal5 Via1 Via2 Via3 Via4}
-set change_registers   {u_regs.flush_request u_regs.bist_request}
-set change_fatal_nets  {u_drain.fatal[0] u_drain.fatal[1]}
-set change_net_prefix  change_
-
-# ----------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------
 # The macros' clock pins lead the flops that capture their read data by

@@ -8,34 +8,26 @@ patience = 3
 # ----------------------------------------------------------------------
 # Built files
 # ----------------------------------------------------------------------
-# The layout is the released one, the metal change of the base. The
-# netlist is synthesised from the current RTL, which the change must
-# equal. The timing ECO of the full flow takes sign-off's parasitics of
-# its routed stage, with -D layout=13_detail_route.
+# The layout is the finished stage of the full flow. The timing ECO
+# takes sign-off's parasitics of the routed stage, with
+# -D layout=13_detail_route.
 [vars]
-layout = "16_eco_metal"
+layout = "15_finish"
 
 [files]
 synth = "build/rlb/1_synth/rlb.v"
 def   = "build/rlb/$layout/rlb.def"
-gds   = "build/rlb/16_eco_metal/rlb.gds"
+gds   = "build/rlb/15_finish/rlb.gds"
 
 # ----------------------------------------------------------------------
-# Metal change
+# Abstract of release 1.3
 # ----------------------------------------------------------------------
-# The base is release 1.2, built again from its commit by make base.
-# Every wire and via of the signal and supply layers stays as it was, but
-# those of the nets that the change rewired, which the metal stage lists
-# as the nets it rerouted: the registers' former data inputs, the FATAL
-# bits, the tie-low nets that held the taken inputs in the two groups,
-# the revision nets of bits 0 and 1 and the six new nets.
+# Release 2.0 is a full-layer revision that the chip takes in place of
+# 1.3 without a change of its floorplan or grid. Release 1.3 is built
+# again from its commit by make release-1.3.
 [frozen]
-start  = "build/base/src/build/rlb/15_finish/rlb.def"
-keep   = ["base_layers", "pins", "pin_order", "outline"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1"]
-except = ["_24695_", "_24696_", "u_drain.fatal[0]", "u_drain.fatal[1]", "spare_g41_tie1", "spare_g41_tie3",
-          "spare_g46_tie2", "spare_g46_tie3", "_15802_", "_15814_", "_24913_", "_24919_", "change_*"]
-reason = "nets rewired by the metal change of release 1.3 (flow/eco_metal.tcl), 18 in all"
+start = "build/release_1_3/src/build/rlb/16_eco_metal/rlb.def"
+keep  = ["ports", "pins", "pin_order", "outline"]
 
 # ----------------------------------------------------------------------
 # Hand-off views
@@ -61,10 +53,6 @@ built     = "build/rlb/handoff/rlb_pin_order.txt"
 [[rebuilt]]
 committed = "handoff/rlb_spares.txt"
 built     = "build/rlb/handoff/rlb_spares.txt"
-
-[[rebuilt]]
-committed = "handoff/rlb_mask_changes.txt"
-built     = "build/rlb/handoff/rlb_mask_changes.txt"
 
 # ----------------------------------------------------------------------
 # Macros
