@@ -226,6 +226,7 @@ module rlb #(
   logic          flush_busy;
   logic          flush_rolled_back;
   logic          bist_active;
+  logic          bist_held;
   logic          bist_report;
   logic          bist_busy;
   logic          bist_done;
@@ -575,6 +576,7 @@ module rlb #(
     .flush_busy         (flush_busy),
     .flush_rolled_back  (flush_rolled_back),
     .bist_active        (bist_active),
+    .bist_held          (bist_held),
     .bist_report        (bist_report),
     .count_rollback     (count_rollback),
     .count_early_end    (count_early_end),
@@ -697,7 +699,7 @@ module rlb #(
     .status_ready        (ready),
     .flush_busy          (flush_busy),
     .flush_rolled_back   (flush_rolled_back),
-    .bist_busy           (bist_active),
+    .bist_busy           (bist_active | bist_held),
     .bist_done           (bist_done & bist_report),
     .bist_pass           (bist_pass & bist_report),
     .fatal               (fatal),

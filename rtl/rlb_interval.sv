@@ -73,6 +73,7 @@ module rlb_interval (
   output logic          flush_busy,
   output logic          flush_rolled_back,
   output logic          bist_active,
+  output logic          bist_held,
   output logic          bist_report,
   output logic          count_rollback,
   output logic          count_early_end,
@@ -562,6 +563,36 @@ module rlb_interval (
   // Flush and test requests
   // ----------------------------------------------------------------------
 
+  logic request_take;
+  logic request_wait;
+  logic request_start;
+  logic request_start_is_bist;
+  logic request_held;
+  logic request_held_is_bist;
+
+  // A request that meets a rollback or its sweep is taken at once and held
+  // until the ports are released, so the rollback is ordered ahead of it.
+  // A further rollback acted on in the cycle of release holds it again.
+  assign request_take          = (flush_request || bist_request) && flush_state == FLUSH_IDLE && !bist_active
+                                 && (normal || mode == MODE_ROLLBACK || mode == MODE_SWEEP);
+  assign request_wait          = request_take && (rollback_now || !normal);
+  assign request_start         = (request_take || request_held) && normal && !rollback_now;
+  assign request_start_is_bist = request_held ? request_held_is_bist : bist_request;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_held         <= 1'b0;
+      request_held_is_bist <= 1'b0;
+    end else begin
+      if (request_wait) begin
+        request_held         <= 1'b1;
+        request_held_is_bist <= bist_request;
+      end else if (request_start) begin
+        request_held <= 1'b0;
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       flush_state       <= FLUSH_IDLE;
@@ -578,14 +609,17 @@ module rlb_interval (
       end
       case (flush_state)
         FLUSH_IDLE: begin
-          if ((flush_request || bist_request) && normal && !bist_active) begin
+          if (request_start) begin
             flush_state       <= FLUSH_SETTLE;
-            flush_is_bist     <= bist_request;
-            bist_active       <= bist_request;
+            flush_is_bist     <= request_start_is_bist;
+            bist_active       <= request_start_is_bist;
             flush_rolled_back <= 1'b0;
             settle            <= '0;
           end
-          if (bist_request && normal && !bist_active) begin
+          if (request_wait) begin
+            flush_rolled_back <= 1'b0;
+          end
+          if (request_take && bist_request) begin
             bist_report <= 1'b0;
           end
           if (bist_active && mode == MODE_NORMAL && !flush_is_bist) begin
@@ -629,7 +663,8 @@ module rlb_interval (
   // been compared, then both ports wait for the test and the clear.
   assign hold_chk = flush_is_bist && flush_state == FLUSH_WAIT && !chk_live && !compare_pending;
 
-  assign flush_busy         = flush_state != FLUSH_IDLE;
+  assign flush_busy         = flush_state != FLUSH_IDLE || request_held;
+  assign bist_held          = request_held && request_held_is_bist;
   assign store_enable       = normal & open_valid;
   assign lead_accept_enable = normal && flush_state == FLUSH_IDLE && !bist_active && staging_room;
   assign lookup_enable      = normal;
