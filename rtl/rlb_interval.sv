@@ -698,6 +698,16 @@ module rlb_interval (
   assert property (@(posedge clk) disable iff (!rst_n)
                    !normal || state[chk_half] != HALF_FREE || next_half == chk_half);
 
+  // A held request is busy and waits in idle until the ports are released
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   !request_held || (flush_busy && flush_state == FLUSH_IDLE && !bist_active));
+  assert property (@(posedge clk) disable iff (!rst_n) !$past(request_held && !normal) || request_held);
+
+  // It starts in the first normal cycle, unless a new rollback is acted on then
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   !$past(request_held && normal && !rollback_now)
+                   || (!request_held && flush_state == FLUSH_SETTLE && flush_is_bist == $past(request_held_is_bist)));
+
   assign count_rollback  = rollback_now;
   assign count_timeout   = watch_fire;
   assign count_early_end = end_early;
