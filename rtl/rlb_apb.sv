@@ -68,7 +68,7 @@ module rlb_apb (
   // ----------------------------------------------------------------------
 
   rlb_revision #(
-    .VALUE (8'h02)
+    .VALUE (8'h10)
   ) u_revision (
     .revision (revision)
   );
