@@ -494,7 +494,8 @@ sweep runs, is held. The request is then taken as usual: ``FLUSH_BUSY``,
 and ``BIST_BUSY`` for a BIST request, rise at once and the fields that a
 taken request clears are cleared at once. It starts in the first cycle in
 which the ports are no longer held for the sweep, as if it were written
-then. The rollback is therefore ordered ahead of the request, and its
+then, unless a further rollback is acted on in that cycle, which holds it
+again in the same way. The rollback is therefore ordered ahead of the request, and its
 discard does not end the request with ``FLUSH_ROLLED_BACK``. A mismatch or
 a watchdog expiry after the request has started ends it as in section
 5.1. The index clear after ``rst_n`` holds no request, because the access
@@ -628,7 +629,10 @@ buffer. The stop is the edge that sets ``FATAL``. A ``CTRL`` write that
 the ``clk`` side performs in the cycle ending on the edge that takes an
 error response, or in the cycle after it, is performed before the stop
 and takes its request (section 5.3). A write performed in any later cycle
-is performed after the stop and takes none.
+is performed after the stop and takes none. The drain decides to issue a
+write in the cycle before ``m_axi_awvalid`` rises, so a write whose
+``m_axi_awvalid`` rises on the stop edge itself was issued before the
+stop. It completes, and its response is taken, as usual.
 ``m_axi_bready`` stays high, and the responses of writes already issued are
 taken as usual. The index word of the failing entry stays valid, so
 lookups still find it.
