@@ -70,7 +70,7 @@ module rlb_ref (
   localparam int          LOOKUP_LATENCY = 7;
   localparam int          MAX_OUTSTANDING = 8;
   localparam int          FATAL_LATENCY  = 16;
-  localparam logic [31:0] ID_VALUE       = 32'h524C_4202;
+  localparam logic [31:0] ID_VALUE       = 32'h524C_4210;
   localparam logic [27:0] STOP_FIXED     = 28'hFFF_033A;
 
   localparam int REG_CORRECTED  = 0;
@@ -203,6 +203,12 @@ module rlb_ref (
   longint      fatal2_time;
   bit          double_injected;
   bit          bist_epoch_done;
+
+  // request held over a rollback's sweep
+  bit          request_held;
+  bit          held_bist;
+  longint      held_time;
+  int          drain_low;
 
   // requests against a fatal stop
   bit          request_possible;
@@ -506,6 +512,7 @@ module rlb_ref (
     watchdog_run   = 0;
     flush_active   = 0;
     bist_active    = 0;
+    request_held   = 0;
     inject_armed   = 0;
     inject_open    = 0;
     inject_store   = null;
@@ -549,6 +556,10 @@ module rlb_ref (
     flush_rolled_back = 0;
     flush_rb_maybe  = 0;
     bist_epoch_done = 0;
+    request_held    = 0;
+    held_bist       = 0;
+    held_time       = 0;
+    drain_low       = 0;
     inject_armed    = 0;
     inject_value    = 0;
     inject_double   = 0;
@@ -1095,6 +1106,8 @@ module rlb_ref (
         check_lookup(check_q.pop_front());
 
       axi_monitor();
+      if (drain_q.size() < drain_low)
+        drain_low = drain_q.size();
 
       // the drain has reached the poisoned entry
       if (fatal1_possible >= 0 && fatal1_definite < 0 && drain_q.size() != 0
@@ -1103,8 +1116,11 @@ module rlb_ref (
       if (fatal1_definite >= 0 && cyc == fatal1_definite)
         count_add(REG_UNCORRECT, 1, 0);
 
-      // the block is empty once BIST starts
-      if (bist_active && !bist_epoch_done && cut_point == flush_position && pending_iv.size() == 0
+      // the block is empty once BIST starts, which a held request does
+      // only after the sweep
+      if (request_held && cyc > sweep_end)
+        request_held = 0;
+      if (bist_active && !bist_epoch_done && !request_held && cut_point == flush_position && pending_iv.size() == 0
           && drain_q.size() == 0) begin
         bist_epoch_done = 1;
         epoch++;
@@ -1271,6 +1287,7 @@ module rlb_ref (
     if (presetn) begin
       if (apb_psel && !apb_penable) begin
         apb_start             = cyc;
+        drain_low             = drain_q.size();
         answer_clk_edges      = 0;
         answer_pclk_edges     = 0;
         answered_before_reset = 0;
@@ -1344,6 +1361,13 @@ module rlb_ref (
               flush_active     = !apb_pwdata[1];
               bist_active      = apb_pwdata[1];
               bist_epoch_done  = bist_epoch_done && !apb_pwdata[1];
+
+              // Set up after core_rollback and answered before the sweep can
+              // have ended, so held until the sweep ends and never rolled back
+              // by the rollback it met
+              request_held = rollback_time >= 0 && apb_start > rollback_time && cyc < sweep_end;
+              held_bist    = apb_pwdata[1];
+              held_time    = cyc;
             end
           end
         end
@@ -1386,6 +1410,20 @@ module rlb_ref (
           default:
             fail("STATUS.FATAL is 3");
         endcase
+        // A held request is busy, with its fields cleared, until the sweep
+        // ends. A taken flush stays busy while committed entries wait for
+        // their write responses.
+        if (request_held && apb_start > held_time && cyc < sweep_end) begin
+          if (!value[1] || held_bist && !value[3])
+            fail($sformatf("STATUS %h during the sweep, CTRL %0d taken %0d cycles after core_rollback is not busy",
+                           value, held_bist ? 2 : 1, held_time - rollback_time));
+          if (value[2] || held_bist && (value[4] || value[5] || value[27:16] != 0))
+            fail($sformatf("STATUS %h during the sweep, fields of the held CTRL %0d not cleared", value,
+                           held_bist ? 2 : 1));
+        end
+        if (flush_active && !value[1] && drain_low > 0 && value[9:8] == 0)
+          fail($sformatf("STATUS %h: FLUSH_BUSY low with %0d committed entries still to write", value, drain_low));
+
         if (bist_active && !value[3] && value[4])
           bist_active = 0;
         if (flush_active && !value[1] && pending_iv.size() == 0 && drain_q.size() == 0)

@@ -33,7 +33,7 @@ module rlb_tb;
   localparam int STATUS_BIST_DONE   = 4;
   localparam int STATUS_BIST_PASS   = 5;
 
-  localparam logic [31:0] ID_VALUE = 32'h524C_4202;
+  localparam logic [31:0] ID_VALUE = 32'h524C_4210;
 
   localparam real PCLK_PERIOD_NS = 25.0;
 
