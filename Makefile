@@ -175,12 +175,13 @@ check-floorplan-cases: $(FLOORPLAN_STAGE)/$(DESIGN).odb
 # Testbench in the simulator
 # ----------------------------------------------------------------------
 # The runs of design.json, with the clock period that sign-off appends.
-# The lost-cycle count reads names inside the block, so it is bound here
-# on the RTL only and is kept out of design.json and tb/rlb_tb.f.
+# The lost-cycle count and the request probe read names inside the block,
+# so they are bound here on the RTL only and are kept out of design.json
+# and tb/rlb_tb.f.
 BENCH_DIR   := build/bench
 BENCH_RUNS  := directed random:seed=1 random:seed=2 random:seed=3 rollback rollback_race \
                reset_clk reset_apb bist watchdog_hold ecc workload
-BENCH_FILES := $(RTL_FILES) $(SIM_MACROS) -f tb/rlb_tb.f tb/rlb_lost_cycles.sv
+BENCH_FILES := $(RTL_FILES) $(SIM_MACROS) -f tb/rlb_tb.f tb/rlb_lost_cycles.sv tb/rlb_request_probe.sv
 
 bench:
 	@mkdir -p $(BENCH_DIR)
@@ -210,7 +211,7 @@ change-mutants:
 	  failed=; for run in $(BENCH_RUNS); do \
 	    test=$${run%%:*}; extra=$$(echo $$run | sed -n 's/^[^:]*:/+/p'); \
 	    log=$$dir/$$(echo $$run | tr ':=' '__').log; \
-	    $(SIM_CMD) $(addprefix $$dir/,$(RTL_FILES)) $(SIM_MACROS) -f tb/rlb_tb.f tb/rlb_lost_cycles.sv --top rlb_tb \
+	    $(SIM_CMD) $(addprefix $$dir/,$(RTL_FILES)) $(SIM_MACROS) -f tb/rlb_tb.f tb/rlb_lost_cycles.sv tb/rlb_request_probe.sv --top rlb_tb \
 	      +test=$$test $$extra +period_ns=8.333 > $$log 2>&1; rc=$$?; \
 	    if [ $$rc -ne 0 ] || [ "$$(tail -1 $$log)" != "BENCH PASS" ]; then failed="$$failed $$run"; fi; \
 	  done; \

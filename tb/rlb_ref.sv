@@ -526,6 +526,10 @@ module rlb_ref (
     stop_seen        = 0;
     drain_window_entries = 0;
     config_uncertain     = 1;
+    interval_old         = interval_cfg;
+    interval_cfg         = 256;
+    interval_change      = cyc;
+    watchdog_cfg         = 4096;
     epoch++;
     epoch_time = cyc;
     for (int k = 0; k < COUNTS; k++)

@@ -1532,6 +1532,426 @@ module rlb_tb;
   endtask
 
   // ----------------------------------------------------------------------
+  // Requests against a rollback and its sweep
+  // ----------------------------------------------------------------------
+
+  // Driven by tb/rlb_request_probe.sv, which the RTL runs bind
+  wire probe_bound;
+  wire probe_flush_request;
+  wire probe_bist_request;
+  wire probe_sweep_busy;
+
+  function automatic bit probe_on();
+    return probe_bound === 1'b1;
+  endfunction
+
+  // Events of one trial, each numbered by the clk edge that ends its cycle
+  longint trial_edge;
+  bit     trial_armed;
+  longint seen_rollback;
+  longint seen_request;
+  longint seen_sweep_first;
+  longint seen_sweep_last;
+  longint seen_ports_open;
+  bit     sweep_over;
+
+  always @(posedge clk) begin
+    trial_edge++;
+    if (trial_armed && rst_n) begin
+      if (core_rollback && seen_rollback < 0)
+        seen_rollback = trial_edge;
+      if ((probe_flush_request === 1'b1 || probe_bist_request === 1'b1) && seen_request < 0)
+        seen_request = trial_edge;
+      if (seen_rollback >= 0 && !sweep_over) begin
+        if (probe_sweep_busy === 1'b1) begin
+          if (seen_sweep_first < 0)
+            seen_sweep_first = trial_edge;
+          seen_sweep_last = trial_edge;
+        end else if (seen_sweep_first >= 0)
+          sweep_over = 1;
+      end
+      if (seen_rollback >= 0 && trial_edge > seen_rollback && seen_ports_open < 0
+          && (core_chk_ready || core_lkup_ready))
+        seen_ports_open = trial_edge;
+    end
+  end
+
+  function automatic void trial_arm();
+    trial_armed      = 1;
+    seen_rollback    = -1;
+    seen_request     = -1;
+    seen_sweep_first = -1;
+    seen_sweep_last  = -1;
+    seen_ports_open  = -1;
+    sweep_over       = 0;
+  endfunction
+
+  function automatic string request_place(longint request, longint acted, longint first, longint last);
+    if (request < acted)
+      return $sformatf("%0d before the acted-on cycle", acted - request);
+    if (request == acted)
+      return "in the acted-on cycle";
+    if (request < first)
+      return $sformatf("in wait cycle %0d", request - acted);
+    if (request == first)
+      return "in the first sweep cycle";
+    if (request < last)
+      return $sformatf("in sweep cycle %0d of %0d", request - first + 1, last - first + 1);
+    if (request == last)
+      return "in the last sweep cycle";
+    if (request == last + 1)
+      return "in the cycle after the sweep";
+    return $sformatf("%0d cycles after the sweep", request - last);
+  endfunction
+
+  // Cycles seen in a case's trials, counted from the aligning pclk edge:
+  // the acted-on cycle by trigger delay and the request pulse by launch.
+  // The sweep's ends are counted from the acted-on cycle.
+  int     sweep_trials;
+  longint rollback_at [int];
+  longint pulse_at [int];
+  bit     tried [int];
+  int     sweep_first_at;
+  int     sweep_last_at;
+  longint align_edge;
+
+  // The rollback moves by one cycle per trigger cycle on average, but a
+  // mismatch only in steps of two, so the nearest trial seen is used
+  function automatic longint predict(longint seen [int], int at, int step, longint guess);
+    int nearest;
+    bit found;
+    found = 0;
+    foreach (seen[k])
+      if (!found || (k > at ? k - at : at - k) < (nearest > at ? nearest - at : at - nearest)) begin
+        nearest = k;
+        found   = 1;
+      end
+    if (!found)
+      return guess + step * at;
+    return seen[nearest] + step * (at - nearest);
+  endfunction
+
+  // One trial. Interval A commits, its drain held when hold is set. The
+  // checker then sends interval B with its last store changed, or stops
+  // after B's second store and the watchdog (64 cycles) expires. From one
+  // pclk edge, the CTRL write starts launch pclk edges later and the
+  // checker or lead is released trigger clk cycles later.
+  task automatic sweep_trial(bit bist, bit watchdog, bit hold, bit write, int launch, int trigger,
+                             output longint acted, output longint request);
+    logic [31:0] prior;
+    logic [31:0] taken;
+    logic [31:0] swept;
+    logic [31:0] status;
+    logic [31:0] fields;
+    logic [28:0] region;
+    longint      base;
+    longint      rollbacks;
+    longint      start;
+    int          position;
+    bit          known;
+    bit          rolled;
+    string       place;
+
+    region = 29'h0220_0000 + 29'(64 * sweep_trials);
+    sweep_trials++;
+    u_axi.hold_off = hold;
+    rollbacks = u_cores.rollbacks_seen;
+    base = u_cores.program_size();
+    for (int n = 0; n < 16; n++)
+      store(region + 29'(n), random_data(), 8'hFF);
+    if (watchdog)
+      u_cores.lead_halt = base + 10;
+    else begin
+      u_cores.chk_halt      = base + 15;
+      u_cores.corrupt_index = base + 15;
+    end
+    for (int waited = 0; waited < 2000 && u_cores.chk_index() < base + (watchdog ? 10 : 15); waited++)
+      @(posedge clk);
+    cycles(40);
+    apb_read(ADDR_STATUS, prior);
+    taken = '0;
+
+    // Trigger and write from one pclk edge. Each step off an edge keeps the
+    // APB driver from taking the write on that edge itself.
+    @(posedge pclk);
+    #1;
+    align_edge = trial_edge;
+    trial_arm();
+    u_ref.expect_watchdog(watchdog);
+    ports_held_max = 0;
+    fork
+      if (write) begin
+        repeat (launch)
+          @(posedge pclk);
+        #1;
+        apb_write(ADDR_CTRL, bist ? 32'h2 : 32'h1);
+        position = u_ref.flush_position;
+        apb_read(ADDR_STATUS, taken);
+      end
+      begin
+        cycles(trigger);
+        #1;
+        if (watchdog) begin
+          u_cores.chk_halt  = base + 10;
+          u_cores.lead_halt = -1;
+        end else
+          u_cores.chk_halt = -1;
+      end
+    join
+    wait_rollback(rollbacks, 4000);
+    u_ref.expect_watchdog(0);
+    for (int waited = 0; waited < 2000 && seen_ports_open < 0; waited++)
+      @(posedge clk);
+    if (seen_rollback < 0 || seen_ports_open < 0)
+      fail($sformatf("trial %0d: core_rollback at %0d, ports open again at %0d", sweep_trials, seen_rollback,
+                     seen_ports_open));
+
+    // the drain released, then until the request is done
+    apb_read(ADDR_STATUS, swept);
+    u_axi.hold_off = 0;
+    start = cycle;
+    do begin
+      cycles(bist ? 200 : 20);
+      apb_read(ADDR_STATUS, status);
+    end while ((status[STATUS_FLUSH_BUSY] || status[STATUS_BIST_BUSY]) && cycle - start < 12000);
+    acted   = seen_rollback - 1;
+    request = seen_request;
+
+    if (write) begin
+      known  = probe_on() && request >= 0;
+      rolled = status[STATUS_ROLLED_BACK];
+      fields = prior & 32'h0FFF_0030;
+      place  = known ? request_place(request, acted, seen_sweep_first, seen_sweep_last) : "not seen (no probe)";
+
+      // a request that meets the rollback or comes after it is not rolled back
+      if (known && rolled != (request < acted))
+        fail($sformatf("CTRL %0d pulsed %s ends with FLUSH_ROLLED_BACK %0b", bist ? 2 : 1, place, rolled));
+      if (taken[STATUS_ROLLED_BACK] && !rolled || swept[STATUS_ROLLED_BACK] != rolled)
+        fail($sformatf("FLUSH_ROLLED_BACK reads %0b, %0b and %0b through one request", taken[STATUS_ROLLED_BACK],
+                       swept[STATUS_ROLLED_BACK], rolled));
+      if (taken[STATUS_ROLLED_BACK] && known && request >= acted)
+        fail($sformatf("STATUS %h, FLUSH_ROLLED_BACK not cleared by CTRL %0d pulsed %s", taken, bist ? 2 : 1,
+                       place));
+      if (status[STATUS_FLUSH_BUSY] || status[STATUS_BIST_BUSY] || status[9:8] != 0)
+        fail($sformatf("STATUS %h %0d cycles after the drain was released, CTRL %0d pulsed %s", status,
+                       cycle - start, bist ? 2 : 1, place));
+
+      if (!bist) begin
+        // the held drain keeps a taken flush busy either way
+        if (!taken[STATUS_FLUSH_BUSY] || taken[STATUS_BIST_BUSY] || (taken & 32'h0FFF_0030) != fields)
+          fail($sformatf("STATUS %h after CTRL 1 pulsed %s, %h before it, expected FLUSH_BUSY alone to rise",
+                         taken, place, prior));
+        if (!swept[STATUS_FLUSH_BUSY])
+          fail($sformatf("STATUS %h after the sweep with the drain held, CTRL 1 pulsed %s", swept, place));
+        if ((status & 32'h0FFF_0030) != fields)
+          fail($sformatf("STATUS %h at the end, BIST fields %h before CTRL 1", status, fields));
+        if (!rolled && u_ref.undrained_below(position) != 0)
+          fail($sformatf("flush pulsed %s complete with %0d accepted stores not in memory", place,
+                         u_ref.undrained_below(position)));
+      end else begin
+        if (!taken[STATUS_BIST_BUSY] || (taken & 32'h0FFF_0030) != 0)
+          fail($sformatf("STATUS %h after CTRL 2 pulsed %s, expected BIST_BUSY with the BIST fields cleared",
+                         taken, place));
+        if (known && request >= acted && request + 32 < seen_sweep_last && !taken[STATUS_FLUSH_BUSY])
+          fail($sformatf("STATUS %h after CTRL 2 pulsed %s, FLUSH_BUSY low during the sweep", taken, place));
+        if (!rolled && (!status[STATUS_BIST_DONE] || !status[STATUS_BIST_PASS] || status[27:16] != 0
+                        || ports_held_max < BIST_CYCLES + CLEAR_CYCLES))
+          fail($sformatf("STATUS %h, ports held %0d cycles after CTRL 2 pulsed %s, expected BIST to run and pass",
+                         status, ports_held_max, place));
+        if (rolled && (status[STATUS_BIST_DONE] || ports_held_max >= BIST_CYCLES))
+          fail($sformatf("STATUS %h, ports held %0d cycles after CTRL 2 rolled back, BIST must not start", status,
+                         ports_held_max));
+      end
+      $display("INFO  CTRL %0d pulse %s%s, STATUS %h before, %h, %h, %h at the end", bist ? 2 : 1, place,
+               known ? $sformatf(" (%0d from the acted-on cycle)", request - acted) : "", prior, taken, swept, status);
+    end
+
+    // The replay drains without a request, so that the status fields stay
+    // for the next trial. A replay cut short by a request leaves a part
+    // interval, which more stores complete.
+    wait_ready(2000);
+    wait_sent(4000);
+    cycles(40);
+    if (u_ref.lead_position() != u_ref.cut_point)
+      for (int n = (u_ref.lead_position() - u_ref.cut_point) % 8; n < 8; n++)
+        store(region + 29'(32 + n), random_data(), 8'hFF);
+    wait_quiet(8000);
+  endtask
+
+  // Each target is a request pulse at an offset from an anchor: the
+  // acted-on cycle, the sweep's first cycle, its middle or its last. The
+  // write's launch is placed from the calibration and corrected from the
+  // pulse seen, until it lands on the target. Without the probe each
+  // target is tried once at an estimated place.
+  typedef enum int {
+    ACTED,
+    FIRST,
+    MIDDLE,
+    LAST
+  } anchor_t;
+
+  anchor_t anchors[$];
+  int      offsets[$];
+
+  // The untried launch and trigger whose predicted pulse lands nearest
+  // the target, the earlier the better. The write's pulse comes about 14
+  // cycles after the aligning edge, which the first trial corrects.
+  task automatic pick_launch(int target, output int launch, output int trigger);
+    longint best;
+    longint score;
+    longint miss;
+    int     base;
+    base = int'((target + predict(rollback_at, 0, 1, 0) - predict(pulse_at, 0, 3, 14)) / 3);
+    best = -1;
+    for (int l = base - 2; l <= base + 8; l++)
+      for (int t = 0; t <= 20; t++)
+        if (l >= 0 && !tried.exists(1000 * l + t)) begin
+          miss  = predict(pulse_at, l, 3, 14) - predict(rollback_at, t, 1, 0) - target;
+          score = 100 * (miss < 0 ? -miss : miss) + t;
+          if (best < 0 || score < best) begin
+            best    = score;
+            launch  = l;
+            trigger = t;
+          end
+        end
+  endtask
+
+  task automatic case_sweep_requests(bit bist, bit watchdog, bit hold);
+    logic [31:0] history;
+    longint      acted;
+    longint      request;
+    int          target;
+    int          launch;
+    int          trigger;
+    int          hits;
+    int          tries;
+    string       source;
+    string       landed;
+    source = watchdog ? "a watchdog expiry" : "a mismatch";
+    case_begin($sformatf("CTRL %0d pulsed around the rollback of %s and its sweep%s", bist ? 2 : 1, source,
+                         hold ? ", older drain held" : ""));
+    pulse_rst_n();
+    configure(8, 4096);
+    quiet_axi();
+    quiet_cores();
+    status_history(29'h0210_0000 + 29'(256 * (2 * bist + watchdog)), history);
+    if (watchdog)
+      apb_write(ADDR_WATCHDOG, 64);
+
+    // calibration with no write
+    rollback_at.delete();
+    pulse_at.delete();
+    sweep_trial(bist, watchdog, hold, 0, 0, 0, acted, request);
+    rollback_at[0] = acted - align_edge;
+    if (probe_on()) begin
+      sweep_first_at = int'(seen_sweep_first - acted);
+      sweep_last_at  = int'(seen_sweep_last - acted);
+    end else begin
+      sweep_first_at = 10;
+      sweep_last_at  = int'(seen_ports_open - acted) - 3;
+    end
+    $display("INFO  %s acted on %0d cycles after the aligning edge, sweep from %0d to %0d cycles after it%s",
+             source, rollback_at[0], sweep_first_at, sweep_last_at, probe_on() ? "" : " (estimated)");
+
+    hits   = 0;
+    landed = "";
+    foreach (anchors[i]) begin
+      case (anchors[i])
+        ACTED:   target = offsets[i];
+        FIRST:   target = sweep_first_at + offsets[i];
+        MIDDLE:  target = (sweep_first_at + sweep_last_at) / 2 + offsets[i];
+        default: target = sweep_last_at + offsets[i];
+      endcase
+      tries = 0;
+      tried.delete();
+      do begin
+        pick_launch(target, launch, trigger);
+        tried[1000 * launch + trigger] = 1;
+        sweep_trial(bist, watchdog, hold, 1, launch, trigger, acted, request);
+        tries++;
+        rollback_at[trigger] = acted - align_edge;
+        if (request >= 0)
+          pulse_at[launch] = request - align_edge;
+      end while (probe_on() && request - acted != target && tries < 8);
+      if (probe_on() && request - acted == target) begin
+        hits++;
+        landed = {landed, $sformatf(" %0d", target)};
+      end
+    end
+    if (probe_on())
+      $display("INFO  request pulses landed at%s cycles from the acted-on cycle, %0d of %0d targets", landed, hits,
+               anchors.size());
+    configure(8, 4096);
+    check_memory();
+    quiet_cores();
+    quiet_axi();
+    case_end(!probe_on() || hits == anchors.size());
+  endtask
+
+  // rst_n with lead stores waiting. The CTRL write is issued during the
+  // index clear, waits at APB until the clear ends and is then taken.
+  task automatic case_clear_request(bit bist);
+    logic [31:0] first;
+    logic [31:0] status;
+    logic [28:0] region;
+    longint      released;
+    longint      released_edge;
+    longint      accepts;
+    longint      early;
+    longint      start;
+    int          position;
+    bit          waited;
+    case_begin($sformatf("CTRL %0d issued during the index clear after rst_n waits and is taken", bist ? 2 : 1));
+    quiet_axi();
+    quiet_cores();
+    region = 29'h0230_0000 + 29'(64 * bist);
+    #1.1 rst_n = 1'b0;
+    cycles(8);
+    for (int n = 0; n < 12; n++)
+      store(region + 29'(n), random_data(), 8'hFF);
+    #1.3 rst_n = 1'b1;
+    released      = cycle;
+    released_edge = trial_edge;
+    trial_arm();
+    cycles(100);
+    ports_held_max = 0;
+    accepts = u_cores.lead_accepts;
+    apb_write(ADDR_CTRL, bist ? 32'h2 : 32'h1);
+    position = u_ref.flush_position;
+    waited = cycle - released >= CLEAR_CYCLES;
+    if (!waited)
+      fail($sformatf("CTRL %0d issued 100 cycles after rst_n completed %0d cycles after it, within the clear",
+                     bist ? 2 : 1, cycle - released));
+    if (probe_on() && (seen_request < 0 || seen_request - released_edge < CLEAR_CYCLES))
+      fail($sformatf("request pulse %0d cycles after rst_n, expected one after the clear",
+                     seen_request - released_edge));
+    apb_read(ADDR_STATUS, first);
+    early = u_cores.lead_accepts - accepts;
+    start = cycle;
+    do begin
+      cycles(bist ? 200 : 20);
+      apb_read(ADDR_STATUS, status);
+    end while ((status[STATUS_FLUSH_BUSY] || status[STATUS_BIST_BUSY]) && cycle - start < 12000);
+    if (bist) begin
+      if (!first[STATUS_BIST_BUSY] || status != 32'h31 || ports_held_max < BIST_CYCLES + CLEAR_CYCLES)
+        fail($sformatf("STATUS %h, then %h, ports held %0d cycles, expected BIST to run and pass", first, status,
+                       ports_held_max));
+    end else begin
+      if (status != 32'h1)
+        fail($sformatf("STATUS %h after the flush, expected READY alone", status));
+      if (u_ref.undrained_below(position) != 0)
+        fail($sformatf("flush complete with %0d accepted stores not in memory", u_ref.undrained_below(position)));
+    end
+    $display("INFO  CTRL %0d completed %0d cycles after rst_n, pulse %0d cycles after it, STATUS %h then %h, %s %0d",
+             bist ? 2 : 1, cycle - released, probe_on() ? seen_request - released_edge : -1, first, status,
+             "lead stores accepted by the first read", early);
+    wait_sent(4000);
+    flush_clean(8000);
+    check_memory();
+    case_end(waited);
+  endtask
+
+  // ----------------------------------------------------------------------
   // Random traffic
   // ----------------------------------------------------------------------
 
@@ -1628,6 +2048,12 @@ module rlb_tb;
     case_watchdog_sweep();
     foreach (watchdog_values[w])
       case_watchdog_order(watchdog_values[w]);
+    anchors = {ACTED, ACTED, ACTED, ACTED, FIRST, FIRST, MIDDLE, LAST, LAST, LAST};
+    offsets = {-2, -1, 0, 1, -1, 0, 0, 0, 1, 2};
+    case_sweep_requests(0, 0, 1);
+    anchors = {ACTED, ACTED, ACTED, FIRST, MIDDLE, LAST, LAST};
+    offsets = {-1, 0, 1, 0, 0, 0, 1};
+    case_sweep_requests(0, 1, 1);
     read_counts();
   endtask
 
@@ -1810,6 +2236,15 @@ module rlb_tb;
     case_end(1);
 
     case_watchdog_bist(0);
+
+    anchors = {ACTED, ACTED, ACTED, FIRST, MIDDLE, LAST, LAST};
+    offsets = {-1, 0, 1, 0, 0, 0, 1};
+    case_sweep_requests(1, 0, 0);
+    anchors = {ACTED, MIDDLE, LAST};
+    offsets = {0, 0, 1};
+    case_sweep_requests(1, 1, 0);
+    case_clear_request(0);
+    case_clear_request(1);
   endtask
 
   // The checker runs ahead of the halted lead from the request on
@@ -2917,6 +3352,9 @@ module rlb_tb;
     ports_held_run = 0;
     ports_held_max = 0;
     port_edge      = 0;
+    trial_edge     = 0;
+    trial_armed    = 0;
+    sweep_trials   = 0;
     port_log_clear();
     last_lead_accept = -100;
     rollbacks_after_store = 0;
