@@ -188,7 +188,7 @@ bench:
 	@status=0; for run in $(BENCH_RUNS); do \
 	  test=$${run%%:*}; extra=$$(echo $$run | sed -n 's/^[^:]*:/+/p'); \
 	  log=$(BENCH_DIR)/$$(echo $$run | tr ':=' '__').log; \
-	  $(SIM_CMD) $(BENCH_FILES) --top rlb_tb +test=$$test $$extra +period_ns=8.333 > $$log 2>&1; rc=$$?; \
+	  $(PIN) $(SIM_CMD) $(BENCH_FILES) --top rlb_tb +test=$$test $$extra +period_ns=8.333 > $$log 2>&1; rc=$$?; \
 	  last=$$(tail -1 $$log); \
 	  if [ $$rc -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then echo "pass  $$run"; \
 	  else echo "FAIL  $$run ($$last)"; status=1; fi; \
@@ -211,7 +211,7 @@ change-mutants:
 	  failed=; for run in $(BENCH_RUNS); do \
 	    test=$${run%%:*}; extra=$$(echo $$run | sed -n 's/^[^:]*:/+/p'); \
 	    log=$$dir/$$(echo $$run | tr ':=' '__').log; \
-	    $(SIM_CMD) $(addprefix $$dir/,$(RTL_FILES)) $(SIM_MACROS) -f tb/rlb_tb.f tb/rlb_lost_cycles.sv tb/rlb_request_probe.sv --top rlb_tb \
+	    $(PIN) $(SIM_CMD) $(addprefix $$dir/,$(RTL_FILES)) $(SIM_MACROS) -f tb/rlb_tb.f tb/rlb_lost_cycles.sv tb/rlb_request_probe.sv --top rlb_tb \
 	      +test=$$test $$extra +period_ns=8.333 > $$log 2>&1; rc=$$?; \
 	    if [ $$rc -ne 0 ] || [ "$$(tail -1 $$log)" != "BENCH PASS" ]; then failed="$$failed $$run"; fi; \
 	  done; \
@@ -227,7 +227,8 @@ unit_files_tb_ecc        := rtl/rlb_ecc_enc.sv rtl/rlb_ecc_dec.sv
 unit_files_tb_store_port := rtl/rlb_store_port.sv
 unit_files_tb_apb_regs   := tb/sg13g2_cells.sv rtl/rlb_sync.sv rtl/rlb_reset_sync.sv rtl/rlb_revision.sv rtl/rlb_apb.sv rtl/rlb_regs.sv
 unit_files_tb_bist       := $(SIM_MACROS) rtl/rlb_sram_1p512x64.sv rtl/rlb_sram_2p512x32.sv rtl/rlb_bist_compare.sv rtl/rlb_bist.sv
-UNIT_BENCHES := tb_sync_cells tb_ecc tb_store_port tb_apb_regs tb_bist
+unit_files_tb_drain_stop := tb/sg13g2_cells.sv rtl/rlb_sync.sv rtl/rlb_clock_gate.sv rtl/rlb_hash.sv rtl/rlb_drain.sv rtl/rlb_regs.sv
+UNIT_BENCHES := tb_sync_cells tb_ecc tb_store_port tb_apb_regs tb_bist tb_drain_stop
 
 unit:
 	@mkdir -p $(UNIT_DIR)
@@ -239,11 +240,35 @@ unit:
 	    tb_store_port) files="$(unit_files_tb_store_port)";; \
 	    tb_apb_regs)   files="$(unit_files_tb_apb_regs)";; \
 	    tb_bist)       files="$(unit_files_tb_bist)";; \
+	    tb_drain_stop) files="$(unit_files_tb_drain_stop)";; \
 	  esac; \
-	  $(SIM_CMD) $$files tests/unit/$$unit.sv --top $$unit > $$log 2>&1; rc=$$?; \
+	  $(PIN) $(SIM_CMD) $$files tests/unit/$$unit.sv --top $$unit > $$log 2>&1; rc=$$?; \
 	  result=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $$log | tail -1); \
 	  if [ $$rc -eq 0 ] && echo "$$result" | grep -q ' 0 failed'; then echo "pass  $$unit: $$result"; \
 	  else echo "FAIL  $$unit: $${result:-no result line}"; status=1; fi; \
+	done; exit $$status
+
+# Bad cases of the unit testbenches, each a sed script on one RTL file in
+# tests/cases, whose "# file:" and "# bench:" lines name the file and the
+# bench. The bench must fail on every case.
+UNIT_CASES := $(sort $(wildcard tests/cases/unit_*.sed))
+
+.PHONY: unit-cases
+
+unit-cases:
+	@test -n "$(UNIT_CASES)" || { echo "FAIL unit-cases: no case in tests/cases"; exit 1; }
+	@$(foreach unit,$(UNIT_BENCHES),files_$(unit)="$(unit_files_$(unit))";) \
+	status=0; for case in $(UNIT_CASES); do \
+	  name=$$(basename $$case .sed); dir=$(UNIT_DIR)/$$name; rm -rf $$dir; mkdir -p $$dir; \
+	  file=$$(sed -n 's/^# file: //p' $$case); unit=$$(sed -n 's/^# bench: //p' $$case); \
+	  test -n "$$file" -a -n "$$unit" || { echo "FAIL $$case has no '# file:' or '# bench:' line"; status=1; continue; }; \
+	  sed -f $$case $$file > $$dir/$$(basename $$file); \
+	  cmp -s $$file $$dir/$$(basename $$file) && { echo "FAIL $$case changes nothing"; status=1; continue; }; \
+	  eval files=\$$files_$$unit; files=$$(echo " $$files " | sed "s# $$file # $$dir/$$(basename $$file) #"); \
+	  $(PIN) $(SIM_CMD) $$files tests/unit/$$unit.sv --top $$unit > $$dir/$$unit.log 2>&1; rc=$$?; \
+	  result=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $$dir/$$unit.log | tail -1); \
+	  if [ $$rc -ne 0 ] && ! echo "$$result" | grep -q ' 0 failed'; then echo "killed   $$name by $$unit: $$result"; \
+	  else echo "FAIL     $$name passes $$unit: $${result:-no result line}"; status=1; fi; \
 	done; exit $$status
 
 # ----------------------------------------------------------------------

@@ -1827,9 +1827,15 @@ module rlb_tb;
     int          tries;
     string       source;
     string       landed;
-    source = watchdog ? "a watchdog expiry" : "a mismatch";
-    case_begin($sformatf("CTRL %0d pulsed around the rollback of %s and its sweep%s", bist ? 2 : 1, source,
-                         hold ? ", older drain held" : ""));
+    string       drain;
+    string       estimated;
+    source = "a mismatch";
+    if (watchdog)
+      source = "a watchdog expiry";
+    drain = "";
+    if (hold)
+      drain = ", older drain held";
+    case_begin($sformatf("CTRL %0d pulsed around the rollback of %s and its sweep%s", bist ? 2 : 1, source, drain));
     pulse_rst_n();
     configure(8, 4096);
     quiet_axi();
@@ -1843,15 +1849,17 @@ module rlb_tb;
     pulse_at.delete();
     sweep_trial(bist, watchdog, hold, 0, 0, 0, acted, request);
     rollback_at[0] = acted - align_edge;
+    estimated = "";
     if (probe_on()) begin
       sweep_first_at = int'(seen_sweep_first - acted);
       sweep_last_at  = int'(seen_sweep_last - acted);
     end else begin
+      estimated      = " (estimated)";
       sweep_first_at = 10;
       sweep_last_at  = int'(seen_ports_open - acted) - 3;
     end
     $display("INFO  %s acted on %0d cycles after the aligning edge, sweep from %0d to %0d cycles after it%s",
-             source, rollback_at[0], sweep_first_at, sweep_last_at, probe_on() ? "" : " (estimated)");
+             source, rollback_at[0], sweep_first_at, sweep_last_at, estimated);
 
     hits   = 0;
     landed = "";
