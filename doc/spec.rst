@@ -1043,14 +1043,18 @@ Run                   What it exercises
 +test=random +seed=2  As above with a second seed
 +test=random +seed=3  As above with a third seed
 +test=rollback        Mismatches, rollbacks with lookups in flight, mismatches during a
-                      flush, the watchdog, an early end by a full half after a rollback
+                      flush, the watchdog, an early end by a full half after a rollback,
+                      and a flush request pulsed from two cycles before a mismatch or a
+                      watchdog expiry is acted on to two cycles after its sweep, with
+                      the older drain held
 +test=rollback_race   Mismatches found in the cycle after the drain frees the other half
 +test=reset_clk       rst_n alone in mid-traffic, and an access on every port in the first
                       cycle after it
 +test=reset_apb       presetn alone in mid-traffic, and an APB access in the first cycle
                       after it
-+test=bist            BIST requests with an interval open and stores pending, and the BIST
-                      result fields
++test=bist            BIST requests with an interval open and stores pending, the BIST
+                      result fields, a BIST request pulsed around a rollback and its
+                      sweep, and a flush or BIST request written during the index clear
 +test=watchdog_hold   A checker that runs ahead of the halted lead during a BIST request
 +test=ecc             Injected single-bit and double-bit errors, poison, AXI error
                       responses, and CTRL writes after a fatal stop: refused after
@@ -1078,7 +1082,15 @@ lookup_latency_max  7      Largest number of cycles from the accepting edge to t
 The failing cases of the design review and the run that covers each are
 kept in Pipewort-RLB design review. The register unit bench checks the
 cycle at which a ``CTRL`` write meets ``FATAL`` at the request registers,
-which the testbench sees only through the synchronizer. The final netlist
+which the testbench sees only through the synchronizer. The drain stop
+unit bench (``tb_drain_stop``) drives ``FATAL`` from the drain itself and
+checks the cycles of section 7.4 around an error response, and both
+causes of a stop on one edge. In the RTL runs the testbench reads the
+request registers and the index sweep through a bound probe, places each
+request pulse on its cycle and checks the outcome that section 5.3 gives
+for it. Without the probe, as at gate level, it accepts either outcome of
+a request whose pulse may come before or after the acted-on cycle, and
+still fails a request that is lost. The final netlist
 runs four gate-level checks: scan shift through every chain, the control
 outputs after reset, memory BIST with the revision of section 15.5, and
 ``CTRL`` writes of each request kind after a fatal stop by an AXI error

@@ -158,6 +158,7 @@ minutes on 15 CPUs, with an empty HOME, in a fresh clone of commit
 | `make change-mutants` | Every testbench run on each sed mutant of the change in `tests/cases`; one run at least must fail |
 | `make mask-diff-cases` | The mask list on a copy of the released GDS with one cell moved, which must list a base layer |
 | `make bench`, `make unit` | The testbench runs and the unit testbenches in the simulator |
+| `make unit-cases` | The drain stop unit testbench on each sed mutant of the drain in `tests/cases`, on which it must fail |
 | `make place`, `make route` | Synthesis through detailed placement (the spare stage included), or through GDS (the ECO stage included) |
 | `make gate-checks`, `make gate-cases` | Scan shift through every chain, no unknown control output after reset, memory BIST with the specification's `ID`, and `CTRL` requests refused after a fatal stop, on the latest netlist, and their bad cases |
 | `make check-floorplan`, `make check-floorplan-cases` | The floorplan check of the placed design with its bad cases; with `FLOORPLAN=release`, of the released layout with the base's outline |
