@@ -175,19 +175,21 @@ check-floorplan-cases: $(FLOORPLAN_STAGE)/$(DESIGN).odb
 # Testbench in the simulator
 # ----------------------------------------------------------------------
 # The runs of design.json, with the clock period that sign-off appends.
-# The lost-cycle count reads names inside the block, so it is bound here
-# on the RTL only and is kept out of design.json and tb/rlb_tb.f.
-BENCH_DIR   := build/bench
-BENCH_RUNS  := directed random:seed=1 random:seed=2 random:seed=3 rollback rollback_race \
-               reset_clk reset_apb bist watchdog_hold ecc workload
-BENCH_FILES := $(RTL_FILES) $(SIM_MACROS) -f tb/rlb_tb.f tb/rlb_lost_cycles.sv
+# The lost-cycle count and the macro probes reach inside the block, so
+# they are bound here on the RTL only and are kept out of design.json and
+# tb/rlb_tb.f. +macro_probes makes a run fail when the probes are missing.
+BENCH_DIR    := build/bench
+BENCH_RUNS   := directed random:seed=1 random:seed=2 random:seed=3 rollback rollback_race \
+                reset_clk reset_apb bist watchdog_hold ecc workload
+BENCH_PROBES := tb/rlb_lost_cycles.sv tb/rlb_macro_probe.sv
+BENCH_FILES  := $(RTL_FILES) $(SIM_MACROS) -f tb/rlb_tb.f $(BENCH_PROBES)
 
 bench:
 	@mkdir -p $(BENCH_DIR)
 	@status=0; for run in $(BENCH_RUNS); do \
 	  test=$${run%%:*}; extra=$$(echo $$run | sed -n 's/^[^:]*:/+/p'); \
 	  log=$(BENCH_DIR)/$$(echo $$run | tr ':=' '__').log; \
-	  $(SIM_CMD) $(BENCH_FILES) --top rlb_tb +test=$$test $$extra +period_ns=8.333 > $$log 2>&1; rc=$$?; \
+	  $(SIM_CMD) $(BENCH_FILES) --top rlb_tb +test=$$test $$extra +macro_probes +period_ns=8.333 > $$log 2>&1; rc=$$?; \
 	  last=$$(tail -1 $$log); \
 	  if [ $$rc -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then echo "pass  $$run"; \
 	  else echo "FAIL  $$run ($$last)"; status=1; fi; \
@@ -210,8 +212,8 @@ change-mutants:
 	  failed=; for run in $(BENCH_RUNS); do \
 	    test=$${run%%:*}; extra=$$(echo $$run | sed -n 's/^[^:]*:/+/p'); \
 	    log=$$dir/$$(echo $$run | tr ':=' '__').log; \
-	    $(SIM_CMD) $(addprefix $$dir/,$(RTL_FILES)) $(SIM_MACROS) -f tb/rlb_tb.f tb/rlb_lost_cycles.sv --top rlb_tb \
-	      +test=$$test $$extra +period_ns=8.333 > $$log 2>&1; rc=$$?; \
+	    $(SIM_CMD) $(addprefix $$dir/,$(RTL_FILES)) $(SIM_MACROS) -f tb/rlb_tb.f $(BENCH_PROBES) --top rlb_tb \
+	      +test=$$test $$extra +macro_probes +period_ns=8.333 > $$log 2>&1; rc=$$?; \
 	    if [ $$rc -ne 0 ] || [ "$$(tail -1 $$log)" != "BENCH PASS" ]; then failed="$$failed $$run"; fi; \
 	  done; \
 	  if [ -n "$$failed" ]; then echo "killed   $$name by$$failed"; else echo "FAIL     $$name survives every run"; status=1; fi; \

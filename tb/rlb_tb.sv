@@ -1810,6 +1810,7 @@ module rlb_tb;
     case_end(1);
 
     case_watchdog_bist(0);
+    case_bist_stuck_bits();
   endtask
 
   // The checker runs ahead of the halted lead from the request on
@@ -2840,9 +2841,11 @@ module rlb_tb;
     u_cores.lead_halt = -1;
 
     open_window("virus");
+    bank_share_open();
     while (!u_cores.lead_done())
       @(posedge clk);
     close_window(store_virus, lookup_virus);
+    bank_share_close("virus");
     wait_sent(4000);
     drains = drain_waits(wait_longest);
     $display("INFO  virus: %0d of %0d lookup responses found every byte, %0d whole drains", window_found,
@@ -2893,6 +2896,115 @@ module rlb_tb;
     $display("FIGURE drain_cycles_x100 %0d",
              drain_entries > 0 ? (100 * drain_cycles + drain_entries - 1) / drain_entries : 99999);
     $display("FIGURE lookup_latency_max %0d", u_ref.lookup_latency_max);
+  endtask
+
+  // ----------------------------------------------------------------------
+  // BIST with a faulty macro
+  // ----------------------------------------------------------------------
+
+  localparam int MACROS           = 12;
+  localparam int LOG_MACROS       = 8;
+  localparam int BIST_FAULT_LIMIT = 20000;
+
+  // Set by the macro probes of tb/rlb_macro_probe.sv, which the RTL runs
+  // of make bench bind and ask for with +macro_probes
+  int     macro_probes = 0;
+  int     stuck_macro  = -1;
+  longint log_enables [LOG_MACROS];
+
+  function automatic bit probes_bound(string what);
+    if (macro_probes == MACROS)
+      return 1;
+    if ($test$plusargs("macro_probes"))
+      fail($sformatf("%s: %0d of %0d macro probes bound", what, macro_probes, MACROS));
+    else
+      $display("INFO  %s not checked: no macro probes in this build", what);
+    return 0;
+  endfunction
+
+  // Each macro in turn has read data bit 5 stuck at 0 from the request to
+  // the end of the clear, and BIST_FAIL must name that macro alone. The
+  // log is emptied first, so the flush part reads no macro.
+  task automatic case_bist_stuck_bits();
+    logic [31:0] status;
+    logic [11:0] expected;
+    longint      start;
+    bit          done;
+    int          reported;
+
+    if (!probes_bound("BIST with a faulty macro"))
+      return;
+    case_begin("5.2 BIST with a read bit stuck in one macro, each macro in turn");
+    quiet_cores();
+    quiet_axi();
+    flush_clean(8000);
+    reported = 0;
+    for (int m = 0; m < MACROS; m++) begin
+      expected = 12'(1 << m);
+      stuck_macro = m;
+      cycles(2);
+      start = cycle;
+      apb_write(ADDR_CTRL, 32'h2);
+      done = 0;
+      while (!done && cycle - start < BIST_FAULT_LIMIT) begin
+        cycles(50);
+        apb_read(ADDR_STATUS, status);
+        done = status[STATUS_BIST_DONE] && !status[STATUS_BIST_BUSY];
+      end
+      stuck_macro = -1;
+      if (!done)
+        fail($sformatf("BIST with macro %0d faulty not finished after %0d cycles, STATUS %h", m,
+                       BIST_FAULT_LIMIT, status));
+      else if (status[STATUS_BIST_PASS] || status[27:16] != expected)
+        fail($sformatf("BIST with macro %0d faulty: STATUS %h, BIST_PASS %0b and BIST_FAIL %h, expected 0 and %h",
+                       m, status, status[STATUS_BIST_PASS], status[27:16], expected));
+      else
+        reported++;
+    end
+    $display("INFO  %0d of %0d faulty macros reported alone in BIST_FAIL", reported, MACROS);
+    wait_ready(4000);
+    case_end(reported == MACROS);
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Log bank busy share
+  // ----------------------------------------------------------------------
+
+  // At the rated rates the log takes at most four bank reads or writes in
+  // every two cycles, spread over the four banks, so in the virus window no
+  // log macro is enabled in more than half of the cycles.
+  longint bank_window_start;
+  longint bank_enables_start [LOG_MACROS];
+
+  task automatic bank_share_open();
+    bank_window_start = cycle;
+    for (int m = 0; m < LOG_MACROS; m++)
+      bank_enables_start[m] = log_enables[m];
+  endtask
+
+  task automatic bank_share_close(string name);
+    longint span;
+    longint enabled;
+    longint busiest;
+    int     busiest_macro;
+
+    if (!probes_bound({"log bank busy share of window ", name}))
+      return;
+    span    = cycle - bank_window_start;
+    busiest = 0;
+    busiest_macro = 0;
+    for (int m = 0; m < LOG_MACROS; m++) begin
+      enabled = log_enables[m] - bank_enables_start[m];
+      if (enabled > busiest) begin
+        busiest       = enabled;
+        busiest_macro = m;
+      end
+      if (2 * enabled > span)
+        fail($sformatf("%s: log bank %0d macro %0d enabled in %0d of %0d cycles, more than half", name,
+                       m / 2, m % 2, enabled, span));
+    end
+    $display("INFO  window %s: busiest log macro, bank %0d macro %0d, enabled in %0d of %0d cycles", name,
+             busiest_macro / 2, busiest_macro % 2, busiest, span);
   endtask
 
   // ----------------------------------------------------------------------
