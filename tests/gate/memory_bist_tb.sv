@@ -195,6 +195,13 @@ module memory_bist_tb;
   // zero-delay flops.
   int failures;
 
+  // The simulator's own text leads the line of $fatal, so a time-out
+  // prints its FAIL line first
+  task automatic time_out(string what);
+    $display("FAIL time-out: %s, at clk cycle %0d", what, clk_cycles);
+    $fatal(1, "memory BIST check stopped on a time-out");
+  endtask
+
   task automatic transfer(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
                           output logic [31:0] rdata);
     int waits;
@@ -221,7 +228,7 @@ module memory_bist_tb;
       end
       waits++;
       if (waits > POLL_LIMIT)
-        $fatal(1, "FAIL APB access to %h not ready after %0d pclk cycles", addr, waits);
+        time_out($sformatf("APB access to %h not ready after %0d pclk cycles", addr, waits));
     end
     rdata = apb_prdata;
     if (apb_pslverr !== 1'b0) begin
@@ -290,7 +297,7 @@ module memory_bist_tb;
       apb_read(ADDR_STATUS, status);
     while (status[READY] !== 1'b1 && clk_cycles < READY_LIMIT);
     if (status[READY] !== 1'b1)
-      $fatal(1, "FAIL STATUS.READY not set after %0d clk cycles, STATUS %h", clk_cycles, status);
+      time_out($sformatf("STATUS.READY not set after %0d clk cycles, STATUS %h", clk_cycles, status));
     $display("index clear done by clk cycle %0d, STATUS %h", clk_cycles, status);
 
     // BIST
@@ -309,7 +316,8 @@ module memory_bist_tb;
     done_cycle = clk_cycles;
 
     if (status[BIST_DONE] !== 1'b1)
-      $fatal(1, "FAIL BIST not done %0d clk cycles after the request, STATUS %h", BIST_LIMIT, status);
+      time_out($sformatf("BIST not done %0d clk cycles after the request, limit %0d, STATUS %h",
+                         done_cycle - request_cycle, BIST_LIMIT, status));
     $display("BIST done %0d clk cycles after the request, STATUS %h, BIST_FAIL %h",
              done_cycle - request_cycle, status, status[27:16]);
     if (!busy_seen) begin
