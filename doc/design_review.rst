@@ -322,6 +322,68 @@ by the proof alone. The control fault passes every run in the simulator,
 because the specification asks only that the store and lookup ports stay
 not ready until the sweep ends and gives the wait no length.
 
+5.3 Allocation count cleared at a rollback
+------------------------------------------
+
+Mutant 0 leaves ``alloc`` of a discarded half as it stands at the rollback.
+``alloc`` is read in two places. ``alloc_count`` is the open half's count,
+and the index uses it only through ``allowed``, which needs ``open_valid``
+and no discard: ``place``, ``early_end``, ``place_way`` and ``place_slot``
+act only when a store is placed or ends the interval. ``drain_count`` is
+loaded by the drain only on ``drain_start``, from a matched half. A half
+becomes open only by the eager opening, which clears its count on the
+same edge, and the rollback clears only halves that leave it free. Every
+count that is read is therefore counted from 0 since its half opened, in
+both designs, and no output can differ.
+
+The argument was checked on copies of ``rlb_interval`` kept outside the
+repository, original and mutant side by side with every input free from
+reset, and with the index's gating assumed (a store is placed, or ends an
+interval early, only while the open half is open and no discard is under
+way). Every output was asserted equal, ``alloc_count`` while
+``open_valid`` is high and ``drain_count`` on ``drain_start``. The
+registers without reset start at 0.
+
+====================  ===================================================
+Check                 Result
+====================  ===================================================
+Property directed     Proved (PDR, 323 s)
+reachability
+Same, without the     Fails at step 31: a placement into a half that is
+index's gating        not open counts only in the mutant
+The 12 runs           All pass on the mutant
+====================  ===================================================
+
+5.4 Busy flag of the log
+------------------------
+
+Mutant 94 drops the waiting stores and stages a, b and d from the log's
+busy flag. The interval logic reads the flag in four places. Three of
+them (the flush's placing step, its interval end and the empty test)
+also need the staging buffer empty. The staging buffer releases an entry
+only on its log write, so every store in the waiting slots and the read
+stages still holds its entry, and an empty buffer means that the dropped
+terms are 0. The fourth is the end of the rollback wait, read from the
+wait's ninth cycle on. The discard in the wait's first cycle clears the
+waiting slots and every stage, and no store is placed again before the
+sweep ends, since the open half is freed on the rollback's edge. The flag
+is therefore the same wherever it is read. All 12 runs pass on the
+mutant. No formal check was made of this argument.
+
+5.5 Checks on the macro pins
+----------------------------
+
+Mutants 7 and 17 change only the macros' pins and the BIST result of a
+faulty macro. The bist run marches once with each macro's read bit 5
+stuck at 0 and requires ``BIST_FAIL`` to name that macro alone
+(specification, section 5.2), and the workload run holds every log macro
+to half of the virus window's cycles (specification, section 13). Mutant
+17 fails the first (macro 4 is not reported) and mutant 7 the second
+(banks 0 and 2 enabled in all 16,368 cycles). Both checks need probes in
+the macros, which sign-off's bench may not bind, so they run in
+``make bench`` only, and sign-off's mutant check still counts both
+mutants as survivors.
+
 6 Coverage
 ==========
 
