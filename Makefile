@@ -81,7 +81,7 @@ $(eval $(call layout_stage,6_grid,5_pins,grid,Power grid,$(DESIGN).odb))
 $(eval $(call layout_stage,7_global_place,6_grid,global_place,Placement,$(DESIGN).odb))
 $(eval $(call layout_stage,8_scan_stitch,7_global_place,scan_stitch,Scan,$(DESIGN).odb))
 $(eval $(call layout_stage,9_spares,8_scan_stitch,spares,Floorplan|Macro placement|Spares,$(DESIGN).odb))
-$(eval $(call layout_stage,10_detail_place,9_spares,detail_place,Placement,$(DESIGN).odb))
+$(eval $(call layout_stage,10_detail_place,9_spares,detail_place,Placement|Reset tree,$(DESIGN).odb,flow/reset_tree.tcl flow/reset_nets.tcl))
 
 PLACED := $(BUILD)/10_detail_place
 
@@ -728,6 +728,43 @@ route-gate-cases: $(ROUTE_CASE_STAGE)/$(DESIGN).odb
 	    && { echo "FAIL $$case: the stage passed a damaged route"; exit 1; }; \
 	  match=$$(grep -m1 -E -- "$$expect" $$dir/global_route.log) \
 	    || { echo "FAIL $$case: no line matches '$$expect'"; tail -3 $$dir/global_route.log; exit 1; }; \
+	  echo "$$case: fails as it must: $$match"; \
+	done
+
+# ----------------------------------------------------------------------
+# Reset trees
+# ----------------------------------------------------------------------
+# Depth, insertion delay and loads of the reset trees on the finished
+# stage, with its extraction at the slow and fast corners, in shift mode,
+# where the resets come straight from their ports. Each case in
+# tests/cases damages a tree and must make the report fail with the FAIL
+# line that its "# expect:" line names.
+RESET_STAGE ?= $(FINISHED)
+RESET_DIR   := $(RESET_STAGE)/reset_tree
+RESET_CASES := $(sort $(wildcard tests/cases/reset_tree_*.tcl))
+RESET_RUN    = STAGE_IN=$(RESET_STAGE)/$(DESIGN).odb SPEF_FILE=$(RESET_STAGE)/$(DESIGN).spef \
+               RESET_TREE_RECORD=$(PLACED)/reset_tree.txt SDC_FILE=constraints/rlb_shift.sdc \
+               $(PIN) $(LAYOUT_CMD) scripts/reset_tree_report.tcl
+
+.PHONY: reset-report reset-report-cases
+
+reset-report: $(RESET_STAGE)/$(DESIGN).odb
+	@mkdir -p $(RESET_DIR)
+	@STAGE_DIR=$(RESET_DIR) $(RESET_RUN) > $(RESET_DIR)/report.log 2>&1; status=$$?; \
+	  grep -E "^(parasitics|tree|  (slow|fast)|PASS|FAIL)" $(RESET_DIR)/report.log; \
+	  grep -qE "^(PASS|FAIL)" $(RESET_DIR)/report.log || { echo "FAIL reset-report: no verdict, see $(RESET_DIR)/report.log"; status=1; }; \
+	  exit $$status
+
+reset-report-cases: $(RESET_STAGE)/$(DESIGN).odb
+	@test -n "$(RESET_CASES)" || { echo "FAIL reset-report-cases: no case in tests/cases"; exit 1; }
+	@for case in $(RESET_CASES); do \
+	  dir=$(RESET_DIR)/cases/$$(basename $$case .tcl); rm -rf $$dir; mkdir -p $$dir; \
+	  expect=$$(sed -n 's/^# expect: //p' $$case); \
+	  test -n "$$expect" || { echo "FAIL $$case has no '# expect:' line"; exit 1; }; \
+	  if CASE=$$case STAGE_DIR=$$dir $(RESET_RUN) > $$dir/report.log 2>&1; then \
+	    echo "FAIL $$case: the report passed a damaged tree"; exit 1; fi; \
+	  match=$$(grep '^FAIL' $$dir/report.log | grep -m1 -E -- "$$expect") \
+	    || { echo "FAIL $$case: no FAIL line matches '$$expect', see $$dir/report.log"; exit 1; }; \
 	  echo "$$case: fails as it must: $$match"; \
 	done
 

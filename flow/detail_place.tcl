@@ -12,6 +12,12 @@ source flow/open.tcl
 # that scan_en gets its buffer tree.
 set_max_fanout $max_fanout [current_design]
 buffer_ports -inputs -outputs
+
+# The reset trees of both domains are built by script, from the bypass of
+# each reset synchronizer, and kept from the repairs below and in later
+# stages (flow/reset_tree.tcl)
+source flow/reset_tree.tcl
+
 estimate_parasitics -placement
 repair_design -case_ports
 

@@ -313,6 +313,25 @@ set max_fanout         8
 set setup_margin       0.05
 
 # ----------------------------------------------------------------------
+# Reset tree
+# ----------------------------------------------------------------------
+# Each reset port's tree starts at the test bypass of its synchronizer,
+# the instances of specification section 9, in the order of reset_ports.
+# The loads are cut by place into clusters of at most reset_tree_fanout,
+# the library's fanout limit, with a buffer at the centroid of each:
+# reset_tree_cells from the leaves up, the last for every higher level
+# and the top buffer at the root. A branch longer than
+# reset_repeater_span um gets repeaters, and no load may lie more than
+# reset_tree_depth buffers from its root (specification, section 9.4).
+set reset_synchronizers {u_reset_sync u_apb.u_reset_sync}
+set reset_tree_fanout  8
+set reset_tree_cells   {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set reset_repeater_cell sg13g2_buf_16
+set reset_repeater_span 800
+set reset_tree_depth   12
+set reset_tree_prefix  reset_tree_
+
+# ----------------------------------------------------------------------
 # Spares
 # ----------------------------------------------------------------------
 # One spare group in each cell of a lattice of spare_columns by spare_rows
