@@ -5,7 +5,8 @@
 # Sourced by scripts/reset_tree_report.tcl ahead of its checks. Nine
 # buffers are put in front of the input of one leaf buffer of the rst_n
 # tree, so that its eight loads lie four levels and nine buffers from the
-# root: 13 buffers in all, over the limit of 12.
+# root: 13 buffers in all, over the limit of 12. The leaf buffer and
+# its input net are freed from dont_touch for the edit.
 
 set case_tree [lindex [reset_trees] 0]
 set case_net [lindex $case_tree 3]
@@ -28,6 +29,8 @@ foreach case_iterm [$case_leaf getITerms] {
 }
 set case_master [[ord::get_db] findMaster sg13g2_buf_2]
 set case_drive [$case_input getNet]
+$case_drive setDoNotTouch 0
+$case_leaf setDoNotTouch 0
 lassign [$case_leaf getLocation] case_x case_y
 for {set case_i 1} {$case_i <= 9} {incr case_i} {
   set case_buffer [odb::dbInst_create $block $case_master case_chain_$case_i]
