@@ -702,6 +702,73 @@ apb_*         presetn is asserted (apb_pready is low). An access that needs the 
 In the test modes ``test_mode`` bypasses both reset synchronizers, so the
 resets are driven straight from their ports.
 
+9.4 Reset distribution
+----------------------
+
+Each reset reaches its registers through a buffer tree that the flow
+builds by script (``flow/reset_tree.tcl``, sourced by the legal placement
+stage ahead of design repair). The root of a tree is the output of its
+synchronizer's test bypass (``u_reset_sync`` for ``rst_n``,
+``u_apb.u_reset_sync`` for ``presetn``): the one cell that reads both the
+reset port and a register of the synchronizer. Its loads are every input
+that the root reaches through buffers; on this design they are all
+asynchronous reset pins of registers. The buffers that synthesis left on
+these nets are removed, and the loads are split by place, level by level,
+into at most 8 clusters (the library's fanout limit), as evenly as the
+tree's height allows, each cut across the longer side of its cluster. A
+buffer stands at the centroid of each cluster's loads, moved out of any
+macro halo or the keep-out, and the top buffer stands at the root. Leaves
+are ``sg13g2_buf_4``, the level above ``sg13g2_buf_8`` and every higher
+level ``sg13g2_buf_16``. A branch longer than 800 um (Manhattan) gets
+``sg13g2_buf_16`` repeaters along it. The tree's cells and nets, and the
+root net, are marked dont_touch, so that no later repair resizes,
+rebuffers or removes them. The sizes are the "Reset tree" settings of
+``flow/settings.tcl``.
+
+The depth follows from the fanout and the die's span. A tree of fanout 8
+over N loads needs ceil(log8 N) levels. On top of these, a path from the
+root gets at most one repeater for each full 800 um of its length. A
+buffer of 16 drives 800 um of wire (0.2 pF at the slow corner) in about
+0.3 ns; delay per length is nearly flat from 600 to 1,000 um, so the span
+sits in the middle. The farthest load of ``rst_n``, a read register in the
+channel of bank 2, lies about 2,190 um from the root at the north edge,
+and the farthest of ``presetn`` about 280 um. The depth is therefore at
+most 6 and 2 buffers, against a limit of 12. In the finished layout no
+branch exceeds 800 um, so neither tree has a repeater.
+
+=========  =====  ================  ================  ===========  ===========  =======================================
+Reset      Loads  Levels, ceil      Farthest load     Repeaters    Depth        Buffers (finished layout)
+                  (log8 N)          from the root     at most      at most,
+                                                                   as built
+=========  =====  ================  ================  ===========  ===========  =======================================
+rst_n      726    4                 about 2,190 um    2            6, 4         111: 1 + 2 buf_16, 12 buf_8, 96 buf_4
+presetn    36     2                 about 280 um      0            2, 2         6: 1 buf_8, 5 buf_4
+=========  =====  ================  ================  ===========  ===========  =======================================
+
+``make reset-report`` reads the finished stage with the flow's extraction
+at the slow and fast corners, in shift mode, where each reset comes from
+its port at time zero. It prints each tree's loads, depth and insertion
+delay (late arrival of the release at the loads, less that at the root),
+and fails when a tree is deeper than 12 buffers, when a load is reached
+through a cell that is not the tree's own, or when the load count differs
+from that of the tree's build; ``make reset-report-cases`` runs its bad
+cases. On the finished layout of the full flow at 4 threads it gives the
+figures below (ns).
+
+=========  ======  ===============  ======  ===============  ======
+Reset      Depth   Slow corner      Spread  Fast corner      Spread
+=========  ======  ===============  ======  ===============  ======
+rst_n      4       1.283 to 1.776   0.493   0.627 to 0.888   0.261
+presetn    2       0.376 to 0.387   0.011   0.153 to 0.159   0.007
+=========  ======  ===============  ======  ===============  ======
+
+The tree that repair built before this one ran ``rst_n`` through up to
+17 buffers, with insertion delays of 0.203 to 4.907 ns at the slow
+corner, on the same flow at 4 threads. Sign-off's worst
+recovery slack at the slow corner rose from +2.611 to +5.577 ns in shift
+and from +2.137 to +5.220 ns in func and mbist; the worst removal slack is
++0.343 ns at the fast corner (+0.286 before).
+
 10 Clocks and test
 ==================
 
