@@ -132,6 +132,8 @@ S11  make signoff at a07178f,   sign-off         +0.685  0        +0.048   n/a  
      metal change: PASS
 S13  make signoff at 27dec4e,   sign-off         +0.685  0        +0.048   n/a        0       2,690,184 (50%)
      PASS, release 1.3
+R32  Full flow of the 1.3 RTL,  15_finish        +0.416  0        +0.062   0          0       2,685,224 (50%)
+     reset trees by script
 ===  =========================  ===============  ======  =======  =======  =========  ======  ================
 
 S1 and S2 give sign-off's own figures (slow and fast corners, its
@@ -153,7 +155,8 @@ built again from its commit, and route only the nets of the change, so
 their overflow is not judged. R29 gives the flow's figures and R30
 those of sign-off's timing groups, both with the router's check in the
 DRC column, and S11 and S13 those of the whole sign-off. R31 is the flow from the RTL of release 1.3, whose
-figures are the flow's own, and is not a release.
+figures are the flow's own, and is not a release. R32 is that flow with the reset trees built by
+script, at 4 threads, whose figures are the flow's own too.
 
 2 Records
 =========
@@ -194,4 +197,5 @@ Record                          Subject
 ``r18_metal_change.rst``        The metal change of release 1.3 on the base of
                                 release 1.2, and the current RTL's full flow
                                 (R29 to R31, S11, S13)
+``r19_reset_tree.rst``          The reset trees built by script (R32)
 ==============================  ==================================================
