@@ -163,6 +163,7 @@ minutes on 15 CPUs, with an empty HOME, in a fresh clone of commit
 | `make check-floorplan`, `make check-floorplan-cases` | The floorplan check of the placed design with its bad cases; with `FLOORPLAN=release`, of the released layout with the base's outline |
 | `make ir-report`, `make ir-report-cases` | The virus IR report at three corners with its traffic table, maps, hot spots and tap currents, and its bad cases |
 | `make handoff`, `make handoff-update` | The hand-off views of the released layout in `build/rlb/handoff`, the spare list and the mask list among them, with the IR report, the read-back of every view, the abstract placement check and the timing model check with their bad cases; the update copies the small views into `handoff/` |
+| `make reset-report`, `make reset-report-cases` | Depth, insertion delay and loads of the two reset trees on the finished stage at the slow and fast corners (specification, section 9.4), failing on a tree deeper than 12 buffers or a load reached past it, and its bad cases |
 | `make route-gate-cases` | The global-route stage on a bad case with most corridor tracks taken away, which must stop on overflow |
 | `make congestion-map`, `make density-map` | The global routes' track use with any overflow, drawn over the floorplan, and a stage's cell density in a box (`DENSITY_BOX`) |
 | `make spare-map` | The spare groups and revision cells of the released layout, drawn over the floorplan and the spare lattice |
