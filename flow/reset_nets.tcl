@@ -1,13 +1,6 @@
 # ----------------------------------------------------------------------
 # reset_nets.tcl   Roots and loads of the reset trees, found by query
 # ----------------------------------------------------------------------
-# Sourced by flow/reset_tree.tcl, which builds the trees, and by
-# scripts/reset_tree_report.tcl, which judges them. Each tree is named by
-# its reset port and its synchronizer instance in the settings
-# (reset_ports and reset_synchronizers). Its root is the output of the
-# synchronizer's test bypass: the one cell that reads both the port,
-# through any buffers, and a register of the synchronizer. Its loads are
-# every input that the root reaches through buffers alone.
 
 # Buffers by their Liberty function, kept by master name
 set ::reset_buffer_masters [dict create]

@@ -1,22 +1,8 @@
 # ----------------------------------------------------------------------
 # reset_tree.tcl   Designed reset trees of the clk and pclk domains
 # ----------------------------------------------------------------------
-# Sourced by flow/detail_place.tcl after the port buffers and ahead of
-# repair_design, so that legalization places the new buffers and repair
-# runs on the rest of the design as before.
-#
-# For each reset port and its synchronizer (settings, "Reset tree"):
-# the root is the output of the synchronizer's test bypass and the loads
-# are every input that the root reaches through buffers
-# (flow/reset_nets.tcl). The buffers found between them, which synthesis
-# and the earlier stages left, are removed. The loads are then split
-# recursively by place into at most reset_tree_fanout clusters a level,
-# as evenly as the height of the tree allows, each cut across the
-# cluster's longer side. Each cluster gets a buffer at the centroid of its
-# loads, moved out of any macro halo or blockage, and the top buffer stands
-# at the root. A branch longer than reset_repeater_span um (Manhattan) gets
-# repeaters along it. The new cells and nets, and the root net, are kept
-# from repair by set_dont_touch.
+# The tree's cells and nets and the root net are set dont_touch, because
+# repair_design would otherwise rebuffer them into a chain again.
 
 source flow/reset_nets.tcl
 

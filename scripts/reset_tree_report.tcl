@@ -1,20 +1,9 @@
 # ----------------------------------------------------------------------
 # reset_tree_report.tcl   Depth, insertion delay and loads of the reset trees
 # ----------------------------------------------------------------------
-# Reads a finished stage (STAGE_IN) with the flow's extraction of it
-# (SPEF_FILE, else the global-route or placement estimate) at the slow
-# and fast corners, in the constraints of SDC_FILE (shift, where the
-# reset arrives from its port at time zero). For each tree of the
-# settings it prints the load count, the depth (buffers from the root to
-# the farthest load) and the insertion delay from the root, the least and
-# the most over the loads, with their spread, as late arrivals of the
-# release (the rising edge). It fails with a line that starts with FAIL
-# when a tree is deeper than reset_tree_depth, when a load is not reached
-# through its tree (a cell between the root and the load that is not one
-# of the tree's own buffers, named with reset_tree_prefix and kept by
-# dont_touch), or when the load count differs from that of the tree's
-# build (RESET_TREE_RECORD, when given). CASE names a script of
-# tests/cases that damages the design ahead of the checks.
+# The release edge is timed in the shift constraints, where each reset
+# comes from its port at time zero. CASE names a script of tests/cases
+# that damages the design ahead of the checks.
 
 source flow/open.tcl
 source flow/reset_nets.tcl
