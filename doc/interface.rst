@@ -199,9 +199,9 @@ request is taken. ``BIST_DONE``, ``BIST_PASS`` and ``BIST_FAIL`` are cleared
 when a BIST request is taken. A ``CTRL`` write while ``FATAL`` is not 0
 takes neither request and changes no status field; a request taken before
 the stop stays busy until ``rst_n`` (specification, section 5.3). A
-request written while the store ports are held for a rollback and its
-index sweep is taken at once and starts when the sweep ends
-(specification, section 5.3). ``READY`` is 1 once the index clear that follows ``rst_n`` has ended, and
+request whose ``clk``-side pulse comes in the cycle in which a rollback is
+acted on, or during that rollback's wait and index sweep, is taken at once
+and starts when the sweep ends (specification, section 5.3). ``READY`` is 1 once the index clear that follows ``rst_n`` has ended, and
 stays 1 through index sweeps and BIST, whose hold on the ports the
 ready outputs show. ``FATAL`` keeps the
 cause of the first stop until ``rst_n``.
@@ -262,11 +262,14 @@ Flush or BIST request with the open interval empty     Nothing is ended. The flu
                                                        completes when the log is empty and every write
                                                        response has returned
 Mismatch during a flush or BIST request                The request ends with FLUSH_ROLLED_BACK, BIST does not
-                                                       start, the lead port is released after the sweep
+                                                       start, the lead port is released after the sweep and
+                                                       any older drain
 Flush or BIST request whose request register pulses    Taken at once: FLUSH_BUSY (and BIST_BUSY) rise and its
 in the cycle in which a mismatch or a watchdog         fields are cleared. It starts in the first cycle after
-expiry is acted on, or during that rollback's wait     the sweep ends. The rollback comes first and does not
-and index sweep                                        set FLUSH_ROLLED_BACK
+expiry is acted on, or during that rollback's wait     the sweep ends, or after a further rollback acted on in
+and index sweep                                        that cycle. The rollback comes first and does not set
+                                                       FLUSH_ROLLED_BACK. A fatal stop meanwhile leaves it
+                                                       busy until ``rst_n``
 ``CTRL`` write performed in the cycle ending on the    Performed before the stop, so the request is taken. It
 edge that takes an AXI error response, or in the       stays busy until ``rst_n``
 next cycle

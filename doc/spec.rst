@@ -82,12 +82,14 @@ bits of ``ID`` from tie cells (section 15.5). A third change, for release
 handler which writes ``CTRL`` after a fatal drain stop, to save the log,
 and then waits for ``FLUSH_BUSY`` to fall, waits until a reset: a
 ``CTRL`` write while ``FATAL`` is not 0 now takes neither request
-(section 5.3). Release 2.0 changes the RTL on every layer for three
-reasons. A ``CTRL`` write during an index sweep was lost, where section
-5.3 lets a write be ignored only while a request is busy or ``FATAL`` is
-set (Pipewort-RLB design review, section 8). The cycle of a ``CTRL``
-write on the edge of an AXI error response was not defined (section 7.4).
-``ID`` gives the revision of 2.0 (section 15.5). At freeze the
+(section 5.3). Release 2.0 changes the RTL, and is built on every
+layer, for these reasons. A ``CTRL`` request whose pulse met a rollback,
+its wait or its index sweep was lost, where section 5.3 lets a write be
+ignored only while a request is busy or ``FATAL`` is set (Pipewort-RLB
+design review, section 8). The cycles of a ``CTRL`` write around an AXI
+error response were not defined (section 7.4). ``ID`` gives the revision
+of 2.0 (section 15.5). The layout of 2.0 also has designed reset trees
+(section 9.4). At freeze the
 scan-inserted netlist holds 745,312 um2 of standard cells in 31,165
 instances beside 1,803,420 um2 of macros. The outline is set from these
 figures in section 12.1.
@@ -445,7 +447,7 @@ buffer and both halves are empty and every AXI write response has returned.
 The lead port is then released.
 
 When a comparison during the flush finds a mismatch, the request ends with
-``FLUSH_ROLLED_BACK`` set. The lead port is released once the index sweep
+``FLUSH_ROLLED_BACK`` set, on the edge that acts on the mismatch. The lead port is released once the index sweep
 and any older drain have finished, and ``FLUSH_BUSY`` falls at the same
 time. Software repeats the request.
 
@@ -458,7 +460,8 @@ lead port stops. The checker port keeps accepting until the last interval
 has been compared, and lookups are answered until the flush part completes. Both store ports and the
 lookup port are then held not ready through BIST and the index clear that
 follows it. A mismatch during the flush part ends the request as in
-section 5.1, and BIST does not start.
+section 5.1, and BIST does not start. ``BIST_BUSY`` then falls with
+``FLUSH_BUSY``, and ``BIST_DONE`` stays 0.
 
 BIST runs March C- at 120 MHz on all twelve macros through their BIST
 ports:
@@ -489,18 +492,27 @@ The request registers of the ``clk`` side (``u_regs.flush_request`` and
 ``u_regs.bist_request``) pulse in the cycle after the ``clk`` side performs
 the write. A pulse that comes in the cycle in which a mismatch or a
 watchdog expiry is acted on (the cycle before ``core_rollback`` pulses),
-or later while the rollback waits for lookups in flight and its index
-sweep runs, is held. The request is then taken as usual: ``FLUSH_BUSY``,
-and ``BIST_BUSY`` for a BIST request, rise at once and the fields that a
+or later while the rollback waits and its index sweep runs (section 6.1),
+is held. The request is then taken as usual: ``FLUSH_BUSY``, and
+``BIST_BUSY`` for a BIST request, rise at once and the fields that a
 taken request clears are cleared at once. It starts in the first cycle in
 which the ports are no longer held for the sweep, as if it were written
 then, unless a further rollback is acted on in that cycle, which holds it
-again in the same way. The rollback is therefore ordered ahead of the request, and its
-discard does not end the request with ``FLUSH_ROLLED_BACK``. A mismatch or
-a watchdog expiry after the request has started ends it as in section
-5.1. The index clear after ``rst_n`` holds no request, because the access
-waits at the APB side until the clear ends (section 9.1). Before release
-2.0, a pulse that met a rollback or its sweep was lost. After a fatal drain stop (section 7.4) the halves never empty,
+again in the same way. As for a request written in a normal cycle, the
+lead port can still accept a store in the cycle in which the request
+starts, and the flush places it. The rollback is ordered ahead of the
+request, so its discard does not end the request with
+``FLUSH_ROLLED_BACK``, and the discarded stores, which the cores send
+again after their restart, are not part of the flush. A mismatch or a
+watchdog expiry after the request has started ends it as in section 5.1.
+A held request was decided on ``FATAL`` when its write was performed, so a
+fatal stop during the sweep does not cancel it: it starts after the sweep
+and stays busy until ``rst_n``, like any request taken before a stop. The
+index clear after ``rst_n`` holds no request, because the access waits at
+the APB side until the clear ends (section 9.1). Before release 2.0, a
+pulse that met a rollback or its sweep was lost.
+
+After a fatal drain stop (section 7.4) the halves never empty,
 so a flush or BIST request could not complete before ``rst_n``. A write to
 ``CTRL`` while ``FATAL`` is not 0 therefore takes neither request:
 ``FLUSH_BUSY``, ``BIST_BUSY`` and every other status field stay as they
@@ -528,10 +540,12 @@ it, and every store not yet drained is then lost (section 9.1).
 ------------
 
 When the signatures of an interval differ, the interval and every younger
-store are discarded. These are the other half if it is open, the staging
+store are discarded. These are the other half if it holds a younger interval, the staging
 buffer and the input registers. ``core_rollback`` pulses and ``ROLLBACKS``
-counts. The store and lookup ports are not ready until the index sweep
-ends. The sweep reads and rewrites one set a cycle, 512 cycles in all, and
+counts. The store and lookup ports are not ready from the cycle in which
+``core_rollback`` pulses until the index sweep ends. The rollback first
+waits at least eight cycles, and until no lookup or log access is in
+flight, so that the lookups already accepted finish. The sweep then reads and rewrites one set a cycle, 512 cycles in all, and
 invalidates every entry whose slot is in a discarded half. An interval that
 matched earlier and is draining keeps draining.
 
@@ -552,7 +566,7 @@ watchdog counter runs in either of these conditions:
 
 The counter restarts on every accepted checker store. It is cleared by a
 rollback and is held while the store ports are held not ready by an index
-clear, an index sweep or BIST. A refused checker store does not run it
+clear, a rollback's wait and sweep, or BIST. A refused checker store does not run it
 while the lead port is stopped by a flush, a BIST request or a sweep, but a
 store owed to the checker still does, so a diverged checker cannot stall a
 flush. An expiry is acted on only once every older interval has been
@@ -866,6 +880,16 @@ all, shift  both   50.0    10.0   10.0    39.75, 39.75
 
 Setup is judged at the slow corner (1.08 V, 125 C) with 5% OCV and 250 ps
 uncertainty. Hold is judged at the slow and fast corners with 50 ps.
+
+The reset ports ``rst_n`` and ``presetn`` have no budget. They arrive at
+time zero of no clock, and every path from them to a reset pin is bound
+to one ``clk`` period (8.333 ns), counted without clock latency, in every
+mode. In the test modes, where ``test_mode`` bypasses the synchronizers,
+this bound is what the recovery slack of the shift mode measures. Removal
+is not timed from the ports, since they are asserted and released
+asynchronously. In the func and mbist modes, recovery and removal are
+timed from the synchronizers' second stages through the trees of section
+9.4.
 
 11.2 Macro paths
 ----------------
@@ -1328,12 +1352,14 @@ leaf net.
 -------------------
 
 ``ID`` reads 0x524C_4210: bits 31:8 are the block code 0x524C42 and bits
-7:0 the revision. Bits 7:4 count full-layer revisions and bits 3:0 the
-metal-only changes made on the current full-layer revision. A metal-only
-change raises bits 3:0 by one. A full-layer revision raises bits 7:4 by
-one and sets bits 3:0 to 0. Release 1.2 read 0x01 and release 1.3 0x02
-(section 15.6). Release 2.0, the first full-layer revision after them,
-reads 0x10. Each revision bit comes from its own pair of a
+7:0 the revision. From release 2.0 on, bits 7:4 count full-layer
+revisions and bits 3:0 the metal-only changes made on the current
+full-layer revision. A metal-only change raises bits 3:0 by one. A
+full-layer revision raises bits 7:4 by one and sets bits 3:0 to 0.
+Releases 1.2 and 1.3 were numbered by the earlier count, which raised
+the revision by one for each release from 0x01, so they read 0x01 and
+0x02 (section 15.6). Release 2.0, the first full-layer revision after
+them, reads 0x10. Each revision bit comes from its own pair of a
 tie-high and a tie-low cell, instantiated in the RTL by the wrapper
 ``rlb_revision`` inside ``rlb_apb`` (instance ``u_apb.u_revision``,
 parameter ``VALUE``), and kept by synthesis and by the flow. The bit's
@@ -1368,10 +1394,12 @@ Release  Revision  Change                                                  Base
 1.2      0x01      None: the release taped out with the provision          (own)
 1.3      0x02      A ``CTRL`` write while ``FATAL`` is not 0 takes          1.2
                    neither request (section 5.3)
-2.0      0x10      Full-layer revision: a ``CTRL`` write during an index    Abstract
-                   sweep is taken (section 5.3), the edge of an AXI error   of 1.3
-                   response is defined (section 7.4), the designed reset
-                   trees (section 9.4)
+2.0      0x10      A full-layer revision. A request whose pulse meets a     Abstract
+                   rollback, its wait or its sweep is taken (section        of 1.3
+                   5.3). The cycles around an AXI error response and
+                   both causes of a stop on one edge are defined in
+                   section 7.4. The reset trees are designed (section
+                   9.4)
 =======  ========  ======================================================  ==========
 
 The change of release 1.3 gates the two request registers of the
