@@ -67,6 +67,7 @@ module rlb_ref (
   localparam int          HALF_ENTRIES   = 1024;
   localparam int          CLEAR_CYCLES   = 512;
   localparam int          SWEEP_CYCLES   = 500;
+  localparam int          SWEEP_LIMIT    = 600;
   localparam int          LOOKUP_LATENCY = 7;
   localparam int          MAX_OUTSTANDING = 8;
   localparam int          FATAL_LATENCY  = 16;
@@ -178,6 +179,8 @@ module rlb_ref (
   // sweep after a rollback
   longint      rollback_time;
   longint      sweep_end;
+  bit          sweep_hold;
+  longint      reopen_time;
 
   // flush and BIST requests
   bit          flush_active;
@@ -208,6 +211,8 @@ module rlb_ref (
   bit          request_held;
   bit          held_bist;
   longint      held_time;
+  longint      held_start;
+  bit          held_maybe;
   int          drain_low;
 
   // requests against a fatal stop
@@ -513,6 +518,10 @@ module rlb_ref (
     flush_active   = 0;
     bist_active    = 0;
     request_held   = 0;
+    held_start     = -1;
+    held_maybe     = 0;
+    sweep_hold     = 0;
+    reopen_time    = -1;
     inject_armed   = 0;
     inject_open    = 0;
     inject_store   = null;
@@ -563,6 +572,8 @@ module rlb_ref (
     request_held    = 0;
     held_bist       = 0;
     held_time       = 0;
+    held_start      = -1;
+    held_maybe      = 0;
     drain_low       = 0;
     inject_armed    = 0;
     inject_value    = 0;
@@ -608,6 +619,8 @@ module rlb_ref (
     watchdog_cfg    = 4096;
     rollback_time   = -1;
     sweep_end       = -1;
+    sweep_hold      = 0;
+    reopen_time     = -1;
     fatal1_possible = -1;
     fatal1_definite = -1;
     fatal2_time     = -1;
@@ -682,6 +695,14 @@ module rlb_ref (
     end else if (length < limit) begin
       if ((flush_active || bist_active || flush_requested || request_maybe) && iv.last == lead_q.size()) begin
         iv.flush_end = 1;
+
+        // A flush still open after the ports reopened was held over the
+        // sweep, because a rolled-back one ends at its first lead store.
+        if (held_maybe && held_start >= 0 && (flush_active || bist_active)) begin
+          held_maybe        = 0;
+          flush_rolled_back = 0;
+          flush_rb_maybe    = 0;
+        end
       end else begin
         iv.early = 1;
         if (lead_q.size() <= iv.last)
@@ -807,16 +828,22 @@ module rlb_ref (
       inject_open  = 0;
     end
 
-    // a rollback while the request crosses may land before or after it
-    if (flush_active || bist_active) begin
-      flush_rolled_back = 1;
-      bist_active = 0;
-    end else if (flush_requested) begin
-      flush_rolled_back = 1;
-      flush_rb_maybe    = 1;
+    // A request still held is held again, with the rollback ordered ahead
+    // of it. One whose write still crosses may pulse before or after the
+    // acted-on cycle, which the write's completion narrows down.
+    if (!request_held) begin
+      if (flush_active || bist_active) begin
+        flush_rolled_back = 1;
+        bist_active = 0;
+      end else if (flush_requested) begin
+        flush_rolled_back = 1;
+        flush_rb_maybe    = 1;
+      end
     end
     rollback_time = cyc;
     sweep_end     = cyc + SWEEP_CYCLES;
+    sweep_hold    = 1;
+    reopen_time   = -1;
   endtask
 
   // ----------------------------------------------------------------------
@@ -957,12 +984,29 @@ module rlb_ref (
                          cyc - release_time));
       end
 
+      // The ports reopen after a rollback's sweep. Ready is registered, so
+      // the first edge that shows it ends the first normal cycle.
+      if (sweep_hold && cyc > rollback_time && (core_lkup_ready || core_chk_ready)) begin
+        sweep_hold  = 0;
+        reopen_time = cyc;
+      end
+
       // no traffic during the sweep after a rollback
       if (sweep_end >= 0 && cyc > rollback_time && cyc <= sweep_end) begin
         if (lead_fire || chk_fire || lookup_fire)
           fail($sformatf("a store or lookup accepted %0d cycles after core_rollback, during the sweep",
                          cyc - rollback_time));
       end
+      if (sweep_hold && cyc > rollback_time && lead_fire)
+        fail($sformatf("lead store accepted %0d cycles after core_rollback, before the ports reopened",
+                       cyc - rollback_time));
+
+      // The 512 sets of the sweep and the wait for lookups in flight end
+      // well inside SWEEP_LIMIT, so ports held longer show a held request
+      // that began BIST early.
+      if (request_held && sweep_hold && cyc - rollback_time == SWEEP_LIMIT)
+        fail($sformatf("CTRL %0d held over a sweep, ports still held %0d cycles after core_rollback",
+                       held_bist ? 2 : 1, SWEEP_LIMIT));
 
       // status pulses, cut before commit and rollback
       if (core_cut)
@@ -983,11 +1027,22 @@ module rlb_ref (
       // flush and BIST gates on the store ports
       // the ports open again only after BIST and the index clear behind it
       if (bist_active && (lead_fire || chk_fire || lookup_fire) && bist_epoch_done) begin
-        if (cyc - epoch_time < CLEAR_CYCLES)
+        if (cyc - epoch_time < CLEAR_CYCLES && !held_maybe)
           fail($sformatf("a store or lookup accepted %0d cycles after BIST began", cyc - epoch_time));
         bist_active = 0;
+        held_maybe  = 0;
       end
-      if (lead_fire && (flush_active || bist_active)) begin
+
+      // A request taken over a rollback that no STATUS read has placed yet
+      // was rolled back by it if the lead port takes a store before BIST.
+      if (lead_fire && held_maybe && held_start >= 0 && cyc > held_start && !bist_epoch_done) begin
+        held_maybe        = 0;
+        flush_rolled_back = 1;
+        bist_active       = 0;
+      end
+
+      // a held request starts with the lead port open in its first normal cycle
+      if (lead_fire && (flush_active || bist_active) && !request_held) begin
         if (bist_active)
           fail("lead store accepted during the flush of a BIST request");
         else if (pending_iv.size() == 0 && drain_q.size() == 0 && cut_point == lead_q.size())
@@ -1120,10 +1175,16 @@ module rlb_ref (
       if (fatal1_definite >= 0 && cyc == fatal1_definite)
         count_add(REG_UNCORRECT, 1, 0);
 
-      // the block is empty once BIST starts, which a held request does
-      // only after the sweep
-      if (request_held && cyc > sweep_end)
-        request_held = 0;
+      // A held request starts in the first normal cycle and places the
+      // lead store taken in it. The block is empty once BIST starts.
+      if (request_held && !sweep_hold) begin
+        if (!core_lead_ready && !held_maybe)
+          fail($sformatf("lead port not ready %0d cycles after core_rollback as the ports reopen, CTRL %0d %s",
+                         cyc - rollback_time, held_bist ? 2 : 1, "held over the sweep started before it ended"));
+        request_held   = 0;
+        held_start     = cyc;
+        flush_position = lead_q.size();
+      end
       if (bist_active && !bist_epoch_done && !request_held && cut_point == flush_position && pending_iv.size() == 0
           && drain_q.size() == 0) begin
         bist_epoch_done = 1;
@@ -1324,6 +1385,7 @@ module rlb_ref (
     longint      low;
     longint      high;
     logic [31:0] value;
+    bit          met;
 
     addr = {apb_paddr[11:2], 2'b00};
 
@@ -1366,12 +1428,22 @@ module rlb_ref (
               bist_active      = apb_pwdata[1];
               bist_epoch_done  = bist_epoch_done && !apb_pwdata[1];
 
-              // Set up after core_rollback and answered before the sweep can
-              // have ended, so held until the sweep ends and never rolled back
-              // by the rollback it met
-              request_held = rollback_time >= 0 && apb_start > rollback_time && cyc < sweep_end;
+              // The clk side pulses after the setup edge and before the
+              // answer. A pulse from the acted-on cycle, the one before
+              // core_rollback, until the ports reopen meets the rollback and
+              // is held while they stay held. A write set up before the
+              // acted-on cycle may pulse on either side of it, and the next
+              // STATUS read or the interval's cut tells which.
+              met          = rollback_time >= 0 && (sweep_hold || reopen_time > apb_start);
+              request_held = met && sweep_hold;
+              held_maybe   = met && apb_start < rollback_time - 1;
               held_bist    = apb_pwdata[1];
               held_time    = cyc;
+              held_start   = -1;
+              if (met && !held_maybe) begin
+                flush_rolled_back = 0;
+                flush_rb_maybe    = 0;
+              end
             end
           end
         end
@@ -1414,10 +1486,24 @@ module rlb_ref (
           default:
             fail("STATUS.FATAL is 3");
         endcase
-        // A held request is busy, with its fields cleared, until the sweep
-        // ends. A taken flush stays busy while committed entries wait for
+        // FLUSH_ROLLED_BACK places a request taken over a rollback. One
+        // rolled back stays busy until the lead port is released, and its
+        // BIST does not start.
+        if (held_maybe && apb_start > held_time) begin
+          held_maybe        = 0;
+          flush_rb_maybe    = 0;
+          flush_rolled_back = value[2];
+          if (value[2]) begin
+            request_held = 0;
+            flush_active = 1;
+            bist_active  = 0;
+          end
+        end
+
+        // A held request is busy, with its fields cleared, until the ports
+        // reopen. A taken flush stays busy while committed entries wait for
         // their write responses.
-        if (request_held && apb_start > held_time && cyc < sweep_end) begin
+        if (request_held && apb_start > held_time) begin
           if (!value[1] || held_bist && !value[3])
             fail($sformatf("STATUS %h during the sweep, CTRL %0d taken %0d cycles after core_rollback is not busy",
                            value, held_bist ? 2 : 1, held_time - rollback_time));
