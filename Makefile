@@ -193,9 +193,10 @@ bench:
 	  else echo "FAIL  $$run ($$last)"; status=1; fi; \
 	done; exit $$status
 
-# Mutants of the change of release 1.3, each a sed script on rlb_regs.sv
-# in tests/cases. Every run of the testbench runs on each mutant, and at
-# least one must fail.
+# Mutants of the changes of releases 1.3 and 2.0, each a sed script in
+# tests/cases on the RTL file that its "# file:" line names, rlb_regs.sv
+# if it names none. Every run of the testbench runs on each mutant, and
+# at least one must fail.
 CHANGE_MUTANTS := $(sort $(wildcard tests/cases/change_mutant_*.sed))
 MUTANT_DIR     := build/change_mutants
 
@@ -205,8 +206,9 @@ change-mutants:
 	@test -n "$(CHANGE_MUTANTS)" || { echo "FAIL change-mutants: no mutant in tests/cases"; exit 1; }
 	@status=0; for mutant in $(CHANGE_MUTANTS); do \
 	  name=$$(basename $$mutant .sed); dir=$(MUTANT_DIR)/$$name; rm -rf $$dir; mkdir -p $$dir/rtl; \
-	  cp $(RTL_FILES) $$dir/rtl/; sed -f $$mutant rtl/rlb_regs.sv > $$dir/rtl/rlb_regs.sv; \
-	  cmp -s rtl/rlb_regs.sv $$dir/rtl/rlb_regs.sv && { echo "FAIL $$mutant changes nothing"; status=1; continue; }; \
+	  file=$$(sed -n 's/^# file: //p' $$mutant); file=$${file:-rtl/rlb_regs.sv}; \
+	  cp $(RTL_FILES) $$dir/rtl/; sed -f $$mutant $$file > $$dir/$$file; \
+	  cmp -s $$file $$dir/$$file && { echo "FAIL $$mutant changes nothing"; status=1; continue; }; \
 	  failed=; for run in $(BENCH_RUNS); do \
 	    test=$${run%%:*}; extra=$$(echo $$run | sed -n 's/^[^:]*:/+/p'); \
 	    log=$$dir/$$(echo $$run | tr ':=' '__').log; \

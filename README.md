@@ -155,7 +155,7 @@ minutes on 15 CPUs, with an empty HOME, in a fresh clone of commit
 | `make signoff` | From a clean build: the base of release 1.2 rebuilt and checked with its bad cases, synthesis of the current RTL, the metal change and its GDS at 8 threads on 8 CPUs, the hand-off views with the mask list, the whole sign-off with `--record`, the testbench and unit benches, the mutants of the change, the gate-level checks, the floorplan check of the released layout, the global-route gate's bad case on the base, the mask list's bad case, the virus IR report and the hand-off checks |
 | `make base`, `make base-cases` | Release 1.2 rebuilt from commit a3a5fe4 in `build/base` and checked against `flow/base_layers.txt`, and the digest's bad cases |
 | `make eco-metal`, `make release-layout` | The metal change of release 1.3 on the base's finished database, and its GDS and picture |
-| `make change-mutants` | Every testbench run on each sed mutant of the change in `tests/cases`; one run at least must fail |
+| `make change-mutants` | Every testbench run on each sed mutant of the changes of releases 1.3 and 2.0 in `tests/cases`; one run at least must fail |
 | `make mask-diff-cases` | The mask list on a copy of the released GDS with one cell moved, which must list a base layer |
 | `make bench`, `make unit` | The testbench runs and the unit testbenches in the simulator |
 | `make unit-cases` | The drain stop unit testbench on each sed mutant of the drain in `tests/cases`, on which it must fail |
