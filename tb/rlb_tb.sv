@@ -2244,8 +2244,6 @@ module rlb_tb;
     case_end(1);
 
     case_watchdog_bist(0);
-    case_bist_stuck_bits();
-
     anchors = {ACTED, ACTED, ACTED, FIRST, MIDDLE, LAST, LAST};
     offsets = {-1, 0, 1, 0, 0, 0, 1};
     case_sweep_requests(1, 0, 0);
@@ -2254,6 +2252,8 @@ module rlb_tb;
     case_sweep_requests(1, 1, 0);
     case_clear_request(0);
     case_clear_request(1);
+
+    case_bist_stuck_bits();
   endtask
 
   // The checker runs ahead of the halted lead from the request on
