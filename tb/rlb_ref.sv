@@ -431,6 +431,13 @@ module rlb_ref (
     return missing;
   endfunction
 
+  // Cycle in which a lead store reached memory, -1 while it has not
+  function automatic longint store_in_memory(int position);
+    if (position < 0 || position >= lead_q.size())
+      return -1;
+    return lead_q[position].in_memory;
+  endfunction
+
   function automatic int undrained_below(int position);
     int missing;
     missing = 0;

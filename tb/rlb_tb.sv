@@ -1168,6 +1168,7 @@ module rlb_tb;
     case_end(u_cores.rollbacks_seen == rollbacks + 1);
   endtask
 
+
   // ----------------------------------------------------------------------
   // Protocol model cases
   // ----------------------------------------------------------------------
@@ -1540,6 +1541,8 @@ module rlb_tb;
   wire probe_flush_request;
   wire probe_bist_request;
   wire probe_sweep_busy;
+  wire probe_flush_busy;
+  wire probe_bist_busy;
 
   function automatic bit probe_on();
     return probe_bound === 1'b1;
@@ -1555,9 +1558,45 @@ module rlb_tb;
   longint seen_ports_open;
   bit     sweep_over;
 
+  // Busy bits, the first AXI error response and the lead stores from the
+  // reopening of the ports, on the same edge numbers
+  longint seen_flush_rise;
+  longint seen_flush_fall;
+  longint seen_bist_rise;
+  longint seen_bist_fall;
+  longint seen_error;
+  longint open_accepts [$];
+  bit     open_accepts_busy [$];
+  bit     open_offered;
+  longint open_ready_late;
+  longint start_position;
+  bit     start_pending;
+  longint fall_ref_cycle;
+  bit     fall_pending;
+
   always @(posedge clk) begin
     trial_edge++;
     if (trial_armed && rst_n) begin
+      if (probe_flush_busy === 1'b1 && seen_flush_rise < 0)
+        seen_flush_rise = trial_edge;
+      if (probe_flush_busy === 1'b0 && seen_flush_rise >= 0 && seen_flush_fall < 0) begin
+        seen_flush_fall = trial_edge;
+        fall_pending    = 1;
+      end
+      if (probe_bist_busy === 1'b1 && seen_bist_rise < 0)
+        seen_bist_rise = trial_edge;
+      if (probe_bist_busy === 1'b0 && seen_bist_rise >= 0 && seen_bist_fall < 0)
+        seen_bist_fall = trial_edge;
+      if (m_axi_bvalid && m_axi_bready && m_axi_bresp[1] && seen_error < 0)
+        seen_error = trial_edge;
+      if (seen_ports_open >= 0) begin
+        if (core_lead_valid && core_lead_ready) begin
+          open_accepts.push_back(trial_edge);
+          open_accepts_busy.push_back(probe_flush_busy === 1'b1);
+        end
+        if (core_lead_ready && trial_edge > seen_ports_open && open_ready_late < 0)
+          open_ready_late = trial_edge;
+      end
       if (core_rollback && seen_rollback < 0)
         seen_rollback = trial_edge;
       if ((probe_flush_request === 1'b1 || probe_bist_request === 1'b1) && seen_request < 0)
@@ -1571,9 +1610,27 @@ module rlb_tb;
           sweep_over = 1;
       end
       if (seen_rollback >= 0 && trial_edge > seen_rollback && seen_ports_open < 0
-          && (core_chk_ready || core_lkup_ready))
+          && (core_chk_ready || core_lkup_ready)) begin
         seen_ports_open = trial_edge;
+        open_offered    = core_lead_valid;
+        if (core_lead_valid && core_lead_ready) begin
+          open_accepts.push_back(trial_edge);
+          open_accepts_busy.push_back(probe_flush_busy === 1'b1);
+          start_pending = 1;
+        end
+      end
     end
+  end
+
+  // The reference model takes a store on the same edge, so its position
+  // and the model's cycle of a fall are read half a cycle later
+  always @(negedge clk) begin
+    if (start_pending)
+      start_position = u_ref.lead_position() - 1;
+    if (fall_pending)
+      fall_ref_cycle = u_ref.cyc;
+    start_pending = 0;
+    fall_pending  = 0;
   end
 
   function automatic void trial_arm();
@@ -1584,6 +1641,17 @@ module rlb_tb;
     seen_sweep_last  = -1;
     seen_ports_open  = -1;
     sweep_over       = 0;
+    seen_flush_rise  = -1;
+    seen_flush_fall  = -1;
+    seen_bist_rise   = -1;
+    seen_bist_fall   = -1;
+    seen_error       = -1;
+    open_offered     = 0;
+    open_ready_late  = -1;
+    start_position   = -1;
+    fall_ref_cycle   = -1;
+    open_accepts.delete();
+    open_accepts_busy.delete();
   endfunction
 
   function automatic string request_place(longint request, longint acted, longint first, longint last);
@@ -1608,6 +1676,8 @@ module rlb_tb;
   // the acted-on cycle by trigger delay and the request pulse by launch.
   // The sweep's ends are counted from the acted-on cycle.
   int     sweep_trials;
+  int     start_offers;
+  int     start_stores;
   longint rollback_at [int];
   longint pulse_at [int];
   bit     tried [int];
@@ -1647,9 +1717,15 @@ module rlb_tb;
     longint      base;
     longint      rollbacks;
     longint      start;
+    longint      written_edge;
+    longint      read_edge;
+    longint      busy_edge;
+    longint      drained;
     int          position;
     bit          known;
     bit          rolled;
+    bit          held;
+    bit          in_flush;
     string       place;
 
     region = 29'h0220_0000 + 29'(64 * sweep_trials);
@@ -1685,6 +1761,7 @@ module rlb_tb;
           @(posedge pclk);
         #1;
         apb_write(ADDR_CTRL, bist ? 32'h2 : 32'h1);
+        written_edge = trial_edge;
         position = u_ref.flush_position;
         apb_read(ADDR_STATUS, taken);
       end
@@ -1707,12 +1784,19 @@ module rlb_tb;
                      seen_ports_open));
 
     // the drain released, then until the request is done
+    busy_edge = -1;
+    read_edge = trial_edge;
     apb_read(ADDR_STATUS, swept);
+    if (swept[STATUS_FLUSH_BUSY])
+      busy_edge = read_edge;
     u_axi.hold_off = 0;
     start = cycle;
     do begin
       cycles(bist ? 200 : 20);
+      read_edge = trial_edge;
       apb_read(ADDR_STATUS, status);
+      if (status[STATUS_FLUSH_BUSY])
+        busy_edge = read_edge;
     end while ((status[STATUS_FLUSH_BUSY] || status[STATUS_BIST_BUSY]) && cycle - start < 12000);
     acted   = seen_rollback - 1;
     request = seen_request;
@@ -1762,8 +1846,34 @@ module rlb_tb;
           fail($sformatf("STATUS %h, ports held %0d cycles after CTRL 2 rolled back, BIST must not start", status,
                          ports_held_max));
       end
-      $display("INFO  CTRL %0d pulse %s%s, STATUS %h before, %h, %h, %h at the end", bist ? 2 : 1, place,
-               known ? $sformatf(" (%0d from the acted-on cycle)", request - acted) : "", prior, taken, swept, status);
+      // A held request starts in the first cycle of open ports, and only
+      // the store taken in that cycle joins its flush. Without the probe
+      // the flush counts as running up to the last STATUS read that showed
+      // it busy.
+      held = known ? request >= acted && request <= seen_ports_open : !rolled && written_edge < seen_ports_open;
+      if (held) begin
+        foreach (open_accepts[i]) begin
+          in_flush = probe_on() ? open_accepts_busy[i] : open_accepts[i] <= busy_edge;
+          if (in_flush && open_accepts[i] != seen_ports_open)
+            fail($sformatf("lead store accepted %0d cycles after the ports reopened, CTRL %0d pulsed %s still busy",
+                           open_accepts[i] - seen_ports_open, bist ? 2 : 1, place));
+        end
+        if (open_offered)
+          start_offers++;
+        if (start_position >= 0 && !status[STATUS_FLUSH_BUSY]) begin
+          start_stores++;
+          drained = u_ref.store_in_memory(int'(start_position));
+          if (drained < 0)
+            fail($sformatf("lead store %0d, taken as CTRL %0d pulsed %s started, not in memory once FLUSH_BUSY fell",
+                           start_position, bist ? 2 : 1, place));
+          else if (probe_on() && (fall_ref_cycle < 0 || drained >= fall_ref_cycle))
+            fail($sformatf("lead store %0d, taken as CTRL %0d pulsed %s started, in memory %0d cycles after %s",
+                           start_position, bist ? 2 : 1, place, drained - fall_ref_cycle, "FLUSH_BUSY fell"));
+        end
+      end
+      $display("INFO  CTRL %0d pulse %s%s, STATUS %h before, %h, %h, %h at the end%s", bist ? 2 : 1, place,
+               known ? $sformatf(" (%0d from the acted-on cycle)", request - acted) : "", prior, taken, swept, status,
+               held ? (start_position >= 0 ? ", store taken at the start" : ", no store at the start") : "");
     end
 
     // The replay drains without a request, so that the status fields stay
@@ -1845,6 +1955,8 @@ module rlb_tb;
       apb_write(ADDR_WATCHDOG, 64);
 
     // calibration with no write
+    start_offers = 0;
+    start_stores = 0;
     rollback_at.delete();
     pulse_at.delete();
     sweep_trial(bist, watchdog, hold, 0, 0, 0, acted, request);
@@ -1889,11 +2001,12 @@ module rlb_tb;
     if (probe_on())
       $display("INFO  request pulses landed at%s cycles from the acted-on cycle, %0d of %0d targets", landed, hits,
                anchors.size());
+    $display("INFO  held starts with a lead store offered %0d, with one taken %0d", start_offers, start_stores);
     configure(8, 4096);
     check_memory();
     quiet_cores();
     quiet_axi();
-    case_end(!probe_on() || hits == anchors.size());
+    case_end(!probe_on() || hits == anchors.size() && start_stores > 0);
   endtask
 
   // rst_n with lead stores waiting. The CTRL write is issued during the
@@ -1957,6 +2070,61 @@ module rlb_tb;
     flush_clean(8000);
     check_memory();
     case_end(waited);
+  endtask
+
+  // The flush part of a BIST request meets a mismatch. The request ends
+  // as a flush does, and BIST_BUSY falls with FLUSH_BUSY. STATUS is read
+  // every few cycles, and the probe gives the edges of both falls.
+  task automatic case_bist_mismatch();
+    logic [31:0] status;
+    longint      base;
+    longint      start;
+    int          reads;
+    bit          rolled;
+    case_begin("mismatch during the flush part of a BIST request");
+    configure(64, 4096);
+    quiet_axi();
+    u_cores.slip = 60;
+    base = u_cores.program_size();
+    for (int n = 0; n < 24; n++)
+      store(29'h0A40_0000 + 29'(n % 9), random_data(), 8'($urandom_range(255, 1)));
+    u_cores.corrupt_index = base + 20;
+    while (!u_cores.lead_done())
+      @(posedge clk);
+    trial_arm();
+    ports_held_max = 0;
+    start = cycle;
+    apb_write(ADDR_CTRL, 32'h2);
+    reads = 0;
+    do begin
+      cycles(4);
+      apb_read(ADDR_STATUS, status);
+      reads++;
+      if (status[STATUS_BIST_BUSY] && !status[STATUS_FLUSH_BUSY])
+        fail($sformatf("STATUS %h %0d cycles after CTRL 2, BIST_BUSY without FLUSH_BUSY before BIST began", status,
+                       cycle - start));
+    end while ((status[STATUS_FLUSH_BUSY] || status[STATUS_BIST_BUSY]) && cycle - start < 8000);
+    rolled = status[STATUS_ROLLED_BACK];
+    if (status != 32'h5 || ports_held_max >= BIST_CYCLES)
+      fail($sformatf("STATUS %h, ports held %0d cycles after a mismatch in the flush part of CTRL 2, expected %h %s",
+                     status, ports_held_max, 32'h5, "and no march"));
+
+    // fall edges from the probe
+    if (probe_on()) begin
+      if (seen_rollback < 0 || seen_flush_fall < 0 || seen_bist_fall < 0 || seen_bist_rise != seen_flush_rise)
+        fail($sformatf("CTRL 2: busy bits rose at %0d and %0d, core_rollback at %0d, busy bits fell at %0d and %0d",
+                       seen_flush_rise, seen_bist_rise, seen_rollback, seen_flush_fall, seen_bist_fall));
+      else if (seen_bist_fall != seen_flush_fall)
+        fail($sformatf("BIST_BUSY fell %0d cycles after FLUSH_BUSY, CTRL 2 rolled back by a mismatch",
+                       seen_bist_fall - seen_flush_fall));
+    end
+    $display("INFO  CTRL 2 rolled back: STATUS %h after %0d reads, busy bits fell %0d and %0d cycles after core_rollback",
+             status, reads, probe_on() ? seen_flush_fall - seen_rollback : -1,
+             probe_on() ? seen_bist_fall - seen_rollback : -1);
+    flush_clean(8000);
+    check_memory();
+    quiet_cores();
+    case_end(rolled && u_cores.rollbacks_seen > 0);
   endtask
 
   // ----------------------------------------------------------------------
@@ -2062,6 +2230,7 @@ module rlb_tb;
     anchors = {ACTED, ACTED, ACTED, FIRST, MIDDLE, LAST, LAST};
     offsets = {-1, 0, 1, 0, 0, 0, 1};
     case_sweep_requests(0, 1, 1);
+    case_bist_mismatch();
     read_counts();
   endtask
 
@@ -2872,6 +3041,115 @@ module rlb_tb;
     case_end(requested[STATUS_FLUSH_BUSY] && stopped[9:8] == 2'd2 && u_cores.rollbacks_seen == rollbacks + 1);
   endtask
 
+  // Interval A commits into a held fabric and B mismatches. The CTRL write
+  // pulses in B's sweep, then the fabric answers A's third write with
+  // SLVERR, also within the sweep. The request starts after the sweep and
+  // never completes, because the stopped drain keeps A's half.
+  task automatic case_fatal_held_request(bit bist);
+    logic [31:0] history;
+    logic [31:0] requested;
+    logic [31:0] expected;
+    logic [31:0] stopped;
+    logic [31:0] later;
+    logic [28:0] region;
+    longint      base;
+    longint      rollbacks;
+    longint      watched;
+    bit          busy;
+    bit          in_sweep;
+    case_begin($sformatf("CTRL %0d held over a sweep in which SLVERR stops the drain", bist ? 2 : 1));
+    pulse_rst_n();
+    configure(8, 4096);
+    quiet_axi();
+    quiet_cores();
+    region = 29'h1F40_0000 + 29'(256 * bist);
+    status_history(region, history);
+
+    // A drains into the held fabric, B waits for its changed last store
+    u_axi.hold_off = 1;
+    base = u_cores.program_size();
+    for (int n = 0; n < 16; n++)
+      store(region + 29'(32 + n), random_data(), 8'hFF);
+    u_cores.chk_halt      = base + 15;
+    u_cores.corrupt_index = base + 15;
+    for (int waited = 0; waited < 2000 && u_cores.chk_index() < base + 15; waited++)
+      @(posedge clk);
+    cycles(40);
+
+    // the request and the error inside the sweep
+    rollbacks = u_cores.rollbacks_seen;
+    trial_arm();
+    u_cores.chk_halt = -1;
+    wait_rollback(rollbacks, 2000);
+    cycles(40);
+    apb_write(ADDR_CTRL, bist ? 32'h2 : 32'h1);
+    apb_read(ADDR_STATUS, requested);
+    u_axi.error_write = u_axi.writes + 2;
+    u_axi.hold_off    = 0;
+    wait_fatal(2000, stopped);
+    u_axi.error_write = -1;
+    for (int waited = 0; waited < 2000 && seen_ports_open < 0; waited++)
+      @(posedge clk);
+
+    expected = bist ? 32'h20B : (history & ~32'h4 | 32'h202);
+    if (requested != (expected & ~32'h200))
+      fail($sformatf("STATUS %h after CTRL %0d in the sweep, %h before it, expected %h", requested, bist ? 2 : 1,
+                     history, expected & ~32'h200));
+    if (stopped != expected)
+      fail($sformatf("STATUS %h after SLVERR with CTRL %0d held, expected %h", stopped, bist ? 2 : 1, expected));
+    if (probe_on())
+      in_sweep = seen_request >= seen_sweep_first && seen_request <= seen_sweep_last && seen_error >= 0
+               && seen_error < seen_sweep_last;
+    else
+      in_sweep = seen_error >= 0 && seen_error + 1 < seen_ports_open;
+    if (!in_sweep)
+      fail($sformatf("request pulse at %0d and SLVERR at %0d, the sweep from %0d to %0d, ports open at %0d",
+                     seen_request, seen_error, seen_sweep_first, seen_sweep_last, seen_ports_open));
+
+    // busy and the lead port shut after the first cycle of open ports
+    busy = 1;
+    for (int n = 1; n <= 4; n++) begin
+      cycles(500);
+      apb_read(ADDR_STATUS, later);
+      busy &= later[STATUS_FLUSH_BUSY] && (!bist || later[STATUS_BIST_BUSY]);
+      if (later != expected)
+        fail($sformatf("STATUS %h %0d cycles after the ports reopened, CTRL %0d held over the stop, expected %h",
+                       later, 500 * n, bist ? 2 : 1, expected));
+    end
+    watched = trial_edge - seen_ports_open;
+    if (open_ready_late >= 0 || open_accepts.size() > 1)
+      fail($sformatf("lead port ready %0d cycles after the ports reopened, %0d stores taken, CTRL %0d held %s",
+                     open_ready_late - seen_ports_open, open_accepts.size(), bist ? 2 : 1, "over the stop"));
+    if (probe_on() && seen_flush_fall >= 0)
+      fail($sformatf("FLUSH_BUSY fell %0d cycles after core_rollback, CTRL %0d held over the stop", seen_flush_fall
+                     - seen_rollback, bist ? 2 : 1));
+    $display("INFO  CTRL %0d pulse %0d, SLVERR %0d, sweep %0d to %0d, ports open %0d, %0d stores taken in %0d cycles",
+             bist ? 2 : 1, seen_request - seen_rollback, seen_error - seen_rollback, seen_sweep_first - seen_rollback,
+             seen_sweep_last - seen_rollback, seen_ports_open - seen_rollback, open_accepts.size(), watched);
+
+    // rst_n, then a request of the same kind is taken and completes
+    pulse_rst_n();
+    apb_read(ADDR_STATUS, later);
+    if (later != 32'h1)
+      fail($sformatf("STATUS %h after rst_n, expected READY alone", later));
+    u_cores.slip = 4;
+    if (bist) begin
+      apb_write(ADDR_CTRL, 32'h2);
+      wait_bist(12000, later);
+      if (later != 32'h31)
+        fail($sformatf("STATUS %h after CTRL 2 following rst_n, expected BIST to run and pass", later));
+      wait_ready(2000);
+    end
+    for (int n = 0; n < 12; n++)
+      store(region + 29'(64 + n), random_data(), 8'hFF);
+    wait_sent(2000);
+    flush(8000, later);
+    if (later != (bist ? 32'h31 : 32'h1))
+      fail($sformatf("STATUS %h after a flush following rst_n", later));
+    check_memory();
+    case_end(busy && stopped[9:8] == 2'd2 && in_sweep);
+  endtask
+
   // Completing edge of the last APB transfer
   realtime apb_done_time;
   longint  apb_done_cycle;
@@ -3098,6 +3376,8 @@ module rlb_tb;
     case_fatal_half_end(1, 0);
     case_fatal_half_end(12, 16);
     case_fatal_flush_rollback();
+    case_fatal_held_request(0);
+    case_fatal_held_request(1);
     case_fatal_bist_reset();
 
     case_begin("clean traffic after rst_n");
