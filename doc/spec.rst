@@ -1139,9 +1139,11 @@ Run                   What it exercises
 +test=random +seed=3  As above with a third seed
 +test=rollback        Mismatches, rollbacks with lookups in flight, mismatches during a
                       flush, the watchdog, an early end by a full half after a rollback,
-                      and a flush request pulsed from two cycles before a mismatch or a
+                      a flush request pulsed from two cycles before a mismatch or a
                       watchdog expiry is acted on to two cycles after its sweep, with
-                      the older drain held
+                      the older drain held and the lead store taken as a held request
+                      starts drained before ``FLUSH_BUSY`` falls, and a mismatch in the
+                      flush part of a BIST request, whose busy bits fall together
 +test=rollback_race   Mismatches found in the cycle after the drain frees the other half
 +test=reset_clk       rst_n alone in mid-traffic, and an access on every port in the first
                       cycle after it
@@ -1149,13 +1151,15 @@ Run                   What it exercises
                       after it
 +test=bist            BIST requests with an interval open and stores pending, the BIST
                       result fields, a BIST request pulsed around a rollback and its
-                      sweep, and a flush or BIST request written during the index clear
+                      sweep with the held start checked as in +test=rollback, and a
+                      flush or BIST request written during the index clear
 +test=watchdog_hold   A checker that runs ahead of the halted lead during a BIST request
 +test=ecc             Injected single-bit and double-bit errors, poison, AXI error
                       responses, and CTRL writes after a fatal stop: refused after
                       SLVERR, DECERR and an uncorrectable entry for each request kind,
-                      swept across the stop, with a flush busy at the stop, and rst_n
-                      after the stop with an access on the first cycle after it
+                      swept across the stop, with a flush busy at the stop, a flush or
+                      BIST request held over a sweep in which SLVERR stops the drain,
+                      and rst_n after the stop with an access on the first cycle after it
 +test=workload        Sustained traffic at the rated rates, which prints the figures and is
                       the power virus
 ====================  ======================================================================
@@ -1181,7 +1185,8 @@ which the testbench sees only through the synchronizer. The drain stop
 unit bench (``tb_drain_stop``) drives ``FATAL`` from the drain itself and
 checks the cycles of section 7.4 around an error response, and both
 causes of a stop on one edge. In the RTL runs the testbench reads the
-request registers and the index sweep through a bound probe, places each
+request registers, the busy bits of ``STATUS`` and the index sweep
+through a bound probe, places each
 request pulse on its cycle and checks the outcome that section 5.3 gives
 for it. Without the probe, as at gate level, it accepts either outcome of
 a request whose pulse may come before or after the acted-on cycle, and
