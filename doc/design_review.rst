@@ -581,8 +581,8 @@ FC-17  The write data paths start on ``pclk``.       low       They start at the
                                                                capture the held data under the
                                                                synchronized request.
 
-FC-18  ``FATAL`` = 3, or two causes on one edge,     low       Section 7.4 says the uncorrectable entry  Not tested: no case forces
-       were not defined.                                       wins, as the RTL has it.                  both on one edge
+FC-18  ``FATAL`` = 3, or two causes on one edge,     low       Section 7.4 says the uncorrectable entry  tb_drain_stop since release
+       were not defined.                                       wins, as the RTL has it.                  2.0 (both forced on one edge)
 =====  ============================================  ========  ========================================  ==============================
 
 The testbench cases written for these findings found two more differences
@@ -590,7 +590,109 @@ between the documents and the RTL, both older than release 1.3. An APB
 access whose acknowledge the ``pclk`` side had already taken completed
 during ``rst_n``, where the specification said every access waits, and
 ``READY`` stays 1 through sweeps and BIST, where the interface's prose
-said it falls. Both documents now describe the RTL. A third is open: a
-``CTRL`` flush written during an index sweep is not taken, although the
-specification allows a write to be ignored only while a request is busy
-or ``FATAL`` is set.
+said it falls. Both documents now describe the RTL. A third, a ``CTRL``
+flush written during an index sweep that was not taken, is fixed in
+release 2.0 (section 9).
+
+9 Review of release 2.0
+=======================
+
+The functional changes of release 2.0 and the plan of its reset trees
+were reviewed from the specification, the interface specification and
+the plan of the two alone. The review worked a flush and a BIST request
+pulsed on each cycle around a rollback, a flush meeting a mismatch and a
+watchdog expiry, a ``CTRL`` write on each cycle around a fatal stop of
+either cause and of both, and the reset tree's farthest branch in shift
+at the slow corner with its removal at the fast corner. It found the
+cycles around a stop consistent across the documents, the held pulses in
+the sweep all treated alike, and the tree's depth arithmetic of section
+9.4 right. Its findings, and what was done with each, are listed below.
+
+=====  ============================================  ========  ========================================  ==============================
+Id     Failing case                                  Severity  Fix or reason for none                    Covered by
+=====  ============================================  ========  ========================================  ==============================
+RV-1   A flush pulsed in a sweep while an SLVERR     high      Section 5.3 now says that a held request  +test=ecc (flush and BIST held
+       is taken in the same sweep: it could start              was decided on ``FATAL`` when written,    over an SLVERR in the sweep:
+       after it "as if written then", be refused,              starts after the sweep and stays busy     busy until ``rst_n``, lead port
+       and leave the lead port's state undefined.              until ``rst_n``, and the interface's      held), mutant
+                                                               ordering row says so. The RTL already     change_mutant_held_fatal_cancel
+                                                               did this.
+
+RV-2   The shift recovery figures can't come from    high      The reset ports have no budget: they are  slack of the release run
+       a 50 ns clock with a 10 ns input budget.                bound to one ``clk`` period from the      (recovery per mode and corner,
+                                                               port in every mode, which the shift       runs/r20_release_2_0.rst)
+                                                               recovery measures. Section 11.1 now
+                                                               gives this bound.
+
+RV-3   The plan said 22 buffers and +2.17 ns, and    medium    Both are right for their runs. 22 and     Run records r17 and r19
+       section 9.4 said 17 and +2.611 ns. The                  +2.17 ns are release 1.2's sign-off
+       +2.89 ns target had no source.                          (run S10), 17 and +2.611 ns the full
+                                                               flow of the current RTL before the tree
+                                                               (run R31 at 4 threads), and +2.89 ns
+                                                               run S8. The release record gives the
+                                                               figures of the released layout.
+
+RV-4   The figures given do not close the reset      medium    Section 11.1 gives the bound and says     slack of the release run,
+       checks: the delay to the root, recovery and             that removal is timed only from the       make reset-report
+       removal times, clock latency at the loads               synchronizers in func and mbist. The
+       and the removal reference are missing.                  release record names the worst recovery
+                                                               and removal paths.
+
+RV-5   A write whose pulse comes in the acted-on     medium    Interface section 2 and its ordering      +test=rollback, +test=bist
+       cycle is held by section 5.3 but was a                  row now speak of the request pulse, with  (pulses from two cycles before
+       normal request by the interface's wording.              the further-rollback exception.           the acted-on cycle on)
+
+RV-6   The rollback's wait had no length and no      medium    Section 6.1 gives the ports' first        +test=rollback
+       first cycle, so pulses in it could not be               not-ready cycle and the wait of at least
+       placed.                                                 eight cycles until no lookup or log
+                                                               access is in flight.
+
+RV-7   A small ``WATCHDOG`` could expire in the      medium    The RTL holds the counter outside the     Not run: no case sets
+       rollback's wait, where no rule applied.                 normal mode, and section 6.2 now says     ``WATCHDOG`` below 4 across
+                                                               that it is held through the wait and      a rollback; the further-
+                                                               the sweep.                                rollback exception is unchecked
+
+RV-8   The lead port's ready in the cycle a held     medium    Section 5.3 says that the lead port can   +test=rollback, +test=bist
+       request starts, and the earliest fall of                still accept a store in that cycle, as    (at most one store from the
+       ``FLUSH_BUSY``, were not given.                         for any request, and that the flush       reopening, drained before
+                                                               places it.                                ``FLUSH_BUSY`` falls)
+
+RV-9   For a request ended by a mismatch, the        medium    Sections 5.1 and 5.2 give the edge of     +test=rollback (BIST request
+       cycle of ``FLUSH_ROLLED_BACK`` and the fall             ``FLUSH_ROLLED_BACK`` and the fall of     ended by a mismatch, busy bits
+       of ``BIST_BUSY`` were not given.                        ``BIST_BUSY`` with ``FLUSH_BUSY``, and    probed), mutant
+                                                               the ordering row adds "and any older      change_mutant_bist_busy_late
+                                                               drain".
+
+RV-10  A held request completes without the          low       Section 5.3 says so: the cores send them  +test=rollback
+       stores that its rollback discarded.                     again after their restart.
+
+RV-11  Under the new rule 1.2 and 1.3 would read     low       Section 15.5 says that the split of the   Memory BIST gate-level check
+       0x00 and 0x01.                                          revision applies from 2.0 and that the    (ID 0x524C_4210)
+                                                               earlier releases counted from 0x01.
+
+RV-12  The release table and section 1 named only    low       Both now list the held request, the       Documents only
+       the sweep, and left out the stop's cycles               cycles around a stop and the reset
+       and the reset trees.                                    trees.
+
+RV-13  Section 15.3 quoted 424.4 um from a           low       The release record gives the floorplan    floorplan check of the release
+       complete group, over the 340 um limit, and              check's distances of 2.0, where all 52    run
+       nothing for 2.0.                                        groups are complete.
+
+RV-14  Section 1 and section 12.1 give different     low       None needed: section 1 gives the          Documents only
+       cell counts at freeze.                                  netlist at freeze, section 12.1 the one
+                                                               that sized the outline. The release
+                                                               record gives the cells of 2.0.
+
+RV-15  "The other half if it is open" left out a     low       Section 6.1 now says "if it holds a       +test=rollback
+       younger interval already ended.                         younger interval".
+=====  ============================================  ========  ========================================  ==============================
+
+The review also noted, outside the change, that section 3.2 gives the
+index's port B 0.375 writes a cycle where section 13 bounds it at 0.25,
+and the virus measures 0.251. This is listed and not yet resolved.
+
+The testbench cases of 2.0 were written from the specification alone,
+without the RTL. Their first run on the new RTL failed two
+runs, both through the reference model, which took a write set up before
+the rollback as started before it. The model now accepts either outcome
+where the ports can't tell, and settles it from what follows.
