@@ -44,7 +44,7 @@ foreach pin_name [macro_clock_pins] {
 }
 
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin -skip_placing_again
+repair_timing -setup -setup_margin $eco_setup_margin -skip_placing_again
 set_dont_touch $read_nets
 repair_design
 unset_dont_touch $read_nets

@@ -408,6 +408,13 @@ set route_iterations   200
 # Rounds of antenna repair and rerouting after the first route
 set route_rounds       3
 
+# The timing ECO on sign-off's parasitics repairs setup up to this
+# margin. The lookup paths to the log macros' address pins cross to the
+# outer columns on long wires and lose 0.2 to 0.3 ns in detailed routing
+# against the global-route estimate, below the slack of release 1.3,
+# which placement's setup_margin does not cover.
+set eco_setup_margin   0.70
+
 # ----------------------------------------------------------------------
 # Finish
 # ----------------------------------------------------------------------
