@@ -61,10 +61,11 @@ synth: $(SYNTH_DIR)/$(DESIGN).v
 # ----------------------------------------------------------------------
 # Each stage reads the database of the stage before and writes its own.
 # Arguments: folder, previous folder, script, settings sections, the
-# previous stage's product and further files that the stage reads.
+# previous stage's product, further files that the stage reads and
+# further words of its command line.
 define layout_stage
 $(BUILD)/$(1)/inputs.md5: $(BUILD)/$(2)/inputs.md5 FORCE
-	$$(call stamp,$(BUILD)/$(2)/inputs.md5 flow/$(3).tcl flow/open.tcl flow/parasitics.tcl $(6),$$(LAYOUT_CMD),$(4))
+	$$(call stamp,$(BUILD)/$(2)/inputs.md5 flow/$(3).tcl flow/open.tcl flow/parasitics.tcl $(6),$$(LAYOUT_CMD) $(7),$(4))
 
 $(BUILD)/$(1)/$(DESIGN).odb: $(BUILD)/$(1)/inputs.md5 | $(BUILD)/$(2)/$(5)
 	STAGE_IN=$(BUILD)/$(2)/$(5) STAGE_DIR=$(BUILD)/$(1) NETLIST=$(SYNTH_DIR)/$(DESIGN).v SDC_FILE=$(SDC_FUNC) \
@@ -73,12 +74,18 @@ $(BUILD)/$(1)/$(DESIGN).odb: $(BUILD)/$(1)/inputs.md5 | $(BUILD)/$(2)/$(5)
 $(3): $(BUILD)/$(1)/$(DESIGN).odb
 endef
 
+# Another placement seed without an edit of the settings:
+# make global_route PLACE_SEED=3. It is part of the global placement
+# stamp, so a new seed redoes placement and every stage after it.
+PLACE_SEED ?= $(shell sed -n 's/^set place_seed  *//p' flow/settings.tcl)
+export PLACE_SEED
+
 $(eval $(call layout_stage,2_floorplan,1_synth,floorplan,Design|Floorplan|Macro placement,$(DESIGN).v))
 $(eval $(call layout_stage,3_scan_swap,2_floorplan,scan_swap,Scan,$(DESIGN).odb))
 $(eval $(call layout_stage,4_macros,3_scan_swap,macros,Macro placement,$(DESIGN).odb))
 $(eval $(call layout_stage,5_pins,4_macros,pins,Pins,$(DESIGN).odb))
 $(eval $(call layout_stage,6_grid,5_pins,grid,Power grid,$(DESIGN).odb))
-$(eval $(call layout_stage,7_global_place,6_grid,global_place,Placement,$(DESIGN).odb))
+$(eval $(call layout_stage,7_global_place,6_grid,global_place,Placement,$(DESIGN).odb,,PLACE_SEED=$$(PLACE_SEED)))
 $(eval $(call layout_stage,8_scan_stitch,7_global_place,scan_stitch,Scan,$(DESIGN).odb))
 $(eval $(call layout_stage,9_spares,8_scan_stitch,spares,Floorplan|Macro placement|Spares,$(DESIGN).odb))
 $(eval $(call layout_stage,10_detail_place,9_spares,detail_place,Placement,$(DESIGN).odb))

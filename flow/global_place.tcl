@@ -18,6 +18,10 @@ foreach area $channel_mouths {
 # Routability driven, so that cells swell where the global routes crowd,
 # mostly in the corridors beside the keep-out
 set routability [expr {$place_routability ? "-routability_driven" : ""}]
+if {[info exists ::env(PLACE_SEED)] && $::env(PLACE_SEED) ne ""} {
+  set place_seed $::env(PLACE_SEED)
+}
+puts "placement seed: $place_seed"
 global_placement -timing_driven {*}$routability -density $place_density -random_seed $place_seed
 
 # The caps steer global placement only. Legalization takes any
