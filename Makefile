@@ -139,20 +139,22 @@ FLOORPLAN_CASES := $(sort $(wildcard tests/cases/check_floorplan_*.tcl))
 
 # The outline on the database after the scan swap, the rest on the
 # placed design. FLOORPLAN=release checks the released layout instead,
-# with the base's outline.
+# with the base's outline and the macro places of the base's settings.
 FLOORPLAN ?= placed
 ifeq ($(FLOORPLAN),release)
 FLOORPLAN_OUTLINE := $(BASE_DIR)/src/$(BUILD)/3_scan_swap
 FLOORPLAN_STAGE   := $(RELEASED)
 FLOORPLAN_CHAINS  := $(RELEASED)/$(DESIGN)_scan_chains.txt
+FLOORPLAN_PLAN    := $(BASE_DIR)/src/flow/settings.tcl
 else
 FLOORPLAN_OUTLINE := $(BUILD)/3_scan_swap
 FLOORPLAN_STAGE   := $(PLACED)
 FLOORPLAN_CHAINS  := $(BUILD)/8_scan_stitch/$(DESIGN)_scan_chains.txt
+FLOORPLAN_PLAN    := flow/settings.tcl
 endif
 check_floorplan = STAGE_IN=$(if $(filter outline,$(1)),$(FLOORPLAN_OUTLINE),$(FLOORPLAN_STAGE))/$(DESIGN).odb \
   STAGE_DIR=$(FLOORPLAN_STAGE) SDC_FILE=$(SDC_FUNC) CHECK_PART=$(1) \
-  SCAN_CHAINS=$(FLOORPLAN_CHAINS) \
+  SCAN_CHAINS=$(FLOORPLAN_CHAINS) PLAN_SETTINGS=$(FLOORPLAN_PLAN) \
   $(PIN) $(LAYOUT_CMD) scripts/check_floorplan.tcl
 
 check-floorplan: $(FLOORPLAN_STAGE)/$(DESIGN).odb

@@ -270,10 +270,16 @@ if {$part eq "placed"} {
   # ----------------------------------------------------------------------
   # Macros
   # ----------------------------------------------------------------------
-  # Place and orientation from the plan, fixed, with no cell in the halo
+  # Place and orientation from the plan, fixed, with no cell in the halo.
+  # A layout built on an older floorplan, such as the base of a metal
+  # change, is checked against the settings that built it (PLAN_SETTINGS).
+  set plan [interp create]
+  $plan eval [list source $::env(PLAN_SETTINGS)]
+  set plan_places [$plan eval {list $log_places $index_places}]
+  interp delete $plan
   set failures {}
   set halo [dbu $macro_halo]
-  foreach {master_name places} [list $log_master $log_places $index_master $index_places] {
+  foreach {master_name places} [list $log_master [lindex $plan_places 0] $index_master [lindex $plan_places 1]] {
     set macros {}
     foreach inst [$block getInsts] {
       if {[[$inst getMaster] getName] eq $master_name} {
