@@ -841,23 +841,24 @@ whose pin edges face a channel that holds the bank's capture and write
 registers and its decoders. The placements are listed below. Coordinates
 are lower left corners and extents in um. Halos are 10 um.
 
-==================  ==========================  =====================================  ========================================
-Macros              Lower left (um)             Extent (um)                            Orientation
-==================  ==========================  =====================================  ========================================
-Bank 0 (half 0)     x 14.72, y 10 and 331       x 14.72 to 799.2, y 10 to 522.34       Lower MX (pins up), upper R0 (pins down)
-Bank 1 (half 0)     x 14.72, y 563 and 884      x 14.72 to 799.2, y 563 to 1075.34     Lower MX, upper R0
-Bank 2 (half 1)     x 1864.8, y 10 and 331      x 1864.8 to 2649.28, y 10 to 522.34    Lower MX, upper R0
-Bank 3 (half 1)     x 1864.8, y 563 and 884     x 1864.8 to 2649.28, y 563 to 1075.34  Lower MX, upper R0
-Index ways 0 and 1  y 1385, x 610.51 and 1368   y 1385 to 1604.77                      MX (pins up)
-Index ways 2 and 3  y 1705, x 610.51 and 1368   y 1705 to 1924.77                      R0 (pins down)
-==================  ==========================  =====================================  ========================================
+==================  ============================  =====================================  ========================================
+Macros              Lower left (um)               Extent (um)                            Orientation
+==================  ============================  =====================================  ========================================
+Bank 0 (half 0)     x 14.72, y 10 and 331         x 14.72 to 799.2, y 10 to 522.34       Lower MX (pins up), upper R0 (pins down)
+Bank 1 (half 0)     x 14.72, y 563 and 884        x 14.72 to 799.2, y 563 to 1075.34     Lower MX, upper R0
+Bank 2 (half 1)     x 1864.8, y 10 and 331        x 1864.8 to 2649.28, y 10 to 522.34    Lower MX, upper R0
+Bank 3 (half 1)     x 1864.8, y 563 and 884       x 1864.8 to 2649.28, y 563 to 1075.34  Lower MX, upper R0
+Index ways 0 and 1  y 1385, x 596.11 and 1382.4   y 1385 to 1604.77                      MX (pins up)
+Index ways 2 and 3  y 1705, x 596.11 and 1382.4   y 1705 to 1924.77                      R0 (pins down)
+==================  ============================  =====================================  ========================================
 
 The log columns' edges on the corridors lie on the gcell grid, so that no
 gcell beside them is cut by a macro. The strips between the die edge and
 the log macros are closed to routing on Metal2 to Metal5. The index ways 0
-and 2 span x 610.51 to 1296, and ways 1 and 3 span x 1368 to 2053.49, with
-72 um between them. Ways 0 and 1 face ways 2 and 3 across the index
-channel, which holds the tag compare. The index row stands 120 um below the
+and 2 span x 596.11 to 1281.6, and ways 1 and 3 span x 1382.4 to 2067.89,
+with a gap of 100.8 um (14 gcells) between them, whose width is derived in
+section 12.4. Ways 0 and 1 face ways 2 and 3 across the index channel,
+which holds the tag compare. The index row stands 120 um below the
 north edge, which leaves a strip of 310 um between the log columns and the
 index row for the main logic. The macros block Metal1 to Metal4, and only
 Metal5 crosses a macro. Section 3 of Pipewort-RLB design review gives the
@@ -877,6 +878,7 @@ Bank channel (each of four)  129.66      Metal3, Metal5  616
 West corridor                237.6       Metal2, Metal4  990
 East corridor                237.6       Metal2, Metal4  990
 Index channel                100.23      Metal3, Metal5  476
+Gap between the index ways   100.8       Metal2, Metal4  420
 Strip south of the keep-out  100.8       Metal3, Metal5  480
 ===========================  ==========  ==============  ======
 
@@ -887,9 +889,21 @@ Metal4 tracks and 23% to 24% of the Metal2 tracks there (Pipewort-RLB
 layout runs, run S9). Global placement holds the corridor tops and the
 keep-out's north corners to a cell density of 10%, the ends of the bank
 channels on the corridors (300 um) to 25% and the gap between the index
-columns to 40%, so that logic of other units that reads the banks stays
+columns to 35%, so that logic of other units that reads the banks stays
 north of the log columns. The caps are removed before the cells are
 legalized, because legalization would treat them as full blockages.
+
+The gap between the index ways is the only north-south path across the
+middle of the index row, since the macros block Metal1 to Metal4. Its
+busiest gcell row is where it opens into the index channel at the upper
+ways' pin edge (y 1706.4), where the wires that come down the gap turn
+toward the channel's logic and the ways' pins. With a gap of 72 um
+(10 gcells, about 24 tracks a gcell on Metal2 and Metal4 after the
+router's Metal2 reserve and the supply stacks), up to 240 wires crossed
+that row at placement seeds 1 to 5, and one seed left a track over. At
+14 gcells the same row carries 233 to 267 wires, about three quarters of
+its tracks, and no seed from 1 to 5 overflows (Pipewort-RLB layout runs,
+run R33).
 
 12.5 Regions and pins
 ---------------------

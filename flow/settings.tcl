@@ -107,13 +107,21 @@ foreach x $log_columns {
 set log_top [expr {[lindex $log_rows end] + $log_height}]
 
 # Index: ways 0 and 1 (MX, pins up) face ways 2 and 3 (R0) across a
-# 100 um channel, the pair of columns centered on the die with 72 um
-# between them, whose edges lie on the gcell grid. The row stands index_north_strip um below the north
-# edge, which leaves the strip between the keep-out and the index row
-# for the main logic and the nets that join the log to the north. Lower
-# rows overflow there.
+# 100 um channel. The pair of columns is centered on the die, and the
+# edges of the gap between them lie on the gcell grid. The row stands
+# index_north_strip um below the north edge, which leaves the strip
+# between the keep-out and the index row for the main logic and the nets
+# that join the log to the north. Lower rows overflow there.
+#
+# The gap is the only north-south path across the middle of the row, and
+# its busiest gcell row is where it opens into the channel at the upper
+# ways' pin edge. Up to 240 wires on Metal2 and Metal4 crossed that row
+# at five seeds, against some 24 tracks a gcell. A gap of 10 gcells
+# (72 um) was full there and overflowed at one seed in five, so it is
+# 14 gcells wide, which leaves about a quarter of its tracks free.
 set index_channel      100
-set index_gap          72
+set index_gap_gcells   14
+set index_gap          [expr {$index_gap_gcells * $gcell_size}]
 set index_north_strip  120
 
 lassign $index_size index_width index_height
@@ -300,10 +308,10 @@ foreach {lower upper} [list [lindex $log_rows 0] [lindex $log_rows 1] [lindex $l
   lappend channel_mouths [list $east_end $y1 [expr {$east_end + $channel_mouth}] $y2]
 }
 # The gap between the index columns carries every net between the index
-# channel and the logic south of the row, and its own cells crowded
-# Metal2 there. They are held to index_gap_density. At 40% the RTL of
-# release 1.3 left one track over at the gap's east edge, beside the
-# upper row's corner, where one seed of release 1.2 had left one too.
+# channel and the logic north and south of the row, and its own cells
+# add Metal2 demand there. They are held to index_gap_density. At 40% the
+# gap of 14 gcells still left two tracks over at one seed in five, where
+# it opens into the channel.
 set index_gap_density  35
 set index_gap_area [list [expr {$index_west + $index_width + $macro_halo}] $index_lower \
   [expr {$index_east - $macro_halo}] [expr {$index_upper + $index_height}]]

@@ -100,8 +100,12 @@ Also to note:
   (the block hands off none; those of 1.2 no longer fit).
 - The full flow of the 1.3 RTL first stopped at the global-route gate with
   one track over in the gap between the index columns, where seed 2 of
-  release 1.2 had left one too. Its density cap there is now 35%; seeds
-  other than 1 were not run on it.
+  release 1.2 had left one too. The gap was full where it opens into the
+  index channel, and it is now 14 gcells (100.8 um) wide instead of 72 um.
+  The full flow's global routes have no overflow at placement seeds 1 to
+  5 (run R33, `runs/r19_index_gap.rst`). The released layout keeps the
+  floorplan of release 1.2, so the wider gap comes with the next full
+  layout.
 - The spare flops are on no scan chain, the revision pairs have no Metal2
   blockage, the channel groups stand at the macros' pin edges and a group
   has one XOR (design review, section 7).
@@ -158,7 +162,7 @@ minutes on 15 CPUs, with an empty HOME, in a fresh clone of commit
 | `make change-mutants` | Every testbench run on each sed mutant of the change in `tests/cases`; one run at least must fail |
 | `make mask-diff-cases` | The mask list on a copy of the released GDS with one cell moved, which must list a base layer |
 | `make bench`, `make unit` | The testbench runs and the unit testbenches in the simulator |
-| `make place`, `make route` | Synthesis through detailed placement (the spare stage included), or through GDS (the ECO stage included) |
+| `make place`, `make route` | Synthesis through detailed placement (the spare stage included), or through GDS (the ECO stage included); `PLACE_SEED=N` places with another seed than that of the settings |
 | `make gate-checks`, `make gate-cases` | Scan shift through every chain, no unknown control output after reset, memory BIST with the specification's `ID`, and `CTRL` requests refused after a fatal stop, on the latest netlist, and their bad cases |
 | `make check-floorplan`, `make check-floorplan-cases` | The floorplan check of the placed design with its bad cases; with `FLOORPLAN=release`, of the released layout with the base's outline |
 | `make ir-report`, `make ir-report-cases` | The virus IR report at three corners with its traffic table, maps, hot spots and tap currents, and its bad cases |
