@@ -132,6 +132,13 @@ S11  make signoff at a07178f,   sign-off         +0.685  0        +0.048   n/a  
      metal change: PASS
 S13  make signoff at 27dec4e,   sign-off         +0.685  0        +0.048   n/a        0       2,690,184 (50%)
      PASS, release 1.3
+R32  Full flow of the 1.3 RTL,  12_global_route  +0.275  0        +0.050   0 to 1     n/a     2,688,978 to
+     seeds 1 to 5, gap 72 um                     to               to                          2,739,407 (50%)
+                                                 +0.811           +0.094
+R33  Index gap 100.8 um, seeds  12_global_route  +0.474  0        +0.060   0          n/a     2,691,182 to
+     1 to 5                                      to               to                          2,728,822 (50%)
+                                                 +0.757           +0.085
+R33  Seed 1 of R33 to GDS       15_finish        +0.738  0        +0.080   0          0       2,695,054 (50%)
 ===  =========================  ===============  ======  =======  =======  =========  ======  ================
 
 S1 and S2 give sign-off's own figures (slow and fast corners, its
@@ -153,7 +160,10 @@ built again from its commit, and route only the nets of the change, so
 their overflow is not judged. R29 gives the flow's figures and R30
 those of sign-off's timing groups, both with the router's check in the
 DRC column, and S11 and S13 those of the whole sign-off. R31 is the flow from the RTL of release 1.3, whose
-figures are the flow's own, and is not a release.
+figures are the flow's own, and is not a release. R32 and R33 are that
+flow at placement seeds 1 to 5, before and after the index gap was
+widened, with each range spanning the five seeds and the area taken at
+global routing.
 
 2 Records
 =========
@@ -194,4 +204,7 @@ Record                          Subject
 ``r18_metal_change.rst``        The metal change of release 1.3 on the base of
                                 release 1.2, and the current RTL's full flow
                                 (R29 to R31, S11, S13)
+``r19_index_gap.rst``           The gap between the index columns widened for
+                                routes without overflow at seeds 1 to 5 (R32,
+                                R33)
 ==============================  ==================================================
