@@ -53,7 +53,7 @@ How to rebuild each release:
 | 1.3 | `make release-layout` (or `make signoff`) | The base, then the metal change `flow/eco_metal.tcl` on its finished database, in `build/rlb/16_eco_metal` |
 
 `make place` and `make route` still build a full layout from the RTL of
-1.3 (run R31); that layout is not a release.
+1.3 (runs R31 and R33); that layout is not a release.
 
 Closed: the full-size RTL with its testbench, reference model and protocol
 models; the three modes' constraints; the outline at RTL freeze; the flow
