@@ -13,10 +13,10 @@ SDC_FUNC    := constraints/rlb_func.sdc
 SDC_FILES   := $(sort $(wildcard constraints/*.sdc))
 MODES       := func shift mbist
 
-# The released layout is a metal change of the base, which is built in a
-# folder of its own
+# The released layout is the finished stage of the full flow. The
+# earlier releases are built in folders of their own.
 BASE_DIR    := build/base
-RELEASED    := $(BUILD)/16_eco_metal
+RELEASED    := $(BUILD)/15_finish
 
 .DELETE_ON_ERROR:
 .PHONY: FORCE synth floorplan scan_swap macros pins grid global_place \
@@ -88,7 +88,7 @@ $(eval $(call layout_stage,6_grid,5_pins,grid,Power grid,$(DESIGN).odb))
 $(eval $(call layout_stage,7_global_place,6_grid,global_place,Placement,$(DESIGN).odb,,PLACE_SEED=$$(PLACE_SEED)))
 $(eval $(call layout_stage,8_scan_stitch,7_global_place,scan_stitch,Scan,$(DESIGN).odb))
 $(eval $(call layout_stage,9_spares,8_scan_stitch,spares,Floorplan|Macro placement|Spares,$(DESIGN).odb))
-$(eval $(call layout_stage,10_detail_place,9_spares,detail_place,Placement,$(DESIGN).odb))
+$(eval $(call layout_stage,10_detail_place,9_spares,detail_place,Placement|Reset tree,$(DESIGN).odb,flow/reset_tree.tcl flow/reset_nets.tcl))
 
 PLACED := $(BUILD)/10_detail_place
 
@@ -138,14 +138,13 @@ equivalence: ci-flow
 FLOORPLAN_CASES := $(sort $(wildcard tests/cases/check_floorplan_*.tcl))
 
 # The outline on the database after the scan swap, the rest on the
-# placed design. FLOORPLAN=release checks the released layout instead,
-# with the base's outline and the macro places of the base's settings.
+# placed design. FLOORPLAN=release checks the released layout instead.
 FLOORPLAN ?= placed
 ifeq ($(FLOORPLAN),release)
-FLOORPLAN_OUTLINE := $(BASE_DIR)/src/$(BUILD)/3_scan_swap
+FLOORPLAN_OUTLINE := $(BUILD)/3_scan_swap
 FLOORPLAN_STAGE   := $(RELEASED)
-FLOORPLAN_CHAINS  := $(RELEASED)/$(DESIGN)_scan_chains.txt
-FLOORPLAN_PLAN    := $(BASE_DIR)/src/flow/settings.tcl
+FLOORPLAN_CHAINS  := $(BUILD)/8_scan_stitch/$(DESIGN)_scan_chains.txt
+FLOORPLAN_PLAN    := flow/settings.tcl
 else
 FLOORPLAN_OUTLINE := $(BUILD)/3_scan_swap
 FLOORPLAN_STAGE   := $(PLACED)
@@ -184,27 +183,30 @@ check-floorplan-cases: $(FLOORPLAN_STAGE)/$(DESIGN).odb
 # Testbench in the simulator
 # ----------------------------------------------------------------------
 # The runs of design.json, with the clock period that sign-off appends.
-# The lost-cycle count reads names inside the block, so it is bound here
-# on the RTL only and is kept out of design.json and tb/rlb_tb.f.
-BENCH_DIR   := build/bench
-BENCH_RUNS  := directed random:seed=1 random:seed=2 random:seed=3 rollback rollback_race \
-               reset_clk reset_apb bist watchdog_hold ecc workload
-BENCH_FILES := $(RTL_FILES) $(SIM_MACROS) -f tb/rlb_tb.f tb/rlb_lost_cycles.sv
+# The lost-cycle count, the request probe and the macro probes reach
+# inside the block, so they are bound here on the RTL only and are kept
+# out of design.json and tb/rlb_tb.f. +macro_probes makes a run fail when
+# the macro probes are missing.
+BENCH_DIR    := build/bench
+BENCH_RUNS   := directed random:seed=1 random:seed=2 random:seed=3 rollback rollback_race \
+                reset_clk reset_apb bist watchdog_hold ecc workload
+BENCH_PROBES := tb/rlb_lost_cycles.sv tb/rlb_request_probe.sv tb/rlb_macro_probe.sv
+BENCH_FILES  := $(RTL_FILES) $(SIM_MACROS) -f tb/rlb_tb.f $(BENCH_PROBES)
 
 bench:
 	@mkdir -p $(BENCH_DIR)
 	@status=0; for run in $(BENCH_RUNS); do \
 	  test=$${run%%:*}; extra=$$(echo $$run | sed -n 's/^[^:]*:/+/p'); \
 	  log=$(BENCH_DIR)/$$(echo $$run | tr ':=' '__').log; \
-	  $(SIM_CMD) $(BENCH_FILES) --top rlb_tb +test=$$test $$extra +period_ns=8.333 > $$log 2>&1; rc=$$?; \
+	  $(PIN) $(SIM_CMD) $(BENCH_FILES) --top rlb_tb +test=$$test $$extra +macro_probes +period_ns=8.333 > $$log 2>&1; rc=$$?; \
 	  last=$$(tail -1 $$log); \
 	  if [ $$rc -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then echo "pass  $$run"; \
 	  else echo "FAIL  $$run ($$last)"; status=1; fi; \
 	done; exit $$status
 
-# Mutants of the change of release 1.3, each a sed script on rlb_regs.sv
-# in tests/cases. Every run of the testbench runs on each mutant, and at
-# least one must fail.
+# Mutants of the changes of releases 1.3 and 2.0, each a sed script in
+# tests/cases on the RTL file that its "# file:" line names. Every run of
+# the testbench runs on each mutant, and at least one must fail.
 CHANGE_MUTANTS := $(sort $(wildcard tests/cases/change_mutant_*.sed))
 MUTANT_DIR     := build/change_mutants
 
@@ -214,13 +216,15 @@ change-mutants:
 	@test -n "$(CHANGE_MUTANTS)" || { echo "FAIL change-mutants: no mutant in tests/cases"; exit 1; }
 	@status=0; for mutant in $(CHANGE_MUTANTS); do \
 	  name=$$(basename $$mutant .sed); dir=$(MUTANT_DIR)/$$name; rm -rf $$dir; mkdir -p $$dir/rtl; \
-	  cp $(RTL_FILES) $$dir/rtl/; sed -f $$mutant rtl/rlb_regs.sv > $$dir/rtl/rlb_regs.sv; \
-	  cmp -s rtl/rlb_regs.sv $$dir/rtl/rlb_regs.sv && { echo "FAIL $$mutant changes nothing"; status=1; continue; }; \
+	  file=$$(sed -n 's/^# file: //p' $$mutant); \
+	  test -f "$$file" || { echo "FAIL $$mutant names no RTL file"; status=1; continue; }; \
+	  cp $(RTL_FILES) $$dir/rtl/; sed -f $$mutant $$file > $$dir/$$file; \
+	  cmp -s $$file $$dir/$$file && { echo "FAIL $$mutant changes nothing"; status=1; continue; }; \
 	  failed=; for run in $(BENCH_RUNS); do \
 	    test=$${run%%:*}; extra=$$(echo $$run | sed -n 's/^[^:]*:/+/p'); \
 	    log=$$dir/$$(echo $$run | tr ':=' '__').log; \
-	    $(SIM_CMD) $(addprefix $$dir/,$(RTL_FILES)) $(SIM_MACROS) -f tb/rlb_tb.f tb/rlb_lost_cycles.sv --top rlb_tb \
-	      +test=$$test $$extra +period_ns=8.333 > $$log 2>&1; rc=$$?; \
+	    $(PIN) $(SIM_CMD) $(addprefix $$dir/,$(RTL_FILES)) $(SIM_MACROS) -f tb/rlb_tb.f $(BENCH_PROBES) --top rlb_tb \
+	      +test=$$test $$extra +macro_probes +period_ns=8.333 > $$log 2>&1; rc=$$?; \
 	    if [ $$rc -ne 0 ] || [ "$$(tail -1 $$log)" != "BENCH PASS" ]; then failed="$$failed $$run"; fi; \
 	  done; \
 	  if [ -n "$$failed" ]; then echo "killed   $$name by$$failed"; else echo "FAIL     $$name survives every run"; status=1; fi; \
@@ -235,7 +239,8 @@ unit_files_tb_ecc        := rtl/rlb_ecc_enc.sv rtl/rlb_ecc_dec.sv
 unit_files_tb_store_port := rtl/rlb_store_port.sv
 unit_files_tb_apb_regs   := tb/sg13g2_cells.sv rtl/rlb_sync.sv rtl/rlb_reset_sync.sv rtl/rlb_revision.sv rtl/rlb_apb.sv rtl/rlb_regs.sv
 unit_files_tb_bist       := $(SIM_MACROS) rtl/rlb_sram_1p512x64.sv rtl/rlb_sram_2p512x32.sv rtl/rlb_bist_compare.sv rtl/rlb_bist.sv
-UNIT_BENCHES := tb_sync_cells tb_ecc tb_store_port tb_apb_regs tb_bist
+unit_files_tb_drain_stop := tb/sg13g2_cells.sv rtl/rlb_sync.sv rtl/rlb_clock_gate.sv rtl/rlb_hash.sv rtl/rlb_drain.sv rtl/rlb_regs.sv
+UNIT_BENCHES := tb_sync_cells tb_ecc tb_store_port tb_apb_regs tb_bist tb_drain_stop
 
 unit:
 	@mkdir -p $(UNIT_DIR)
@@ -247,11 +252,35 @@ unit:
 	    tb_store_port) files="$(unit_files_tb_store_port)";; \
 	    tb_apb_regs)   files="$(unit_files_tb_apb_regs)";; \
 	    tb_bist)       files="$(unit_files_tb_bist)";; \
+	    tb_drain_stop) files="$(unit_files_tb_drain_stop)";; \
 	  esac; \
-	  $(SIM_CMD) $$files tests/unit/$$unit.sv --top $$unit > $$log 2>&1; rc=$$?; \
+	  $(PIN) $(SIM_CMD) $$files tests/unit/$$unit.sv --top $$unit > $$log 2>&1; rc=$$?; \
 	  result=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $$log | tail -1); \
 	  if [ $$rc -eq 0 ] && echo "$$result" | grep -q ' 0 failed'; then echo "pass  $$unit: $$result"; \
 	  else echo "FAIL  $$unit: $${result:-no result line}"; status=1; fi; \
+	done; exit $$status
+
+# Bad cases of the unit testbenches, each a sed script on one RTL file in
+# tests/cases, whose "# file:" and "# bench:" lines name the file and the
+# bench. The bench must fail on every case.
+UNIT_CASES := $(sort $(wildcard tests/cases/unit_*.sed))
+
+.PHONY: unit-cases
+
+unit-cases:
+	@test -n "$(UNIT_CASES)" || { echo "FAIL unit-cases: no case in tests/cases"; exit 1; }
+	@$(foreach unit,$(UNIT_BENCHES),files_$(unit)="$(unit_files_$(unit))";) \
+	status=0; for case in $(UNIT_CASES); do \
+	  name=$$(basename $$case .sed); dir=$(UNIT_DIR)/$$name; rm -rf $$dir; mkdir -p $$dir; \
+	  file=$$(sed -n 's/^# file: //p' $$case); unit=$$(sed -n 's/^# bench: //p' $$case); \
+	  test -n "$$file" -a -n "$$unit" || { echo "FAIL $$case has no '# file:' or '# bench:' line"; status=1; continue; }; \
+	  sed -f $$case $$file > $$dir/$$(basename $$file); \
+	  cmp -s $$file $$dir/$$(basename $$file) && { echo "FAIL $$case changes nothing"; status=1; continue; }; \
+	  eval files=\$$files_$$unit; files=$$(echo " $$files " | sed "s# $$file # $$dir/$$(basename $$file) #"); \
+	  $(PIN) $(SIM_CMD) $$files tests/unit/$$unit.sv --top $$unit > $$dir/$$unit.log 2>&1; rc=$$?; \
+	  result=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $$dir/$$unit.log | tail -1); \
+	  if [ $$rc -ne 0 ] && ! echo "$$result" | grep -q ' 0 failed'; then echo "killed   $$name by $$unit: $$result"; \
+	  else echo "FAIL     $$name passes $$unit: $${result:-no result line}"; status=1; fi; \
 	done; exit $$status
 
 # ----------------------------------------------------------------------
@@ -478,35 +507,6 @@ handoff-views:
 	cp $(HANDOFF_STAGE)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN).v
 	cp $(HANDOFF_STAGE)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).gds
 	cp $(SDC_FILES) $(HANDOFF_DIR)/constraints/
-	$(PIN) $(MASK_DIFF) --base $(BASE_STAGE)/$(DESIGN).gds --new $(HANDOFF_STAGE)/$(DESIGN).gds \
-	  --out $(HANDOFF_DIR)/$(DESIGN)_mask_changes.txt > $(HANDOFF_DIR)/mask_diff.log 2>&1 \
-	  || { tail -5 $(HANDOFF_DIR)/mask_diff.log; exit 1; }
-	@tail -1 $(HANDOFF_DIR)/mask_diff.log
-
-# Masks that differ between the base's GDS and the released one, from a
-# comparison of every layer. Each case damages a copy of the released GDS
-# and must make the comparison fail.
-CHANGE_LAYERS    = $(shell echo 'source flow/settings.tcl; puts [join $$change_layers ,]' | tclsh)
-MASK_DIFF        = $(PYTHON_EXE) scripts/mask_diff.py --top $(DESIGN) --map $(STREAM_MAP) --allow $(CHANGE_LAYERS) \
-                   --threads $(THREADS)
-MASK_CASES      := $(sort $(wildcard tests/cases/mask_diff_*.py))
-
-.PHONY: mask-diff-cases
-
-mask-diff-cases: $(RELEASED)/$(DESIGN).gds
-	@test -n "$(MASK_CASES)" || { echo "FAIL mask-diff-cases: no case in tests/cases"; exit 1; }
-	@mkdir -p $(HANDOFF_WORK)/cases
-	@for case in $(MASK_CASES); do \
-	  copy=$(HANDOFF_WORK)/cases/$$(basename $$case .py).gds; log=$${copy%.gds}.log; \
-	  expect=$$(sed -n 's/^# expect: //p' $$case); \
-	  test -n "$$expect" || { echo "FAIL $$case has no '# expect:' line"; exit 1; }; \
-	  $(PYTHON_EXE) $$case --in $(RELEASED)/$(DESIGN).gds --out $$copy || exit 1; \
-	  if $(PIN) $(MASK_DIFF) --base $(BASE_STAGE)/$(DESIGN).gds --new $$copy --out $${copy%.gds}.txt > $$log 2>&1; then \
-	    echo "FAIL $$case: the comparison passed a damaged layout"; exit 1; fi; \
-	  match=$$(grep '^FAIL' $$log | grep -m1 -E -- "$$expect") \
-	    || { echo "FAIL $$case: no FAIL line matches '$$expect', see $$log"; exit 1; }; \
-	  echo "$$case: fails as it must: $$match"; \
-	done
 
 # The views, the IR report, the read-back of every view and the checks
 # of the abstract and the timing models. Each part runs even if one
@@ -523,7 +523,7 @@ handoff: handoff-views
 # Small views committed under handoff/, which sign-off compares with the
 # built ones ([[rebuilt]] in signoff/rlb.toml)
 HANDOFF_VIEWS := $(DESIGN).lef lib/$(DESIGN)_slow.lib lib/$(DESIGN)_fast.lib $(DESIGN)_scan_chains.txt \
-                 $(DESIGN)_pin_order.txt $(DESIGN)_spares.txt $(DESIGN)_mask_changes.txt
+                 $(DESIGN)_pin_order.txt $(DESIGN)_spares.txt
 
 handoff-update:
 	@for view in $(HANDOFF_VIEWS); do \
@@ -634,6 +634,36 @@ $(BASE_DIR)/base.ok: $(BASE_DIR)/inputs.md5
 
 base: $(BASE_DIR)/base.ok
 
+# Release 1.3 the same way, from its commit's own make release-layout,
+# which builds its base from the repository's history
+PREVIOUS_FILE    := flow/release_1_3.txt
+PREVIOUS_DIR     := build/release_1_3
+previous_field    = $(shell sed -n 's/^$(1)  *//p' $(PREVIOUS_FILE))
+PREVIOUS_COMMIT  := $(call previous_field,commit)
+PREVIOUS_THREADS := $(call previous_field,threads)
+PREVIOUS_STAGE   := $(PREVIOUS_DIR)/src/$(BUILD)/$(call previous_field,stage)
+
+.PHONY: release-1.2 release-1.3
+
+$(PREVIOUS_DIR)/inputs.md5: FORCE
+	@mkdir -p $(@D)
+	@md5sum $(PREVIOUS_FILE) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "inputs changed: $@"; fi
+
+$(PREVIOUS_DIR)/release.ok: $(PREVIOUS_DIR)/inputs.md5
+	@rm -rf $(PREVIOUS_DIR)/src $@
+	@mkdir -p $(PREVIOUS_DIR)/src
+	git archive $(PREVIOUS_COMMIT) | tar -x -C $(PREVIOUS_DIR)/src
+	GIT_DIR=$$(git rev-parse --absolute-git-dir) env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL \
+	  make -C $(PREVIOUS_DIR)/src release-layout THREADS=$(PREVIOUS_THREADS) > $(PREVIOUS_DIR)/build.log 2>&1 \
+	  || { tail -20 $(PREVIOUS_DIR)/build.log; exit 1; }
+	$(LAYOUT_DIGEST) --def $(PREVIOUS_STAGE)/$(DESIGN).def --gds $(PREVIOUS_STAGE)/$(DESIGN).gds --expect $(PREVIOUS_FILE)
+	@touch $@
+
+release-1.2: base
+
+release-1.3: $(PREVIOUS_DIR)/release.ok
+
 # Each case damages a copy of the base and must make the digest fail
 base-cases: $(BASE_DIR)/base.ok
 	@test -n "$(DIGEST_CASES)" || { echo "FAIL base-cases: no case in tests/cases"; exit 1; }
@@ -741,6 +771,43 @@ route-gate-cases: $(ROUTE_CASE_STAGE)/$(DESIGN).odb
 	done
 
 # ----------------------------------------------------------------------
+# Reset trees
+# ----------------------------------------------------------------------
+# Depth, insertion delay and loads of the reset trees on the finished
+# stage, with its extraction at the slow and fast corners, in shift mode,
+# where the resets come straight from their ports. Each case in
+# tests/cases damages a tree and must make the report fail with the FAIL
+# line that its "# expect:" line names.
+RESET_STAGE ?= $(FINISHED)
+RESET_DIR   := $(RESET_STAGE)/reset_tree
+RESET_CASES := $(sort $(wildcard tests/cases/reset_tree_*.tcl))
+RESET_RUN    = STAGE_IN=$(RESET_STAGE)/$(DESIGN).odb SPEF_FILE=$(RESET_STAGE)/$(DESIGN).spef \
+               RESET_TREE_RECORD=$(PLACED)/reset_tree.txt SDC_FILE=constraints/rlb_shift.sdc \
+               $(PIN) $(LAYOUT_CMD) scripts/reset_tree_report.tcl
+
+.PHONY: reset-report reset-report-cases
+
+reset-report: $(RESET_STAGE)/$(DESIGN).odb
+	@mkdir -p $(RESET_DIR)
+	@STAGE_DIR=$(RESET_DIR) $(RESET_RUN) > $(RESET_DIR)/report.log 2>&1; status=$$?; \
+	  grep -E "^(parasitics|tree|  (slow|fast)|PASS|FAIL)" $(RESET_DIR)/report.log; \
+	  grep -qE "^(PASS|FAIL)" $(RESET_DIR)/report.log || { echo "FAIL reset-report: no verdict, see $(RESET_DIR)/report.log"; status=1; }; \
+	  exit $$status
+
+reset-report-cases: $(RESET_STAGE)/$(DESIGN).odb
+	@test -n "$(RESET_CASES)" || { echo "FAIL reset-report-cases: no case in tests/cases"; exit 1; }
+	@for case in $(RESET_CASES); do \
+	  dir=$(RESET_DIR)/cases/$$(basename $$case .tcl); rm -rf $$dir; mkdir -p $$dir; \
+	  expect=$$(sed -n 's/^# expect: //p' $$case); \
+	  test -n "$$expect" || { echo "FAIL $$case has no '# expect:' line"; exit 1; }; \
+	  if CASE=$$case STAGE_DIR=$$dir $(RESET_RUN) > $$dir/report.log 2>&1; then \
+	    echo "FAIL $$case: the report passed a damaged tree"; exit 1; fi; \
+	  match=$$(grep '^FAIL' $$dir/report.log | grep -m1 -E -- "$$expect") \
+	    || { echo "FAIL $$case: no FAIL line matches '$$expect', see $$dir/report.log"; exit 1; }; \
+	  echo "$$case: fails as it must: $$match"; \
+	done
+
+# ----------------------------------------------------------------------
 # Congestion map
 # ----------------------------------------------------------------------
 # Drawn from the global-route stage's DEF, guides and congestion report,
@@ -793,35 +860,54 @@ route: finish gds $(FINISHED)/$(DESIGN).png congestion-map
 	@cat $(FINISHED)/timing_summary.rpt
 
 # ----------------------------------------------------------------------
-# Metal change
+# Released layout and its abstract against release 1.3
 # ----------------------------------------------------------------------
-# The change on the lower metals of the base's finished database, which
-# is the released layout. The scan chains are the base's.
-METAL_DIR := $(RELEASED)
+.PHONY: release-layout handoff-compare handoff-compare-cases
 
-$(METAL_DIR)/inputs.md5: $(BASE_DIR)/base.ok FORCE
-	$(call stamp,$(BASE_FILE) flow/eco_metal.tcl flow/mode_timing.tcl flow/open.tcl flow/parasitics.tcl doc/spec.rst,$(LAYOUT_CMD),Design|Spares|Metal change|Global routing|Detailed routing)
+release-layout: $(RELEASED)/$(DESIGN).gds $(RELEASED)/$(DESIGN).png
+	@cat $(RELEASED)/timing_summary.rpt
 
-$(METAL_DIR)/$(DESIGN).odb: $(METAL_DIR)/inputs.md5
-	STAGE_IN=$(BASE_STAGE)/$(DESIGN).odb STAGE_DIR=$(METAL_DIR) SDC_FILE=$(SDC_FUNC) \
-	  $(PIN) $(LAYOUT_CMD) flow/eco_metal.tcl > $(METAL_DIR)/eco_metal.log 2>&1 || { tail -40 $(METAL_DIR)/eco_metal.log; exit 1; }
-	cp $(BASE_DIR)/src/$(BUILD)/8_scan_stitch/$(DESIGN)_scan_chains.txt $(METAL_DIR)/
+# Each built view against the one that release 1.3 committed. The
+# abstract, but for its pins' antenna figures, and the pin order must
+# equal those of 1.3, so that the chip takes the block in without a
+# change of its floorplan or grid. The other views are listed as equal or
+# changed.
+COMPARE_CASES  := $(sort $(wildcard tests/cases/handoff_compare_*.awk))
+HANDOFF_COMPARE = $(PYTHON_EXE) scripts/handoff_compare.py --release 1.3 --released $(PREVIOUS_DIR)/src/handoff \
+                  --abstract $(DESIGN).lef --kept $(DESIGN)_pin_order.txt \
+                  --listed lib/$(DESIGN)_slow.lib lib/$(DESIGN)_fast.lib $(DESIGN)_scan_chains.txt $(DESIGN)_spares.txt
 
-.PHONY: eco-metal release-layout
+handoff-compare: $(PREVIOUS_DIR)/release.ok
+	@$(HANDOFF_COMPARE) --built $(HANDOFF_DIR) > $(HANDOFF_DIR)/compare_1_3.txt; status=$$?; \
+	  cat $(HANDOFF_DIR)/compare_1_3.txt; exit $$status
 
-eco-metal: $(METAL_DIR)/$(DESIGN).odb
-
-release-layout: $(METAL_DIR)/$(DESIGN).gds $(METAL_DIR)/$(DESIGN).png
-	@cat $(METAL_DIR)/timing_summary.rpt
+# Each case damages a copy of the built abstract, and the comparison
+# must fail with the FAIL line that its "# expect:" line names
+handoff-compare-cases: $(PREVIOUS_DIR)/release.ok
+	@test -n "$(COMPARE_CASES)" || { echo "FAIL handoff-compare-cases: no case in tests/cases"; exit 1; }
+	@for case in $(COMPARE_CASES); do \
+	  dir=$(HANDOFF_WORK)/cases/$$(basename $$case .awk); rm -rf $$dir; mkdir -p $$dir; \
+	  expect=$$(sed -n 's/^# expect: //p' $$case); \
+	  test -n "$$expect" || { echo "FAIL $$case has no '# expect:' line"; exit 1; }; \
+	  cp -r $(HANDOFF_DIR)/lib $(HANDOFF_DIR)/$(DESIGN)_*.txt $$dir/ || exit 1; \
+	  awk -f $$case $(HANDOFF_DIR)/$(DESIGN).lef > $$dir/$(DESIGN).lef || exit 1; \
+	  cmp -s $$dir/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).lef && { echo "FAIL $$case changed nothing"; exit 1; }; \
+	  if $(HANDOFF_COMPARE) --built $$dir > $$dir/compare.log 2>&1; then \
+	    echo "FAIL $$case: the comparison passed a damaged abstract"; exit 1; fi; \
+	  match=$$(grep '^FAIL' $$dir/compare.log | grep -m1 -E -- "$$expect") \
+	    || { echo "FAIL $$case: no FAIL line matches '$$expect', see $$dir/compare.log"; exit 1; }; \
+	  echo "$$case: fails as it must: $$match"; \
+	done
 
 # ----------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------
-# The base built again from its commit and checked, the current RTL
-# synthesised, the metal change on the base, then the whole sign-off and
-# the project's own checks on the released layout. Sign-off takes a long
+# Releases 1.2 and 1.3 built again from their commits and checked, the
+# current RTL through the whole flow, then the whole sign-off and the
+# project's own checks on the released layout. Sign-off takes a long
 # time. The hand-off views are built ahead of the whole sign-off, which
-# compares the committed ones with them.
+# compares the committed ones with them, and its frozen check compares
+# the layout with release 1.3's.
 # The layout tool's results depend on its thread count, so the signed-off
 # layout and the committed views are built at SIGNOFF_THREADS, whatever
 # THREADS says, each run pinned to as many CPUs. The whole run records its
@@ -830,11 +916,13 @@ SIGNOFF_THREADS := 8
 
 signoff:
 	$(MAKE) clean-flow
-	rm -rf $(BASE_DIR)
-	$(MAKE) base base-cases synth release-layout THREADS=$(SIGNOFF_THREADS)
+	rm -rf $(BASE_DIR) $(PREVIOUS_DIR)
+	$(MAKE) base base-cases release-1.3 THREADS=$(SIGNOFF_THREADS)
+	$(MAKE) synth release-layout THREADS=$(SIGNOFF_THREADS)
 	status=0; $(MAKE) handoff-views THREADS=$(SIGNOFF_THREADS) || status=1; \
 	  $(call pin_for,$(SIGNOFF_THREADS)) $(SIGNOFF) run signoff/$(DESIGN).toml --record -j $(SIGNOFF_THREADS) || status=1; \
 	  $(MAKE) bench unit change-mutants gate-checks gate-cases THREADS=$(SIGNOFF_THREADS) || status=1; \
 	  $(MAKE) check-floorplan check-floorplan-cases FLOORPLAN=release THREADS=$(SIGNOFF_THREADS) || status=1; \
-	  $(MAKE) route-gate-cases ROUTE_CASE_STAGE=$(BASE_DIR)/src/$(BUILD)/11_cts THREADS=$(SIGNOFF_THREADS) || status=1; \
-	  $(MAKE) mask-diff-cases ir-report ir-report-cases handoff THREADS=$(SIGNOFF_THREADS) || status=1; exit $$status
+	  $(MAKE) route-gate-cases THREADS=$(SIGNOFF_THREADS) || status=1; \
+	  $(MAKE) ir-report ir-report-cases handoff handoff-compare handoff-compare-cases THREADS=$(SIGNOFF_THREADS) || status=1; \
+	  exit $$status

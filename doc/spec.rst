@@ -82,7 +82,14 @@ bits of ``ID`` from tie cells (section 15.5). A third change, for release
 handler which writes ``CTRL`` after a fatal drain stop, to save the log,
 and then waits for ``FLUSH_BUSY`` to fall, waits until a reset: a
 ``CTRL`` write while ``FATAL`` is not 0 now takes neither request
-(section 5.3). At freeze the
+(section 5.3). Release 2.0 changes the RTL, and is built on every
+layer, for these reasons. A ``CTRL`` request whose pulse met a rollback,
+its wait or its index sweep was lost, where section 5.3 lets a write be
+ignored only while a request is busy or ``FATAL`` is set (Pipewort-RLB
+design review, section 8). The cycles of a ``CTRL`` write around an AXI
+error response were not defined (section 7.4). ``ID`` gives the revision
+of 2.0 (section 15.5). The layout of 2.0 also has designed reset trees
+(section 9.4). At freeze the
 scan-inserted netlist holds 745,312 um2 of standard cells in 31,165
 instances beside 1,803,420 um2 of macros. The outline is set from these
 figures in section 12.1.
@@ -440,7 +447,7 @@ buffer and both halves are empty and every AXI write response has returned.
 The lead port is then released.
 
 When a comparison during the flush finds a mismatch, the request ends with
-``FLUSH_ROLLED_BACK`` set. The lead port is released once the index sweep
+``FLUSH_ROLLED_BACK`` set, on the edge that acts on the mismatch. The lead port is released once the index sweep
 and any older drain have finished, and ``FLUSH_BUSY`` falls at the same
 time. Software repeats the request.
 
@@ -453,7 +460,8 @@ lead port stops. The checker port keeps accepting until the last interval
 has been compared, and lookups are answered until the flush part completes. Both store ports and the
 lookup port are then held not ready through BIST and the index clear that
 follows it. A mismatch during the flush part ends the request as in
-section 5.1, and BIST does not start.
+section 5.1, and BIST does not start. ``BIST_BUSY`` then falls with
+``FLUSH_BUSY``, and ``BIST_DONE`` stays 0.
 
 BIST runs March C- at 120 MHz on all twelve macros through their BIST
 ports:
@@ -477,7 +485,34 @@ no index entry maps them.
 
 How ``CTRL`` writes are taken while a request is busy, and when the status
 fields of a request are cleared, is given in the interface specification,
-section 2. After a fatal drain stop (section 7.4) the halves never empty,
+section 2. A write that finds no request busy and ``FATAL`` at 0 is always
+taken, also while the store ports are held for a rollback.
+
+The request registers of the ``clk`` side (``u_regs.flush_request`` and
+``u_regs.bist_request``) pulse in the cycle after the ``clk`` side performs
+the write. A pulse that comes in the cycle in which a mismatch or a
+watchdog expiry is acted on (the cycle before ``core_rollback`` pulses),
+or later while the rollback waits and its index sweep runs (section 6.1),
+is held. The request is then taken as usual: ``FLUSH_BUSY``, and
+``BIST_BUSY`` for a BIST request, rise at once and the fields that a
+taken request clears are cleared at once. It starts in the first cycle in
+which the ports are no longer held for the sweep, as if it were written
+then, unless a further rollback is acted on in that cycle, which holds it
+again in the same way. As for a request written in a normal cycle, the
+lead port can still accept a store in the cycle in which the request
+starts, and the flush places it. The rollback is ordered ahead of the
+request, so its discard does not end the request with
+``FLUSH_ROLLED_BACK``, and the discarded stores, which the cores send
+again after their restart, are not part of the flush. A mismatch or a
+watchdog expiry after the request has started ends it as in section 5.1.
+A held request was decided on ``FATAL`` when its write was performed, so a
+fatal stop during the sweep does not cancel it: it starts after the sweep
+and stays busy until ``rst_n``, like any request taken before a stop. The
+index clear after ``rst_n`` holds no request, because the access waits at
+the APB side until the clear ends (section 9.1). Before release 2.0, a
+pulse that met a rollback or its sweep was lost.
+
+After a fatal drain stop (section 7.4) the halves never empty,
 so a flush or BIST request could not complete before ``rst_n``. A write to
 ``CTRL`` while ``FATAL`` is not 0 therefore takes neither request:
 ``FLUSH_BUSY``, ``BIST_BUSY`` and every other status field stay as they
@@ -505,10 +540,12 @@ it, and every store not yet drained is then lost (section 9.1).
 ------------
 
 When the signatures of an interval differ, the interval and every younger
-store are discarded. These are the other half if it is open, the staging
+store are discarded. These are the other half if it holds a younger interval, the staging
 buffer and the input registers. ``core_rollback`` pulses and ``ROLLBACKS``
-counts. The store and lookup ports are not ready until the index sweep
-ends. The sweep reads and rewrites one set a cycle, 512 cycles in all, and
+counts. The store and lookup ports are not ready from the cycle in which
+``core_rollback`` pulses until the index sweep ends. The rollback first
+waits at least eight cycles, and until no lookup or log access is in
+flight, so that the lookups already accepted finish. The sweep then reads and rewrites one set a cycle, 512 cycles in all, and
 invalidates every entry whose slot is in a discarded half. An interval that
 matched earlier and is draining keeps draining.
 
@@ -529,7 +566,7 @@ watchdog counter runs in either of these conditions:
 
 The counter restarts on every accepted checker store. It is cleared by a
 rollback and is held while the store ports are held not ready by an index
-clear, an index sweep or BIST. A refused checker store does not run it
+clear, a rollback's wait and sweep, or BIST. A refused checker store does not run it
 while the lead port is stopped by a flush, a BIST request or a sweep, but a
 store owed to the checker still does, so a diverged checker cannot stall a
 flush. An expiry is acted on only once every older interval has been
@@ -597,6 +634,19 @@ An SLVERR or DECERR response counts ``AXI_ERR`` and stops the drain with
 ``FATAL`` = 1 and is not written. ``FATAL`` keeps the cause of the first
 stop. Where both causes meet on one edge, the uncorrectable entry wins and
 ``FATAL`` = 1, so ``FATAL`` never reads 3. After a stop no further write is issued until ``rst_n``.
+
+The drain registers each write response on the edge that takes it
+(``m_axi_bvalid`` and ``m_axi_bready`` high), and an error response sets
+``FATAL`` on the next edge. An uncorrectable entry sets it on the edge
+that ends the cycle in which the drain reads it at the head of its
+buffer. The stop is the edge that sets ``FATAL``. A ``CTRL`` write that
+the ``clk`` side performs in the cycle ending on the edge that takes an
+error response, or in the cycle after it, is performed before the stop
+and takes its request (section 5.3). A write performed in any later cycle
+is performed after the stop and takes none. The drain decides to issue a
+write in the cycle before ``m_axi_awvalid`` rises, so a write whose
+``m_axi_awvalid`` rises on the stop edge itself was issued before the
+stop. It completes, and its response is taken, as usual.
 ``m_axi_bready`` stays high, and the responses of writes already issued are
 taken as usual. The index word of the failing entry stays valid, so
 lookups still find it.
@@ -702,6 +752,73 @@ apb_*         presetn is asserted (apb_pready is low). An access that needs the 
 In the test modes ``test_mode`` bypasses both reset synchronizers, so the
 resets are driven straight from their ports.
 
+9.4 Reset distribution
+----------------------
+
+Each reset reaches its registers through a buffer tree that the flow
+builds by script (``flow/reset_tree.tcl``, sourced by the legal placement
+stage ahead of design repair). The root of a tree is the output of its
+synchronizer's test bypass (``u_reset_sync`` for ``rst_n``,
+``u_apb.u_reset_sync`` for ``presetn``): the one cell that reads both the
+reset port and a register of the synchronizer. Its loads are every input
+that the root reaches through buffers; on this design they are all
+asynchronous reset pins of registers. The buffers that synthesis left on
+these nets are removed, and the loads are split by place, level by level,
+into at most 8 clusters (the library's fanout limit), as evenly as the
+tree's height allows, each cut across the longer side of its cluster. A
+buffer stands at the centroid of each cluster's loads, moved out of any
+macro halo or the keep-out, and the top buffer stands at the root. Leaves
+are ``sg13g2_buf_4``, the level above ``sg13g2_buf_8`` and every higher
+level ``sg13g2_buf_16``. A branch longer than 800 um (Manhattan) gets
+``sg13g2_buf_16`` repeaters along it. The tree's cells and nets, and the
+root net, are marked dont_touch, so that no later repair resizes,
+rebuffers or removes them. The sizes are the "Reset tree" settings of
+``flow/settings.tcl``.
+
+The depth follows from the fanout and the die's span. A tree of fanout 8
+over N loads needs ceil(log8 N) levels. On top of these, a path from the
+root gets at most one repeater for each full 800 um of its length. A
+buffer of 16 drives 800 um of wire (0.2 pF at the slow corner) in about
+0.3 ns; delay per length is nearly flat from 600 to 1,000 um, so the span
+sits in the middle. The farthest load of ``rst_n``, a read register in the
+channel of bank 2, lies about 2,190 um from the root at the north edge,
+and the farthest of ``presetn`` about 280 um. The depth is therefore at
+most 6 and 2 buffers, against a limit of 12. In the finished layout no
+branch exceeds 800 um, so neither tree has a repeater.
+
+=========  =====  ================  ================  ===========  ===========  =======================================
+Reset      Loads  Levels, ceil      Farthest load     Repeaters    Depth        Buffers (finished layout)
+                  (log8 N)          from the root     at most      at most,
+                                                                   as built
+=========  =====  ================  ================  ===========  ===========  =======================================
+rst_n      726    4                 about 2,190 um    2            6, 4         111: 1 + 2 buf_16, 12 buf_8, 96 buf_4
+presetn    36     2                 about 280 um      0            2, 2         6: 1 buf_8, 5 buf_4
+=========  =====  ================  ================  ===========  ===========  =======================================
+
+``make reset-report`` reads the finished stage with the flow's extraction
+at the slow and fast corners, in shift mode, where each reset comes from
+its port at time zero. It prints each tree's loads, depth and insertion
+delay (late arrival of the release at the loads, less that at the root),
+and fails when a tree is deeper than 12 buffers, when a load is reached
+through a cell that is not the tree's own, or when the load count differs
+from that of the tree's build; ``make reset-report-cases`` runs its bad
+cases. On the finished layout of the full flow at 4 threads it gives the
+figures below (ns).
+
+=========  ======  ===============  ======  ===============  ======
+Reset      Depth   Slow corner      Spread  Fast corner      Spread
+=========  ======  ===============  ======  ===============  ======
+rst_n      4       1.283 to 1.776   0.493   0.627 to 0.888   0.261
+presetn    2       0.376 to 0.387   0.011   0.153 to 0.159   0.007
+=========  ======  ===============  ======  ===============  ======
+
+The tree that repair built before this one ran ``rst_n`` through up to
+17 buffers, with insertion delays of 0.203 to 4.907 ns at the slow
+corner, on the same flow at 4 threads. Sign-off's worst
+recovery slack at the slow corner rose from +2.611 to +5.577 ns in shift
+and from +2.137 to +5.220 ns in func and mbist; the worst removal slack is
++0.343 ns at the fast corner (+0.286 before).
+
 10 Clocks and test
 ==================
 
@@ -763,6 +880,16 @@ all, shift  both   50.0    10.0   10.0    39.75, 39.75
 
 Setup is judged at the slow corner (1.08 V, 125 C) with 5% OCV and 250 ps
 uncertainty. Hold is judged at the slow and fast corners with 50 ps.
+
+The reset ports ``rst_n`` and ``presetn`` have no budget. They arrive at
+time zero of no clock, and every path from them to a reset pin is bound
+to one ``clk`` period (8.333 ns), counted without clock latency, in every
+mode. In the test modes, where ``test_mode`` bypasses the synchronizers,
+this bound is what the recovery slack of the shift mode measures. Removal
+is not timed from the ports, since they are asserted and released
+asynchronously. In the func and mbist modes, recovery and removal are
+timed from the synchronizers' second stages through the trees of section
+9.4.
 
 11.2 Macro paths
 ----------------
@@ -1025,20 +1152,28 @@ Run                   What it exercises
 +test=random +seed=2  As above with a second seed
 +test=random +seed=3  As above with a third seed
 +test=rollback        Mismatches, rollbacks with lookups in flight, mismatches during a
-                      flush, the watchdog, an early end by a full half after a rollback
+                      flush, the watchdog, an early end by a full half after a rollback,
+                      a flush request pulsed from two cycles before a mismatch or a
+                      watchdog expiry is acted on to two cycles after its sweep, with
+                      the older drain held and the lead store taken as a held request
+                      starts drained before ``FLUSH_BUSY`` falls, and a mismatch in the
+                      flush part of a BIST request, whose busy bits fall together
 +test=rollback_race   Mismatches found in the cycle after the drain frees the other half
 +test=reset_clk       rst_n alone in mid-traffic, and an access on every port in the first
                       cycle after it
 +test=reset_apb       presetn alone in mid-traffic, and an APB access in the first cycle
                       after it
-+test=bist            BIST requests with an interval open and stores pending, and the BIST
-                      result fields
++test=bist            BIST requests with an interval open and stores pending, the BIST
+                      result fields, a BIST request pulsed around a rollback and its
+                      sweep with the held start checked as in +test=rollback, and a
+                      flush or BIST request written during the index clear
 +test=watchdog_hold   A checker that runs ahead of the halted lead during a BIST request
 +test=ecc             Injected single-bit and double-bit errors, poison, AXI error
                       responses, and CTRL writes after a fatal stop: refused after
                       SLVERR, DECERR and an uncorrectable entry for each request kind,
-                      swept across the stop, with a flush busy at the stop, and rst_n
-                      after the stop with an access on the first cycle after it
+                      swept across the stop, with a flush busy at the stop, a flush or
+                      BIST request held over a sweep in which SLVERR stops the drain,
+                      and rst_n after the stop with an access on the first cycle after it
 +test=workload        Sustained traffic at the rated rates, which prints the figures and is
                       the power virus
 ====================  ======================================================================
@@ -1060,7 +1195,16 @@ lookup_latency_max  7      Largest number of cycles from the accepting edge to t
 The failing cases of the design review and the run that covers each are
 kept in Pipewort-RLB design review. The register unit bench checks the
 cycle at which a ``CTRL`` write meets ``FATAL`` at the request registers,
-which the testbench sees only through the synchronizer. The final netlist
+which the testbench sees only through the synchronizer. The drain stop
+unit bench (``tb_drain_stop``) drives ``FATAL`` from the drain itself and
+checks the cycles of section 7.4 around an error response, and both
+causes of a stop on one edge. In the RTL runs the testbench reads the
+request registers, the busy bits of ``STATUS`` and the index sweep
+through a bound probe, places each
+request pulse on its cycle and checks the outcome that section 5.3 gives
+for it. Without the probe, as at gate level, it accepts either outcome of
+a request whose pulse may come before or after the acted-on cycle, and
+still fails a request that is lost. The final netlist
 runs four gate-level checks: scan shift through every chain, the control
 outputs after reset, memory BIST with the revision of section 15.5, and
 ``CTRL`` writes of each request kind after a fatal stop by an AXI error
@@ -1226,9 +1370,15 @@ leaf net.
 15.5 Revision cells
 -------------------
 
-``ID`` reads 0x524C_4202: bits 31:8 are the block code 0x524C42 and bits
-7:0 the revision, 0x02 since release 1.3 (0x01 in release 1.2, section
-15.6). Each revision bit comes from its own pair of a
+``ID`` reads 0x524C_4210: bits 31:8 are the block code 0x524C42 and bits
+7:0 the revision. From release 2.0 on, bits 7:4 count full-layer
+revisions and bits 3:0 the metal-only changes made on the current
+full-layer revision. A metal-only change raises bits 3:0 by one. A
+full-layer revision raises bits 7:4 by one and sets bits 3:0 to 0.
+Releases 1.2 and 1.3 were numbered by the earlier count, which raised
+the revision by one for each release from 0x01, so they read 0x01 and
+0x02 (section 15.6). Release 2.0, the first full-layer revision after
+them, reads 0x10. Each revision bit comes from its own pair of a
 tie-high and a tie-low cell, instantiated in the RTL by the wrapper
 ``rlb_revision`` inside ``rlb_apb`` (instance ``u_apb.u_revision``,
 parameter ``VALUE``), and kept by synthesis and by the flow. The bit's
@@ -1250,9 +1400,12 @@ layout stay equal.
 15.6 Changes after tape-out
 ---------------------------
 
-Each change after tape-out is made on the base layers of the release
-before it, with the spare cells and the revision cells of this section,
-and raises the revision of ``ID`` by one.
+Each metal-only change after tape-out is made on the base layers of the
+release before it, with the spare cells and the revision cells of this
+section, and raises bits 3:0 of the revision by one. A full-layer
+revision is built from its RTL through the whole flow and keeps the
+abstract of the release before it (pins, pin order, outline and supply
+taps), so that the chip's floorplan and grid stay as they are.
 
 =======  ========  ======================================================  ==========
 Release  Revision  Change                                                  Base
@@ -1260,6 +1413,12 @@ Release  Revision  Change                                                  Base
 1.2      0x01      None: the release taped out with the provision          (own)
 1.3      0x02      A ``CTRL`` write while ``FATAL`` is not 0 takes          1.2
                    neither request (section 5.3)
+2.0      0x10      A full-layer revision. A request whose pulse meets a     Abstract
+                   rollback, its wait or its sweep is taken (section        of 1.3
+                   5.3). The cycles around an AXI error response and
+                   both causes of a stop on one edge are defined in
+                   section 7.4. The reset trees are designed (section
+                   9.4)
 =======  ========  ======================================================  ==========
 
 The change of release 1.3 gates the two request registers of the

@@ -321,6 +321,25 @@ set max_fanout         8
 set setup_margin       0.05
 
 # ----------------------------------------------------------------------
+# Reset tree
+# ----------------------------------------------------------------------
+# Each reset port's tree starts at the test bypass of its synchronizer,
+# the instances of specification section 9, in the order of reset_ports.
+# The loads are cut by place into clusters of at most reset_tree_fanout,
+# the library's fanout limit, with a buffer at the centroid of each:
+# reset_tree_cells from the leaves up, the last for every higher level
+# and the top buffer at the root. A branch longer than
+# reset_repeater_span um gets repeaters, and no load may lie more than
+# reset_tree_depth buffers from its root (specification, section 9.4).
+set reset_synchronizers {u_reset_sync u_apb.u_reset_sync}
+set reset_tree_fanout  8
+set reset_tree_cells   {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set reset_repeater_cell sg13g2_buf_16
+set reset_repeater_span 800
+set reset_tree_depth   12
+set reset_tree_prefix  reset_tree_
+
+# ----------------------------------------------------------------------
 # Spares
 # ----------------------------------------------------------------------
 # One spare group in each cell of a lattice of spare_columns by spare_rows
@@ -354,19 +373,6 @@ if {![regexp {``ID`` reads 0x524C_42([0-9A-F]{2})} [read $spec_file] -> revision
 }
 close $spec_file
 set revision_value     [expr {"0x$revision_text"}]
-
-# ----------------------------------------------------------------------
-# Metal change
-# ----------------------------------------------------------------------
-# The change of release 1.3 on the base layers of release 1.2. The data
-# input of each request register, found by its output net, is gated with
-# FATAL equal to 0 by a NOR2, a NAND2 and an inverter of the complete
-# spare group nearest the registers. The revision cells are set to
-# revision_value. A change may alter only the masks of change_layers.
-set change_layers      {Metal1 Metal2 Metal3 Metal4 Metal5 Via1 Via2 Via3 Via4}
-set change_registers   {u_regs.flush_request u_regs.bist_request}
-set change_fatal_nets  {u_drain.fatal[0] u_drain.fatal[1]}
-set change_net_prefix  change_
 
 # ----------------------------------------------------------------------
 # Clock tree

@@ -1,9 +1,9 @@
 .. ======================================================================
-.. r19_index_gap.rst   Index gap widened, routes without overflow
+.. r20_index_gap.rst   Index gap widened, routes without overflow
 .. ======================================================================
 
 =====================================
-R32 and R33: the gap of the index row
+R33 and R34: the gap of the index row
 =====================================
 
 1 Cause
@@ -12,7 +12,7 @@ R32 and R33: the gap of the index row
 The full flow of the 1.3 RTL first stopped at the global-route gate with
 one track over in the gap between the index columns (run R31), and it
 routed at seed 1 only after the gap's density cap was lowered from 40% to
-35%. R32 is that flow, unchanged, at placement seeds 1 to 5
+35%. R33 is that flow, unchanged, at placement seeds 1 to 5
 (``make global_route PLACE_SEED=N``). Seed 5 stopped at the gate, on the
 gap's west edge, beside the corner of the upper west way:
 
@@ -29,7 +29,7 @@ at the upper ways' pin edge.
 
 The macros block Metal1 to Metal4, so the gap is the only north-south
 path across the middle of the index row, which is about 1.45 mm wide. The guides of
-R32 were counted in every gcell row of the gap on Metal2 and Metal4.
+R33 were counted in every gcell row of the gap on Metal2 and Metal4.
 Through the upper gap run the nets between the channel's tag compare and
 the index, register file and BIST logic north of the row (all 233 named
 register file cells stand there). Through the lower gap run the nets
@@ -70,7 +70,7 @@ shifts the planned index row by one gcell and fails the macro item:
 
    tests/cases/check_floorplan_plan_shifted.tcl: fails as it must: FAIL macros: 4 found
 
-The base's settings, read the same way on the placed design of R33, fail
+The base's settings, read the same way on the placed design of R34, fail
 it on exactly the four index macros (``at 596.11 1385.0, not 610.51
 1385``).
 
@@ -86,7 +86,7 @@ both after repair.
 Settings                                        Overflow, seeds   Setup ns, seeds 1 to 5   Hold ns, seeds 1 to 5
                                                 1 to 5
 ==============================================  ================  =======================  ======================
-Gap 72 um, cap 35% (R32)                        0, 0, 0, 0, 1     +0.811, +0.403, +0.631,  +0.063, +0.082, +0.050,
+Gap 72 um, cap 35% (R33)                        0, 0, 0, 0, 1     +0.811, +0.403, +0.631,  +0.063, +0.082, +0.050,
                                                                   +0.665, +0.275           +0.063, +0.094
 Probe: gap 100.8 um, cap 40%                    0, 0, 2, 0, 0     +0.647, +0.715, +0.191,  +0.066, +0.055, +0.086,
                                                                   +0.704, +0.439           +0.067, +0.070
@@ -94,7 +94,7 @@ Probe: gap 115.2 um, cap 40%                    0, 0, 0, 0, 0     +0.382, +0.732
                                                                   +0.607, +0.242           +0.088, +0.085
 Probe: gap 72 um, no cells in it                stopped at the    n/a                      n/a
                                                 legalizer
-Gap 100.8 um, cap 35% (R33)                     0, 0, 0, 0, 0     +0.648, +0.757, +0.474,  +0.060, +0.075, +0.067,
+Gap 100.8 um, cap 35% (R34)                     0, 0, 0, 0, 0     +0.648, +0.757, +0.474,  +0.060, +0.075, +0.067,
                                                                   +0.516, +0.544           +0.074, +0.085
 ==============================================  ================  =======================  ======================
 
@@ -113,7 +113,7 @@ wires on Metal2 and Metal4 across the gap's busiest gcell row
 (y 1706.4 um) from the guides.
 
 ====  =============  =============  ==================  =====================
-Seed  Overflow, R32  Overflow, R33  Wires, R32 (72 um)  Wires, R33 (100.8 um)
+Seed  Overflow, R33  Overflow, R34  Wires, R33 (72 um)  Wires, R34 (100.8 um)
 ====  =============  =============  ==================  =====================
 1     0              0              205                 233
 2     0              0              167                 267
@@ -130,21 +130,21 @@ from +0.050 ns to +0.060 ns. At seed 1 alone setup fell from +0.811 ns to
 seed 1 lie in the log banks on both floorplans (bank 1's captured data
 and address), and their slack moves by up to 0.5 ns from seed to seed.
 
-Seeds 6 to 8 of R33, run once beyond the five, also routed without
+Seeds 6 to 8 of R34, run once beyond the five, also routed without
 overflow, with setup slacks of +0.694, +0.640 and +0.675 ns and hold
 slacks of +0.060, +0.043 and +0.049 ns. They were not run on the gap of
 72 um.
 
 The congestion maps of seed 5 before and after are
-``r19_congestion_72um_s5.png``, with the overflowing edge as a yellow
+``r20_congestion_72um_s5.png``, with the overflowing edge as a yellow
 square at the gap's upper west corner, and
-``r19_congestion_100um_s5.png``. The gcells at 85% or more of their
+``r20_congestion_100um_s5.png``. The gcells at 85% or more of their
 tracks numbered 31 and 20.
 
 5 Seed 1 to GDS
 ===============
 
-``make route`` took seed 1 of R33 through detailed routing, the timing
+``make route`` took seed 1 of R34 through detailed routing, the timing
 ECO on sign-off's parasitics and the finish stage in 6 minutes. The
 router's check and the antenna check were clean after the first route and
 after the ECO, and the finish stage's timing was as below, against R31's
@@ -167,12 +167,12 @@ bad cases failing (52 complete spare groups, largest distance to a group
 
 - The released layout and ``make signoff`` were not run. The floorplan
   check with ``FLOORPLAN=release`` was shown with the base's settings on
-  the placed design of R33 only, since the base was not rebuilt.
+  the placed design of R34 only, since the base was not rebuilt.
 - The ECO stage's incremental route of seed 1 left one gcell edge a track
   over its adjusted capacity, with free tracks, and the stage does not
   gate on it. Its detailed route was clean.
-- At seeds 1 and 4 of R33 the corridors beside the log columns held 96
+- At seeds 1 and 4 of R34 the corridors beside the log columns held 96
   and 77 gcells at 85% or more of their tracks, against 3 to 5 at the
-  other seeds and in R32, without overflow. The probes showed the same
+  other seeds and in R33, without overflow. The probes showed the same
   spread at other caps and gap widths.
 - Seeds 2 to 5 were not taken past global route.

@@ -53,7 +53,7 @@ How to rebuild each release:
 | 1.3 | `make release-layout` (or `make signoff`) | The base, then the metal change `flow/eco_metal.tcl` on its finished database, in `build/rlb/16_eco_metal` |
 
 `make place` and `make route` still build a full layout from the RTL of
-1.3 (runs R31 and R33); that layout is not a release.
+1.3 (runs R31 and R34); that layout is not a release.
 
 Closed: the full-size RTL with its testbench, reference model and protocol
 models; the three modes' constraints; the outline at RTL freeze; the flow
@@ -103,7 +103,7 @@ Also to note:
   release 1.2 had left one too. The gap was full where it opens into the
   index channel, and it is now 14 gcells (100.8 um) wide instead of 72 um.
   The full flow's global routes have no overflow at placement seeds 1 to
-  5 (run R33, `runs/r19_index_gap.rst`). The released layout keeps the
+  5 (runs R33 and R34, `runs/r20_index_gap.rst`). The released layout keeps the
   floorplan of release 1.2, so the wider gap comes with the next full
   layout.
 - The spare flops are on no scan chain, the revision pairs have no Metal2
@@ -159,14 +159,16 @@ minutes on 15 CPUs, with an empty HOME, in a fresh clone of commit
 | `make signoff` | From a clean build: the base of release 1.2 rebuilt and checked with its bad cases, synthesis of the current RTL, the metal change and its GDS at 8 threads on 8 CPUs, the hand-off views with the mask list, the whole sign-off with `--record`, the testbench and unit benches, the mutants of the change, the gate-level checks, the floorplan check of the released layout, the global-route gate's bad case on the base, the mask list's bad case, the virus IR report and the hand-off checks |
 | `make base`, `make base-cases` | Release 1.2 rebuilt from commit a3a5fe4 in `build/base` and checked against `flow/base_layers.txt`, and the digest's bad cases |
 | `make eco-metal`, `make release-layout` | The metal change of release 1.3 on the base's finished database, and its GDS and picture |
-| `make change-mutants` | Every testbench run on each sed mutant of the change in `tests/cases`; one run at least must fail |
+| `make change-mutants` | Every testbench run on each sed mutant of the changes of releases 1.3 and 2.0 in `tests/cases`; one run at least must fail |
 | `make mask-diff-cases` | The mask list on a copy of the released GDS with one cell moved, which must list a base layer |
 | `make bench`, `make unit` | The testbench runs and the unit testbenches in the simulator |
+| `make unit-cases` | The drain stop unit testbench on each sed mutant of the drain in `tests/cases`, on which it must fail |
 | `make place`, `make route` | Synthesis through detailed placement (the spare stage included), or through GDS (the ECO stage included); `PLACE_SEED=N` places with another seed than that of the settings |
 | `make gate-checks`, `make gate-cases` | Scan shift through every chain, no unknown control output after reset, memory BIST with the specification's `ID`, and `CTRL` requests refused after a fatal stop, on the latest netlist, and their bad cases |
 | `make check-floorplan`, `make check-floorplan-cases` | The floorplan check of the placed design with its bad cases; with `FLOORPLAN=release`, of the released layout with the base's outline |
 | `make ir-report`, `make ir-report-cases` | The virus IR report at three corners with its traffic table, maps, hot spots and tap currents, and its bad cases |
 | `make handoff`, `make handoff-update` | The hand-off views of the released layout in `build/rlb/handoff`, the spare list and the mask list among them, with the IR report, the read-back of every view, the abstract placement check and the timing model check with their bad cases; the update copies the small views into `handoff/` |
+| `make reset-report`, `make reset-report-cases` | Depth, insertion delay and loads of the two reset trees on the finished stage at the slow and fast corners (specification, section 9.4), failing on a tree deeper than 12 buffers or a load reached past it, and its bad cases |
 | `make route-gate-cases` | The global-route stage on a bad case with most corridor tracks taken away, which must stop on overflow |
 | `make congestion-map`, `make density-map` | The global routes' track use with any overflow, drawn over the floorplan, and a stage's cell density in a box (`DENSITY_BOX`) |
 | `make spare-map` | The spare groups and revision cells of the released layout, drawn over the floorplan and the spare lattice |
