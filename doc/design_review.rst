@@ -620,7 +620,7 @@ RV-1   A flush pulsed in a sweep while an SLVERR     high      Section 5.3 now s
 
 RV-2   The shift recovery figures can't come from    high      The reset ports have no budget: they are  slack of the release run
        a 50 ns clock with a 10 ns input budget.                bound to one ``clk`` period from the      (recovery per mode and corner,
-                                                               port in every mode, which the shift       runs/r20_release_2_0.rst)
+                                                               port in every mode, which the shift       runs/r21_release_2_0.rst)
                                                                recovery measures. Section 11.1 now
                                                                gives this bound.
 

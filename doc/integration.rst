@@ -396,8 +396,8 @@ clock power (0.84 mW in sign-off's power of run S9, 12.86 mW against
 10.2 Revision bits
 ------------------
 
-``ID`` bits 7:0 give the revision, 0x01 in release 1.2 and 0x02 in
-release 1.3 (section 11). Each bit's net
+``ID`` bits 7:0 give the revision, 0x01 in release 1.2, 0x02 in
+release 1.3 (section 11) and 0x10 in release 2.0 (section 12). Each bit's net
 is joined to one cell of a tie-high and tie-low pair that abuts in one
 row near the APB registers, and the other cell's output is open. A bit is
 set by moving the end of its net from one cell's output pin to the
@@ -510,7 +510,8 @@ are within 5 ps of release 1.2's (run record ``r18_metal_change.rst``).
 ----------
 
 Only the masks below differ from release 1.2, as the per-layer comparison
-of the two GDS files in ``handoff/rlb_mask_changes.txt`` gives. Every
+of the two GDS files in ``handoff/rlb_mask_changes.txt`` of commit
+27dec4e gives. Every
 other mask of release 1.2 is used as it is, Metal1 included.
 
 =====================  ==========================================
