@@ -921,8 +921,8 @@ signoff:
 	$(MAKE) synth release-layout THREADS=$(SIGNOFF_THREADS)
 	status=0; $(MAKE) handoff-views THREADS=$(SIGNOFF_THREADS) || status=1; \
 	  $(call pin_for,$(SIGNOFF_THREADS)) $(SIGNOFF) run signoff/$(DESIGN).toml --record -j $(SIGNOFF_THREADS) || status=1; \
-	  $(MAKE) bench unit change-mutants gate-checks gate-cases THREADS=$(SIGNOFF_THREADS) || status=1; \
+	  $(MAKE) bench unit unit-cases change-mutants gate-checks gate-cases THREADS=$(SIGNOFF_THREADS) || status=1; \
 	  $(MAKE) check-floorplan check-floorplan-cases FLOORPLAN=release THREADS=$(SIGNOFF_THREADS) || status=1; \
-	  $(MAKE) route-gate-cases THREADS=$(SIGNOFF_THREADS) || status=1; \
+	  $(MAKE) route-gate-cases reset-report reset-report-cases THREADS=$(SIGNOFF_THREADS) || status=1; \
 	  $(MAKE) ir-report ir-report-cases handoff handoff-compare handoff-compare-cases THREADS=$(SIGNOFF_THREADS) || status=1; \
 	  exit $$status

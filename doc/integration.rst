@@ -532,3 +532,66 @@ those of the patched layout. The spare list marks the six taken cells
 and gives their connections. The block hands off no scan patterns, and
 patterns made on the 1.2 netlist no longer fit the ``CTRL`` capture paths
 and bits 1:0 of ``ID``, so they must be made again on the 1.3 netlist.
+
+12 Release 2.0
+==============
+
+12.1 Changes
+------------
+
+Release 2.0 is a full-layer revision, built from its RTL through the
+whole flow. It changes two rules of the registers and the layout's reset
+distribution:
+
+* A ``CTRL`` flush or BIST request whose ``clk``-side pulse meets a
+  rollback, its wait or its index sweep is taken at once and starts when
+  the sweep ends, where release 1.3 lost it without a trace
+  (specification, section 5.3). Software that writes ``CTRL`` right after
+  a mismatch or a watchdog expiry now sees ``FLUSH_BUSY`` high and the
+  flush completed, and need not repeat the write.
+* The cycles of a ``CTRL`` write around an AXI error response are defined
+  (specification, section 7.4), and the uncorrectable entry wins when
+  both causes of a stop meet on one edge. Release 1.3 behaved the same.
+* ``ID`` reads 0x524C_4210. Bits 7:4 count full-layer revisions and bits
+  3:0 metal-only changes (specification, section 15.5).
+* Both resets reach their registers through buffer trees built by
+  script, at most 4 buffers deep (specification, section 9.4), where the
+  general repair of release 1.3 built chains of up to 22 buffers.
+* The gap between the index columns is 100.8 um wide instead of 72 um,
+  so that global routing has room at every placement seed
+  (specification, section 12.3). The macros are inside the block, so the
+  chip sees no change.
+
+12.2 What the chip keeps
+------------------------
+
+The abstract of release 2.0 is that of release 1.3. The outline, every
+pin shape and its layer, the pin order, the ten supply taps and the
+obstructions are unchanged, which sign-off's frozen check confirms against
+the finished layout of 1.3, rebuilt from its commit by ``make
+release-1.3``. ``make handoff-compare`` compares each committed view with
+that of 1.3. The LEF differs only in the pins' antenna figures, which
+follow the gates and wires behind each pin in the new netlist. The chip's
+floorplan, its TopMetal2 grid and its routing to the block's pins stay
+as they are.
+
+12.3 What the chip redoes
+-------------------------
+
+Every mask is new. The chip takes the new GDS, and redoes the following
+with the views of release 2.0:
+
+==================  ==========================================================
+View                Why
+==================  ==========================================================
+Timing models       New netlist and routes: the port arcs and their figures
+                    change (``rlb_slow.lib``, ``rlb_fast.lib``)
+Netlist and SPEF    New synthesis, reset trees and layout
+Scan chains         Stitched again by location: the order and lengths differ
+Scan patterns       The block hands off none. Those of 1.2 and 1.3 fit neither
+                    the new netlist nor bits 7:0 of ``ID``
+Spare list          Placed again: the 52 groups are complete, at new places
+Antenna figures     In the LEF, for the chip's own antenna check
+==================  ==========================================================
+
+Software that reads ``ID`` to tell releases apart must accept 0x10.
