@@ -791,7 +791,7 @@ Reset      Loads  Levels, ceil      Farthest load     Repeaters    Depth        
                   (log8 N)          from the root     at most      at most,
                                                                    as built
 =========  =====  ================  ================  ===========  ===========  =======================================
-rst_n      726    4                 about 2,190 um    2            6, 4         111: 1 + 2 buf_16, 12 buf_8, 96 buf_4
+rst_n      728    4                 about 2,190 um    2            6, 4         111: 1 + 2 buf_16, 12 buf_8, 96 buf_4
 presetn    36     2                 about 280 um      0            2, 2         6: 1 buf_8, 5 buf_4
 =========  =====  ================  ================  ===========  ===========  =======================================
 
@@ -802,14 +802,13 @@ delay (late arrival of the release at the loads, less that at the root),
 and fails when a tree is deeper than 12 buffers, when a load is reached
 through a cell that is not the tree's own, or when the load count differs
 from that of the tree's build; ``make reset-report-cases`` runs its bad
-cases. On the finished layout of the full flow at 4 threads it gives the
-figures below (ns).
+cases. On the released layout of 2.0 it gives the figures below (ns).
 
 =========  ======  ===============  ======  ===============  ======
 Reset      Depth   Slow corner      Spread  Fast corner      Spread
 =========  ======  ===============  ======  ===============  ======
-rst_n      4       1.283 to 1.776   0.493   0.627 to 0.888   0.261
-presetn    2       0.376 to 0.387   0.011   0.153 to 0.159   0.007
+rst_n      4       1.113 to 1.750   0.637   0.518 to 0.821   0.303
+presetn    2       0.360 to 0.374   0.014   0.148 to 0.156   0.008
 =========  ======  ===============  ======  ===============  ======
 
 The tree that repair built before this one ran ``rst_n`` through up to
