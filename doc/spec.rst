@@ -811,12 +811,14 @@ rst_n      4       1.113 to 1.750   0.637   0.518 to 0.821   0.303
 presetn    2       0.360 to 0.374   0.014   0.148 to 0.156   0.008
 =========  ======  ===============  ======  ===============  ======
 
-The tree that repair built before this one ran ``rst_n`` through up to
-17 buffers, with insertion delays of 0.203 to 4.907 ns at the slow
-corner, on the same flow at 4 threads. Sign-off's worst
-recovery slack at the slow corner rose from +2.611 to +5.577 ns in shift
-and from +2.137 to +5.220 ns in func and mbist; the worst removal slack is
-+0.343 ns at the fast corner (+0.286 before).
+The chain that repair built before the trees ran ``rst_n`` through up
+to 22 buffers in release 1.2 (run S10) and 17 in the full flow of the
+same RTL without the trees (run R31), with insertion delays of 0.203 to
+4.907 ns at the slow corner. On the released layout of 2.0 sign-off's
+worst recovery slack at the slow corner is +5.771 ns in shift, against
++2.167 ns in release 1.3 and the +2.89 ns of run S8, and +5.143 ns in
+func and mbist. The worst removal slack is +0.400 ns, at the fast corner
+on the ``presetn`` tree.
 
 10 Clocks and test
 ==================
