@@ -141,6 +141,11 @@ R34  Index gap 100.8 um, seeds  12_global_route  +0.474  0        +0.060   0    
      1 to 5                                      to               to                          2,728,822 (50%)
                                                  +0.757           +0.085
 R34  Seed 1 of R34 to GDS       15_finish        +0.738  0        +0.080   0          0       2,695,054 (50%)
+R35  Full flow of the 2.0 RTL,  12_global_route  +0.246  0        +0.047   0          n/a     2,685,891 to
+     seeds 1 to 5                                to               to                          2,711,300 (50%
+                                                 +0.850           +0.084                      to 51%)
+R35  Seed 1 of R35 to GDS,      15_finish        +0.639  0        +0.067   0          0       2,687,735 (50%)
+     ECO margin 0.70 ns
 ===  =========================  ===============  ======  =======  =======  =========  ======  ================
 
 S1 and S2 give sign-off's own figures (slow and fast corners, its
@@ -166,7 +171,10 @@ figures are the flow's own, and is not a release. R32 is that flow with
 the reset trees built by script, at 4 threads, whose figures are the
 flow's own too. R33 and R34 are the flow of R31 at placement seeds 1 to
 5, before and after the index gap was widened, with each range spanning
-the five seeds and the area taken at global routing.
+the five seeds and the area taken at global routing. R35 is the flow of
+the 2.0 RTL with the reset trees, the wider gap and the ECO's setup
+margin of 0.70 ns, at 8 threads, the same way, and its seed 1 is the
+layout that run S14 rebuilt and signed off (``r21_release_2_0.rst``).
 
 2 Records
 =========
@@ -211,4 +219,6 @@ Record                          Subject
 ``r20_index_gap.rst``           The gap between the index columns widened for
                                 routes without overflow at seeds 1 to 5 (R33,
                                 R34)
+``r21_release_2_0.rst``         Release 2.0: the full flow of its RTL at seeds 1
+                                to 5 (R35) and its release run (S14)
 ==============================  ==================================================
