@@ -1,11 +1,13 @@
 # ----------------------------------------------------------------------
-# check_floorplan_revision_base.tcl   Revision cells left at 0x01
+# check_floorplan_revision_base.tcl   Revision cells left at 0x02
 # ----------------------------------------------------------------------
-# expect: ^FAIL revision_cells: 1 found \(revision 0x01\)
+# expect: ^FAIL revision_cells: 1 found \(revision 0x02\)
 # part: placed
 
-# Bits 0 and 1 wired as in release 1.2, whatever they are now
-foreach bit {0 1} level {1 0} {
+# Every bit wired as in release 1.3, whatever it is now
+set base_revision 0x02
+for {set bit 0} {$bit < 8} {incr bit} {
+  set level [expr {($base_revision >> $bit) & 1}]
   foreach inst [$block getInsts] {
     if {[string match "*u_revision.bit_*${bit}*rev_lo" [$inst getName]]} {
       set low [$inst findITerm L_LO]
