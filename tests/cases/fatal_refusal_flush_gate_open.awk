@@ -3,15 +3,36 @@
 # ----------------------------------------------------------------------
 # expect: ^FAIL FLUSH_BUSY is 1 after CTRL 1 with FATAL 2
 
-# The NAND2 in front of the flush request register takes a constant 1 in
-# place of the buffered NOR2 of the FATAL bits, so a CTRL write is taken
-# whatever FATAL reads. Spare cell and net names change from one build to
-# the next, so the gate is traced back from the register through its
-# inverter.
+# The FATAL term of the flush request register's data input is held at
+# the value that lets the request through, so a CTRL write is taken
+# whatever FATAL reads. Synthesis shares the term with the drain, so only
+# its input pin in the register's own cone is tied: the first pin, going
+# back from the register, whose net comes through buffers from a cell
+# that reads a FATAL bit. The pin takes the non-controlling value of its
+# AND or OR gate.
 function pin_net(text, pin) {
   if (!match(text, "\\." pin "\\([^()]*\\)"))
     return ""
   return substr(text, RSTART + length(pin) + 2, RLENGTH - length(pin) - 3)
+}
+
+function output_of(name,    net) {
+  net = pin_net(texts[name], "Y")
+  if (net == "")
+    net = pin_net(texts[name], "X")
+  return net
+}
+
+# Driver of a net, looking through buffers
+function source(net,    cell) {
+  cell = driver[net]
+  while (cells[cell] ~ /_buf_/)
+    cell = driver[pin_net(texts[cell], "A")]
+  return cell
+}
+
+function reads_fatal(name) {
+  return texts[name] ~ /\(\\u_drain\.fatal\[[01]\] \)/
 }
 
 BEGIN {
@@ -26,9 +47,7 @@ BEGIN {
     if (text != "" && line ~ /\);$/) {
       cells[name] = cell
       texts[name] = text
-      output = pin_net(text, "Y")
-      if (output == "")
-        output = pin_net(text, "X")
+      output = output_of(name)
       if (output != "")
         driver[output] = name
       text = ""
@@ -37,17 +56,28 @@ BEGIN {
   close(ARGV[1])
 
   register = "\\u_regs.flush_request$_DFF_PP0_"
-  inverter = driver[pin_net(texts[register], "D")]
-  gate     = driver[pin_net(texts[inverter], "A")]
-  split("A B", inputs, " ")
-  for (i in inputs) {
-    buffer = driver[pin_net(texts[gate], inputs[i])]
-    nor    = driver[pin_net(texts[buffer], "A")]
-    if (cells[nor] ~ /nor2/ && texts[nor] ~ /u_drain\.fatal\[0\]/ && texts[nor] ~ /u_drain\.fatal\[1\]/)
-      gate_pin = inputs[i]
+  queue[1] = driver[pin_net(texts[register], "D")]
+  count = 1
+  for (i = 1; i <= count && gate == "" && i < 64; i++) {
+    name = queue[i]
+    if (cells[name] !~ /_(and|nand|or|nor)[234]/)
+      continue
+    split("A B C D", inputs, " ")
+    for (k = 1; k <= 4 && gate == ""; k++) {
+      net = pin_net(texts[name], inputs[k])
+      if (net == "")
+        continue
+      if (reads_fatal(source(net))) {
+        gate = name
+        gate_pin = inputs[k]
+        gate_value = (cells[name] ~ /_n?and/) ? "1'b1" : "1'b0"
+      } else if (cells[driver[net]] !~ /_sdf/) {
+        queue[++count] = driver[net]
+      }
+    }
   }
-  if (cells[inverter] !~ /_inv_/ || cells[gate] !~ /_nand2_/ || gate_pin == "") {
-    print "no FATAL gate in front of " register > "/dev/stderr"
+  if (gate == "") {
+    print "no FATAL term in the cone of " register > "/dev/stderr"
     exit 1
   }
 }
@@ -57,7 +87,7 @@ $1 ~ /^sg13g2_/ {
 }
 
 inside {
-  sub("\\." gate_pin "\\([^()]*\\)", "." gate_pin "(1'b1)")
+  sub("\\." gate_pin "\\([^()]*\\)", "." gate_pin "(" gate_value ")")
 }
 
 inside && /\);$/ {
