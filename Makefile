@@ -198,7 +198,7 @@ bench:
 	@status=0; for run in $(BENCH_RUNS); do \
 	  test=$${run%%:*}; extra=$$(echo $$run | sed -n 's/^[^:]*:/+/p'); \
 	  log=$(BENCH_DIR)/$$(echo $$run | tr ':=' '__').log; \
-	  $(PIN) $(SIM_CMD) $(BENCH_FILES) --top rlb_tb +test=$$test $$extra +macro_probes +period_ns=8.333 > $$log 2>&1; rc=$$?; \
+	  $(PIN) $(SIM_CMD) $(BENCH_FILES) --top rlb_tb +test=$$test $$extra +macro_probes +request_probe +period_ns=8.333 > $$log 2>&1; rc=$$?; \
 	  last=$$(tail -1 $$log); \
 	  if [ $$rc -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then echo "pass  $$run"; \
 	  else echo "FAIL  $$run ($$last)"; status=1; fi; \
@@ -224,7 +224,7 @@ change-mutants:
 	    test=$${run%%:*}; extra=$$(echo $$run | sed -n 's/^[^:]*:/+/p'); \
 	    log=$$dir/$$(echo $$run | tr ':=' '__').log; \
 	    $(PIN) $(SIM_CMD) $(addprefix $$dir/,$(RTL_FILES)) $(SIM_MACROS) -f tb/rlb_tb.f $(BENCH_PROBES) --top rlb_tb \
-	      +test=$$test $$extra +macro_probes +period_ns=8.333 > $$log 2>&1; rc=$$?; \
+	      +test=$$test $$extra +macro_probes +request_probe +period_ns=8.333 > $$log 2>&1; rc=$$?; \
 	    if [ $$rc -ne 0 ] || [ "$$(tail -1 $$log)" != "BENCH PASS" ]; then failed="$$failed $$run"; fi; \
 	  done; \
 	  if [ -n "$$failed" ]; then echo "killed   $$name by$$failed"; else echo "FAIL     $$name survives every run"; status=1; fi; \

@@ -1544,9 +1544,21 @@ module rlb_tb;
   wire probe_flush_busy;
   wire probe_bist_busy;
 
+  // A run that starts its nets at 1 or at random reads the undriven
+  // probe_bound as 1, so the probe counts only where +request_probe asks
+  // for it, and a run that asks for it without it fails.
+  bit probe_wanted;
+  initial probe_wanted = $test$plusargs("request_probe");
+
   function automatic bit probe_on();
-    return probe_bound === 1'b1;
+    return probe_wanted && probe_bound === 1'b1;
   endfunction
+
+  initial begin
+    #1;
+    if (probe_wanted && probe_bound !== 1'b1)
+      fail("+request_probe given, but the request probe is not bound");
+  end
 
   // Events of one trial, each numbered by the clk edge that ends its cycle
   longint trial_edge;
