@@ -146,6 +146,8 @@ R35  Full flow of the 2.0 RTL,  12_global_route  +0.246  0        +0.047   0    
                                                  +0.850           +0.084                      to 51%)
 R35  Seed 1 of R35 to GDS,      15_finish        +0.639  0        +0.067   0          0       2,687,735 (50%)
      ECO margin 0.70 ns
+S14  make signoff at e3586d8,   sign-off         +0.641  0        +0.071   0          0       2,687,735 (50%)
+     PASS, release 2.0
 ===  =========================  ===============  ======  =======  =======  =========  ======  ================
 
 S1 and S2 give sign-off's own figures (slow and fast corners, its
