@@ -35,17 +35,18 @@ spare-map`).
 
 Version 2.0. It is a full-layer revision built from its RTL through the
 whole flow, and it keeps the abstract of release 1.3: a `CTRL` flush or
-BIST request whose pulse meets a rollback, its wait or its index sweep is
-taken and starts when the sweep ends, the cycles of a `CTRL` write around
-an AXI error response are defined, both resets reach their registers
-through buffer trees built by script, and `ID` reads 0x524C_4210
-(specification, sections 5.3, 7.4, 9.4 and 15.5). The sign-off command gives **SIGNOFF PASS** on the
-layout that `make signoff` built in a clean checkout of commit e3586d8
-(run S14, `runs/r21_release_2_0.rst`), with `frozen` among its 31 passed
-checks, checked against the finished layout of release 1.3 that the run
-rebuilt from commit 27dec4e. Every project check and bad case of that
-run passed (exit 0). The figures
-below come from S14 unless their row names another run.
+BIST request whose pulse meets a rollback, its wait or its index sweep
+is taken and starts when the sweep ends, the cycles of a `CTRL` write
+around an AXI error response are defined, both resets reach their
+registers through buffer trees built by script, and `ID` reads
+0x524C_4210 (specification, sections 5.3, 7.4, 9.4 and 15.5). The
+sign-off command gives **SIGNOFF PASS** on the layout that `make
+signoff` built in a clean checkout of commit e3586d8 (run S14,
+`runs/r21_release_2_0.rst`), with `frozen` among its 31 passed checks,
+checked against the finished layout of release 1.3 that the run rebuilt
+from commit 27dec4e. Every project check and bad case of that run passed
+(exit 0). The figures below come from S14 unless their row names another
+run.
 
 How to rebuild each release:
 
