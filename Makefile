@@ -664,6 +664,34 @@ release-1.2: base
 
 release-1.3: $(PREVIOUS_DIR)/release.ok
 
+# Release 2.0 the same way, from its commit's own make release-layout.
+# Its finished layout is the start of the frozen check.
+FROZEN_FILE    := flow/release_2_0.txt
+FROZEN_DIR     := build/release_2_0
+frozen_field    = $(shell sed -n 's/^$(1)  *//p' $(FROZEN_FILE))
+FROZEN_COMMIT  := $(call frozen_field,commit)
+FROZEN_THREADS := $(call frozen_field,threads)
+FROZEN_STAGE   := $(FROZEN_DIR)/src/$(BUILD)/$(call frozen_field,stage)
+
+.PHONY: release-2.0
+
+$(FROZEN_DIR)/inputs.md5: FORCE
+	@mkdir -p $(@D)
+	@md5sum $(FROZEN_FILE) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "inputs changed: $@"; fi
+
+$(FROZEN_DIR)/release.ok: $(FROZEN_DIR)/inputs.md5
+	@rm -rf $(FROZEN_DIR)/src $@
+	@mkdir -p $(FROZEN_DIR)/src
+	git archive $(FROZEN_COMMIT) | tar -x -C $(FROZEN_DIR)/src
+	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL \
+	  make -C $(FROZEN_DIR)/src release-layout THREADS=$(FROZEN_THREADS) > $(FROZEN_DIR)/build.log 2>&1 \
+	  || { tail -20 $(FROZEN_DIR)/build.log; exit 1; }
+	$(LAYOUT_DIGEST) --def $(FROZEN_STAGE)/$(DESIGN).def --gds $(FROZEN_STAGE)/$(DESIGN).gds --expect $(FROZEN_FILE)
+	@touch $@
+
+release-2.0: $(FROZEN_DIR)/release.ok
+
 # Each case damages a copy of the base and must make the digest fail
 base-cases: $(BASE_DIR)/base.ok
 	@test -n "$(DIGEST_CASES)" || { echo "FAIL base-cases: no case in tests/cases"; exit 1; }
