@@ -616,7 +616,7 @@ BASE_STAGE    := $(BASE_DIR)/src/$(BUILD)/$(call base_field,stage)
 LAYOUT_DIGEST := $(PYTHON_EXE) scripts/layout_digest.py
 DIGEST_CASES  := $(sort $(wildcard tests/cases/layout_digest_*.sh))
 
-.PHONY: base base-cases
+.PHONY: base
 
 $(BASE_DIR)/inputs.md5: FORCE
 	@mkdir -p $(@D)
@@ -673,7 +673,7 @@ FROZEN_COMMIT  := $(call frozen_field,commit)
 FROZEN_THREADS := $(call frozen_field,threads)
 FROZEN_STAGE   := $(FROZEN_DIR)/src/$(BUILD)/$(call frozen_field,stage)
 
-.PHONY: release-2.0
+.PHONY: release-2.0 digest-cases
 
 $(FROZEN_DIR)/inputs.md5: FORCE
 	@mkdir -p $(@D)
@@ -692,17 +692,18 @@ $(FROZEN_DIR)/release.ok: $(FROZEN_DIR)/inputs.md5
 
 release-2.0: $(FROZEN_DIR)/release.ok
 
-# Each case damages a copy of the base and must make the digest fail
-base-cases: $(BASE_DIR)/base.ok
-	@test -n "$(DIGEST_CASES)" || { echo "FAIL base-cases: no case in tests/cases"; exit 1; }
+# Each case damages a copy of release 2.0's finished layout and must make
+# the digest fail
+digest-cases: $(FROZEN_DIR)/release.ok
+	@test -n "$(DIGEST_CASES)" || { echo "FAIL digest-cases: no case in tests/cases"; exit 1; }
 	@for case in $(DIGEST_CASES); do \
-	  dir=$(BASE_DIR)/cases/$$(basename $$case .sh); rm -rf $$dir; mkdir -p $$dir; \
+	  dir=$(FROZEN_DIR)/cases/$$(basename $$case .sh); rm -rf $$dir; mkdir -p $$dir; \
 	  expect=$$(sed -n 's/^# expect: //p' $$case); \
 	  test -n "$$expect" || { echo "FAIL $$case has no '# expect:' line"; exit 1; }; \
-	  cp $(BASE_STAGE)/$(DESIGN).def $(BASE_STAGE)/$(DESIGN).gds $$dir/; \
+	  cp $(FROZEN_STAGE)/$(DESIGN).def $(FROZEN_STAGE)/$(DESIGN).gds $$dir/; \
 	  sh $$case $$dir/$(DESIGN).def $$dir/$(DESIGN).gds || exit 1; \
-	  if $(LAYOUT_DIGEST) --def $$dir/$(DESIGN).def --gds $$dir/$(DESIGN).gds --expect $(BASE_FILE) > $$dir/digest.log 2>&1; then \
-	    echo "FAIL $$case: the digest passed a damaged base"; exit 1; fi; \
+	  if $(LAYOUT_DIGEST) --def $$dir/$(DESIGN).def --gds $$dir/$(DESIGN).gds --expect $(FROZEN_FILE) > $$dir/digest.log 2>&1; then \
+	    echo "FAIL $$case: the digest passed a damaged layout"; exit 1; fi; \
 	  match=$$(grep '^FAIL' $$dir/digest.log | grep -m1 -E -- "$$expect") \
 	    || { echo "FAIL $$case: no FAIL line matches '$$expect'"; exit 1; }; \
 	  echo "$$case: fails as it must: $$match"; \
@@ -888,30 +889,30 @@ route: finish gds $(FINISHED)/$(DESIGN).png congestion-map
 	@cat $(FINISHED)/timing_summary.rpt
 
 # ----------------------------------------------------------------------
-# Released layout and its abstract against release 1.3
+# Released layout and its abstract against release 2.0
 # ----------------------------------------------------------------------
 .PHONY: release-layout handoff-compare handoff-compare-cases
 
 release-layout: $(RELEASED)/$(DESIGN).gds $(RELEASED)/$(DESIGN).png
 	@cat $(RELEASED)/timing_summary.rpt
 
-# Each built view against the one that release 1.3 committed. The
+# Each built view against the one that release 2.0 committed. The
 # abstract, but for its pins' antenna figures, and the pin order must
-# equal those of 1.3, so that the chip takes the block in without a
+# equal those of 2.0, so that the chip takes the block in without a
 # change of its floorplan or grid. The other views are listed as equal or
 # changed.
 COMPARE_CASES  := $(sort $(wildcard tests/cases/handoff_compare_*.awk))
-HANDOFF_COMPARE = $(PYTHON_EXE) scripts/handoff_compare.py --release 1.3 --released $(PREVIOUS_DIR)/src/handoff \
+HANDOFF_COMPARE = $(PYTHON_EXE) scripts/handoff_compare.py --release 2.0 --released $(FROZEN_DIR)/src/handoff \
                   --abstract $(DESIGN).lef --kept $(DESIGN)_pin_order.txt \
                   --listed lib/$(DESIGN)_slow.lib lib/$(DESIGN)_fast.lib $(DESIGN)_scan_chains.txt $(DESIGN)_spares.txt
 
-handoff-compare: $(PREVIOUS_DIR)/release.ok
-	@$(HANDOFF_COMPARE) --built $(HANDOFF_DIR) > $(HANDOFF_DIR)/compare_1_3.txt; status=$$?; \
-	  cat $(HANDOFF_DIR)/compare_1_3.txt; exit $$status
+handoff-compare: $(FROZEN_DIR)/release.ok
+	@$(HANDOFF_COMPARE) --built $(HANDOFF_DIR) > $(HANDOFF_DIR)/compare_2_0.txt; status=$$?; \
+	  cat $(HANDOFF_DIR)/compare_2_0.txt; exit $$status
 
 # Each case damages a copy of the built abstract, and the comparison
 # must fail with the FAIL line that its "# expect:" line names
-handoff-compare-cases: $(PREVIOUS_DIR)/release.ok
+handoff-compare-cases: $(FROZEN_DIR)/release.ok
 	@test -n "$(COMPARE_CASES)" || { echo "FAIL handoff-compare-cases: no case in tests/cases"; exit 1; }
 	@for case in $(COMPARE_CASES); do \
 	  dir=$(HANDOFF_WORK)/cases/$$(basename $$case .awk); rm -rf $$dir; mkdir -p $$dir; \
@@ -930,12 +931,13 @@ handoff-compare-cases: $(PREVIOUS_DIR)/release.ok
 # ----------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------
-# Releases 1.2 and 1.3 built again from their commits and checked, the
-# current RTL through the whole flow, then the whole sign-off and the
-# project's own checks on the released layout. Sign-off takes a long
-# time. The hand-off views are built ahead of the whole sign-off, which
-# compares the committed ones with them, and its frozen check compares
-# the layout with release 1.3's.
+# Release 2.0 built again from its commit and checked, the current RTL
+# through the whole flow, then the whole sign-off and the project's own
+# checks on the released layout. Sign-off takes a long time. The hand-off
+# views are built ahead of the whole sign-off, which compares the
+# committed ones with them, and its frozen check compares the layout with
+# release 2.0's. Releases 1.2 and 1.3 are rebuilt by make base and make
+# release-1.3 on their own.
 # The layout tool's results depend on its thread count, so the signed-off
 # layout and the committed views are built at SIGNOFF_THREADS, whatever
 # THREADS says, each run pinned to as many CPUs. The whole run records its
@@ -944,8 +946,8 @@ SIGNOFF_THREADS := 8
 
 signoff:
 	$(MAKE) clean-flow
-	rm -rf $(BASE_DIR) $(PREVIOUS_DIR)
-	$(MAKE) base base-cases release-1.3 THREADS=$(SIGNOFF_THREADS)
+	rm -rf $(FROZEN_DIR)
+	$(MAKE) release-2.0 digest-cases THREADS=$(SIGNOFF_THREADS)
 	$(MAKE) synth release-layout THREADS=$(SIGNOFF_THREADS)
 	status=0; $(MAKE) handoff-views THREADS=$(SIGNOFF_THREADS) || status=1; \
 	  $(call pin_for,$(SIGNOFF_THREADS)) $(SIGNOFF) run signoff/$(DESIGN).toml --record -j $(SIGNOFF_THREADS) || status=1; \

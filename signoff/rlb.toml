@@ -20,13 +20,13 @@ def   = "build/rlb/$layout/rlb.def"
 gds   = "build/rlb/15_finish/rlb.gds"
 
 # ----------------------------------------------------------------------
-# Abstract of release 1.3
+# Abstract of release 2.0
 # ----------------------------------------------------------------------
-# Release 2.0 is a full-layer revision that the chip takes in place of
-# 1.3 without a change of its floorplan or grid. Release 1.3 is built
-# again from its commit by make release-1.3.
+# Release 3.0 is a full-layer revision that the chip takes in place of
+# 2.0 without a change of its floorplan or grid. Release 2.0 is built
+# again from its commit by make release-2.0.
 [frozen]
-start = "build/release_1_3/src/build/rlb/16_eco_metal/rlb.def"
+start = "build/release_2_0/src/build/rlb/15_finish/rlb.def"
 keep  = ["ports", "pins", "pin_order", "outline"]
 
 # ----------------------------------------------------------------------

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# layout_digest_cell_moved.sh   Base DEF with one cell a site east
+# layout_digest_cell_moved.sh   Released DEF with one cell a site east
 # ----------------------------------------------------------------------
 # expect: def digest differs
 awk '!done && /^ *- .* \+ PLACED \( [0-9]+ [0-9]+ \)/ {

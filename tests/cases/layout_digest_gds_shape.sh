@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# layout_digest_gds_shape.sh   Base GDS with one coordinate changed
+# layout_digest_gds_shape.sh   Released GDS with one coordinate changed
 # ----------------------------------------------------------------------
 # expect: gds digest differs
 python3 - "$2" <<'PYTHON'
