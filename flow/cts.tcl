@@ -57,6 +57,7 @@ set_clock_latency [expr {-$macro_clock_lead}] [get_pins $macro_clock_pins]
 # Trees
 # ----------------------------------------------------------------------
 # The tool's own options bound the skew and build the pin latencies
+set_max_transition -clock_path $clock_max_slew [all_clocks]
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $clock_leaf_fanout -apply_ndr root_only \
   {*}[format $::env(CTS_TOOL_OPTIONS) $clock_max_skew]

@@ -390,6 +390,12 @@ set clock_root_cell    sg13g2_buf_16
 set clock_root_place   [list [expr {$die_width / 2.0}] [expr {round(($keepout_y2 + $index_lower) / 2.0)}]]
 set clock_leaf_fanout  8
 set clock_max_skew     0.10
+
+# The tree aims at a slew of 0.30 ns at the register clock pins in place
+# of the libraries' 84 ps. The flops' clock-pin energy is flat up to
+# 0.33 ns, and the slower edge lets each buffer drive a longer wire, so
+# the tree takes fewer and smaller cells.
+set clock_max_slew     0.30
 set macro_clock_lead   0.25
 set hold_margin        0.03
 set macro_hold_margin  0.10
