@@ -204,6 +204,24 @@ bench:
 	  else echo "FAIL  $$run ($$last)"; status=1; fi; \
 	done; exit $$status
 
+# Macro accesses of the workload run by kind, and whether the function
+# uses their data, from a probe bound into the RTL beside the bench's own
+.PHONY: power-access
+
+ACCESS_DIR   := build/power_access
+ACCESS_PROBE := scripts/power_access_probe.sv
+
+power-access:
+	@mkdir -p $(ACCESS_DIR)
+	@$(PIN) $(SIM_CMD) $(BENCH_FILES) $(ACCESS_PROBE) --top rlb_tb +test=workload +macro_probes +request_probe \
+	  +period_ns=8.333 > $(ACCESS_DIR)/workload.log 2>&1; rc=$$?; \
+	  grep '^ACCESS' $(ACCESS_DIR)/workload.log > $(ACCESS_DIR)/access.txt; \
+	  if [ $$rc -ne 0 ] || ! grep -qx 'BENCH PASS' $(ACCESS_DIR)/workload.log; then \
+	    echo "FAIL power-access: the workload run failed, see $(ACCESS_DIR)/workload.log"; exit 1; fi; \
+	  if ! grep -q 'clk cycles *whole *[1-9]' $(ACCESS_DIR)/access.txt; then \
+	    echo "FAIL power-access: the probe counted nothing, see $(ACCESS_DIR)/workload.log"; exit 1; fi; \
+	  cat $(ACCESS_DIR)/access.txt
+
 # Mutants of the changes of releases 1.3 and 2.0, each a sed script in
 # tests/cases on the RTL file that its "# file:" line names. Every run of
 # the testbench runs on each mutant, and at least one must fail.
@@ -436,6 +454,55 @@ ir-report-cases: $(IR_INPUTS)
 	    echo "FAIL $$case: the report passed a damaged input"; exit 1; fi; \
 	  match=$$(grep '^FAIL' $$dir/ir_report.log | grep -m1 -E -- "$$expect") \
 	    || { echo "FAIL $$case: no FAIL line matches '$$expect', see $$dir/ir_report.log"; exit 1; }; \
+	  echo "$$case: fails as it must: $$match"; \
+	done
+
+# Workload power of the layout at the typical corner, by unit, kind,
+# clock gate and net, with the macro pins' energy per access counted in
+# the dump. A case script writes a damaged dump, DEF or list of libraries
+# (lib_files) into its folder, which then stands in for the real one.
+.PHONY: power-breakdown power-breakdown-cases
+
+BREAKDOWN_DIR   := $(HANDOFF_WORK)/power_breakdown
+BREAKDOWN_CASES := $(sort $(wildcard tests/cases/power_breakdown_*.sh))
+MACRO_PINS      := $(BREAKDOWN_DIR)/macro_pins.tcl
+macro_pins_run   = $(PIN) $(PYTHON_EXE) scripts/power_breakdown.py --vcd $(1) --scope $(VIRUS_SCOPE) \
+	    $(foreach lib,$(TYP_LIB_FILES),$(if $(findstring /RM_,$(lib)),--lib $(lib))) --out $(2)
+breakdown_run    = BREAKDOWN_DIR=$(1) DEF_FILE=$(3) ACTIVITY=$(2) ACTIVITY_SCOPE=$(VIRUS_SCOPE) SDC_FILE=$(SDC_FUNC) \
+	    MACRO_PINS=$(4) $(PIN) $(VIEWER_CMD) scripts/power_breakdown.tcl
+
+$(MACRO_PINS): $(VIRUS_VCD) scripts/power_breakdown.py
+	@mkdir -p $(@D)
+	$(call macro_pins_run,$(VIRUS_VCD),$@) > $(@D)/macro_pins.log 2>&1 || { cat $(@D)/macro_pins.log; rm -f $@; exit 1; }
+
+power-breakdown: $(MACRO_PINS)
+	@rm -rf $(BREAKDOWN_DIR)/report
+	@mkdir -p $(BREAKDOWN_DIR)/report
+	@$(call breakdown_run,$(BREAKDOWN_DIR)/report,$(VIRUS_VCD),$(HANDOFF_STAGE)/$(DESIGN).def,$(MACRO_PINS)) \
+	  > $(BREAKDOWN_DIR)/report/power_breakdown.log 2>&1; status=$$?; \
+	  grep -E "^(PASS|FAIL)" $(BREAKDOWN_DIR)/report/power_breakdown.log \
+	    || { echo "FAIL power_breakdown: no verdict, see $(BREAKDOWN_DIR)/report/power_breakdown.log"; status=1; }; \
+	  exit $$status
+
+# Each damaged input must make the breakdown fail with the FAIL line that
+# its "# expect:" line names. A case's own dump has its macro pins counted
+# again.
+power-breakdown-cases: $(MACRO_PINS)
+	@test -n "$(BREAKDOWN_CASES)" || { echo "FAIL power-breakdown-cases: no case in tests/cases"; exit 1; }
+	@for case in $(BREAKDOWN_CASES); do \
+	  dir=$(HANDOFF_WORK)/cases/$$(basename $$case .sh); rm -rf $$dir; mkdir -p $$dir; \
+	  expect=$$(sed -n 's/^# expect: //p' $$case); \
+	  test -n "$$expect" || { echo "FAIL $$case has no '# expect:' line"; exit 1; }; \
+	  sh $$case $$dir $(VIRUS_VCD) $(HANDOFF_STAGE)/$(DESIGN).def || { echo "FAIL $$case made no input"; exit 1; }; \
+	  vcd=$(VIRUS_VCD); pins=$(MACRO_PINS); \
+	  if [ -f $$dir/$(DESIGN).vcd ]; then vcd=$$dir/$(DESIGN).vcd; pins=$$dir/macro_pins.tcl; fi; \
+	  def=$(HANDOFF_STAGE)/$(DESIGN).def; test -f $$dir/$(DESIGN).def && def=$$dir/$(DESIGN).def; \
+	  libs="$(TYP_LIB_FILES)"; test -f $$dir/lib_files && libs=$$(cat $$dir/lib_files); \
+	  if { test $$pins = $(MACRO_PINS) || $(call macro_pins_run,$$vcd,$$pins); } > $$dir/power_breakdown.log 2>&1 \
+	     && TYP_LIB_FILES="$$libs" $(call breakdown_run,$$dir,$$vcd,$$def,$$pins) >> $$dir/power_breakdown.log 2>&1; then \
+	    echo "FAIL $$case: the breakdown passed a damaged input"; exit 1; fi; \
+	  match=$$(grep '^FAIL' $$dir/power_breakdown.log | grep -m1 -E -- "$$expect") \
+	    || { echo "FAIL $$case: no FAIL line matches '$$expect', see $$dir/power_breakdown.log"; exit 1; }; \
 	  echo "$$case: fails as it must: $$match"; \
 	done
 
