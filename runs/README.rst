@@ -223,4 +223,7 @@ Record                          Subject
                                 R34)
 ``r21_release_2_0.rst``         Release 2.0: the full flow of its RTL at seeds 1
                                 to 5 (R35) and its release run (S14)
+``r22_power_breakdown.rst``     Power of release 2.0's workload run by unit,
+                                kind and clock gate, its macro accesses and
+                                the causes ranked by saving (R36)
 ==============================  ==================================================

@@ -171,6 +171,8 @@ e3586d8, beside the release run on the other CPUs.
 | `make gate-checks`, `make gate-cases` | Scan shift through every chain, no unknown control output after reset, memory BIST with the specification's `ID`, and `CTRL` requests refused after a fatal stop, on the latest netlist, and their bad cases |
 | `make check-floorplan`, `make check-floorplan-cases` | The floorplan check of the placed design with its bad cases; with `FLOORPLAN=release`, of the released layout |
 | `make ir-report`, `make ir-report-cases` | The virus IR report at three corners with its traffic table, maps, hot spots and tap currents, and its bad cases |
+| `make power-breakdown`, `make power-breakdown-cases` | The workload power of the layout at the typical corner by unit, kind, clock gate and net, the macro pins' energy per access, the oversized cells, and its bad cases (run R36) |
+| `make power-access` | The macro accesses of the RTL workload run by kind and use, over the whole run and the sustained window |
 | `make handoff`, `make handoff-update` | The hand-off views of the released layout in `build/rlb/handoff`, the spare list among them, with the IR report, the read-back of every view, the abstract placement check and the timing model check with their bad cases; the update copies the small views into `handoff/` |
 | `make handoff-compare`, `make handoff-compare-cases` | Each built view against release 1.3's: the abstract but for its antenna figures and the pin order must be equal, the others are listed; and its bad case |
 | `make reset-report`, `make reset-report-cases` | Depth, insertion delay and loads of the two reset trees on the finished stage at the slow and fast corners (specification, section 9.4), failing on a tree deeper than 12 buffers or a load reached past it, and its bad cases |
