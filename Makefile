@@ -205,22 +205,40 @@ bench:
 	done; exit $$status
 
 # Macro accesses of the workload run by kind, and whether the function
-# uses their data, from a probe bound into the RTL beside the bench's own
-.PHONY: power-access
+# uses their data, from a probe bound into the RTL beside the bench's own.
+# Each case is a sed script on the probe, whose run must fail with the
+# FAIL line that its "# expect:" line names.
+.PHONY: power-access power-access-cases
 
 ACCESS_DIR   := build/power_access
 ACCESS_PROBE := scripts/power_access_probe.sv
+ACCESS_CASES := $(sort $(wildcard tests/cases/power_access_*.sed))
+access_run    = $(PIN) $(SIM_CMD) $(BENCH_FILES) $(2) --top rlb_tb +test=workload +macro_probes +request_probe \
+	  +period_ns=8.333 > $(1)/workload.log 2>&1; rc=$$?; \
+	  grep '^ACCESS' $(1)/workload.log > $(1)/access.txt; \
+	  if [ $$rc -ne 0 ] || ! grep -qx 'BENCH PASS' $(1)/workload.log; then \
+	    echo "FAIL power-access: the workload run failed, see $(1)/workload.log"; exit 1; fi; \
+	  if ! grep -q 'clk cycles *whole *[1-9]' $(1)/access.txt; then \
+	    echo "FAIL power-access: the probe counted nothing, see $(1)/workload.log"; exit 1; fi
 
 power-access:
 	@mkdir -p $(ACCESS_DIR)
-	@$(PIN) $(SIM_CMD) $(BENCH_FILES) $(ACCESS_PROBE) --top rlb_tb +test=workload +macro_probes +request_probe \
-	  +period_ns=8.333 > $(ACCESS_DIR)/workload.log 2>&1; rc=$$?; \
-	  grep '^ACCESS' $(ACCESS_DIR)/workload.log > $(ACCESS_DIR)/access.txt; \
-	  if [ $$rc -ne 0 ] || ! grep -qx 'BENCH PASS' $(ACCESS_DIR)/workload.log; then \
-	    echo "FAIL power-access: the workload run failed, see $(ACCESS_DIR)/workload.log"; exit 1; fi; \
-	  if ! grep -q 'clk cycles *whole *[1-9]' $(ACCESS_DIR)/access.txt; then \
-	    echo "FAIL power-access: the probe counted nothing, see $(ACCESS_DIR)/workload.log"; exit 1; fi; \
-	  cat $(ACCESS_DIR)/access.txt
+	@$(call access_run,$(ACCESS_DIR),$(ACCESS_PROBE)); cat $(ACCESS_DIR)/access.txt
+
+power-access-cases:
+	@test -n "$(ACCESS_CASES)" || { echo "FAIL power-access-cases: no case in tests/cases"; exit 1; }
+	@for case in $(ACCESS_CASES); do \
+	  dir=$(ACCESS_DIR)/cases/$$(basename $$case .sed); rm -rf $$dir; mkdir -p $$dir; \
+	  expect=$$(sed -n 's/^# expect: //p' $$case); \
+	  test -n "$$expect" || { echo "FAIL $$case has no '# expect:' line"; exit 1; }; \
+	  sed -f $$case $(ACCESS_PROBE) > $$dir/probe.sv; \
+	  cmp -s $(ACCESS_PROBE) $$dir/probe.sv && { echo "FAIL $$case changes nothing"; exit 1; }; \
+	  if ( $(call access_run,$$dir,$$dir/probe.sv) ) > $$dir/verdict.log 2>&1; then \
+	    echo "FAIL $$case: the count passed a broken probe"; exit 1; fi; \
+	  match=$$(grep -m1 -E -- "$$expect" $$dir/verdict.log) \
+	    || { echo "FAIL $$case: no FAIL line matches '$$expect', see $$dir/verdict.log"; exit 1; }; \
+	  echo "$$case: fails as it must: $$match"; \
+	done
 
 # Mutants of the changes of releases 1.3 and 2.0, each a sed script in
 # tests/cases on the RTL file that its "# file:" line names. Every run of
