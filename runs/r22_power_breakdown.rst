@@ -143,7 +143,10 @@ Log, merge write-backs                                 2,996       0
 ====================================================  ======  ======
 
 Port A of the index is busy in every window cycle and repeats no store
-probe there. Each drain read is sent once, and every merge takes its old
+probe there. Over the whole run 12,225 store probes reached 12,222
+compare steps. The other 3 were dropped at their read because the probe
+before them was repeated in that cycle, so 6 store probes in all were
+wasted, none in the window. Each drain read is sent once, and every merge takes its old
 entry from the merge buffer, so no merge read is made. The gate-level dump
 agrees with these counts: 25,481 enabled edges on each index way's port A
 and 30,039 reads and 12,219 writes over the four log banks.
@@ -274,9 +277,9 @@ The following were not measured or not checked:
   column.
 * The slack of section 6 is that of the typical corner, where sign-off
   times at the slow corner.
-* ``make power-access`` has no bad case that shows its checks failing,
-  and the breakdown's sum check has none either. The two breakdown cases
-  cover a dump with no value changes and a missing macro library:
+* The breakdown's sum check has no bad case that shows it failing. The
+  two breakdown cases cover a dump with no value changes and a missing
+  macro library, and the access count has one with its probe unbound:
 
 .. code-block:: text
 
@@ -284,3 +287,5 @@ The following were not measured or not checked:
    tests/cases/power_breakdown_library_missing.sh: fails as it must: FAIL 4 instances
      fall in no class, their cells have no library: {u_index.g_way\[0\].u_sram.u_macro
      (RM_IHPSG13_2P_512x32_c2_bm_bist)} ...
+   tests/cases/power_access_unbound.sed: fails as it must: FAIL power-access: the probe
+     counted nothing
