@@ -647,10 +647,12 @@ RV-6   The rollback's wait had no length and no      medium    Section 6.1 gives
        placed.                                                 eight cycles until no lookup or log
                                                                access is in flight.
 
-RV-7   A small ``WATCHDOG`` could expire in the      medium    The RTL holds the counter outside the     Not run: no case sets
-       rollback's wait, where no rule applied.                 normal mode, and section 6.2 now says     ``WATCHDOG`` below 4 across
-                                                               that it is held through the wait and      a rollback; the further-
-                                                               the sweep.                                rollback exception is unchecked
+RV-7   A small ``WATCHDOG`` could expire in the      medium    The RTL holds the counter outside the     Unit bench tb_held_rollback
+       rollback's wait, where no rule applied.                 normal mode, and section 6.2 now says     (``WATCHDOG`` 1 to 3 across a
+                                                               that it is held through the wait and      rollback, flush and BIST held
+                                                               the sweep.                                again by one or two further
+                                                                                                         expiries), mutants
+                                                                                                         unit_held_rollback_*
 
 RV-8   The lead port's ready in the cycle a held     medium    Section 5.3 says that the lead port can   +test=rollback, +test=bist
        request starts, and the earliest fall of                still accept a store in that cycle, as    (at most one store from the
@@ -686,6 +688,18 @@ RV-14  Section 1 and section 12.1 give different     low       None needed: sect
 RV-15  "The other half if it is open" left out a     low       Section 6.1 now says "if it holds a       +test=rollback
        younger interval already ended.                         younger interval".
 =====  ============================================  ========  ========================================  ==============================
+
+The unit bench of RV-7 runs the interval unit alone, with a checker that
+offers stores the lead has not made. With ``WATCHDOG`` at 1 the expiry
+is acted on in the first cycle after the sweep, and the held request is
+held again and starts after the next sweep. At 2 and 3 the request
+starts first, and the offered store no longer runs the counter because
+the flush stops the lead port. The specification does not give the cycle
+in which an expiry is acted on relative to the count, so the bench takes
+the further rollback from the cycle it observes and fails unless a flush
+and a BIST request each meet one. A checker that keeps offering holds
+the request again after every sweep while ``WATCHDOG`` is 1, a value
+below the range that section 6.2 of the specification asks for.
 
 The review also noted, outside the change, that section 3.2 gives the
 index's port B 0.375 writes a cycle where section 13 bounds it at 0.25,

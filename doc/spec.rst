@@ -1199,7 +1199,10 @@ cycle at which a ``CTRL`` write meets ``FATAL`` at the request registers,
 which the testbench sees only through the synchronizer. The drain stop
 unit bench (``tb_drain_stop``) drives ``FATAL`` from the drain itself and
 checks the cycles of section 7.4 around an error response, and both
-causes of a stop on one edge. In the RTL runs the testbench reads the
+causes of a stop on one edge. The held-rollback unit bench
+(``tb_held_rollback``) sets ``WATCHDOG`` from 1 to 3 and checks a held
+flush or BIST request that a further rollback meets in the cycle in
+which it would start (section 5.3). In the RTL runs the testbench reads the
 request registers, the busy bits of ``STATUS`` and the index sweep
 through a bound probe, places each
 request pulse on its cycle and checks the outcome that section 5.3 gives

@@ -98,10 +98,11 @@ Also to note:
   run in `make bench` only, since sign-off's bench may not reach inside
   the design (design review, section 5). The fifteen own mutants of the
   request changes are each killed (`make change-mutants`).
-- Open from the review of 2.0 (design review, section 9): no case sets
-  `WATCHDOG` below 4 across a rollback, so a further rollback in the
-  cycle that would start a held request is not exercised (RV-7), and the
-  index's port B rate of section 3.2 exceeds the bound of section 13.
+- A further rollback in the cycle that would start a held request
+  (design review, RV-7) is checked by the unit bench `tb_held_rollback`
+  with `WATCHDOG` from 1 to 3 (`make unit`), not by the testbench.
+- Open from the review of 2.0 (design review, section 9): the index's
+  port B rate of section 3.2 exceeds the bound of section 13.
 - If no `STATUS` read falls between a write set up just before a
   rollback and the lead's next store, the reference model accepts the
   request as held or as rolled back; the cases always read `STATUS`.
