@@ -701,9 +701,14 @@ and a BIST request each meet one. A checker that keeps offering holds
 the request again after every sweep while ``WATCHDOG`` is 1, a value
 below the range that section 6.2 of the specification asks for.
 
-The review also noted, outside the change, that section 3.2 gives the
+The review also noted, outside the change, that section 3.2 gave the
 index's port B 0.375 writes a cycle where section 13 bounds it at 0.25,
-and the virus measures 0.251. This is listed and not yet resolved.
+and the virus measures 0.251. The two figures describe different
+traffic. 0.375 is the peak while a half drains at one entry a cycle and
+the other fills at the rated rate, and 0.25 the long-run average, since
+every entry is invalidated once. Both sections now say so. The virus of
+run S14 gives 0.249 to 0.251 for the four ways over its window, 0.2503
+on average, with a store rate there just above the rated one.
 
 The testbench cases of 2.0 were written from the specification alone,
 without the RTL. Their first run on the new RTL failed two

@@ -297,9 +297,16 @@ the remaining cycles. Port B of each way is addressed and arbitrated on its
 own and serves writes, new entries first and invalidations in the remaining
 cycles. A new entry takes the first free way counted upward from way
 (n mod 4), where n is its slot within the half. This spreads the writes over
-the four macros. At the rated rates each way's port B carries about 0.375
-writes a cycle (0.5 new entries and 1.0 invalidations a cycle over four
-ways).
+the four macros.
+
+Two rates of port B follow from the rated rates. While one half drains at
+one entry a cycle (section 2.6) and the other fills at one store every two
+cycles, the four ways take 0.5 new entries and 1.0 invalidations a cycle,
+so each way's port B carries about 0.375 writes a cycle. This peak lasts
+only while a half drains, at most 1024 cycles. Every entry is invalidated
+once, after its write response, so over a long run the invalidations come
+no faster than the new entries, and each way's port B averages at most
+0.25 writes a cycle. Section 13 bounds the power virus by this average.
 
 After reset and after BIST the index is cleared. The clear takes 512 cycles
 and writes all four ways of one set in each cycle.
@@ -1123,19 +1130,32 @@ merge takes at most one to read and one to write back, and a lookup reads
 at most one bank of each half. At the rated rates this is at most four
 bank cycles in every two cycles, spread over four banks, so over a long
 run no bank can be busy in more than half of the cycles. In the same way,
-one new index word and one invalidation every two cycles, spread over
-four ways, keep each index port B busy in at most a quarter of the
-cycles. In the virus's sustained window on the RTL no log bank is idle
-for more than 59 cycles. The bounds and the virus's busy shares over that
-window are listed below.
+every new index word is invalidated once, so one new word and one
+invalidation every two cycles, spread over four ways, keep each index
+port B busy in at most a quarter of the cycles over a long run. This is
+the average of section 3.2. The peak of about 0.375 writes a cycle while
+a half drains at full rate falls inside the window and is not bounded
+here. Run S14 ran the virus on the finished netlist of release 2.0
+(``make ir-report``). In its sustained window (cycles 2,644 to 19,010)
+no log bank is idle for more than 59 cycles. The bounds and the
+virus's busy shares over that window are listed below.
 
 =========================  =====  ==============
-Macro port                 Bound  Virus
+Macro port                 Bound  Virus, S14
 =========================  =====  ==============
 Log bank, busy share       0.50   0.490 to 0.491
 Index port A, busy share   1.00   1.000
 Index port B, busy share   0.25   0.249 to 0.251
 =========================  =====  ==============
+
+The window holds 8,192 stores, each a new entry, and 8,192 drained
+entries in 16,367 cycles. That is 16,384 port B writes, 0.2503 a cycle
+for each way on average. The store rate over the window is just above
+the rated one every two cycles, because the window is measured from the
+first store to the last. Way 3's share of 0.251 exceeds the bound by
+0.001, and ways 0 to 2 give 0.250, 0.249 and 0.250. The new entries
+spread over the ways by their slots, not exactly evenly, so one way can
+sit a little above the mean.
 
 14 Verification
 ===============

@@ -101,8 +101,11 @@ Also to note:
 - A further rollback in the cycle that would start a held request
   (design review, RV-7) is checked by the unit bench `tb_held_rollback`
   with `WATCHDOG` from 1 to 3 (`make unit`), not by the testbench.
-- Open from the review of 2.0 (design review, section 9): the index's
-  port B rate of section 3.2 exceeds the bound of section 13.
+- The index's port B carries about 0.375 writes a cycle for each way
+  while a half drains at full rate, and at most 0.25 on average over a
+  long run (specification, sections 3.2 and 13). The virus of run S14
+  gives 0.249 to 0.251 over its window, way 3's 0.251 being 0.001 above
+  the average bound.
 - If no `STATUS` read falls between a write set up just before a
   rollback and the lead's next store, the reference model accepts the
   request as held or as rolled back; the cases always read `STATUS`.
