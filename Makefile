@@ -231,6 +231,34 @@ change-mutants:
 	done; exit $$status
 
 # ----------------------------------------------------------------------
+# Mutant proofs
+# ----------------------------------------------------------------------
+# Mutant 94 of sign-off's draw, the log's busy flag without the waiting
+# stores and stages a, b and d, proved equal wherever the interval unit
+# reads the flag (design review, section 5.4). An undecided proof fails.
+# Each case in tests/cases gives another flag on its "busy:" line, which
+# the proof must refute with a counterexample.
+PROOF_DIR          := build/proof
+PROOF_SECONDS      ?= 1200
+MUTANT_PROOF_CASES := $(sort $(wildcard tests/cases/mutant_94_proof_*.txt))
+
+.PHONY: mutant-94-proof mutant-94-proof-cases
+
+mutant-94-proof:
+	PROOF_DIR=$(PROOF_DIR)/mutant_94 PROOF_SECONDS=$(PROOF_SECONDS) $(PIN) scripts/mutant_94_proof.sh
+
+mutant-94-proof-cases:
+	@test -n "$(MUTANT_PROOF_CASES)" || { echo "FAIL mutant-94-proof-cases: no case in tests/cases"; exit 1; }
+	@status=0; for case in $(MUTANT_PROOF_CASES); do \
+	  name=$$(basename $$case .txt); busy=$$(sed -n 's/^busy: //p' $$case); \
+	  test -n "$$busy" || { echo "FAIL $$case has no 'busy:' line"; status=1; continue; }; \
+	  mkdir -p $(PROOF_DIR); log=$(PROOF_DIR)/$$name.log; \
+	  PROOF_DIR=$(PROOF_DIR)/$$name MUTANT_BUSY="$$busy" PROOF_SECONDS=300 $(PIN) scripts/mutant_94_proof.sh > $$log 2>&1; \
+	  if grep -q '^FAIL mutant_94_proof: counterexample' $$log; then echo "refuted  $$name: $$(tail -1 $$log)"; \
+	  else echo "FAIL     $$name not refuted: $$(tail -1 $$log)"; status=1; fi; \
+	done; exit $$status
+
+# ----------------------------------------------------------------------
 # Unit testbenches
 # ----------------------------------------------------------------------
 UNIT_DIR := build/unit
