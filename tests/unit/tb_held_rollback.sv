@@ -4,8 +4,9 @@
 
 // The interval unit runs alone. The bench stands in for the index
 // (clear and sweep), the BIST unit and an idle lead, and offers checker
-// stores that the lead has not made, so a WATCHDOG of 1 to 3 expires
-// again in the first cycle after a sweep.
+// stores that the lead has not made, so a short WATCHDOG can expire again
+// in the first cycle after a sweep. The cycle of that expiry is taken as
+// observed, and at least one case of each request kind must meet it.
 
 module tb_held_rollback;
 
