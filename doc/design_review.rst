@@ -368,7 +368,33 @@ wait's ninth cycle on. The discard in the wait's first cycle clears the
 waiting slots and every stage, and no store is placed again before the
 sweep ends, since the open half is freed on the rollback's edge. The flag
 is therefore the same wherever it is read. All 12 runs pass on the
-mutant. No formal check was made of this argument.
+mutant.
+
+The argument is checked by ``make mutant-94-proof``
+(``scripts/mutant_94_proof.sh``) on the whole block, because it rests on
+the staging buffer, the index and the log together. In a copy of the RTL
+the mutant's flag is formed beside the original one, and both are carried
+to the interval unit. There they must be equal while the staging buffer
+and the lead's input register are empty, and in the rollback mode from
+the wait's ninth cycle on while no lookup is busy. Outside these states
+none of the four reads depends on the flag, so a proof would give both
+designs the same registers and outputs in every cycle. The APB side and
+the macro wrappers are cut out, so their outputs are free. ``test_mode``
+and ``scan_en`` are held at 0, both clocks run free, and the check holds
+from the first reset of the ``clk`` side. The model keeps 7,685
+registers after clean-up. The results are listed below.
+
+====================  ======================================================
+Check                 Result
+====================  ======================================================
+Property directed     Undecided: neither a proof nor a counterexample after
+reachability          3,000 s at frame 10
+Busy flag stuck at 1  Refuted in frame 0, as it must
+                      (``make mutant-94-proof-cases``)
+The 12 runs           All pass on the mutant (run S14)
+====================  ======================================================
+
+Mutant 94 therefore stays argued and is not proved.
 
 5.5 Checks on the macro pins
 ----------------------------

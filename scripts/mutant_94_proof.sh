@@ -142,5 +142,5 @@ if grep -q 'Property proved' proof.log; then
 elif grep -q 'was asserted in frame' proof.log; then
   fail "counterexample: $(grep -o 'was asserted in frame [0-9]*' proof.log), trace in $dir/cex.txt"
 else
-  fail "undecided after $seconds s: $(tail -1 proof.log)"
+  fail "undecided after $seconds s: $(grep -E 'Reached timeout|UNDECIDED' proof.log | tr '\n' ' ')"
 fi

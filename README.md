@@ -93,7 +93,8 @@ Also to note:
   ECO's earlier margin of 0.05 ns left in place.
 - Five mutants of the sign-off command's draw survive, as in release 1.2,
   and the scores are 86.7% and 95% against bars of 85% and 70%. Mutants 0
-  and 94 are argued equivalent (mutant 0 proved), 29 is proved
+  and 94 are argued equivalent (mutant 0 proved, mutant 94's proof by
+  `make mutant-94-proof` undecided after 3,000 s), 29 is proved
   equivalent, and 7 and 17 are killed by checks on the macro pins that
   run in `make bench` only, since sign-off's bench may not reach inside
   the design (design review, section 5). The fifteen own mutants of the
