@@ -267,6 +267,34 @@ change-mutants:
 	done; exit $$status
 
 # ----------------------------------------------------------------------
+# Mutant proofs
+# ----------------------------------------------------------------------
+# Mutant 94 of sign-off's draw, the log's busy flag without the waiting
+# stores and stages a, b and d, proved equal wherever the interval unit
+# reads the flag (design review, section 5.4). An undecided proof fails.
+# Each case in tests/cases gives another flag on its "busy:" line, which
+# the proof must refute with a counterexample.
+PROOF_DIR          := build/proof
+PROOF_SECONDS      ?= 1200
+MUTANT_PROOF_CASES := $(sort $(wildcard tests/cases/mutant_94_proof_*.txt))
+
+.PHONY: mutant-94-proof mutant-94-proof-cases
+
+mutant-94-proof:
+	PROOF_DIR=$(PROOF_DIR)/mutant_94 PROOF_SECONDS=$(PROOF_SECONDS) $(PIN) scripts/mutant_94_proof.sh
+
+mutant-94-proof-cases:
+	@test -n "$(MUTANT_PROOF_CASES)" || { echo "FAIL mutant-94-proof-cases: no case in tests/cases"; exit 1; }
+	@status=0; for case in $(MUTANT_PROOF_CASES); do \
+	  name=$$(basename $$case .txt); busy=$$(sed -n 's/^busy: //p' $$case); \
+	  test -n "$$busy" || { echo "FAIL $$case has no 'busy:' line"; status=1; continue; }; \
+	  mkdir -p $(PROOF_DIR); log=$(PROOF_DIR)/$$name.log; \
+	  PROOF_DIR=$(PROOF_DIR)/$$name MUTANT_BUSY="$$busy" PROOF_SECONDS=300 $(PIN) scripts/mutant_94_proof.sh > $$log 2>&1; \
+	  if grep -q '^FAIL mutant_94_proof: counterexample' $$log; then echo "refuted  $$name: $$(tail -1 $$log)"; \
+	  else echo "FAIL     $$name not refuted: $$(tail -1 $$log)"; status=1; fi; \
+	done; exit $$status
+
+# ----------------------------------------------------------------------
 # Unit testbenches
 # ----------------------------------------------------------------------
 UNIT_DIR := build/unit
@@ -276,7 +304,8 @@ unit_files_tb_store_port := rtl/rlb_store_port.sv
 unit_files_tb_apb_regs   := tb/sg13g2_cells.sv rtl/rlb_sync.sv rtl/rlb_reset_sync.sv rtl/rlb_revision.sv rtl/rlb_apb.sv rtl/rlb_regs.sv
 unit_files_tb_bist       := $(SIM_MACROS) rtl/rlb_sram_1p512x64.sv rtl/rlb_sram_2p512x32.sv rtl/rlb_bist_compare.sv rtl/rlb_bist.sv
 unit_files_tb_drain_stop := tb/sg13g2_cells.sv rtl/rlb_sync.sv rtl/rlb_clock_gate.sv rtl/rlb_hash.sv rtl/rlb_drain.sv rtl/rlb_regs.sv
-UNIT_BENCHES := tb_sync_cells tb_ecc tb_store_port tb_apb_regs tb_bist tb_drain_stop
+unit_files_tb_held_rollback := rtl/rlb_interval.sv
+UNIT_BENCHES := tb_sync_cells tb_ecc tb_store_port tb_apb_regs tb_bist tb_drain_stop tb_held_rollback
 
 unit:
 	@mkdir -p $(UNIT_DIR)
@@ -289,6 +318,7 @@ unit:
 	    tb_apb_regs)   files="$(unit_files_tb_apb_regs)";; \
 	    tb_bist)       files="$(unit_files_tb_bist)";; \
 	    tb_drain_stop) files="$(unit_files_tb_drain_stop)";; \
+	    tb_held_rollback) files="$(unit_files_tb_held_rollback)";; \
 	  esac; \
 	  $(PIN) $(SIM_CMD) $$files tests/unit/$$unit.sv --top $$unit > $$log 2>&1; rc=$$?; \
 	  result=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $$log | tail -1); \

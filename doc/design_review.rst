@@ -368,7 +368,33 @@ wait's ninth cycle on. The discard in the wait's first cycle clears the
 waiting slots and every stage, and no store is placed again before the
 sweep ends, since the open half is freed on the rollback's edge. The flag
 is therefore the same wherever it is read. All 12 runs pass on the
-mutant. No formal check was made of this argument.
+mutant.
+
+The argument is checked by ``make mutant-94-proof``
+(``scripts/mutant_94_proof.sh``) on the whole block, because it rests on
+the staging buffer, the index and the log together. In a copy of the RTL
+the mutant's flag is formed beside the original one, and both are carried
+to the interval unit. There they must be equal while the staging buffer
+and the lead's input register are empty, and in the rollback mode from
+the wait's ninth cycle on while no lookup is busy. Outside these states
+none of the four reads depends on the flag, so a proof would give both
+designs the same registers and outputs in every cycle. The APB side and
+the macro wrappers are cut out, so their outputs are free. ``test_mode``
+and ``scan_en`` are held at 0, both clocks run free, and the check holds
+from the first reset of the ``clk`` side. The model keeps 7,685
+registers after clean-up. The results are listed below.
+
+====================  ======================================================
+Check                 Result
+====================  ======================================================
+Property directed     Undecided: neither a proof nor a counterexample after
+reachability          3,000 s at frame 10
+Busy flag stuck at 1  Refuted in frame 0, as it must
+                      (``make mutant-94-proof-cases``)
+The 12 runs           All pass on the mutant (run S14)
+====================  ======================================================
+
+Mutant 94 therefore stays argued and is not proved.
 
 5.5 Checks on the macro pins
 ----------------------------
@@ -647,10 +673,12 @@ RV-6   The rollback's wait had no length and no      medium    Section 6.1 gives
        placed.                                                 eight cycles until no lookup or log
                                                                access is in flight.
 
-RV-7   A small ``WATCHDOG`` could expire in the      medium    The RTL holds the counter outside the     Not run: no case sets
-       rollback's wait, where no rule applied.                 normal mode, and section 6.2 now says     ``WATCHDOG`` below 4 across
-                                                               that it is held through the wait and      a rollback; the further-
-                                                               the sweep.                                rollback exception is unchecked
+RV-7   A small ``WATCHDOG`` could expire in the      medium    The RTL holds the counter outside the     Unit bench tb_held_rollback
+       rollback's wait, where no rule applied.                 normal mode, and section 6.2 now says     (``WATCHDOG`` 1 to 3 across a
+                                                               that it is held through the wait and      rollback, flush and BIST held
+                                                               the sweep.                                again by one or two further
+                                                                                                         expiries), mutants
+                                                                                                         unit_held_rollback_*
 
 RV-8   The lead port's ready in the cycle a held     medium    Section 5.3 says that the lead port can   +test=rollback, +test=bist
        request starts, and the earliest fall of                still accept a store in that cycle, as    (at most one store from the
@@ -687,9 +715,26 @@ RV-15  "The other half if it is open" left out a     low       Section 6.1 now s
        younger interval already ended.                         younger interval".
 =====  ============================================  ========  ========================================  ==============================
 
-The review also noted, outside the change, that section 3.2 gives the
+The unit bench of RV-7 runs the interval unit alone, with a checker that
+offers stores the lead has not made. With ``WATCHDOG`` at 1 the expiry
+is acted on in the first cycle after the sweep, and the held request is
+held again and starts after the next sweep. At 2 and 3 the request
+starts first, and the offered store no longer runs the counter because
+the flush stops the lead port. The specification does not give the cycle
+in which an expiry is acted on relative to the count, so the bench takes
+the further rollback from the cycle it observes and fails unless a flush
+and a BIST request each meet one. A checker that keeps offering holds
+the request again after every sweep while ``WATCHDOG`` is 1, a value
+below the range that section 6.2 of the specification asks for.
+
+The review also noted, outside the change, that section 3.2 gave the
 index's port B 0.375 writes a cycle where section 13 bounds it at 0.25,
-and the virus measures 0.251. This is listed and not yet resolved.
+and the virus measures 0.251. The two figures describe different
+traffic. 0.375 is the peak while a half drains at one entry a cycle and
+the other fills at the rated rate, and 0.25 the long-run average, since
+every entry is invalidated once. Both sections now say so. The virus of
+run S14 gives 0.249 to 0.251 for the four ways over its window, 0.2503
+on average, with a store rate there just above the rated one.
 
 The testbench cases of 2.0 were written from the specification alone,
 without the RTL. Their first run on the new RTL failed two

@@ -93,15 +93,20 @@ Also to note:
   ECO's earlier margin of 0.05 ns left in place.
 - Five mutants of the sign-off command's draw survive, as in release 1.2,
   and the scores are 86.7% and 95% against bars of 85% and 70%. Mutants 0
-  and 94 are argued equivalent (mutant 0 proved), 29 is proved
+  and 94 are argued equivalent (mutant 0 proved, mutant 94's proof by
+  `make mutant-94-proof` undecided after 3,000 s), 29 is proved
   equivalent, and 7 and 17 are killed by checks on the macro pins that
   run in `make bench` only, since sign-off's bench may not reach inside
   the design (design review, section 5). The fifteen own mutants of the
   request changes are each killed (`make change-mutants`).
-- Open from the review of 2.0 (design review, section 9): no case sets
-  `WATCHDOG` below 4 across a rollback, so a further rollback in the
-  cycle that would start a held request is not exercised (RV-7), and the
-  index's port B rate of section 3.2 exceeds the bound of section 13.
+- A further rollback in the cycle that would start a held request
+  (design review, RV-7) is checked by the unit bench `tb_held_rollback`
+  with `WATCHDOG` from 1 to 3 (`make unit`), not by the testbench.
+- The index's port B carries about 0.375 writes a cycle for each way
+  while a half drains at full rate, and at most 0.25 on average over a
+  long run (specification, sections 3.2 and 13). The virus of run S14
+  gives 0.249 to 0.251 over its window, way 3's 0.251 being 0.001 above
+  the average bound.
 - If no `STATUS` read falls between a write set up just before a
   rollback and the lead's next store, the reference model accepts the
   request as held or as rolled back; the cases always read `STATUS`.
