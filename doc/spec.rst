@@ -839,9 +839,43 @@ the request and acknowledge of the handshake, which pass through two-flop
 synchronizers, and the held address and data, which are stable for at
 least two cycles of the receiving clock before they are sampled.
 
-Clock gates are ``sg13g2_slgcp_1`` behind ``rlb_clock_gate``, one for each
-staging entry and for each pipeline register group. ``scan_en`` holds every
-gate open in shift.
+Clock gates are ``sg13g2_slgcp_1`` behind ``rlb_clock_gate``. ``scan_en``
+holds every gate open in shift. Each staging entry and each pipeline
+register group of the log, drain and lookup merge has a gate. The register
+groups below are gated as well. A group whose enable is its load condition
+holds exactly what it held without the gate. A pipeline group gated on the
+valid of its stage differs only in cycles in which no reader uses it.
+
+==========  =============================================  ======  ==============================================
+Unit        Register group                                 Flops   Enable
+==========  =============================================  ======  ==============================================
+index       ``queue_set`` of each way                      4 x 36  push into that way's invalidation queue
+index       ``write_set_q``, ``write_word_q`` of each way  4 x 41  port B write of the way on the next edge
+index       ``history_set``, ``history_word`` of each way  4 x 41  port B write of the way latched (``write_ce_q``)
+index       ``bypass_word_q`` of each way                  4 x 32  ``history_ce`` of the way
+index       ``probe_set``, ``probe_tag``, slot index       34      ``probe_load``
+lookup      ``addr_in``                                    29      ``core_lkup_ready``
+lookup      ``addr``, ``young``, ``hit``, ``bank`` of      145+16  valid of the stage before
+            stages 1 to 5
+staging     ``select_q``, ``input_select_q``,              200     valid of lookup stage 0 (the lookup probe)
+            ``input_data_q``
+staging     ``search_data``, ``search_mask``               72      valid of lookup stage 1
+regs        ``counts``                                     128     register write or any count increment
+regs        ``read_held``                                  28      ``access``
+regs        ``access_write``, ``access_index``,            22      ``capture``
+            ``access_wdata``
+regs        ``interval_length``, ``watchdog_limit``,       46      register write
+            inject bits and enables
+interval    ``lead_saved`` of both halves                  64      ``copy_valid``
+interval    ``chk_saved``                                  32      ``cut_snapshot``
+drain       ``pending_set``, ``pending_way``               88      ``send``
+log         ``waiting``                                    56      ``place``
+==========  =============================================  ======  ==============================================
+
+A gate whose enable covers several registers (``counts``, the
+configuration words and ``lead_saved``) leaves each register its own load
+condition. The ``pclk`` side, the synchronizers and the reset synchronizers
+are not gated.
 
 The modes are listed below with their clocks:
 
