@@ -150,7 +150,16 @@ module rlb_index #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic probe_clk;
+
+  rlb_clock_gate u_probe_gate (
+    .clk         (clk),
+    .enable      (probe_load),
+    .test_enable (scan_en),
+    .gated_clk   (probe_clk)
+  );
+
+  always_ff @(posedge probe_clk) begin
     if (probe_load) begin
       probe_set        <= sweep_busy ? sweep_issued[8:0] : staged_set;
       probe_tag        <= probe_addr[28:9];
@@ -209,10 +218,32 @@ module rlb_index #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int w = 0; w < 4; w++) begin
+  // The history and bypass words are read only behind their write enables
+  for (genvar w = 0; w < 4; w++) begin : g_history
+    logic history_clk;
+    logic bypass_clk;
+
+    rlb_clock_gate u_history_gate (
+      .clk         (clk),
+      .enable      (write_ce_q[w]),
+      .test_enable (scan_en),
+      .gated_clk   (history_clk)
+    );
+
+    always_ff @(posedge history_clk) begin
       history_set[w]  <= write_set_q[w];
       history_word[w] <= write_word_q[w];
+    end
+
+    rlb_clock_gate u_bypass_gate (
+      .clk         (clk),
+      .enable      (history_ce[w]),
+      .test_enable (scan_en),
+      .gated_clk   (bypass_clk)
+    );
+
+    always_ff @(posedge bypass_clk) begin
+      bypass_word_q[w] <= history_word[w];
     end
   end
 
@@ -222,10 +253,9 @@ module rlb_index #(
   // that lands after the compare.
   always_ff @(posedge clk) begin
     for (int w = 0; w < 4; w++) begin
-      bypass_q[w]      <= history_ce[w] && history_set[w] == read_set_q;
-      bypass_word_q[w] <= history_word[w];
-      late_q[w]        <= write_ce_q[w] && write_set_q[w] == read_set_q;
-      next_q[w]        <= write_ce_d[w] && write_set_d[w] == read_set_q;
+      bypass_q[w] <= history_ce[w] && history_set[w] == read_set_q;
+      late_q[w]   <= write_ce_q[w] && write_set_q[w] == read_set_q;
+      next_q[w]   <= write_ce_d[w] && write_set_d[w] == read_set_q;
     end
   end
 
@@ -448,8 +478,17 @@ module rlb_index #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int w = 0; w < 4; w++) begin
+  for (genvar w = 0; w < 4; w++) begin : g_queue
+    logic queue_clk;
+
+    rlb_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (queue_push[w]),
+      .test_enable (scan_en),
+      .gated_clk   (queue_clk)
+    );
+
+    always_ff @(posedge queue_clk) begin
       if (queue_push[w]) begin
         queue_set[w][queue_tail[w]] <= inval_set;
       end
@@ -490,8 +529,18 @@ module rlb_index #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int w = 0; w < 4; w++) begin
+  // Write address and word of each way, used only behind write_ce_q
+  for (genvar w = 0; w < 4; w++) begin : g_write
+    logic write_clk;
+
+    rlb_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (write_ce_d[w]),
+      .test_enable (scan_en),
+      .gated_clk   (write_clk)
+    );
+
+    always_ff @(posedge write_clk) begin
       write_set_q[w]  <= write_set_d[w];
       write_word_q[w] <= write_word_d[w];
     end
