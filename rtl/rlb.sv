@@ -344,6 +344,8 @@ module rlb #(
     .release_head (release_head),
     .discard      (discard),
     .search_addr  (search_addr),
+    .search_valid (lookup_probe),
+    .found_valid  (block_next),
     .search_data  (search_data),
     .search_mask  (search_mask)
   );

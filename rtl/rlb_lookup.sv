@@ -64,7 +64,17 @@ module rlb_lookup (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Loaded on every ready cycle, since a lookup is accepted only then
+  logic addr_in_clk;
+
+  rlb_clock_gate u_addr_in_gate (
+    .clk         (clk),
+    .enable      (core_lkup_ready),
+    .test_enable (scan_en),
+    .gated_clk   (addr_in_clk)
+  );
+
+  always_ff @(posedge addr_in_clk) begin
     addr_in <= core_lkup_addr;
   end
 
@@ -96,16 +106,37 @@ module rlb_lookup (
     end
   end
 
-  always_ff @(posedge clk) begin
-    addr[1]  <= addr_in;
+  // Every reader of a stage register is qualified by the valid of the
+  // stage, so each stage loads only behind the valid of the stage before.
+  logic [5:1] stage_clk;
+
+  for (genvar s = 1; s <= 5; s++) begin : g_stage
+    rlb_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (stage_valid[s-1]),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clk[s])
+    );
+  end
+
+  always_ff @(posedge stage_clk[1]) begin
+    addr[1] <= addr_in;
+  end
+
+  always_ff @(posedge stage_clk[2]) begin
+    addr[2]  <= addr[1];
     young[2] <= young_half;
-    for (int s = 2; s <= 5; s++) begin
-      addr[s] <= addr[s-1];
-    end
-    for (int s = 3; s <= 5; s++) begin
+  end
+
+  for (genvar s = 3; s <= 5; s++) begin : g_move
+    always_ff @(posedge stage_clk[s]) begin
+      addr[s]  <= addr[s-1];
       young[s] <= young[s-1];
     end
-    for (int s = 4; s <= 5; s++) begin
+  end
+
+  for (genvar s = 4; s <= 5; s++) begin : g_slot
+    always_ff @(posedge stage_clk[s]) begin
       hit[s]  <= hit[s-1];
       bank[s] <= bank[s-1];
     end
@@ -168,7 +199,7 @@ module rlb_lookup (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[3]) begin
     hit[3]  <= half_hit;
     bank[3] <= {half_slot[1][9], half_slot[0][9]};
   end

@@ -37,6 +37,8 @@ module rlb_staging #(
 
   // Lookup search
   input  logic [28:0]   search_addr,
+  input  logic          search_valid,
+  input  logic          found_valid,
   output logic [63:0]   search_data,
   output logic [7:0]    search_mask
 );
@@ -176,7 +178,16 @@ module rlb_staging #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic select_clk;
+
+  rlb_clock_gate u_select_gate (
+    .clk         (clk),
+    .enable      (search_valid),
+    .test_enable (scan_en),
+    .gated_clk   (select_clk)
+  );
+
+  always_ff @(posedge select_clk) begin
     select_q       <= select;
     input_select_q <= input_select;
     input_data_q   <= in_data;
@@ -202,7 +213,16 @@ module rlb_staging #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic found_clk;
+
+  rlb_clock_gate u_found_gate (
+    .clk         (clk),
+    .enable      (found_valid),
+    .test_enable (scan_en),
+    .gated_clk   (found_clk)
+  );
+
+  always_ff @(posedge found_clk) begin
     search_data <= found_data;
     search_mask <= found_mask;
   end
