@@ -524,6 +524,7 @@ module rlb #(
   rlb_interval u_interval (
     .clk                (clk),
     .rst_n              (reset_n),
+    .scan_en            (scan_en),
     .interval_length    (interval_length),
     .watchdog_limit     (watchdog_limit),
     .flush_request      (flush_request),
@@ -681,6 +682,7 @@ module rlb #(
   rlb_regs u_regs (
     .clk                 (clk),
     .rst_n               (reset_n),
+    .scan_en             (scan_en),
     .req                 (req),
     .req_write           (req_write),
     .req_index           (req_index),

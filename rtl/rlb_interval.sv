@@ -5,6 +5,7 @@
 module rlb_interval (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,
 
   // Configuration and requests
   input  logic [15:0]   interval_length,
@@ -256,10 +257,30 @@ module rlb_interval (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic copy_clk;
+  logic cut_clk;
+
+  rlb_clock_gate u_copy_gate (
+    .clk         (clk),
+    .enable      (copy_valid),
+    .test_enable (scan_en),
+    .gated_clk   (copy_clk)
+  );
+
+  always_ff @(posedge copy_clk) begin
     if (copy_valid) begin
       lead_saved[copy_half] <= lead_signature;
     end
+  end
+
+  rlb_clock_gate u_cut_gate (
+    .clk         (clk),
+    .enable      (cut_snapshot),
+    .test_enable (scan_en),
+    .gated_clk   (cut_clk)
+  );
+
+  always_ff @(posedge cut_clk) begin
     if (cut_snapshot) begin
       chk_saved <= chk_signature;
     end

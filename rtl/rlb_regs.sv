@@ -5,6 +5,7 @@
 module rlb_regs (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        req,
   input  logic        req_write,
@@ -81,7 +82,16 @@ module rlb_regs (
   // The held request fields cross only through this enable
   assign capture = req_sync & ~ack & ~access & ready_for_apb;
 
-  always_ff @(posedge clk) begin
+  logic capture_clk;
+
+  rlb_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (capture),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
     if (capture) begin
       access_write <= req_write;
       access_index <= req_index;
@@ -111,7 +121,16 @@ module rlb_regs (
 
   // No reset, so that the value stays put while pclk may still sample it.
   // Bits 31:28 are zero in every register.
-  always_ff @(posedge clk) begin
+  logic read_clk;
+
+  rlb_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (access),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     if (access) begin
       read_held <= read_data;
     end
@@ -123,7 +142,18 @@ module rlb_regs (
   // Configuration
   // ----------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // One gate for the words that change on a register write only.
+  // inject_armed is also cleared by the log, so it stays on clk.
+  logic config_clk;
+
+  rlb_clock_gate u_config_gate (
+    .clk         (clk),
+    .enable      (write_access),
+    .test_enable (scan_en),
+    .gated_clk   (config_clk)
+  );
+
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       interval_length <= 16'd256;
       watchdog_limit  <= 16'd4096;
@@ -131,7 +161,6 @@ module rlb_regs (
       inject_enable_a <= 1'b0;
       inject_bit_b    <= 7'd0;
       inject_enable_b <= 1'b0;
-      inject_armed    <= 1'b0;
     end else begin
       if (write_access && access_index == WORD_INTERVAL) begin
         interval_length <= access_wdata[15:0];
@@ -144,10 +173,17 @@ module rlb_regs (
         inject_enable_a <= access_wdata[7];
         inject_bit_b    <= access_wdata[14:8];
         inject_enable_b <= access_wdata[15];
-        inject_armed    <= access_wdata[16];
-      end else if (inject_consumed) begin
-        inject_armed <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      inject_armed <= 1'b0;
+    end else if (write_access && access_index == WORD_INJECT) begin
+      inject_armed <= access_wdata[16];
+    end else if (inject_consumed) begin
+      inject_armed <= 1'b0;
     end
   end
 
@@ -177,7 +213,16 @@ module rlb_regs (
                             count_rollback, count_index_error, count_uncorrectable, count_corrected};
 
   // A clear and an increment in the same cycle leave zero
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic count_clk;
+
+  rlb_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (write_access | (|count_increment)),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int index = 0; index < 8; index++) begin
         counts[index] <= 16'd0;

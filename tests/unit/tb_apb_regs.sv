@@ -72,6 +72,7 @@ module tb_apb_regs;
   rlb_regs u_regs (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .scan_en             (1'b0),
     .req                 (req),
     .req_write           (req_write),
     .req_index           (req_index),
@@ -298,6 +299,7 @@ module tb_apb_regs;
         repeat (40) @(posedge pclk);
         rst_n = 1'b1;
         repeat (60) @(posedge clk);
+        #0.5;
         clk_side_closed = 1'b0;
         ready_for_apb   = 1'b1;
       end
@@ -515,6 +517,7 @@ module tb_apb_regs;
         #200;
         rst_n = 1'b1;
         repeat (60) @(posedge clk);
+        #0.5;
         clk_side_closed = 1'b0;
         ready_for_apb   = 1'b1;
       end

@@ -102,6 +102,7 @@ module tb_drain_stop;
   rlb_regs u_regs (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .scan_en             (1'b0),
     .req                 (req),
     .req_write           (req_write),
     .req_index           (req_index),
