@@ -232,7 +232,16 @@ module rlb_drain #(
 
   assign response_ok = response & ~response_code[1];
 
-  always_ff @(posedge clk) begin
+  logic pending_clk;
+
+  rlb_clock_gate u_pending_gate (
+    .clk         (clk),
+    .enable      (send),
+    .test_enable (scan_en),
+    .gated_clk   (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
     if (send) begin
       pending_set[pending_tail] <= front_set;
       pending_way[pending_tail] <= front.way;

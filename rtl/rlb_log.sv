@@ -308,7 +308,16 @@ module rlb_log #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic waiting_clk;
+
+  rlb_clock_gate u_waiting_gate (
+    .clk         (clk),
+    .enable      (place),
+    .test_enable (scan_en),
+    .gated_clk   (waiting_clk)
+  );
+
+  always_ff @(posedge waiting_clk) begin
     if (place) begin
       waiting[waiting_tail] <= '{is_new: place_new, slot: place_slot, way: place_way,
                                  set: place_set, index: place_index, first: place_first};
