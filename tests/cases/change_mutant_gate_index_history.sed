@@ -1,0 +1,5 @@
+# ----------------------------------------------------------------------
+# change_mutant_gate_index_history.sed   History words load a cycle late
+# ----------------------------------------------------------------------
+# file: rtl/rlb_index.sv
+s/\.enable      (write_ce_q\[w\]),/.enable      (history_ce[w]),/

@@ -1,0 +1,5 @@
+# ----------------------------------------------------------------------
+# change_mutant_gate_lookup_stage_2.sed   Lookup stage 2 loads a cycle late
+# ----------------------------------------------------------------------
+# file: rtl/rlb_lookup.sv
+/: g_stage/,/^  end$/s/\.enable      (stage_valid\[s-1\]),/.enable      (s == 2 ? stage_valid[s] : stage_valid[s-1]),/
