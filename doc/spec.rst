@@ -841,10 +841,11 @@ least two cycles of the receiving clock before they are sampled.
 
 Clock gates are ``sg13g2_slgcp_1`` behind ``rlb_clock_gate``. ``scan_en``
 holds every gate open in shift. Each staging entry and each pipeline
-register group of the log, drain and lookup merge has a gate. The register
-groups below are gated as well. A group whose enable is its load condition
-holds exactly what it held without the gate. A pipeline group gated on the
-valid of its stage differs only in cycles in which no reader uses it.
+register group of the index, log, drain and lookup merge has a gate. The
+register groups below are gated as well. A group whose enable is its load
+condition holds exactly what it held without the gate. A pipeline group
+gated on the valid of its stage differs only in cycles in which no reader
+uses it.
 
 ==========  =============================================  ======  ==============================================
 Unit        Register group                                 Flops   Enable
