@@ -861,11 +861,11 @@ lookup      ``addr``, ``young``, ``hit``, ``bank`` of      145+16  valid of the 
 staging     ``select_q``, ``input_select_q``,              200     valid of lookup stage 0 (the lookup probe)
             ``input_data_q``
 staging     ``search_data``, ``search_mask``               72      valid of lookup stage 1
-regs        ``counts``                                     128     register write or any count increment
+regs        ``counts``                                     128     register write, any count increment or reset
 regs        ``read_held``                                  28      ``access``
 regs        ``access_write``, ``access_index``,            22      ``capture``
             ``access_wdata``
-regs        ``interval_length``, ``watchdog_limit``,       46      register write
+regs        ``interval_length``, ``watchdog_limit``,       46      register write or reset
             inject bits and enables
 interval    ``lead_saved`` of both halves                  64      ``copy_valid``
 interval    ``chk_saved``                                  32      ``cut_snapshot``
@@ -875,8 +875,11 @@ log         ``waiting``                                    56      ``place``
 
 A gate whose enable covers several registers (``counts``, the
 configuration words and ``lead_saved``) leaves each register its own load
-condition. The ``pclk`` side, the synchronizers and the reset synchronizers
-are not gated.
+condition. The gates of the counts and of the configuration words are also
+open while ``rst_n`` is asserted. Their registers have reset values, and a
+simulator that applies an asynchronous reset only at a clock edge would
+otherwise leave them at zero. The ``pclk`` side, the synchronizers and the
+reset synchronizers are not gated.
 
 The modes are listed below with their clocks:
 
