@@ -143,12 +143,14 @@ module rlb_regs (
   // ----------------------------------------------------------------------
 
   // One gate for the words that change on a register write only.
-  // inject_armed is also cleared by the log, so it stays on clk.
+  // inject_armed is also cleared by the log, so it stays on clk. The gate
+  // is held open in reset as well, because a simulator that reads the
+  // reset only at a clock edge would otherwise keep 0 in these registers.
   logic config_clk;
 
   rlb_clock_gate u_config_gate (
     .clk         (clk),
-    .enable      (write_access),
+    .enable      (write_access | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (config_clk)
   );
@@ -212,12 +214,13 @@ module rlb_regs (
   assign count_increment = {count_commit, count_timeout, count_axi_error, count_early_end,
                             count_rollback, count_index_error, count_uncorrectable, count_corrected};
 
-  // A clear and an increment in the same cycle leave zero
+  // A clear and an increment in the same cycle leave zero. The gate is
+  // open in reset for the same reason as the configuration gate.
   logic count_clk;
 
   rlb_clock_gate u_count_gate (
     .clk         (clk),
-    .enable      (write_access | (|count_increment)),
+    .enable      (write_access | (|count_increment) | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (count_clk)
   );
