@@ -856,15 +856,13 @@ index       ``history_set``, ``history_word`` of each way  4 x 41  port B write 
 index       ``bypass_word_q`` of each way                  4 x 32  ``history_ce`` of the way
 index       ``probe_set``, ``probe_tag``, slot index       34      ``probe_load``
 lookup      ``addr_in``                                    29      ``core_lkup_ready``
-lookup      ``addr``, ``young``, ``hit``, ``bank`` of      145+16  valid of the stage before
-            stages 1 to 5
+lookup      ``addr``, ``young``, ``hit``, ``bank`` of      145+16  valid of the stage before, one gate per stage
+            stages 1 to 5                                          shared with the staging result of stages 3 to 5
 staging     ``select_q``, ``input_select_q``,              200     valid of lookup stage 0 (the lookup probe)
             ``input_data_q``
 staging     ``search_data``, ``search_mask``               72      valid of lookup stage 1
 regs        ``counts``                                     128     register write, any count increment or reset
 regs        ``read_held``                                  28      ``access``
-regs        ``access_write``, ``access_index``,            22      ``capture``
-            ``access_wdata``
 regs        ``interval_length``, ``watchdog_limit``,       46      register write or reset
             inject bits and enables
 interval    ``lead_saved`` of both halves                  64      ``copy_valid``
@@ -873,13 +871,16 @@ drain       ``pending_set``, ``pending_way``               88      ``send``
 log         ``waiting``                                    56      ``place``
 ==========  =============================================  ======  ==============================================
 
-A gate whose enable covers several registers (``counts``, the
-configuration words and ``lead_saved``) leaves each register its own load
-condition. The gates of the counts and of the configuration words are also
-open while ``rst_n`` is asserted. Their registers have reset values, and a
-simulator that applies an asynchronous reset only at a clock edge would
-otherwise leave them at zero. The ``pclk`` side, the synchronizers and the
-reset synchronizers are not gated.
+A gate whose enable covers several registers (``counts`` and the
+configuration words) leaves each register its own load condition. These
+two gates are also open while ``rst_n`` is asserted. Their registers have
+reset values, and a simulator that applies an asynchronous reset only at a
+clock edge would otherwise leave them at zero.
+
+The request fields captured from the ``pclk`` side (``access_write``,
+``access_index``, ``access_wdata``) keep their load multiplexer on ``clk``,
+because it is the synchronizing element of the held fields. The ``pclk``
+side, the synchronizers and the reset synchronizers are not gated.
 
 The modes are listed below with their clocks:
 
