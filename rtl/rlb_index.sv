@@ -160,11 +160,9 @@ module rlb_index #(
   );
 
   always_ff @(posedge probe_clk) begin
-    if (probe_load) begin
-      probe_set        <= sweep_busy ? sweep_issued[8:0] : staged_set;
-      probe_tag        <= probe_addr[28:9];
-      probe_slot_index <= probe_index;
-    end
+    probe_set        <= sweep_busy ? sweep_issued[8:0] : staged_set;
+    probe_tag        <= probe_addr[28:9];
+    probe_slot_index <= probe_index;
   end
 
   // ----------------------------------------------------------------------
@@ -230,9 +228,13 @@ module rlb_index #(
       .gated_clk   (history_clk)
     );
 
+    logic [8:0]  set_q;
+    logic [31:0] word_q;
+    logic [31:0] bypass_word;
+
     always_ff @(posedge history_clk) begin
-      history_set[w]  <= write_set_q[w];
-      history_word[w] <= write_word_q[w];
+      set_q  <= write_set_q[w];
+      word_q <= write_word_q[w];
     end
 
     rlb_clock_gate u_bypass_gate (
@@ -243,8 +245,12 @@ module rlb_index #(
     );
 
     always_ff @(posedge bypass_clk) begin
-      bypass_word_q[w] <= history_word[w];
+      bypass_word <= word_q;
     end
+
+    assign history_set[w]   = set_q;
+    assign history_word[w]  = word_q;
+    assign bypass_word_q[w] = bypass_word;
   end
 
   // A read of a word written on the same edge is undefined, so the
@@ -488,10 +494,14 @@ module rlb_index #(
       .gated_clk   (queue_clk)
     );
 
+    logic [8:0] set_q [4];
+
     always_ff @(posedge queue_clk) begin
-      if (queue_push[w]) begin
-        queue_set[w][queue_tail[w]] <= inval_set;
-      end
+      set_q[queue_tail[w]] <= inval_set;
+    end
+
+    for (genvar k = 0; k < 4; k++) begin : g_entry
+      assign queue_set[w][k] = set_q[k];
     end
   end
 
@@ -540,10 +550,16 @@ module rlb_index #(
       .gated_clk   (write_clk)
     );
 
+    logic [8:0]  set_q;
+    logic [31:0] word_q;
+
     always_ff @(posedge write_clk) begin
-      write_set_q[w]  <= write_set_d[w];
-      write_word_q[w] <= write_word_d[w];
+      set_q  <= write_set_d[w];
+      word_q <= write_word_d[w];
     end
+
+    assign write_set_q[w]  = set_q;
+    assign write_word_q[w] = word_q;
   end
 
   always_comb begin
