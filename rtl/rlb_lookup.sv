@@ -119,44 +119,40 @@ module rlb_lookup (
     );
   end
 
-  always_ff @(posedge stage_clk[1]) begin
-    addr[1] <= addr_in;
-  end
+  for (genvar s = 1; s <= 5; s++) begin : g_addr
+    logic [28:0] addr_q;
 
-  always_ff @(posedge stage_clk[2]) begin
-    addr[2]  <= addr[1];
-    young[2] <= young_half;
-  end
-
-  for (genvar s = 3; s <= 5; s++) begin : g_move
     always_ff @(posedge stage_clk[s]) begin
-      addr[s]  <= addr[s-1];
-      young[s] <= young[s-1];
+      if (s == 1) begin
+        addr_q <= addr_in;
+      end else begin
+        addr_q <= addr[s-1];
+      end
     end
+
+    assign addr[s] = addr_q;
   end
 
-  for (genvar s = 4; s <= 5; s++) begin : g_slot
+  for (genvar s = 2; s <= 5; s++) begin : g_young
+    logic young_q;
+
     always_ff @(posedge stage_clk[s]) begin
-      hit[s]  <= hit[s-1];
-      bank[s] <= bank[s-1];
+      if (s == 2) begin
+        young_q <= young_half;
+      end else begin
+        young_q <= young[s-1];
+      end
     end
+
+    assign young[s] = young_q;
   end
 
   // Staging result held until the merge
   for (genvar s = 3; s <= 5; s++) begin : g_found
-    logic gated_clk;
-
-    rlb_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (stage_valid[s-1]),
-      .test_enable (scan_en),
-      .gated_clk   (gated_clk)
-    );
-
     logic [63:0] data_q;
     logic [7:0]  mask_q;
 
-    always_ff @(posedge gated_clk) begin
+    always_ff @(posedge stage_clk[s]) begin
       if (s == 3) begin
         data_q <= staging_data;
         mask_q <= staging_mask;
@@ -199,9 +195,22 @@ module rlb_lookup (
     end
   end
 
-  always_ff @(posedge stage_clk[3]) begin
-    hit[3]  <= half_hit;
-    bank[3] <= {half_slot[1][9], half_slot[0][9]};
+  for (genvar s = 3; s <= 5; s++) begin : g_slot
+    logic [1:0] hit_q;
+    logic [1:0] bank_q;
+
+    always_ff @(posedge stage_clk[s]) begin
+      if (s == 3) begin
+        hit_q  <= half_hit;
+        bank_q <= {half_slot[1][9], half_slot[0][9]};
+      end else begin
+        hit_q  <= hit[s-1];
+        bank_q <= bank[s-1];
+      end
+    end
+
+    assign hit[s]  = hit_q;
+    assign bank[s] = bank_q;
   end
 
   // ----------------------------------------------------------------------
