@@ -242,10 +242,8 @@ module rlb_drain #(
   );
 
   always_ff @(posedge pending_clk) begin
-    if (send) begin
-      pending_set[pending_tail] <= front_set;
-      pending_way[pending_tail] <= front.way;
-    end
+    pending_set[pending_tail] <= front_set;
+    pending_way[pending_tail] <= front.way;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

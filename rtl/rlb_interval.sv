@@ -268,9 +268,7 @@ module rlb_interval (
   );
 
   always_ff @(posedge copy_clk) begin
-    if (copy_valid) begin
-      lead_saved[copy_half] <= lead_signature;
-    end
+    lead_saved[copy_half] <= lead_signature;
   end
 
   rlb_clock_gate u_cut_gate (
@@ -281,9 +279,7 @@ module rlb_interval (
   );
 
   always_ff @(posedge cut_clk) begin
-    if (cut_snapshot) begin
-      chk_saved <= chk_signature;
-    end
+    chk_saved <= chk_signature;
   end
 
   // ----------------------------------------------------------------------

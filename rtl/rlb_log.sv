@@ -318,10 +318,8 @@ module rlb_log #(
   );
 
   always_ff @(posedge waiting_clk) begin
-    if (place) begin
-      waiting[waiting_tail] <= '{is_new: place_new, slot: place_slot, way: place_way,
-                                 set: place_set, index: place_index, first: place_first};
-    end
+    waiting[waiting_tail] <= '{is_new: place_new, slot: place_slot, way: place_way,
+                               set: place_set, index: place_index, first: place_first};
   end
 
   // ----------------------------------------------------------------------

@@ -82,16 +82,7 @@ module rlb_regs (
   // The held request fields cross only through this enable
   assign capture = req_sync & ~ack & ~access & ready_for_apb;
 
-  logic capture_clk;
-
-  rlb_clock_gate u_capture_gate (
-    .clk         (clk),
-    .enable      (capture),
-    .test_enable (scan_en),
-    .gated_clk   (capture_clk)
-  );
-
-  always_ff @(posedge capture_clk) begin
+  always_ff @(posedge clk) begin
     if (capture) begin
       access_write <= req_write;
       access_index <= req_index;
@@ -131,9 +122,7 @@ module rlb_regs (
   );
 
   always_ff @(posedge read_clk) begin
-    if (access) begin
-      read_held <= read_data;
-    end
+    read_held <= read_data;
   end
 
   assign ack_rdata = {4'd0, read_held};
