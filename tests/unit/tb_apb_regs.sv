@@ -299,7 +299,6 @@ module tb_apb_regs;
         repeat (40) @(posedge pclk);
         rst_n = 1'b1;
         repeat (60) @(posedge clk);
-        #0.5;
         clk_side_closed = 1'b0;
         ready_for_apb   = 1'b1;
       end
@@ -517,7 +516,6 @@ module tb_apb_regs;
         #200;
         rst_n = 1'b1;
         repeat (60) @(posedge clk);
-        #0.5;
         clk_side_closed = 1'b0;
         ready_for_apb   = 1'b1;
       end
