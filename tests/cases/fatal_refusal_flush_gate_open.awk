@@ -31,8 +31,27 @@ function source(net,    cell) {
   return cell
 }
 
-function reads_fatal(name) {
-  return texts[name] ~ /\(\\u_drain\.fatal\[[01]\] \)/
+# Net that drives a net, looking back through buffers
+function through_buffers(net,    cell) {
+  cell = driver[net]
+  while (cells[cell] ~ /_buf_/) {
+    net = pin_net(texts[cell], "A")
+    cell = driver[net]
+  }
+  return net
+}
+
+# A FATAL bit at an input, directly or through a rebuffer of synthesis
+function reads_fatal(name,    pins, k, net) {
+  if (texts[name] ~ /\(\\u_drain\.fatal\[[01]\] \)/)
+    return 1
+  split("A B C D A1 A2 B1 B_N", pins, " ")
+  for (k = 1; k <= 8; k++) {
+    net = pin_net(texts[name], pins[k])
+    if (net != "" && through_buffers(net) ~ /^\\u_drain\.fatal\[[01]\] ?$/)
+      return 1
+  }
+  return 0
 }
 
 BEGIN {
