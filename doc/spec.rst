@@ -873,9 +873,11 @@ log         ``waiting``                                    56      ``place``
 
 A gate whose enable covers several registers (``counts`` and the
 configuration words) leaves each register its own load condition. These
-two gates are also open while ``rst_n`` is asserted. Their registers have
-reset values, and a simulator that applies an asynchronous reset only at a
-clock edge would otherwise leave them at zero.
+two gates are also open in reset and on the first edge after it, through a
+register of their own (``reset_done``) rather than through ``rst_n``, which
+must have no data reader besides the bypass of its synchronizer. Their
+registers have reset values, and a simulator that applies an asynchronous
+reset only at a clock edge would otherwise leave them at zero.
 
 The request fields captured from the ``pclk`` side (``access_write``,
 ``access_index``, ``access_wdata``) keep their load multiplexer on ``clk``,
