@@ -131,15 +131,27 @@ module rlb_regs (
   // Configuration
   // ----------------------------------------------------------------------
 
+  // The gates of registers with reset values stay open in reset, because
+  // a simulator that applies the reset only at a clock edge would otherwise
+  // keep 0 in them. A register of its own holds them open, since a gate
+  // enable that reads rst_n would give the reset net a second data reader.
+  logic reset_done;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_done <= 1'b0;
+    end else begin
+      reset_done <= 1'b1;
+    end
+  end
+
   // One gate for the words that change on a register write only.
-  // inject_armed is also cleared by the log, so it stays on clk. The gate
-  // is held open in reset as well, because a simulator that reads the
-  // reset only at a clock edge would otherwise keep 0 in these registers.
+  // inject_armed is also cleared by the log, so it stays on clk.
   logic config_clk;
 
   rlb_clock_gate u_config_gate (
     .clk         (clk),
-    .enable      (write_access | ~rst_n),
+    .enable      (write_access | ~reset_done),
     .test_enable (scan_en),
     .gated_clk   (config_clk)
   );
@@ -203,13 +215,12 @@ module rlb_regs (
   assign count_increment = {count_commit, count_timeout, count_axi_error, count_early_end,
                             count_rollback, count_index_error, count_uncorrectable, count_corrected};
 
-  // A clear and an increment in the same cycle leave zero. The gate is
-  // open in reset for the same reason as the configuration gate.
+  // A clear and an increment in the same cycle leave zero
   logic count_clk;
 
   rlb_clock_gate u_count_gate (
     .clk         (clk),
-    .enable      (write_access | (|count_increment) | ~rst_n),
+    .enable      (write_access | (|count_increment) | ~reset_done),
     .test_enable (scan_en),
     .gated_clk   (count_clk)
   );
