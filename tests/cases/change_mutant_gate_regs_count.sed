@@ -2,4 +2,4 @@
 # change_mutant_gate_regs_count.sed   Counts clocked on register writes only
 # ----------------------------------------------------------------------
 # file: rtl/rlb_regs.sv
-s/\.enable      (write_access | (|count_increment) | ~rst_n),/.enable      (write_access | ~rst_n),/
+s/\.enable      (write_access | (|count_increment) | ~reset_done),/.enable      (write_access | ~reset_done),/

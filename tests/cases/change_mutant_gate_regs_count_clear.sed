@@ -2,4 +2,4 @@
 # change_mutant_gate_regs_count_clear.sed   Counts clocked on increments only
 # ----------------------------------------------------------------------
 # file: rtl/rlb_regs.sv
-s/\.enable      (write_access | (|count_increment) | ~rst_n),/.enable      ((|count_increment) | ~rst_n),/
+s/\.enable      (write_access | (|count_increment) | ~reset_done),/.enable      ((|count_increment) | ~reset_done),/
