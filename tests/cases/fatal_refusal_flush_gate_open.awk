@@ -81,17 +81,18 @@ BEGIN {
     name = queue[i]
     if (cells[name] !~ /_(and|nand|or|nor)[234]/)
       continue
-    split("A B C D", inputs, " ")
-    for (k = 1; k <= 4 && gate == ""; k++) {
+    # An inverted input (A_N, B_N) takes the opposite value
+    split("A B C D A_N B_N", inputs, " ")
+    for (k = 1; k <= 6 && gate == ""; k++) {
       net = pin_net(texts[name], inputs[k])
       if (net == "")
         continue
       if (reads_fatal(source(net))) {
         gate = name
         gate_pin = inputs[k]
-        gate_value = (cells[name] ~ /_n?and/) ? "1'b1" : "1'b0"
-      } else if (cells[driver[net]] !~ /_sdf/) {
-        queue[++count] = driver[net]
+        gate_value = ((cells[name] ~ /_n?and/) != (gate_pin ~ /_N$/)) ? "1'b1" : "1'b0"
+      } else if (cells[source(net)] !~ /_sdf/) {
+        queue[++count] = source(net)
       }
     }
   }
