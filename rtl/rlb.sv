@@ -344,6 +344,8 @@ module rlb #(
     .release_head (release_head),
     .discard      (discard),
     .search_addr  (search_addr),
+    .search_valid (lookup_probe),
+    .found_valid  (block_next),
     .search_data  (search_data),
     .search_mask  (search_mask)
   );
@@ -522,6 +524,7 @@ module rlb #(
   rlb_interval u_interval (
     .clk                (clk),
     .rst_n              (reset_n),
+    .scan_en            (scan_en),
     .interval_length    (interval_length),
     .watchdog_limit     (watchdog_limit),
     .flush_request      (flush_request),
@@ -679,6 +682,7 @@ module rlb #(
   rlb_regs u_regs (
     .clk                 (clk),
     .rst_n               (reset_n),
+    .scan_en             (scan_en),
     .req                 (req),
     .req_write           (req_write),
     .req_index           (req_index),

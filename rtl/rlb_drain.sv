@@ -232,11 +232,18 @@ module rlb_drain #(
 
   assign response_ok = response & ~response_code[1];
 
-  always_ff @(posedge clk) begin
-    if (send) begin
-      pending_set[pending_tail] <= front_set;
-      pending_way[pending_tail] <= front.way;
-    end
+  logic pending_clk;
+
+  rlb_clock_gate u_pending_gate (
+    .clk         (clk),
+    .enable      (send),
+    .test_enable (scan_en),
+    .gated_clk   (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
+    pending_set[pending_tail] <= front_set;
+    pending_way[pending_tail] <= front.way;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

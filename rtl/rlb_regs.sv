@@ -5,6 +5,7 @@
 module rlb_regs (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        req,
   input  logic        req_write,
@@ -111,10 +112,17 @@ module rlb_regs (
 
   // No reset, so that the value stays put while pclk may still sample it.
   // Bits 31:28 are zero in every register.
-  always_ff @(posedge clk) begin
-    if (access) begin
-      read_held <= read_data;
-    end
+  logic read_clk;
+
+  rlb_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (access),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_held <= read_data;
   end
 
   assign ack_rdata = {4'd0, read_held};
@@ -123,7 +131,32 @@ module rlb_regs (
   // Configuration
   // ----------------------------------------------------------------------
 
+  // The gates of registers with reset values stay open in reset, because
+  // a simulator that applies the reset only at a clock edge would otherwise
+  // keep 0 in them. A register of its own holds them open, since a gate
+  // enable that reads rst_n would give the reset net a second data reader.
+  logic reset_done;
+
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_done <= 1'b0;
+    end else begin
+      reset_done <= 1'b1;
+    end
+  end
+
+  // One gate for the words that change on a register write only.
+  // inject_armed is also cleared by the log, so it stays on clk.
+  logic config_clk;
+
+  rlb_clock_gate u_config_gate (
+    .clk         (clk),
+    .enable      (write_access | ~reset_done),
+    .test_enable (scan_en),
+    .gated_clk   (config_clk)
+  );
+
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       interval_length <= 16'd256;
       watchdog_limit  <= 16'd4096;
@@ -131,7 +164,6 @@ module rlb_regs (
       inject_enable_a <= 1'b0;
       inject_bit_b    <= 7'd0;
       inject_enable_b <= 1'b0;
-      inject_armed    <= 1'b0;
     end else begin
       if (write_access && access_index == WORD_INTERVAL) begin
         interval_length <= access_wdata[15:0];
@@ -144,10 +176,17 @@ module rlb_regs (
         inject_enable_a <= access_wdata[7];
         inject_bit_b    <= access_wdata[14:8];
         inject_enable_b <= access_wdata[15];
-        inject_armed    <= access_wdata[16];
-      end else if (inject_consumed) begin
-        inject_armed <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      inject_armed <= 1'b0;
+    end else if (write_access && access_index == WORD_INJECT) begin
+      inject_armed <= access_wdata[16];
+    end else if (inject_consumed) begin
+      inject_armed <= 1'b0;
     end
   end
 
@@ -177,7 +216,16 @@ module rlb_regs (
                             count_rollback, count_index_error, count_uncorrectable, count_corrected};
 
   // A clear and an increment in the same cycle leave zero
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic count_clk;
+
+  rlb_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (write_access | (|count_increment) | ~reset_done),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int index = 0; index < 8; index++) begin
         counts[index] <= 16'd0;

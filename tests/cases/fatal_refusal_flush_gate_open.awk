@@ -31,8 +31,27 @@ function source(net,    cell) {
   return cell
 }
 
-function reads_fatal(name) {
-  return texts[name] ~ /\(\\u_drain\.fatal\[[01]\] \)/
+# Net that drives a net, looking back through buffers
+function through_buffers(net,    cell) {
+  cell = driver[net]
+  while (cells[cell] ~ /_buf_/) {
+    net = pin_net(texts[cell], "A")
+    cell = driver[net]
+  }
+  return net
+}
+
+# A FATAL bit at an input, directly or through a rebuffer of synthesis
+function reads_fatal(name,    pins, k, net) {
+  if (texts[name] ~ /\(\\u_drain\.fatal\[[01]\] \)/)
+    return 1
+  split("A B C D A1 A2 B1 B_N", pins, " ")
+  for (k = 1; k <= 8; k++) {
+    net = pin_net(texts[name], pins[k])
+    if (net != "" && through_buffers(net) ~ /^\\u_drain\.fatal\[[01]\] ?$/)
+      return 1
+  }
+  return 0
 }
 
 BEGIN {
@@ -62,17 +81,18 @@ BEGIN {
     name = queue[i]
     if (cells[name] !~ /_(and|nand|or|nor)[234]/)
       continue
-    split("A B C D", inputs, " ")
-    for (k = 1; k <= 4 && gate == ""; k++) {
+    # An inverted input (A_N, B_N) takes the opposite value
+    split("A B C D A_N B_N", inputs, " ")
+    for (k = 1; k <= 6 && gate == ""; k++) {
       net = pin_net(texts[name], inputs[k])
       if (net == "")
         continue
       if (reads_fatal(source(net))) {
         gate = name
         gate_pin = inputs[k]
-        gate_value = (cells[name] ~ /_n?and/) ? "1'b1" : "1'b0"
-      } else if (cells[driver[net]] !~ /_sdf/) {
-        queue[++count] = driver[net]
+        gate_value = ((cells[name] ~ /_n?and/) != (gate_pin ~ /_N$/)) ? "1'b1" : "1'b0"
+      } else if (cells[source(net)] !~ /_sdf/) {
+        queue[++count] = source(net)
       }
     }
   }
