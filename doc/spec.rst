@@ -276,12 +276,6 @@ Banks 0 and 1 form half 0, and banks 2 and 3 form half 1. Slot n of a half
 alternate banks and the drain reads both banks in turn. A half holds 1024
 entries.
 
-Each bank has a write data register of its own, which is loaded only on a
-write to that bank. The data pins of a macro therefore change only when
-its bank is written. A shared register would move the data pins of all
-eight macros on every write, and each pin toggle costs about 0.16 pJ,
-about 1.6 mW on the workload run of release 2.0.
-
 3.2 Index
 ---------
 

@@ -96,7 +96,7 @@ module rlb_log #(
   logic         request_ce  [4];
   logic         request_we  [4];
   logic [8:0]   request_row [4];
-  logic [110:0] write_data_q [4];
+  logic [110:0] write_data_q;
   logic         macro_ce    [4];
   logic [8:0]   macro_row   [4];
   logic [63:0]  rdata       [8];
@@ -126,7 +126,7 @@ module rlb_log #(
       .ce         (macro_ce[b]),
       .we         (request_we[b]),
       .addr       (macro_row[b]),
-      .wdata      (write_data_q[b][63:0]),
+      .wdata      (write_data_q[63:0]),
       .rdata      (rdata[2*b]),
       .bist_en    (bist_en),
       .bist_ce    (bist_ce),
@@ -140,7 +140,7 @@ module rlb_log #(
       .ce         (macro_ce[b]),
       .we         (request_we[b]),
       .addr       (macro_row[b]),
-      .wdata      ({17'b0, write_data_q[b][110:64]}),
+      .wdata      ({17'b0, write_data_q[110:64]}),
       .rdata      (rdata[2*b+1]),
       .bist_en    (bist_en),
       .bist_ce    (bist_ce),
@@ -632,6 +632,7 @@ module rlb_log #(
   logic [7:0]   check;
   logic [110:0] code_word;
   logic [110:0] flip;
+  logic         write_clk;
 
   rlb_ecc_enc u_encode (
     .data  (queue[0].entry),
@@ -654,21 +655,15 @@ module rlb_log #(
 
   assign inject_consumed = queue_issue & inject_armed;
 
-  // Write data of each bank. A bank's register loads only for its own
-  // writes, so the data pins of the other banks hold still.
-  for (genvar b = 0; b < 4; b++) begin : g_write
-    logic write_clk;
+  rlb_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (queue_issue),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
 
-    rlb_clock_gate u_write_gate (
-      .clk         (clk),
-      .enable      (queue_issue && queue_bank == 2'(b)),
-      .test_enable (scan_en),
-      .gated_clk   (write_clk)
-    );
-
-    always_ff @(posedge write_clk) begin
-      write_data_q[b] <= code_word;
-    end
+  always_ff @(posedge write_clk) begin
+    write_data_q <= code_word;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
