@@ -878,6 +878,12 @@ drain       ``pending_set``, ``pending_way``               88      ``send``
 log         ``waiting``                                    56      ``place``
 ==========  =============================================  ======  ==============================================
 
+Two enables of the earlier gates are narrowed as well. The log's copy
+stages 1 to 3 load only for a hit, because the merge step of a new entry
+never reads its copy. The staging result's data in lookup stages 3 to 5
+(3 x 64 flops) has a gate of its own that opens only when the mask beside
+it holds a byte, because the data is read only under that mask.
+
 A gate whose enable covers several registers (``counts`` and the
 configuration words) leaves each register its own load condition. These
 two gates are also open in reset and on the first edge after it, through a
