@@ -384,9 +384,11 @@ module rlb_log #(
   assign copy_in[2]   = copy[1];
   assign copy_in[3]   = copy[2];
   assign copy_load[0] = advance & merge_known;
-  assign copy_load[1] = a_valid & ~a_read;
-  assign copy_load[2] = b_valid & ~b_read;
-  assign copy_load[3] = d_valid & ~d_read;
+  // The merge step reads a copy only for a hit, so a new entry's stages
+  // leave the copies as they were.
+  assign copy_load[1] = a_valid & ~a_read & ~a_store.is_new;
+  assign copy_load[2] = b_valid & ~b_read & ~b_store.is_new;
+  assign copy_load[3] = d_valid & ~d_read & ~d_store.is_new;
 
   for (genvar s = 0; s < 4; s++) begin : g_copy
     logic  copy_clk;

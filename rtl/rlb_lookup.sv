@@ -147,18 +147,36 @@ module rlb_lookup (
     assign young[s] = young_q;
   end
 
-  // Staging result held until the merge
+  // Staging result held until the merge. Its data is read only under its
+  // mask, so the data registers load only when the mask has a byte.
   for (genvar s = 3; s <= 5; s++) begin : g_found
     logic [63:0] data_q;
     logic [7:0]  mask_q;
+    logic        data_load;
+    logic        data_clk;
+
+    assign data_load = stage_valid[s-1] & (s == 3 ? |staging_mask : |found_mask[s-1]);
+
+    rlb_clock_gate u_data_gate (
+      .clk         (clk),
+      .enable      (data_load),
+      .test_enable (scan_en),
+      .gated_clk   (data_clk)
+    );
 
     always_ff @(posedge stage_clk[s]) begin
       if (s == 3) begin
-        data_q <= staging_data;
         mask_q <= staging_mask;
       end else begin
-        data_q <= found_data[s-1];
         mask_q <= found_mask[s-1];
+      end
+    end
+
+    always_ff @(posedge data_clk) begin
+      if (s == 3) begin
+        data_q <= staging_data;
+      end else begin
+        data_q <= found_data[s-1];
       end
     end
 
