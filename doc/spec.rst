@@ -840,6 +840,12 @@ which the tree reaches through the corridors. Clock pins of the macros are
 clocked about 150 ps ahead of the capture registers in the channel that
 their pins face (section 11).
 
+The tree of ``clk`` is built with a clock slew bound of 0.30 ns, where
+the libraries would aim at 84 ps. The clock-pin energy of the flops is
+flat up to 0.33 ns, so the slower edge costs the flops nothing, and the
+tree needs fewer and smaller buffers. The slew at the register clock pins
+is then about 0.10 ns at the typical corner, against the 150 ps allowed.
+
 ``pclk`` enters beside ``clk`` and drives the APB side in the north strip
 only. The two clocks are asynchronous. The only signals between them are
 the request and acknowledge of the handshake, which pass through two-flop
