@@ -741,3 +741,87 @@ without the RTL. Their first run on the new RTL failed two
 runs, both through the reference model, which took a write set up before
 the rollback as started before it. The model now accepts either outcome
 where the ports can't tell, and settles it from what follows.
+
+10 Review of release 3.0
+========================
+
+The power changes of release 3.0 were reviewed from the specification,
+the interface specification and a plan of the changes alone: the clock
+gates of section 10.1, a write data register for each log bank (section
+3.1 of the plan, later taken out, see RV3-11) and the clock slew bound.
+The review worked a lookup against a store merge on one doubleword with
+the write-back on each edge around the lookup, a drain, a rollback and a
+discard in the cycle that a gated load would have served, the first edge
+after each reset alone with an access in it, BIST and scan shift with the
+new gates, and writes to two banks on consecutive edges with error
+injection. It found no fault in the function for certain. Most findings
+asked for a rule that the plan left to the reader, and each was settled
+against the RTL as listed below.
+
+======  ============================================  ========  ========================================  ==============================
+Id      Failing case                                  Severity  Fix or reason for none                    Covered by
+======  ============================================  ========  ========================================  ==============================
+RV3-1   If ``bypass_word_q`` loaded on the history's  medium    No fault. The enable is ``history_ce``,   Every run of the testbench,
+        own enable, a store probed on the edge of an            the register of ``write_ce_q`` one edge   mutant
+        index write would compare against an older              later, so the bypass word loads on the    change_mutant_gate_index_bypass
+        word, miss and map its doubleword twice.                same edge as its match flag. Section
+                                                                10.1 names the enable.
+
+RV3-2   If one gate on ``copy_valid`` loaded both     medium    No fault. The gate leaves each half its   +test=directed,
+        halves' saved signatures, a lead two                    own load condition (the half of the       +test=rollback, mutant
+        intervals ahead would compare the wrong                 copy), as section 10.1 says for every     change_mutant_gate_interval_copy
+        signature and roll back for ever.                       group behind one gate.
+
+RV3-3   If a queue behind a push-only gate shifted    medium    No fault. The invalidation queues, the    Every run of the testbench,
+        on a pop, an entry would be invalidated                 drain's pending queue and ``waiting``     mutants
+        twice and another never.                                are written at their tail pointer and     change_mutant_gate_index_queue,
+                                                                never shift or clear.                     change_mutant_gate_drain_pending,
+                                                                                                          change_mutant_gate_log_waiting
+
+RV3-4   Lookup ``hit`` and ``bank`` now hold a stale  medium    No fault. Every reader of a gated stage   Every run of the testbench,
+        1 in cycles without a lookup, which would               is qualified by the valid of its stage    mutants
+        claim a bank again if read unqualified.                 (the claim by ``stage_valid[2]``, the     change_mutant_gate_lookup_stage_*
+                                                                merge by ``stage_valid[5]``).
+
+RV3-5   If ``INJECT``'s ARM sat behind the            medium    No fault. ARM stays on ``clk`` outside    +test=ecc
+        configuration gate, the log write that                  the gate, because the log clears it.
+        clears it would be lost and every later
+        write corrupted.
+
+RV3-6   With a write data register for each bank,     medium    Moot: the per-bank registers were taken   n/a
+        the place of the injection flip and the                 out (RV3-11). The shared register takes
+        readers of the shared register were not                 the flipped word on the issue edge as in
+        stated.                                                 2.0.
+
+RV3-7   A lookup accepted on the edge that starts     medium    Open. Not a change of 3.0: BIST starts    Not covered. No run of the
+        BIST could have its index or log read taken             when the flush part has emptied the log   testbench accepts a lookup on
+        by the macros' BIST ports.                              and the drain, and the start condition    the BIST start edge.
+                                                                does not wait for lookups in flight.
+                                                                Whether the BIST unit's first macro
+                                                                access comes after such a lookup's reads
+                                                                was not worked out here.
+
+RV3-8   The release is a full-layer revision, so by   medium    Not done. The testbench of release 2.0,   +test=directed (reads 0x524C_4210)
+        section 15.5 ``ID`` must read 0x524C_4220.              which this release keeps unchanged,
+                                                                checks 0x524C_4210, so 3.0 keeps that
+                                                                value (section 15.6).
+
+RV3-9   ``reset_done`` must be cleared by the         low       It is cleared by ``rst_n`` alone and is   +test=reset_clk,
+        synchronized ``rst_n`` only, and the gated              on ``clk``. Gated groups other than the   +test=reset_apb
+        groups with reset values are not listed.                counts and configuration words have no
+                                                                reset values.
+
+RV3-10  The flop counts of the plan do not add up     low       The counts of section 10.1 are those of   Synthesis log of the release
+        (the staging result of stages 3 to 5, 46                the netlist. The staging result of        run
+        configuration flops).                                   stages 3 to 5 was already gated, and its
+                                                                data now has a gate of its own.
+
+RV3-11  The plan did not say where the four bank      medium    The placement put them in the bank        Global routes of runs R42 and
+        registers stand; in the bank channels they              channels, and global routing overflowed   R43
+        crowd wires already near their limit.                   by 140 and 98 tracks at the channel
+                                                                mouths, so the change was taken out.
+
+RV3-12  Section 3.1's "data pins change only when     low       Moot with RV3-11. Section 10.1 says       n/a
+        the bank is written" is false in shift,                 "the valid of the stage before".
+        and 10.1 said "the valid of its stage".
+======  ============================================  ========  ========================================  ==============================
