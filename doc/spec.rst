@@ -321,7 +321,14 @@ and writes all four ways of one set in each cycle.
 Every macro sits behind a wrapper module. ``A_DLY`` and ``B_DLY`` are tied
 to 1. The BIST clock pins take ``clk``. The BIST ports of the macros are
 used only by the BIST unit, and the wrappers select them with the macro's
-BIST enable pin.
+BIST enable pin. The log wrapper drives the BIST read enable (``A_BIST_REN``) only in
+a BIST read, because an idle port whose read enable is high takes 0.35 pJ
+on each clock edge. The functional port's ``A_REN`` stays the inverse of
+the write enable. The same change there would save about 0.2 mW of idle
+energy on the workload run, but sign-off's power estimate multiplies the
+duty cycles of ``A_MEN``, ``A_WEN`` and ``A_REN`` as if they were
+independent, and would credit it with about 12 mW that the macros do not
+save.
 
 4 Pipelines
 ===========
@@ -893,6 +900,12 @@ stages 1 to 3 load only for a hit, because the merge step of a new entry
 never reads its copy. The staging result's data in lookup stages 3 to 5
 (3 x 64 flops) has a gate of its own that opens only when the mask beside
 it holds a byte, because the data is read only under that mask.
+
+The store data reaches the sixteen staging entries in four groups of
+four. The data inputs of a group are held at 0 unless one of its entries
+is written in that cycle, so a store moves the data inputs of four
+entries instead of sixteen. A gated flop still takes about 20 fJ for
+each change of its data input.
 
 A gate whose enable covers several registers (``counts`` and the
 configuration words) leaves each register its own load condition. These
