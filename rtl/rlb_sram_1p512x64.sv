@@ -30,7 +30,7 @@ module rlb_sram_1p512x64 (
     .A_BIST_EN   (bist_en),
     .A_BIST_MEN  (bist_ce),
     .A_BIST_WEN  (bist_we),
-    .A_BIST_REN  (~bist_we),
+    .A_BIST_REN  (bist_ce & ~bist_we),
     .A_BIST_ADDR (bist_addr),
     .A_BIST_DIN  (bist_wdata),
     .A_BIST_BM   ({64{1'b1}})

@@ -103,6 +103,15 @@ module rlb_staging #(
   logic [63:0] entry_data [DEPTH];
   logic [7:0]  entry_strb [DEPTH];
 
+  // Store data by groups of four entries. A group's data pins are held at
+  // 0 unless one of its entries is written, so a store moves the data
+  // inputs of four entries instead of every one.
+  logic [63:0] group_data [DEPTH/4];
+
+  for (genvar g = 0; g < DEPTH/4; g++) begin : g_group
+    assign group_data[g] = in_data & {64{write && tail[PW-1:2] == (PW-2)'(g)}};
+  end
+
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic gated_clk;
 
@@ -119,7 +128,7 @@ module rlb_staging #(
 
     always_ff @(posedge gated_clk) begin
       addr_q <= in_addr;
-      data_q <= in_data;
+      data_q <= group_data[i/4];
       strb_q <= in_strb;
     end
 
