@@ -148,6 +148,29 @@ R35  Seed 1 of R35 to GDS,      15_finish        +0.639  0        +0.067   0    
      ECO margin 0.70 ns
 S14  make signoff at e3586d8,   sign-off         +0.641  0        +0.071   0          0       2,687,735 (50%)
      PASS, release 2.0
+R37  make release-2.0 from      15_finish        n/a     n/a      n/a      n/a        n/a     digests equal
+     e3586d8
+R38  make base from a3a5fe4     15_finish        n/a     n/a      n/a      n/a        n/a     digests equal
+R39  make release-1.3 from      16_eco_metal     n/a     n/a      n/a      n/a        n/a     digests equal
+     27dec4e
+R40  Probes: clock trees on     11_cts           +0.436  0        +0.030   n/a        n/a     n/a
+     S14's placement                             to               to
+                                                 +0.557           +0.066
+R41  2.0 RTL, clock slew bound  15_finish        +0.727  0        +0.080   0          0       n/a
+     0.30 ns
+R42  R41 and a write data       12_global_route  n/a     n/a      n/a      140        n/a     n/a
+     register per log bank
+R43  R42 and the clock gates    12_global_route  n/a     n/a      n/a      98         n/a     n/a
+R44  R41 and the clock gates    15_finish        +0.613  0        +0.065   0          0       n/a
+R45  R44, two enables narrowed  15_finish        +0.658  0        +0.033   0          0       n/a
+R46  R45, skew bound 0.20 ns    12_global_route  n/a     n/a      n/a      1          n/a     n/a
+R47  R45, log data pins held    12_global_route  n/a     n/a      n/a      287        n/a     n/a
+     at 0 while idle
+R48  R45, staging data by       15_finish        +0.534  0        +0.079   0          0       2,697,549 (50%)
+     groups, BIST read enable
+R48  Seeds 1 to 5 of R48        12_global_route  +0.226  0        +0.062   0          n/a     2,682,772 to
+                                                 to               to                          2,703,457 (50%)
+                                                 +0.733           +0.080
 ===  =========================  ===============  ======  =======  =======  =========  ======  ================
 
 S1 and S2 give sign-off's own figures (slow and fast corners, its
@@ -226,4 +249,7 @@ Record                          Subject
 ``r22_power_breakdown.rst``     Power of release 2.0's workload run by unit,
                                 kind and clock gate, its macro accesses and
                                 the causes ranked by saving (R36)
+``r23_power_recovery.rst``      The rebuilds of releases 1.2, 1.3 and 2.0, and the
+                                clock tree, clock gates and isolation of release
+                                3.0 with their power (R37 to R48)
 ==============================  ==================================================
