@@ -595,3 +595,77 @@ Antenna figures     In the LEF, for the chip's own antenna check
 ==================  ==========================================================
 
 Software that reads ``ID`` to tell releases apart must accept 0x10.
+
+13 Release 3.0
+==============
+
+13.1 Changes
+------------
+
+Release 3.0 is a full-layer revision for power, built from its RTL
+through the whole flow. Its function at the ports and registers is that
+of release 2.0, and its testbench is that of 2.0. On the workload run of
+the testbench the block takes 79.28 mW at the typical corner, against
+90.66 mW for 2.0, by sign-off's power check. The changes are these:
+
+* 32 more clock gates take 1,538 registers off the free-running clock,
+  two gates of 2.0 open less often, and the store data reaches the
+  staging entries in groups of four (specification, section 10.1).
+* The log macros' BIST read enable is low outside a BIST read
+  (specification, section 3.3).
+* The clock tree is built with a slew bound of 0.30 ns, which takes
+  about 3 mW off the tree (specification, section 10.1).
+* ``ID`` still reads 0x524C_4210 (specification, section 15.5). Software
+  can't tell 3.0 from 2.0 by ``ID``.
+
+13.2 Power and supply
+---------------------
+
+The chip's power budget and grid take the figures below, from the virus
+IR report of the released layout (``make ir-report``) and from sign-off's
+power check. The macros draw about 55% of the virus power, the registers
+20% and the clock tree 12%.
+
+============================================  ===========  ===========
+Figure                                        Release 2.0  Release 3.0
+============================================  ===========  ===========
+Workload power, typical corner (sign-off)     90.66 mW     79.28 mW
+Virus power, typical corner                   90.53 mW     79.10 mW
+Virus power, fast corner                      114.39 mW    100.24 mW
+VDD current at the fast corner, all 5 taps    86.66 mA     75.94 mA
+Largest VDD tap current, fast corner, 1.25x   24.60 mA     21.16 mA
+Worst static drop at 1.25x, VDD and VSS       0.558% and   0.506% and
+                                              0.696%       0.605%
+============================================  ===========  ===========
+
+13.3 What the chip keeps
+------------------------
+
+The abstract of release 3.0 is that of release 2.0, and thus of 1.3. The
+outline, every pin shape and its layer, the pin order, the ten supply
+taps and the obstructions are unchanged, which sign-off's frozen check
+confirms against the finished layout of 2.0, rebuilt from its commit by
+``make release-2.0``. ``make handoff-compare`` compares each committed
+view with that of 2.0. The LEF differs only in the pins' antenna
+figures. The chip's floorplan, its TopMetal2 grid, its routing to the
+block's pins and its tap positions stay as they are, and the tap currents
+are lower.
+
+13.4 What the chip redoes
+-------------------------
+
+Every mask is new. The chip takes the new GDS, and redoes the following
+with the views of release 3.0:
+
+==================  ==========================================================
+View                Why
+==================  ==========================================================
+Timing models       New netlist, clock tree and routes (``rlb_slow.lib``,
+                    ``rlb_fast.lib``)
+Netlist and SPEF    New synthesis and layout
+Scan chains         Stitched again by location: the order and lengths differ
+Scan patterns       The block hands off none, as in 2.0
+Spare list          Placed again: the 52 groups are complete, at new places
+Antenna figures     In the LEF, for the chip's own antenna check
+Power budget        The figures of section 13.2
+==================  ==========================================================
