@@ -304,7 +304,7 @@ unit_files_tb_store_port := rtl/rlb_store_port.sv
 unit_files_tb_apb_regs   := tb/sg13g2_cells.sv rtl/rlb_sync.sv rtl/rlb_reset_sync.sv rtl/rlb_clock_gate.sv rtl/rlb_revision.sv rtl/rlb_apb.sv rtl/rlb_regs.sv
 unit_files_tb_bist       := $(SIM_MACROS) rtl/rlb_sram_1p512x64.sv rtl/rlb_sram_2p512x32.sv rtl/rlb_bist_compare.sv rtl/rlb_bist.sv
 unit_files_tb_drain_stop := tb/sg13g2_cells.sv rtl/rlb_sync.sv rtl/rlb_clock_gate.sv rtl/rlb_hash.sv rtl/rlb_drain.sv rtl/rlb_regs.sv
-unit_files_tb_held_rollback := rtl/rlb_interval.sv
+unit_files_tb_held_rollback := tb/sg13g2_cells.sv rtl/rlb_clock_gate.sv rtl/rlb_interval.sv
 UNIT_BENCHES := tb_sync_cells tb_ecc tb_store_port tb_apb_regs tb_bist tb_drain_stop tb_held_rollback
 
 unit:

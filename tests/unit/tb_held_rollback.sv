@@ -67,6 +67,7 @@ module tb_held_rollback;
   rlb_interval u_interval (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (1'b0),
     .interval_length    (16'd4),
     .watchdog_limit     (watchdog_limit),
     .flush_request      (flush_request),
