@@ -622,8 +622,8 @@ the testbench the block takes 79.28 mW at the typical corner, against
 ---------------------
 
 The chip's power budget and grid take the figures below, from the virus
-IR report of the released layout (``make ir-report``) and from sign-off's
-power check. The macros draw about 55% of the virus power, the registers
+IR report of the released layout (``make ir-report`` in run S15, and in
+run S14 for 2.0) and from sign-off's power check in the same runs. The macros draw about 55% of the virus power, the registers
 20% and the clock tree 12%.
 
 ============================================  ===========  ===========
@@ -634,6 +634,7 @@ Virus power, typical corner                   90.53 mW     79.10 mW
 Virus power, fast corner                      114.39 mW    100.24 mW
 VDD current at the fast corner, all 5 taps    86.66 mA     75.94 mA
 Largest VDD tap current, fast corner, 1.25x   24.60 mA     21.16 mA
+Largest VSS tap current, fast corner, 1.25x   26.34 mA     22.99 mA
 Worst static drop at 1.25x, VDD and VSS       0.558% and   0.506% and
                                               0.696%       0.605%
 ============================================  ===========  ===========

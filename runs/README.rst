@@ -171,6 +171,8 @@ R48  R45, staging data by       15_finish        +0.534  0        +0.079   0    
 R48  Seeds 1 to 5 of R48        12_global_route  +0.226  0        +0.062   0          n/a     2,682,772 to
                                                  to               to                          2,703,457 (50%)
                                                  +0.733           +0.080
+S15  make signoff at 4de223c,   sign-off         +0.537  0        +0.077   0          0       2,697,549 (50%)
+     PASS, release 3.0
 ===  =========================  ===============  ======  =======  =======  =========  ======  ================
 
 S1 and S2 give sign-off's own figures (slow and fast corners, its
@@ -200,6 +202,12 @@ the five seeds and the area taken at global routing. R35 is the flow of
 the 2.0 RTL with the reset trees, the wider gap and the ECO's setup
 margin of 0.70 ns, at 8 threads, the same way, and its seed 1 is the
 layout that run S14 rebuilt and signed off (``r21_release_2_0.rst``).
+R37 to R39 rebuild releases 2.0, 1.2 and 1.3 from their commits and give
+no slack of their own. R40's probes start from S14's placed database at
+2 threads, and their hold is that before repair. R41 to R48 are the full
+flow at 8 threads and seed 1 with the flow's own figures, each judged by
+sign-off's power check alone (``r23_power_recovery.rst``), and S15 gives
+sign-off's own figures of the release run (``r24_release_3_0.rst``).
 
 2 Records
 =========
@@ -252,4 +260,6 @@ Record                          Subject
 ``r23_power_recovery.rst``      The rebuilds of releases 1.2, 1.3 and 2.0, and the
                                 clock tree, clock gates and isolation of release
                                 3.0 with their power (R37 to R48)
+``r24_release_3_0.rst``         Release 3.0: its power, timing and IR against 2.0
+                                and its release run (S15)
 ==============================  ==================================================

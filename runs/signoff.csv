@@ -3,16 +3,16 @@ rlb,bench_drain_cycles_x100,100
 rlb,bench_lookup_cycles_x100,200
 rlb,bench_lookup_latency_max,7
 rlb,bench_store_cycles_x100,200
-rlb,cell_area_um2,884315
+rlb,cell_area_um2,894129
 rlb,core_area_um2,5.36857e+06
 rlb,die_area_um2,5.44783e+06
-rlb,excepted_endpoints,1872
+rlb,excepted_endpoints,1874
 rlb,exceptions,13
-rlb,hold_slack_ns,0.071096
+rlb,hold_slack_ns,0.076636
 rlb,max_delays_ns,8.333
 rlb,period_ns,8.333
-rlb,power_mw,90.6616
-rlb,setup_slack_ns,0.640778
-rlb,synth_cells,32232
-rlb,timed_endpoints,56464
-rlb,wire_length_um,5.10274e+06
+rlb,power_mw,79.2822
+rlb,setup_slack_ns,0.537048
+rlb,synth_cells,31662
+rlb,timed_endpoints,56565
+rlb,wire_length_um,5.21408e+06
