@@ -44,7 +44,7 @@ from commit e3586d8. Every project check and bad case of that run passed
 but one: the bad case of the hand-off comparison still expected its FAIL
 line to name release 1.3, so the run exited 2. Its expected line was
 corrected at commit 962f661, and the comparison and its case then passed
-on S15's build. `signoff run --release` was then started on S15's build, and its verdict is not yet in this commit. The figures below come from S15 unless
+on S15's build. `signoff run --release` on S15's build then gave **SIGNOFF PASS rlb: 32 passed** with the release bars, its record check among them (exit 0). The figures below come from S15 unless
 their row names another run.
 
 How to rebuild each release:
@@ -164,7 +164,8 @@ its measured figure and the run that made it. S15 is the release run of
 | Revision of `ID` from tie cell pairs | 0x20 by section 15.5 | 0x10, held by the testbench of 2.0 | floorplan check and memory BIST check in S15, bench |
 | Memory BIST and scan shift on the final netlist | pass | pass (8 chains, 12 macros in 5,136 cycles) | `make gate-checks` in S15 |
 | `CTRL` refused after a fatal stop, on the final netlist | `STATUS` unchanged | unchanged for `CTRL` 1, 2 and 3 after an AXI error stop | `make gate-checks` in S15 |
-| DRC, LVS, antennas, routing | clean | pass, pass, pass, pass | S15 |
+| DRC, LVS, antennas, routing | clean | pass, pass, pass, pass | S15, and S15's build with `--release` |
+| Release bars (`signoff run --release`) | nothing open | SIGNOFF PASS, 32 passed | S15's build |
 | Coverage, lines and branches | 90% | 99.3%, 98.2% | S15 coverage |
 | Mutants, all and control | at least 86.7% and 95% | 86.7%, 95% | S15 mutants |
 | Timing models against the block | within 2% | 0.24% (slow), 0.68% (fast) | `make handoff` in S15 |
