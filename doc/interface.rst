@@ -159,8 +159,8 @@ table completes at once with ``apb_pslverr`` high and changes nothing.
 ====  ============  ======  ============  ==================================================
 Addr  Name          Access  Reset         Fields
 ====  ============  ======  ============  ==================================================
-000   ID            R       0x524C_4210   Block identifier: 31:8 block code 0x524C42, 7:0
-                                          revision 0x10 (specification, section 15.5)
+000   ID            R       0x524C_4221   Block identifier: 31:8 block code 0x524C42, 7:0
+                                          revision 0x21 (specification, section 15.5)
 004   CTRL          W       0             0 FLUSH, 1 BIST_START. Writing 1 requests the
                                           action, ignored while a flush or BIST is busy
                                           or while ``FATAL`` is not 0
@@ -287,6 +287,20 @@ fatal stop                                             ``FATAL``
 Rollback with lookups in flight                        Lookups accepted before ``core_rollback`` still
                                                        respond. Bytes of discarded stores may or may not
                                                        appear (order free)
+Store or lookup offered in the cycle in which          Not accepted. Every store and lookup port is not
+``core_rollback`` pulses, for a mismatch or a          ready from that cycle until the sweep ends
+watchdog expiry
+Store or lookup accepted on the edge that acts on a    Taken. The store is discarded with the younger stores
+mismatch or an expiry (the edge before the pulse)      and the cores send it again. The lookup responds
+Lookup offered in the first cycle after a BIST         Accepted if the port is ready, and it responds as
+request starts                                         usual: its macro reads end before BIST takes the
+                                                       macros
+Lookup offered from the second cycle after a BIST      Not accepted until the index clear after BIST ends.
+request starts                                         If a mismatch ends the request in its flush part,
+                                                       lookups are taken again when the lead port is released
+Lookup accepted on the edge on which BIST starts, or   Not possible from release 3.1 on. Through release
+one or two edges before                                3.0 a lookup accepted on the edge after the flush part
+                                                       completed had its index read taken by the BIST ports
 First access after ``rst_n`` ends                      Store and lookup ports stay not ready until the index
                                                        clear ends, 512 cycles or more after the release
 First APB access after ``presetn`` ends                Served normally, the ``clk`` side keeps its

@@ -93,7 +93,14 @@ of 2.0 (section 15.5). The layout of 2.0 also has designed reset trees
 from the power breakdown of release 2.0's workload run (run record R36 of
 Pipewort-RLB layout runs): 2,597 of its 8,148 flops ran on the
 free-running clock, and their clock pins alone took about 10 mW. The
-clock gates of section 10.1 take most of them off it. At freeze the
+clock gates of section 10.1 take most of them off it. Release 3.1 is a
+change on metal alone over the base layers of 3.0 (section 15.6), for two
+faults of 3.0 (Pipewort-RLB design review, finding RV3-7 and section
+11). A lookup accepted around the start of BIST
+could have its macro reads taken by the BIST ports, and the store and
+lookup ports could be ready in the cycle in which ``core_rollback``
+pulses, against section 6.1. ``ID`` also counts 3.0 from 3.1 on
+(section 15.5). At freeze the
 scan-inserted netlist holds 745,312 um2 of standard cells in 31,165
 instances beside 1,803,420 um2 of macros. The outline is set from these
 figures in section 12.1.
@@ -473,11 +480,39 @@ time. Software repeats the request.
 --------
 
 Writing 1 to ``CTRL`` bit 1 requests BIST and sets ``BIST_BUSY`` and
-``FLUSH_BUSY``. The request first acts as a flush, during which only the
-lead port stops. The checker port keeps accepting until the last interval
-has been compared, and lookups are answered until the flush part completes. Both store ports and the
-lookup port are then held not ready through BIST and the index clear that
-follows it. A mismatch during the flush part ends the request as in
+``FLUSH_BUSY``. The request first acts as a flush, during which the lead port
+stops. The checker port keeps accepting until the last interval has been
+compared. Both store ports are then held not ready through BIST and the
+index clear that follows it.
+
+The lookup port takes no lookup from the second cycle after the request
+starts until the index clear after BIST ends. A request starts in the
+cycle in which its request register pulses, or, if it was held by a
+rollback, in the first cycle after the sweep (section 5.3). A lookup
+accepted before then responds as usual. Its last macro read is latched
+on its edge 3 (section 4.1), and BIST takes the macros' BIST ports no
+sooner than seven edges after the request starts, because the flush part
+settles for four cycles, then places and waits for at least one cycle
+each. No accepted lookup therefore meets the march. The port is held
+from the start, not from the end of the flush part, because the end is
+known only in the cycle in which BIST starts. A lookup accepted on the
+next edge would latch its index read one edge later, when the BIST
+enables are already high. Through
+release 3.0 the port stayed ready until the flush part completed, and
+such a lookup had its index read taken by the BIST ports (Pipewort-RLB
+design review, RV3-7).
+
+The hold comes from the BIST request flag (``u_interval.flush_is_bist``),
+which is 0 after ``rst_n``. It is set on the edge that ends the cycle in
+which a BIST request starts. It is cleared on the edge on which BIST
+starts, when the mode of the march already holds every port, or, if a
+mismatch or an expiry ends the request in its flush part, on the edge on
+which the lead port is released after the sweep and any older drain.
+Lookups are then taken again with the lead's stores. If a rollback is
+acted on in the cycle in which BIST would start, BIST does not start and
+the flag is cleared on that edge. Both halves are then empty and no drain
+is left, so the lead port and the lookup port are released together after
+the sweep. A mismatch during the flush part ends the request as in
 section 5.1, and BIST does not start. ``BIST_BUSY`` then falls with
 ``FLUSH_BUSY``, and ``BIST_DONE`` stays 0.
 
@@ -561,7 +596,14 @@ When the signatures of an interval differ, the interval and every younger
 store are discarded. These are the other half if it holds a younger interval, the staging
 buffer and the input registers. ``core_rollback`` pulses and ``ROLLBACKS``
 counts. The store and lookup ports are not ready from the cycle in which
-``core_rollback`` pulses until the index sweep ends. The rollback first
+``core_rollback`` pulses until the index sweep ends, for a mismatch and
+for a watchdog expiry alike. The ready outputs are registers, so their
+data inputs take the rollback term of the cycle before the pulse. A
+store or lookup accepted on the edge that acts on the rollback, which
+ends that cycle, is taken: the store is discarded with the younger
+stores, and the lookup responds. Through release 3.0 a port could be
+ready in the cycle of the pulse (Pipewort-RLB design review, section
+11). The rollback first
 waits at least eight cycles, and until no lookup or log access is in
 flight, so that the lookups already accepted finish. The sweep then reads and rewrites one set a cycle, 512 cycles in all, and
 invalidates every entry whose slot is in a discarded half. An interval that
@@ -584,7 +626,8 @@ watchdog counter runs in either of these conditions:
 
 The counter restarts on every accepted checker store. It is cleared by a
 rollback and is held while the store ports are held not ready by an index
-clear, a rollback's wait and sweep, or BIST. A refused checker store does not run it
+clear, a rollback's wait and sweep, or BIST, and it is held in the cycle in which
+``core_rollback`` pulses. A refused checker store does not run it
 while the lead port is stopped by a flush, a BIST request or a sweep, but a
 store owed to the checker still does, so a diverged checker cannot stall a
 flush. An expiry is acted on only once every older interval has been
@@ -756,11 +799,12 @@ below.
 Port          Accepts nothing while
 ============  ==============================================================================
 core_lead_*   rst_n is asserted, the index clear or an index sweep runs, a flush or BIST
-              request holds it, BIST runs
+              request holds it, BIST runs, ``core_rollback`` pulses
 core_chk_*    rst_n is asserted, the index clear or an index sweep runs, BIST runs after the
-              last compare of its flush part
-core_lkup_*   rst_n is asserted, the index clear or an index sweep runs, BIST runs after its
-              flush part
+              last compare of its flush part, ``core_rollback`` pulses
+core_lkup_*   rst_n is asserted, the index clear or an index sweep runs, a BIST request
+              holds it from the second cycle after its start (section 5.2), BIST runs,
+              ``core_rollback`` pulses
 m_axi_*       rst_n is asserted (no AW or W is valid and m_axi_bready is low)
 apb_*         presetn is asserted (apb_pready is low). An access that needs the clk side
               and has not been answered also waits while rst_n is asserted and through
@@ -1464,7 +1508,7 @@ leaf net.
 15.5 Revision cells
 -------------------
 
-``ID`` reads 0x524C_4210: bits 31:8 are the block code 0x524C42 and bits
+``ID`` reads 0x524C_4221: bits 31:8 are the block code 0x524C42 and bits
 7:0 the revision. From release 2.0 on, bits 7:4 count full-layer
 revisions and bits 3:0 the metal-only changes made on the current
 full-layer revision. A metal-only change raises bits 3:0 by one. A
@@ -1472,10 +1516,12 @@ full-layer revision raises bits 7:4 by one and sets bits 3:0 to 0.
 Releases 1.2 and 1.3 were numbered by the earlier count, which raised
 the revision by one for each release from 0x01, so they read 0x01 and
 0x02 (section 15.6). Release 2.0, the first full-layer revision after
-them, reads 0x10. Release 3.0 is the second full-layer revision and by
-this rule would read 0x20, but it also reads 0x10, because its
-testbench, which is that of release 2.0 and kept unchanged, checks
-0x524C_4210. Release 3.0 is told from 2.0 by its netlist, not by ``ID``.
+them, reads 0x10. Release 3.0 is the second full-layer revision, but it
+also reads 0x10, because it kept the testbench of release 2.0 unchanged
+and that testbench checks 0x524C_4210. Software that reads 0x10 therefore
+has release 2.0 or 3.0, which differ only in power. Release 3.1, the
+first metal-only change on 3.0, reads 0x21, counting 3.0 as the second
+full-layer revision.
 Each revision bit comes from its own pair of a
 tie-high and a tie-low cell, instantiated in the RTL by the wrapper
 ``rlb_revision`` inside ``rlb_apb`` (instance ``u_apb.u_revision``,
@@ -1522,6 +1568,11 @@ Release  Revision  Change                                                  Base
                    enables are narrowed (section 10.1). The clock tree
                    is built with a slew bound of 0.30 ns. ``ID`` keeps
                    0x10 (section 15.5)
+3.1      0x21      No store or lookup port is ready in the cycle in         3.0
+                   which ``core_rollback`` pulses (section 6.1). The
+                   lookup port takes no lookup from the second cycle
+                   after a BIST request starts (section 5.2). ``ID``
+                   counts 3.0 (section 15.5)
 =======  ========  ======================================================  ==========
 
 The change of release 1.3 gates the two request registers of the
@@ -1539,4 +1590,22 @@ bits 0 and 1 move from one pin of their pair to the other, from 0x01 to
 wiring on Metal1 to Metal5 and the vias Via1 to Via4 change (section
 15.1). The integration notes give the cells used, their places and the
 masks to remake.
+
+The change of release 3.1 gates the data inputs of the three ready
+registers (``core_lead_ready``, ``core_chk_ready`` and
+``core_lkup_ready``). In the RTL the rollback term joins the enable of
+each port, and the BIST request flag (``u_interval.flush_is_bist``) that
+of the lookup port. In the layout the rollback term is the net at the
+data input of the ``core_rollback`` register. Each store port's register
+takes an inverter of its former data input and a NOR2 of that and the
+rollback term from the complete group nearest it. The BIST request flag
+stands beside the interval unit, about 900 um east of the lookup port,
+so the strong buffer of the group nearest its register drives the long
+net. The lookup port's register takes a NOR2 of the rollback term and
+the buffered flag, a NAND2 of that and its former data input and an
+inverter from the group nearest it. The nets of revision bits 0, 4 and 5
+move to the other cell of their pair, from 0x10 to 0x21. Eight cells of
+four groups are taken, and the other groups stay complete. No cell is
+added, removed, moved or resized, and only the signal wiring on Metal1 to
+Metal5 and the vias Via1 to Via4 change.
 

@@ -68,7 +68,7 @@ module rlb_apb (
   // ----------------------------------------------------------------------
 
   rlb_revision #(
-    .VALUE (8'h10)
+    .VALUE (8'h21)
   ) u_revision (
     .revision (revision)
   );

@@ -222,7 +222,8 @@ module rlb_interval (
     end
   end
 
-  assign chk_accept_enable = normal && !hold_chk && chk_live && !compare_pending && !cut_snapshot && room;
+  assign chk_accept_enable = normal && !rollback_now && !hold_chk && chk_live && !compare_pending && !cut_snapshot
+                             && room;
 
   // The cut is known a store ahead, so core_cut is registered on the edge
   // that accepts the checker's last store. Only the port's valid and ready
@@ -683,8 +684,11 @@ module rlb_interval (
   assign flush_busy         = flush_state != FLUSH_IDLE || request_held;
   assign bist_held          = request_held && request_held_is_bist;
   assign store_enable       = normal & open_valid;
-  assign lead_accept_enable = normal && flush_state == FLUSH_IDLE && !bist_active && staging_room;
-  assign lookup_enable      = normal;
+  assign lead_accept_enable = normal && !rollback_now && flush_state == FLUSH_IDLE && !bist_active && staging_room;
+
+  // A BIST request holds lookups from its start, so that none is in flight
+  // when the march takes the macros' BIST ports six or more cycles later.
+  assign lookup_enable      = normal && !rollback_now && !flush_is_bist;
 
   // ----------------------------------------------------------------------
   // Status pulses
