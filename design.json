@@ -68,11 +68,11 @@
       "+test=random +seed=2",
       "+test=random +seed=3",
       "+test=rollback",
-      "+test=rollback_race",
+      "+test=rollback_race,rollback_ready",
       "+test=reset_clk",
       "+test=reset_apb",
       "+test=bist",
-      "+test=watchdog_hold",
+      "+test=watchdog_hold,bist_lookup",
       "+test=ecc",
       "+test=workload"
     ]

@@ -1,6 +1,11 @@
 // ----------------------------------------------------------------------
 // rlb_macro_probe.sv   Macro enable counts and stuck read bits
 // ----------------------------------------------------------------------
+// Each probe also writes, on every rising edge of its macro's clock, the
+// functional enable, the BIST enable and the BIST port's enable as the
+// macro takes them on that edge into rlb_tb.macro_men, macro_bist_en and
+// macro_bist_men, indexed by the macro's BIST_FAIL bit. The bench reads
+// them on the falling edge that follows (+test=bist_lookup).
 
 // Bit of BIST_FAIL that a macro reports, from the name of its instance
 function automatic int rlb_macro_fail_bit(string path);
@@ -29,7 +34,9 @@ endfunction
 
 module rlb_log_macro_probe (
   input wire clk,
-  input wire enable
+  input wire enable,
+  input wire bist_en,
+  input wire bist_enable
 );
 
   timeunit 1ns;
@@ -51,6 +58,14 @@ module rlb_log_macro_probe (
     if (enable === 1'b1 && bit_number >= 0)
       rlb_tb.log_enables[bit_number]++;
 
+  // The enables that the macro takes on this edge
+  always @(posedge clk)
+    if (bit_number >= 0 && bit_number <= 7) begin
+      rlb_tb.macro_men[bit_number]      = enable;
+      rlb_tb.macro_bist_en[bit_number]  = bist_en;
+      rlb_tb.macro_bist_men[bit_number] = bist_enable;
+    end
+
   // Read data bit 5 stuck at 0, changed between edges
   always @(negedge clk)
     if (!stuck && rlb_tb.stuck_macro == bit_number) begin
@@ -69,7 +84,10 @@ endmodule
 
 // BIST reads them through port A
 module rlb_index_macro_probe (
-  input wire clk
+  input wire clk,
+  input wire enable,
+  input wire bist_en,
+  input wire bist_enable
 );
 
   timeunit 1ns;
@@ -86,6 +104,14 @@ module rlb_index_macro_probe (
     else
       rlb_tb.macro_probes++;
   end
+
+  // The port A enables that the macro takes on this edge
+  always @(posedge clk)
+    if (bit_number >= 8 && bit_number <= 11) begin
+      rlb_tb.macro_men[bit_number]      = enable;
+      rlb_tb.macro_bist_en[bit_number]  = bist_en;
+      rlb_tb.macro_bist_men[bit_number] = bist_enable;
+    end
 
   always @(negedge clk)
     if (!stuck && rlb_tb.stuck_macro == bit_number) begin
@@ -105,10 +131,15 @@ endmodule
 // Sign-off's bench must not reach inside the block, so its runs have no
 // probe and leave the cases that need one unchecked.
 bind RM_IHPSG13_1P_512x64_c2_bm_bist rlb_log_macro_probe u_probe (
-  .clk    (A_CLK),
-  .enable (A_MEN)
+  .clk         (A_CLK),
+  .enable      (A_MEN),
+  .bist_en     (A_BIST_EN),
+  .bist_enable (A_BIST_MEN)
 );
 
 bind RM_IHPSG13_2P_512x32_c2_bm_bist rlb_index_macro_probe u_probe (
-  .clk (A_CLK)
+  .clk         (A_CLK),
+  .enable      (A_MEN),
+  .bist_en     (A_BIST_EN),
+  .bist_enable (A_BIST_MEN)
 );

@@ -71,7 +71,7 @@ module rlb_ref (
   localparam int          LOOKUP_LATENCY = 7;
   localparam int          MAX_OUTSTANDING = 8;
   localparam int          FATAL_LATENCY  = 16;
-  localparam logic [31:0] ID_VALUE       = 32'h524C_4210;
+  localparam logic [31:0] ID_VALUE       = 32'h524C_4221;
   localparam logic [27:0] STOP_FIXED     = 28'hFFF_033A;
 
   localparam int REG_CORRECTED  = 0;

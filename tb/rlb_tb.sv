@@ -33,7 +33,7 @@ module rlb_tb;
   localparam int STATUS_BIST_DONE   = 4;
   localparam int STATUS_BIST_PASS   = 5;
 
-  localparam logic [31:0] ID_VALUE = 32'h524C_4210;
+  localparam logic [31:0] ID_VALUE = 32'h524C_4221;
 
   localparam real PCLK_PERIOD_NS = 25.0;
 
@@ -350,13 +350,25 @@ module rlb_tb;
   longint ports_held_run;
   longint ports_held_max;
 
+  // The same from the last write response within the run. From release
+  // 3.1 on every port can be held before BIST in the flush part of a BIST
+  // request (the lookup port from the second cycle after the start, the
+  // checker once the last interval is compared), and BIST starts only
+  // once every write of the flush has had its response.
+  longint ports_held_tail;
+  longint ports_held_tail_max;
+
   always @(posedge clk)
     if (!rst_n || core_lead_ready || core_chk_ready || core_lkup_ready) begin
-      ports_held_run = 0;
+      ports_held_run  = 0;
+      ports_held_tail = 0;
     end else begin
       ports_held_run++;
       if (ports_held_run > ports_held_max)
         ports_held_max = ports_held_run;
+      ports_held_tail = m_axi_bvalid && m_axi_bready ? 0 : ports_held_tail + 1;
+      if (ports_held_tail > ports_held_tail_max)
+        ports_held_tail_max = ports_held_tail;
     end
 
   // Lead stores accepted shortly before each rollback pulse
@@ -391,6 +403,10 @@ module rlb_tb;
   longint      refused_run;
   longint      refused_open_max;
   longint      refused_held;
+  longint      refused_flush_run;
+  longint      refused_flush_max;
+  longint      aw_taken;
+  longint      b_taken;
   longint      rollback_cycle;
   bit          lookup_ready_before;
 
@@ -440,10 +456,27 @@ module rlb_tb;
           refused_held++;
       end else
         refused_run = 0;
+
+      // From release 3.1 on the lookup port is held in the flush part of a
+      // BIST request too, from the second cycle after the request starts.
+      // BIST starts only once every write of the flush has had its
+      // response, so a refusal while a write is in flight on AXI is in the
+      // flush part as well (or in a sweep, when an older drain goes on).
+      if (core_chk_valid && !core_chk_ready && u_cores.chk_pos >= u_cores.lead_pos
+          && (core_lkup_ready || lookup_ready_before || aw_taken > b_taken || m_axi_awvalid || m_axi_wvalid)) begin
+        refused_flush_run++;
+        if (refused_flush_run > refused_flush_max)
+          refused_flush_max = refused_flush_run;
+      end else
+        refused_flush_run = 0;
+      aw_taken += m_axi_awvalid && m_axi_awready;
+      b_taken  += m_axi_bvalid && m_axi_bready;
       lookup_ready_before = core_lkup_ready;
     end else begin
       lkup_edge_q.delete();
       lkup_addr_q.delete();
+      aw_taken = 0;
+      b_taken  = 0;
     end
 
   function automatic void port_log_clear();
@@ -459,6 +492,8 @@ module rlb_tb;
     refused_run      = 0;
     refused_open_max = 0;
     refused_held     = 0;
+    refused_flush_run = 0;
+    refused_flush_max = 0;
     rollback_cycle   = -1;
   endfunction
 
@@ -1505,21 +1540,23 @@ module rlb_tb;
     $display("INFO  request at cycle %0d, STATUS %h, core_rollback at cycle %0d", start, status, rollback_cycle);
     $display("INFO  checker refused %0d cycles with the ports held, longest refusal with them open %0d",
              refused_held, refused_open_max);
+    $display("INFO  longest refusal in the flush part, with the lookup port open or a write in flight, %0d",
+             refused_flush_max);
 
     // A refused checker store does not run the watchdog while the lead
     // port is stopped by the request, so no timeout may come however long
     // the checker is refused.
     if (u_cores.rollbacks_seen != rollbacks)
       fail($sformatf("core_rollback at cycle %0d, the checker was refused %0d cycles with the lead port stopped",
-                     rollback_cycle, refused_open_max));
+                     rollback_cycle, refused_flush_max));
     if (!done || !status[STATUS_BIST_DONE] || !status[STATUS_BIST_PASS] || status[STATUS_ROLLED_BACK])
       fail($sformatf("STATUS %h, expected BIST_DONE and BIST_PASS", status));
     if (refused_held < BIST_CYCLES)
       fail($sformatf("checker offered through %0d held cycles, BIST alone takes %0d", refused_held,
                      BIST_CYCLES));
-    if (early && refused_open_max < 16 + 2)
+    if (early && refused_flush_max < 16 + 2)
       fail($sformatf("checker refused only %0d cycles in the flush part, the case needs more than WATCHDOG",
-                     refused_open_max));
+                     refused_flush_max));
     expect_count(ADDR_ROLLBACKS, "ROLLBACKS", 0);
     expect_count(ADDR_TIMEOUTS, "TIMEOUTS", 0);
     wait_ready(2000);
@@ -1529,7 +1566,7 @@ module rlb_tb;
     check_memory();
     quiet_cores();
     quiet_axi();
-    case_end(done && (early ? refused_open_max >= 16 - 2 : refused_held >= BIST_CYCLES));
+    case_end(done && (early ? refused_flush_max >= 16 - 2 : refused_held >= BIST_CYCLES));
   endtask
 
   // ----------------------------------------------------------------------
@@ -2379,6 +2416,7 @@ module rlb_tb;
     chk_before = u_cores.chk_accepts;
     start = cycle;
     ports_held_max = 0;
+    ports_held_tail_max = 0;
     apb_write(ADDR_CTRL, 32'h2);
     position = u_ref.flush_position;
     done = 0;
@@ -2398,13 +2436,14 @@ module rlb_tb;
 
     // The march makes 5,120 operations at one a cycle, and the index clear
     // behind it takes 512 cycles, so the ports cannot reopen any sooner.
-    $display("INFO  every core port held not ready for %0d cycles", ports_held_max);
+    $display("INFO  every core port held not ready for %0d cycles, %0d of them after the last write response",
+             ports_held_max, ports_held_tail_max);
     if (ports_held_max < BIST_CYCLES + CLEAR_CYCLES)
       fail($sformatf("core ports held for %0d cycles by BIST and the clear, the march and clear take %0d",
                      ports_held_max, BIST_CYCLES + CLEAR_CYCLES));
-    if (ports_held_max > BIST_CYCLES + CLEAR_CYCLES + BIST_SLACK)
+    if (ports_held_tail_max > BIST_CYCLES + CLEAR_CYCLES + BIST_SLACK)
       fail($sformatf("core ports held for %0d cycles by BIST and the clear, expected about %0d",
-                     ports_held_max, BIST_CYCLES + CLEAR_CYCLES));
+                     ports_held_tail_max, BIST_CYCLES + CLEAR_CYCLES));
     if (u_ref.undrained_below(position) != 0)
       fail($sformatf("%0d accepted stores not in memory after the BIST flush", u_ref.undrained_below(position)));
     check_memory();
@@ -3743,8 +3782,778 @@ module rlb_tb;
   endtask
 
   // ----------------------------------------------------------------------
+  // Release 3.1: the ports in the cycles of core_rollback
+  // ----------------------------------------------------------------------
+
+  // Specification 6.1: the store and lookup ports are not ready from the
+  // cycle in which core_rollback pulses. Every run checks every such
+  // cycle, whatever raised the pulse.
+  longint rollback_cycles;
+
+  function automatic string port_verdict(string port, logic ready, logic valid, string what);
+    return $sformatf("%s is %b in a clk cycle in which core_rollback is high, the cycle ending at %0.3f ns%s", port,
+                     ready, $realtime, valid === 1'b1 ? $sformatf(", and the %s offered in it was accepted", what) : "");
+  endfunction
+
+  always @(posedge clk)
+    if (rst_n === 1'b1 && core_rollback === 1'b1) begin
+      rollback_cycles++;
+      if (core_lead_ready !== 1'b0)
+        fail(port_verdict("core_lead_ready", core_lead_ready, core_lead_valid, "lead store"));
+      if (core_chk_ready !== 1'b0)
+        fail(port_verdict("core_chk_ready", core_chk_ready, core_chk_valid, "checker store"));
+      if (core_lkup_ready !== 1'b0)
+        fail(port_verdict("core_lkup_ready", core_lkup_ready, core_lkup_valid, "lookup"));
+    end
+
+  // Ports in the cycle of the first core_rollback after rb_arm(), and the
+  // reference model's watchdog count in the cycle before it
+  int      rb_pulses;
+  bit      rb_valid [3];
+  bit      rb_ready [3];
+  realtime rb_time;
+  longint  rb_cycle;
+  longint  rb_watch_before;
+  longint  watch_seen;
+
+  always @(negedge clk)
+    watch_seen = u_ref.watchdog_run;
+
+  always @(posedge clk)
+    if (rst_n === 1'b1 && core_rollback === 1'b1) begin
+      if (rb_pulses == 0) begin
+        rb_valid[0]     = core_lead_valid === 1'b1;
+        rb_valid[1]     = core_chk_valid === 1'b1;
+        rb_valid[2]     = core_lkup_valid === 1'b1;
+        rb_ready[0]     = core_lead_ready !== 1'b0;
+        rb_ready[1]     = core_chk_ready !== 1'b0;
+        rb_ready[2]     = core_lkup_ready !== 1'b0;
+        rb_time         = $realtime;
+        rb_cycle        = cycle;
+        rb_watch_before = watch_seen;
+      end
+      rb_pulses++;
+    end
+
+  function automatic void rb_arm();
+    rb_pulses = 0;
+    for (int p = 0; p < 3; p++) begin
+      rb_valid[p] = 0;
+      rb_ready[p] = 0;
+    end
+    rb_watch_before = -1;
+  endfunction
+
+  function automatic bit rb_all_offered();
+    return rb_pulses > 0 && rb_valid[0] && rb_valid[1] && rb_valid[2];
+  endfunction
+
+  function automatic string rb_ports();
+    return $sformatf("lead valid %0b ready %0b, checker valid %0b ready %0b, lookup valid %0b ready %0b", rb_valid[0],
+                     rb_ready[0], rb_valid[1], rb_ready[1], rb_valid[2], rb_ready[2]);
+  endfunction
+
+  // A mismatch in the last store or a middle store of the second interval
+  // of 16, with the lead running ahead and the checker a few stores behind,
+  // so that the checker's next store waits at its port for the comparison
+  // and the lead offers on every cycle. Lookups are offered on every cycle.
+  task automatic rollback_ready_mismatch(int trial, output bit offered);
+    logic [28:0] region;
+    longint      base;
+    longint      rollbacks;
+    int          slips[4] = '{2, 3, 4, 2};
+    int          places[4] = '{15, 15, 9, 12};
+    region = 29'h0240_0000 + 29'(128 * trial);
+    u_cores.slip          = slips[trial % 4];
+    u_cores.lookup_mode   = 1;
+    u_cores.lookup_pct    = 100;
+    u_cores.lookup_span   = 16;
+    u_cores.lookup_region = region;
+    rollbacks = u_cores.rollbacks_seen;
+    base = u_cores.program_size();
+    for (int n = 0; n < 64; n++)
+      store(region + 29'(n % 40), random_data(), 8'($urandom_range(255, 1)));
+    u_cores.corrupt_index = base + 16 + places[trial % 4];
+    rb_arm();
+    wait_rollback(rollbacks, 4000);
+    offered = rb_all_offered();
+    if (rb_pulses == 0)
+      fail($sformatf("mismatch trial %0d: no core_rollback within 4000 cycles", trial));
+    else
+      $display("INFO  rollback from a mismatch, trial %0d, slip %0d, cycle %0d (%0.3f ns): %s", trial,
+               u_cores.slip, rb_cycle, rb_time, rb_ports());
+    wait_sent(8000);
+    u_cores.lookup_mode = 0;
+    wait_lookups(200);
+  endtask
+
+  // The lead halts after 12 stores of an interval of 32, and the watchdog
+  // runs. Either the checker runs ahead of the lead, so that its next store
+  // is refused (owed 0), or it halts after 10 stores, so that two are owed
+  // to it (owed 1). The lead is released release_at cycles (of the
+  // reference model's count) before the expiry that the calibration trial
+  // (release_at 0, nothing released) found, so that every port offers in
+  // the cycle of core_rollback and the store ports have room. Released
+  // four or more counts before, its store is placed in time for the
+  // checker's to be taken, and the count restarts. A halted checker is
+  // released one count before, so that it offers from the cycle of
+  // core_rollback on: offered in the cycle in which the expiry is acted
+  // on, its store is taken on the edge that ends that cycle, which the
+  // RTL orders after the expiry and the reference model before it (the
+  // count restarts, and the rollback is failed as too early). Lookups are
+  // offered on every cycle.
+  task automatic rollback_ready_watchdog(int trial, bit owed, int release_at, inout longint expiry,
+                                         output bit offered);
+    logic [28:0] region;
+    longint      base;
+    longint      rollbacks;
+    region = 29'h0250_0000 + 29'(128 * (trial + 8 * owed));
+    u_cores.slip          = 3;
+    u_cores.lookup_mode   = 2;
+    u_cores.lookup_region = region + 29'd11;
+    rollbacks = u_cores.rollbacks_seen;
+    base = u_cores.program_size();
+    for (int n = 0; n < 32; n++)
+      store(region + 29'(n), random_data(), 8'hFF);
+    u_cores.lead_halt = base + 12;
+    if (owed)
+      u_cores.chk_halt = base + 10;
+    while (u_cores.chk_index() < base + (owed ? 10 : 12) || u_cores.lead_index() < base + 12)
+      @(posedge clk);
+    u_cores.chk_run_ahead = !owed;
+    u_ref.expect_watchdog(1);
+    rb_arm();
+    for (int waited = 0; waited < 3000 && u_cores.rollbacks_seen == rollbacks; waited++) begin
+      @(negedge clk);
+      if (release_at > 0 && expiry > 0) begin
+        if (u_ref.watchdog_run >= expiry - release_at)
+          u_cores.lead_halt = -1;
+        if (u_ref.watchdog_run >= expiry - 1)
+          u_cores.chk_halt = -1;
+      end
+    end
+    u_ref.expect_watchdog(0);
+    offered = rb_all_offered();
+    if (rb_pulses == 0)
+      fail($sformatf("watchdog trial %0d: no core_rollback within 3000 cycles", trial));
+    else begin
+      if (release_at == 0)
+        expiry = rb_watch_before;
+      $display("INFO  rollback from a watchdog expiry with %s, trial %0d, the lead released %s, cycle %0d (%0.3f ns): %s",
+               owed ? "stores owed to the halted checker" : "the checker's store refused", trial,
+               release_at == 0 ? "never (calibration)" : $sformatf("%0d counts before the expiry%s", release_at,
+               owed ? " and the checker 1" : ""), rb_cycle, rb_time, rb_ports());
+    end
+    u_cores.lead_halt     = -1;
+    u_cores.chk_halt      = -1;
+    u_cores.chk_run_ahead = 0;
+    wait_sent(8000);
+    u_cores.lookup_mode = 0;
+    wait_lookups(200);
+  endtask
+
+  // Kind 0: mismatches. Kind 1: watchdog expiries with the checker's
+  // store refused. Kind 2: watchdog expiries with stores owed to the
+  // checker.
+  task automatic case_rollback_ready(int kind);
+    longint rollbacks;
+    longint expiry;
+    int     trials;
+    int     reached;
+    bit     offered;
+    bit     watchdog;
+    int     releases[3] = '{1, 2, 3};
+    string  names[3] = '{"mismatch", "watchdog expiry, checker store refused", "watchdog expiry, stores owed to the checker"};
+    watchdog = kind != 0;
+    case_begin($sformatf("3.1 every port offered and not ready in the cycle of core_rollback, %s", names[kind]));
+    quiet_axi();
+    quiet_cores();
+    configure(watchdog ? 32 : 16, watchdog ? 64 : 4096);
+    clear_counts();
+    rollbacks = u_cores.rollbacks_seen;
+    trials  = 0;
+    reached = 0;
+    if (!watchdog) begin
+      for (int t = 0; t < 4; t++) begin
+        rollback_ready_mismatch(t, offered);
+        trials++;
+        reached += offered;
+      end
+    end else begin
+      expiry = -1;
+      rollback_ready_watchdog(0, kind == 2, 0, expiry, offered);
+      $display("INFO  calibration: the reference model's watchdog count is %0d in the cycle before core_rollback", expiry);
+      foreach (releases[r]) begin
+        rollback_ready_watchdog(1 + r, kind == 2, releases[r], expiry, offered);
+        trials++;
+        reached += offered;
+      end
+    end
+    $display("INFO  %0d of %0d trials with a store at both store ports and a lookup offered in the cycle of core_rollback",
+             reached, trials);
+    if (reached != trials)
+      fail($sformatf("%0d of %0d trials offered on every port in the cycle of core_rollback", reached, trials));
+    configure(16, 4096);
+    quiet_cores();
+    flush_clean(8000);
+    check_memory();
+    expect_count(ADDR_ROLLBACKS, "ROLLBACKS", int'(u_cores.rollbacks_seen - rollbacks));
+    expect_count(ADDR_TIMEOUTS, "TIMEOUTS", watchdog ? int'(u_cores.rollbacks_seen - rollbacks) : 0);
+    case_end(reached == trials && trials > 0 && u_cores.rollbacks_seen - rollbacks == trials + watchdog);
+  endtask
+
+  task automatic run_rollback_ready();
+    case_rollback_ready(0);
+    case_rollback_ready(1);
+    case_rollback_ready(2);
+    $display("INFO  %0d cycles of core_rollback checked with every port not ready", rollback_cycles);
+    read_counts();
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Release 3.1: lookups around the start of BIST
+  // ----------------------------------------------------------------------
+
+  // The enables that each macro takes on each rising edge, written there by
+  // the macro probes and read here on the falling edge after it. Index 0 to
+  // 7 is log bank b macro m at 2b + m, 8 to 11 index way w at 8 + w.
+  logic macro_men      [MACROS];
+  logic macro_bist_en  [MACROS];
+  logic macro_bist_men [MACROS];
+
+  // Addresses of a trial: a store that sits in the staging buffer when the
+  // request is written, one that is in the log by then, and one never stored
+  logic [28:0] bl_dword [3];
+  string       bl_kind [3] = '{"staged store", "logged store", "never stored"};
+
+  function automatic int bl_category(logic [28:0] dword);
+    for (int k = 0; k < 3; k++)
+      if (bl_dword[k] == dword)
+        return k;
+    return -1;
+  endfunction
+
+  function automatic string bl_name(logic [28:0] dword);
+    int k;
+    k = bl_category(dword);
+    return $sformatf("%h (%s)", dword, k < 0 ? "other" : bl_kind[k]);
+  endfunction
+
+  function automatic string bl_at(longint edge_number, longint rise);
+    if (rise < 0)
+      return $sformatf("edge %0d", edge_number);
+    if (edge_number == rise)
+      return "the edge on which the BIST enables rise";
+    return $sformatf("%0d %s %s the BIST enables rise", edge_number > rise ? edge_number - rise : rise - edge_number,
+                     (edge_number > rise ? edge_number - rise : rise - edge_number) == 1 ? "edge" : "edges",
+                     edge_number > rise ? "after" : "before");
+  endfunction
+
+  // Edges are counted here on the rising edge, and every port value is
+  // the one sampled on it, that of the cycle that the edge ends.
+  bit          bl_watch;
+  bit          bl_requested;
+  longint      bl_edge;
+  bit          bl_ring_valid [16];
+  bit          bl_ring_ready [16];
+  logic [28:0] bl_ring_addr [16];
+
+  longint      bl_request;    // the request register's pulse (probe)
+  longint      bl_busy;       // first cycle of BIST_BUSY as the registers read it (probe)
+  longint      bl_stop;       // first cycle after the CTRL write's setup with the lead port not ready
+  longint      bl_reopen;     // first cycle from bl_stop on with the lookup port ready
+  longint      bl_reopen_busy;// first cycle from bl_request + 2 on with the lookup port ready (probe)
+  longint      bl_last_before;// last lookup accepted before bl_stop
+  int          bl_gaps;       // cycles from bl_stop to bl_reopen with no lookup offered
+  longint      bl_rise;       // edge on which the BIST enables rise (macro probes)
+  longint      bl_fall;       // edge on which they fall
+  int          bl_offer_run;  // cycles up to the rise with a lookup offered in each
+  bit          bl_offer_valid [3];
+  logic [28:0] bl_offer_addr [3];
+
+  // Accepted lookups, with what the macros took for them and the response
+  longint      bl_acc_edge [$];
+  logic [28:0] bl_acc_addr [$];
+  string       bl_acc_taken [$];
+  bit          bl_acc_answered [$];
+  logic [63:0] bl_acc_data [$];
+  logic [7:0]  bl_acc_mask [$];
+  logic        bl_acc_err [$];
+  int          bl_rsp_next;
+
+  always @(posedge clk) begin
+    bl_edge++;
+    bl_ring_valid[bl_edge % 16] = core_lkup_valid === 1'b1;
+    bl_ring_ready[bl_edge % 16] = core_lkup_ready === 1'b1;
+    bl_ring_addr[bl_edge % 16]  = core_lkup_addr;
+    if (bl_watch && rst_n === 1'b1) begin
+      if (core_lkup_rsp_valid === 1'b1 && bl_rsp_next < bl_acc_edge.size()) begin
+        bl_acc_answered[bl_rsp_next] = 1;
+        bl_acc_data[bl_rsp_next]     = core_lkup_rsp_data;
+        bl_acc_mask[bl_rsp_next]     = core_lkup_rsp_mask;
+        bl_acc_err[bl_rsp_next]      = core_lkup_rsp_err;
+        bl_rsp_next++;
+      end
+      if (core_lkup_valid === 1'b1 && core_lkup_ready === 1'b1) begin
+        bl_acc_edge.push_back(bl_edge);
+        bl_acc_addr.push_back(core_lkup_addr);
+        bl_acc_taken.push_back("");
+        bl_acc_answered.push_back(0);
+        bl_acc_data.push_back('0);
+        bl_acc_mask.push_back('0);
+        bl_acc_err.push_back(0);
+        if (bl_requested && bl_stop < 0)
+          bl_last_before = bl_edge;
+      end
+      if (bl_requested && bl_request < 0 && probe_bist_request === 1'b1)
+        bl_request = bl_edge;
+
+      if (bl_requested && bl_busy < 0 && probe_bist_busy === 1'b1)
+        bl_busy = bl_edge;
+      if (bl_requested && bl_stop < 0 && core_lead_ready === 1'b0)
+        bl_stop = bl_edge;
+      if (bl_request >= 0 && bl_edge >= bl_request + 2 && bl_reopen_busy < 0 && core_lkup_ready !== 1'b0)
+        bl_reopen_busy = bl_edge;
+      if (bl_stop >= 0 && bl_reopen < 0) begin
+        if (core_lkup_ready !== 1'b0)
+          bl_reopen = bl_edge;
+        else if (core_lkup_valid !== 1'b1)
+          bl_gaps++;
+      end
+    end
+  end
+
+  // The macro reads of each accepted lookup: index port A latches its
+  // probe on its edge 1 and the log macros latch its reads on its edge 3
+  // (specification 4.1). A read on an edge that the macro takes with its
+  // BIST enable high goes to the BIST port instead.
+  always @(negedge clk)
+    if (bl_watch && macro_probes == MACROS) begin : bl_macros
+      bit    index_on;
+      bit    log_on;
+      string names;
+      index_on = 0;
+      log_on   = 0;
+      for (int m = 0; m < MACROS; m++)
+        if (macro_bist_en[m] === 1'b1) begin
+          if (m >= LOG_MACROS)
+            index_on = 1;
+          else
+            log_on = 1;
+        end
+      if (bl_rise < 0 && (index_on || log_on)) begin
+        bl_rise = bl_edge - 1;
+        for (int k = 0; k < 3; k++) begin
+          bl_offer_valid[k] = bl_ring_valid[(bl_rise - k) % 16];
+          bl_offer_addr[k]  = bl_ring_addr[(bl_rise - k) % 16];
+        end
+        bl_offer_run = 0;
+        while (bl_offer_run < 12 && bl_ring_valid[(bl_rise - bl_offer_run) % 16])
+          bl_offer_run++;
+      end
+      if (bl_rise >= 0 && bl_fall < 0 && !index_on && !log_on)
+        bl_fall = bl_edge - 1;
+      for (int i = bl_acc_edge.size() - 1; i >= 0 && bl_acc_edge[i] >= bl_edge - 3; i--) begin
+        if (bl_acc_edge[i] == bl_edge - 1 && index_on) begin
+          names = "";
+          for (int w = 0; w < 4; w++)
+            if (macro_bist_en[LOG_MACROS + w] === 1'b1)
+              names = {names, $sformatf(" way %0d (port A enable %b, BIST port A enable %b)", w,
+                                        macro_men[LOG_MACROS + w], macro_bist_men[LOG_MACROS + w])};
+          bl_acc_taken[i] = {bl_acc_taken[i], $sformatf("its index read (edge 1) went to the BIST ports of index%s; ",
+                                                        names)};
+        end
+        if (bl_acc_edge[i] == bl_edge - 3 && log_on) begin
+          names = "";
+          for (int m = 0; m < LOG_MACROS; m++)
+            if (macro_bist_en[m] === 1'b1 && macro_men[m] === 1'b1)
+              names = {names, $sformatf(" bank %0d macro %0d (BIST port enable %b)", m / 2, m % 2, macro_bist_men[m])};
+          bl_acc_taken[i] = {bl_acc_taken[i], $sformatf("its log read (edge 3) went to the BIST ports of the log: %s; ",
+                                                        names == "" ? "no log macro enabled for it (no hit)"
+                                                                    : {"read enabled on", names})};
+        end
+      end
+    end
+
+  function automatic void bl_arm();
+    bl_watch       = 1;
+    bl_requested   = 0;
+    bl_request     = -1;
+    bl_busy        = -1;
+    bl_stop        = -1;
+    bl_reopen      = -1;
+    bl_reopen_busy = -1;
+    bl_last_before = -1;
+    bl_gaps        = 0;
+    bl_rise        = -1;
+    bl_fall        = -1;
+    bl_rsp_next    = 0;
+    bl_offer_run   = 0;
+    for (int k = 0; k < 3; k++) begin
+      bl_offer_valid[k] = 0;
+      bl_offer_addr[k]  = '0;
+    end
+    bl_acc_edge.delete();
+    bl_acc_addr.delete();
+    bl_acc_taken.delete();
+    bl_acc_answered.delete();
+    bl_acc_data.delete();
+    bl_acc_mask.delete();
+    bl_acc_err.delete();
+  endfunction
+
+  // Trials with a lookup accepted in the first cycle after the start
+  int bl_first_cycle_takes;
+
+  // Coverage over the trials: [edges before the rise][category]
+  int bl_offered_cov [3][3];
+  int bl_accepted_cov [3][3];
+
+  // Per release offset, the category accepted at each edge before the rise
+  // and the rotation phase that gave it, to aim the next trials
+  int bl_map_phase [4];
+  int bl_map_cat [4][3];
+
+  // One BIST request. INTERVAL 4 with the drain held: the first interval
+  // (the logged store) drains into the held fabric, the second fills the
+  // other half, and the staged store waits in the staging buffer for a
+  // free half. Lookups of the closing address are offered on every cycle,
+  // then CTRL 2 is written, three clk cycles (a pclk period) later in
+  // trials 2, 3 and 6, which moves the request's pulse by three cycles
+  // against the lookup port's alternate ready cycles, whose phase follows
+  // the release offset of the trial before. After release_offset cycles from a cycle with
+  // the lookup port ready (where it is ready at all), the fabric is
+  // released. The flush part then places, compares and drains everything,
+  // and BIST starts about 41 cycles later. Lookups that run through the
+  // drain pull the end of the flush onto their own phase, so that the
+  // offset would not move the start of BIST against them. No new lookup is
+  // offered for BL_PAUSE cycles after the release, then the lookups take
+  // the three addresses in turn from phase, on every cycle, from about ten
+  // cycles before the BIST enables rise.
+  localparam int BL_PAUSE = 30;
+
+  task automatic bist_lookup_trial(int trial, int release_offset, int closing, int phase, output bit complete);
+    logic [31:0] status;
+    logic [28:0] region;
+    longint      base;
+    longint      commits;
+    longint      start;
+    longint      released;
+    int          position;
+    bit          done;
+
+    region = 29'h0260_0000 + 29'(256 * trial);
+    bl_dword[0] = region + 29'h40;
+    bl_dword[1] = region;
+    bl_dword[2] = region + 29'h80;
+    quiet_axi();
+    quiet_cores();
+    configure(4, 8192);
+    u_cores.lookup_mode = 0;
+    wait_lookups(100);
+    bl_arm();
+
+    u_axi.hold_off = 1;
+    commits = u_cores.commits_seen;
+    base = u_cores.program_size();
+    store(bl_dword[1], random_data(), 8'hFF);
+    for (int n = 1; n < 8; n++)
+      store(region + 29'(n), random_data(), 8'($urandom_range(255, 1)));
+    store(bl_dword[0], random_data(), 8'hFF);
+    for (int waited = 0; waited < 2000 && (u_cores.commits_seen < commits + 2 || !u_cores.lead_done()); waited++)
+      @(posedge clk);
+    if (u_cores.commits_seen < commits + 2 || !u_cores.lead_done())
+      fail($sformatf("trial %0d: %0d commits and the lead at %0d of %0d with the drain held", trial,
+                     u_cores.commits_seen - commits, u_cores.lead_index(), u_cores.program_size()));
+    u_cores.lookup_region = bl_dword[closing];
+    u_cores.lookup_mode   = 2;
+    cycles(20);
+    if (!core_lead_ready)
+      fail($sformatf("trial %0d: lead port not ready before the BIST request, the staging buffer is full", trial));
+
+    // the request, while the staged store cannot be placed
+    if (trial / 2 % 2)
+      cycles(3);
+    @(posedge clk);
+    #1;
+    bl_requested = 1;
+    apb_write(ADDR_CTRL, 32'h2);
+    position = u_ref.flush_position;
+    cycles(30);
+
+    // released in a cycle with the lookup port ready (where it is ready at
+    // all) and then offset, a step off the edge so that the fabric takes it
+    // on the next one
+    #1;
+    for (int waited = 0; waited < 4 && core_lkup_ready !== 1'b1; waited++) begin
+      @(posedge clk);
+      #1;
+    end
+    repeat (release_offset)
+      @(posedge clk);
+    #1;
+    u_cores.lookup_mode = 0;
+    u_axi.hold_off = 0;
+    released = bl_edge;
+    repeat (BL_PAUSE)
+      @(posedge clk);
+    #1;
+    for (int n = 0; n < 400; n++)
+      u_cores.lookup(bl_dword[(phase + n) % 3]);
+
+    start = cycle;
+    done  = 0;
+    while (!done && cycle - start < 12000) begin
+      cycles(200);
+      apb_read(ADDR_STATUS, status);
+      done = status[STATUS_BIST_DONE] && !status[STATUS_BIST_BUSY];
+    end
+    u_cores.lookup_q.delete();
+    wait_ready(2000);
+    wait_lookups(200);
+    bl_watch = 0;
+    complete = done && status[STATUS_BIST_PASS] && !status[STATUS_ROLLED_BACK];
+    if (!complete)
+      fail($sformatf("trial %0d: STATUS %h %0d cycles after the release, expected BIST_DONE and BIST_PASS", trial,
+                     status, cycle - start));
+    if (u_ref.undrained_below(position) != 0)
+      fail($sformatf("trial %0d: %0d accepted stores not in memory after the BIST flush", trial,
+                     u_ref.undrained_below(position)));
+    bl_report(trial, release_offset, closing, phase, released);
+  endtask
+
+  // The checks and the report of one trial
+  task automatic bl_report(int trial, int release_offset, int closing, int phase, longint released);
+    int  near;
+    int  k;
+    int  category;
+    bit  probes;
+    longint window;
+
+    probes = macro_probes == MACROS;
+    $display("INFO  trial %0d: release %0d cycles after a ready edge, closing lookup %s, rotation from %s", trial,
+             release_offset, bl_name(bl_dword[closing]), bl_kind[phase]);
+    $display("INFO    request pulse at edge %0d, BIST_BUSY from %0d, lead port stopped at %0d, last lookup before it at %0d",
+             bl_request, bl_busy, bl_stop, bl_last_before);
+    $display("INFO    fabric released at edge %0d, BIST enables rise on edge %0d and fall on %0d, lookup port ready again at %0d",
+             released, bl_rise, bl_fall, bl_reopen);
+    if (bl_rise >= 0)
+      $display("INFO    lookups offered in every cycle of the last %0d up to the rise", bl_offer_run);
+
+    // At the ports: once the lead port stops for the request, no lookup
+    // until BIST and the clear behind it could have run
+    if (bl_stop < 0 || bl_reopen < 0)
+      fail($sformatf("trial %0d: lead port stopped at %0d and lookup port ready again at %0d", trial, bl_stop,
+                     bl_reopen));
+    else begin
+      window = bl_reopen - bl_stop;
+      if (window < BIST_CYCLES + CLEAR_CYCLES)
+        fail($sformatf("trial %0d: lookup port ready %0d cycles after the BIST request stopped the lead port, %s %0d",
+                       trial, window, "BIST and the index clear behind it take", BIST_CYCLES + CLEAR_CYCLES));
+      if (bl_gaps != 0)
+        fail($sformatf("trial %0d: no lookup offered in %0d cycles between the stop of the lead port and the reopening",
+                       trial, bl_gaps));
+    end
+
+    // With the request probe the start is known to the cycle. A request
+    // starts in the cycle P in which its request register pulses, and the
+    // lookup port takes no lookup from the second cycle after it, P + 2,
+    // until the index clear after BIST ends (specification 5.2). A lookup
+    // offered in P + 1 is taken if the port is ready. At the ports alone
+    // the window opens where the lead port stops, which is P + 2 in the RTL.
+    if (probe_on()) begin
+      if (bl_request < 0)
+        fail($sformatf("trial %0d: no BIST request pulse seen", trial));
+      else begin
+        if (bl_reopen_busy < 0 || bl_reopen_busy - bl_request < BIST_CYCLES + CLEAR_CYCLES)
+          fail($sformatf("trial %0d: lookup port ready %0d cycles after the BIST request started (request pulse at %0d), %s",
+                         trial, bl_reopen_busy - bl_request, bl_request,
+                         "it takes no lookup from the second cycle after the start until the clear after BIST"));
+        if (bl_busy != bl_request + 1 || bl_stop != bl_request + 2)
+          $display("INFO    BIST_BUSY from %0d and the lead port stopped at %0d cycles after the request pulse, %s", bl_busy -
+                   bl_request, bl_stop - bl_request, "not 1 and 2: the window at the ports alone does not open at P + 2");
+        bl_first_cycle_takes += bl_last_before == bl_request + 1;
+        $display("INFO    last lookup before the stop of the lead port accepted %s", bl_last_before < 0 ? "never"
+                 : $sformatf("%0d cycles after the request pulse%s", bl_last_before - bl_request,
+                             bl_last_before == bl_request + 1 ? ", in the first cycle after the start" : ""));
+      end
+    end
+
+    // With the macro probes, the enables and each lookup's macro reads
+    if (probes) begin
+      if (bl_rise < 0 || bl_fall < 0)
+        fail($sformatf("trial %0d: BIST enables of the macros rose on %0d and fell on %0d", trial, bl_rise, bl_fall));
+      else begin
+        if (bl_fall - bl_rise < BIST_CYCLES)
+          fail($sformatf("trial %0d: BIST enables high for %0d cycles", trial, bl_fall - bl_rise));
+        if (bl_reopen >= 0 && bl_reopen < bl_fall)
+          fail($sformatf("trial %0d: lookup port ready again at edge %0d, before BIST (enables high from %0d to %0d)",
+                         trial, bl_reopen, bl_rise, bl_fall));
+        else if (bl_reopen >= 0 && bl_reopen < bl_fall + CLEAR_CYCLES)
+          fail($sformatf("trial %0d: lookup port ready %0d cycles after the BIST enables fell, within the index clear",
+                         trial, bl_reopen - bl_fall));
+        if (probe_on() && bl_request >= 0 && bl_rise - bl_request < 7)
+          fail($sformatf("trial %0d: BIST enables rise %0d edges after the request started, %s", trial,
+                         bl_rise - bl_request, "no sooner than seven"));
+        if (bl_offer_run < 3)
+          fail($sformatf("trial %0d: lookups offered in only the last %0d cycles up to the rise of the BIST enables, %s",
+                         trial, bl_offer_run, "the trial needs them in every cycle from two before it"));
+        for (int e = 0; e < 3; e++) begin
+          category = bl_category(bl_offer_addr[e]);
+          if (bl_offer_valid[e] && category >= 0)
+            bl_offered_cov[e][category]++;
+          $display("INFO    lookup %s at %s: %s", bl_offer_valid[e] ? "offered" : "not offered",
+                   bl_at(bl_rise - e, bl_rise), bl_offer_valid[e] ? bl_name(bl_offer_addr[e]) : "-");
+        end
+      end
+      for (int e = 0; e < 3; e++)
+        bl_map_cat[release_offset][e] = -1;
+      bl_map_phase[release_offset] = phase;
+    end
+
+    near = 0;
+    foreach (bl_acc_edge[i]) begin
+      if (probes && bl_rise >= 0 && bl_acc_edge[i] >= bl_rise - 4 && bl_acc_edge[i] <= bl_rise + 1) begin
+        near++;
+        k = int'(bl_rise - bl_acc_edge[i]);
+        category = bl_category(bl_acc_addr[i]);
+        if (k >= 0 && k <= 2 && category >= 0) begin
+          bl_accepted_cov[k][category]++;
+          bl_map_cat[release_offset][k] = category;
+        end
+        $display("INFO    lookup of %s accepted at %s: response %s", bl_name(bl_acc_addr[i]),
+                 bl_at(bl_acc_edge[i], bl_rise), bl_acc_answered[i]
+                 ? $sformatf("data %h mask %h err %0b", bl_acc_data[i], bl_acc_mask[i], bl_acc_err[i]) : "none");
+      end
+      if (bl_acc_taken[i] != "")
+        fail($sformatf("lookup of %s accepted at %s: %sthe response carried %s", bl_name(bl_acc_addr[i]),
+                       bl_at(bl_acc_edge[i], bl_rise), bl_acc_taken[i], bl_acc_answered[i]
+                       ? $sformatf("data %h mask %h err %0b", bl_acc_data[i], bl_acc_mask[i], bl_acc_err[i])
+                       : "nothing, no response came"));
+    end
+    if (probes && near == 0)
+      $display("INFO    no lookup accepted from 4 edges before the rise of the BIST enables to the edge after it");
+  endtask
+
+  // The offset and phase of the next trial. The first four trials take the
+  // offsets 0 to 3. Later ones take the pair whose predicted acceptances,
+  // from what each offset gave, cover most of the combinations of edge and
+  // address not yet accepted. Returns 0 when none would add one.
+  function automatic bit bl_next(int trial, output int release_offset, output int phase);
+    int best;
+    int gain;
+    int category;
+    release_offset = trial % 4;
+    phase          = trial % 3;
+    if (trial < 4)
+      return 1;
+    best = 0;
+    for (int o = 0; o < 4; o++)
+      for (int p = 0; p < 3; p++) begin
+        gain = 0;
+        for (int e = 0; e < 3; e++)
+          if (bl_map_cat[o][e] >= 0) begin
+            category = (bl_map_cat[o][e] + p - bl_map_phase[o] + 3) % 3;
+            if (bl_accepted_cov[e][category] == 0)
+              gain++;
+          end
+        if (gain > best) begin
+          best           = gain;
+          release_offset = o;
+          phase          = p;
+        end
+      end
+    return best > 0;
+  endfunction
+
+  task automatic run_bist_lookup();
+    int    trials;
+    int    release_offset;
+    int    phase;
+    int    complete_trials;
+    int    offered_all;
+    int    accepted_all;
+    bit    complete;
+    bit    probes;
+    string row;
+
+    case_begin("3.1 lookups offered around the start of BIST");
+    probes = probes_bound("lookups against the BIST enables of the macros");
+    for (int e = 0; e < 3; e++)
+      for (int k = 0; k < 3; k++) begin
+        bl_offered_cov[e][k]  = 0;
+        bl_accepted_cov[e][k] = 0;
+      end
+    for (int o = 0; o < 4; o++)
+      for (int e = 0; e < 3; e++)
+        bl_map_cat[o][e] = -1;
+    trials = 0;
+    complete_trials = 0;
+    bl_first_cycle_takes = 0;
+    while (trials < 9 && (trials < 6 || bl_next(trials, release_offset, phase))) begin
+      void'(bl_next(trials, release_offset, phase));
+      bist_lookup_trial(trials, release_offset, trials % 3, phase, complete);
+      complete_trials += complete;
+      trials++;
+    end
+
+    offered_all  = 0;
+    accepted_all = 0;
+    for (int e = 0; e < 3; e++) begin
+      row = "";
+      for (int k = 0; k < 3; k++) begin
+        row = {row, $sformatf("  %s: offered %0d, accepted %0d", bl_kind[k], bl_offered_cov[e][k],
+                              bl_accepted_cov[e][k])};
+        offered_all  += bl_offered_cov[e][k] > 0;
+        accepted_all += bl_accepted_cov[e][k] > 0;
+      end
+      $display("INFO  %s:%s", e == 0 ? "on the edge of the rise" : $sformatf("%0d %s before it", e, e == 1 ? "edge" : "edges"),
+               row);
+    end
+    $display("INFO  %0d trials, %0d with BIST done and passed; %0d of 9 edge and address pairs offered, %0d accepted",
+             trials, complete_trials, offered_all, accepted_all);
+    if (probe_on())
+      $display("INFO  %0d trials with a lookup taken in the first cycle after the request started", bl_first_cycle_takes);
+    quiet_cores();
+    quiet_axi();
+    configure(16, 4096);
+    check_memory();
+    case_end(complete_trials == trials && (!probes || offered_all == 9));
+  endtask
+
+  // ----------------------------------------------------------------------
   // Main
   // ----------------------------------------------------------------------
+
+  string test_list [$];
+
+  function automatic void split_tests(string names);
+    int first;
+    first = 0;
+    for (int i = 0; i <= names.len(); i++)
+      if (i == names.len() || names[i] == ",") begin
+        test_list.push_back(names.substr(first, i - 1));
+        first = i + 1;
+      end
+  endfunction
+
+  task automatic run_test(string name);
+    case (name)
+      "directed":       run_directed();
+      "random":         run_random();
+      "rollback":       run_rollback();
+      "rollback_race":  run_rollback_race();
+      "reset_clk":      run_reset_clk();
+      "reset_apb":      run_reset_apb();
+      "bist":           run_bist();
+      "watchdog_hold":  run_watchdog_hold();
+      "ecc":            run_ecc();
+      "workload":       run_workload();
+      "rollback_ready": run_rollback_ready();
+      "bist_lookup":    run_bist_lookup();
+      default:          fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
 
   initial begin
     errors       = 0;
@@ -3763,6 +4572,14 @@ module rlb_tb;
     window_last_lookup  = 0;
     ports_held_run = 0;
     ports_held_max = 0;
+    ports_held_tail = 0;
+    ports_held_tail_max = 0;
+    aw_taken       = 0;
+    b_taken        = 0;
+    rollback_cycles = 0;
+    bl_watch       = 0;
+    bl_edge        = 0;
+    rb_arm();
     port_edge      = 0;
     trial_edge     = 0;
     trial_armed    = 0;
@@ -3784,19 +4601,15 @@ module rlb_tb;
 
     power_on();
 
-    case (test_name)
-      "directed":      run_directed();
-      "random":        run_random();
-      "rollback":      run_rollback();
-      "rollback_race": run_rollback_race();
-      "reset_clk":     run_reset_clk();
-      "reset_apb":     run_reset_apb();
-      "bist":          run_bist();
-      "watchdog_hold": run_watchdog_hold();
-      "ecc":           run_ecc();
-      "workload":      run_workload();
-      default:         fail($sformatf("unknown test %s", test_name));
-    endcase
+    // +test=a,b runs test a, then rst_n, then test b
+    split_tests(test_name);
+    foreach (test_list[k]) begin
+      if (k > 0) begin
+        $display("INFO  test %s after rst_n", test_list[k]);
+        pulse_rst_n();
+      end
+      run_test(test_list[k]);
+    end
 
     cycles(20);
     u_ref.summary();
