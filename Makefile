@@ -13,10 +13,12 @@ SDC_FUNC    := constraints/rlb_func.sdc
 SDC_FILES   := $(sort $(wildcard constraints/*.sdc))
 MODES       := func shift mbist
 
-# The released layout is the finished stage of the full flow. The
-# earlier releases are built in folders of their own.
-BASE_DIR    := build/base
-RELEASED    := $(BUILD)/15_finish
+# The released layout is a metal change of release 3.0, which is built
+# from its commit in a folder of its own, as are the earlier releases.
+BASE_DIR     := build/base
+FROZEN_DIR   := build/release_3_0
+FROZEN_BUILD := $(FROZEN_DIR)/src/$(BUILD)
+RELEASED     := $(BUILD)/16_eco_metal
 
 .DELETE_ON_ERROR:
 .PHONY: FORCE synth floorplan scan_swap macros pins grid global_place \
@@ -141,9 +143,9 @@ FLOORPLAN_CASES := $(sort $(wildcard tests/cases/check_floorplan_*.tcl))
 # placed design. FLOORPLAN=release checks the released layout instead.
 FLOORPLAN ?= placed
 ifeq ($(FLOORPLAN),release)
-FLOORPLAN_OUTLINE := $(BUILD)/3_scan_swap
+FLOORPLAN_OUTLINE := $(FROZEN_BUILD)/3_scan_swap
 FLOORPLAN_STAGE   := $(RELEASED)
-FLOORPLAN_CHAINS  := $(BUILD)/8_scan_stitch/$(DESIGN)_scan_chains.txt
+FLOORPLAN_CHAINS  := $(RELEASED)/$(DESIGN)_scan_chains.txt
 FLOORPLAN_PLAN    := flow/settings.tcl
 else
 FLOORPLAN_OUTLINE := $(BUILD)/3_scan_swap
@@ -188,8 +190,8 @@ check-floorplan-cases: $(FLOORPLAN_STAGE)/$(DESIGN).odb
 # out of design.json and tb/rlb_tb.f. +macro_probes makes a run fail when
 # the macro probes are missing.
 BENCH_DIR    := build/bench
-BENCH_RUNS   := directed random:seed=1 random:seed=2 random:seed=3 rollback rollback_race \
-                reset_clk reset_apb bist watchdog_hold ecc workload
+BENCH_RUNS   := directed random:seed=1 random:seed=2 random:seed=3 rollback rollback_race,rollback_ready \
+                reset_clk reset_apb bist watchdog_hold,bist_lookup ecc workload
 BENCH_PROBES := tb/rlb_lost_cycles.sv tb/rlb_request_probe.sv tb/rlb_macro_probe.sv
 BENCH_FILES  := $(RTL_FILES) $(SIM_MACROS) -f tb/rlb_tb.f $(BENCH_PROBES)
 
@@ -622,6 +624,35 @@ handoff-views:
 	cp $(HANDOFF_STAGE)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN).v
 	cp $(HANDOFF_STAGE)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).gds
 	cp $(SDC_FILES) $(HANDOFF_DIR)/constraints/
+	$(PIN) $(MASK_DIFF) --base $(FROZEN_STAGE)/$(DESIGN).gds --new $(HANDOFF_STAGE)/$(DESIGN).gds \
+	  --out $(HANDOFF_DIR)/$(DESIGN)_mask_changes.txt > $(HANDOFF_DIR)/mask_diff.log 2>&1 \
+	  || { tail -5 $(HANDOFF_DIR)/mask_diff.log; exit 1; }
+	@tail -1 $(HANDOFF_DIR)/mask_diff.log
+
+# Masks that differ between release 3.0's GDS and the released one, from
+# a comparison of every layer. Each case damages a copy of the released
+# GDS and must make the comparison fail.
+CHANGE_LAYERS    = $(shell echo 'source flow/settings.tcl; puts [join $$change_layers ,]' | tclsh)
+MASK_DIFF        = $(PYTHON_EXE) scripts/mask_diff.py --top $(DESIGN) --map $(STREAM_MAP) --allow $(CHANGE_LAYERS) \
+                   --threads $(THREADS)
+MASK_CASES      := $(sort $(wildcard tests/cases/mask_diff_*.py))
+
+.PHONY: mask-diff-cases
+
+mask-diff-cases: $(RELEASED)/$(DESIGN).gds
+	@test -n "$(MASK_CASES)" || { echo "FAIL mask-diff-cases: no case in tests/cases"; exit 1; }
+	@mkdir -p $(HANDOFF_WORK)/cases
+	@for case in $(MASK_CASES); do \
+	  copy=$(HANDOFF_WORK)/cases/$$(basename $$case .py).gds; log=$${copy%.gds}.log; \
+	  expect=$$(sed -n 's/^# expect: //p' $$case); \
+	  test -n "$$expect" || { echo "FAIL $$case has no '# expect:' line"; exit 1; }; \
+	  $(PYTHON_EXE) $$case --in $(RELEASED)/$(DESIGN).gds --out $$copy || exit 1; \
+	  if $(PIN) $(MASK_DIFF) --base $(FROZEN_STAGE)/$(DESIGN).gds --new $$copy --out $${copy%.gds}.txt > $$log 2>&1; then \
+	    echo "FAIL $$case: the comparison passed a damaged layout"; exit 1; fi; \
+	  match=$$(grep '^FAIL' $$log | grep -m1 -E -- "$$expect") \
+	    || { echo "FAIL $$case: no FAIL line matches '$$expect', see $$log"; exit 1; }; \
+	  echo "$$case: fails as it must: $$match"; \
+	done
 
 # The views, the IR report, the read-back of every view and the checks
 # of the abstract and the timing models. Each part runs even if one
@@ -638,7 +669,7 @@ handoff: handoff-views
 # Small views committed under handoff/, which sign-off compares with the
 # built ones ([[rebuilt]] in signoff/rlb.toml)
 HANDOFF_VIEWS := $(DESIGN).lef lib/$(DESIGN)_slow.lib lib/$(DESIGN)_fast.lib $(DESIGN)_scan_chains.txt \
-                 $(DESIGN)_pin_order.txt $(DESIGN)_spares.txt
+                 $(DESIGN)_pin_order.txt $(DESIGN)_spares.txt $(DESIGN)_mask_changes.txt
 
 handoff-update:
 	@for view in $(HANDOFF_VIEWS); do \
@@ -779,16 +810,40 @@ release-1.2: base
 
 release-1.3: $(PREVIOUS_DIR)/release.ok
 
-# Release 2.0 the same way, from its commit's own make release-layout.
-# Its finished layout is the start of the frozen check.
-FROZEN_FILE    := flow/release_2_0.txt
-FROZEN_DIR     := build/release_2_0
+# Release 2.0 the same way, from its commit's own make release-layout
+RELEASE_20_FILE    := flow/release_2_0.txt
+RELEASE_20_DIR     := build/release_2_0
+release_20_field    = $(shell sed -n 's/^$(1)  *//p' $(RELEASE_20_FILE))
+RELEASE_20_COMMIT  := $(call release_20_field,commit)
+RELEASE_20_THREADS := $(call release_20_field,threads)
+RELEASE_20_STAGE   := $(RELEASE_20_DIR)/src/$(BUILD)/$(call release_20_field,stage)
+
+.PHONY: release-2.0 release-3.0 digest-cases
+
+$(RELEASE_20_DIR)/inputs.md5: FORCE
+	@mkdir -p $(@D)
+	@md5sum $(RELEASE_20_FILE) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "inputs changed: $@"; fi
+
+$(RELEASE_20_DIR)/release.ok: $(RELEASE_20_DIR)/inputs.md5
+	@rm -rf $(RELEASE_20_DIR)/src $@
+	@mkdir -p $(RELEASE_20_DIR)/src
+	git archive $(RELEASE_20_COMMIT) | tar -x -C $(RELEASE_20_DIR)/src
+	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL \
+	  make -C $(RELEASE_20_DIR)/src release-layout THREADS=$(RELEASE_20_THREADS) > $(RELEASE_20_DIR)/build.log 2>&1 \
+	  || { tail -20 $(RELEASE_20_DIR)/build.log; exit 1; }
+	$(LAYOUT_DIGEST) --def $(RELEASE_20_STAGE)/$(DESIGN).def --gds $(RELEASE_20_STAGE)/$(DESIGN).gds --expect $(RELEASE_20_FILE)
+	@touch $@
+
+release-2.0: $(RELEASE_20_DIR)/release.ok
+
+# Release 3.0 the same way. Its finished layout is the base of the metal
+# change and the start of the frozen check.
+FROZEN_FILE    := flow/release_3_0.txt
 frozen_field    = $(shell sed -n 's/^$(1)  *//p' $(FROZEN_FILE))
 FROZEN_COMMIT  := $(call frozen_field,commit)
 FROZEN_THREADS := $(call frozen_field,threads)
-FROZEN_STAGE   := $(FROZEN_DIR)/src/$(BUILD)/$(call frozen_field,stage)
-
-.PHONY: release-2.0 digest-cases
+FROZEN_STAGE   := $(FROZEN_BUILD)/$(call frozen_field,stage)
 
 $(FROZEN_DIR)/inputs.md5: FORCE
 	@mkdir -p $(@D)
@@ -805,9 +860,9 @@ $(FROZEN_DIR)/release.ok: $(FROZEN_DIR)/inputs.md5
 	$(LAYOUT_DIGEST) --def $(FROZEN_STAGE)/$(DESIGN).def --gds $(FROZEN_STAGE)/$(DESIGN).gds --expect $(FROZEN_FILE)
 	@touch $@
 
-release-2.0: $(FROZEN_DIR)/release.ok
+release-3.0: $(FROZEN_DIR)/release.ok
 
-# Each case damages a copy of release 2.0's finished layout and must make
+# Each case damages a copy of release 3.0's finished layout and must make
 # the digest fail
 digest-cases: $(FROZEN_DIR)/release.ok
 	@test -n "$(DIGEST_CASES)" || { echo "FAIL digest-cases: no case in tests/cases"; exit 1; }
@@ -923,10 +978,11 @@ route-gate-cases: $(ROUTE_CASE_STAGE)/$(DESIGN).odb
 # tests/cases damages a tree and must make the report fail with the FAIL
 # line that its "# expect:" line names.
 RESET_STAGE ?= $(FINISHED)
+RESET_RECORD = $(if $(filter $(RELEASED),$(RESET_STAGE)),$(FROZEN_BUILD),$(BUILD))/10_detail_place/reset_tree.txt
 RESET_DIR   := $(RESET_STAGE)/reset_tree
 RESET_CASES := $(sort $(wildcard tests/cases/reset_tree_*.tcl))
 RESET_RUN    = STAGE_IN=$(RESET_STAGE)/$(DESIGN).odb SPEF_FILE=$(RESET_STAGE)/$(DESIGN).spef \
-               RESET_TREE_RECORD=$(PLACED)/reset_tree.txt SDC_FILE=constraints/rlb_shift.sdc \
+               RESET_TREE_RECORD=$(RESET_RECORD) SDC_FILE=constraints/rlb_shift.sdc \
                $(PIN) $(LAYOUT_CMD) scripts/reset_tree_report.tcl
 
 .PHONY: reset-report reset-report-cases
@@ -1004,26 +1060,43 @@ route: finish gds $(FINISHED)/$(DESIGN).png congestion-map
 	@cat $(FINISHED)/timing_summary.rpt
 
 # ----------------------------------------------------------------------
-# Released layout and its abstract against release 2.0
+# Metal change
 # ----------------------------------------------------------------------
-.PHONY: release-layout handoff-compare handoff-compare-cases
+# The change on the lower metals of release 3.0's finished database,
+# which is the released layout. The scan chains are those of 3.0.
+METAL_DIR := $(RELEASED)
+
+$(METAL_DIR)/inputs.md5: $(FROZEN_DIR)/release.ok FORCE
+	$(call stamp,$(FROZEN_FILE) flow/eco_metal.tcl flow/mode_timing.tcl flow/open.tcl flow/parasitics.tcl doc/spec.rst,$(LAYOUT_CMD),Design|Spares|Metal change|Global routing|Detailed routing)
+
+$(METAL_DIR)/$(DESIGN).odb: $(METAL_DIR)/inputs.md5
+	STAGE_IN=$(FROZEN_STAGE)/$(DESIGN).odb STAGE_DIR=$(METAL_DIR) SDC_FILE=$(SDC_FUNC) \
+	  $(PIN) $(LAYOUT_CMD) flow/eco_metal.tcl > $(METAL_DIR)/eco_metal.log 2>&1 || { tail -40 $(METAL_DIR)/eco_metal.log; exit 1; }
+	cp $(FROZEN_BUILD)/8_scan_stitch/$(DESIGN)_scan_chains.txt $(METAL_DIR)/
+
+# ----------------------------------------------------------------------
+# Released layout and its abstract against release 3.0
+# ----------------------------------------------------------------------
+.PHONY: eco-metal release-layout handoff-compare handoff-compare-cases
+
+eco-metal: $(METAL_DIR)/$(DESIGN).odb
 
 release-layout: $(RELEASED)/$(DESIGN).gds $(RELEASED)/$(DESIGN).png
 	@cat $(RELEASED)/timing_summary.rpt
 
-# Each built view against the one that release 2.0 committed. The
-# abstract, but for its pins' antenna figures, and the pin order must
-# equal those of 2.0, so that the chip takes the block in without a
-# change of its floorplan or grid. The other views are listed as equal or
-# changed.
+# Each built view against the one that release 3.0 committed. The
+# abstract, but for its pins' antenna figures, the pin order and the scan
+# chains must equal those of 3.0, so that the chip takes the block in
+# without a change of its floorplan, grid or test. The other views are
+# listed as equal or changed.
 COMPARE_CASES  := $(sort $(wildcard tests/cases/handoff_compare_*.awk))
-HANDOFF_COMPARE = $(PYTHON_EXE) scripts/handoff_compare.py --release 2.0 --released $(FROZEN_DIR)/src/handoff \
-                  --abstract $(DESIGN).lef --kept $(DESIGN)_pin_order.txt \
-                  --listed lib/$(DESIGN)_slow.lib lib/$(DESIGN)_fast.lib $(DESIGN)_scan_chains.txt $(DESIGN)_spares.txt
+HANDOFF_COMPARE = $(PYTHON_EXE) scripts/handoff_compare.py --release 3.0 --released $(FROZEN_DIR)/src/handoff \
+                  --abstract $(DESIGN).lef --kept $(DESIGN)_pin_order.txt $(DESIGN)_scan_chains.txt \
+                  --listed lib/$(DESIGN)_slow.lib lib/$(DESIGN)_fast.lib $(DESIGN)_spares.txt
 
 handoff-compare: $(FROZEN_DIR)/release.ok
-	@$(HANDOFF_COMPARE) --built $(HANDOFF_DIR) > $(HANDOFF_DIR)/compare_2_0.txt; status=$$?; \
-	  cat $(HANDOFF_DIR)/compare_2_0.txt; exit $$status
+	@$(HANDOFF_COMPARE) --built $(HANDOFF_DIR) > $(HANDOFF_DIR)/compare_3_0.txt; status=$$?; \
+	  cat $(HANDOFF_DIR)/compare_3_0.txt; exit $$status
 
 # Each case damages a copy of the built abstract, and the comparison
 # must fail with the FAIL line that its "# expect:" line names
@@ -1046,13 +1119,13 @@ handoff-compare-cases: $(FROZEN_DIR)/release.ok
 # ----------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------
-# Release 2.0 built again from its commit and checked, the current RTL
-# through the whole flow, then the whole sign-off and the project's own
-# checks on the released layout. Sign-off takes a long time. The hand-off
-# views are built ahead of the whole sign-off, which compares the
-# committed ones with them, and its frozen check compares the layout with
-# release 2.0's. Releases 1.2 and 1.3 are rebuilt by make base and make
-# release-1.3 on their own.
+# Release 3.0 built again from its commit and checked, the current RTL
+# synthesised, the metal change on 3.0, then the whole sign-off and the
+# project's own checks on the released layout. Sign-off takes a long
+# time. The hand-off views are built ahead of the whole sign-off, which
+# compares the committed ones with them, and its frozen check compares
+# the layout with release 3.0's. Releases 1.2, 1.3 and 2.0 are rebuilt by
+# make base, make release-1.3 and make release-2.0 on their own.
 # The layout tool's results depend on its thread count, so the signed-off
 # layout and the committed views are built at SIGNOFF_THREADS, whatever
 # THREADS says, each run pinned to as many CPUs. The whole run records its
@@ -1062,12 +1135,14 @@ SIGNOFF_THREADS := 8
 signoff:
 	$(MAKE) clean-flow
 	rm -rf $(FROZEN_DIR)
-	$(MAKE) release-2.0 digest-cases THREADS=$(SIGNOFF_THREADS)
+	$(MAKE) release-3.0 digest-cases THREADS=$(SIGNOFF_THREADS)
 	$(MAKE) synth release-layout THREADS=$(SIGNOFF_THREADS)
 	status=0; $(MAKE) handoff-views THREADS=$(SIGNOFF_THREADS) || status=1; \
 	  $(call pin_for,$(SIGNOFF_THREADS)) $(SIGNOFF) run signoff/$(DESIGN).toml --record -j $(SIGNOFF_THREADS) || status=1; \
 	  $(MAKE) bench unit unit-cases change-mutants gate-checks gate-cases THREADS=$(SIGNOFF_THREADS) || status=1; \
 	  $(MAKE) check-floorplan check-floorplan-cases FLOORPLAN=release THREADS=$(SIGNOFF_THREADS) || status=1; \
-	  $(MAKE) route-gate-cases reset-report reset-report-cases THREADS=$(SIGNOFF_THREADS) || status=1; \
-	  $(MAKE) ir-report ir-report-cases handoff handoff-compare handoff-compare-cases THREADS=$(SIGNOFF_THREADS) || status=1; \
+	  $(MAKE) route-gate-cases ROUTE_CASE_STAGE=$(FROZEN_BUILD)/11_cts THREADS=$(SIGNOFF_THREADS) || status=1; \
+	  $(MAKE) reset-report reset-report-cases RESET_STAGE=$(RELEASED) THREADS=$(SIGNOFF_THREADS) || status=1; \
+	  $(MAKE) mask-diff-cases ir-report ir-report-cases handoff handoff-compare handoff-compare-cases \
+	    THREADS=$(SIGNOFF_THREADS) || status=1; \
 	  exit $$status

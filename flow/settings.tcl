@@ -375,6 +375,24 @@ close $spec_file
 set revision_value     [expr {"0x$revision_text"}]
 
 # ----------------------------------------------------------------------
+# Metal change
+# ----------------------------------------------------------------------
+# The change of release 3.1 on the base layers of release 3.0. The data
+# input of each port's ready register is gated low with the rollback
+# term, which is the data input of the core_rollback register, and that
+# of the lookup port also with the BIST request flag, which a buffer of
+# the group beside its register carries west. Each gate takes the cells
+# of the complete spare group nearest its register. The revision cells
+# are set to revision_value. A change may alter only the masks of
+# change_layers.
+set change_layers        {Metal1 Metal2 Metal3 Metal4 Metal5 Via1 Via2 Via3 Via4}
+set change_ready         {u_lead_port.core_ready u_chk_port.core_ready}
+set change_lookup_ready  u_lookup.core_lkup_ready
+set change_rollback      u_interval.core_rollback
+set change_bist_flag     u_interval.flush_is_bist
+set change_net_prefix    change_
+
+# ----------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------
 # The macros' clock pins lead the flops that capture their read data by

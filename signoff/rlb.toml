@@ -8,26 +8,36 @@ patience = 3
 # ----------------------------------------------------------------------
 # Built files
 # ----------------------------------------------------------------------
-# The layout is the finished stage of the full flow. The timing ECO
-# takes sign-off's parasitics of the routed stage, with
-# -D layout=13_detail_route.
+# The layout is the released one, the metal change of release 3.0. The
+# netlist is synthesised from the current RTL, which the change must
+# equal. The timing ECO of the full flow takes sign-off's parasitics of
+# its routed stage, with -D layout=13_detail_route.
 [vars]
-layout = "15_finish"
+layout = "16_eco_metal"
 
 [files]
 synth = "build/rlb/1_synth/rlb.v"
 def   = "build/rlb/$layout/rlb.def"
-gds   = "build/rlb/15_finish/rlb.gds"
+gds   = "build/rlb/16_eco_metal/rlb.gds"
 
 # ----------------------------------------------------------------------
-# Abstract of release 2.0
+# Metal change
 # ----------------------------------------------------------------------
-# Release 3.0 is a full-layer revision that the chip takes in place of
-# 2.0 without a change of its floorplan or grid. Release 2.0 is built
-# again from its commit by make release-2.0.
+# The base is release 3.0, built again from its commit by make
+# release-3.0. Every wire and via of the signal layers up to Metal5 stays
+# as it was, but those of the nets that the change rewired, which the
+# metal stage lists as the nets it rerouted: the former data inputs of
+# the three ready registers, the rollback term, the BIST request flag,
+# the tie-low nets that held the taken inputs in four groups, the six
+# revision nets of bits 0, 4 and 5, and the eight new nets.
 [frozen]
-start = "build/release_2_0/src/build/rlb/15_finish/rlb.def"
-keep  = ["ports", "pins", "pin_order", "outline"]
+start  = "build/release_3_0/src/build/rlb/15_finish/rlb.def"
+keep   = ["base_layers", "pins", "pin_order", "outline"]
+layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5"]
+except = ["_24203_", "_24318_", "_24333_", "net11329", "u_interval.flush_is_bist", "spare_g34_tie2",
+          "spare_g34_tie3", "spare_g35_tie3", "spare_g36_tie3", "spare_g37_tie1", "_16261_", "_16278_",
+          "_16283_", "_24374_", "_24375_", "_24379_", "change_*"]
+reason = "nets rewired by the metal change of release 3.1 (flow/eco_metal.tcl), 24 in all"
 
 # ----------------------------------------------------------------------
 # Hand-off views
@@ -53,6 +63,10 @@ built     = "build/rlb/handoff/rlb_pin_order.txt"
 [[rebuilt]]
 committed = "handoff/rlb_spares.txt"
 built     = "build/rlb/handoff/rlb_spares.txt"
+
+[[rebuilt]]
+committed = "handoff/rlb_mask_changes.txt"
+built     = "build/rlb/handoff/rlb_mask_changes.txt"
 
 # ----------------------------------------------------------------------
 # Macros
