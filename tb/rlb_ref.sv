@@ -175,6 +175,8 @@ module rlb_ref (
   // divergence watchdog model
   longint      watchdog_run;
   bit          watchdog_expected;
+  longint      watchdog_at_store;
+  longint      watchdog_store_time;
 
   // sweep after a rollback
   longint      rollback_time;
@@ -522,6 +524,7 @@ module rlb_ref (
     aw_pending     = 0;
     w_pending      = 0;
     watchdog_run   = 0;
+    watchdog_store_time = -1;
     flush_active   = 0;
     bist_active    = 0;
     request_held   = 0;
@@ -569,6 +572,8 @@ module rlb_ref (
     config_uncertain = 0;
     watchdog_run    = 0;
     watchdog_expected = 0;
+    watchdog_at_store   = 0;
+    watchdog_store_time = -1;
     flush_active    = 0;
     flush_requested = 0;
     bist_active     = 0;
@@ -800,6 +805,7 @@ module rlb_ref (
     interval_rec iv;
     int restart;
     bit timeout;
+    longint elapsed;
 
     timeout = 0;
     if (pending_iv.size() != 0) begin
@@ -810,10 +816,15 @@ module rlb_ref (
     end else begin
       timeout = 1;
       restart = cut_point;
+
+      // A checker store taken on the edge that acts on the expiry restarts
+      // the count only after the expiry was decided, so the count before
+      // that store is the one that expired.
+      elapsed = watchdog_store_time == cyc - 1 ? watchdog_at_store : watchdog_run;
       if (watchdog_cfg == 0)
         fail("core_rollback with no interval compared and the watchdog off");
-      else if (watchdog_run < watchdog_cfg - 2)
-        fail($sformatf("watchdog rollback after %0d cycles, WATCHDOG is %0d", watchdog_run, watchdog_cfg));
+      else if (elapsed < watchdog_cfg - 2)
+        fail($sformatf("watchdog rollback after %0d cycles, WATCHDOG is %0d", elapsed, watchdog_cfg));
     end
 
     count_add(REG_ROLLBACKS, 1, 1);
@@ -1120,6 +1131,8 @@ module rlb_ref (
         else if (lead_q[chk_q.size()].accepted >= cyc)
           fail($sformatf("checker store %0d accepted on the edge of the lead's own", chk_q.size()));
         chk_q.push_back(s);
+        watchdog_at_store   = watchdog_run;
+        watchdog_store_time = cyc;
         watchdog_run = 0;
       end
 

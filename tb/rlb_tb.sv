@@ -3835,6 +3835,39 @@ module rlb_tb;
       rb_pulses++;
     end
 
+  // Store offers and acceptances on the edge before the first pulse after
+  // rb_arm(), the edge that acts on the rollback. A store taken there is
+  // discarded with the younger stores and sent again.
+  bit rb_acted_seen;
+  bit rb_acted_valid [2];
+  bit rb_acted_taken [2];
+  bit rb_last_valid [2];
+  bit rb_last_taken [2];
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b1 && core_rollback === 1'b1 && !rb_acted_seen) begin
+      rb_acted_seen  = 1;
+      rb_acted_valid = rb_last_valid;
+      rb_acted_taken = rb_last_taken;
+    end
+    rb_last_valid[0] = core_lead_valid === 1'b1;
+    rb_last_taken[0] = core_lead_valid === 1'b1 && core_lead_ready === 1'b1;
+    rb_last_valid[1] = core_chk_valid === 1'b1;
+    rb_last_taken[1] = core_chk_valid === 1'b1 && core_chk_ready === 1'b1;
+  end
+
+  // A conditional of two string literals is a packed value that some
+  // simulators print padded, so messages choose through string arguments.
+  function automatic string either(bit condition, string chosen, string other);
+    return condition ? chosen : other;
+  endfunction
+
+  function automatic string rb_acted();
+    return $sformatf("on the acted-on edge the lead store was %s and the checker store %s",
+                     either(rb_acted_taken[0], "taken", either(rb_acted_valid[0], "offered, not taken", "not offered")),
+                     either(rb_acted_taken[1], "taken", either(rb_acted_valid[1], "offered, not taken", "not offered")));
+  endfunction
+
   function automatic void rb_arm();
     rb_pulses = 0;
     for (int p = 0; p < 3; p++) begin
@@ -3842,6 +3875,11 @@ module rlb_tb;
       rb_ready[p] = 0;
     end
     rb_watch_before = -1;
+    rb_acted_seen   = 0;
+    for (int p = 0; p < 2; p++) begin
+      rb_acted_valid[p] = 0;
+      rb_acted_taken[p] = 0;
+    end
   endfunction
 
   function automatic bit rb_all_offered();
@@ -3882,6 +3920,53 @@ module rlb_tb;
     else
       $display("INFO  rollback from a mismatch, trial %0d, slip %0d, cycle %0d (%0.3f ns): %s", trial,
                u_cores.slip, rb_cycle, rb_time, rb_ports());
+    $display("INFO    %s", rb_acted());
+    wait_sent(8000);
+    u_cores.lookup_mode = 0;
+    wait_lookups(200);
+  endtask
+
+  // The lead halts at the end of the second interval of 16, whose last
+  // store the checker changes, so the staging buffer is empty when the
+  // checker reaches it. The lead is released when the checker is
+  // release_before stores short of that store, and then offers on every
+  // cycle with room for 16 stores, so its store is taken on the edge that
+  // acts on the mismatch. The checker offers its next store on that edge
+  // too, which its port may refuse while the comparison is pending.
+  task automatic rollback_acted_mismatch(int trial, int release_before, int slip, output bit offered,
+                                         output bit taken);
+    logic [28:0] region;
+    longint      base;
+    longint      rollbacks;
+    region = 29'h0244_0000 + 29'(128 * trial);
+    u_cores.slip          = slip;
+    u_cores.lookup_mode   = 1;
+    u_cores.lookup_pct    = 100;
+    u_cores.lookup_span   = 16;
+    u_cores.lookup_region = region;
+    rollbacks = u_cores.rollbacks_seen;
+    base = u_cores.program_size();
+    for (int n = 0; n < 48; n++)
+      store(region + 29'(n % 40), random_data(), 8'($urandom_range(255, 1)));
+    u_cores.lead_halt     = base + 32;
+    u_cores.corrupt_index = base + 31;
+    rb_arm();
+    for (int waited = 0; waited < 4000 && u_cores.chk_index() < base + 31 - release_before; waited++)
+      @(posedge clk);
+    #1;
+    u_cores.lead_halt = -1;
+    wait_rollback(rollbacks, 4000);
+    offered = rb_all_offered();
+    taken   = rb_acted_taken[0] && rb_acted_valid[1];
+    if (rb_pulses == 0)
+      fail($sformatf("mismatch trial %0d at the acted-on edge: no core_rollback within 4000 cycles", trial));
+    else
+      $display("INFO  rollback from a mismatch, lead released %0d checker stores before the changed one, slip %0d, %s%s",
+               release_before, slip, $sformatf("cycle %0d (%0.3f ns): ", rb_cycle, rb_time), rb_ports());
+    $display("INFO    %s", rb_acted());
+    if (rb_pulses != 0 && !taken)
+      fail($sformatf("mismatch trial %0d: %s, expected the lead store taken and the checker store offered", trial,
+                     rb_acted()));
     wait_sent(8000);
     u_cores.lookup_mode = 0;
     wait_lookups(200);
@@ -3896,14 +3981,13 @@ module rlb_tb;
   // the cycle of core_rollback and the store ports have room. Released
   // four or more counts before, its store is placed in time for the
   // checker's to be taken, and the count restarts. A halted checker is
-  // released one count before, so that it offers from the cycle of
-  // core_rollback on: offered in the cycle in which the expiry is acted
-  // on, its store is taken on the edge that ends that cycle, which the
-  // RTL orders after the expiry and the reference model before it (the
-  // count restarts, and the rollback is failed as too early). Lookups are
-  // offered on every cycle.
+  // released chk_release_at counts before. At one count it offers from the
+  // cycle of core_rollback on. At two it offers in the cycle in which the
+  // expiry is acted on, and its store is taken on the edge that ends that
+  // cycle, after the expiry was decided. Lookups are offered on every
+  // cycle.
   task automatic rollback_ready_watchdog(int trial, bit owed, int release_at, inout longint expiry,
-                                         output bit offered);
+                                         output bit offered, input int chk_release_at = 1);
     logic [28:0] region;
     longint      base;
     longint      rollbacks;
@@ -3928,7 +4012,7 @@ module rlb_tb;
       if (release_at > 0 && expiry > 0) begin
         if (u_ref.watchdog_run >= expiry - release_at)
           u_cores.lead_halt = -1;
-        if (u_ref.watchdog_run >= expiry - 1)
+        if (u_ref.watchdog_run >= expiry - chk_release_at)
           u_cores.chk_halt = -1;
       end
     end
@@ -3942,7 +4026,8 @@ module rlb_tb;
       $display("INFO  rollback from a watchdog expiry with %s, trial %0d, the lead released %s, cycle %0d (%0.3f ns): %s",
                owed ? "stores owed to the halted checker" : "the checker's store refused", trial,
                release_at == 0 ? "never (calibration)" : $sformatf("%0d counts before the expiry%s", release_at,
-               owed ? " and the checker 1" : ""), rb_cycle, rb_time, rb_ports());
+               owed ? $sformatf(" and the checker %0d", chk_release_at) : ""), rb_cycle, rb_time, rb_ports());
+    $display("INFO    %s", rb_acted());
     end
     u_cores.lead_halt     = -1;
     u_cores.chk_halt      = -1;
@@ -3963,6 +4048,10 @@ module rlb_tb;
     bit     offered;
     bit     watchdog;
     int     releases[3] = '{1, 2, 3};
+    int     acted_releases[2] = '{2, 3};
+    int     acted_trials;
+    int     acted_reached;
+    bit     taken;
     string  names[3] = '{"mismatch", "watchdog expiry, checker store refused", "watchdog expiry, stores owed to the checker"};
     watchdog = kind != 0;
     case_begin($sformatf("3.1 every port offered and not ready in the cycle of core_rollback, %s", names[kind]));
@@ -3973,11 +4062,22 @@ module rlb_tb;
     rollbacks = u_cores.rollbacks_seen;
     trials  = 0;
     reached = 0;
+    acted_trials  = 0;
+    acted_reached = 0;
     if (!watchdog) begin
       for (int t = 0; t < 4; t++) begin
         rollback_ready_mismatch(t, offered);
         trials++;
         reached += offered;
+      end
+
+      // stores offered on the acted-on edge
+      for (int t = 0; t < 2; t++) begin
+        rollback_acted_mismatch(t, 3 - 2 * t, 2 + t, offered, taken);
+        trials++;
+        reached += offered;
+        acted_trials++;
+        acted_reached += taken;
       end
     end else begin
       expiry = -1;
@@ -3988,11 +4088,29 @@ module rlb_tb;
         trials++;
         reached += offered;
       end
+
+      // The checker offers on the acted-on edge, and the lead on that edge
+      // or the one before. Only owed stores find the checker port ready.
+      if (kind == 2)
+        foreach (acted_releases[r]) begin
+          rollback_ready_watchdog(4 + r, 1, acted_releases[r], expiry, offered, 2);
+          trials++;
+          reached += offered;
+          acted_trials++;
+          taken = rb_acted_taken[1] && (acted_releases[r] != 2 || rb_acted_taken[0]);
+          acted_reached += taken;
+          if (rb_pulses != 0 && !taken)
+            fail($sformatf("watchdog trial %0d: %s, expected the checker store%s taken", 4 + r, rb_acted(),
+                           either(acted_releases[r] == 2, " and the lead store", "")));
+        end
     end
     $display("INFO  %0d of %0d trials with a store at both store ports and a lookup offered in the cycle of core_rollback",
              reached, trials);
     if (reached != trials)
       fail($sformatf("%0d of %0d trials offered on every port in the cycle of core_rollback", reached, trials));
+    if (acted_trials != 0)
+      $display("INFO  %0d of %0d trials with the stores taken on the edge that acts on the rollback", acted_reached,
+               acted_trials);
     configure(16, 4096);
     quiet_cores();
     flush_clean(8000);
@@ -4071,6 +4189,21 @@ module rlb_tb;
   bit          bl_offer_valid [3];
   logic [28:0] bl_offer_addr [3];
 
+  // A BIST request against a rollback, on the same edge numbers: the first
+  // core_rollback, the first cycle after it with a store or lookup port
+  // ready, the first such cycle of the lead port, the next cycle after the
+  // first with the lookup port ready, the last sweep cycle (request probe),
+  // the last write response before the lead port is ready and every cycle
+  // with no lookup offered
+  bit          br_watch;
+  longint      br_rollback;
+  longint      br_open;
+  longint      br_lead_open;
+  longint      br_lookup_again;
+  longint      br_sweep_last;
+  longint      br_last_response;
+  longint      br_idle [$];
+
   // Accepted lookups, with what the macros took for them and the response
   longint      bl_acc_edge [$];
   logic [28:0] bl_acc_addr [$];
@@ -4119,6 +4252,26 @@ module rlb_tb;
           bl_reopen = bl_edge;
         else if (core_lkup_valid !== 1'b1)
           bl_gaps++;
+      end
+
+      // BIST request against a rollback
+      if (br_watch) begin
+        if (core_rollback === 1'b1 && br_rollback < 0)
+          br_rollback = bl_edge;
+        if (br_rollback >= 0 && bl_edge > br_rollback) begin
+          if (br_open >= 0 && br_lookup_again < 0 && core_lkup_ready !== 1'b0)
+            br_lookup_again = bl_edge;
+          if (br_open < 0 && (core_lead_ready === 1'b1 || core_chk_ready === 1'b1 || core_lkup_ready === 1'b1))
+            br_open = bl_edge;
+          if (br_lead_open < 0 && core_lead_ready === 1'b1)
+            br_lead_open = bl_edge;
+          if (probe_sweep_busy === 1'b1)
+            br_sweep_last = bl_edge;
+        end
+        if (m_axi_bvalid === 1'b1 && m_axi_bready === 1'b1 && br_lead_open < 0)
+          br_last_response = bl_edge;
+        if (core_lkup_valid !== 1'b1)
+          br_idle.push_back(bl_edge);
       end
     end
   end
@@ -4519,6 +4672,354 @@ module rlb_tb;
     configure(16, 4096);
     check_memory();
     case_end(complete_trials == trials && (!probes || offered_all == 9));
+
+    case_bist_held_lookup();
+    case_bist_mismatch_lookup();
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Release 3.1: lookups around a BIST request and a rollback
+  // ----------------------------------------------------------------------
+
+  // The wait and the 512 sets of a sweep end within this many cycles
+  localparam int SWEEP_LIMIT = 600;
+
+  function automatic void br_arm();
+    br_watch         = 1;
+    br_rollback      = -1;
+    br_open          = -1;
+    br_lead_open     = -1;
+    br_lookup_again  = -1;
+    br_sweep_last    = -1;
+    br_last_response = -1;
+    br_idle.delete();
+  endfunction
+
+  function automatic int br_idle_within(longint first, longint last);
+    int idle;
+    idle = 0;
+    foreach (br_idle[i])
+      idle += br_idle[i] >= first && br_idle[i] <= last;
+    return idle;
+  endfunction
+
+  function automatic int bl_accepted_within(longint first, longint last);
+    int accepted;
+    accepted = 0;
+    foreach (bl_acc_edge[i])
+      accepted += bl_acc_edge[i] >= first && bl_acc_edge[i] <= last;
+    return accepted;
+  endfunction
+
+  function automatic longint bl_first_accepted(longint from);
+    foreach (bl_acc_edge[i])
+      if (bl_acc_edge[i] >= from)
+        return bl_acc_edge[i];
+    return -1;
+  endfunction
+
+  // Every accepted lookup of the trial against the BIST enables
+  function automatic void bl_check_reads(string trial);
+    foreach (bl_acc_edge[i])
+      if (bl_acc_taken[i] != "")
+        fail($sformatf("%s: lookup of %h accepted at edge %0d (%s): %sthe response carried %s", trial, bl_acc_addr[i],
+                       bl_acc_edge[i], bl_at(bl_acc_edge[i], bl_rise), bl_acc_taken[i], bl_acc_answered[i]
+                       ? $sformatf("data %h mask %h err %0b", bl_acc_data[i], bl_acc_mask[i], bl_acc_err[i])
+                       : "nothing, no response came"));
+  endfunction
+
+  task automatic wait_bist_done(int limit, output logic [31:0] status, output bit done);
+    longint start;
+    start = cycle;
+    done  = 0;
+    while (!done && cycle - start < limit) begin
+      cycles(100);
+      apb_read(ADDR_STATUS, status);
+      done = !status[STATUS_FLUSH_BUSY] && !status[STATUS_BIST_BUSY];
+    end
+  endtask
+
+  // One BIST request held over the sweep of a mismatch. Two intervals of 8,
+  // the last checker store of the second one changed, with lookups of a
+  // store of the first one offered on every cycle from before the mismatch
+  // until the port reopens after BIST. CTRL 2 is written delay cycles after
+  // core_rollback, so its request pulses in the rollback's wait or sweep.
+  // With hold set the first interval's drain is held until 40 cycles after
+  // the ports reopen, which the flush part then waits for.
+  //
+  // The held request starts in the first normal cycle after the sweep, as
+  // if it were written then. The ready outputs are registered, so that is
+  // the cycle before the first one with a port ready (open). A lookup can
+  // be taken in open, the first cycle after the start, and none from
+  // open + 1, the second, until the index clear after BIST ends.
+  task automatic bist_held_trial(int trial, int delay, bit hold, output bit complete, output bit first_taken);
+    logic [31:0] status;
+    logic [31:0] taken;
+    logic [28:0] region;
+    longint      base;
+    longint      rollbacks;
+    longint      window;
+    string       name;
+    bit          done;
+    bit          probes;
+
+    name   = $sformatf("held trial %0d", trial);
+    probes = macro_probes == MACROS;
+    region = 29'h0264_0000 + 29'(64 * trial);
+    quiet_axi();
+    quiet_cores();
+    configure(8, 4096);
+    u_cores.lookup_mode = 0;
+    wait_lookups(100);
+    bl_arm();
+    br_arm();
+
+    u_axi.hold_off = hold;
+    rollbacks = u_cores.rollbacks_seen;
+    base = u_cores.program_size();
+    for (int n = 0; n < 16; n++)
+      store(region + 29'(n), random_data(), 8'hFF);
+    u_cores.chk_halt      = base + 15;
+    u_cores.corrupt_index = base + 15;
+    for (int waited = 0; waited < 2000 && u_cores.chk_index() < base + 15; waited++)
+      @(posedge clk);
+    cycles(20);
+    u_cores.lookup_region = region + 29'(trial % 8);
+    u_cores.lookup_mode   = 2;
+    cycles(10);
+    #1;
+    u_cores.chk_halt = -1;
+    wait_rollback(rollbacks, 2000);
+    if (u_cores.rollbacks_seen == rollbacks)
+      fail($sformatf("%s: no core_rollback within 2000 cycles of the changed checker store", name));
+
+    // the request in the wait or the sweep
+    cycles(delay);
+    bl_requested = 1;
+    apb_write(ADDR_CTRL, 32'h2);
+    apb_read(ADDR_STATUS, taken);
+    for (int waited = 0; waited < 1000 && br_open < 0; waited++)
+      @(posedge clk);
+    if (hold) begin
+      cycles(40);
+      u_axi.hold_off = 0;
+    end
+    wait_bist_done(12000, status, done);
+    for (int waited = 0; waited < 2000 && br_lookup_again < 0; waited++)
+      @(posedge clk);
+    cycles(20);
+    u_cores.lookup_mode = 0;
+    wait_lookups(200);
+    bl_watch = 0;
+    br_watch = 0;
+
+    complete = done && status[STATUS_BIST_DONE] && status[STATUS_BIST_PASS] && !status[STATUS_ROLLED_BACK];
+    first_taken = bl_accepted_within(br_open, br_open) != 0;
+    $display("INFO  %s: CTRL 2 written %0d cycles after core_rollback%s, STATUS %h after the write, %h at the end", name,
+             delay, either(hold, ", older drain held", ""), taken, status);
+    $display("INFO    core_rollback at edge %0d, request pulse at %0d, last sweep cycle %0d, ports open at %0d",
+             br_rollback, bl_request, br_sweep_last, br_open);
+    $display("INFO    BIST enables rise on edge %0d and fall on %0d, lookup port ready again at %0d, %s lookup taken %s",
+             bl_rise, bl_fall, br_lookup_again, either(first_taken, "a", "no"), "as the ports opened");
+    if (!complete)
+      fail($sformatf("%s: STATUS %h, expected BIST_DONE and BIST_PASS after the held request", name, status));
+    if (!taken[STATUS_BIST_BUSY])
+      fail($sformatf("%s: STATUS %h after CTRL 2 in the sweep, the request was not taken", name, taken));
+    if (probe_on() && (bl_request < br_rollback - 1 || br_open < 0 || bl_request > br_open - 2))
+      fail($sformatf("%s: request pulse at edge %0d, core_rollback at %0d and ports open at %0d, %s", name, bl_request,
+                     br_rollback, br_open, "so the request was not held by the rollback"));
+
+    // At the ports: the start is the cycle before open
+    if (br_open < 0 || br_lookup_again < 0)
+      fail($sformatf("%s: ports open after the sweep at edge %0d, lookup port ready again at %0d", name, br_open,
+                     br_lookup_again));
+    else begin
+      window = br_lookup_again - (br_open - 1);
+      if (window < BIST_CYCLES + CLEAR_CYCLES)
+        fail($sformatf("%s: lookup port ready %0d cycles after the held BIST request started (ports open at %0d), %s %s %0d",
+                       name, window, br_open, "it takes none from the second cycle until the clear after BIST,",
+                       "which with BIST take", BIST_CYCLES + CLEAR_CYCLES));
+      if (br_idle_within(br_open - 2, br_lookup_again) != 0)
+        fail($sformatf("%s: no lookup offered in %0d cycles from two before the ports opened to the reopening", name,
+                       br_idle_within(br_open - 2, br_lookup_again)));
+    end
+
+    // With the macro probes: the enables, and each lookup's macro reads
+    if (probes) begin
+      if (bl_rise < 0 || bl_fall < 0)
+        fail($sformatf("%s: BIST enables of the macros rose on %0d and fell on %0d", name, bl_rise, bl_fall));
+      else begin
+        if (br_lookup_again >= 0 && br_lookup_again < bl_fall + CLEAR_CYCLES)
+          fail($sformatf("%s: lookup port ready again at edge %0d, %0d cycles after the BIST enables fell (%0d), %s",
+                         name, br_lookup_again, br_lookup_again - bl_fall, bl_fall, "before the index clear ended"));
+      end
+    end
+    bl_check_reads(name);
+
+    // The lead store taken as the ports opened was flushed alone, so the
+    // replay is flushed too, and the next trial starts a new interval.
+    wait_ready(2000);
+    flush_clean(8000);
+  endtask
+
+  task automatic case_bist_held_lookup();
+    int delays[4] = '{0, 240, 0, 460};
+    bit holds[4] = '{0, 0, 1, 1};
+    int complete_trials;
+    int first_takes;
+    bit complete;
+    bit first_taken;
+    case_begin("3.1 lookups around the start of a BIST request held over a sweep");
+    complete_trials = 0;
+    first_takes     = 0;
+    foreach (delays[t]) begin
+      bist_held_trial(t, delays[t], holds[t], complete, first_taken);
+      complete_trials += complete;
+      first_takes     += first_taken;
+    end
+    $display("INFO  %0d held trials, %0d with BIST done and passed, %0d with a lookup taken as the ports opened",
+             $size(delays), complete_trials, first_takes);
+    quiet_cores();
+    quiet_axi();
+    configure(16, 4096);
+    flush_clean(8000);
+    check_memory();
+    case_end(complete_trials == $size(delays) && first_takes > 0);
+  endtask
+
+  // A mismatch in the flush part of a BIST request. Interval A commits and
+  // its drain is held, and the checker halts before the last store of
+  // interval B, which it changes. Lookups of a store of A are offered on
+  // every cycle. CTRL 2 is written, the checker released, and the drain
+  // held on until release_after cycles past the longest sweep, so the lead
+  // port is released after that drain and not at the end of the sweep.
+  // The lookup port takes no lookup from the second cycle after the start
+  // until the lead port is released, and takes them again from there.
+  task automatic bist_mismatch_trial(int trial, int release_after, output bit complete);
+    logic [31:0] status;
+    logic [28:0] region;
+    longint      base;
+    longint      rollbacks;
+    longint      commits;
+    longint      window;
+    longint      ready_again;
+    longint      released;
+    longint      first;
+    string       name;
+    bit          done;
+
+    name   = $sformatf("flush part mismatch trial %0d", trial);
+    region = 29'h0268_0000 + 29'(64 * trial);
+    quiet_axi();
+    quiet_cores();
+    configure(8, 4096);
+    u_cores.lookup_mode = 0;
+    wait_lookups(100);
+    bl_arm();
+    br_arm();
+
+    u_axi.hold_off = 1;
+    rollbacks = u_cores.rollbacks_seen;
+    commits   = u_cores.commits_seen;
+    base = u_cores.program_size();
+    for (int n = 0; n < 16; n++)
+      store(region + 29'(n), random_data(), 8'hFF);
+    u_cores.chk_halt      = base + 15;
+    u_cores.corrupt_index = base + 15;
+    for (int waited = 0; waited < 2000 && (u_cores.chk_index() < base + 15 || u_cores.commits_seen == commits);
+         waited++)
+      @(posedge clk);
+    if (u_cores.commits_seen == commits)
+      fail($sformatf("%s: interval A not committed within 2000 cycles", name));
+    u_cores.lookup_region = region + 29'(trial % 8);
+    u_cores.lookup_mode   = 2;
+    cycles(10);
+
+    bl_requested = 1;
+    apb_write(ADDR_CTRL, 32'h2);
+    cycles(20);
+    #1;
+    u_cores.chk_halt = -1;
+    wait_rollback(rollbacks, 2000);
+    if (u_cores.rollbacks_seen == rollbacks)
+      fail($sformatf("%s: no core_rollback within 2000 cycles of the changed checker store", name));
+    cycles(SWEEP_LIMIT + release_after);
+    released = bl_edge;
+    u_axi.hold_off = 0;
+    for (int waited = 0; waited < 2000 && br_lead_open < 0; waited++)
+      @(posedge clk);
+    cycles(40);
+    u_cores.lookup_mode = 0;
+    wait_lookups(200);
+    wait_bist_done(4000, status, done);
+    bl_watch = 0;
+    br_watch = 0;
+
+    complete = done && status[STATUS_ROLLED_BACK] && !status[STATUS_BIST_DONE];
+    $display("INFO  %s: drain released %0d cycles after the longest sweep, STATUS %h at the end", name, release_after,
+             status);
+    $display("INFO    request pulse at edge %0d, lead port stopped at %0d, core_rollback at %0d, last sweep cycle %0d",
+             bl_request, bl_stop, br_rollback, br_sweep_last);
+    $display("INFO    drain released at edge %0d, last write response at %0d, lead port released at %0d",
+             released, br_last_response, br_lead_open);
+
+    // The window opens at the second cycle after the start, which without
+    // the probe is where the lead port stops.
+    window = probe_on() ? (bl_request < 0 ? -1 : bl_request + 2) : bl_stop;
+    ready_again = probe_on() ? bl_reopen_busy : bl_reopen;
+    if (window < 0 || br_lead_open < 0)
+      fail($sformatf("%s: request pulse at edge %0d, lead port stopped at %0d and released at %0d", name, bl_request,
+                     bl_stop, br_lead_open));
+    else begin
+      first = bl_first_accepted(br_lead_open);
+      $display("INFO    lookup port ready again at %0d, first lookup taken after the release at %0d, %0d taken in %s",
+               ready_again, first, bl_accepted_within(br_lead_open, br_lead_open + 15), "the 16 cycles from it");
+      if (br_rollback <= window)
+        fail($sformatf("%s: core_rollback at edge %0d, not after the flush part's second cycle %0d", name,
+                       br_rollback, window));
+      if (released <= br_sweep_last || br_lead_open <= released)
+        fail($sformatf("%s: sweep to %0d, drain released at %0d, lead port released at %0d, %s", name, br_sweep_last,
+                       released, br_lead_open, "so the release did not wait for the older drain"));
+      if (br_idle_within(window, br_lead_open + 15) != 0)
+        fail($sformatf("%s: no lookup offered in %0d cycles from edge %0d to 15 after the release", name,
+                       br_idle_within(window, br_lead_open + 15), window));
+
+      // not before the release, and again from it
+      if (ready_again >= 0 && ready_again < br_lead_open)
+        fail($sformatf("%s: lookup port ready at edge %0d, %0d cycles before the lead port was released at %0d", name,
+                       ready_again, br_lead_open - ready_again, br_lead_open));
+      if (bl_accepted_within(window, br_lead_open - 1) != 0)
+        fail($sformatf("%s: %0d lookups taken from edge %0d until the lead port was released at %0d%s", name,
+                       bl_accepted_within(window, br_lead_open - 1), window, br_lead_open, br_sweep_last < 0 ? ""
+                       : $sformatf(", %0d of them after the sweep while the older drain went on",
+                                   bl_accepted_within(br_sweep_last + 1, br_lead_open - 1))));
+      if (first < 0 || first > br_lead_open + 3 || bl_accepted_within(br_lead_open, br_lead_open + 15) < 6)
+        fail($sformatf("%s: lead port released at edge %0d, first lookup taken at %0d and %0d in the 16 cycles from it, %s",
+                       name, br_lead_open, first, bl_accepted_within(br_lead_open, br_lead_open + 15),
+                       "expected one within three cycles and six or more"));
+    end
+
+    // the replay of interval B
+    wait_sent(4000);
+    cycles(40);
+  endtask
+
+  task automatic case_bist_mismatch_lookup();
+    int releases[2] = '{30, 120};
+    int complete_trials;
+    bit complete;
+    case_begin("3.1 lookups through a mismatch in the flush part of a BIST request");
+    complete_trials = 0;
+    foreach (releases[t]) begin
+      bist_mismatch_trial(t, releases[t], complete);
+      complete_trials += complete;
+    end
+    quiet_cores();
+    quiet_axi();
+    configure(16, 4096);
+    flush_clean(8000);
+    check_memory();
+    case_end(complete_trials == $size(releases));
   endtask
 
   // ----------------------------------------------------------------------
