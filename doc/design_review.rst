@@ -825,3 +825,150 @@ RV3-12  Section 3.1's "data pins change only when     low       Moot with RV3-11
         the bank is written" is false in shift,                 "the valid of the stage before".
         and 10.1 said "the valid of its stage".
 ======  ============================================  ========  ========================================  ==============================
+
+11 Review of release 3.1
+========================
+
+The metal-only change of release 3.1 and its patch were reviewed from the
+specification, the interface specification and the plan of the change
+alone (integration notes, sections 10 and 14). The review worked every
+port's request on each edge around the start of a BIST request and around
+a rollback by a mismatch and by a watchdog expiry, ``CTRL`` request pulses
+in the same cycles, both resets in the middle of these, the spare groups
+with their places and distances, hold on the new paths at the fast
+corner, and the agreement of the documents. It found the logic of the
+three gates equal to the rules of sections 5.2 and 6.1 and every slack of
+the plan ample. The lookup port's gate rested on a flag whose set, clear
+and reset no document gave, and neither rule had a covering run. Each
+finding was settled against the RTL and the layout as listed below.
+
+========  ==============================================  ========  ============================================  ==================================
+Id        Failing case                                    Severity  Fix or reason for none                        Covered by
+========  ==============================================  ========  ============================================  ==================================
+RV31-1    The lookup port's gate reads the BIST request   high      Settled against the RTL and written into      bist_lookup (six BIST starts,
+          flag (u_interval.flush_is_bist), but no                   section 5.2. The flag resets to 0, is set on  lookups at every offset), mutant
+          document gave the edge that sets it, the edge             the edge that ends the cycle in which a BIST  change_mutant_ready_lookup_bist
+          that clears it or its reset value. A flag that            request starts, and is cleared on the edge
+          fell one edge before the march's hold, kept               on which BIST starts, when the mode of the
+          the kind of the last request, fell on the edge            march already holds every port, or on the
+          that acts on a mismatch while the lead port               edge that releases the lead port after a
+          still waits, or had no reset would each break             mismatch. A rollback in the cycle in which
+          section 5.2 or the ordering table.                        BIST would start leaves no drain, so both
+                                                                    ports return together.
+
+RV31-2    No run covered either new rule. A patch that    high      Two tests and an always-on check were added,  rollback_ready, bist_lookup, the
+          took the rollback term from the output of                 written from the specification and run on     always-on check in every run,
+          core_rollback instead of its data input would             the 3.0 RTL first, where they fail (run       timed gate-level runs of both,
+          have left every port ready in the pulse cycle             record r25). The check fails any run in       mutants change_mutant_ready_*
+          and passed every listed run.                              which a ready output is high while
+                                                                    core_rollback is high, on the RTL and on the
+                                                                    netlist.
+
+RV31-3    The RTL adds the rollback term to each port's   medium    No fault. The three enables reach only the    equiv and rtl of the release run
+          enable, while the layout gates only the ready             data inputs of core_lead_ready,
+          registers' data inputs. If the enable had                 core_chk_ready and core_lkup_ready, and
+          another reader, the RTL and the patched                   every acceptance inside the block reads the
+          netlist would differ, and a lookup refused at             ready registers' outputs. Sign-off's equiv
+          the port could be taken inside.                           check proves the patched netlist equal to
+                                                                    the netlist synthesised from the 3.1 RTL.
+
+RV31-4    The rollback term's inverter gains three NOR2   medium    No fault. The driver is an inv_2. Sign-off's  electrical and slack of the
+          inputs about 180, 450 and 750 um west, about              electrical check finds no pin over its slew,  release run
+          0.19 pF more. Release 1.3 broke a capacitance             capacitance or fanout limit at any corner,
+          limit this way, and a slow edge would also                and the setup slack through the term is
+          delay core_rollback and discard.                          1.349 ns at the slow corner in the metal
+                                                                    stage's extraction.
+
+RV31-5    The plan gave the new paths in the function     medium    The release record gives sign-off's worst     slack of the release run,
+          mode only, from the metal stage's extraction,             slack of every check, mode and corner         change_paths.rpt of the metal
+          without the other modes, the paths through the            against run S15, and the metal stage's        stage
+          touched nets or a comparison with 3.0.                    report of the paths through every new net
+                                                                    and the rollback term at both corners.
+
+RV31-6    The largest distance to a complete group,       medium    The floorplan check gives 482.3 um to a       check-floorplan on the released
+          which section 15.3 asks as a figure of a                  complete group, and 318.8 um, under the 340   layout
+          changed layout, was not given. The groups                 um limit, to a group as placed. The nearest
+          taken are the west half of lattice row 4, and             groups were kept, since the longer wires of
+          the reviewer's estimate was about 484 um.                 a patch from g35 and g37 alone would leave a
+                                                                    later fix in the port logic no closer. The
+                                                                    free cells of g34 to g37 are listed in the
+                                                                    spare list.
+
+RV31-7    The documents disagreed on when the ports       medium    Sections 5.2, 6.2, 9.3 and 15.6 of the        Documents
+          refuse: section 9.3 lacked the pulse cycle and            specification and sections 6.4, 8, 10.2 and
+          the BIST request's hold, section 5.2 did not              14.1 of the integration notes now give the
+          say when lookups return after a mismatch ends             same rule as the ordering table.
+          the request, and the release table, section
+          14.1 and section 6.4 of the integration notes
+          worded the hold loosely.
+
+RV31-8    The plan placed g34's cells ten sites east of   low       No fault. The places are those of the spare   check-floorplan (spare_places),
+          where the reviewer's reading of the lattice               list written from the 3.0 layout, which the   handoff/rlb_spares.txt
+          rule puts them.                                           floorplan check's spare_places test passed
+                                                                    in run S15. The group stands at the free
+                                                                    place nearest its lattice centre, which lies
+                                                                    east of the rule's ideal because of the
+                                                                    cells around it.
+
+RV31-9    The plan gave no input for spare_g34_inv0, and  low       The table gives the NAND2's output as the     check-floorplan (spare_groups),
+          an inverter left on its tie-low net would hold            inverter's input. The floorplan check fails   LVS and equiv of the release run
+          the lookup port ready.                                    a taken cell with an open or tied input.
+
+RV31-10   The plan had no list of masks to remake and no  low       Sections 14.4 and 14.5 of the integration     make handoff (mask comparison),
+          views section.                                            notes give the masks from the per-layer       make handoff-compare
+                                                                    comparison of the 3.0 and 3.1 GDS and what
+                                                                    the chip keeps and redoes.
+
+RV31-11   No antenna result was given for the flag's 950  low       The metal stage finds no antenna violation    antenna of the release run
+          um net and the term's western branch.                     and cures any with metal alone, so no diode
+                                                                    is added. Sign-off's antenna check passes on
+                                                                    the released layout.
+
+RV31-12   The plan did not say that the directed run and  low       Both benches read 0x524C_4221 (the            directed, gate-level memory BIST
+          the gate-level BIST check now expect                      gate-level check takes it from section        check,
+          0x524C_4221, or that VALUE is 0x21 in the RTL.            15.5), VALUE is 0x21, and section 10.2 of     change_mutant_revision_value
+                                                                    the integration notes lists 3.0 and 3.1.
+
+RV31-13   Section 6.2 did not say whether the watchdog    low       No fault. The counter is cleared on the edge  rollback_ready (expiry trials),
+          counter runs in the pulse cycle, now that the             that acts on the rollback and does not run    watchdog_hold, tb_held_rollback
+          checker port refuses in it.                               outside the normal mode, so it is 0 through
+                                                                    the pulse cycle. Section 6.2 says so.
+
+RV31-14   The lead core's loads now wait about 47 us      low       Section 8 of the integration notes gives the  Documents
+          beyond the flush part of a BIST request, and              stall.
+          the software notes did not say so.
+
+RV31-15   Logic of the three gates.                       none      No fault. Each store port's data input        equiv of the release run
+                                                                    becomes the former data and not the rollback
+                                                                    term, and the lookup port's the former data
+                                                                    and neither term.
+
+RV31-16   A store or lookup offered in each cycle from    none      No fault. Each is taken up to the edge that   rollback_ready
+          two before the pulse to one after, for a                  acts on the rollback and refused from the
+          mismatch and an expiry.                                   pulse cycle on.
+
+RV31-17   A lookup offered in each cycle from three       none      No fault. The last lookup latches its log     bist_lookup
+          before a BIST request starts to the march.                read at least two edges before BIST takes
+                                                                    the macros.
+
+RV31-18   BIST requests pulsed before, in and after the   none      No fault. The patch touches no request        rollback_race, tb_held_rollback,
+          cycle that acts on a rollback, and held                   register.                                     bist_lookup
+          requests starting after the sweep.
+
+RV31-19   rst_n or presetn asserted in the flush part,    none      No fault. Every ready register and the flag   reset_clk, reset_apb, timed
+          the wait, the sweep and on a lookup's                     reset to 0, and no new net lies in the pclk   gate-level reset runs
+          accepting edge.                                           domain.
+
+RV31-20   Nearness of the groups taken and the cell and   none      No fault. Each group is the nearest complete  check-floorplan, frozen
+          net counts.                                               one to its register, 48 groups stay
+                                                                    complete, and the 24 nets match the cells.
+
+RV31-21   Hold on the new paths at the fast corner.       none      No fault. 0.45 ns against the 50 ps target,   slack of the release run
+                                                                    and no former path gets shorter.
+
+RV31-22   The revision bits that change from 0x10 to      none      No fault. Exactly bits 0, 4 and 5 move.       check-floorplan (revision_cells),
+          0x21.                                                                                                   directed
+
+RV31-23   The cycle that section 5.2 calls the second     none      No fault. The specification, the ordering     bist_lookup
+          after the request starts.                                 table and the plan agree.
+========  ==============================================  ========  ============================================  ==================================

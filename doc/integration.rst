@@ -258,7 +258,10 @@ memory BIST.
 BIST is started from APB by writing 1 to ``CTRL`` bit 1 (``BIST_START``).
 The request first acts as a flush, so every accepted store is placed,
 compared and drained, and then runs March C- on all twelve macros at
-120 MHz. The store and lookup ports are held not ready meanwhile.
+120 MHz. The store ports are held not ready meanwhile, and the lookup
+port from the second cycle after the request starts, from release 3.1
+on. The lead core's loads therefore wait through the flush part, the
+march and the index clear, about 47 us after the flush part.
 ``STATUS`` gives the result: ``BIST_BUSY`` (bit 3) falls when BIST and the
 index clear after it end, ``BIST_DONE`` (bit 4) is set, ``BIST_PASS``
 (bit 5) is set when no macro failed, and ``BIST_FAIL`` (bits 27:16) has one
@@ -321,7 +324,11 @@ corner and 0.68% at the fast corner.
 ``WATCHDOG`` must be set longer than the cores' slip plus the time that
 the fabric takes to accept 1024 writes. A nonzero ``FATAL`` field in
 ``STATUS`` stops the drain until ``rst_n``, and the block must then be
-reset.
+reset. From release 3.1 on, a BIST request holds the lead core's loads
+from its start until the index clear after the march ends, about 47 us
+plus the flush part, so the code that requests BIST must not depend on a
+cacheable load in that time. ``ID`` bits 7:0 tell the release: 0x10 is
+release 2.0 or 3.0, and 0x21 is release 3.1.
 
 9 Hand-off views
 ================
@@ -397,7 +404,8 @@ clock power (0.84 mW in sign-off's power of run S9, 12.86 mW against
 ------------------
 
 ``ID`` bits 7:0 give the revision, 0x01 in release 1.2, 0x02 in
-release 1.3 (section 11) and 0x10 in release 2.0 (section 12). Each bit's net
+release 1.3 (section 11), 0x10 in releases 2.0 and 3.0 (sections 12 and
+13) and 0x21 in release 3.1 (section 14). Each bit's net
 is joined to one cell of a tie-high and tie-low pair that abuts in one
 row near the APB registers, and the other cell's output is open. A bit is
 set by moving the end of its net from one cell's output pin to the
@@ -615,8 +623,10 @@ the testbench the block takes 79.28 mW at the typical corner, against
   (specification, section 3.3).
 * The clock tree is built with a slew bound of 0.30 ns, which takes
   about 3 mW off the tree (specification, section 10.1).
-* ``ID`` still reads 0x524C_4210 (specification, section 15.5). Software
-  can't tell 3.0 from 2.0 by ``ID``.
+* ``ID`` still reads 0x524C_4210 (specification, section 15.5), because
+  release 3.0 kept the testbench of 2.0 unchanged and that testbench
+  checks 0x10. Software that reads 0x10 therefore has release 2.0 or 3.0,
+  which differ only in power. Release 3.1 reads 0x21.
 
 13.2 Power and supply
 ---------------------
@@ -670,3 +680,141 @@ Spare list          Placed again: the 52 groups are complete, at new places
 Antenna figures     In the LEF, for the chip's own antenna check
 Power budget        The figures of section 13.2
 ==================  ==========================================================
+
+14 Release 3.1
+==============
+
+14.1 Changes
+------------
+
+Release 3.1 is a change on metal alone over the base layers of release
+3.0. It mends two faults at the ports and sets the revision:
+
+* No store or lookup port is ready in the cycle in which
+  ``core_rollback`` pulses, for a mismatch and for a watchdog expiry
+  (specification, section 6.1). In 3.0 a port could be ready then, and a
+  store that the lead port took in that cycle was dropped with the
+  rollback and sent again by the cores.
+* The lookup port takes no lookup from the second cycle after a BIST
+  request starts until the index clear after BIST ends, or, if a
+  mismatch ends the request in its flush part, until the lead port is
+  released (specification, section 5.2). In 3.0 a lookup could be taken on the edge after the
+  flush part completed, and its index read then went to the BIST ports.
+* ``ID`` reads 0x524C_4221: bits 7:4 count 3.0 as the second full-layer
+  revision and bits 3:0 give the first metal-only change on it.
+
+The lead core's loads wait while a BIST request is busy. Its stores
+already wait then, since the lead port stops at the request.
+
+14.2 Patch
+----------
+
+Each ready output is a register whose data input gains a gate. The
+rollback term is the net at the data input of the ``core_rollback``
+register, driven by an inverter beside the interval unit that already
+reaches the ``core_rollback`` and ``discard`` registers. The BIST request
+flag is the output of ``u_interval.flush_is_bist``. Each gate takes its
+cells from the complete spare group nearest its register, and the flag's
+buffer from the group nearest the flag's register. The cells taken are
+listed below with the lower-left corners of their places.
+
+================  =============  ==================  =================================================
+Cell              Kind           Place (um)          Connection
+================  =============  ==================  =================================================
+spare_g35_inv0    inv_2          450.72, 1534.68     ``A`` from the former data of ``core_lead_ready``
+spare_g35_nor0    nor2_2         444.96, 1534.68     ``A`` from the inverter, ``B`` from the rollback
+                                                     term, ``Y`` to the register's ``D``
+spare_g36_inv0    inv_2          748.32, 1621.62     ``A`` from the former data of ``core_chk_ready``
+spare_g36_nor0    nor2_2         742.56, 1621.62     ``A`` from the inverter, ``B`` from the rollback
+                                                     term, ``Y`` to the register's ``D``
+spare_g37_buf0    buf_8          1017.60, 1621.62    ``A`` from the BIST request flag, ``X`` west to
+                                                     the lookup port's NOR2
+spare_g34_nor0    nor2_2         152.16, 1534.68     ``A`` from the rollback term, ``B`` from the
+                                                     buffered flag
+spare_g34_nand0   nand2_2        146.40, 1534.68     ``A`` from the former data of ``core_lkup_ready``,
+                                                     ``B`` from the NOR2
+spare_g34_inv0    inv_2          157.92, 1534.68     ``A`` from the NAND2, ``Y`` to the register's
+                                                     ``D``
+================  =============  ==================  =================================================
+
+The metal stage measures each group's distance from the centre of its
+cells to the register, along x plus along y: 76.4 um for g35, 129.3 um
+for g36, 108.6 um for g34 and 49.5 um from g37 to the flag's register.
+The buffered flag runs about 950 um west, and the rollback term gains
+loads about 180, 450 and 750 um from its inverter's far end. The nets of
+revision bits 0, 4 and 5 move to the other cell of their pair. The other
+cells of the four groups stay held and open, and the 48 other groups
+stay complete.
+
+The stage ``flow/eco_metal.tcl`` makes the change on the finished
+database of release 3.0, which ``make release-3.0`` builds again from
+commit 4de223c and checks against the digests of its DEF and GDS in
+``flow/release_3_0.txt``. It finds the registers by their names, the
+rollback term at the data input of ``core_rollback`` and the flag at the
+output of its register, takes the groups by distance, rewires the cells
+and routes only the 24 nets that it touched, on Metal1 to Metal5. No
+cell is added, removed, moved or resized, fillers included.
+
+14.3 Timing
+-----------
+
+The new paths run from the interval unit's registers through the
+rollback term, and from the BIST request flag, into the three ready
+registers. Their worst slacks in the function mode, from the metal
+stage's own extraction (run R49), are given below.
+
+======================================  ===========  ===========
+Path                                    Slow (ns)    Fast (ns)
+======================================  ===========  ===========
+Setup, through the patch                1.915        5.671
+Setup, through the rollback term        1.349        5.570
+Hold, through the patch                 1.185        0.450
+Hold, through the rollback term         over 1.185   0.750
+======================================  ===========  ===========
+
+The shortest new path, from ``cut_snapshot`` through the former logic
+of ``core_chk_ready`` and the patch's inverter and NOR2, keeps 0.45 ns
+of hold at the fast corner, and the flag's path through the buffer and
+its 950 um wire keeps the same.
+
+14.4 Masks
+----------
+
+Only the masks below differ from release 3.0, as the per-layer
+comparison of the two GDS files in ``handoff/rlb_mask_changes.txt`` gives.
+The revision bits move on Metal2, so Metal1 and every base layer of
+release 3.0 are used as they are.
+
+=====================  ==========================================
+Masks to remake        Layers
+=====================  ==========================================
+Metal                  Metal2, Metal3, Metal4, Metal5
+Via                    Via1, Via2, Via3, Via4
+=====================  ==========================================
+
+14.5 What the chip keeps and redoes
+-----------------------------------
+
+The LEF, the pin order and the scan chains of release 3.1 equal those of
+release 3.0 byte for byte (``make handoff-compare``), so the block's
+place, its supply taps, the chip's routing to its pins and the chain
+description stay valid. The chip takes the new GDS and the new views
+below.
+
+==================  ==========================================================
+View                Why
+==================  ==========================================================
+Timing models       The touched nets and their neighbours' coupling
+                    (``rlb_slow.lib``, ``rlb_fast.lib``)
+Netlist and SPEF    Eight spare cells wired in, three revision nets moved
+Spare list          Eight cells of g34 to g37 marked taken, with their nets
+Scan patterns       The block hands off none. Patterns made on the 3.0
+                    netlist no longer fit ``ID`` bits 7:0 and the ready
+                    registers' data paths, so they must be made again
+Software            ``ID`` reads 0x21, and loads wait through a BIST request
+                    (section 8)
+==================  ==========================================================
+
+The ports change only in the cycles given in section 14.1, and the power
+and tap currents stay those of release 3.0 within the figures of the
+release record.

@@ -1293,7 +1293,11 @@ Run                   What it exercises
                       the older drain held and the lead store taken as a held request
                       starts drained before ``FLUSH_BUSY`` falls, and a mismatch in the
                       flush part of a BIST request, whose busy bits fall together
-+test=rollback_race   Mismatches found in the cycle after the drain frees the other half
++test=rollback_race,  Mismatches found in the cycle after the drain frees the other half.
+rollback_ready        Then, after ``rst_n``, ten rollbacks by mismatch and by both kinds of
+                      watchdog expiry with a store at each store port and a lookup offered
+                      in the cycle of the ``core_rollback`` pulse, and stores taken on the
+                      edge that acts on the rollback
 +test=reset_clk       rst_n alone in mid-traffic, and an access on every port in the first
                       cycle after it
 +test=reset_apb       presetn alone in mid-traffic, and an APB access in the first cycle
@@ -1302,7 +1306,11 @@ Run                   What it exercises
                       result fields, a BIST request pulsed around a rollback and its
                       sweep with the held start checked as in +test=rollback, and a
                       flush or BIST request written during the index clear
-+test=watchdog_hold   A checker that runs ahead of the halted lead during a BIST request
++test=watchdog_hold,  A checker that runs ahead of the halted lead during a BIST request.
+bist_lookup           Then, after ``rst_n``, lookups of a staged store, a logged store and
+                      an unstored address offered in every cycle around six BIST starts,
+                      around BIST requests held over a sweep and through a mismatch in the
+                      flush part of a BIST request
 +test=ecc             Injected single-bit and double-bit errors, poison, AXI error
                       responses, and CTRL writes after a fatal stop: refused after
                       SLVERR, DECERR and an uncorrectable entry for each request kind,
