@@ -385,6 +385,106 @@ gate-cases: $(GATE_NETLIST)
 	    $(GATE_RUN) $$check $$case > $$out 2>&1; status=$$?; tail -1 $$out; test $$status -eq 0 || exit 1; done; done
 
 # ----------------------------------------------------------------------
+# Timed gate-level runs
+# ----------------------------------------------------------------------
+# The released netlist with the delays of its layout. The SDF of each
+# corner is written from the released database with that corner's
+# Liberty and sign-off's parasitics, then every run of GATE_TIMED_RUNS
+# goes at every corner, GATE_TIMED_JOBS side by side. A run fails on an
+# SDF that does not annotate whole, on its bench, on a timing-check
+# violation or an unknown output without cause, and on a port trace that
+# differs from the RTL's (scan shift has none). The report of every run
+# is gathered in gate_timed_report.txt. Each bad case in tests/cases must
+# make its run fail with the FAIL line that its "# expect:" line names.
+include tools/gate_timed.mk
+
+GATE_TIMED_DIR        ?= build/gate_timed
+GATE_TIMED_STAGE      ?= $(RELEASED)
+GATE_TIMED_NETLIST    ?= $(GATE_TIMED_STAGE)/$(DESIGN).v
+GATE_TIMED_CHAINS     ?= $(firstword $(wildcard $(GATE_TIMED_STAGE)/$(DESIGN)_scan_chains.txt) $(GATE_CHAINS))
+GATE_TIMED_CORNERS    ?= slow fast
+GATE_TIMED_RUNS       ?= scan_shift reset_state memory_bist reset_clk reset_apb rollback_ready bist_lookup workload
+GATE_TIMED_CASES      := $(sort $(wildcard tests/cases/gate_timed_*.sh))
+GATE_TIMED_TB_FILES   ?= $(filter-out tb/sg13g2_cells.sv,$(shell cat tb/rlb_tb.f))
+GATE_TIMED_RTL_FILES  ?= $(RTL_FILES) $(SIM_MACROS) tb/sg13g2_cells.sv
+GATE_TIMED_REPORT     := $(GATE_TIMED_DIR)/gate_timed_report.txt
+
+# The workload runs whole at 0, else it ends at the clk cycle given. Its
+# trace must match the RTL's over at least GATE_TIMED_MIN_CYCLES cycles.
+GATE_TIMED_WINDOW     ?= 0
+GATE_TIMED_MIN_CYCLES ?= 20000
+
+# ID as the specification gives it, which the netlist under test must
+# read. Set GATE_TIMED_ID to check a netlist of another release.
+GATE_TIMED_ID         ?= $(shell sed -n 's/.*``ID`` reads 0x\([0-9A-F]\{4\}\)_\([0-9A-F]\{4\}\).*/\1\2/p' doc/spec.rst | head -1)
+
+# First stages of the clock-crossing synchronizers and both stages of
+# the reset synchronizers, whose inputs change at any time
+GATE_TIMED_SYNC       := u_regs.u_req_sync.stage1 u_apb.u_ack_sync.stage1 u_reset_sync.stage1 u_reset_sync.stage2 \
+                         u_apb.u_reset_sync.stage1 u_apb.u_reset_sync.stage2
+
+GATE_TIMED_LIBS_slow   = $(call corner_libs,slow)
+GATE_TIMED_LIBS_fast   = $(call corner_libs,fast)
+GATE_TIMED_SPEF_slow   = $(call corner_spef,slow)
+GATE_TIMED_SPEF_fast   = $(call corner_spef,fast)
+GATE_TIMED_PATHS_CMD   = env STAGE_IN=$(GATE_TIMED_STAGE)/$(DESIGN).odb SDC_FILE=$(SDC_FUNC) $(PIN) $(LAYOUT_CMD) \
+                         scripts/write_sdf.tcl
+
+export GATE_TIMED_DIR GATE_TIMED_NETLIST GATE_TIMED_CHAINS GATE_TIMED_WINDOW GATE_TIMED_MIN_CYCLES GATE_TIMED_ID
+export GATE_TIMED_SYNC GATE_TIMED_TB_FILES GATE_TIMED_RTL_FILES GATE_TIMED_PATHS_CMD
+export GATE_TIMED_LIBS_slow GATE_TIMED_LIBS_fast GATE_TIMED_SPEF_slow GATE_TIMED_SPEF_fast
+
+.PHONY: gate-timed gate-timed-sdf gate-timed-cases
+
+gate-timed-sdf:
+	@for corner in $(GATE_TIMED_CORNERS); do \
+	  dir=$(GATE_TIMED_DIR)/$$corner; rm -rf $$dir; mkdir -p $$dir; \
+	  case $$corner in \
+	    slow) libs="$(GATE_TIMED_LIBS_slow)"; spef=$(GATE_TIMED_SPEF_slow);; \
+	    fast) libs="$(GATE_TIMED_LIBS_fast)"; spef=$(GATE_TIMED_SPEF_fast);; \
+	    *)    echo "FAIL gate-timed: no corner $$corner"; exit 1;; \
+	  esac; \
+	  for file in $(GATE_TIMED_STAGE)/$(DESIGN).odb $(GATE_TIMED_NETLIST) $$spef; do \
+	    test -s $$file || { echo "FAIL gate-timed: no $$file"; exit 1; }; done; \
+	  start=$$(date +%s); \
+	  CORNER_LIB_FILES="$$libs" CORNER_SPEF=$$spef STAGE_IN=$(GATE_TIMED_STAGE)/$(DESIGN).odb SDC_FILE=$(SDC_FUNC) \
+	    SDF_FILE=$$dir/$(DESIGN).sdf ARRIVAL_FILE=$$dir/arrival.txt $(PIN) $(LAYOUT_CMD) scripts/write_sdf.tcl \
+	    > $$dir/write_sdf.log 2>&1 || { tail -20 $$dir/write_sdf.log; echo "FAIL gate-timed: no SDF at $$corner"; exit 1; }; \
+	  echo "sdf $$corner: $$dir/$(DESIGN).sdf in $$(( $$(date +%s) - start )) s, clocks at $$(tr '\n' ' ' < $$dir/arrival.txt)"; \
+	done
+
+gate-timed: gate-timed-sdf
+	@start=$$(date +%s); \
+	for corner in $(GATE_TIMED_CORNERS); do for run in $(GATE_TIMED_RUNS); do echo $$corner $$run; done; done \
+	  | xargs -P $(GATE_TIMED_JOBS) -L 1 sh -c '$(PIN) scripts/gate_timed.sh $$0 $$1 > $(GATE_TIMED_DIR)/$$0/$$1.out 2>&1; \
+	      tail -1 $(GATE_TIMED_DIR)/$$0/$$1.out'; \
+	status=0; printf '%-6s %-16s %8s %8s  %s\n' corner run cycles seconds result > $(GATE_TIMED_REPORT); \
+	for corner in $(GATE_TIMED_CORNERS); do for run in $(GATE_TIMED_RUNS); do \
+	  out=$(GATE_TIMED_DIR)/$$corner/$$run.out; report=$(GATE_TIMED_DIR)/$$corner/$$run/report.txt; \
+	  tail -1 $$out | grep -q '^PASS' || status=1; \
+	  cycles=$$(sed -n 's/^cycles *\([0-9]*\) clk cycles in \([0-9]*\) s$$/\1 \2/p' $$report 2>/dev/null); \
+	  printf '%-6s %-16s %8s %8s  %s\n' $$corner $$run $${cycles:--  -} "$$(tail -1 $$out | cut -d' ' -f1)" \
+	    >> $(GATE_TIMED_REPORT); \
+	done; done; \
+	for corner in $(GATE_TIMED_CORNERS); do for run in $(GATE_TIMED_RUNS); do \
+	  out=$(GATE_TIMED_DIR)/$$corner/$$run.out; \
+	  { echo; cat $(GATE_TIMED_DIR)/$$corner/$$run/report.txt 2>/dev/null || tail -1 $$out; } >> $(GATE_TIMED_REPORT); \
+	done; done; \
+	echo "gate-timed: $$(grep -c '^PASS gate_timed' $(GATE_TIMED_REPORT)) of $$(( $(words $(GATE_TIMED_CORNERS)) * $(words $(GATE_TIMED_RUNS)) ))" \
+	  "runs passed in $$(( $$(date +%s) - start )) s, report $(GATE_TIMED_REPORT)"; \
+	exit $$status
+
+gate-timed-cases: gate-timed-sdf
+	@test -n "$(GATE_TIMED_CASES)" || { echo "FAIL gate-timed-cases: no case in tests/cases"; exit 1; }
+	@for case in $(GATE_TIMED_CASES); do \
+	  corner=$$(sed -n 's/^# corner: //p' $$case); run=$$(sed -n 's/^# run: //p' $$case); \
+	  test -n "$$corner" -a -n "$$run" || { echo "FAIL $$case has no '# corner:' or '# run:' line"; exit 1; }; \
+	  out=$(GATE_TIMED_DIR)/$$(basename $$case .sh).out; \
+	  $(PIN) scripts/gate_timed.sh $$corner $$run $$case > $$out 2>&1; status=$$?; tail -1 $$out; \
+	  test $$status -eq 0 || exit 1; \
+	done
+
+# ----------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------
 # Sign-off's function checks on the RTL, the unit testbenches, the flow
@@ -1139,7 +1239,8 @@ signoff:
 	$(MAKE) synth release-layout THREADS=$(SIGNOFF_THREADS)
 	status=0; $(MAKE) handoff-views THREADS=$(SIGNOFF_THREADS) || status=1; \
 	  $(call pin_for,$(SIGNOFF_THREADS)) $(SIGNOFF) run signoff/$(DESIGN).toml --record -j $(SIGNOFF_THREADS) || status=1; \
-	  $(MAKE) bench unit unit-cases change-mutants gate-checks gate-cases THREADS=$(SIGNOFF_THREADS) || status=1; \
+	  $(MAKE) bench unit unit-cases change-mutants gate-checks gate-cases gate-timed gate-timed-cases \
+	    THREADS=$(SIGNOFF_THREADS) || status=1; \
 	  $(MAKE) check-floorplan check-floorplan-cases FLOORPLAN=release THREADS=$(SIGNOFF_THREADS) || status=1; \
 	  $(MAKE) route-gate-cases ROUTE_CASE_STAGE=$(FROZEN_BUILD)/11_cts THREADS=$(SIGNOFF_THREADS) || status=1; \
 	  $(MAKE) reset-report reset-report-cases RESET_STAGE=$(RELEASED) THREADS=$(SIGNOFF_THREADS) || status=1; \
