@@ -44,7 +44,7 @@ module tb_apb_regs;
   logic [11:0] bist_fail;
   logic [7:0]  increment;
 
-  localparam logic [31:0] ID_VALUE = 32'h524C_4210;
+  localparam logic [31:0] ID_VALUE = 32'h524C_4221;
 
   int passed;
   int failed;
