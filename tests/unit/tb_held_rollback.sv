@@ -130,6 +130,11 @@ module tb_held_rollback;
     .count_commit       (count_commit)
   );
 
+  // The unit's normal mode. The lookup enable gave it alone until the
+  // rollback term and the BIST request flag joined it, so it is read
+  // inside the unit.
+  wire ports_open = u_interval.normal;
+
   initial begin
     clk = 1'b0;
     forever #4.167 clk = ~clk;
@@ -229,13 +234,13 @@ module tb_held_rollback;
     if (rst_n) begin
       if (sweep_busy)
         after_sweep = 1'b1;
-      if (lookup_enable && after_sweep) begin
+      if (ports_open && after_sweep) begin
         release_cycle.push_back(edge_count);
         after_sweep = 1'b0;
       end
       if (count_rollback) begin
         rollback_cycle.push_back(edge_count);
-        check(lookup_enable, $sformatf("rollback acted on in cycle %0d while the ports are held", edge_count));
+        check(ports_open, $sformatf("rollback acted on in cycle %0d while the ports are held", edge_count));
       end
       if (count_timeout)
         timeout_cycle.push_back(edge_count);
@@ -250,7 +255,7 @@ module tb_held_rollback;
           bist_start_cycle = edge_count;
         if (request_is_bist && bist_start_cycle < 0 && bist_report)
           report_while_taken = 1'b1;
-        if (lead_accept_enable && lookup_enable && busy_fall_cycle < 0)
+        if (lead_accept_enable && ports_open && busy_fall_cycle < 0)
           enabled_cycle.push_back(edge_count);
       end
     end
@@ -270,7 +275,7 @@ module tb_held_rollback;
     after_sweep    = 1'b0;
     repeat (3) @(posedge clk);
     #1 rst_n = 1'b1;
-    wait (ready && lookup_enable);
+    wait (ready && ports_open);
     repeat (4) @(posedge clk);
   endtask
 
@@ -289,7 +294,7 @@ module tb_held_rollback;
   task automatic bist_before();
     pulse(1'b1);
     wait (bist_start);
-    wait (!bist_active && lookup_enable);
+    wait (!bist_active && ports_open);
     repeat (4) @(posedge clk);
     check(bist_report, "BIST result shown after the first BIST request");
   endtask
@@ -354,7 +359,7 @@ module tb_held_rollback;
       default: begin
         wait (sweep_busy);
         @(negedge clk);
-        while (sweep_busy || lookup_enable) @(negedge clk);
+        while (sweep_busy || ports_open) @(negedge clk);
         flush_request = !is_bist;
         bist_request  = is_bist;
         pulse_cycle   = edge_count + 1;
