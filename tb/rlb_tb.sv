@@ -4238,10 +4238,10 @@ module rlb_tb;
         if (bl_requested && bl_stop < 0)
           bl_last_before = bl_edge;
       end
-      if (bl_requested && bl_request < 0 && probe_bist_request === 1'b1)
+      if (probe_on() && bl_requested && bl_request < 0 && probe_bist_request === 1'b1)
         bl_request = bl_edge;
 
-      if (bl_requested && bl_busy < 0 && probe_bist_busy === 1'b1)
+      if (probe_on() && bl_requested && bl_busy < 0 && probe_bist_busy === 1'b1)
         bl_busy = bl_edge;
       if (bl_requested && bl_stop < 0 && core_lead_ready === 1'b0)
         bl_stop = bl_edge;
@@ -4265,7 +4265,7 @@ module rlb_tb;
             br_open = bl_edge;
           if (br_lead_open < 0 && core_lead_ready === 1'b1)
             br_lead_open = bl_edge;
-          if (probe_sweep_busy === 1'b1)
+          if (probe_on() && probe_sweep_busy === 1'b1)
             br_sweep_last = bl_edge;
         end
         if (m_axi_bvalid === 1'b1 && m_axi_bready === 1'b1 && br_lead_open < 0)
