@@ -876,7 +876,7 @@ RV31-4    The rollback term's inverter gains three NOR2   medium    No fault. Th
           inputs about 180, 450 and 750 um west, about              electrical check finds no pin over its slew,  release run
           0.19 pF more. Release 1.3 broke a capacitance             capacitance or fanout limit at any corner,
           limit this way, and a slow edge would also                and the setup slack through the term is
-          delay core_rollback and discard.                          1.349 ns at the slow corner in the metal
+          delay core_rollback and discard.                          1.185 ns at the slow corner in the metal
                                                                     stage's extraction.
 
 RV31-5    The plan gave the new paths in the function     medium    The release record gives sign-off's worst     slack of the release run,
@@ -963,7 +963,7 @@ RV31-20   Nearness of the groups taken and the cell and   none      No fault. Ea
           net counts.                                               one to its register, 48 groups stay
                                                                     complete, and the 24 nets match the cells.
 
-RV31-21   Hold on the new paths at the fast corner.       none      No fault. 0.45 ns against the 50 ps target,   slack of the release run
+RV31-21   Hold on the new paths at the fast corner.       none      No fault. 0.451 ns against the 50 ps target,  slack of the release run
                                                                     and no former path gets shorter.
 
 RV31-22   The revision bits that change from 0x10 to      none      No fault. Exactly bits 0, 4 and 5 move.       check-floorplan (revision_cells),

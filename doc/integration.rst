@@ -761,21 +761,24 @@ cell is added, removed, moved or resized, fillers included.
 The new paths run from the interval unit's registers through the
 rollback term, and from the BIST request flag, into the three ready
 registers. Their worst slacks in the function mode, from the metal
-stage's own extraction (run R49), are given below.
+stage's own extraction of the released layout (run S16), are given
+below.
 
 ======================================  ===========  ===========
 Path                                    Slow (ns)    Fast (ns)
 ======================================  ===========  ===========
-Setup, through the patch                1.915        5.671
-Setup, through the rollback term        1.349        5.570
-Hold, through the patch                 1.185        0.450
-Hold, through the rollback term         over 1.185   0.750
+Setup, through the patch                1.895        5.667
+Setup, through the rollback term        1.185        5.524
+Hold, through the patch                 1.214        0.451
+Hold, through the rollback term         over 1.214   0.798
 ======================================  ===========  ===========
 
 The shortest new path, from ``cut_snapshot`` through the former logic
-of ``core_chk_ready`` and the patch's inverter and NOR2, keeps 0.45 ns
+of ``core_chk_ready`` and the patch's inverter and NOR2, keeps 0.451 ns
 of hold at the fast corner, and the flag's path through the buffer and
-its 950 um wire keeps the same.
+its 950 um wire keeps 0.466 ns. Sign-off's worst slacks of every mode and
+corner are within 13 ps of release 3.0's (run record
+``r25_release_3_1.rst``).
 
 14.4 Masks
 ----------

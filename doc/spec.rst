@@ -1354,9 +1354,17 @@ still fails a request that is lost. The final netlist
 runs four gate-level checks: scan shift through every chain, the control
 outputs after reset, memory BIST with the revision of section 15.5, and
 ``CTRL`` writes of each request kind after a fatal stop by an AXI error
-response, which must leave ``STATUS`` as it was. The sign-off runs
-of each release, their figures and what was not run are kept in the run
-records of the repository.
+response, which must leave ``STATUS`` as it was. From release 3.1 on it
+also runs with the delays of its layout at the slow and the fast corner,
+with the flops' timing checks on: scan shift at 20 MHz through every
+chain, the reset state, memory BIST, each reset alone in mid-traffic,
+``+test=rollback_ready``, ``+test=bist_lookup`` and the workload, whose
+port trace must equal that of the RTL over at least 20,000 cycles. Every
+timing-check violation and unknown output of these runs is traced to
+its cause. In every run of the testbench, on the RTL and on the netlist,
+a ready output that is high while ``core_rollback`` is high fails the
+run. The sign-off runs of each release, their figures and what was not
+run are kept in the run records of the repository.
 
 15 Metal-only change provision
 ==============================
@@ -1473,7 +1481,8 @@ The lattice gives at most 323 um over the free area, sampled every 6 um,
 just south of index way 0. A group whose cells a fix takes is no longer
 complete. After a change the limit is therefore held against the groups
 as placed, and the largest distance to a complete group is given as a
-figure of the changed layout (424.4 um after the change of release 1.3).
+figure of the changed layout (424.4 um after the change of release 1.3,
+482.3 um after that of 3.1).
 A taken cell's inputs must all be driven, and the group's other cells
 stay as this section and section 15.4 give.
 
