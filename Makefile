@@ -401,7 +401,8 @@ include tools/gate_timed.mk
 GATE_TIMED_DIR        ?= build/gate_timed
 GATE_TIMED_STAGE      ?= $(RELEASED)
 GATE_TIMED_NETLIST    ?= $(GATE_TIMED_STAGE)/$(DESIGN).v
-GATE_TIMED_CHAINS     ?= $(firstword $(wildcard $(GATE_TIMED_STAGE)/$(DESIGN)_scan_chains.txt) $(GATE_CHAINS))
+# Named, not searched for: make signoff exports it before the stage exists
+GATE_TIMED_CHAINS     ?= $(GATE_TIMED_STAGE)/$(DESIGN)_scan_chains.txt
 GATE_TIMED_CORNERS    ?= slow fast
 GATE_TIMED_RUNS       ?= scan_shift reset_state memory_bist reset_clk reset_apb rollback_ready bist_lookup workload
 GATE_TIMED_CASES      := $(sort $(wildcard tests/cases/gate_timed_*.sh))

@@ -39,7 +39,8 @@ done
 mtm_name=GATE_TIMED_MTM_$corner
 libs_name=GATE_TIMED_LIBS_$corner
 spef_name=GATE_TIMED_SPEF_$corner
-corner_dir=$GATE_TIMED_DIR/$corner
+# Absolute, since both runs start in their own folder
+corner_dir=$(realpath -m "$GATE_TIMED_DIR")/$corner
 sdf=$corner_dir/rlb.sdf
 arrival=$corner_dir/arrival.txt
 for file in "$GATE_TIMED_NETLIST" "$sdf" "$arrival" "${!spef_name}" $CELL_MODELS $MACRO_MODELS; do
