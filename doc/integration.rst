@@ -761,7 +761,7 @@ cell is added, removed, moved or resized, fillers included.
 The new paths run from the interval unit's registers through the
 rollback term, and from the BIST request flag, into the three ready
 registers. Their worst slacks in the function mode, from the metal
-stage's own extraction of the released layout (run S16), are given
+stage's own extraction of the released layout (run S17), are given
 below.
 
 ======================================  ===========  ===========

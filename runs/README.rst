@@ -173,6 +173,16 @@ R48  Seeds 1 to 5 of R48        12_global_route  +0.226  0        +0.062   0    
                                                  +0.733           +0.080
 S15  make signoff at 4de223c,   sign-off         +0.537  0        +0.077   0          0       2,697,549 (50%)
      PASS, release 3.0
+R49  Metal change of 3.1 on a   16_eco_metal     n/a     n/a      n/a      n/a        0       2,697,549 (50%)
+     copy of S15's database,
+     frozen failed on one via
+R53  make signoff at 868a98d,   sign-off         +0.537  0        +0.077   n/a        0       2,697,549 (50%)
+     FAIL (rebuilt)
+S16  make signoff at 9bf0032,   sign-off         +0.537  0        +0.077   n/a        0       2,697,549 (50%)
+     PASS, timed gate-level
+     runs failed
+S17  make signoff at 122d339,   sign-off         +0.537  0        +0.077   n/a        0       2,697,549 (50%)
+     PASS, release 3.1
 ===  =========================  ===============  ======  =======  =======  =========  ======  ================
 
 S1 and S2 give sign-off's own figures (slow and fast corners, its
@@ -207,7 +217,11 @@ no slack of their own. R40's probes start from S14's placed database at
 2 threads, and their hold is that before repair. R41 to R48 are the full
 flow at 8 threads and seed 1 with the flow's own figures, each judged by
 sign-off's power check alone (``r23_power_recovery.rst``), and S15 gives
-sign-off's own figures of the release run (``r24_release_3_0.rst``).
+sign-off's own figures of the release run (``r24_release_3_0.rst``). R49 to S17 start
+from the finished database of release 3.0, built again from its commit,
+and route only the 24 nets of the metal change, so their overflow is not
+judged. R53, S16 and S17 give sign-off's own figures
+(``r25_release_3_1.rst``).
 
 2 Records
 =========
@@ -262,4 +276,9 @@ Record                          Subject
                                 3.0 with their power (R37 to R48)
 ``r24_release_3_0.rst``         Release 3.0: its power, timing and IR against 2.0
                                 and its release run (S15)
+``r25_release_3_1.rst``         Release 3.1: the faults of 3.0, the metal change on
+                                its base layers, the timed gate-level runs and the
+                                release run (R49 to S17)
+``r26_timing_trace.rst``        Trace of 3.0's removal and way 3 setup losses on
+                                the 2.0, 3.0 and 3.1 layouts
 ==============================  ==================================================

@@ -11,8 +11,8 @@ rlb,exceptions,13
 rlb,hold_slack_ns,0.076636
 rlb,max_delays_ns,8.333
 rlb,period_ns,8.333
-rlb,power_mw,79.2822
+rlb,power_mw,79.2945
 rlb,setup_slack_ns,0.537048
-rlb,synth_cells,31662
+rlb,synth_cells,31746
 rlb,timed_endpoints,56565
-rlb,wire_length_um,5.21408e+06
+rlb,wire_length_um,5.21572e+06

@@ -16,15 +16,18 @@ full-layer revision for power that keeps the function, the testbench and
 the abstract of release 2.0: more registers sit behind clock gates, the
 store data reaches the staging entries in groups, and the clock tree is
 built for a slower edge, which takes the workload power from 90.66 mW to
-79.28 mW. The specification is `doc/spec.rst`, the ports and
+79.28 mW. Release 3.1 is a change on metal alone over the base layers of
+3.0. No store or lookup port is ready in the cycle in which
+`core_rollback` pulses, the lookup port takes no lookup through a BIST
+request, and `ID` reads 0x524C_4221. The specification is `doc/spec.rst`, the ports and
 registers are in `doc/interface.rst`, the reviews of the plan and the
 design are in `doc/design_review.rst` and the chip owner's notes are in
 `doc/integration.rst`.
 
 ![Routed rlb](doc/rlb_layout.png)
 
-The picture is the released layout of 3.0, drawn by `flow/picture.tcl`
-(`make release-layout`) in run S15 and copied here. The log banks fill the west and
+The picture is the released layout of 3.1, drawn by `flow/picture.tcl`
+(`make release-layout`) in run S17 and copied here. The log banks fill the west and
 east columns, the process monitor's keep-out stands south of the die
 center between the two corridors, the index row sits high in the north,
 and the logic fills the strip between them. The spare groups are too
@@ -34,52 +37,63 @@ spare-map`).
 
 ## Status
 
-Version 3.0. It is a full-layer revision built from its RTL through the
-whole flow, with the function, the testbench and the abstract of release
-2.0. The sign-off command gives **SIGNOFF PASS** on the layout that `make
-signoff` built in a clean checkout of commit 4de223c (run S15,
-`runs/r24_release_3_0.rst`), with `frozen` among its passed checks,
-checked against the finished layout of release 2.0 that the run rebuilt
-from commit e3586d8. Every project check and bad case of that run passed
-but one: the bad case of the hand-off comparison still expected its FAIL
-line to name release 1.3, so the run exited 2. Its expected line was
-corrected at commit 962f661, and the comparison and its case then passed
-on S15's build. `signoff run --release` on S15's build then gave **SIGNOFF PASS rlb: 32 passed** with the release bars, its record check among them (exit 0). The figures below come from S15 unless
-their row names another run.
+Version 3.1. It is release 3.0's layout with a change on metal alone:
+eight spare cells wired in, 24 nets routed again on Metal1 to Metal5 and
+three revision nets moved, with no cell added, removed, moved or
+resized. The sign-off command gives **SIGNOFF PASS** on the layout that
+`make signoff` built in a clean checkout of commit 122d339 (run S17,
+`runs/r25_release_3_1.rst`), with `frozen` among its passed checks,
+checked against the finished layout of release 3.0 that the run rebuilt
+from commit 4de223c and matched to its digests. The run exited 0 with
+every project check and bad case passing, the timed gate-level runs
+among them. `signoff run --release` on S17's build then gave **SIGNOFF
+PASS rlb: 32 passed** with the release bars, its record check among them
+(exit 0). The figures below come from S17 unless their row names another
+run.
 
 How to rebuild each release:
 
 | Release | Command | What it builds |
 |---|---|---|
-| 1.2 | `make base` (or `make release-1.2`) | Commit a3a5fe4's files, extracted with `git archive` into `build/base/src`, built to GDS there at 8 threads, and checked against the digests of `flow/base_layers.txt` (400 s, run R38) |
-| 1.3 | `make release-1.3` | Commit 27dec4e's files, extracted into `build/release_1_3/src`, where that commit's own `make release-layout` rebuilds 1.2 and applies the metal change, checked against `flow/release_1_3.txt` (452 s, run R39) |
-| 2.0 | `make release-2.0` | Commit e3586d8's files, extracted into `build/release_2_0/src`, where that commit's own `make release-layout` builds the full flow, checked against the digests of `flow/release_2_0.txt` (6 min, run R37) |
-| 3.0 | `make release-layout` (or `make signoff`) | The current RTL through synthesis, scan, floorplan, grid, spares, placement with the reset trees, clock tree, routing, the timing ECO and GDS, in `build/rlb/15_finish` |
+| 1.2 | `make base` (or `make release-1.2`) | Commit a3a5fe4's files, extracted with `git archive` into `build/base/src`, built to GDS there at 8 threads, and checked against the digests of `flow/base_layers.txt` (392 s, run R50) |
+| 1.3 | `make release-1.3` | Commit 27dec4e's files, extracted into `build/release_1_3/src`, where that commit's own `make release-layout` rebuilds 1.2 and applies the metal change, checked against `flow/release_1_3.txt` (445 s, run R51) |
+| 2.0 | `make release-2.0` | Commit e3586d8's files, extracted into `build/release_2_0/src`, where that commit's own `make release-layout` builds the full flow, checked against `flow/release_2_0.txt` (421 s, run R52) |
+| 3.0 | `make release-3.0` | Commit 4de223c's files, extracted into `build/release_3_0/src`, where that commit's own `make release-layout` builds the full flow, checked against `flow/release_3_0.txt` (165 s, in S17) |
+| 3.1 | `make release-layout` (or `make signoff`) | Release 3.0 as above, the current RTL through synthesis, and the metal change of `flow/eco_metal.tcl` on 3.0's finished database, in `build/rlb/16_eco_metal` |
 
 Closed: the full-size RTL with its testbench, reference model and protocol
 models; the three modes' constraints; the outline at RTL freeze; the flow
 from synthesis to GDS with its timing ECO stage and global-route gate;
 the metal-only change provision of specification section 15; the power
-breakdown of release 2.0 (run R36) and the power changes of 3.0 in the
-specification and the RTL, with a mutant of every new term, reviewed from
-the documents alone (design review, section 10); the workload power 12.5%
-below that of 2.0; zero global-route overflow at placement seeds 1 to 5
-(run R48); sign-off's frozen check against the abstract of release 2.0;
-the rebuilds of releases 1.2, 1.3 and 2.0 with their digests; the
-floorplan check of the released layout; the hand-off views and their
-comparison with 2.0's; every check of the sign-off command; the
-gate-level scan shift, reset-state, memory BIST and refusal checks; the
-reset-tree report; the virus IR report; the hand-off checks. Nothing is
-pending for sign-off.
+changes of 3.0 (workload power 12.5% below that of 2.0); the two faults
+of 3.0 at the ports, each shown failing on the 3.0 RTL and netlist first
+(`rollback_ready`, `bist_lookup`) and mended in 3.1 on metal, with a
+mutant of every new term, reviewed from the documents alone (design
+review, section 11); `ID` 0x524C_4221 at gate level; sign-off's frozen
+check against the base and Metal1 to Metal5 of release 3.0; the list of
+changed masks (`handoff/rlb_mask_changes.txt`, Metal2 to Metal5 and Via1
+to Via4); the rebuilds of releases 1.2, 1.3, 2.0 and 3.0 with their
+digests; timed gate-level runs of the final netlist at the slow and fast
+corners; the traces of 3.0's removal and way 3 setup losses
+(`runs/r26_timing_trace.rst`); the floorplan check of the released
+layout; the hand-off views and their comparison with 3.0's; every check
+of the sign-off command; the gate-level scan shift, reset-state, memory
+BIST and refusal checks; the reset-tree report; the virus IR report; the
+hand-off checks. Nothing is pending for sign-off.
 
 Open and to note:
 
-- `ID` still reads 0x524C_4210. By the rule of specification section
-  15.5 a second full-layer revision reads 0x524C_4220, but the testbench
-  of release 2.0, which 3.0 keeps unchanged, checks 0x524C_4210, and a
-  bench run that reads another value fails. The floorplan check and the
-  memory BIST check therefore hold the layout to 0x10 (design review,
-  RV3-8). Software can't tell 3.0 from 2.0 by `ID`.
+- The timed gate-level runs compare the port trace with the RTL run's
+  only up to a cycle near each change of a synchronizer's output, since
+  the two can resolve a crossing a cycle apart. They drive the inputs at
+  the mean arrival of their clock's pins, and the macros' own timing
+  checks are reported, not failed on (specification, section 14).
+- The specification gives the clock tree's lead for the macros as about
+  150 ps, while the flow's settings ask 0.25 ns. The way 3 read of index
+  way 3 gets no lead in 3.0 and 3.1, because its gated capture register's
+  clock arrives 105 ps before the macro's (`runs/r26_timing_trace.rst`).
+  A full-layer revision would place the capture gates at their
+  registers before the tree is built.
 - Half of the log's lookup reads in the workload's sustained window
   (7,592 of 15,776) give no byte to the response, because the younger
   half's entry holds every byte. That is about 6.5 mW. They stay: which
@@ -88,115 +102,117 @@ Open and to note:
   R36, `runs/r23_power_recovery.rst`).
 - Sign-off's power estimate multiplies the duty cycles of a macro's
   enables as if they were independent, so it reads the index macros,
-  whose chip and read enables are one signal, about 7 mW low, in 2.0 and
-  3.0 alike (run R36). For the same reason the log's functional read
+  whose chip and read enables are one signal, about 7 mW low, in 2.0, 3.0
+  and 3.1 alike (run R36). For the same reason the log's functional read
   enable was not changed (specification, section 3.3).
 - A write data register for each log bank, and gates that hold the log's
   data pins at 0 outside their bank's writes, would save about 1.6 mW,
   but both crowded the bank channels and overflowed global routing (runs
   R42, R43, R47).
-- A lookup accepted on the edge that starts BIST might have its macro
-  reads taken by the BIST ports: the start waits for the log and drain to
-  empty, not for lookups in flight. This was found in the review of 3.0,
-  holds for 2.0 too, and is neither worked out nor tested (design review,
-  RV3-7).
-- `core_lead_ready` is high in the cycle in which `core_rollback`
-  pulses, where specification section 6.1 says that the ports are not
-  ready from that cycle on. The store taken then is dropped with the
-  rolled-back interval and the cores replay it, so nothing is lost, but
-  the text and the RTL disagree. This was seen in a scratch run of the
-  interval unit and is not in any test.
-- Five mutants of the sign-off command's draw survive, as in 2.0, and the
-  scores are 86.7% and 95% against bars of 85% and 70%. Mutant 0 is
-  proved equivalent, 29 proved, 94 argued (its proof on the whole block,
-  `make mutant-94-proof`, was undecided after 3,000 s), and 7 and 17 are
-  killed by checks on the macro pins that run in `make bench` only
-  (design review, sections 5.3 and 5.4). The 36 own mutants of the
-  changes of 1.3, 2.0 and 3.0 are each killed (`make change-mutants`).
+- Five mutants of the sign-off command's draw survive, as in 3.0, and the
+  scores are 86.7% and 95% against bars of 85% and 70%. Mutant 0 is proved
+  equivalent, 29 proved, 94 argued (its proof on the whole block, `make
+  mutant-94-proof`, was undecided after 3,000 s and was not run again),
+  and 7 and 17 are killed by checks on the macro pins that run in `make
+  bench` only (design review, sections 5.3 and 5.4). The 41 own mutants
+  of the changes of 1.3, 2.0, 3.0 and 3.1 are each killed (`make
+  change-mutants`). The checks of `bist_lookup` that bind a lookup's
+  reads to the macros' BIST enables read a probe inside the design, so
+  they run in `make bench` only, not in sign-off's bench or at gate
+  level, where the port checks of the test still run.
 - A further rollback in the cycle that would start a held request
   (design review, RV-7) is checked by the unit bench `tb_held_rollback`
   with `WATCHDOG` from 1 to 3 (`make unit`), not by the testbench. With
   `WATCHDOG` at 1 and a checker that keeps offering, the request is held
-  again after every sweep and never starts.
+  again after every sweep and never starts. `make unit` has no time
+  limit of its own, so a unit bench that never ends stops the run.
 - The index's port B carries about 0.375 writes a cycle for each way
   while a half drains at full rate, and at most 0.25 on average over a
   long run (specification, sections 3.2 and 13). The virus gives 0.249 to
-  0.251 over its window, as in 2.0.
+  0.251 over its window.
 - If no `STATUS` read falls between a write set up just before a
   rollback and the lead's next store, the reference model accepts the
   request as held or as rolled back; the cases always read `STATUS`.
-- Not done: timed gate-level simulation, scan patterns (the block hands
-  off none), seeds 2 to 5 past global routing, and glitch power (sign-off's
-  activity comes from a run without cell delays).
+- Not done: scan patterns (the block hands off none, and patterns made
+  on 3.0's netlist must be made again), seeds 2 to 5 past global routing,
+  and glitch power (sign-off's activity comes from a run without cell
+  delays).
 - The spare flops are on no scan chain, the revision pairs have no Metal2
   blockage, the channel groups stand at the macros' pin edges and a group
-  has one XOR (design review, section 7).
+  has one XOR (design review, section 7). After 3.1, 48 groups are
+  complete, and the farthest logic cell is 482.3 um from a complete
+  group (specification, section 15.3).
 - The store and lookup figures are exactly at their limit of 200 (one
   every two cycles), rounded up. Four cycles at each interval start are
   inherent and are given in the specification (section 2.1).
 
 ## Targets and results
 
-Each target of the specification and of release 3.0 is listed below with
-its measured figure and the run that made it. S15 is the release run of
-`make signoff` in a clean checkout at commit 4de223c
-(`runs/r24_release_3_0.rst`); S14 is that of release 2.0.
+Each target of the specification and of release 3.1 is listed below with
+its measured figure and the run that made it. S17 is the release run of
+`make signoff` in a clean checkout at commit 122d339
+(`runs/r25_release_3_1.rst`); S15 is that of release 3.0.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Workload power, typical corner | at most 81.6 mW (10% below S14's 90.66) | 79.28 mW: macros 42.85, registers 16.83, clock tree 9.17, gates 0.33, other cells 10.09 | S15 power |
-| clk setup, slow corner, 5% OCV, 250 ps | at least +0.30 ns in func and mbist | +0.537 ns (S14 +0.641) | S15 slack |
-| Hold, fast corner, 50 ps | at least +0.05 ns | +0.077 ns, every mode (S14 +0.071) | S15 slack |
-| Shift recovery at the slow corner | at least +2.89 ns | +5.769 ns (S14 +5.771) | S15 slack |
-| Recovery and removal, every mode and corner | >= 0 ns | removal +0.332 ns at the fast corner (S14 +0.400) | S15 slack |
-| Port budgets (core 3.3/3.7 ns, AXI 4.2 ns, APB 10 ns) | as specified | met; output hold +0.472 ns slow (S14 +0.487) | S15 sdc, slack, clocks |
-| Clock slew at the registers, typical corner | 150 ps | 95.6 ps | S15 clocks |
-| Modes func, shift, mbist | all timed | 60 of 60 slack items | S15 |
-| Abstract of release 2.0 | ports, pins, pin order, outline kept | frozen: 4 of 4 items; LEF equal but for the pins' antenna figures, pin order equal | S15 frozen, `make handoff-compare` in S15 |
-| Global-route overflow, placement seeds 1 to 5 | 0 | 0 at every seed | R48 |
-| Static IR per rail at 1.25 x virus power | 2%, and no higher than S14's | VDD 0.506%, VSS 0.605% (fast corner, 100.2 mW virus power), against 0.558% and 0.696% at 114.4 mW | `make ir-report` in S15 |
-| Store throughput, cycles x 100, rounded up | <= 200 | 200 | S15 bench, workload run |
-| Lookup throughput, cycles x 100, rounded up | <= 200 | 200 | S15 bench |
-| Drain, cycles x 100 per entry | <= 100 | 100 | S15 bench |
-| Lookup latency, cycles | <= 7 | 7 | S15 bench |
-| Outline at 53% starting utilization, about 1.3:1 | die 5.40 to 5.46 mm2 | 2664 x 2044.98 um, 5.448 mm2, 1.303:1, 52.95% with the released cells | S15 goals, floorplan check |
-| Spare groups, about 2% of the cells | 52 groups of 19 cells | 52 complete, 988 cells, at most 318.8 um from a logic cell | floorplan check in S15 |
-| Revision of `ID` from tie cell pairs | 0x20 by section 15.5 | 0x10, held by the testbench of 2.0 | floorplan check and memory BIST check in S15, bench |
-| Memory BIST and scan shift on the final netlist | pass | pass (8 chains, 12 macros in 5,136 cycles) | `make gate-checks` in S15 |
-| `CTRL` refused after a fatal stop, on the final netlist | `STATUS` unchanged | unchanged for `CTRL` 1, 2 and 3 after an AXI error stop | `make gate-checks` in S15 |
-| DRC, LVS, antennas, routing | clean | pass, pass, pass, pass | S15, and S15's build with `--release` |
-| Release bars (`signoff run --release`) | nothing open | SIGNOFF PASS, 32 passed | S15's build |
-| Coverage, lines and branches | 90% | 99.3%, 98.2% | S15 coverage |
-| Mutants, all and control | at least 86.7% and 95% | 86.7%, 95% | S15 mutants |
-| Timing models against the block | within 2% | 0.24% (slow), 0.68% (fast) | `make handoff` in S15 |
-| Abstract under the chip's grid | every tap on its net | 10 taps at 24 placements | `make handoff` in S15 |
+| Workload power, typical corner | at most 81.6 mW | 79.29 mW (S15 79.28): macros 42.85, registers 16.83, clock tree 9.51, other logic 10.10, by sign-off's split | S17 power |
+| clk setup, slow corner, 5% OCV, 250 ps | at least +0.30 ns in func and mbist | +0.537 ns (S15 +0.537) | S17 slack |
+| Hold, fast corner, 50 ps | at least +0.05 ns | +0.077 ns, every mode (S15 +0.077) | S17 slack |
+| Shift recovery at the slow corner | at least +2.89 ns | +5.758 ns (S15 +5.769) | S17 slack |
+| Recovery and removal, every mode and corner | >= 0 ns | removal +0.332 ns at the fast corner (S15 +0.332), recovery +5.243 ns in func and mbist at the slow corner (S15 +5.255) | S17 slack |
+| Port budgets (core 3.3/3.7 ns, AXI 4.2 ns, APB 10 ns) | as specified | met; output hold +0.472 ns slow (S15 +0.472) | S17 sdc, slack, clocks |
+| Clock slew at the registers, typical corner | 150 ps | 95.6 ps | S17 clocks |
+| Modes func, shift, mbist | all timed | 60 of 60 slack items | S17 |
+| Base layers and Metal1 to Metal5 of release 3.0 | kept but for the listed nets | frozen: 14 of 14 items; no cell added, removed, moved or resized, 24 nets rerouted | S17 frozen |
+| Masks that differ from 3.0 | metal and via up to Metal5 only | Metal2 to Metal5, Via1 to Via4 | `make handoff` in S17 (`handoff/rlb_mask_changes.txt`) |
+| Abstract and pin order of 3.0 | equal | LEF, pin order and scan chains equal | `make handoff-compare` in S17 |
+| Global-route overflow, placement seeds 1 to 5 | 0 | 0 at every seed | R48 (3.0's placement, kept in 3.1) |
+| Static IR per rail at 1.25 x virus power | within 0.01 point of S15's 0.506% and 0.605% | VDD 0.506%, VSS 0.605% (fast corner, 100.26 mW virus power) | `make ir-report` in S17 |
+| Timed gate-level runs, slow and fast corners | each timing-check violation and unknown output traced to its cause, port trace equal to the RTL's | 16 of 16 runs pass; every violation classed as power-up, synchronizer or reset; workload trace equal over 27,187 cycles | `make gate-timed` in S17 |
+| Store throughput, cycles x 100, rounded up | <= 200 | 200 | S17 bench, workload run |
+| Lookup throughput, cycles x 100, rounded up | <= 200 | 200 | S17 bench |
+| Drain, cycles x 100 per entry | <= 100 | 100 | S17 bench |
+| Lookup latency, cycles | <= 7 | 7 | S17 bench |
+| Outline at 53% starting utilization, about 1.3:1 | die 5.40 to 5.46 mm2 | 2664 x 2044.98 um, 5.448 mm2, 1.303:1 | S17 goals, floorplan check |
+| Spare groups after the change | the taken cells named, every other group complete | 8 cells of g34 to g37 taken, 48 groups complete | floorplan check in S17 |
+| Revision of `ID` from tie cell pairs | 0x21 by section 15.5 | 0x21 | floorplan check, memory BIST check and timed runs in S17, bench |
+| Memory BIST and scan shift on the final netlist | pass | pass (8 chains, 12 macros) | `make gate-checks` in S17 |
+| DRC, LVS, antennas, routing | clean | pass, pass, pass, pass | S17, and S17's build with `--release` |
+| Release bars (`signoff run --release`) | nothing open | SIGNOFF PASS, 32 passed | S17's build |
+| Coverage, lines and branches | at least 99.3% and 98.2%, or each loss named | 99.3%, 98.2% (99.29, 98.20), none lost | S17 coverage |
+| Mutants, all and control | at least 86.7% and 95% | 86.7% and 95% | S17 mutants |
+| Timing models against the block | within 2% | 0.24% (slow), 0.68% (fast) | `make handoff` in S17 |
 
 ## Building and testing
 
-The test command, which `.ci/run` calls, is `make ci`. It took 10 min 26 s
-on 4 CPUs, with an empty HOME, in a fresh clone of commit 4de223c, beside
-the release run on the other CPUs.
+The test command, which `.ci/run` calls, is `make ci`. It took 394 s on 4
+CPUs, with an empty HOME, in a fresh clone of commit 9bf0032, beside run
+S16 on the other CPUs. Commit 122d339 changes only the timed gate-level
+runs, which CI does not run.
 
 | Target | What it does |
 |---|---|
 | `make ci` | Sign-off's lock, design, bench, coverage and mutant checks on the RTL, the unit testbenches, the flow through global placement with its checks, equivalence of that netlist with the RTL, sign-off's early checks on the stitched layout, and the floorplan check with its bad cases |
-| `make signoff` | From a clean build: release 2.0 rebuilt from commit e3586d8 and checked with the digest's bad cases, the current RTL through the whole flow to GDS at 8 threads on 8 CPUs, the hand-off views, the whole sign-off with `--record` (its frozen check against 2.0's finished layout), the testbench, unit benches and their cases, the mutants of the changes, the gate-level checks, the floorplan check of the released layout, the global-route gate's bad case, the reset-tree report with its cases, the virus IR report, the hand-off checks and the comparison of the views with 2.0's with its bad case |
+| `make signoff` | From a clean build: release 3.0 rebuilt from commit 4de223c and checked with the digest's bad cases, synthesis of the current RTL and the metal change on 3.0's finished database at 8 threads on 8 CPUs, the hand-off views, the whole sign-off with `--record` (its frozen check against 3.0's finished layout), the testbench, unit benches and their cases, the mutants of the changes, the gate-level checks, the timed gate-level runs with their cases, the floorplan check of the released layout, the global-route gate's bad case, the reset-tree report with its cases, the mask comparison's cases, the virus IR report, the hand-off checks and the comparison of the views with 3.0's with its bad case |
 | `make base` | Release 1.2 rebuilt from commit a3a5fe4 in `build/base` and checked against `flow/base_layers.txt` |
 | `make release-1.3` | Release 1.3 rebuilt from commit 27dec4e in `build/release_1_3` by its own `make release-layout`, and checked against `flow/release_1_3.txt` |
-| `make release-2.0`, `make digest-cases` | Release 2.0 rebuilt from commit e3586d8 in `build/release_2_0` by its own `make release-layout`, and checked against `flow/release_2_0.txt`; the digest's bad cases on that layout |
-| `make release-layout` | The released layout of 3.0, its GDS and picture |
-| `make change-mutants` | Every testbench run on each sed mutant of the changes of releases 1.3, 2.0 and 3.0 in `tests/cases`; one run at least must fail |
+| `make release-2.0` | Release 2.0 rebuilt from commit e3586d8 in `build/release_2_0` by its own `make release-layout`, and checked against `flow/release_2_0.txt` |
+| `make release-3.0`, `make digest-cases` | Release 3.0 rebuilt from commit 4de223c in `build/release_3_0` by its own `make release-layout`, and checked against `flow/release_3_0.txt`; the digest's bad cases on that layout |
+| `make release-layout` | The released layout of 3.1, the metal change of `flow/eco_metal.tcl` on 3.0's finished database, its GDS and picture |
+| `make change-mutants` | Every testbench run on each sed mutant of the changes of releases 1.3, 2.0, 3.0 and 3.1 in `tests/cases`; one run at least must fail |
 | `make bench`, `make unit` | The testbench runs and the unit testbenches in the simulator |
 | `make unit-cases` | The drain stop and held-rollback unit testbenches on each sed mutant in `tests/cases`, on which they must fail |
 | `make place`, `make route` | Synthesis through detailed placement (the spare stage included), or through GDS (the ECO stage included); `PLACE_SEED=N` places with another seed than that of the settings |
 | `make gate-checks`, `make gate-cases` | Scan shift through every chain, no unknown control output after reset, memory BIST with the specification's `ID`, and `CTRL` requests refused after a fatal stop, on the latest netlist, and their bad cases |
+| `make gate-timed`, `make gate-timed-cases` | The final netlist in the simulator with an SDF of the slow and of the fast corner written from the released layout and sign-off's parasitics, timing checks on: scan shift, reset state, memory BIST, each reset in mid-traffic, `rollback_ready`, `bist_lookup` and the workload, each port trace compared with the RTL run's; and the damaged SDF files of the bad cases |
 | `make check-floorplan`, `make check-floorplan-cases` | The floorplan check of the placed design with its bad cases; with `FLOORPLAN=release`, of the released layout |
 | `make ir-report`, `make ir-report-cases` | The virus IR report at three corners with its traffic table, maps, hot spots and tap currents, and its bad cases |
 | `make power-breakdown`, `make power-breakdown-cases` | The workload power of the layout at the typical corner by unit, kind, clock gate and net, the macro pins' energy per access, the oversized cells, and its bad cases (run R36) |
 | `make power-access` | The macro accesses of the RTL workload run by kind and use, over the whole run and the sustained window |
 | `make mutant-94-proof` | The equivalence proof of sign-off's mutant 94 on the whole block (outside CI and sign-off; undecided after 3,000 s) |
 | `make handoff`, `make handoff-update` | The hand-off views of the released layout in `build/rlb/handoff`, the spare list among them, with the IR report, the read-back of every view, the abstract placement check and the timing model check with their bad cases; the update copies the small views into `handoff/` |
-| `make handoff-compare`, `make handoff-compare-cases` | Each built view against release 2.0's: the abstract but for its antenna figures and the pin order must be equal, the others are listed; and its bad case |
+| `make handoff-compare`, `make handoff-compare-cases` | Each built view against release 3.0's: the abstract but for its antenna figures, the pin order and the scan chains must be equal, the others are listed; and its bad case |
+| `make mask-diff-cases` | The per-layer comparison of the 3.1 GDS with 3.0's on a copy with one cell moved, which must list a base layer (the comparison itself runs in `make handoff`) |
 | `make reset-report`, `make reset-report-cases` | Depth, insertion delay and loads of the two reset trees on the finished stage at the slow and fast corners (specification, section 9.4), failing on a tree deeper than 12 buffers or a load reached past it, and its bad cases |
 | `make route-gate-cases` | The global-route stage on a bad case with most corridor tracks taken away, which must stop on overflow |
 | `make congestion-map`, `make density-map` | The global routes' track use with any overflow, drawn over the floorplan, and a stage's cell density in a box (`DENSITY_BOX`) |
