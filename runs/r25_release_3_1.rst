@@ -402,7 +402,8 @@ states in 104 s, pipeline model 864,928 states in 41 s, both without
 error). The models leave out BIST, and the interval model takes a
 rollback as one step with no port cycle inside it, so neither change of
 3.1 adds a stall that they hold, and they are unchanged. CI (``.ci/run``,
-empty HOME, fresh clone of 9bf0032, 4 CPUs) passed in 394 s.
+empty HOME, 4 CPUs) passed in a fresh clone of 9bf0032 in 394 s and in
+one of fb40bda, the commit that recorded this release, in 504 s.
 
 Not run, or run in part:
 

@@ -185,10 +185,9 @@ its measured figure and the run that made it. S17 is the release run of
 
 ## Building and testing
 
-The test command, which `.ci/run` calls, is `make ci`. It took 394 s on 4
-CPUs, with an empty HOME, in a fresh clone of commit 9bf0032, beside run
-S16 on the other CPUs. Commit 122d339 changes only the timed gate-level
-runs, which CI does not run.
+The test command, which `.ci/run` calls, is `make ci`. It took 504 s on 4
+CPUs, with an empty HOME, in a fresh clone of commit fb40bda (394 s at
+commit 9bf0032, beside run S16 on the other CPUs).
 
 | Target | What it does |
 |---|---|
