@@ -20,6 +20,14 @@ FROZEN_DIR   := build/release_3_0
 FROZEN_BUILD := $(FROZEN_DIR)/src/$(BUILD)
 RELEASED     := $(BUILD)/16_eco_metal
 
+# The expected value of ID, from its one committed place. Every run of the
+# testbench, of the unit benches and of the gate-level checks gets it as
+# +id=; an empty value makes those runs fail at their start.
+ID_FILE     := tests/expected_id.txt
+SPEC_FILE   := doc/spec.rst
+EXPECTED_ID := $(shell sed -n 's/^\([0-9A-Fa-f]\{8\}\)$$/\1/p' $(ID_FILE) 2>/dev/null)
+ID_ARG      := +id=$(EXPECTED_ID)
+
 .DELETE_ON_ERROR:
 .PHONY: FORCE synth floorplan scan_swap macros pins grid global_place \
         scan_stitch spares detail_place place picture ci-flow equivalence \
@@ -200,10 +208,63 @@ bench:
 	@status=0; for run in $(BENCH_RUNS); do \
 	  test=$${run%%:*}; extra=$$(echo $$run | sed -n 's/^[^:]*:/+/p'); \
 	  log=$(BENCH_DIR)/$$(echo $$run | tr ':=' '__').log; \
-	  $(PIN) $(SIM_CMD) $(BENCH_FILES) --top rlb_tb +test=$$test $$extra +macro_probes +request_probe +period_ns=8.333 > $$log 2>&1; rc=$$?; \
+	  $(PIN) $(SIM_CMD) $(BENCH_FILES) --top rlb_tb +test=$$test $$extra $(ID_ARG) +macro_probes +request_probe +period_ns=8.333 \
+	    > $$log 2>&1; rc=$$?; \
 	  last=$$(tail -1 $$log); \
 	  if [ $$rc -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then echo "pass  $$run"; \
 	  else echo "FAIL  $$run ($$last)"; status=1; fi; \
+	done; exit $$status
+
+# The expected ID. id-check fails unless design.json's runs and the
+# specification give the value of $(ID_FILE). Each id_check case in
+# tests/cases is a sed script on the file that its "# file:" line names,
+# and the check must fail on it with the line of its "# expect:" line.
+# Each id_run case is a run with the plusargs of its "# args:" line, in
+# which @ID@ stands for the expected ID and @WRONG@ for it with its
+# lowest bit inverted. It runs the testbench, or the unit bench that its
+# "# unit:" line names, and must fail with the line of "# expect:".
+ID_DIR       := build/id
+ID_CHECK      = python3 scripts/id_check.py
+ID_CASES     := $(sort $(wildcard tests/cases/id_check_*.sed))
+ID_RUNS      := $(sort $(wildcard tests/cases/id_run_*.txt))
+WRONG_ID     := $(shell printf '%08X' $$(( 0x0$(EXPECTED_ID) ^ 1 )))
+
+.PHONY: id-check id-cases
+
+id-check:
+	@$(ID_CHECK) --id-file $(ID_FILE) --design design.json --spec $(SPEC_FILE)
+
+id-cases:
+	@test -n "$(ID_CASES)" -a -n "$(ID_RUNS)" || { echo "FAIL id-cases: no case in tests/cases"; exit 1; }
+	@test -n "$(EXPECTED_ID)" || { echo "FAIL id-cases: no expected ID in $(ID_FILE)"; exit 1; }
+	@$(foreach unit,$(UNIT_BENCHES),files_$(unit)="$(unit_files_$(unit))";) \
+	status=0; for case in $(ID_CASES) $(ID_RUNS); do \
+	  name=$$(basename $${case%.*}); dir=$(ID_DIR)/$$name; rm -rf $$dir; mkdir -p $$dir; log=$$dir/run.log; \
+	  expect=$$(sed -n 's/^# expect: //p' $$case); \
+	  test -n "$$expect" || { echo "FAIL $$case has no '# expect:' line"; status=1; continue; }; \
+	  case $$case in \
+	    *.sed) \
+	      file=$$(sed -n 's/^# file: //p' $$case); \
+	      test -f "$$file" || { echo "FAIL $$case names no file"; status=1; continue; }; \
+	      id=$(ID_FILE); design=design.json; spec=$(SPEC_FILE); \
+	      case $$file in $(ID_FILE)) id=$$dir/$$(basename $$file);; design.json) design=$$dir/$$(basename $$file);; \
+	        $(SPEC_FILE)) spec=$$dir/$$(basename $$file);; *) echo "FAIL $$case: $$file is not checked"; status=1; continue;; esac; \
+	      sed -f $$case $$file > $$dir/$$(basename $$file); \
+	      cmp -s $$file $$dir/$$(basename $$file) && { echo "FAIL $$case changes nothing"; status=1; continue; }; \
+	      $(ID_CHECK) --id-file $$id --design $$design --spec $$spec > $$log 2>&1; rc=$$?;; \
+	    *) \
+	      args=$$(sed -n 's/^# args: //p' $$case | sed 's/@ID@/$(EXPECTED_ID)/g; s/@WRONG@/$(WRONG_ID)/g'); \
+	      unit=$$(sed -n 's/^# unit: //p' $$case); \
+	      if [ -n "$$unit" ]; then eval files=\$$files_$$unit; \
+	        $(PIN) $(SIM_CMD) $$files tests/unit/$$unit.sv --top $$unit $$args > $$log 2>&1; rc=$$?; \
+	      else \
+	        $(PIN) $(SIM_CMD) $(BENCH_FILES) --top rlb_tb $$args +macro_probes +request_probe +period_ns=8.333 > $$log 2>&1; rc=$$?; \
+	        [ "$$(tail -1 $$log)" = "BENCH PASS" ] || [ $$rc -ne 0 ] || rc=1; \
+	      fi;; \
+	  esac; \
+	  if [ $$rc -eq 0 ]; then echo "FAIL $$case: passed"; status=1; \
+	  elif match=$$(grep -m1 -E -- "$$expect" $$log); then echo "$$case: fails as it must: $$match"; \
+	  else echo "FAIL $$case: no line matches '$$expect', see $$log"; status=1; fi; \
 	done; exit $$status
 
 # Macro accesses of the workload run by kind, and whether the function
@@ -215,7 +276,7 @@ bench:
 ACCESS_DIR   := build/power_access
 ACCESS_PROBE := scripts/power_access_probe.sv
 ACCESS_CASES := $(sort $(wildcard tests/cases/power_access_*.sed))
-access_run    = $(PIN) $(SIM_CMD) $(BENCH_FILES) $(2) --top rlb_tb +test=workload +macro_probes +request_probe \
+access_run    = $(PIN) $(SIM_CMD) $(BENCH_FILES) $(2) --top rlb_tb +test=workload $(ID_ARG) +macro_probes +request_probe \
 	  +period_ns=8.333 > $(1)/workload.log 2>&1; rc=$$?; \
 	  grep '^ACCESS' $(1)/workload.log > $(1)/access.txt; \
 	  if [ $$rc -ne 0 ] || ! grep -qx 'BENCH PASS' $(1)/workload.log; then \
@@ -262,7 +323,7 @@ change-mutants:
 	    test=$${run%%:*}; extra=$$(echo $$run | sed -n 's/^[^:]*:/+/p'); \
 	    log=$$dir/$$(echo $$run | tr ':=' '__').log; \
 	    $(PIN) $(SIM_CMD) $(addprefix $$dir/,$(RTL_FILES)) $(SIM_MACROS) -f tb/rlb_tb.f $(BENCH_PROBES) --top rlb_tb \
-	      +test=$$test $$extra +macro_probes +request_probe +period_ns=8.333 > $$log 2>&1; rc=$$?; \
+	      +test=$$test $$extra $(ID_ARG) +macro_probes +request_probe +period_ns=8.333 > $$log 2>&1; rc=$$?; \
 	    if [ $$rc -ne 0 ] || [ "$$(tail -1 $$log)" != "BENCH PASS" ]; then failed="$$failed $$run"; fi; \
 	  done; \
 	  if [ -n "$$failed" ]; then echo "killed   $$name by$$failed"; else echo "FAIL     $$name survives every run"; status=1; fi; \
@@ -322,7 +383,7 @@ unit:
 	    tb_drain_stop) files="$(unit_files_tb_drain_stop)";; \
 	    tb_held_rollback) files="$(unit_files_tb_held_rollback)";; \
 	  esac; \
-	  $(PIN) $(SIM_CMD) $$files tests/unit/$$unit.sv --top $$unit > $$log 2>&1; rc=$$?; \
+	  $(PIN) $(SIM_CMD) $$files tests/unit/$$unit.sv --top $$unit $(ID_ARG) > $$log 2>&1; rc=$$?; \
 	  result=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $$log | tail -1); \
 	  if [ $$rc -eq 0 ] && echo "$$result" | grep -q ' 0 failed'; then echo "pass  $$unit: $$result"; \
 	  else echo "FAIL  $$unit: $${result:-no result line}"; status=1; fi; \
@@ -364,7 +425,8 @@ latest_stage   = $(shell ls -d $(addprefix $(BUILD)/[0-9]*_*/,$(1)) 2>/dev/null 
 GATE_STAGE    := $(patsubst %/,%,$(dir $(call latest_stage,$(DESIGN).odb $(DESIGN).v)))
 GATE_NETLIST  ?= $(or $(wildcard $(GATE_STAGE)/$(DESIGN).v),$(GATE_DIR)/$(notdir $(GATE_STAGE))/$(DESIGN).v)
 GATE_CHAINS   ?= $(call latest_stage,$(DESIGN)_scan_chains.txt)
-GATE_RUN       = GATE_NETLIST=$(GATE_NETLIST) GATE_CHAINS=$(GATE_CHAINS) GATE_DIR=$(GATE_DIR) $(PIN) scripts/gate_check.sh
+GATE_RUN       = GATE_NETLIST=$(GATE_NETLIST) GATE_CHAINS=$(GATE_CHAINS) GATE_DIR=$(GATE_DIR) GATE_ID=$(EXPECTED_ID) \
+                 $(PIN) scripts/gate_check.sh
 
 .PHONY: bench unit gate-checks gate-cases ci $(addprefix gate-,$(GATE_CHECKS))
 
@@ -415,9 +477,9 @@ GATE_TIMED_REPORT     := $(GATE_TIMED_DIR)/gate_timed_report.txt
 GATE_TIMED_WINDOW     ?= 0
 GATE_TIMED_MIN_CYCLES ?= 20000
 
-# ID as the specification gives it, which the netlist under test must
-# read. Set GATE_TIMED_ID to check a netlist of another release.
-GATE_TIMED_ID         ?= $(shell sed -n 's/.*``ID`` reads 0x\([0-9A-F]\{4\}\)_\([0-9A-F]\{4\}\).*/\1\2/p' doc/spec.rst | head -1)
+# The expected ID, which the netlist under test must read. Set
+# GATE_TIMED_ID to check a netlist of another release.
+GATE_TIMED_ID         ?= $(EXPECTED_ID)
 
 # First stages of the clock-crossing synchronizers and both stages of
 # the reset synchronizers, whose inputs change at any time
@@ -497,8 +559,9 @@ SIGNOFF_CI    := build/signoff/ci
 CI_FUNCTION   ?= lock,design,bench,coverage,mutants
 
 ci:
+	$(MAKE) id-check
 	$(PIN) $(SIGNOFF) run signoff/rlb.toml --only $(CI_FUNCTION) --out $(SIGNOFF_CI)-function -j $(THREADS)
-	$(MAKE) unit
+	$(MAKE) unit id-cases
 	$(MAKE) ci-flow
 	$(MAKE) equivalence
 	$(PIN) $(SIGNOFF) run signoff/rlb.toml --early $(BUILD)/8_scan_stitch/$(DESIGN).def --out $(SIGNOFF_CI)-early -j $(THREADS)
@@ -527,7 +590,7 @@ export TYP_LIB_FILES
 VIRUS_DIR      := $(HANDOFF_WORK)/virus
 VIRUS_VCD      := $(VIRUS_DIR)/$(DESIGN).vcd
 VIRUS_TB_FILES := $(filter-out tb/sg13g2_cells.sv,$(shell cat tb/rlb_tb.f))
-VIRUS_ARGS     := +test=workload +period_ns=8.333
+VIRUS_ARGS     := +test=workload $(ID_ARG) +period_ns=8.333
 VIRUS_SCOPE    := rlb_tb/dut
 
 # The dump is redone when the netlist, the bench or the simulator's

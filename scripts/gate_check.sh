@@ -93,9 +93,9 @@ esac
   done
 } > "$run_dir/files.f"
 
-# The value of ID that the specification gives
-id=$(sed -n 's/.*``ID`` reads 0x\([0-9A-F]\{4\}\)_\([0-9A-F]\{4\}\).*/\1\2/p' doc/spec.rst | head -1)
-[[ -n $id ]] || fail "doc/spec.rst gives no value of ID"
+# The expected value of ID, which the Makefile takes from its one place
+id=${GATE_ID:-}
+[[ $id =~ ^[0-9A-Fa-f]{8}$ ]] || fail "no expected ID to check against (GATE_ID '$id')"
 
 log=$run_dir/sim.log
 start=$(date +%s)

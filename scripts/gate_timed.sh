@@ -75,7 +75,8 @@ case $run in
   reset_state)
     ;;
   *)
-    plusargs+=(+test="$run" +period_ns=8.333)
+    [[ ${GATE_TIMED_ID:-} =~ ^[0-9A-Fa-f]{8}$ ]] || stop "no value of ID to check (GATE_TIMED_ID '${GATE_TIMED_ID:-}')"
+    plusargs+=(+test="$run" +id="$GATE_TIMED_ID" +period_ns=8.333)
     ;;
 esac
 window=${GATE_TIMED_WINDOW:-0}

@@ -95,8 +95,10 @@ sdc  = ["constraints/rlb_mbist.sdc"]
 # ----------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------
+# The activity is that of the bench's run named after its workload test,
+# which sign-off takes without a key; a key here would have to repeat
+# the run's expected ID.
 [power]
-workload = "test=workload"
 mode     = "func"
 
 # ----------------------------------------------------------------------

@@ -71,7 +71,6 @@ module rlb_ref (
   localparam int          LOOKUP_LATENCY = 7;
   localparam int          MAX_OUTSTANDING = 8;
   localparam int          FATAL_LATENCY  = 16;
-  localparam logic [31:0] ID_VALUE       = 32'h524C_4221;
   localparam logic [27:0] STOP_FIXED     = 28'hFFF_033A;
 
   localparam int REG_CORRECTED  = 0;
@@ -83,6 +82,25 @@ module rlb_ref (
   localparam int REG_TIMEOUTS   = 6;
   localparam int REG_COMMITS    = 7;
   localparam int COUNTS         = 8;
+
+  // The expected ID comes from +id= (eight hexadecimal digits), which
+  // every run passes. A run without a readable value ends at its start.
+  logic [31:0] ID_VALUE;
+
+  initial begin
+    string id_text;
+    bit    id_read;
+    id_read = $value$plusargs("id=%s", id_text) && id_text.len() == 8;
+    for (int k = 0; id_read && k < 8; k++)
+      id_read = (id_text[k] >= "0" && id_text[k] <= "9") || (id_text[k] >= "a" && id_text[k] <= "f")
+                || (id_text[k] >= "A" && id_text[k] <= "F");
+    if (!id_read) begin
+      $display("CHECK FAIL  cycle 0  reference model: no expected ID, +id= must give eight hexadecimal digits");
+      $display("BENCH FAIL");
+      $finish;
+    end
+    ID_VALUE = id_text.atohex();
+  end
 
   // ----------------------------------------------------------------------
   // Records

@@ -33,7 +33,25 @@ module rlb_tb;
   localparam int STATUS_BIST_DONE   = 4;
   localparam int STATUS_BIST_PASS   = 5;
 
-  localparam logic [31:0] ID_VALUE = 32'h524C_4221;
+  // The expected ID is no constant of the bench: every run passes it as
+  // +id= with eight hexadecimal digits, and a run without a readable value
+  // ends at its start.
+  logic [31:0] ID_VALUE;
+
+  initial begin
+    string id_text;
+    bit    id_read;
+    id_read = $value$plusargs("id=%s", id_text) && id_text.len() == 8;
+    for (int k = 0; id_read && k < 8; k++)
+      id_read = (id_text[k] >= "0" && id_text[k] <= "9") || (id_text[k] >= "a" && id_text[k] <= "f")
+                || (id_text[k] >= "A" && id_text[k] <= "F");
+    if (!id_read) begin
+      $display("CHECK FAIL  cycle 0  no expected ID: +id= must give eight hexadecimal digits");
+      $display("BENCH FAIL");
+      $finish;
+    end
+    ID_VALUE = id_text.atohex();
+  end
 
   localparam real PCLK_PERIOD_NS = 25.0;
 

@@ -1,7 +1,7 @@
 # ----------------------------------------------------------------------
 # memory_bist_revision_flipped.awk   Revision bit 1 on its other tie cell
 # ----------------------------------------------------------------------
-# expect: FAIL ID reads 524c42[0-9a-f][0-9a-f], not 524c4221
+# expect: FAIL ID reads 524c42[0-9a-f]{2}, not [0-9a-f]{8}$
 
 # The nets of bit 1's tie-high and tie-low cells change places
 function net_of(line) {

@@ -44,7 +44,23 @@ module tb_apb_regs;
   logic [11:0] bist_fail;
   logic [7:0]  increment;
 
-  localparam logic [31:0] ID_VALUE = 32'h524C_4221;
+  // The expected ID comes from +id= (eight hexadecimal digits), which the
+  // run passes; without a readable value the bench ends at its start.
+  logic [31:0] ID_VALUE;
+
+  initial begin
+    string id_text;
+    bit    id_read;
+    id_read = $value$plusargs("id=%s", id_text) && id_text.len() == 8;
+    for (int k = 0; id_read && k < 8; k++)
+      id_read = (id_text[k] >= "0" && id_text[k] <= "9") || (id_text[k] >= "a" && id_text[k] <= "f")
+                || (id_text[k] >= "A" && id_text[k] <= "F");
+    if (!id_read) begin
+      $display("FAIL tb_apb_regs: no expected ID, +id= must give eight hexadecimal digits");
+      $fatal(1, "tb_apb_regs failed");
+    end
+    ID_VALUE = id_text.atohex();
+  end
 
   int passed;
   int failed;
