@@ -256,7 +256,7 @@ id-cases:
 	      args=$$(sed -n 's/^# args: //p' $$case | sed 's/@ID@/$(EXPECTED_ID)/g; s/@WRONG@/$(WRONG_ID)/g'); \
 	      unit=$$(sed -n 's/^# unit: //p' $$case); \
 	      if [ -n "$$unit" ]; then eval files=\$$files_$$unit; \
-	        $(PIN) $(SIM_CMD) $$files tests/unit/$$unit.sv --top $$unit $$args > $$log 2>&1; rc=$$?; \
+	        $(PIN) $(SIM_CMD) $(UNIT_LIMIT) $$files tests/unit/$$unit.sv --top $$unit $$args > $$log 2>&1; rc=$$?; \
 	      else \
 	        $(PIN) $(SIM_CMD) $(BENCH_FILES) --top rlb_tb $$args +macro_probes +request_probe +period_ns=8.333 > $$log 2>&1; rc=$$?; \
 	        [ "$$(tail -1 $$log)" = "BENCH PASS" ] || [ $$rc -ne 0 ] || rc=1; \
@@ -370,28 +370,33 @@ unit_files_tb_drain_stop := tb/sg13g2_cells.sv rtl/rlb_sync.sv rtl/rlb_clock_gat
 unit_files_tb_held_rollback := tb/sg13g2_cells.sv rtl/rlb_clock_gate.sv rtl/rlb_interval.sv
 UNIT_BENCHES := tb_sync_cells tb_ecc tb_store_port tb_apb_regs tb_bist tb_drain_stop tb_held_rollback
 
+# Each bench stops itself at its limit in simulated cycles (unit_limit.sv)
+# with a FAIL line that names it and the limit. UNIT_SECONDS bounds the
+# wall-clock time as well, for a bench that hangs without time passing.
+# A bench's verdict is its "N passed, M failed" line, else its first FAIL
+# line.
+UNIT_LIMIT   := tests/unit/unit_limit.sv
+UNIT_SECONDS ?= 300
+unit_run      = timeout $(UNIT_SECONDS) $(PIN) $(SIM_CMD) $(UNIT_LIMIT) $(1) --top $(2) $(ID_ARG) > $(3) 2>&1; rc=$$?; \
+	  [ $$rc -eq 124 ] && echo "FAIL $(2): no end within $(UNIT_SECONDS) s of wall-clock time" >> $(3); \
+	  result=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(3) | tail -1); \
+	  [ -n "$$result" ] || result=$$(grep -m1 '^FAIL ' $(3))
+
 unit:
 	@mkdir -p $(UNIT_DIR)
-	@status=0; for unit in $(UNIT_BENCHES); do \
-	  log=$(UNIT_DIR)/$$unit.log; \
-	  case $$unit in \
-	    tb_sync_cells) files="$(unit_files_tb_sync_cells)";; \
-	    tb_ecc)        files="$(unit_files_tb_ecc)";; \
-	    tb_store_port) files="$(unit_files_tb_store_port)";; \
-	    tb_apb_regs)   files="$(unit_files_tb_apb_regs)";; \
-	    tb_bist)       files="$(unit_files_tb_bist)";; \
-	    tb_drain_stop) files="$(unit_files_tb_drain_stop)";; \
-	    tb_held_rollback) files="$(unit_files_tb_held_rollback)";; \
-	  esac; \
-	  $(PIN) $(SIM_CMD) $$files tests/unit/$$unit.sv --top $$unit $(ID_ARG) > $$log 2>&1; rc=$$?; \
-	  result=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $$log | tail -1); \
-	  if [ $$rc -eq 0 ] && echo "$$result" | grep -q ' 0 failed'; then echo "pass  $$unit: $$result"; \
+	@$(foreach unit,$(UNIT_BENCHES),files_$(unit)="$(unit_files_$(unit))";) \
+	status=0; for unit in $(UNIT_BENCHES); do \
+	  eval files=\$$files_$$unit; \
+	  $(call unit_run,$$files tests/unit/$$unit.sv,$$unit,$(UNIT_DIR)/$$unit.log); \
+	  if [ $$rc -eq 0 ] && echo "$$result" | grep -q ' 0 failed$$'; then echo "pass  $$unit: $$result"; \
 	  else echo "FAIL  $$unit: $${result:-no result line}"; status=1; fi; \
 	done; exit $$status
 
-# Bad cases of the unit testbenches, each a sed script on one RTL file in
-# tests/cases, whose "# file:" and "# bench:" lines name the file and the
-# bench. The bench must fail on every case.
+# Bad cases of the unit testbenches, each a sed script in tests/cases on
+# one RTL file or on the bench itself, whose "# file:" and "# bench:"
+# lines name the file and the bench. The bench must fail on every case,
+# and where the case has an "# expect:" line, with a line of its log that
+# matches it.
 UNIT_CASES := $(sort $(wildcard tests/cases/unit_*.sed))
 
 .PHONY: unit-cases
@@ -400,16 +405,20 @@ unit-cases:
 	@test -n "$(UNIT_CASES)" || { echo "FAIL unit-cases: no case in tests/cases"; exit 1; }
 	@$(foreach unit,$(UNIT_BENCHES),files_$(unit)="$(unit_files_$(unit))";) \
 	status=0; for case in $(UNIT_CASES); do \
-	  name=$$(basename $$case .sed); dir=$(UNIT_DIR)/$$name; rm -rf $$dir; mkdir -p $$dir; \
+	  name=$$(basename $$case .sed); dir=$(UNIT_DIR)/$$name; match=; rm -rf $$dir; mkdir -p $$dir; \
 	  file=$$(sed -n 's/^# file: //p' $$case); unit=$$(sed -n 's/^# bench: //p' $$case); \
+	  expect=$$(sed -n 's/^# expect: //p' $$case); \
 	  test -n "$$file" -a -n "$$unit" || { echo "FAIL $$case has no '# file:' or '# bench:' line"; status=1; continue; }; \
 	  sed -f $$case $$file > $$dir/$$(basename $$file); \
 	  cmp -s $$file $$dir/$$(basename $$file) && { echo "FAIL $$case changes nothing"; status=1; continue; }; \
-	  eval files=\$$files_$$unit; files=$$(echo " $$files " | sed "s# $$file # $$dir/$$(basename $$file) #"); \
-	  $(PIN) $(SIM_CMD) $$files tests/unit/$$unit.sv --top $$unit > $$dir/$$unit.log 2>&1; rc=$$?; \
-	  result=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $$dir/$$unit.log | tail -1); \
-	  if [ $$rc -ne 0 ] && ! echo "$$result" | grep -q ' 0 failed'; then echo "killed   $$name by $$unit: $$result"; \
-	  else echo "FAIL     $$name passes $$unit: $${result:-no result line}"; status=1; fi; \
+	  eval files=\$$files_$$unit; \
+	  files=$$(echo " $$files tests/unit/$$unit.sv " | sed "s# $$file # $$dir/$$(basename $$file) #"); \
+	  $(call unit_run,$$files,$$unit,$$dir/$$unit.log); \
+	  if [ $$rc -eq 0 ] || echo "$$result" | grep -q ' 0 failed$$'; then \
+	    echo "FAIL     $$name passes $$unit: $${result:-no result line}"; status=1; \
+	  elif [ -n "$$expect" ] && ! match=$$(grep -m1 -E -- "$$expect" $$dir/$$unit.log); then \
+	    echo "FAIL     $$name fails $$unit, but no line matches '$$expect': $${result:-no result line}"; status=1; \
+	  else echo "killed   $$name by $$unit: $${match:-$$result}"; fi; \
 	done; exit $$status
 
 # ----------------------------------------------------------------------
@@ -561,7 +570,7 @@ CI_FUNCTION   ?= lock,design,bench,coverage,mutants
 ci:
 	$(MAKE) id-check
 	$(PIN) $(SIGNOFF) run signoff/rlb.toml --only $(CI_FUNCTION) --out $(SIGNOFF_CI)-function -j $(THREADS)
-	$(MAKE) unit id-cases
+	$(MAKE) unit unit-cases id-cases
 	$(MAKE) ci-flow
 	$(MAKE) equivalence
 	$(PIN) $(SIGNOFF) run signoff/rlb.toml --early $(BUILD)/8_scan_stitch/$(DESIGN).def --out $(SIGNOFF_CI)-early -j $(THREADS)

@@ -555,4 +555,7 @@ module tb_apb_regs;
     $finish;
   end
 
+  // Limit in clk cycles, about twice the bench's own length (ends after 69377)
+  unit_limit #(.BENCH("tb_apb_regs"), .CYCLES(140000), .PERIOD_NS(8.334)) u_limit ();
+
 endmodule

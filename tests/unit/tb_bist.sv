@@ -303,4 +303,7 @@ module tb_bist;
     $finish;
   end
 
+  // Limit in clk cycles, about twice the bench's own length (ends after 30794)
+  unit_limit #(.BENCH("tb_bist"), .CYCLES(64000), .PERIOD_NS(8.0)) u_limit ();
+
 endmodule

@@ -410,4 +410,7 @@ module tb_drain_stop;
     $finish;
   end
 
+  // Limit in clk cycles, about twice the bench's own length (ends after 758)
+  unit_limit #(.BENCH("tb_drain_stop"), .CYCLES(2000), .PERIOD_NS(8.334)) u_limit ();
+
 endmodule

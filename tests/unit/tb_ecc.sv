@@ -110,4 +110,7 @@ module tb_ecc;
     $finish;
   end
 
+  // Limit in its 1 ns steps, about twice the bench's own length (ends after 9177)
+  unit_limit #(.BENCH("tb_ecc"), .CYCLES(20000), .PERIOD_NS(1.0)) u_limit ();
+
 endmodule

@@ -462,4 +462,7 @@ module tb_held_rollback;
     $finish;
   end
 
+  // Limit in clk cycles, about twice the bench's own length (ends after 49348)
+  unit_limit #(.BENCH("tb_held_rollback"), .CYCLES(100000), .PERIOD_NS(8.334)) u_limit ();
+
 endmodule

@@ -230,4 +230,7 @@ module tb_store_port;
     $finish;
   end
 
+  // Limit in clk cycles, about twice the bench's own length (ends after 3466)
+  unit_limit #(.BENCH("tb_store_port"), .CYCLES(8000), .PERIOD_NS(8.0)) u_limit ();
+
 endmodule

@@ -141,4 +141,7 @@ module tb_sync_cells;
     $finish;
   end
 
+  // Limit in clk cycles, with room over the bench's own length (ends after 41)
+  unit_limit #(.BENCH("tb_sync_cells"), .CYCLES(100), .PERIOD_NS(8.0)) u_limit ();
+
 endmodule
