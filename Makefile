@@ -1248,6 +1248,30 @@ $(METAL_DIR)/$(DESIGN).odb: $(METAL_DIR)/inputs.md5
 	cp $(FROZEN_BUILD)/8_scan_stitch/$(DESIGN)_scan_chains.txt $(METAL_DIR)/
 
 # ----------------------------------------------------------------------
+# Clock lead trace
+# ----------------------------------------------------------------------
+# The lead of each index way's and log macro's clock over the registers
+# that capture its read data, on the released layout at the slow corner,
+# with sign-off's parasitics and effective func constraints from the run
+# that handoff-views makes (scripts/timing_trace.tcl, TRACE=lead). The
+# summary is lead.txt; removal-trace gives the reset removal trace at the
+# fast corner the same way.
+TRACE_DIR := build/trace
+trace_run  = env TRACE=$(1) DEF_FILE=$(RELEASED)/$(DESIGN).def SPEF_FILE=$(call corner_spef,$(2)) \
+	  SDC_FILE=$(HANDOFF_PARASITICS)/timing/func/$(if $(filter slow,$(2)),slow_1p08V_125C,fast_1p32V_m40C)/effective.sdc \
+	  LIB_FILES="$(call corner_libs,$(2))" REPORT_DIR=$(TRACE_DIR)/$(1) $(PIN) $(VIEWER_CMD) scripts/timing_trace.tcl
+
+.PHONY: lead-trace removal-trace
+
+lead-trace removal-trace: %-trace:
+	@for file in $(RELEASED)/$(DESIGN).def $(call corner_spef,$(if $(filter lead,$*),slow,fast)); do \
+	  test -s $$file || { echo "FAIL $*-trace: no $$file"; exit 1; }; done
+	@rm -rf $(TRACE_DIR)/$* && mkdir -p $(TRACE_DIR)/$*
+	$(call trace_run,$*,$(if $(filter lead,$*),slow,fast)) > $(TRACE_DIR)/$*/trace.log 2>&1 \
+	  || { tail -20 $(TRACE_DIR)/$*/trace.log; exit 1; }
+	@cat $(TRACE_DIR)/$*/$*.txt
+
+# ----------------------------------------------------------------------
 # Released layout and its abstract against release 3.0
 # ----------------------------------------------------------------------
 .PHONY: eco-metal release-layout handoff-compare handoff-compare-cases

@@ -161,8 +161,23 @@ proc trace_removal {report_dir block} {
 }
 
 # ----------------------------------------------------------------------
-# Lead of the index macros' clock over their capture registers
+# Lead of the macros' clock over their capture registers
 # ----------------------------------------------------------------------
+# The macros whose port A is read: the four index ways, then the low and
+# high macro of each of the four log banks
+proc read_macros {} {
+  set macros {}
+  for {set way 0} {$way < 4} {incr way} {
+    lappend macros "u_index.g_way\[$way\].u_sram.u_macro"
+  }
+  for {set bank 0} {$bank < 4} {incr bank} {
+    foreach half {low high} {
+      lappend macros "u_log.g_bank\[$bank\].u_$half.u_macro"
+    }
+  }
+  return $macros
+}
+
 # Way 3's read of A_DOUT[8] is the worst setup path of release 3.0. The
 # capture registers of every way hang under one clock gate.
 proc trace_lead {report_dir block} {
@@ -180,11 +195,10 @@ proc trace_lead {report_dir block} {
   }
   puts $summary ""
 
-  # Lead of every way: mean clock at the macro against the mean over the
-  # registers that its read data reaches
-  puts $summary [format "%-36s %7s %7s %7s %6s %7s" way macro capture lead flops "worst"]
-  for {set way 0} {$way < 4} {incr way} {
-    set way_macro "u_index.g_way\[$way\].u_sram.u_macro"
+  # Lead of every index way and log macro: mean clock at the macro's read
+  # port against the mean over the registers that its read data reaches
+  puts $summary [format "%-36s %7s %7s %7s %6s %7s" macro macro capture lead flops "worst"]
+  foreach way_macro [read_macros] {
     set arrivals {}
     set slacks {}
     foreach end [get_fanout -from [get_pins $way_macro/A_DOUT*] -endpoints_only -flat] {
@@ -204,9 +218,9 @@ proc trace_lead {report_dir block} {
 
   # Last buffer before each macro's clock pin: its input edge and the
   # late time from its input to the pin
-  puts $summary [format "%-36s %-30s %-14s %7s %7s" way driver cell "in slew" delay]
-  for {set way 0} {$way < 4} {incr way} {
-    set clock_pin "u_index.g_way\[$way\].u_sram.u_macro/A_CLK"
+  puts $summary [format "%-36s %-30s %-14s %7s %7s" macro driver cell "in slew" delay]
+  foreach read_macro [read_macros] {
+    set clock_pin $read_macro/A_CLK
     set net [[sta::sta_to_db_pin [get_pins $clock_pin]] getNet]
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
