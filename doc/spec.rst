@@ -891,9 +891,10 @@ on the ``presetn`` tree.
 ``clk`` enters at the middle of the north edge and is rooted north of the
 die center. The registers are in the northern half (north-west and
 north-east regions, north strip, index channel) and in the bank channels,
-which the tree reaches through the corridors. Clock pins of the macros are
-clocked about 150 ps ahead of the capture registers in the channel that
-their pins face (section 11).
+which the tree reaches through the corridors. The tree is built to clock
+the macros' pins 0.25 ns ahead of the capture registers in the channel
+that their pins face. Section 11.3 gives the lead that the tree of
+release 3.1 gives each macro.
 
 The tree of ``clk`` is built with a clock slew bound of 0.30 ns, where
 the libraries would aim at 84 ps. The clock-pin energy of the flops is
@@ -1018,8 +1019,10 @@ timed from the synchronizers' second stages through the trees of section
 
 The binding paths are the macro reads. The clock-to-output times at the
 slow corner are from the Liberty at a moderate load and are estimates. The
-time left is 8.333 ns less 250 ps uncertainty, plus the 150 ps by which the
-macro clock leads, less the derated clock-to-output, in ns.
+time left is 8.333 ns less 250 ps uncertainty, plus a macro clock lead of
+150 ps, less the derated clock-to-output, in ns. The 150 ps is the lead
+that the plan counted on. The flow asks the tree for 0.25 ns, and the
+leads that the tree gives are listed in section 11.3.
 
 ================  ===============  ==============  =======================
 Macro             Clock to output  With 5% derate  Left for wire and setup
@@ -1029,13 +1032,84 @@ Index, 2P 512x32  6.62             6.95            1.28
 ================  ===============  ==============  =======================
 
 The capture registers therefore sit in the channel that the macro's pins
-face. The 150 ps advance is taken from the paths into the macros, whose
-setup times at the slow corner are negative, and it eases their hold
+face. The lead is taken from the paths into the macros, whose setup
+times at the slow corner are negative, and it eases their hold
 requirement, which the Liberty sets at up to 0.85 ns on the address pins.
 
 Every other stage (tag compare to log address, decode with the wire from
 the east column to the north-west merge, the CRC fold over 104 bits, the
 16-entry staging search) is estimated to need under 4.5 ns.
+
+11.3 Macro clock lead
+---------------------
+
+The lead of a macro is the mean clock arrival at the registers that its
+read data reaches, less the mean clock arrival at its read clock pin
+(``A_CLK``), both as the mean of the early and late rising edge at the
+slow corner. The clock tree stage asks for a lead of 0.25 ns
+(``macro_clock_lead`` in ``flow/settings.tcl``) by setting a latency of
+-0.25 ns on the 32 clock pins of the macros. It then reports the lead
+of each read port on placement estimates (``macro_lead.rpt`` of the
+stage).
+
+The tree of release 3.1 is that of release 3.0, since the metal change
+of 3.1 leaves the clock nets alone. The leads below are those of the 3.0
+tree stage, built again from its commit in run S18, and those of the
+3.1 layout at sign-off, measured by ``make lead-trace`` on S18's layout
+with sign-off's parasitics and constraints (run R55), in ns.
+
+================  ====  ==========  ========  ==========  ====================
+Macro             Side  Tree stage  Sign-off  Read flops  Worst slack of flops
+================  ====  ==========  ========  ==========  ====================
+Index way 0       west  0.221       0.287     32          0.844
+Index way 1       east  0.207       0.123     32          0.582
+Index way 2       west  0.239       0.278     32          0.814
+Index way 3       east  0.204       0.119     32          0.537
+Log bank 0 low    west  0.218       0.180     64          0.856
+Log bank 0 high   west  0.225       0.191     64          0.838
+Log bank 1 low    west  0.225       0.215     64          0.804
+Log bank 1 high   west  0.235       0.234     64          0.879
+Log bank 2 low    east  0.227       0.224     64          0.965
+Log bank 2 high   east  0.233       0.224     64          1.009
+Log bank 3 low    east  0.271       0.263     64          1.027
+Log bank 3 high   east  0.263       0.258     64          1.013
+================  ====  ==========  ========  ==========  ====================
+
+Only log bank 3 and the west index ways reach the 0.25 ns that the flow
+asks. The log banks keep at least 0.80 ns of setup slack on their reads,
+so their shortfall binds no path. The east index ways fall short for two
+reasons, both in the tree that the stage built:
+
+* Their clock pins are fed late. One ``sg13g2_buf_16`` south of the
+  index row drives the branch to ways 1 and 3 over a net from y 1024 to
+  1947 um with 367 fF. Its edge reaches the far ends at 0.37 ns, and the
+  ``sg13g2_buf_2`` beside each east macro then takes 0.29 to 0.30 ns to
+  drive ``A_CLK``. The east macros are clocked at 2.08 ns, against
+  1.91 ns for the west ways, whose last buffer takes 0.13 to 0.23 ns.
+* The capture registers of all four ways hang under one clock gate
+  (``u_index.u_capture_gate``), which the tree builder left 382 um east of
+  its registers' centre, with a tree of 44 cells in 6 levels below it.
+  That tree is balanced to the registers' mean latency, so the capture
+  registers of every way are clocked at about 2.20 ns. The latency on the
+  macro pins is built against the clock's own latency, not against the
+  registers behind the gate.
+
+At the tree stage the east ways were 43 to 46 ps short of 0.25 ns, and
+they lost 84 to 85 ps more on the long macro branch in routing and
+repair, while the west ways gained 39 to 66 ps. On the timed path of way 3
+(``A_DOUT[8]`` to ``u_index.captured[3][8]``), with OCV, the register's
+early clock (2.068 ns) is 0.114 ns ahead of the macro's late clock
+(2.182 ns), and 0.058 ns of reconvergence pessimism comes back. The lead
+as timed is therefore -0.056 ns, and this read is the worst setup path of
+the block at +0.537 ns.
+
+A full-layer revision is to design this lead in its clock tree stage. The
+capture gate can be held at the centre of its registers before the tree
+is built, or copied once for each way, so that the macro and register
+branches share more of the tree. The branches to the macro clock pins
+can be built at the libraries' slew aim while the 0.30 ns bound stays for
+the register leaves. The lead is then read from the stage's report and
+again on the routed layout, against 0.25 ns.
 
 12 Floorplan
 ============
