@@ -183,6 +183,9 @@ S16  make signoff at 9bf0032,   sign-off         +0.537  0        +0.077   n/a  
      runs failed
 S17  make signoff at 122d339,   sign-off         +0.537  0        +0.077   n/a        0       2,697,549 (50%)
      PASS, release 3.1
+S18  make signoff at c38f95d,   sign-off         +0.537  0        +0.077   n/a        0       2,697,549 (50%)
+     PASS, testbench ID from
+     one place
 ===  =========================  ===============  ======  =======  =======  =========  ======  ================
 
 S1 and S2 give sign-off's own figures (slow and fast corners, its
@@ -217,11 +220,13 @@ no slack of their own. R40's probes start from S14's placed database at
 2 threads, and their hold is that before repair. R41 to R48 are the full
 flow at 8 threads and seed 1 with the flow's own figures, each judged by
 sign-off's power check alone (``r23_power_recovery.rst``), and S15 gives
-sign-off's own figures of the release run (``r24_release_3_0.rst``). R49 to S17 start
+sign-off's own figures of the release run (``r24_release_3_0.rst``). R49 to S18 start
 from the finished database of release 3.0, built again from its commit,
 and route only the 24 nets of the metal change, so their overflow is not
 judged. R53, S16 and S17 give sign-off's own figures
-(``r25_release_3_1.rst``).
+(``r25_release_3_1.rst``), and so does S18, made after the testbench
+took its expected ``ID`` from one file, with the layout of S17
+(``r27_testbench_id.rst``). R55 is the macro lead trace on S18's layout.
 
 2 Records
 =========
@@ -281,4 +286,7 @@ Record                          Subject
                                 release run (R49 to S17)
 ``r26_timing_trace.rst``        Trace of 3.0's removal and way 3 setup losses on
                                 the 2.0, 3.0 and 3.1 layouts
+``r27_testbench_id.rst``        The expected ``ID`` from one file, the unit
+                                benches' cycle limits and the macro lead of
+                                every read macro (S18 to S20, R55)
 ==============================  ==================================================

@@ -51,6 +51,22 @@ PASS rlb: 32 passed** with the release bars, its record check among them
 (exit 0). The figures below come from S17 unless their row names another
 run.
 
+The commits after 122d339 change no RTL, constraint, flow or layout
+file (`runs/r27_testbench_id.rst`). f01a39d moves the expected `ID` out
+of the testbench into `tests/expected_id.txt`, from which every run takes
+it as `+id=`. `design.json` repeats it in each run and `make id-check`
+fails when the two or the specification differ. The same commit drops
+the `[power]` workload key of `signoff/rlb.toml`, whose run name now
+carries the value; sign-off's default takes the same run. c38f95d gives
+every unit bench a cycle limit. f51e410 adds `make lead-trace`, a report
+that no stage reads, and 39a7b9f the macro clock lead of section 11.3 of
+the specification. On c38f95d, `make signoff` in a clean checkout (run
+S18) gave **SIGNOFF PASS rlb: 31 passed** with S17's figures and every
+project check passing, exit 0, and sign-off's lock, bench, coverage and
+mutant checks (run S19) gave S17's figures. On the last of these
+commits, those four checks (run S20) and CI were run again, as
+`runs/r27_testbench_id.rst` records.
+
 How to rebuild each release:
 
 | Release | Command | What it builds |
@@ -88,12 +104,13 @@ Open and to note:
   the two can resolve a crossing a cycle apart. They drive the inputs at
   the mean arrival of their clock's pins, and the macros' own timing
   checks are reported, not failed on (specification, section 14).
-- The specification gives the clock tree's lead for the macros as about
-  150 ps, while the flow's settings ask 0.25 ns. The way 3 read of index
-  way 3 gets no lead in 3.0 and 3.1, because its gated capture register's
-  clock arrives 105 ps before the macro's (`runs/r26_timing_trace.rst`).
-  A full-layer revision would place the capture gates at their
-  registers before the tree is built.
+- The flow's settings ask the clock tree for a macro clock lead of
+  0.25 ns. The tree of 3.0, which 3.1 keeps, gives 0.119 to 0.287 ns over
+  the index ways and 0.180 to 0.263 ns over the log macros at sign-off
+  (specification, section 11.3, run R55). The east index ways get 0.12 ns,
+  and the way 3 read, the worst setup path at +0.537 ns, has a lead of
+  -0.056 ns as timed. A full-layer revision is to design this lead, as
+  section 11.3 describes.
 - Half of the log's lookup reads in the workload's sustained window
   (7,592 of 15,776) give no byte to the response, because the younger
   half's entry holds every byte. That is about 6.5 mW. They stay: which
@@ -124,8 +141,11 @@ Open and to note:
   (design review, RV-7) is checked by the unit bench `tb_held_rollback`
   with `WATCHDOG` from 1 to 3 (`make unit`), not by the testbench. With
   `WATCHDOG` at 1 and a checker that keeps offering, the request is held
-  again after every sweep and never starts. `make unit` has no time
-  limit of its own, so a unit bench that never ends stops the run.
+  again after every sweep and never starts. Each unit bench stops at a
+  limit of about twice its own length in simulated cycles, and `make
+  unit` also bounds each bench's wall-clock time, so such a bench fails
+  instead of stopping the run (bad cases
+  `unit_held_rollback_never_ends` and `unit_held_rollback_never_ready`).
 - The index's port B carries about 0.375 writes a cycle for each way
   while a half drains at full rate, and at most 0.25 on average over a
   long run (specification, sections 3.2 and 13). The virus gives 0.249 to
@@ -191,7 +211,7 @@ commit 9bf0032, beside run S16 on the other CPUs).
 
 | Target | What it does |
 |---|---|
-| `make ci` | Sign-off's lock, design, bench, coverage and mutant checks on the RTL, the unit testbenches, the flow through global placement with its checks, equivalence of that netlist with the RTL, sign-off's early checks on the stitched layout, and the floorplan check with its bad cases |
+| `make ci` | The expected `ID` check, sign-off's lock, design, bench, coverage and mutant checks on the RTL, the unit testbenches with their bad cases, the bad cases of the expected `ID`, the flow through global placement with its checks, equivalence of that netlist with the RTL, sign-off's early checks on the stitched layout, and the floorplan check with its bad cases |
 | `make signoff` | From a clean build: release 3.0 rebuilt from commit 4de223c and checked with the digest's bad cases, synthesis of the current RTL and the metal change on 3.0's finished database at 8 threads on 8 CPUs, the hand-off views, the whole sign-off with `--record` (its frozen check against 3.0's finished layout), the testbench, unit benches and their cases, the mutants of the changes, the gate-level checks, the timed gate-level runs with their cases, the floorplan check of the released layout, the global-route gate's bad case, the reset-tree report with its cases, the mask comparison's cases, the virus IR report, the hand-off checks and the comparison of the views with 3.0's with its bad case |
 | `make base` | Release 1.2 rebuilt from commit a3a5fe4 in `build/base` and checked against `flow/base_layers.txt` |
 | `make release-1.3` | Release 1.3 rebuilt from commit 27dec4e in `build/release_1_3` by its own `make release-layout`, and checked against `flow/release_1_3.txt` |
@@ -199,10 +219,11 @@ commit 9bf0032, beside run S16 on the other CPUs).
 | `make release-3.0`, `make digest-cases` | Release 3.0 rebuilt from commit 4de223c in `build/release_3_0` by its own `make release-layout`, and checked against `flow/release_3_0.txt`; the digest's bad cases on that layout |
 | `make release-layout` | The released layout of 3.1, the metal change of `flow/eco_metal.tcl` on 3.0's finished database, its GDS and picture |
 | `make change-mutants` | Every testbench run on each sed mutant of the changes of releases 1.3, 2.0, 3.0 and 3.1 in `tests/cases`; one run at least must fail |
-| `make bench`, `make unit` | The testbench runs and the unit testbenches in the simulator |
-| `make unit-cases` | The drain stop and held-rollback unit testbenches on each sed mutant in `tests/cases`, on which they must fail |
+| `make bench`, `make unit` | The testbench runs and the unit testbenches in the simulator, each run given the expected `ID` of `tests/expected_id.txt` as `+id=`; each unit bench fails at its cycle limit, and after `UNIT_SECONDS` (300 s) of wall-clock time |
+| `make unit-cases` | The drain stop and held-rollback unit testbenches on each sed case in `tests/cases` (on the RTL or on the bench), on which they must fail, two of them on the cycle limit |
+| `make id-check`, `make id-cases` | The expected `ID` of `tests/expected_id.txt` against every run of `design.json` and section 15.5 of the specification; and its bad cases: runs with a wrong, missing or unreadable value, and damaged copies of `design.json`, the specification and the file |
 | `make place`, `make route` | Synthesis through detailed placement (the spare stage included), or through GDS (the ECO stage included); `PLACE_SEED=N` places with another seed than that of the settings |
-| `make gate-checks`, `make gate-cases` | Scan shift through every chain, no unknown control output after reset, memory BIST with the specification's `ID`, and `CTRL` requests refused after a fatal stop, on the latest netlist, and their bad cases |
+| `make gate-checks`, `make gate-cases` | Scan shift through every chain, no unknown control output after reset, memory BIST with the expected `ID`, and `CTRL` requests refused after a fatal stop, on the latest netlist, and their bad cases |
 | `make gate-timed`, `make gate-timed-cases` | The final netlist in the simulator with an SDF of the slow and of the fast corner written from the released layout and sign-off's parasitics, timing checks on: scan shift, reset state, memory BIST, each reset in mid-traffic, `rollback_ready`, `bist_lookup` and the workload, each port trace compared with the RTL run's; and the damaged SDF files of the bad cases |
 | `make check-floorplan`, `make check-floorplan-cases` | The floorplan check of the placed design with its bad cases; with `FLOORPLAN=release`, of the released layout |
 | `make ir-report`, `make ir-report-cases` | The virus IR report at three corners with its traffic table, maps, hot spots and tap currents, and its bad cases |
@@ -216,6 +237,7 @@ commit 9bf0032, beside run S16 on the other CPUs).
 | `make route-gate-cases` | The global-route stage on a bad case with most corridor tracks taken away, which must stop on overflow |
 | `make congestion-map`, `make density-map` | The global routes' track use with any overflow, drawn over the floorplan, and a stage's cell density in a box (`DENSITY_BOX`) |
 | `make spare-map` | The spare groups and revision cells of the released layout, drawn over the floorplan and the spare lattice |
+| `make lead-trace`, `make removal-trace` | The clock lead of each index way and log macro over its capture registers at the slow corner, or the reset removal trace at the fast corner, on the released layout with sign-off's parasitics and effective func constraints (after `make handoff-views` or `make signoff`) |
 | `make model` | The two protocol models (outside CI) |
 
 The project needs the installed `signoff` command, which is its sign-off,
