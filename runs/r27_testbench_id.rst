@@ -154,8 +154,8 @@ S18    c38f95d   ``make signoff`` in a clean checkout, 8     SIGNOFF PASS rlb: 3
 S19    c38f95d   ``signoff run --only lock,bench,coverage,   PASS 4 of 4 in about 350 s
                  mutants``, own output folder, 4 CPUs
 R55    f51e410   ``make lead-trace`` on S18's build          Section 3
-S20    (final)   as S19, in a fresh clone                    see README
-CI     (final)   ``.ci/run``, empty HOME, fresh clone, 4     see README
+S20    5de3a8b   as S19, in a fresh clone, 8 CPUs            PASS 4 of 4, exit 0, 203 s
+CI     5de3a8b   ``.ci/run``, empty HOME, fresh clone, 4     exit 0, 402 s
                  CPUs
 =====  ========  ==========================================  ==============================================
 
@@ -180,7 +180,12 @@ S19 gave the figures of S17 for the checks that run the testbench:
 lock 2 of 2, bench 16 of 16, coverage 99.29% of lines and 98.20% of
 branches, mutants 86.7% and 95% with the same five survivors (0, 7, 17,
 29, 94). ``make id-check``, ``make id-cases`` (8 of 8), ``make unit`` and
-``make unit-cases`` passed by hand at c38f95d.
+``make unit-cases`` passed by hand at c38f95d. S20 gave the same at
+5de3a8b, the commit that recorded S18, with ``tb/`` and the tests as at
+c38f95d. CI at 5de3a8b ran ``make id-check``, sign-off's lock, design,
+bench, coverage and mutant checks, the unit benches with their six cases,
+the eight ``ID`` cases, the flow through global placement, equivalence,
+the early checks and the floorplan check with its cases, and exited 0.
 
 5 Not run
 =========

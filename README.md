@@ -63,9 +63,9 @@ that no stage reads, and 39a7b9f the macro clock lead of section 11.3 of
 the specification. On c38f95d, `make signoff` in a clean checkout (run
 S18) gave **SIGNOFF PASS rlb: 31 passed** with S17's figures and every
 project check passing, exit 0, and sign-off's lock, bench, coverage and
-mutant checks (run S19) gave S17's figures. On the last of these
-commits, those four checks (run S20) and CI were run again, as
-`runs/r27_testbench_id.rst` records.
+mutant checks (run S19) gave S17's figures. On 5de3a8b, which recorded
+these runs, the same four checks (run S20) gave S17's figures again, and
+CI passed.
 
 How to rebuild each release:
 
@@ -205,9 +205,9 @@ its measured figure and the run that made it. S17 is the release run of
 
 ## Building and testing
 
-The test command, which `.ci/run` calls, is `make ci`. It took 504 s on 4
-CPUs, with an empty HOME, in a fresh clone of commit fb40bda (394 s at
-commit 9bf0032, beside run S16 on the other CPUs).
+The test command, which `.ci/run` calls, is `make ci`. It took 402 s on 4
+CPUs, with an empty HOME, in a fresh clone of commit 5de3a8b, beside run
+S20 on other CPUs (504 s at fb40bda).
 
 | Target | What it does |
 |---|---|
