@@ -107,6 +107,8 @@ id_check_file_two_values             ``2 value lines, expected one``
 unit_held_rollback_never_ends        ``FAIL tb_held_rollback: not ended within its limit of
                                      100000 cycles of 8.334 ns``
 unit_held_rollback_never_ready       the same line
+unit_<bench>_never_ends, for the     the same line, naming that bench and its own limit
+other six benches
 ===================================  ==============================================================
 
 In ``unit_held_rollback_never_ends`` the last flush case with
@@ -114,7 +116,9 @@ In ``unit_held_rollback_never_ends`` the last flush case with
 have met a further rollback, so 24 of the 25 cases end and the last
 holds the request for ever. In ``unit_held_rollback_never_ready`` the
 interval unit never sets ``ready``, so the bench's first reset waits. The
-wall-clock bound was seen to fail once by hand, with ``UNIT_SECONDS=0.05``
+six other ``never_ends`` cases, added at the last commit of this record,
+make each of the other benches wait for ever before its verdict (for
+``tb_ecc``, which has no clock, its 1 ns steps count). The wall-clock bound was seen to fail once by hand, with ``UNIT_SECONDS=0.05``
 (``FAIL tb_bist: no end within 0.05 s of wall-clock time``).
 
 3 Macro clock lead
@@ -186,6 +190,11 @@ c38f95d. CI at 5de3a8b ran ``make id-check``, sign-off's lock, design,
 bench, coverage and mutant checks, the unit benches with their six cases,
 the eight ``ID`` cases, the flow through global placement, equivalence,
 the early checks and the floorplan check with its cases, and exited 0.
+
+The six further ``never_ends`` cases came after 5de3a8b. With them
+``make unit-cases`` killed 12 of 12 cases by hand, the eight that never
+end each on its bench's limit, and CI ran again on that commit, as the
+README records.
 
 5 Not run
 =========

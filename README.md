@@ -144,8 +144,8 @@ Open and to note:
   again after every sweep and never starts. Each unit bench stops at a
   limit of about twice its own length in simulated cycles, and `make
   unit` also bounds each bench's wall-clock time, so such a bench fails
-  instead of stopping the run (bad cases
-  `unit_held_rollback_never_ends` and `unit_held_rollback_never_ready`).
+  instead of stopping the run (bad cases `unit_*_never_ends` for every
+  bench, and `unit_held_rollback_never_ready`).
 - The index's port B carries about 0.375 writes a cycle for each way
   while a half drains at full rate, and at most 0.25 on average over a
   long run (specification, sections 3.2 and 13). The virus gives 0.249 to
@@ -220,7 +220,7 @@ S20 on other CPUs (504 s at fb40bda).
 | `make release-layout` | The released layout of 3.1, the metal change of `flow/eco_metal.tcl` on 3.0's finished database, its GDS and picture |
 | `make change-mutants` | Every testbench run on each sed mutant of the changes of releases 1.3, 2.0, 3.0 and 3.1 in `tests/cases`; one run at least must fail |
 | `make bench`, `make unit` | The testbench runs and the unit testbenches in the simulator, each run given the expected `ID` of `tests/expected_id.txt` as `+id=`; each unit bench fails at its cycle limit, and after `UNIT_SECONDS` (300 s) of wall-clock time |
-| `make unit-cases` | The drain stop and held-rollback unit testbenches on each sed case in `tests/cases` (on the RTL or on the bench), on which they must fail, two of them on the cycle limit |
+| `make unit-cases` | The unit testbenches on each sed case in `tests/cases` (on the RTL or on the bench), on which they must fail: six faults of the drain stop and the held rollback, and eight benches that never end, at least one for each bench, which must fail on the cycle limit |
 | `make id-check`, `make id-cases` | The expected `ID` of `tests/expected_id.txt` against every run of `design.json` and section 15.5 of the specification; and its bad cases: runs with a wrong, missing or unreadable value, and damaged copies of `design.json`, the specification and the file |
 | `make place`, `make route` | Synthesis through detailed placement (the spare stage included), or through GDS (the ECO stage included); `PLACE_SEED=N` places with another seed than that of the settings |
 | `make gate-checks`, `make gate-cases` | Scan shift through every chain, no unknown control output after reset, memory BIST with the expected `ID`, and `CTRL` requests refused after a fatal stop, on the latest netlist, and their bad cases |
