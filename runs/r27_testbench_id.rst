@@ -193,8 +193,8 @@ the early checks and the floorplan check with its cases, and exited 0.
 
 The six further ``never_ends`` cases came after 5de3a8b. With them
 ``make unit-cases`` killed 12 of 12 cases by hand, the eight that never
-end each on its bench's limit, and CI ran again on that commit, as the
-README records.
+end each on its bench's limit. CI in a fresh clone of that commit,
+9cb4c7e, killed the 12 cases and exited 0 in 415 s.
 
 5 Not run
 =========

@@ -65,7 +65,8 @@ S18) gave **SIGNOFF PASS rlb: 31 passed** with S17's figures and every
 project check passing, exit 0, and sign-off's lock, bench, coverage and
 mutant checks (run S19) gave S17's figures. On 5de3a8b, which recorded
 these runs, the same four checks (run S20) gave S17's figures again, and
-CI passed.
+CI passed. 9cb4c7e added a cycle-limit bad case for each unit bench, and
+CI passed there too.
 
 How to rebuild each release:
 
@@ -205,9 +206,9 @@ its measured figure and the run that made it. S17 is the release run of
 
 ## Building and testing
 
-The test command, which `.ci/run` calls, is `make ci`. It took 402 s on 4
-CPUs, with an empty HOME, in a fresh clone of commit 5de3a8b, beside run
-S20 on other CPUs (504 s at fb40bda).
+The test command, which `.ci/run` calls, is `make ci`. It took 415 s on 4
+CPUs, with an empty HOME, in a fresh clone of commit 9cb4c7e (402 s at
+5de3a8b, beside run S20 on other CPUs).
 
 | Target | What it does |
 |---|---|
