@@ -321,8 +321,10 @@ corner and 0.68% at the fast corner.
 8 Software settings
 ===================
 
-``WATCHDOG`` must be set longer than the cores' slip plus the time that
-the fabric takes to accept 1024 writes. A nonzero ``FATAL`` field in
+``WATCHDOG`` must be set longer than the cores' slip and longer than the
+delay of a comparison after ``core_cut``, which can reach ``INTERVAL``
+cycles while the lead places a store in every cycle (specification,
+sections 2.5 and 6.2). The fabric's speed does not enter. A nonzero ``FATAL`` field in
 ``STATUS`` stops the drain until ``rst_n``, and the block must then be
 reset. From release 3.1 on, a BIST request holds the lead core's loads
 from its start until the index clear after the march ends, about 47 us

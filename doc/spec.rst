@@ -228,6 +228,14 @@ have taken effect. Merges still in flight keep a half from being sealed.
 When the checker has sent the last store of the interval and the half is
 sealed, the two signatures are compared once.
 
+The comparison also waits for a cycle that follows no placement by the
+lead, because every placement copies the lead signature. With the edge at
+which ``core_cut`` is sampled high as edge 0, ``core_commit`` or
+``core_rollback`` is sampled high at edge 3 at the earliest. A lead that
+places a store in every cycle holds the comparison until the last store of
+its next interval is placed, so the delay has no fixed bound and can reach
+the ``INTERVAL`` of that interval in cycles.
+
 On a match ``core_commit`` pulses, ``COMMITS`` counts and the half drains.
 On a mismatch the interval is rolled back (section 6).
 
@@ -621,8 +629,9 @@ watchdog counter runs in either of these conditions:
 
 * the checker is owed a store, which means the lead has placed stores that
   the checker has not sent, and no checker store is accepted,
-* ``core_chk_valid`` is high and the store is refused because the lead's
-  matching store has not been placed.
+* ``core_chk_valid`` is high and the store is refused while the lead holds
+  no accepted store that is still to be placed, that is, while the lead
+  port's input register and the staging buffer are empty.
 
 The counter restarts on every accepted checker store. It is cleared by a
 rollback and is held while the store ports are held not ready by an index
@@ -639,10 +648,40 @@ cycles, 0 turns the watchdog off) the checker's current interval is
 treated as mismatched. That interval and every younger store are discarded,
 ``core_rollback`` pulses, and ``ROLLBACKS`` and ``TIMEOUTS`` count.
 
-``WATCHDOG`` must be set longer than the cores' slip plus the time the
-fabric takes to accept the 1024 writes of one half, because the checker is
-refused while the lead's next store waits for a free half. The reset value of 4096 cycles covers a slip of 1000 cycles with a
-fabric that accepts a write every three cycles.
+The cycle of the ``core_rollback`` pulse of an expiry at a steady
+``WATCHDOG`` value, when no checker store is accepted from edge 0 on, is
+given below.
+
+=========================  ==============================================  ===================
+Cause                      Edge 0                                          ``core_rollback``
+                                                                           high at edge
+=========================  ==============================================  ===================
+Store owed to the checker  The edge that accepts the lead store, with      ``WATCHDOG`` + 8
+                           the checker caught up before it and the store
+                           placed without a wait
+Refused checker store      The first edge on which the store is offered,   ``WATCHDOG`` + 2
+                           with the lead's input register and staging
+                           buffer already empty
+=========================  ==============================================  ===================
+
+Each cycle that the owed store waits to be placed, for a lookup's probe for
+example, delays the pulse by one cycle. A refused store offered on the edge
+after the checker's previous store was accepted counts from the edge that
+accepted that store.
+
+A new ``WATCHDOG`` value, compared with the running count, first decides
+an expiry in the third cycle after the ``clk`` edge on which the register
+takes it, the cycle that ends on edge 3 with that edge as edge 0. The two
+cycles before are decided by the old value. The count also runs while
+``WATCHDOG`` is 0.
+
+``WATCHDOG`` must be set longer than the cores' slip and longer than the
+delay of a comparison after ``core_cut`` (section 2.5), because the
+checker is owed the lead's stores and not ready while a comparison waits.
+A checker store refused while the lead's next store waits for a free half
+does not run the counter, so the fabric's speed does not enter. The reset
+value of 4096 cycles covers a slip of up to 4,000 cycles at the reset
+``INTERVAL`` of 256.
 
 7 Errors
 ========
@@ -713,10 +752,12 @@ taken as usual. The index word of the failing entry stays valid, so
 lookups still find it.
 
 After a fatal stop the block must be reset with ``rst_n``. Until then the
-halves do not free, even once every write issued has had its response, the lead port stalls once both are taken, and the
-watchdog, if on, rolls back the stalled interval each time it expires. A
-``CTRL`` write after the stop takes no request (section 5.3), so a flush
-or BIST request is neither started nor left busy by it.
+halves do not free, even once every write issued has had its response, and
+the lead port stalls once both are taken. The watchdog, if on, rolls back
+only while placed stores are owed to the checker. A checker that has caught
+up is refused while the lead's next store waits in staging, and it waits
+until ``rst_n``. A ``CTRL`` write after the stop takes no request (section
+5.3), so a flush or BIST request is neither started nor left busy by it.
 
 8 Registers and counts
 ======================
