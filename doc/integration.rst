@@ -289,9 +289,11 @@ all, shift      both at 50 ns  10 each way
 ==============  =============  ========================
 
 The drain reaches one write a cycle only when the fabric accepts one
-write a cycle and returns each response within 8 cycles of its write,
-because at most 8 writes are outstanding. Responses return in order on one
-ID.
+write a cycle and returns each response within 5 cycles of its write,
+counted from the edge that takes the write to the edge that takes its
+response. A longer response time T gives 8 writes per T + 3 cycles, since
+at most 8 writes are outstanding and each holds its place for T + 3
+cycles. Responses return in order on one ID.
 
 7.2 Timing views
 ----------------

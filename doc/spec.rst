@@ -253,12 +253,17 @@ them on the way out.
 The index entry of a drained slot is invalidated only after the write's
 response has returned with OKAY or EXOKAY. Until then a lookup still finds
 the entry. The set and way of every outstanding write wait in the drain's
-outstanding FIFO and then in a short queue per way. A half is free for reuse
-only when all its entries have had their responses.
+outstanding FIFO and then in a short queue per way, where the invalidation
+waits behind every new entry that the way's port B takes meanwhile. The
+time from the response to the invalidation therefore has no fixed bound. A
+half is free for reuse only when all its entries have had their responses.
 
 The drain runs at one entry a cycle when the fabric accepts one write a
-cycle and returns each response within 8 cycles of its write. A longer
-response time lowers the rate to 8 writes per response time.
+cycle and returns each response within 5 cycles of its write, counted from
+the edge that takes the write to the edge that takes its response. A write
+holds one of the 8 outstanding places from the cycle that decides it to the
+edge after its registered response, so a response time of T cycles above 5
+gives 8 writes per T + 3 cycles.
 
 2.7 Lookups
 -----------
