@@ -228,8 +228,8 @@ presetn    pclk   The APB side only. The clk side keeps its configuration and tr
 so that a write in flight is dropped on both sides. Software requests a
 flush and waits for ``FLUSH_BUSY`` to fall before a planned ``rst_n``.
 After ``rst_n`` the store and lookup ports stay not ready for 512 cycles or
-more while the index is cleared. In the test modes ``test_mode`` bypasses
-both synchronizers, so the resets act straight from their ports.
+more while the index is cleared. In scan shift ``test_mode`` bypasses both
+synchronizers, so the resets act straight from their ports.
 
 6.3 Scan
 --------
@@ -255,8 +255,8 @@ memory BIST.
 6.4 Memory BIST
 ---------------
 
-BIST is started from APB by writing 1 to ``CTRL`` bit 1 (``BIST_START``).
-The request first acts as a flush, so every accepted store is placed,
+BIST is started from APB by writing 1 to ``CTRL`` bit 1 (``BIST_START``),
+and ``test_mode`` stays low. The request first acts as a flush, so every accepted store is placed,
 compared and drained, and then runs March C- on all twelve macros at
 120 MHz. The store ports are held not ready meanwhile, and the lookup
 port from the second cycle after the request starts, from release 3.1

@@ -26,7 +26,8 @@ clk            in     1      Store, log, drain and AXI clock, 120 MHz
 rst_n          in     1      Reset of the ``clk`` domain and of the AXI port
 pclk           in     1      APB clock, 40 MHz, asynchronous to ``clk``
 presetn        in     1      Reset of the ``pclk`` domain
-test_mode      in     1      High in both test modes, bypasses the reset
+test_mode      in     1      High in scan shift, low in functional operation
+                             and memory BIST. High, it bypasses the reset
                              synchronizers
 scan_en        in     1      Shift enable, holds every clock gate open
 scan_in        in     8      Chain inputs, chains 0 to 6 on ``clk``, 7 on

@@ -857,7 +857,7 @@ apb_*         presetn is asserted (apb_pready is low). An access that needs the 
               the index clear that follows it (section 9.1)
 ============  ==============================================================================
 
-In the test modes ``test_mode`` bypasses both reset synchronizers, so the
+In scan shift ``test_mode`` bypasses both reset synchronizers, so the
 resets are driven straight from their ports.
 
 9.4 Reset distribution
@@ -1053,8 +1053,8 @@ uncertainty. Hold is judged at the slow and fast corners with 50 ps.
 The reset ports ``rst_n`` and ``presetn`` have no budget. They arrive at
 time zero of no clock, and every path from them to a reset pin is bound
 to one ``clk`` period (8.333 ns), counted without clock latency, in every
-mode. In the test modes, where ``test_mode`` bypasses the synchronizers,
-this bound is what the recovery slack of the shift mode measures. Removal
+mode. In scan shift, where ``test_mode`` bypasses the synchronizers, this
+bound is what the recovery slack of the shift mode measures. Removal
 is not timed from the ports, since they are asserted and released
 asynchronously. In the func and mbist modes, recovery and removal are
 timed from the synchronizers' second stages through the trees of section
