@@ -175,8 +175,8 @@ Addr  Name          Access  Reset         Fields
 010   WATCHDOG      RW      4096          15:0 divergence time in ``clk`` cycles, 0 turns
                                           the watchdog off
 014   INJECT        RW      0             6:0 bit A, 7 enable A, 14:8 bit B, 15 enable B,
-                                          16 ARM. Cleared by the log write that it
-                                          corrupts
+                                          16 ARM. ARM is cleared by the next log write.
+                                          Bits 15:0 are kept
 020   CORRECTED     RC      0             15:0 corrected single-bit errors
 024   UNCORRECT     RC      0             15:0 uncorrectable entries met
 028   INDEX_ERR     RC      0             15:0 log reads whose address did not match
@@ -186,6 +186,9 @@ Addr  Name          Access  Reset         Fields
 038   TIMEOUTS      RC      0             15:0 rollbacks caused by the watchdog
 03C   COMMITS       RC      0             15:0 intervals that compared equal
 ====  ============  ======  ============  ==================================================
+
+A write to ``ID`` or ``STATUS`` and a read of ``CTRL`` complete without
+``apb_pslverr``. The write changes nothing and the read returns 0.
 
 Counts saturate at 0xFFFF. RC means that a write of any value clears the
 count. Every count and status field is cleared by ``rst_n``. ``INTERVAL``,

@@ -713,8 +713,9 @@ entry (section 7.4).
 -------------------
 
 ``INJECT`` flips one or two chosen bits of the next log write, an
-allocation or a write-back, and its ARM bit is then cleared. The flips are
-applied to the word sent to the macro only. The merge buffer keeps the
+allocation or a write-back, and its ARM bit is then cleared. When bit A
+and bit B are equal and both enabled, that bit is flipped once. The flips
+are applied to the word sent to the macro only. The merge buffer keeps the
 entry as merged, so a merge into the slot while it is still among the
 last four entries written uses that clean copy and writes back good check
 bits. A merge that comes after four other writes have pushed the slot out
