@@ -144,40 +144,13 @@ measured from the taps, with every tap held at the supply, so it adds to
 the chip's own drop from the pads to the taps. The virus IR report takes
 each instance's power at the slow, typical and fast corners and judges the
 fast corner (1.32 V), whose drop is the largest share of its supply. The
-block's figures under the virus are given below, from the report on the
-released layout (Pipewort-RLB layout runs, run S9).
+report of the released layout is handed off with the other views (section
+9). It gives the block's virus power at each corner, the worst drop of
+each rail at 1 and 1.25 times the virus power and the current of each tap.
 
-====================================  ==================  ==================
-Figure                                VDD                 VSS
-====================================  ==================  ==================
-Virus power, typical corner           90.26 mW            90.26 mW
-Virus power, fast corner              114.03 mW           114.03 mW
-Rail current, fast corner             86.38 mA            86.38 mA
-Worst drop at 1x, fast corner         5.85 mV (0.443%)    7.31 mV (0.554%)
-Worst drop at 1.25x, fast corner      7.31 mV (0.554%)    9.14 mV (0.693%)
-====================================  ==================  ==================
-
-The taps share the rail current as below, at the fast corner. The places
-are the centres of the tap pins in block coordinates.
-
-====  ================  ==========  ============
-Net   Tap (x, y um)     1x (mA)     1.25x (mA)
-====  ================  ==========  ============
-VDD   216.4, 1995       19.43       24.28
-VDD   1104.5, 1995      19.44       24.31
-VDD   1992.5, 1995      17.82       22.27
-VDD   882.5, 45         13.91       17.38
-VDD   2214.4, 45        15.79       19.73
-VSS   671.5, 2020       19.68       24.60
-VSS   1559.5, 2020      18.20       22.75
-VSS   2447.6, 2020      14.55       18.19
-VSS   449.6, 20         21.06       26.32
-VSS   1781.5, 20        12.90       16.12
-====  ================  ==========  ============
-
-The chip's budget at the taps must leave the block its measured drop, and
-each tap's TopVia2 array and the chip's strap above it must carry the
-tap's current at 1.25 times.
+The chip's budget at the taps must leave the block the drop of that
+report, and each tap's TopVia2 array and the chip's strap above it must
+carry the tap's current at 1.25 times.
 
 6 Clocks, resets and test
 =========================
@@ -197,16 +170,11 @@ pclk   40 MHz (25 ns), asynchronous  The pclk pin, whose tree drives the APB sid
 =====  ============================  ==============================================
 
 The AXI port runs on ``clk`` with no crossing. Both clocks run at 20 MHz
-in shift. The insertion delay from each clock port to its registers, as
-the Liberty views of the released layout give it at a sharp rising clock
-edge, is listed below. The chip's clock tree allows for it.
-
-=====  ======================  ======================
-Port   Slow corner (ns)        Fast corner (ns)
-=====  ======================  ======================
-clk    1.84 to 2.20            0.81 to 0.99
-pclk   0.43 to 0.43            0.19 to 0.19
-=====  ======================  ======================
+in shift. The insertion delay from each clock port to its registers is
+given by the Liberty views of the released layout (``rlb_slow.lib`` and
+``rlb_fast.lib``), as the ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs of the ``clk`` and ``pclk`` pins. The chip's
+clock tree allows for it.
 
 6.2 Resets
 ----------
@@ -237,17 +205,16 @@ synchronizers, so the resets act straight from their ports.
 Full scan uses 8 chains, stitched by location. Shift runs with
 ``test_mode`` and ``scan_en`` high and both clocks at 20 MHz. Every flop
 shifts on the rising edge of its chain's clock, and no chain inverts. The
-chains are listed below, from the scan-chain description of the released
-layout, which gives each chain's order as traced in the finished
-netlist (8,094 flops in all).
+chains are listed below. The length and flop order of each chain, as
+traced in the finished netlist of the released layout, are given by the
+scan-chain description (``rlb_scan_chains.txt``).
 
-============  =====  ===========  ============  ======
-Chain         Clock  Scan in      Scan out      Length
-============  =====  ===========  ============  ======
-0 and 3       clk    scan_in[n]   scan_out[n]   1147
-1, 2, 4 to 6  clk    scan_in[n]   scan_out[n]   1148
-7             pclk   scan_in[7]   scan_out[7]   60
-============  =====  ===========  ============  ======
+============  =====  ===========  ============
+Chain         Clock  Scan in      Scan out
+============  =====  ===========  ============
+0 to 6        clk    scan_in[n]   scan_out[n]
+7             pclk   scan_in[7]   scan_out[7]
+============  =====  ===========  ============
 
 The macros are not in the chains. They are tested by the block's own
 memory BIST.
