@@ -24,7 +24,9 @@ Port           Dir    Width  Function
 =============  =====  =====  ==================================================
 clk            in     1      Store, log, drain and AXI clock, 120 MHz
 rst_n          in     1      Reset of the ``clk`` domain and of the AXI port
-pclk           in     1      APB clock, 40 MHz, asynchronous to ``clk``
+pclk           in     1      APB clock, 40 MHz, asynchronous to ``clk``. It
+                             may stop between APB accesses, and the ``clk``
+                             side runs on
 presetn        in     1      Reset of the ``pclk`` domain
 test_mode      in     1      High in scan shift, low in functional operation
                              and memory BIST. High, it bypasses the reset
@@ -43,7 +45,7 @@ The two store ports have the same form, with prefix ``core_lead_`` or
 ``core_chk_``. A store is accepted on a rising edge of ``clk`` with valid and
 ready both high. Ready is driven from a register. A store offered on an edge
 with ready high is always accepted, so ready falls before the port runs out
-of room.
+of room. Valid may fall before the transfer, and nothing is taken then.
 
 =========  =====  =====  ============================================
 Suffix     Dir    Width  Function
@@ -60,9 +62,11 @@ strb       in     8      Byte strobe, a zero strobe is accepted and
 ---------------
 
 A lookup is accepted on an edge with ``core_lkup_valid`` and
-``core_lkup_ready`` high. Ready is low for at least one cycle after every
-accepted lookup, so at most one lookup is accepted in two cycles. The
-response has no ready.
+``core_lkup_ready`` high. ``core_lkup_ready`` is high only in every other
+cycle, so at most one lookup is accepted in two cycles. Outside the
+conditions in which the port accepts nothing (specification, section 9.3),
+an offered lookup waits at most one cycle to be accepted. Valid may fall
+before the transfer, and nothing is taken then. The response has no ready.
 
 ===================  =====  =====  ====================================================
 Port                 Dir    Width  Function

@@ -133,7 +133,9 @@ end, before the next store's compare step.
 
 The staging buffer only holds stores younger than every logged store. A
 store that cannot be placed waits at the head of the staging buffer, and the
-lead port stalls once the buffer is full.
+lead port stalls once the buffer is full. The input register and the
+staging buffer together hold at most ``STAGING_DEPTH`` stores that are not
+placed.
 
 The checker port accepts its store n only after the lead's store n has been
 placed. A checker store is folded into the checker signature when it is
