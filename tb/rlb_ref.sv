@@ -71,6 +71,8 @@ module rlb_ref (
   localparam int          LOOKUP_LATENCY = 7;
   localparam int          MAX_OUTSTANDING = 8;
   localparam int          FATAL_LATENCY  = 16;
+  localparam int          FREE_MARGIN    = 1024;
+  localparam int          INTERVAL_WRITES = 64;
   localparam logic [27:0] STOP_FIXED     = 28'hFFF_033A;
 
   localparam int REG_CORRECTED  = 0;
@@ -189,6 +191,13 @@ module rlb_ref (
   longint      interval_change;
   int          watchdog_cfg;
   bit          config_uncertain;
+
+  // INTERVAL values in the order written, each with the cycles from which
+  // and by which the clk side may have taken it (-1 while the access is in
+  // flight)
+  int          interval_value [$];
+  longint      interval_from [$];
+  longint      interval_by [$];
 
   // divergence watchdog model
   longint      watchdog_run;
@@ -357,6 +366,80 @@ module rlb_ref (
     return interval_cfg == 0 ? 1 : interval_cfg;
   endfunction
 
+  // INTERVAL history
+  function automatic void interval_written(int value, longint from, longint by);
+    interval_value.push_back(value);
+    interval_from.push_back(from);
+    interval_by.push_back(by);
+    while (interval_value.size() > INTERVAL_WRITES) begin
+      void'(interval_value.pop_front());
+      void'(interval_from.pop_front());
+      void'(interval_by.pop_front());
+    end
+  endfunction
+
+  // Lengths that an interval may have by its count. Its first store is
+  // placed after the lead's acceptance and before the checker's, and a
+  // value may be in force then unless the clk side took it only after the
+  // checker's store or surely took the next one before the lead's.
+  function automatic void interval_lengths(longint accepted, longint checked, ref int lengths [$]);
+    int length;
+    bit replaced;
+    bit known;
+    lengths.delete();
+    foreach (interval_value[j]) begin
+      replaced = j + 1 < interval_value.size() && interval_by[j + 1] >= 0 && interval_by[j + 1] <= accepted;
+      length   = interval_value[j] == 0 ? 1 : interval_value[j];
+      known    = 0;
+      foreach (lengths[k])
+        known |= lengths[k] == length;
+      if (interval_from[j] < checked && !replaced && !known)
+        lengths.push_back(length);
+    end
+    if (lengths.size() == 0)
+      lengths.push_back(interval_limit());
+  endfunction
+
+  function automatic string lengths_text(int lengths [$]);
+    string text;
+    text = $sformatf("%0d", lengths[0]);
+    for (int k = 1; k < lengths.size(); k++)
+      text = {text, $sformatf(" or %0d", lengths[k])};
+    return text;
+  endfunction
+
+  // Index set of a doubleword, from the fold of its address
+  function automatic logic [8:0] set_of(logic [28:0] dword);
+    return dword[8:0] ^ dword[17:9] ^ dword[26:18] ^ {7'b0, dword[28:27]};
+  endfunction
+
+  // Entries that may hold a way of the set of store next when it was
+  // tried: those of its own interval from first on, and every older store
+  // of the epoch whose write response came less than FREE_MARGIN cycles
+  // before it was accepted. Older stores count once each, which can only
+  // count too many.
+  function automatic int ways_taken(int first, int next);
+    logic [8:0]  set;
+    logic [28:0] own [logic [28:0]];
+    store_rec    s;
+    int          taken;
+    set   = set_of(lead_q[next].dword);
+    taken = 0;
+    for (int p = 0; p < next; p++) begin
+      s = lead_q[p];
+      if (s.epoch != lead_q[next].epoch || set_of(s.dword) != set)
+        continue;
+      if (p >= first) begin
+        if (!own.exists(s.dword)) begin
+          own[s.dword] = s.dword;
+          taken++;
+        end
+      end else if (s.in_memory < 0 || s.in_memory + FREE_MARGIN >= lead_q[next].accepted)
+        taken++;
+    end
+    return taken;
+  endfunction
+
   // Earliest cycle in which FATAL may be set, -1 before any cause
   function automatic longint fatal_possible();
     longint first;
@@ -522,6 +605,9 @@ module rlb_ref (
   // ----------------------------------------------------------------------
 
   task automatic clk_side_reset();
+    bit in_flight;
+    int pending_value;
+
     foreach (lead_q[p])
       if (lead_q[p].in_memory < 0)
         lead_q[p].discarded = cyc;
@@ -567,6 +653,17 @@ module rlb_ref (
     interval_cfg         = 256;
     interval_change      = cyc;
     watchdog_cfg         = 4096;
+
+    // A write in flight may still be served after the index clear
+    in_flight = interval_by.size() != 0 && interval_by[$] < 0;
+    if (in_flight)
+      pending_value = interval_value[$];
+    interval_value.delete();
+    interval_from.delete();
+    interval_by.delete();
+    interval_written(256, cyc, cyc);
+    if (in_flight)
+      interval_written(pending_value, cyc, -1);
     epoch++;
     epoch_time = cyc;
     for (int k = 0; k < COUNTS; k++)
@@ -646,6 +743,7 @@ module rlb_ref (
     interval_cfg    = 256;
     interval_old    = 256;
     interval_change = 0;
+    interval_written(256, 0, 0);
     watchdog_cfg    = 4096;
     rollback_time   = -1;
     sweep_end       = -1;
@@ -671,9 +769,11 @@ module rlb_ref (
     int length;
     int slots;
     int limit;
-    int other;
-    bit changed_end;
+    int lengths [$];
+    int ways;
+    bit by_count;
     bit new_next;
+    string ended;
     logic [28:0] seen [logic [28:0]];
 
     iv = new;
@@ -709,19 +809,26 @@ module rlb_ref (
     if (slots > HALF_ENTRIES)
       fail($sformatf("interval %0d holds %0d entries, a half has %0d", iv.number, slots, HALF_ENTRIES));
 
-    // a change of INTERVAL while this interval was open allows any length
-    // between the two settings, because the new one may apply at once
-    limit = interval_limit();
-    other = limit;
-    if (interval_change > lead_q[iv.first].accepted)
-      other = interval_old == 0 ? 1 : interval_old;
-    if (length > limit && length > other)
-      fail($sformatf("interval %0d has %0d stores, INTERVAL is %0d", iv.number, length, limit));
-    if (other != limit && (length >= limit || length >= other))
-      changed_end = 1;
+    // INTERVAL as the clk side held it when the first store was placed. A
+    // write that the model cannot order against that placement leaves two
+    // values, and the interval ends at one of them, not in between.
+    interval_lengths(lead_q[iv.first].accepted, chk_q[iv.first].accepted, lengths);
+    limit    = 0;
+    by_count = 0;
+    foreach (lengths[k]) begin
+      if (lengths[k] > limit)
+        limit = lengths[k];
+      if (lengths[k] == length)
+        by_count = 1;
+    end
+    if (length > limit)
+      fail($sformatf("interval %0d has %0d stores, INTERVAL was %s when its first store was placed", iv.number,
+                     length, lengths_text(lengths)));
 
-    if (changed_end) begin
+    // the smaller value, or an early end under the larger one
+    if (by_count && length < limit) begin
       iv.flush_end = 0;
+      count_add(REG_EARLY_ENDS, 0, 1);
     end else if (length < limit) begin
       if ((flush_active || bist_active || flush_requested || request_maybe) && iv.last == lead_q.size()) begin
         iv.flush_end = 1;
@@ -739,9 +846,15 @@ module rlb_ref (
           fail($sformatf("interval %0d ended early at %0d stores with no lead store waiting", iv.number, length));
         else begin
           new_next = !seen.exists(lead_q[iv.last].dword);
+          ways     = ways_taken(iv.first, iv.last);
+          ended    = $sformatf("interval %0d ended after %0d stores with INTERVAL %s when its first store was placed",
+                               iv.number, length, lengths_text(lengths));
           if (!new_next)
-            fail($sformatf("interval %0d ended early although store %0d (dword %h) merges into it",
-                           iv.number, iv.last, lead_q[iv.last].dword));
+            fail($sformatf("%s, although store %0d (dword %h) merges into it", ended, iv.last,
+                           lead_q[iv.last].dword));
+          else if (seen.size() < HALF_ENTRIES && ways < 4)
+            fail($sformatf("%s, with no flush, no full half and %0d of 4 ways taken in the set of store %0d", ended,
+                           ways, iv.last));
         end
         count_add(REG_EARLY_ENDS, 1, 1);
       end
@@ -1410,6 +1523,7 @@ module rlb_ref (
           interval_old     = interval_cfg;
           interval_cfg     = apb_pwdata[15:0];
           interval_change  = cyc;
+          interval_written(apb_pwdata[15:0], cyc, -1);
         end
       end
       if (apb_psel && apb_penable && apb_pready)
@@ -1485,7 +1599,18 @@ module rlb_ref (
             end
           end
         end
-        12'h00C: ;
+        // A write answered before rst_n was cleared by it
+        12'h00C:
+          if (interval_by.size() != 0 && interval_by[$] < 0) begin
+            if (in_reset || release_time < 0 || cyc - release_time < CLEAR_CYCLES) begin
+              if (interval_value.size() > 1) begin
+                void'(interval_value.pop_back());
+                void'(interval_from.pop_back());
+                void'(interval_by.pop_back());
+              end
+            end else
+              interval_by[$] = cyc;
+          end
         12'h010: watchdog_cfg = apb_pwdata[15:0];
         12'h014: begin
           inject_value = apb_pwdata & 32'h0001_FFFF;
