@@ -404,6 +404,8 @@ module rlb_tb;
   // Port log for the protocol cases, on its own edge count
   longint      port_edge;
   longint      lead_edges[$];
+  longint      chk_edges[$];
+  longint      cut_edges[$];
   longint      lkup_edge_q[$];
   logic [28:0] lkup_addr_q[$];
   longint      rsp_edge[$];
@@ -436,6 +438,10 @@ module rlb_tb;
       port_edge++;
       if (core_lead_valid && core_lead_ready)
         lead_edges.push_back(port_edge);
+      if (core_chk_valid && core_chk_ready)
+        chk_edges.push_back(port_edge);
+      if (core_cut)
+        cut_edges.push_back(port_edge);
       if (core_lkup_rsp_valid && lkup_edge_q.size() != 0) begin
         rsp_edge.push_back(lkup_edge_q.pop_front());
         rsp_addr.push_back(lkup_addr_q.pop_front());
@@ -499,6 +505,8 @@ module rlb_tb;
 
   function automatic void port_log_clear();
     lead_edges.delete();
+    chk_edges.delete();
+    cut_edges.delete();
     rsp_edge.delete();
     rsp_addr.delete();
     rsp_data.delete();
@@ -2266,6 +2274,7 @@ module rlb_tb;
     for (int variant = 0; variant < 4; variant++)
       case_merge_lost(variant[1], variant[0]);
     case_free_after_b();
+    case_interval_write();
   endtask
 
   task automatic run_random();
@@ -5038,6 +5047,117 @@ module rlb_tb;
     flush_clean(8000);
     check_memory();
     case_end(complete_trials == $size(releases));
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Configuration written with work in progress
+  // ----------------------------------------------------------------------
+
+  // Each core_cut in the port log against the checker stores accepted
+  // before it, counted from the log's start. The first timed cuts end
+  // intervals by their count, so each must come in the cycle after the
+  // checker store that ends the interval.
+  task automatic expect_cuts(string name, int ends [$], int timed);
+    int    positions [$];
+    int    position;
+    string seen_text;
+    string want_text;
+    foreach (cut_edges[k]) begin
+      position = 0;
+      foreach (chk_edges[i])
+        if (chk_edges[i] < cut_edges[k])
+          position++;
+      positions.push_back(position);
+      seen_text = {seen_text, $sformatf(" %0d", position)};
+    end
+    foreach (ends[k])
+      want_text = {want_text, $sformatf(" %0d", ends[k])};
+    if (positions != ends) begin
+      fail($sformatf("%s: core_cut after checker stores%s, expected after stores%s", name, seen_text, want_text));
+      return;
+    end
+    for (int k = 0; k < timed && k < positions.size(); k++)
+      if (cut_edges[k] != chk_edges[positions[k] - 1] + 1)
+        fail($sformatf("%s: core_cut %0d edges after checker store %0d, which ends an interval by its count", name,
+                       cut_edges[k] - chk_edges[positions[k] - 1], positions[k]));
+  endtask
+
+  // INTERVAL 10 with five stores placed in the open interval, then
+  // INTERVAL 3. The open interval keeps 10 and every later one takes 3.
+  // Then the fabric is held so that both halves stay taken, and a store
+  // waits unplaced while INTERVAL 5 is written. The interval that it
+  // opens takes 5. Last, INTERVAL 0 is written into an interval of 4.
+  task automatic case_interval_write();
+    logic [28:0] region;
+    longint      base;
+    longint      commits;
+    bit          opened;
+    bit          waiting;
+    case_begin("INTERVAL written with an interval open takes effect at the next interval");
+    pulse_rst_n();
+    quiet_axi();
+    quiet_cores();
+    apb_write(ADDR_INTERVAL, 10);
+    region = 29'h0270_0000;
+    port_log_clear();
+    commits = u_cores.commits_seen;
+    for (int n = 0; n < 5; n++)
+      store(region + 29'(n), random_data(), 8'hFF);
+    wait_sent(500);
+    cycles(20);
+    opened = cut_edges.size() == 0 && u_cores.commits_seen == commits && chk_edges.size() == 5;
+    if (!opened)
+      fail($sformatf("INTERVAL 10: %0d core_cut and %0d core_commit pulses after five stores", cut_edges.size(),
+                     u_cores.commits_seen - commits));
+    apb_write(ADDR_INTERVAL, 3);
+    for (int n = 5; n < 20; n++)
+      store(region + 29'(n), random_data(), 8'hFF);
+    wait_sent(1000);
+    flush_clean(4000);
+    expect_cuts("INTERVAL 3 written after five stores of an interval of 10", '{10, 13, 16, 19, 20}, 4);
+
+    // both halves taken, the next store waiting
+    port_log_clear();
+    u_axi.hold_off = 1;
+    commits = u_cores.commits_seen;
+    base = u_cores.program_size();
+    for (int n = 0; n < 7; n++)
+      store(region + 29'(32 + n), random_data(), 8'hFF);
+    for (int waited = 0; waited < 1000 && (u_cores.lead_index() < base + 7 || u_cores.chk_index() < base + 6);
+         waited++)
+      @(posedge clk);
+    cycles(50);
+    waiting = u_cores.lead_index() == base + 7 && u_cores.chk_index() == base + 6
+              && u_cores.commits_seen == commits + 2;
+    apb_write(ADDR_INTERVAL, 5);
+    cycles(20);
+    waiting &= u_cores.chk_index() == base + 6;
+    if (!waiting)
+      fail($sformatf("store 7 not waiting for a free half while INTERVAL 5 was written (checker at %0d, %0d commits)",
+                     u_cores.chk_index() - base, u_cores.commits_seen - commits));
+    for (int n = 7; n < 16; n++)
+      store(region + 29'(32 + n), random_data(), 8'hFF);
+    u_axi.hold_off = 0;
+    wait_sent(2000);
+    flush_clean(4000);
+    expect_cuts("INTERVAL 5 written while store 7 waited for a free half", '{3, 6, 11, 16}, 4);
+
+    // 0 written with two stores placed, the later intervals of one store
+    port_log_clear();
+    apb_write(ADDR_INTERVAL, 4);
+    for (int n = 0; n < 2; n++)
+      store(region + 29'(64 + n), random_data(), 8'hFF);
+    wait_sent(500);
+    cycles(20);
+    apb_write(ADDR_INTERVAL, 0);
+    for (int n = 2; n < 6; n++)
+      store(region + 29'(64 + n), random_data(), 8'hFF);
+    wait_sent(500);
+    flush_clean(4000);
+    expect_cuts("INTERVAL 0 written after two stores of an interval of 4", '{4, 5, 6}, 3);
+    check_memory();
+    quiet_cores();
+    case_end(opened && waiting);
   endtask
 
   // ----------------------------------------------------------------------
