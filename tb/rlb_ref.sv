@@ -190,6 +190,8 @@ module rlb_ref (
   int          interval_old;
   longint      interval_change;
   int          watchdog_cfg;
+  int          watchdog_next;
+  bit          watchdog_pending;
   bit          config_uncertain;
 
   // INTERVAL values in the order written, each with the cycles from which
@@ -596,6 +598,10 @@ module rlb_ref (
       $display("CHECK FAIL  core_cut later than the cycle after the checker's last store in %0d intervals", late_cuts);
   endfunction
 
+  function automatic bit watchdog_reached(longint elapsed, int limit);
+    return limit != 0 && elapsed >= limit - 2;
+  endfunction
+
   function automatic void expect_watchdog(bit on);
     watchdog_expected = on;
   endfunction
@@ -745,6 +751,8 @@ module rlb_ref (
     interval_change = 0;
     interval_written(256, 0, 0);
     watchdog_cfg    = 4096;
+    watchdog_next   = 4096;
+    watchdog_pending = 0;
     rollback_time   = -1;
     sweep_end       = -1;
     sweep_hold      = 0;
@@ -952,10 +960,18 @@ module rlb_ref (
       // the count only after the expiry was decided, so the count before
       // that store is the one that expired.
       elapsed = watchdog_store_time == cyc - 1 ? watchdog_at_store : watchdog_run;
-      if (watchdog_cfg == 0)
+
+      // While a WATCHDOG write is in flight either value may be in force.
+      // The count runs whatever the value, so a new one expires only once
+      // the count reaches it.
+      if (watchdog_cfg == 0 && !(watchdog_pending && watchdog_next != 0))
         fail("core_rollback with no interval compared and the watchdog off");
-      else if (elapsed < watchdog_cfg - 2)
-        fail($sformatf("watchdog rollback after %0d cycles, WATCHDOG is %0d", elapsed, watchdog_cfg));
+      else if (!watchdog_reached(elapsed, watchdog_cfg)
+               && !(watchdog_pending && watchdog_reached(elapsed, watchdog_next)))
+        fail(watchdog_pending
+             ? $sformatf("watchdog rollback after %0d cycles while WATCHDOG was written from %0d to %0d, %s", elapsed,
+                         watchdog_cfg, watchdog_next, "the count reached neither")
+             : $sformatf("watchdog rollback after %0d cycles, WATCHDOG is %0d", elapsed, watchdog_cfg));
     end
 
     count_add(REG_ROLLBACKS, 1, 1);
@@ -1517,13 +1533,17 @@ module rlb_ref (
           end
         end
 
-        // the clk side may take a new INTERVAL before the access completes
+        // the clk side may take a new INTERVAL or WATCHDOG before the access completes
         if (apb_pwrite && apb_paddr[11:2] == 10'h003) begin
           config_uncertain = 0;
           interval_old     = interval_cfg;
           interval_cfg     = apb_pwdata[15:0];
           interval_change  = cyc;
           interval_written(apb_pwdata[15:0], cyc, -1);
+        end
+        if (apb_pwrite && apb_paddr[11:2] == 10'h004) begin
+          watchdog_next    = apb_pwdata[15:0];
+          watchdog_pending = 1;
         end
       end
       if (apb_psel && apb_penable && apb_pready)
@@ -1611,7 +1631,10 @@ module rlb_ref (
             end else
               interval_by[$] = cyc;
           end
-        12'h010: watchdog_cfg = apb_pwdata[15:0];
+        12'h010: begin
+          watchdog_cfg     = apb_pwdata[15:0];
+          watchdog_pending = 0;
+        end
         12'h014: begin
           inject_value = apb_pwdata & 32'h0001_FFFF;
           inject_armed = apb_pwdata[16];

@@ -406,6 +406,7 @@ module rlb_tb;
   longint      lead_edges[$];
   longint      chk_edges[$];
   longint      cut_edges[$];
+  longint      rollback_edge;
   longint      lkup_edge_q[$];
   logic [28:0] lkup_addr_q[$];
   longint      rsp_edge[$];
@@ -467,6 +468,7 @@ module rlb_tb;
       end
       if (core_rollback) begin
         rollback_cycle = cycle;
+        rollback_edge  = port_edge;
         after_rollback = 1;
         lead_replayed  = 0;
         chk_replayed   = 0;
@@ -521,6 +523,7 @@ module rlb_tb;
     refused_flush_run = 0;
     refused_flush_max = 0;
     rollback_cycle   = -1;
+    rollback_edge    = -1;
   endfunction
 
   task automatic case_begin(string name);
@@ -2307,6 +2310,7 @@ module rlb_tb;
     offsets = {-1, 0, 1, 0, 0, 0, 1};
     case_sweep_requests(0, 1, 1);
     case_bist_mismatch();
+    case_watchdog_write();
     read_counts();
   endtask
 
@@ -5158,6 +5162,109 @@ module rlb_tb;
     check_memory();
     quiet_cores();
     case_end(opened && waiting);
+  endtask
+
+  // Four stores sent by both cores and a fifth by the lead alone, so one
+  // store is owed to the checker. WATCHDOG goes from start to limit
+  // written_at cycles after the edge that accepts the fifth store. A
+  // negative written_at writes first 0, then start and limit before the
+  // fifth store is sent. The checker sends the owed store send_at cycles
+  // after that edge. It never sends it when send_at is negative, and the
+  // watchdog must then expire once the count that began with the owed
+  // store reaches limit, whatever the value was before.
+  task automatic watchdog_write_trial(int trial, int start, int limit, int written_at, int send_at,
+                                      output bit reached);
+    logic [28:0] region;
+    longint      base;
+    longint      rollbacks;
+    longint      fifth;
+    longint      complete;
+    longint      after;
+    bit          early;
+    string       name;
+    name = $sformatf("watchdog trial %0d, WATCHDOG %0d to %0d %s", trial, start, limit,
+                     written_at < 0 ? "before the owed store" : $sformatf("%0d cycles into the owed time", written_at));
+    region = 29'h0280_0000 + 29'(64 * trial);
+    apb_write(ADDR_WATCHDOG, written_at < 0 ? 0 : start);
+    clear_counts();
+    rollbacks = u_cores.rollbacks_seen;
+    base = u_cores.program_size();
+    for (int n = 0; n < 4; n++)
+      store(region + 29'(n), random_data(), 8'hFF);
+    wait_sent(500);
+    if (written_at < 0) begin
+      apb_write(ADDR_WATCHDOG, start);
+      cycles(20);
+      apb_write(ADDR_WATCHDOG, limit);
+    end
+    port_log_clear();
+    u_cores.chk_halt = base + 4;
+    store(region + 29'd4, random_data(), 8'hFF);
+    wait_lead_accepts(u_cores.lead_accepts + 1, 200);
+    @(negedge clk);
+    fifth = lead_edges[0];
+    if (send_at < 0)
+      u_ref.expect_watchdog(1);
+
+    // the write in the owed time
+    reached = u_cores.chk_index() == base + 4 && u_cores.rollbacks_seen == rollbacks;
+    if (written_at >= 0) begin
+      while (port_edge < fifth + written_at)
+        @(negedge clk);
+      apb_write(ADDR_WATCHDOG, limit);
+      @(negedge clk);
+      complete = port_edge;
+      if (rollback_edge >= 0)
+        fail($sformatf("%s: core_rollback %0d cycles after the edge that accepted the owed store, %s", name,
+                       rollback_edge - fifth, $sformatf("before the write completed %0d cycles after it",
+                                                        complete - fifth)));
+    end
+    early = rollback_edge >= 0;
+
+    // the owed store, or the expiry
+    after = fifth + limit + 200;
+    while (port_edge < after && rollback_edge < 0) begin
+      if (send_at >= 0 && port_edge >= fifth + send_at)
+        u_cores.chk_halt = -1;
+      @(negedge clk);
+    end
+    u_ref.expect_watchdog(0);
+    if (send_at >= 0) begin
+      if (rollback_edge >= 0 && !early)
+        fail($sformatf("%s: core_rollback %0d cycles after the owed store, which the checker sent after %0d", name,
+                       rollback_edge - fifth, send_at));
+    end else if (rollback_edge < 0)
+      fail($sformatf("%s: no core_rollback %0d cycles after the owed store", name, after - fifth));
+    else begin
+      $display("INFO  %s: core_rollback %0d cycles after the edge that accepted the owed store", name,
+               rollback_edge - fifth);
+      if (rollback_edge < fifth + limit || rollback_edge > fifth + limit + 16)
+        fail($sformatf("%s: core_rollback %0d cycles after the owed store, expected %0d to %0d", name,
+                       rollback_edge - fifth, limit, limit + 16));
+    end
+
+    u_cores.chk_halt = -1;
+    wait_sent(2000);
+    flush_clean(4000);
+    expect_count(ADDR_ROLLBACKS, "ROLLBACKS", send_at < 0);
+    expect_count(ADDR_TIMEOUTS, "TIMEOUTS", send_at < 0);
+  endtask
+
+  // A change from 2 comes before the owed store, since a count that runs
+  // under 2 expires within two cycles.
+  task automatic case_watchdog_write();
+    bit reached [4];
+    case_begin("WATCHDOG written with a store owed to the checker");
+    pulse_rst_n();
+    quiet_axi();
+    quiet_cores();
+    watchdog_write_trial(0, 0, 7777, 412, 3000, reached[0]);
+    watchdog_write_trial(1, 0, 7777, 412, -1, reached[1]);
+    watchdog_write_trial(2, 2, 7777, -1, -1, reached[2]);
+    watchdog_write_trial(3, 0, 3000, 2200, 2900, reached[3]);
+    configure(256, 4096);
+    check_memory();
+    case_end(reached.and() == 1);
   endtask
 
   // ----------------------------------------------------------------------
