@@ -121,9 +121,32 @@ module rlb_interval (
   logic        next_half;
   logic        normal;
   logic [15:0] length;
+  logic [15:0] taken_length;
+  logic [15:0] held_length;
+  logic        open_stored;
 
   assign normal = mode == MODE_NORMAL;
-  assign length = interval_length == 16'd0 ? 16'd1 : interval_length;
+
+  // INTERVAL is followed until the open interval places its first store
+  // and held from then on. open_stored is set by that placement and
+  // cleared once the half is no longer open, so it equals a count other
+  // than 0 while the half is open, and comes from a register to keep the
+  // count decode off the length compare. The hold register needs no
+  // reset, since it is read only after a placement has loaded it.
+  assign taken_length = open_stored ? held_length : interval_length;
+  assign length       = taken_length == 16'd0 ? 16'd1 : taken_length;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      open_stored <= 1'b0;
+    end else begin
+      open_stored <= place || (open_stored && open_valid);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    held_length <= taken_length;
+  end
 
   assign open_valid  = state[open_half] == HALF_OPEN;
   assign alloc_count = alloc[open_half];
@@ -300,6 +323,7 @@ module rlb_interval (
   logic        watch_waiting;
   logic        watch_fire;
   logic        watch_on;
+  logic        watch_due_on;
   logic        watch_short;
   logic [15:0] watch_threshold;
   logic        chk_valid_seen;
@@ -328,9 +352,11 @@ module rlb_interval (
   // The causes are registered, so the count runs a cycle behind them, while
   // the flags that stop it act at once. A refused store counts only while
   // the lead port is open, but an owed store counts through a flush. The
-  // limit check is made a cycle ahead against the limit less two.
+  // limit check is made a cycle ahead against the limit less two, and the
+  // enable that qualifies it is delayed with it, so that a new WATCHDOG
+  // value never meets a due flag formed from the old one.
   assign watch_run     = (watch_owed_q || (watch_refused_q && lead_open)) && normal && !hold_chk && !chk_out_valid;
-  assign watch_expiry  = watch_run && watch_due && watch_on;
+  assign watch_expiry  = watch_run && watch_due && watch_due_on;
   assign watch_restart = !watch_run || watch_fire;
 
   // An expiry waits while an older interval is still to be compared, so the
@@ -347,6 +373,7 @@ module rlb_interval (
       watch_count     <= '0;
       watch_due       <= 1'b0;
       watch_on        <= 1'b0;
+      watch_due_on    <= 1'b0;
       watch_short     <= 1'b0;
       watch_threshold <= '0;
     end else begin
@@ -358,6 +385,7 @@ module rlb_interval (
         watch_waiting <= 1'b1;
       end
       watch_on        <= watchdog_limit != 16'd0;
+      watch_due_on    <= watch_on;
       watch_short     <= watchdog_limit <= 16'd1;
       watch_threshold <= watchdog_limit <= 16'd1 ? 16'd0 : watchdog_limit - 16'd2;
       if (watch_restart) begin
