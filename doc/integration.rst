@@ -299,7 +299,7 @@ reset. From release 3.1 on, a BIST request holds the lead core's loads
 from its start until the index clear after the march ends, about 47 us
 plus the flush part, so the code that requests BIST must not depend on a
 cacheable load in that time. ``ID`` bits 7:0 tell the release: 0x10 is
-release 2.0 or 3.0, and 0x21 is release 3.1.
+release 2.0 or 3.0, 0x21 is release 3.1 and 0x22 is release 3.2.
 
 9 Hand-off views
 ================
@@ -376,7 +376,8 @@ clock power (0.84 mW in sign-off's power of run S9, 12.86 mW against
 
 ``ID`` bits 7:0 give the revision, 0x01 in release 1.2, 0x02 in
 release 1.3 (section 11), 0x10 in releases 2.0 and 3.0 (sections 12 and
-13) and 0x21 in release 3.1 (section 14). Each bit's net
+13), 0x21 in release 3.1 (section 14) and 0x22 in release 3.2 (section
+15). Each bit's net
 is joined to one cell of a tie-high and tie-low pair that abuts in one
 row near the APB registers, and the other cell's output is open. A bit is
 set by moving the end of its net from one cell's output pin to the

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# change_mutant_revision_value.sed   Revision without the metal change
+# change_mutant_revision_value.sed   Revision without the metal change of 3.2
 # ----------------------------------------------------------------------
 # file: rtl/rlb_apb.sv
-s/\.VALUE (8'h21)/.VALUE (8'h20)/
+s/\.VALUE (8'h22)/.VALUE (8'h21)/
