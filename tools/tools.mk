@@ -62,5 +62,9 @@ export CTS_TOOL_OPTIONS
 # Pictures come from the open viewer, which the layout tool lacks
 VIEWER_CMD       = env QT_QPA_PLATFORM=offscreen $(VIEWER) -no_splash -threads $(THREADS) -exit
 
+# Lines of the layout tool's log that name the pins its router cannot
+# reach, as spare-access reports them
+ACCESS_LINES     = grep -E "No access point|pins have none"
+
 # Equivalence of the flow's last netlist with the RTL
 EQUIV_CMD        = tools/equivalence.sh
