@@ -132,8 +132,21 @@ foreach tree [reset_trees] {
       [llength $strays] [llength $loads] [lindex $strays 0] \
       [expr {[llength $strays] > 1 ? " and [expr {[llength $strays] - 1}] more" : ""}]]
   }
-  if {[dict exists $built_loads $port] && [dict get $built_loads $port] != [llength $loads]} {
-    lappend failures "FAIL $port: [llength $loads] loads, [dict get $built_loads $port] when the tree was built"
+  # A metal change may join spare flops to the leaf nets. They are named,
+  # and every other load must be one that the tree was built for.
+  set joined {}
+  foreach entry $loads {
+    set inst [[lindex $entry 0] getInst]
+    if {[string match ${spare_prefix}* [$inst getName]]} {
+      lappend joined [$inst getName]
+    }
+  }
+  if {[llength $joined]} {
+    puts "  spare flops joined by a metal change: [join $joined {, }]"
+  }
+  set built_count [expr {[llength $loads] - [llength $joined]}]
+  if {[dict exists $built_loads $port] && [dict get $built_loads $port] != $built_count} {
+    lappend failures "FAIL $port: $built_count loads besides spare flops, [dict get $built_loads $port] when the tree was built"
   }
   lappend passes "$port depth $depth"
 }
