@@ -13,12 +13,15 @@ SDC_FUNC    := constraints/rlb_func.sdc
 SDC_FILES   := $(sort $(wildcard constraints/*.sdc))
 MODES       := func shift mbist
 
-# The released layout is a metal change of release 3.0, which is built
+# The released layout is a metal change of release 3.1, which is built
 # from its commit in a folder of its own, as are the earlier releases.
+# Release 3.1 builds its own base, release 3.0, whose full-flow stages
+# LAYERS_BUILD holds.
 BASE_DIR     := build/base
-FROZEN_DIR   := build/release_3_0
+FROZEN_DIR   := build/release_3_1
 FROZEN_BUILD := $(FROZEN_DIR)/src/$(BUILD)
-RELEASED     := $(BUILD)/16_eco_metal
+LAYERS_BUILD := $(FROZEN_DIR)/src/build/release_3_0/src/$(BUILD)
+RELEASED     := $(BUILD)/17_metal_change
 
 # The expected value of ID, from its one committed place. Every run of the
 # testbench, of the unit benches and of the gate-level checks gets it as
@@ -151,7 +154,7 @@ FLOORPLAN_CASES := $(sort $(wildcard tests/cases/check_floorplan_*.tcl))
 # placed design. FLOORPLAN=release checks the released layout instead.
 FLOORPLAN ?= placed
 ifeq ($(FLOORPLAN),release)
-FLOORPLAN_OUTLINE := $(FROZEN_BUILD)/3_scan_swap
+FLOORPLAN_OUTLINE := $(LAYERS_BUILD)/3_scan_swap
 FLOORPLAN_STAGE   := $(RELEASED)
 FLOORPLAN_CHAINS  := $(RELEASED)/$(DESIGN)_scan_chains.txt
 FLOORPLAN_PLAN    := flow/settings.tcl
@@ -303,7 +306,7 @@ power-access-cases:
 	  echo "$$case: fails as it must: $$match"; \
 	done
 
-# Mutants of the changes of releases 1.3 and 2.0, each a sed script in
+# Mutants of the changes of releases 1.3 to 3.2, each a sed script in
 # tests/cases on the RTL file that its "# file:" line names. Every run of
 # the testbench runs on each mutant, and at least one must fail.
 CHANGE_MUTANTS := $(sort $(wildcard tests/cases/change_mutant_*.sed))
@@ -802,7 +805,7 @@ handoff-views:
 	  || { tail -5 $(HANDOFF_DIR)/mask_diff.log; exit 1; }
 	@tail -1 $(HANDOFF_DIR)/mask_diff.log
 
-# Masks that differ between release 3.0's GDS and the released one, from
+# Masks that differ between release 3.1's GDS and the released one, from
 # a comparison of every layer. Each case damages a copy of the released
 # GDS and must make the comparison fail.
 CHANGE_LAYERS    = $(shell echo 'source flow/settings.tcl; puts [join $$change_layers ,]' | tclsh)
@@ -991,7 +994,7 @@ RELEASE_20_COMMIT  := $(call release_20_field,commit)
 RELEASE_20_THREADS := $(call release_20_field,threads)
 RELEASE_20_STAGE   := $(RELEASE_20_DIR)/src/$(BUILD)/$(call release_20_field,stage)
 
-.PHONY: release-2.0 release-3.0 digest-cases
+.PHONY: release-2.0 release-3.0 release-3.1 digest-cases
 
 $(RELEASE_20_DIR)/inputs.md5: FORCE
 	@mkdir -p $(@D)
@@ -1010,9 +1013,35 @@ $(RELEASE_20_DIR)/release.ok: $(RELEASE_20_DIR)/inputs.md5
 
 release-2.0: $(RELEASE_20_DIR)/release.ok
 
-# Release 3.0 the same way. Its finished layout is the base of the metal
-# change and the start of the frozen check.
-FROZEN_FILE    := flow/release_3_0.txt
+# Release 3.0 the same way
+RELEASE_30_FILE    := flow/release_3_0.txt
+RELEASE_30_DIR     := build/release_3_0
+release_30_field    = $(shell sed -n 's/^$(1)  *//p' $(RELEASE_30_FILE))
+RELEASE_30_COMMIT  := $(call release_30_field,commit)
+RELEASE_30_THREADS := $(call release_30_field,threads)
+RELEASE_30_STAGE   := $(RELEASE_30_DIR)/src/$(BUILD)/$(call release_30_field,stage)
+
+$(RELEASE_30_DIR)/inputs.md5: FORCE
+	@mkdir -p $(@D)
+	@md5sum $(RELEASE_30_FILE) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "inputs changed: $@"; fi
+
+$(RELEASE_30_DIR)/release.ok: $(RELEASE_30_DIR)/inputs.md5
+	@rm -rf $(RELEASE_30_DIR)/src $@
+	@mkdir -p $(RELEASE_30_DIR)/src
+	git archive $(RELEASE_30_COMMIT) | tar -x -C $(RELEASE_30_DIR)/src
+	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL \
+	  make -C $(RELEASE_30_DIR)/src release-layout THREADS=$(RELEASE_30_THREADS) > $(RELEASE_30_DIR)/build.log 2>&1 \
+	  || { tail -20 $(RELEASE_30_DIR)/build.log; exit 1; }
+	$(LAYOUT_DIGEST) --def $(RELEASE_30_STAGE)/$(DESIGN).def --gds $(RELEASE_30_STAGE)/$(DESIGN).gds --expect $(RELEASE_30_FILE)
+	@touch $@
+
+release-3.0: $(RELEASE_30_DIR)/release.ok
+
+# Release 3.1 from its commit's own make release-layout, which builds 3.0
+# from the repository's history inside its folder. Its finished layout is
+# the base of the metal change and the start of the frozen check.
+FROZEN_FILE    := flow/release_3_1.txt
 frozen_field    = $(shell sed -n 's/^$(1)  *//p' $(FROZEN_FILE))
 FROZEN_COMMIT  := $(call frozen_field,commit)
 FROZEN_THREADS := $(call frozen_field,threads)
@@ -1027,15 +1056,15 @@ $(FROZEN_DIR)/release.ok: $(FROZEN_DIR)/inputs.md5
 	@rm -rf $(FROZEN_DIR)/src $@
 	@mkdir -p $(FROZEN_DIR)/src
 	git archive $(FROZEN_COMMIT) | tar -x -C $(FROZEN_DIR)/src
-	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL \
+	GIT_DIR=$$(git rev-parse --absolute-git-dir) env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL \
 	  make -C $(FROZEN_DIR)/src release-layout THREADS=$(FROZEN_THREADS) > $(FROZEN_DIR)/build.log 2>&1 \
 	  || { tail -20 $(FROZEN_DIR)/build.log; exit 1; }
 	$(LAYOUT_DIGEST) --def $(FROZEN_STAGE)/$(DESIGN).def --gds $(FROZEN_STAGE)/$(DESIGN).gds --expect $(FROZEN_FILE)
 	@touch $@
 
-release-3.0: $(FROZEN_DIR)/release.ok
+release-3.1: $(FROZEN_DIR)/release.ok
 
-# Each case damages a copy of release 3.0's finished layout and must make
+# Each case damages a copy of release 3.1's finished layout and must make
 # the digest fail
 digest-cases: $(FROZEN_DIR)/release.ok
 	@test -n "$(DIGEST_CASES)" || { echo "FAIL digest-cases: no case in tests/cases"; exit 1; }
@@ -1151,7 +1180,7 @@ route-gate-cases: $(ROUTE_CASE_STAGE)/$(DESIGN).odb
 # tests/cases damages a tree and must make the report fail with the FAIL
 # line that its "# expect:" line names.
 RESET_STAGE ?= $(FINISHED)
-RESET_RECORD = $(if $(filter $(RELEASED),$(RESET_STAGE)),$(FROZEN_BUILD),$(BUILD))/10_detail_place/reset_tree.txt
+RESET_RECORD = $(if $(filter $(RELEASED),$(RESET_STAGE)),$(LAYERS_BUILD),$(BUILD))/10_detail_place/reset_tree.txt
 RESET_DIR   := $(RESET_STAGE)/reset_tree
 RESET_CASES := $(sort $(wildcard tests/cases/reset_tree_*.tcl))
 RESET_RUN    = STAGE_IN=$(RESET_STAGE)/$(DESIGN).odb SPEF_FILE=$(RESET_STAGE)/$(DESIGN).spef \
@@ -1235,17 +1264,18 @@ route: finish gds $(FINISHED)/$(DESIGN).png congestion-map
 # ----------------------------------------------------------------------
 # Metal change
 # ----------------------------------------------------------------------
-# The change on the lower metals of release 3.0's finished database,
-# which is the released layout. The scan chains are those of 3.0.
+# The change on the lower metals of release 3.1's finished database,
+# which is the released layout. The scan chains are those of 3.0, which
+# 3.1 kept.
 METAL_DIR := $(RELEASED)
 
 $(METAL_DIR)/inputs.md5: $(FROZEN_DIR)/release.ok FORCE
-	$(call stamp,$(FROZEN_FILE) flow/eco_metal.tcl flow/mode_timing.tcl flow/open.tcl flow/parasitics.tcl doc/spec.rst,$(LAYOUT_CMD),Design|Spares|Metal change|Global routing|Detailed routing)
+	$(call stamp,$(FROZEN_FILE) flow/metal_change.tcl flow/mode_timing.tcl flow/open.tcl flow/parasitics.tcl doc/spec.rst,$(LAYOUT_CMD),Design|Spares|Metal change|Global routing|Detailed routing)
 
 $(METAL_DIR)/$(DESIGN).odb: $(METAL_DIR)/inputs.md5
 	STAGE_IN=$(FROZEN_STAGE)/$(DESIGN).odb STAGE_DIR=$(METAL_DIR) SDC_FILE=$(SDC_FUNC) \
-	  $(PIN) $(LAYOUT_CMD) flow/eco_metal.tcl > $(METAL_DIR)/eco_metal.log 2>&1 || { tail -40 $(METAL_DIR)/eco_metal.log; exit 1; }
-	cp $(FROZEN_BUILD)/8_scan_stitch/$(DESIGN)_scan_chains.txt $(METAL_DIR)/
+	  $(PIN) $(LAYOUT_CMD) flow/metal_change.tcl > $(METAL_DIR)/metal_change.log 2>&1 || { tail -40 $(METAL_DIR)/metal_change.log; exit 1; }
+	cp $(LAYERS_BUILD)/8_scan_stitch/$(DESIGN)_scan_chains.txt $(METAL_DIR)/
 
 # ----------------------------------------------------------------------
 # Clock lead trace
@@ -1272,28 +1302,37 @@ lead-trace removal-trace: %-trace:
 	@cat $(TRACE_DIR)/$*/$*.txt
 
 # ----------------------------------------------------------------------
-# Released layout and its abstract against release 3.0
+# Released layout and its abstract against release 3.1
 # ----------------------------------------------------------------------
-.PHONY: eco-metal release-layout handoff-compare handoff-compare-cases
+.PHONY: eco-metal spare-access release-layout handoff-compare handoff-compare-cases
 
 eco-metal: $(METAL_DIR)/$(DESIGN).odb
+
+# The pins of open spare cells that the fixed wires of release 3.1 shut
+# in, which change_shut_spares in flow/settings.tcl lists
+spare-access: $(FROZEN_DIR)/release.ok
+	@mkdir -p $(BUILD)/spare_access
+	STAGE_IN=$(FROZEN_STAGE)/$(DESIGN).odb STAGE_DIR=$(BUILD)/spare_access SDC_FILE=$(SDC_FUNC) $(if $(SPARE_MEMBERS),SPARE_MEMBERS="$(SPARE_MEMBERS)") \
+	  $(PIN) $(LAYOUT_CMD) scripts/spare_access.tcl > $(BUILD)/spare_access/access.log 2>&1; \
+	  grep "^spare pins probed" $(BUILD)/spare_access/access.log || { echo "FAIL spare-access: no probe"; exit 1; }; \
+	  $(ACCESS_LINES) $(BUILD)/spare_access/access.log || echo "every probed pin has access"
 
 release-layout: $(RELEASED)/$(DESIGN).gds $(RELEASED)/$(DESIGN).png
 	@cat $(RELEASED)/timing_summary.rpt
 
-# Each built view against the one that release 3.0 committed. The
+# Each built view against the one that release 3.1 committed. The
 # abstract, but for its pins' antenna figures, the pin order and the scan
-# chains must equal those of 3.0, so that the chip takes the block in
+# chains must equal those of 3.1, so that the chip takes the block in
 # without a change of its floorplan, grid or test. The other views are
 # listed as equal or changed.
 COMPARE_CASES  := $(sort $(wildcard tests/cases/handoff_compare_*.awk))
-HANDOFF_COMPARE = $(PYTHON_EXE) scripts/handoff_compare.py --release 3.0 --released $(FROZEN_DIR)/src/handoff \
+HANDOFF_COMPARE = $(PYTHON_EXE) scripts/handoff_compare.py --release 3.1 --released $(FROZEN_DIR)/src/handoff \
                   --abstract $(DESIGN).lef --kept $(DESIGN)_pin_order.txt $(DESIGN)_scan_chains.txt \
                   --listed lib/$(DESIGN)_slow.lib lib/$(DESIGN)_fast.lib $(DESIGN)_spares.txt
 
 handoff-compare: $(FROZEN_DIR)/release.ok
-	@$(HANDOFF_COMPARE) --built $(HANDOFF_DIR) > $(HANDOFF_DIR)/compare_3_0.txt; status=$$?; \
-	  cat $(HANDOFF_DIR)/compare_3_0.txt; exit $$status
+	@$(HANDOFF_COMPARE) --built $(HANDOFF_DIR) > $(HANDOFF_DIR)/compare_3_1.txt; status=$$?; \
+	  cat $(HANDOFF_DIR)/compare_3_1.txt; exit $$status
 
 # Each case damages a copy of the built abstract, and the comparison
 # must fail with the FAIL line that its "# expect:" line names
@@ -1316,13 +1355,14 @@ handoff-compare-cases: $(FROZEN_DIR)/release.ok
 # ----------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------
-# Release 3.0 built again from its commit and checked, the current RTL
-# synthesised, the metal change on 3.0, then the whole sign-off and the
+# Release 3.1 built again from its commit and checked, the current RTL
+# synthesised, the metal change on 3.1, then the whole sign-off and the
 # project's own checks on the released layout. Sign-off takes a long
 # time. The hand-off views are built ahead of the whole sign-off, which
 # compares the committed ones with them, and its frozen check compares
-# the layout with release 3.0's. Releases 1.2, 1.3 and 2.0 are rebuilt by
-# make base, make release-1.3 and make release-2.0 on their own.
+# the layout with release 3.1's. Releases 1.2, 1.3, 2.0 and 3.0 are
+# rebuilt by make base, make release-1.3, make release-2.0 and make
+# release-3.0 on their own.
 # The layout tool's results depend on its thread count, so the signed-off
 # layout and the committed views are built at SIGNOFF_THREADS, whatever
 # THREADS says, each run pinned to as many CPUs. The whole run records its
@@ -1332,14 +1372,14 @@ SIGNOFF_THREADS := 8
 signoff:
 	$(MAKE) clean-flow
 	rm -rf $(FROZEN_DIR)
-	$(MAKE) release-3.0 digest-cases THREADS=$(SIGNOFF_THREADS)
+	$(MAKE) release-3.1 digest-cases THREADS=$(SIGNOFF_THREADS)
 	$(MAKE) synth release-layout THREADS=$(SIGNOFF_THREADS)
 	status=0; $(MAKE) handoff-views THREADS=$(SIGNOFF_THREADS) || status=1; \
 	  $(call pin_for,$(SIGNOFF_THREADS)) $(SIGNOFF) run signoff/$(DESIGN).toml --record -j $(SIGNOFF_THREADS) || status=1; \
 	  $(MAKE) bench unit unit-cases change-mutants gate-checks gate-cases gate-timed gate-timed-cases \
 	    THREADS=$(SIGNOFF_THREADS) || status=1; \
 	  $(MAKE) check-floorplan check-floorplan-cases FLOORPLAN=release THREADS=$(SIGNOFF_THREADS) || status=1; \
-	  $(MAKE) route-gate-cases ROUTE_CASE_STAGE=$(FROZEN_BUILD)/11_cts THREADS=$(SIGNOFF_THREADS) || status=1; \
+	  $(MAKE) route-gate-cases ROUTE_CASE_STAGE=$(LAYERS_BUILD)/11_cts THREADS=$(SIGNOFF_THREADS) || status=1; \
 	  $(MAKE) reset-report reset-report-cases RESET_STAGE=$(RELEASED) THREADS=$(SIGNOFF_THREADS) || status=1; \
 	  $(MAKE) mask-diff-cases ir-report ir-report-cases handoff handoff-compare handoff-compare-cases \
 	    THREADS=$(SIGNOFF_THREADS) || status=1; \

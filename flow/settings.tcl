@@ -377,19 +377,59 @@ set revision_value     [expr {"0x$revision_text"}]
 # ----------------------------------------------------------------------
 # Metal change
 # ----------------------------------------------------------------------
-# The change of release 3.1 on the base layers of release 3.0. The data
-# input of each port's ready register is gated low with the rollback
-# term, which is the data input of the core_rollback register, and that
-# of the lookup port also with the BIST request flag, which a buffer of
-# the group beside its register carries west. Each gate takes the cells
-# of the complete spare group nearest its register. The revision cells
-# are set to revision_value. A change may alter only the masks of
+# The change of release 3.2 on the base layers of release 3.1. Each bit
+# of INTERVAL reaches the interval unit's length compare through a spare
+# mux, which passes the bit until the open interval holds a store and
+# then the spare flop that holds the mux's own output. A spare flop holds
+# the flag that selects them, set by a placement and kept while the half
+# stays open, so that the compare starts from a register. The nets below
+# are those of 3.1's netlist. Each bit gives the net of its true value
+# that enters the mux and the compare's input pins that move to the mux,
+# with the net each stands on. The pins are the loads whose fan-out
+# reaches only registers of the interval unit. Where a buffer beside the
+# register carries the bit to the compare, its output enters the mux, so
+# that the mux stands on the way. Bit 0's pin takes the bit with 0 read
+# as 1, which the compare (count + 1 >= length) does not need, and bits
+# 6 and 8 are reached through a buffer and an inverter. The bits take
+# their groups in the order of their least slack in 3.1, the least
+# first. change_open_valid is high while the open half is open and
+# change_place is the placement. The watchdog's enable register gets a
+# spare flop behind it. A change may alter only the masks of
 # change_layers.
 set change_layers        {Metal1 Metal2 Metal3 Metal4 Metal5 Via1 Via2 Via3 Via4}
-set change_ready         {u_lead_port.core_ready u_chk_port.core_ready}
-set change_lookup_ready  u_lookup.core_lkup_ready
-set change_rollback      u_interval.core_rollback
-set change_bist_flag     u_interval.flush_is_bist
+set change_length_bits {
+  0  u_regs.interval_length[0]   {_44075_ A1 _16348_}
+  1  u_regs.interval_length[1]   {_44072_ A u_regs.interval_length[1]}
+  2  u_regs.interval_length[2]   {_44069_ A u_regs.interval_length[2]}
+  3  net15162                    {_44078_ B1 net15162 _44080_ A1 net15162}
+  4  u_regs.interval_length[4]   {_44081_ A u_regs.interval_length[4]}
+  5  net7196                     {_44085_ A2 net7196 _44086_ A net7196}
+  6  u_regs.interval_length[6]   {_44065_ A net12469 _44087_ B1 net12469}
+  7  net7198                     {_44088_ B net7198 _44090_ A1 net7198}
+  8  _16343_                     {rebuffer4657 A _16343_}
+  9  net15164                    {_44093_ B1 net15164 _44094_ A net15164}
+  10 net7188                     {_44095_ B net7188 _44097_ A_N net7188}
+  11 net16004                    {_44098_ A1 net16004 _44099_ A net16004}
+  12 net15160                    {_44100_ A net15160 _44102_ A1 net15160}
+  13 u_regs.interval_length[13]  {_44105_ A u_regs.interval_length[13]}
+  14 net7192                     {_44107_ A2 net7192 _44108_ A1 net7192}
+  15 net7193                     {_44110_ B net7193 _44111_ A_N net7193}
+}
+set change_length_order  {0 2 1 3 4 5 7 6 8 9 10 11 12 13 15 14}
+set change_open_valid    net16484
+set change_place         net16236
+set change_open_register u_interval.open_half
+
+# The output pins of these spare cells lie under fixed wires of 3.1 that
+# leave the router no access point (make spare-access), so the change
+# does not take them.
+set change_shut_spares   {spare_g00_inv0 spare_g07_aoi0 spare_g07_aoi1 spare_g07_dff0 spare_g20_aoi0
+                          spare_g20_aoi1 spare_g20_inv0 spare_g20_mux0 spare_g21_buf0 spare_g21_dff0
+                          spare_g25_aoi0 spare_g25_dff0 spare_g26_aoi1 spare_g28_aoi1 spare_g31_aoi1
+                          spare_g32_aoi1 spare_g32_buf0 spare_g34_aoi1 spare_g37_inv0 spare_g37_inv1
+                          spare_g38_aoi0 spare_g38_aoi1 spare_g38_dff0 spare_g38_inv0 spare_g38_inv1
+                          spare_g39_aoi0 spare_g39_inv1 spare_g40_aoi0 spare_g40_dff0 spare_g41_dff0}
+set change_watch_enable  u_interval.watch_on
 set change_net_prefix    change_
 
 # ----------------------------------------------------------------------

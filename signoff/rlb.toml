@@ -8,36 +8,44 @@ patience = 3
 # ----------------------------------------------------------------------
 # Built files
 # ----------------------------------------------------------------------
-# The layout is the released one, the metal change of release 3.0. The
+# The layout is the released one, the metal change of release 3.1. The
 # netlist is synthesised from the current RTL, which the change must
 # equal. The timing ECO of the full flow takes sign-off's parasitics of
 # its routed stage, with -D layout=13_detail_route.
 [vars]
-layout = "16_eco_metal"
+layout = "17_metal_change"
 
 [files]
 synth = "build/rlb/1_synth/rlb.v"
 def   = "build/rlb/$layout/rlb.def"
-gds   = "build/rlb/16_eco_metal/rlb.gds"
+gds   = "build/rlb/17_metal_change/rlb.gds"
 
 # ----------------------------------------------------------------------
 # Metal change
 # ----------------------------------------------------------------------
-# The base is release 3.0, built again from its commit by make
-# release-3.0. Every wire and via of the signal layers up to Metal5 stays
+# The base is release 3.1, built again from its commit by make
+# release-3.1. Every wire and via of the signal layers up to Metal5 stays
 # as it was, but those of the nets that the change rewired, which the
-# metal stage lists as the nets it rerouted: the former data inputs of
-# the three ready registers, the rollback term, the BIST request flag,
-# the tie-low nets that held the taken inputs in four groups, the six
-# revision nets of bits 0, 4 and 5, and the eight new nets.
+# metal stage lists as the nets it rerouted: the bits of INTERVAL and the
+# compare's nets that moved to the muxes, the placement and open nets
+# that set the flag, the watchdog enable and its reset net, the tie-low
+# nets that held the taken inputs, the revision nets of bits 0 and 1,
+# and the new nets.
 [frozen]
-start  = "build/release_3_0/src/build/rlb/15_finish/rlb.def"
+start  = "build/release_3_1/src/build/rlb/16_eco_metal/rlb.def"
 keep   = ["base_layers", "pins", "pin_order", "outline"]
 layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5"]
-except = ["_24203_", "_24318_", "_24333_", "net11329", "u_interval.flush_is_bist", "spare_g34_tie2",
-          "spare_g34_tie3", "spare_g35_tie3", "spare_g36_tie3", "spare_g37_tie1", "_16261_", "_16278_",
-          "_16283_", "_24374_", "_24375_", "_24379_", "change_*"]
-reason = "nets rewired by the metal change of release 3.1 (flow/eco_metal.tcl), 24 in all"
+except = ["_16261_", "_16266_", "_16343_", "_16348_", "_24373_", "_24374_", "net12469", "net15160",
+          "net15162", "net15164", "net16004", "net16236", "net16484", "net7188", "net7192", "net7193",
+          "net7196", "net7198", "reset_tree_rst_n_b28_x", "reset_tree_rst_n_b49_x", "spare_g27_tie0",
+          "spare_g28_tie0", "spare_g29_tie0", "spare_g30_tie0", "spare_g34_tie0", "spare_g35_tie0",
+          "spare_g36_tie0", "spare_g37_tie0", "spare_g38_tie1", "spare_g39_tie0", "spare_g43_tie0",
+          "spare_g44_tie0", "spare_g45_tie0", "spare_g46_tie0", "spare_g47_tie0", "spare_g47_tie1",
+          "spare_g47_tie2", "spare_g48_tie0", "spare_g49_tie0", "spare_g50_tie0", "spare_g51_tie0",
+          "u_interval.watch_on", "u_regs.interval_length[0]", "u_regs.interval_length[13]",
+          "u_regs.interval_length[1]", "u_regs.interval_length[2]", "u_regs.interval_length[4]",
+          "u_regs.interval_length[6]", "change_*"]
+reason = "nets rewired by the metal change of release 3.2 (flow/metal_change.tcl), 103 in all"
 
 # ----------------------------------------------------------------------
 # Hand-off views
