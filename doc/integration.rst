@@ -293,13 +293,17 @@ corner and 0.68% at the fast corner.
 ``WATCHDOG`` must be set longer than the cores' slip and longer than the
 delay of a comparison after ``core_cut``, which can reach ``INTERVAL``
 cycles while the lead places a store in every cycle (specification,
-sections 2.5 and 6.2). The fabric's speed does not enter. A nonzero ``FATAL`` field in
-``STATUS`` stops the drain until ``rst_n``, and the block must then be
-reset. From release 3.1 on, a BIST request holds the lead core's loads
+sections 2.5 and 6.2). The fabric's speed does not enter. A nonzero
+``FATAL`` field in ``STATUS`` stops the drain until ``rst_n``, and the
+block must then be reset. From release 3.1 on, a BIST request holds the lead core's loads
 from its start until the index clear after the march ends, about 47 us
 plus the flush part, so the code that requests BIST must not depend on a
-cacheable load in that time. ``ID`` bits 7:0 tell the release: 0x10 is
-release 2.0 or 3.0, 0x21 is release 3.1 and 0x22 is release 3.2.
+cacheable load in that time. From release 3.2 on, ``INTERVAL`` and
+``WATCHDOG`` may be written while stores are in flight: a new
+``INTERVAL`` applies from the next interval that opens, and a new
+``WATCHDOG`` from the third cycle after the ``clk`` side takes it.
+``ID`` bits 7:0 tell the release: 0x10 is release 2.0 or 3.0, 0x21 is
+release 3.1 and 0x22 is release 3.2.
 
 9 Hand-off views
 ================
@@ -793,3 +797,129 @@ Software            ``ID`` reads 0x21, and loads wait through a BIST request
 The ports change only in the cycles given in section 14.1, and the power
 and tap currents stay those of release 3.0 within the figures of the
 release record.
+
+15 Release 3.2
+==============
+
+15.1 Changes
+------------
+
+Release 3.2 is a change on metal alone over the base layers of release
+3.1. It mends two faults at the ports and sets the revision:
+
+* An ``INTERVAL`` write takes effect at the next interval that opens
+  (specification, section 2.2). In 3.1 the interval already open ended
+  at whatever value stood when each of its stores was placed, so a write
+  could end it at once.
+* A new ``WATCHDOG`` value decides an expiry only from the third cycle
+  after the ``clk`` side takes it, and always against a due flag formed
+  from that value (specification, section 6.2). In 3.1 turning the
+  watchdog on while a store was owed rolled the interval back at once.
+* ``ID`` reads 0x524C_4222, the second metal-only change on 3.0.
+
+Neither fault lost or corrupted data, since the comparison and the
+replay after a rollback held. Software that writes ``INTERVAL`` or
+``WATCHDOG`` while stores are in flight sees the intervals and expiries
+that the specification gives.
+
+15.2 Patch
+----------
+
+Each of the 16 bits of ``INTERVAL`` reaches the interval unit's length
+compare through a spare mux. The mux passes the register's bit until the
+open interval holds a placed store, and then the bit of a spare flop
+that holds the mux's own output. Where a buffer beside the register
+carries the bit to the compare, the buffer's output enters the mux. The
+mux select is a spare flag flop, set by a placement and kept while the
+open half stays open, so that the compare still starts from registers.
+A spare flop behind the watchdog's enable register delays the enable by
+a cycle, as the due flag is. The hold flops have their reset pins tied
+high, since they are read only after a placement has loaded them, and
+the flag and the delayed enable share the resets of their neighbours'
+registers. The cells taken are listed below by use, with the group that
+each comes from. The spare list in ``handoff/`` gives every place.
+
+====================  ==========================================  =====================================
+Use                   Cells                                       Groups
+====================  ==========================================  =====================================
+Held ``INTERVAL``     ``mux2_2``, ``sdfrbp_1`` and ``tiehi`` of   Bits 0 to 15 in g46, g45, g48, g37,
+bits                  each group                                  g49, g36, g28, g39, g29, g44, g35,
+                                                                  g27, g30, g50, g34 and g43
+Stored flag           ``sdfrbp_1``, ``a22oi_1``, ``nand2_2``,     g47
+                      ``tiehi`` and the ``buf_8`` that drives
+                      the muxes of bits 0 to 7
+Select of bits 8      ``buf_8``                                   g38
+to 15
+Delayed watchdog      ``sdfrbp_1``                                g51
+enable
+====================  ==========================================  =====================================
+
+The nets of revision bits 0 and 1 move to the other cell of their pair.
+Of the groups, 33 stay complete. The farthest logic cell now lies
+1297.8 um from a complete group, against 482.3 um after 3.1, because
+the change took most groups of the logic strip, the north strip and the
+index row (specification, section 15.3).
+
+The stage ``flow/metal_change.tcl`` makes the change on the finished
+database of release 3.1, which ``make release-3.1`` builds again from
+commit 122d339 and checks against the digests of its DEF and GDS in
+``flow/release_3_1.txt``. It finds the compare's input pins, the
+placement and the open-half nets by the names of 3.1's netlist that the
+flow settings give, takes the groups by distance, rewires the cells and
+routes only the 103 nets that it touched, on Metal1 to Metal5. No cell
+is added, removed, moved or resized, fillers included.
+
+15.3 Timing
+-----------
+
+The new paths run from the ``INTERVAL`` register, the hold flops and
+the flag through the muxes into the length compare, and from the
+delayed enable into the rollback term. Their worst slacks in the
+function mode, from the metal stage's own extraction of the released
+layout (run S21), are given below.
+
+======================================  ===========  ===========
+Path                                    Slow (ns)    Fast (ns)
+======================================  ===========  ===========
+Setup, through the patch                0.566        above 5.3
+Hold, through the patch                 above 0.3    0.276
+======================================  ===========  ===========
+
+The slowest new path starts at the delayed watchdog enable, which lies
+about 1,300 um east of its register. Sign-off's worst slacks of every
+mode and corner are given in the run record ``r28_release_3_2.rst``.
+
+15.4 Masks
+----------
+
+Only the masks below differ from release 3.1, as the per-layer
+comparison of the two GDS files in ``handoff/rlb_mask_changes.txt``
+gives. Metal1 and every base layer of release 3.1 are used as they are.
+
+=====================  ==========================================
+Masks to remake        Layers
+=====================  ==========================================
+Metal                  Metal2, Metal3, Metal4, Metal5
+Via                    Via1, Via2, Via3, Via4
+=====================  ==========================================
+
+15.5 What the chip keeps and redoes
+-----------------------------------
+
+The LEF, the pin order and the scan chains of release 3.2 equal those of
+release 3.1 (``make handoff-compare``), so the block's place, its supply
+taps, the chip's routing to its pins and the chain description stay
+valid. The chip takes the new GDS and the new views below.
+
+==================  ==========================================================
+View                Why
+==================  ==========================================================
+Timing models       The touched nets and their neighbours' coupling
+                    (``rlb_slow.lib``, ``rlb_fast.lib``)
+Netlist and SPEF    55 spare cells wired in, two revision nets moved
+Spare list          The cells of section 15.2 marked taken, with their nets
+Scan patterns       The block hands off none. The 19 new flops are on no
+                    chain, and patterns must be made again for ``ID``
+Software            ``ID`` reads 0x22. ``INTERVAL`` and ``WATCHDOG`` may be
+                    written at any time (section 8)
+==================  ==========================================================

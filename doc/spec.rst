@@ -100,7 +100,11 @@ faults of 3.0 (Pipewort-RLB design review, finding RV3-7 and section
 could have its macro reads taken by the BIST ports, and the store and
 lookup ports could be ready in the cycle in which ``core_rollback``
 pulses, against section 6.1. ``ID`` also counts 3.0 from 3.1 on
-(section 15.5). At freeze the
+(section 15.5). Release 3.2 is a change on metal alone over the base
+layers of 3.1, for two faults of 3.1, each shown by a case of the testbench.
+An ``INTERVAL`` write ended the interval already open, against section
+2.2, and turning the watchdog on while a store was owed rolled the
+interval back at once, against section 6.2. At freeze the
 scan-inserted netlist holds 745,312 um2 of standard cells in 31,165
 instances beside 1,803,420 um2 of macros. The outline is set from these
 figures in section 12.1.
@@ -1605,7 +1609,7 @@ just south of index way 0. A group whose cells a fix takes is no longer
 complete. After a change the limit is therefore held against the groups
 as placed, and the largest distance to a complete group is given as a
 figure of the changed layout (424.4 um after the change of release 1.3,
-482.3 um after that of 3.1).
+482.3 um after that of 3.1 and 1297.8 um after that of 3.2).
 A taken cell's inputs must all be driven, and the group's other cells
 stay as this section and section 15.4 give.
 
@@ -1713,6 +1717,10 @@ Release  Revision  Change                                                  Base
                    lookup port takes no lookup from the second cycle
                    after a BIST request starts (section 5.2). ``ID``
                    counts 3.0 (section 15.5)
+3.2      0x22      An ``INTERVAL`` write takes effect at the next          3.1
+                   interval that opens (section 2.2), and a new
+                   ``WATCHDOG`` value never meets a due flag formed from
+                   the old one (section 6.2)
 =======  ========  ======================================================  ==========
 
 The change of release 1.3 gates the two request registers of the
@@ -1746,6 +1754,21 @@ the buffered flag, a NAND2 of that and its former data input and an
 inverter from the group nearest it. The nets of revision bits 0, 4 and 5
 move to the other cell of their pair, from 0x10 to 0x21. Eight cells of
 four groups are taken, and the other groups stay complete. No cell is
+added, removed, moved or resized, and only the signal wiring on Metal1 to
+Metal5 and the vias Via1 to Via4 change.
+
+The change of release 3.2 puts a hold register behind ``INTERVAL`` and
+delays the watchdog's enable. In the RTL the length compare takes
+``INTERVAL`` until the open interval holds a placed store and then the
+hold register, which loads the value in force at that placement. A flag
+register, set by a placement and kept while the half stays open, selects
+between them. The enable register of the watchdog gains a second stage,
+so that the expiry's due flag and its enable come from the same
+``WATCHDOG`` value. In the layout each bit takes the mux, flop and
+tie-high cell of one group, the flag a flop, an AND-OR-invert, a NAND2,
+a tie-high cell and a strong buffer of another, and the delayed enable a
+flop. The nets of revision bits 0 and 1 move to the other cell of their
+pair, from 0x21 to 0x22. Of the 52 groups, 33 stay complete. No cell is
 added, removed, moved or resized, and only the signal wiring on Metal1 to
 Metal5 and the vias Via1 to Via4 change.
 
