@@ -167,14 +167,69 @@ proc driver_place {net} {
   error "[$net getName] has no driver"
 }
 
+# The leaf net of the rst_n tree nearest the point that drives fewer
+# than max_fanout loads, so that a spare flop can join it
+proc reset_leaf_near {point} {
+  lassign $point px py
+  set best {}
+  foreach inst [$::block getInsts] {
+    if {![string match ${::reset_tree_prefix}rst_n_* [$inst getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set net [$iterm getNet]
+      set leaf 1
+      foreach load [$net getITerms] {
+        if {$load ne $iterm && [[$load getMTerm] getName] ne "RESET_B"} {
+          set leaf 0
+        }
+      }
+      if {!$leaf || [llength [$net getITerms]] > $::max_fanout} {
+        continue
+      }
+      lassign [centre $inst] x y
+      set distance [expr {abs($x - $px) + abs($y - $py)}]
+      if {$best eq {} || $distance < [lindex $best 1]} {
+        set best [list $net $distance]
+      }
+    }
+  }
+  if {$best eq {}} {
+    error "no leaf of the rst_n tree has room"
+  }
+  return [lindex $best 0]
+}
+
+# A net that runs farther than change_reach to its new load gets a
+# strong buffer of the group nearest the midpoint on the way, so that
+# its driver's load stays within the capacitance bound
+proc reach {net point name} {
+  lassign [driver_place $net] dx dy
+  lassign $point px py
+  if {abs($dx - $px) + abs($dy - $py) <= $::change_reach * $::dbu} {
+    return $net
+  }
+  set middle [list [expr {($dx + $px) / 2.0}] [expr {($dy + $py) / 2.0}]]
+  lassign [spare_near buf0 [list $middle]] repeater
+  set far [new_net ${name}_far]
+  rewire [pin $repeater A] $net
+  rewire [pin $repeater X] $far
+  puts "[$net getName] reaches its load through [$repeater getName]"
+  return $far
+}
+
 # ----------------------------------------------------------------------
 # Stored flag
 # ----------------------------------------------------------------------
 # The flag is set by a placement and kept while the half stays open:
 # D = place | (flag & open), by an AND-OR-invert and a NAND2 that
-# inverts, each with one input tied high. It shares the reset of the
-# open half's register. Its group stands between the open half's
-# register, the placement and INTERVAL, and its buffer drives the muxes.
+# inverts, each with one input tied high. Its reset pin joins the
+# nearest leaf of the rst_n tree with room. Its group stands between the
+# open half's register, the placement and INTERVAL, and its buffer drives
+# the muxes.
 set open_net      [find_net $change_open_valid]
 set place_net     [find_net $change_place]
 set open_register [register $change_open_register]
@@ -195,7 +250,7 @@ rewire [pin $inverter A] $flag_n
 rewire [pin $inverter B] $flag_high
 rewire [pin $inverter Y] $flag_d
 rewire [pin $flag_flop D] $flag_d
-rewire [pin $flag_flop RESET_B] [[pin $open_register RESET_B] getNet]
+rewire [pin $flag_flop RESET_B] [reset_leaf_near [centre $flag_flop]]
 rewire [pin $flag_flop Q] $flag
 puts "stored flag: [$flag_flop getName] after [$open_net getName] and [$place_net getName]"
 
@@ -230,7 +285,7 @@ foreach bit $change_length_order {
   set taken [new_net length_taken_$bit]
   set held  [new_net length_held_$bit]
   set tie   [new_net length_high_$bit]
-  rewire [pin $mux A0] $live
+  rewire [pin $mux A0] [reach $live [centre $mux] length_live_$bit]
   rewire [pin $mux A1] $held
   rewire [pin $mux X] $taken
   rewire [pin $flop D] $taken
@@ -248,7 +303,7 @@ foreach bit $change_length_order {
 
 # The buffer beside the flag drives the muxes of the first half of
 # change_length_order, whose compare paths are the longest, and a second
-# buffer between it and the other muxes drives those
+# buffer between the flag and the other muxes drives those
 set near_muxes [lrange $muxes 0 7]
 set far_muxes  [lrange $muxes 8 end]
 set select_near [new_net length_select_near]
@@ -263,7 +318,7 @@ foreach mux $far_muxes {
 }
 lassign [spare_near buf0 $points] far_buffer
 set select_far [new_net length_select_far]
-rewire [pin $far_buffer A] $select_near
+rewire [pin $far_buffer A] $flag
 rewire [pin $far_buffer X] $select_far
 foreach mux $far_muxes {
   rewire [pin $mux S] $select_far
@@ -276,11 +331,10 @@ puts "select: [$flag_buffer getName] to [llength $near_muxes] muxes and [$far_bu
 # ----------------------------------------------------------------------
 # A spare flop delays the enable with the due flag. It takes the nearest
 # group still free, since its paths have slack to spare. Every load of
-# the enable but the scan chain moves to it, and it shares the
-# register's reset.
+# the enable but the scan chain moves to it, and its reset pin joins the
+# nearest leaf of the rst_n tree with room.
 set enable_register [register $change_watch_enable]
 set enable          [[pin $enable_register Q] getNet]
-set enable_reset    [[pin $enable_register RESET_B] getNet]
 lassign [spare_near dff0 [list [centre $enable_register]]] flop
 set delayed [new_net watch_due_on]
 foreach iterm [$enable getITerms] {
@@ -288,9 +342,21 @@ foreach iterm [$enable getITerms] {
     rewire $iterm $delayed
   }
 }
-rewire [pin $flop D] $enable
-rewire [pin $flop RESET_B] $enable_reset
-rewire [pin $flop Q] $delayed
+rewire [pin $flop D] [reach $enable [centre $flop] watch_on]
+rewire [pin $flop RESET_B] [reset_leaf_near [centre $flop]]
+lassign [centre $enable_register] register_x register_y
+lassign [centre $flop] flop_x flop_y
+if {abs($register_x - $flop_x) + abs($register_y - $flop_y) > $change_reach * $dbu} {
+  set delayed_near [new_net watch_due_on_near]
+  set middle [list [expr {($register_x + $flop_x) / 2.0}] [expr {($register_y + $flop_y) / 2.0}]]
+  lassign [spare_near buf0 [list $middle]] repeater
+  rewire [pin $flop Q] $delayed_near
+  rewire [pin $repeater A] $delayed_near
+  rewire [pin $repeater X] $delayed
+  puts "[$delayed getName] reaches its loads through [$repeater getName]"
+} else {
+  rewire [pin $flop Q] $delayed
+}
 puts "watchdog enable: [$flop getName] after [$enable getName]"
 
 # ----------------------------------------------------------------------

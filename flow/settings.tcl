@@ -430,6 +430,12 @@ set change_shut_spares   {spare_g00_inv0 spare_g07_aoi0 spare_g07_aoi1 spare_g07
                           spare_g38_aoi0 spare_g38_aoi1 spare_g38_dff0 spare_g38_inv0 spare_g38_inv1
                           spare_g39_aoi0 spare_g39_inv1 spare_g40_aoi0 spare_g40_dff0 spare_g41_dff0}
 set change_watch_enable  u_interval.watch_on
+
+# A new load farther than change_reach from its net's driver, along x
+# plus along y, is reached through a spare strong buffer on the way. An
+# INTERVAL bit's register with a load 1,130 um away took 330 fF against
+# sign-off's bound of 300 fF.
+set change_reach         900
 set change_net_prefix    change_
 
 # ----------------------------------------------------------------------

@@ -37,15 +37,17 @@ keep   = ["base_layers", "pins", "pin_order", "outline"]
 layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5"]
 except = ["_16261_", "_16266_", "_16343_", "_16348_", "_24373_", "_24374_", "net12469", "net15160",
           "net15162", "net15164", "net16004", "net16236", "net16484", "net7188", "net7192", "net7193",
-          "net7196", "net7198", "reset_tree_rst_n_b28_x", "reset_tree_rst_n_b49_x", "spare_g27_tie0",
-          "spare_g28_tie0", "spare_g29_tie0", "spare_g30_tie0", "spare_g34_tie0", "spare_g35_tie0",
-          "spare_g36_tie0", "spare_g37_tie0", "spare_g38_tie1", "spare_g39_tie0", "spare_g43_tie0",
-          "spare_g44_tie0", "spare_g45_tie0", "spare_g46_tie0", "spare_g47_tie0", "spare_g47_tie1",
-          "spare_g47_tie2", "spare_g48_tie0", "spare_g49_tie0", "spare_g50_tie0", "spare_g51_tie0",
-          "u_interval.watch_on", "u_regs.interval_length[0]", "u_regs.interval_length[13]",
-          "u_regs.interval_length[1]", "u_regs.interval_length[2]", "u_regs.interval_length[4]",
-          "u_regs.interval_length[6]", "change_*"]
-reason = "nets rewired by the metal change of release 3.2 (flow/metal_change.tcl), 103 in all"
+          "net7196", "net7198", "reset_tree_rst_n_b111_x", "reset_tree_rst_n_b54_x", "spare_g27_tie0",
+          "spare_g28_tie0", "spare_g28_tie1", "spare_g29_tie0", "spare_g30_tie0", "spare_g34_tie0",
+          "spare_g35_tie0", "spare_g35_tie1", "spare_g36_tie0", "spare_g36_tie1", "spare_g37_tie0",
+          "spare_g38_tie1", "spare_g39_tie0", "spare_g39_tie1", "spare_g40_tie1", "spare_g43_tie0",
+          "spare_g44_tie0", "spare_g44_tie1", "spare_g45_tie0", "spare_g45_tie1", "spare_g46_tie0",
+          "spare_g46_tie1", "spare_g47_tie0", "spare_g47_tie1", "spare_g47_tie2", "spare_g48_tie0",
+          "spare_g48_tie1", "spare_g49_tie0", "spare_g49_tie1", "spare_g50_tie0", "spare_g50_tie1",
+          "spare_g51_tie0", "u_interval.watch_on", "u_regs.interval_length[0]",
+          "u_regs.interval_length[13]", "u_regs.interval_length[1]", "u_regs.interval_length[2]",
+          "u_regs.interval_length[4]", "u_regs.interval_length[6]", "change_*"]
+reason = "nets rewired by the metal change of release 3.2 (flow/metal_change.tcl), 125 in all"
 
 # ----------------------------------------------------------------------
 # Hand-off views
