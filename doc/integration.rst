@@ -835,9 +835,11 @@ open half stays open, so that the compare still starts from registers.
 A spare flop behind the watchdog's enable register delays the enable by
 a cycle, as the due flag is. The hold flops have their reset pins tied
 high, since they are read only after a placement has loaded them, and
-the flag and the delayed enable share the resets of their neighbours'
-registers. The cells taken are listed below by use, with the group that
-each comes from. The spare list in ``handoff/`` gives every place.
+the flag and the delayed enable join the nearest leaves of the ``rst_n``
+tree that drive fewer than 8 loads. A new load more than 900 um from its
+net's driver is reached through a strong buffer of a group on the way.
+The cells taken are listed below by use, with the groups that they come
+from. The spare list in ``handoff/`` gives every place.
 
 ====================  ==========================================  =====================================
 Use                   Cells                                       Groups
@@ -848,17 +850,19 @@ bits                  each group                                  g49, g36, g28,
 Stored flag           ``sdfrbp_1``, ``a22oi_1``, ``nand2_2``,     g47
                       ``tiehi`` and the ``buf_8`` that drives
                       the muxes of bits 0 to 7
-Select of bits 8      ``buf_8``                                   g38
+Select of bits 8      ``buf_8``                                   g48
 to 15
+Repeaters             ``buf_8`` on nine ``INTERVAL`` nets and     g28, g35, g36, g38, g39, g44, g45,
+                      the two nets of the delayed enable          g46 and g49, and g40 and g50
 Delayed watchdog      ``sdfrbp_1``                                g51
 enable
 ====================  ==========================================  =====================================
 
 The nets of revision bits 0 and 1 move to the other cell of their pair.
-Of the groups, 33 stay complete. The farthest logic cell now lies
-1297.8 um from a complete group, against 482.3 um after 3.1, because
-the change took most groups of the logic strip, the north strip and the
-index row (specification, section 15.3).
+The change takes 66 cells, and 32 of the 52 groups stay complete. The
+farthest logic cell now lies 1443.1 um from a complete group, against
+482.3 um after 3.1, because the change took most groups of the logic
+strip, the north strip and the index row (specification, section 15.3).
 
 The stage ``flow/metal_change.tcl`` makes the change on the finished
 database of release 3.1, which ``make release-3.1`` builds again from
@@ -866,7 +870,7 @@ commit 122d339 and checks against the digests of its DEF and GDS in
 ``flow/release_3_1.txt``. It finds the compare's input pins, the
 placement and the open-half nets by the names of 3.1's netlist that the
 flow settings give, takes the groups by distance, rewires the cells and
-routes only the 103 nets that it touched, on Metal1 to Metal5. No cell
+routes only the 125 nets that it touched, on Metal1 to Metal5. No cell
 is added, removed, moved or resized, fillers included.
 
 15.3 Timing
@@ -876,18 +880,19 @@ The new paths run from the ``INTERVAL`` register, the hold flops and
 the flag through the muxes into the length compare, and from the
 delayed enable into the rollback term. Their worst slacks in the
 function mode, from the metal stage's own extraction of the released
-layout (run S21), are given below.
+layout (run @RUN@), are given below.
 
 ======================================  ===========  ===========
 Path                                    Slow (ns)    Fast (ns)
 ======================================  ===========  ===========
-Setup, through the patch                0.566        above 5.3
-Hold, through the patch                 above 0.3    0.276
+Setup, through the patch                0.594        above 5.0
+Hold, through the patch                 above 0.3    0.283
 ======================================  ===========  ===========
 
-The slowest new path starts at the delayed watchdog enable, which lies
-about 1,300 um east of its register. Sign-off's worst slacks of every
-mode and corner are given in the run record ``r28_release_3_2.rst``.
+The slowest new path starts at the delayed watchdog enable, whose flop
+lies about 1,300 um east of its register. Sign-off's worst slacks of
+every mode and corner are given in the run record
+``r28_release_3_2.rst``.
 
 15.4 Masks
 ----------
@@ -916,9 +921,9 @@ View                Why
 ==================  ==========================================================
 Timing models       The touched nets and their neighbours' coupling
                     (``rlb_slow.lib``, ``rlb_fast.lib``)
-Netlist and SPEF    55 spare cells wired in, two revision nets moved
+Netlist and SPEF    66 spare cells wired in, two revision nets moved
 Spare list          The cells of section 15.2 marked taken, with their nets
-Scan patterns       The block hands off none. The 19 new flops are on no
+Scan patterns       The block hands off none. The 18 new flops are on no
                     chain, and patterns must be made again for ``ID``
 Software            ``ID`` reads 0x22. ``INTERVAL`` and ``WATCHDOG`` may be
                     written at any time (section 8)

@@ -1609,7 +1609,7 @@ just south of index way 0. A group whose cells a fix takes is no longer
 complete. After a change the limit is therefore held against the groups
 as placed, and the largest distance to a complete group is given as a
 figure of the changed layout (424.4 um after the change of release 1.3,
-482.3 um after that of 3.1 and 1297.8 um after that of 3.2).
+482.3 um after that of 3.1 and 1443.1 um after that of 3.2).
 A taken cell's inputs must all be driven, and the group's other cells
 stay as this section and section 15.4 give.
 
@@ -1767,8 +1767,11 @@ so that the expiry's due flag and its enable come from the same
 ``WATCHDOG`` value. In the layout each bit takes the mux, flop and
 tie-high cell of one group, the flag a flop, an AND-OR-invert, a NAND2,
 a tie-high cell and a strong buffer of another, and the delayed enable a
-flop. The nets of revision bits 0 and 1 move to the other cell of their
-pair, from 0x21 to 0x22. Of the 52 groups, 33 stay complete. No cell is
+flop. Strong buffers of other groups drive the far half of the muxes and
+repeat the new loads that lie more than 900 um from their drivers. The
+nets of revision bits 0 and 1 move to the other cell of their pair, from
+0x21 to 0x22. The change takes 66 cells, and 32 of the 52 groups stay
+complete. No cell is
 added, removed, moved or resized, and only the signal wiring on Metal1 to
 Metal5 and the vias Via1 to Via4 change.
 
