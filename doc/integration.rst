@@ -880,7 +880,7 @@ The new paths run from the ``INTERVAL`` register, the hold flops and
 the flag through the muxes into the length compare, and from the
 delayed enable into the rollback term. Their worst slacks in the
 function mode, from the metal stage's own extraction of the released
-layout (run @RUN@), are given below.
+layout (run R65, rebuilt by S23), are given below.
 
 ======================================  ===========  ===========
 Path                                    Slow (ns)    Fast (ns)
