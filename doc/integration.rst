@@ -458,9 +458,9 @@ pairs. The other cells of g41 and g46 stay held and open, and the 50
 other groups stay complete. Every logic cell still lies within 340 um of
 a group as placed, and within 424.4 um of a complete one.
 
-The stage ``flow/eco_metal.tcl`` makes the change on the finished
-database of release 1.2, which ``make base`` builds again from its commit
-and checks against the digests of its DEF and GDS in
+The stage ``flow/eco_metal.tcl`` of commit 27dec4e makes the change on
+the finished database of release 1.2, which ``make base`` builds again
+from its commit and checks against the digests of its DEF and GDS in
 ``flow/base_layers.txt``. It finds the registers by their output nets,
 each of which must come from a register's ``Q``, and the revision cells
 by their instance names, takes the groups by distance, rewires the cells
@@ -722,8 +722,9 @@ revision bits 0, 4 and 5 move to the other cell of their pair. The other
 cells of the four groups stay held and open, and the 48 other groups
 stay complete.
 
-The stage ``flow/eco_metal.tcl`` makes the change on the finished
-database of release 3.0, which ``make release-3.0`` builds again from
+The stage ``flow/eco_metal.tcl`` of commit 122d339 makes the change on
+the finished database of release 3.0, which ``make release-3.0`` builds
+again from
 commit 4de223c and checks against the digests of its DEF and GDS in
 ``flow/release_3_0.txt``. It finds the registers by their names, the
 rollback term at the data input of ``core_rollback`` and the flag at the

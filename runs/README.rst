@@ -186,6 +186,42 @@ S17  make signoff at 122d339,   sign-off         +0.537  0        +0.077   n/a  
 S18  make signoff at c38f95d,   sign-off         +0.537  0        +0.077   n/a        0       2,697,549 (50%)
      PASS, testbench ID from
      one place
+R56  Release 3.1 rebuilt from   16_eco_metal     +0.534  0        +0.079   n/a        0       2,697,549 (50%)
+     122d339, digests recorded
+R57  Metal change of 3.2, the   17_metal_change  n/a     n/a      n/a      n/a        n/a     2,697,549 (50%)
+     select from the count
+     decode: no pin access
+R58  R57, two flops left out:   17_metal_change  n/a     n/a      n/a      n/a        n/a     2,697,549 (50%)
+     no pin access
+R59  R57, nine shut cells left  17_metal_change  -2.489  n/a      +0.307   n/a        0       2,697,549 (50%)
+     out
+R60  Registered flag            17_metal_change  -0.005  n/a      +0.310   n/a        0       2,697,549 (50%)
+R61  R60, buffered bits cut at  17_metal_change  +0.081  n/a      +0.307   n/a        0       2,697,549 (50%)
+     the buffer, slack order
+R62  R61, flag first, two       17_metal_change  -0.269  n/a      +0.307   n/a        0       2,697,549 (50%)
+     select buffers
+R63  R62, flag's own buffer to  17_metal_change  +0.541  0        +0.079   n/a        0       2,697,549 (50%)
+     the eight bits of least
+     slack
+S22  Sign-off's lock, bench,    sign-off         n/a     n/a      n/a      n/a        n/a     n/a
+     coverage and mutants at
+     c8289ce, PASS
+S21  make signoff at c8289ce,   sign-off         +0.541  0        +0.079   n/a        n/a     2,697,549 (50%)
+     electrical failed,
+     stopped in DRC
+R64  R63, reset leaves with     17_metal_change  +0.522  0        +0.079   n/a        0       2,697,549 (50%)
+     room, repeaters past
+     1,200 um
+R65  R64, repeaters past        17_metal_change  +0.548  0        +0.079   n/a        0       2,697,549 (50%)
+     900 um
+R66  Sign-off's frozen,         sign-off         +0.553  0        +0.077   n/a        n/a     2,697,549 (50%)
+     parasitics, electrical
+     and slack on R65, PASS
+S23  make signoff at 2261a7c,   sign-off         +0.553  0        +0.077   n/a        0       2,697,549 (50%)
+     PASS, one bad case's
+     wording failed
+S24  make signoff at 71d4854,   sign-off         +0.553  0        +0.077   n/a        0       2,697,549 (50%)
+     PASS, release 3.2
 ===  =========================  ===============  ======  =======  =======  =========  ======  ================
 
 S1 and S2 give sign-off's own figures (slow and fast corners, its
@@ -227,6 +263,12 @@ judged. R53, S16 and S17 give sign-off's own figures
 (``r25_release_3_1.rst``), and so does S18, made after the testbench
 took its expected ``ID`` from one file, with the layout of S17
 (``r27_testbench_id.rst``). R55 is the macro lead trace on S18's layout.
+R56 rebuilds release 3.1 from its commit and records its digests. R57 to
+S23 start from that finished database and route only the nets of the
+metal change of 3.2, so their overflow is not judged and their area is
+that of 3.1, whose cells they keep. R57 to R65 give the metal stage's own
+figures, and R66, S23 and S24 sign-off's. S21 was stopped before sign-off
+printed its figures, so its row gives the stage's (``r28_release_3_2.rst``).
 
 2 Records
 =========
@@ -289,4 +331,7 @@ Record                          Subject
 ``r27_testbench_id.rst``        The expected ``ID`` from one file, the unit
                                 benches' cycle limits and the macro lead of
                                 every read macro (S18 to S20, R55)
+``r28_release_3_2.rst``         Release 3.2: the two faults of 3.1, their cases,
+                                the metal change on 3.1 and its release run
+                                (R56 to S24)
 ==============================  ==================================================

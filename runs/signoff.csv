@@ -6,13 +6,13 @@ rlb,bench_store_cycles_x100,200
 rlb,cell_area_um2,894129
 rlb,core_area_um2,5.36857e+06
 rlb,die_area_um2,5.44783e+06
-rlb,excepted_endpoints,1874
+rlb,excepted_endpoints,1878
 rlb,exceptions,13
-rlb,hold_slack_ns,0.076636
+rlb,hold_slack_ns,0.076639
 rlb,max_delays_ns,8.333
 rlb,period_ns,8.333
-rlb,power_mw,79.2945
-rlb,setup_slack_ns,0.537048
-rlb,synth_cells,31746
-rlb,timed_endpoints,56565
-rlb,wire_length_um,5.21572e+06
+rlb,power_mw,79.3467
+rlb,setup_slack_ns,0.552595
+rlb,synth_cells,31686
+rlb,timed_endpoints,56625
+rlb,wire_length_um,5.24815e+06

@@ -18,16 +18,19 @@ store data reaches the staging entries in groups, and the clock tree is
 built for a slower edge, which takes the workload power from 90.66 mW to
 79.28 mW. Release 3.1 is a change on metal alone over the base layers of
 3.0. No store or lookup port is ready in the cycle in which
-`core_rollback` pulses, the lookup port takes no lookup through a BIST
-request, and `ID` reads 0x524C_4221. The specification is `doc/spec.rst`, the ports and
+`core_rollback` pulses, and the lookup port takes no lookup through a
+BIST request. Release 3.2 is a change on metal alone over the base layers
+of 3.1. An `INTERVAL` write takes effect at the next interval that opens,
+a new `WATCHDOG` value never meets a due flag formed from the old one,
+and `ID` reads 0x524C_4222. The specification is `doc/spec.rst`, the ports and
 registers are in `doc/interface.rst`, the reviews of the plan and the
 design are in `doc/design_review.rst` and the chip owner's notes are in
 `doc/integration.rst`.
 
 ![Routed rlb](doc/rlb_layout.png)
 
-The picture is the released layout of 3.1, drawn by `flow/picture.tcl`
-(`make release-layout`) in run S17 and copied here. The log banks fill the west and
+The picture is the released layout of 3.2, drawn by `flow/picture.tcl`
+(`make release-layout`) in run S24 and copied here. The log banks fill the west and
 east columns, the process monitor's keep-out stands south of the die
 center between the two corridors, the index row sits high in the north,
 and the logic fills the strip between them. The spare groups are too
@@ -37,36 +40,28 @@ spare-map`).
 
 ## Status
 
-Version 3.1. It is release 3.0's layout with a change on metal alone:
-eight spare cells wired in, 24 nets routed again on Metal1 to Metal5 and
-three revision nets moved, with no cell added, removed, moved or
-resized. The sign-off command gives **SIGNOFF PASS** on the layout that
-`make signoff` built in a clean checkout of commit 122d339 (run S17,
-`runs/r25_release_3_1.rst`), with `frozen` among its passed checks,
-checked against the finished layout of release 3.0 that the run rebuilt
-from commit 4de223c and matched to its digests. The run exited 0 with
-every project check and bad case passing, the timed gate-level runs
-among them. `signoff run --release` on S17's build then gave **SIGNOFF
+Version 3.2. It is release 3.1's layout with a change on metal alone: 66
+spare cells wired in (18 flops, 16 muxes, 13 strong buffers and their
+gates and tie cells), 125 nets routed again on Metal1 to Metal5 and two
+revision nets moved, with no cell added, removed, moved or resized. The
+sign-off command gives **SIGNOFF PASS** on the layout that `make signoff`
+built in a clean checkout of commit 71d4854 (run S24,
+`runs/r28_release_3_2.rst`), with `frozen` among its passed checks,
+checked against the finished layout of release 3.1 that the run rebuilt
+from commit 122d339 and matched to its digests. The run exited 0 after 80 minutes, with every project check passing, 41 bad cases failing as they must and 61 mutants and unit cases killed, the timed gate-level runs among them. Run S23 at
+commit 2261a7c built the same layout byte for byte and gave the same
+sign-off verdict, but failed one bad case on its wording, which
+71d4854 mends. `signoff run --release` on S23's build gave **SIGNOFF
 PASS rlb: 32 passed** with the release bars, its record check among them
-(exit 0). The figures below come from S17 unless their row names another
-run.
+(exit 0). The figures below come from S23 unless their row names another
+run. S24's sign-off figures and `runs/signoff.csv` equal S23's.
 
-The commits after 122d339 change no RTL, constraint, flow or layout
-file (`runs/r27_testbench_id.rst`). f01a39d moves the expected `ID` out
-of the testbench into `tests/expected_id.txt`, from which every run takes
-it as `+id=`. `design.json` repeats it in each run and `make id-check`
-fails when the two or the specification differ. The same commit drops
-the `[power]` workload key of `signoff/rlb.toml`, whose run name now
-carries the value; sign-off's default takes the same run. c38f95d gives
-every unit bench a cycle limit. f51e410 adds `make lead-trace`, a report
-that no stage reads, and 39a7b9f the macro clock lead of section 11.3 of
-the specification. On c38f95d, `make signoff` in a clean checkout (run
-S18) gave **SIGNOFF PASS rlb: 31 passed** with S17's figures and every
-project check passing, exit 0, and sign-off's lock, bench, coverage and
-mutant checks (run S19) gave S17's figures. On 5de3a8b, which recorded
-these runs, the same four checks (run S20) gave S17's figures again, and
-CI passed. 9cb4c7e added a cycle-limit bad case for each unit bench, and
-CI passed there too.
+The two faults of 3.1 are each shown by a case of the testbench that
+fails on the 3.1 RTL and passes on 3.2's: the directed run writes
+`INTERVAL` into an open interval, and the rollback run turns the
+watchdog on while a store is owed. The reference model now holds an
+interval to the `INTERVAL` in force at its first placement. The commits
+after 71d4854 change only documents and run records.
 
 How to rebuild each release:
 
@@ -76,27 +71,37 @@ How to rebuild each release:
 | 1.3 | `make release-1.3` | Commit 27dec4e's files, extracted into `build/release_1_3/src`, where that commit's own `make release-layout` rebuilds 1.2 and applies the metal change, checked against `flow/release_1_3.txt` (445 s, run R51) |
 | 2.0 | `make release-2.0` | Commit e3586d8's files, extracted into `build/release_2_0/src`, where that commit's own `make release-layout` builds the full flow, checked against `flow/release_2_0.txt` (421 s, run R52) |
 | 3.0 | `make release-3.0` | Commit 4de223c's files, extracted into `build/release_3_0/src`, where that commit's own `make release-layout` builds the full flow, checked against `flow/release_3_0.txt` (165 s, in S17) |
-| 3.1 | `make release-layout` (or `make signoff`) | Release 3.0 as above, the current RTL through synthesis, and the metal change of `flow/eco_metal.tcl` on 3.0's finished database, in `build/rlb/16_eco_metal` |
+| 3.1 | `make release-3.1` | Commit 122d339's files, extracted into `build/release_3_1/src`, where that commit's own `make release-layout` rebuilds 3.0 and applies the metal change of its `flow/eco_metal.tcl`, checked against `flow/release_3_1.txt` (digests first recorded by run R56, equal again in S21 and S23) |
+| 3.2 | `make release-layout` (or `make signoff`) | Release 3.1 as above, the current RTL through synthesis, and the metal change of `flow/metal_change.tcl` on 3.1's finished database, in `build/rlb/17_metal_change` |
+
+`flow/eco_metal.tcl`, the metal change of 3.1, stays in the tree for
+reference. The build no longer runs it from the tree: `make release-3.1`
+runs it at commit 122d339, with that commit's settings. The full-flow
+scripts of `flow/` still run in the tree for `make place`, `make route`
+and CI, and the released base layers come from them as they stood at
+commit 4de223c.
 
 Closed: the full-size RTL with its testbench, reference model and protocol
 models; the three modes' constraints; the outline at RTL freeze; the flow
 from synthesis to GDS with its timing ECO stage and global-route gate;
 the metal-only change provision of specification section 15; the power
 changes of 3.0 (workload power 12.5% below that of 2.0); the two faults
-of 3.0 at the ports, each shown failing on the 3.0 RTL and netlist first
-(`rollback_ready`, `bist_lookup`) and mended in 3.1 on metal, with a
-mutant of every new term, reviewed from the documents alone (design
-review, section 11); `ID` 0x524C_4221 at gate level; sign-off's frozen
-check against the base and Metal1 to Metal5 of release 3.0; the list of
+of 3.0 at the ports, mended in 3.1 on metal; the two faults of 3.1 at
+the ports, each shown failing on the 3.1 RTL first (directed and
+rollback runs) and mended in 3.2 on metal, with eight mutants of the new
+terms, each killed; `ID` 0x524C_4222 at gate level; sign-off's frozen
+check against the base and Metal1 to Metal5 of release 3.1; the list of
 changed masks (`handoff/rlb_mask_changes.txt`, Metal2 to Metal5 and Via1
-to Via4); the rebuilds of releases 1.2, 1.3, 2.0 and 3.0 with their
-digests; timed gate-level runs of the final netlist at the slow and fast
-corners; the traces of 3.0's removal and way 3 setup losses
-(`runs/r26_timing_trace.rst`); the floorplan check of the released
-layout; the hand-off views and their comparison with 3.0's; every check
+to Via4 against 3.1); the rebuilds of releases 1.2, 1.3, 2.0, 3.0 and
+3.1 with their digests; timed gate-level runs of the final netlist at
+the slow and fast corners; the traces of 3.0's removal and way 3 setup
+losses (`runs/r26_timing_trace.rst`); the floorplan check of the released
+layout; the hand-off views and their comparison with 3.1's; every check
 of the sign-off command; the gate-level scan shift, reset-state, memory
 BIST and refusal checks; the reset-tree report; the virus IR report; the
-hand-off checks. Nothing is pending for sign-off.
+hand-off checks; the documents' statements of the watchdog's refused
+stores, the drain rate, `test_mode`, `INJECT` and the port behaviours
+that were left to guessing. Nothing is pending for sign-off.
 
 Open and to note:
 
@@ -106,11 +111,11 @@ Open and to note:
   the mean arrival of their clock's pins, and the macros' own timing
   checks are reported, not failed on (specification, section 14).
 - The flow's settings ask the clock tree for a macro clock lead of
-  0.25 ns. The tree of 3.0, which 3.1 keeps, gives 0.119 to 0.287 ns over
+  0.25 ns. The tree of 3.0, which 3.1 and 3.2 keep, gives 0.119 to 0.287 ns over
   the index ways and 0.180 to 0.263 ns over the log macros at sign-off
   (specification, section 11.3, run R55). The east index ways get 0.12 ns,
-  and the way 3 read, the worst setup path at +0.537 ns, has a lead of
-  -0.056 ns as timed. A full-layer revision is to design this lead, as
+  and the way 3 read, the worst setup path in 3.1 at +0.537 ns, has a
+  lead of -0.056 ns as timed. A full-layer revision is to design this lead, as
   section 11.3 describes.
 - Half of the log's lookup reads in the workload's sustained window
   (7,592 of 15,776) give no byte to the response, because the younger
@@ -120,20 +125,20 @@ Open and to note:
   R36, `runs/r23_power_recovery.rst`).
 - Sign-off's power estimate multiplies the duty cycles of a macro's
   enables as if they were independent, so it reads the index macros,
-  whose chip and read enables are one signal, about 7 mW low, in 2.0, 3.0
-  and 3.1 alike (run R36). For the same reason the log's functional read
+  whose chip and read enables are one signal, about 7 mW low, in 2.0, 3.0,
+  3.1 and 3.2 alike (run R36). For the same reason the log's functional read
   enable was not changed (specification, section 3.3).
 - A write data register for each log bank, and gates that hold the log's
   data pins at 0 outside their bank's writes, would save about 1.6 mW,
   but both crowded the bank channels and overflowed global routing (runs
   R42, R43, R47).
-- Five mutants of the sign-off command's draw survive, as in 3.0, and the
-  scores are 86.7% and 95% against bars of 85% and 70%. Mutant 0 is proved
+- Five mutants of the sign-off command's draw survive, as in 3.0 and 3.1,
+  and the scores are 86.7% and 95% against bars of 85% and 70%. Mutant 0 is proved
   equivalent, 29 proved, 94 argued (its proof on the whole block, `make
   mutant-94-proof`, was undecided after 3,000 s and was not run again),
   and 7 and 17 are killed by checks on the macro pins that run in `make
-  bench` only (design review, sections 5.3 and 5.4). The 41 own mutants
-  of the changes of 1.3, 2.0, 3.0 and 3.1 are each killed (`make
+  bench` only (design review, sections 5.3 and 5.4). The 49 own mutants
+  of the changes of 1.3, 2.0, 3.0, 3.1 and 3.2 are each killed (`make
   change-mutants`). The checks of `bist_lookup` that bind a lookup's
   reads to the macros' BIST enables read a probe inside the design, so
   they run in `make bench` only, not in sign-off's bench or at gate
@@ -155,71 +160,98 @@ Open and to note:
   rollback and the lead's next store, the reference model accepts the
   request as held or as rolled back; the cases always read `STATUS`.
 - Not done: scan patterns (the block hands off none, and patterns made
-  on 3.0's netlist must be made again), seeds 2 to 5 past global routing,
-  and glitch power (sign-off's activity comes from a run without cell
-  delays).
-- The spare flops are on no scan chain, the revision pairs have no Metal2
+  on an earlier netlist must be made again), seeds 2 to 5 past global
+  routing, and glitch power (sign-off's activity comes from a run without
+  cell delays).
+- The spare flops are on no scan chain, so the 18 flops that 3.2 wires
+  in (the held `INTERVAL`, its flag and the delayed watchdog enable) are
+  not observed by a scan test. The revision pairs have no Metal2
   blockage, the channel groups stand at the macros' pin edges and a group
-  has one XOR (design review, section 7). After 3.1, 48 groups are
-  complete, and the farthest logic cell is 482.3 um from a complete
-  group (specification, section 15.3).
+  has one XOR (design review, section 7).
+- The change of 3.2 took 66 cells of 20 groups. After it 32 groups are
+  complete, and the farthest logic cell lies 1443.1 um from a complete
+  group (482.3 um after 3.1), so a further change near the interval unit
+  or the APB registers has no complete group close by (specification,
+  section 15.3). 30 pins of open spare cells lie under fixed wires of 3.1
+  that the router cannot reach them through (`make spare-access`), and
+  the change leaves those cells out.
+- The metal stage names 3.1's nets and pins (`flow/settings.tcl`). They
+  are checked when the stage runs, and the equivalence checks prove the
+  result, but a full-layer revision must drop the table.
+- The testbench's trial that changes `WATCHDOG` from 2 to 7777 passes on
+  3.1 as well, since a count that runs under 2 expires within two cycles.
+  Going from 1 to a larger value, the due flag of the old value still
+  decides one cycle, as the specification's three-cycle rule gives. The
+  watchdog count is 16 bits and wraps at 65,536, so after a long run at
+  `WATCHDOG` 0 a newly written value meets the count modulo 65,536.
+- At the reset `WATCHDOG` of 4096, an `INTERVAL` longer than `WATCHDOG`
+  with a lead that places a store in every cycle can time out on cores
+  that have not diverged, because the checker is owed stores while a
+  comparison waits (specification, sections 2.5 and 6.2, which give the
+  rule for setting `WATCHDOG`).
+- Two statements of the documents were found loose and left: `INJECT`
+  numbers 111 to 127 are said to flip padding bits but flip nothing,
+  which the decoder cannot tell apart, and a half is said to be free once
+  its entries have had their responses, where it also waits for their
+  index invalidations (specification, sections 7.2 and 2.6).
 - The store and lookup figures are exactly at their limit of 200 (one
   every two cycles), rounded up. Four cycles at each interval start are
   inherent and are given in the specification (section 2.1).
 
 ## Targets and results
 
-Each target of the specification and of release 3.1 is listed below with
-its measured figure and the run that made it. S17 is the release run of
-`make signoff` in a clean checkout at commit 122d339
-(`runs/r25_release_3_1.rst`); S15 is that of release 3.0.
+Each target of the specification and of release 3.2 is listed below with
+its measured figure and the run that made it. S23 is `make signoff` in a
+clean checkout at commit 2261a7c (`runs/r28_release_3_2.rst`); S17 is the
+release run of 3.1.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Workload power, typical corner | at most 81.6 mW | 79.29 mW (S15 79.28): macros 42.85, registers 16.83, clock tree 9.51, other logic 10.10, by sign-off's split | S17 power |
-| clk setup, slow corner, 5% OCV, 250 ps | at least +0.30 ns in func and mbist | +0.537 ns (S15 +0.537) | S17 slack |
-| Hold, fast corner, 50 ps | at least +0.05 ns | +0.077 ns, every mode (S15 +0.077) | S17 slack |
-| Shift recovery at the slow corner | at least +2.89 ns | +5.758 ns (S15 +5.769) | S17 slack |
-| Recovery and removal, every mode and corner | >= 0 ns | removal +0.332 ns at the fast corner (S15 +0.332), recovery +5.243 ns in func and mbist at the slow corner (S15 +5.255) | S17 slack |
-| Port budgets (core 3.3/3.7 ns, AXI 4.2 ns, APB 10 ns) | as specified | met; output hold +0.472 ns slow (S15 +0.472) | S17 sdc, slack, clocks |
-| Clock slew at the registers, typical corner | 150 ps | 95.6 ps | S17 clocks |
-| Modes func, shift, mbist | all timed | 60 of 60 slack items | S17 |
-| Base layers and Metal1 to Metal5 of release 3.0 | kept but for the listed nets | frozen: 14 of 14 items; no cell added, removed, moved or resized, 24 nets rerouted | S17 frozen |
-| Masks that differ from 3.0 | metal and via up to Metal5 only | Metal2 to Metal5, Via1 to Via4 | `make handoff` in S17 (`handoff/rlb_mask_changes.txt`) |
-| Abstract and pin order of 3.0 | equal | LEF, pin order and scan chains equal | `make handoff-compare` in S17 |
-| Global-route overflow, placement seeds 1 to 5 | 0 | 0 at every seed | R48 (3.0's placement, kept in 3.1) |
-| Static IR per rail at 1.25 x virus power | within 0.01 point of S15's 0.506% and 0.605% | VDD 0.506%, VSS 0.605% (fast corner, 100.26 mW virus power) | `make ir-report` in S17 |
-| Timed gate-level runs, slow and fast corners | each timing-check violation and unknown output traced to its cause, port trace equal to the RTL's | 16 of 16 runs pass; every violation classed as power-up, synchronizer or reset; workload trace equal over 27,187 cycles | `make gate-timed` in S17 |
-| Store throughput, cycles x 100, rounded up | <= 200 | 200 | S17 bench, workload run |
-| Lookup throughput, cycles x 100, rounded up | <= 200 | 200 | S17 bench |
-| Drain, cycles x 100 per entry | <= 100 | 100 | S17 bench |
-| Lookup latency, cycles | <= 7 | 7 | S17 bench |
-| Outline at 53% starting utilization, about 1.3:1 | die 5.40 to 5.46 mm2 | 2664 x 2044.98 um, 5.448 mm2, 1.303:1 | S17 goals, floorplan check |
-| Spare groups after the change | the taken cells named, every other group complete | 8 cells of g34 to g37 taken, 48 groups complete | floorplan check in S17 |
-| Revision of `ID` from tie cell pairs | 0x21 by section 15.5 | 0x21 | floorplan check, memory BIST check and timed runs in S17, bench |
-| Memory BIST and scan shift on the final netlist | pass | pass (8 chains, 12 macros) | `make gate-checks` in S17 |
-| DRC, LVS, antennas, routing | clean | pass, pass, pass, pass | S17, and S17's build with `--release` |
-| Release bars (`signoff run --release`) | nothing open | SIGNOFF PASS, 32 passed | S17's build |
-| Coverage, lines and branches | at least 99.3% and 98.2%, or each loss named | 99.3%, 98.2% (99.29, 98.20), none lost | S17 coverage |
-| Mutants, all and control | at least 86.7% and 95% | 86.7% and 95% | S17 mutants |
-| Timing models against the block | within 2% | 0.24% (slow), 0.68% (fast) | `make handoff` in S17 |
+| Workload power, typical corner | at most 81.6 mW | 79.35 mW (S17 79.29): macros 42.86, registers 16.84, clock tree 9.54, other logic 10.12, by sign-off's split | S23 power |
+| clk setup, slow corner, 5% OCV, 250 ps | at least +0.30 ns in func and mbist | +0.553 ns (S17 +0.537), the way 3 read | S23 slack |
+| Hold, fast corner, 50 ps | at least +0.05 ns | +0.077 ns, every mode (S17 +0.077) | S23 slack |
+| Shift recovery at the slow corner | at least +2.89 ns | +5.735 ns (S17 +5.758) | S23 slack |
+| Recovery and removal, every mode and corner | >= 0 ns | removal +0.332 ns at the fast corner (S17 +0.332), recovery +5.189 ns in func and mbist at the slow corner (S17 +5.243) | S23 slack |
+| Port budgets (core 3.3/3.7 ns, AXI 4.2 ns, APB 10 ns) | as specified | met; output hold +0.472 ns slow (S17 +0.472) | S23 sdc, slack, clocks |
+| Clock slew at the registers, typical corner | 150 ps | 95.6 ps | S23 clocks |
+| Fanout and capacitance | at most 8 loads and 300 fF | within both at every corner | S23 electrical |
+| Modes func, shift, mbist | all timed | 60 of 60 slack items | S23 |
+| Base layers and Metal1 to Metal5 of release 3.1 | kept but for the listed nets | frozen: 14 of 14 items; no cell removed, moved or resized, 125 nets rerouted (its cells_added of 17 counts the tie-high cells whose outputs the change connected, which have no connection in 3.1's netlist; both DEFs hold 199,916 instances in the same places) | S23 frozen |
+| Masks that differ from 3.1 | metal and via up to Metal5 only | Metal2 to Metal5, Via1 to Via4 | `make handoff` in S23 (`handoff/rlb_mask_changes.txt`) |
+| Abstract and pin order of 3.1 | equal | LEF, pin order and scan chains equal | `make handoff-compare` in S23 |
+| Global-route overflow, placement seeds 1 to 5 | 0 | 0 at every seed | R48 (3.0's placement, kept in 3.1 and 3.2) |
+| Static IR per rail at 1.25 x virus power | within 0.01 point of S17's 0.506% and 0.605% | VDD 0.506%, VSS 0.606% (fast corner, 100.32 mW virus power) | `make ir-report` in S23 |
+| Timed gate-level runs, slow and fast corners | each timing-check violation and unknown output traced to its cause, port trace equal to the RTL's | 16 of 16 runs pass; every violation classed as power-up, synchronizer or reset; workload trace equal over 27,187 cycles, slow `reset_clk` over 4,206 | `make gate-timed` in S23 |
+| Store throughput, cycles x 100, rounded up | <= 200 | 200 | S23 bench, workload run |
+| Lookup throughput, cycles x 100, rounded up | <= 200 | 200 | S23 bench |
+| Drain, cycles x 100 per entry | <= 100 | 100 | S23 bench |
+| Lookup latency, cycles | <= 7 | 7 | S23 bench |
+| Outline at 53% starting utilization, about 1.3:1 | die 5.40 to 5.46 mm2 | 2664 x 2044.98 um, 5.448 mm2, 1.303:1 | S23 goals, floorplan check |
+| Spare groups after the change | the taken cells named, every other group complete | 8 cells of 3.1 and 66 of 3.2 taken, 32 groups complete | floorplan check in S23 |
+| Revision of `ID` from tie cell pairs | 0x22 by section 15.5 | 0x22 | floorplan check, memory BIST check in S23, bench |
+| Memory BIST and scan shift on the final netlist | pass | pass (8 chains, 12 macros) | `make gate-checks` in S23 |
+| DRC, LVS, antennas, routing | clean | pass, pass, pass, pass | S23, and S23's build with `--release` |
+| Release bars (`signoff run --release`) | nothing open | SIGNOFF PASS, 32 passed | S23's build |
+| Coverage, lines and branches | at least 99.3% and 98.2%, or each loss named | 99.3%, 98.2% (99.30, 98.21), none lost | S23 coverage |
+| Mutants, all and control | at least 86.7% and 95% | 86.7% and 95% | S23 mutants |
+| Timing models against the block | within 2% | 0.24% (slow), 0.68% (fast) | `make handoff` in S23 |
 
 ## Building and testing
 
-The test command, which `.ci/run` calls, is `make ci`. It took 415 s on 4
-CPUs, with an empty HOME, in a fresh clone of commit 9cb4c7e (402 s at
-5de3a8b, beside run S20 on other CPUs).
+The test command, which `.ci/run` calls, is `make ci`. @CI_LINE@
 
 | Target | What it does |
 |---|---|
 | `make ci` | The expected `ID` check, sign-off's lock, design, bench, coverage and mutant checks on the RTL, the unit testbenches with their bad cases, the bad cases of the expected `ID`, the flow through global placement with its checks, equivalence of that netlist with the RTL, sign-off's early checks on the stitched layout, and the floorplan check with its bad cases |
-| `make signoff` | From a clean build: release 3.0 rebuilt from commit 4de223c and checked with the digest's bad cases, synthesis of the current RTL and the metal change on 3.0's finished database at 8 threads on 8 CPUs, the hand-off views, the whole sign-off with `--record` (its frozen check against 3.0's finished layout), the testbench, unit benches and their cases, the mutants of the changes, the gate-level checks, the timed gate-level runs with their cases, the floorplan check of the released layout, the global-route gate's bad case, the reset-tree report with its cases, the mask comparison's cases, the virus IR report, the hand-off checks and the comparison of the views with 3.0's with its bad case |
+| `make signoff` | From a clean build: release 3.1 rebuilt from commit 122d339 (which rebuilds 3.0 from 4de223c) and checked with the digest's bad cases, synthesis of the current RTL and the metal change on 3.1's finished database at 8 threads on 8 CPUs, the hand-off views, the whole sign-off with `--record` (its frozen check against 3.1's finished layout), the testbench, unit benches and their cases, the mutants of the changes, the gate-level checks, the timed gate-level runs with their cases, the floorplan check of the released layout, the global-route gate's bad case, the reset-tree report with its cases, the mask comparison's cases, the virus IR report, the hand-off checks and the comparison of the views with 3.1's with its bad case |
 | `make base` | Release 1.2 rebuilt from commit a3a5fe4 in `build/base` and checked against `flow/base_layers.txt` |
 | `make release-1.3` | Release 1.3 rebuilt from commit 27dec4e in `build/release_1_3` by its own `make release-layout`, and checked against `flow/release_1_3.txt` |
 | `make release-2.0` | Release 2.0 rebuilt from commit e3586d8 in `build/release_2_0` by its own `make release-layout`, and checked against `flow/release_2_0.txt` |
-| `make release-3.0`, `make digest-cases` | Release 3.0 rebuilt from commit 4de223c in `build/release_3_0` by its own `make release-layout`, and checked against `flow/release_3_0.txt`; the digest's bad cases on that layout |
-| `make release-layout` | The released layout of 3.1, the metal change of `flow/eco_metal.tcl` on 3.0's finished database, its GDS and picture |
-| `make change-mutants` | Every testbench run on each sed mutant of the changes of releases 1.3, 2.0, 3.0 and 3.1 in `tests/cases`; one run at least must fail |
+| `make release-3.0` | Release 3.0 rebuilt from commit 4de223c in `build/release_3_0` by its own `make release-layout`, and checked against `flow/release_3_0.txt` |
+| `make release-3.1`, `make digest-cases` | Release 3.1 rebuilt from commit 122d339 in `build/release_3_1` by its own `make release-layout`, and checked against `flow/release_3_1.txt`; the digest's bad cases on that layout |
+| `make release-layout` | The released layout of 3.2, the metal change of `flow/metal_change.tcl` on 3.1's finished database, its GDS and picture |
+| `make spare-access` | The pins of open spare cells that the router cannot reach under 3.1's fixed wires, which the metal change leaves out (`SPARE_MEMBERS` names the cells probed) |
+| `make change-mutants` | Every testbench run on each sed mutant of the changes of releases 1.3, 2.0, 3.0, 3.1 and 3.2 in `tests/cases`; one run at least must fail |
 | `make bench`, `make unit` | The testbench runs and the unit testbenches in the simulator, each run given the expected `ID` of `tests/expected_id.txt` as `+id=`; each unit bench fails at its cycle limit, and after `UNIT_SECONDS` (300 s) of wall-clock time |
 | `make unit-cases` | The unit testbenches on each sed case in `tests/cases` (on the RTL or on the bench), on which they must fail: six faults of the drain stop and the held rollback, and eight benches that never end, at least one for each bench, which must fail on the cycle limit |
 | `make id-check`, `make id-cases` | The expected `ID` of `tests/expected_id.txt` against every run of `design.json` and section 15.5 of the specification; and its bad cases: runs with a wrong, missing or unreadable value, and damaged copies of `design.json`, the specification and the file |
@@ -232,9 +264,9 @@ CPUs, with an empty HOME, in a fresh clone of commit 9cb4c7e (402 s at
 | `make power-access` | The macro accesses of the RTL workload run by kind and use, over the whole run and the sustained window |
 | `make mutant-94-proof` | The equivalence proof of sign-off's mutant 94 on the whole block (outside CI and sign-off; undecided after 3,000 s) |
 | `make handoff`, `make handoff-update` | The hand-off views of the released layout in `build/rlb/handoff`, the spare list among them, with the IR report, the read-back of every view, the abstract placement check and the timing model check with their bad cases; the update copies the small views into `handoff/` |
-| `make handoff-compare`, `make handoff-compare-cases` | Each built view against release 3.0's: the abstract but for its antenna figures, the pin order and the scan chains must be equal, the others are listed; and its bad case |
-| `make mask-diff-cases` | The per-layer comparison of the 3.1 GDS with 3.0's on a copy with one cell moved, which must list a base layer (the comparison itself runs in `make handoff`) |
-| `make reset-report`, `make reset-report-cases` | Depth, insertion delay and loads of the two reset trees on the finished stage at the slow and fast corners (specification, section 9.4), failing on a tree deeper than 12 buffers or a load reached past it, and its bad cases |
+| `make handoff-compare`, `make handoff-compare-cases` | Each built view against release 3.1's: the abstract but for its antenna figures, the pin order and the scan chains must be equal, the others are listed; and its bad case |
+| `make mask-diff-cases` | The per-layer comparison of the 3.2 GDS with 3.1's on a copy with one cell moved, which must list a base layer (the comparison itself runs in `make handoff`) |
+| `make reset-report`, `make reset-report-cases` | Depth, insertion delay and loads of the two reset trees on the finished stage at the slow and fast corners (specification, section 9.4), failing on a tree deeper than 12 buffers, a load reached past it or a load other than a spare flop that the tree was not built for, and its bad cases |
 | `make route-gate-cases` | The global-route stage on a bad case with most corridor tracks taken away, which must stop on overflow |
 | `make congestion-map`, `make density-map` | The global routes' track use with any overflow, drawn over the floorplan, and a stage's cell density in a box (`DENSITY_BOX`) |
 | `make spare-map` | The spare groups and revision cells of the released layout, drawn over the floorplan and the spare lattice |
