@@ -217,7 +217,7 @@ cause of the first stop until ``rst_n``.
 BIST_FAIL bit ``2b + m`` is log bank ``b`` macro ``m`` (``m`` 0 holds entry
 bits 63:0, 1 holds bits 127:64), and bit ``8 + w`` is index way ``w``.
 INJECT bit numbers count over the 111-bit code word (entry bits 110:0).
-Numbers 111 to 127 flip padding bits, which the decoder ignores.
+Numbers 111 to 127 flip nothing.
 
 3 Log entry
 ===========

@@ -237,10 +237,12 @@ sealed, the two signatures are compared once.
 The comparison also waits for a cycle that follows no placement by the
 lead, because every placement copies the lead signature. With the edge at
 which ``core_cut`` is sampled high as edge 0, ``core_commit`` or
-``core_rollback`` is sampled high at edge 3 at the earliest. A lead that
-places a store in every cycle holds the comparison until the last store of
-its next interval is placed, so the delay has no fixed bound and can reach
-the ``INTERVAL`` of that interval in cycles.
+``core_rollback`` is sampled high at edge 3 at the earliest when
+``core_cut`` comes with the checker's last store, and at edge 2 at the
+earliest when the end is decided after that store, by a flush for example.
+A lead that places a store in every cycle holds the comparison until the
+last store of its next interval is placed, so the delay has no fixed bound
+and can reach the ``INTERVAL`` of that interval in cycles.
 
 On a match ``core_commit`` pulses, ``COMMITS`` counts and the half drains.
 On a mismatch the interval is rolled back (section 6).

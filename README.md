@@ -189,11 +189,9 @@ Open and to note:
   that have not diverged, because the checker is owed stores while a
   comparison waits (specification, sections 2.5 and 6.2, which give the
   rule for setting `WATCHDOG`).
-- Two statements of the documents were found loose and left: `INJECT`
-  numbers 111 to 127 are said to flip padding bits but flip nothing,
-  which the decoder cannot tell apart, and a half is said to be free once
-  its entries have had their responses, where it also waits for their
-  index invalidations (specification, sections 7.2 and 2.6).
+- A statement of the documents was found loose and left: a half is said
+  to be free once its entries have had their responses, where it also
+  waits for their index invalidations (specification, section 2.6).
 - The store and lookup figures are exactly at their limit of 200 (one
   every two cycles), rounded up. Four cycles at each interval start are
   inherent and are given in the specification (section 2.1).
