@@ -63,18 +63,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=directed +id=524C4222",
-      "+test=random +seed=1 +id=524C4222",
-      "+test=random +seed=2 +id=524C4222",
-      "+test=random +seed=3 +id=524C4222",
-      "+test=rollback +id=524C4222",
-      "+test=rollback_race,rollback_ready +id=524C4222",
-      "+test=reset_clk +id=524C4222",
-      "+test=reset_apb +id=524C4222",
-      "+test=bist +id=524C4222",
-      "+test=watchdog_hold,bist_lookup +id=524C4222",
-      "+test=ecc +id=524C4222",
-      "+test=workload +id=524C4222"
+      "+test=directed +id=524C4223",
+      "+test=random +seed=1 +id=524C4223",
+      "+test=random +seed=2 +id=524C4223",
+      "+test=random +seed=3 +id=524C4223",
+      "+test=rollback +id=524C4223",
+      "+test=rollback_race,rollback_ready +id=524C4223",
+      "+test=reset_clk +id=524C4223",
+      "+test=reset_apb +id=524C4223",
+      "+test=bist +id=524C4223",
+      "+test=watchdog_hold,bist_lookup +id=524C4223",
+      "+test=ecc +id=524C4223",
+      "+test=workload +id=524C4223"
     ]
   },
   "spec": "doc/spec.rst",

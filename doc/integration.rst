@@ -303,7 +303,7 @@ cacheable load in that time. From release 3.2 on, ``INTERVAL`` and
 ``INTERVAL`` applies from the next interval that opens, and a new
 ``WATCHDOG`` from the third cycle after the ``clk`` side takes it.
 ``ID`` bits 7:0 tell the release: 0x10 is release 2.0 or 3.0, 0x21 is
-release 3.1 and 0x22 is release 3.2.
+release 3.1, 0x22 is release 3.2 and 0x23 is release 3.3.
 
 9 Hand-off views
 ================
@@ -380,8 +380,8 @@ clock power (0.84 mW in sign-off's power of run S9, 12.86 mW against
 
 ``ID`` bits 7:0 give the revision, 0x01 in release 1.2, 0x02 in
 release 1.3 (section 11), 0x10 in releases 2.0 and 3.0 (sections 12 and
-13), 0x21 in release 3.1 (section 14) and 0x22 in release 3.2 (section
-15). Each bit's net
+13), 0x21 in release 3.1 (section 14), 0x22 in release 3.2 (section
+15) and 0x23 in release 3.3 (section 16). Each bit's net
 is joined to one cell of a tie-high and tie-low pair that abuts in one
 row near the APB registers, and the other cell's output is open. A bit is
 set by moving the end of its net from one cell's output pin to the

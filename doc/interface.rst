@@ -164,8 +164,8 @@ table completes at once with ``apb_pslverr`` high and changes nothing.
 ====  ============  ======  ============  ==================================================
 Addr  Name          Access  Reset         Fields
 ====  ============  ======  ============  ==================================================
-000   ID            R       0x524C_4222   Block identifier: 31:8 block code 0x524C42, 7:0
-                                          revision 0x22 (specification, section 15.5)
+000   ID            R       0x524C_4223   Block identifier: 31:8 block code 0x524C42, 7:0
+                                          revision 0x23 (specification, section 15.5)
 004   CTRL          W       0             0 FLUSH, 1 BIST_START. Writing 1 requests the
                                           action, ignored while a flush or BIST is busy
                                           or while ``FATAL`` is not 0

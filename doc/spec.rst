@@ -1654,7 +1654,7 @@ leaf net.
 15.5 Revision cells
 -------------------
 
-``ID`` reads 0x524C_4222: bits 31:8 are the block code 0x524C42 and bits
+``ID`` reads 0x524C_4223: bits 31:8 are the block code 0x524C42 and bits
 7:0 the revision. From release 2.0 on, bits 7:4 count full-layer
 revisions and bits 3:0 the metal-only changes made on the current
 full-layer revision. A metal-only change raises bits 3:0 by one. A
@@ -1667,7 +1667,8 @@ also reads 0x10, because it kept the testbench of release 2.0 unchanged
 and that testbench checks 0x524C_4210. Software that reads 0x10 therefore
 has release 2.0 or 3.0, which differ only in power. Release 3.1, the
 first metal-only change on 3.0, reads 0x21, counting 3.0 as the second
-full-layer revision, and release 3.2, the second, reads 0x22.
+full-layer revision, release 3.2, the second, reads 0x22, and release
+3.3, the third, reads 0x23.
 Each revision bit comes from its own pair of a
 tie-high and a tie-low cell, instantiated in the RTL by the wrapper
 ``rlb_revision`` inside ``rlb_apb`` (instance ``u_apb.u_revision``,

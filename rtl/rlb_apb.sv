@@ -68,7 +68,7 @@ module rlb_apb (
   // ----------------------------------------------------------------------
 
   rlb_revision #(
-    .VALUE (8'h22)
+    .VALUE (8'h23)
   ) u_revision (
     .revision (revision)
   );
