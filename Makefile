@@ -1265,17 +1265,17 @@ route: finish gds $(FINISHED)/$(DESIGN).png congestion-map
 # Metal change
 # ----------------------------------------------------------------------
 # The change on the lower metals of release 3.1's finished database,
-# which is the released layout. The scan chains are those of 3.0, which
-# 3.1 kept.
+# which is the released layout. The stage grows the scan chains of 3.0,
+# which 3.1 kept, by the spare flops that the change takes.
 METAL_DIR := $(RELEASED)
 
 $(METAL_DIR)/inputs.md5: $(FROZEN_DIR)/release.ok FORCE
-	$(call stamp,$(FROZEN_FILE) flow/metal_change.tcl flow/mode_timing.tcl flow/open.tcl flow/parasitics.tcl doc/spec.rst,$(LAYOUT_CMD),Design|Spares|Metal change|Global routing|Detailed routing)
+	$(call stamp,$(FROZEN_FILE) flow/metal_change.tcl flow/mode_timing.tcl flow/open.tcl flow/parasitics.tcl doc/spec.rst,$(LAYOUT_CMD),Design|Scan|Placement|Spares|Metal change|Global routing|Detailed routing)
 
 $(METAL_DIR)/$(DESIGN).odb: $(METAL_DIR)/inputs.md5
 	STAGE_IN=$(FROZEN_STAGE)/$(DESIGN).odb STAGE_DIR=$(METAL_DIR) SDC_FILE=$(SDC_FUNC) \
+	  SCAN_CHAINS_IN=$(LAYERS_BUILD)/8_scan_stitch/$(DESIGN)_scan_chains.txt \
 	  $(PIN) $(LAYOUT_CMD) flow/metal_change.tcl > $(METAL_DIR)/metal_change.log 2>&1 || { tail -40 $(METAL_DIR)/metal_change.log; exit 1; }
-	cp $(LAYERS_BUILD)/8_scan_stitch/$(DESIGN)_scan_chains.txt $(METAL_DIR)/
 
 # ----------------------------------------------------------------------
 # Clock lead trace

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# metal_change.tcl   Metal-only change of release 3.2
+# metal_change.tcl   Metal-only change of release 3.3
 # ----------------------------------------------------------------------
 
 source flow/open.tcl
@@ -360,6 +360,150 @@ if {abs($register_x - $flop_x) + abs($register_y - $flop_y) > $change_reach * $d
 puts "watchdog enable: [$flop getName] after [$enable getName]"
 
 # ----------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------
+# Every spare flop that the change takes joins a chain of clk, so that
+# the block stays full scan. It goes in before the flop of a chain,
+# position 1 on, whose scan input it lengthens least: from the driver of
+# that scan input's net to the spare flop and on to the flop, less the
+# hop as it was. The spare flop's scan input takes that net and the
+# flop's scan input takes the spare flop's output. Its scan enable joins
+# the nearest net of the scan_en tree with room. The chains
+# are those of 3.0 (SCAN_CHAINS_IN), which 3.1 kept, and the grown
+# chains are written in their format to the stage.
+proc driver_centre {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return {}
+  }
+  return [centre [$driver getInst]]
+}
+
+proc distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+# Nets of the scan_en tree that carry scan_en itself: the port's net and
+# those behind its buffers and an even number of its inverters
+proc scan_enable_nets {} {
+  set nets {}
+  set queue [list [list [[$::block findBTerm $::scan_enable_port] getNet] 0]]
+  while {[llength $queue]} {
+    set queue [lassign $queue entry]
+    lassign $entry net inverted
+    if {!$inverted} {
+      lappend nets $net
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv)_} $master]} {
+        set step [string match sg13g2_inv_* $master]
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [list [$output getNet] [expr {$inverted ^ $step}]]
+          }
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+proc scan_enable_near {point} {
+  set best {}
+  foreach net [scan_enable_nets] {
+    if {[llength [$net getITerms]] > $::max_fanout || [llength [$net getBTerms]]} {
+      continue
+    }
+    set has_enable 0
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SCE"} {
+        set has_enable 1
+      }
+    }
+    if {!$has_enable} {
+      continue
+    }
+    set here [distance [driver_centre $net] $point]
+    if {$best eq {} || $here < [lindex $best 1]} {
+      set best [list $net $here]
+    }
+  }
+  if {$best eq {}} {
+    error "no net of the scan_en tree has room"
+  }
+  return [lindex $best 0]
+}
+
+set chain_order [dict create]
+set chain_clock [dict create]
+set chains_in [open $::env(SCAN_CHAINS_IN)]
+foreach line [split [read $chains_in] "\n"] {
+  if {[string match "#*" $line] || [string trim $line] eq ""} {
+    continue
+  }
+  lassign [split [string trim $line]] chain position name clock
+  if {![dict exists $chain_order $chain]} {
+    dict set chain_order $chain {}
+  }
+  if {$position != [llength [dict get $chain_order $chain]]} {
+    error "chain $chain lists $name at $position out of order"
+  }
+  dict lappend chain_order $chain [find_inst $name]
+  dict set chain_clock $chain $clock
+}
+close $chains_in
+
+set change_flops {}
+foreach inst $taken_now {
+  if {[string match $scan_flop_pattern [[$inst getMaster] getName]]} {
+    lappend change_flops $inst
+  }
+}
+foreach flop $change_flops {
+  set place [centre $flop]
+  set best {}
+  dict for {chain order} $chain_order {
+    if {[dict get $chain_clock $chain] ne $spare_clock} {
+      continue
+    }
+    for {set position 1} {$position < [llength $order]} {incr position} {
+      set next [lindex $order $position]
+      set from [driver_centre [[pin $next SCD] getNet]]
+      set to   [centre $next]
+      set added [expr {[distance $from $place] + [distance $place $to] - [distance $from $to]}]
+      if {$best eq {} || $added < [lindex $best 2]} {
+        set best [list $chain $position $added]
+      }
+    }
+  }
+  lassign $best chain position added
+  set order [dict get $chain_order $chain]
+  set next  [lindex $order $position]
+  set hop   [[pin $next SCD] getNet]
+  set output [[pin $flop Q] getNet]
+  rewire [pin $flop SCD] $hop
+  rewire [pin $next SCD] $output
+  rewire [pin $flop SCE] [scan_enable_near $place]
+  dict set chain_order $chain [linsert $order $position $flop]
+  puts [format "scan: %s in chain %d at %d, before %s, %.1f um added" [$flop getName] $chain $position \
+    [$next getName] [expr {$added / $dbu}]]
+}
+
+set chains_out [open $stage_dir/${design_name}_scan_chains.txt w]
+puts $chains_out "# chain order instance clock"
+dict for {chain order} $chain_order {
+  set position 0
+  foreach flop $order {
+    puts $chains_out "$chain $position [$flop getName] [dict get $chain_clock $chain]"
+    incr position
+  }
+  puts "chain $chain: [llength $order] flops"
+}
+close $chains_out
+
+# ----------------------------------------------------------------------
 # Revision
 # ----------------------------------------------------------------------
 # Each bit whose value changes moves its loads to the other cell of its
@@ -469,3 +613,20 @@ foreach corner {slow fast} {
       -group_path_count 4 -fields {cap fanout slew} -digits 3 >> $report
   }
 }
+
+# Shift paths into and out of the spare flops that joined the chains
+set_mode shift
+set report $stage_dir/change_scan_paths.rpt
+file delete $report
+set flop_names [lmap flop $change_flops {$flop getName}]
+foreach corner {slow fast} {
+  foreach side {max min} {
+    foreach ends [list [list -to [get_pins [lmap name $flop_names {string cat $name /SCD}]]] \
+                       [list -from [get_pins [lmap name $flop_names {string cat $name /CLK}]]]] {
+      report_checks -path_delay $side -scenes shift_$corner {*}$ends -group_path_count 40 -format end \
+        -digits 3 >> $report
+    }
+  }
+}
+report_checks -path_delay min -scenes shift_fast -from [get_pins [lmap name $flop_names {string cat $name /CLK}]] \
+  -group_path_count 4 -fields {cap slew} -digits 3 >> $report

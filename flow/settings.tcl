@@ -377,7 +377,7 @@ set revision_value     [expr {"0x$revision_text"}]
 # ----------------------------------------------------------------------
 # Metal change
 # ----------------------------------------------------------------------
-# The change of release 3.2 on the base layers of release 3.1. Each bit
+# The change of release 3.3 on the base layers of release 3.1. Each bit
 # of INTERVAL reaches the interval unit's length compare through a spare
 # mux, which passes the bit until the open interval holds a store and
 # then the spare flop that holds the mux's own output. A spare flop holds
@@ -394,8 +394,8 @@ set revision_value     [expr {"0x$revision_text"}]
 # their groups in the order of their least slack in 3.1, the least
 # first. change_open_valid is high while the open half is open and
 # change_place is the placement. The watchdog's enable register gets a
-# spare flop behind it. A change may alter only the masks of
-# change_layers.
+# spare flop behind it. Each of these spare flops joins a scan chain of
+# clk. A change may alter only the masks of change_layers.
 set change_layers        {Metal1 Metal2 Metal3 Metal4 Metal5 Via1 Via2 Via3 Via4}
 set change_length_bits {
   0  u_regs.interval_length[0]   {_44075_ A1 _16348_}

@@ -8,7 +8,7 @@ patience = 3
 # ----------------------------------------------------------------------
 # Built files
 # ----------------------------------------------------------------------
-# The layout is the released one, the metal change of release 3.1. The
+# The layout is the released one, the metal change of release 3.3. The
 # netlist is synthesised from the current RTL, which the change must
 # equal. The timing ECO of the full flow takes sign-off's parasitics of
 # its routed stage, with -D layout=13_detail_route.
@@ -28,26 +28,35 @@ gds   = "build/rlb/17_metal_change/rlb.gds"
 # as it was, but those of the nets that the change rewired, which the
 # metal stage lists as the nets it rerouted: the bits of INTERVAL and the
 # compare's nets that moved to the muxes, the placement and open nets
-# that set the flag, the watchdog enable and its reset net, the tie-low
-# nets that held the taken inputs, the revision nets of bits 0 and 1,
+# that set the flag, the watchdog enable and its reset nets, the scan
+# hops that the spare flops joined and the scan_en nets of their enables,
+# the tie-low nets that held the taken inputs, the revision net of bit 1,
 # and the new nets.
 [frozen]
 start  = "build/release_3_1/src/build/rlb/16_eco_metal/rlb.def"
 keep   = ["base_layers", "pins", "pin_order", "outline"]
 layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5"]
-except = ["_16261_", "_16266_", "_16343_", "_16348_", "_24373_", "_24374_", "net12469", "net15160",
-          "net15162", "net15164", "net16004", "net16236", "net16484", "net7188", "net7192", "net7193",
-          "net7196", "net7198", "reset_tree_rst_n_b111_x", "reset_tree_rst_n_b54_x", "spare_g27_tie0",
-          "spare_g28_tie0", "spare_g28_tie1", "spare_g29_tie0", "spare_g30_tie0", "spare_g34_tie0",
-          "spare_g35_tie0", "spare_g35_tie1", "spare_g36_tie0", "spare_g36_tie1", "spare_g37_tie0",
-          "spare_g38_tie1", "spare_g39_tie0", "spare_g39_tie1", "spare_g40_tie1", "spare_g43_tie0",
-          "spare_g44_tie0", "spare_g44_tie1", "spare_g45_tie0", "spare_g45_tie1", "spare_g46_tie0",
-          "spare_g46_tie1", "spare_g47_tie0", "spare_g47_tie1", "spare_g47_tie2", "spare_g48_tie0",
-          "spare_g48_tie1", "spare_g49_tie0", "spare_g49_tie1", "spare_g50_tie0", "spare_g50_tie1",
-          "spare_g51_tie0", "u_interval.watch_on", "u_regs.interval_length[0]",
-          "u_regs.interval_length[13]", "u_regs.interval_length[1]", "u_regs.interval_length[2]",
-          "u_regs.interval_length[4]", "u_regs.interval_length[6]", "change_*"]
-reason = "nets rewired by the metal change of release 3.2 (flow/metal_change.tcl), 125 in all"
+except = ["_16266_", "_16343_", "_16348_", "_24373_", "net12469", "net15160", "net15162", "net15164",
+          "net15773", "net15825", "net15902", "net16004", "net16236", "net16484", "net16817",
+          "net17688", "net1952", "net1962", "net2112", "net2290", "net2319", "net2445", "net2459",
+          "net2666", "net2849", "net2886", "net3059", "net3088", "net3190", "net3362", "net3959",
+          "net4533", "net7188", "net7192", "net7193", "net7196", "net7198", "reset_tree_rst_n_b111_x",
+          "reset_tree_rst_n_b54_x", "spare_g27_tie0", "spare_g28_tie0", "spare_g28_tie1",
+          "spare_g29_tie0", "spare_g30_tie0", "spare_g34_tie0", "spare_g35_tie0", "spare_g35_tie1",
+          "spare_g36_tie0", "spare_g36_tie1", "spare_g37_tie0", "spare_g38_tie1", "spare_g39_tie0",
+          "spare_g39_tie1", "spare_g40_tie1", "spare_g43_tie0", "spare_g44_tie0", "spare_g44_tie1",
+          "spare_g45_tie0", "spare_g45_tie1", "spare_g46_tie0", "spare_g46_tie1", "spare_g47_tie0",
+          "spare_g47_tie1", "spare_g47_tie2", "spare_g48_tie0", "spare_g48_tie1", "spare_g49_tie0",
+          "spare_g49_tie1", "spare_g50_tie0", "spare_g50_tie1", "spare_g51_tie0",
+          "u_index.g_check[3].u_compare.mismatch", "u_index.g_history[3].word_q[24]",
+          "u_index.g_queue[0].set_q[2][7]", "u_index.g_write[2].word_q[27]", "u_interval.bist_report",
+          "u_interval.count[19]", "u_interval.count[7]", "u_interval.inflight[6]",
+          "u_interval.watch_on", "u_lead_port.out_data[3]", "u_log.g_queue[2].queue_q[44]",
+          "u_log.u_merge_buffer.g_entry[3].data_q[45]", "u_log.waiting[1][19]",
+          "u_regs.interval_length[0]", "u_regs.interval_length[13]", "u_regs.interval_length[1]",
+          "u_regs.interval_length[2]", "u_regs.interval_length[4]", "u_regs.interval_length[6]",
+          "u_staging.g_entry[14].data_q[53]", "u_staging.g_entry[15].addr_q[24]", "change_*"]
+reason = "nets rewired by the metal change of release 3.3 (flow/metal_change.tcl), 158 in all"
 
 # ----------------------------------------------------------------------
 # Hand-off views
