@@ -1321,30 +1321,34 @@ release-layout: $(RELEASED)/$(DESIGN).gds $(RELEASED)/$(DESIGN).png
 	@cat $(RELEASED)/timing_summary.rpt
 
 # Each built view against the one that release 3.1 committed. The
-# abstract, but for its pins' antenna figures, the pin order and the scan
-# chains must equal those of 3.1, so that the chip takes the block in
-# without a change of its floorplan, grid or test. The other views are
+# abstract, but for its pins' antenna figures, and the pin order must
+# equal those of 3.1, so that the chip takes the block in without a
+# change of its floorplan or grid. Each scan chain must hold the flops of
+# 3.1's in their order, with only spare flops added. The other views are
 # listed as equal or changed.
 COMPARE_CASES  := $(sort $(wildcard tests/cases/handoff_compare_*.awk))
+SPARE_PREFIX    = $(shell echo 'source flow/settings.tcl; puts $$spare_prefix' | tclsh)
 HANDOFF_COMPARE = $(PYTHON_EXE) scripts/handoff_compare.py --release 3.1 --released $(FROZEN_DIR)/src/handoff \
-                  --abstract $(DESIGN).lef --kept $(DESIGN)_pin_order.txt $(DESIGN)_scan_chains.txt \
-                  --listed lib/$(DESIGN)_slow.lib lib/$(DESIGN)_fast.lib $(DESIGN)_spares.txt
+                  --abstract $(DESIGN).lef --kept $(DESIGN)_pin_order.txt --grown $(DESIGN)_scan_chains.txt \
+                  --spare-prefix $(SPARE_PREFIX) --listed lib/$(DESIGN)_slow.lib lib/$(DESIGN)_fast.lib $(DESIGN)_spares.txt
 
 handoff-compare: $(FROZEN_DIR)/release.ok
 	@$(HANDOFF_COMPARE) --built $(HANDOFF_DIR) > $(HANDOFF_DIR)/compare_3_1.txt; status=$$?; \
 	  cat $(HANDOFF_DIR)/compare_3_1.txt; exit $$status
 
-# Each case damages a copy of the built abstract, and the comparison
-# must fail with the FAIL line that its "# expect:" line names
+# Each case damages a copy of the built view that its "# view:" line
+# names, the abstract by default, and the comparison must fail with the
+# FAIL line that its "# expect:" line names
 handoff-compare-cases: $(FROZEN_DIR)/release.ok
 	@test -n "$(COMPARE_CASES)" || { echo "FAIL handoff-compare-cases: no case in tests/cases"; exit 1; }
 	@for case in $(COMPARE_CASES); do \
 	  dir=$(HANDOFF_WORK)/cases/$$(basename $$case .awk); rm -rf $$dir; mkdir -p $$dir; \
 	  expect=$$(sed -n 's/^# expect: //p' $$case); \
 	  test -n "$$expect" || { echo "FAIL $$case has no '# expect:' line"; exit 1; }; \
-	  cp -r $(HANDOFF_DIR)/lib $(HANDOFF_DIR)/$(DESIGN)_*.txt $$dir/ || exit 1; \
-	  awk -f $$case $(HANDOFF_DIR)/$(DESIGN).lef > $$dir/$(DESIGN).lef || exit 1; \
-	  cmp -s $$dir/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).lef && { echo "FAIL $$case changed nothing"; exit 1; }; \
+	  view=$$(sed -n 's/^# view: //p' $$case); view=$${view:-$(DESIGN).lef}; \
+	  cp -r $(HANDOFF_DIR)/lib $(HANDOFF_DIR)/$(DESIGN)_*.txt $(HANDOFF_DIR)/$(DESIGN).lef $$dir/ || exit 1; \
+	  awk -f $$case $(HANDOFF_DIR)/$$view > $$dir/$$view || exit 1; \
+	  cmp -s $$dir/$$view $(HANDOFF_DIR)/$$view && { echo "FAIL $$case changed nothing"; exit 1; }; \
 	  if $(HANDOFF_COMPARE) --built $$dir > $$dir/compare.log 2>&1; then \
 	    echo "FAIL $$case: the comparison passed a damaged abstract"; exit 1; fi; \
 	  match=$$(grep '^FAIL' $$dir/compare.log | grep -m1 -E -- "$$expect") \

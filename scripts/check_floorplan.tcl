@@ -618,9 +618,10 @@ if {$part eq "placed"} {
   # ----------------------------------------------------------------------
   # Scan chains
   # ----------------------------------------------------------------------
-  # Every scan flop but the spares in exactly one chain, each chain wired
-  # from scan_in to scan_out in the order of the chain file, on the clock
-  # that it names. Repairs may have put buffers, hold delay cells or
+  # Every scan flop but the open spares in exactly one chain, each chain
+  # wired from scan_in to scan_out in the order of the chain file, on the
+  # clock that it names. A spare flop that a change takes is a flop of the
+  # block and must be in a chain. Repairs may have put buffers, hold delay cells or
   # inverter pairs between two links.
   proc source_net {net} {
     set inversions 0
@@ -658,7 +659,8 @@ if {$part eq "placed"} {
   close $chain_file
 
   foreach inst [$block getInsts] {
-    if {[string match $scan_flop_pattern [[$inst getMaster] getName]] && ![string match ${spare_prefix}* [$inst getName]]} {
+    if {[string match $scan_flop_pattern [[$inst getMaster] getName]]
+        && (![string match ${spare_prefix}* [$inst getName]] || [drives_load $inst])} {
       set name [$inst getName]
       if {![dict exists $listed $name]} {
         lappend failures "$name is in no chain"
