@@ -202,7 +202,9 @@ synchronizers, so the resets act straight from their ports.
 6.3 Scan
 --------
 
-Full scan uses 8 chains, stitched by location. Shift runs with
+Full scan uses 8 chains, stitched by location. The spare flops that a
+metal change takes are on the chains of ``clk`` (section 16), and the
+open spare flops are on none. Shift runs with
 ``test_mode`` and ``scan_en`` high and both clocks at 20 MHz. Every flop
 shifts on the rising edge of its chain's clock, and no chain inverts. The
 chains are listed below. The length and flop order of each chain, as
@@ -928,4 +930,89 @@ Scan patterns       The block hands off none. The 18 new flops are on no
                     chain, and patterns must be made again for ``ID``
 Software            ``ID`` reads 0x22. ``INTERVAL`` and ``WATCHDOG`` may be
                     written at any time (section 8)
+==================  ==========================================================
+
+16 Release 3.3
+==============
+
+16.1 Changes
+------------
+
+Release 3.3 is the change of release 3.2, made again on metal alone over
+the base layers of release 3.1, with its 18 spare flops on the scan
+chains:
+
+* The 16 hold flops of ``INTERVAL``, the stored flag and the delayed
+  watchdog enable are on the chains of ``clk``, so the block is full
+  scan (specification, section 10.2). In 3.2 they were on no chain.
+* ``ID`` reads 0x524C_4223, the third metal-only change on 3.0.
+
+The function is that of 3.2 (section 15.1).
+
+16.2 Patch
+----------
+
+The cells, nets and groups of section 15.2 are taken as in 3.2. Each of
+the 18 flops then joins a chain of ``clk`` before the flop whose scan hop
+it lengthens least, measured from the driver of that flop's scan input
+to the spare flop and on to the flop. The spare flop's scan input takes
+the hop's net, the next flop's scan input takes the spare flop's output,
+and its scan enable joins the nearest net of the ``scan_en`` tree that
+drives fewer than 8 loads. No cell is taken for this, and the largest
+hop grows by 442 um.
+
+================  ======  =========================================================
+Chain             Length  Spare flops (``dff0`` of the groups)
+================  ======  =========================================================
+0                 1,150   g34, g43
+1                 1,150   g35, g44
+2                 1,150   g27, g36
+3                 1,152   g28, g37, g45, g46
+4                 1,153   g29, g30, g39, g47, g48
+5                 1,149   g49
+6                 1,151   g50, g51
+7 (``pclk``)      60      None
+================  ======  =========================================================
+
+The scan-chain description gives each flop's position. The net of
+revision bit 1 moves to the other cell of its pair, from
+3.1's 0x21 to 0x23. The stage ``flow/metal_change.tcl`` makes the whole
+change on the finished database of release 3.1 and routes only the 158
+nets that it touched, on Metal1 to Metal5. It writes the grown chains,
+which the hand-off description traces again in the finished netlist.
+
+16.3 Timing
+-----------
+
+The new scan hops are timed in the shift mode. Their worst hold slack at
+the fast corner is 0.086 ns, from the metal stage's own extraction (run
+R68), so no delay cell stands in a hop. The paths of 3.2's change are
+timed as in section 15.3. Sign-off's worst slacks of every mode and
+corner are given in the run record ``r29_release_3_3.rst``.
+
+16.4 Masks
+----------
+
+As for release 3.2 (section 15.4), only Metal2 to Metal5 and Via1 to
+Via4 differ from release 3.1 (``handoff/rlb_mask_changes.txt``).
+
+16.5 What the chip keeps and redoes
+-----------------------------------
+
+The LEF and the pin order of release 3.3 equal those of release 3.1, and
+each scan chain holds the flops of 3.1's chain in their order, with the
+spare flops added (``make handoff-compare``). The chip takes the new GDS
+and the new views below.
+
+==================  ==========================================================
+View                Why
+==================  ==========================================================
+Timing models       The touched nets and their neighbours' coupling
+                    (``rlb_slow.lib``, ``rlb_fast.lib``)
+Netlist and SPEF    66 spare cells wired in, one revision net moved
+Scan chains         Chains 0 to 6 grow by 18 flops in all (section 16.2)
+Spare list          The cells of section 15.2 marked taken, with their nets
+Scan patterns       The block hands off none. Patterns must be made again
+                    for the new chains and for ``ID``
+Software            ``ID`` reads 0x23, and the rest as for 3.2 (section 15.5)
 ==================  ==========================================================

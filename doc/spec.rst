@@ -104,7 +104,10 @@ pulses, against section 6.1. ``ID`` also counts 3.0 from 3.1 on
 layers of 3.1, for two faults of 3.1, each shown by a case of the testbench.
 An ``INTERVAL`` write ended the interval already open, against section
 2.2, and turning the watchdog on while a store was owed rolled the
-interval back at once, against section 6.2. At freeze the
+interval back at once, against section 6.2. Release 3.3 is the change of
+3.2 on the same base with its 18 spare flops on the scan chains, since
+3.2 left them off and the block was no longer full scan (section 10.2).
+At freeze the
 scan-inserted netlist holds 745,312 um2 of standard cells in 31,165
 instances beside 1,803,420 um2 of macros. The outline is set from these
 figures in section 12.1.
@@ -1032,7 +1035,9 @@ The modes are listed below with their clocks:
 Full scan uses 8 chains. Chains 0 to 6 are on ``clk`` and chain 7 is on
 ``pclk``. Scan inputs and outputs are on the north edge. The chains are
 stitched by location after the first global placement, and their order is
-handed over as the scan-chain description. The macros are not in the
+handed over as the scan-chain description. A spare flop that a metal
+change takes joins a chain of ``clk`` in the same change (section 15.6),
+and the open spare flops are on no chain. The macros are not in the
 chains and are tested by BIST.
 
 11 Timing
@@ -1724,6 +1729,8 @@ Release  Revision  Change                                                  Base
                    interval that opens (section 2.2), and a new
                    ``WATCHDOG`` value never meets a due flag formed from
                    the old one (section 6.2)
+3.3      0x23      The change of 3.2, with its spare flops on the scan      3.1
+                   chains (section 10.2)
 =======  ========  ======================================================  ==========
 
 The change of release 1.3 gates the two request registers of the
@@ -1777,4 +1784,16 @@ nets of revision bits 0 and 1 move to the other cell of their pair, from
 complete. No cell is
 added, removed, moved or resized, and only the signal wiring on Metal1 to
 Metal5 and the vias Via1 to Via4 change.
+
+The change of release 3.3 is that of 3.2, made again on the base layers
+of 3.1, with its 18 spare flops put on the scan chains. Each joins a
+chain of ``clk`` before the flop whose scan hop it lengthens least: its
+scan input takes the net of that hop, the next flop's scan input takes
+its output, and its scan enable joins the nearest net of the
+``scan_en`` tree that drives fewer than 8 loads. Chains 0 to 6 hold
+1,150, 1,150, 1,150, 1,152, 1,153, 1,149 and 1,151 flops, and chain 7
+holds 60. The net of revision bit 1 moves to the other cell of its pair,
+from 0x21 to 0x23. The change takes the same 66 cells as 3.2's, with no
+cell added, removed, moved or resized, and only the signal wiring on
+Metal1 to Metal5 and the vias Via1 to Via4 change.
 
