@@ -248,7 +248,17 @@ foreach sdc [glob constraints/*.sdc] {
 verdict "constraints" $problems
 
 # Every scan flop of the netlist in exactly one chain, each chain as
-# long as its rows
+# long as its rows. An open spare flop, whose output drives nothing, is
+# on no chain; a spare flop that a change takes is a flop of the block.
+proc drives_load {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
+      return 1
+    }
+  }
+  return 0
+}
 set problems {}
 set lengths [dict create]
 set rows    [dict create]
@@ -280,7 +290,8 @@ dict for {chain length} $lengths {
 }
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && ![string match ${spare_prefix}* [$inst getName]]} {
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]
+      && (![string match ${spare_prefix}* [$inst getName]] || [drives_load $inst])} {
     incr scan_flops
     if {![dict exists $listed [$inst getName]]} {
       lappend problems "[$inst getName] is in no chain"
