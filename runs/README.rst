@@ -222,6 +222,21 @@ S23  make signoff at 2261a7c,   sign-off         +0.553  0        +0.077   n/a  
      wording failed
 S24  make signoff at 71d4854,   sign-off         +0.553  0        +0.077   n/a        0       2,697,549 (50%)
      PASS, release 3.2
+R67  Metal change of 3.3, the   17_metal_change  +0.529  0        +0.079   n/a        0       2,697,549 (50%)
+     spare flops on the
+     chains, ID 0x22: trials
+R68  R67 at ID 0x23             17_metal_change  +0.529  0        +0.079   n/a        0       2,697,549 (50%)
+R69  Floorplan check of S24's   check            n/a     n/a      n/a      n/a        n/a     n/a
+     3.2 layout: 18 flops off
+     the chains
+R70  Sign-off's frozen, equiv,  sign-off         +0.531  0        +0.076   n/a        n/a     2,697,549 (50%)
+     rtl, timing and routing
+     checks on R68, PASS
+S25  make signoff at 4f015d2,   sign-off         +0.531  0        +0.076   n/a        0       2,697,549 (50%)
+     PASS, hand-off read-back
+     failed
+S26  make signoff at 2ae4a06,   sign-off         +0.531  0        +0.076   n/a        0       2,697,549 (50%)
+     PASS, release 3.3
 ===  =========================  ===============  ======  =======  =======  =========  ======  ================
 
 S1 and S2 give sign-off's own figures (slow and fast corners, its
@@ -269,6 +284,10 @@ metal change of 3.2, so their overflow is not judged and their area is
 that of 3.1, whose cells they keep. R57 to R65 give the metal stage's own
 figures, and R66, S23 and S24 sign-off's. S21 was stopped before sign-off
 printed its figures, so its row gives the stage's (``r28_release_3_2.rst``).
+R67 to S25 start from the same database and make the change of release
+3.3, that of 3.2 with its spare flops on the scan chains. R67 and R68
+give the stage's own figures, R70 and S25 sign-off's, and R69 is the
+floorplan check of 3.2's layout (``r29_release_3_3.rst``).
 
 2 Records
 =========
@@ -334,4 +353,7 @@ Record                          Subject
 ``r28_release_3_2.rst``         Release 3.2: the two faults of 3.1, their cases,
                                 the metal change on 3.1 and its release run
                                 (R56 to S24)
+``r29_release_3_3.rst``         Release 3.3: the spare flops of 3.2 on the scan
+                                chains, the checks of full scan and the release
+                                run (R67 to S25)
 ==============================  ==================================================
